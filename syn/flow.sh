@@ -61,13 +61,15 @@ synth)
 pnr)
     seed=${1:?seed}
     router=${ROUTER:-router1}
+    placer=${PLACER:-static}
     run=$out/seed-$seed
-    [ "$router" = router1 ] || run=$out/seed-$seed-$router
+    [ "$placer" = static ] || run=$run-$placer
+    [ "$router" = router1 ] || run=$run-$router
     mkdir -p "$run"
     cp "${netlist%.json}.manifest" "$run/MANIFEST"
     start=$(date +%s)
     status=0
-    nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --placer static --router "$router" \
+    nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --placer "$placer" --router "$router" \
         --seed "$seed" --report "$run/report.json" --sdf "$run/wrasse.sdf" --write "$run/routed.json" \
         --textcfg "$run/wrasse.config" --log "$run/nextpnr.log" --quiet || status=$?
     echo "seed $seed: exit $status after $(( $(date +%s) - start )) s" | tee "$run/runtime.txt"
@@ -78,7 +80,8 @@ pnr)
 check)
     seed=${1:?seed}
     run=$out/seed-$seed
-    [ "${ROUTER:-router1}" = router1 ] || run=$out/seed-$seed-$ROUTER
+    [ "${PLACER:-static}" = static ] || run=$run-$PLACER
+    [ "${ROUTER:-router1}" = router1 ] || run=$run-$ROUTER
     status=0
     python3 tools/timing_report.py --report "$run/report.json" --log "$run/nextpnr.log" \
         --sdf "$run/wrasse.sdf" --lpf "$lpf" --stat "${netlist%.json}.stat" \
