@@ -36,7 +36,7 @@ module wrasse_top #(
     // CLOCKS, RESETS AND PINS
     // The clock nets keep these names because the LPF constrains them by name.
     wire clk_dp, clk_eth, clk_upd, clk_tx, clk_rx_a, clk_rx_b, clk_rgmii_rx;
-    wire rst_dp, rst_eth, rst_upd, rst_tx, rst_rx_a, rst_rx_b, rst_rgmii_rx;
+    wire rst_dp_root, rst_eth, rst_upd_root, rst_tx, rst_rx_a, rst_rx_b, rst_rgmii_rx;
     wire [4:0] soft_reset;
     wire [4:0] domain_in_reset;
     wire pll_a_lock, pll_b_lock;
@@ -63,7 +63,7 @@ module wrasse_top #(
         .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
         .clk_dp(clk_dp), .clk_eth(clk_eth), .clk_upd(clk_upd), .clk_tx(clk_tx),
         .clk_rx_a(clk_rx_a), .clk_rx_b(clk_rx_b), .clk_rgmii_rx(clk_rgmii_rx),
-        .rst_dp(rst_dp), .rst_eth(rst_eth), .rst_upd(rst_upd), .rst_tx(rst_tx),
+        .rst_dp(rst_dp_root), .rst_eth(rst_eth), .rst_upd(rst_upd_root), .rst_tx(rst_tx),
         .rst_rx_a(rst_rx_a), .rst_rx_b(rst_rx_b), .rst_rgmii_rx(rst_rgmii_rx),
         .soft_reset(soft_reset), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
         .domain_in_reset(domain_in_reset),
@@ -98,6 +98,25 @@ module wrasse_top #(
     wire [19:0] tx_bus_addr;
     wire [31:0] tx_bus_wdata, tx_bus_rdata;
     wire [1:0]  tx_bus_status;
+
+    // RESET DISTRIBUTION
+    // Every clk_dp and clk_upd unit takes its own registered copy of its
+    // domain reset, each two cycles behind the root, so no reset net crosses
+    // the die and every unit of a domain leaves reset in the same cycle. The
+    // register bus copy keeps the plain name.
+    wire rst_dp, rst_dp_link_a, rst_dp_link_b, rst_dp_merge, rst_dp_sequence,
+         rst_dp_scheduler, rst_dp_covariance, rst_dp_update, rst_dp_projection,
+         rst_dp_tx_a, rst_dp_tx_b;
+    wire rst_upd, rst_upd_engine;
+
+    reset_tree #(.COPIES(11)) dp_resets (
+        .clk(clk_dp), .rst_in(rst_dp_root),
+        .rst_out({rst_dp_tx_b, rst_dp_tx_a, rst_dp_projection, rst_dp_update, rst_dp_covariance,
+                  rst_dp_scheduler, rst_dp_sequence, rst_dp_merge, rst_dp_link_b, rst_dp_link_a,
+                  rst_dp}));
+
+    reset_tree #(.COPIES(2)) upd_resets (
+        .clk(clk_upd), .rst_in(rst_upd_root), .rst_out({rst_upd_engine, rst_upd}));
 
     // ETHERNET PORT
     wire       rx_a_lock, rx_b_lock;
@@ -166,7 +185,7 @@ module wrasse_top #(
         .bus_valid(rx_a_bus_valid), .bus_write(rx_a_bus_write), .bus_addr(rx_a_bus_addr),
         .bus_wdata(rx_a_bus_wdata), .bus_ready(rx_a_bus_ready), .bus_rdata(rx_a_bus_rdata),
         .bus_status(rx_a_bus_status),
-        .clk_dp(clk_dp), .rst_dp(rst_dp), .fifo_rd(rxa_rd), .fifo_data(rxa_data),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_link_a), .fifo_rd(rxa_rd), .fifo_data(rxa_data),
         .fifo_empty(rxa_empty), .fifo_level(rxa_level), .fifo_hold(rxa_hold)
     );
 
@@ -176,7 +195,7 @@ module wrasse_top #(
         .bus_valid(rx_b_bus_valid), .bus_write(rx_b_bus_write), .bus_addr(rx_b_bus_addr),
         .bus_wdata(rx_b_bus_wdata), .bus_ready(rx_b_bus_ready), .bus_rdata(rx_b_bus_rdata),
         .bus_status(rx_b_bus_status),
-        .clk_dp(clk_dp), .rst_dp(rst_dp), .fifo_rd(rxb_rd), .fifo_data(rxb_data),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_link_b), .fifo_rd(rxb_rd), .fifo_data(rxb_data),
         .fifo_empty(rxb_empty), .fifo_level(rxb_level), .fifo_hold(rxb_hold)
     );
 
@@ -214,7 +233,7 @@ module wrasse_top #(
     wire [15:0] merge_a_re, merge_a_im, merge_b_re, merge_b_im;
 
     merge merge_halves (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_merge),
         .rxa_data(rxa_data), .rxa_empty(rxa_empty), .rxa_hold(rxa_hold), .rxa_rd(rxa_rd),
         .rxb_data(rxb_data), .rxb_empty(rxb_empty), .rxb_hold(rxb_hold), .rxb_rd(rxb_rd),
         .cov_ready(cov_ready), .proj_ready(proj_ready), .sched_ready(sched_ready),
@@ -242,7 +261,7 @@ module wrasse_top #(
     wire [15:0] sym_symbol;
 
     seq_remove #(.TONES(TONES)) sequence_removal (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_sequence),
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
         .merge_sequence(merge_sequence), .merge_valid(merge_valid), .merge_tone(merge_tone),
         .merge_antenna(merge_antenna), .merge_a_re(merge_a_re), .merge_a_im(merge_a_im),
@@ -286,7 +305,7 @@ module wrasse_top #(
     wire [9:0]  bqa_level, bqb_level;
 
     sched scheduler (
-        .clk_dp(clk_dp), .rst_dp(rst_dp), .frame_sync(frame_sync_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_scheduler), .frame_sync(frame_sync_dp),
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
         .merge_warmup(merge_warmup), .merge_end(merge_end), .merge_abort(merge_abort),
         .sym_end(sym_end), .sched_ready(sched_ready),
@@ -341,7 +360,7 @@ module wrasse_top #(
 
     // COVARIANCE
     cov_top covariance (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_covariance),
         .avg_valid(avg_valid), .avg_group(avg_group), .avg_antenna(avg_antenna),
         .avg_a_re(avg_a_re), .avg_a_im(avg_a_im), .avg_b_re(avg_b_re), .avg_b_im(avg_b_im),
         .avg_last(avg_last),
@@ -357,12 +376,12 @@ module wrasse_top #(
 
     // UPDATE ENGINE
     upd_top update_engine (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_update),
         .upd_in_we(upd_in_we), .upd_in_addr(upd_in_addr), .upd_in_data(upd_in_data),
         .upd_in_commit(upd_in_commit), .upd_busy(upd_busy),
         .upd_result_ready(upd_result_ready), .upd_out_addr(upd_out_addr),
         .upd_out_data(upd_out_data), .upd_result_release(upd_result_release),
-        .clk_upd(clk_upd), .rst_upd(rst_upd),
+        .clk_upd(clk_upd), .rst_upd(rst_upd_engine),
         .bus_valid(upd_bus_valid), .bus_write(upd_bus_write), .bus_addr(upd_bus_addr),
         .bus_wdata(upd_bus_wdata), .bus_ready(upd_bus_ready), .bus_rdata(upd_bus_rdata),
         .bus_status(upd_bus_status)
@@ -381,7 +400,7 @@ module wrasse_top #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     proj_top #(.TONES(TONES)) projection (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_projection),
         .ls_valid(ls_valid), .ls_tone(ls_tone), .ls_antenna(ls_antenna),
         .ls_a_re(ls_a_re), .ls_a_im(ls_a_im), .ls_b_re(ls_b_re), .ls_b_im(ls_b_im),
         .sym_start(sym_start), .sym_user(sym_user), .sym_symbol(sym_symbol),
@@ -408,7 +427,7 @@ module wrasse_top #(
     wire        tx_a_bus_ready, tx_b_bus_ready;
 
     link_tx_fifo #(.BLOCKS(BLOCKS), .TX_START_ENTRIES(TX_START_ENTRIES)) link_a_tx (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_tx_a),
         .sample_wr_en(txa_we), .sample_wr_data(txa_data), .sample_wr_full(txa_full),
         .sample_wr_level(txa_level), .sample_wr_hold(txa_hold),
         .basis_wr_en(bqa_we), .basis_wr_data(bqa_data), .basis_wr_full(bqa_full),
@@ -420,7 +439,7 @@ module wrasse_top #(
     );
 
     link_tx_fifo #(.BLOCKS(BLOCKS), .TX_START_ENTRIES(TX_START_ENTRIES)) link_b_tx (
-        .clk_dp(clk_dp), .rst_dp(rst_dp),
+        .clk_dp(clk_dp), .rst_dp(rst_dp_tx_b),
         .sample_wr_en(txb_we), .sample_wr_data(txb_data), .sample_wr_full(txb_full),
         .sample_wr_level(txb_level), .sample_wr_hold(txb_hold),
         .basis_wr_en(bqb_we), .basis_wr_data(bqb_data), .basis_wr_full(bqb_full),
