@@ -4,9 +4,11 @@ BUILD    ?= build
 PYTHON   ?= python3
 TONES    ?= 768
 CI_TONES ?= 64
+# The committed seed, whose bitstream is the release image.
 SEED     ?= 1
 SEEDS    ?= 1 2 3 4
 JOBS     ?= 4
+PNR_TIMEOUT ?= 4h
 
 RTL      := $(sort $(wildcard rtl/*.v))
 PRIMS    := $(sort $(wildcard tb/prims/*.v))
@@ -14,7 +16,7 @@ LPF      := syn/wrasse.lpf
 DEVICE   := --85k --package CABGA381 --speed 8
 
 .PHONY: all ci lint model-test experiment vectors unit sim sim-full sim-x sim-more sim-netlist synth \
-        pack-check pnr seeds bit signoff-test planted planted-check lpf-check doc-check clean
+        pack-check pnr seeds bit release signoff-test planted planted-check lpf-check doc-check clean
 
 all: ci
 
@@ -98,6 +100,14 @@ seeds:
 
 bit: pnr
 	ecppack --compress $(BUILD)/impl/seed-$(SEED)/wrasse.config $(BUILD)/impl/seed-$(SEED)/wrasse.bit
+
+# RELEASE
+# Everything a release needs, outside CI: synthesis, four seeds with their
+# reports, the bitstream of the committed seed, the full-length and other
+# top-level cases, the netlist smoke case, the four-state run and coverage.
+# The summary goes to $(BUILD)/release/summary.md.
+release:
+	BUILD=$(abspath $(BUILD)) SEED=$(SEED) SEEDS="$(SEEDS)" PNR_TIMEOUT=$(PNR_TIMEOUT) bash tools/release.sh
 
 signoff-test:
 	BUILD=$(abspath $(BUILD)) bash tools/test_signoff.sh

@@ -78,5 +78,8 @@ report=$out/no_paths.json expect "report without critical paths" fail "no critic
 
 sdf=$out/missing.sdf expect "missing SDF" fail "No such file" crossings
 
+# RELEASE SUMMARY
+python3 tools/test_release_summary.py "$out/release" || failures=$((failures + 1))
+
 echo "$failures case(s) failed"
 [ "$failures" -eq 0 ]

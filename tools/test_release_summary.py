@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Self-test of tools/release_summary.py on a made-up release folder."""
+
+import os
+import shutil
+import subprocess
+import sys
+
+TOOL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "release_summary.py")
+CLOCKS = [("clk_dp", 125.0), ("clk_eth", 125.0), ("clk_rgmii_rx", 125.0), ("clk_rx_a", 120.0),
+          ("clk_rx_b", 120.0), ("clk_tx", 120.0), ("clk_upd", 90.0)]
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def timing_md(slow=None):
+    rows = ["| Resource | Used | Available | % |", "|---|---|---|---|",
+            "| LUT4 (synthesis) | 20,000 | 83,640 | 24 |", "| CCU2C (synthesis) | 4,000 | 41,820 | 10 |",
+            "| SLICE | 20,000 | 41,820 | 48 |", "| TRELLIS_COMB | 30,000 | 83,640 | 36 |",
+            "| TRELLIS_FF | 25,000 | 83,640 | 30 |", "| DP16KD | 153 | 208 | 74 |",
+            "| MULT18X18D | 75 | 156 | 48 |", "",
+            "| Clock | Target MHz | Fmax MHz | Setup slack ns | Hold slack ns | Worst path | Logic levels |",
+            "|---|---|---|---|---|---|---|"]
+    for name, target in CLOCKS:
+        fmax = target * (0.9 if name == slow else 1.1)
+        setup = 1000 / target - 1000 / fmax
+        rows.append(f"| {name} | {target:.1f} | {fmax:.1f} | {setup:.3f} | 0.300 | a -> b | 3 |")
+    rows += ["", "nextpnr hold violations in the log: 0", ""]
+    if slow:
+        rows += ["Problems:", f"- {slow}: too slow"]
+    else:
+        rows.append(f"All {len(CLOCKS)} clocks meet setup and hold.")
+    return "\n".join(rows) + "\n"
+
+
+def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netlist_ok=True):
+    shutil.rmtree(folder, ignore_errors=True)
+    for name in ("synth", "sim-ci", "sim-more", "sim-full", "sim-netlist", "pack"):
+        write(os.path.join(folder, f"{name}.status"), "0\n")
+    write(os.path.join(folder, "sim-ci.log"),
+          f"ok   smoke (17 s wall clock)\nok   xcheck (four-state clean)\n"
+          f"total                     4725   4424   {coverage:.1f}%  (release target 90%)\ntop: all pass\n")
+    write(os.path.join(folder, "sim-more.log"), "ok   lock (27 s wall clock)\ntop: all pass\n")
+    write(os.path.join(folder, "sim-full.log"), "ok   full (150 s wall clock)\ntop: all pass\n")
+    write(os.path.join(folder, "sim-netlist.log"), "ok   smoke on the netlist\n" if netlist_ok else "FAIL netlist\n")
+    write(os.path.join(folder, "wrasse.bit"), "bits")
+    for seed in seeds:
+        run = os.path.join(folder, "impl", f"seed-{seed}")
+        write(os.path.join(run, "runtime.txt"), f"seed {seed}: exit {1 if slow and seed == slow[1] else 0} after 3000 s\n")
+        write(os.path.join(run, "nextpnr.log"), "" if seed in unrouted else "Info: Routing complete.\n")
+        write(os.path.join(run, "timing.md"), timing_md(slow[0] if slow and seed == slow[1] else None))
+        write(os.path.join(run, "crossings.md"), "All 97 crossings are within their bounds.\n")
+        write(os.path.join(run, "placement.png"), "png")
+
+
+def run(folder, seed=1):
+    result = subprocess.run([sys.executable, TOOL, "--out", folder, "--commit", "0" * 40, "--seed", str(seed),
+                             "--seeds", "1", "2", "3", "4", "--elapsed", "4000"],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    base = sys.argv[1] if len(sys.argv) > 1 else "build/impl/selftest/release"
+    cases = [
+        ("every part passes", {}, 0, "Every part of the release run passes"),
+        ("committed seed fails clk_dp", {"slow": ("clk_dp", 1)}, 1, "committed seed 1 does not meet"),
+        ("one other seed fails, rule still met", {"slow": ("clk_tx", 3)}, 0, "Every part"),
+        ("a seed not routed", {"unrouted": (4,)}, 1, "not routed to the end"),
+        ("coverage under target", {"coverage": 85.0}, 1, "coverage 85.0% under 90%"),
+        ("netlist smoke missing its pass line", {"netlist_ok": False}, 1, "sim-netlist"),
+        ("a seed without reports", {"seeds": (1, 2, 3)}, 1, "seed-4/runtime.txt missing"),
+    ]
+    failures = 0
+    for label, options, want, phrase in cases:
+        folder = os.path.join(base, label.replace(" ", "_").replace(",", ""))
+        make(folder, **options)
+        code, text = run(folder)
+        if (code != 0) != (want != 0) or phrase not in text:
+            print(f"FAIL  {label}: exit {code}, expected {want} with '{phrase}'")
+            print("\n".join("      " + line for line in text.splitlines()[-6:]))
+            failures += 1
+        else:
+            print(f"ok    {label} ({'fail' if code else 'pass'})")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
