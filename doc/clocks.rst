@@ -85,10 +85,45 @@ CLKOS2         clk_dp: DIV 6, CPHASE 3               unused
 CLKOS follows CLKOP by 1 + 4/8 VCO cycles, 1.5 x 1.333 ns = 2.0 ns, which is
 90 degrees at 125 MHz. nextpnr derives 125 MHz for clk_eth90 and 240 MHz for
 eclk_tx from these settings, and the bitstream holds CLKFB_DIV 47 and
-CLKOP_DIV 2 (value minus one) at PLL0_LL. The loop filter attributes
-(ICP_CURRENT 12, LPF_RESISTOR 8) are the constants ecppll writes for every
-setting. They are not tuned for the 5 MHz PFD of PLL B, and no PLL has run
-on hardware.
+CLKOP_DIV 2 (value minus one) at PLL0_LL.
+
+PLL B loop filter
+~~~~~~~~~~~~~~~~~
+
+We asked ecppll 1.4 (Project Trellis) for PLL B in two ways:
+
+- ``ecppll -i 25 -o 240`` gives CLKI_DIV 5, CLKFB_DIV 48 and CLKOP_DIV 2,
+  so a 480 MHz VCO at a 5 MHz PFD.
+- ``ecppll -i 25 -o 240 --clkout1 90`` keeps that VCO and returns 96 MHz
+  on CLKOS (CLKOS_DIV 5), because 480 MHz has no integer divider for
+  90 MHz.
+
+We therefore raised CLKOP_DIV to 3 by hand, which moves the VCO to
+720 MHz and gives 90 MHz with CLKOS_DIV 8. The PFD stays at 5 MHz, because
+90 and 240 MHz share no VCO that a larger PFD from 25 MHz reaches with
+CLKOP feedback. Both settings lie inside the ranges ecppll searches
+(PFD 3.125 to 400 MHz, VCO 400 to 800 MHz).
+
+For every setting it prints, PLL A's included, ecppll writes the same four
+loop filter attributes: ICP_CURRENT 12, LPF_RESISTOR 8,
+MFG_ENABLE_FILTEROPAMP 1 and MFG_GMCREF_SEL 2. nextpnr copies them into
+the configuration unchanged (the routed configuration of runs/pnr-full,
+run 3, holds ICP_CURRENT 01100, LPF_RESISTOR 0001000, MFG_GMCREF_SEL 10
+and MFG_ENABLE_FILTEROPAMP 1 for both PLLs), and clock_reset.v sets them
+as attributes so they do not depend on a tool default.
+
+What is known and what is not:
+
+- Known: the divider settings, the VCO and PFD frequencies, the filter
+  words in the bitstream, and that the simulation model locks (tb/prims
+  models the PLL without a loop filter).
+- Not known: whether these charge-pump and resistor values keep PLL B
+  stable at a 5 MHz PFD with a feedback divider of 48, and what jitter they
+  give on eclk_tx and clk_upd. The vendor's tools compute the filter from
+  the PFD and divider settings, and the open tools give no such calculation
+  and no characterization. No PLL has run on hardware, so a board
+  measurement of lock and output jitter at 720 MHz is needed before the
+  transmit links are trusted. It is listed in the known issues.
 
 No ball feeds two PLLs (see the pin note). The reference enters on A6, the
 dedicated input of the upper-left PLL, which becomes PLL A. PLL B is pinned
