@@ -1,7 +1,8 @@
 import numpy as np
+import pytest
 
 from wrasse import channel, fixed, floatref
-from wrasse.chain import Chain
+from wrasse.chain import ABANDON, LOST, SKIP, UPDATE, Chain
 
 TONES = 128
 
@@ -93,3 +94,81 @@ def test_fixed_follows_float():
         float_error = (np.abs(estimate - truth) ** 2).sum()
         errors.append(10 * np.log10(fixed_error / float_error))
     assert max(abs(e) for e in errors) < 0.05
+
+
+def run_with(outcomes, user=4, warmup=1):
+    """Symbols of one user with the given update outcomes, results and states after each."""
+    chain = Chain(warmup=warmup, users=8)
+    data = list(occasions(13, len(outcomes)))
+    results, states = [], []
+    for item, outcome in zip(data, outcomes):
+        results.append(chain.symbol(user, *item[:4], outcome=outcome))
+        state = chain.users[user]
+        states.append((dict(state.store), state.q_re.copy(), state.q_im.copy(),
+                       state.accepted, state.updates))
+    return chain, data, results, states
+
+
+@pytest.mark.parametrize("outcome", [SKIP, ABANDON])
+def test_skip_and_abandon_keep_basis_and_fold(outcome):
+    _, data, results, states = run_with([UPDATE, outcome, UPDATE])
+    _, _, plain, plain_states = run_with([UPDATE, UPDATE, UPDATE])
+
+    # the fold stands, the basis and the commit count do not move
+    kept = results[1]
+    assert kept.outcome == outcome and kept.basis is None and kept.updates == 0
+    store, q_re, q_im, accepted, updates = states[1]
+    assert np.array_equal(q_re, results[0].basis[0]) and np.array_equal(q_im, results[0].basis[1])
+    assert accepted == 2 and updates == 1
+    assert np.array_equal(store["m_re"], plain_states[1][0]["m_re"])
+    assert np.array_equal(store["m_im"], plain_states[1][0]["m_im"])
+    assert store["exponent"] == plain_states[1][0]["exponent"] and store["valid"]
+
+    # the next symbol projects on the older basis and updates from it
+    x_re, x_im, s_re, s_im, _ = data[2]
+    h_re, h_im = fixed.ls_estimate(x_re, x_im, s_re[:, None], s_im[:, None])
+    p_re, p_im = fixed.project(h_re, h_im, *results[0].basis)
+    after = results[2]
+    assert np.array_equal(after.out_re, p_re) and np.array_equal(after.out_im, p_im)
+    assert not np.array_equal(after.out_re, plain[2].out_re)
+    assert after.count == 2 and after.updates == 2
+    store = states[2][0]
+    q_re, q_im, _ = fixed.update(store["m_re"], store["m_im"], *results[0].basis,
+                                 fixed.ITERATIONS)
+    assert np.array_equal(after.basis[0], q_re) and np.array_equal(after.basis[1], q_im)
+
+
+def test_lost_fold_restarts_user_at_next_symbol():
+    chain, data, results, states = run_with([UPDATE, LOST], warmup=0)
+    lost = results[1]
+    assert lost.outcome == LOST and lost.basis is None
+    store, _, _, accepted, _ = states[1]
+    assert not store["valid"] and accepted == 2
+
+    # another user's symbol leaves the restart pending
+    chain.symbol(5, *data[0][:4])
+    assert chain.users[4].accepted == 2
+
+    # the restart comes before the projection of the user's next symbol
+    more = list(occasions(13, 3))[2]
+    result = chain.symbol(4, *more[:4])
+    h_re, h_im = fixed.ls_estimate(more[0], more[1], more[2][:, None], more[3][:, None])
+    p_re, p_im = fixed.project(h_re, h_im, *fixed.INITIAL_BASIS)
+    assert result.count == 0 and result.updates == 1
+    assert np.array_equal(result.out_re, p_re) and np.array_equal(result.out_im, p_im)
+    fresh = Chain(warmup=0, users=8).symbol(4, *more[:4])
+    assert np.array_equal(result.basis[0], fresh.basis[0])
+    assert np.array_equal(result.basis[1], fresh.basis[1])
+
+
+def test_lost_fold_restarts_on_a_dropped_symbol():
+    chain, data, _, _ = run_with([UPDATE, LOST])
+    dropped = chain.symbol(4, *data[0][:4], accepted=False)
+    assert dropped.count == 0 and dropped.is_ls and chain.users[4].accepted == 0
+
+
+def test_unknown_outcome_is_refused():
+    chain = Chain(users=1)
+    item = next(occasions(2, 1))
+    with pytest.raises(ValueError):
+        chain.symbol(0, *item[:4], outcome="late")

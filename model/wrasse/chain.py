@@ -6,6 +6,13 @@ import numpy as np
 
 from . import fixed
 
+# UPDATE OUTCOMES
+UPDATE = "update"           # fold, update, commit, basis frame
+SKIP = "skip"               # engine busy or its crossing held at the end of the fold
+ABANDON = "abandon"         # clk_upd reset while the update is in flight
+LOST = "lost"               # clk_dp reset in the fold or the commit
+OUTCOMES = (UPDATE, SKIP, ABANDON, LOST)
+
 
 @dataclass
 class SymbolResult:
@@ -16,6 +23,7 @@ class SymbolResult:
     basis: tuple = None         # (q_re, q_im) committed after the fold
     updates: int = 0            # bases committed for the user, basis frame H2
     fallbacks: int = 0
+    outcome: str = None         # update outcome of an accepted symbol
 
 
 class UserState:
@@ -31,15 +39,18 @@ class UserState:
         self.q_im = np.array(self.initial_basis[1], dtype=np.int64)
         self.accepted = 0
         self.updates = 0
+        self.pending = False    # left invalid, restarts at its next symbol
 
 
 class Chain:
     """Every user port of one unit.
 
     The projection of a symbol uses the basis committed before its header.
-    On an accepted symbol the fold runs, then the update from the committed
-    basis, and the result is committed before the next symbol of any user.
-    A dropped symbol changes no state."""
+    An accepted symbol is folded, and its outcome decides the rest: the
+    update runs from the committed basis and commits before the next symbol
+    of any user, or it is skipped or abandoned and the basis stays, or the
+    fold is lost and the user restarts at its next symbol. A dropped symbol
+    changes no state."""
 
     def __init__(self, lam=None, iterations=None, warmup=None, initial_basis=None, users=64,
                  update=fixed.update):
@@ -53,9 +64,13 @@ class Chain:
     def reinitialize(self, user):
         self.users[user].reinitialize()
 
-    def symbol(self, user, x_re, x_im, s_re, s_im, accepted=True):
+    def symbol(self, user, x_re, x_im, s_re, s_im, accepted=True, outcome=UPDATE):
         """x arrays are (tones, antennas), s arrays (tones,), all integers."""
+        if outcome not in OUTCOMES:
+            raise ValueError(f"unknown update outcome {outcome!r}")
         state = self.users[user]
+        if state.pending:
+            state.reinitialize()
         h_re, h_im = fixed.ls_estimate(x_re, x_im,
                                        np.asarray(s_re)[:, None], np.asarray(s_im)[:, None])
 
@@ -69,15 +84,27 @@ class Chain:
         result = SymbolResult(out_re, out_im, bypass, count)
         if not accepted:
             return result
+        result.outcome = outcome
 
-        # FOLD AND UPDATE
+        # The accepted count moves when the fold starts, so a lost fold
+        # counts too until the restart clears it.
+        state.accepted += 1
+        if outcome == LOST:
+            state.store = dict(state.store, valid=False)
+            state.pending = True
+            return result
+
+        # FOLD
         g_re, g_im = fixed.average_groups(h_re, h_im)
         s_re_sum, s_im_sum = fixed.partial_sums(g_re, g_im)
         state.store = fixed.fold(state.store, s_re_sum, s_im_sum, self.lam)
+        if outcome != UPDATE:
+            return result
+
+        # UPDATE AND COMMIT
         q_re, q_im, fallbacks = self.update(state.store["m_re"], state.store["m_im"],
                                              state.q_re, state.q_im, self.iterations)
         state.q_re, state.q_im = q_re, q_im
-        state.accepted += 1
         state.updates += 1
         result.basis = (q_re, q_im)
         result.updates = state.updates
