@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from wrasse import channel, fixed, host, link                        # noqa: E402
-from wrasse.chain import Chain                                         # noqa: E402
+from wrasse.chain import ABANDON, LOST, SKIP, UPDATE, Chain           # noqa: E402
 
 LINKS = ("a", "b")
 EARLY_SPACING = link.RECEIVER_SPACING - 2      # largest grid spacing the receiver must drop
@@ -39,7 +39,11 @@ FAULT_FIELDS = {
     "early": ("symbol", "link", "spacing"),
     "lock_loss": ("symbol", "link", "pair", "word", "length"),
     "reinit": ("symbol", "user"),
+    "skip": ("symbol", "user"),
+    "abandon": ("symbol", "user"),
+    "lost": ("symbol", "user"),
 }
+UPDATE_FAULTS = (SKIP, ABANDON, LOST)
 
 STANDARD_FAULTS = {
     "crc_error": ["4:b"],
@@ -103,6 +107,54 @@ def first_tone_at(offset, tones):
     return tones
 
 
+def counter_rules(records, users, chain, reinit_pending):
+    """Global and per-user counters at the end of the run, as register read rules.
+
+    A lost fold comes with a clk_dp reset and an abandoned update with a
+    clk_upd reset, and either clears its domain's counters, so the totals
+    start after the last such symbol."""
+    def after(kind):
+        marks = [r["index"] for r in records if r.get("update") == kind]
+        return records[marks[-1] + 1:] if marks else records
+
+    def total(address, selected):
+        return sum(r["counts"].get(f"{address:#08x}", 0) for r in selected)
+
+    dp_records = after(LOST)
+    upd_records = after(ABANDON)
+    committed = total(0x100016, dp_records)
+    rules = {
+        0x100010: ("symbols accepted", {"eq": total(0x100010, dp_records)}),
+        0x100014: ("updates started", {"eq": total(0x100014, dp_records)}),
+        0x100015: ("updates skipped", {"eq": total(0x100015, dp_records)}),
+        0x100016: ("bases committed", {"eq": committed}),
+        # The model has no basis queue, so every commit is taken as queued.
+        0x100017: ("basis frames queued", {"eq": committed}),
+        # A commit cut by a clk_dp reset may already count as done.
+        0x200010: ("updates done", None if any(r.get("update") == LOST for r in upd_records)
+                   else {"eq": total(0x200010, upd_records)}),
+    }
+    for user in users:
+        state = chain.users[user]
+        mine = [r for r in records if r["user"] == user]
+        valid = state.store["valid"] and not reinit_pending[user]
+        base = host.REG_USER + 8 * user
+        rules[base + 1] = (f"user {user} accepted occasions",
+                           None if reinit_pending[user] else {"eq": state.accepted})
+        rules[base + 3] = (f"user {user} bases committed",
+                           {"eq": sum(r.get("updates") is not None for r in mine)})
+        rules[base + 4] = (f"user {user} updates skipped",
+                           {"eq": sum(r.get("update") == SKIP for r in mine)})
+        if valid:
+            rules[base + 6] = (f"user {user} valid and exponent",
+                               {"mask": 0x8000003F, "eq": 1 << 31 | state.store["exponent"]})
+            rules[base + 7] = (f"user {user} largest mantissa", {"eq": state.store["max_r"]})
+        else:
+            rules[base + 6] = (f"user {user} valid and exponent", {"mask": 1 << 31, "eq": 0})
+            rules[base + 7] = (f"user {user} largest mantissa", None)
+    return {f"{address:#08x}": list(rule) for address, rule in sorted(rules.items())}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, help="folder for the vector files")
@@ -116,6 +168,8 @@ def main():
     parser.add_argument("--lam", type=int, default=fixed.LAMBDA)
     parser.add_argument("--warmup", type=int, default=fixed.WARMUP)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--power-step", metavar="USER:OCCASION:DB",
+                        help="change one user's channel power from an occasion on")
     parser.add_argument("--standard-faults", action="store_true",
                         help="add one fault of every kind (needs at least 16 symbols)")
     for name, fields in FAULT_FIELDS.items():
@@ -144,13 +198,29 @@ def main():
         for entry in entries:
             if not 0 <= entry["symbol"] < symbols:
                 raise SystemExit(f"{name} names symbol {entry['symbol']} of {symbols}")
+            if name in UPDATE_FAULTS and entry["user"] != users[entry["symbol"] % len(users)]:
+                raise SystemExit(f"{name} names user {entry['user']}, but symbol "
+                                 f"{entry['symbol']} belongs to user "
+                                 f"{users[entry['symbol'] % len(users)]}")
+    for k in range(symbols):
+        if sum(f["symbol"] == k for name in UPDATE_FAULTS for f in faults[name]) > 1:
+            raise SystemExit(f"symbol {k} has more than one update outcome")
 
     def faults_of(name, symbol):
         return [f for f in faults[name] if f["symbol"] == symbol]
 
     # SOURCES AND STATE
     seq_re, seq_im = channel.sequence_table(args.seed, tones)
-    sources = {u: channel.UserChannel(u, seed=args.seed, tones=tones) for u in users}
+    step = {}
+    if args.power_step:
+        try:
+            step_user, step_occasion, step_db = args.power_step.split(":")
+            step = {int(step_user, 0): {"step_occasion": int(step_occasion, 0),
+                                        "step_db": float(step_db)}}
+        except ValueError:
+            raise SystemExit("--power-step needs USER:OCCASION:DB")
+    sources = {u: channel.UserChannel(u, seed=args.seed, tones=tones, **step.get(u, {}))
+               for u in users}
     chain = Chain(args.lam, fixed.ITERATIONS, args.warmup)
     for u in users:
         chain.warmup[u] = args.warmup
@@ -159,6 +229,7 @@ def main():
     records = []
     last_sof = [None, None]
     user_last = {}
+    reinit_pending = {u: False for u in users}
     warnings = []
 
     for k in range(symbols):
@@ -174,7 +245,13 @@ def main():
 
         for entry in faults_of("reinit", k):
             chain.reinitialize(entry["user"])
+            reinit_pending[entry["user"]] = True
             record["faults"].append({"kind": "reinit", "user": entry["user"]})
+        update = UPDATE
+        for name in UPDATE_FAULTS:
+            for entry in faults_of(name, k):
+                update = name
+                record["faults"].append({"kind": name, "user": entry["user"]})
 
         # INCOMING FRAMES
         seen_re = x_re.copy()
@@ -249,9 +326,16 @@ def main():
 
         # EXPECTED OUTPUT
         record["outcome"] = outcome
+        if update != UPDATE and outcome != "accepted":
+            raise SystemExit(f"{update} names symbol {k}, which is not accepted ({outcome})")
         if outcome != "none":
-            result = chain.symbol(user, seen_re, seen_im, s_re, s_im,
-                                  accepted=outcome == "accepted")
+            # The outcome goes in only when it is not a plain update, so a
+            # wrapped Chain.symbol that takes no outcome still runs.
+            options = {"accepted": outcome == "accepted"}
+            if update != UPDATE:
+                options["outcome"] = update
+            result = chain.symbol(user, seen_re, seen_im, s_re, s_im, **options)
+            reinit_pending[user] = False
             flags = link.FLAG_LS if result.is_ls else 0
             record.update(is_ls=result.is_ls, count=result.count)
             for side, name in enumerate(LINKS):
@@ -271,6 +355,16 @@ def main():
             if result.basis is not None:
                 record["updates"] = result.updates
                 record["fallbacks"] = result.fallbacks
+        record["counts"] = {}
+        if outcome == "accepted":
+            record["update"] = update
+            started = update in (UPDATE, ABANDON)
+            committed = result.basis is not None
+            for address, hit in ((0x100010, True), (0x100014, started),
+                                 (0x100015, update == SKIP), (0x100016, committed),
+                                 (0x100017, committed), (0x200010, committed)):
+                if hit:
+                    record["counts"][f"{address:#08x}"] = 1
         records.append(record)
 
     # TAIL AND GARBAGE
@@ -333,11 +427,12 @@ def main():
 
     counts = {outcome: sum(r["outcome"] == outcome for r in records)
               for outcome in ("accepted", "aborted", "dropped", "none")}
+    counters = counter_rules(records, users, chain, reinit_pending)
     scenario = {
         "tones": tones, "users": users, "occasions": args.occasions, "symbols": symbols,
         "spacing": args.spacing, "lead_words": args.lead * 4, "skew": args.skew,
         "early_spacing": EARLY_SPACING, "lambda": args.lam, "iterations": fixed.ITERATIONS,
-        "warmup": args.warmup, "seed": args.seed,
+        "warmup": args.warmup, "seed": args.seed, "power_step": args.power_step,
         "sequence_of_user": {str(u): u % channel.SEQUENCES for u in users},
         "stream_words": [len(s.words) for s in streams],
         "counts": counts, "warnings": warnings,
@@ -358,6 +453,15 @@ def main():
             "dropped": "lock loss: either aborted as above or no outgoing frame",
             "none": "a half never reaches the merge, no outgoing frame",
         },
+        "updates": {
+            UPDATE: "fold, update and commit, basis frame out",
+            SKIP: "fold stands, no update, basis kept, no basis frame, skip counted",
+            ABANDON: "fold stands, update started but never committed, basis kept, "
+                     "no basis frame",
+            LOST: "clk_dp reset in the fold or commit, no basis frame, the user restarts "
+                  "at its next symbol",
+        },
+        "counters": counters,
         "records": records,
         "expected": expected,
         "host": host_index,
