@@ -192,11 +192,71 @@ Mode changes:
 - A user that sounds less than 500 us after its previous symbol is
   processed and counted. Its projection uses the basis committed before its
   header, which can still be the one before the previous symbol's update.
-- An update that finds the engine busy is skipped and counted. The fold has
-  already happened, so the covariance is current and the next update uses
-  it.
 - A symbol of a disabled user, or any symbol while the stream is disabled,
   is drained and counted without output.
+
+Update outcomes
+~~~~~~~~~~~~~~~
+
+Every accepted symbol is folded, and the accepted-occasion count (per-user
+field 1) moves when its fold starts. What follows the fold is one of four
+outcomes. They depend on timing and on resets, which the model does not see,
+so the model takes the outcome of each symbol as an input
+(Chain.symbol in model/wrasse/chain.py).
+
+==========  ==============================  =================================
+Outcome     Cause                           Result
+==========  ==============================  =================================
+update      the engine is free when the     The update runs from the
+            fold ends                       committed basis, is committed and
+                                            queues a basis frame.
+skip        the engine is busy when the     No update starts. The basis is
+            fold ends, or the update        kept and no basis frame is sent.
+            crossing is held because
+            clk_upd is in reset
+abandon     clk_upd is reset while the      The update is dropped without a
+            update is in flight             commit. The basis is kept and no
+                                            basis frame is sent.
+fold lost   clk_dp is reset during the      The valid bit stays clear and the
+            fold or the commit              user is reinitialized at its next
+                                            symbol.
+==========  ==============================  =================================
+
+The scheduler treats a held update crossing at the end of a fold as a busy
+engine, so an update is never started into clk_upd while it is in reset.
+
+After a skip or an abandon the fold stands, so the covariance, exponent,
+max_r and accepted-occasion count include the symbol. The user's next
+symbol is projected on the basis committed before the skipped or abandoned
+update, and its update starts from that basis with the newer covariance.
+H2 of the next basis frame counts commits only, so it is one more than that
+of the user's last basis frame.
+
+A fold lost leaves the user invalid. Until its next symbol the per-user block
+reads valid 0 and the accepted-occasion count with the lost symbol included.
+At the header of the next symbol, accepted or dropped, the user is
+reinitialized before its projection: covariance zero, exponent 0, initial
+basis, accepted-occasion count 0 and warm-up restarted, as for a
+reinitialization by the host but without a host write.
+
+The counters move as follows (+1 or blank).
+
+==========  ========  ========  ========  ==========  ========  ========
+Outcome     0x100010  0x100014  0x100015  0x100016,   user      user
+                                          0x100017    field 3   field 4
+==========  ========  ========  ========  ==========  ========  ========
+update      +1        +1                  +1          +1
+skip        +1                  +1                              +1
+abandon     +1        +1
+fold lost   +1
+==========  ========  ========  ========  ==========  ========  ========
+
+A clk_dp reset clears the stream counters and a clk_upd reset the update
+engine counters (0x200010 counts completed updates), so a fold lost clears
+the former, and an abandon or a skip at a held crossing the latter. A commit cut by a clk_dp reset may already be counted
+in 0x200010. A commit whose basis frame finds the queue full counts in
+0x100018 in place of 0x100017. The per-user fields 3 and 4 sit in memory,
+so they survive both resets and every reinitialization.
 
 Numeric formats
 ---------------
