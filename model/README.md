@@ -26,8 +26,8 @@ Every command is run from the repository root.
 
 | Command | Time | Result |
 |---|---|---|
-| `python3 -m pytest -q model/tests` | 3 s | 36 pass, 1 expected failure |
-| `python3 model/plant_tests.py --work build/model/plant` | 30 s | 36 of 36 planted faults caught |
+| `python3 -m pytest -q model/tests` | 3 s | 49 pass |
+| `python3 model/plant_tests.py --work build/model/plant` | 40 s | 53 of 53 planted faults caught |
 | `python3 model/experiment.py --out build/model/experiment` | 11 s | 64 users, 40 occasions, exits 1 on a missed target |
 | `python3 model/experiment.py --sweep` | 1 min | parameter tables |
 | `python3 model/orthonormality.py` | 10 s | departure from orthonormality by rank |
@@ -54,9 +54,14 @@ We sequence a symbol of user u as follows:
 - A new or reinitialized user starts from R = 0, exponent 0, INITIAL_BASIS,
   and zero accepted occasions and updates.
 
-Updates skipped because the engine is busy are not modelled. With frame starts
-30,000 link cycles apart and an update of under 18,000 clk_upd cycles, none
-are expected.
+Chain.symbol takes the update outcome of each accepted symbol: update,
+skip, abandon or lost, as the specification defines them. A skipped or
+abandoned update leaves the fold in place and the basis as it was, and a
+lost fold leaves the user to restart at its next symbol. The vector writer
+takes the outcomes per symbol with `--skip K:USER`, `--abandon K:USER` and
+`--lost K:USER` (K is the symbol index) and a power step with
+`--power-step USER:OCCASION:DB`, and writes the expected global and per-user
+counters into scenario.json.
 
 Vectors
 -------

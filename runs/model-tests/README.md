@@ -11,7 +11,16 @@ vector writer and the sequencing of the chain. They run in about 3 s:
 36 passed, 1 xfailed in 3.03s
 ```
 
-The expected failure is test_orthonormal_rank_deficient, a known fault of
+Rerun at commit 6155678, after the update outcomes (skip, abandon, lost
+fold) went into the chain and the vector writer: 49 tests pass in 7.4 s,
+and model/plant_tests.py catches 53 of 53 planted faults (the 17 new ones
+include a skip that still updates the basis, an abandon that still
+updates, a lost fold that never restarts and a writer that passes no
+outcome to the chain). The expected failure below was fixed by the second
+Gram-Schmidt pass and is no longer marked. The figures further down are
+from the earlier run.
+
+The expected failure was test_orthonormal_rank_deficient, a known fault of
 update() described in runs/model-orthonormality/README.md. It is marked
 strict, so it fails the run as soon as it starts to pass.
 
