@@ -115,7 +115,7 @@ module eth_port #(
     wire        buf_write;
     wire [6:0]  buf_index;
     wire [31:0] buf_data;
-    wire        count_good;
+    wire        count_good, count_checksum;
     wire [8:0]  count_drop;
 
     eth_rx_parse parse (
@@ -128,7 +128,7 @@ module eth_port #(
         .req_magic_ok(req_magic_ok), .req_seq(req_seq), .req_opcode(req_opcode),
         .req_count(req_count), .req_address(req_address), .req_length(req_length),
         .buf_write(buf_write), .buf_index(buf_index), .buf_data(buf_data),
-        .count_good(count_good), .count_drop(count_drop));
+        .count_good(count_good), .count_drop(count_drop), .count_checksum(count_checksum));
 
     // REQUEST ENGINE
     wire        reg_valid, reg_write, reg_answer;
@@ -182,19 +182,20 @@ module eth_port #(
 
     // REGISTER BUS
     wire [5:0]   port_valid, port_answer;
-    wire         port_write;
+    wire         port_write, port_expired;
     wire [19:0]  port_addr;
     wire [31:0]  port_wdata;
     wire [11:0]  port_status;
     wire [191:0] port_rdata;
 
-    reg_master master (
+    reg_master #(.TIMEOUT(TIMEOUT)) master (
         .clk(clk_eth), .rst(rst_eth),
         .req_valid(reg_valid), .req_write(reg_write), .req_addr(reg_addr),
         .req_wdata(reg_wdata), .ans_valid(reg_answer), .ans_status(reg_status),
         .ans_rdata(reg_rdata),
         .port_valid(port_valid), .port_write(port_write), .port_addr(port_addr),
-        .port_wdata(port_wdata), .port_answer(port_answer), .port_status(port_status),
+        .port_wdata(port_wdata), .port_expired(port_expired),
+        .port_answer(port_answer), .port_status(port_status),
         .port_rdata(port_rdata));
 
     // GLOBAL REGISTERS AND MDIO
@@ -217,7 +218,8 @@ module eth_port #(
         .mdio_register(mdio_register), .mdio_wdata(mdio_wdata),
         .mdio_busy(mdio_busy), .mdio_rdata(mdio_rdata),
         .count_good(count_good), .count_drop(count_drop),
-        .count_served(count_served), .count_error(count_error));
+        .count_served(count_served), .count_error(count_error),
+        .count_checksum(count_checksum));
 
     eth_mdio mdio (
         .clk(clk_eth), .rst(rst_eth),
@@ -226,8 +228,8 @@ module eth_port #(
         .mdc(mdc), .mdio_o(mdio_o), .mdio_oe(mdio_oe), .mdio_i(mdio_i));
 
     // DOMAIN CROSSINGS
-    reg_xing #(.TIMEOUT(TIMEOUT)) xing_dp (
-        .src_clk(clk_eth), .src_rst(rst_eth),
+    reg_xing xing_dp (
+        .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
         .req_valid(port_valid[1]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[1]), .ans_status(port_status[3:2]),
         .ans_rdata(port_rdata[63:32]),
@@ -236,8 +238,8 @@ module eth_port #(
         .bus_wdata(dp_bus_wdata), .bus_ready(dp_bus_ready), .bus_rdata(dp_bus_rdata),
         .bus_status(dp_bus_status));
 
-    reg_xing #(.TIMEOUT(TIMEOUT)) xing_upd (
-        .src_clk(clk_eth), .src_rst(rst_eth),
+    reg_xing xing_upd (
+        .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
         .req_valid(port_valid[2]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[2]), .ans_status(port_status[5:4]),
         .ans_rdata(port_rdata[95:64]),
@@ -246,8 +248,8 @@ module eth_port #(
         .bus_wdata(upd_bus_wdata), .bus_ready(upd_bus_ready), .bus_rdata(upd_bus_rdata),
         .bus_status(upd_bus_status));
 
-    reg_xing #(.TIMEOUT(TIMEOUT)) xing_rx_a (
-        .src_clk(clk_eth), .src_rst(rst_eth),
+    reg_xing xing_rx_a (
+        .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
         .req_valid(port_valid[3]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[3]), .ans_status(port_status[7:6]),
         .ans_rdata(port_rdata[127:96]),
@@ -256,8 +258,8 @@ module eth_port #(
         .bus_wdata(rx_a_bus_wdata), .bus_ready(rx_a_bus_ready), .bus_rdata(rx_a_bus_rdata),
         .bus_status(rx_a_bus_status));
 
-    reg_xing #(.TIMEOUT(TIMEOUT)) xing_rx_b (
-        .src_clk(clk_eth), .src_rst(rst_eth),
+    reg_xing xing_rx_b (
+        .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
         .req_valid(port_valid[4]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[4]), .ans_status(port_status[9:8]),
         .ans_rdata(port_rdata[159:128]),
@@ -266,8 +268,8 @@ module eth_port #(
         .bus_wdata(rx_b_bus_wdata), .bus_ready(rx_b_bus_ready), .bus_rdata(rx_b_bus_rdata),
         .bus_status(rx_b_bus_status));
 
-    reg_xing #(.TIMEOUT(TIMEOUT)) xing_tx (
-        .src_clk(clk_eth), .src_rst(rst_eth),
+    reg_xing xing_tx (
+        .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
         .req_valid(port_valid[5]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[5]), .ans_status(port_status[11:10]),
         .ans_rdata(port_rdata[191:160]),

@@ -29,10 +29,11 @@ module eth_rx_parse (
 
     output reg         buf_write = 1'b0,
     output reg  [6:0]  buf_index = 7'd0,
-    output reg  [31:0] buf_data = 32'd0,
+    output wire [31:0] buf_data,
 
     output reg         count_good = 1'b0,
-    output reg  [8:0]  count_drop = 9'd0
+    output reg  [8:0]  count_drop = 9'd0,
+    output reg         count_checksum = 1'b0
 );
 
     localparam [15:0] HOST_PORT = 16'h5753;
@@ -61,7 +62,11 @@ module eth_rx_parse (
     wire        is_end = word[33];
     wire        consume = word_ready & (is_end | (select == 2'd3));
 
-    assign fifo_read = ~fifo_empty & ~fifo_hold & (~word_valid | consume);
+    // The FIFO pops only a valid head outside hold, so the read request
+    // leaves those terms to it and stays short on the RAM enable path.
+    wire        take = fifo_read & ~fifo_empty;
+
+    assign fifo_read = ~word_valid | consume;
 
     // Field positions in the frame
     localparam F_DST_MAC = 0,  F_SRC_MAC = 1,  F_TYPE = 2,     F_ARP_FIXED = 3,
@@ -70,7 +75,8 @@ module eth_rx_parse (
                F_IP_SRC = 12,  F_IP_DST = 13,  F_CHECKSUM = 14, F_SRC_PORT = 15,
                F_DST_PORT_HIGH = 16, F_DST_PORT_LOW = 17, F_UDP_LENGTH = 18,
                F_MAGIC_HIGH = 19, F_MAGIC_LOW = 20, F_SEQ = 21, F_OPCODE = 22,
-               F_COUNT = 23, F_ADDRESS = 24, FIELDS = 25;
+               F_COUNT = 23, F_ADDRESS = 24, F_UDP_SUM = 25, F_UDP_BODY = 26,
+               F_UDP_FIELD = 27, F_UDP_LOAD = 28, FIELDS = 29;
 
     wire        head = (offset[10:6] == 5'd0);
     wire [5:0]  m = offset[5:0];
@@ -78,6 +84,7 @@ module eth_rx_parse (
     wire [10:0] word_offset = offset - 11'd57;
 
     reg  [FIELDS-1:0] field = {FIELDS{1'b0}};
+    reg         high = 1'b0;
     reg  [7:0]  expected = 8'd0;
     reg         word_last = 1'b0;
     reg  [6:0]  word_index = 7'd0;
@@ -86,7 +93,7 @@ module eth_rx_parse (
         byte_valid <= 1'b0;
         end_valid  <= 1'b0;
 
-        if (fifo_read) begin
+        if (take) begin
             word       <= fifo_data;
             word_valid <= 1'b1;
         end else if (consume) begin
@@ -137,9 +144,16 @@ module eth_rx_parse (
                 field[F_OPCODE]        <= head & (m == 6'd46);
                 field[F_COUNT]         <= head & (m == 6'd47);
                 field[F_ADDRESS]       <= head & (m >= 6'd51) & (m <= 6'd53);
+                field[F_UDP_SUM]       <= head & (m >= 6'd26) & (m <= 6'd41);
+                field[F_UDP_BODY]      <= ~head | (m >= 6'd42);
+                field[F_UDP_FIELD]     <= head & (m >= 6'd40) & (m <= 6'd41);
+                field[F_UDP_LOAD]      <= head & (m == 6'd40);
+                high                   <= ~offset[0];
 
                 // Local MAC at 0 to 5, ARP constants at 14 to 21, local IP
-                // at 30 to 33 (destination) and 38 to 41 (ARP target)
+                // at 30 to 33 (destination) and 38 to 41 (ARP target). Other
+                // offsets are never compared, and a default other than a
+                // constant keeps a set-reset off this register.
                 case (m)
                     6'd0:    expected <= local_mac[47:40];
                     6'd1:    expected <= local_mac[39:32];
@@ -147,6 +161,9 @@ module eth_rx_parse (
                     6'd3:    expected <= local_mac[23:16];
                     6'd4:    expected <= local_mac[15:8];
                     6'd5:    expected <= local_mac[7:0];
+                    6'd14,
+                    6'd17,
+                    6'd20:   expected <= 8'h00;
                     6'd15:   expected <= 8'h01;
                     6'd16:   expected <= 8'h08;
                     6'd18:   expected <= 8'h06;
@@ -158,9 +175,7 @@ module eth_rx_parse (
                     6'd39:   expected <= local_ip[23:16];
                     6'd32,
                     6'd40:   expected <= local_ip[15:8];
-                    6'd33,
-                    6'd41:   expected <= local_ip[7:0];
-                    default: expected <= 8'h00;
+                    default: expected <= local_ip[7:0];
                 endcase
 
                 word_last  <= (word_offset[10:9] == 2'd0) & (word_offset[1:0] == 2'd0);
@@ -186,10 +201,18 @@ module eth_rx_parse (
     reg  [15:0] total_length = 16'd0;
     reg  [15:0] udp_length = 16'd0;
     reg  [19:0] checksum = 20'd0;
-    reg  [7:0]  previous = 8'd0;
-    reg  [23:0] shift = 24'd0;
+    reg  [31:0] shift = 32'd0;
+    reg  [16:0] udp_sum = 17'd17;
+    reg  [16:0] udp_left = 17'd0;
+    reg         udp_none = 1'b0;
 
     wire [7:0]  b = byte_q;
+    wire [7:0]  previous = shift[7:0];
+    wire [15:0] udp_term = high ? {b, 8'h00} : {8'h00, b};
+
+    // The word is written the cycle after its last byte, while shift still
+    // holds it.
+    assign buf_data = shift;
     wire        match = (b == expected);
     wire        is_arp = (ethertype == 16'h0806);
     wire        is_ip  = (ethertype == 16'h0800);
@@ -198,13 +221,11 @@ module eth_rx_parse (
         buf_write <= 1'b0;
 
         if (byte_valid) begin
-            previous <= b;
-            shift    <= {shift[15:0], b};
+            shift <= {shift[23:0], b};
 
             if (word_last) begin
                 buf_write <= 1'b1;
                 buf_index <= word_index;
-                buf_data  <= {shift, b};
             end
 
             // Ethernet header
@@ -253,6 +274,18 @@ module eth_rx_parse (
             if (field[F_UDP_LENGTH])
                 udp_length <= {udp_length[7:0], b};
 
+            // UDP checksum over the pseudo-header addresses, the UDP header
+            // and exactly udp_length bytes, so Ethernet padding stays out.
+            // The carry is folded back on the next byte.
+            if (field[F_UDP_SUM] || (field[F_UDP_BODY] && !udp_left[16]))
+                udp_sum <= {1'b0, udp_sum[15:0]} + {1'b0, udp_term} + {16'd0, udp_sum[16]};
+            if (field[F_UDP_BODY])
+                udp_left <= udp_left - 17'd1;
+            if (field[F_UDP_LOAD])
+                udp_left <= {1'b0, udp_length} - 17'd9;
+            if (field[F_UDP_FIELD])
+                udp_none <= (b == 8'h00) & (udp_none | high);
+
             // Request header
             if (field[F_MAGIC_HIGH])
                 req_magic_ok <= (b == 8'h57);
@@ -274,6 +307,7 @@ module eth_rx_parse (
             arp_ok    <= 1'b1;
             ip_ok     <= 1'b1;
             checksum  <= 20'd0;
+            udp_sum   <= 17'd17;
         end
     end
 
@@ -282,6 +316,22 @@ module eth_rx_parse (
     reg         checksum_ok = 1'b0;
     reg         lengths_ok = 1'b0;
     reg  [16:0] frame_needed = 17'd0;
+
+    // The UDP sum settles three cycles after the last data byte, and at
+    // least four FCS bytes pass before the end word. The pseudo-header
+    // length is added here, and the last fold is a compare, because a sum
+    // of 0x10000 is never reached.
+    reg  [16:0] udp_partial = 17'd0;
+    reg         udp_carry = 1'b0;
+    reg  [16:0] udp_total = 17'd0;
+    reg         udp_ok = 1'b0;
+
+    always @(posedge clk) begin
+        udp_partial <= {1'b0, udp_sum[15:0]} + {1'b0, udp_length};
+        udp_carry   <= udp_sum[16];
+        udp_total   <= {1'b0, udp_partial[15:0]} + {15'd0, {1'b0, udp_partial[16]} + {1'b0, udp_carry}};
+        udp_ok      <= udp_none | (udp_total == 17'h0FFFF);
+    end
 
     always @(posedge clk) begin
         fold         <= {1'b0, checksum[15:0]} + {13'd0, checksum[19:16]};
@@ -294,15 +344,17 @@ module eth_rx_parse (
 
     // FRAME END
     wire        for_us_arp = is_arp & arp_ok & (mac_match | broadcast);
-    wire        for_us_udp = is_ip & ip_ok & mac_match & checksum_ok & lengths_ok &
-                             ({6'd0, end_length} >= frame_needed);
+    wire        to_host_port = is_ip & ip_ok & mac_match & checksum_ok & lengths_ok &
+                               ({6'd0, end_length} >= frame_needed);
+    wire        for_us_udp = to_host_port & udp_ok;
     wire        handoff = end_valid & end_good & (for_us_arp | for_us_udp);
 
     always @(posedge clk) begin
         arp_start  <= 1'b0;
         udp_start  <= 1'b0;
-        count_good <= 1'b0;
-        count_drop <= 9'd0;
+        count_good     <= 1'b0;
+        count_drop     <= 9'd0;
+        count_checksum <= 1'b0;
 
         if (rst) begin
             state <= S_RUN;
@@ -322,10 +374,11 @@ module eth_rx_parse (
             endcase
 
             if (end_valid) begin
-                count_good <= end_good;
-                count_drop <= {1'b0, end_lost} + {8'd0, ~end_good};
-                arp_start  <= handoff & for_us_arp;
-                udp_start  <= handoff & ~for_us_arp;
+                count_good     <= end_good;
+                count_drop     <= {1'b0, end_lost} + {8'd0, ~end_good};
+                count_checksum <= end_good & ~for_us_arp & to_host_port & ~udp_ok;
+                arp_start      <= handoff & for_us_arp;
+                udp_start      <= handoff & ~for_us_arp;
             end
         end
     end

@@ -2,7 +2,9 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module reg_master (
+module reg_master #(
+    parameter TIMEOUT = 4096
+) (
     input  wire         clk,
     input  wire         rst,
 
@@ -15,9 +17,10 @@ module reg_master (
     output reg  [31:0]  ans_rdata = 32'd0,
 
     output reg  [5:0]   port_valid = 6'd0,   // domain 0 local, 1 to 5 crossings
-    output reg          port_write = 1'b0,
-    output reg  [19:0]  port_addr = 20'd0,
-    output reg  [31:0]  port_wdata = 32'd0,
+    output wire         port_write,
+    output wire [19:0]  port_addr,
+    output wire [31:0]  port_wdata,
+    output reg          port_expired = 1'b0, // the access under way has run out of time
     input  wire [5:0]   port_answer,
     input  wire [11:0]  port_status,
     input  wire [191:0] port_rdata
@@ -25,9 +28,31 @@ module reg_master (
 
     localparam [1:0] ST_NO_REGISTER = 2'd2;
 
+    localparam integer LAST_CYCLE = TIMEOUT - 2;
+
+    // The engine holds the request until the answer, so the ports take it
+    // without a copy.
+    assign port_write = req_write;
+    assign port_addr  = req_addr[19:0];
+    assign port_wdata = req_wdata;
+
     reg [3:0] domain = 4'd0;
     reg       busy = 1'b0;
     reg       missing = 1'b0;
+
+    // TIMEOUT
+    // One timer serves every crossing, because only one access is under way.
+    // It starts with the port's valid pulse and expiry is registered one
+    // count ahead.
+    reg [11:0] timer = 12'd0;
+
+    always @(posedge clk) begin
+        if (port_valid != 6'd0)
+            timer <= 12'd0;
+        else
+            timer <= timer + 12'd1;
+        port_expired <= busy & (port_valid == 6'd0) & (timer == LAST_CYCLE[11:0] - 12'd1);
+    end
 
     integer index;
 
@@ -40,11 +65,8 @@ module reg_master (
             busy <= 1'b0;
         end else begin
             if (req_valid && !busy) begin
-                domain     <= req_addr[23:20];
-                port_write <= req_write;
-                port_addr  <= req_addr[19:0];
-                port_wdata <= req_wdata;
-                busy       <= 1'b1;
+                domain <= req_addr[23:20];
+                busy   <= 1'b1;
                 if (req_addr[23:20] <= 4'd5)
                     port_valid[req_addr[22:20]] <= 1'b1;
                 else

@@ -2,18 +2,17 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
-module reg_xing #(
-    parameter TIMEOUT = 4096
-) (
+module reg_xing (
     input  wire        src_clk,
     input  wire        src_rst,
     input  wire        req_valid,
+    input  wire        req_expired,      // from the master's shared timer
     input  wire        req_write,
     input  wire [19:0] req_addr,
     input  wire [31:0] req_wdata,
     output reg         ans_valid = 1'b0,
-    output reg  [1:0]  ans_status = 2'd0,
-    output reg  [31:0] ans_rdata = 32'd0,
+    output wire [1:0]  ans_status,
+    output wire [31:0] ans_rdata,
 
     input  wire        dst_clk,
     input  wire        dst_rst,
@@ -32,14 +31,12 @@ module reg_xing #(
                      S_READY = 2'd1,
                      S_WAIT  = 2'd2;
 
-    localparam integer LAST_CYCLE = TIMEOUT - 2;
-
     // The master holds the request until the answer, so it feeds the
-    // crossing without a copy.
-    wire        src_ready, src_done, src_hold;
+    // crossing without a copy. The answer is read from the crossing's own
+    // result register, which holds until the next access.
+    wire        src_ready, src_done, src_hold, src_valid;
     wire [33:0] src_result;
     wire [52:0] dst_data;
-    reg         src_valid = 1'b0;
 
     cdc_handshake #(.REQ_WIDTH(53), .ACK_WIDTH(34)) handshake (
         .src_clk(src_clk), .src_rst(src_rst),
@@ -58,20 +55,23 @@ module reg_xing #(
 
     // SOURCE SIDE
     reg  [1:0]  state = S_IDLE;
-    reg  [11:0] timer = 12'd0;
     reg         stale = 1'b0;      // an abandoned access still owns the crossing
-    reg         expired = 1'b0;
+    reg         timed_out = 1'b0;
+    wire        expired = req_expired & (state != S_IDLE);
 
-    // Expiry is registered one count ahead of the timer.
-    always @(posedge src_clk)
-        expired <= (state != S_IDLE) & (timer == LAST_CYCLE[11:0] - 12'd1);
+    assign ans_status = timed_out ? ST_TIMEOUT : src_result[33:32];
+    assign ans_rdata  = src_result[31:0];
+
+    // A waiting access is launched in the same cycle the crossing shows
+    // ready, so it reaches the destination as early as the handshake allows
+    // after a reset.
+    assign src_valid = (state == S_READY) & src_ready & ~expired;
 
     // Read data is left as it was on an error answer, because the engine
     // only keeps data of good words.
 
     always @(posedge src_clk) begin
         ans_valid <= 1'b0;
-        src_valid <= 1'b0;
 
         if (src_rst) begin
             state <= S_IDLE;
@@ -83,10 +83,9 @@ module reg_xing #(
             case (state)
                 S_IDLE:
                     if (req_valid) begin
-                        timer <= 12'd0;
                         if (stale) begin
-                            ans_valid  <= 1'b1;
-                            ans_status <= ST_TIMEOUT;
+                            ans_valid <= 1'b1;
+                            timed_out <= 1'b1;
                         end else begin
                             state <= S_READY;
                         end
@@ -95,30 +94,27 @@ module reg_xing #(
                 // A crossing in hold is waited for, so an access in the first
                 // cycles after a destination reset still goes through.
                 S_READY: begin
-                    timer <= timer + 12'd1;
                     if (expired) begin
-                        ans_valid  <= 1'b1;
-                        ans_status <= ST_TIMEOUT;
-                        state      <= S_IDLE;
-                    end else if (src_ready && !src_valid) begin
-                        src_valid <= 1'b1;
-                        state     <= S_WAIT;
+                        ans_valid <= 1'b1;
+                        timed_out <= 1'b1;
+                        state     <= S_IDLE;
+                    end else if (src_valid) begin
+                        state <= S_WAIT;
                     end
                 end
 
                 default: begin
-                    timer <= timer + 12'd1;
                     if (src_done) begin
-                        ans_valid  <= 1'b1;
-                        {ans_status, ans_rdata} <= src_result;
-                        state      <= S_IDLE;
+                        ans_valid <= 1'b1;
+                        timed_out <= 1'b0;
+                        state     <= S_IDLE;
                     end else if (src_hold || expired) begin
                         // A request cut by a reset is dropped unanswered and
                         // never retried, because a write may have landed.
-                        ans_valid  <= 1'b1;
-                        ans_status <= ST_TIMEOUT;
-                        stale      <= expired & ~src_hold;
-                        state      <= S_IDLE;
+                        ans_valid <= 1'b1;
+                        timed_out <= 1'b1;
+                        stale     <= expired & ~src_hold;
+                        state     <= S_IDLE;
                     end
                 end
             endcase

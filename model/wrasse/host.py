@@ -21,6 +21,9 @@ HOST_IP = bytes([192, 168, 1, 10])
 HOST_PORT = 0x5753
 
 # REGISTER MAP
+REG_SOFT_RESET = 0x000002
+REG_SOFT_RESET_PULSE = 0x000007
+REG_CHECKSUM_DROPS = 0x000014
 REG_CONTROL = 0x100000
 REG_LAMBDA = 0x100001
 REG_USER = 0x101000
@@ -49,15 +52,31 @@ def ethernet(destination, source, ethertype, payload):
     return frame + struct.pack("<I", crc32_bytes(frame))
 
 
-def ipv4_udp(source_ip, destination_ip, source_port, destination_port, data):
+CHECKSUMS = ("good", "zero", "bad")
+
+
+def ipv4_udp(source_ip, destination_ip, source_port, destination_port, data, checksum="good"):
+    """IPv4 packet with one UDP datagram.
+
+    checksum "good" gives the correct UDP checksum (never zero), "zero" the
+    field value 0 for none, and "bad" a nonzero value that fails the check."""
+    if checksum not in CHECKSUMS:
+        raise ValueError(f"checksum must be one of {CHECKSUMS}, not {checksum!r}")
     length = 8 + len(data)
     header = struct.pack("!BBHHHBBH4s4s", 0x45, 0, 20 + length, 0, 0x4000, 64, 17, 0,
                          source_ip, destination_ip)
     header = header[:10] + struct.pack("!H", 0xFFFF ^ ones_sum(header)) + header[12:]
     pseudo = source_ip + destination_ip + struct.pack("!BBH", 0, 17, length)
     udp = struct.pack("!HHHH", source_port, destination_port, length, 0) + data
-    checksum = 0xFFFF ^ ones_sum(pseudo + udp) or 0xFFFF
-    return header + udp[:6] + struct.pack("!H", checksum) + udp[8:]
+    good = 0xFFFF ^ ones_sum(pseudo + udp) or 0xFFFF
+    if checksum == "zero":
+        value = 0
+    elif checksum == "bad":
+        # Any change of the low byte is nonzero and no alias of the good value.
+        value = good ^ 0x00FF or 0x01FF
+    else:
+        value = good
+    return header + udp[:6] + struct.pack("!H", value) + udp[8:]
 
 
 def arp_request(target_ip=UNIT_IP, host_mac=HOST_MAC, host_ip=HOST_IP):
@@ -71,9 +90,10 @@ def request_data(sequence, opcode, address, count, words=()):
     return data + b"".join(struct.pack("!I", w & 0xFFFFFFFF) for w in words)
 
 
-def request(sequence, opcode, address, count, words=(), unit_mac=UNIT_MAC, unit_ip=UNIT_IP):
+def request(sequence, opcode, address, count, words=(), unit_mac=UNIT_MAC, unit_ip=UNIT_IP,
+            checksum="good"):
     data = request_data(sequence, opcode, address, count, words)
-    packet = ipv4_udp(HOST_IP, unit_ip, HOST_PORT, UNIT_PORT, data)
+    packet = ipv4_udp(HOST_IP, unit_ip, HOST_PORT, UNIT_PORT, data, checksum)
     return ethernet(unit_mac, HOST_MAC, ETHERTYPE_IPV4, packet)
 
 
@@ -83,6 +103,12 @@ def read_request(sequence, address, count, **options):
 
 def write_request(sequence, address, words, **options):
     return request(sequence, OP_WRITE, address, len(words), words, **options)
+
+
+def soft_reset_pulse(sequence, domains, **options):
+    """Write of 0x000007: each domain bit (0 clk_dp to 4 clk_tx) is held in
+    reset for 1,024 clk_eth cycles."""
+    return write_request(sequence, REG_SOFT_RESET_PULSE, [domains & 0x1F], **options)
 
 
 # RESPONSES

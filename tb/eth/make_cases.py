@@ -4,7 +4,11 @@
 import argparse
 import os
 import struct
+import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+from wrasse import host  # noqa: E402
 
 HOST_PORT = 0x5753
 MAGIC = 0x5753
@@ -22,6 +26,8 @@ T_END, T_BYTE, T_IDLE, T_ERROR_BYTE, T_WAIT, T_EVENT = range(6)
 # Events
 E_HOLD, E_RELEASE, E_STOP_CLOCK, E_START_CLOCK, E_RELEASE_ON_ACCESS = 1, 2, 3, 4, 5
 E_RESET_RX, E_RESET_ETH, E_EXPECT_SLOW, E_EXPECT_FAST = 6, 7, 8, 9
+E_EXPECT_PULSE, E_EXPECT_FIRST = 10, 11
+PULSE_CYCLES = 1024
 
 DOMAIN_NAMES = {1: "clk_dp", 2: "clk_upd", 3: "clk_rx_a", 4: "clk_rx_b", 5: "clk_tx"}
 LOCK_BITS = 0b1011    # PLL A, PLL B, link A low, link B, as driven by the testbench
@@ -81,13 +87,14 @@ class Port:
         self.mac = bytes.fromhex("020057525353")
         self.ip = bytes([192, 168, 1, 50])
         self.soft_reset = 0
+        self.pulse = 0
         self.phy_reset = 1
-        self.good = self.dropped = self.served = self.failed = 0
+        self.good = self.dropped = self.served = self.failed = self.checksum_drops = 0
         self.last = None
         self.mdio_command = 0
 
     def in_reset(self, domain):
-        return domain in self.held or bool(self.soft_reset >> (domain - 1) & 1)
+        return domain in self.held or bool((self.soft_reset | self.pulse) >> (domain - 1) & 1)
 
     def status_register(self):
         levels = 0
@@ -118,7 +125,9 @@ class Port:
             0x00: 0x57535253, 0x01: 0x00010000, 0x02: self.soft_reset,
             0x03: self.status_register(), 0x04: self.mdio_command,
             0x05: (int(self.mdio_busy) << 31) | self.mdio_result, 0x06: self.phy_reset,
+            0x07: self.pulse,
             0x10: self.good, 0x11: self.dropped, 0x12: self.served, 0x13: self.failed,
+            0x14: self.checksum_drops,
             0x20: int.from_bytes(self.mac[:2], "big"), 0x21: int.from_bytes(self.mac[2:], "big"),
             0x22: int.from_bytes(self.ip, "big"),
         }
@@ -140,6 +149,8 @@ class Port:
                 self.phy_registers[phy_register] = value & 0xFFFF
         elif offset == 0x06:
             self.phy_reset = value & 1
+        elif offset == 0x07:
+            self.pulse |= value & 0x1F
         elif offset == 0x10:
             self.good = 0
         elif offset == 0x11:
@@ -148,6 +159,8 @@ class Port:
             self.served = 0
         elif offset == 0x13:
             self.failed = 0
+        elif offset == 0x14:
+            self.checksum_drops = 0
         elif offset == 0x20:
             self.mac = (value & 0xFFFF).to_bytes(2, "big") + self.mac[2:]
         elif offset == 0x21:
@@ -217,16 +230,18 @@ class Cases:
     # FRAMES
     def udp_frame(self, payload, source_port=0x4000, destination_port=HOST_PORT,
                   destination_ip=None, destination_mac=None, ip_checksum=None,
-                  flags=0x4000, protocol=17):
+                  flags=0x4000, protocol=17, checksum="good", junk=True):
         destination_ip = destination_ip or self.port.ip
         destination_mac = destination_mac or self.port.mac
-        udp_length = 8 + len(payload)
-        pseudo = HOST_IP + destination_ip + struct.pack("!BBH", 0, 17, udp_length)
-        udp = struct.pack("!HHHH", source_port, destination_port, udp_length, 0) + payload
-        udp_checksum = 0xFFFF ^ ones_sum(pseudo + udp) or 0xFFFF
-        udp = udp[:6] + struct.pack("!H", udp_checksum) + udp[8:]
+        packet = host.ipv4_udp(HOST_IP, destination_ip, source_port, destination_port, payload,
+                               checksum)
+        udp = packet[20:]
+        assert (struct.unpack("!H", udp[6:8])[0] != 0) == (checksum != "zero")
         header = ip_header(HOST_IP, destination_ip, len(udp), ip_checksum, flags, protocol)
-        return ethernet(destination_mac, HOST_MAC, 0x0800, header + udp)
+        frame = ethernet(destination_mac, HOST_MAC, 0x0800, header + udp, pad=False)
+        # Padding beyond the IPv4 length is junk the checksum must skip.
+        padding = max(0, 60 - len(frame))
+        return frame + (bytes(range(0xA0, 0xA0 + padding)) if junk else bytes(padding))
 
     @staticmethod
     def response_frame(mac, ip, source_port, seq, opcode, count, status, address, words):
@@ -238,13 +253,15 @@ class Cases:
 
     # HOST REQUESTS
     def request(self, note, seq, opcode, count, address, data=(), magic=MAGIC,
-                source_port=0x4000, payload=None, wait=True):
+                source_port=0x4000, payload=None, wait=True, checksum="good"):
         if payload is None:
             payload = struct.pack("!HHBBHI", magic, seq, opcode, count, 0, address)
             payload += b"".join(struct.pack("!I", w) for w in data)
         # The response leaves from the address the request was sent to.
         mac, ip = self.port.mac, self.port.ip
-        self.send(self.udp_frame(payload, source_port))
+        # The response to a datagram under 12 bytes echoes the padding as
+        # its opcode and address, so that padding is zero here.
+        self.send(self.udp_frame(payload, source_port, checksum=checksum, junk=len(payload) >= 12))
         self.count_frame(True)
         response = self.serve(payload, address)
         self.expect(self.response_frame(mac, ip, source_port, *response), note)
@@ -316,6 +333,13 @@ class Cases:
         self.send(frame, **options)
         self.count_frame(good)
 
+    def dropped_request(self, seq, opcode, count, address, data=()):
+        """A request with a corrupted UDP checksum, dropped and counted."""
+        payload = struct.pack("!HHBBHI", MAGIC, seq, opcode, count, 0, address)
+        payload += b"".join(struct.pack("!I", w) for w in data)
+        self.silent(self.udp_frame(payload, checksum="bad"))
+        self.port.checksum_drops += 1
+
 
 def read_payload(seq, address, count=1, opcode=1):
     return struct.pack("!HHBBHI", MAGIC, seq, opcode, count, 0, address)
@@ -364,8 +388,24 @@ def build():
     c.read("retried write applied once", 41, 0x200005)
     c.read("replay of a read", 41, 0x200005)
 
+    # UDP CHECKSUM
+    # Every request above carries a correct nonzero checksum, and short
+    # frames carry nonzero padding that the sum must leave out.
+    c.read("good nonzero checksum answered", 42, 0x000001)
+    c.read("zero checksum answered", 43, 0x000001, checksum="zero")
+    c.request("odd length, good checksum", 44, 1, 1, 0x000000, payload=read_payload(44, 0) + b"\x5a")
+    c.dropped_request(45, 2, 1, 0x100020, [0xBAD0BAD0])
+    c.read("write with a bad checksum not applied", 46, 0x100020)
+    c.dropped_request(47, 2, 1, 0x100021, [0xBAD1BAD1])
+    c.write("retry of the dropped write executed", 47, 0x100021, [0x600D0001])
+    c.write("second retry answered from the store", 47, 0x100021, [0x600D0002])
+    c.read("retried write applied once", 48, 0x100021)
+    c.dropped_request(49, 1, 1, 0x000000)
+    c.read("replay still of the last served request", 48, 0x100021)
+    c.read("requests dropped for a bad checksum", 49, 0x000014)
+
     # STATUS CODES
-    c.read("unmapped global address", 50, 0x000007)
+    c.read("unmapped global address", 50, 0x000008)
     c.read("burst into unmapped space, clk_dp", 51, 0x1000FE, 4)
     c.read("domain without registers", 52, 0x700000)
     c.write("write to unmapped clk_tx offset", 53, 0x500200, [1, 2])
@@ -408,6 +448,37 @@ def build():
                 domain << 20 | 0x21, [0x5000 + domain])
         c.read("read back after %s reset" % DOMAIN_NAMES[domain], 110 + domain,
                domain << 20 | 0x21)
+
+    # TIMED SOFT RESET
+    # Requests are queued back to back so that all of them fall inside the
+    # 1,024-cycle pulse.
+    c.event(E_EXPECT_PULSE, 2)
+    c.write("soft reset pulse of clk_upd", 180, 0x000007, [0b00010], wait=False)
+    c.read("pulse running", 181, 0x000007, wait=False)
+    c.write("writing 0 has no effect", 182, 0x000007, [0], wait=False)
+    c.read("pulse still running, domain in reset", 183, 0x000002, 2, wait=False)
+    c.wait()
+    c.idle(PULSE_CYCLES + 200)
+    port.pulse = 0
+    c.read("pulse ended", 184, 0x000007)
+    c.read("domain out of reset", 185, 0x000002, 2)
+
+    for domain in range(1, 6):
+        for step, write in enumerate((False, True)):
+            seq = 190 + 3 * domain + step
+            c.event(E_EXPECT_PULSE, domain)
+            c.write("pulse before a %s of %s" % ("write" if write else "read", DOMAIN_NAMES[domain]),
+                    seq, 0x000007, [1 << (domain - 1)])
+            port.pulse = 0
+            c.event(E_EXPECT_FIRST, domain)
+            if write:
+                c.write("write waits out the %s pulse" % DOMAIN_NAMES[domain], seq + 100,
+                        domain << 20 | 0x31, [0x7000 + domain])
+            else:
+                c.read("read waits out the %s pulse" % DOMAIN_NAMES[domain], seq + 100,
+                       domain << 20 | 0x30)
+        c.read("read back after the %s pulse" % DOMAIN_NAMES[domain], 190 + 3 * domain + 2,
+               domain << 20 | 0x31)
 
     # DOMAIN WITHOUT ITS CLOCK
     c.event(E_STOP_CLOCK, 5)

@@ -46,29 +46,59 @@ iverilog -g2005 -Irtl -Itb/eth -s tb_eth_port -o "$out/tb_eth_port.vvp" $bench $
 (cd tests/cases/eth && vvp -n "$out/tb_eth_port.vvp") > "$out/icarus.log" 2>&1 || true
 check icarus "$out/icarus.log"
 
-# PLANTED FAULT
-# Replay is switched off in a copy of the engine, so the retried write runs
-# twice. The bench must fail on it.
-planted="$out/planted"
-rm -rf "$planted"
-mkdir -p "$planted"
-cp rtl/*.v "$planted/"
-sed -i 's/wire        replay_now = last_valid & (req_seq == last_seq);/wire        replay_now = 1'"'"'b0;/' \
-    "$planted/eth_host.v"
-if cmp -s rtl/eth_host.v "$planted/eth_host.v"; then
-    echo "planted fault: pattern not found in rtl/eth_host.v"
-    status=1
-else
+# PLANTED FAULTS
+# Each fault is planted in a copy of the RTL by sed, and the bench must fail
+# on it.
+plant() {
+    local name=$1 file=$2
+    shift 2
+    local planted="$out/planted-$name"
+    rm -rf "$planted"
+    mkdir -p "$planted"
+    cp rtl/*.v "$planted/"
+    sed -i "$@" "$planted/$file"
+    if cmp -s "rtl/$file" "$planted/$file"; then
+        echo "planted fault ($name): pattern not found in rtl/$file"
+        status=1
+        return
+    fi
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I"$planted" -Itb/eth \
-        --top-module tb_eth_port -Mdir "$out/planted-obj" -o tb_eth_port $bench \
-        "$planted"/eth_*.v "$planted"/reg_*.v "$planted"/cdc_*.v > "$out/planted-build.log" 2>&1
-    (cd tests/cases/eth && "$out/planted-obj/tb_eth_port") > "$out/planted.log" 2>&1 || true
-    if grep -qE '^eth_port: [0-9]+ passed, [1-9][0-9]* failed$' "$out/planted.log"; then
-        echo "planted fault (no replay): caught, $(grep '^eth_port:' "$out/planted.log")"
+        --top-module tb_eth_port -Mdir "$planted/obj" -o tb_eth_port $bench \
+        "$planted"/eth_*.v "$planted"/reg_*.v "$planted"/cdc_*.v > "$planted/build.log" 2>&1
+    (cd tests/cases/eth && "$planted/obj/tb_eth_port") > "$planted/run.log" 2>&1 || true
+    if grep -qE '^eth_port: [0-9]+ passed, [1-9][0-9]* failed$' "$planted/run.log"; then
+        echo "planted fault ($name): caught, $(grep '^eth_port:' "$planted/run.log")"
     else
-        echo "planted fault (no replay): NOT caught, see $out/planted.log"
+        echo "planted fault ($name): NOT caught, see $planted/run.log"
         status=1
     fi
-fi
+}
+
+q="'"
+
+# Replay switched off, so the retried write runs twice
+plant no-replay eth_host.v \
+    "s/wire        replay_now = last_valid \& (req_seq == last_seq);/wire        replay_now = 1${q}b0;/"
+
+# UDP checksum ignored, so a corrupted request is served
+plant no-checksum eth_rx_parse.v \
+    "s/wire        for_us_udp = to_host_port \& udp_ok;/wire        for_us_udp = to_host_port;/"
+
+# A zero checksum field checked like any other
+plant zero-checked eth_rx_parse.v \
+    "s/udp_ok      <= udp_none | (udp_total == 17${q}h0FFFF);/udp_ok      <= (udp_total == 17${q}h0FFFF);/"
+
+# Ethernet padding summed with the datagram
+plant padding-summed eth_rx_parse.v \
+    "s/if (field\[F_UDP_SUM\] || (field\[F_UDP_BODY\] \&\& !udp_left\[16\]))/if (field[F_UDP_SUM] || field[F_UDP_BODY])/"
+
+# Launch registered, one cycle after the crossing is ready
+plant late-launch reg_xing.v \
+    -e "s/wire        src_ready, src_done, src_hold, src_valid;/wire        src_ready, src_done, src_hold; reg src_valid = 1${q}b0;/" \
+    -e "s/assign src_valid = (state == S_READY) \& src_ready \& ~expired;/always @(posedge src_clk) src_valid <= (state == S_READY) \& src_ready \& ~expired \& ~src_valid;/"
+
+# Soft reset pulse one cycle short
+plant short-pulse eth_regs.v \
+    "s/pulse_timer\[domain\] <= 11${q}d0;/pulse_timer[domain] <= 11${q}d1;/"
 
 exit $status

@@ -12,7 +12,11 @@ module tb_eth_port;
 
     localparam [7:0] E_HOLD = 8'd1, E_RELEASE = 8'd2, E_STOP_CLOCK = 8'd3,
                      E_START_CLOCK = 8'd4, E_RELEASE_ON_ACCESS = 8'd5, E_RESET_RX = 8'd6,
-                     E_RESET_ETH = 8'd7, E_EXPECT_SLOW = 8'd8, E_EXPECT_FAST = 8'd9;
+                     E_RESET_ETH = 8'd7, E_EXPECT_SLOW = 8'd8, E_EXPECT_FAST = 8'd9,
+                     E_EXPECT_PULSE = 8'd10, E_EXPECT_FIRST = 8'd11;
+
+    localparam PULSE_CYCLES = 1024;
+    localparam SYNC_EDGES = 3;         // request toggle to dst_valid, in destination edges
 
     // CLOCKS
     // The receive clock runs 250 ppm slow of clk_eth, so the FIFO sees drift.
@@ -298,6 +302,118 @@ module tb_eth_port;
         end
     end
 
+    // PULSE LENGTH
+    // A pulse armed by the stimulus must hold its soft reset output for
+    // exactly PULSE_CYCLES clk_eth cycles.
+    reg [5:1] pulse_armed = 5'd0;
+    integer   pulse_length [1:5];
+
+    initial
+        for (domain = 1; domain <= 5; domain = domain + 1)
+            pulse_length[domain] = 0;
+
+    always @(posedge clk_eth) begin
+        for (domain = 1; domain <= 5; domain = domain + 1) begin
+            if (soft_reset[domain - 1]) begin
+                pulse_length[domain] = pulse_length[domain] + 1;
+            end else begin
+                if (pulse_armed[domain] && pulse_length[domain] != 0) begin
+                    if (pulse_length[domain] == PULSE_CYCLES) begin
+                        passed = passed + 1;
+                    end else begin
+                        failed = failed + 1;
+                        $display("%t ERROR domain %0d: soft reset pulse of %0d cycles", $time,
+                                 domain, pulse_length[domain]);
+                    end
+                    pulse_armed[domain] = 1'b0;
+                end
+                pulse_length[domain] = 0;
+            end
+        end
+    end
+
+    // FIRST CYCLE AT THE CROSSING
+    // Every crossing must launch a waiting access in the first clk_eth cycle
+    // in which the handshake is ready. For an armed domain, the next access
+    // must also have waited out a reset at the crossing and must reach the
+    // destination bus on the third destination edge after the launch, the
+    // depth of the request synchronizer and the dst_valid register.
+    wire [5:1] xing_waiting = {dut.xing_tx.state == 2'd1, dut.xing_rx_b.state == 2'd1,
+                               dut.xing_rx_a.state == 2'd1, dut.xing_upd.state == 2'd1,
+                               dut.xing_dp.state == 2'd1};
+    wire [5:1] xing_ready = {dut.xing_tx.src_ready & ~dut.xing_tx.expired,
+                             dut.xing_rx_b.src_ready & ~dut.xing_rx_b.expired,
+                             dut.xing_rx_a.src_ready & ~dut.xing_rx_a.expired,
+                             dut.xing_upd.src_ready & ~dut.xing_upd.expired,
+                             dut.xing_dp.src_ready & ~dut.xing_dp.expired};
+    wire [5:1] xing_launch = {dut.xing_tx.src_valid, dut.xing_rx_b.src_valid,
+                              dut.xing_rx_a.src_valid, dut.xing_upd.src_valid,
+                              dut.xing_dp.src_valid};
+    wire [5:1] xing_hold = {dut.xing_tx.src_hold, dut.xing_rx_b.src_hold, dut.xing_rx_a.src_hold,
+                            dut.xing_upd.src_hold, dut.xing_dp.src_hold};
+    wire [5:1] domain_clock = {clk_tx, clk_rx_b, clk_rx_a, clk_upd, clk_dp};
+
+    reg [5:1] first_armed = 5'd0;
+    reg [5:1] first_held = 5'd0;
+    reg [5:1] first_launched = 5'd0;
+    integer   first_wait [1:5];
+    integer   first_edges [1:5];
+    realtime  first_launch [1:5];
+    integer   lost_cycles = 0;
+
+    always @(posedge clk_eth) begin
+        for (domain = 1; domain <= 5; domain = domain + 1) begin
+            if (xing_waiting[domain] && xing_ready[domain] && !xing_launch[domain]) begin
+                if (lost_cycles < 4)
+                    $display("%t ERROR domain %0d: crossing ready, access not launched", $time,
+                             domain);
+                lost_cycles = lost_cycles + 1;
+            end
+            if (first_armed[domain] && xing_waiting[domain]) begin
+                first_wait[domain] = first_wait[domain] + 1;
+                if (xing_hold[domain])
+                    first_held[domain] = 1'b1;
+                if (xing_launch[domain]) begin
+                    first_launched[domain] = 1'b1;
+                    first_edges[domain] = 0;
+                    first_launch[domain] = $realtime;
+                end
+            end
+        end
+    end
+
+    task first_edge;
+        input integer domain;
+        begin
+            // An edge at the launch instant still sees the old toggle.
+            if (first_armed[domain] && first_launched[domain] &&
+                $realtime > first_launch[domain]) begin
+                if (domain_valid[domain]) begin
+                    if (first_held[domain] && first_edges[domain] == SYNC_EDGES) begin
+                        passed = passed + 1;
+                        $display("%t domain %0d: access waited %0d cycles, reached the bus %0d edges after launch, %0.1f ns after reset ended",
+                                 $time, domain, first_wait[domain], first_edges[domain],
+                                 $realtime - reset_end[domain]);
+                    end else begin
+                        failed = failed + 1;
+                        $display("%t ERROR domain %0d: access %0s, reached the bus %0d edges after launch",
+                                 $time, domain, first_held[domain] ? "waited" : "did not wait",
+                                 first_edges[domain]);
+                    end
+                    first_armed[domain] = 1'b0;
+                    first_launched[domain] = 1'b0;
+                end
+                first_edges[domain] = first_edges[domain] + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk_dp)   first_edge(1);
+    always @(posedge clk_upd)  first_edge(2);
+    always @(posedge clk_rx_a) first_edge(3);
+    always @(posedge clk_rx_b) first_edge(4);
+    always @(posedge clk_tx)   first_edge(5);
+
     // STIMULUS PLAYER
     reg [5:1] release_armed = 5'd0;
     reg [19:0] item;
@@ -329,6 +445,13 @@ module tb_eth_port;
                 E_RESET_ETH:         eth_reset_cycles = 4;
                 E_EXPECT_SLOW:       expect_slow = 1'b1;
                 E_EXPECT_FAST:       expect_fast = 1'b1;
+                E_EXPECT_PULSE:      pulse_armed[argument[2:0]] = 1'b1;
+                E_EXPECT_FIRST: begin
+                    first_armed[argument[2:0]] = 1'b1;
+                    first_held[argument[2:0]] = 1'b0;
+                    first_launched[argument[2:0]] = 1'b0;
+                    first_wait[argument[2:0]] = 0;
+                end
                 default: begin
                     $display("ERROR unknown event %h", argument);
                     failed = failed + 1;
@@ -391,6 +514,17 @@ module tb_eth_port;
         if (responses != frames_expected) begin
             $display("ERROR %0d response frames, expected %0d", responses, frames_expected);
             failed = failed + 1;
+        end
+        if (first_armed != 5'd0 || pulse_armed != 5'd0) begin
+            $display("ERROR armed checks never ran: first access %b, pulse %b", first_armed,
+                     pulse_armed);
+            failed = failed + 1;
+        end
+        if (lost_cycles != 0) begin
+            $display("ERROR %0d cycles with a ready crossing and a waiting access", lost_cycles);
+            failed = failed + 1;
+        end else begin
+            passed = passed + 1;
         end
         if (unknown != 0) begin
             $display("ERROR %0d cycles with an unknown control output", unknown);
