@@ -66,8 +66,12 @@ module eth_host (
     reg [2:0] state = S_IDLE;
 
     // MEMORIES
-    reg [31:0] request_words [0:127];
-    reg [31:0] response_words [0:127];
+    // The parser never writes a request word while the engine reads, and
+    // the engine never writes a response word while it is sent, so both
+    // memories are marked free of read-write collisions. Otherwise the
+    // collision logic costs about 70 flip-flops each.
+    (* no_rw_check *) reg [31:0] request_words [0:127];
+    (* no_rw_check *) reg [31:0] response_words [0:127];
     reg [31:0] request_q = 32'd0;
     reg [7:0]  index = 8'd0;
 

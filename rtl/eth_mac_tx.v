@@ -47,7 +47,6 @@ module eth_mac_tx (
         if (rst) begin
             state       <= S_IDLE;
             tx_en       <= 1'b0;
-            tx_data     <= 8'd0;
             fetch_index <= 11'd0;
         end else begin
             case (state)

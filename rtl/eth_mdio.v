@@ -26,7 +26,7 @@ module eth_mdio #(
 
     cdc_sync sync_mdio (.clk(clk), .d(mdio_i), .q(mdio_in));
 
-    reg [63:0] frame = 64'd0;
+    reg [31:0] frame = 32'd0;         // after the preamble
     reg [5:0]  bit_count = 6'd0;
     reg [5:0]  phase = 6'd0;
     reg        reading = 1'b0;
@@ -41,8 +41,8 @@ module eth_mdio #(
             mdc     <= 1'b0;
             mdio_oe <= 1'b0;
             if (start) begin
-                // Preamble, start, opcode, addresses, turnaround, data
-                frame     <= {32'hFFFFFFFF, 2'b01, read ? 2'b10 : 2'b01, phy_address, register_address,
+                // Start, opcode, addresses, turnaround, data
+                frame     <= {2'b01, read ? 2'b10 : 2'b01, phy_address, register_address,
                               2'b10, read ? 16'd0 : wdata};
                 reading   <= read;
                 busy      <= 1'b1;
@@ -52,12 +52,13 @@ module eth_mdio #(
         end else begin
             phase <= phase + 6'd1;
 
-            // Drive on the falling edge
+            // Drive on the falling edge, 32 preamble ones first
             if (phase == 6'd0) begin
                 mdc     <= 1'b0;
-                mdio_o  <= frame[63];
+                mdio_o  <= ~bit_count[5] | frame[31];
                 mdio_oe <= ~reading | (bit_count < 6'd46);
-                frame   <= {frame[62:0], 1'b0};
+                if (bit_count[5])
+                    frame <= {frame[30:0], 1'b0};
             end
 
             // The synchronizer delays mdio_i by two cycles, so this samples

@@ -31,14 +31,14 @@ module eth_tx_frame (
 
     // LENGTHS AND IP CHECKSUM
     // Inputs hold still for the whole frame, and the header checksum is
-    // needed about 30 cycles after start, so the sum runs over five stages.
+    // needed about 30 cycles after start. One adder therefore walks the
+    // header words in an endless round of eight cycles, and the checksum
+    // has settled at most 18 cycles after the response fields change.
     reg [15:0] ip_length = 16'd0;
     reg [15:0] udp_length = 16'd0;
-    reg [16:0] sum_a = 17'd0;
-    reg [16:0] sum_b = 17'd0;
-    reg [16:0] sum_c = 17'd0;
-    reg [18:0] sum_d = 19'd0;
-    reg [16:0] sum_e = 17'd0;
+    reg [2:0]  step = 3'd0;
+    reg [15:0] term = 16'd0;
+    reg [16:0] sum = 17'd0;
     reg [15:0] ip_checksum = 16'd0;
 
     always @(posedge clk) begin
@@ -46,13 +46,26 @@ module eth_tx_frame (
         udp_length  <= {6'd0, resp_words, 2'd0} + 16'd20;
         length      <= arp ? 11'd42 : {1'b0, resp_words, 2'd0} + 11'd54;
 
-        // 0x4500 + 0x4000 (DF) + 0x4011 (TTL 64, UDP)
-        sum_a       <= {1'b0, ip_length} + 17'h0C511;
-        sum_b       <= {1'b0, src_ip[31:16]} + {1'b0, src_ip[15:0]};
-        sum_c       <= {1'b0, dst_ip[31:16]} + {1'b0, dst_ip[15:0]};
-        sum_d       <= {2'd0, sum_a} + {2'd0, sum_b} + {2'd0, sum_c};
-        sum_e       <= {1'b0, sum_d[15:0]} + {14'd0, sum_d[18:16]};
-        ip_checksum <= ~(sum_e[15:0] + {15'd0, sum_e[16]});
+        // 0x4500 + 0x4000 (DF) + 0x4011 (TTL 64, UDP) = 0xC511
+        step <= step + 3'd1;
+        case (step)
+            3'd0:    term <= ip_length;
+            3'd1:    term <= 16'hC511;
+            3'd2:    term <= src_ip[31:16];
+            3'd3:    term <= src_ip[15:0];
+            3'd4:    term <= dst_ip[31:16];
+            3'd5:    term <= dst_ip[15:0];
+            default: term <= 16'd0;
+        endcase
+
+        // The carry is folded back one step later, and term 0 enters in
+        // step 1, after the finished sum has been taken.
+        if (step == 3'd1) begin
+            sum         <= {1'b0, term};
+            ip_checksum <= ~(sum[15:0] + {15'd0, sum[16]});
+        end else begin
+            sum <= {1'b0, sum[15:0]} + {1'b0, term} + {16'd0, sum[16]};
+        end
     end
 
     // HEADER BYTES
@@ -177,8 +190,7 @@ module eth_tx_frame (
     // register. Read data starts at byte 54, so the memory is addressed by
     // index - 54.
     wire [8:0]  data_offset = fetch_index[8:0] - 9'd54;
-    reg  [7:0]  udp_group [0:7];
-    reg  [7:0]  arp_group [0:7];
+    reg  [7:0]  group_byte [0:7];
     reg  [2:0]  group_q = 3'd0;
     reg         in_header = 1'b0;
     reg  [7:0]  header_byte = 8'h00;
@@ -191,10 +203,9 @@ module eth_tx_frame (
     assign resp_index = data_offset[8:2];
 
     always @(posedge clk) begin
-        for (group = 0; group < 8; group = group + 1) begin
-            udp_group[group] <= udp_byte[{group[2:0], fetch_index[2:0]}];
-            arp_group[group] <= arp_byte[{group[2:0], fetch_index[2:0]}];
-        end
+        for (group = 0; group < 8; group = group + 1)
+            group_byte[group] <= arp ? arp_byte[{group[2:0], fetch_index[2:0]}]
+                                     : udp_byte[{group[2:0], fetch_index[2:0]}];
         group_q  <= fetch_index[5:3];
         in_header <= (fetch_index[10:6] == 5'd0);
         data_q   <= ~arp & (fetch_index >= 11'd54);
@@ -203,7 +214,7 @@ module eth_tx_frame (
         if (!in_header)
             header_byte <= 8'h00;
         else
-            header_byte <= arp ? arp_group[group_q] : udp_group[group_q];
+            header_byte <= group_byte[group_q];
         data_qq <= data_q;
         lane_qq <= lane_q;
         word_q  <= resp_data;

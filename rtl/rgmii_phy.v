@@ -45,12 +45,11 @@ module rgmii_phy (
         .D(rgmii_rx_ctl), .SCLK(clk_rgmii_rx), .RST(1'b0), .Q0(ctl_rise), .Q1(ctl_fall));
 
     always @(posedge clk_rgmii_rx) begin
+        rx_data <= {rxd_fall, rxd_rise};
         if (rst_rgmii_rx) begin
-            rx_data <= 8'd0;
             rx_dv <= 1'b0;
             rx_er <= 1'b0;
         end else begin
-            rx_data <= {rxd_fall, rxd_rise};
             rx_dv <= ctl_rise;
             rx_er <= ctl_rise ^ ctl_fall;
         end
@@ -64,12 +63,11 @@ module rgmii_phy (
     reg       tx_er_q = 1'b0;
 
     always @(posedge clk_eth) begin
+        tx_data_q <= tx_data;
         if (rst_eth) begin
-            tx_data_q <= 8'd0;
             tx_en_q <= 1'b0;
             tx_er_q <= 1'b0;
         end else begin
-            tx_data_q <= tx_data;
             tx_en_q <= tx_en;
             tx_er_q <= tx_er;
         end
