@@ -83,6 +83,36 @@ module eth_rx_parse (
     // Request buffer words start at frame byte 54, so word i ends at 57 + 4i.
     wire [10:0] word_offset = offset - 11'd57;
 
+    reg  [7:0]  mac_byte, arp_byte, ip_byte;
+
+    always @(*) begin
+        case (m[2:0])
+            3'd0:    mac_byte = local_mac[47:40];
+            3'd1:    mac_byte = local_mac[39:32];
+            3'd2:    mac_byte = local_mac[31:24];
+            3'd3:    mac_byte = local_mac[23:16];
+            3'd4:    mac_byte = local_mac[15:8];
+            default: mac_byte = local_mac[7:0];
+        endcase
+
+        // 08 00 06 04 00 01 at offsets 16 to 21, then 00 01 at 14 and 15
+        case (m[2:0])
+            3'd0:    arp_byte = 8'h08;
+            3'd2:    arp_byte = 8'h06;
+            3'd3:    arp_byte = 8'h04;
+            3'd5,
+            3'd7:    arp_byte = 8'h01;
+            default: arp_byte = 8'h00;
+        endcase
+
+        case (m[1:0])
+            2'd2:    ip_byte = local_ip[31:24];
+            2'd3:    ip_byte = local_ip[23:16];
+            2'd0:    ip_byte = local_ip[15:8];
+            default: ip_byte = local_ip[7:0];
+        endcase
+    end
+
     reg  [FIELDS-1:0] field = {FIELDS{1'b0}};
     reg         high = 1'b0;
     reg  [7:0]  expected = 8'd0;
@@ -150,32 +180,15 @@ module eth_rx_parse (
                 field[F_UDP_LOAD]      <= head & (m == 6'd40);
                 high                   <= ~offset[0];
 
-                // Local MAC at 0 to 5, ARP constants at 14 to 21, local IP
-                // at 30 to 33 (destination) and 38 to 41 (ARP target). Other
-                // offsets are never compared, and a default other than a
-                // constant keeps a set-reset off this register.
-                case (m)
-                    6'd0:    expected <= local_mac[47:40];
-                    6'd1:    expected <= local_mac[39:32];
-                    6'd2:    expected <= local_mac[31:24];
-                    6'd3:    expected <= local_mac[23:16];
-                    6'd4:    expected <= local_mac[15:8];
-                    6'd5:    expected <= local_mac[7:0];
-                    6'd14,
-                    6'd17,
-                    6'd20:   expected <= 8'h00;
-                    6'd15:   expected <= 8'h01;
-                    6'd16:   expected <= 8'h08;
-                    6'd18:   expected <= 8'h06;
-                    6'd19:   expected <= 8'h04;
-                    6'd21:   expected <= 8'h01;
-                    6'd30,
-                    6'd38:   expected <= local_ip[31:24];
-                    6'd31,
-                    6'd39:   expected <= local_ip[23:16];
-                    6'd32,
-                    6'd40:   expected <= local_ip[15:8];
-                    default: expected <= local_ip[7:0];
+                // Only offsets 0 to 5 (local MAC), 14 to 21 (ARP constants),
+                // 30 to 33 and 38 to 41 (local IP) are compared, so the byte
+                // is picked by m[5:3] and a short index to keep the mux
+                // shallow.
+                case (m[5:3])
+                    3'd0:    expected <= mac_byte;
+                    3'd1,
+                    3'd2:    expected <= arp_byte;
+                    default: expected <= ip_byte;
                 endcase
 
                 word_last  <= (word_offset[10:9] == 2'd0) & (word_offset[1:0] == 2'd0);
