@@ -209,6 +209,15 @@ return status 0.
 Global registers (clk_eth)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+A domain is held in reset while its bit in 0x000002 is set or its pulse
+from 0x000007 runs, besides the clock and lock sources of clocks.rst. A
+write of 1 to a pulse bit that is already running starts its 1,024 cycles
+again. A clk_eth reset clears 0x000002 and ends every pulse. An access to a
+domain while its pulse runs waits at the crossing. The crossing launches it
+in the first clk_eth cycle after it leaves hold, and the domain's register
+port sees it on the third edge of its own clock after that launch (two
+synchronizer stages and the valid register).
+
 =========  ====  =============================================================
 Address    Mode  Content
 =========  ====  =============================================================
@@ -225,10 +234,15 @@ Address    Mode  Content
 0x000005   RO    MDIO result: bit 31 busy, 15:0 read data
 0x000006   RW    bit 0 PHY reset, reads 1 while phy_reset_n is low. Set at
                  reset and by writing 1, cleared 16.8 ms later.
+0x000007   RW    soft reset pulse, bit order as 0x000002. Writing 1 to a bit
+                 holds that domain in reset for 1,024 clk_eth cycles
+                 (8.19 us), writing 0 has no effect. A bit reads 1 while its
+                 pulse runs. Reset value 0.
 0x000010   RO    frames with good FCS and length 64 to 1,522
 0x000011   RO    frames dropped for FCS, rx_er, length or overflow
 0x000012   RO    response datagrams sent, replays included
 0x000013   RO    responses with a nonzero status
+0x000014   RO    requests dropped for a bad UDP checksum
 0x000020   RW    local MAC address bits 47:32 (reset 0x0200)
 0x000021   RW    local MAC address bits 31:0 (reset 0x57525353)
 0x000022   RW    local IPv4 address (reset 192.168.1.50)
@@ -367,9 +381,19 @@ count done before it and that word's status. A request is bad (status 1,
 count 0) when its magic is wrong, its opcode is not 1 or 2, its count is 0 or
 above 128, or its length is not 12 bytes for a read or 12 + 4N for a write.
 Bytes 6 and 7 and address bits 31:24 are ignored. A response leaves from the
-MAC and IPv4 address the request was sent to. The UDP checksum of a request
-is not checked, and responses carry a zero checksum. The port serves one request at
-a time in arrival order. A request whose sequence number equals the last one
+MAC and IPv4 address the request was sent to, and responses carry a zero UDP
+checksum.
+
+A request whose UDP checksum field is nonzero is checked. The ones'-complement
+sum over the pseudo-header (source and destination IPv4 address, a zero byte,
+protocol 17 and the UDP length), the UDP header with its checksum field and
+the UDP data, padded with a zero byte to an even length, must be 0xFFFF.
+Ethernet padding after the IPv4 total length is not part of the sum. A
+request that fails is dropped without a response and counted at 0x000014. It
+is not stored, so it never makes a later request a replay. A checksum field of
+zero means that the host sent none, and the request is served.
+
+The port serves one request at a time in arrival order. A request whose sequence number equals the last one
 served is not executed again, and the stored response is sent to the source
 of the retry instead, so a retried write is applied once. A datagram with a
 wrong magic or under 12 bytes is not stored, so it never makes a later
