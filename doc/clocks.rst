@@ -4,9 +4,9 @@ Clocks and resets
 Two PLLs on the 25 MHz board reference make every internal clock, and the
 two incoming links bring their own. PLL A gives the 125 MHz datapath and
 Ethernet clocks, PLL B the 240 MHz transmit edge clock and the 90 MHz update
-clock. Each clock domain has its own reset, asserted and released in its own
-clock, and ``rtl/clock_reset.v`` holds the PLLs, the clock supervision and
-the reset tree. The I/O units and ``clock_reset`` are wrapped in
+clock. Each clock domain has its own reset, released in its own clock, and
+``rtl/clock_reset.v`` holds the PLLs, the clock supervision and the reset
+tree. The I/O units and ``clock_reset`` are wrapped in
 ``rtl/wrasse_io.v``.
 
 Clocks
@@ -145,10 +145,10 @@ In the loopback testbench link A's clock was removed for 3 us. The loss was
 seen 0.52 us later, and clk_rx_a left reset 2.65 us after the clock
 returned, against the 100 us relock limit of the requirements.
 
-A reset asserts only on clock edges, so after a clock returns its domain runs
-two cycles on its old state before the reset arrives. Nothing the link logic
-writes in those cycles may be kept. The crossing it writes into is reset as a
-unit right after.
+The reset of a supervised domain is already asserted when its clock
+returns, because its synchronizer is set without a clock (see below). The
+first edge of the returning clock therefore sees reset, and the domain writes
+nothing on its old state.
 
 Clock crossings
 ---------------
@@ -178,8 +178,35 @@ drives only the TXC register, whose data inputs are constant.
 Reset tree
 ----------
 
-Every reset is the output of a cdc_reset_sync in its own domain. It asserts
-two edges after its request rises and releases three edges after it falls.
+Every reset is the output of a cdc_reset_sync in its own domain, and every
+reset releases on the third edge after its request falls. Assertion comes in
+two variants, chosen by the ASYNC_ASSERT parameter:
+
+============  ========================  ===================================
+Variant       Domains                   Assertion
+============  ========================  ===================================
+synchronous   clk_eth, clk_dp, clk_upd, on the second edge after the
+              clk_rgmii_rx              request rises
+asynchronous  clk_rx_a, clk_rx_b,       as soon as the request rises, with
+              clk_tx                    or without a clock
+============  ========================  ===================================
+
+The synchronous variant keeps every reset edge timed against its clock, which
+the domains with retained memories need (covariances, bases, tables,
+statistics). The supervised domains can lose their clock, and a synchronous
+reset would let them run two cycles on their old state when it returns. Their
+only memories are crossing FIFOs, which are cleared as a unit, so an
+assertion near an edge cannot corrupt retained state. The request that sets
+their flops is the registered ``request`` of the supervision, never a raw
+lock or clock signal, because a glitch on it would reset the domain. PLL B
+lock reaches rst_tx through that register too.
+
+``tb/cdc/run.sh`` stops the clock of both variants, raises the request,
+restarts the clock and requires the asynchronous variant to be in reset at
+the first edge, while the synchronous one shows reset only from the third.
+With the synchronous code planted in the asynchronous variant the bench
+fails.
+
 Requests are OR-ed from the sources below. The soft-reset bits come from
 register 0x000002 (bit 0 clk_dp, 1 clk_upd, 2 clk_rx_a, 3 clk_rx_b, 4
 clk_tx), and ``domain_in_reset`` feeds bits 8 to 4 of register 0x000003 in
@@ -253,4 +280,3 @@ Known issues
   LOADN, MOVE and DIRECTION pins.
 - ecppll cannot produce either PLL as planned, so both settings were
   derived by hand from its output. The loop filter values are untuned.
-- After a clock returns, its domain runs two cycles before its reset.

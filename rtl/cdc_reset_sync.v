@@ -1,20 +1,35 @@
-// Reset synchronizer that asserts and releases in its own clock.
+// Reset synchronizer that releases in its own clock.
 `timescale 1ns / 1ps
 `default_nettype none
 
-module cdc_reset_sync (
+module cdc_reset_sync #(
+    parameter ASYNC_ASSERT = 0        // 1: rst_in sets the flops without a clock
+) (
     input  wire clk,
     input  wire rst_in,
     output wire rst_out
 );
 
-    // Assertion is synchronous too, so that no reset edge reaches a retained
-    // memory's enable or address untimed. A domain without a clock therefore
-    // enters reset only when its clock returns.
     (* async_reg = "true" *) reg [2:0] stage = 3'b111;
 
-    always @(posedge clk)
-        stage <= {stage[1:0], rst_in};
+    generate
+        if (ASYNC_ASSERT) begin : asynchronous
+            // For a domain whose clock can stop. The first edge of a returning
+            // clock must already see reset. rst_in must come from a register,
+            // because any glitch on it resets the domain.
+            always @(posedge clk or posedge rst_in)
+                if (rst_in)
+                    stage <= 3'b111;
+                else
+                    stage <= {stage[1:0], 1'b0};
+        end else begin : synchronous
+            // Assertion is synchronous too, so that no reset edge reaches a
+            // retained memory's enable or address untimed. A domain without a
+            // clock therefore enters reset only when its clock returns.
+            always @(posedge clk)
+                stage <= {stage[1:0], rst_in};
+        end
+    endgenerate
 
     assign rst_out = stage[2] | stage[1];
 

@@ -261,19 +261,25 @@ module clock_reset (
         if (rst_eth)
             request <= 5'b11111;
         else
-            request <= soft_held | {~clock_ready[2], ~clock_ready[1], ~clock_ready[0], 2'b00};
+            request <= soft_held | {~clock_ready[2] | ~lock_b_at_eth, ~clock_ready[1],
+                                    ~clock_ready[0], 2'b00};
     end
 
     cdc_reset_sync dp_reset (
         .clk(clk_dp), .rst_in(~lock_a | request[0]), .rst_out(rst_dp));
     cdc_reset_sync upd_reset (
         .clk(clk_upd), .rst_in(~lock_b | request[1]), .rst_out(rst_upd));
-    cdc_reset_sync rx_a_reset (
+
+    // The supervised domains assert their reset without a clock, so that a
+    // returning clock starts in reset. Their only memories are crossing FIFOs,
+    // which are cleared as a unit. PLL B lock reaches rst_tx only through the
+    // registered request, because a glitch on rst_in would set the flops.
+    cdc_reset_sync #(.ASYNC_ASSERT(1)) rx_a_reset (
         .clk(clk_rx_a), .rst_in(request[2]), .rst_out(rst_rx_a));
-    cdc_reset_sync rx_b_reset (
+    cdc_reset_sync #(.ASYNC_ASSERT(1)) rx_b_reset (
         .clk(clk_rx_b), .rst_in(request[3]), .rst_out(rst_rx_b));
-    cdc_reset_sync tx_reset (
-        .clk(clk_tx), .rst_in(~lock_b | request[4]), .rst_out(rst_tx));
+    cdc_reset_sync #(.ASYNC_ASSERT(1)) tx_reset (
+        .clk(clk_tx), .rst_in(request[4]), .rst_out(rst_tx));
     cdc_reset_sync rgmii_rx_reset (
         .clk(clk_rgmii_rx), .rst_in(~lock_a), .rst_out(rst_rgmii_rx));
 

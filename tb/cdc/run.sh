@@ -136,6 +136,7 @@ cdc_handshake|s/assign src_ready = ~busy \& ~src_hold_local \& ~src_rst;/assign 
 cdc_unit_reset|s/assign clear = hold \& (peer_hold | peer_request);/assign clear = hold;/
 cdc_sync|s/sync <= meta;/sync <= d;/
 cdc_reset_sync|s/assign rst_out = stage\[2\] | stage\[1\];/assign rst_out = stage[1];/
+cdc_reset_sync|s/if (ASYNC_ASSERT) begin : asynchronous/if (0) begin : asynchronous/
 EOF
 
 if [ "$failures" -ne 0 ]; then

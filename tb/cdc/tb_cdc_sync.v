@@ -45,6 +45,23 @@ module tb_cdc_sync;
     cdc_sync #(.WIDTH(WIDTH)) dut_sync (.clk(clk), .d(level), .q(level_sync));
     cdc_reset_sync dut_reset (.clk(clk), .rst_in(rst_in), .rst_out(rst_out));
 
+    // Supervised-domain variant beside the plain one, on the same request.
+    reg  supervised_in = 1'b1;
+    wire supervised_out, plain_out;
+
+    cdc_reset_sync #(.ASYNC_ASSERT(1)) dut_supervised (
+        .clk(clk), .rst_in(supervised_in), .rst_out(supervised_out));
+    cdc_reset_sync dut_plain (.clk(clk), .rst_in(supervised_in), .rst_out(plain_out));
+
+    // reset as the domain logic samples it
+    reg supervised_seen = 1'b0;
+    reg plain_seen = 1'b0;
+
+    always @(posedge clk) begin
+        supervised_seen <= supervised_out;
+        plain_seen      <= plain_out;
+    end
+
     // Input changes land 1 to 7 ns after an edge, never on one.
     always @(posedge clk) begin
         #(1.0 + ({$random(seed)} % 600) / 100.0);
@@ -121,6 +138,53 @@ module tb_cdc_sync;
             report("rst_out rose without a clock", rst_out, 0);
         run = 1'b1;
         #100 rst_in = 1'b0;
+        #100;
+
+        // supervised variant: asserted at once, released on the third edge
+        @(negedge clk);
+        supervised_in = 1'b0;
+        repeat (2) @(posedge clk);
+        #0.5;
+        if (supervised_out !== 1'b1)
+            report("supervised rst_out released before the third edge", edges, 0);
+        @(posedge clk);
+        #0.5;
+        if (supervised_out !== 1'b0)
+            report("supervised rst_out not released at the third edge", edges, 0);
+        #2.1 supervised_in = 1'b1;
+        #0.5;
+        if (supervised_out !== 1'b1)
+            report("supervised rst_out not asserted without an edge", edges, 0);
+        @(negedge clk);
+        supervised_in = 1'b0;
+        repeat (4) @(posedge clk);
+
+        // A clock that stops and returns: the request rises while the clock is
+        // away, and the first edge after it returns must already see reset.
+        // The plain synchronizer misses that edge and the next.
+        @(negedge clk);
+        run = 1'b0;
+        #50 supervised_in = 1'b1;
+        #1;
+        if (supervised_out !== 1'b1)
+            report("supervised rst_out not asserted while the clock is stopped", edges, 0);
+        #300 run = 1'b1;
+        @(posedge clk);
+        #0.5;
+        if (supervised_seen !== 1'b1)
+            report("first edge of the returning clock did not see reset", edges, 0);
+        if (plain_seen !== 1'b0)
+            report("plain synchronizer saw reset at the first returning edge", edges, 0);
+        @(posedge clk);
+        #0.5;
+        if (plain_seen !== 1'b0)
+            report("plain synchronizer saw reset at the second returning edge", edges, 0);
+        @(posedge clk);
+        #0.5;
+        if (plain_seen !== 1'b1)
+            report("plain synchronizer not in reset at the third returning edge", edges, 0);
+        @(negedge clk);
+        supervised_in = 1'b0;
         #100;
 
         $display("edges %0d", edges);
