@@ -73,30 +73,33 @@ module upd_engine #(
     always @(posedge clk) begin
         pass_done <= ~rst & (drain == 5'd2);
         if (rst) begin
-            running     <= 1'b0;
-            drain       <= 5'd0;
-            element     <= 10'd0;
-            column_base <= 10'd0;
-            row_base    <= 10'd0;
+            running <= 1'b0;
+            drain   <= 5'd0;
         end else if (launch) begin
-            running     <= 1'b1;
+            running <= 1'b1;
+        end else if (running) begin
+            if (element == last_element) begin
+                running <= 1'b0;
+                drain   <= DRAIN;
+            end
+        end else if (drain != 5'd0) begin
+            drain <= drain - 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (launch) begin
             element     <= 10'd0;
             column_base <= 10'd0;
             row_base    <= 10'd0;
         end else if (running) begin
             element <= element + 10'd1;
-            if (element == last_element) begin
-                running <= 1'b0;
-                drain   <= DRAIN;
-            end
             if (position == 5'd31) begin
                 column_base <= 10'd0;
                 row_base    <= row_base + (10'd31 - {5'd0, row});
             end else begin
                 column_base <= column_base + (10'd31 - {5'd0, position});
             end
-        end else if (drain != 5'd0) begin
-            drain <= drain - 5'd1;
         end
     end
 
@@ -109,33 +112,22 @@ module upd_engine #(
 
     // The diagonal is conjugated like the lower triangle, as in the model, so
     // a diagonal entry with an imaginary part still matches it.
+    always @(posedge clk)
+        valid1 <= ~rst & running;
+
     always @(posedge clk) begin
-        if (rst) begin
-            valid1     <= 1'b0;
-            element1   <= 10'd0;
-            first1     <= 1'b0;
-            last1      <= 1'b0;
-            conj1      <= 1'b0;
-            w_address  <= 5'd0;
-            v_address  <= 7'd0;
-            q_address  <= 5'd0;
-            in_address <= 10'd0;
-        end else begin
-            valid1    <= running;
-            element1  <= element;
-            first1    <= (position == 5'd0);
-            last1     <= (position == 5'd31);
-            conj1     <= (position <= row);
-            w_address <= position;
-            v_address <= element[6:0];
-            q_address <= (kind == SEARCH) ? {element[2:0], column} : position;
-            case (kind)
-                LOAD:    in_address <= 10'd528 + {3'd0, element[6:0]};
-                STORE:   in_address <= 10'd656;
-                default: in_address <= (position <= row) ? column_base + {5'd0, row}
-                                                         : row_base + {5'd0, position};
-            endcase
-        end
+        element1  <= element;
+        first1    <= (position == 5'd0);
+        last1     <= (position == 5'd31);
+        conj1     <= (position <= row);
+        v_address <= element[6:0];
+        q_address <= (kind == SEARCH) ? {element[2:0], column} : position;
+        case (kind)
+            LOAD:    in_address <= 10'd528 + {3'd0, element[6:0]};
+            STORE:   in_address <= 10'd656;
+            default: in_address <= (position <= row) ? column_base + {5'd0, row}
+                                                     : row_base + {5'd0, position};
+        endcase
     end
 
     // TAG PIPELINE
@@ -153,10 +145,6 @@ module upd_engine #(
     always @(posedge clk) begin
         if (rst) begin
             {valid2, valid3, valid4, valid5, valid6, valid7, valid8, valid9} <= 8'd0;
-            {element2, element3, element4, element5, element6, element7} <= 60'd0;
-            {element8, element9} <= 10'd0;
-            {first2, first3, conj2, conj3} <= 4'd0;
-            {last2, last3, last4, last5, last6, last7} <= 6'd0;
         end else begin
             valid2 <= valid1;
             valid3 <= valid2;
@@ -166,26 +154,34 @@ module upd_engine #(
             valid7 <= valid6;
             valid8 <= valid7;
             valid9 <= valid8;
-            element2 <= element1;
-            element3 <= element2;
-            element4 <= element3;
-            element5 <= element4;
-            element6 <= element5;
-            element7 <= element6;
-            element8 <= element7[4:0];
-            element9 <= element8;
-            first2 <= first1;
-            first3 <= first2;
-            conj2  <= conj1;
-            conj3  <= conj2;
-            last2  <= last1;
-            last3  <= last2;
-            last4  <= last3;
-            last5  <= last4;
-            last6  <= last5;
-            last7  <= last6;
         end
     end
+
+    always @(posedge clk) begin
+        element2 <= element1;
+        element3 <= element2;
+        element4 <= element3;
+        element5 <= element4;
+        element6 <= element5;
+        element7 <= element6;
+        element8 <= element7[4:0];
+        element9 <= element8;
+        first2 <= first1;
+        first3 <= first2;
+        conj2  <= conj1;
+        conj3  <= conj2;
+        last2  <= last1;
+        last3  <= last2;
+        last4  <= last3;
+        last5  <= last4;
+        last6  <= last5;
+        last7  <= last6;
+    end
+
+    // An update pass reads the working column three cycles late, so the old
+    // word leaves the memory just as the removal term is ready.
+    always @(posedge clk)
+        w_address <= (kind == UPDATE) ? element3[4:0] : position;
 
     // MEMORIES AND MULTIPLY-ACCUMULATE UNITS
     wire [35:0]        q_data [0:3];
@@ -208,54 +204,57 @@ module upd_engine #(
     // Memory outputs are registered once more before the operand select,
     // because the input buffer's clock-to-output alone takes half the period.
     always @(posedge clk) begin
-        if (rst) begin
-            in_word       <= 36'd0;
-            q_source      <= 36'd0;
-            operand_conj  <= 1'b0;
-            operand_first <= 1'b0;
-        end else begin
-            in_word       <= in_data;
-            q_source      <= q_data[source];
-            operand_conj  <= (kind == PRODUCT) ? conj3
-                             : (kind == DOT) | (kind == NORM) | (kind == SEARCH);
-            operand_first <= ((kind == PRODUCT) | (kind == DOT) | (kind == NORM))
-                             ? valid3 & first3 : 1'b1;
-        end
+        in_word       <= in_data;
+        q_source      <= q_data[source];
+        operand_conj  <= (kind == PRODUCT) ? conj3
+                         : (kind == DOT) | (kind == NORM) | (kind == SEARCH);
+        operand_first <= ((kind == PRODUCT) | (kind == DOT) | (kind == NORM))
+                         ? valid3 & first3 : 1'b1;
     end
 
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : lane
-            reg  [35:0] x = 36'd0;
-            reg  [35:0] y = 36'd0;
             reg  [17:0] coefficient_re = 18'd0;
             reg  [17:0] coefficient_im = 18'd0;
             reg  [35:0] q_word = 36'd0, w_word = 36'd0;
-            reg  [35:0] w_delay4 = 36'd0, w_delay5 = 36'd0, w_delay6 = 36'd0;
             reg  signed [21:0] difference_re = 22'sd0;
             reg  signed [21:0] difference_im = 22'sd0;
             reg  signed [41:0] row_re = 42'sd0;
             reg  signed [41:0] row_im = 42'sd0;
 
-            // operands
+            // operand selects, decoded a stage early
+            reg x_from_input = 1'b0, x_from_source = 1'b0, x_from_basis = 1'b0;
+            reg x_from_working = 1'b0, y_from_basis = 1'b0, y_from_working = 1'b0;
+            reg y_from_coefficient = 1'b0, y_from_scale = 1'b0;
+
             always @(posedge clk) begin
-                q_word <= rst ? 36'd0 : q_data[k];
-                w_word <= rst ? 36'd0 : w_data[k];
-                if (rst | ~valid3) begin
-                    x <= 36'd0;
-                    y <= 36'd0;
-                end else case (kind)
-                    PRODUCT: begin x <= in_word;  y <= q_word; end
-                    DOT:     begin x <= q_source; y <= w_word; end
-                    UPDATE:  begin x <= q_source; y <= {coefficient_re, coefficient_im}; end
-                    SCALE:   begin x <= w_word;   y <= {scale, 18'd0}; end
-                    SEARCH:  begin x <= q_word;   y <= q_word; end
-                    default: begin x <= w_word;   y <= w_word; end
-                endcase
+                q_word <= q_data[k];
+                w_word <= w_data[k];
+
+                x_from_input       <= valid2 & (kind == PRODUCT);
+                x_from_source      <= valid2 & ((kind == DOT) | (kind == UPDATE));
+                x_from_basis       <= valid2 & (kind == SEARCH);
+                x_from_working     <= valid2 & (kind != PRODUCT) & (kind != DOT)
+                                      & (kind != UPDATE) & (kind != SEARCH);
+                y_from_basis       <= valid2 & ((kind == PRODUCT) | (kind == SEARCH));
+                y_from_working     <= valid2 & (kind != PRODUCT) & (kind != SEARCH)
+                                      & (kind != UPDATE) & (kind != SCALE);
+                y_from_coefficient <= valid2 & (kind == UPDATE);
+                y_from_scale       <= valid2 & (kind == SCALE);
             end
 
+            // operands
+            // They go straight into the multipliers' input registers. Zero
+            // operands between elements keep the sums still during the drain.
+            wire [35:0] x = ({36{x_from_input}} & in_word) | ({36{x_from_source}} & q_source)
+                          | ({36{x_from_basis}} & q_word) | ({36{x_from_working}} & w_word);
+            wire [35:0] y = ({36{y_from_basis}} & q_word) | ({36{y_from_working}} & w_word)
+                          | ({36{y_from_coefficient}} & {coefficient_re, coefficient_im})
+                          | ({36{y_from_scale}} & {scale, 18'd0});
+
             upd_mac mac (
-                .clk(clk), .rst(rst),
+                .clk(clk),
                 .x_re(x[35:18]), .x_im(x[17:0]), .y_re(y[35:18]), .y_im(y[17:0]),
                 .conj(operand_conj), .first(operand_first),
                 .sum_re(sum_re[k]), .sum_im(sum_im[k]), .acc_re(acc_re[k]), .acc_im(acc_im[k]));
@@ -268,68 +267,44 @@ module upd_engine #(
             reg  signed [25:0] rounded_im = 26'sd0;
 
             always @(posedge clk) begin
-                if (rst) begin
-                    rounded_re     <= 26'sd0;
-                    rounded_im     <= 26'sd0;
-                    coefficient_re <= 18'd0;
-                    coefficient_im <= 18'd0;
-                end else begin
-                    rounded_re <= coarse_re;
-                    rounded_im <= coarse_im;
-                    if (load_coefficients) begin
-                        coefficient_re <= (rounded_re > 26'sd131071) ? 18'sd131071 :
-                                          (rounded_re < -26'sd131071) ? -18'sd131071 :
-                                          rounded_re[17:0];
-                        coefficient_im <= (rounded_im > 26'sd131071) ? 18'sd131071 :
-                                          (rounded_im < -26'sd131071) ? -18'sd131071 :
-                                          rounded_im[17:0];
-                    end
+                rounded_re <= coarse_re;
+                rounded_im <= coarse_im;
+                if (load_coefficients) begin
+                    coefficient_re <= (rounded_re > 26'sd131071) ? 18'sd131071 :
+                                      (rounded_re < -26'sd131071) ? -18'sd131071 :
+                                      rounded_re[17:0];
+                    coefficient_im <= (rounded_im > 26'sd131071) ? 18'sd131071 :
+                                      (rounded_im < -26'sd131071) ? -18'sd131071 :
+                                      rounded_im[17:0];
                 end
             end
 
             // projection removal
-            wire signed [17:0] old_re = w_delay6[35:18];
-            wire signed [17:0] old_im = w_delay6[17:0];
+            wire signed [17:0] old_re = w_word[35:18];
+            wire signed [17:0] old_im = w_word[17:0];
             wire [20:0] removal_re = sum_re[k][36:16] + {20'd0, sum_re[k][15]};
             wire [20:0] removal_im = sum_im[k][36:16] + {20'd0, sum_im[k][15]};
 
             always @(posedge clk) begin
-                if (rst) begin
-                    {w_delay4, w_delay5, w_delay6} <= 108'd0;
-                    difference_re <= 22'sd0;
-                    difference_im <= 22'sd0;
-                end else begin
-                    w_delay4 <= w_word;
-                    w_delay5 <= w_delay4;
-                    w_delay6 <= w_delay5;
-                    difference_re <= {{4{old_re[17]}}, old_re} - {removal_re[20], removal_re};
-                    difference_im <= {{4{old_im[17]}}, old_im} - {removal_im[20], removal_im};
-                end
+                difference_re <= {{4{old_re[17]}}, old_re} - {removal_re[20], removal_re};
+                difference_im <= {{4{old_im[17]}}, old_im} - {removal_im[20], removal_im};
             end
 
             reg  [17:0] saturated_re = 18'd0;
             reg  [17:0] saturated_im = 18'd0;
 
             always @(posedge clk) begin
-                if (rst) begin
-                    saturated_re <= 18'd0;
-                    saturated_im <= 18'd0;
-                end else begin
-                    saturated_re <= (difference_re > 22'sd131071) ? 18'sd131071 :
-                                    (difference_re < -22'sd131071) ? -18'sd131071 :
-                                    difference_re[17:0];
-                    saturated_im <= (difference_im > 22'sd131071) ? 18'sd131071 :
-                                    (difference_im < -22'sd131071) ? -18'sd131071 :
-                                    difference_im[17:0];
-                end
+                saturated_re <= (difference_re > 22'sd131071) ? 18'sd131071 :
+                                (difference_re < -22'sd131071) ? -18'sd131071 :
+                                difference_re[17:0];
+                saturated_im <= (difference_im > 22'sd131071) ? 18'sd131071 :
+                                (difference_im < -22'sd131071) ? -18'sd131071 :
+                                difference_im[17:0];
             end
 
             // row of V held for the spill
             always @(posedge clk)
-                if (rst) begin
-                    row_re <= 42'sd0;
-                    row_im <= 42'sd0;
-                end else if (capture) begin
+                if (capture) begin
                     row_re <= acc_re[k];
                     row_im <= acc_im[k];
                 end
@@ -348,15 +323,9 @@ module upd_engine #(
             reg  [35:0] q_write_data_late = 36'd0;
 
             always @(posedge clk) begin
-                if (rst) begin
-                    q_write_late         <= 1'b0;
-                    q_write_address_late <= 5'd0;
-                    q_write_data_late    <= 36'd0;
-                end else begin
-                    q_write_late         <= q_write;
-                    q_write_address_late <= q_write_address;
-                    q_write_data_late    <= q_write_data;
-                end
+                q_write_late         <= ~rst & q_write;
+                q_write_address_late <= q_write_address;
+                q_write_data_late    <= q_write_data;
             end
 
             upd_ram #(.WIDTH(36), .DEPTH_BITS(5)) q_ram (
@@ -384,15 +353,9 @@ module upd_engine #(
             reg  [35:0] w_write_data_late = 36'd0;
 
             always @(posedge clk) begin
-                if (rst) begin
-                    w_write_late         <= 1'b0;
-                    w_write_address_late <= 5'd0;
-                    w_write_data_late    <= 36'd0;
-                end else begin
-                    w_write_late         <= w_write;
-                    w_write_address_late <= w_write_address;
-                    w_write_data_late    <= w_write_data;
-                end
+                w_write_late         <= ~rst & w_write;
+                w_write_address_late <= w_write_address;
+                w_write_data_late    <= w_write_data;
             end
 
             upd_ram #(.WIDTH(36), .DEPTH_BITS(5)) w_ram (
@@ -414,35 +377,29 @@ module upd_engine #(
     wire [41:0] spill_abs_im = spill_im[41] ? -spill_im : spill_im;
 
     always @(posedge clk) begin
-        if (rst) begin
-            spill_write   <= 1'b0;
-            spill_address <= 7'd0;
-            spill_re      <= 42'sd0;
-            spill_im      <= 42'sd0;
-        end else begin
-            spill_write   <= spilling;
-            spill_address <= {spill_index, spill_row};
-            spill_re      <= hold_re[spill_index];
-            spill_im      <= hold_im[spill_index];
-        end
+        spill_write   <= ~rst & spilling;
+        spill_address <= {spill_index, spill_row};
+        spill_re      <= hold_re[spill_index];
+        spill_im      <= hold_im[spill_index];
     end
 
     always @(posedge clk) begin
         if (rst) begin
             spilling    <= 1'b0;
             spill_index <= 2'd0;
-            spill_row   <= 5'd0;
         end else if (capture) begin
             spilling    <= 1'b1;
             spill_index <= 2'd0;
-            spill_row   <= element7[9:5];
         end else if (spilling) begin
             spill_index <= spill_index + 2'd1;
             if (spill_index == 2'd3)
                 spilling <= 1'b0;
         end
 
-        if (rst | (launch & (kind == PRODUCT)))
+        if (capture)
+            spill_row <= element7[9:5];
+
+        if (launch & (kind == PRODUCT))
             magnitude <= 42'd0;
         else if (spill_write)
             magnitude <= magnitude | spill_abs_re | spill_abs_im;
@@ -460,11 +417,7 @@ module upd_engine #(
     reg  [55:0] shift_in_im = 56'd0;
 
     always @(posedge clk) begin
-        if (rst) begin
-            v_word      <= 84'd0;
-            shift_in_re <= 56'd0;
-            shift_in_im <= 56'd0;
-        end else if (kind == NORMALIZE) begin
+        if (kind == NORMALIZE) begin
             v_word      <= v_data;
             shift_in_re <= {v_word[83], v_word[83:42], 13'd0};
             shift_in_im <= {v_word[41], v_word[41:0], 13'd0};
@@ -475,11 +428,11 @@ module upd_engine #(
     end
 
     upd_round_shift shift_re (
-        .clk(clk), .rst(rst), .value(shift_in_re), .half(shift_half), .shift(shift_amount),
+        .clk(clk), .value(shift_in_re), .half(shift_half), .shift(shift_amount),
         .result(shifted_re));
 
     upd_round_shift shift_im (
-        .clk(clk), .rst(rst), .value(shift_in_im), .half(shift_half), .shift(shift_amount),
+        .clk(clk), .value(shift_in_im), .half(shift_half), .shift(shift_amount),
         .result(shifted_im));
 
     // FALLBACK SEARCH
@@ -489,26 +442,19 @@ module upd_engine #(
     reg  [37:0] weight_pair = 38'd0;
     reg  [37:0] weight_last = 38'd0;
     reg  [37:0] weight = 38'd0;
+    reg         weight_fits = 1'b0;
 
     always @(posedge clk) begin
-        if (rst) begin
-            weight_pair <= 38'd0;
-            weight_last <= 38'd0;
-            weight      <= 38'd0;
-        end else begin
-            weight_pair <= weight_0 + weight_1;
-            weight_last <= weight_2;
-            weight      <= weight_pair + weight_last;
-        end
+        weight_pair <= weight_0 + weight_1;
+        weight_last <= weight_2;
+        weight      <= weight_pair + weight_last;
+        weight_fits <= weight <= WEIGHT_LIMIT;
 
-        if (rst) begin
-            found   <= 1'b0;
-            antenna <= 5'd0;
-        end else if (launch) begin
+        if (launch) begin
             found <= 1'b0;
-        end else if (valid8 & (kind == SEARCH) & ~found & (weight <= WEIGHT_LIMIT)) begin
+        end else if (valid9 & (kind == SEARCH) & ~found & weight_fits) begin
             found   <= 1'b1;
-            antenna <= {element8[2:0], column};
+            antenna <= {element9[2:0], column};
         end else if (pass_done & (kind == SEARCH) & ~found) begin
             antenna <= {3'd0, column};
         end
@@ -522,40 +468,41 @@ module upd_engine #(
     reg         length_done = 1'b0;
     reg  [5:0]  length_steps = 6'd0;
     reg  [5:0]  length_shift = 6'd0;
-    reg  [55:0] length_half = 56'd0;
 
     always @(posedge clk) begin
         length_done <= 1'b0;
         if (rst) begin
-            window       <= 42'd0;
-            length_shift <= 6'd0;
-            length_half  <= 56'd0;
             length_steps <= 6'd0;
         end else if (length_start) begin
-            window       <= magnitude;
-            length_shift <= 6'd41;
-            length_half  <= 56'd1 << 40;
             length_steps <= 6'd41;
         end else if (length_steps != 6'd0) begin
             length_steps <= length_steps - 6'd1;
             length_done  <= (length_steps == 6'd1);
-            if (~window[41]) begin
-                window       <= window << 1;
-                length_shift <= length_shift - 6'd1;
-                length_half  <= length_half >> 1;
-            end
+        end
+
+        if (length_start) begin
+            window       <= magnitude;
+            length_shift <= 6'd41;
+        end else if ((length_steps != 6'd0) & ~window[41]) begin
+            window       <= window << 1;
+            length_shift <= length_shift - 6'd1;
         end
     end
+
+    // rounding constant of a shift, 2^(amount-1) or 0
+    function [55:0] half_of;
+        input [5:0] amount;
+        half_of = (amount == 6'd0) ? 56'd0 : 56'd1 << (amount - 6'd1);
+    endfunction
 
     // RECIPROCAL SQUARE ROOT
     wire        rsqrt_done;
     wire [17:0] rsqrt_scale;
     wire [4:0]  rsqrt_shift;
-    wire [19:0] rsqrt_half;
 
     upd_rsqrt rsqrt (
         .clk(clk), .rst(rst), .start(rsqrt_start), .norm(norm[40:0]),
-        .done(rsqrt_done), .scale(rsqrt_scale), .shift(rsqrt_shift), .half(rsqrt_half));
+        .done(rsqrt_done), .scale(rsqrt_scale), .shift(rsqrt_shift));
 
     // RESULT WORDS
     always @(posedge clk) begin
@@ -585,9 +532,8 @@ module upd_engine #(
     always @(posedge clk) begin
         launch <= 1'b0;
         if (rst) begin
-            kind         <= LOAD;
-            last_element <= 10'd0;
-            chained      <= 1'b0;
+            kind    <= LOAD;
+            chained <= 1'b0;
         end else if (starting) begin
             chained <= (step != S_PRODUCT) & (step != S_NORM) & (step != S_STORE);
             launch <= 1'b1;
@@ -624,10 +570,6 @@ module upd_engine #(
             refine         <= 1'b0;
             iteration      <= 8'd0;
             replaced_count <= 8'd0;
-            shift_amount   <= 6'd0;
-            shift_half     <= 56'd0;
-            scale          <= 18'd0;
-            norm           <= 42'd0;
             degenerate     <= 1'b0;
         end else begin
             case (step)
@@ -649,11 +591,8 @@ module upd_engine #(
                     end
 
                 S_LENGTH:
-                    if (length_done) begin
-                        shift_amount <= length_shift;
-                        shift_half   <= length_half;
+                    if (length_done)
                         step <= S_NORMALIZE;
-                    end
 
                 S_NORMALIZE:
                     if (pass_done) begin
@@ -664,10 +603,8 @@ module upd_engine #(
                     end
 
                 S_NORM:
-                    if (pass_done) begin
-                        norm <= acc_re[column];
+                    if (pass_done)
                         step <= S_NORM_HOLD;
-                    end
 
                 S_NORM_HOLD: begin
                     degenerate <= ~retried & (norm[41:6] == 36'd0);
@@ -718,12 +655,8 @@ module upd_engine #(
                     end
 
                 S_RSQRT:
-                    if (rsqrt_done) begin
-                        scale        <= rsqrt_scale;
-                        shift_amount <= {1'b0, rsqrt_shift};
-                        shift_half   <= {36'd0, rsqrt_half};
+                    if (rsqrt_done)
                         step <= S_SCALE;
-                    end
 
                 // second pass, then the later columns
                 S_SCALE:
@@ -775,6 +708,23 @@ module upd_engine #(
                     step <= S_IDLE;
             endcase
         end
+    end
+
+    // STEP OPERANDS
+    // The length and square root pulses arrive only in the step that waits
+    // for them.
+    always @(posedge clk) begin
+        if (length_done) begin
+            shift_amount <= length_shift;
+            shift_half   <= half_of(length_shift);
+        end else if (rsqrt_done) begin
+            scale        <= rsqrt_scale;
+            shift_amount <= {1'b0, rsqrt_shift};
+            shift_half   <= half_of({1'b0, rsqrt_shift});
+        end
+
+        if ((step == S_NORM) & pass_done)
+            norm <= acc_re[column];
     end
 
 endmodule

@@ -4,7 +4,6 @@
 
 module upd_round_shift (
     input  wire               clk,
-    input  wire               rst,
     input  wire signed [55:0] value,
     input  wire        [55:0] half,    // 2^(shift-1), or 0 for no shift
     input  wire        [5:0]  shift,
@@ -19,13 +18,8 @@ module upd_round_shift (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
-        if (rst) begin
-            biased <= 56'sd0;
-            result <= 18'd0;
-        end else begin
-            biased <= value + $signed(half);
-            result <= shifted[17:0];
-        end
+        biased <= value + $signed(half);
+        result <= shifted[17:0];
     end
 
 endmodule

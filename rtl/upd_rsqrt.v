@@ -9,8 +9,7 @@ module upd_rsqrt (
     input  wire [40:0] norm,
     output reg         done = 1'b0,
     output reg  [17:0] scale = 18'd0,  // y, about 2^16 / sqrt(norm / 4^shift)
-    output reg  [4:0]  shift = 5'd0,   // p
-    output reg  [19:0] half = 20'd0    // rounding constant of a shift by p
+    output reg  [4:0]  shift = 5'd0    // p
 );
 
     localparam [3:0] IDLE = 4'd0, ALIGN = 4'd1, SEED = 4'd2, SQUARE = 4'd3, SQUARE_WAIT = 4'd4,
@@ -36,10 +35,7 @@ module upd_rsqrt (
     /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk)
-        if (rst)
-            product <= 36'sd0;
-        else
-            product <= factor_a * factor_b;
+        product <= factor_a * factor_b;
 
     // SEED TABLE
     wire [15:0] table_seed;
@@ -52,92 +48,89 @@ module upd_rsqrt (
     wire [17:0] newton_rounded = product[33:16] + {17'd0, product[15]};
     wire [17:0] newton_term = 18'd98304 - correction[18:1];
 
+    // SEQUENCE
     always @(posedge clk) begin
         done <= 1'b0;
         if (rst) begin
-            state      <= IDLE;
-            window     <= 42'd0;
-            steps      <= 5'd0;
-            mantissa   <= 16'd0;
-            seed       <= 16'd0;
-            correction <= 19'd0;
-            factor_a   <= 18'sd0;
-            factor_b   <= 18'sd0;
-            scale      <= 18'd0;
-            shift      <= 5'd0;
-            half       <= 20'd0;
+            state <= IDLE;
+            steps <= 5'd0;
         end else begin
             case (state)
                 IDLE:
                     if (start) begin
-                        window <= {1'b0, norm};
-                        shift  <= 5'd20;
-                        half   <= 20'd1 << 19;
-                        steps  <= 5'd20;
-                        state  <= ALIGN;
+                        steps <= 5'd20;
+                        state <= ALIGN;
                     end
-
-                // Shift the norm up two bits a cycle until its top pair is set, so the
-                // mantissa f is always bits 41:26 of the window. All 20 steps are
-                // taken whatever the norm, to keep the cycle count fixed.
                 ALIGN: begin
                     steps <= steps - 5'd1;
-                    if ((window[41:40] == 2'b00) & (shift != 5'd0)) begin
-                        window <= window << 2;
-                        shift  <= shift - 5'd1;
-                        half   <= half >> 1;
-                    end
-                    if (steps == 5'd0) begin
-                        mantissa <= window[41:26];
-                        state    <= SEED;
-                    end
+                    if (steps == 5'd0)
+                        state <= SEED;
                 end
-
-                SEED: begin
-                    seed  <= table_seed;
-                    state <= SQUARE;
-                end
-
-                // t = round(y0^2, 16)
-                SQUARE: begin
-                    factor_a <= {2'b00, seed};
-                    factor_b <= {2'b00, seed};
-                    state    <= SQUARE_WAIT;
-                end
-                SQUARE_WAIT:
-                    state <= PRODUCT;
-
-                // u = round(f t, 14)
-                PRODUCT: begin
-                    factor_a <= {2'b00, mantissa};
-                    factor_b <= {1'b0, square_rounded};
-                    state    <= PRODUCT_WAIT;
-                end
-                PRODUCT_WAIT:
-                    state <= CORRECT;
-                CORRECT: begin
-                    correction <= product_rounded;
-                    state      <= NEWTON;
-                end
-
-                // y = round(y0 (3 2^16 - u + 1) / 2, 16)
-                NEWTON: begin
-                    factor_a <= {2'b00, seed};
-                    factor_b <= newton_term;
-                    state    <= NEWTON_WAIT;
-                end
-                NEWTON_WAIT:
-                    state <= RESULT;
+                SEED:         state <= SQUARE;
+                SQUARE:       state <= SQUARE_WAIT;
+                SQUARE_WAIT:  state <= PRODUCT;
+                PRODUCT:      state <= PRODUCT_WAIT;
+                PRODUCT_WAIT: state <= CORRECT;
+                CORRECT:      state <= NEWTON;
+                NEWTON:       state <= NEWTON_WAIT;
+                NEWTON_WAIT:  state <= RESULT;
                 RESULT: begin
-                    scale <= newton_rounded;
                     done  <= 1'b1;
                     state <= IDLE;
                 end
-
                 default:
                     state <= IDLE;
             endcase
         end
+    end
+
+    // ARITHMETIC
+    always @(posedge clk) begin
+        case (state)
+            IDLE:
+                if (start) begin
+                    window <= {1'b0, norm};
+                    shift  <= 5'd20;
+                end
+
+            // Shift the norm up two bits a cycle until its top pair is set, so the
+            // mantissa f is always bits 41:26 of the window. All 20 steps are
+            // taken whatever the norm, to keep the cycle count fixed.
+            ALIGN: begin
+                if ((window[41:40] == 2'b00) & (shift != 5'd0)) begin
+                    window <= window << 2;
+                    shift  <= shift - 5'd1;
+                end
+                mantissa <= window[41:26];
+            end
+
+            SEED:
+                seed <= table_seed;
+
+            // t = round(y0^2, 16)
+            SQUARE: begin
+                factor_a <= {2'b00, seed};
+                factor_b <= {2'b00, seed};
+            end
+
+            // u = round(f t, 14)
+            PRODUCT: begin
+                factor_a <= {2'b00, mantissa};
+                factor_b <= {1'b0, square_rounded};
+            end
+            CORRECT:
+                correction <= product_rounded;
+
+            // y = round(y0 (3 2^16 - u + 1) / 2, 16)
+            NEWTON: begin
+                factor_a <= {2'b00, seed};
+                factor_b <= newton_term;
+            end
+            RESULT:
+                scale <= newton_rounded;
+
+            default: ;
+        endcase
     end
 
 endmodule

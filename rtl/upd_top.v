@@ -201,7 +201,6 @@ module upd_top #(
     always @(posedge clk_upd) begin
         bus_ready <= 1'b0;
         if (rst_upd) begin
-            bus_rdata  <= 32'd0;
             bus_status <= 2'd0;
         end else if (bus_valid) begin
             bus_ready  <= 1'b1;

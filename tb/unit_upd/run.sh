@@ -13,7 +13,7 @@ for tool in iverilog vvp python3 cmp sed; do
 done
 
 modules="upd_top upd_engine upd_mac upd_ram upd_buffer upd_round_shift upd_rsqrt upd_rsqrt_table \
-cdc_handshake cdc_unit_reset cdc_sync cdc_reset_sync"
+mult18_reg cdc_handshake cdc_unit_reset cdc_sync cdc_reset_sync"
 for module in $modules; do
     if [ ! -f "$root/rtl/$module.v" ]; then
         echo "FAIL unit_upd: rtl/$module.v missing"
@@ -25,7 +25,8 @@ done
 build() {
     sources=""
     for name in $modules; do sources="$sources $1/$name.v"; done
-    iverilog -g2005 -Wall -o "$2/upd.vvp" -s tb_unit_upd "$root/tb/unit_upd/tb_unit_upd.v" $sources
+    iverilog -g2005 -Wall -o "$2/upd.vvp" -s tb_unit_upd "$root/tb/unit_upd/tb_unit_upd.v" $sources \
+        "$root/tb/prims/MULT18X18D.v"
 }
 
 # Runs the build in $1 on the cases in $2; returns 0 only on PASS.

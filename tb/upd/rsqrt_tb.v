@@ -16,11 +16,10 @@ module rsqrt_tb;
     wire        done;
     wire [17:0] scale;
     wire [4:0]  shift;
-    wire [19:0] half;
 
     upd_rsqrt dut (
         .clk(clk), .rst(rst), .start(start), .norm(norm),
-        .done(done), .scale(scale), .shift(shift), .half(half));
+        .done(done), .scale(scale), .shift(shift));
 
     reg [63:0] vectors [0:CASES-1];
     reg [1023:0] case_file;
@@ -48,12 +47,10 @@ module rsqrt_tb;
                 @(posedge clk);
                 wait_cycles = wait_cycles + 1;
             end
-            if (!done || scale !== vectors[number][22:5] || shift !== vectors[number][4:0] ||
-                half !== ((shift == 5'd0) ? 20'd0 : 20'd1 << (shift - 5'd1))) begin
+            if (!done || scale !== vectors[number][22:5] || shift !== vectors[number][4:0]) begin
                 if (errors < 8)
-                    $display("FAIL norm %0d: y %0d p %0d half %0d, expected y %0d p %0d",
-                             norm, scale, shift, half, vectors[number][22:5],
-                             vectors[number][4:0]);
+                    $display("FAIL norm %0d: y %0d p %0d, expected y %0d p %0d",
+                             norm, scale, shift, vectors[number][22:5], vectors[number][4:0]);
                 errors = errors + 1;
             end
         end

@@ -8,7 +8,7 @@ mkdir -p "$out"
 cd "$root"
 
 sources="rtl/upd_top.v rtl/upd_engine.v rtl/upd_mac.v rtl/upd_ram.v rtl/upd_buffer.v \
-rtl/upd_round_shift.v rtl/upd_rsqrt.v rtl/upd_rsqrt_table.v \
+rtl/upd_round_shift.v rtl/upd_rsqrt.v rtl/upd_rsqrt_table.v rtl/mult18_reg.v tb/prims/MULT18X18D.v \
 rtl/cdc_handshake.v rtl/cdc_unit_reset.v rtl/cdc_sync.v"
 
 python3 tb/upd/gen_rsqrt_table.py --check
