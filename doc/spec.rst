@@ -163,8 +163,9 @@ clk_dp          The symbol in flight is dropped and the stream restarts at the
                 commit was cut keeps its valid bit clear and is reinitialized
                 at its next symbol. An update in flight is dropped with its
                 crossing.
-clk_upd         The update in flight is abandoned without a result. The user
-                keeps its committed basis, and its next update starts from it.
+clk_upd         The update in flight is abandoned without a commit (see update
+                outcomes below). The user keeps its committed basis, and its
+                next update starts from it.
 clk_tx          Outgoing frames under way stop at once and the link resumes
                 with idle training groups, so the receiver downstream drops
                 them. The transmit FIFOs hold, and projection discards output
@@ -192,11 +193,49 @@ Mode changes:
 - A user that sounds less than 500 us after its previous symbol is
   processed and counted. Its projection uses the basis committed before its
   header, which can still be the one before the previous symbol's update.
-- An update that finds the engine busy is skipped and counted. The fold has
-  already happened, so the covariance is current and the next update uses
-  it.
+- An update that finds the engine busy is skipped and counted (see update
+  outcomes below).
 - A symbol of a disabled user, or any symbol while the stream is disabled,
   is drained and counted without output.
+
+Update outcomes
+~~~~~~~~~~~~~~~
+
+Each accepted symbol ends in one of four outcomes for its user's update.
+
+==========  ===========================================  ==========================================
+Outcome     When                                         Effect
+==========  ===========================================  ==========================================
+update      the fold ends with the engine idle and no    the basis is committed and a basis frame
+            clk_upd reset comes before the commit        is queued, counted in updates started
+            begins                                       (0x100014) and bases committed (0x100016)
+skip        the fold ends while the engine is busy, or   no update runs, counted in 0x100015 and in
+            while the update crossing is held by a       the user's counter k = 4
+            clk_upd reset
+abandon     a clk_upd reset comes after the fold end     the update is dropped without a commit,
+            and before the commit begins                 counted in 0x100014 but not in 0x100016
+fold lost   a clk_dp reset during the fold or the        the user is left invalid and is
+            commit                                       reinitialized at its next symbol
+==========  ===========================================  ==========================================
+
+After an update, skip or abandon the fold stands, so the covariance, the
+exponent and the accepted count have changed. After a skip or an abandon the
+user's basis is unchanged and no basis frame is sent, and later symbols of
+the user project on that basis until an update commits.
+
+The scheduler decides between update and skip once the folded state has been
+written back, from upd_busy. upd_busy is high while an update is in flight or
+its result waits, and while either update crossing holds. A clk_upd reset
+reaches clk_dp only as that hold, which rises a few cycles after rst_upd and
+falls eight clk_dp cycles after both sides of the crossing have cleared, so
+the outcome follows the hold as clk_dp sees it.
+
+An update is in flight from the start of its copy into the input buffer until
+the scheduler begins its commit. The input buffer drops words written while
+the crossing holds, so an update whose copy meets a hold is abandoned at the
+handoff and never started in clk_upd. Once the commit has begun, the result
+is read from the output buffer, which clk_upd does not write again before the
+next update, so a later clk_upd reset leaves the outcome an update.
 
 Numeric formats
 ---------------

@@ -617,6 +617,7 @@ module sched (
     reg [3:0]  job = J_IDLE;
     reg        job_waiting = 1'b0;        // operation requested, answer not yet seen
     reg        result_expected = 1'b0;
+    reg        copy_held = 1'b0;          // the update crossing held since the copy began
     reg [5:0]  update_user = 6'd0;
     reg [15:0] update_symbol = 16'd0;
     wire       job_answer = op_done & job_waiting & ~job_request;
@@ -651,6 +652,7 @@ module sched (
             job_request     <= 1'b0;
             job_waiting     <= 1'b0;
             result_expected <= 1'b0;
+            copy_held       <= 1'b0;
         end else begin
             case (job)
                 J_IDLE: begin
@@ -699,6 +701,7 @@ module sched (
                         if (upd_busy) begin
                             job <= J_SKIP;
                         end else begin
+                            copy_held     <= 1'b0;
                             copy_start    <= 1'b1;
                             copy_user     <= job_user;
                             bcopy_initial <= op_result[22];
@@ -715,7 +718,13 @@ module sched (
                 end
 
                 // copy into the update engine
+                // The engine is idle when a copy begins, so busy can only
+                // mean that a clk_upd reset holds the crossing. Words written
+                // then are dropped, so such an update is abandoned at the
+                // handoff instead of started on a partial buffer.
                 J_COPY_COV: begin
+                    if (upd_busy)
+                        copy_held <= 1'b1;
                     if (copy_done) begin
                         bcopy_start <= 1'b1;
                         bcopy_user  <= job_user;
@@ -723,15 +732,20 @@ module sched (
                     end
                 end
                 J_COPY_BASIS: begin
+                    if (upd_busy)
+                        copy_held <= 1'b1;
                     if (bcopy_done)
                         job <= J_HEADER;
                 end
-                J_HEADER:
+                J_HEADER: begin
+                    if (upd_busy)
+                        copy_held <= 1'b1;
                     job <= J_HANDOFF;
+                end
                 J_HANDOFF: begin
-                    upd_in_commit   <= 1'b1;
+                    upd_in_commit   <= ~copy_held & ~upd_busy;
                     count_started   <= 1'b1;
-                    result_expected <= 1'b1;
+                    result_expected <= ~copy_held & ~upd_busy;
                     update_user     <= job_user;
                     update_symbol   <= job_symbol;
                     job             <= J_IDLE;

@@ -67,4 +67,28 @@ for iterations in $(printf "%s\n" 1 2 "$model_iterations" | sort -u); do
     grep -q '^PASS' "$out/iterations-$iterations/sim.log" || status=1
 done
 
+# Scheduler and engine around clk_upd resets. The planted copy of sched.v
+# starts the update whatever happened during the copy, and must fail.
+for run in sched sched-planted; do
+    mkdir -p "$out/$run"
+    sched=rtl/sched.v
+    if [ "$run" = sched-planted ]; then
+        sched=$out/$run/sched.v
+        sed 's/<= ~copy_held \& ~upd_busy;/<= 1'"'"'b1;/' rtl/sched.v > "$sched"
+        if cmp -s rtl/sched.v "$sched"; then
+            echo "FAIL the sched.v plant matched nothing"
+            status=1
+        fi
+    fi
+    iverilog -g2005 -Wall -o "$out/$run/sched_tb.vvp" -s sched_tb \
+        tb/upd/sched_tb.v "$sched" rtl/cdc_reset_sync.v $sources
+    vvp -n "$out/$run/sched_tb.vvp" > "$out/$run/sim.log" || true
+    grep -E "^(PASS|FAIL)" "$out/$run/sim.log" || echo "FAIL $run: no verdict"
+done
+grep -q '^PASS' "$out/sched/sim.log" || status=1
+if ! grep -q '^FAIL' "$out/sched-planted/sim.log"; then
+    echo "FAIL the scheduler testbench missed an update started after a reset in the copy"
+    status=1
+fi
+
 exit $status

@@ -21,4 +21,13 @@ Beyond the words, the testbench requires:
 
 rsqrt_tb.v checks upd_rsqrt alone against fixed.rsqrt on 6,745 norms, 200 random ones and both ends of every bit length from 1 to 41, which reach all 96 seed table entries.
 
+sched_tb.v runs sched.v with upd_top at ITERATIONS 1, with simple stand-ins for the fold, the copies and the commit, and checks the outcome of an update around clk_upd resets by the counters (updates started, skipped and committed, and the user's skip counter k = 4) and by the engine starts:
+
+- a normal update, which later results must repeat word for word
+- clk_upd held in reset across the end of the fold, which must skip
+- a short clk_upd reset inside the copy and one that lasts past the handoff, which must abandon without starting the engine
+- a clk_upd reset while the engine runs, which must abandon
+
+The script also builds it with the handoff check of sched.v planted out, so that an update starts whatever the copy met, and that run must fail.
+
 The runs use ITERATIONS 1, 2 and the model's value, each with clk_upd started at another phase. A first run with one expected word flipped, and one with one square root result changed, must report exactly that mismatch, or the script fails. The script also fails if rtl/upd_rsqrt_table.v differs from what gen_rsqrt_table.py writes, if lint reports anything, or if the default ITERATIONS of upd_top differs from the model's.
