@@ -1,17 +1,17 @@
 # Update engine out of context
 
-upd_top is the clk_upd engine with both dual-clock buffers and both handshakes. We time it alone at 120 MHz, a third above the 90 MHz of clk_upd, with `bash runs/upd-ooc/run.sh SEED`. The script runs these two commands, with products under build/upd/ooc/:
+upd_top is the clk_upd engine with both dual-clock buffers and both handshakes. We time it alone at 120 MHz, a third above the 90 MHz of clk_upd, with `bash runs/upd-ooc/run.sh SEED`. The script runs these two commands, with products under build/upd/ooc/, and then counts the cells and the flops that use their LSR pin in the synthesized netlist:
 
 ```
-yosys -p "read_verilog rtl/upd_*.v rtl/cdc_handshake.v rtl/cdc_unit_reset.v rtl/cdc_sync.v;
-          synth_ecp5 -nowidelut -top upd_top -json upd_top.json"
+yosys -p "read_verilog rtl/upd_*.v rtl/mult18_reg.v rtl/cdc_handshake.v rtl/cdc_unit_reset.v
+          rtl/cdc_sync.v; synth_ecp5 -nowidelut -top upd_top -json upd_top.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
     --freq 120 --seed SEED --json upd_top.json
 ```
 
 ## Design
 
-The engine has four complex multiply-accumulate lanes of four MULT18X18D each, one lane per basis column.
+The engine has four complex multiply-accumulate lanes of four MULT18X18D each, one lane per basis column. Each multiplier is a mult18_reg, which registers its operands and its product inside the block.
 
 - V = R Q takes one covariance entry a cycle straight from the input buffer and broadcasts it to the four lanes, which read their own column of Q from LUT RAM. Entries below the diagonal are read from the mirrored address and conjugated. A pass is 1,024 cycles.
 - Each finished row of V (42-bit I and Q) is spilled into a 128 x 84 buffer (3 EBR) while the OR of the magnitudes is kept. The bit length is then found by shifting, one position a cycle, and one rounding shifter writes the normalized columns into LUT RAM.
@@ -32,23 +32,23 @@ The second pass takes 1,136 of the 3,203 cycles of an iteration. Each column nee
 
 ## Resources
 
-From the seed 1 run of the committed RTL:
+From the seed 1 run at be3dd72:
 
 | Resource | Used | Plan budget |
 |---|---|---|
-| TRELLIS_COMB (LUT, carry and LUT RAM) | 8,727 | 11,000 |
+| TRELLIS_COMB (LUT, carry and LUT RAM) | 8,495 | 11,000 |
 | of which LUT RAM (144 DPR16X4 for Q and W) | 576 | |
-| TRELLIS_FF | 5,469 | |
+| TRELLIS_FF | 4,150 | |
 | DP16KD | 6 | 8 |
 | MULT18X18D | 17 | 24 |
 
-The one-pass RTL used 8,693 TRELLIS_COMB and 5,466 TRELLIS_FF, so the second pass and the new pass start cost 34 LUTs and 3 flops.
+The one-pass RTL used 8,693 TRELLIS_COMB and 5,466 TRELLIS_FF, and the first two-pass RTL 8,727 and 5,469.
 
 The plan had six lanes (24 multipliers) and about 700 cycles for V. We use four, because four lanes share one covariance read a cycle and R need not be copied out of the input buffer. The 1,024-cycle pass still leaves the update far inside its budget.
 
 ## Timing closure
 
-The first routed engine reached 85 MHz. The timing fixes below add registers or move logic off a path and leave the arithmetic alone. Two steps are not timing fixes: the fixed-length searches, which make the cycle count fixed, and the synchronous reset of every engine flop, which the reset rule of the project asks for. The testbench was rerun after every step.
+The first routed engine reached 85 MHz. The timing fixes below add registers or move logic off a path and leave the arithmetic alone. Three steps are not timing fixes: the fixed-length searches, which make the cycle count fixed, the synchronous reset of every engine flop, and its removal from the datapath (see flops and resets below). The testbench was rerun after every step.
 
 | Step | clk_upd Fmax after it (MHz, seeds 1 and 2) | Worst path after it |
 |---|---|---|
@@ -65,6 +65,9 @@ The first routed engine reached 85 MHz. The timing fixes below add registers or 
 | V buffer output registered again | 147.7, 137.7 | multiplier (seed 1), search weight compare (seed 2) |
 | Second Gram-Schmidt pass added | 128.8, 125.7 | step decode into the pass start |
 | Pass start built from the done pulses | 140.6, 138.3 | multiplier |
+| Datapath flops without reset, multipliers with their own registers | 136.1, 128.4 | operand select into the multiplier inputs |
+| Operand selects decoded a stage early | 116.0, 157.0 | search weight compare into the antenna register (seed 1) |
+| Search weight compare registered | 164.6, 140.3 | input buffer into the Q write data (seed 1), sequencer clock enables (seed 2) |
 
 ## Second Gram-Schmidt pass
 
@@ -98,9 +101,47 @@ Info:    routing  1.28  7.11 Net engine.lane[1].mac.im_im_TRELLIS_FF_Q_DI[21] (8
 Info: 3.46 ns logic, 3.65 ns routing
 ```
 
+## Flops and resets
+
+The whole-design synthesis at d297fe1 gave the engine 5,469 TRELLIS_FF, and 4,969 of them used their LSR pin, because every engine flop had a synchronous reset. Flops with different reset and enable sets pair badly in a slice, and the full device is congested. The reset rule of the design keeps a reset only on control state and on registers that drive a retained memory. We made these changes:
+
+- The datapath registers lost their reset: operands, products, sums, accumulators (cleared by their first load), the held rows of V, the spill, the rounding shifters, the search weights, the square root arithmetic, the step operands and the bus read data.
+- The reset stays on the sequencer, the pass counter, the valid pipeline, the write enables of the Q, W and V memories, the counters and the result port of the output buffer. That buffer is a crossing memory, which clk_dp can be reading during a clk_upd reset. Q, W and V are rewritten by every update before they are read, so their address and data registers need no reset.
+- The lane multipliers are mult18_reg blocks (PIPELINE 0) fed straight from the operand select. Their input and product registers replace 288 operand and 576 product flops in the fabric, and the products arrive in the same stage as before. Eight operand selects per lane are decoded a stage early, so the path into the block is two LUT levels.
+- The update pass reads the working column three cycles later instead of delaying it by three registers (108 flops a lane).
+- The rounding constants of the length search and of the square root are decoded from the shift when it is loaded (76 flops).
+- The search weight compare is registered and the search follows a stage later, because the unregistered compare failed seed 1 at 115.96 MHz.
+
+The cycle count is unchanged (294 + 3,203 x ITERATIONS, so 9,903 at ITERATIONS 3 and 13,239 with every column replaced), and both testbenches give the same words. The runs compare the RTL at 320eae8, whose engine is the one synthesized at d297fe1, with be3dd72:
+
+| Figure | 320eae8 | be3dd72 |
+|---|---|---|
+| clk_upd, seed 1 (MHz) | 140.57 | 164.64 |
+| clk_upd, seed 2 (MHz) | 138.33 | 140.29 |
+| clk_upd, seed 3 (MHz) | 146.63 | 161.50 |
+| clk_upd, seed 4 (MHz) | 142.69 | 150.08 |
+| TRELLIS_FF | 5,469 | 4,150 |
+| TRELLIS_FF with LSR in use | 4,969 | 521 |
+| of which on rst_upd, rst_dp or the engine reset | 4,327 | 151 |
+| LUT4 | 4,839 | 4,820 |
+| CCU2C | 1,313 | 1,209 |
+| DP16KD | 6 | 6 |
+| MULT18X18D | 17 | 17 |
+
+Most of the remaining 370 LSR flops are not resets. Yosys maps a load of zero under a condition to the LSR pin, as in the clear of the V magnitude at the start of a product pass, the register clears on a write, the read of an unknown register address and the zero operands of the search weights.
+
+The worst clk_upd paths now run from the input buffer's clock-to-output into the Q write data register (seed 1, 6.07 ns) or through the sequencer into its own clock enables (seeds 2 and 4). Seed 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source engine.column_TRELLIS_FF_Q_1.Q
+Info:    routing  2.16  2.55 Net engine.column[1] (66,54) -> (85,71)
+Info:    routing  2.50  5.24 Net engine.scale_im_LUT4_Z_10_D_LUT4_Z_D[1] (85,71) -> (63,49)
+Info: 1.29 ns logic, 5.83 ns routing
+```
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 0.9 to 1.2 ns between the domains, and the bound against the destination period belongs to the full-chip check.
-- These are out-of-context figures. Placement next to the rest of the design will lengthen the routes, so the margin of 15 to 22 percent above 120 MHz is the figure to watch in the full build.
-- The top-level simulation (runs/top-sim) has not been repeated with the two-pass engine.
+- These are out-of-context figures. Placement next to the rest of the design will lengthen the routes, so the margin of 17 to 37 percent above 120 MHz at be3dd72 is the figure to watch in the full build. The whole design has not been placed and routed with this RTL, so its effect on the slice congestion is not measured.
+- At be3dd72 the top-level smoke and resets cases pass with every output word matching the model (`tb/top/run.sh smoke resets`, 64 tones). The longer top-level cases were not run.
 - A second pass that leaves a column with a norm of zero has no result in the model, which stops on the assertion in fixed.rsqrt. By inspection the engine writes a zero column there, because it scales a zero working column. This was not simulated. We have met it only with four equal full-scale input columns, which are far from an orthonormal basis.
