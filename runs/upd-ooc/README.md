@@ -143,5 +143,5 @@ Info: 1.29 ns logic, 5.83 ns routing
 
 - The crossings are not constrained here. nextpnr reports 0.9 to 1.2 ns between the domains, and the bound against the destination period belongs to the full-chip check.
 - These are out-of-context figures. Placement next to the rest of the design will lengthen the routes, so the margin of 17 to 37 percent above 120 MHz at be3dd72 is the figure to watch in the full build. The whole design has not been placed and routed with this RTL, so its effect on the slice congestion is not measured.
-- At be3dd72 the top-level smoke and resets cases pass with every output word matching the model (`tb/top/run.sh smoke resets`, 64 tones). The longer top-level cases were not run.
+- At dc0601a (the engine of be3dd72 with the scheduler and reset changes) the top-level smoke and resets cases pass with every output word matching the model (`tb/top/run.sh smoke resets`, 64 tones). The longer top-level cases were not run.
 - A second pass that leaves a column with a norm of zero has no result in the model, which stops on the assertion in fixed.rsqrt. By inspection the engine writes a zero column there, because it scales a zero working column. This was not simulated. We have met it only with four equal full-scale input columns, which are far from an orthonormal basis.
