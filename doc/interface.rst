@@ -262,7 +262,7 @@ Address              Mode  Content
 0x100012             RO    halves dropped without a partner
 0x100013             RO    symbols aborted by a stall in mid-symbol
 0x100014             RO    updates started
-0x100015             RO    updates skipped, engine busy
+0x100015             RO    updates skipped, engine busy or clk_upd in reset
 0x100016             RO    bases committed
 0x100017             RO    basis frames queued
 0x100018             RO    basis frames dropped, queue full
