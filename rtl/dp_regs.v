@@ -35,6 +35,7 @@ module dp_regs #(
     input  wire        count_early,
     input  wire        count_frame_sync,
     input  wire        count_disabled,
+    input  wire        count_cut,
 
     output reg         table_access = 1'b0,
     output wire        table_write,
@@ -96,9 +97,9 @@ module dp_regs #(
     assign config_data = {stream_config[12:1], 3'd0, stream_config[0]};
 
     // COUNTERS
-    localparam COUNTERS = 12;
+    localparam COUNTERS = 13;
 
-    wire [COUNTERS-1:0] events = {count_disabled, count_frame_sync, count_early, count_full,
+    wire [COUNTERS-1:0] events = {count_cut, count_disabled, count_frame_sync, count_early, count_full,
                                   count_queued, count_committed, count_skipped, count_started,
                                   count_stalled, count_unpaired, count_failed, count_accepted};
     reg  [31:0] counter [0:COUNTERS-1];

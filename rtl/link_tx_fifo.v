@@ -10,9 +10,12 @@ module link_tx_fifo #(
     input  wire        rst_dp,
     input  wire        sample_wr_en,
     input  wire [35:0] sample_wr_data,
-    output wire        sample_wr_full,
+    output wire        sample_wr_full,      // this link refuses a word now
     output wire [10:0] sample_wr_level,
     output wire        sample_wr_hold,
+    input  wire        sample_drop,         // either link refuses a word now
+    input  wire        sample_clear,        // either link's crossing holds for a unit reset
+    output reg         sample_cut = 1'b0,   // a symbol was cut, one pulse per symbol
     input  wire        basis_wr_en,
     input  wire [35:0] basis_wr_data,
     output wire        basis_wr_full,
@@ -38,36 +41,112 @@ module link_tx_fifo #(
     wire [10:0] sample_level, sample_head_level;
     wire [9:0]  basis_level, basis_head_level;
     wire        close_abort, close_empty, close_hold, close_pop;
-    wire        sample_full, sample_fifo_hold;
-    wire        close_wr_hold;
+    wire        sample_fifo_hold, close_wr_hold, basis_full;
     /* verilator lint_off UNUSEDSIGNAL */ // the crowding limit needs only the top bits
     wire [4:0]  close_level;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    localparam [1:0] KIND_START = 2'd1;
+    localparam [35:0] ABORT_ENTRY = {2'd3, 34'd0};
+
     // CLOSE QUEUE
     // Every END or ABORT written to the sample FIFO is copied here four
     // clk_dp cycles later, so that by the time the transmitter sees the copy
-    // the entry itself has crossed. Writes stop once eight copies wait, judged
+    // the entry itself has crossed. Words stop once eight copies wait, judged
     // on a registered level, which leaves room for the delay line.
     reg  [3:0] close_delay = 4'd0;
     reg  [3:0] close_kind = 4'd0;
-    reg        close_crowded = 1'b0;
-    wire       sample_taken = sample_wr_en & ~sample_full & ~close_crowded;
+    reg        sample_crowded = 1'b0;   // 1,022 entries or eight closes waited a cycle ago
+    wire       sample_push;
+    wire [35:0] sample_entry;
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            close_delay   <= 4'd0;
-            close_kind    <= 4'd0;
-            close_crowded <= 1'b0;
+            close_delay    <= 4'd0;
+            close_kind     <= 4'd0;
+            sample_crowded <= 1'b0;
         end else begin
-            close_delay   <= {close_delay[2:0], sample_taken & sample_wr_data[35]};
-            close_kind    <= {close_kind[2:0], sample_wr_data[34]};
-            close_crowded <= close_level[4] | close_level[3];
+            close_delay    <= {close_delay[2:0], sample_push & sample_entry[35]};
+            close_kind     <= {close_kind[2:0], sample_entry[34]};
+            sample_crowded <= (sample_wr_level >= 11'd1022) | close_level[4] | close_level[3];
         end
     end
 
-    assign sample_wr_full = sample_full | close_crowded;
-    assign sample_wr_hold = sample_fifo_hold | close_wr_hold;
+    // SYMBOL CUT
+    // Both links see the same drop and clear, so both discard the same words
+    // and keep the same state. The refusal level leaves two free entries, one
+    // for the word written in the cycle the level is a cycle old and one for
+    // the abort close, which takes the place of the refused word.
+    wire hold_any = sample_fifo_hold | close_wr_hold;
+    reg  symbol_open = 1'b0;            // the symbol's START is in the FIFO
+    reg  cutting = 1'b0;                // discard up to the cut symbol's own close
+
+    wire offered     = sample_wr_en & ~cutting;
+    wire word_close  = sample_wr_data[35];
+    wire word_start  = sample_wr_data[35:34] == KIND_START;
+    wire cut         = ~cutting & ((sample_wr_en & sample_drop) | (symbol_open & sample_clear));
+    wire accepted    = offered & ~sample_drop;
+
+    assign sample_wr_full = sample_crowded | hold_any;
+    assign sample_wr_hold = hold_any;
+    assign sample_push    = accepted | (cut & symbol_open & ~hold_any);
+    assign sample_entry   = sample_drop ? ABORT_ENTRY : sample_wr_data;
+
+    always @(posedge clk_dp) begin
+        if (rst_dp) begin
+            symbol_open <= 1'b0;
+            cutting     <= 1'b0;
+            sample_cut  <= 1'b0;
+        end else begin
+            sample_cut <= cut;
+
+            if (cut)
+                symbol_open <= 1'b0;
+            else if (accepted & word_start)
+                symbol_open <= 1'b1;
+            else if (accepted & word_close)
+                symbol_open <= 1'b0;
+
+            if (cutting)
+                cutting <= ~(sample_wr_en & word_close);
+            else
+                cutting <= cut & ~(sample_wr_en & word_close);
+        end
+    end
+
+    // BASIS WRITE SIDE
+    // A basis frame that loses a word to a held queue, or whose START a unit
+    // reset clears, loses the rest of its words too, so no frame without its
+    // START crosses after the hold. The scheduler queues a frame only with
+    // room for it, so only a hold refuses a basis word.
+    reg  basis_open = 1'b0;
+    reg  basis_cutting = 1'b0;
+
+    wire basis_close    = basis_wr_data[35];
+    wire basis_cut      = ~basis_cutting
+                        & ((basis_wr_en & basis_full) | (basis_open & basis_wr_hold));
+    wire basis_accepted = basis_wr_en & ~basis_cutting & ~basis_full;
+
+    always @(posedge clk_dp) begin
+        if (rst_dp) begin
+            basis_open    <= 1'b0;
+            basis_cutting <= 1'b0;
+        end else begin
+            if (basis_cut)
+                basis_open <= 1'b0;
+            else if (basis_accepted & (basis_wr_data[35:34] == KIND_START))
+                basis_open <= 1'b1;
+            else if (basis_accepted & basis_close)
+                basis_open <= 1'b0;
+
+            if (basis_cutting)
+                basis_cutting <= ~(basis_wr_en & basis_close);
+            else
+                basis_cutting <= basis_cut & ~(basis_wr_en & basis_close);
+        end
+    end
+
+    assign basis_wr_full = basis_full;
 
     /* verilator lint_off PINCONNECTEMPTY */
     cdc_fifo #(.WIDTH(1), .ADDR(4)) closes (
@@ -77,14 +156,14 @@ module link_tx_fifo #(
         .rd_empty(close_empty), .rd_level(), .rd_hold(close_hold));
 
     cdc_fifo #(.WIDTH(36), .ADDR(10)) samples (
-        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(sample_taken), .wr_data(sample_wr_data),
-        .wr_full(sample_full), .wr_level(sample_wr_level), .wr_hold(sample_fifo_hold),
+        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(sample_push), .wr_data(sample_entry),
+        .wr_full(), .wr_level(sample_wr_level), .wr_hold(sample_fifo_hold),
         .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_en(sample_take), .rd_data(sample_head),
         .rd_empty(sample_head_empty), .rd_level(sample_head_level), .rd_hold(sample_head_hold));
 
     cdc_fifo #(.WIDTH(36), .ADDR(9)) bases (
-        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(basis_wr_en), .wr_data(basis_wr_data),
-        .wr_full(basis_wr_full), .wr_level(basis_wr_level), .wr_hold(basis_wr_hold),
+        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(basis_accepted), .wr_data(basis_wr_data),
+        .wr_full(basis_full), .wr_level(basis_wr_level), .wr_hold(basis_wr_hold),
         .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_en(basis_take), .rd_data(basis_head),
         .rd_empty(basis_head_empty), .rd_level(basis_head_level), .rd_hold(basis_head_hold));
     /* verilator lint_on PINCONNECTEMPTY */

@@ -199,7 +199,7 @@ module wrasse_top #(
     wire [12:0] basis_rd_addr;
     wire [31:0] basis_rd_data;
 
-    wire count_failed, count_unpaired, count_stalled, count_disabled;
+    wire count_failed, count_unpaired, count_stalled, count_disabled, count_cut;
     wire count_started, count_skipped, count_committed, count_queued, count_full;
     wire count_early, count_frame_sync;
 
@@ -329,6 +329,7 @@ module wrasse_top #(
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
         .count_frame_sync(count_frame_sync), .count_disabled(count_disabled),
+        .count_cut(count_cut),
         .table_access(table_access), .table_write(table_write),
         .table_sequence(table_sequence), .table_tone(table_tone), .table_wdata(table_wdata),
         .table_ack(table_ack), .table_rdata(table_rdata),
@@ -373,11 +374,14 @@ module wrasse_top #(
     wire [35:0] txa_data, txb_data, bqa_data, bqb_data;
     wire [10:0] txa_level, txb_level;
     wire        txa_full, txb_full;
+    wire        txa_hold, txb_hold;
     // Full already includes hold, and the scheduler checks basis queue room
-    // by level before it queues a frame.
+    // by level before it queues a frame. Both links cut the same symbols, so
+    // link A alone counts them.
     /* verilator lint_off UNUSEDSIGNAL */
     wire        bqa_full, bqb_full;
-    wire        txa_hold, txb_hold, bqa_hold, bqb_hold;
+    wire        bqa_hold, bqb_hold;
+    wire        txb_cut;
     /* verilator lint_on UNUSEDSIGNAL */
 
     proj_top #(.TONES(TONES)) projection (
@@ -402,6 +406,10 @@ module wrasse_top #(
     );
 
     // LINK TRANSMIT
+    // A symbol word refused by either sample FIFO is dropped on both links.
+    wire tx_drop  = txa_full | txb_full;
+    wire tx_clear = txa_hold | txb_hold;
+
     wire [1:0] tx_bus_answer;
     wire [31:0] tx_a_bus_rdata, tx_b_bus_rdata;
     wire [1:0]  tx_a_bus_status, tx_b_bus_status;
@@ -411,6 +419,7 @@ module wrasse_top #(
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .sample_wr_en(txa_we), .sample_wr_data(txa_data), .sample_wr_full(txa_full),
         .sample_wr_level(txa_level), .sample_wr_hold(txa_hold),
+        .sample_drop(tx_drop), .sample_clear(tx_clear), .sample_cut(count_cut),
         .basis_wr_en(bqa_we), .basis_wr_data(bqa_data), .basis_wr_full(bqa_full),
         .basis_wr_level(bqa_level), .basis_wr_hold(bqa_hold),
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_nibbles(tx_a_nibbles),
@@ -423,6 +432,7 @@ module wrasse_top #(
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .sample_wr_en(txb_we), .sample_wr_data(txb_data), .sample_wr_full(txb_full),
         .sample_wr_level(txb_level), .sample_wr_hold(txb_hold),
+        .sample_drop(tx_drop), .sample_clear(tx_clear), .sample_cut(txb_cut),
         .basis_wr_en(bqb_we), .basis_wr_data(bqb_data), .basis_wr_full(bqb_full),
         .basis_wr_level(bqb_level), .basis_wr_hold(bqb_hold),
         .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_nibbles(tx_b_nibbles),

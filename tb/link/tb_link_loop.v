@@ -54,7 +54,7 @@ module tb_link_loop;
     end
 
     wire [39:0] op = script[step];
-    wire        sample_full, sample_hold, basis_full, basis_hold;
+    wire        sample_full, sample_hold, sample_cut, basis_full, basis_hold;
     wire [10:0] sample_level;
     wire [9:0]  basis_level;
 
@@ -132,6 +132,7 @@ module tb_link_loop;
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .sample_wr_en(sample_write), .sample_wr_data(op[35:0]), .sample_wr_full(sample_full),
         .sample_wr_level(sample_level), .sample_wr_hold(sample_hold),
+        .sample_drop(sample_full), .sample_clear(sample_hold), .sample_cut(sample_cut),
         .basis_wr_en(basis_write), .basis_wr_data(op[35:0]), .basis_wr_full(basis_full),
         .basis_wr_level(basis_level), .basis_wr_hold(basis_hold),
         .clk_tx(clk_link), .rst_tx(rst_tx), .tx_nibbles(tx_nibbles),
