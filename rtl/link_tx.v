@@ -60,6 +60,8 @@ module link_tx #(
     localparam [9:0] BASIS_LAST_WORD  = 10'd131;
     localparam [7:0] LAST_BLOCK       = BLOCKS - 1;
 
+    localparam [14:0] QUIET_WORDS = 8 + 516 * BLOCKS;   // one symbol frame
+
     localparam [SAMPLE_ADDR:0] START_LEVEL  = TX_START_ENTRIES + 1;
     localparam [SAMPLE_ADDR:0] START_LEVEL1 = TX_START_ENTRIES + 2;
     localparam [SAMPLE_ADDR:0] START_LEVEL2 = TX_START_ENTRIES + 3;
@@ -122,6 +124,25 @@ module link_tx #(
     wire [9:0] before_last = from_basis ? BASIS_LAST_WORD - 10'd1 : SYMBOL_LAST_WORD - 10'd1;
     wire       last_block  = from_basis | (block == LAST_BLOCK);
 
+    // QUIET TIME AFTER RESET
+    // A frame cut by a clk_tx reset has no trailer, and a receiver can take
+    // the idle words after it as samples up to the cut frame's CRC position.
+    // Basis frames therefore wait one symbol frame after the reset. Symbol
+    // frames need no wait, because their starts are farther apart than that.
+    reg [14:0] quiet_count = QUIET_WORDS;
+    reg        quiet = 1'b1;
+
+    always @(posedge clk_tx) begin
+        if (rst_tx) begin
+            quiet_count <= QUIET_WORDS;
+            quiet       <= 1'b1;
+        end else begin
+            if (quiet)
+                quiet_count <= quiet_count - 15'd1;
+            quiet <= quiet & (quiet_count != 15'd0);
+        end
+    end
+
     // FRAME STARTS
     // The close queue tells whether the frame at the head of the sample FIFO
     // has already ended, which the FIFO level alone cannot show for a frame
@@ -139,7 +160,7 @@ module link_tx #(
                         & (sample_deep | (close_known & ~close_abort));
     wire symbol_dropped = sample_start & ~discard_sample & ~sample_hold & close_known & close_abort;
     wire basis_ready    = ~basis_empty & (basis_data[35:34] == KIND_START) & ~discard_basis
-                        & ~basis_hold & basis_whole;
+                        & ~basis_hold & basis_whole & ~quiet;
     wire [1:0] budget_after = from_basis ? basis_budget - 2'd1 : 2'd2;
 
     // The head cannot change between the decision and the start, because
