@@ -35,30 +35,23 @@ module link_fetch #(
     assign hold     = fifo_hold;
 
     always @(posedge clk) begin
-        if (rst | fifo_hold) begin
-            count  <= 2'd0;
-            level  <= {(ADDR + 1){1'b0}};
-            data   <= {WIDTH{1'b0}};
-            second <= {WIDTH{1'b0}};
-        end else begin
-            case ({fill, pop})
-                2'b01: begin
-                    data  <= second;
-                    count <= count - 2'd1;
-                end
-                2'b10: begin
-                    if (count == 2'd0)
-                        data <= fifo_data;
-                    else
-                        second <= fifo_data;
-                    count <= count + 2'd1;
-                end
-                2'b11:
-                    data <= fifo_data;
-                default: ;
-            endcase
-            level <= fifo_level + {{(ADDR - 1){1'b0}}, count};
-        end
+        if (rst | fifo_hold)
+            count <= 2'd0;
+        else if (fill & ~pop)
+            count <= count + 2'd1;
+        else if (pop & ~fill)
+            count <= count - 2'd1;
+    end
+
+    // ENTRIES
+    always @(posedge clk) begin
+        if (pop)
+            data <= fill ? fifo_data : second;
+        else if (fill & (count == 2'd0))
+            data <= fifo_data;
+        if (fill & ~pop & (count != 2'd0))
+            second <= fifo_data;
+        level <= fifo_level + {{(ADDR - 1){1'b0}}, count};
     end
 
 endmodule

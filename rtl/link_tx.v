@@ -301,26 +301,45 @@ module link_tx #(
 
     always @(posedge clk_tx) begin
         if (rst_tx) begin
-            word        <= 16'd0;
             covered     <= 1'b0;
             crc_restart <= 1'b0;
             crc_slot    <= 2'd0;
-            crc         <= 32'hFFFF_FFFF;
-            line        <= 16'd0;
         end else begin
-            word        <= word_next;
             covered     <= covered_next;
             crc_restart <= in_head & (position == 10'd0);
             crc_slot    <= {in_trail & (position == 10'd0), in_trail & (position == 10'd1)};
-            if (crc_restart)
-                crc <= 32'hFFFF_FFFF;
-            else if (covered)
-                crc <= crc_step;
-            line <= crc_slot[1] ? ~crc[31:16] : crc_slot[0] ? ~crc[15:0] : word;
         end
     end
 
+    // The output word is held while clk_tx is in reset, so a returning clock
+    // changes no pin before the reset ends.
+    always @(posedge clk_tx) begin
+        word <= word_next;
+        if (crc_restart)
+            crc <= 32'hFFFF_FFFF;
+        else if (covered)
+            crc <= crc_step;
+        if (~rst_tx)
+            line <= crc_slot[1] ? ~crc[31:16] : crc_slot[0] ? ~crc[15:0] : word;
+    end
+
     assign tx_nibbles = line;
+
+    // HEADER AND SAMPLE HOLDING
+    always @(posedge clk_tx) begin
+        if (in_idle & symbol_go)
+            head_first <= sample_data[31:0];
+        else if ((in_idle & basis_idle_go) | (frame_end & basis_go))
+            head_first <= basis_data[31:0];
+
+        if (in_head & second_ok)
+            head_second <= source_word;
+        else if (in_head & take_second)
+            head_second <= 32'd0;
+
+        if (in_block & sample_ok)
+            sample <= source_word;
+    end
 
     // STATE
     wire symbol_closed = frame_end & ~from_basis;
@@ -334,9 +353,6 @@ module link_tx #(
             from_basis     <= 1'b0;
             padding        <= 1'b0;
             basis_budget   <= 2'd0;
-            head_first     <= 32'd0;
-            head_second    <= 32'd0;
-            sample         <= 32'd0;
             discard_sample <= 1'b0;
             discard_basis  <= 1'b0;
             owed           <= 2'd0;
@@ -352,22 +368,16 @@ module link_tx #(
                         position   <= 10'd0;
                         from_basis <= 1'b0;
                         padding    <= 1'b0;
-                        head_first <= sample_data[31:0];
                     end else if (basis_idle_go) begin
                         state        <= S_HEAD;
                         position     <= 10'd0;
                         from_basis   <= 1'b1;
                         padding      <= 1'b0;
                         basis_budget <= 2'd1;
-                        head_first   <= basis_data[31:0];
                     end
                 end
 
                 S_HEAD: begin
-                    if (second_ok)
-                        head_second <= source_word;
-                    if (take_second & ~source_start)
-                        head_second <= 32'd0;
                     if (position == 10'd4) begin
                         state    <= padding ? S_ABORT : S_BLOCK;
                         position <= 10'd0;
@@ -377,8 +387,6 @@ module link_tx #(
                 end
 
                 S_BLOCK: begin
-                    if (sample_ok)
-                        sample <= source_word;
                     if (last_word) begin
                         position <= 10'd0;
                         at_group <= 1'b1;
@@ -397,7 +405,6 @@ module link_tx #(
                         if (basis_go) begin
                             state      <= S_HEAD;
                             from_basis <= 1'b1;
-                            head_first <= basis_data[31:0];
                         end
                     end
             endcase
@@ -464,7 +471,6 @@ module link_tx #(
             underruns       <= 32'd0;
             bases_sent      <= 32'd0;
             bus_ready       <= 1'b0;
-            bus_rdata       <= 32'd0;
             bus_status      <= 2'd0;
         end else begin
             sent_event     <= symbol_closed & in_trail;
@@ -478,19 +484,18 @@ module link_tx #(
             bases_sent      <= bump(bases_sent, write & (bus_addr == 20'h00013), basis_event);
 
             bus_ready  <= bus_valid;
-            bus_status <= 2'd0;
-            case (bus_addr)
-                20'h00010: bus_rdata <= symbols_sent;
-                20'h00011: bus_rdata <= symbols_aborted;
-                20'h00012: bus_rdata <= underruns;
-                20'h00013: bus_rdata <= bases_sent;
-                default: begin
-                    bus_rdata  <= 32'd0;
-                    bus_status <= 2'd2;
-                end
-            endcase
+            bus_status <= (bus_addr[19:2] == 18'h00004) ? 2'd0 : 2'd2;
         end
     end
+
+    always @(posedge clk_tx)
+        case (bus_addr)
+            20'h00010: bus_rdata <= symbols_sent;
+            20'h00011: bus_rdata <= symbols_aborted;
+            20'h00012: bus_rdata <= underruns;
+            20'h00013: bus_rdata <= bases_sent;
+            default:   bus_rdata <= 32'd0;
+        endcase
 
 endmodule
 
