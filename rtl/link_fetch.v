@@ -44,12 +44,12 @@ module link_fetch #(
     end
 
     // ENTRIES
+    // The second register loads on every refill, so the reader's pop, which
+    // comes late in the cycle, reaches only the head register.
     always @(posedge clk) begin
-        if (pop)
-            data <= fill ? fifo_data : second;
-        else if (fill & (count == 2'd0))
-            data <= fifo_data;
-        if (fill & ~pop & (count != 2'd0))
+        if (pop | empty)
+            data <= count[1] ? second : fifo_data;
+        if (fill)
             second <= fifo_data;
         level <= fifo_level + {{(ADDR - 1){1'b0}}, count};
     end
