@@ -133,8 +133,9 @@ must allow for that.
 Basis frame
 ~~~~~~~~~~~
 
-Basis frames appear only on the outgoing links, in the idle time after a
-symbol frame.
+Basis frames appear only on the outgoing links, in the idle time between
+symbol frames. Up to two follow a symbol frame directly, and one at a time
+leaves from idle while no symbol frame waits.
 
 ==============  ======  =====================================================
 Field           Words   Content
@@ -163,9 +164,78 @@ When the drop is known only after the last block, which is the usual case
 for a CRC failure, the four ABT words take the place of C0, C1, EOF and the
 following word. The receiver checks for a training group at every block
 position and for ABT at the CRC position, so ABT is never confused with
-samples. An underrun of the transmit FIFO or a reset of its crossing in
-mid-frame closes the frame the same way. An incoming frame closed the same
-way is dropped and counted as an abort.
+samples. An underrun of the transmit FIFO in mid-frame and a clk_dp reset
+close the frame the same way, and a clk_tx reset does not (see Transmit
+resets). A frame whose abort is known before the transmitter has started it
+is not sent. An incoming frame closed the same way is dropped and counted as
+an abort.
+
+Cut symbols
+~~~~~~~~~~~
+
+The projection writes every symbol frame into the sample FIFOs of both
+links in step and never waits for them. A sample FIFO refuses a word when
+1,022 or more of its 1,024 entries were in use a cycle earlier, when eight
+frame closes wait to cross beside it, or while its crossing holds for a unit
+reset. When either FIFO refuses a word of a symbol, that word and every
+later word of the symbol are dropped on both links, and the symbol is
+counted once at 0x10001C. A unit reset that clears a FIFO while it holds the
+start of the symbol being written cuts the symbol in the same way, even if
+no word arrives during the hold.
+
+Each link whose FIFO took the symbol's start and has not been cleared since
+gets an abort close in place of the refused word. The refusal level keeps an
+entry free for it, so the close is written at once and always ahead of the
+next symbol's start. On the pins the frame then ends as under Abort. A frame
+under way is padded and closed with ABT, after the same number of samples on
+both links, and a frame that had not started is not sent. A FIFO cleared by
+the unit reset gets no close, because the reset came from clk_tx, which both
+links share, and the frames under way stop as described under Transmit
+resets. The next symbol starts normally on both links.
+
+Transmit resets
+~~~~~~~~~~~~~~~
+
+A reset of clk_dp or clk_tx clears the transmit crossings of both links as a
+unit. Every entry waiting in a sample FIFO or basis queue is lost, and with
+it the basis frames queued behind the frame under way (at most two). No
+counter records the frames lost this way. The basis store keeps its
+contents through both resets, so the basis of a lost frame can still be
+read at 0x108000 + 128u. A user whose commit a clk_dp reset cut is the
+exception: it is left invalid and its words are not specified until its
+next commit.
+
+At a clk_dp reset the transmitters keep running. The frame under way, symbol
+or basis, runs out of entries once the hold reaches the read side a few
+clk_tx cycles later. It is padded with zero words to the end of its block
+and closed with ABT, which a basis frame sends in place of C0, C1, EOF and
+the following word. The transmitter counts a symbol frame cut this way at
+0x00011 and 0x00012, and a cut basis frame at neither, because 0x00013
+counts only basis frames that end with EOF. The first frames after the
+reset are the next symbol's and the basis frame of the next commit. The
+counters 0x100017 and 0x100018 clear with the other clk_dp counters.
+
+At a clk_tx reset the transmitters stop at once. While rst_tx is asserted
+the pairs repeat the last word sent (or stand still while the clock itself
+is stopped), and after the release the link sends idle training groups from
+a new group boundary. A frame under way therefore ends without a trailer. A
+receiver still drops it, because at the next block positions it finds held
+words or idle groups out of phase, or, when the idle groups happen to fall
+in phase with the block grid, it finds training words in place of C0, C1
+and EOF. Either way the receiver has left the cut frame 24,776 words after
+its SOF. So that no frame starts inside that tail, no basis frame starts
+until one symbol frame (8 + 516 x 48 = 24,776 cycles, 206.5 us) after the
+release. Symbol frames do not wait, because their starts are at least
+29,700 cycles apart.
+
+The write sides keep running through a clk_tx reset and hold while the
+crossings clear. A symbol being written is cut as under Cut symbols. A basis
+frame being written when the hold begins or ends loses all its words, so no
+frame is sent without its start. The first frames after the reset are
+therefore the next symbol's and the first basis frame queued after the
+hold, which waits out the time above. The transmitter counters 0x00010 to
+0x00013 of both links clear with the reset, and 0x100017 still counts the
+basis frames that were lost in the queue.
 
 Lock
 ~~~~
@@ -256,6 +326,7 @@ Address              Mode  Content
                            previous one
 0x10001A             RO    frame-sync pulses
 0x10001B             RO    symbols for a disabled user
+0x10001C             RO    symbols cut at a transmit FIFO
 0x101000 + 8u + k    RW    per-user block of user u, see below
 0x104000 + 1024s+t   RW    sequence table, sequence s (0 to 15), tone t
                            (0 to 767). Bits 31:16 I, 15:0 Q, Q1.15.

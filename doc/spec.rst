@@ -55,6 +55,25 @@ the 128 entries cover the jitter of the reordered projection output and the
 5 words of drift per frame. The basis queue holds 512 entries, of which two
 basis frames use 134.
 
+The projection never waits for the transmit FIFOs, so their write side
+decides what a refusal costs. A sample FIFO takes a word only while fewer
+than 1,022 entries were in use a cycle earlier, fewer than eight frame
+closes wait to cross, and its crossing is not held for a unit reset. The
+level is a cycle old, so the word written in that cycle can take entry
+1,023, and the last entry stays free for an abort close. Both links take
+the same decision from the OR of their refusals (wrasse_top), so a symbol
+is cut on both at the same word, as the interface note describes under Cut
+symbols. A cut needs a full FIFO or a clk_tx reset. In operation the FIFO
+does not fill (135 entries at most in the 768-tone run, runs/top-sim at
+commit 77ed8f8).
+
+The basis queue takes words only while its crossing is not held, because
+the scheduler queues a frame only when at most one frame waits. A frame that
+loses a word to a hold, or whose start a unit reset clears, loses the rest
+of its words as well. After a clk_tx reset no basis frame starts for one
+symbol frame (8 + 516 x BLOCKS link cycles), so a receiver has left a frame
+that the reset cut without a trailer before the next one begins.
+
 Latency
 ~~~~~~~
 
@@ -158,17 +177,19 @@ clk_dp          The symbol in flight is dropped and the stream restarts at the
                 values (stream enable 0, lambda 0.75, merge timeout 500), so
                 the host must enable the stream again. The per-user
                 configuration sits in memory and survives. An outgoing frame
-                under way is closed with the abort trailer, because its
-                transmit FIFO resets with the domain. A user whose fold or
+                under way, symbol or basis, is closed with the abort trailer,
+                because its transmit FIFO resets with the domain, and the
+                frames queued behind it are lost. A user whose fold or
                 commit was cut keeps its valid bit clear and is reinitialized
                 at its next symbol. An update in flight is dropped with its
                 crossing.
 clk_upd         The update in flight is abandoned without a result. The user
                 keeps its committed basis, and its next update starts from it.
-clk_tx          Outgoing frames under way stop at once and the link resumes
-                with idle training groups, so the receiver downstream drops
-                them. The transmit FIFOs hold, and projection discards output
-                up to the next symbol.
+clk_tx          Outgoing frames under way stop at once without a trailer and
+                the link resumes with idle training groups, which a receiver
+                drops by its framing checks. The transmit FIFOs clear, the
+                symbol being written is cut at their write side and counted,
+                and basis frames wait one symbol frame after the release.
 clk_eth         Every other domain is reset with it, because the register bus
                 and the clock supervision run on clk_eth.
 clk_rgmii_rx    A host frame in progress is dropped.
