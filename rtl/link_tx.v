@@ -101,7 +101,6 @@ module link_tx #(
     wire        source_sample = ~source_empty & (source_kind == KIND_SAMPLE);
     wire        source_start  = ~source_empty & (source_kind == KIND_START);
     wire        source_end    = ~source_empty & (source_kind == KIND_END);
-    wire        source_close  = ~source_empty & source_kind[1];
 
     wire in_idle  = (state == S_IDLE);
     wire in_head  = (state == S_HEAD);
@@ -149,10 +148,18 @@ module link_tx #(
     // shorter than the start threshold. The levels are a cycle old and are
     // compared a cycle late, so the pops of both cycles are added to the
     // threshold.
-    reg sample_deep = 1'b0;              // START and the threshold behind it
-    reg basis_whole = 1'b0;              // a whole basis frame waits
-    reg sample_popped = 1'b0;
-    reg basis_popped = 1'b0;
+    // The three compares are registered without the pops, and the pops of
+    // the last two cycles pick one after the register, which keeps the late
+    // pop strobes off the compare inputs.
+    reg [2:0] sample_deep_after = 3'd0;  // START and the threshold behind it, after 0, 1 or 2 pops
+    reg [2:0] basis_whole_after = 3'd0;  // a whole basis frame waits, after 0, 1 or 2 pops
+    reg [1:0] sample_popped = 2'd0;
+    reg [1:0] basis_popped = 2'd0;
+
+    wire sample_deep = &sample_popped ? sample_deep_after[2]
+                     : |sample_popped ? sample_deep_after[1] : sample_deep_after[0];
+    wire basis_whole = &basis_popped ? basis_whole_after[2]
+                     : |basis_popped ? basis_whole_after[1] : basis_whole_after[0];
 
     wire sample_start   = ~sample_empty & (sample_data[35:34] == KIND_START);
     wire close_known    = ~close_empty & (owed == 2'd0);
@@ -173,10 +180,10 @@ module link_tx #(
 
     always @(posedge clk_tx) begin
         if (rst_tx) begin
-            sample_deep   <= 1'b0;
-            basis_whole   <= 1'b0;
-            sample_popped <= 1'b0;
-            basis_popped  <= 1'b0;
+            sample_deep_after <= 3'd0;
+            basis_whole_after <= 3'd0;
+            sample_popped     <= 2'd0;
+            basis_popped      <= 2'd0;
             last_word     <= 1'b0;
             take_second   <= 1'b0;
             take_sample   <= 1'b0;
@@ -186,18 +193,12 @@ module link_tx #(
             basis_next    <= 1'b0;
             basis_idle_next <= 1'b0;
         end else begin
-            sample_popped <= sample_pop;
-            basis_popped  <= basis_pop;
-            case ({sample_pop, sample_popped})
-                2'b00:   sample_deep <= (sample_level >= START_LEVEL);
-                2'b11:   sample_deep <= (sample_level >= START_LEVEL2);
-                default: sample_deep <= (sample_level >= START_LEVEL1);
-            endcase
-            case ({basis_pop, basis_popped})
-                2'b00:   basis_whole <= (basis_level >= BASIS_FRAME);
-                2'b11:   basis_whole <= (basis_level >= BASIS_FRAME2);
-                default: basis_whole <= (basis_level >= BASIS_FRAME1);
-            endcase
+            sample_popped     <= {sample_popped[0], sample_pop};
+            basis_popped      <= {basis_popped[0], basis_pop};
+            sample_deep_after <= {sample_level >= START_LEVEL2, sample_level >= START_LEVEL1,
+                                  sample_level >= START_LEVEL};
+            basis_whole_after <= {basis_level >= BASIS_FRAME2, basis_level >= BASIS_FRAME1,
+                                  basis_level >= BASIS_FRAME};
 
             last_word   <= in_block & (position == before_last);
             take_second <= symbol_go | basis_go | basis_idle_go;
@@ -224,11 +225,17 @@ module link_tx #(
                      | (take_close & ~source_end);
     wire underrun    = cut & source_empty;
 
-    // A cut frame pops the close it met. An unexpected sample or START stays
-    // for the discard, which ends at the next close.
-    wire cut_pop     = cut & source_close;
+    // A frame pops the head when it has the kind due, and pops a close it
+    // meets early as well. An unexpected sample or START stays for the
+    // discard, which ends at the next close. The pops are formed from each
+    // FIFO's own head, not the source mux, because they are the latest
+    // strobes of the cycle.
     wire cut_discard = cut & (source_empty | (source_kind == KIND_SAMPLE));
-    wire frame_pop   = second_ok | sample_ok | close_ok | cut_pop;
+    wire take_any    = take_second | take_sample | take_close;
+    wire sample_take = ~from_basis & ~sample_empty
+                     & (sample_data[35] ? take_any : sample_data[34] ? take_second : take_sample);
+    wire basis_take  = from_basis & ~basis_empty
+                     & (basis_data[35] ? take_any : basis_data[34] ? take_second : take_sample);
 
     // Outside a symbol frame, stray entries and discarded frames leave the
     // sample FIFO one a cycle. A START is swept only while discarding, so a
@@ -240,8 +247,8 @@ module link_tx #(
     wire basis_sweep  = ~basis_empty & ~basis_busy
                       & (discard_basis | (basis_data[35:34] != KIND_START));
 
-    assign sample_pop = (frame_pop & ~from_basis) | symbol_go | sample_sweep;
-    assign basis_pop  = (frame_pop & from_basis) | basis_go | basis_idle_go | basis_sweep;
+    assign sample_pop = sample_take | symbol_go | sample_sweep;
+    assign basis_pop  = basis_take | basis_go | basis_idle_go | basis_sweep;
 
     wire sample_closed = sample_pop & sample_data[35];
     assign close_pop   = ~close_empty & (owed != 2'd0);
