@@ -216,10 +216,10 @@ reset are the next symbol's and the basis frame of the next commit. The
 counters 0x100017 and 0x100018 clear with the other clk_dp counters.
 
 At a clk_tx reset the transmitters stop at once. While rst_tx is asserted
-the pairs repeat the last word sent (or stand still while the clock itself
-is stopped), and after the release the link sends idle training groups from
-a new group boundary. A frame under way therefore ends without a trailer. A
-receiver still drops it, because at the next block positions it finds held
+the pairs carry zero words (or stand still while the clock itself is
+stopped), and after the release the link sends idle training groups from a
+new group boundary. A frame under way therefore ends without a trailer. A
+receiver still drops it, because at the next block positions it finds zero
 words or idle groups out of phase, or, when the idle groups happen to fall
 in phase with the block grid, it finds training words in place of C0, C1
 and EOF. Either way the receiver has left the cut frame 24,776 words after

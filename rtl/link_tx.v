@@ -318,15 +318,19 @@ module link_tx #(
         end
     end
 
-    // The output word is held while clk_tx is in reset, so a returning clock
-    // changes no pin before the reset ends.
     always @(posedge clk_tx) begin
         word <= word_next;
         if (crc_restart)
             crc <= 32'hFFFF_FFFF;
         else if (covered)
             crc <= crc_step;
-        if (~rst_tx)
+    end
+
+    // Zero words while clk_tx is in reset
+    always @(posedge clk_tx) begin
+        if (rst_tx)
+            line <= 16'd0;
+        else
             line <= crc_slot[1] ? ~crc[31:16] : crc_slot[0] ? ~crc[15:0] : word;
     end
 
