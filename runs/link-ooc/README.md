@@ -12,16 +12,21 @@ The wrappers take `--pre-pack` with a two-line script of `ctx.addClock` calls in
 
 ## Results
 
-Seeds 1 and 2 of the committed RTL, with cdc_fifo as of the commit that registers its Gray decode:
+Receive, seeds 1 and 2, with cdc_fifo as of the commit that registers its Gray decode:
 
 | Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | Link clock Fmax, seed 1 / 2 (MHz) | clk_dp Fmax, seed 1 / 2 (MHz) |
 |---|---|---|---|---|---|
 | link_rx | 1,299 | 703 | 0 | 199.8 / 202.3 | |
-| link_tx | 859 | 371 | 0 | 182.4 / 185.5 | |
 | link_rx_fifo | 1,476 | 832 | 2 | 203.3 / 168.9 | 182.1 / 175.1 |
-| link_tx_fifo | 1,308 | 859 | 3 | 171.5 / 176.9 | 215.7 / 195.7 |
 
-link_tx_fifo also uses one TRELLIS_RAMW for the 16-entry close queue. Per link, the plan allows 1,800 LUTs and 2 EBR for receive and 1,200 LUTs and 3 EBR for transmit. Receive is inside its estimate and transmit is 9% over it, counting carry cells and the three crossings.
+Transmit at commit 4723b16, seeds 1 to 4 (routed figures):
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | DP16KD | clk_tx Fmax, seeds 1 / 2 / 3 / 4 (MHz) | clk_dp Fmax, seeds 1 / 2 / 3 / 4 (MHz) |
+|---|---|---|---|---|---|
+| link_tx | 944 | 394 | 0 | 211.8 / 214.6 / 206.7 / 221.0 | |
+| link_tx_fifo | 1,392 | 887 | 3 | 179.4 / 178.5 / 179.1 / 179.1 | 203.5 / 198.2 / 199.0 / 187.8 |
+
+link_tx_fifo also uses one TRELLIS_RAMW for the 16-entry close queue. Per link, the plan allows 1,800 LUTs and 2 EBR for receive and 1,200 LUTs and 3 EBR for transmit. Receive is inside its estimate and transmit is 16% over it (1,392 TRELLIS_COMB), counting carry cells and the three crossings.
 
 ## Timing closure
 
@@ -37,6 +42,69 @@ Both units started at about 149 MHz. Every step below added registers or moved a
 | Hunt spacing flags, FIFO level registered before the room test | link_rx: frame state into the FIFO write enable (5.00 ns). link_tx: position compare into the state register (5.48 ns) | 199.8 | 182.4 |
 
 The figures are from seed 1. Routing takes 0.5 to 1.0 ns per logic level, and the figures move by about 10 MHz from one run to the next.
+
+## Transmit at d297fe1 and 4723b16
+
+At d297fe1 the transmit wrapper missed 160 MHz on every seed, although the
+table above it showed 171.5 and 176.9 MHz from an earlier commit. The worst
+path ran from the fetch's entry count through the transmitter's frame
+decisions into its pop, and from the pop into the clock enable of the
+fetch's second register (seed 1, 6.49 ns):
+
+```
+clk-to-q  0.40  0.40 sample_fetch.count_TRELLIS_FF_Q_1.Q
+logic     0.18  3.82 basis_fetch.pop_LUT4_Z.F
+setup     0.00  6.49 basis_fetch.second_TRELLIS_FF_Q_32.CE
+```
+
+Three changes took the pops off these paths:
+
+- The fetch loads its second register on every refill, and the head
+  register selects between it and the FIFO on the pop, so the pop drives
+  only the head's enable.
+- The transmitter forms each FIFO's pop from that FIFO's own head and the
+  take flags, which are set a cycle ahead, instead of from the source mux
+  and the cut decision.
+- The start-threshold compares are registered for zero, one and two pops,
+  and the registered pops of the last two cycles pick one, so no pop reaches
+  a compare input.
+
+The first change alone (commit 140e381) gave 168.7, 173.9, 160.8 and
+157.9 MHz, and seed 4 still failed. With all three the worst path on seed 2
+is the basis queue's block RAM output into the fetch register, 4.10 ns of
+its 5.60 ns in the RAM's clock-to-output:
+
+```
+clk-to-q  4.10  4.10 bases.storage.0.0.DOA3
+setup     0.00  5.60 basis_fetch.data_TRELLIS_FF_Q_3.DI
+```
+
+At the same time the reset came off the transmit datapath (fetch entries and
+levels, header and sample holding, CRC, output data word and register read
+data). The reset stays on control state, counters, the output word and
+everything in front of a FIFO write. rst_tx reaches no RAM enable, because
+the read side of cdc_fifo blocks on its registered hold and the fetch's
+refill depends only on its count. The flop counts below are taken from the
+synthesized netlists, counting a flop as reset when its LSR input comes
+from rst_tx or rst_dp through at most three LUTs. The rest of the LSR
+inputs in use are functional clears and sets (pointer clears of a unit
+reset, CRC preset, cleared header and read data).
+
+| Figure | d297fe1 | 4723b16 |
+|---|---|---|
+| link_tx TRELLIS_FF, with reset | 372, 372 | 394, 218 |
+| link_tx_fifo TRELLIS_FF, with reset | 860, 566 | 887, 260 |
+| link_tx_fifo TRELLIS_FF with any LSR | 667 | 465 |
+| link_tx_fifo TRELLIS_COMB | 1,317 | 1,392 |
+| link_tx clk_tx, seeds 1 / 2 / 3 / 4 (MHz) | 180.7 / 185.2 / 195.2 / 196.8 | 211.8 / 214.6 / 206.7 / 221.0 |
+| link_tx_fifo clk_tx, seeds 1 / 2 / 3 / 4 (MHz) | 154.0 / 154.4 / 151.3 / 148.4 | 179.4 / 178.5 / 179.1 / 179.1 |
+| link_tx_fifo clk_dp, seeds 1 / 2 / 3 / 4 (MHz) | 204.3 / 209.3 / 218.7 / 223.0 | 203.5 / 198.2 / 199.0 / 187.8 |
+
+The flops added since d297fe1 are the symbol and basis cut state of the
+write side, the quiet-time counter after a clk_tx reset and the threshold
+compares. The transmit figures were made with the yosys and nextpnr
+commands of run.sh, for link_tx and link_tx_fifo only, on an archive of
+each commit.
 
 ## The wrappers
 
@@ -55,5 +123,5 @@ The wrappers then reached 130 to 153 MHz. With the decode registered they pass o
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 1.1 to 1.8 ns between the domains, and the bound against the destination period belongs to the full-chip check.
-- Seeds 3 and 4 were not run.
+- Receive seeds 3 and 4 were not run. Transmit ran on seeds 1 to 4.
 - These are out-of-context figures. Placement beside the rest of the design will lengthen routes, so the 14 to 26% margin of the two units alone is the figure to watch in the full build.
