@@ -1,20 +1,24 @@
-// Merge and sequence removal joined for out-of-context timing.
+// Receive FIFO read sides, merge and sequence removal joined for out-of-context timing.
 `timescale 1ns / 1ps
 `default_nettype none
 
 module stream_ooc #(
     parameter TONES = 768
 ) (
+    input  wire        clk_rx_a,
+    input  wire        rst_rx_a,
+    input  wire        wr_en_a,
+    input  wire [35:0] wr_data_a,
+    output wire [10:0] wr_level_a,
+    output wire        wr_hold_a,
+    input  wire        clk_rx_b,
+    input  wire        rst_rx_b,
+    input  wire        wr_en_b,
+    input  wire [35:0] wr_data_b,
+    output wire [10:0] wr_level_b,
+    output wire        wr_hold_b,
     input  wire        clk_dp,
     input  wire        rst_dp,
-    input  wire [35:0] rxa_data,
-    input  wire        rxa_empty,
-    input  wire        rxa_hold,
-    output wire        rxa_rd,
-    input  wire [35:0] rxb_data,
-    input  wire        rxb_empty,
-    input  wire        rxb_hold,
-    output wire        rxb_rd,
     input  wire        cov_ready,
     input  wire        proj_ready,
     input  wire        sched_ready,
@@ -47,6 +51,25 @@ module stream_ooc #(
     output wire        sym_abort
 );
 
+    // RECEIVE FIFOS
+    wire [35:0] rxa_data, rxb_data;
+    wire        rxa_empty, rxb_empty, rxa_hold, rxb_hold, rxa_rd, rxb_rd;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    cdc_fifo #(.WIDTH(36), .ADDR(10)) fifo_a (
+        .wr_clk(clk_rx_a), .wr_rst(rst_rx_a), .wr_en(wr_en_a), .wr_data(wr_data_a),
+        .wr_full(), .wr_level(wr_level_a), .wr_hold(wr_hold_a),
+        .rd_clk(clk_dp), .rd_rst(rst_dp), .rd_en(rxa_rd), .rd_data(rxa_data),
+        .rd_empty(rxa_empty), .rd_level(), .rd_hold(rxa_hold));
+
+    cdc_fifo #(.WIDTH(36), .ADDR(10)) fifo_b (
+        .wr_clk(clk_rx_b), .wr_rst(rst_rx_b), .wr_en(wr_en_b), .wr_data(wr_data_b),
+        .wr_full(), .wr_level(wr_level_b), .wr_hold(wr_hold_b),
+        .rd_clk(clk_dp), .rd_rst(rst_dp), .rd_en(rxb_rd), .rd_data(rxb_data),
+        .rd_empty(rxb_empty), .rd_level(), .rd_hold(rxb_hold));
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // MERGE
     wire        merge_start, merge_valid, merge_end, merge_abort;
     wire [5:0]  merge_user;
     wire [15:0] merge_symbol;
@@ -70,6 +93,7 @@ module stream_ooc #(
         .count_failed(merge_events[0]), .count_unpaired(merge_events[1]),
         .count_stalled(merge_events[2]), .count_disabled(merge_events[3]));
 
+    // SEQUENCE REMOVAL
     seq_remove #(.TONES(TONES)) seq_remove (
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
