@@ -237,9 +237,8 @@ module seq_remove #(
     end
 
     // PRODUCTS
-    // Every multiplier has its own operand and product registers, kept
-    // through synthesis, so that each can be placed beside its block.
-    // Shared operand registers spread over four blocks cost 2 ns of routing.
+    // Each product uses the multiplier block's own input, pipeline and
+    // output registers, so no fabric register sits on either side of it.
     // Order per lane: re re, im im, im re, re im.
     genvar product;
     generate
@@ -249,27 +248,18 @@ module seq_remove #(
 
             wire [15:0] sample_re = (LANE_B == 1) ? sample_4[31:16] : sample_4[63:48];
             wire [15:0] sample_im = (LANE_B == 1) ? sample_4[15:0] : sample_4[47:32];
-            wire [15:0] x_source = (KIND == 0 || KIND == 3) ? sample_re : sample_im;
-            wire [15:0] s_source = (KIND == 0 || KIND == 2) ? sequence_word[31:16]
-                                                             : sequence_word[15:0];
+            wire [15:0] x = (KIND == 0 || KIND == 3) ? sample_re : sample_im;
+            wire [15:0] s = (KIND == 0 || KIND == 2) ? sequence_word[31:16]
+                                                      : sequence_word[15:0];
+            /* verilator lint_off UNUSEDSIGNAL */ // a 16 x 16 product fits 32 bits
+            wire [35:0] value;
+            /* verilator lint_on UNUSEDSIGNAL */
 
-            reg signed [15:0] x = 16'sd0;
-            reg signed [15:0] s = 16'sd0;
-            reg signed [31:0] value = 32'sd0;
-            reg signed [31:0] value_held = 32'sd0;
+            mult18_reg #(.PIPELINE(1)) block (
+                .clk(clk_dp), .ce(1'b1),
+                .a({{2{x[15]}}, x}), .b({{2{s[15]}}, s}), .p(value));
 
-            (* keep *)
-            always @(posedge clk_dp) begin
-                x <= x_source;
-                s <= s_source;
-            end
-
-            always @(posedge clk_dp) begin
-                value      <= x * s;
-                value_held <= value;
-            end
-
-            assign products[32*product +: 32] = value_held;
+            assign products[32*product +: 32] = value[31:0];
         end
     endgenerate
 
@@ -406,29 +396,45 @@ module seq_remove #(
     end
 
     // SYMBOL EVENTS
+    // The header of each start waits in a 16-entry LUT RAM queue rather than
+    // an 11-stage shift register. At most one start a cycle enters it, so it
+    // never holds more than 11.
     reg [LATENCY-1:0] start_delay = {LATENCY{1'b0}};
     reg [LATENCY-1:0] end_delay = {LATENCY{1'b0}};
     reg [LATENCY-1:0] abort_delay = {LATENCY{1'b0}};
-    reg [22*LATENCY-1:0] header_delay = {(22 * LATENCY){1'b0}};
+    reg [21:0]        header_queue [0:15];
+    reg [3:0]         header_write = 4'd0;
+    reg [3:0]         header_read = 4'd0;
+    reg [21:0]        header_out = 22'd0;
 
     always @(posedge clk_dp) begin
-        header_delay <= {header_delay[22*(LATENCY-1)-1:0], merge_user, merge_symbol};
+        if (merge_start & ~rst_dp)
+            header_queue[header_write] <= {merge_user, merge_symbol};
+        if (start_delay[LATENCY-2])
+            header_out <= header_queue[header_read];
+
         if (rst_dp) begin
-            start_delay <= {LATENCY{1'b0}};
-            end_delay   <= {LATENCY{1'b0}};
-            abort_delay <= {LATENCY{1'b0}};
+            start_delay  <= {LATENCY{1'b0}};
+            end_delay    <= {LATENCY{1'b0}};
+            abort_delay  <= {LATENCY{1'b0}};
+            header_write <= 4'd0;
+            header_read  <= 4'd0;
         end else begin
             start_delay <= {start_delay[LATENCY-2:0], merge_start};
             end_delay   <= {end_delay[LATENCY-2:0], merge_end};
             abort_delay <= {abort_delay[LATENCY-2:0], merge_abort};
+            if (merge_start)
+                header_write <= header_write + 4'd1;
+            if (start_delay[LATENCY-2])
+                header_read <= header_read + 4'd1;
         end
     end
 
     assign sym_start  = start_delay[LATENCY-1];
     assign sym_end    = end_delay[LATENCY-1];
     assign sym_abort  = abort_delay[LATENCY-1];
-    assign sym_user   = header_delay[22*LATENCY-1 -: 6];
-    assign sym_symbol = header_delay[22*LATENCY-7 -: 16];
+    assign sym_user   = header_out[21:16];
+    assign sym_symbol = header_out[15:0];
 
 endmodule
 

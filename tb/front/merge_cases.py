@@ -209,6 +209,14 @@ def build(case, rng):
         align(); gap(600)
         symbol(7, 1001, "end", skew=5)
         counts.update(accepted=1)
+    elif case == "holdstart":
+        # B's receive domain resets while its START waits alone at the merge
+        b.write(KIND_START, ((0x1000 | 3) << 16) | 1100)
+        b.idle(60)
+        b.reset(40)
+        align(); gap(300)
+        symbol(7, 1101, "end", skew=5)
+        counts.update(accepted=1)
     elif case == "cutshort":
         # END on A while B still has samples
         symbol(3, 900, "abort", a_kw={"tones": 30}, skew=0)

@@ -6,11 +6,12 @@ mkdir -p "$out"
 failures=0
 
 # MERGE AND SEQUENCE REMOVAL
+stream_rtl="$root/rtl/seq_remove.v $root/rtl/mult18_reg.v $root/tb/prims/MULT18X18D.v \
+    $root/rtl/cdc_fifo.v $root/rtl/cdc_sync.v $root/rtl/cdc_unit_reset.v"
 iverilog -g2005 -Wall -o "$out/tb_merge.vvp" -s tb_merge \
-    "$root/tb/front/tb_merge.v" "$root/rtl/merge.v" "$root/rtl/seq_remove.v" \
-    "$root/rtl/cdc_fifo.v" "$root/rtl/cdc_sync.v" "$root/rtl/cdc_unit_reset.v"
-for case in pairing missing mismatch stall disabled enable abort relock clockloss cutshort \
-        dpreset; do
+    "$root/tb/front/tb_merge.v" "$root/rtl/merge.v" $stream_rtl
+for case in pairing missing mismatch stall disabled enable abort relock clockloss holdstart \
+        cutshort dpreset; do
     python3 "$root/tb/front/merge_cases.py" gen "$case" "$out/$case"
     rm -f "$out/$case/log.txt"
     (cd "$out/$case" && vvp -n "$out/tb_merge.vvp" > sim.txt 2>&1) || true
@@ -19,12 +20,48 @@ done
 
 # full-length table banks, one case
 iverilog -g2005 -Wall -o "$out/tb_merge_full.vvp" -s tb_merge -P tb_merge.TONES=768 \
-    "$root/tb/front/tb_merge.v" "$root/rtl/merge.v" "$root/rtl/seq_remove.v" \
-    "$root/rtl/cdc_fifo.v" "$root/rtl/cdc_sync.v" "$root/rtl/cdc_unit_reset.v"
+    "$root/tb/front/tb_merge.v" "$root/rtl/merge.v" $stream_rtl
 TONES=768 python3 "$root/tb/front/merge_cases.py" gen pairing "$out/full"
 rm -f "$out/full/log.txt"
 (cd "$out/full" && vvp -n "$out/tb_merge_full.vvp" > sim.txt 2>&1) || true
 TONES=768 python3 "$root/tb/front/merge_cases.py" check pairing "$out/full" || failures=$((failures + 1))
+
+# PLANTED FAULTS
+# A fetch queue that takes a word without room, or keeps its words through a
+# FIFO hold, must fail a case.
+planted() {
+    name=$1
+    expression=$2
+    shift 2
+    dir="$out/planted-$name"
+    mkdir -p "$dir"
+    sed "$expression" "$root/rtl/merge.v" > "$dir/merge.v"
+    if cmp -s "$root/rtl/merge.v" "$dir/merge.v"; then
+        echo "FAIL planted fault $name did not apply"
+        failures=$((failures + 1))
+        return
+    fi
+    iverilog -g2005 -Wall -o "$dir/tb_merge.vvp" -s tb_merge "$root/tb/front/tb_merge.v" \
+        "$dir/merge.v" $stream_rtl
+    caught=0
+    for case in "$@"; do
+        python3 "$root/tb/front/merge_cases.py" gen "$case" "$dir/$case"
+        rm -f "$dir/$case/log.txt"
+        (cd "$dir/$case" && vvp -n "$dir/tb_merge.vvp" > sim.txt 2>&1) || true
+        python3 "$root/tb/front/merge_cases.py" check "$case" "$dir/$case" > "$dir/$case.txt" 2>&1 \
+            || caught=1
+    done
+    if [ "$caught" -eq 1 ]; then
+        echo "planted fault $name caught"
+    else
+        echo "FAIL planted fault $name not caught"
+        failures=$((failures + 1))
+    fi
+}
+
+planted overrun 's/take_a = ~rxa_empty & ~queue_a_count\[1\];/take_a = ~rxa_empty;/' \
+    pairing mismatch
+planted hold 's/if (rst_dp | rxb_hold) begin/if (rst_dp) begin/' holdstart
 
 # SCHEDULER AND REGISTERS
 iverilog -g2005 -Wall -o "$out/tb_sched.vvp" -s tb_sched \
