@@ -5,14 +5,17 @@
 module link_rx #(
     parameter BLOCKS      = 48,
     parameter MIN_SPACING = 29990,
-    parameter FIFO_ADDR   = 10
+    parameter FIFO_ADDR   = 10,
+    parameter DELAY_TAPS  = 21          // DELAYF taps after LOADN
 ) (
     input  wire               clk_rx,
     input  wire               rst_rx,
 
     input  wire [15:0]        rx_nibbles,       // bit 4p+3 earliest on pair p
     output wire [3:0]         phy_bitslip,
-    output wire [6:0]         phy_delay,
+    output wire [3:0]         phy_delay_loadn,
+    output reg  [3:0]         phy_delay_move = 4'd0,
+    output reg  [3:0]         phy_delay_direction = 4'd0,
     output wire               rx_lock,
 
     output reg                fifo_wr_en = 1'b0,
@@ -23,7 +26,7 @@ module link_rx #(
     input  wire               bus_valid,
     input  wire               bus_write,
     input  wire [19:0]        bus_addr,
-    /* verilator lint_off UNUSEDSIGNAL */ // only the tap register takes data
+    /* verilator lint_off UNUSEDSIGNAL */ // only the tap registers take data
     input  wire [31:0]        bus_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg                bus_ready = 1'b0,
@@ -80,15 +83,10 @@ module link_rx #(
             reg  [15:0] found = 16'd0;
 
             always @(posedge clk_rx) begin
-                if (rst_rx) begin
-                    history <= 19'd0;
-                    found   <= 16'd0;
-                end else begin
-                    history <= {history[14:0], rx_nibbles[4 * pair +: 4]};
-                    found   <= {found[11:0],
-                                history[18:3] == PATTERN, history[17:2] == PATTERN,
-                                history[16:1] == PATTERN, history[15:0] == PATTERN};
-                end
+                history <= {history[14:0], rx_nibbles[4 * pair +: 4]};
+                found   <= {found[11:0],
+                            history[18:3] == PATTERN, history[17:2] == PATTERN,
+                            history[16:1] == PATTERN, history[15:0] == PATTERN};
             end
 
             assign match[16 * pair +: 16]  = found;
@@ -96,12 +94,8 @@ module link_rx #(
         end
     endgenerate
 
-    always @(posedge clk_rx) begin
-        if (rst_rx)
-            word_early <= 16'd0;
-        else
-            word_early <= deskewed;
-    end
+    always @(posedge clk_rx)
+        word_early <= deskewed;
 
     // HUNT
     // Pair 0 is taken at offset 6 to 9 and every pair anywhere in 0 to 15,
@@ -150,10 +144,12 @@ module link_rx #(
     wire hunt_lock = hunt_pass & hunt_count[1];
     wire restart   = ~hunt_pass & candidate_seen & (~hunt_count[1] | hunt_due);
 
+    always @(posedge clk_rx)
+        candidate_align <= {first3[3:0], first2[3:0], first1[3:0], first0[3:0]};
+
     always @(posedge clk_rx) begin
         if (rst_rx) begin
             candidate_seen   <= 1'b0;
-            candidate_align  <= 16'd0;
             track_seen       <= 1'b0;
             hunt_align       <= 16'd0;
             hunt_count       <= 2'd0;
@@ -163,7 +159,6 @@ module link_rx #(
             at_frame_spacing <= 1'b0;
         end else begin
             candidate_seen  <= candidate;
-            candidate_align <= {first3[3:0], first2[3:0], first1[3:0], first0[3:0]};
             track_seen      <= track;
 
             if (hunt_age != 10'd1023)
@@ -200,23 +195,16 @@ module link_rx #(
     reg        [2:0]  abort_run = 3'd0;
 
     always @(posedge clk_rx) begin
-        if (rst_rx) begin
-            word      <= 16'd0;
-            {is_t0, is_t1, is_t2, is_t3, is_sof, is_eof, is_abt} <= 7'd0;
-            train_run <= 3'd0;
-            abort_run <= 3'd0;
-        end else begin
-            word   <= word_early;
-            is_t0  <= (word_early == WORD_T0);
-            is_t1  <= (word_early == WORD_T1);
-            is_t2  <= (word_early == WORD_T2);
-            is_t3  <= (word_early == WORD_T3);
-            is_sof <= (word_early == WORD_SOF);
-            is_eof <= (word_early == WORD_EOF);
-            is_abt <= (word_early == WORD_ABT);
-            train_run <= {train_run[1] & is_t2, train_run[0] & is_t1, is_t0};
-            abort_run <= {abort_run[1] & is_abt, abort_run[0] & is_abt, is_abt};
-        end
+        word      <= word_early;
+        is_t0     <= (word_early == WORD_T0);
+        is_t1     <= (word_early == WORD_T1);
+        is_t2     <= (word_early == WORD_T2);
+        is_t3     <= (word_early == WORD_T3);
+        is_sof    <= (word_early == WORD_SOF);
+        is_eof    <= (word_early == WORD_EOF);
+        is_abt    <= (word_early == WORD_ABT);
+        train_run <= {train_run[1] & is_t2, train_run[0] & is_t1, is_t0};
+        abort_run <= {abort_run[1] & is_abt, abort_run[0] & is_abt, is_abt};
     end
 
     wire group_ok = train_run[2] & is_t3;
@@ -306,12 +294,6 @@ module link_rx #(
             basis      <= 1'b0;
             accepted   <= 1'b0;
             crc_ok     <= 1'b0;
-            crc        <= 32'hFFFF_FFFF;
-            head0      <= 16'd0;
-            head1      <= 16'd0;
-            head2      <= 16'd0;
-            head3      <= 16'd0;
-            first_half <= 16'd0;
             since      <= SINCE_FULL;
             align      <= 16'd0;
         end else begin
@@ -346,7 +328,6 @@ module link_rx #(
                         state <= S_HEAD;
                         move(10'd0);
                         known <= 1'b1;
-                        crc   <= 32'hFFFF_FFFF;
                     end
 
                     if (at3) begin
@@ -364,33 +345,21 @@ module link_rx #(
                 end
 
                 S_HEAD: begin
-                    crc <= crc_next;
+                    if (position[1:0] == 2'd0) begin
+                        basis    <= basis_type;
+                        accepted <= accept_now;
+                        if (accept_now & ~basis_type)
+                            since <= SINCE_AFTER;
+                    end
 
-                    case (position[1:0])
-                        2'd0: begin
-                            head0    <= word;
-                            basis    <= basis_type;
-                            accepted <= accept_now;
-                            if (accept_now & ~basis_type)
-                                since <= SINCE_AFTER;
-                        end
-                        2'd1: head1 <= word;
-                        2'd2: head2 <= word;
-                        default: begin
-                            head3 <= word;
-                            state <= S_BLOCK;
-                            move(10'd0);
-                            block <= 8'd0;
-                        end
-                    endcase
+                    if (position[1:0] == 2'd3) begin
+                        state <= S_BLOCK;
+                        move(10'd0);
+                        block <= 8'd0;
+                    end
                 end
 
                 S_BLOCK: begin
-                    crc <= crc_next;
-
-                    if (!position[0])
-                        first_half <= word;
-
                     if (at_last) begin
                         move(10'd0);
                         if (known & last_block)
@@ -421,8 +390,6 @@ module link_rx #(
                 end
 
                 default: begin
-                    if (at0)
-                        first_half <= word;
                     if (at1)
                         crc_ok <= ({first_half, word} == ~crc);
 
@@ -442,6 +409,26 @@ module link_rx #(
     end
 
     assign rx_lock = (state != S_HUNT);
+
+    // FRAME DATA
+    always @(posedge clk_rx) begin
+        if (in_idle & at0 & is_sof)
+            crc <= 32'hFFFF_FFFF;
+        else if (in_head | in_block)
+            crc <= crc_next;
+
+        if (in_head) begin
+            case (position[1:0])
+                2'd0: head0 <= word;
+                2'd1: head1 <= word;
+                2'd2: head2 <= word;
+                default: head3 <= word;
+            endcase
+        end
+
+        if ((in_block & ~position[0]) | (in_trail & at0))
+            first_half <= word;
+    end
 
     // FIFO WRITES
     // Entries other than END and ABORT leave one word free, so the closing
@@ -540,9 +527,6 @@ module link_rx #(
     end
 
     // REGISTERS
-    // The tap value is kept through a domain reset, because the phy loads it
-    // while the domain is held in reset.
-    reg  [6:0]  tap_hold = 7'd0;
     reg  [31:0] frames_passed = 32'd0;
     reg  [31:0] frames_aborted = 32'd0;
     reg  [31:0] crc_failures = 32'd0;
@@ -550,8 +534,6 @@ module link_rx #(
     reg  [31:0] lock_losses = 32'd0;
     reg  [31:0] relock_cycles = 32'd0;
     reg         relocking = 1'b0;
-
-    assign phy_delay = tap_hold;
 
     function [31:0] bump;                  // saturating count, cleared by a write
         input [31:0] value;
@@ -568,11 +550,69 @@ module link_rx #(
     endfunction
 
     wire write = bus_valid & bus_write;
+    wire known_addr = (bus_addr[19:5] == 15'd0)
+                      & ((bus_addr[4:3] == 2'b00 & bus_addr[2:0] <= 3'd4)
+                         | (bus_addr[4:3] == 2'b10 & bus_addr[2:0] <= 3'd5));
 
-    always @(posedge clk_rx) begin
-        if (~rst_rx & write & (bus_addr == 20'h00001))
-            tap_hold <= bus_wdata[6:0];
-    end
+    // INPUT DELAY
+    // Each pair's DELAYF is stepped one tap at a time towards the tap the
+    // host wrote: DIRECTION is set first, then MOVE is pulsed for one cycle
+    // and held low for at least seven more. The step takes effect on the
+    // falling edge of MOVE, which is when the applied value follows. LOADN
+    // comes straight from the reset, so the line returns to DELAY_TAPS even
+    // while the forwarded clock is stopped.
+    localparam [6:0] TAPS_AFTER_RESET = DELAY_TAPS;
+
+    reg  [27:0] tap_target = {4{TAPS_AFTER_RESET}};    // 7 bits per pair
+    reg  [27:0] tap_applied = {4{TAPS_AFTER_RESET}};
+    reg  [11:0] tap_wait = 12'd0;          // cycles still to hold MOVE low, 3 bits per pair
+
+    assign phy_delay_loadn = {4{~rst_rx}};
+
+    function [31:0] tap_status(input integer index);
+        tap_status = {23'd0, tap_target[7 * index +: 7] != tap_applied[7 * index +: 7], 1'b0,
+                      tap_applied[7 * index +: 7]};
+    endfunction
+
+    genvar tap_pair;
+    generate
+        for (tap_pair = 0; tap_pair < 4; tap_pair = tap_pair + 1) begin : taps
+            wire [6:0] target  = tap_target[7 * tap_pair +: 7];
+            wire [6:0] applied = tap_applied[7 * tap_pair +: 7];
+            wire [2:0] holding = tap_wait[3 * tap_pair +: 3];
+            wire       lower   = (target < applied);
+            wire       moving  = phy_delay_move[tap_pair];
+            wire       down    = phy_delay_direction[tap_pair];
+
+            always @(posedge clk_rx) begin
+                if (rst_rx) begin
+                    tap_target[7 * tap_pair +: 7]  <= TAPS_AFTER_RESET;
+                    tap_applied[7 * tap_pair +: 7] <= TAPS_AFTER_RESET;
+                    tap_wait[3 * tap_pair +: 3]    <= 3'd0;
+                    phy_delay_move[tap_pair]       <= 1'b0;
+                    phy_delay_direction[tap_pair]  <= 1'b0;
+                end else begin
+                    if (write & (bus_addr == 20'h00001 + tap_pair))
+                        tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
+
+                    phy_delay_move[tap_pair] <= 1'b0;
+                    if (moving)
+                        tap_applied[7 * tap_pair +: 7] <= down ? applied - 7'd1 : applied + 7'd1;
+
+                    if (holding != 3'd0) begin
+                        tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
+                    end else if (target != applied) begin
+                        if (down == lower) begin
+                            phy_delay_move[tap_pair]    <= 1'b1;
+                            tap_wait[3 * tap_pair +: 3] <= 3'd7;
+                        end else begin
+                            phy_delay_direction[tap_pair] <= lower;
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -595,7 +635,6 @@ module link_rx #(
             relock_cycles  <= 32'd0;
             relocking      <= 1'b0;
             bus_ready      <= 1'b0;
-            bus_rdata      <= 32'd0;
             bus_status     <= 2'd0;
         end else begin
             passed_event  <= count_passed;
@@ -623,23 +662,27 @@ module link_rx #(
                                       relocking & ~relock_event);
 
             bus_ready  <= bus_valid;
-            bus_status <= 2'd0;
-            case (bus_addr)
-                20'h00000: bus_rdata <= {16'd0, align[15:14], align[11:10], align[7:6], align[3:2],
-                                         align[5:4], align[1:0], 3'd0, rx_lock};
-                20'h00001: bus_rdata <= {25'd0, tap_hold};
-                20'h00010: bus_rdata <= frames_passed;
-                20'h00011: bus_rdata <= frames_aborted;
-                20'h00012: bus_rdata <= crc_failures;
-                20'h00013: bus_rdata <= spacing_drops;
-                20'h00014: bus_rdata <= lock_losses;
-                20'h00015: bus_rdata <= relock_cycles;
-                default: begin
-                    bus_rdata  <= 32'd0;
-                    bus_status <= 2'd2;
-                end
-            endcase
+            bus_status <= known_addr ? 2'd0 : 2'd2;
         end
+    end
+
+    // READ DATA
+    always @(posedge clk_rx) begin
+        case (bus_addr)
+            20'h00000: bus_rdata <= {16'd0, align[15:14], align[11:10], align[7:6], align[3:2],
+                                     align[5:4], align[1:0], 3'd0, rx_lock};
+            20'h00001: bus_rdata <= tap_status(0);
+            20'h00002: bus_rdata <= tap_status(1);
+            20'h00003: bus_rdata <= tap_status(2);
+            20'h00004: bus_rdata <= tap_status(3);
+            20'h00010: bus_rdata <= frames_passed;
+            20'h00011: bus_rdata <= frames_aborted;
+            20'h00012: bus_rdata <= crc_failures;
+            20'h00013: bus_rdata <= spacing_drops;
+            20'h00014: bus_rdata <= lock_losses;
+            20'h00015: bus_rdata <= relock_cycles;
+            default:   bus_rdata <= 32'd0;
+        endcase
     end
 
 endmodule

@@ -4,13 +4,16 @@
 
 module link_rx_fifo #(
     parameter BLOCKS      = 48,
-    parameter MIN_SPACING = 29990
+    parameter MIN_SPACING = 29990,
+    parameter DELAY_TAPS  = 21
 ) (
     input  wire        clk_rx,
     input  wire        rst_rx,
     input  wire [15:0] rx_nibbles,
     output wire [3:0]  phy_bitslip,
-    output wire [6:0]  phy_delay,
+    output wire [3:0]  phy_delay_loadn,
+    output wire [3:0]  phy_delay_move,
+    output wire [3:0]  phy_delay_direction,
     output wire        rx_lock,
 
     input  wire        bus_valid,
@@ -35,9 +38,13 @@ module link_rx_fifo #(
     wire [10:0] wr_level;
     wire        wr_hold;
 
-    link_rx #(.BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING), .FIFO_ADDR(10)) receiver (
+    link_rx #(
+        .BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING), .FIFO_ADDR(10), .DELAY_TAPS(DELAY_TAPS)
+    ) receiver (
         .clk_rx(clk_rx), .rst_rx(rst_rx),
-        .rx_nibbles(rx_nibbles), .phy_bitslip(phy_bitslip), .phy_delay(phy_delay),
+        .rx_nibbles(rx_nibbles), .phy_bitslip(phy_bitslip),
+        .phy_delay_loadn(phy_delay_loadn), .phy_delay_move(phy_delay_move),
+        .phy_delay_direction(phy_delay_direction),
         .rx_lock(rx_lock),
         .fifo_wr_en(wr_en), .fifo_wr_data(wr_data),
         .fifo_wr_level(wr_level), .fifo_wr_hold(wr_hold),

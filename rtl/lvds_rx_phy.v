@@ -3,7 +3,7 @@
 `default_nettype none
 
 module lvds_rx_phy #(
-    parameter DELAY_TAPS = 21           // DELAYG taps on every data pair
+    parameter DELAY_TAPS = 21           // DELAYF taps on every data pair after LOADN
 ) (
     input  wire        rx_clk,          // forwarded 240 MHz clock pin
     input  wire [3:0]  rx_data,         // data pins, 480 Mb/s
@@ -13,6 +13,9 @@ module lvds_rx_phy #(
     output wire        clk_rx,
     input  wire        rst_rx,
     input  wire [3:0]  bitslip,         // clk_rx, one-cycle pulse per pair
+    input  wire [3:0]  delay_loadn,     // clk_rx, per pair
+    input  wire [3:0]  delay_move,
+    input  wire [3:0]  delay_direction,
     output wire [15:0] rx_nibbles       // clk_rx, bit 4p+3 earliest on pair p
 );
 
@@ -33,8 +36,11 @@ module lvds_rx_phy #(
             wire       delayed;
             wire [3:0] word;            // word[3] earliest
 
-            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_TAPS)) delay (
-                .A(rx_data[pair]), .Z(delayed));
+            /* verilator lint_off PINCONNECTEMPTY */
+            DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_TAPS)) delay (
+                .A(rx_data[pair]), .LOADN(delay_loadn[pair]), .MOVE(delay_move[pair]),
+                .DIRECTION(delay_direction[pair]), .Z(delayed), .CFLAG());
+            /* verilator lint_on PINCONNECTEMPTY */
 
             IDDRX2F gearbox (
                 .D(delayed), .SCLK(clk_rx), .ECLK(eclk), .RST(1'b0), .ALIGNWD(1'b0),

@@ -68,8 +68,14 @@ module wrasse_io #(
     // clk_rx_a and clk_rx_b
     output wire [15:0] rx_a_nibbles,
     input  wire [3:0]  rx_a_bitslip,
+    input  wire [3:0]  rx_a_delay_loadn,
+    input  wire [3:0]  rx_a_delay_move,
+    input  wire [3:0]  rx_a_delay_direction,
     output wire [15:0] rx_b_nibbles,
     input  wire [3:0]  rx_b_bitslip,
+    input  wire [3:0]  rx_b_delay_loadn,
+    input  wire [3:0]  rx_b_delay_move,
+    input  wire [3:0]  rx_b_delay_direction,
 
     // clk_tx
     input  wire [15:0] tx_a_nibbles,
@@ -100,13 +106,15 @@ module wrasse_io #(
         .rx_clk(rx_a_clk), .rx_data(rx_a_data),
         .eclk_stop(rx_a_eclk_stop), .div_reset(rx_a_div_reset),
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a), .bitslip(rx_a_bitslip),
-        .rx_nibbles(rx_a_nibbles));
+        .delay_loadn(rx_a_delay_loadn), .delay_move(rx_a_delay_move),
+        .delay_direction(rx_a_delay_direction), .rx_nibbles(rx_a_nibbles));
 
     lvds_rx_phy #(.DELAY_TAPS(RX_B_DELAY_TAPS)) receive_b (
         .rx_clk(rx_b_clk), .rx_data(rx_b_data),
         .eclk_stop(rx_b_eclk_stop), .div_reset(rx_b_div_reset),
         .clk_rx(clk_rx_b), .rst_rx(rst_rx_b), .bitslip(rx_b_bitslip),
-        .rx_nibbles(rx_b_nibbles));
+        .delay_loadn(rx_b_delay_loadn), .delay_move(rx_b_delay_move),
+        .delay_direction(rx_b_delay_direction), .rx_nibbles(rx_b_nibbles));
 
     lvds_tx_phy transmit (
         .eclk_tx(eclk_tx), .eclk_stop(tx_eclk_stop), .div_reset(tx_div_reset),

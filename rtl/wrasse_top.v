@@ -48,6 +48,8 @@ module wrasse_top #(
 
     wire [15:0] rx_a_nibbles, rx_b_nibbles, tx_a_nibbles, tx_b_nibbles;
     wire [3:0]  rx_a_bitslip, rx_b_bitslip;
+    wire [3:0]  rx_a_delay_loadn, rx_a_delay_move, rx_a_delay_direction;
+    wire [3:0]  rx_b_delay_loadn, rx_b_delay_move, rx_b_delay_direction;
 
     wrasse_io #(
         .RX_A_DELAY_TAPS(RX_A_DELAY_TAPS),
@@ -73,7 +75,11 @@ module wrasse_top #(
         .eth_rx_data(eth_rx_data), .eth_rx_dv(eth_rx_dv), .eth_rx_er(eth_rx_er),
         .frame_sync_dp(frame_sync_dp),
         .rx_a_nibbles(rx_a_nibbles), .rx_a_bitslip(rx_a_bitslip),
+        .rx_a_delay_loadn(rx_a_delay_loadn), .rx_a_delay_move(rx_a_delay_move),
+        .rx_a_delay_direction(rx_a_delay_direction),
         .rx_b_nibbles(rx_b_nibbles), .rx_b_bitslip(rx_b_bitslip),
+        .rx_b_delay_loadn(rx_b_delay_loadn), .rx_b_delay_move(rx_b_delay_move),
+        .rx_b_delay_direction(rx_b_delay_direction),
         .tx_a_nibbles(tx_a_nibbles), .tx_b_nibbles(tx_b_nibbles)
     );
 
@@ -153,16 +159,18 @@ module wrasse_top #(
     // LINK RECEIVE
     wire [35:0] rxa_data, rxb_data;
     wire        rxa_empty, rxb_empty, rxa_hold, rxb_hold, rxa_rd, rxb_rd;
-    // Levels are read by the testbench for high-water marks, and the tap
-    // value has no use while DELAYG is fixed at build time.
+    // Levels are read by the testbench for high-water marks.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [10:0] rxa_level, rxb_level;
-    wire [6:0]  rx_a_delay, rx_b_delay;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    link_rx_fifo #(.BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING)) link_a_rx (
+    link_rx_fifo #(
+        .BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING), .DELAY_TAPS(RX_A_DELAY_TAPS)
+    ) link_a_rx (
         .clk_rx(clk_rx_a), .rst_rx(rst_rx_a), .rx_nibbles(rx_a_nibbles),
-        .phy_bitslip(rx_a_bitslip), .phy_delay(rx_a_delay), .rx_lock(rx_a_lock),
+        .phy_bitslip(rx_a_bitslip), .phy_delay_loadn(rx_a_delay_loadn),
+        .phy_delay_move(rx_a_delay_move), .phy_delay_direction(rx_a_delay_direction),
+        .rx_lock(rx_a_lock),
         .bus_valid(rx_a_bus_valid), .bus_write(rx_a_bus_write), .bus_addr(rx_a_bus_addr),
         .bus_wdata(rx_a_bus_wdata), .bus_ready(rx_a_bus_ready), .bus_rdata(rx_a_bus_rdata),
         .bus_status(rx_a_bus_status),
@@ -170,9 +178,13 @@ module wrasse_top #(
         .fifo_empty(rxa_empty), .fifo_level(rxa_level), .fifo_hold(rxa_hold)
     );
 
-    link_rx_fifo #(.BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING)) link_b_rx (
+    link_rx_fifo #(
+        .BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING), .DELAY_TAPS(RX_B_DELAY_TAPS)
+    ) link_b_rx (
         .clk_rx(clk_rx_b), .rst_rx(rst_rx_b), .rx_nibbles(rx_b_nibbles),
-        .phy_bitslip(rx_b_bitslip), .phy_delay(rx_b_delay), .rx_lock(rx_b_lock),
+        .phy_bitslip(rx_b_bitslip), .phy_delay_loadn(rx_b_delay_loadn),
+        .phy_delay_move(rx_b_delay_move), .phy_delay_direction(rx_b_delay_direction),
+        .rx_lock(rx_b_lock),
         .bus_valid(rx_b_bus_valid), .bus_write(rx_b_bus_write), .bus_addr(rx_b_bus_addr),
         .bus_wdata(rx_b_bus_wdata), .bus_ready(rx_b_bus_ready), .bus_rdata(rx_b_bus_rdata),
         .bus_status(rx_b_bus_status),

@@ -38,6 +38,8 @@ module io_check_top (
     wire        eth_tx_empty;
     reg  [4:0]  soft_reset = 5'd0;
     reg  [3:0]  rx_a_bitslip = 4'd0, rx_b_bitslip = 4'd0;
+    reg  [3:0]  rx_a_move = 4'd0, rx_a_direction = 4'd0;
+    reg  [3:0]  rx_b_move = 4'd0, rx_b_direction = 4'd0;
     reg  [7:0]  mdc_count = 8'd0;
     reg         mdio_out = 1'b0, phy_reset = 1'b1;
 
@@ -61,7 +63,11 @@ module io_check_top (
         .eth_rx_data(eth_rx_data), .eth_rx_dv(eth_rx_dv), .eth_rx_er(eth_rx_er),
         .frame_sync_dp(frame_sync_dp),
         .rx_a_nibbles(rx_a_nibbles), .rx_a_bitslip(rx_a_bitslip),
+        .rx_a_delay_loadn({4{~rst_rx_a}}), .rx_a_delay_move(rx_a_move),
+        .rx_a_delay_direction(rx_a_direction),
         .rx_b_nibbles(rx_b_nibbles), .rx_b_bitslip(rx_b_bitslip),
+        .rx_b_delay_loadn({4{~rst_rx_b}}), .rx_b_delay_move(rx_b_move),
+        .rx_b_delay_direction(rx_b_direction),
         .tx_a_nibbles(tx_a_nibbles), .tx_b_nibbles(tx_b_nibbles));
 
     // LINKS
@@ -85,11 +91,23 @@ module io_check_top (
 
     genvar pair;
     generate
-        for (pair = 0; pair < 4; pair = pair + 1) begin : slip
+        for (pair = 0; pair < 4; pair = pair + 1) begin : controls
             always @(posedge clk_rx_a)
                 rx_a_bitslip[pair] <= ~rst_rx_a & (rx_a_nibbles[4 * pair +: 4] == 4'd0);
             always @(posedge clk_rx_b)
                 rx_b_bitslip[pair] <= ~rst_rx_b & (rx_b_nibbles[4 * pair +: 4] == 4'd0);
+
+            // The input delays are stepped from fabric registers, as in the
+            // design, so that LOADN, MOVE and DIRECTION are routed into the
+            // I/O logic of every pair.
+            always @(posedge clk_rx_a) begin
+                rx_a_move[pair]      <= ~rst_rx_a & (rx_a_nibbles[4 * pair +: 4] == 4'd15);
+                rx_a_direction[pair] <= rx_a_nibbles[4 * pair];
+            end
+            always @(posedge clk_rx_b) begin
+                rx_b_move[pair]      <= ~rst_rx_b & (rx_b_nibbles[4 * pair +: 4] == 4'd15);
+                rx_b_direction[pair] <= rx_b_nibbles[4 * pair];
+            end
         end
     endgenerate
 

@@ -94,7 +94,9 @@ def main(directory):
     if config.count("BASE_TYPE OUTPUT_LVDS") != 20 or config.count("BASE_TYPE INPUT_LVDS") != 20:
         errors.append("LVDS buffer count off")
     if len(re.findall(r"DELAY\.DEL_VALUE 0010101", config)) != 8:
-        errors.append("DELAYG of 21 taps not on all 8 receive pairs")
+        errors.append("DELAYF of 21 taps not on all 8 receive pairs")
+    if config.count("LOADNMUX LOADN") != 8:
+        errors.append("%d delays take LOADN from the fabric, expected 8" % config.count("LOADNMUX LOADN"))
     for tile, words in PLL_TILES.items():
         block = re.search(r"^\.tile_group \S+:%s[^\n]*\n(.*?)(?:\n\n|\Z)" % tile, config,
                           re.S | re.M)

@@ -76,6 +76,30 @@ for run in "tb_io_prims pass" "tb_io_prims fail +bad_order" "tb_io_clocks pass" 
     expect "$1" "$2" "$log"
 done
 
+# HOST-SET INPUT DELAY
+# The receiver steps a pair's DELAYF and the sampling point moves. With MOVE
+# tied low the same case must fail.
+sim=icarus
+receiver="$root/rtl/lvds_rx_phy.v $root/rtl/link_rx.v $root/rtl/crc32_d16.v"
+iverilog -g2005 -Wall -o "$out/tb_io_delay.vvp" -s tb_io_delay "$root/tb/io/tb_io_delay.v" \
+    $delay $receiver $prims > "$out/tb_io_delay.build.log" 2>&1 || {
+    echo "BAD  tb_io_delay does not build with Icarus"; failures=$((failures + 1)); }
+vvp -n "$out/tb_io_delay.vvp" > "$out/icarus_tb_io_delay_pass.log" 2>&1
+expect tb_io_delay pass "$out/icarus_tb_io_delay_pass.log"
+
+mkdir -p "$out/planted"
+sed 's/\.MOVE(delay_move\[pair\])/.MOVE(1'"'"'b0)/' "$root/rtl/lvds_rx_phy.v" > "$out/planted/lvds_rx_phy.v"
+if cmp -s "$root/rtl/lvds_rx_phy.v" "$out/planted/lvds_rx_phy.v"; then
+    echo "BAD  planted fault (MOVE tied low) did not apply"
+    failures=$((failures + 1))
+else
+    iverilog -g2005 -Wall -o "$out/planted/tb_io_delay.vvp" -s tb_io_delay \
+        "$root/tb/io/tb_io_delay.v" $delay "$out/planted/lvds_rx_phy.v" "$root/rtl/link_rx.v" \
+        "$root/rtl/crc32_d16.v" $prims > "$out/planted/build.log" 2>&1
+    vvp -n "$out/planted/tb_io_delay.vvp" > "$out/icarus_tb_io_delay_fail.log" 2>&1
+    expect tb_io_delay fail "$out/icarus_tb_io_delay_fail.log"
+fi
+
 # VERILATOR
 sim=verilator
 for bench in tb_io_prims tb_io_clocks tb_io_loopback; do

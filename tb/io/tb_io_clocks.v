@@ -44,6 +44,8 @@ module tb_io_clocks;
         .eth_rx_data(eth_rx_data), .eth_rx_dv(eth_rx_dv), .eth_rx_er(eth_rx_er),
         .frame_sync_dp(),
         .rx_a_nibbles(), .rx_a_bitslip(4'd0), .rx_b_nibbles(), .rx_b_bitslip(4'd0),
+        .rx_a_delay_loadn(4'hF), .rx_a_delay_move(4'd0), .rx_a_delay_direction(4'd0),
+        .rx_b_delay_loadn(4'hF), .rx_b_delay_move(4'd0), .rx_b_delay_direction(4'd0),
         .tx_a_nibbles(16'h1234), .tx_b_nibbles(16'h5678));
 
     // RGMII LOOPBACK, 0.5 ns of trace each way

@@ -140,14 +140,15 @@ module tb_link_loop;
 
     wire        lock;
     wire [3:0]  bitslip;
-    wire [6:0]  delay;
+    wire [3:0]  delay_loadn, delay_move, delay_direction;
     wire [35:0] data;
     wire        empty, hold;
     wire [10:0] level;
 
     link_rx_fifo #(.BLOCKS(BLOCKS), .MIN_SPACING(1000)) receiver (
         .clk_rx(clk_link), .rst_rx(rst_link), .rx_nibbles(rx_nibbles),
-        .phy_bitslip(bitslip), .phy_delay(delay), .rx_lock(lock),
+        .phy_bitslip(bitslip), .phy_delay_loadn(delay_loadn), .phy_delay_move(delay_move),
+        .phy_delay_direction(delay_direction), .rx_lock(lock),
         .bus_valid(bus_valid_r), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ready(bus_ready_r), .bus_rdata(bus_rdata_r), .bus_status(bus_status_r),
         .clk_dp(clk_dp), .rst_dp(rst_dp), .fifo_rd(~empty), .fifo_data(data),

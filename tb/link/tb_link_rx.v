@@ -68,7 +68,7 @@ module tb_link_rx;
 
     wire        lock_a, lock_b;
     wire [3:0]  bitslip_a, bitslip_b;
-    wire [6:0]  delay_a, delay_b;
+    wire [3:0]  loadn_a, loadn_b, move_a, move_b, direction_a, direction_b;
     wire [35:0] data_a, data_b;
     wire        empty_a, empty_b, hold_a, hold_b;
     wire [10:0] level_a, level_b;
@@ -77,7 +77,8 @@ module tb_link_rx;
 
     link_rx_fifo #(.BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING)) receiver_a (
         .clk_rx(clk_rx), .rst_rx(rst_rx), .rx_nibbles(nibbles),
-        .phy_bitslip(bitslip_a), .phy_delay(delay_a), .rx_lock(lock_a),
+        .phy_bitslip(bitslip_a), .phy_delay_loadn(loadn_a), .phy_delay_move(move_a),
+        .phy_delay_direction(direction_a), .rx_lock(lock_a),
         .bus_valid(bus_valid_a), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ready(bus_ready_a), .bus_rdata(bus_rdata_a), .bus_status(bus_status_a),
         .clk_dp(clk_dp), .rst_dp(rst_dp), .fifo_rd(read_a), .fifo_data(data_a),
@@ -85,7 +86,8 @@ module tb_link_rx;
 
     link_rx_fifo #(.BLOCKS(BLOCKS), .MIN_SPACING(MIN_SPACING + 1)) receiver_b (
         .clk_rx(clk_rx), .rst_rx(rst_rx), .rx_nibbles(nibbles),
-        .phy_bitslip(bitslip_b), .phy_delay(delay_b), .rx_lock(lock_b),
+        .phy_bitslip(bitslip_b), .phy_delay_loadn(loadn_b), .phy_delay_move(move_b),
+        .phy_delay_direction(direction_b), .rx_lock(lock_b),
         .bus_valid(bus_valid_b), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ready(bus_ready_b), .bus_rdata(bus_rdata_b), .bus_status(bus_status_b),
         .clk_dp(clk_dp), .rst_dp(rst_dp), .fifo_rd(read_b), .fifo_data(data_b),
@@ -158,7 +160,7 @@ module tb_link_rx;
         reg [19:0] address;
         begin
             for (index = 0; index < 9; index = index + 1) begin
-                address = (index == 0) ? 20'h00000 : (index == 1) ? 20'h00002 : 20'h0000E + index;
+                address = (index == 0) ? 20'h00000 : (index == 1) ? 20'h00005 : 20'h0000E + index;
                 access(second, 1'b0, address, 32'd0);
                 $fdisplay(log_file, "R %s %x %0d %08x", second ? "B" : "A", address, answer_status, answer_data);
             end
@@ -168,8 +170,22 @@ module tb_link_rx;
             access(second, 1'b1, 20'h00001, 32'hFFFF_FF55);
             access(second, 1'b0, 20'h00001, 32'd0);
             $fdisplay(log_file, "R %s 100 %0d %08x", second ? "B" : "A", answer_status, answer_data);
+            repeat (8 * (8'h55 - 21) + 16) @(posedge clk_rx);
+            access(second, 1'b0, 20'h00001, 32'd0);
+            $fdisplay(log_file, "R %s 102 %0d %08x", second ? "B" : "A", answer_status, answer_data);
         end
     endtask
+
+    // MOVE pulses after the tap writes of read_all
+    integer moves_a = 0, moves_b = 0, moves_down = 0;
+
+    always @(posedge clk_rx) begin
+        if (!running) begin
+            moves_a = moves_a + move_a[0] + move_a[1] + move_a[2] + move_a[3];
+            moves_b = moves_b + move_b[0] + move_b[1] + move_b[2] + move_b[3];
+            moves_down = moves_down + |(move_a & direction_a) + |(move_b & direction_b);
+        end
+    end
 
     // A read is placed in the first cycle after every clk_rx reset.
     reg rst_rx_seen = 1'b1;
@@ -191,8 +207,8 @@ module tb_link_rx;
         repeat (DRAIN_CYCLES) @(posedge clk_rx);
         read_all(1'b0);
         read_all(1'b1);
-        $fdisplay(log_file, "X tapA %x", delay_a);
-        $fdisplay(log_file, "X tapB %x", delay_b);
+        $fdisplay(log_file, "X tapA %0d %0d %h", moves_a, moves_down, loadn_a);
+        $fdisplay(log_file, "X tapB %0d %0d %h", moves_b, moves_down, loadn_b);
         $fdisplay(log_file, "DONE");
         $fclose(log_file);
         $finish;

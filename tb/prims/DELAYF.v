@@ -1,0 +1,102 @@
+// Behavioural model of the ECP5 adjustable input delay, for simulation only.
+`timescale 1ns / 1ps
+`default_nettype none
+
+module DELAYF #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  wire A,
+    input  wire LOADN,
+    input  wire MOVE,
+    input  wire DIRECTION,
+    output reg  Z = 1'b0,
+    output wire CFLAG
+);
+
+    // One tap is taken as 25 ps, as in the DELAYG model. The preset modes
+    // depend on silicon figures that are not modelled, so only USER_DEFINED
+    // is accepted.
+    localparam real    TAP_NS = 0.025;
+    localparam integer DEPTH = 64;
+
+    initial begin
+        if (DEL_MODE != "USER_DEFINED" || DEL_VALUE < 0 || DEL_VALUE > 127) begin
+            $display("ERROR: DELAYF model %m needs DEL_MODE \"USER_DEFINED\" and DEL_VALUE 0 to 127");
+            $finish;
+        end
+    end
+
+    // TAP CONTROL
+    // LOADN low holds the build-time value. With LOADN high, the falling edge
+    // of MOVE steps the delay one tap, up for DIRECTION 0 and down for 1, and
+    // the step stops at either end of the line. CFLAG flags that end for the
+    // direction of the last step.
+    reg [6:0] tap = DEL_VALUE[6:0];
+    reg       down = 1'b0;
+
+    assign CFLAG = down ? (tap == 7'd0) : (tap == 7'd127);
+
+    always @(negedge MOVE or negedge LOADN) begin
+        if (!LOADN) begin
+            tap  <= DEL_VALUE[6:0];
+            down <= 1'b0;
+        end else begin
+            down <= DIRECTION;
+            if (!DIRECTION && tap != 7'd127)
+                tap <= tap + 7'd1;
+            else if (DIRECTION && tap != 7'd0)
+                tap <= tap - 7'd1;
+        end
+    end
+
+    // The primitive leaves DIRECTION unspecified while MOVE is high, so a
+    // change there stops the run.
+    always @(DIRECTION) begin
+        if (MOVE === 1'b1) begin
+            $display("ERROR: DELAYF model %m DIRECTION changed while MOVE was high");
+            $finish;
+        end
+    end
+
+    // DELAY LINE
+    // Transport delay through an event queue, as in the DELAYG model. An
+    // edge that would overtake the previous one after a step down leaves
+    // together with it instead.
+    realtime due [0:DEPTH - 1];
+    reg      level [0:DEPTH - 1];
+    realtime last_due = 0.0;
+    integer  head = 0;
+    integer  tail = 0;
+    event    pushed;
+
+    always @(A) begin
+        if ((tail + 1) % DEPTH == head) begin
+            $display("ERROR: DELAYF model %m queue overflow");
+            $finish;
+        end
+        due[tail] = $realtime + tap * TAP_NS;
+        if (due[tail] < last_due)
+            due[tail] = last_due;
+        last_due = due[tail];
+        level[tail] = A;
+        tail = (tail + 1) % DEPTH;
+        -> pushed;
+    end
+
+    always begin
+        if (head == tail) begin
+            @(pushed);
+        end else begin
+            // Due times are absolute, so a wait can be zero.
+            // verilator lint_off ZERODLY
+            #(due[head] - $realtime);
+            // verilator lint_on ZERODLY
+            Z <= level[head];
+            head = (head + 1) % DEPTH;
+        end
+    end
+
+endmodule
+
+`default_nettype wire
