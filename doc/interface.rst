@@ -288,7 +288,12 @@ Offset     Mode  Content
 =========  ====  ============================================================
 0x00000    RO    status: bit 0 lock, bits 7:4 bit slip of pairs 0 and 1,
                  bits 15:8 word phase of pairs 0 to 3 (2 bits each)
-0x00001    RW    DELAYG tap hold: bits 6:0 delay value, applied at reset
+0x00001    RW    input delay of pair 0. Write: bits 6:0 target tap (0 to 127).
+                 Read: bits 6:0 tap now applied, bit 8 set while it differs
+                 from the target. 21 after reset
+0x00002    RW    input delay of pair 1, as 0x00001
+0x00003    RW    input delay of pair 2, as 0x00001
+0x00004    RW    input delay of pair 3, as 0x00001
 0x00010    RO    frames passed to the merge with END
 0x00011    RO    frames aborted (CRC, framing, lock, FIFO full, ABT)
 0x00012    RO    CRC failures
@@ -296,6 +301,21 @@ Offset     Mode  Content
 0x00014    RO    lock losses
 0x00015    RO    cycles from the last lock loss to relock
 =========  ====  ============================================================
+
+Each data pair has its own DELAYF of 25 ps per tap. After a write the
+receiver steps that pair's delay one tap at a time towards the target: one
+clk_rx cycle of MOVE, then at least seven cycles before the next, so a pair
+moves about one tap every 67 ns. A new write during the steps changes the
+target, and the steps continue from the tap already applied. Reads show
+each step as it is applied.
+
+The link may lose lock while the sampling point moves. It then relocks on
+the training words without the host, as after any lock loss, and the
+counters 0x00014 and 0x00015 record it.
+
+A clk_rx reset (clock loss or soft reset) asserts LOADN on every pair, so
+the delays return to 21 taps, the build-time value, and the registers read
+21 again.
 
 Update engine registers (clk_upd)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

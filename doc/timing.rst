@@ -144,7 +144,7 @@ LVDS receive
 
 Each link runs four pairs at 480 Mb/s, a unit interval of 2,083 ps, with a
 240 MHz clock that is edge aligned at the transmitter. The IDDRX2F samples on
-the edge clock, and a DELAYG on every data pair moves the data so that the
+the edge clock, and a DELAYF on every data pair moves the data so that the
 sampling edge falls in the middle of the eye.
 
 =====================================================  ======  ========
@@ -155,19 +155,24 @@ Transmitter skew, clock to any data pair (+-200)       400     assumed
 Board skew within a link (+-50)                        100     assumed
 Clock and data jitter, peak to peak                    150     assumed
 IDDRX2F setup and hold window                          300     assumed
-DELAYG setting, half of a 25 ps tap (+-12.5)           25      assumed
+DELAYF setting, half of a 25 ps tap (+-12.5)           25      assumed
 Drift of data delay and edge clock over PVT (+-150)    300     assumed
 Remaining margin                                       808
 =====================================================  ======  ========
 
 The margin is +-404 ps about the centre of the eye. The centre is reached
 when the edge clock arrives half a unit interval (1,042 ps) after the data
-at the IDDRX2F, counting the DELAYG. The insertion delay of the forwarded
+at the IDDRX2F, counting the DELAYF. The insertion delay of the forwarded
 clock through its PCLK pin, ECLKSYNCB and edge clock tree is not modelled by
-nextpnr, so the tap count cannot be derived here. ``DELAY_TAPS`` is 21
-(525 ps) on both links, which is a placeholder. It must be set from a
-measurement on the board, and because DELAYG is fixed in the bitstream every
-trial value needs a new build.
+nextpnr, so the tap count cannot be derived here.
+
+Every pair starts at ``DELAY_TAPS``, 21 taps (525 ps) on both links, after
+each clk_rx reset. The host can trim each pair on its own through the
+receiver registers 0x00001 to 0x00004 (doc/interface.rst) without a new
+build, from 0 to 127 taps (0 to 3,175 ps, more than a unit interval). The
+setting that centres the eye still has to be found on the board, for
+example by stepping a pair across the eye while the lock-loss counter is
+watched, and then made the build-time value.
 
 LVDS transmit
 -------------

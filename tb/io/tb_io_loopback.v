@@ -47,7 +47,7 @@ module tb_io_loopback;
 
     // BOARD SKEW
     // Pair p of link A lags by p bits plus 0.2 UI, link B by 3 - p bits plus
-    // 0.35 UI. One bit is 2.0833 ns. The 21 DELAYG taps add 0.525 ns.
+    // 0.35 UI. One bit is 2.0833 ns. The 21 DELAYF taps add 0.525 ns.
     reg corrupt = 1'b0;
     genvar pair;
     generate

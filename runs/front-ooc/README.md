@@ -2,21 +2,64 @@
 
 We time the clk_dp front end in two halves, each alone at 167 MHz, a third above the 125 MHz clock:
 
-- `stream_ooc.v` joins the merge and sequence removal at 768 tones.
+- `stream_ooc.v` joins the read sides of both receive FIFOs (`cdc_fifo`), the merge and sequence removal at 768 tones. The FIFO write sides are in the wrapper too, on clocks of their own.
 - `control_ooc.v` joins the scheduler and the clk_dp register decode.
 
-`ooc.sh` synthesizes both with `synth_ecp5 -nowidelut` and places and routes them with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 167`. Products go to `build/front/ooc/`. The unconstrained ports are driven from nowhere in this mode, so the figures cover register-to-register paths inside each half only.
+`bash runs/front-ooc/ooc.sh 1 2 3 4` synthesizes both with `synth_ecp5 -nowidelut` and places and routes them with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static`, two runs side by side, one core each. Clocks come from a `--pre-pack` script: clk_dp at 167 MHz and the FIFO write clocks at 160 MHz. `HALVES=stream` runs the stream half only. Products go to `build/front/ooc/`. The unconstrained ports are driven from nowhere in this mode, so the figures cover register-to-register paths inside each half only.
+
+## Merge behind the receive FIFOs
+
+In the full runs at 45273e1 (runs/pnr-full, run 3) clk_dp failed at 87 and 89 MHz on a path from the receive FIFO's block RAM output through the merge's pairing logic into the tone counter clear. The stream wrapper did not contain the FIFOs then, so it never saw this path. With the FIFO read sides added, the committed RTL of d297fe1 showed it on every seed:
+
+```
+clk-to-q  4.26  4.26 Source fifo_b.storage.0.0.DOB12
+logic     0.18  6.24 Source merge.waiting_b_LUT4_A_Z_LUT4_Z_1.F
+logic     0.18  8.26 Source merge.go_LUT4_Z.F
+logic     0.18  9.64 Source fifo_b.rd_fetch_LUT4_Z.F
+setup     0.26 10.74 Source fifo_b.storage.0.0.CEB
+```
+
+The pop decision also went back into the FIFO's read enable and RAM clock enable in the same cycle. The fix, in `merge.v`:
+
+- Each link's FIFO head goes into a two-entry queue in fabric and from there into a front register, which carries the entry kind as one flag per kind. The RAM output reaches the queue through no logic, and the FIFO read enable depends only on the queue's registered count, so the pop decision stays inside the merge.
+- The FIFO hold is delayed by a cycle with the data and flushes the queue and front register.
+- The symbol compare of the two STARTs is registered. A pair is only decided on STARTs that have waited at both heads since the previous cycle, so the compare always sees the entries it decides on.
+- Each pairing and stall timer is compared with the timeout less one and the result registered. A new timeout is seen two cycles later.
+- The body pops (pair, both ends, broken with a close) are written as one flat term per link.
+
+The merge's outputs are unchanged word for word. The only difference in timing is that entries reach the merge two cycles later. tb/front passes every case, including a new one in which a link's FIFO is cleared while its START waits alone, and two faults planted in the queue (a take without room, no flush on hold) are caught.
+
+Sequence removal now uses the multiplier blocks' own input, pipeline and output registers through `mult18_reg` (three cycles, as before), and its symbol headers wait in a 16-entry LUT RAM queue in place of an 11-stage shift register. Its latency stays at 11 cycles.
 
 ## Results
 
-Final netlists after routing:
+Stream half, final netlists after routing. Synthesis counts from `stream_stat.txt`, Fmax of clk_dp per seed:
 
-| Half | Seed 1 | Seed 2 | LUT4 (logic, carry, RAM) | FF | DP16KD | MULT18X18D |
-|---|---|---|---|---|---|---|
-| Merge and sequence removal | 174.89 MHz | 172.03 MHz | 476, 466, 108 | 2,303 | 24 | 8 |
-| Scheduler and registers | 180.25 MHz | 185.67 MHz | 1,409, 620, 552 | 1,319 | 1 | 0 |
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_FF | LUT4 | CCU2C | DPR16X4 | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|---|---|
+| d297fe1 (before) | 93.11 MHz | 96.37 MHz | 96.36 MHz | 92.41 MHz | 2,561 | 608 | 281 | 18 | 28 | 8 |
+| 9b45a84 (after) | 175.22 MHz | 179.82 MHz | 178.32 MHz | 183.82 MHz | 1,823 | 719 | 289 | 24 | 28 | 8 |
 
-The stream half stays inside the 3,400 LUTs, 24 block RAMs and 8 multipliers budgeted for sequence removal, and its worst path on seed 1 is an operand register into its multiplier block (3.07 ns in the block, 2.26 ns of routing). The control half stays inside the scheduler's 2,700 LUTs and 2 block RAMs and its worst path on seed 1 runs from the held-user compare through the reinitialization decision into the next user state.
+The FIFO write clocks pass at 160 MHz on every run (192 to 265 MHz). The worst path after the fix is the RAM output into the queue, which is the RAM's clock-to-output and a wire (seed 1):
+
+```
+clk-to-q  4.26  4.26 Source fifo_b.storage.0.0.DOB17
+routing   1.44  5.71 Net rxb_data[17] (69,46) -> (66,57)
+setup     0.00  5.71 Source merge.queue_b_0_TRELLIS_FF_Q_13.M
+```
+
+On seed 2 it is the group-sum LUT RAM read, add and write in sequence removal (5.56 ns).
+
+The units alone, from `synth_ecp5 -nowidelut -flatten` of each module (FF with LSR counts every flop whose LSR pin is used, which includes constant loads that yosys maps to LSR):
+
+| Unit | FF before | FF with LSR before | FF after | FF with LSR after | LUT4 after |
+|---|---|---|---|---|---|
+| merge | 207 | 82 | 449 | 100 | 223 |
+| seq_remove (768 tones) | 2,096 | 45 | 1,116 | 53 | 366 |
+
+The merge gains 242 flops for the two queues, the front registers and the registered compares. Sequence removal loses 768 operand and product flops to the multiplier blocks and 242 header flops to the LUT RAM queue.
+
+The control half was not rerun, because its RTL did not change. Its last figures, 180.25 and 185.67 MHz on seeds 1 and 2 with 1,319 FF, 1,409 LUT4, 620 CCU2C and 1 DP16KD, are from the final netlist in the table below.
 
 ## What limited the clock
 
@@ -34,6 +77,11 @@ We started well short on both halves and fixed one path at a time. Each row is a
 | stream | operand copies without clock enable, fed from one held sequence word | 174.40 MHz | operand register to multiplier and multiplier |
 | stream | host read fix | 172.71 MHz | pairing timeout compare into the link mode registers |
 | stream | power-up values for the group sums, header delay as a shift register | 174.89 MHz | operand register to multiplier and multiplier |
+| stream | receive FIFO read sides added to the wrapper (d297fe1) | 93.11 MHz | FIFO RAM output through the pairing decision into the FIFO RAM clock enable |
+| stream | two-entry fetch stage whose front register loads from the RAM or the spare entry, multiplier blocks' own registers, header LUT RAM queue | 161.52 MHz | FIFO RAM output through the front register's source mux |
+| stream | RAM output into a two-entry queue, front register loaded from the queue only | 182.42 MHz (167.56 MHz on seed 3) | pairing timeout compare into the link mode registers |
+| stream | timeout compares on the next value | 159.06 MHz | saturating increment, then the compare, into the flag |
+| stream | timeout compares against the timeout less one (9b45a84) | 175.22 MHz | FIFO RAM output into the queue |
 | control | first netlist | 93.25 MHz | statistics block RAM output straight into an increment and a compare |
 | control | statistics word and elapsed time registered | 155.88 MHz | warm-up compare inside the user-state read-modify-write |
 | control | start answer registered | 165.23 MHz | next-state logic into the LUT RAM write data |
@@ -49,7 +97,6 @@ Two findings are worth keeping:
 
 ## Notes
 
-- Yosys does not pack registers into MULT18X18D, so the 3.07 ns through the block leaves under 3 ns for routing on both sides. Plain operand copies without a clock enable, one set per multiplier, were what let the placer put them beside their blocks. `(* keep *)` on the process stops yosys from merging the copies.
-- Pipeline latency grew from 6 to 11 cycles through these fixes. That is 88 ns against the 0.1 us given to sequence removal in the latency budget. The scheduler answers a symbol start with the projection inputs 5 cycles after `merge_start`, ahead of `sym_start` at 11.
-- The receive FIFOs are outside the stream wrapper, so the path from a FIFO head through the merge's pop decision into the FIFO read pointer is timed only in the full design, which was not run here.
-- Seed 3 was run only on earlier stream netlists (170.15 MHz with the second product register, 175.53 MHz with the plain operand copies), not on the final one.
+- Yosys does not pack registers into MULT18X18D, so sequence removal instantiates `mult18_reg`, which sets the block's own registers. Before that, plain operand copies without a clock enable, one set per multiplier, were what let the placer put them beside their blocks.
+- Pipeline latency of sequence removal grew from 6 to 11 cycles through the earlier fixes. That is 88 ns against the 0.1 us given to sequence removal in the latency budget. The scheduler answers a symbol start with the projection inputs 5 cycles after `merge_start`, ahead of `sym_start` at 11. The merge's fetch queue adds two clk_dp cycles (16 ns) ahead of it.
+- No full place and route of the image has been run with these changes, so the full-device figure of clk_dp is still the one of runs/pnr-full.

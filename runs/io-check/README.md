@@ -70,24 +70,54 @@ Info: 	        ECLKBRIDGECS:       1/      2    50%
 Info: Program finished normally.
 ```
 
-The 18 IOLOGIC hold 8 IDDRX2F with their DELAYG and 10 ODDRX2F, and the 11
-SIOLOGIC the 5 IDDRX1F and 6 ODDRX1F of RGMII. The bitstream text shows PLL
-A at PLL0_UL and PLL B at PLL0_LL (CLKFB_DIV word 47, CLKOP_DIV word 2),
-DEL_VALUE 21 on all eight receive pairs and DIFFRESISTOR 100 on all ten LVDS
-inputs. `io_check.py` also compares each port's placed site with its ball in
-the LPF and finds all 37 in place.
+The 18 IOLOGIC hold 8 IDDRX2F with their input delays and 10 ODDRX2F, and
+the 11 SIOLOGIC the 5 IDDRX1F and 6 ODDRX1F of RGMII. The bitstream text
+shows PLL A at PLL0_UL and PLL B at PLL0_LL (CLKFB_DIV word 47, CLKOP_DIV
+word 2), DEL_VALUE 21 on all eight receive pairs and DIFFRESISTOR 100 on all
+ten LVDS inputs. `io_check.py` also compares each port's placed site with
+its ball in the LPF and finds all 37 in place.
 
-Routed frequencies, seed 1 (the third column is a third above each clock):
+## Input delays stepped from the fabric
 
-| Clock | Target | Third above | Routed Fmax |
-|---|---|---|---|
-| clk_dp | 125 MHz | 167 MHz | 458.3 MHz |
-| clk_eth | 125 MHz | 167 MHz | 200.6 MHz |
-| clk_upd | 90 MHz | 120 MHz | 459.4 MHz |
-| clk_tx | 120 MHz | 160 MHz | 174.3 MHz |
-| clk_rx_a | 120 MHz | 160 MHz | 205.2 MHz |
-| clk_rx_b | 120 MHz | 160 MHz | 188.9 MHz |
-| clk_rgmii_rx | 125 MHz | 167 MHz | 217.7 MHz |
+The receive pairs first used DELAYG, whose delay is fixed in the bitstream.
+They now use DELAYF, and each link's receiver drives LOADN, MOVE and
+DIRECTION of every pair from clk_rx logic (LOADN from the domain reset, MOVE
+and DIRECTION from registers). `io_check_top.v` drives them the same way,
+from registers fed by the received nibbles, so that none is a constant. We
+reran the check on the RTL of affd389, which made the change, with the same
+command and the committed LPF. It placed and routed, and every clock was
+met:
+
+```
+Info: IOLOGIC component shell.receive_a.lane[0].delay connected to PIO Bel X126/Y29/PIOA
+Info: IOLOGIC component shell.receive_b.lane[3].delay connected to PIO Bel X126/Y20/PIOC
+Info:              IOLOGIC:      18/    224     8%
+io-check: 37 ports on their balls, every primitive placed, routed, every clock met
+```
+
+In the synthesized netlist LOADN of all eight DELAYF comes from a LUT and
+MOVE and DIRECTION from flip-flops. The bitstream text shows
+`IOLOGICx.LOADNMUX LOADN` on the eight receive pairs, which `io_check.py`
+now requires. It failed as it must on a copy of the text with those eight
+lines changed to a constant.
+
+| Run | Receive delays | Result |
+|---|---|---|
+| committed plan | DELAYG, 21 taps | placed, routed, every clock met |
+| affd389 | DELAYF, 21 taps after LOADN, fabric-driven controls | placed, routed, every clock met |
+
+Routed frequencies, seed 1 (the third column is a third above each clock),
+first with DELAYG and then at affd389:
+
+| Clock | Target | Third above | Routed Fmax, DELAYG | Routed Fmax, DELAYF |
+|---|---|---|---|---|
+| clk_dp | 125 MHz | 167 MHz | 458.3 MHz | 502.0 MHz |
+| clk_eth | 125 MHz | 167 MHz | 200.6 MHz | 217.9 MHz |
+| clk_upd | 90 MHz | 120 MHz | 459.4 MHz | 469.7 MHz |
+| clk_tx | 120 MHz | 160 MHz | 174.3 MHz | 185.1 MHz |
+| clk_rx_a | 120 MHz | 160 MHz | 205.2 MHz | 240.1 MHz |
+| clk_rx_b | 120 MHz | 160 MHz | 188.9 MHz | 213.1 MHz |
+| clk_rgmii_rx | 125 MHz | 167 MHz | 217.7 MHz | 242.1 MHz |
 
 The worst paths are in the loopback FIFOs of the check design, not in the
 I/O units. `io_check.py` was also run on a copy of the log whose clk_tx line
@@ -96,8 +126,13 @@ reads FAIL, and it failed as it must.
 ## Not checked
 
 - nextpnr does not time the pins. Setup and hold of the 480 Mb/s links at
-  the IDDRX2F, the DELAYG setting that centres the eye, the skew of the
+  the IDDRX2F, the delay setting that centres the eye, the skew of the
   transmit pairs and the RGMII budgets need board figures and are open.
+- nextpnr does not time the fabric paths into LOADN, MOVE and DIRECTION.
+  They are level or slow controls (MOVE is a one-cycle pulse with seven idle
+  cycles after it), so we did not constrain them.
+- The DELAYF stepping was simulated with our own model of the primitive
+  (tb/io, tb_io_delay) and never run on hardware.
 - The units were not timed out of context. They are bound to pins, edge
   clocks and PLLs, which `--out-of-context` removes, so this full run with
   the real LPF stands in for it.

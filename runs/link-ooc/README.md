@@ -52,8 +52,25 @@ The wrappers then reached 130 to 153 MHz. With the decode registered they pass o
 - link_rx registers the FIFO level as it comes and compares it a cycle later, adding back the writes of the last three cycles, so room is never overstated.
 - link_fetch keeps two entries after each transmit FIFO, so the transmitter reads flops rather than the EBR output register (4.26 ns clock-to-out), and the refill does not wait on the transmitter's pop.
 
+## Input delay control and datapath resets
+
+At affd389 the receiver steps the DELAYF of each pair from its own register (doc/interface.rst), which adds a target, an applied tap, a 3-bit hold counter, MOVE and DIRECTION per pair, 76 flops in all. In the same change we took the domain reset off the receiver's datapath registers: the bit histories and pattern flags of the four pairs, the aligned word and its decoded flags, the candidate alignment, the header words, the CRC, the first half of a sample and the read data. The FIFO write data keeps its reset, because it feeds the FIFO memory.
+
+Final netlists, `link_rx` and `link_rx_fifo`, with the same commands as above. FF with LSR counts every flop whose LSR pin is used, so it also holds flops whose constant loads yosys maps to LSR (the read-data default and the CRC preset).
+
+| Unit | RTL | Link clock Fmax, seed 1 / 2 (MHz) | clk_dp Fmax, seed 1 / 2 (MHz) | TRELLIS_FF | FF with LSR | LUT4 | CCU2C | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| link_rx | d297fe1 | 199.84 / 184.20 | | 703 | 696 | 1,021 | 118 | 0 |
+| link_rx | affd389 | 192.38 / 186.95 | | 772 | 508 | 1,121 | 162 | 0 |
+| link_rx_fifo | d297fe1 | 183.89 / 198.85 | 174.25 / 179.05 | 832 | 747 | 1,120 | 148 | 2 |
+| link_rx_fifo | affd389 | 181.72 / 191.46 | 181.88 / 177.94 | 901 | 559 | 1,178 | 192 | 2 |
+
+Both still hold 160 MHz on clk_rx and 167 MHz on clk_dp. The worst receive paths after the change are our own frame decisions (seed 1, `link_rx` alone: frame state into the FIFO write data enable, 5.20 ns; `link_rx_fifo`: aligned word through the CRC step, 5.50 ns). The tap control is not on them.
+
+The transmit wrapper `link_tx_fifo` misses 160 MHz on clk_tx in these runs, at 153.96 MHz on seed 1 and 154.39 MHz on seed 2, with the fetch count into the second fetch register of the basis queue (6.49 ns). Its RTL did not change here, and d297fe1 gives the same 153.96 and 154.39 MHz, so the figures of 171.5 and 176.9 MHz in the table above come from an older transmit RTL.
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 1.1 to 1.8 ns between the domains, and the bound against the destination period belongs to the full-chip check.
-- Seeds 3 and 4 were not run.
+- Seeds 3 and 4 were not run, for the receive change either.
 - These are out-of-context figures. Placement beside the rest of the design will lengthen routes, so the 14 to 26% margin of the two units alone is the figure to watch in the full build.
