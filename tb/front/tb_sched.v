@@ -449,7 +449,7 @@ module tb_sched;
         read_expect(24'h101000 + 8 * 5, 32'h0000_0100);    // warm-up 1 after power-up
         read_expect(24'h101000 + 8 * 63, 32'h0000_0100);
         status_expect(1'b0, 24'h100003, 2'd2);
-        status_expect(1'b0, 24'h10001C, 2'd2);
+        status_expect(1'b0, 24'h10001D, 2'd2);
         status_expect(1'b0, 24'h104000 + TONES, 2'd2);
         status_expect(1'b0, 24'h10A000, 2'd2);
         status_expect(1'b1, 24'h10F000, 2'd2);
