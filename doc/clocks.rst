@@ -138,8 +138,11 @@ Edge clocks
 
 Receive. The forwarded clock goes from its PCLK pin to an ECLKSYNCB, which
 drives the bank's edge clock and a CLKDIVF (DIV 2.0) whose output is clk_rx.
-Each data pair passes a DELAYG and an IDDRX2F. DELAY_TAPS (21 by default) is
-a parameter of ``lvds_rx_phy``, 25 ps a tap in our model. Four bits arrive
+Each data pair passes a DELAYF and an IDDRX2F. DELAY_TAPS (21 by default) is
+a parameter of ``lvds_rx_phy`` and the delay after every clk_rx reset, 25 ps
+a tap in our model. The receiver steps each pair's delay from its own
+register (interface.rst), with LOADN, MOVE and DIRECTION driven from clk_rx
+logic. Four bits arrive
 per pair and clk_rx cycle, and bit 4p+3 of ``rx_nibbles`` is the earliest.
 
 Bit slip is done in fabric, one bit per pulse of ``bitslip[p]``, over the
@@ -217,14 +220,14 @@ Every reset is the output of a cdc_reset_sync in its own domain, and every
 reset releases on the third edge after its request falls. Assertion comes in
 two variants, chosen by the ASYNC_ASSERT parameter:
 
-============  ========================  ===================================
-Variant       Domains                   Assertion
-============  ========================  ===================================
-synchronous   clk_eth, clk_dp, clk_upd, on the second edge after the
-              clk_rgmii_rx              request rises
-asynchronous  clk_rx_a, clk_rx_b,       as soon as the request rises, with
-              clk_tx                    or without a clock
-============  ========================  ===================================
+============  ==========================  ===================================
+Variant       Domains                     Assertion
+============  ==========================  ===================================
+synchronous   clk_eth, clk_dp, clk_upd,   on the second edge after the
+              clk_rgmii_rx                request rises
+asynchronous  clk_rx_a, clk_rx_b, clk_tx  as soon as the request rises, with
+                                          or without a clock
+============  ==========================  ===================================
 
 The synchronous variant keeps every reset edge timed against its clock, which
 the domains with retained memories need (covariances, bases, tables,
@@ -309,9 +312,9 @@ the real LPF is recorded in ``runs/io-check/README.md``.
 Known issues
 ------------
 
-- Register 0x00001 of each receiver holds a DELAYG tap value applied at
-  reset, but DELAYG is fixed when the bitstream is built. The delay is the
-  DELAY_TAPS parameter today. Moving it to a register needs DELAYF and its
-  LOADN, MOVE and DIRECTION pins.
+- The DELAYF controls (LOADN, MOVE, DIRECTION) enter the I/O logic from
+  fabric flops and are not timed by nextpnr. The receiver holds MOVE and
+  DIRECTION for several clk_rx cycles around each step.
 - ecppll cannot produce either PLL as planned, so both settings were
-  derived by hand from its output. The loop filter values are untuned.
+  derived by hand from its output. The loop filter values are untuned (see
+  PLL B loop filter above).

@@ -44,7 +44,8 @@ Each link carries 16-bit words at one word per 120 MHz cycle, on four data
 pairs at 480 Mb/s and a 240 MHz forwarded clock. Pair p carries bits
 4p+3 to 4p of every word, most significant bit first in time. The clock is
 edge aligned with the data at the transmitter and the receiver centres its
-sampling point with DELAYG. The incoming and outgoing links use the same
+sampling point with a DELAYF on each pair, trimmed from the host. The
+incoming and outgoing links use the same
 format.
 
 Words

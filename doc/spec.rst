@@ -173,7 +173,9 @@ clk_rx_a,       The receiver loses lock and its counters clear. The receive
 clk_rx_b        FIFO goes into hold, so the merge aborts a symbol in progress
                 on both halves and discards the other link up to its next
                 start token. The receiver relocks on three idle training
-                groups and then accepts the next SOF.
+                groups and then accepts the next SOF. LOADN returns every
+                pair's delay to 21 taps, and registers 0x00001 to 0x00004
+                read 21.
 clk_dp          The symbol in flight is dropped and the stream restarts at the
                 next start tokens. Stream registers return to their reset
                 values (stream enable 0, lambda 0.75, merge timeout 500), so

@@ -63,6 +63,8 @@ module tb_standin #(
         .eth_rx_data(eth_rx_data), .eth_rx_dv(eth_rx_dv), .eth_rx_er(eth_rx_er),
         .frame_sync_dp(),
         .rx_a_nibbles(), .rx_a_bitslip(4'd0), .rx_b_nibbles(), .rx_b_bitslip(4'd0),
+        .rx_a_delay_loadn({4{~rst_rx_a}}), .rx_a_delay_move(4'd0), .rx_a_delay_direction(4'd0),
+        .rx_b_delay_loadn({4{~rst_rx_b}}), .rx_b_delay_move(4'd0), .rx_b_delay_direction(4'd0),
         .tx_a_nibbles(tx_word), .tx_b_nibbles(tx_word_b));
 
     // Every register access is answered at once with status 0 and zero data.

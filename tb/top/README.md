@@ -27,7 +27,7 @@ host loads the unit. The word files start when the script reaches its start step
 link clock comes from a phase accumulator in units of 1e-6 ps, so the mean frequency is
 exact although every edge falls on a 1 ps step. Link A starts at +80 ppm and drifts by
 +20 ppm over the first millisecond, link B runs at -70 ppm. Data change on the clock
-edges, as the front end sends them, and the receiver's DELAYG (21 taps, 0.525 ns) moves
+edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset, 0.525 ns) moves
 the sampling point into the bit.
 
 The RGMII model waits for phy_reset_n, sends each host frame with preamble and SFD on a
