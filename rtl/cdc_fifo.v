@@ -102,7 +102,7 @@ module cdc_fifo #(
     // cycle goes to logic that is in reset itself.
     wire             rd_block = rd_hold_local;
     wire             rd_pop = rd_en & head_valid & ~rd_block;
-    wire             rd_fetch = ~rd_block & (rd_stored != {(ADDR + 1){1'b0}})
+    wire             rd_fetch = ~rd_block & (wr_binary_at_rd != rd_binary)
                                 & (~head_valid | rd_pop);
 
     assign rd_data  = head;
