@@ -55,10 +55,13 @@ class Names:
         self.instance_file = {instance: counts.most_common(1)[0][0] for instance, counts in files.items()}
         self.cell_q = {}
         self.cell_type = {}
+        self.async_set = set()
         for name, cell in top["cells"].items():
             self.cell_type[name] = cell["type"]
             if cell["type"] == "TRELLIS_FF":
                 self.cell_q[name] = cell["connections"]["Q"][0]
+                if cell.get("parameters", {}).get("SRMODE") == "ASYNC":
+                    self.async_set.add(name)
 
     def register(self, cell):
         """(instance, leaf, bit, file) names of the register a flop belongs to."""
@@ -194,6 +197,15 @@ def check(sdf_path, netlist_path, report_path, log_path):
         elif sink_role == "sync":
             label, instance, bound = ("level" if kind not in ("pin", "pll") else f"level from {kind}",
                                       sink_instance, destination_period)
+        elif data == "LSR" and cell in names.async_set:
+            # Only a reset synchronizer of a supervised domain sets its flops
+            # without a clock, and a glitch there resets the domain, so the
+            # request must come straight from a register. Synthesis can drop
+            # the stage names, so the request register names the crossing.
+            instance = names.role(source_cell)[1]
+            if levels or kind in ("pin", "pll"):
+                problems.append(f"{instance}: logic or a pin before an asynchronous reset assertion")
+            label, bound = "reset assertion", destination_period
         elif sink_role == "reset_sync":
             label, instance, bound = "reset request", sink_instance, destination_period
         elif kind == "handshake":

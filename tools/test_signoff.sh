@@ -14,7 +14,7 @@ place() {
     name=$1
     shift
     yosys -q -l "$out/$name-yosys.log" -p "read_verilog $* $cases/crossing_top.v rtl/cdc_fifo.v \
-        rtl/cdc_sync.v rtl/cdc_unit_reset.v; synth_ecp5 -nowidelut -top crossing_top -json $out/$name.json"
+        rtl/cdc_sync.v rtl/cdc_unit_reset.v rtl/cdc_reset_sync.v; synth_ecp5 -nowidelut -top crossing_top -json $out/$name.json"
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$name.json" --lpf $cases/crossing.lpf \
         --placer static --seed 1 --report "$out/$name-report.json" --sdf "$out/$name.sdf" \
         --log "$out/$name-pnr.log" --quiet
@@ -48,6 +48,7 @@ expect() {
 
 place good
 place unsynchronized -DUNSYNCHRONIZED
+place glitchy -DGLITCHY_RESET
 
 # GOOD DESIGN
 expect "timing of the good design" pass "All 2 clocks meet" timing
@@ -57,6 +58,10 @@ expect "crossings of the good design" pass "within their bounds" crossings
 netlist=$out/unsynchronized.json sdf=$out/unsynchronized.sdf report=$out/unsynchronized-report.json \
     log=$out/unsynchronized-pnr.log expect "register crossing without synchronizer" fail \
     "unclassified crossing clk_dp -> clk_upd" crossings
+
+netlist=$out/glitchy.json sdf=$out/glitchy.sdf report=$out/glitchy-report.json \
+    log=$out/glitchy-pnr.log expect "logic before an asynchronous reset assertion" fail \
+    "logic or a pin before an asynchronous reset assertion" crossings
 
 awk '/INTERCONNECT/ && /sync_wr_gray\.meta[^ ]*\/(M|DI) / && !done { sub(/\([0-9.:]+\) \([0-9.:]+\)\)$/, "(20000:20000:20000) (20000:20000:20000))"); done = 1 } { print }' \
     "$out/good.sdf" > "$out/slow_gray.sdf"

@@ -24,6 +24,23 @@ module crossing_top (
             count <= count + 8'd1;
     end
 
+    // READ-SIDE RESET
+    // Asserted without a clk_upd edge and released in clk_upd, as for a
+    // domain whose clock can stop.
+    reg  reset_request = 1'b1;
+    wire rst_upd;
+
+    always @(posedge clk_dp)
+        reset_request <= rst_dp;
+
+`ifdef GLITCHY_RESET
+    wire request = reset_request | (count == 8'd200);
+`else
+    wire request = reset_request;
+`endif
+
+    cdc_reset_sync #(.ASYNC_ASSERT(1)) upd_reset (.clk(clk_upd), .rst_in(request), .rst_out(rst_upd));
+
     wire       full, empty, write_hold, read_hold;
     wire [7:0] data;
     wire [4:0] write_level, read_level;
@@ -31,7 +48,7 @@ module crossing_top (
     cdc_fifo #(.WIDTH(8), .ADDR(4)) fifo (
         .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(enable_dp), .wr_data(count),
         .wr_full(full), .wr_level(write_level), .wr_hold(write_hold),
-        .rd_clk(clk_upd), .rd_rst(1'b0), .rd_en(1'b1), .rd_data(data),
+        .rd_clk(clk_upd), .rd_rst(rst_upd), .rd_en(1'b1), .rd_data(data),
         .rd_empty(empty), .rd_level(read_level), .rd_hold(read_hold));
 
     reg [7:0] seen = 8'd0;
