@@ -9,7 +9,7 @@ module cov_lane #(
     input  wire        clk,
     input  wire        rst,
 
-    // vector write, {g_a re, im, g_16+a re, im}
+    // vector write, {g_a re, im, g_16+a re, im}, data one cycle after vec_we
     input  wire        vec_we,
     input  wire [4:0]  vec_addr,
     input  wire [67:0] vec_data,
@@ -17,7 +17,6 @@ module cov_lane #(
     // accumulation steps
     input  wire        acc_pre,
     input  wire        acc_step,
-    input  wire [6:0]  acc_k,
     input  wire        acc_buffer,
     input  wire        acc_first,
 
@@ -39,33 +38,32 @@ module cov_lane #(
     output wire [35:0] copy_data
 );
 
-    // first entry of the lane in row order
-    function [9:0] first_entry;
-        input integer lane;
+    // row and column of entry e of the upper triangle in row order
+    function [9:0] entry_position;
+        input integer entry;
         integer e, i, j;
         begin
             e = 0;
-            first_entry = 10'd0;
+            entry_position = 10'd0;
             for (i = 0; i < 32; i = i + 1)
                 for (j = i; j < 32; j = j + 1) begin
-                    if (e == 88 * lane)
-                        first_entry = {i[4:0], j[4:0]};
+                    if (e == entry)
+                        entry_position = {i[4:0], j[4:0]};
                     e = e + 1;
                 end
         end
     endfunction
 
-    localparam [9:0] START = first_entry(LANE);
+    localparam [9:0] START = entry_position(88 * LANE);
+    localparam [9:0] LAST  = entry_position(88 * LANE + 87);
     localparam [4:0] ROW0 = START[9:5];
     localparam [4:0] COL0 = START[4:0];
 
     // LANE-LOCAL CONTROL
     reg        vec_we_q = 1'b0;
     reg [4:0]  vec_addr_q = 5'd0;
-    reg [67:0] vec_data_q = 68'd0;
 
     reg        pre0 = 1'b0, step0 = 1'b0, buffer0 = 1'b0, first0 = 1'b0;
-    reg [6:0]  k0 = 7'd0;
 
     reg [6:0]  rd_k0 = 7'd0;
     reg [5:0]  rd_user0 = 6'd0;
@@ -78,26 +76,28 @@ module cov_lane #(
             vec_we_q <= 1'b0;
             pre0     <= 1'b0;
             step0    <= 1'b0;
+            rd_k0    <= 7'd0;
+            rd_user0 <= 6'd0;
             scan0    <= 1'b0;
             fold0    <= 1'b0;
+            phase0   <= 1'b0;
             copy0    <= 1'b0;
+            clear0   <= 1'b0;
         end else begin
             vec_we_q <= vec_we;
             pre0     <= acc_pre;
             step0    <= acc_step;
+            rd_k0    <= rd_k;
+            rd_user0 <= rd_user;
             scan0    <= scan_step;
             fold0    <= fold_step;
+            phase0   <= fold_phase;
             copy0    <= copy_step;
+            clear0   <= fold_clear;
         end
         vec_addr_q <= vec_addr;
-        vec_data_q <= vec_data;
-        k0         <= acc_k;
         buffer0    <= acc_buffer;
         first0     <= acc_first;
-        rd_k0      <= rd_k;
-        rd_user0   <= rd_user;
-        phase0     <= fold_phase;
-        clear0     <= fold_clear;
         lambda     <= fold_lambda;
         shift_r    <= fold_shift_r;
         shift_s    <= fold_shift_s;
@@ -109,7 +109,7 @@ module cov_lane #(
 
     always @(posedge clk)
         if (vec_we_q)
-            vector[vec_addr_q] <= vec_data_q;
+            vector[vec_addr_q] <= vec_data;
 
     // ENTRY WALK
     // The column register rests on the lane's first row between groups, so
@@ -118,7 +118,7 @@ module cov_lane #(
     reg [4:0] col = ROW0;
 
     always @(posedge clk) begin
-        if (rst || (step0 && k0 == 7'd87)) begin
+        if (rst || (step0 && {row, col} == LAST)) begin
             row <= ROW0;
             col <= ROW0;
         end else if (pre0) begin
@@ -139,7 +139,6 @@ module cov_lane #(
     wire [67:0] read_word = vector[{buffer0, col[3:0]}];
 
     reg        pre1 = 1'b0, step1 = 1'b0, diagonal1 = 1'b0, first1 = 1'b0;
-    reg [6:0]  k1 = 7'd0;
     reg [33:0] column1 = 34'd0;
     reg [33:0] row_held = 34'd0;
 
@@ -148,7 +147,6 @@ module cov_lane #(
         step1     <= step0 & ~rst;
         diagonal1 <= (row == col);
         first1    <= first0;
-        k1        <= k0;
         column1   <= col[4] ? read_word[33:0] : read_word[67:34];
     end
 
@@ -173,9 +171,9 @@ module cov_lane #(
     reg        scan1 = 1'b0, scan2 = 1'b0, scan3 = 1'b0, scan4 = 1'b0, scan5 = 1'b0;
     reg        scan6 = 1'b0, scan7 = 1'b0;
     reg        fold1 = 1'b0, phase1 = 1'b0, copy1 = 1'b0;
-    reg [6:0]  rd_k1 = 7'd0;
     reg        fold2 = 1'b0, phase2 = 1'b0, copy2 = 1'b0;
-    reg [6:0]  rd_k2 = 7'd0;
+    reg        fold4 = 1'b0, fold5 = 1'b0, fold6 = 1'b0, fold7 = 1'b0;
+    reg        phase4 = 1'b0, phase5 = 1'b0, phase6 = 1'b0, phase7 = 1'b0;
 
     reg [10:0] store_bank_we = 11'd0;
     reg [8:0]  store_waddr = 9'd0;
@@ -203,6 +201,8 @@ module cov_lane #(
                     read_data <= words[{rd_user0, rd_k0[2:0]}];
             end
 
+            // The block's own output register is not used by synthesis, and
+            // its 4.1 ns clock-to-output leaves no room for the merge.
             always @(posedge clk)
                 selected <= read_data;
 
@@ -214,11 +214,9 @@ module cov_lane #(
         fold1  <= fold0 & ~rst;
         phase1 <= phase0;
         copy1  <= copy0 & ~rst;
-        rd_k1  <= rd_k0;
         fold2  <= fold1 & ~rst;
         phase2 <= phase1;
         copy2  <= copy1 & ~rst;
-        rd_k2  <= rd_k1;
     end
 
     reg [35:0] store_merged;
@@ -232,94 +230,63 @@ module cov_lane #(
 
     reg [35:0] mantissa3 = 36'd0;
     reg        fold3 = 1'b0, phase3 = 1'b0;
-    reg [6:0]  rd_k3 = 7'd0;
 
     always @(posedge clk) begin
         mantissa3  <= store_merged;
         fold3      <= fold2 & ~rst;
         phase3     <= phase2;
-        rd_k3      <= rd_k2;
         copy_valid <= copy2 & ~rst;
     end
 
     assign copy_data = mantissa3;
 
-    // PARTIAL SUMS
-    // Reads and writes never meet on one word in the store or here, so no
-    // collision logic is wanted around the blocks.
-    (* no_rw_check *)
-    reg [83:0] sums [0:127];
-    reg [83:0] sums_read;
-    reg [83:0] sums_q2 = 84'd0;
-    reg [83:0] sums_q3 = 84'd0;
-    reg [83:0] sums_q4 = 84'd0;
-
-    reg        step2 = 1'b0, first2 = 1'b0;
-    reg [6:0]  k2 = 7'd0;
-
-    wire [6:0] sums_raddr = (scan2 | fold2) ? rd_k2 : k2;
-
-    always @(posedge clk) begin
-        sums_read <= sums[sums_raddr];
-        sums_q2   <= sums_read;
-        sums_q3   <= sums_q2;
-        sums_q4   <= sums_q3;
-    end
-
     // MULTIPLIERS
-    // In a fold the first two multipliers form lambda m for I and Q.
+    // The blocks hold the operand, pipeline and product registers. In a fold
+    // the first multiplier forms lambda m for the component of the cycle,
+    // and the other two run on unused operands.
     reg signed [17:0] op1x = 18'sd0, op1y = 18'sd0;
     reg signed [17:0] op2x = 18'sd0, op2y = 18'sd0;
     reg signed [17:0] op3x = 18'sd0, op3y = 18'sd0;
-    reg signed [17:0] mul1x = 18'sd0, mul1y = 18'sd0;
-    reg signed [17:0] mul2x = 18'sd0, mul2y = 18'sd0;
-    reg signed [17:0] mul3x = 18'sd0, mul3y = 18'sd0;
-    reg signed [35:0] raw1 = 36'sd0, raw2 = 36'sd0, raw3 = 36'sd0;
-    reg signed [35:0] product1 = 36'sd0, product2 = 36'sd0, product3 = 36'sd0;
+    wire signed [35:0] product1, product2, product3;
 
     always @(posedge clk) begin
         if (fold3) begin
-            op1x <= mantissa3[35:18];
+            op1x <= phase3 ? mantissa3[17:0] : mantissa3[35:18];
             op1y <= {1'b0, lambda};
-            op2x <= mantissa3[17:0];
-            op2y <= {1'b0, lambda};
-            op3x <= 18'sd0;
-            op3y <= 18'sd0;
         end else begin
             op1x <= a_plus_b;
             op1y <= {c[16], c};
-            op2x <= {a[16], a};
-            op2y <= c_plus_d;
-            op3x <= {b[16], b};
-            op3y <= c_minus_d;
         end
+        op2x <= {a[16], a};
+        op2y <= c_plus_d;
+        op3x <= {b[16], b};
+        op3y <= c_minus_d;
     end
 
-    // Each multiplier has a register on both sides with nothing else in
-    // the path, so the placer can keep them beside the block.
-    always @(posedge clk) begin
-        mul1x    <= op1x;
-        mul1y    <= op1y;
-        mul2x    <= op2x;
-        mul2y    <= op2y;
-        mul3x    <= op3x;
-        mul3y    <= op3y;
-        raw1     <= mul1x * mul1y;
-        raw2     <= mul2x * mul2y;
-        raw3     <= mul3x * mul3y;
-        product1 <= raw1;
-        product2 <= raw2;
-        product3 <= raw3;
-    end
+    mult18_reg #(.PIPELINE(1)) multiplier1 (.clk(clk), .ce(1'b1), .a(op1x), .b(op1y), .p(product1));
+    mult18_reg #(.PIPELINE(1)) multiplier2 (.clk(clk), .ce(1'b1), .a(op2x), .b(op2y), .p(product2));
+    mult18_reg #(.PIPELINE(1)) multiplier3 (.clk(clk), .ce(1'b1), .a(op3x), .b(op3y), .p(product3));
 
-    // ACCUMULATE
-    reg        step3 = 1'b0, step4 = 1'b0, step5 = 1'b0, step6 = 1'b0, step7 = 1'b0;
-    reg        first3 = 1'b0, first4 = 1'b0, first5 = 1'b0, first6 = 1'b0;
-    reg [6:0]  k3 = 7'd0, k4 = 7'd0, k5 = 7'd0, k6 = 7'd0, k7 = 7'd0;
-    reg signed [41:0] gauss_re6 = 42'sd0, gauss_im6 = 42'sd0;
-    reg signed [41:0] sum_re7 = 42'sd0, sum_im7 = 42'sd0;
+    // PARTIAL SUMS
+    // A group reads entry k in step 4 and writes it back in step 7, and a
+    // scan or fold reads it in stage 5. Both indices restart on the flags,
+    // so no entry number travels down the pipeline. Reads and writes never
+    // meet on one word in the store or here, so no collision logic is wanted
+    // around the blocks.
+    reg        pre2 = 1'b0, pre3 = 1'b0, pre4 = 1'b0, pre5 = 1'b0, pre6 = 1'b0, pre7 = 1'b0;
+    reg        step2 = 1'b0, step3 = 1'b0, step4 = 1'b0, step5 = 1'b0, step6 = 1'b0, step7 = 1'b0;
+    reg        first2 = 1'b0, first3 = 1'b0, first4 = 1'b0, first5 = 1'b0, first6 = 1'b0;
+    reg [6:0]  read_entry = 7'd0;          // group entry in step 4
+    reg [6:0]  write_entry = 7'd0;         // group entry in step 7
+    reg [6:0]  fold_entry = 7'd0;          // scan or fold entry in stage 5
 
     always @(posedge clk) begin
+        pre2   <= pre1 & ~rst;
+        pre3   <= pre2 & ~rst;
+        pre4   <= pre3 & ~rst;
+        pre5   <= pre4 & ~rst;
+        pre6   <= pre5 & ~rst;
+        pre7   <= pre6 & ~rst;
         step2  <= step1 & ~rst;
         step3  <= step2 & ~rst;
         step4  <= step3 & ~rst;
@@ -331,63 +298,81 @@ module cov_lane #(
         first4 <= first3;
         first5 <= first4;
         first6 <= first5;
-        k2     <= k1;
-        k3     <= k2;
-        k4     <= k3;
-        k5     <= k4;
-        k6     <= k5;
-        k7     <= k6;
 
+        if (rst || pre4)
+            read_entry <= 7'd0;
+        else if (step4)
+            read_entry <= read_entry + 7'd1;
+
+        if (rst || pre7)
+            write_entry <= 7'd0;
+        else if (step7)
+            write_entry <= write_entry + 7'd1;
+
+        if (rst || !(scan5 || fold5))
+            fold_entry <= 7'd0;
+        else if (phase5)
+            fold_entry <= fold_entry + 7'd1;
+    end
+
+    (* no_rw_check *)
+    reg [83:0] sums [0:127];
+    reg [83:0] sums_read;
+    reg [83:0] sums_held = 84'd0;         // step 6 of a group, stage 7 of a fold
+
+    wire [6:0] sums_raddr = (scan5 | fold5) ? fold_entry : read_entry;
+
+    always @(posedge clk) begin
+        sums_read <= sums[sums_raddr];
+        sums_held <= sums_read;
+    end
+
+    // ACCUMULATE
+    reg signed [41:0] gauss_re6 = 42'sd0, gauss_im6 = 42'sd0;
+    reg signed [41:0] sum_re7 = 42'sd0, sum_im7 = 42'sd0;
+
+    always @(posedge clk) begin
         gauss_re6 <= {{6{product1[35]}}, product1} - {{6{product3[35]}}, product3};
         gauss_im6 <= {{6{product1[35]}}, product1} - {{6{product2[35]}}, product2};
 
-        sum_re7 <= first6 ? gauss_re6 : $signed(sums_q4[83:42]) + gauss_re6;
-        sum_im7 <= first6 ? gauss_im6 : $signed(sums_q4[41:0]) + gauss_im6;
+        sum_re7 <= first6 ? gauss_re6 : $signed(sums_held[83:42]) + gauss_re6;
+        sum_im7 <= first6 ? gauss_im6 : $signed(sums_held[41:0]) + gauss_im6;
     end
 
     always @(posedge clk)
         if (step7 & ~rst)
-            sums[k7] <= {sum_re7, sum_im7};
+            sums[write_entry] <= {sum_re7, sum_im7};
 
     // FOLD
     // Only the low bits of each shifted term are kept, because both terms
     // of a consistent state stay within 2^17 in magnitude.
-    reg        fold4 = 1'b0, fold5 = 1'b0, fold6 = 1'b0, fold7 = 1'b0;
-    reg        phase4 = 1'b0, phase5 = 1'b0, phase6 = 1'b0, phase7 = 1'b0;
-    reg [6:0]  rd_k4 = 7'd0, rd_k5 = 7'd0, rd_k6 = 7'd0, rd_k7 = 7'd0;
-    reg [83:0] fold_sums7 = 84'd0;
-
     always @(posedge clk) begin
-        scan1      <= scan0 & ~rst;
-        scan2      <= scan1 & ~rst;
-        scan3      <= scan2 & ~rst;
-        scan4      <= scan3 & ~rst;
-        scan5      <= scan4 & ~rst;
-        scan6      <= scan5 & ~rst;
-        scan7      <= scan6 & ~rst;
-        fold4      <= fold3 & ~rst;
-        fold5      <= fold4 & ~rst;
-        fold6      <= fold5 & ~rst;
-        fold7      <= fold6 & ~rst;
-        phase4     <= phase3;
-        phase5     <= phase4;
-        phase6     <= phase5;
-        phase7     <= phase6;
-        rd_k4      <= rd_k3;
-        rd_k5      <= rd_k4;
-        rd_k6      <= rd_k5;
-        rd_k7      <= rd_k6;
-        fold_sums7 <= sums_q4;
+        scan1  <= scan0 & ~rst;
+        scan2  <= scan1 & ~rst;
+        scan3  <= scan2 & ~rst;
+        scan4  <= scan3 & ~rst;
+        scan5  <= scan4 & ~rst;
+        scan6  <= scan5 & ~rst;
+        scan7  <= scan6 & ~rst;
+        fold4  <= fold3 & ~rst;
+        fold5  <= fold4 & ~rst;
+        fold6  <= fold5 & ~rst;
+        fold7  <= fold6 & ~rst;
+        phase4 <= phase3;
+        phase5 <= phase4;
+        phase6 <= phase5;
+        phase7 <= phase6;
     end
 
     // coarse shift
-    wire signed [36:0] scaled7 = {phase7 ? product2 : product1, 1'b0};
-    wire signed [42:0] partial7 = {phase7 ? fold_sums7[41:0] : fold_sums7[83:42], 1'b0};
+    wire signed [36:0] scaled7 = {product1, 1'b0};
+    wire signed [42:0] partial7 = {phase7 ? sums_held[41:0] : sums_held[83:42], 1'b0};
 
     /* verilator lint_off UNUSEDSIGNAL */ // upper bits are sign copies for a consistent state
     // LARGEST PARTIAL SUM
     // A scan ahead of the fold passes every component once, in fold order.
-    // I and Q keep separate maxima, so each compare has two cycles.
+    // I and Q keep separate maxima, so each compare has two cycles. Both
+    // maxima restart on the two components of the first entry.
     reg        scan8 = 1'b0, restart8 = 1'b0, quadrature8 = 1'b0;
     reg [40:0] magnitude8 = 41'd0;
     reg        scan9 = 1'b0, restart9 = 1'b0, quadrature9 = 1'b0, greater9 = 1'b0;
@@ -396,7 +381,7 @@ module cov_lane #(
 
     always @(posedge clk) begin
         scan8       <= scan7 & ~rst;
-        restart8    <= (rd_k7 == 7'd0);
+        restart8    <= scan7 & (~scan8 | (restart8 & phase7));
         quadrature8 <= phase7;
         magnitude8  <= partial7[42] ? -partial7[41:1] : partial7[41:1];
 
@@ -421,13 +406,11 @@ module cov_lane #(
     wire [42:0] coarse_s7 = partial7 >>> {shift_s[5:3], 3'b000};
 
     reg        fold8 = 1'b0, phase8 = 1'b0;
-    reg [6:0]  rd_k8 = 7'd0;
     reg [27:0] coarse_r8 = 28'd0, coarse_s8 = 28'd0;
 
     always @(posedge clk) begin
         fold8     <= fold7 & ~rst;
         phase8    <= phase7;
-        rd_k8     <= rd_k7;
         coarse_r8 <= coarse_r7[27:0];
         coarse_s8 <= coarse_s7[27:0];
     end
@@ -438,13 +421,11 @@ module cov_lane #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     reg        fold9 = 1'b0, phase9 = 1'b0;
-    reg [6:0]  rd_k9 = 7'd0;
     reg signed [19:0] fine_r9 = 20'sd0, fine_s9 = 20'sd0;
 
     always @(posedge clk) begin
         fold9   <= fold8 & ~rst;
         phase9  <= phase8;
-        rd_k9   <= rd_k8;
         fine_r9 <= fine_r8[19:0];
         fine_s9 <= fine_s8[19:0];
     end
@@ -454,38 +435,33 @@ module cov_lane #(
     wire signed [19:0] rounded_s9 = (fine_s9 + 20'sd1) >>> 1;
 
     reg        fold10 = 1'b0, phase10 = 1'b0;
-    reg [6:0]  rd_k10 = 7'd0;
     reg signed [19:0] term_r10 = 20'sd0, term_s10 = 20'sd0;
 
     always @(posedge clk) begin
         fold10   <= fold9 & ~rst;
         phase10  <= phase9;
-        rd_k10   <= rd_k9;
         term_r10 <= rounded_r9;
         term_s10 <= rounded_s9;
     end
 
     reg        fold11 = 1'b0, phase11 = 1'b0;
-    reg [6:0]  rd_k11 = 7'd0;
     reg signed [19:0] sum11 = 20'sd0;
 
     always @(posedge clk) begin
         fold11  <= fold10 & ~rst;
         phase11 <= phase10;
-        rd_k11  <= rd_k10;
         sum11   <= term_r10 + term_s10;
     end
 
     // saturate
     reg        fold12 = 1'b0, phase12 = 1'b0;
-    reg [6:0]  rd_k12 = 7'd0;
     reg signed [17:0] folded12 = 18'sd0;
     reg signed [17:0] folded_re = 18'sd0;
+    reg [6:0]  store_entry = 7'd0;         // fold entry in stage 12
 
     always @(posedge clk) begin
         fold12  <= fold11 & ~rst;
         phase12 <= phase11;
-        rd_k12  <= rd_k11;
         if (sum11 > 20'sd131071)
             folded12 <= 18'sd131071;
         else if (sum11 < -20'sd131071)
@@ -494,15 +470,26 @@ module cov_lane #(
             folded12 <= sum11[17:0];
         if (fold12 & ~phase12)
             folded_re <= folded12;
+
+        if (rst || !fold12)
+            store_entry <= 7'd0;
+        else if (phase12)
+            store_entry <= store_entry + 7'd1;
     end
 
     // STORE WRITE
     always @(posedge clk) begin
-        store_waddr   <= {rd_user0, rd_k12[2:0]};
-        store_wdata   <= {folded_re, folded12};
-        store_bank_we <= 11'd0;
-        if (fold12 & phase12 & ~rst)
-            store_bank_we[rd_k12[6:3]] <= 1'b1;
+        if (rst) begin
+            store_waddr   <= 9'd0;
+            store_wdata   <= 36'd0;
+            store_bank_we <= 11'd0;
+        end else begin
+            store_waddr   <= {rd_user0, store_entry[2:0]};
+            store_wdata   <= {folded_re, folded12};
+            store_bank_we <= 11'd0;
+            if (fold12 & phase12)
+                store_bank_we[store_entry[6:3]] <= 1'b1;
+        end
     end
 
     // LARGEST MANTISSA
@@ -511,7 +498,7 @@ module cov_lane #(
 
     always @(posedge clk) begin
         track13     <= fold12 & ~rst;
-        restart13   <= fold12 & ~phase12 & (rd_k12 == 7'd0);
+        restart13   <= fold12 & ~phase12 & (store_entry == 7'd0);
         magnitude13 <= folded12[17] ? -folded12[16:0] : folded12[16:0];
         if (track13) begin
             if (restart13 || magnitude13 > max_r)

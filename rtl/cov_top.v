@@ -62,21 +62,19 @@ module cov_top (
     reg       overrun = 1'b0;              // a group arrived with both buffers taken
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg       vec_we = 1'b0;
-    reg [4:0] vec_addr = 5'd0;
+    // Each lane registers the write and address itself, because they reach
+    // 34 LUT RAM cells per lane. The data is a single register for all six.
+    wire       vec_we = in_valid;
+    wire [4:0] vec_addr = {write_buffer, in_antenna};
     reg [67:0] vec_data = 68'd0;
 
-    always @(posedge clk_dp) begin
-        vec_we   <= in_valid & ~rst_dp;
-        vec_addr <= {write_buffer, in_antenna};
+    always @(posedge clk_dp)
         vec_data <= in_data;
-    end
 
     // GROUP ENGINE
     reg       running = 1'b0;
     reg [6:0] step_count = 7'd0;
     reg       acc_pre = 1'b0, acc_step = 1'b0;
-    reg [6:0] acc_k = 7'd0;
     reg       acc_buffer = 1'b0, acc_first = 1'b0;
     reg [4:0] drain = 5'd0;
 
@@ -121,7 +119,6 @@ module cov_top (
             end else if (running & ~group_finish) begin
                 step_count <= step_count + 7'd1;
                 acc_step   <= 1'b1;
-                acc_k      <= step_count;
             end
 
             // The buffer is free once its last entry has been read.
@@ -138,7 +135,7 @@ module cov_top (
     reg accumulating = 1'b0;
 
     always @(posedge clk_dp)
-        accumulating <= running | (full != 2'b00) | (drain != 5'd0) | in_valid | vec_we | avg_valid;
+        accumulating <= running | (full != 2'b00) | (drain != 5'd0) | in_valid | avg_valid;
 
     // SYMBOL STATE
     // The partial sums of an ended symbol are kept until they are folded.
@@ -535,7 +532,6 @@ module cov_top (
                 .vec_data(vec_data),
                 .acc_pre(acc_pre),
                 .acc_step(acc_step),
-                .acc_k(acc_k),
                 .acc_buffer(acc_buffer),
                 .acc_first(acc_first),
                 .rd_k(rd_k),
@@ -573,12 +569,12 @@ module cov_top (
 
     always @(posedge clk_dp) begin
         copy_done <= 1'b0;
+        copy_data <= merged_data;
         if (rst_dp) begin
             copy_valid <= 1'b0;
             copy_count <= 10'd0;
         end else begin
             copy_valid <= merged_valid;
-            copy_data  <= merged_data;
             copy_done  <= copy_valid & (copy_addr == 10'd527);
             if (merged_valid) begin
                 copy_addr  <= copy_count;

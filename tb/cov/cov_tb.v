@@ -73,13 +73,14 @@ module cov_tb;
             pending = 88'd0;
         end else begin
             if (dut.g_lane[0].lane_unit.step7)
-                pending[dut.g_lane[0].lane_unit.k7] = 1'b0;
-            if (dut.g_lane[0].lane_unit.step0) begin
-                if (pending[dut.g_lane[0].lane_unit.k0]) begin
-                    $display("ERROR: entry %0d read again before its write", dut.g_lane[0].lane_unit.k0);
+                pending[dut.g_lane[0].lane_unit.write_entry] = 1'b0;
+            if (dut.g_lane[0].lane_unit.step4) begin
+                if (pending[dut.g_lane[0].lane_unit.read_entry]) begin
+                    $display("ERROR: entry %0d read again before its write",
+                             dut.g_lane[0].lane_unit.read_entry);
                     errors = errors + 1;
                 end
-                pending[dut.g_lane[0].lane_unit.k0] = 1'b1;
+                pending[dut.g_lane[0].lane_unit.read_entry] = 1'b1;
             end
         end
     end

@@ -6,8 +6,9 @@ out=build/cov/tb
 mkdir -p "$out"
 
 python3 tb/cov/gen.py "$out"
-verilator --lint-only -Wall -Wno-PROCASSINIT --top-module cov_top rtl/cov_top.v rtl/cov_lane.v
-iverilog -g2005 -DBUILD="\"$out\"" -o "$out/sim" tb/cov/cov_tb.v rtl/cov_top.v rtl/cov_lane.v
+rtl="rtl/cov_top.v rtl/cov_lane.v rtl/mult18_reg.v tb/prims/MULT18X18D.v"
+verilator --lint-only -Wall -Wno-PROCASSINIT --top-module cov_top $rtl
+iverilog -g2005 -DBUILD="\"$out\"" -o "$out/sim" tb/cov/cov_tb.v $rtl
 rm -f "$out/actual.txt"
 vvp -n "$out/sim" | tee "$out/sim.log"
 

@@ -12,7 +12,7 @@ for tool in verilator python3 make cmp sed; do
     fi
 done
 
-modules="cov_top cov_lane cdc_reset_sync"
+modules="cov_top cov_lane mult18_reg cdc_reset_sync"
 for module in $modules; do
     if [ ! -f "$root/rtl/$module.v" ]; then
         echo "FAIL unit_cov: rtl/$module.v missing"
@@ -25,7 +25,8 @@ build() {
     sources=""
     for name in $modules; do sources="$sources $1/$name.v"; done
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_unit_cov \
-        -Mdir "$2/obj" -o "$2/tb" "$root/tb/unit_cov/tb_unit_cov.v" $sources > "$2/build.txt" 2>&1
+        -Mdir "$2/obj" -o "$2/tb" "$root/tb/unit_cov/tb_unit_cov.v" $sources \
+        "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
 }
 
 # Runs the build in $1 on the script in $2; returns 0 only on PASS.
@@ -85,7 +86,7 @@ while IFS='|' read -r module expression; do
         echo "caught fault $number ($module: $expression)"
     fi
 done << 'EOF'
-cov_lane|s/\$signed(sums_q4\[83:42\]) + gauss_re6/$signed(sums_q4[77:42]) + gauss_re6/
+cov_lane|s/\$signed(sums_held\[83:42\]) + gauss_re6/$signed(sums_held[77:42]) + gauss_re6/
 cov_top|s/request_lambda   <= fold_valid ? fold_lambda : 17'd0;/request_lambda   <= fold_lambda;/
 cov_top|s/new_exponent <= length_over\[5:0\];/new_exponent <= (length_over[5:0] < exponent) ? exponent : length_over[5:0];/
 EOF
