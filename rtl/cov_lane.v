@@ -268,17 +268,17 @@ module cov_lane #(
     mult18_reg #(.PIPELINE(1)) multiplier3 (.clk(clk), .ce(1'b1), .a(op3x), .b(op3y), .p(product3));
 
     // PARTIAL SUMS
-    // A group reads entry k in step 4 and writes it back in step 7, and a
-    // scan or fold reads it in stage 5. Both indices restart on the flags,
+    // A group reads entry k in step 3 and writes it back in step 7, and a
+    // scan or fold reads it in stage 4. Both indices restart on the flags,
     // so no entry number travels down the pipeline. Reads and writes never
     // meet on one word in the store or here, so no collision logic is wanted
     // around the blocks.
     reg        pre2 = 1'b0, pre3 = 1'b0, pre4 = 1'b0, pre5 = 1'b0, pre6 = 1'b0, pre7 = 1'b0;
     reg        step2 = 1'b0, step3 = 1'b0, step4 = 1'b0, step5 = 1'b0, step6 = 1'b0, step7 = 1'b0;
     reg        first2 = 1'b0, first3 = 1'b0, first4 = 1'b0, first5 = 1'b0, first6 = 1'b0;
-    reg [6:0]  read_entry = 7'd0;          // group entry in step 4
+    reg [6:0]  read_entry = 7'd0;          // group entry in step 3
     reg [6:0]  write_entry = 7'd0;         // group entry in step 7
-    reg [6:0]  fold_entry = 7'd0;          // scan or fold entry in stage 5
+    reg [6:0]  fold_entry = 7'd0;          // scan or fold entry in stage 4
 
     always @(posedge clk) begin
         pre2   <= pre1 & ~rst;
@@ -299,9 +299,9 @@ module cov_lane #(
         first5 <= first4;
         first6 <= first5;
 
-        if (rst || pre4)
+        if (rst || pre3)
             read_entry <= 7'd0;
-        else if (step4)
+        else if (step3)
             read_entry <= read_entry + 7'd1;
 
         if (rst || pre7)
@@ -309,22 +309,26 @@ module cov_lane #(
         else if (step7)
             write_entry <= write_entry + 7'd1;
 
-        if (rst || !(scan5 || fold5))
+        if (rst || !(scan4 || fold4))
             fold_entry <= 7'd0;
-        else if (phase5)
+        else if (phase4)
             fold_entry <= fold_entry + 7'd1;
     end
 
     (* no_rw_check *)
     reg [83:0] sums [0:127];
     reg [83:0] sums_read;
+    reg [83:0] sums_near = 84'd0;
     reg [83:0] sums_held = 84'd0;         // step 6 of a group, stage 7 of a fold
 
-    wire [6:0] sums_raddr = (scan5 | fold5) ? fold_entry : read_entry;
+    wire [6:0] sums_raddr = (scan4 | fold4) ? fold_entry : read_entry;
 
+    // The first register has the block as its only source and a single
+    // load, so it is placed beside the block to absorb its 4.1 ns output.
     always @(posedge clk) begin
         sums_read <= sums[sums_raddr];
-        sums_held <= sums_read;
+        sums_near <= sums_read;
+        sums_held <= sums_near;
     end
 
     // ACCUMULATE
@@ -368,39 +372,22 @@ module cov_lane #(
     wire signed [36:0] scaled7 = {product1, 1'b0};
     wire signed [42:0] partial7 = {phase7 ? sums_held[41:0] : sums_held[83:42], 1'b0};
 
-    /* verilator lint_off UNUSEDSIGNAL */ // upper bits are sign copies for a consistent state
     // LARGEST PARTIAL SUM
-    // A scan ahead of the fold passes every component once, in fold order.
-    // I and Q keep separate maxima, so each compare has two cycles. Both
-    // maxima restart on the two components of the first entry.
-    reg        scan8 = 1'b0, restart8 = 1'b0, quadrature8 = 1'b0;
-    reg [40:0] magnitude8 = 41'd0;
-    reg        scan9 = 1'b0, restart9 = 1'b0, quadrature9 = 1'b0, greater9 = 1'b0;
-    reg [40:0] candidate9 = 41'd0;
-    reg [40:0] max_re = 41'd0, max_im = 41'd0;
+    // The scan compares only the I components, each in its first cycle, and
+    // takes the larger in the second. S is a sum of outer products, so no
+    // component exceeds the largest diagonal entry, which is real and lies in
+    // one of the lanes. The largest over the lanes is therefore max_s.
+    reg        greater8 = 1'b0;
 
     always @(posedge clk) begin
-        scan8       <= scan7 & ~rst;
-        restart8    <= scan7 & (~scan8 | (restart8 & phase7));
-        quadrature8 <= phase7;
-        magnitude8  <= partial7[42] ? -partial7[41:1] : partial7[41:1];
-
-        scan9       <= scan8 & ~rst;
-        restart9    <= restart8;
-        quadrature9 <= quadrature8;
-        greater9    <= magnitude8 > (quadrature8 ? max_im : max_re);
-        candidate9  <= magnitude8;
-
-        if (scan9 && (restart9 || greater9)) begin
-            if (quadrature9)
-                max_im <= candidate9;
-            else
-                max_re <= candidate9;
-        end
-
-        max_s <= (max_re > max_im) ? max_re : max_im;
+        greater8 <= $signed(sums_held[83:42]) > $signed({1'b0, max_s});
+        if (scan6 & ~scan7)
+            max_s <= 41'd0;
+        else if (scan7 & phase7 & greater8)
+            max_s <= sums_held[82:42];
     end
 
+    /* verilator lint_off UNUSEDSIGNAL */ // upper bits are sign copies for a consistent state
     // shifts
     wire [36:0] coarse_r7 = scaled7 >>> {shift_r[5:3], 3'b000};
     wire [42:0] coarse_s7 = partial7 >>> {shift_s[5:3], 3'b000};

@@ -74,7 +74,7 @@ module cov_tb;
         end else begin
             if (dut.g_lane[0].lane_unit.step7)
                 pending[dut.g_lane[0].lane_unit.write_entry] = 1'b0;
-            if (dut.g_lane[0].lane_unit.step4) begin
+            if (dut.g_lane[0].lane_unit.step3) begin
                 if (pending[dut.g_lane[0].lane_unit.read_entry]) begin
                     $display("ERROR: entry %0d read again before its write",
                              dut.g_lane[0].lane_unit.read_entry);
