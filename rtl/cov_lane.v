@@ -373,18 +373,24 @@ module cov_lane #(
     wire signed [42:0] partial7 = {phase7 ? sums_held[41:0] : sums_held[83:42], 1'b0};
 
     // LARGEST PARTIAL SUM
-    // The scan compares only the I components, each in its first cycle, and
-    // takes the larger in the second. S is a sum of outer products, so no
+    // The scan compares only the I components and takes the larger one in
+    // the second cycle of its entry. S is a sum of outer products, so no
     // component exceeds the largest diagonal entry, which is real and lies in
     // one of the lanes. The largest over the lanes is therefore max_s.
-    reg        greater8 = 1'b0;
+    // The compare is split in halves in the first cycle, while the entry and
+    // max_s both stand.
+    wire signed [41:0] scan_value = sums_held[83:42];
+
+    reg        high_greater = 1'b0, high_equal = 1'b0, low_greater = 1'b0;
 
     always @(posedge clk) begin
-        greater8 <= $signed(sums_held[83:42]) > $signed({1'b0, max_s});
+        high_greater <= ~scan_value[41] & (scan_value[40:21] > max_s[40:21]);
+        high_equal   <= ~scan_value[41] & (scan_value[40:21] == max_s[40:21]);
+        low_greater  <= scan_value[20:0] > max_s[20:0];
         if (scan6 & ~scan7)
             max_s <= 41'd0;
-        else if (scan7 & phase7 & greater8)
-            max_s <= sums_held[82:42];
+        else if (scan7 & phase7 & (high_greater | (high_equal & low_greater)))
+            max_s <= scan_value[40:0];
     end
 
     /* verilator lint_off UNUSEDSIGNAL */ // upper bits are sign copies for a consistent state

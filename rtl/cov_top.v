@@ -62,8 +62,10 @@ module cov_top (
     reg       overrun = 1'b0;              // a group arrived with both buffers taken
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // LANE WRITE PORT
     // Each lane registers the write and address itself, because they reach
-    // 34 LUT RAM cells per lane. The data is a single register for all six.
+    // 34 LUT RAM cells per lane. The data is one register for all six lanes,
+    // which write it in the cycle after vec_we.
     wire       vec_we = in_valid;
     wire [4:0] vec_addr = {write_buffer, in_antenna};
     reg [67:0] vec_data = 68'd0;
@@ -368,6 +370,7 @@ module cov_top (
     reg        carry = 1'b0;
     reg [6:0]  length = 7'd0;
     reg [5:0]  new_exponent = 6'd0;
+    reg [7:0]  exponent_base = 8'd0;       // E - 17
     reg signed [7:0] shift_signed = 8'sd0;
     reg [7:0]  shift_left = 8'd0;
     reg [16:0] lambda_shifted = 17'd0;
@@ -426,6 +429,7 @@ module cov_top (
                     scale_up      <= (exponent >= 6'd17);
                     shift_count   <= (exponent >= 6'd17) ? exponent - 6'd17 : 6'd17 - exponent;
                     scale_done    <= (exponent == 6'd17);
+                    exponent_base <= {2'b00, exponent} - 8'd17;
                     scaled        <= {47'd0, product};
                     if (product_token[17])
                         search <= E_SCALE;
@@ -476,8 +480,8 @@ module cov_top (
                 // lambda max_r 2^shift stays below 2^17 in that case.
                 E_PARAMS: begin
                     param_step     <= param_step + 2'd1;
-                    shift_signed   <= $signed({2'b00, new_exponent}) - $signed({2'b00, exponent}) + 8'sd17;
-                    shift_left     <= {2'b00, exponent} - {2'b00, new_exponent} - 8'd17;
+                    shift_signed   <= $signed({2'b00, new_exponent} - exponent_base);
+                    shift_left     <= exponent_base - {2'b00, new_exponent};
                     lambda_shifted <= lambda << shift_left[4:0];
                     left_negative  <= shift_signed < 0;
                     left_too_far   <= shift_left > 8'd17;
