@@ -10,24 +10,62 @@ The script runs `synth_ecp5 -nowidelut` and then `nextpnr-ecp5 --85k --package C
 
 ## Resources
 
-The unit takes exactly the planned blocks. Each lane has 11 store blocks and 3 partial-sum blocks, so 6 x 14 = 84 DP16KD, and 3 multipliers, so 18 MULT18X18D.
+The unit takes exactly the planned blocks. Each lane has 11 store blocks and 3 partial-sum blocks, so 6 x 14 = 84 DP16KD, and 3 multipliers, so 18 MULT18X18D. The figures below are from yosys (`stat.txt`) and nextpnr (`nextpnr.log`) for `cov_top` alone, before at commit 320eae8 (the lane RTL of d297fe1) and after at commit f120fd0.
 
-| Resource | Used | Plan |
-|---|---|---|
-| DP16KD | 84 | 84 |
-| MULT18X18D | 18 | 18 |
-| TRELLIS_COMB | 12,846 | 8,400 LUTs |
-| TRELLIS_FF | 14,593 | |
-| TRELLIS_RAMW | 204 | |
+| Resource | Before | After | Plan |
+|---|---|---|---|
+| DP16KD | 84 | 84 | 84 |
+| MULT18X18D | 18 | 18 | 18 |
+| TRELLIS_FF | 14,593 | 9,607 | |
+| LUT4 | 8,000 | 6,969 | |
+| CCU2C | 1,539 | 1,388 | |
+| TRELLIS_COMB (nextpnr) | 12,846 | 11,577 | 8,400 LUTs |
+| TRELLIS_RAMW | 204 | 204 | |
+| Per lane: TRELLIS_FF, LUT4, CCU2C | 2,236, 1,148, 233 | 1,406, 982, 209 | |
 
-The LUT figure is well above the plan's estimate. Per lane, yosys gives 1,148 LUT4 and 233 carry cells. The largest parts are:
+In the whole-design synthesis (`make synth`, TONES 768) a lane has 2,236 TRELLIS_FF, 1,145 LUT4 and 233 CCU2C at d297fe1 and 1,406, 991 and 209 at f120fd0. The design goes from 43,419 to 38,433 TRELLIS_FF, from 27,723 to 26,776 LUT4 and from 5,490 to 5,341 CCU2C. No full place and route has been run on f120fd0.
 
-- the two rounding shifters of the fold (about 400 LUT4), which are already shared between I and Q by folding one component a cycle,
+The LUT figure is still above the plan's estimate. The largest parts of a lane are:
+
+- the two rounding shifters of the fold, which are already shared between I and Q by folding one component a cycle,
 - the 11-way merge of the store banks (144 LUT4),
 - the vector copy in LUT RAM, 34 DPR16X4 and its read mux,
 - the 42-bit accumulate adders and the 18-bit Gauss pre-adders.
 
-The sequencer and exponent search add 1,103 LUT4 and 141 carry cells.
+## Flip-flops of a lane
+
+We counted the flip-flops of lane 0 by register name in the yosys netlist after flip-flop mapping (`synth_ecp5 -run begin:map_ffs`, then the `$_DFF` cells by the name on their output). Both counts match the final netlist.
+
+| Group | Before | After |
+|---|---|---|
+| Store bank output registers | 396 | 396 |
+| Partial-sum read and delay | 336 | 168 |
+| Multiplier operands | 107 | 106 |
+| Multiplier input, pipeline and product | 321 | 0 |
+| Gauss differences and sums | 158 | 158 |
+| Scan maxima | 210 | 44 |
+| Vector write copy | 74 | 6 |
+| Vector read and row operand | 68 | 68 |
+| Merged store word | 36 | 36 |
+| Fold shift, round and saturate | 188 | 188 |
+| Largest mantissa | 36 | 36 |
+| Store write | 56 | 56 |
+| Entry numbers | 147 | 35 |
+| Lane copies of fold settings | 35 | 35 |
+| Control flags and entry walk | 68 | 74 |
+| Total | 2,236 | 1,406 |
+
+The cuts, by cause:
+
+- The three multipliers now go through `mult18_reg` (PIPELINE 1), so the operand, pipeline and product registers sit inside MULT18X18D. The latency from the fabric operand register to the product is three cycles as before. In a fold the first multiplier forms lambda m for the component of the cycle, so the other two need no fold operands.
+- The partial sums were read in step 2 and delayed three times for the accumulate (`sums_q2` to `sums_q4`) and once more for the fold (`fold_sums7`). They are now read when they are due, in step 3 of a group and stage 4 of a scan or fold, into two registers shared by both.
+- Entry numbers travelled down the pipeline as 7-bit copies (`k0` to `k7`, `rd_k0` to `rd_k12`). Four counters now restart on the group and fold flags: the partial-sum read and write entries, the scan and fold read entry, and the store write entry. The lane finds its last entry from the row and column walk.
+- Each lane kept a copy of the 68-bit vector data. One register in `cov_top` now feeds all six lanes, and the lanes register only the write and the address, one cycle earlier than before.
+- The scan kept I and Q maxima, a magnitude, a candidate and the combined `max_s`. S is a sum of outer products, so no component exceeds the largest diagonal entry, which is real and lies in one of the lanes. The scan now compares the I components only, without the absolute value, and keeps one maximum.
+
+The 396 store bank registers and the first partial-sum register remain, because the block's output without its own register takes 4.1 to 4.3 ns. Synthesis does not use the DP16KD output register (REGMODE OUTREG), so removing them needs the blocks instantiated, with a simulation model for the RTL and netlist runs.
+
+The store write registers (`store_bank_we`, `store_waddr`, `store_wdata`) now have a synchronous reset, because the store keeps its contents over a domain reset. So do the lane's store read address and its control flags. Sample, operand, product, sum and shift registers have none. The partial sums and the vector copy are rewritten by every symbol, so only their write enables are reset.
 
 ## Runs
 
@@ -58,23 +96,44 @@ Every row is a full run of `run.sh` at 167 MHz. The worst path is the one nextpn
 | Separate I and Q maxima in the scan | 3 | 160.2 | 12,846 | lane 2 scan, I or Q select into the 41-bit compare |
 | Separate I and Q maxima in the scan | 4 | 144.2 | 12,846 | lane 4 multiplier, 1.89 + 1.58 ns |
 | Two scan compares, select after them (not kept) | 3 | 153.1 | 12,989 | lane 5 multiplier, 1.08 + 2.00 ns |
+| Multipliers in mult18_reg, entry counters, one vector data register (9621a1f) | 1 | 163.1 | 12,882 | lane 3 partial-sum block output, 4.26 + 1.87 ns of routing to `sums_held` |
+| same | 2 | 167.8 | 12,882 | |
+| Own register beside the partial-sum block, I-only scan (1a8db58) | 1 | 165.6 | 11,596 | exponent difference plus 17 in the parameter step, three carry chains in series |
+| same | 2 | 171.2 | 11,596 | state decode into the enable of the fold request copies |
+| same | 3 | 168.4 | 11,596 | lane 1 signed scan compare after a 2.19 ns route |
+| same | 4 | 166.4 | 11,596 | as seed 1 |
+| Scan compare split in halves, E - 17 held ahead (f120fd0) | 1 | 172.4 | 11,577 | lane 4 store bank output, 4.10 + 1.70 ns |
+| same | 2 | 167.5 | 11,577 | lane 4 store bank output, 4.26 + 1.71 ns |
+| same | 3 | 178.5 | 11,577 | lane 3 store bank output, 4.26 + 1.34 ns |
+| same | 4 | 178.1 | 11,577 | lane 4 store bank output, 4.26 + 1.35 ns |
 
-The rows for separate I and Q maxima are the committed design. A second run of seed 1 from the committed files gave the same 167.81 MHz and 12,846 TRELLIS_COMB, and the script exited with 0. Its worst path on seed 1 is:
+The rows for f120fd0 are the committed design. Before it, at 320eae8, the four seeds gave 167.8, 165.7, 160.2 and 144.2 MHz, limited on three of them by a multiplier block between fabric registers with 2.5 to 3.5 ns of routing into and out of the block. With the block's own registers the multipliers no longer appear in the worst path on any seed.
+
+| Seed | Before, 320eae8 (MHz) | After, f120fd0 (MHz) |
+|---|---|---|
+| 1 | 167.8 | 172.4 |
+| 2 | 165.7 | 167.5 |
+| 3 | 160.2 | 178.5 |
+| 4 | 144.2 | 178.1 |
+
+The seeds ran two at a time, each on one core. Every seed now meets 167 MHz, and every worst path is a store bank's output into its first register:
 
 ```
-clk-to-q   0.40   g_lane[3].lane_unit.mul1x
-routing    1.34   -> mul1y_MULT18X18D_B9
-logic      3.07   MULT18X18D
-routing    1.16   -> g_lane[3].lane_unit.raw1
-setup      0.00
-Max frequency for clock 'clk_dp': 167.81 MHz (PASS at 167.00 MHz)
+clk-to-q  4.26  4.26 Source g_lane[4].lane_unit.g_store[0].words.0.0.DOB14
+routing   1.71  5.97 Net g_lane[4].lane_unit.g_store[0].read_data[32] (69,46) -> (54,56)
+                     Sink g_lane[4].lane_unit.g_store[0].selected_TRELLIS_FF_Q_32.M
+setup     0.00  5.97
+Max frequency for clock 'clk_dp': 167.48 MHz (PASS at 167.00 MHz)
 ```
 
-Seed 1 meets 167 MHz and seeds 2 to 4 do not (165.7, 160.2 and 144.2 MHz), so the margin of a third above clk_dp holds only on seed 1. Every seed still clears clk_dp itself by 15% or more. On three of the four seeds the limit is a multiplier block between its own registers, with nothing else in the path, and 2.5 to 3.5 ns of routing into and out of the block. Yosys does not use the block's internal registers, and the project rules keep vendor primitives out of this unit. We have not tried a placement constraint that keeps each lane's multiplier registers beside the block. On seed 3 the limit was the I or Q select in front of the scan compare. Two compares with the select after them moved seed 3 to 153.1 MHz, now limited by a multiplier again, so that change was not kept.
+That is seed 2, the closest. The block's output takes 4.1 to 4.3 ns without its own register, so the first register must be placed within about 1.7 ns of routing. The static placer puts it up to 15 columns away on some seeds, because the register also drives the 11-way merge. The DP16KD output register (REGMODE OUTREG) would take the 4.3 ns down to 0.7 ns and remove these registers, but synthesis does not use it.
+
+Three steps were needed after the multipliers moved into the blocks. The first partial-sum register also fed the accumulate adders and the fold, and on seed 1 it was placed 28 columns from its block, so it got a register of its own beside the block. The fold parameter step formed E' - E + 17 as three carry chains in series, so E - 17 is now formed in the product step and the parameter step subtracts once. The lane's signed 42-bit scan compare followed a 2.2 ns route, so it is now split into two halves registered in the first cycle of an entry, while the entry and max_s both stand.
 
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.
-- After flattening, yosys merged the lane-local copies of the control registers, because they have identical inputs. The path from lane 5's column walk into lane 1 showed it. `cov_lane` now keeps its hierarchy, which costs about 1,700 flip-flops.
-- Each multiplier has registers on both sides with nothing else in the path. The block itself takes 3.07 ns, so the routing in and out must stay below about 2.5 ns together. In the lane alone it is 2.3 ns (173 MHz).
+- After flattening, yosys merged the lane-local copies of the control registers, because they have identical inputs. The path from lane 5's column walk into lane 1 showed it. `cov_lane` keeps its hierarchy for that reason.
+- Before the multipliers moved into `mult18_reg`, each had fabric registers on both sides. The block then takes 3.07 ns, so the routing in and out had to stay below about 2.5 ns together. With its own registers the block is 0.53 ns from clock to product.
 - The static placer did not finish two small test designs (a store bank, and one multiplier between registers) in 34 and 10 minutes, so those checks used the default placer. Every run of `cov_top` and of the lane alone used the static placer.
+- Seeds other than 1 to 4 were not run. The whole-device margin on the store bank outputs is not known.
