@@ -269,7 +269,7 @@ module cov_lane #(
 
     // PARTIAL SUMS
     // A group reads entry k in step 3 and writes it back in step 7, and a
-    // scan or fold reads it in stage 4. Both indices restart on the flags,
+    // scan or fold reads it in stage 4. The indices restart on the flags,
     // so no entry number travels down the pipeline. Reads and writes never
     // meet on one word in the store or here, so no collision logic is wanted
     // around the blocks.
