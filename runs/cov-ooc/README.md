@@ -106,8 +106,10 @@ Every row is a full run of `run.sh` at 167 MHz. The worst path is the one nextpn
 | same | 2 | 167.5 | 11,577 | lane 4 store bank output, 4.26 + 1.71 ns |
 | same | 3 | 178.5 | 11,577 | lane 3 store bank output, 4.26 + 1.34 ns |
 | same | 4 | 178.1 | 11,577 | lane 4 store bank output, 4.26 + 1.35 ns |
+| same | 5 | 179.6 | 11,577 | lane 5 store bank output, 4.26 + 1.31 ns |
+| same | 6 | 177.6 | 11,577 | sequencer state decode into the max_r compare of `cov_top` |
 
-The rows for f120fd0 are the committed design. Before it, at 320eae8, the four seeds gave 167.8, 165.7, 160.2 and 144.2 MHz, limited on three of them by a multiplier block between fabric registers with 2.5 to 3.5 ns of routing into and out of the block. With the block's own registers the multipliers no longer appear in the worst path on any seed.
+The rows for f120fd0 are the committed design. The later commit 74d9a34 changes one comment in `cov_lane.v`, and yosys gives the same cell counts for it. Before it, at 320eae8, the four seeds gave 167.8, 165.7, 160.2 and 144.2 MHz, limited on three of them by a multiplier block between fabric registers with 2.5 to 3.5 ns of routing into and out of the block. With the block's own registers the multipliers no longer appear in the worst path on any seed.
 
 | Seed | Before, 320eae8 (MHz) | After, f120fd0 (MHz) |
 |---|---|---|
@@ -116,7 +118,7 @@ The rows for f120fd0 are the committed design. Before it, at 320eae8, the four s
 | 3 | 160.2 | 178.5 |
 | 4 | 144.2 | 178.1 |
 
-The seeds ran two at a time, each on one core. Every seed now meets 167 MHz, and every worst path is a store bank's output into its first register:
+The seeds ran two at a time, each on one core. Seeds 1 to 4 all meet 167 MHz, and so do seeds 5 and 6 (179.6 and 177.6 MHz). On seeds 1 to 5 the worst path is a store bank's output into its first register:
 
 ```
 clk-to-q  4.26  4.26 Source g_lane[4].lane_unit.g_store[0].words.0.0.DOB14
@@ -136,4 +138,4 @@ Three steps were needed after the multipliers moved into the blocks. The first p
 - After flattening, yosys merged the lane-local copies of the control registers, because they have identical inputs. The path from lane 5's column walk into lane 1 showed it. `cov_lane` keeps its hierarchy for that reason.
 - Before the multipliers moved into `mult18_reg`, each had fabric registers on both sides. The block then takes 3.07 ns, so the routing in and out had to stay below about 2.5 ns together. With its own registers the block is 0.53 ns from clock to product.
 - The static placer did not finish two small test designs (a store bank, and one multiplier between registers) in 34 and 10 minutes, so those checks used the default placer. Every run of `cov_top` and of the lane alone used the static placer.
-- Seeds other than 1 to 4 were not run. The whole-device margin on the store bank outputs is not known.
+- Seeds beyond 6 were not run. The whole-device margin on the store bank outputs is not known.
