@@ -4,20 +4,26 @@
 
 (* keep_hierarchy *)
 module proj_fork #(
-    parameter WIDTH = 1
+    parameter CONTROL_WIDTH = 1,
+    parameter DATA_WIDTH    = 1
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire [WIDTH-1:0] d,
-    output reg  [WIDTH-1:0] q
+    input  wire                     clk,
+    input  wire                     rst,
+    input  wire [CONTROL_WIDTH-1:0] control_d,      // valids and enables, reset
+    input  wire [DATA_WIDTH-1:0]    data_d,
+    output reg  [CONTROL_WIDTH-1:0] control_q,
+    output reg  [DATA_WIDTH-1:0]    data_q
 );
 
     always @(posedge clk) begin
         if (rst)
-            q <= {WIDTH{1'b0}};
+            control_q <= {CONTROL_WIDTH{1'b0}};
         else
-            q <= d;
+            control_q <= control_d;
     end
+
+    always @(posedge clk)
+        data_q <= data_d;
 
 endmodule
 

@@ -58,41 +58,31 @@ module proj_lane (
     always @(posedge clk) begin
         if (rst) begin
             in_valid   <= 1'b0;
-            in_first   <= 1'b0;
-            in_last    <= 1'b0;
-            in_tag     <= 1'b0;
-            in_bypass  <= 1'b0;
-            in_antenna <= 4'd0;
-            in_a       <= 32'd0;
-            in_b       <= 32'd0;
             half_clear <= 1'b0;
-            half_index <= 1'b0;
             bc_valid   <= 1'b0;
-            bc_half    <= 1'b0;
-            bc_last    <= 1'b0;
-            bc_word    <= 7'd0;
-            bc_data    <= 36'd0;
             kill       <= 1'b0;
-            kill_tag   <= 1'b0;
         end else begin
             in_valid   <= sample_valid;
-            in_first   <= sample_first;
-            in_last    <= sample_last;
-            in_tag     <= sample_tag;
-            in_bypass  <= sample_bypass;
-            in_antenna <= sample_antenna;
-            in_a       <= sample_a;
-            in_b       <= sample_b;
             half_clear <= clear;
-            half_index <= clear_half;
             bc_valid   <= load_valid;
-            bc_half    <= load_half;
-            bc_last    <= load_last;
-            bc_word    <= load_word;
-            bc_data    <= load_data;
             kill       <= cancel;
-            kill_tag   <= cancel_tag;
         end
+    end
+
+    always @(posedge clk) begin
+        in_first   <= sample_first;
+        in_last    <= sample_last;
+        in_tag     <= sample_tag;
+        in_bypass  <= sample_bypass;
+        in_antenna <= sample_antenna;
+        in_a       <= sample_a;
+        in_b       <= sample_b;
+        half_index <= clear_half;
+        bc_half    <= load_half;
+        bc_last    <= load_last;
+        bc_word    <= load_word;
+        bc_data    <= load_data;
+        kill_tag   <= cancel_tag;
     end
 
     // MEMORIES
@@ -157,14 +147,13 @@ module proj_lane (
     reg       s1_last, s2_last, s3_last, s4_last, s5_last;
     reg       s1_end, s2_end, s3_end, s4_end, s5_end;
     reg [4:0] s1_antenna, s2_antenna, s3_antenna, s4_antenna, s5_antenna;
-    reg       s1_from_h, s1_load, s1_unity;
+    reg       s1_from_h, s1_load;
 
     // DATAPATH
     reg         [35:0] basis_word;
     reg  signed [17:0] x_re [0:3];
     reg  signed [17:0] x_im [0:3];
-    wire signed [35:0] m0, m1, m2, m3;
-    reg  signed [36:0] sum_re, sum_im;
+    wire signed [36:0] sum_re, sum_im;
     reg  signed [39:0] acc_re [0:3];
     reg  signed [39:0] acc_im [0:3];
 
@@ -220,9 +209,11 @@ module proj_lane (
         basis_word <= basis[read_address];
     end
 
+    // A bypass pass multiplies h by unity. The weight is loaded through the
+    // flop set and reset, so nothing sits between the RAM output and this flop.
     always @(posedge clk) begin
-        if (rst)
-            basis_hold <= 36'd0;
+        if (phase == PHASE_B)
+            basis_hold <= {UNITY, 18'sd0};
         else
             basis_hold <= basis_word;
     end
@@ -354,61 +345,54 @@ module proj_lane (
 
     always @(posedge clk) begin
         if (rst) begin
-            phase        <= IDLE;
-            step         <= 7'd0;
-            at_end       <= 1'b0;
-            tone_tag     <= 1'b0;
-            tone_slot    <= 1'b0;
-            may_start    <= 1'b0;
-            head_flip    <= 1'b0;
-            step_address <= 7'd0;
-            gap          <= 2'd0;
-            h_address    <= 6'd0;
+            phase     <= IDLE;
+            step      <= 7'd0;
+            at_end    <= 1'b0;
+            tone_tag  <= 1'b0;
+            tone_slot <= 1'b0;
+            may_start <= 1'b0;
+            head_flip <= 1'b0;
+            gap       <= 2'd0;
         end else begin
-            gap          <= gap_next;
-            h_address    <= {slot_next, (phase_next == PHASE_C) ? step_next[6:2] : {step_next[0], step_next[4:1]}};
-            phase        <= phase_next;
-            step         <= step_next;
-            at_end       <= at_end_next;
-            tone_tag     <= tag_next;
-            tone_slot    <= slot_next;
-            may_start    <= phase_next == IDLE || (phase_next != PHASE_C && at_end_next);
-            head_flip    <= phase_next == PHASE_B && at_end_next;
-            step_address <= (phase_next == PHASE_C) ? {step_after[1:0], step_after[6:2]}
-                                                    : {step_after[1:0], step_after[2], step_after[6:3]};
+            gap       <= gap_next;
+            phase     <= phase_next;
+            step      <= step_next;
+            at_end    <= at_end_next;
+            tone_tag  <= tag_next;
+            tone_slot <= slot_next;
+            may_start <= phase_next == IDLE || (phase_next != PHASE_C && at_end_next);
+            head_flip <= phase_next == PHASE_B && at_end_next;
         end
     end
 
-    // STAGE 1 FLAGS
+    // RAM addresses
     always @(posedge clk) begin
-        if (rst || kill_tone || phase == IDLE || gap != 2'd0) begin
+        h_address    <= {slot_next, (phase_next == PHASE_C) ? step_next[6:2] : {step_next[0], step_next[4:1]}};
+        step_address <= (phase_next == PHASE_C) ? {step_after[1:0], step_after[6:2]}
+                                                : {step_after[1:0], step_after[2], step_after[6:3]};
+    end
+
+    // STAGE 1 FLAGS
+    // Only the valid flag is cleared. The others are read with it, and every
+    // pass restarts its sums on its first step.
+    always @(posedge clk) begin
+        if (rst || kill_tone || phase == IDLE || gap != 2'd0)
             s1_valid <= 1'b0;
-            s1_mode_c <= 1'b0;
-            s1_first  <= 1'b0;
-            s1_last   <= 1'b0;
-            s1_end    <= 1'b0;
-            s1_from_h <= 1'b0;
-            s1_load   <= 1'b0;
-            s1_unity  <= 1'b0;
-        end else begin
-            s1_valid  <= 1'b1;
-            s1_mode_c <= phase == PHASE_C;
-            s1_first  <= (phase == PHASE_C) ? (step[6:2] == 5'd0) :
-                         (phase == PHASE_P) ? (step[1:0] == 2'd0) : 1'b1;
-            s1_last   <= (phase == PHASE_P) ? (step[1:0] == 2'd3) : (phase == PHASE_B);
-            s1_end    <= phase != PHASE_C && phase_end;
-            s1_from_h <= phase != PHASE_P;
-            s1_load   <= phase == PHASE_P && step[6:2] == 5'd0;
-            s1_unity  <= phase == PHASE_B;
-        end
-        if (rst) begin
-            s1_tag     <= 1'b0;
-            s1_antenna <= 5'd0;
-        end else begin
-            s1_tag     <= tone_tag;
-            s1_antenna <= (phase == PHASE_C) ? c_antenna :
-                          (phase == PHASE_B) ? b_antenna : p_antenna;
-        end
+        else
+            s1_valid <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        s1_mode_c  <= phase == PHASE_C;
+        s1_first   <= (phase == PHASE_C) ? (step[6:2] == 5'd0) :
+                      (phase == PHASE_P) ? (step[1:0] == 2'd0) : 1'b1;
+        s1_last    <= (phase == PHASE_P) ? (step[1:0] == 2'd3) : (phase == PHASE_B);
+        s1_end     <= phase != PHASE_C && phase_end;
+        s1_from_h  <= phase != PHASE_P;
+        s1_load    <= phase == PHASE_P && step[6:2] == 5'd0;
+        s1_tag     <= tone_tag;
+        s1_antenna <= (phase == PHASE_C) ? c_antenna :
+                      (phase == PHASE_B) ? b_antenna : p_antenna;
     end
 
     // STAGE 2 TO 5 FLAGS
@@ -421,18 +405,16 @@ module proj_lane (
     wire k2d = kill && s2d_tag == kill_tag;
 
     always @(posedge clk) begin
-        if (rst) begin
-            {s2d_valid, s2d_tag, s2d_mode_c, s2d_first, s2d_last, s2d_end} <= 6'd0;
-            s2d_antenna <= 5'd0;
-        end else begin
-            s2d_valid   <= s2_valid && !k2;
-            s2d_tag     <= s2_tag;
-            s2d_mode_c  <= s2_mode_c;
-            s2d_first   <= s2_first;
-            s2d_last    <= s2_last;
-            s2d_end     <= s2_end;
-            s2d_antenna <= s2_antenna;
-        end
+        if (rst)
+            s2d_valid <= 1'b0;
+        else
+            s2d_valid <= s2_valid && !k2;
+        s2d_tag     <= s2_tag;
+        s2d_mode_c  <= s2_mode_c;
+        s2d_first   <= s2_first;
+        s2d_last    <= s2_last;
+        s2d_end     <= s2_end;
+        s2d_antenna <= s2_antenna;
     end
     wire k3 = kill && s3_tag == kill_tag;
     wire k4 = kill && s4_tag == kill_tag;
@@ -440,56 +422,41 @@ module proj_lane (
     always @(posedge clk) begin
         if (rst) begin
             {s2_valid, s3_valid, s4_valid, s5_valid} <= 4'b0;
-            {s2_tag, s3_tag, s4_tag, s5_tag}         <= 4'b0;
-            {s2_mode_c, s3_mode_c, s4_mode_c}        <= 3'b0;
-            {s2_first, s3_first, s4_first}           <= 3'b0;
-            {s2_last, s3_last, s4_last, s5_last}     <= 4'b0;
-            {s2_end, s3_end, s4_end, s5_end}         <= 4'b0;
-            s2_antenna <= 5'd0;
-            s3_antenna <= 5'd0;
-            s4_antenna <= 5'd0;
-            s5_antenna <= 5'd0;
         end else begin
             s2_valid <= s1_valid && !k1;
             s3_valid <= s2d_valid && !k2d;
             s4_valid <= s3_valid && !k3;
             s5_valid <= s4_valid && !k4;
-            {s2_tag, s3_tag, s4_tag, s5_tag}       <= {s1_tag, s2d_tag, s3_tag, s4_tag};
-            {s2_mode_c, s3_mode_c, s4_mode_c}      <= {s1_mode_c, s2d_mode_c, s3_mode_c};
-            {s2_first, s3_first, s4_first}         <= {s1_first, s2d_first, s3_first};
-            {s2_last, s3_last, s4_last, s5_last}   <= {s1_last, s2d_last, s3_last, s4_last};
-            {s2_end, s3_end, s4_end, s5_end}       <= {s1_end, s2d_end, s3_end, s4_end};
-            s2_antenna <= s1_antenna;
-            s3_antenna <= s2d_antenna;
-            s4_antenna <= s3_antenna;
-            s5_antenna <= s4_antenna;
         end
+    end
+
+    always @(posedge clk) begin
+        {s2_tag, s3_tag, s4_tag, s5_tag}     <= {s1_tag, s2d_tag, s3_tag, s4_tag};
+        {s2_mode_c, s3_mode_c, s4_mode_c}    <= {s1_mode_c, s2d_mode_c, s3_mode_c};
+        {s2_first, s3_first, s4_first}       <= {s1_first, s2d_first, s3_first};
+        {s2_last, s3_last, s4_last, s5_last} <= {s1_last, s2d_last, s3_last, s4_last};
+        {s2_end, s3_end, s4_end, s5_end}     <= {s1_end, s2d_end, s3_end, s4_end};
+        s2_antenna <= s1_antenna;
+        s3_antenna <= s2d_antenna;
+        s4_antenna <= s3_antenna;
+        s5_antenna <= s4_antenna;
     end
 
     // STAGE 1 OPERANDS
     // h is read a stage early from a registered address.
     reg  [31:0] h_word;
 
-    always @(posedge clk) begin
-        if (rst)
-            h_word <= 32'd0;
-        else
-            h_word <= h_address[4] ? input_b[{h_address[5], h_address[3:0]}]
-                                   : input_a[{h_address[5], h_address[3:0]}];
-    end
+    always @(posedge clk)
+        h_word <= h_address[4] ? input_b[{h_address[5], h_address[3:0]}]
+                               : input_a[{h_address[5], h_address[3:0]}];
 
     // The coefficients are saturated into a register, which costs one of the
     // idle cycles between the passes but keeps the saturation off the operand path.
     reg signed [17:0] c_re, c_im;
 
     always @(posedge clk) begin
-        if (rst) begin
-            c_re <= 18'sd0;
-            c_im <= 18'sd0;
-        end else begin
-            c_re <= sat_c(acc_re[0][39:17]);
-            c_im <= sat_c(acc_im[0][39:17]);
-        end
+        c_re <= sat_c(acc_re[0][39:17]);
+        c_im <= sat_c(acc_im[0][39:17]);
     end
 
     reg signed [17:0] x_next_re, x_next_im;
@@ -509,50 +476,26 @@ module proj_lane (
 
     integer index;
     always @(posedge clk) begin
-        if (rst) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                x_re[index] <= 18'sd0;
-                x_im[index] <= 18'sd0;
-            end
-        end else begin
-            x_re[0] <= x_next_re;
-            x_im[0] <= x_next_im;
-            for (index = 1; index < 4; index = index + 1) begin
-                x_re[index] <= x_re[index - 1];
-                x_im[index] <= x_im[index - 1];
-            end
+        x_re[0] <= x_next_re;
+        x_im[0] <= x_next_im;
+        for (index = 1; index < 4; index = index + 1) begin
+            x_re[index] <= x_re[index - 1];
+            x_im[index] <= x_im[index - 1];
         end
     end
 
-    // STAGE 2 PRODUCTS
-    // Every multiplier has its own copy of x and q, so each operand flop can sit
-    // beside its multiplier.
-    wire signed [17:0] basis_re = basis_hold[35:18];
-    wire signed [17:0] basis_im = basis_hold[17:0];
-
-    proj_mult #(.FORCED(UNITY)) mult_0 (
-        .clk(clk), .rst(rst), .a_next(x_next_re), .b_next(basis_re), .b_force(s1_unity), .product(m0));
-    proj_mult #(.FORCED(18'sd0)) mult_1 (
-        .clk(clk), .rst(rst), .a_next(x_next_im), .b_next(basis_im), .b_force(s1_unity), .product(m1));
-    proj_mult #(.FORCED(UNITY)) mult_2 (
-        .clk(clk), .rst(rst), .a_next(x_next_im), .b_next(basis_re), .b_force(s1_unity), .product(m2));
-    proj_mult #(.FORCED(18'sd0)) mult_3 (
-        .clk(clk), .rst(rst), .a_next(x_next_re), .b_next(basis_im), .b_force(s1_unity), .product(m3));
-
-    // STAGE 3 SUMS
+    // STAGE 2 AND 3 PRODUCTS AND SUMS
     // c = conj(q) h, p = q c
-    always @(posedge clk) begin
-        if (rst) begin
-            sum_re <= 37'sd0;
-            sum_im <= 37'sd0;
-        end else if (s3_mode_c) begin
-            sum_re <= m0 + m1;
-            sum_im <= m2 - m3;
-        end else begin
-            sum_re <= m0 - m1;
-            sum_im <= m2 + m3;
-        end
-    end
+    proj_mult complex_product (
+        .clk       (clk),
+        .x_re      (x_next_re),
+        .x_im      (x_next_im),
+        .q_re      (basis_hold[35:18]),
+        .q_im      (basis_hold[17:0]),
+        .conjugate (s3_mode_c),
+        .sum_re    (sum_re),
+        .sum_im    (sum_im)
+    );
 
     // STAGE 4 ACCUMULATE
     wire signed [39:0] base_re = s4_first ? (s4_mode_c ? ROUND_C : ROUND_P)
@@ -562,18 +505,11 @@ module proj_lane (
 
     integer slot;
     always @(posedge clk) begin
-        if (rst) begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                acc_re[slot] <= 40'sd0;
-                acc_im[slot] <= 40'sd0;
-            end
-        end else begin
-            acc_re[0] <= base_re + {{3{sum_re[36]}}, sum_re};
-            acc_im[0] <= base_im + {{3{sum_im[36]}}, sum_im};
-            for (slot = 1; slot < 4; slot = slot + 1) begin
-                acc_re[slot] <= acc_re[slot - 1];
-                acc_im[slot] <= acc_im[slot - 1];
-            end
+        acc_re[0] <= base_re + {{3{sum_re[36]}}, sum_re};
+        acc_im[0] <= base_im + {{3{sum_im[36]}}, sum_im};
+        for (slot = 1; slot < 4; slot = slot + 1) begin
+            acc_re[slot] <= acc_re[slot - 1];
+            acc_im[slot] <= acc_im[slot - 1];
         end
     end
 
@@ -583,19 +519,14 @@ module proj_lane (
     reg [31:0] s6_word;
 
     always @(posedge clk) begin
-        if (rst) begin
-            s6_write   <= 1'b0;
-            s6_end     <= 1'b0;
-            s6_tag     <= 1'b0;
-            s6_antenna <= 5'd0;
-            s6_word    <= 32'd0;
-        end else begin
-            s6_write   <= s5_valid && s5_last && !(kill && s5_tag == kill_tag);
-            s6_end     <= s5_end;
-            s6_tag     <= s5_tag;
-            s6_antenna <= s5_antenna;
-            s6_word    <= {sat_p(acc_re[0][39:15]), sat_p(acc_im[0][39:15])};
-        end
+        if (rst)
+            s6_write <= 1'b0;
+        else
+            s6_write <= s5_valid && s5_last && !(kill && s5_tag == kill_tag);
+        s6_end     <= s5_end;
+        s6_tag     <= s5_tag;
+        s6_antenna <= s5_antenna;
+        s6_word    <= {sat_p(acc_re[0][39:15]), sat_p(acc_im[0][39:15])};
     end
 
     // STAGE 6 OUTPUT WRITE
@@ -656,13 +587,8 @@ module proj_lane (
     assign out_ready = out_valid[out_read];
 
     always @(posedge clk) begin
-        if (rst) begin
-            out_a <= 32'd0;
-            out_b <= 32'd0;
-        end else begin
-            out_a <= output_a[{out_read, out_index}];
-            out_b <= output_b[{out_read, out_index}];
-        end
+        out_a <= output_a[{out_read, out_index}];
+        out_b <= output_b[{out_read, out_index}];
     end
 
 endmodule

@@ -76,17 +76,20 @@ module proj_top #(
 
     localparam [1:0] KIND_SAMPLE = 2'd0, KIND_START = 2'd1, KIND_END = 2'd2, KIND_ABORT = 2'd3;
 
-    // Q1.15 word of a Q2.16 component, rounded half up and saturated
-    function [15:0] link_word(input signed [17:0] value);
-        reg signed [17:0] rounded;
+    // Q1.15 word of a Q2.16 component, rounded half up and then saturated in
+    // the next cycle
+    function signed [17:0] link_round(input signed [17:0] value);
+        link_round = (value >>> 1) + $signed({17'd0, value[0]});
+    endfunction
+
+    function [15:0] link_saturate(input signed [17:0] rounded);
         begin
-            rounded = (value >>> 1) + $signed({17'd0, value[0]});
             if (rounded[17:15] == 3'b000 || (rounded[17:15] == 3'b111 && rounded[14:0] != 15'd0))
-                link_word = rounded[15:0];
+                link_saturate = rounded[15:0];
             else if (rounded[17])
-                link_word = 16'h8001;
+                link_saturate = 16'h8001;
             else
-                link_word = 16'h7fff;
+                link_saturate = 16'h7fff;
         end
     endfunction
 
@@ -124,19 +127,10 @@ module proj_top #(
             input_tag      <= 1'b0;
             input_active   <= 1'b0;
             input_bypass   <= 1'b0;
-            input_count    <= {COUNT_BITS{1'b0}};
             record_valid   <= 2'b00;
             record_ended   <= 2'b00;
             record_aborted <= 2'b00;
             record_bypass  <= 2'b00;
-            record_user[0]   <= 6'd0;
-            record_user[1]   <= 6'd0;
-            record_symbol[0] <= 16'd0;
-            record_symbol[1] <= 16'd0;
-            record_h2[0]     <= 16'd0;
-            record_h2[1]     <= 16'd0;
-            record_count[0]  <= {COUNT_BITS{1'b0}};
-            record_count[1]  <= {COUNT_BITS{1'b0}};
         end else begin
             if (reorder_finish)
                 record_valid[reorder_tag] <= 1'b0;
@@ -144,24 +138,31 @@ module proj_top #(
                 input_tag                  <= ~input_tag;
                 input_active               <= 1'b1;
                 input_bypass               <= proj_bypass;
-                input_count                <= {COUNT_BITS{1'b0}};
                 record_valid[~input_tag]   <= 1'b1;
                 record_ended[~input_tag]   <= 1'b0;
                 record_aborted[~input_tag] <= 1'b0;
                 record_bypass[~input_tag]  <= proj_bypass;
-                record_user[~input_tag]    <= sym_user;
-                record_symbol[~input_tag]  <= sym_symbol;
-                record_h2[~input_tag]      <= proj_h2;
             end else if (input_active && sym_end) begin
                 input_active              <= 1'b0;
                 record_ended[input_tag]   <= 1'b1;
-                record_count[input_tag]   <= input_count;
             end else if (input_active && sym_abort) begin
                 input_active              <= 1'b0;
                 record_aborted[input_tag] <= 1'b1;
-            end else if (input_active && ls_valid && ls_antenna == 4'd15) begin
-                input_count <= input_count + 1'b1;
             end
+        end
+    end
+
+    // The count and header fields are read only while their record is valid.
+    always @(posedge clk_dp) begin
+        if (sym_start) begin
+            input_count               <= {COUNT_BITS{1'b0}};
+            record_user[~input_tag]   <= sym_user;
+            record_symbol[~input_tag] <= sym_symbol;
+            record_h2[~input_tag]     <= proj_h2;
+        end else if (input_active && sym_end) begin
+            record_count[input_tag] <= input_count;
+        end else if (input_active && !sym_abort && ls_valid && ls_antenna == 4'd15) begin
+            input_count <= input_count + 1'b1;
         end
     end
 
@@ -177,34 +178,27 @@ module proj_top #(
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            in0_valid      <= 1'b0;
-            in0_first      <= 1'b0;
-            in0_last       <= 1'b0;
-            in0_tag        <= 1'b0;
-            in0_bypass     <= 1'b0;
-            in0_clear      <= 1'b0;
-            in0_clear_half <= 1'b0;
-            in0_kill       <= 1'b0;
-            in0_kill_tag   <= 1'b0;
-            in0_lane       <= 3'd0;
-            in0_antenna    <= 4'd0;
-            in0_a          <= 32'd0;
-            in0_b          <= 32'd0;
+            in0_valid <= 1'b0;
+            in0_clear <= 1'b0;
+            in0_kill  <= 1'b0;
         end else begin
-            in0_valid      <= ls_valid && input_active;
-            in0_first      <= ls_antenna == 4'd0;
-            in0_last       <= ls_antenna == 4'd15;
-            in0_tag        <= input_tag;
-            in0_bypass     <= input_bypass;
-            in0_clear      <= sym_start;
-            in0_clear_half <= ~input_tag;
-            in0_kill       <= input_active && sym_abort && !sym_start && !sym_end;
-            in0_kill_tag   <= input_tag;
-            in0_lane       <= ls_tone[2:0];
-            in0_antenna    <= ls_antenna;
-            in0_a          <= {ls_a_re, ls_a_im};
-            in0_b          <= {ls_b_re, ls_b_im};
+            in0_valid <= ls_valid && input_active;
+            in0_clear <= sym_start;
+            in0_kill  <= input_active && sym_abort && !sym_start && !sym_end;
         end
+    end
+
+    always @(posedge clk_dp) begin
+        in0_first      <= ls_antenna == 4'd0;
+        in0_last       <= ls_antenna == 4'd15;
+        in0_tag        <= input_tag;
+        in0_bypass     <= input_bypass;
+        in0_clear_half <= ~input_tag;
+        in0_kill_tag   <= input_tag;
+        in0_lane       <= ls_tone[2:0];
+        in0_antenna    <= ls_antenna;
+        in0_a          <= {ls_a_re, ls_a_im};
+        in0_b          <= {ls_b_re, ls_b_im};
     end
 
     // STORE SEQUENCER
@@ -232,79 +226,78 @@ module proj_top #(
     always @(posedge clk_dp) begin
         if (rst_dp) begin
             bcast_pending  <= 1'b0;
-            bcast_initial  <= 1'b0;
-            bcast_half     <= 1'b0;
-            bcast_user     <= 6'd0;
             commit_pending <= 1'b0;
-            commit_frame   <= 1'b0;
-            commit_slot    <= 6'd0;
-            commit_symbol  <= 16'd0;
-            commit_updates <= 16'd0;
             copy_pending   <= 1'b0;
-            copy_initial   <= 1'b0;
-            copy_user      <= 6'd0;
             host_pending   <= 1'b0;
-            host_addr      <= 13'd0;
         end else begin
-            if (sym_start && !proj_bypass) begin
+            if (sym_start && !proj_bypass)
                 bcast_pending <= 1'b1;
-                bcast_initial <= proj_initial;
-                bcast_half    <= ~input_tag;
-                bcast_user    <= proj_user;
-            end else if (seq_state == SEQ_IDLE && bcast_pending) begin
+            else if (seq_state == SEQ_IDLE && bcast_pending)
                 bcast_pending <= 1'b0;
-            end
-            if (commit_start) begin
+            if (commit_start)
                 commit_pending <= 1'b1;
-                commit_frame   <= commit_queue;
-                commit_slot    <= commit_user;
-                commit_symbol  <= commit_h1;
-                commit_updates <= commit_h2;
-            end else if (seq_state == SEQ_IDLE && !bcast_pending && commit_pending) begin
+            else if (seq_state == SEQ_IDLE && !bcast_pending && commit_pending)
                 commit_pending <= 1'b0;
-            end
-            if (bcopy_start) begin
+            if (bcopy_start)
                 copy_pending <= 1'b1;
-                copy_initial <= bcopy_initial;
-                copy_user    <= bcopy_user;
-            end else if (seq_state == SEQ_IDLE && !bcast_pending && !commit_pending && copy_pending) begin
+            else if (seq_state == SEQ_IDLE && !bcast_pending && !commit_pending && copy_pending)
                 copy_pending <= 1'b0;
-            end
-            if (basis_rd_req) begin
-                host_pending <= 1'b1;
-                host_addr    <= basis_rd_addr;
-            end else begin
-                host_pending <= 1'b0;
-            end
+            host_pending <= basis_rd_req;
         end
+    end
+
+    // request fields
+    always @(posedge clk_dp) begin
+        if (sym_start && !proj_bypass) begin
+            bcast_initial <= proj_initial;
+            bcast_half    <= ~input_tag;
+            bcast_user    <= proj_user;
+        end
+        if (commit_start) begin
+            commit_frame   <= commit_queue;
+            commit_slot    <= commit_user;
+            commit_symbol  <= commit_h1;
+            commit_updates <= commit_h2;
+        end
+        if (bcopy_start) begin
+            copy_initial <= bcopy_initial;
+            copy_user    <= bcopy_user;
+        end
+        if (basis_rd_req)
+            host_addr <= basis_rd_addr;
     end
 
     // Broadcast goes first, because the lanes of a new symbol wait for it.
     always @(posedge clk_dp) begin
+        if (seq_state == SEQ_IDLE) begin
+            if (bcast_pending) begin
+                seq_user    <= bcast_user;
+                seq_initial <= bcast_initial;
+                seq_half    <= bcast_half;
+            end else if (commit_pending) begin
+                seq_user    <= commit_slot;
+                seq_initial <= 1'b0;
+            end else if (copy_pending) begin
+                seq_user    <= copy_user;
+                seq_initial <= copy_initial;
+            end
+        end
+    end
+
+    always @(posedge clk_dp) begin
         if (rst_dp) begin
-            seq_state   <= SEQ_IDLE;
-            seq_count   <= 8'd0;
-            seq_user    <= 6'd0;
-            seq_initial <= 1'b0;
-            seq_half    <= 1'b0;
+            seq_state <= SEQ_IDLE;
+            seq_count <= 8'd0;
         end else begin
             case (seq_state)
                 SEQ_IDLE: begin
                     seq_count <= 8'd0;
-                    if (bcast_pending) begin
-                        seq_state   <= SEQ_BCAST;
-                        seq_user    <= bcast_user;
-                        seq_initial <= bcast_initial;
-                        seq_half    <= bcast_half;
-                    end else if (commit_pending) begin
-                        seq_state   <= commit_frame ? SEQ_HEAD0 : SEQ_COMMIT;
-                        seq_user    <= commit_slot;
-                        seq_initial <= 1'b0;
-                    end else if (copy_pending) begin
-                        seq_state   <= SEQ_BCOPY;
-                        seq_user    <= copy_user;
-                        seq_initial <= copy_initial;
-                    end
+                    if (bcast_pending)
+                        seq_state <= SEQ_BCAST;
+                    else if (commit_pending)
+                        seq_state <= commit_frame ? SEQ_HEAD0 : SEQ_COMMIT;
+                    else if (copy_pending)
+                        seq_state <= SEQ_BCOPY;
                 end
                 SEQ_BCAST, SEQ_BCOPY: begin
                     if (seq_issue) begin
@@ -339,52 +332,63 @@ module proj_top #(
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            upd_out_addr     <= 8'd0;
             commit_read      <= 1'b0;
             word_ready       <= 1'b0;
-            word_index       <= 7'd0;
             store_we         <= 1'b0;
             store_write_addr <= 13'd0;
             store_write_data <= 36'd0;
             commit_done      <= 1'b0;
-            bqa_we           <= 1'b0;
-            bqb_we           <= 1'b0;
-            bqa_data         <= 36'd0;
-            bqb_data         <= 36'd0;
         end else begin
-            upd_out_addr     <= seq_count;
             commit_read      <= seq_state == SEQ_COMMIT && !seq_count[7];
             word_ready       <= commit_read;
-            word_index       <= upd_out_addr[6:0];
             store_we         <= word_ready;
             store_write_addr <= {seq_user, word_index};
             store_write_data <= upd_out_data;
             commit_done      <= seq_state == SEQ_TAIL;
+        end
+    end
 
+    always @(posedge clk_dp) begin
+        upd_out_addr <= seq_count;
+        word_index   <= upd_out_addr[6:0];
+    end
+
+    // BASIS QUEUES
+    // A queue word is rounded one cycle after its store write and saturated
+    // the next. The last one still lands a cycle ahead of the end word.
+    reg               round_valid, round_link_b;
+    reg signed [17:0] round_re, round_im;
+
+    always @(posedge clk_dp) begin
+        if (rst_dp)
+            round_valid <= 1'b0;
+        else
+            round_valid <= store_we && commit_frame;
+        round_link_b <= store_write_addr[4];
+        round_re     <= link_round(store_write_data[35:18]);
+        round_im     <= link_round(store_write_data[17:0]);
+    end
+
+    always @(posedge clk_dp) begin
+        if (rst_dp) begin
             bqa_we <= 1'b0;
             bqb_we <= 1'b0;
-            if (seq_state == SEQ_HEAD0) begin
-                bqa_we   <= 1'b1;
-                bqb_we   <= 1'b1;
-                bqa_data <= {KIND_START, 2'b00, 4'h2, 6'd0, seq_user, commit_symbol};
-                bqb_data <= {KIND_START, 2'b00, 4'h2, 6'd0, seq_user, commit_symbol};
-            end else if (seq_state == SEQ_HEAD1) begin
-                bqa_we   <= 1'b1;
-                bqb_we   <= 1'b1;
-                bqa_data <= {KIND_START, 2'b00, commit_updates, 16'd0};
-                bqb_data <= {KIND_START, 2'b00, commit_updates, 16'd0};
-            end else if (store_we && commit_frame) begin
-                bqa_we   <= !store_write_addr[4];
-                bqb_we   <= store_write_addr[4];
-                bqa_data <= {KIND_SAMPLE, 2'b00, link_word(store_write_data[35:18]), link_word(store_write_data[17:0])};
-                bqb_data <= {KIND_SAMPLE, 2'b00, link_word(store_write_data[35:18]), link_word(store_write_data[17:0])};
-            end else if (seq_state == SEQ_TAIL && commit_frame) begin
-                bqa_we   <= 1'b1;
-                bqb_we   <= 1'b1;
-                bqa_data <= {KIND_END, 34'd0};
-                bqb_data <= {KIND_END, 34'd0};
-            end
+        end else begin
+            bqa_we <= seq_state == SEQ_HEAD0 || seq_state == SEQ_HEAD1 || (round_valid && !round_link_b) ||
+                      (seq_state == SEQ_TAIL && commit_frame);
+            bqb_we <= seq_state == SEQ_HEAD0 || seq_state == SEQ_HEAD1 || (round_valid && round_link_b) ||
+                      (seq_state == SEQ_TAIL && commit_frame);
         end
+    end
+
+    wire [35:0] queue_word = seq_state == SEQ_HEAD0 ? {KIND_START, 2'b00, 4'h2, 6'd0, seq_user, commit_symbol} :
+                             seq_state == SEQ_HEAD1 ? {KIND_START, 2'b00, commit_updates, 16'd0} :
+                             round_valid ? {KIND_SAMPLE, 2'b00, link_saturate(round_re), link_saturate(round_im)} :
+                             {KIND_END, 34'd0};
+
+    always @(posedge clk_dp) begin
+        bqa_data <= queue_word;
+        bqb_data <= queue_word;
     end
 
     // STORE
@@ -394,8 +398,9 @@ module proj_top #(
     localparam [1:0] OWNER_NONE = 2'd0, OWNER_BCAST = 2'd1, OWNER_COPY = 2'd2, OWNER_HOST = 2'd3;
 
     reg  [8:0]  read_addr;
-    reg  [15:0] read_meta, bank_meta, hold_meta;    // {owner, initial, last, half, word, bank}
-    reg  [15:2] group_meta;
+    reg  [1:0]  read_owner, bank_owner, hold_owner, group_owner;
+    reg  [13:0] read_meta, bank_meta, hold_meta;    // {initial, last, half, word, bank}
+    reg  [13:2] group_meta;
     reg  [35:0] bank_hold [0:15];
     reg  [35:0] group_value [0:3];
     reg  [35:0] group_initial;
@@ -423,84 +428,84 @@ module proj_top #(
         end
     endgenerate
 
-    integer bank_index;
+    // The owner says which consumer takes the word, so only it is reset.
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            read_addr     <= 9'd0;
-            read_meta     <= 16'd0;
-            bank_meta     <= 16'd0;
-            hold_meta     <= 16'd0;
-            group_meta    <= 14'd0;
-            group_initial <= 36'd0;
-            store_word    <= 36'd0;
-            word_owner    <= OWNER_NONE;
-            word_last     <= 1'b0;
-            word_half     <= 1'b0;
-            word_word     <= 7'd0;
-            for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1)
-                bank_hold[bank_index] <= 36'd0;
-            for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
-                group_value[bank_index] <= 36'd0;
+            read_owner  <= OWNER_NONE;
+            bank_owner  <= OWNER_NONE;
+            hold_owner  <= OWNER_NONE;
+            group_owner <= OWNER_NONE;
+            word_owner  <= OWNER_NONE;
         end else begin
-            if (host_pending) begin
-                read_addr <= host_addr[8:0];
-                read_meta <= {OWNER_HOST, 1'b0, 1'b0, 1'b0, host_addr[6:0], host_addr[12:9]};
-            end else begin
-                read_addr <= {seq_user[1:0], seq_count[6:0]};
-                read_meta <= {!seq_issue ? OWNER_NONE : seq_state == SEQ_BCAST ? OWNER_BCAST : OWNER_COPY,
-                              seq_initial, seq_last, seq_half, seq_count[6:0], seq_user[5:2]};
-            end
-            bank_meta <= read_meta;
-
-            for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1)
-                bank_hold[bank_index] <= bank_out[bank_index];
-            hold_meta <= bank_meta;
-
-            for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
-                group_value[bank_index] <= bank_hold[4 * bank_index + {30'd0, hold_meta[1:0]}];
-            group_initial <= initial_word(hold_meta[10:9], hold_meta[5:4]);
-            group_meta    <= hold_meta[15:2];
-
-            store_word <= group_meta[13] ? group_initial : group_value[group_meta[3:2]];
-            word_owner <= group_meta[15:14];
-            word_last  <= group_meta[12];
-            word_half  <= group_meta[11];
-            word_word  <= group_meta[10:4];
+            read_owner  <= host_pending ? OWNER_HOST : !seq_issue ? OWNER_NONE :
+                           seq_state == SEQ_BCAST ? OWNER_BCAST : OWNER_COPY;
+            bank_owner  <= read_owner;
+            hold_owner  <= bank_owner;
+            group_owner <= hold_owner;
+            word_owner  <= group_owner;
         end
     end
 
+    integer bank_index;
+    always @(posedge clk_dp) begin
+        if (host_pending) begin
+            read_addr <= host_addr[8:0];
+            read_meta <= {1'b0, 1'b0, 1'b0, host_addr[6:0], host_addr[12:9]};
+        end else begin
+            read_addr <= {seq_user[1:0], seq_count[6:0]};
+            read_meta <= {seq_initial, seq_last, seq_half, seq_count[6:0], seq_user[5:2]};
+        end
+        bank_meta <= read_meta;
+
+        for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1)
+            bank_hold[bank_index] <= bank_out[bank_index];
+        hold_meta <= bank_meta;
+
+        for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
+            group_value[bank_index] <= bank_hold[4 * bank_index + {30'd0, hold_meta[1:0]}];
+        group_initial <= initial_word(hold_meta[10:9], hold_meta[5:4]);
+        group_meta    <= hold_meta[13:2];
+
+        store_word <= group_meta[13] ? group_initial : group_value[group_meta[3:2]];
+        word_last  <= group_meta[12];
+        word_half  <= group_meta[11];
+        word_word  <= group_meta[10:4];
+    end
+
     // STORE CONSUMERS
+    // A host read is rounded and saturated in two cycles, like the queue words.
     reg        bc0_valid, bc0_half, bc0_last;
     reg [6:0]  bc0_word;
     reg [35:0] bc0_data;
+    reg        host_valid;
+    reg [17:0] host_re, host_im;
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            bc0_valid     <= 1'b0;
-            bc0_half      <= 1'b0;
-            bc0_last      <= 1'b0;
-            bc0_word      <= 7'd0;
-            bc0_data      <= 36'd0;
-            bcopy_valid   <= 1'b0;
-            bcopy_addr    <= 10'd0;
-            bcopy_data    <= 36'd0;
-            bcopy_done    <= 1'b0;
-            basis_rd_ack  <= 1'b0;
-            basis_rd_data <= 32'd0;
+            bc0_valid    <= 1'b0;
+            bcopy_valid  <= 1'b0;
+            bcopy_done   <= 1'b0;
+            host_valid   <= 1'b0;
+            basis_rd_ack <= 1'b0;
         end else begin
-            bc0_valid   <= word_owner == OWNER_BCAST;
-            bc0_half    <= word_half;
-            bc0_last    <= word_last;
-            bc0_word    <= word_word;
-            bc0_data    <= store_word;
-            bcopy_valid <= word_owner == OWNER_COPY;
-            bcopy_addr  <= 10'd528 + {3'd0, word_word};
-            bcopy_data  <= store_word;
-            bcopy_done  <= bcopy_valid && bcopy_addr == 10'd655;
-            basis_rd_ack <= word_owner == OWNER_HOST;
-            if (word_owner == OWNER_HOST)
-                basis_rd_data <= {link_word(store_word[35:18]), link_word(store_word[17:0])};
+            bc0_valid    <= word_owner == OWNER_BCAST;
+            bcopy_valid  <= word_owner == OWNER_COPY;
+            bcopy_done   <= bcopy_valid && bcopy_addr == 10'd655;
+            host_valid   <= word_owner == OWNER_HOST;
+            basis_rd_ack <= host_valid;
         end
+    end
+
+    always @(posedge clk_dp) begin
+        bc0_half      <= word_half;
+        bc0_last      <= word_last;
+        bc0_word      <= word_word;
+        bc0_data      <= store_word;
+        bcopy_addr    <= 10'd528 + {3'd0, word_word};
+        bcopy_data    <= store_word;
+        host_re       <= link_round(store_word[35:18]);
+        host_im       <= link_round(store_word[17:0]);
+        basis_rd_data <= {link_saturate(host_re), link_saturate(host_im)};
     end
 
     // LANES
@@ -515,21 +520,26 @@ module proj_top #(
 
     // FORKS
     // Each fork register feeds four lanes, and each lane registers its own copy.
-    localparam FORK_WIDTH = 80 + 46;
+    localparam CONTROL_WIDTH = 4;
+    localparam DATA_WIDTH    = 80 + 42;
 
-    wire [FORK_WIDTH-1:0] fork_in = {in0_valid, in0_lane, in0_first, in0_last, in0_antenna, in0_a, in0_b,
-                                     in0_tag, in0_bypass, in0_clear, in0_clear_half, in0_kill, in0_kill_tag,
-                                     bc0_valid, bc0_half, bc0_last, bc0_word, bc0_data};
-    wire [FORK_WIDTH-1:0] fork_out [0:1];
+    wire [CONTROL_WIDTH-1:0] control_in = {in0_valid, in0_clear, in0_kill, bc0_valid};
+    wire [DATA_WIDTH-1:0]    data_in    = {in0_lane, in0_first, in0_last, in0_antenna, in0_a, in0_b,
+                                           in0_tag, in0_bypass, in0_clear_half, in0_kill_tag,
+                                           bc0_half, bc0_last, bc0_word, bc0_data};
+    wire [CONTROL_WIDTH-1:0] control_out [0:1];
+    wire [DATA_WIDTH-1:0]    data_out [0:1];
 
     genvar branch;
     generate
         for (branch = 0; branch < 2; branch = branch + 1) begin : gen_fork
-            proj_fork #(.WIDTH(FORK_WIDTH)) fork_unit (
-                .clk (clk_dp),
-                .rst (rst_dp),
-                .d   (fork_in),
-                .q   (fork_out[branch])
+            proj_fork #(.CONTROL_WIDTH(CONTROL_WIDTH), .DATA_WIDTH(DATA_WIDTH)) fork_unit (
+                .clk       (clk_dp),
+                .rst       (rst_dp),
+                .control_d (control_in),
+                .data_d    (data_in),
+                .control_q (control_out[branch]),
+                .data_q    (data_out[branch])
             );
         end
     endgenerate
@@ -537,24 +547,25 @@ module proj_top #(
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
-            wire [FORK_WIDTH-1:0] tree = fork_out[lane / 4];
+            wire [CONTROL_WIDTH-1:0] control = control_out[lane / 4];
+            wire [DATA_WIDTH-1:0]    tree    = data_out[lane / 4];
 
             proj_lane lane_unit (
                 .clk            (clk_dp),
                 .rst            (rst_dp),
-                .sample_valid   (tree[125] && tree[124:122] == lane),
-                .sample_first   (tree[121]),
-                .sample_last    (tree[120]),
-                .sample_antenna (tree[119:116]),
-                .sample_a       (tree[115:84]),
-                .sample_b       (tree[83:52]),
-                .sample_tag     (tree[51]),
-                .sample_bypass  (tree[50]),
-                .clear          (tree[49]),
-                .clear_half     (tree[48]),
-                .cancel         (tree[47]),
-                .cancel_tag     (tree[46]),
-                .load_valid     (tree[45]),
+                .sample_valid   (control[3] && tree[121:119] == lane),
+                .sample_first   (tree[118]),
+                .sample_last    (tree[117]),
+                .sample_antenna (tree[116:113]),
+                .sample_a       (tree[112:81]),
+                .sample_b       (tree[80:49]),
+                .sample_tag     (tree[48]),
+                .sample_bypass  (tree[47]),
+                .clear          (control[2]),
+                .clear_half     (tree[46]),
+                .cancel         (control[1]),
+                .cancel_tag     (tree[45]),
+                .load_valid     (control[0]),
                 .load_half      (tree[44]),
                 .load_last      (tree[43]),
                 .load_word      (tree[42:36]),
@@ -594,18 +605,18 @@ module proj_top #(
             rec_valid <= 1'b0;
             rec_abort <= 1'b0;
             rec_ended <= 1'b0;
-            rec_count <= {COUNT_BITS{1'b0}};
-            head0     <= 36'd0;
-            head1     <= 36'd0;
         end else begin
             rec_valid <= record_valid[reorder_tag];
             rec_abort <= record_aborted[reorder_tag];
             rec_ended <= record_ended[reorder_tag];
-            rec_count <= record_count[reorder_tag];
-            head0     <= {KIND_START, 2'b00, 4'h1, 3'b000, record_bypass[reorder_tag], 2'b00,
-                          record_user[reorder_tag], record_symbol[reorder_tag]};
-            head1     <= {KIND_START, 2'b00, record_h2[reorder_tag], 16'd0};
         end
+    end
+
+    always @(posedge clk_dp) begin
+        rec_count <= record_count[reorder_tag];
+        head0     <= {KIND_START, 2'b00, 4'h1, 3'b000, record_bypass[reorder_tag], 2'b00,
+                      record_user[reorder_tag], record_symbol[reorder_tag]};
+        head1     <= {KIND_START, 2'b00, record_h2[reorder_tag], 16'd0};
     end
 
     // The end test is registered. It compares the count of the next cycle with a
@@ -639,8 +650,6 @@ module proj_top #(
             lane_pop       <= {LANES{1'b0}};
             request        <= 1'b0;
             request_sample <= 1'b0;
-            request_lane   <= 3'd0;
-            request_token  <= 36'd0;
         end else begin
             request        <= 1'b0;
             request_sample <= 1'b0;
@@ -665,26 +674,22 @@ module proj_top #(
                     if (rec_abort) begin
                         out_state <= OUT_CLOSE;
                     end else begin
-                        request       <= 1'b1;
-                        request_token <= head0;
-                        out_state     <= OUT_HEAD1;
+                        request   <= 1'b1;
+                        out_state <= OUT_HEAD1;
                     end
                 end
                 OUT_HEAD1: begin
-                    request       <= 1'b1;
-                    request_token <= head1;
-                    out_state     <= OUT_TONES;
+                    request   <= 1'b1;
+                    out_state <= OUT_TONES;
                 end
                 OUT_TONES: begin
                     emit_index <= 4'd0;
                     if (rec_abort) begin
-                        request       <= 1'b1;
-                        request_token <= {KIND_ABORT, 34'd0};
-                        out_state     <= OUT_CLOSE;
+                        request   <= 1'b1;
+                        out_state <= OUT_CLOSE;
                     end else if (ended_seen && all_sent) begin
-                        request       <= 1'b1;
-                        request_token <= {KIND_END, 34'd0};
-                        out_state     <= OUT_CLOSE;
+                        request   <= 1'b1;
+                        out_state <= OUT_CLOSE;
                     end else if (ready_seen[out_lane]) begin
                         out_state <= OUT_EMIT;
                     end
@@ -695,7 +700,6 @@ module proj_top #(
                     end else begin
                         request        <= 1'b1;
                         request_sample <= 1'b1;
-                        request_lane   <= out_lane;
                         emit_index     <= emit_index + 4'd1;
                         if (emit_index == 4'd15) begin
                             lane_pop[out_lane] <= 1'b1;
@@ -714,18 +718,32 @@ module proj_top #(
         end
     end
 
+    // The token and the lane are read only with a request.
+    always @(posedge clk_dp) begin
+        request_lane <= out_lane;
+        if (out_state == OUT_HEAD0)
+            request_token <= head0;
+        else if (out_state == OUT_HEAD1)
+            request_token <= head1;
+        else if (rec_abort)
+            request_token <= {KIND_ABORT, 34'd0};
+        else
+            request_token <= {KIND_END, 34'd0};
+    end
+
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            txa_we   <= 1'b0;
-            txb_we   <= 1'b0;
-            txa_data <= 36'd0;
-            txb_data <= 36'd0;
+            txa_we <= 1'b0;
+            txb_we <= 1'b0;
         end else begin
-            txa_we   <= request;
-            txb_we   <= request;
-            txa_data <= request_sample ? {KIND_SAMPLE, 2'b00, lane_out_a[request_lane]} : request_token;
-            txb_data <= request_sample ? {KIND_SAMPLE, 2'b00, lane_out_b[request_lane]} : request_token;
+            txa_we <= request;
+            txb_we <= request;
         end
+    end
+
+    always @(posedge clk_dp) begin
+        txa_data <= request_sample ? {KIND_SAMPLE, 2'b00, lane_out_a[request_lane]} : request_token;
+        txb_data <= request_sample ? {KIND_SAMPLE, 2'b00, lane_out_b[request_lane]} : request_token;
     end
 
     // READY

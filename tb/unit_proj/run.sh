@@ -12,7 +12,7 @@ for tool in verilator python3 make cmp sed sort comm; do
     fi
 done
 
-modules="proj_top proj_lane proj_fork proj_mult cdc_reset_sync"
+modules="proj_top proj_lane proj_fork proj_mult mult18_reg cdc_reset_sync"
 for module in $modules; do
     if [ ! -f "$root/rtl/$module.v" ]; then
         echo "FAIL unit_proj: rtl/$module.v missing"
@@ -27,7 +27,7 @@ build() {
     mkdir -p "$2"
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
         -GTONES="$3" --top-module tb_unit_proj -Mdir "$2/obj" -o "$2/tb" \
-        "$root/tb/unit_proj/tb_unit_proj.v" $sources > "$2/build.txt" 2>&1
+        "$root/tb/unit_proj/tb_unit_proj.v" $sources "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
 }
 
 # Runs the build in $1 on the script in $2 and checks the record against the
@@ -114,8 +114,8 @@ done << 'EOF'
 proj_top|s/request_token <= {KIND_ABORT, 34'd0};/request_token <= {KIND_END, 34'd0};/
 proj_top|s/{KIND_START, 2'b00, 4'h1, 3'b000, record_bypass\[reorder_tag\]/{KIND_START, 2'b00, 4'h1, 3'b000, 1'b0/
 proj_top|s/2'd1:    initial_word = {18'sd0, 18'sd11585};/2'd1:    initial_word = {18'sd0, -18'sd11585};/
-proj_top|s/if (sym_start \&\& !proj_bypass) begin/if (1'b0) begin/
-proj_top|s/rounded = (value >>> 1)/rounded = (value >> 1)/
+proj_top|s/if (sym_start \&\& !proj_bypass)$/if (1'b0)/
+proj_top|s/link_round = (value >>> 1)/link_round = (value >> 1)/
 EOF
 
 if [ "$failures" -ne 0 ]; then
