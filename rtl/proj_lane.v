@@ -99,6 +99,7 @@ module proj_lane (
     reg [1:0] slot_valid, slot_filling, slot_tag, slot_bypass;
     reg       slot_write, slot_read;
     reg       accepting;
+    reg       slot_free;                // the write slot is neither valid nor filling
     reg [1:0] loaded;
 
     reg [1:0] slot_ready;               // valid, with its basis half loaded or bypassed
@@ -124,10 +125,12 @@ module proj_lane (
     wire [6:0] step_plus_one = step + 7'd1;
     wire [6:0] step_plus_two = step + 7'd2;
 
+    // A c pass runs antenna by antenna inside each basis vector, so one
+    // accumulator serves it. A p pass runs the vectors inside each antenna.
     wire       phase_end   = at_end;
     wire [4:0] p_antenna   = {step[2], step[6:3]};
     wire [4:0] b_antenna   = {step[0], step[4:1]};
-    wire [4:0] c_antenna   = step[6:2];
+    wire [1:0] c_vector    = step[6:5];
 
     reg        may_start;               // idle, or in the last step of a p or bypass pass
     reg        head_flip;               // in the last step of a bypass pass
@@ -142,20 +145,20 @@ module proj_lane (
     // PIPELINE FLAGS
     reg       s1_valid, s2_valid, s3_valid, s4_valid, s5_valid;
     reg       s1_tag, s2_tag, s3_tag, s4_tag, s5_tag;
-    reg       s1_mode_c, s2_mode_c, s3_mode_c, s4_mode_c;
+    reg       s1_mode_c, s2_mode_c, s3_mode_c, s4_mode_c, s5_mode_c;
     reg       s1_first, s2_first, s3_first, s4_first;
-    reg       s1_last, s2_last, s3_last, s4_last, s5_last;
+    reg       s1_last, s2_last, s3_last, s4_last, s5_last;    // last term of a sum
     reg       s1_end, s2_end, s3_end, s4_end, s5_end;
-    reg [4:0] s1_antenna, s2_antenna, s3_antenna, s4_antenna, s5_antenna;
-    reg       s1_from_h, s1_load;
+    reg [4:0] s1_antenna, s2_antenna, s3_antenna, s4_antenna, s5_antenna;  // vector in a c pass
+    reg       s1_from_h;
+    reg [1:0] s1_vector;
 
     // DATAPATH
     reg         [35:0] basis_word;
-    reg  signed [17:0] x_re [0:3];
-    reg  signed [17:0] x_im [0:3];
+    reg  signed [17:0] c_re [0:3];
+    reg  signed [17:0] c_im [0:3];
     wire signed [36:0] sum_re, sum_im;
-    reg  signed [39:0] acc_re [0:3];
-    reg  signed [39:0] acc_im [0:3];
+    reg  signed [39:0] acc_re, acc_im;
 
     // Saturation tests the dropped top bits instead of comparing, so no carry
     // chain is spent on it. The most negative code counts as an overflow.
@@ -186,8 +189,8 @@ module proj_lane (
     endfunction
 
     // INPUT WRITE
-    wire input_claim = in_valid && in_first && !slot_valid[slot_write] && !slot_filling[slot_write];
-    wire input_write = in_valid && !rst && (in_first ? input_claim : accepting);
+    wire input_claim = in_valid && in_first && slot_free;
+    wire input_write = in_valid && !rst && (in_first ? slot_free : accepting);
 
     always @(posedge clk) begin
         if (input_write) begin
@@ -221,8 +224,10 @@ module proj_lane (
     // SLOT BOOKKEEPING
     // Aborted tones are always the newest ones, so a kill only cuts the tail and
     // the write pointer moves back to the oldest slot it freed.
+    // The last sample of a tone is never its first, so it is written exactly
+    // when the slot is accepting.
     wire       consume_slot = (phase == PHASE_C || phase == PHASE_B) && phase_end && !kill_tone;
-    wire       tone_done    = input_write && in_last;
+    wire       tone_done    = in_valid && in_last && accepting && !rst;
     wire [1:0] slot_kill    = {2{kill}} & (slot_valid | slot_filling) & ~(slot_tag ^ {2{kill_tag}});
 
     reg [1:0] slot_valid_next, slot_filling_next, slot_tag_next, slot_bypass_next, loaded_next;
@@ -276,6 +281,7 @@ module proj_lane (
             slot_read    <= 1'b0;
             slot_ready   <= 2'b00;
             accepting    <= 1'b0;
+            slot_free    <= 1'b1;
             loaded       <= 2'b00;
         end else begin
             slot_valid   <= slot_valid_next;
@@ -285,8 +291,10 @@ module proj_lane (
             slot_write   <= slot_write_next;
             slot_read    <= slot_read_next;
             loaded       <= loaded_next;
-            slot_ready   <= slot_valid_next & (slot_bypass_next |
-                                               {loaded_next[slot_tag_next[1]], loaded_next[slot_tag_next[0]]});
+            slot_free    <= !slot_valid_next[slot_write_next] && !slot_filling_next[slot_write_next];
+            // A slot is claimed many cycles before it turns valid, so its tag and
+            // bypass flag are already registered here.
+            slot_ready   <= slot_valid_next & (slot_bypass | {loaded_next[slot_tag[1]], loaded_next[slot_tag[0]]});
             if (kill || tone_done)
                 accepting <= 1'b0;
             else if (in_valid && in_first)
@@ -367,9 +375,8 @@ module proj_lane (
 
     // RAM addresses
     always @(posedge clk) begin
-        h_address    <= {slot_next, (phase_next == PHASE_C) ? step_next[6:2] : {step_next[0], step_next[4:1]}};
-        step_address <= (phase_next == PHASE_C) ? {step_after[1:0], step_after[6:2]}
-                                                : {step_after[1:0], step_after[2], step_after[6:3]};
+        h_address    <= {slot_next, (phase_next == PHASE_C) ? step_next[4:0] : {step_next[0], step_next[4:1]}};
+        step_address <= (phase_next == PHASE_C) ? step_after : {step_after[1:0], step_after[2], step_after[6:3]};
     end
 
     // STAGE 1 FLAGS
@@ -384,14 +391,15 @@ module proj_lane (
 
     always @(posedge clk) begin
         s1_mode_c  <= phase == PHASE_C;
-        s1_first   <= (phase == PHASE_C) ? (step[6:2] == 5'd0) :
+        s1_first   <= (phase == PHASE_C) ? (step[4:0] == 5'd0) :
                       (phase == PHASE_P) ? (step[1:0] == 2'd0) : 1'b1;
-        s1_last    <= (phase == PHASE_P) ? (step[1:0] == 2'd3) : (phase == PHASE_B);
+        s1_last    <= (phase == PHASE_C) ? (step[4:0] == 5'd31) :
+                      (phase == PHASE_P) ? (step[1:0] == 2'd3) : 1'b1;
         s1_end     <= phase != PHASE_C && phase_end;
         s1_from_h  <= phase != PHASE_P;
-        s1_load    <= phase == PHASE_P && step[6:2] == 5'd0;
+        s1_vector  <= step[1:0];
         s1_tag     <= tone_tag;
-        s1_antenna <= (phase == PHASE_C) ? c_antenna :
+        s1_antenna <= (phase == PHASE_C) ? {3'd0, c_vector} :
                       (phase == PHASE_B) ? b_antenna : p_antenna;
     end
 
@@ -432,7 +440,7 @@ module proj_lane (
 
     always @(posedge clk) begin
         {s2_tag, s3_tag, s4_tag, s5_tag}     <= {s1_tag, s2d_tag, s3_tag, s4_tag};
-        {s2_mode_c, s3_mode_c, s4_mode_c}    <= {s1_mode_c, s2d_mode_c, s3_mode_c};
+        {s2_mode_c, s3_mode_c, s4_mode_c, s5_mode_c} <= {s1_mode_c, s2d_mode_c, s3_mode_c, s4_mode_c};
         {s2_first, s3_first, s4_first}       <= {s1_first, s2d_first, s3_first};
         {s2_last, s3_last, s4_last, s5_last} <= {s1_last, s2d_last, s3_last, s4_last};
         {s2_end, s3_end, s4_end, s5_end}     <= {s1_end, s2d_end, s3_end, s4_end};
@@ -450,37 +458,18 @@ module proj_lane (
         h_word <= h_address[4] ? input_b[{h_address[5], h_address[3:0]}]
                                : input_a[{h_address[5], h_address[3:0]}];
 
-    // The coefficients are saturated into a register, which costs one of the
-    // idle cycles between the passes but keeps the saturation off the operand path.
-    reg signed [17:0] c_re, c_im;
-
-    always @(posedge clk) begin
-        c_re <= sat_c(acc_re[0][39:17]);
-        c_im <= sat_c(acc_im[0][39:17]);
-    end
-
+    // A p pass takes its coefficients from the registers that the c pass
+    // saturated them into. c_3 is written in the cycle before its first use,
+    // which is what the two idle cycles between the passes are for.
     reg signed [17:0] x_next_re, x_next_im;
 
     always @* begin
         if (s1_from_h) begin
             x_next_re = {{2{h_word[31]}}, h_word[31:16]};
             x_next_im = {{2{h_word[15]}}, h_word[15:0]};
-        end else if (s1_load) begin
-            x_next_re = c_re;
-            x_next_im = c_im;
         end else begin
-            x_next_re = x_re[3];
-            x_next_im = x_im[3];
-        end
-    end
-
-    integer index;
-    always @(posedge clk) begin
-        x_re[0] <= x_next_re;
-        x_im[0] <= x_next_im;
-        for (index = 1; index < 4; index = index + 1) begin
-            x_re[index] <= x_re[index - 1];
-            x_im[index] <= x_im[index - 1];
+            x_next_re = c_re[s1_vector];
+            x_next_im = c_im[s1_vector];
         end
     end
 
@@ -498,19 +487,12 @@ module proj_lane (
     );
 
     // STAGE 4 ACCUMULATE
-    wire signed [39:0] base_re = s4_first ? (s4_mode_c ? ROUND_C : ROUND_P)
-                                          : (s4_mode_c ? acc_re[3] : acc_re[0]);
-    wire signed [39:0] base_im = s4_first ? (s4_mode_c ? ROUND_C : ROUND_P)
-                                          : (s4_mode_c ? acc_im[3] : acc_im[0]);
+    wire signed [39:0] base_re = s4_first ? (s4_mode_c ? ROUND_C : ROUND_P) : acc_re;
+    wire signed [39:0] base_im = s4_first ? (s4_mode_c ? ROUND_C : ROUND_P) : acc_im;
 
-    integer slot;
     always @(posedge clk) begin
-        acc_re[0] <= base_re + {{3{sum_re[36]}}, sum_re};
-        acc_im[0] <= base_im + {{3{sum_im[36]}}, sum_im};
-        for (slot = 1; slot < 4; slot = slot + 1) begin
-            acc_re[slot] <= acc_re[slot - 1];
-            acc_im[slot] <= acc_im[slot - 1];
-        end
+        acc_re <= base_re + {{3{sum_re[36]}}, sum_re};
+        acc_im <= base_im + {{3{sum_im[36]}}, sum_im};
     end
 
     // STAGE 5 SATURATE
@@ -519,14 +501,21 @@ module proj_lane (
     reg [31:0] s6_word;
 
     always @(posedge clk) begin
+        if (s5_valid && s5_last && s5_mode_c) begin
+            c_re[s5_antenna[1:0]] <= sat_c(acc_re[39:17]);
+            c_im[s5_antenna[1:0]] <= sat_c(acc_im[39:17]);
+        end
+    end
+
+    always @(posedge clk) begin
         if (rst)
             s6_write <= 1'b0;
         else
-            s6_write <= s5_valid && s5_last && !(kill && s5_tag == kill_tag);
+            s6_write <= s5_valid && s5_last && !s5_mode_c && !(kill && s5_tag == kill_tag);
         s6_end     <= s5_end;
         s6_tag     <= s5_tag;
         s6_antenna <= s5_antenna;
-        s6_word    <= {sat_p(acc_re[0][39:15]), sat_p(acc_im[0][39:15])};
+        s6_word    <= {sat_p(acc_re[39:15]), sat_p(acc_im[39:15])};
     end
 
     // STAGE 6 OUTPUT WRITE
