@@ -392,35 +392,35 @@ module proj_top #(
     end
 
     // STORE
-    // Every block RAM output goes straight into its own register, and the bank
-    // select follows in two steps, because the RAM clock-to-output leaves about
-    // 1.7 ns of the 167 MHz period for routing.
+    // Each bank is 2,048 words deep and 9 bits wide per block RAM, so a read
+    // selects one of four banks. Every RAM output goes straight into its own
+    // register, because the RAM clock-to-output leaves about 1.7 ns of the
+    // 167 MHz period for routing.
     localparam [1:0] OWNER_NONE = 2'd0, OWNER_BCAST = 2'd1, OWNER_COPY = 2'd2, OWNER_HOST = 2'd3;
 
-    reg  [8:0]  read_addr;
-    reg  [1:0]  read_owner, bank_owner, hold_owner, group_owner;
-    reg  [13:0] read_meta, bank_meta, hold_meta;    // {initial, last, half, word, bank}
-    reg  [13:2] group_meta;
-    reg  [35:0] bank_hold [0:15];
-    reg  [35:0] group_value [0:3];
-    reg  [35:0] group_initial;
+    reg  [10:0] read_addr;
+    reg  [1:0]  read_owner, bank_owner, hold_owner;
+    reg  [11:0] read_meta, bank_meta;   // {initial, last, half, word, bank}
+    reg  [11:0] hold_meta;
+    reg  [35:0] bank_hold [0:3];
+    reg  [35:0] hold_initial;
     reg  [35:0] store_word;
     reg  [1:0]  word_owner;
     reg         word_last, word_half;
     reg  [6:0]  word_word;
-    wire [35:0] bank_out [0:15];
+    wire [35:0] bank_out [0:3];
 
     genvar bank;
     generate
-        for (bank = 0; bank < 16; bank = bank + 1) begin : gen_bank
+        for (bank = 0; bank < 4; bank = bank + 1) begin : gen_bank
             // A host read that meets a commit write may see either word.
             (* no_rw_check *)
-            reg [35:0] memory [0:511];  // users 4 bank to 4 bank + 3
+            reg [35:0] memory [0:2047];     // users 16 bank to 16 bank + 15
             reg [35:0] read_data;
 
             always @(posedge clk_dp) begin
-                if (store_we && !rst_dp && store_write_addr[12:9] == bank)
-                    memory[store_write_addr[8:0]] <= store_write_data;
+                if (store_we && !rst_dp && store_write_addr[12:11] == bank)
+                    memory[store_write_addr[10:0]] <= store_write_data;
                 read_data <= memory[read_addr];
             end
 
@@ -431,45 +431,39 @@ module proj_top #(
     // The owner says which consumer takes the word, so only it is reset.
     always @(posedge clk_dp) begin
         if (rst_dp) begin
-            read_owner  <= OWNER_NONE;
-            bank_owner  <= OWNER_NONE;
-            hold_owner  <= OWNER_NONE;
-            group_owner <= OWNER_NONE;
-            word_owner  <= OWNER_NONE;
+            read_owner <= OWNER_NONE;
+            bank_owner <= OWNER_NONE;
+            hold_owner <= OWNER_NONE;
+            word_owner <= OWNER_NONE;
         end else begin
-            read_owner  <= host_pending ? OWNER_HOST : !seq_issue ? OWNER_NONE :
-                           seq_state == SEQ_BCAST ? OWNER_BCAST : OWNER_COPY;
-            bank_owner  <= read_owner;
-            hold_owner  <= bank_owner;
-            group_owner <= hold_owner;
-            word_owner  <= group_owner;
+            read_owner <= host_pending ? OWNER_HOST : !seq_issue ? OWNER_NONE :
+                          seq_state == SEQ_BCAST ? OWNER_BCAST : OWNER_COPY;
+            bank_owner <= read_owner;
+            hold_owner <= bank_owner;
+            word_owner <= hold_owner;
         end
     end
 
     integer bank_index;
     always @(posedge clk_dp) begin
         if (host_pending) begin
-            read_addr <= host_addr[8:0];
-            read_meta <= {1'b0, 1'b0, 1'b0, host_addr[6:0], host_addr[12:9]};
+            read_addr <= host_addr[10:0];
+            read_meta <= {1'b0, 1'b0, 1'b0, host_addr[6:0], host_addr[12:11]};
         end else begin
-            read_addr <= {seq_user[1:0], seq_count[6:0]};
-            read_meta <= {seq_initial, seq_last, seq_half, seq_count[6:0], seq_user[5:2]};
+            read_addr <= {seq_user[3:0], seq_count[6:0]};
+            read_meta <= {seq_initial, seq_last, seq_half, seq_count[6:0], seq_user[5:4]};
         end
         bank_meta <= read_meta;
 
-        for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1)
-            bank_hold[bank_index] <= bank_out[bank_index];
-        hold_meta <= bank_meta;
-
         for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1)
-            group_value[bank_index] <= bank_hold[4 * bank_index + {30'd0, hold_meta[1:0]}];
-        group_initial <= initial_word(hold_meta[10:9], hold_meta[5:4]);
-        group_meta    <= hold_meta[13:2];
+            bank_hold[bank_index] <= bank_out[bank_index];
+        hold_initial <= initial_word(bank_meta[8:7], bank_meta[3:2]);
+        hold_meta    <= bank_meta;
 
-        store_word <= group_meta[13] ? group_initial : group_value[group_meta[3:2]];
-        word_last  <= group_meta[12];
-        word_half  <= group_meta[11];
-        word_word  <= group_meta[10:4];
+        store_word <= hold_meta[11] ? hold_initial : bank_hold[hold_meta[1:0]];
+        word_last  <= hold_meta[10];
+        word_half  <= hold_meta[9];
+        word_word  <= hold_meta[8:2];
     end
 
     // STORE CONSUMERS
