@@ -150,13 +150,14 @@ module proj_lane (
     reg       s1_last, s2_last, s3_last, s4_last, s5_last;    // last term of a sum
     reg       s1_end, s2_end, s3_end, s4_end, s5_end;
     reg [4:0] s1_antenna, s2_antenna, s3_antenna, s4_antenna, s5_antenna;  // vector in a c pass
-    reg       s1_from_h;
+    reg       s1_from_h, s1_newest;
     reg [1:0] s1_vector;
 
     // DATAPATH
     reg         [35:0] basis_word;
     reg  signed [17:0] c_re [0:3];
     reg  signed [17:0] c_im [0:3];
+    reg  signed [17:0] c_newest_re, c_newest_im;
     wire signed [36:0] sum_re, sum_im;
     reg  signed [39:0] acc_re, acc_im;
 
@@ -398,6 +399,7 @@ module proj_lane (
         s1_end     <= phase != PHASE_C && phase_end;
         s1_from_h  <= phase != PHASE_P;
         s1_vector  <= step[1:0];
+        s1_newest  <= step[1:0] == 2'd3;
         s1_tag     <= tone_tag;
         s1_antenna <= (phase == PHASE_C) ? {3'd0, c_vector} :
                       (phase == PHASE_B) ? b_antenna : p_antenna;
@@ -458,15 +460,18 @@ module proj_lane (
         h_word <= h_address[4] ? input_b[{h_address[5], h_address[3:0]}]
                                : input_a[{h_address[5], h_address[3:0]}];
 
-    // A p pass takes its coefficients from the registers that the c pass
-    // saturated them into. c_3 is written in the cycle before its first use,
-    // which is what the two idle cycles between the passes are for.
+    // A p pass takes c_0 to c_2 from LUT RAM and c_3 from the register that
+    // the c pass saturated it into. c_3 is complete in the cycle before its
+    // first use, which is what the two idle cycles between the passes are for.
     reg signed [17:0] x_next_re, x_next_im;
 
     always @* begin
         if (s1_from_h) begin
             x_next_re = {{2{h_word[31]}}, h_word[31:16]};
             x_next_im = {{2{h_word[15]}}, h_word[15:0]};
+        end else if (s1_newest) begin
+            x_next_re = c_newest_re;
+            x_next_im = c_newest_im;
         end else begin
             x_next_re = c_re[s1_vector];
             x_next_im = c_im[s1_vector];
@@ -500,10 +505,25 @@ module proj_lane (
     reg [4:0]  s6_antenna;
     reg [31:0] s6_word;
 
+    reg       c_write;
+    reg [1:0] c_vector_write;
+
     always @(posedge clk) begin
+        if (rst)
+            c_write <= 1'b0;
+        else
+            c_write <= s5_valid && s5_last && s5_mode_c;
+        c_vector_write <= s5_antenna[1:0];
         if (s5_valid && s5_last && s5_mode_c) begin
-            c_re[s5_antenna[1:0]] <= sat_c(acc_re[39:17]);
-            c_im[s5_antenna[1:0]] <= sat_c(acc_im[39:17]);
+            c_newest_re <= sat_c(acc_re[39:17]);
+            c_newest_im <= sat_c(acc_im[39:17]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (c_write) begin
+            c_re[c_vector_write] <= c_newest_re;
+            c_im[c_vector_write] <= c_newest_im;
         end
     end
 

@@ -511,6 +511,7 @@ module proj_top #(
     wire [31:0]      lane_out_b [0:LANES-1];
     reg  [LANES-1:0] lane_pop;
     reg  [3:0]       emit_index;
+    reg              emit_last;         // emit_index is 15
 
     // FORKS
     // Each fork register feeds four lanes, and each lane registers its own copy.
@@ -618,7 +619,7 @@ module proj_top #(
     // by one more cycle.
     reg                  all_sent, ended_seen;
     wire [COUNT_BITS-1:0] count_next = (out_state == OUT_IDLE) ? {COUNT_BITS{1'b0}} :
-                                       (out_state == OUT_EMIT && !rec_abort && emit_index == 4'd15) ?
+                                       (out_state == OUT_EMIT && !rec_abort && emit_last) ?
                                        out_count + 1'b1 : out_count;
 
     always @(posedge clk_dp) begin
@@ -641,6 +642,7 @@ module proj_top #(
             out_count      <= {COUNT_BITS{1'b0}};
             reorder_tag    <= 1'b1;
             emit_index     <= 4'd0;
+            emit_last      <= 1'b0;
             lane_pop       <= {LANES{1'b0}};
             request        <= 1'b0;
             request_sample <= 1'b0;
@@ -655,6 +657,7 @@ module proj_top #(
                 OUT_IDLE: begin
                     out_count  <= {COUNT_BITS{1'b0}};
                     emit_index <= 4'd0;
+                    emit_last  <= 1'b0;
                     if (rec_valid) begin
                         if (rec_abort) begin
                             reorder_tag <= ~reorder_tag;
@@ -678,6 +681,7 @@ module proj_top #(
                 end
                 OUT_TONES: begin
                     emit_index <= 4'd0;
+                    emit_last  <= 1'b0;
                     if (rec_abort) begin
                         request   <= 1'b1;
                         out_state <= OUT_CLOSE;
@@ -695,7 +699,8 @@ module proj_top #(
                         request        <= 1'b1;
                         request_sample <= 1'b1;
                         emit_index     <= emit_index + 4'd1;
-                        if (emit_index == 4'd15) begin
+                        emit_last      <= emit_index == 4'd14;
+                        if (emit_last) begin
                             lane_pop[out_lane] <= 1'b1;
                             out_count          <= out_count + 1'b1;
                             out_state          <= OUT_TONES;
