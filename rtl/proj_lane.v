@@ -406,7 +406,8 @@ module proj_lane (
     end
 
     // STAGE 2 TO 5 FLAGS
-    // The products take two stages, so the flags wait one extra stage (s2d).
+    // The multipliers keep a pipeline register between their operand and product
+    // registers, so the flags wait one extra stage (s2d).
     reg       s2d_valid, s2d_tag, s2d_mode_c, s2d_first, s2d_last, s2d_end;
     reg [4:0] s2d_antenna;
 
@@ -431,7 +432,7 @@ module proj_lane (
 
     always @(posedge clk) begin
         if (rst) begin
-            {s2_valid, s3_valid, s4_valid, s5_valid} <= 4'b0;
+            {s2_valid, s3_valid, s4_valid, s5_valid} <= 4'b0000;
         end else begin
             s2_valid <= s1_valid && !k1;
             s3_valid <= s2d_valid && !k2d;
@@ -441,11 +442,11 @@ module proj_lane (
     end
 
     always @(posedge clk) begin
-        {s2_tag, s3_tag, s4_tag, s5_tag}     <= {s1_tag, s2d_tag, s3_tag, s4_tag};
+        {s2_tag, s3_tag, s4_tag, s5_tag}             <= {s1_tag, s2d_tag, s3_tag, s4_tag};
         {s2_mode_c, s3_mode_c, s4_mode_c, s5_mode_c} <= {s1_mode_c, s2d_mode_c, s3_mode_c, s4_mode_c};
-        {s2_first, s3_first, s4_first}       <= {s1_first, s2d_first, s3_first};
-        {s2_last, s3_last, s4_last, s5_last} <= {s1_last, s2d_last, s3_last, s4_last};
-        {s2_end, s3_end, s4_end, s5_end}     <= {s1_end, s2d_end, s3_end, s4_end};
+        {s2_first, s3_first, s4_first}               <= {s1_first, s2d_first, s3_first};
+        {s2_last, s3_last, s4_last, s5_last}         <= {s1_last, s2d_last, s3_last, s4_last};
+        {s2_end, s3_end, s4_end, s5_end}             <= {s1_end, s2d_end, s3_end, s4_end};
         s2_antenna <= s1_antenna;
         s3_antenna <= s2d_antenna;
         s4_antenna <= s3_antenna;
@@ -501,10 +502,7 @@ module proj_lane (
     end
 
     // STAGE 5 SATURATE
-    reg        s6_write, s6_end, s6_tag;
-    reg [4:0]  s6_antenna;
-    reg [31:0] s6_word;
-
+    // coefficients
     reg       c_write;
     reg [1:0] c_vector_write;
 
@@ -526,6 +524,11 @@ module proj_lane (
             c_im[c_vector_write] <= c_newest_im;
         end
     end
+
+    // projected samples
+    reg        s6_write, s6_end, s6_tag;
+    reg [4:0]  s6_antenna;
+    reg [31:0] s6_word;
 
     always @(posedge clk) begin
         if (rst)
