@@ -588,6 +588,7 @@ module proj_top #(
     reg [35:0]           request_token;
 
     reg  [LANES-1:0] ready_seen;        // lane ready, one cycle late
+    reg              ready_pick;        // ready_seen of the lane in turn, one more cycle late
     wire [2:0]  out_lane  = out_count[2:0];
     // The record being emitted is copied into registers every cycle. After the
     // reorder moves to the next record it waits one cycle for the copy.
@@ -639,6 +640,7 @@ module proj_top #(
         if (rst_dp) begin
             out_state      <= OUT_IDLE;
             ready_seen     <= {LANES{1'b0}};
+            ready_pick     <= 1'b0;
             out_count      <= {COUNT_BITS{1'b0}};
             reorder_tag    <= 1'b1;
             emit_index     <= 4'd0;
@@ -650,9 +652,11 @@ module proj_top #(
             request        <= 1'b0;
             request_sample <= 1'b0;
             lane_pop       <= {LANES{1'b0}};
-            // A popped lane still shows ready for one cycle, but the reorder
-            // does not come back to it for another seven tones.
+            // A popped lane still shows ready for two cycles, but the reorder
+            // does not come back to it for another seven tones. The pick
+            // follows the lane count of the next cycle.
             ready_seen     <= lane_ready;
+            ready_pick     <= ready_seen[count_next[2:0]];
             case (out_state)
                 OUT_IDLE: begin
                     out_count  <= {COUNT_BITS{1'b0}};
@@ -688,7 +692,7 @@ module proj_top #(
                     end else if (ended_seen && all_sent) begin
                         request   <= 1'b1;
                         out_state <= OUT_CLOSE;
-                    end else if (ready_seen[out_lane]) begin
+                    end else if (ready_pick) begin
                         out_state <= OUT_EMIT;
                     end
                 end
