@@ -162,30 +162,24 @@ module proj_lane (
     reg  signed [39:0] acc_re, acc_im;
 
     // Saturation tests the dropped top bits instead of comparing, so no carry
-    // chain is spent on it. The most negative code counts as an overflow.
+    // chain is spent on it. The most negative code counts as an overflow. Its
+    // limit differs from it only in bit 0, so only that bit looks at the low
+    // bits, and the others wait on the top-bit test alone.
     function signed [17:0] sat_c(input signed [22:0] shifted);
-        reg fits;
+        reg fits;                       // within 18 bits, most negative included
         begin
-            fits = shifted[22:17] == 6'b000000 || (shifted[22:17] == 6'b111111 && shifted[16:0] != 17'd0);
-            if (fits)
-                sat_c = shifted[17:0];
-            else if (shifted[22])
-                sat_c = -18'sd131071;
-            else
-                sat_c = 18'sd131071;
+            fits = shifted[22:17] == 6'b000000 || shifted[22:17] == 6'b111111;
+            sat_c[17:1] = fits ? shifted[17:1] : shifted[22] ? 17'h10000 : 17'h0ffff;
+            sat_c[0]    = !fits || shifted[0] || (shifted[17] && shifted[16:1] == 16'd0);
         end
     endfunction
 
     function [15:0] sat_p(input signed [24:0] shifted);
         reg fits;
         begin
-            fits = shifted[24:15] == 10'd0 || (shifted[24:15] == 10'h3ff && shifted[14:0] != 15'd0);
-            if (fits)
-                sat_p = shifted[15:0];
-            else if (shifted[24])
-                sat_p = 16'h8001;
-            else
-                sat_p = 16'h7fff;
+            fits = shifted[24:15] == 10'h000 || shifted[24:15] == 10'h3ff;
+            sat_p[15:1] = fits ? shifted[15:1] : shifted[24] ? 15'h4000 : 15'h3fff;
+            sat_p[0]    = !fits || shifted[0] || (shifted[15] && shifted[14:1] == 14'd0);
         end
     endfunction
 
