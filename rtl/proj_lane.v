@@ -346,6 +346,12 @@ module proj_lane (
     // next comes from adders beside the step, not after it.
     wire [6:0] step_after = step_cleared ? 7'd1 : step_counting ? step_plus_two : step_plus_one;
 
+    // may_start and head_flip of the next cycle, written out from the issue
+    // state so that the start and kill decisions only enter their last LUT
+    wire last_step_next = gap == 2'd0 && !at_end && ((phase == PHASE_B) ? step == 7'd30 : step == 7'd126);
+    wire start_base     = phase == IDLE || (phase != PHASE_C && (at_end || last_step_next));
+    wire flip_base      = phase == PHASE_B && gap == 2'd0 && !at_end && step == 7'd30;
+
     always @(posedge clk) begin
         if (rst) begin
             phase     <= IDLE;
@@ -363,8 +369,8 @@ module proj_lane (
             at_end    <= at_end_next;
             tone_tag  <= tag_next;
             tone_slot <= slot_next;
-            may_start <= phase_next == IDLE || (phase_next != PHASE_C && at_end_next);
-            head_flip <= phase_next == PHASE_B && at_end_next;
+            may_start <= kill_tone || (!start_next && start_base);
+            head_flip <= !kill_tone && !start_next && flip_base;
         end
     end
 
