@@ -9,83 +9,130 @@ runs/proj-ooc/run.sh 1 static
 which runs `synth_ecp5 -nowidelut` and then
 `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 167 --seed 1`.
 The arguments are the seed and the placer. Logs and netlists go to
-`build/proj/ooc-<placer>-<seed>/`.
+`build/proj/ooc-<placer>-<seed>/`. We run four seeds side by side, one core
+each.
 
 ## Result
 
-The unit does not meet 167 MHz yet. The last netlist reached 163.2 MHz on
-seed 1 and 161.8 MHz on seed 2. It is above the 125 MHz clock of clk_dp on
-both.
+At commit b6409ff the unit meets 167 MHz on seeds 1 to 8, the lowest being
+170.36 MHz. The before column is the netlist of d297fe1, rerun on seeds 1 to
+4 (its projection RTL is that of 39d2e7f, which gave 163.2 and 161.8 MHz on
+seeds 1 and 2 before).
 
-| Resource | Used | Budget |
+| | d297fe1 | b6409ff |
 |---|---|---|
-| TRELLIS_COMB | 11,998 | 12,000 LUTs (estimate) |
-| TRELLIS_FF | 13,114 | |
-| TRELLIS_RAMW (LUT RAM) | 512 | |
-| DP16KD | 24 | 36 |
+| Fmax seed 1 (MHz) | 163.24 | 179.82 |
+| Fmax seed 2 (MHz) | 161.79 | 171.73 |
+| Fmax seed 3 (MHz) | 163.32 | 173.37 |
+| Fmax seed 4 (MHz) | 162.71 | 178.89 |
+| Fmax seeds 5 to 8 (MHz) | not run | 170.36, 177.27, 171.73, 174.06 |
+| TRELLIS_FF | 13,114 | 6,010 |
+| flops on the reset | 13,026 | 537 |
+| LUT4 | 6,572 | 5,923 |
+| CCU2C | 1,034 | 1,034 |
+| DPR16X4 (LUT RAM) | 512 | 605 |
+| DP16KD | 24 | 24 |
 | MULT18X18D | 32 | 32 |
 
-The COMB count includes 2,048 LUTs used as RAM. Those hold each lane's
-input ping-pong and output buffer (64 DPR16X4 per lane). The 24 block RAMs
-are the 16 banks of the central store and one basis double buffer per lane.
+The cell counts are from the yosys statistics of the run. A flop counts as
+on the reset when its LSR input is the unit's reset or a LUT that takes it.
+A further 39 flops a lane and 69 in proj_top use LSR for a constant load (the
+bypass weight, saturation limits and fixed token fields), which is not a
+reset.
 
-On both seeds the worst path is now the rounding of the update buffer word
+## Where the flops went
+
+| Change | Flops |
+|---|---|
+| Lane products in the MULT18X18D input, pipeline and output registers (rtl/mult18_reg.v) | -3,456 |
+| c pass run vector by vector, so one accumulator per component replaces four | -1,920 |
+| Coefficients c_0 to c_2 in LUT RAM and c_3 in one register, in place of the recirculating operand registers and the c register | -1,152 |
+| Central store as four banks of 2,048 words (2048x9 blocks), so four hold registers and no group stage | -576 |
+| Rounding registers and new flags, less merged copies and constant fields, net | 0 |
+
+Only valids, write enables, control state, the central store's write port
+and the reorder's state keep a reset. The store is the only retained memory
+in the unit. The lane basis RAM and the input and output LUT RAMs are
+written again before they are read after a reset, and every write enable,
+including the basis copy into the update unit's input buffer, keeps its
+reset or is gated by it.
+
+The lanes' other datapath registers need no clear. Every pass restarts its
+sums on its first step, and a p pass reads only coefficients written by the
+c pass of its own tone.
+
+## What limited the clock
+
+Before the change, seeds 1 and 2 failed in the rounding of the update word
 for the basis queues, a carry chain and the saturation test in one cycle:
 
 ```
 clk-to-q  0.40  0.40 Source store_write_data_TRELLIS_FF_Q_18.Q
-routing   0.69  1.08 Net store_write_data[19] (34,44) -> (33,44)
+setup     0.00  6.13 Source bqb_data_TRELLIS_FF_Q_22.DI
+2.15 ns logic, 3.98 ns routing
 ```
 
-It has no latency requirement, so the next step is a register between the
-rounding and the saturation. Neither has been tried.
-
-## What limited the clock
-
-The first netlist reached 82.6 MHz. Its worst path ran from a central store
-RAM through the 16-way bank select and the rounding adder of the host read:
+and seeds 3 and 4 in the multiplier between fabric flops:
 
 ```
-clk-to-q  4.26  4.26 Source store.0.14.DOB4
-routing   1.67  5.94 Net store.0.14_DOB4[1] (22,46) -> (13,35)
+clk-to-q  0.40  0.40 Source gen_lane[0].lane_unit.mult_1.b_TRELLIS_FF_Q_17.Q
+setup     0.00  6.12 Source gen_lane[0].lane_unit.mult_1.raw_TRELLIS_FF_Q_17.M
+3.46 ns logic, 2.66 ns routing
 ```
 
-The RAM clock-to-output alone is 4.26 ns, which leaves about 1.7 ns of the
-6.0 ns period for routing into a flop. Synthesis maps no output register into
-the RAM, so every RAM output now goes straight into a flop:
+The queue word is now rounded into a register and saturated in the next
+cycle, which moves it one cycle later and still a cycle ahead of the end
+word. The host read of the store is split the same way. The multiplier
+registers its operands, its pipeline and its product inside the block with
+the same three-cycle latency, so the 3.46 ns path is gone.
 
-- the central store is written as 16 banks, each with its own output
-  register, and the bank select takes two more register steps;
-- the update buffer word is registered before it is rounded for the basis
-  queues, because it also comes from a RAM;
-- the lane basis RAM is addressed one cycle ahead from the next issue state,
-  and its output is held in a register before it reaches the multipliers;
-- the RAMs are marked free of read and write collisions, which removes the
-  bypass multiplexer that synthesis otherwise puts behind them. The broadcast
-  never writes the half that a tone reads, and a host read that meets a
-  commit write may return either word.
+The first netlist with these changes (b9fd2e2) reached only 157.1 and 145.8
+MHz on seeds 1 and 2. With the resets gone, the lane's input bookkeeping
+became the worst path, seven LUTs from `in_valid` through the slot claim and
+tone-done tests to `slot_ready`. The free state of the write slot is now a
+register, and the tone-done test uses only the accepting flag, because the
+last sample of a tone is never its first.
 
-The next limit, at 129 MHz, was lane 0's input register driving logic in lane
-6. Synthesis had merged the eight identical lane copies in spite of `keep`, so
-the tree that was meant to keep every flop at four loads or fewer had
-collapsed. Each lane now registers its own inputs inside a kept `proj_lane`
-instance, and the two fork registers are kept `proj_fork` instances.
+At 095c436 the seeds gave 169.78, 159.57, 166.78 and 156.67 MHz. Three were
+limited by the saturation of c into a LUT RAM write port, five LUTs with
+about 5 ns of routing, and one by the reorder's end-of-tone test reading the
+index register that drives all eight lanes (2.07 ns of routing on its first
+net). The newest coefficient now goes into a register, which also feeds the
+p pass directly, and the reorder keeps its own flag for the last index.
 
-Synthesis maps no register into MULT18X18D either, so each product is a
-3.46 ns combinational path between fabric flops. Every multiplier has its own
-copy of both operand flops (`proj_mult`), so nothing else loads them, and a
-second product register follows the first. Without it the placer put the
-product flop 12 columns from the multiplier, because that flop also fed the
-sum logic.
+A netlist that differed from f678bf6 only in the order of its statements
+(36e2ea3) then failed seed 2 at 165.59 MHz, on the reorder's eight-way select
+of the lane ready flags in front of its state decision. The flag of the lane
+in turn is now picked a cycle ahead (5530f7f, 167.98 to 179.92 MHz on seeds 1
+to 8). The last two changes cut the saturation of c and p to a top-bit test
+for every bit but bit 0, and form the lane's next `may_start` and
+`head_flip` with the start and kill decisions in their last LUT only.
 
-The rest were control paths of five to seven LUTs in which routing took 4 to
-5 ns, because each lane and the reorder are spread over a large area. We cut
-them one at a time: the lane's end of phase, slot ready state, start decision
-and step after next became registers, and so did the reorder's view of the
-lane ready flags, of the record being emitted and of its end test. The
-coefficient saturation moved into its own register, which costs one idle
-cycle between the c and p passes. The second product register costs another,
-so a tone takes 258 cycles against 268.8.
+## Worst paths after the change
+
+At b6409ff the worst path on seeds 1, 4 and 6 is a block RAM output into its
+hold register, which is the floor for a RAM without its output register:
+
+```
+seed 1: clk-to-q  4.26  4.26 Source gen_lane[3].lane_unit.basis.0.0.DOB11
+        routing   1.30  5.56 Net gen_lane[3].lane_unit.basis_word[29] (96,46) -> (96,39)
+seed 6: clk-to-q  4.10  4.10 Source gen_lane[3].lane_unit.basis.0.0.DOA16
+        routing   1.54  5.64 Net gen_lane[3].lane_unit.basis_word[16] (80,46) -> (80,57)
+```
+
+On seeds 2, 5 and 7 it is the lane's issue logic, from the phase or
+may_start flag through the next step into `h_address`, six LUTs with about
+4.4 ns of routing:
+
+```
+seed 5: clk-to-q  0.40  0.40 Source gen_lane[5].lane_unit.phase_TRELLIS_FF_Q.Q
+        setup     0.00  5.87 Source gen_lane[5].lane_unit.h_address_TRELLIS_FF_Q_1.DI
+        1.48 ns logic, 4.39 ns routing
+```
+
+On seed 8 it is the kill flag into the write enable of the lane's output LUT
+RAM (5.74 ns), and on seed 3 the reorder's end test, from `out_count` through
+the count adder into `all_sent` (5.77 ns). The margin to the 5.99 ns period is 0.12 to 0.43 ns.
 
 ## History
 
@@ -106,14 +153,28 @@ so a tone takes 258 cycles against 268.8.
 | f7fd403 | static 1, 2 | 153.9, 154.5 | tone count compare, reorder request |
 | e6c2a14 | static 1, 2 | 164.4, 157.2 | operand flop, multiplier, product flop |
 | 39d2e7f | static 1, 2 | 163.2, 161.8 | update word rounding for the basis queues |
+| d297fe1 | static 1 to 4 | 163.24, 161.79, 163.32, 162.71 | basis queue rounding; multiplier |
+| b9fd2e2 | static 1, 2 | 157.08, 145.84 | input valid, slot claim, slot ready |
+| 095c436 | static 1 to 4 | 169.78, 159.57, 166.78, 156.67 | c saturation into LUT RAM; reorder end test |
+| f678bf6 | static 1 to 8 | 173.97, 178.51, 174.98, 181.95, 185.80, 172.09, 177.27, 179.89 | RAM output to hold register; c saturation |
+| 36e2ea3 | static 1 to 4 | 175.96, 165.59, 179.69, 174.92 | lane issue logic; reorder ready select |
+| 5530f7f | static 1 to 8 | 177.71, 174.79, 179.92, 176.77, 174.00, 167.98, 176.68, 174.52 | c saturation; lane issue logic |
+| b6409ff | static 1 to 8 | 179.82, 171.73, 173.37, 178.89, 170.36, 177.27, 171.73, 174.06 | RAM output; lane issue logic; reorder end test |
+
+Earlier steps, in short: every RAM output goes straight into a register
+because the 4.26 ns clock-to-output leaves about 1.7 ns for routing, the RAMs
+are marked free of read and write collisions, each lane registers its own
+inputs inside a kept `proj_lane` instance fed by two kept `proj_fork`
+registers, and the lane's control decisions are taken a cycle early from the
+next state. The coefficient saturation and the multiplier pipeline each cost
+an idle cycle between the c and p passes, so a tone takes 258 cycles
+against 268.8.
 
 ## Notes
 
-- The static placer did not finish on the first netlist. After 34 minutes it
-  was still iterating with a growing penalty and we stopped it, so the early
-  runs used the heap placer. On every later netlist it finished in about 5
-  minutes.
-- Only seeds 1 and 2 were run, and only the worst path of each run was read.
-  The slack histograms show that few endpoints fail by the end, but the
-  number of failing paths was not counted.
-- The unit has not been placed together with the rest of the design.
+- Only the worst path of each run was read. The slack histograms were not
+  counted.
+- The unit has not been placed together with the rest of the design, so the
+  effect on the full device's packing and routing is not measured here.
+- The figures use the static placer. The heap placer was not run on these
+  netlists.

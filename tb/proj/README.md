@@ -40,19 +40,24 @@ pair every 2.1 cycles, which is a tone every 33.6 cycles.
 
 ## Results
 
+At commit b6409ff:
+
 | Run | Entries per link | Cycles | Result |
 |---|---|---|---|
-| `--short` | 5,223 | 12,367 | pass |
-| full | 17,512 | 38,176 | pass |
-| `--short --plant` | 5,223 | 12,367 | fail, one mismatch on link B |
+| `--short` | 5,221 | 12,367 | pass |
+| full | 17,512 | 38,177 | pass |
+| `--short --plant` | 5,221 | 12,367 | fail, one mismatch on link B |
 
 The entry count differs from the expected list (5,368 per link in the short
-run) only by the samples that the two aborted symbols never wrote.
+run) only by the samples that the two aborted symbols never wrote. The count
+depends on where in the output the abort lands.
 
-Over the 768-tone symbol the lanes were busy for 24,792 to 25,024 of 26,235
+Over the 768-tone symbol the lanes were busy for 24,791 to 25,023 of 26,235
 cycles (95%). A tone takes 258 cycles, the two passes of 128 and two idle
 cycles between them, against 268.8 cycles available per lane. No lane ever
-found both input slots full.
+found both input slots full. With one idle cycle instead of two the short
+run fails (227 errors), because c_3 is written in the cycle before the p
+pass first reads it.
 
 ## Bursts
 
