@@ -107,6 +107,27 @@ module EHXPLLL #(
                                  CLKOS3_CPHASE + CLKOS3_FPHASE / 8.0;
     endfunction
 
+    // BENCH CONTROL
+    // A testbench can run one output at a multiple of its period, or stop it
+    // (scale 0), from a plusarg such as +tb_top.dut.io.clocks.pll_b.CLKOS=3
+    // or by setting scale[] at run time. Scale 1 is the primitive.
+    integer scale [0:3];
+    reg [8*160-1:0] bench_name;
+    reg [8*200-1:0] bench_format;
+    integer bench_index, bench_value;
+
+    initial begin
+        $sformat(bench_name, "%m");
+        for (bench_index = 0; bench_index < 4; bench_index = bench_index + 1) begin
+            scale[bench_index] = 1;
+            $sformat(bench_format, "%0s.%0s=%%d", bench_name,
+                     bench_index == 0 ? "CLKOP" : bench_index == 1 ? "CLKOS" :
+                     bench_index == 2 ? "CLKOS2" : "CLKOS3");
+            if ($value$plusargs(bench_format, bench_value))
+                scale[bench_index] = bench_value;
+        end
+    end
+
     initial begin
         if (FEEDBACK_INDEX < 0) begin
             $display("ERROR: EHXPLLL model %m does not support FEEDBK_PATH %s", FEEDBK_PATH);
@@ -168,27 +189,39 @@ module EHXPLLL #(
     // The feedback output is aligned to the reference. Every other output
     // follows it by the difference of the CPHASE + FPHASE / 8 settings, in
     // VCO periods.
+    // Edges are counted from an origin that moves only when the bench
+    // changes the scale, so an unscaled output keeps its absolute edge times.
     task automatic run_output(input integer index);
-        real period, offset, rise;
-        integer count;
+        real period, offset, rise, origin;
+        integer count, applied;
         begin
             period = vco_period * out_div(index);
             offset = (out_phase(index) - out_phase(FEEDBACK_INDEX)) * vco_period;
             while (offset < 0.0)
                 offset = offset + period;
             count = 0;
-            rise = start_time + offset;
+            applied = 1;
+            origin = start_time + offset;
+            rise = origin;
             while (running) begin
                 // Edge times are absolute, so a wait can be zero.
                 // verilator lint_off ZERODLY
+                if (scale[index] != applied) begin
+                    while (running && scale[index] == 0)
+                        #(period);
+                    applied = scale[index];
+                    origin = rise > $realtime ? rise : $realtime;
+                    count = 0;
+                    rise = origin;
+                end
                 #(rise - $realtime);
                 if (running)
                     drive(index, 1'b1);
-                #(rise + period / 2.0 - $realtime);
+                #(rise + applied * period / 2.0 - $realtime);
                 // verilator lint_on ZERODLY
                 drive(index, 1'b0);
                 count = count + 1;
-                rise = start_time + offset + count * period;
+                rise = origin + count * applied * period;
             end
             drive(index, 1'b0);
         end

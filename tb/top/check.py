@@ -166,6 +166,24 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
         label = (f"link {side} {kind} frame of symbol index {want['index']} "
                  f"(user {want['user']}, number {want['symbol']})")
         cut_allowed = want.get("may_cut") or allow_cut
+        if want.get("must_abort"):
+            # Cut at a full transmit FIFO: ABT on the block grid, and every
+            # word before the zero pad as the model has it.
+            if frame["status"] != "aborted":
+                result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected ABT "
+                            f"after a transmit FIFO cut")
+                continue
+            if (len(words) - 9) % link.BLOCK_WORDS:
+                result.fail(f"{label}: ABT off the block grid ({len(words)} words)")
+            length = pad_start(words)
+            index = first_mismatch(words, want_words, length)
+            if index is not None:
+                result.fail(f"{label}: word {index} ({describe(index, kind)}) is "
+                            f"{words[index]:#06x}, expected {want_words[index]:#06x}")
+                continue
+            frame["cut_at"] = first_mismatch(words, want_words, len(want_words)) or len(words)
+            matched[want["index"]] = frame
+            continue
         if want.get("outcome", "accepted") == "accepted":
             if frame["status"] == "cut" and cut_allowed:
                 length = pad_start(words, abort=False)
@@ -306,6 +324,24 @@ def main():
             result.fail(f"link {side}: {len(strays)} words outside frames and idle, the "
                         f"first {word:#06x} at {time} ps")
 
+    # TRANSMIT FIFO CUTS
+    # Both links drop the same words, so both frames of a cut symbol carry
+    # their last model word at the same position.
+    for side in LINKS:
+        for want in bench["expected"][side]["symbols"]:
+            if want.get("must_abort") and want["index"] not in matched[side]:
+                result.fail(f"link {side}: no frame of the symbol cut at a transmit FIFO "
+                            f"(index {want['index']})")
+    for want in bench["expected"]["a"]["symbols"]:
+        k = want["index"]
+        if want.get("must_abort") and k in matched["a"] and k in matched["b"]:
+            cuts = [matched[s][k].get("cut_at") for s in LINKS]
+            result.note(f"symbol index {k} cut at a transmit FIFO after word {cuts[0]} on link a "
+                        f"and {cuts[1]} on link b ({describe(cuts[0], 'symbol')})")
+            if cuts[0] != cuts[1]:
+                result.fail(f"symbol index {k}: links cut at different words, {cuts[0]} and "
+                            f"{cuts[1]}")
+
     # LATENCY
     limit = bench["latency_limit_us"] * (0.05 if args.plant == "latency" else 1.0)
     times = {}
@@ -382,6 +418,24 @@ def main():
         if bench["reads"][0]["sequence"] in responses:
             del responses[bench["reads"][0]["sequence"]]
             result.fail("planted: a read response taken away")
+
+    # FIRST ACCESSES AND RETURNING CLOCKS
+    accesses = fields.get("access", [])
+    if len(accesses) != bench.get("first_accesses", 0):
+        result.fail(f"{len(accesses)} first accesses measured, "
+                    f"{bench.get('first_accesses', 0)} armed")
+    for domain, waited, source_idle, dst_idle, cycle in (
+            (a[0], a[3], a[4], a[5], a[6]) for a in accesses):
+        result.note(f"first access of {domain}: waited {waited}, source idle {source_idle}, "
+                    f"destination idle {dst_idle}, {cycle} cycles after the release")
+    returns = {r[0]: r[1:] for r in fields.get("return", [])}
+    for domain, least in bench.get("returns", {}).items():
+        count, released, writes, pins = (int(v) for v in returns.get(domain, ["0"] * 4))
+        result.note(f"{domain}: {count} returns, {released} resets released after them, "
+                    f"{writes} write edges and {pins} pin changes in between")
+        if count < least or released != count:
+            result.fail(f"{domain}: {count} clock returns and {released} reset releases, "
+                        f"expected {least} of each")
 
     # FIFOS
     fifos = [f for f in fields.get("fifo", [])]

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import struct
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from wrasse import host, link                                        # noqa: E402
+from wrasse.link import crc32_bytes                                  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "top" / "cases.json"
 LINKS = ("a", "b")
@@ -21,8 +23,12 @@ RELOCK_CYCLES = 12000          # 100 us at 120 MHz
 UPDATE_BUDGET = 18000
 EARLY_DROP_WORDS = 1 + link.HEADER_WORDS + 2 * link.BLOCK_WORDS
 
+UDP_CHECKSUM = 14 + 20 + 6    # offset of the UDP checksum in a request frame
+SILENT_US = 100                # wait for the response that a dropped request must not get
+
 OP_END, OP_SEND, OP_EXPECT, OP_START, OP_WAIT_WORD, OP_WAIT_NS, OP_CLOCK, OP_WAIT_DONE, \
-    OP_WAIT_PHY, OP_CORRUPT = range(10)
+    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT = range(12)
+HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK = 1, 2, 3
 
 
 # VECTORS
@@ -44,11 +50,12 @@ def run_vectors(case, out):
             arguments += ["--lock-loss", f"{action['symbol']}:{action['drops']}:0:"
                                          f"{action['word']}:0"]
     # The vector writer runs with two optional patches: a power step in one
-    # user's channel, and updates abandoned by a clk_upd reset, which keep
-    # the fold but commit nothing. Chain calls are counted over the symbols
-    # that reach the chain.
+    # user's channel, and updates abandoned by a clk_upd reset or skipped,
+    # which keep the fold but commit nothing. Chain calls are counted over
+    # the symbols that reach the chain.
     step = case.get("power_step")
-    abandoned = [a["symbol"] for a in case.get("actions", []) if a.get("abandons_update")]
+    abandoned = [a["symbol"] for a in case.get("actions", [])
+                 if a.get("abandons_update") or a.get("skips_update")]
     code = ("import sys, runpy\n"
             "sys.path.insert(0, sys.argv[1])\n"
             "from wrasse import channel, chain\n"
@@ -157,23 +164,29 @@ def counter_rules(case, scenario, relevant):
              for s in LINKS}
     missing = {s: len(faults("missing", s)) for s in LINKS}
     unpaired = sum(early.values()) + sum(missing.values()) + hidden
+    skipped = sum(1 for a in case.get("actions", []) if a.get("skips_update"))
+    abandoned = sum(1 for a in case.get("actions", []) if a.get("abandons_update"))
+    started = outcome["accepted"] - skipped
+    committed = started - abandoned
     rules = {
         0x000000: ("identity", {"eq": 0x57535253}),
         0x000001: ("version", {"eq": 0x00010000}),
         0x000003: ("status", {"mask": 0x1FF, "eq": 0x00F}),
+        0x000014: ("requests with a bad UDP checksum", None),
         0x100010: ("symbols accepted", {"eq": outcome["accepted"]}),
         0x100011: ("symbols dropped", {"eq": outcome["aborted"] + outcome["dropped"]}),
         0x100012: ("halves without partner", {"eq": unpaired}),
         0x100013: ("symbols stalled", {"eq": 0}),
-        0x100014: ("updates started", {"eq": outcome["accepted"]}),
-        0x100015: ("updates skipped", {"eq": 0}),
-        0x100016: ("bases committed", {"eq": outcome["accepted"]}),
-        0x100017: ("basis frames queued", {"eq": outcome["accepted"]}),
+        0x100014: ("updates started", {"eq": started}),
+        0x100015: ("updates skipped", {"eq": skipped}),
+        0x100016: ("bases committed", {"eq": committed}),
+        0x100017: ("basis frames queued", {"eq": committed}),
         0x100018: ("basis frames dropped", {"eq": 0}),
         0x100019: ("soundings under 500 us", None),
         0x10001A: ("frame-sync pulses", None),
         0x10001B: ("symbols of a disabled user", {"eq": 0}),
-        0x200010: ("updates done", {"eq": outcome["accepted"]}),
+        0x10001C: ("symbols cut at a transmit FIFO", None),
+        0x200010: ("updates done", {"eq": committed}),
         0x200012: ("last update cycles", {"le": UPDATE_BUDGET}),
         0x200013: ("largest update cycles", {"le": UPDATE_BUDGET}),
         0x500012: ("transmit underruns", {"eq": 0}),
@@ -200,9 +213,10 @@ def counter_rules(case, scenario, relevant):
     return {address: rule for address, rule in rules.items() if address in relevant}
 
 
-def user_rules(scenario, user, interrupted):
+def user_rules(scenario, user, interrupted, skipped):
     """Per-user block: occasions since the last init, bases committed and updates skipped."""
     records = [r for r in scenario["records"] if r["user"] == user]
+    skips = sum(1 for r in records if r["index"] in skipped)
     committed = sum(r["outcome"] == "accepted" and r["index"] not in interrupted
                     for r in records)
     last_init = -1
@@ -217,11 +231,23 @@ def user_rules(scenario, user, interrupted):
         base + 1: (f"user {user} accepted occasions", {"eq": accepted}),
         base + 2: (f"user {user} symbols dropped", None),
         base + 3: (f"user {user} bases committed", {"eq": committed}),
-        base + 4: (f"user {user} updates skipped", {"eq": 0}),
+        base + 4: (f"user {user} updates skipped", {"eq": skips}),
         base + 5: (f"user {user} last symbol", None),
         base + 6: (f"user {user} valid and exponent", {"mask": 1 << 31, "eq": 1 << 31}),
         base + 7: (f"user {user} largest mantissa", None),
     }
+
+
+# HOST FRAMES
+def with_checksum(frame, value):
+    """Request frame with its UDP checksum field replaced and the FCS redone."""
+    body = bytearray(frame[:-4])
+    body[UDP_CHECKSUM:UDP_CHECKSUM + 2] = struct.pack("!H", value)
+    return bytes(body) + struct.pack("<I", crc32_bytes(bytes(body)))
+
+
+def udp_checksum(frame):
+    return struct.unpack("!H", frame[UDP_CHECKSUM:UDP_CHECKSUM + 2])[0]
 
 
 # SCRIPT
@@ -249,6 +275,125 @@ class Script:
     def next_sequence(self):
         self.sequence += 1
         return self.sequence
+
+    def send(self, frame, note=""):
+        offset, length = self.add_frame(frame)
+        self.op(OP_SEND, offset, length, 0, note)
+
+
+def read_rule(number, address, name, rule):
+    return {"sequence": number, "address": address, "count": 1,
+            "rules": {f"{address:#08x}": [name, rule]}}
+
+
+def prelude_step(script, step, checks):
+    """Host steps run before the setup writes, while the links still idle."""
+    kind = step["kind"]
+    if kind == "pulse_access":
+        # The access is queued right behind the pulse write, so it meets the
+        # crossing in hold and waits there for the release.
+        domain = step["domain"]
+        address = int(step["address"], 0)
+        pulse, access = script.next_sequence(), script.next_sequence()
+        script.op(OP_HOOK, HOOK_ACCESS, DOMAINS[domain], 0, f"watch the first access of {domain}")
+        script.send(host.write_request(pulse, 0x000007, [1 << DOMAINS[domain]]),
+                    f"reset pulse of {domain}")
+        if step["access"] == "write":
+            script.send(host.write_request(access, address, [step["data"]]),
+                        f"write {address:#08x} during the pulse")
+        else:
+            script.send(host.read_request(access, address, 1), f"read {address:#08x} during the pulse")
+        script.op(OP_EXPECT, pulse, 0, 200)
+        script.op(OP_EXPECT, access, 0, 200)
+        checks["accesses"].append({"sequence": access, "address": address, "domain": domain,
+                                   "kind": step["access"]})
+        if step["access"] == "read" and "expect" in step:
+            checks["reads"].append(read_rule(access, address, f"{address:#08x} first read after "
+                                             f"the {domain} pulse", {"eq": step["expect"]}))
+        if "read_back" in step:
+            number = script.next_sequence()
+            script.request(host.read_request(number, address, 1), number,
+                           note=f"read back {address:#08x}")
+            checks["reads"].append(read_rule(number, address, f"{address:#08x} after the write",
+                                             step["read_back"]))
+    elif kind == "pulse_status":
+        # 0x000007 reads the pulse bit while it runs and clears it after 8.19 us.
+        domain = step["domain"]
+        bit = 1 << DOMAINS[domain]
+        pulse, during = script.next_sequence(), script.next_sequence()
+        script.send(host.write_request(pulse, 0x000007, [bit]), f"reset pulse of {domain}")
+        script.send(host.read_request(during, 0x000007, 1), "read the pulse register")
+        script.op(OP_EXPECT, pulse, 0, 200)
+        script.op(OP_EXPECT, during, 0, 200)
+        script.op(OP_WAIT_NS, 12000)
+        after = script.next_sequence()
+        script.request(host.read_request(after, 0x000007, 1), after, note="pulse over")
+        checks["reads"].append(read_rule(during, 0x000007, "pulse register while it runs",
+                                         {"eq": bit}))
+        checks["reads"].append(read_rule(after, 0x000007, "pulse register after it ends",
+                                         {"eq": 0}))
+    elif kind == "clock_access":
+        # The clock stays away long enough for the supervision to put the
+        # domain in reset, the request waits at the crossing, and the clock
+        # returns well inside the 32.8 us time-out.
+        side = LINKS.index(step["link"])
+        domain = f"clk_rx_{step['link']}"
+        address = int(step["address"], 0)
+        script.op(OP_CLOCK, side, 0, 0, f"stop link {step['link']} clock")
+        script.op(OP_WAIT_NS, step.get("stop_ns", 3000))
+        access = script.next_sequence()
+        script.op(OP_HOOK, HOOK_ACCESS, DOMAINS[domain], 0, f"watch the first access of {domain}")
+        if step.get("access") == "write":
+            script.send(host.write_request(access, address, [step["data"]]),
+                        f"write {address:#08x} with the clock stopped")
+        else:
+            script.send(host.read_request(access, address, 1),
+                        f"read {address:#08x} with the clock stopped")
+        script.op(OP_WAIT_NS, step.get("restart_ns", 10000))
+        script.op(OP_CLOCK, side, 1, 0, f"restart link {step['link']} clock")
+        script.op(OP_EXPECT, access, 0, 200)
+        checks["accesses"].append({"sequence": access, "address": address, "domain": domain,
+                                   "kind": step.get("access", "read")})
+        if "expect" in step:
+            checks["reads"].append(read_rule(access, address, f"{address:#08x} first read after "
+                                             f"the {domain} clock returned",
+                                             {"eq": step["expect"]}))
+        if "read_back" in step:
+            script.op(OP_WAIT_NS, 2000)
+            number = script.next_sequence()
+            script.request(host.read_request(number, address, 1), number,
+                           note=f"read back {address:#08x}")
+            checks["reads"].append(read_rule(number, address, f"{address:#08x} after the write",
+                                             step["read_back"]))
+    elif kind == "checksum":
+        # A bad checksum is dropped unanswered and unstored, so a good request
+        # with the same sequence number is served afresh. A dropped write
+        # must leave its register alone, and a zero checksum means none.
+        good, bad = script.next_sequence(), script.next_sequence()
+        frame = host.read_request(good, 0x000000, 1)
+        if udp_checksum(frame) == 0:
+            raise SystemExit("host.py sent a request without a UDP checksum")
+        script.request(frame, good, note="read with a good checksum")
+        checks["reads"].append(read_rule(good, 0x000000, "identity, good checksum",
+                                         {"eq": 0x57535253}))
+        frame = host.read_request(bad, 0x000001, 1)
+        script.send(with_checksum(frame, udp_checksum(frame) ^ 0x0101), "read, bad checksum")
+        script.op(OP_SILENT, 0, 0, SILENT_US)
+        script.request(frame, bad, note="the same read, good checksum")
+        checks["reads"].append(read_rule(bad, 0x000001, "version after a dropped request",
+                                         {"eq": 0x00010000}))
+        write = script.next_sequence()
+        frame = host.write_request(write, 0x100002, [123])
+        script.send(with_checksum(frame, udp_checksum(frame) ^ 0x8000), "write, bad checksum")
+        script.op(OP_SILENT, 0, 0, SILENT_US)
+        none = script.next_sequence()
+        script.request(with_checksum(host.read_request(none, 0x100002, 1), 0), none,
+                       note="read without a checksum")
+        checks["reads"].append(read_rule(none, 0x100002, "merge timeout after a dropped write",
+                                         {"eq": 500}))
+        checks["dropped_checksums"] += 2
+    else:
+        raise SystemExit(f"unknown prelude step {kind!r}")
 
 
 def main():
@@ -300,6 +445,7 @@ def main():
 
     # EXPECTED FRAMES
     may_cut = {a["symbol"] for a in case.get("actions", []) if a.get("cuts_output")}
+    must_abort = {a["symbol"] for a in case.get("actions", []) if a.get("tx_cut")}
     lost_bases = {k for a in case.get("actions", []) for k in a.get("loses_bases", [])}
     expected = {}
     for side in LINKS:
@@ -311,7 +457,7 @@ def main():
             early_drop = outcome != "accepted" and frame["defined"] < EARLY_DROP_WORDS
             expected[side]["symbols"].append(dict(
                 frame, outcome=outcome, optional=outcome == "dropped" or early_drop,
-                may_cut=frame["index"] in may_cut))
+                may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort))
         for frame in scenario["expected"][side]["bases"]:
             expected[side]["bases"].append(dict(
                 frame, optional=frame["index"] in lost_bases))
@@ -322,12 +468,19 @@ def main():
     script.op(OP_WAIT_PHY, note="PHY out of reset")
     timed = []
     restore = []
+    checks = {"accesses": [], "reads": [], "dropped_checksums": 0}
     for entry in scenario["host"]:
-        frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
         if entry["kind"] == "arp":
+            frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
             offset, length = script.add_frame(frame)
             script.op(OP_SEND, offset, length, 0, "ARP request")
             script.op(OP_EXPECT, -1, -1, 200)
+    for step in case.get("prelude", []):
+        prelude_step(script, step, checks)
+    for entry in scenario["host"]:
+        frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
+        if entry["kind"] == "arp":
+            continue
         elif entry["kind"] == "reinit":
             timed.append(entry)
         else:
@@ -367,6 +520,8 @@ def main():
     access_reads = []
     event_reads = []
     for position, kind, item in events:
+        if kind == "mark":
+            continue
         script.op(OP_WAIT_WORD, 0, position, 0, f"{kind} at link A word {position}")
         if kind == "reinit":
             frame = host_data[item["offset"]:item["offset"] + item["length"]]
@@ -418,6 +573,25 @@ def main():
         elif kind == "corrupt":
             script.op(OP_CORRUPT, LINKS.index(item["link"]), item["pair"], item["ns"],
                       f"random bits on link {item['link']} pair {item['pair']}")
+        elif kind == "hook":
+            script.op(OP_HOOK, *item["hook"], note=item.get("note", "bench hook"))
+            if "undo" in item:
+                script.op(OP_WAIT_NS, item["ns"])
+                script.op(OP_HOOK, *item["undo"], note="bench hook undone")
+        elif kind == "pulse_reset":
+            # The timed soft reset holds the domain for 1,024 clk_eth cycles.
+            number = script.next_sequence()
+            script.request(host.write_request(number, 0x000007, [1 << DOMAINS[item["domain"]]]),
+                           number, note=f"reset pulse of {item['domain']}")
+            if item["domain"] == "clk_dp":
+                script.op(OP_WAIT_NS, 10000)
+                for frame, entry in restore:
+                    script.request(frame, entry["sequence"],
+                                   note=f"restore {entry['address']:#08x}")
+        for address, value in item.get("write", {}).items():
+            number = script.next_sequence()
+            script.request(host.write_request(number, int(address, 0), [value]), number,
+                           note=f"write {address} at the {kind}")
         if "read" in item:
             # registers read a while after the event, with their own rules
             script.op(OP_WAIT_NS, item.get("read_ns", 30000))
@@ -434,30 +608,42 @@ def main():
         script.op(OP_WAIT_NS, case.get("settle_ns", int(period * WORD_NS)), note="last update")
 
     # counter reads
-    reset_domains = {a["domain"] for a in case.get("actions", []) if a["kind"] == "soft_reset"}
+    reset_domains = {a["domain"] for a in case.get("actions", [])
+                     if a["kind"] in ("soft_reset", "pulse_reset")}
+    reset_domains |= {a["resets"] for a in case.get("actions", []) if "resets" in a}
     reset_domains |= {f"clk_rx_{a['link']}" for a in case.get("actions", [])
                       if a["kind"] == "clock_stop"}
     checked_domains = {0x0, 0x1, 0x2, 0x3, 0x4, 0x5} - {DOMAINS[d] + 1 for d in reset_domains}
     reads = [(0x000000, 4), (0x100010, 12), (0x200010, 4), (0x300000, 1), (0x300010, 6),
              (0x400000, 1), (0x400010, 6), (0x500010, 4)]
     reads += [(host.REG_USER + 8 * u, 8) for u in scenario["users"]]
+    if checks["dropped_checksums"]:
+        case.setdefault("counters", {})["0x000014"] = {"eq": checks["dropped_checksums"]}
     relevant = set()
     for address, count in reads:
         for n in range(count):
             if (address >> 20) in checked_domains:
                 relevant.add(address + n)
+    # A value the case gives itself is compared whatever was reset.
+    for text in case.get("counters", {}):
+        address = int(text, 0)
+        relevant.add(address)
+        if not any(start <= address < start + count for start, count in reads):
+            reads.append((address, 1))
     rules = counter_rules(case, scenario, relevant)
     interrupted = {a["symbol"] for a in case.get("actions", [])
-                   if a.get("reinit_next") or a.get("abandons_update")}
+                   if a.get("reinit_next") or a.get("abandons_update") or a.get("skips_update")}
+    skipped = {a["symbol"] for a in case.get("actions", []) if a.get("skips_update")}
     for user in scenario["users"]:
-        rules.update(user_rules(scenario, user, interrupted))
+        rules.update(user_rules(scenario, user, interrupted, skipped))
     read_list = []
     for address, count in reads if "short_ns" not in case else []:
         number = script.next_sequence()
         script.request(host.read_request(number, address, count), number,
                        note=f"read {count} from {address:#08x}")
         read_list.append({"sequence": number, "address": address, "count": count})
-    read_list += event_reads
+    read_list += event_reads + checks["reads"]
+    access_reads += checks["accesses"]
     script.op(OP_END)
 
     (out / "host.hex").write_text("".join(f"{b:02x}\n" for b in script.frames))
@@ -480,6 +666,8 @@ def main():
         "plusargs": plusargs, "symbols": symbols, "expected": expected,
         "reads": read_list, "rules": {f"{a:#08x}": r for a, r in sorted(rules.items())},
         "access_reads": access_reads,
+        "first_accesses": len(checks["accesses"]),
+        "returns": case.get("returns", {}),
         "latency_limit_us": case.get("latency_limit_us", 20.0),
         "allow_stray": any(a.get("cuts_output") for a in case.get("actions", [])),
         "relock_limit_us": 100.0,

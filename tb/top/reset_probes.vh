@@ -30,3 +30,122 @@
         if (dut.fold_done && report != 0)
             $fwrite(report, "fold done %0d\n", $time);
     end
+
+    // FIRST ACCESS PROBES
+    tb_access_probe #(.NAME("clk_dp")) access_dp (
+        .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_dp.handshake.src_hold_local),
+        .src_waiting(dut.eth.xing_dp.state == 2'd1),
+        .request_toggle(dut.eth.xing_dp.handshake.request_toggle),
+        .dst_clk(dut.clk_dp), .dst_rst(dut.rst_dp),
+        .dst_hold(dut.eth.xing_dp.handshake.dst_hold_local),
+        .toggle_at_dst(dut.eth.xing_dp.handshake.request_toggle_at_dst),
+        .answer_toggle(dut.eth.xing_dp.handshake.answer_toggle),
+        .serving(dut.eth.xing_dp.handshake.serving),
+        .bus_valid(dut.dp_bus_valid), .bus_write(dut.dp_bus_write), .bus_addr(dut.dp_bus_addr));
+    tb_access_probe #(.NAME("clk_upd")) access_upd (
+        .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_upd.handshake.src_hold_local),
+        .src_waiting(dut.eth.xing_upd.state == 2'd1),
+        .request_toggle(dut.eth.xing_upd.handshake.request_toggle),
+        .dst_clk(dut.clk_upd), .dst_rst(dut.rst_upd),
+        .dst_hold(dut.eth.xing_upd.handshake.dst_hold_local),
+        .toggle_at_dst(dut.eth.xing_upd.handshake.request_toggle_at_dst),
+        .answer_toggle(dut.eth.xing_upd.handshake.answer_toggle),
+        .serving(dut.eth.xing_upd.handshake.serving),
+        .bus_valid(dut.upd_bus_valid), .bus_write(dut.upd_bus_write), .bus_addr(dut.upd_bus_addr));
+    tb_access_probe #(.NAME("clk_rx_a")) access_rx_a (
+        .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_a.handshake.src_hold_local),
+        .src_waiting(dut.eth.xing_rx_a.state == 2'd1),
+        .request_toggle(dut.eth.xing_rx_a.handshake.request_toggle),
+        .dst_clk(dut.clk_rx_a), .dst_rst(dut.rst_rx_a),
+        .dst_hold(dut.eth.xing_rx_a.handshake.dst_hold_local),
+        .toggle_at_dst(dut.eth.xing_rx_a.handshake.request_toggle_at_dst),
+        .answer_toggle(dut.eth.xing_rx_a.handshake.answer_toggle),
+        .serving(dut.eth.xing_rx_a.handshake.serving),
+        .bus_valid(dut.rx_a_bus_valid), .bus_write(dut.rx_a_bus_write),
+        .bus_addr(dut.rx_a_bus_addr));
+    tb_access_probe #(.NAME("clk_rx_b")) access_rx_b (
+        .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_b.handshake.src_hold_local),
+        .src_waiting(dut.eth.xing_rx_b.state == 2'd1),
+        .request_toggle(dut.eth.xing_rx_b.handshake.request_toggle),
+        .dst_clk(dut.clk_rx_b), .dst_rst(dut.rst_rx_b),
+        .dst_hold(dut.eth.xing_rx_b.handshake.dst_hold_local),
+        .toggle_at_dst(dut.eth.xing_rx_b.handshake.request_toggle_at_dst),
+        .answer_toggle(dut.eth.xing_rx_b.handshake.answer_toggle),
+        .serving(dut.eth.xing_rx_b.handshake.serving),
+        .bus_valid(dut.rx_b_bus_valid), .bus_write(dut.rx_b_bus_write),
+        .bus_addr(dut.rx_b_bus_addr));
+    tb_access_probe #(.NAME("clk_tx")) access_tx (
+        .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_tx.handshake.src_hold_local),
+        .src_waiting(dut.eth.xing_tx.state == 2'd1),
+        .request_toggle(dut.eth.xing_tx.handshake.request_toggle),
+        .dst_clk(dut.clk_tx), .dst_rst(dut.rst_tx),
+        .dst_hold(dut.eth.xing_tx.handshake.dst_hold_local),
+        .toggle_at_dst(dut.eth.xing_tx.handshake.request_toggle_at_dst),
+        .answer_toggle(dut.eth.xing_tx.handshake.answer_toggle),
+        .serving(dut.eth.xing_tx.handshake.serving),
+        .bus_valid(dut.tx_bus_valid), .bus_write(dut.tx_bus_write), .bus_addr(dut.tx_bus_addr));
+
+    // BENCH HOOKS
+    // 1 arms a first-access probe (arg2 domain in the order of 0x000002),
+    // 2 holds the read side of a transmit sample FIFO (arg2 link, arg3 on) by
+    // showing the transmitter an empty FIFO, 3 scales a PLL output (arg2 0
+    // for clk_upd, 1 for the transmit edge clock, arg3 the period multiple,
+    // 0 to stop it).
+    task automatic hook(input integer kind, input integer first, input integer second);
+        begin
+            case (kind)
+                1: case (first)
+                       0: access_dp.arm;
+                       1: access_upd.arm;
+                       2: access_rx_a.arm;
+                       3: access_rx_b.arm;
+                       default: access_tx.arm;
+                   endcase
+                2: if (first == 0) begin
+                       if (second != 0) force dut.link_a_tx.sample_empty = 1'b1;
+                       else release dut.link_a_tx.sample_empty;
+                   end else begin
+                       if (second != 0) force dut.link_b_tx.sample_empty = 1'b1;
+                       else release dut.link_b_tx.sample_empty;
+                   end
+                3: if (first == 0)
+                       dut.io.clocks.pll_b.scale[1] = second;
+                   else
+                       dut.io.clocks.pll_b.scale[0] = second;
+                default: fail("unknown bench hook");
+            endcase
+        end
+    endtask
+
+    task automatic report_accesses;
+        begin
+            if (report != 0)
+                $fwrite(report, "accesses %0d %0d %0d %0d %0d\n", access_dp.results,
+                        access_upd.results, access_rx_a.results, access_rx_b.results,
+                        access_tx.results);
+        end
+    endtask
+
+    // RETURNING CLOCKS
+    // A supervised clock with no rising edge for 100 ns has stopped. From its
+    // first edge back until its domain's reset has asserted and released,
+    // the domain must not write its FIFOs or move an outgoing data pin. The
+    // forwarded transmit clocks are the returning clock itself and are not
+    // checked. The transmit side is watched on the PLL's edge clock, which
+    // reaches the serializers before clk_tx does.
+    tb_return_watch #(.NAME("clk_rx_a")) return_rx_a (
+        .clk(dut.clk_rx_a), .rst(dut.rst_rx_a),
+        .writes({dut.link_a_rx.samples.wr_en, dut.link_a_rx.samples.wr_push}), .pins(8'd0));
+    tb_return_watch #(.NAME("clk_rx_b")) return_rx_b (
+        .clk(dut.clk_rx_b), .rst(dut.rst_rx_b),
+        .writes({dut.link_b_rx.samples.wr_en, dut.link_b_rx.samples.wr_push}), .pins(8'd0));
+    tb_return_watch #(.NAME("clk_tx")) return_tx (
+        .clk(dut.io.eclk_tx), .rst(dut.rst_tx), .writes(2'd0), .pins({tx_a_data, tx_b_data}));
+
+    task automatic report_returns;
+        begin
+            return_rx_a.note;
+            return_rx_b.note;
+            return_tx.note;
+        end
+    endtask

@@ -1,7 +1,9 @@
 #!/bin/sh
-# Usage: tb/top/run.sh [CASE ...], where CASE is smoke, faults, resets, lock,
-# clockloss, power, full, xcheck, planted, coverage or ci (the default, which
-# runs smoke, faults, resets, xcheck and planted). DUT=tb_standin runs
+# Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
+# tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
+# smoke, faults, resets, firstaccess, checksum, delay, xcheck, planted and
+# coverage) or more (lock, clockloss, power, txfull, skips and basisloss,
+# which the release runs). DUT=tb_standin runs
 # the cases against the replaying stand-in instead of wrasse_top, and REUSE=1
 # keeps an existing simulator build although sources have changed since.
 set -u
@@ -12,7 +14,7 @@ mkdir -p "$out"
 failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
-       $root/tb/top/tb_reset_probe.v"
+       $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
 if [ "$dut" = wrasse_top ]; then
@@ -158,7 +160,7 @@ planted() {
 # coverage: line coverage of rtl/ from the CI runs
 coverage() {
     files=""
-    for name in smoke faults resets; do
+    for name in smoke faults resets firstaccess checksum delay; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -171,8 +173,11 @@ coverage() {
 [ $# -ge 1 ] || set -- ci
 for name in "$@"; do
     case "$name" in
-        ci) sh "$0" smoke faults resets xcheck planted coverage || failures=$((failures + 1)) ;;
-        smoke|faults|resets|lock|clockloss|power|full) simulate "$name" || failures=$((failures + 1)) ;;
+        ci) sh "$0" smoke faults resets firstaccess checksum delay xcheck planted coverage \
+                || failures=$((failures + 1)) ;;
+        more) sh "$0" lock clockloss power txfull skips basisloss || failures=$((failures + 1)) ;;
+        smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss)
+            simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
         coverage) coverage || failures=$((failures + 1)) ;;

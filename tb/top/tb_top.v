@@ -254,6 +254,22 @@ module tb_top #(
         begin
         end
     endtask
+
+    task automatic report_accesses;
+        begin
+        end
+    endtask
+
+    task automatic report_returns;
+        begin
+        end
+    endtask
+
+    task automatic hook(input integer kind, input integer first, input integer second);
+        begin
+            fail("bench hooks need the RTL of wrasse_top");
+        end
+    endtask
 `endif
 
     // FOUR-STATE CHECK
@@ -305,7 +321,8 @@ module tb_top #(
 
     // SCRIPT
     localparam OP_END = 0, OP_SEND = 1, OP_EXPECT = 2, OP_START = 3, OP_WAIT_WORD = 4,
-               OP_WAIT_NS = 5, OP_CLOCK = 6, OP_WAIT_DONE = 7, OP_WAIT_PHY = 8, OP_CORRUPT = 9;
+               OP_WAIT_NS = 5, OP_CLOCK = 6, OP_WAIT_DONE = 7, OP_WAIT_PHY = 8, OP_CORRUPT = 9,
+               OP_HOOK = 10, OP_SILENT = 11;
 
     reg [8*256-1:0] script_name, host_name;
     integer script = 0;
@@ -329,6 +346,8 @@ module tb_top #(
             finished = 1'b1;
             report_fifos;
             report_resets;
+            report_accesses;
+            report_returns;
             if (xcheck)
                 $display("four-state check: %0d unknown samples after reset", unknown);
             if (report != 0) begin
@@ -455,6 +474,20 @@ module tb_top #(
                     #(arg3 * 1.0);
                     corrupt_a = 1'b0;
                     corrupt_b = 1'b0;
+                end
+
+                OP_HOOK:
+                    hook(arg1, arg2, arg3);
+
+                // arg3 us without any response, for a request that must be dropped
+                OP_SILENT: begin
+                    #(arg3 * 1000.0);
+                    if (responses > consumed) begin
+                        $display("step %0d: sequence %0d answered, expected no response", step,
+                                 response_sequence[consumed % 4096]);
+                        fail("response to a request that must be dropped");
+                        consumed = responses;
+                    end
                 end
 
                 default: begin
