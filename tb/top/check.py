@@ -441,11 +441,17 @@ def main():
     fifos = [f for f in fields.get("fifo", [])]
     if not fifos:
         result.fail("no FIFO high-water marks reported")
+    # A FIFO the case fills on purpose must fill, and every other must not.
+    fill = set(bench.get("fill_fifos", []))
     for path, write_mark, read_mark, depth in fifos:
         depth = int(depth) // (64 if args.plant == "fifo-depth" else 1)
         worst = max(int(write_mark), int(read_mark))
-        if worst >= depth:
+        if path in fill and int(write_mark) < depth:
+            result.fail(f"FIFO {path} reached {write_mark} of {depth}, the case must fill it")
+        elif path not in fill and worst >= depth:
             result.fail(f"FIFO {path} reached {worst} of {depth}")
+    for path in fill - {f[0] for f in fifos}:
+        result.fail(f"FIFO {path} to be filled is not probed")
 
     # SUMMARY
     summary = {

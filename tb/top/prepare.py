@@ -33,58 +33,31 @@ HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK = 1, 2, 3
 
 # VECTORS
 def run_vectors(case, out):
-    """Run the vector writer with the options and patches of the case."""
+    """Run the vector writer with the faults and update outcomes of the case."""
     arguments = ["--out", str(out), "--tones", str(case["tones"]), "--users", case["users"],
                  "--occasions", str(case["occasions"])] + case.get("vectors", [])
     users = [int(u) for u in case["users"].split(",")]
     for action in case.get("actions", []):
+        symbol = action["symbol"]
+        owner = f"{symbol}:{users[symbol % len(users)]}"
         if action.get("reinit_next"):
-            # A reset in the fold leaves the user invalid, so the unit
-            # reinitializes it at its next symbol without a host write.
-            symbol = action["symbol"]
-            arguments += ["--reinit", f"{symbol + len(users)}:{users[symbol % len(users)]}"]
+            # A clk_dp reset in the fold loses it, and the unit restarts the
+            # user at its next symbol without a host write.
+            arguments += ["--lost", owner]
+        if action.get("skips_update"):
+            arguments += ["--skip", owner]
+        if action.get("abandons_update"):
+            arguments += ["--abandon", owner]
         if action["kind"] in ("soft_reset", "clock_stop") and action.get("drops"):
             # A lock loss of length 0 changes no word and marks the symbol as
             # dropped from that word on, which is what the reset or the clock
             # loss does to it.
             arguments += ["--lock-loss", f"{action['symbol']}:{action['drops']}:0:"
                                          f"{action['word']}:0"]
-    # The vector writer runs with two optional patches: a power step in one
-    # user's channel, and updates abandoned by a clk_upd reset or skipped,
-    # which keep the fold but commit nothing. Chain calls are counted over
-    # the symbols that reach the chain.
     step = case.get("power_step")
-    abandoned = [a["symbol"] for a in case.get("actions", [])
-                 if a.get("abandons_update") or a.get("skips_update")]
-    code = ("import sys, runpy\n"
-            "sys.path.insert(0, sys.argv[1])\n"
-            "from wrasse import channel, chain\n"
-            "step = None if sys.argv[2] == '-' else [int(v) for v in sys.argv[2].split(':')]\n"
-            "abandoned = [int(v) for v in sys.argv[3].split(',') if v]\n"
-            "class Stepped(channel.UserChannel):\n"
-            "    def __init__(self, user, **options):\n"
-            "        if step and user == step[0]:\n"
-            "            options.update(step_occasion=step[1], step_db=float(step[2]))\n"
-            "        super().__init__(user, **options)\n"
-            "channel.UserChannel = Stepped\n"
-            "original = chain.Chain.symbol\n"
-            "calls = [0]\n"
-            "def symbol(self, user, *values, accepted=True):\n"
-            "    state = self.users[user]\n"
-            "    kept = (state.q_re, state.q_im, state.updates)\n"
-            "    result = original(self, user, *values, accepted=accepted)\n"
-            "    if calls[0] in abandoned and accepted:\n"
-            "        state.q_re, state.q_im, state.updates = kept\n"
-            "        result.basis = None\n"
-            "    calls[0] += 1\n"
-            "    return result\n"
-            "chain.Chain.symbol = symbol\n"
-            "sys.argv = [sys.argv[4]] + sys.argv[5:]\n"
-            "runpy.run_path(sys.argv[0], run_name='__main__')\n")
-    step_text = "-" if step is None else f"{step['user']}:{step['occasion']}:{step['db']}"
-    command = [sys.executable, "-c", code, str(ROOT / "model"), step_text,
-               ",".join(str(k) for k in abandoned),
-               str(ROOT / "model" / "vectors.py")] + arguments
+    if step:
+        arguments += ["--power-step", f"{step['user']}:{step['occasion']}:{step['db']}"]
+    command = [sys.executable, str(ROOT / "model" / "vectors.py")] + arguments
     result = subprocess.run(command, capture_output=True, text=True)
     sys.stdout.write(result.stdout)
     if result.returncode != 0:
@@ -138,7 +111,7 @@ def cut_idle(streams, scenario, period):
 
 
 # COUNTERS
-def counter_rules(case, scenario, relevant):
+def counter_rules(case, scenario, relevant, model):
     """Expected value rules of the counters, from the scenario and the case's actions."""
     records = scenario["records"]
     markers = {(a["symbol"], a["drops"]) for a in case.get("actions", []) if a.get("drops")}
@@ -164,29 +137,19 @@ def counter_rules(case, scenario, relevant):
              for s in LINKS}
     missing = {s: len(faults("missing", s)) for s in LINKS}
     unpaired = sum(early.values()) + sum(missing.values()) + hidden
-    skipped = sum(1 for a in case.get("actions", []) if a.get("skips_update"))
-    abandoned = sum(1 for a in case.get("actions", []) if a.get("abandons_update"))
-    started = outcome["accepted"] - skipped
-    committed = started - abandoned
     rules = {
         0x000000: ("identity", {"eq": 0x57535253}),
         0x000001: ("version", {"eq": 0x00010000}),
         0x000003: ("status", {"mask": 0x1FF, "eq": 0x00F}),
         0x000014: ("requests with a bad UDP checksum", None),
-        0x100010: ("symbols accepted", {"eq": outcome["accepted"]}),
         0x100011: ("symbols dropped", {"eq": outcome["aborted"] + outcome["dropped"]}),
         0x100012: ("halves without partner", {"eq": unpaired}),
         0x100013: ("symbols stalled", {"eq": 0}),
-        0x100014: ("updates started", {"eq": started}),
-        0x100015: ("updates skipped", {"eq": skipped}),
-        0x100016: ("bases committed", {"eq": committed}),
-        0x100017: ("basis frames queued", {"eq": committed}),
         0x100018: ("basis frames dropped", {"eq": 0}),
         0x100019: ("soundings under 500 us", None),
         0x10001A: ("frame-sync pulses", None),
         0x10001B: ("symbols of a disabled user", {"eq": 0}),
         0x10001C: ("symbols cut at a transmit FIFO", None),
-        0x200010: ("updates done", {"eq": committed}),
         0x200012: ("last update cycles", {"le": UPDATE_BUDGET}),
         0x200013: ("largest update cycles", {"le": UPDATE_BUDGET}),
         0x500012: ("transmit underruns", {"eq": 0}),
@@ -207,35 +170,52 @@ def counter_rules(case, scenario, relevant):
         rules[base + 0x00014] = (f"link {side} lock losses", {"eq": losses})
         rules[base + 0x00015] = (f"link {side} relock cycles",
                                  {"le": RELOCK_CYCLES} if losses else None)
+    # The interface does not say whether a frame closed by a clk_dp reset
+    # counts as an underrun at the transmitter, so that count is not compared.
+    if any(a.get("domain") == "clk_dp" and a.get("cuts_output") for a in case.get("actions", [])):
+        rules[0x500012] = ("transmit underruns", None)
+    rules.update(model)
     for address, value in case.get("counters", {}).items():
         name = rules.get(int(address, 0), (address, None))[0]
         rules[int(address, 0)] = (name, value)
     return {address: rule for address, rule in rules.items() if address in relevant}
 
 
-def user_rules(scenario, user, interrupted, skipped):
-    """Per-user block: occasions since the last init, bases committed and updates skipped."""
-    records = [r for r in scenario["records"] if r["user"] == user]
-    skips = sum(1 for r in records if r["index"] in skipped)
-    committed = sum(r["outcome"] == "accepted" and r["index"] not in interrupted
-                    for r in records)
-    last_init = -1
-    for record in scenario["records"]:
-        if any(f["kind"] == "reinit" and f["user"] == user for f in record["faults"]):
-            last_init = record["index"]
-    since = [r for r in records if r["index"] >= last_init]
-    accepted = sum(r["outcome"] == "accepted" for r in since)
+def user_rules(scenario, user):
+    """Per-user block. The model gives the occasions, commits, skips, valid bit,
+    exponent and largest mantissa."""
     base = host.REG_USER + 8 * user
-    return {
+    rules = {
         base + 0: (f"user {user} config", {"mask": 0xFF01, "eq": 1 | scenario["warmup"] << 8}),
-        base + 1: (f"user {user} accepted occasions", {"eq": accepted}),
         base + 2: (f"user {user} symbols dropped", None),
-        base + 3: (f"user {user} bases committed", {"eq": committed}),
-        base + 4: (f"user {user} updates skipped", {"eq": skips}),
         base + 5: (f"user {user} last symbol", None),
-        base + 6: (f"user {user} valid and exponent", {"mask": 1 << 31, "eq": 1 << 31}),
-        base + 7: (f"user {user} largest mantissa", None),
     }
+    for offset in (1, 3, 4, 6, 7):
+        name, rule = scenario["counters"][f"{base + offset:#08x}"]
+        rules[base + offset] = (name, rule)
+    return rules
+
+
+def model_counters(case, scenario, relevant):
+    """Stream and update counters from the model, where every reset of their
+    domain in the case is one the model knows of."""
+    rules = {int(a, 0): tuple(r) for a, r in scenario["counters"].items()
+             if int(a, 0) < host.REG_USER}
+    resets = {d: [a for a in case.get("actions", [])
+                  if a["kind"] in ("soft_reset", "pulse_reset") and a["domain"] == d]
+              for d in ("clk_dp", "clk_upd")}
+    if all(a.get("reinit_next") for a in resets["clk_dp"]):
+        relevant |= {0x100010, 0x100014, 0x100015, 0x100016, 0x100017}
+    else:
+        rules = {a: r for a, r in rules.items() if a >> 20 != 0x1}
+    # A skip at a held crossing resets clk_upd too, which the model cannot
+    # tell from a skip at a busy engine, so updates done count from there.
+    if resets["clk_upd"]:
+        last = max(a["symbol"] for a in resets["clk_upd"])
+        done = sum(r["counts"].get("0x200010", 0) for r in scenario["records"][last + 1:])
+        rules[0x200010] = ("updates done", {"eq": done})
+        relevant.add(0x200010)
+    return rules
 
 
 # HOST FRAMES
@@ -412,11 +392,6 @@ def main():
     arguments = run_vectors(case, vectors)
     scenario = json.loads((vectors / "scenario.json").read_text())
     tones = scenario["tones"]
-    for action in case.get("actions", []):
-        if action.get("abandons_update") and any(
-                r["outcome"] == "none" for r in scenario["records"][:action["symbol"]]):
-            raise SystemExit("an abandoned update must come before any symbol that "
-                             "misses the chain")
 
     # LINK STREAMS
     period = case.get("period", scenario["spacing"])
@@ -495,17 +470,10 @@ def main():
 
     # timed actions, in the order of link A words
     events = []
-    unsent = set()
-    silent = {(a["symbol"] + len(scenario["users"]),
-               scenario["users"][a["symbol"] % len(scenario["users"])])
-              for a in case.get("actions", []) if a.get("reinit_next")}
     for entry in timed:
         record = next(r for r in scenario["records"]
                       if any(f.get("host_frame") is not None and
                              scenario["host"][f["host_frame"]] is entry for f in r["faults"]))
-        if (record["index"], record["user"]) in silent:
-            unsent.add(entry["sequence"])
-            continue
         sof = symbols[record["index"]]["sof"][0] or symbols[record["index"]]["sof"][1]
         events.append((sof - case.get("reinit_lead_words", 2400), "reinit", entry))
     for action in case.get("actions", []) if "short_ns" not in case else []:
@@ -630,12 +598,9 @@ def main():
         relevant.add(address)
         if not any(start <= address < start + count for start, count in reads):
             reads.append((address, 1))
-    rules = counter_rules(case, scenario, relevant)
-    interrupted = {a["symbol"] for a in case.get("actions", [])
-                   if a.get("reinit_next") or a.get("abandons_update") or a.get("skips_update")}
-    skipped = {a["symbol"] for a in case.get("actions", []) if a.get("skips_update")}
+    rules = counter_rules(case, scenario, relevant, model_counters(case, scenario, relevant))
     for user in scenario["users"]:
-        rules.update(user_rules(scenario, user, interrupted, skipped))
+        rules.update(user_rules(scenario, user))
     read_list = []
     for address, count in reads if "short_ns" not in case else []:
         number = script.next_sequence()
@@ -668,11 +633,12 @@ def main():
         "access_reads": access_reads,
         "first_accesses": len(checks["accesses"]),
         "returns": case.get("returns", {}),
+        "fill_fifos": case.get("fill_fifos", []),
         "latency_limit_us": case.get("latency_limit_us", 20.0),
         "allow_stray": any(a.get("cuts_output") for a in case.get("actions", [])),
         "relock_limit_us": 100.0,
         "host_sequences": [e["sequence"] for e in scenario["host"]
-                           if e["kind"] != "arp" and e["sequence"] not in unsent],
+                           if e["kind"] != "arp"],
     }
     (out / "bench.json").write_text(json.dumps(bench, indent=1) + "\n")
     print(f"{args.case}: {scenario['symbols']} symbols, period {period} words, "
