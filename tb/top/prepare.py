@@ -27,8 +27,8 @@ UDP_CHECKSUM = 14 + 20 + 6    # offset of the UDP checksum in a request frame
 SILENT_US = 100                # wait for the response that a dropped request must not get
 
 OP_END, OP_SEND, OP_EXPECT, OP_START, OP_WAIT_WORD, OP_WAIT_NS, OP_CLOCK, OP_WAIT_DONE, \
-    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT = range(12)
-HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK = 1, 2, 3
+    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT, OP_WAIT_BASIS = range(13)
+HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK, HOOK_BASIS_QUEUED = 1, 2, 3, 4
 
 
 # VECTORS
@@ -216,6 +216,26 @@ def model_counters(case, scenario, relevant):
         rules[0x200010] = ("updates done", {"eq": done})
         relevant.add(0x200010)
     return rules
+
+
+def committed_basis(vectors, scenario, symbol):
+    """Words 0 to 127 of 0x108000 + 128u after the last commit up to a symbol."""
+    halves = []
+    for side in LINKS:
+        frames = [f for f in scenario["expected"][side]["bases"] if f["index"] <= symbol
+                  and f["user"] == scenario["records"][symbol]["user"]]
+        if not frames:
+            raise SystemExit(f"no basis committed for the user of symbol {symbol}")
+        stream = read_words(vectors / f"link_{side}_bases.hex")
+        start = frames[-1]["offset"] + 1 + link.HEADER_WORDS + 4
+        halves.append(stream[start:start + 128])
+    words = []
+    for vector in range(4):
+        for antenna in range(32):
+            half = halves[antenna // 16]
+            at = 2 * (16 * vector + antenna % 16)
+            words.append(half[at] << 16 | half[at + 1])
+    return words
 
 
 # HOST FRAMES
@@ -542,6 +562,9 @@ def main():
             script.op(OP_CORRUPT, LINKS.index(item["link"]), item["pair"], item["ns"],
                       f"random bits on link {item['link']} pair {item['pair']}")
         elif kind == "hook":
+            if "basis_starts" in item:
+                script.op(OP_WAIT_BASIS, 0, item["basis_starts"], 0,
+                          f"basis frame {item['basis_starts']} starts on link A")
             script.op(OP_HOOK, *item["hook"], note=item.get("note", "bench hook"))
             if "undo" in item:
                 script.op(OP_WAIT_NS, item["ns"])
@@ -556,6 +579,18 @@ def main():
                 for frame, entry in restore:
                     script.request(frame, entry["sequence"],
                                    note=f"restore {entry['address']:#08x}")
+        elif kind == "basis_read":
+            # The committed basis of the user, as the model left it after the
+            # symbol named, in the register format of 0x108000.
+            user = scenario["users"][item["basis_of"] % len(scenario["users"])]
+            words = committed_basis(vectors, scenario, item["basis_of"])
+            number = script.next_sequence()
+            address = host.REG_BASIS + 128 * user
+            script.request(host.read_request(number, address, 128), number,
+                           note=f"read the committed basis of user {user}")
+            event_reads.append({"sequence": number, "address": address, "count": 128, "rules": {
+                f"{address + i:#08x}": [f"user {user} basis word {i}", {"eq": w}]
+                for i, w in enumerate(words)}})
         for address, value in item.get("write", {}).items():
             number = script.next_sequence()
             script.request(host.write_request(number, int(address, 0), [value]), number,

@@ -90,7 +90,7 @@
     // 2 holds the read side of a transmit sample FIFO (arg2 link, arg3 on) by
     // showing the transmitter an empty FIFO, 3 scales a PLL output (arg2 0
     // for clk_upd, 1 for the transmit edge clock, arg3 the period multiple,
-    // 0 to stop it).
+    // 0 to stop it), 4 waits for an entry in link A's basis queue.
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)
@@ -112,6 +112,7 @@
                        dut.io.clocks.pll_b.scale[1] = second;
                    else
                        dut.io.clocks.pll_b.scale[0] = second;
+                4: wait (dut.bqa_level != 10'd0);
                 default: fail("unknown bench hook");
             endcase
         end
@@ -149,3 +150,20 @@
             return_tx.note;
         end
     endtask
+
+    // BASIS FRAMES AT A RESET
+    // Entries waiting in each basis queue and whether a basis frame is under
+    // way on each link when clk_dp or clk_tx enters reset.
+    wire basis_sending_a = dut.link_a_tx.transmitter.from_basis
+                         & (dut.link_a_tx.transmitter.state != 3'd0);
+    wire basis_sending_b = dut.link_b_tx.transmitter.from_basis
+                         & (dut.link_b_tx.transmitter.state != 3'd0);
+
+    always @(posedge dut.rst_dp)
+        if (report != 0)
+            $fwrite(report, "basis clk_dp %0d %0d %0d %0d %0d\n", $time, dut.bqa_level,
+                    dut.bqb_level, basis_sending_a, basis_sending_b);
+    always @(posedge dut.rst_tx)
+        if (report != 0)
+            $fwrite(report, "basis clk_tx %0d %0d %0d %0d %0d\n", $time, dut.bqa_level,
+                    dut.bqb_level, basis_sending_a, basis_sending_b);

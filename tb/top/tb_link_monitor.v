@@ -8,7 +8,8 @@ module tb_link_monitor #(
     input  wire       link_clk,
     input  wire [3:0] link_data,
     output reg [15:0] word = 16'd0,
-    output integer    words = 0
+    output integer    words = 0,
+    output integer    basis_starts = 0  // SOF followed by a basis H0
 );
 
     reg  [8*256-1:0] file_name;
@@ -32,6 +33,7 @@ module tb_link_monitor #(
     integer     pair;
     integer     realigns = 0;
     reg         idle_seen;
+    reg         after_sof = 1'b0;
 
     initial begin
         for (pair = 0; pair < 4; pair = pair + 1)
@@ -70,6 +72,9 @@ module tb_link_monitor #(
                 for (pair = 0; pair < 4; pair = pair + 1)
                     word[4 * pair +: 4] = history[pair][3:0];
                 words = words + 1;
+                if (after_sof && word[15:12] == 4'd2)
+                    basis_starts = basis_starts + 1;
+                after_sof = word == 16'h5A0F;
                 if (capture != 0)
                     $fwrite(capture, "%04h %0d\n", word, $time);
             end

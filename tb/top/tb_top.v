@@ -322,7 +322,7 @@ module tb_top #(
     // SCRIPT
     localparam OP_END = 0, OP_SEND = 1, OP_EXPECT = 2, OP_START = 3, OP_WAIT_WORD = 4,
                OP_WAIT_NS = 5, OP_CLOCK = 6, OP_WAIT_DONE = 7, OP_WAIT_PHY = 8, OP_CORRUPT = 9,
-               OP_HOOK = 10, OP_SILENT = 11;
+               OP_HOOK = 10, OP_SILENT = 11, OP_WAIT_BASIS = 12;
 
     reg [8*256-1:0] script_name, host_name;
     integer script = 0;
@@ -478,6 +478,13 @@ module tb_top #(
 
                 OP_HOOK:
                     hook(arg1, arg2, arg3);
+
+                // arg1 link, arg2 basis frames started on it since power-up
+                OP_WAIT_BASIS:
+                    if (arg1 == 0)
+                        wait (monitor_a.basis_starts >= arg2);
+                    else
+                        wait (monitor_b.basis_starts >= arg2);
 
                 // arg3 us without any response, for a request that must be dropped
                 OP_SILENT: begin
