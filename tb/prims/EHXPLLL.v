@@ -108,9 +108,10 @@ module EHXPLLL #(
     endfunction
 
     // BENCH CONTROL
-    // A testbench can run one output at a multiple of its period, or stop it
-    // (scale 0), from a plusarg such as +tb_top.dut.io.clocks.pll_b.CLKOS=3
-    // or by setting scale[] at run time. Scale 1 is the primitive.
+    // A testbench can stretch the period of one output, in thousandths of
+    // the nominal one, or stop it (scale 0), from a plusarg such as
+    // +tb_top.dut.io.clocks.pll_b.CLKOS=3000 or by setting scale[] at run
+    // time. Scale 1000 is the primitive.
     integer scale [0:3];
     reg [8*160-1:0] bench_name;
     reg [8*200-1:0] bench_format;
@@ -119,7 +120,7 @@ module EHXPLLL #(
     initial begin
         $sformat(bench_name, "%m");
         for (bench_index = 0; bench_index < 4; bench_index = bench_index + 1) begin
-            scale[bench_index] = 1;
+            scale[bench_index] = 1000;
             $sformat(bench_format, "%0s.%0s=%%d", bench_name,
                      bench_index == 0 ? "CLKOP" : bench_index == 1 ? "CLKOS" :
                      bench_index == 2 ? "CLKOS2" : "CLKOS3");
@@ -192,7 +193,7 @@ module EHXPLLL #(
     // Edges are counted from an origin that moves only when the bench
     // changes the scale, so an unscaled output keeps its absolute edge times.
     task automatic run_output(input integer index);
-        real period, offset, rise, origin;
+        real period, offset, rise, origin, stretched;
         integer count, applied;
         begin
             period = vco_period * out_div(index);
@@ -200,7 +201,8 @@ module EHXPLLL #(
             while (offset < 0.0)
                 offset = offset + period;
             count = 0;
-            applied = 1;
+            applied = 1000;
+            stretched = period;
             origin = start_time + offset;
             rise = origin;
             while (running) begin
@@ -210,6 +212,7 @@ module EHXPLLL #(
                     while (running && scale[index] == 0)
                         #(period);
                     applied = scale[index];
+                    stretched = applied == 1000 ? period : period * applied / 1000.0;
                     origin = rise > $realtime ? rise : $realtime;
                     count = 0;
                     rise = origin;
@@ -217,11 +220,11 @@ module EHXPLLL #(
                 #(rise - $realtime);
                 if (running)
                     drive(index, 1'b1);
-                #(rise + applied * period / 2.0 - $realtime);
+                #(rise + stretched / 2.0 - $realtime);
                 // verilator lint_on ZERODLY
                 drive(index, 1'b0);
                 count = count + 1;
-                rise = origin + count * applied * period;
+                rise = origin + count * stretched;
             end
             drive(index, 1'b0);
         end

@@ -437,6 +437,23 @@ def main():
             result.fail(f"{domain}: {count} clock returns and {released} reset releases, "
                         f"expected {least} of each")
 
+    # BASIS FRAMES AT A RESET
+    # The case must have met its reset with basis frames queued on both links
+    # or under way on both.
+    states = {}
+    for line in fields.get("basis", []):
+        domain, _, queued_a, queued_b, sending_a, sending_b = line
+        states.setdefault(domain, []).append(
+            (int(queued_a) > 0 and int(queued_b) > 0, sending_a == "1" and sending_b == "1"))
+    for domain, wanted in bench.get("basis_at_reset", {}).items():
+        seen = states.get(domain, [])
+        index = 0 if wanted == "queued" else 1
+        result.note(f"basis frames at the {domain} resets: " + ", ".join(
+            "queued" if s[0] else "under way" if s[1] else "none" for s in seen))
+        if not any(s[index] for s in seen):
+            result.fail(f"no {domain} reset met basis frames {wanted.replace('_', ' ')} on "
+                        f"both links")
+
     # FIFOS
     fifos = [f for f in fields.get("fifo", [])]
     if not fifos:

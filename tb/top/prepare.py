@@ -48,7 +48,7 @@ def run_vectors(case, out):
             arguments += ["--skip", owner]
         if action.get("abandons_update"):
             arguments += ["--abandon", owner]
-        if action["kind"] in ("soft_reset", "clock_stop") and action.get("drops"):
+        if action["kind"] in ("soft_reset", "pulse_reset", "clock_stop") and action.get("drops"):
             # A lock loss of length 0 changes no word and marks the symbol as
             # dropped from that word on, which is what the reset or the clock
             # loss does to it.
@@ -442,6 +442,7 @@ def main():
     may_cut = {a["symbol"] for a in case.get("actions", []) if a.get("cuts_output")}
     must_abort = {a["symbol"] for a in case.get("actions", []) if a.get("tx_cut")}
     lost_bases = {k for a in case.get("actions", []) for k in a.get("loses_bases", [])}
+    gone_bases = {k for a in case.get("actions", []) for k in a.get("drops_bases", [])}
     expected = {}
     for side in LINKS:
         expected[side] = {"symbols": [], "bases": []}
@@ -454,8 +455,9 @@ def main():
                 frame, outcome=outcome, optional=outcome == "dropped" or early_drop,
                 may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort))
         for frame in scenario["expected"][side]["bases"]:
-            expected[side]["bases"].append(dict(
-                frame, optional=frame["index"] in lost_bases))
+            if frame["index"] not in gone_bases:
+                expected[side]["bases"].append(dict(
+                    frame, optional=frame["index"] in lost_bases))
 
     # HOST FRAMES AND SCRIPT
     script = Script()
@@ -562,9 +564,8 @@ def main():
             script.op(OP_CORRUPT, LINKS.index(item["link"]), item["pair"], item["ns"],
                       f"random bits on link {item['link']} pair {item['pair']}")
         elif kind == "hook":
-            if "basis_starts" in item:
-                script.op(OP_WAIT_BASIS, 0, item["basis_starts"], 0,
-                          f"basis frame {item['basis_starts']} starts on link A")
+            if item.get("next_basis"):
+                script.op(OP_WAIT_BASIS, 0, 1, 0, "the next basis frame starts on link A")
             script.op(OP_HOOK, *item["hook"], note=item.get("note", "bench hook"))
             if "undo" in item:
                 script.op(OP_WAIT_NS, item["ns"])
@@ -669,6 +670,8 @@ def main():
         "first_accesses": len(checks["accesses"]),
         "returns": case.get("returns", {}),
         "fill_fifos": case.get("fill_fifos", []),
+        "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
+                           for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),
         "allow_stray": any(a.get("cuts_output") for a in case.get("actions", [])),
         "relock_limit_us": 100.0,

@@ -88,9 +88,10 @@
     // BENCH HOOKS
     // 1 arms a first-access probe (arg2 domain in the order of 0x000002),
     // 2 holds the read side of a transmit sample FIFO (arg2 link, arg3 on) by
-    // showing the transmitter an empty FIFO, 3 scales a PLL output (arg2 0
-    // for clk_upd, 1 for the transmit edge clock, arg3 the period multiple,
-    // 0 to stop it), 4 waits for an entry in link A's basis queue.
+    // showing the transmitter an empty FIFO, 3 stretches a PLL output (arg2 0
+    // for clk_upd, 1 for the transmit edge clock, arg3 the period in
+    // thousandths, 0 to stop it), 4 waits for an entry in link A's basis
+    // queue.
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)

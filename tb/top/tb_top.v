@@ -479,12 +479,15 @@ module tb_top #(
                 OP_HOOK:
                     hook(arg1, arg2, arg3);
 
-                // arg1 link, arg2 basis frames started on it since power-up
+                // arg1 link, arg2 further basis frames to start on it
                 OP_WAIT_BASIS:
-                    if (arg1 == 0)
-                        wait (monitor_a.basis_starts >= arg2);
-                    else
-                        wait (monitor_b.basis_starts >= arg2);
+                    if (arg1 == 0) begin
+                        waited = monitor_a.basis_starts + arg2;
+                        wait (monitor_a.basis_starts >= waited);
+                    end else begin
+                        waited = monitor_b.basis_starts + arg2;
+                        wait (monitor_b.basis_starts >= waited);
+                    end
 
                 // arg3 us without any response, for a request that must be dropped
                 OP_SILENT: begin
