@@ -14,7 +14,9 @@ Bench
 | tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
 | tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
-| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer |
+| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset |
+| tb_access_probe.v | idle cycles of a register access held at a crossing, on both sides of it |
+| tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
 | prepare.py | vectors, host frames, script and expectations of one case |
 | check.py | frame, latency, response, counter and FIFO checks of one run |
@@ -37,7 +39,15 @@ of each response as it arrives, and check.py parses them again with model/wrasse
 
 The outgoing monitors sample each bit 1 ns after its clock edge and find the word phase
 from two training groups in a row on all four pairs. After a transmitter reset the phase
-is searched again and a realign line is written.
+is searched again and a realign line is written. Each monitor also counts the basis
+frames that start on its link, so the script can wait for one.
+
+Bench hooks reach into wrasse_top by hierarchical name and exist only in RTL runs. The
+script can hold the read side of either transmit sample FIFO by showing its transmitter
+an empty FIFO, stretch or stop an output of PLL B (clk_upd or the transmit edge clock)
+through the bench control of tb/prims/EHXPLLL.v, and wait for an entry in link A's basis
+queue. The PLL control is given in thousandths of the nominal period, and 0 stops the
+output. Without a hook or a plusarg the PLL model runs as before.
 
 Short cases and spacing
 -----------------------
@@ -49,6 +59,41 @@ The vector writer spaces frame starts 30,000 link cycles apart. For the CI cases
 committed before the next symbol. A cut is refused unless the words removed are idle on
 both links. An early frame of the vector writer (29,988 cycles) becomes 15,988 cycles and
 is still dropped. The full-size case keeps the 30,000-cycle spacing and MIN_SPACING.
+
+Cases
+-----
+
+| Case | Set | What it does |
+|---|---|---|
+| smoke | CI | users 0 and 17, three occasions each |
+| faults | CI | one fault of every kind of the vector writer, three users |
+| resets | CI | each domain reset alone in mid-traffic, with an access right after each release |
+| firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
+| checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
+| delay | CI | receive taps written in idle and read back, then a clk_rx_b reset returns them to 21 |
+| xcheck | CI | four-state run in Icarus |
+| lock | more | lock losses in the header, payload, trailer and idle |
+| clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
+| power | more | a 30 dB power step in one user's channel |
+| txfull | more | each transmit sample FIFO filled by a held read side, then a clk_tx reset in a symbol |
+| skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
+| basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
+| full | release | TONES=768, two users, 20 occasions each |
+
+In the firstaccess case every reset happens before the links start, so the counters of
+every domain are compared. The engine-busy skip comes from clk_upd run at a third of its
+rate for 153 us from the last word of symbol 1, so update 1 is still running when the
+fold of symbol 2 ends. The skip at a held crossing holds clk_upd in reset from 5 us before
+the last input word of symbol 5 for 20 us, which covers the end of its fold. The global
+update counters are read before the clk_dp reset that loses the fold of symbol 8, because
+that reset clears them.
+
+In the basisloss case clk_upd runs a tenth slow during update 2, so its commit lands while
+the frame of symbol 3 is under way and its basis frame waits in the queue. As soon as link
+A's basis queue holds an entry the host writes the clk_dp pulse. The transmit clock stops
+on the first word of the next basis frame that leaves after symbol 5. The reset probes
+record the basis queue levels and whether a basis frame is under way at each clk_dp and
+clk_tx reset, and the check fails unless the case met the state it aims at.
 
 Checks
 ------
@@ -62,6 +107,12 @@ Checks
 | counters | a register value other than the scenario's (see below) |
 | FIFOs | a cdc_fifo whose level reaches its depth on either side |
 | four-state | tx_*_clk, tx_*_data, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc or phy_reset_n X or Z after the power-up reset |
+| dropped requests | a response to a request that must be dropped (bad UDP checksum), within 100 us |
+| first access | an armed access that did not meet its crossing in hold, or that reached the register port later than the first cycle the crossing could present it |
+| returning clock | a FIFO write enable or RAM write of clk_rx_a or clk_rx_b, or a change of tx_*_data, from the first edge of a returned clock to its domain's reset release |
+| transmit FIFO cut | a cut symbol that does not end with ABT on both links, differs from the model before its zero pad, or is cut at different words on the two links |
+| filled FIFOs | a FIFO that the case fills on purpose and that does not reach its depth |
+| basis at a reset | a case whose clk_dp or clk_tx reset did not meet basis frames queued or under way on both links, as the case intends |
 
 What the frame check accepts:
 
@@ -74,36 +125,77 @@ What the frame check accepts:
 - Around a clk_tx reset, or a clk_dp reset after the symbol has passed the merge, the
   frame under way may be cut, with or without ABT. Its words before the cut must match.
   Words outside frames are reported and allowed in such a case.
-- Basis frames queued when clk_dp or clk_tx is reset may be lost.
-- A clk_dp reset during a fold leaves that user invalid, and the unit reinitializes it at
-  its next symbol. The vector writer models this with --reinit at that symbol, and the
-  testbench does not send the matching host write. The basis of the interrupted fold is
-  not expected.
-- A clk_upd reset with an update in flight abandons it. prepare.py runs the vector writer
-  with a patched chain that keeps the fold and the previous basis for that symbol, so no
-  basis frame is expected for it and later symbols of the user use the older basis.
+- Basis frames queued when clk_dp or clk_tx is reset may be lost, except where the case
+  names the frames that must be lost (basisloss).
+- A symbol cut at a full transmit FIFO must end with ABT on both links, match the model
+  before the zero pad of its last block, and carry its last model word at the same
+  position on both links.
+- The update outcome of a symbol (update, skip, abandon, fold lost) is given to the vector
+  writer with --skip, --abandon and --lost, and later symbols of the user project on the
+  basis that outcome left. A clk_dp reset in a fold is a lost fold, a clk_upd reset with
+  an update in flight an abandon, and a fold that ends at a busy engine or at a held
+  update crossing a skip.
 - After a clk_dp reset the host writes lambda, the user configs and the stream enable
   again, because those registers return to their reset values. The sequence table is
   memory and is not reloaded.
 
 Levels are sampled only while neither side of a FIFO is in reset or hold.
 
+First access after a reset
+--------------------------
+
+An access that finds its crossing in hold waits at the source side (reg_xing in state
+READY). The first cycle in which the crossing can present it is defined on both sides:
+
+- Source (clk_eth). The access is launched when the request toggle changes two cycles
+  after the first cycle in which the source side is out of hold, one for the registered
+  valid of reg_xing and one for the toggle. Every further cycle counts as source idle.
+- Destination. bus_valid must be high one cycle after the first cycle in which the
+  destination side is out of reset and hold, not serving, and sees the synchronized
+  request toggle differ from its answer toggle. Every further cycle counts as
+  destination idle.
+
+The probe fails an access with any idle cycle, or one that never met the crossing in hold,
+and check.py fails a run in which an armed probe saw no access. The cycles from the
+destination's reset release to bus_valid are reported. The unit reset of the crossing
+needs about 16 destination cycles after the release, as the resets case measured.
+
+Returning clocks
+----------------
+
+A supervised clock (clk_rx_a, clk_rx_b and the transmit edge clock from PLL B) that has no
+rising edge for 100 ns has stopped. From its first edge back until its domain's reset has
+been seen asserted and then released, the watch fails on any FIFO write enable (the wr_en
+input of the receive FIFO) or RAM write (wr_push) of clk_rx_a or clk_rx_b, and on any
+change of tx_a_data or tx_b_data. The forwarded transmit clocks are that returning clock
+and are not checked. The edge clock stop of the clock supervision during its start-up
+sequence also counts as a return, and the reset covers it.
+
 Counters are read at the end and compared with values derived from the scenario:
 symbols accepted, dropped and unpaired, updates started and skipped, bases committed,
 basis frames queued and dropped, each receiver's frames passed and aborted, CRC
 failures, early frames, lock losses and relock time (at most 12,000 cycles, 100 us),
 transmit underruns, and per user the accepted occasions since the last init, bases
-committed, updates skipped and the valid bit. Counters of a domain that was reset in the
-run are printed but not compared. In the lock case the relock time is also read after
-each event.
+committed, updates skipped, the valid bit, the exponent and the largest mantissa.
+Counters of a domain that was reset in the run are printed but not compared. In the lock
+case the relock time is also read after each event.
+
+The symbols accepted, the update counters and the per-user fields 1, 3, 4, 6 and 7 come
+from the vector writer's counter rules. The stream counters are compared after a clk_dp
+reset only when every clk_dp reset of the case is a lost fold, which the model accounts
+for. After a clk_upd reset, updates done (0x200010) counts the commits of the symbols that
+follow it. A case may give a register its own rule, which is then compared whatever was
+reset. The interface does not say whether a frame closed by a clk_dp reset counts as an
+underrun at the transmitter, so 0x500012 is not compared in a case with such a reset.
 
 Running
 -------
 
 ```
-tb/top/run.sh                      # CI set: smoke faults resets xcheck planted coverage
-tb/top/run.sh lock clockloss power # the other short cases
+tb/top/run.sh                      # CI set, with the planted checks and coverage
+tb/top/run.sh more                 # the longer cases, run by make release
 tb/top/run.sh full                 # TONES=768, 2 users x 20 occasions, about 2.5 minutes
+tb/top/run.sh skips                # any case by name
 DUT=tb_standin tb/top/run.sh smoke # the bench against the stand-in
 ```
 
