@@ -35,7 +35,8 @@
     tb_access_probe #(.NAME("clk_dp")) access_dp (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_dp.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_dp.state == 2'd1),
-        .request_toggle(dut.eth.xing_dp.handshake.request_toggle),
+        .src_ready(dut.eth.xing_dp.handshake.src_ready),
+        .src_launch(dut.eth.xing_dp.handshake.src_ready & dut.eth.xing_dp.handshake.src_valid),
         .dst_clk(dut.clk_dp), .dst_rst(dut.rst_dp),
         .dst_hold(dut.eth.xing_dp.handshake.dst_hold_local),
         .toggle_at_dst(dut.eth.xing_dp.handshake.request_toggle_at_dst),
@@ -45,7 +46,8 @@
     tb_access_probe #(.NAME("clk_upd")) access_upd (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_upd.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_upd.state == 2'd1),
-        .request_toggle(dut.eth.xing_upd.handshake.request_toggle),
+        .src_ready(dut.eth.xing_upd.handshake.src_ready),
+        .src_launch(dut.eth.xing_upd.handshake.src_ready & dut.eth.xing_upd.handshake.src_valid),
         .dst_clk(dut.clk_upd), .dst_rst(dut.rst_upd),
         .dst_hold(dut.eth.xing_upd.handshake.dst_hold_local),
         .toggle_at_dst(dut.eth.xing_upd.handshake.request_toggle_at_dst),
@@ -55,7 +57,8 @@
     tb_access_probe #(.NAME("clk_rx_a")) access_rx_a (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_a.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_rx_a.state == 2'd1),
-        .request_toggle(dut.eth.xing_rx_a.handshake.request_toggle),
+        .src_ready(dut.eth.xing_rx_a.handshake.src_ready),
+        .src_launch(dut.eth.xing_rx_a.handshake.src_ready & dut.eth.xing_rx_a.handshake.src_valid),
         .dst_clk(dut.clk_rx_a), .dst_rst(dut.rst_rx_a),
         .dst_hold(dut.eth.xing_rx_a.handshake.dst_hold_local),
         .toggle_at_dst(dut.eth.xing_rx_a.handshake.request_toggle_at_dst),
@@ -66,7 +69,8 @@
     tb_access_probe #(.NAME("clk_rx_b")) access_rx_b (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_b.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_rx_b.state == 2'd1),
-        .request_toggle(dut.eth.xing_rx_b.handshake.request_toggle),
+        .src_ready(dut.eth.xing_rx_b.handshake.src_ready),
+        .src_launch(dut.eth.xing_rx_b.handshake.src_ready & dut.eth.xing_rx_b.handshake.src_valid),
         .dst_clk(dut.clk_rx_b), .dst_rst(dut.rst_rx_b),
         .dst_hold(dut.eth.xing_rx_b.handshake.dst_hold_local),
         .toggle_at_dst(dut.eth.xing_rx_b.handshake.request_toggle_at_dst),
@@ -77,7 +81,8 @@
     tb_access_probe #(.NAME("clk_tx")) access_tx (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_tx.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_tx.state == 2'd1),
-        .request_toggle(dut.eth.xing_tx.handshake.request_toggle),
+        .src_ready(dut.eth.xing_tx.handshake.src_ready),
+        .src_launch(dut.eth.xing_tx.handshake.src_ready & dut.eth.xing_tx.handshake.src_valid),
         .dst_clk(dut.clk_tx), .dst_rst(dut.rst_tx),
         .dst_hold(dut.eth.xing_tx.handshake.dst_hold_local),
         .toggle_at_dst(dut.eth.xing_tx.handshake.request_toggle_at_dst),

@@ -8,7 +8,8 @@ module tb_access_probe #(
     input  wire        src_clk,
     input  wire        src_hold,        // crossing source side held for a unit reset
     input  wire        src_waiting,     // the access waits in the crossing for src_ready
-    input  wire        request_toggle,
+    input  wire        src_ready,
+    input  wire        src_launch,      // the handshake takes the request in this cycle
     input  wire        dst_clk,
     input  wire        dst_rst,
     input  wire        dst_hold,
@@ -20,15 +21,14 @@ module tb_access_probe #(
     input  wire [19:0] bus_addr
 );
 
-    // An armed probe follows the next access. The crossing can show it on the
-    // bus one clock after the first destination cycle with the crossing out
-    // of hold and the request toggle across, and the source launches it two
-    // clocks after the first source cycle out of hold (the registered valid,
-    // then the toggle). Any cycle beyond those is idle and fails.
+    // An armed probe follows the next access. The source can launch it in
+    // the first source cycle with the access waiting and the crossing ready,
+    // and the crossing can show it on the bus one clock after the first
+    // destination cycle with the crossing out of reset and hold and the
+    // request toggle across. Any cycle beyond those is idle and fails.
     reg     armed = 1'b0;
     reg     waited = 1'b0;          // the access met the crossing in hold
     reg     launched = 1'b0;
-    reg     last_toggle = 1'b0;
     integer source_cycle = -1;      // source cycles since it could first launch
     integer source_idle = -1;
     integer dst_cycle = -1;         // destination cycles since it could first present
@@ -43,7 +43,6 @@ module tb_access_probe #(
             armed = 1'b1;
             waited = 1'b0;
             launched = 1'b0;
-            last_toggle = request_toggle;
             source_cycle = -1;
             source_idle = -1;
             dst_cycle = -1;
@@ -56,13 +55,13 @@ module tb_access_probe #(
         if (armed && !launched) begin
             if (src_waiting && src_hold)
                 waited = 1'b1;
-            if (request_toggle != last_toggle) begin
+            if (source_cycle < 0 && src_waiting && src_ready)
+                source_cycle = 0;
+            if (src_launch) begin
                 launched = 1'b1;
-                source_idle = source_cycle - 2;
+                source_idle = source_cycle;
             end else if (source_cycle >= 0) begin
                 source_cycle = source_cycle + 1;
-            end else if (src_waiting && !src_hold) begin
-                source_cycle = 1;
             end
         end
     end
