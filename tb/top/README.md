@@ -147,9 +147,9 @@ First access after a reset
 An access that finds its crossing in hold waits at the source side (reg_xing in state
 READY). The first cycle in which the crossing can present it is defined on both sides:
 
-- Source (clk_eth). The access is launched when the request toggle changes two cycles
-  after the first cycle in which the source side is out of hold, one for the registered
-  valid of reg_xing and one for the toggle. Every further cycle counts as source idle.
+- Source (clk_eth). The handshake must take the request (src_valid with src_ready) in
+  the first cycle in which the access waits in reg_xing and the crossing shows src_ready.
+  Every further cycle counts as source idle.
 - Destination. bus_valid must be high one cycle after the first cycle in which the
   destination side is out of reset and hold, not serving, and sees the synchronized
   request toggle differ from its answer toggle. Every further cycle counts as
