@@ -138,8 +138,10 @@ The warm-up count is a per-user register, 1 after power-up.
 Resets and mode changes
 -----------------------
 
-Every domain has its own reset, asserted and released synchronously in its
-own clock (clocks.rst). No port accepts a transfer while the logic behind
+Every domain has its own reset, released synchronously in its own clock.
+The three supervised domains (clk_rx_a, clk_rx_b, clk_tx) assert it without
+a clock, so a returning clock meets reset on its first edge, and every
+other domain asserts it synchronously (clocks.rst). No port accepts a transfer while the logic behind
 it is in reset, and every crossing resets as a unit, so the domain on the
 other side holds until both have cleared their pointers or toggles.
 Covariances, bases, exponents, per-user state and the sequence table sit in
@@ -163,8 +165,9 @@ clk_dp          The symbol in flight is dropped and the stream restarts at the
                 commit was cut keeps its valid bit clear and is reinitialized
                 at its next symbol. An update in flight is dropped with its
                 crossing.
-clk_upd         The update in flight is abandoned without a result. The user
-                keeps its committed basis, and its next update starts from it.
+clk_upd         The update in flight is abandoned without a commit (see update
+                outcomes below). The user keeps its committed basis, and its
+                next update starts from it.
 clk_tx          Outgoing frames under way stop at once and the link resumes
                 with idle training groups, so the receiver downstream drops
                 them. The transmit FIFOs hold, and projection discards output
@@ -253,10 +256,24 @@ fold lost   +1
 
 A clk_dp reset clears the stream counters and a clk_upd reset the update
 engine counters (0x200010 counts completed updates), so a fold lost clears
-the former, and an abandon or a skip at a held crossing the latter. A commit cut by a clk_dp reset may already be counted
-in 0x200010. A commit whose basis frame finds the queue full counts in
+the former, and an abandon or a skip at a held crossing the latter. A
+commit cut by a clk_dp reset may already be counted in 0x200010. A commit whose basis frame finds the queue full counts in
 0x100018 in place of 0x100017. The per-user fields 3 and 4 sit in memory,
 so they survive both resets and every reinitialization.
+
+The scheduler decides between update and skip once the folded state has been
+written back, from upd_busy. upd_busy is high while an update is in flight or
+its result waits, and while either update crossing holds. A clk_upd reset
+reaches clk_dp only as that hold, which rises a few cycles after rst_upd and
+falls eight clk_dp cycles after both sides of the crossing have cleared, so
+the outcome follows the hold as clk_dp sees it.
+
+An update is in flight from the start of its copy into the input buffer until
+the scheduler begins its commit. The input buffer drops words written while
+the crossing holds, so an update whose copy meets a hold is abandoned at the
+handoff and never started in clk_upd. Once the commit has begun, the result
+is read from the output buffer, which clk_upd does not write again before the
+next update, so a later clk_upd reset leaves the outcome an update.
 
 Numeric formats
 ---------------
