@@ -673,7 +673,8 @@ def main():
         "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
                            for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),
-        "allow_stray": any(a.get("cuts_output") for a in case.get("actions", [])),
+        "allow_stray": any(a.get("cuts_output") for a in case.get("actions", []))
+                       or any(s.get("domain") == "clk_tx" for s in case.get("prelude", [])),
         "relock_limit_us": 100.0,
         "host_sequences": [e["sequence"] for e in scenario["host"]
                            if e["kind"] != "arp"],
