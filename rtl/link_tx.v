@@ -60,6 +60,8 @@ module link_tx #(
     localparam [9:0] BASIS_LAST_WORD  = 10'd131;
     localparam [7:0] LAST_BLOCK       = BLOCKS - 1;
 
+    localparam [14:0] QUIET_WORDS = 8 + 516 * BLOCKS;   // one symbol frame
+
     localparam [SAMPLE_ADDR:0] START_LEVEL  = TX_START_ENTRIES + 1;
     localparam [SAMPLE_ADDR:0] START_LEVEL1 = TX_START_ENTRIES + 2;
     localparam [SAMPLE_ADDR:0] START_LEVEL2 = TX_START_ENTRIES + 3;
@@ -99,7 +101,6 @@ module link_tx #(
     wire        source_sample = ~source_empty & (source_kind == KIND_SAMPLE);
     wire        source_start  = ~source_empty & (source_kind == KIND_START);
     wire        source_end    = ~source_empty & (source_kind == KIND_END);
-    wire        source_close  = ~source_empty & source_kind[1];
 
     wire in_idle  = (state == S_IDLE);
     wire in_head  = (state == S_HEAD);
@@ -122,16 +123,43 @@ module link_tx #(
     wire [9:0] before_last = from_basis ? BASIS_LAST_WORD - 10'd1 : SYMBOL_LAST_WORD - 10'd1;
     wire       last_block  = from_basis | (block == LAST_BLOCK);
 
+    // QUIET TIME AFTER RESET
+    // A frame cut by a clk_tx reset has no trailer, and a receiver can take
+    // the idle words after it as samples up to the cut frame's CRC position.
+    // Basis frames therefore wait one symbol frame after the reset. Symbol
+    // frames need no wait, because their starts are farther apart than that.
+    reg [14:0] quiet_count = QUIET_WORDS;
+    reg        quiet = 1'b1;
+
+    always @(posedge clk_tx) begin
+        if (rst_tx) begin
+            quiet_count <= QUIET_WORDS;
+            quiet       <= 1'b1;
+        end else begin
+            if (quiet)
+                quiet_count <= quiet_count - 15'd1;
+            quiet <= quiet & (quiet_count != 15'd0);
+        end
+    end
+
     // FRAME STARTS
     // The close queue tells whether the frame at the head of the sample FIFO
     // has already ended, which the FIFO level alone cannot show for a frame
     // shorter than the start threshold. The levels are a cycle old and are
     // compared a cycle late, so the pops of both cycles are added to the
     // threshold.
-    reg sample_deep = 1'b0;              // START and the threshold behind it
-    reg basis_whole = 1'b0;              // a whole basis frame waits
-    reg sample_popped = 1'b0;
-    reg basis_popped = 1'b0;
+    // The three compares are registered without the pops, and the pops of
+    // the last two cycles pick one after the register, which keeps the late
+    // pop strobes off the compare inputs.
+    reg [2:0] sample_deep_after = 3'd0;  // START and the threshold behind it, after 0, 1 or 2 pops
+    reg [2:0] basis_whole_after = 3'd0;  // a whole basis frame waits, after 0, 1 or 2 pops
+    reg [1:0] sample_popped = 2'd0;
+    reg [1:0] basis_popped = 2'd0;
+
+    wire sample_deep = &sample_popped ? sample_deep_after[2]
+                     : |sample_popped ? sample_deep_after[1] : sample_deep_after[0];
+    wire basis_whole = &basis_popped ? basis_whole_after[2]
+                     : |basis_popped ? basis_whole_after[1] : basis_whole_after[0];
 
     wire sample_start   = ~sample_empty & (sample_data[35:34] == KIND_START);
     wire close_known    = ~close_empty & (owed == 2'd0);
@@ -139,7 +167,7 @@ module link_tx #(
                         & (sample_deep | (close_known & ~close_abort));
     wire symbol_dropped = sample_start & ~discard_sample & ~sample_hold & close_known & close_abort;
     wire basis_ready    = ~basis_empty & (basis_data[35:34] == KIND_START) & ~discard_basis
-                        & ~basis_hold & basis_whole;
+                        & ~basis_hold & basis_whole & ~quiet;
     wire [1:0] budget_after = from_basis ? basis_budget - 2'd1 : 2'd2;
 
     // The head cannot change between the decision and the start, because
@@ -152,10 +180,10 @@ module link_tx #(
 
     always @(posedge clk_tx) begin
         if (rst_tx) begin
-            sample_deep   <= 1'b0;
-            basis_whole   <= 1'b0;
-            sample_popped <= 1'b0;
-            basis_popped  <= 1'b0;
+            sample_deep_after <= 3'd0;
+            basis_whole_after <= 3'd0;
+            sample_popped     <= 2'd0;
+            basis_popped      <= 2'd0;
             last_word     <= 1'b0;
             take_second   <= 1'b0;
             take_sample   <= 1'b0;
@@ -165,18 +193,12 @@ module link_tx #(
             basis_next    <= 1'b0;
             basis_idle_next <= 1'b0;
         end else begin
-            sample_popped <= sample_pop;
-            basis_popped  <= basis_pop;
-            case ({sample_pop, sample_popped})
-                2'b00:   sample_deep <= (sample_level >= START_LEVEL);
-                2'b11:   sample_deep <= (sample_level >= START_LEVEL2);
-                default: sample_deep <= (sample_level >= START_LEVEL1);
-            endcase
-            case ({basis_pop, basis_popped})
-                2'b00:   basis_whole <= (basis_level >= BASIS_FRAME);
-                2'b11:   basis_whole <= (basis_level >= BASIS_FRAME2);
-                default: basis_whole <= (basis_level >= BASIS_FRAME1);
-            endcase
+            sample_popped     <= {sample_popped[0], sample_pop};
+            basis_popped      <= {basis_popped[0], basis_pop};
+            sample_deep_after <= {sample_level >= START_LEVEL2, sample_level >= START_LEVEL1,
+                                  sample_level >= START_LEVEL};
+            basis_whole_after <= {basis_level >= BASIS_FRAME2, basis_level >= BASIS_FRAME1,
+                                  basis_level >= BASIS_FRAME};
 
             last_word   <= in_block & (position == before_last);
             take_second <= symbol_go | basis_go | basis_idle_go;
@@ -203,11 +225,17 @@ module link_tx #(
                      | (take_close & ~source_end);
     wire underrun    = cut & source_empty;
 
-    // A cut frame pops the close it met. An unexpected sample or START stays
-    // for the discard, which ends at the next close.
-    wire cut_pop     = cut & source_close;
+    // A frame pops the head when it has the kind due, and pops a close it
+    // meets early as well. An unexpected sample or START stays for the
+    // discard, which ends at the next close. The pops are formed from each
+    // FIFO's own head, not the source mux, because they are the latest
+    // strobes of the cycle.
     wire cut_discard = cut & (source_empty | (source_kind == KIND_SAMPLE));
-    wire frame_pop   = second_ok | sample_ok | close_ok | cut_pop;
+    wire take_any    = take_second | take_sample | take_close;
+    wire sample_take = ~from_basis & ~sample_empty
+                     & (sample_data[35] ? take_any : sample_data[34] ? take_second : take_sample);
+    wire basis_take  = from_basis & ~basis_empty
+                     & (basis_data[35] ? take_any : basis_data[34] ? take_second : take_sample);
 
     // Outside a symbol frame, stray entries and discarded frames leave the
     // sample FIFO one a cycle. A START is swept only while discarding, so a
@@ -219,8 +247,8 @@ module link_tx #(
     wire basis_sweep  = ~basis_empty & ~basis_busy
                       & (discard_basis | (basis_data[35:34] != KIND_START));
 
-    assign sample_pop = (frame_pop & ~from_basis) | symbol_go | sample_sweep;
-    assign basis_pop  = (frame_pop & from_basis) | basis_go | basis_idle_go | basis_sweep;
+    assign sample_pop = sample_take | symbol_go | sample_sweep;
+    assign basis_pop  = basis_take | basis_go | basis_idle_go | basis_sweep;
 
     wire sample_closed = sample_pop & sample_data[35];
     assign close_pop   = ~close_empty & (owed != 2'd0);
@@ -280,26 +308,49 @@ module link_tx #(
 
     always @(posedge clk_tx) begin
         if (rst_tx) begin
-            word        <= 16'd0;
             covered     <= 1'b0;
             crc_restart <= 1'b0;
             crc_slot    <= 2'd0;
-            crc         <= 32'hFFFF_FFFF;
-            line        <= 16'd0;
         end else begin
-            word        <= word_next;
             covered     <= covered_next;
             crc_restart <= in_head & (position == 10'd0);
             crc_slot    <= {in_trail & (position == 10'd0), in_trail & (position == 10'd1)};
-            if (crc_restart)
-                crc <= 32'hFFFF_FFFF;
-            else if (covered)
-                crc <= crc_step;
-            line <= crc_slot[1] ? ~crc[31:16] : crc_slot[0] ? ~crc[15:0] : word;
         end
     end
 
+    always @(posedge clk_tx) begin
+        word <= word_next;
+        if (crc_restart)
+            crc <= 32'hFFFF_FFFF;
+        else if (covered)
+            crc <= crc_step;
+    end
+
+    // Zero words while clk_tx is in reset
+    always @(posedge clk_tx) begin
+        if (rst_tx)
+            line <= 16'd0;
+        else
+            line <= crc_slot[1] ? ~crc[31:16] : crc_slot[0] ? ~crc[15:0] : word;
+    end
+
     assign tx_nibbles = line;
+
+    // HEADER AND SAMPLE HOLDING
+    always @(posedge clk_tx) begin
+        if (in_idle & symbol_go)
+            head_first <= sample_data[31:0];
+        else if ((in_idle & basis_idle_go) | (frame_end & basis_go))
+            head_first <= basis_data[31:0];
+
+        if (in_head & second_ok)
+            head_second <= source_word;
+        else if (in_head & take_second)
+            head_second <= 32'd0;
+
+        if (in_block & sample_ok)
+            sample <= source_word;
+    end
 
     // STATE
     wire symbol_closed = frame_end & ~from_basis;
@@ -313,9 +364,6 @@ module link_tx #(
             from_basis     <= 1'b0;
             padding        <= 1'b0;
             basis_budget   <= 2'd0;
-            head_first     <= 32'd0;
-            head_second    <= 32'd0;
-            sample         <= 32'd0;
             discard_sample <= 1'b0;
             discard_basis  <= 1'b0;
             owed           <= 2'd0;
@@ -331,22 +379,16 @@ module link_tx #(
                         position   <= 10'd0;
                         from_basis <= 1'b0;
                         padding    <= 1'b0;
-                        head_first <= sample_data[31:0];
                     end else if (basis_idle_go) begin
                         state        <= S_HEAD;
                         position     <= 10'd0;
                         from_basis   <= 1'b1;
                         padding      <= 1'b0;
                         basis_budget <= 2'd1;
-                        head_first   <= basis_data[31:0];
                     end
                 end
 
                 S_HEAD: begin
-                    if (second_ok)
-                        head_second <= source_word;
-                    if (take_second & ~source_start)
-                        head_second <= 32'd0;
                     if (position == 10'd4) begin
                         state    <= padding ? S_ABORT : S_BLOCK;
                         position <= 10'd0;
@@ -356,8 +398,6 @@ module link_tx #(
                 end
 
                 S_BLOCK: begin
-                    if (sample_ok)
-                        sample <= source_word;
                     if (last_word) begin
                         position <= 10'd0;
                         at_group <= 1'b1;
@@ -376,7 +416,6 @@ module link_tx #(
                         if (basis_go) begin
                             state      <= S_HEAD;
                             from_basis <= 1'b1;
-                            head_first <= basis_data[31:0];
                         end
                     end
             endcase
@@ -443,7 +482,6 @@ module link_tx #(
             underruns       <= 32'd0;
             bases_sent      <= 32'd0;
             bus_ready       <= 1'b0;
-            bus_rdata       <= 32'd0;
             bus_status      <= 2'd0;
         end else begin
             sent_event     <= symbol_closed & in_trail;
@@ -457,19 +495,18 @@ module link_tx #(
             bases_sent      <= bump(bases_sent, write & (bus_addr == 20'h00013), basis_event);
 
             bus_ready  <= bus_valid;
-            bus_status <= 2'd0;
-            case (bus_addr)
-                20'h00010: bus_rdata <= symbols_sent;
-                20'h00011: bus_rdata <= symbols_aborted;
-                20'h00012: bus_rdata <= underruns;
-                20'h00013: bus_rdata <= bases_sent;
-                default: begin
-                    bus_rdata  <= 32'd0;
-                    bus_status <= 2'd2;
-                end
-            endcase
+            bus_status <= (bus_addr[19:2] == 18'h00004) ? 2'd0 : 2'd2;
         end
     end
+
+    always @(posedge clk_tx)
+        case (bus_addr)
+            20'h00010: bus_rdata <= symbols_sent;
+            20'h00011: bus_rdata <= symbols_aborted;
+            20'h00012: bus_rdata <= underruns;
+            20'h00013: bus_rdata <= bases_sent;
+            default:   bus_rdata <= 32'd0;
+        endcase
 
 endmodule
 
