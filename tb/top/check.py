@@ -14,6 +14,7 @@ from wrasse import host, link                                        # noqa: E40
 LINKS = ("a", "b")
 TRAINING = list(link.TRAINING)
 ABORT_GROUP = [link.ABT] * 4
+BASIS_ENTRIES = 62             # a basis frame is 67 entries, of which the fetch may hold some
 PLANTS = ("symbol-word", "basis-word", "missing-frame", "counter", "latency", "fifo-depth",
           "response")
 
@@ -156,8 +157,13 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
             result.fail(f"link {side}: extra {kind} frame user {words[1] & 0x3F} "
                         f"symbol {words[2]} at {frame['time']} ps")
             continue
+        if expected[found].get("absent"):
+            result.fail(f"link {side}: {kind} frame of symbol index {expected[found]['index']} "
+                        f"sent, although its transmitter had not started it before the cut")
+            pointer = found + 1
+            continue
         for skipped in expected[pointer:found]:
-            if not skipped["optional"]:
+            if not skipped["optional"] and not skipped.get("absent"):
                 result.fail(f"link {side}: {kind} frame of symbol index {skipped['index']} "
                             f"(user {skipped['user']}, number {skipped['symbol']}) missing")
         pointer = found + 1
@@ -166,6 +172,21 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
         label = (f"link {side} {kind} frame of symbol index {want['index']} "
                  f"(user {want['user']}, number {want['symbol']})")
         cut_allowed = want.get("may_cut") or allow_cut
+        if want.get("must_cut"):
+            # Stopped by a clk_tx reset: no trailer, and the model's words up
+            # to the stop.
+            if frame["status"] != "cut":
+                result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected a "
+                            f"frame stopped without a trailer")
+                continue
+            length = pad_start(words, abort=False)
+            index = first_mismatch(words, want_words, length)
+            if index is not None:
+                result.fail(f"{label}: word {index} ({describe(index, kind)}) is "
+                            f"{words[index]:#06x}, expected {want_words[index]:#06x}")
+                continue
+            matched[want["index"]] = frame
+            continue
         if want.get("must_abort"):
             # Cut at a full transmit FIFO: ABT on the block grid, and every
             # word before the zero pad as the model has it.
@@ -220,7 +241,7 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
             continue
         matched[want["index"]] = frame
     for want in expected[pointer:]:
-        if not want["optional"]:
+        if not want["optional"] and not want.get("absent"):
             result.fail(f"link {side}: {kind} frame of symbol index {want['index']} "
                         f"(user {want['user']}, number {want['symbol']}) missing")
     return matched
@@ -291,10 +312,12 @@ def main():
     # OUTGOING FRAMES
     allow_stray = bench.get("allow_stray", False)
     matched = {}
+    basis_frames = {}
     for side in LINKS:
         frames, strays, realigns = parse_link(run / f"out_{side}.txt", side)
         symbols = [f for f in frames if f["kind"] == "symbol"]
         bases = [f for f in frames if f["kind"] == "basis"]
+        basis_frames[side] = bases
         for frame in frames:
             if frame["kind"] == "unknown":
                 result.fail(f"link {side}: frame of unknown type at {frame['time']} ps")
@@ -329,7 +352,8 @@ def main():
     # their last model word at the same position.
     for side in LINKS:
         for want in bench["expected"][side]["symbols"]:
-            if want.get("must_abort") and want["index"] not in matched[side]:
+            if want.get("must_abort") and not want.get("absent") and \
+                    want["index"] not in matched[side]:
                 result.fail(f"link {side}: no frame of the symbol cut at a transmit FIFO "
                             f"(index {want['index']})")
     for want in bench["expected"]["a"]["symbols"]:
@@ -341,6 +365,19 @@ def main():
             if cuts[0] != cuts[1]:
                 result.fail(f"symbol index {k}: links cut at different words, {cuts[0]} and "
                             f"{cuts[1]}")
+
+    # BASIS FRAMES AFTER A CLK_TX RESET
+    # None may start within one symbol frame of a clk_tx release, because the
+    # receiver downstream may still be inside the frame that the reset cut.
+    quiet = bench.get("frame_cycles", 0) * 1e6 / 120.0
+    releases = [float(r[4]) * 1000 for r in fields.get("reset", []) if r[0] == "clk_tx"]
+    for side in LINKS:
+        for frame in basis_frames[side]:
+            for release in releases:
+                if release <= frame["time"] < release + quiet:
+                    result.fail(f"link {side}: basis frame at {frame['time']} ps, "
+                                f"{(frame['time'] - release) / 1e6:.1f} us after a clk_tx "
+                                f"release, within one symbol frame")
 
     # LATENCY
     limit = bench["latency_limit_us"] * (0.05 if args.plant == "latency" else 1.0)
@@ -438,13 +475,14 @@ def main():
                         f"expected {least} of each")
 
     # BASIS FRAMES AT A RESET
-    # The case must have met its reset with basis frames queued on both links
-    # or under way on both.
+    # The case must have met its reset with a basis frame queued on both links
+    # or one under way on both.
     states = {}
     for line in fields.get("basis", []):
         domain, _, queued_a, queued_b, sending_a, sending_b = line
         states.setdefault(domain, []).append(
-            (int(queued_a) > 0 and int(queued_b) > 0, sending_a == "1" and sending_b == "1"))
+            (int(queued_a) >= BASIS_ENTRIES and int(queued_b) >= BASIS_ENTRIES,
+             sending_a == "1" and sending_b == "1"))
     for domain, wanted in bench.get("basis_at_reset", {}).items():
         seen = states.get(domain, [])
         index = 0 if wanted == "queued" else 1
@@ -458,16 +496,18 @@ def main():
     fifos = [f for f in fields.get("fifo", [])]
     if not fifos:
         result.fail("no FIFO high-water marks reported")
-    # A FIFO the case fills on purpose must fill, and every other must not.
-    fill = set(bench.get("fill_fifos", []))
+    # A FIFO the case fills on purpose must reach its refusal level, and every
+    # other must stay below its depth.
+    fill = bench.get("fill_fifos", {})
     for path, write_mark, read_mark, depth in fifos:
         depth = int(depth) // (64 if args.plant == "fifo-depth" else 1)
         worst = max(int(write_mark), int(read_mark))
-        if path in fill and int(write_mark) < depth:
-            result.fail(f"FIFO {path} reached {write_mark} of {depth}, the case must fill it")
+        if path in fill and int(write_mark) < fill[path]:
+            result.fail(f"FIFO {path} reached {write_mark} of {depth}, the case must fill it "
+                        f"to {fill[path]}")
         elif path not in fill and worst >= depth:
             result.fail(f"FIFO {path} reached {worst} of {depth}")
-    for path in fill - {f[0] for f in fifos}:
+    for path in set(fill) - {f[0] for f in fifos}:
         result.fail(f"FIFO {path} to be filled is not probed")
 
     # SUMMARY

@@ -27,7 +27,7 @@ UDP_CHECKSUM = 14 + 20 + 6    # offset of the UDP checksum in a request frame
 SILENT_US = 100                # wait for the response that a dropped request must not get
 
 OP_END, OP_SEND, OP_EXPECT, OP_START, OP_WAIT_WORD, OP_WAIT_NS, OP_CLOCK, OP_WAIT_DONE, \
-    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT, OP_WAIT_BASIS = range(13)
+    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT, OP_WAIT_BASIS, OP_LATER = range(14)
 HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK, HOOK_BASIS_QUEUED = 1, 2, 3, 4
 
 
@@ -441,6 +441,11 @@ def main():
     # EXPECTED FRAMES
     may_cut = {a["symbol"] for a in case.get("actions", []) if a.get("cuts_output")}
     must_abort = {a["symbol"] for a in case.get("actions", []) if a.get("tx_cut")}
+    # A transmitter that had not started a cut symbol does not send it, and a
+    # clk_tx reset stops a frame under way without a trailer.
+    unsent = {(a["symbol"], a["unsent"]) for a in case.get("actions", []) if a.get("unsent")}
+    stopped = {a["symbol"] for a in case.get("actions", []) if a.get("stops_frame")}
+    stopped_bases = {k for a in case.get("actions", []) for k in a.get("stops_basis", [])}
     lost_bases = {k for a in case.get("actions", []) for k in a.get("loses_bases", [])}
     gone_bases = {k for a in case.get("actions", []) for k in a.get("drops_bases", [])}
     expected = {}
@@ -453,11 +458,13 @@ def main():
             early_drop = outcome != "accepted" and frame["defined"] < EARLY_DROP_WORDS
             expected[side]["symbols"].append(dict(
                 frame, outcome=outcome, optional=outcome == "dropped" or early_drop,
-                may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort))
+                may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort,
+                absent=(frame["index"], side) in unsent, must_cut=frame["index"] in stopped))
         for frame in scenario["expected"][side]["bases"]:
             if frame["index"] not in gone_bases:
                 expected[side]["bases"].append(dict(
-                    frame, optional=frame["index"] in lost_bases))
+                    frame, optional=frame["index"] in lost_bases,
+                    must_cut=frame["index"] in stopped_bases))
 
     # HOST FRAMES AND SCRIPT
     script = Script()
@@ -568,7 +575,7 @@ def main():
                 script.op(OP_WAIT_BASIS, 0, 1, 0, "the next basis frame starts on link A")
             script.op(OP_HOOK, *item["hook"], note=item.get("note", "bench hook"))
             if "undo" in item:
-                script.op(OP_WAIT_NS, item["ns"])
+                script.op(OP_LATER, item["ns"], note=f"{item['ns']} ns later")
                 script.op(OP_HOOK, *item["undo"], note="bench hook undone")
         elif kind == "pulse_reset":
             # The timed soft reset holds the domain for 1,024 clk_eth cycles.
@@ -669,12 +676,14 @@ def main():
         "access_reads": access_reads,
         "first_accesses": len(checks["accesses"]),
         "returns": case.get("returns", {}),
-        "fill_fifos": case.get("fill_fifos", []),
+        "fill_fifos": case.get("fill_fifos", {}),
+        "frame_cycles": frame_words,
         "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
                            for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),
-        "allow_stray": any(a.get("cuts_output") for a in case.get("actions", []))
-                       or any(s.get("domain") == "clk_tx" for s in case.get("prelude", [])),
+        # The pairs carry zero words while clk_tx is in reset.
+        "allow_stray": any(a.get("cuts_output") or "clk_tx" in (a.get("domain"), a.get("resets"))
+                           for a in case.get("actions", []) + case.get("prelude", [])),
         "relock_limit_us": 100.0,
         "host_sequences": [e["sequence"] for e in scenario["host"]
                            if e["kind"] != "arp"],

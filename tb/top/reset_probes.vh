@@ -95,8 +95,8 @@
     // 2 holds the read side of a transmit sample FIFO (arg2 link, arg3 on) by
     // showing the transmitter an empty FIFO, 3 stretches a PLL output (arg2 0
     // for clk_upd, 1 for the transmit edge clock, arg3 the period in
-    // thousandths, 0 to stop it), 4 waits for an entry in link A's basis
-    // queue.
+    // thousandths, 0 to stop it), 4 waits for the end of the next basis
+    // commit, which has queued its basis frame on both links.
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)
@@ -118,7 +118,7 @@
                        dut.io.clocks.pll_b.scale[1] = second;
                    else
                        dut.io.clocks.pll_b.scale[0] = second;
-                4: wait (dut.bqa_level != 10'd0);
+                4: @(posedge dut.commit_done);
                 default: fail("unknown bench hook");
             endcase
         end

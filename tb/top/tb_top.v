@@ -322,7 +322,7 @@ module tb_top #(
     // SCRIPT
     localparam OP_END = 0, OP_SEND = 1, OP_EXPECT = 2, OP_START = 3, OP_WAIT_WORD = 4,
                OP_WAIT_NS = 5, OP_CLOCK = 6, OP_WAIT_DONE = 7, OP_WAIT_PHY = 8, OP_CORRUPT = 9,
-               OP_HOOK = 10, OP_SILENT = 11, OP_WAIT_BASIS = 12;
+               OP_HOOK = 10, OP_SILENT = 11, OP_WAIT_BASIS = 12, OP_LATER = 13;
 
     reg [8*256-1:0] script_name, host_name;
     integer script = 0;
@@ -364,6 +364,15 @@ module tb_top #(
             $finish;
         end
     endtask
+
+    // A hook can be undone later while the script goes on, one at a time.
+    integer later_ns = 0, later_kind = 0, later_first = 0, later_second = 0;
+    event   later_event;
+
+    always @(later_event) begin
+        #(later_ns * 1.0);
+        hook(later_kind, later_first, later_second);
+    end
 
     initial begin : interpreter
         if (!$value$plusargs("script=%s", script_name)) begin
@@ -478,6 +487,17 @@ module tb_top #(
 
                 OP_HOOK:
                     hook(arg1, arg2, arg3);
+
+                // arg1 ns, then the hook of the next line runs that much later
+                OP_LATER: begin
+                    later_ns = arg1;
+                    got = $fscanf(script, "%d %d %d %d\n", op, later_kind, later_first,
+                                  later_second);
+                    step = step + 1;
+                    if (got != 4 || op != OP_HOOK)
+                        fail("a delayed step must be a hook");
+                    -> later_event;
+                end
 
                 // arg1 link, arg2 further basis frames to start on it
                 OP_WAIT_BASIS:
