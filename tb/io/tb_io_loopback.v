@@ -40,12 +40,14 @@ module tb_io_loopback;
         .eth_rx_data(), .eth_rx_dv(), .eth_rx_er(),
         .frame_sync_dp(),
         .rx_a_nibbles(rx_a_nibbles), .rx_a_bitslip(rx_a_bitslip),
+        .rx_a_delay_loadn({4{~rst_rx_a}}), .rx_a_delay_move(4'd0), .rx_a_delay_direction(4'd0),
         .rx_b_nibbles(rx_b_nibbles), .rx_b_bitslip(rx_b_bitslip),
+        .rx_b_delay_loadn({4{~rst_rx_b}}), .rx_b_delay_move(4'd0), .rx_b_delay_direction(4'd0),
         .tx_a_nibbles(tx_word), .tx_b_nibbles(~tx_word));
 
     // BOARD SKEW
     // Pair p of link A lags by p bits plus 0.2 UI, link B by 3 - p bits plus
-    // 0.35 UI. One bit is 2.0833 ns. The 21 DELAYG taps add 0.525 ns.
+    // 0.35 UI. One bit is 2.0833 ns. The 21 DELAYF taps add 0.525 ns.
     reg corrupt = 1'b0;
     genvar pair;
     generate

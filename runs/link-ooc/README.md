@@ -120,8 +120,26 @@ The wrappers then reached 130 to 153 MHz. With the decode registered they pass o
 - link_rx registers the FIFO level as it comes and compares it a cycle later, adding back the writes of the last three cycles, so room is never overstated.
 - link_fetch keeps two entries after each transmit FIFO, so the transmitter reads flops rather than the EBR output register (4.26 ns clock-to-out), and the refill does not wait on the transmitter's pop.
 
+## Input delay control and datapath resets
+
+At affd389 the receiver steps the DELAYF of each pair from its own register (doc/interface.rst), which adds a target, an applied tap, a 3-bit hold counter, MOVE and DIRECTION per pair, 76 flops in all. In the same change we took the domain reset off the receiver's datapath registers: the bit histories and pattern flags of the four pairs, the aligned word and its decoded flags, the candidate alignment, the header words, the CRC, the first half of a sample and the read data. The FIFO write data keeps its reset, because it feeds the FIFO memory.
+
+Final netlists, `link_rx` and `link_rx_fifo`, with the same commands as above. FF with LSR counts every flop whose LSR pin is used, so it also holds flops whose constant loads yosys maps to LSR (the read-data default and the CRC preset).
+
+| Unit | RTL | Link clock Fmax, seed 1 / 2 (MHz) | clk_dp Fmax, seed 1 / 2 (MHz) | TRELLIS_FF | FF with LSR | LUT4 | CCU2C | DP16KD |
+|---|---|---|---|---|---|---|---|---|
+| link_rx | d297fe1 | 199.84 / 184.20 | | 703 | 696 | 1,021 | 118 | 0 |
+| link_rx | affd389 | 192.38 / 186.95 | | 772 | 508 | 1,121 | 162 | 0 |
+| link_rx_fifo | d297fe1 | 183.89 / 198.85 | 174.25 / 179.05 | 832 | 747 | 1,120 | 148 | 2 |
+| link_rx_fifo | affd389 | 181.72 / 191.46 | 181.88 / 177.94 | 901 | 559 | 1,178 | 192 | 2 |
+
+Both still hold 160 MHz on clk_rx and 167 MHz on clk_dp. The worst receive paths after the change are our own frame decisions (seed 1, `link_rx` alone: frame state into the FIFO write data enable, 5.20 ns; `link_rx_fifo`: aligned word through the CRC step, 5.50 ns). The tap control is not on them.
+
+In the same runs the transmit wrapper `link_tx_fifo` of d297fe1 missed 160 MHz on clk_tx (153.96 and 154.39 MHz on seeds 1 and 2). That is the transmit RTL before 4723b16, whose figures are in the transmit section above.
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 1.1 to 1.8 ns between the domains, and the bound against the destination period belongs to the full-chip check.
-- Receive seeds 3 and 4 were not run. Transmit ran on seeds 1 to 4.
+- Receive seeds 3 and 4 were not run, before or after the receive change.
+  Transmit ran on seeds 1 to 4.
 - These are out-of-context figures. Placement beside the rest of the design will lengthen routes, so the 14 to 26% margin of the two units alone is the figure to watch in the full build.
