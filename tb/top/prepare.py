@@ -603,6 +603,13 @@ def main():
             number = script.next_sequence()
             script.request(host.write_request(number, int(address, 0), [value]), number,
                            note=f"write {address} at the {kind}")
+        for address, rule in item.get("read_now", {}).items():
+            number = script.next_sequence()
+            script.request(host.read_request(number, int(address, 0), 1), number,
+                           note=f"read {address} straight after the writes")
+            event_reads.append({"sequence": number, "address": int(address, 0), "count": 1,
+                                "rules": {address: [f"{address} straight after the writes",
+                                                    rule]}})
         if "read" in item:
             # registers read a while after the event, with their own rules
             script.op(OP_WAIT_NS, item.get("read_ns", 30000))
