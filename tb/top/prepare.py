@@ -170,8 +170,8 @@ def counter_rules(case, scenario, relevant, model):
         rules[base + 0x00014] = (f"link {side} lock losses", {"eq": losses})
         rules[base + 0x00015] = (f"link {side} relock cycles",
                                  {"le": RELOCK_CYCLES} if losses else None)
-    # The interface does not say whether a frame closed by a clk_dp reset
-    # counts as an underrun at the transmitter, so that count is not compared.
+    # Whether a clk_dp reset meets a symbol frame under way depends on timing,
+    # and such a frame counts as an underrun, so the case gives the count.
     if any(a.get("domain") == "clk_dp" and a.get("cuts_output") for a in case.get("actions", [])):
         rules[0x500012] = ("transmit underruns", None)
     rules.update(model)
@@ -341,6 +341,12 @@ def prelude_step(script, step, checks):
         address = int(step["address"], 0)
         script.op(OP_CLOCK, side, 0, 0, f"stop link {step['link']} clock")
         script.op(OP_WAIT_NS, step.get("stop_ns", 3000))
+        status = script.next_sequence()
+        bit = 1 << (4 + DOMAINS[domain])
+        script.request(host.read_request(status, 0x000003, 1), status,
+                       note=f"{domain} in reset")
+        checks["reads"].append(read_rule(status, 0x000003, f"status with {domain} stopped",
+                                         {"mask": bit, "eq": bit}))
         access = script.next_sequence()
         script.op(OP_HOOK, HOOK_ACCESS, DOMAINS[domain], 0, f"watch the first access of {domain}")
         if step.get("access") == "write":

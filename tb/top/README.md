@@ -29,8 +29,8 @@ host loads the unit. The word files start when the script reaches its start step
 link clock comes from a phase accumulator in units of 1e-6 ps, so the mean frequency is
 exact although every edge falls on a 1 ps step. Link A starts at +80 ppm and drifts by
 +20 ppm over the first millisecond, link B runs at -70 ppm. Data change on the clock
-edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset, 0.525 ns) moves
-the sampling point into the bit.
+edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset,
+0.525 ns) moves the sampling point into the bit.
 
 The RGMII model waits for phy_reset_n, sends each host frame with preamble and SFD on a
 125 MHz clock 31 ppm slow of the reference and 2 ns behind the data, and captures every
@@ -45,9 +45,10 @@ frames that start on its link, so the script can wait for one.
 Bench hooks reach into wrasse_top by hierarchical name and exist only in RTL runs. The
 script can hold the read side of either transmit sample FIFO by showing its transmitter
 an empty FIFO, stretch or stop an output of PLL B (clk_upd or the transmit edge clock)
-through the bench control of tb/prims/EHXPLLL.v, and wait for an entry in link A's basis
-queue. The PLL control is given in thousandths of the nominal period, and 0 stops the
-output. Without a hook or a plusarg the PLL model runs as before.
+through the bench control of tb/prims/EHXPLLL.v, and wait for the end of the next basis
+commit. The PLL control is given in thousandths of the nominal period, and 0 stops the
+output. Without a hook or a plusarg the PLL model runs as before. A hook can be undone a
+given time later while the script goes on, one at a time.
 
 Short cases and spacing
 -----------------------
@@ -75,7 +76,7 @@ Cases
 | lock | more | lock losses in the header, payload, trailer and idle |
 | clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
 | power | more | a 30 dB power step in one user's channel |
-| txfull | more | each transmit sample FIFO filled by a held read side, then a clk_tx reset in a symbol |
+| txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, then a clk_tx reset in a symbol |
 | skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
 | basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
 | full | release | TONES=768, two users, 20 occasions each |
@@ -88,12 +89,20 @@ the last input word of symbol 5 for 20 us, which covers the end of its fold. The
 update counters are read before the clk_dp reset that loses the fold of symbol 8, because
 that reset clears them.
 
-In the basisloss case clk_upd runs a tenth slow during update 2, so its commit lands while
-the frame of symbol 3 is under way and its basis frame waits in the queue. As soon as link
-A's basis queue holds an entry the host writes the clk_dp pulse. The transmit clock stops
-on the first word of the next basis frame that leaves after symbol 5. The reset probes
-record the basis queue levels and whether a basis frame is under way at each clk_dp and
-clk_tx reset, and the check fails unless the case met the state it aims at.
+The txfull case runs at 128 tones, because a symbol of 64 tones (1,027 entries) only just
+overfills the 1,024-entry FIFO. Link A's read side is held from 20 us before symbol 1,
+so that FIFO fills about half way through the symbol while link A's transmitter has not
+started, and link B's frame is under way. For symbol 2 the transmit clock runs at a
+twelfth of its rate, which stays inside the clock supervision's limit, so both frames
+are under way when the FIFOs fill.
+
+In the basisloss case clk_upd runs 5% slow during update 2, so its commit ends while the
+frame of symbol 3 is under way and its basis frame waits in the queue. At the end of that
+commit the host writes the clk_dp pulse, which lands during the input of symbol 3. The
+transmit clock stops on the first word of the next basis frame that leaves after symbol
+5. The reset probes record the basis queue levels and whether a basis frame is under way
+at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
+aims at (62 or more entries queued on both links, or a basis frame under way on both).
 
 Checks
 ------
@@ -113,6 +122,7 @@ Checks
 | transmit FIFO cut | a cut symbol that does not end with ABT on both links, differs from the model before its zero pad, or is cut at different words on the two links |
 | filled FIFOs | a FIFO that the case fills on purpose and that does not reach its depth |
 | basis at a reset | a case whose clk_dp or clk_tx reset did not meet basis frames queued or under way on both links, as the case intends |
+| stopped frames | a frame under way at a clk_tx reset that ends with EOF or ABT, a queued basis frame that is sent after a reset, a basis frame within one symbol frame of a clk_tx release |
 
 What the frame check accepts:
 
@@ -125,11 +135,15 @@ What the frame check accepts:
 - Around a clk_tx reset, or a clk_dp reset after the symbol has passed the merge, the
   frame under way may be cut, with or without ABT. Its words before the cut must match.
   Words outside frames are reported and allowed in such a case.
-- Basis frames queued when clk_dp or clk_tx is reset may be lost, except where the case
-  names the frames that must be lost (basisloss).
-- A symbol cut at a full transmit FIFO must end with ABT on both links, match the model
-  before the zero pad of its last block, and carry its last model word at the same
-  position on both links.
+- Basis frames named optional by a case (loses_bases) may be lost.
+- A symbol cut at a full transmit FIFO must end with ABT, match the model before the zero
+  pad of its last block, and carry its last model word at the same position on both
+  links. A link whose transmitter had not started the frame must not send it.
+- A frame under way at a clk_tx reset (stops_frame, stops_basis) must end without a
+  trailer and match the model up to the stop. Basis frames queued behind the frame under
+  way at a clk_dp or clk_tx reset (drops_bases) must not be sent.
+- No basis frame may start within one symbol frame (8 + 516 x TONES/16 cycles at
+  120 MHz) of any clk_tx reset release.
 - The update outcome of a symbol (update, skip, abandon, fold lost) is given to the vector
   writer with --skip, --abandon and --lost, and later symbols of the user project on the
   basis that outcome left. A clk_dp reset in a fold is a lost fold, a clk_upd reset with
@@ -185,8 +199,9 @@ from the vector writer's counter rules. The stream counters are compared after a
 reset only when every clk_dp reset of the case is a lost fold, which the model accounts
 for. After a clk_upd reset, updates done (0x200010) counts the commits of the symbols that
 follow it. A case may give a register its own rule, which is then compared whatever was
-reset. The interface does not say whether a frame closed by a clk_dp reset counts as an
-underrun at the transmitter, so 0x500012 is not compared in a case with such a reset.
+reset. A symbol frame closed by a clk_dp reset counts at 0x00011 and 0x00012 of the
+transmitter, and a case with such a reset gives those counts itself (skips), or they are
+not compared.
 
 Running
 -------
