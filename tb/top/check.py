@@ -480,14 +480,14 @@ def main():
     states = {}
     for line in fields.get("basis", []):
         domain, _, queued_a, queued_b, sending_a, sending_b = line
-        states.setdefault(domain, []).append(
-            (int(queued_a) >= BASIS_ENTRIES and int(queued_b) >= BASIS_ENTRIES,
-             sending_a == "1" and sending_b == "1"))
+        sending = sending_a == "1" and sending_b == "1"
+        queued = int(queued_a) >= BASIS_ENTRIES and int(queued_b) >= BASIS_ENTRIES
+        states.setdefault(domain, []).append((queued and not sending, sending))
     for domain, wanted in bench.get("basis_at_reset", {}).items():
         seen = states.get(domain, [])
         index = 0 if wanted == "queued" else 1
         result.note(f"basis frames at the {domain} resets: " + ", ".join(
-            "queued" if s[0] else "under way" if s[1] else "none" for s in seen))
+            "under way" if s[1] else "queued" if s[0] else "none" for s in seen))
         if not any(s[index] for s in seen):
             result.fail(f"no {domain} reset met basis frames {wanted.replace('_', ' ')} on "
                         f"both links")
