@@ -1,6 +1,120 @@
 Top-level simulation runs
 =========================
 
+Reset, transmit and host cases at main afe6006
+----------------------------------------------
+
+We added the cases firstaccess, checksum and delay to the CI set and txfull, skips and
+basisloss to the more set, and put the returning-clock watch on every case. The runs below
+are of the tb branch at 583566a, which is main at afe6006 with the testbench of this
+branch. The commands were `tb/top/run.sh`, `tb/top/run.sh more` and `tb/top/run.sh full`
+(Verilator 5.046, Icarus 13.0 for xcheck). The CI set took 4 min 13 s with one Verilator
+build, on a machine with a load of 8 to 10 from other jobs. At 67f3495, with a lighter
+load, the same set took 3 min 13 s.
+
+=============  =====  =======  =====  ==================  =======================================
+Case           Set    Symbols  Wall   Latency (us)        Result
+=============  =====  =======  =====  ==================  =======================================
+smoke          CI     6        24 s   3.025 to 4.863      pass
+faults         CI     18       55 s   3.035 to 4.866      pass
+resets         CI     10       34 s   3.025 to 4.848      pass
+firstaccess    CI     1        10 s   3.054               fail, reads with a stopped rx clock
+checksum       CI     1        12 s   3.045               pass
+delay          CI     4        18 s   3.025 to 4.863      pass
+xcheck         CI     1        23 s   not measured        pass
+lock           more   12       37 s   3.025 to 4.864      pass
+clockloss      more   6        23 s   3.025 to 4.839      fail, transmit pins move after return
+power          more   16       44 s   3.025 to 4.865      pass
+txfull         more   6        24 s   3.037 to 4.863      pass (TONES=128)
+skips          more   12       42 s   3.025 to 4.864      pass
+basisloss      more   8        32 s   3.025 to 4.862      fail, transmit pins move after return
+full           full   40       231 s  3.026 to 4.851      pass
+=============  =====  =======  =====  ==================  =======================================
+
+Line coverage of rtl/ over smoke, faults, resets, firstaccess, checksum and delay is
+94.6% (4,809 of 5,081 lines).
+
+Each new case was seen to fail without its behaviour, either on the RTL before that
+behaviour was merged or with a fault planted in a copy of the tree, with the testbench of
+this branch:
+
+============  ======================================  =========================================
+Case          Run against                             What failed
+============  ======================================  =========================================
+delay         RTL of 320eae8 (DELAYG)                 every tap write and read after the first
+                                                      failed its status check
+txfull        RTL of 78eb3c2 (before the cut rule)    link A sent the symbol it had not
+                                                      started, link B's cut frame ended with
+                                                      EOF, symbol 2 wrong from word 2,227
+skips         RTL of 320eae8 with upd_busy blind to   user 17 skips 0 (1), 0x100014 7 (6),
+              both crossing holds                     0x100015 1 (2)
+checksum      RTL of 320eae8 (no check)               both bad-checksum requests answered, the
+                                                      dropped write landed (0x100002 = 123)
+checksum      f6dbda0 with the checksum ignored in    the same
+              eth_rx_parse.v
+firstaccess   RTL of 320eae8 (no 0x000007)            every pulse write status 2, no access
+                                                      waited at its crossing
+firstaccess   f6dbda0 with reg_xing's valid           every access one source cycle late
+              registered once more
+clockloss     RTL of 320eae8 (synchronous reset       link A's receive FIFO written on the
+              assertion)                              second edge of the returned clock
+basisloss     afe6006 with the basis queue's write    the basis frame of symbol 2 sent after
+              side off the clk_dp reset               the clk_dp reset
+============  ======================================  =========================================
+
+The basisloss case passes its basis checks on the RTL of 78eb3c2 too, so the transmit
+reset rules of the interface describe what the transmitter already did there.
+
+The checker plants on the txfull run also showed that a cut frame sent by a link whose
+transmitter had not started it, and a filled FIFO below its required level, each fail.
+
+Failures found
+--------------
+
+A register read sent while a receive clock is stopped comes back with status 3. The
+firstaccess case stops link A's forwarded clock, reads 0x000003 (clk_rx_a in reset,
+because the supervised domains assert their reset without a clock), sends a read of
+0x300013 and restarts the clock 10 us later. The crossing's destination side cannot raise its hold without a clock, so
+the source launches the request at once (96.96 us), and when the clock returns
+(106.21 us) the hold rises on both sides and reg_xing cuts the request with status 3
+(106.24 us). The write of the next step, sent the same way, passes. The same happens on
+link B. The access needs the crossing held from the clk_eth side while its domain is in
+reset without a clock. It is open.
+
+The transmit data pins move after the transmit clock returns although rst_tx is already
+asserted. In clockloss and basisloss the PLL output that feeds the transmit edge clock is
+stopped for 10 and 3 us. rst_tx is high from the first edge back, yet tx_a_data and
+tx_b_data change within the first nanoseconds (9 changes before the release in
+clockloss, 3 in basisloss). We take this to be the serializers shifting out the words
+they held at the stop and then the reset word, which the output register takes on the
+first edges. The receive domains write nothing in the same window (0 write edges on every
+return). It is open.
+
+Observations
+------------
+
+- An access held by a 0x000007 pulse reaches the register port 17 (clk_dp), 13
+  (clk_upd) and 15 (clk_tx) cycles after the release, and one held by a stopped receive
+  clock 16 cycles after it, with no idle cycle on either side of the crossing.
+- The slowed transmit clock in txfull cut symbol 2 after word 2,225 (tone 68) on both
+  links. The held read side cut symbol 1 while link A had not started it, so only link B
+  sent it, with ABT, as the interface states.
+- After the clk_tx reset in txfull the next basis frame left 34.5 us after the release,
+  one symbol frame of 128 tones.
+- In delay, link A lost lock once while pair 3 moved to 100 taps and relocked in 4
+  cycles. A read straight after the last write showed 0x12C (bit 8 set, tap 44).
+
+Not checked
+-----------
+
+- The transmitter counters of clk_tx and the stream counters other than the update
+  counters are not compared after a reset of their domain.
+- Line coverage of the more set is not measured.
+- The smoke case was not run on the synthesized netlist in this round, although
+  tb_top.v and tb_link_monitor.v changed (new script steps and a basis frame count,
+  unused by the smoke case).
+
+
 Rerun at commit 77ed8f8
 -----------------------
 
