@@ -28,7 +28,7 @@ SILENT_US = 100                # wait for the response that a dropped request mu
 
 OP_END, OP_SEND, OP_EXPECT, OP_START, OP_WAIT_WORD, OP_WAIT_NS, OP_CLOCK, OP_WAIT_DONE, \
     OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT, OP_WAIT_BASIS, OP_LATER = range(14)
-HOOK_ACCESS, HOOK_TX_HOLD, HOOK_CLOCK, HOOK_BASIS_QUEUED = 1, 2, 3, 4
+HOOK_ACCESS = 1                # the other hooks are named by number in cases.json
 
 
 # VECTORS

@@ -104,6 +104,27 @@ transmit clock stops on the first word of the next basis frame that leaves after
 at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
 aims at (62 or more entries queued on both links, or a basis frame under way on both).
 
+Cases are described in tests/cases/top/cases.json. Steps in a case's prelude run after
+the ARP exchange and before the setup writes, while the links idle. Actions run at a link
+A word counted from a symbol's SOF ("last" is its last sample word, after_last adds to
+it).
+
+| Key | Kind | Meaning |
+|---|---|---|
+| pulse_access, pulse_status, clock_access, checksum | prelude | first access after a 0x000007 pulse or a stopped receive clock, the pulse register while it runs, the checksum sequence |
+| soft_reset, pulse_reset, clock_stop | action | domain reset through 0x000002 (with the access after the release), through 0x000007, or by stopping a forwarded clock |
+| hook | action | bench hook [number, argument, argument], with undo after ns and next_basis to wait for a basis frame start |
+| write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
+| mark | action | carries outcome flags for a symbol and runs nothing |
+| drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped, its fold lost, its update skipped or abandoned, as given to the vector writer |
+| cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without a trailer |
+| drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
+| tx_cut, unsent | flag | the symbol is cut at a transmit FIFO, and a link whose transmitter had not started it |
+| resets, basis_at_reset | flag | the domain a hook resets, and the basis state its reset must meet |
+
+Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
+a PLL B output, 4 waits for the end of the next basis commit.
+
 Checks
 ------
 
