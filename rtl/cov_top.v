@@ -62,21 +62,21 @@ module cov_top (
     reg       overrun = 1'b0;              // a group arrived with both buffers taken
     /* verilator lint_on UNUSEDSIGNAL */
 
-    reg       vec_we = 1'b0;
-    reg [4:0] vec_addr = 5'd0;
+    // LANE WRITE PORT
+    // Each lane registers the write and address itself, because they reach
+    // 34 LUT RAM cells per lane. The data is one register for all six lanes,
+    // which write it in the cycle after vec_we.
+    wire       vec_we = in_valid;
+    wire [4:0] vec_addr = {write_buffer, in_antenna};
     reg [67:0] vec_data = 68'd0;
 
-    always @(posedge clk_dp) begin
-        vec_we   <= in_valid & ~rst_dp;
-        vec_addr <= {write_buffer, in_antenna};
+    always @(posedge clk_dp)
         vec_data <= in_data;
-    end
 
     // GROUP ENGINE
     reg       running = 1'b0;
     reg [6:0] step_count = 7'd0;
     reg       acc_pre = 1'b0, acc_step = 1'b0;
-    reg [6:0] acc_k = 7'd0;
     reg       acc_buffer = 1'b0, acc_first = 1'b0;
     reg [4:0] drain = 5'd0;
 
@@ -121,7 +121,6 @@ module cov_top (
             end else if (running & ~group_finish) begin
                 step_count <= step_count + 7'd1;
                 acc_step   <= 1'b1;
-                acc_k      <= step_count;
             end
 
             // The buffer is free once its last entry has been read.
@@ -138,7 +137,7 @@ module cov_top (
     reg accumulating = 1'b0;
 
     always @(posedge clk_dp)
-        accumulating <= running | (full != 2'b00) | (drain != 5'd0) | in_valid | vec_we | avg_valid;
+        accumulating <= running | (full != 2'b00) | (drain != 5'd0) | in_valid | avg_valid;
 
     // SYMBOL STATE
     // The partial sums of an ended symbol are kept until they are folded.
@@ -371,6 +370,7 @@ module cov_top (
     reg        carry = 1'b0;
     reg [6:0]  length = 7'd0;
     reg [5:0]  new_exponent = 6'd0;
+    reg [7:0]  exponent_base = 8'd0;       // E - 17
     reg signed [7:0] shift_signed = 8'sd0;
     reg [7:0]  shift_left = 8'd0;
     reg [16:0] lambda_shifted = 17'd0;
@@ -429,6 +429,7 @@ module cov_top (
                     scale_up      <= (exponent >= 6'd17);
                     shift_count   <= (exponent >= 6'd17) ? exponent - 6'd17 : 6'd17 - exponent;
                     scale_done    <= (exponent == 6'd17);
+                    exponent_base <= {2'b00, exponent} - 8'd17;
                     scaled        <= {47'd0, product};
                     if (product_token[17])
                         search <= E_SCALE;
@@ -479,8 +480,8 @@ module cov_top (
                 // lambda max_r 2^shift stays below 2^17 in that case.
                 E_PARAMS: begin
                     param_step     <= param_step + 2'd1;
-                    shift_signed   <= $signed({2'b00, new_exponent}) - $signed({2'b00, exponent}) + 8'sd17;
-                    shift_left     <= {2'b00, exponent} - {2'b00, new_exponent} - 8'd17;
+                    shift_signed   <= $signed({2'b00, new_exponent} - exponent_base);
+                    shift_left     <= exponent_base - {2'b00, new_exponent};
                     lambda_shifted <= lambda << shift_left[4:0];
                     left_negative  <= shift_signed < 0;
                     left_too_far   <= shift_left > 8'd17;
@@ -535,7 +536,6 @@ module cov_top (
                 .vec_data(vec_data),
                 .acc_pre(acc_pre),
                 .acc_step(acc_step),
-                .acc_k(acc_k),
                 .acc_buffer(acc_buffer),
                 .acc_first(acc_first),
                 .rd_k(rd_k),
@@ -573,12 +573,12 @@ module cov_top (
 
     always @(posedge clk_dp) begin
         copy_done <= 1'b0;
+        copy_data <= merged_data;
         if (rst_dp) begin
             copy_valid <= 1'b0;
             copy_count <= 10'd0;
         end else begin
             copy_valid <= merged_valid;
-            copy_data  <= merged_data;
             copy_done  <= copy_valid & (copy_addr == 10'd527);
             if (merged_valid) begin
                 copy_addr  <= copy_count;
