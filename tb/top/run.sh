@@ -173,8 +173,18 @@ coverage() {
 [ $# -ge 1 ] || set -- ci
 for name in "$@"; do
     case "$name" in
-        ci) sh "$0" smoke faults resets firstaccess checksum delay xcheck planted coverage \
-                || failures=$((failures + 1)) ;;
+        ci)
+            # Smoke builds the simulator, and the other cases then run in two
+            # lanes side by side, one core each.
+            sh "$0" smoke || failures=$((failures + 1))
+            sh "$0" faults xcheck > "$out/lane_1.log" 2>&1 &
+            lane_1=$!
+            sh "$0" resets firstaccess checksum delay > "$out/lane_2.log" 2>&1 &
+            lane_2=$!
+            wait $lane_1 || failures=$((failures + 1))
+            wait $lane_2 || failures=$((failures + 1))
+            cat "$out/lane_1.log" "$out/lane_2.log"
+            sh "$0" planted coverage || failures=$((failures + 1)) ;;
         more) sh "$0" lock clockloss power txfull skips basisloss || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss)
             simulate "$name" || failures=$((failures + 1)) ;;

@@ -228,7 +228,7 @@ Running
 -------
 
 ```
-tb/top/run.sh                      # CI set, with the planted checks and coverage
+tb/top/run.sh                      # CI set, two lanes after smoke, planted checks, coverage
 tb/top/run.sh more                 # the longer cases, run by make release
 tb/top/run.sh full                 # TONES=768, 2 users x 20 occasions, about 2.5 minutes
 tb/top/run.sh skips                # any case by name
