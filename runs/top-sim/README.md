@@ -1,38 +1,43 @@
 Top-level simulation runs
 =========================
 
-Reset, transmit and host cases at main afe6006
+Reset, transmit and host cases at main df04ddc
 ----------------------------------------------
 
 We added the cases firstaccess, checksum and delay to the CI set and txfull, skips and
 basisloss to the more set, and put the returning-clock watch on every case. The runs below
-are of the tb branch at 583566a, which is main at afe6006 with the testbench of this
-branch. The commands were `tb/top/run.sh`, `tb/top/run.sh more` and `tb/top/run.sh full`
-(Verilator 5.046, Icarus 13.0 for xcheck). The CI set took 4 min 13 s with one Verilator
-build, on a machine with a load of 8 to 10 from other jobs. At 67f3495, with a lighter
-load, the same set took 3 min 13 s.
+are of the tb branch at 5d120e2, which is main at df04ddc with the testbench of this
+branch, and gave the same results as the first round at afe6006. The commands were
+`tb/top/run.sh`, `tb/top/run.sh more` and `tb/top/run.sh full` (Verilator 5.046, Icarus
+13.0 for xcheck). The full case was run at afe6006.
+
+The CI set took 4 min 13 s to 4 min 18 s with the cases one after another, at a load of 3
+to 10 from other jobs. From the commit after 5d120e2 it runs smoke first, which builds
+the simulator, and then two lanes side by side (faults and xcheck, and resets,
+firstaccess, checksum and delay). From an empty build folder that took 2 min 57 s at a
+load of about 6.5, of which about 60 s is the Verilator build.
 
 =============  =====  =======  =====  ==================  =======================================
 Case           Set    Symbols  Wall   Latency (us)        Result
 =============  =====  =======  =====  ==================  =======================================
-smoke          CI     6        24 s   3.025 to 4.863      pass
-faults         CI     18       55 s   3.035 to 4.866      pass
-resets         CI     10       34 s   3.025 to 4.848      pass
+smoke          CI     6        21 s   3.025 to 4.863      pass
+faults         CI     18       47 s   3.035 to 4.866      pass
+resets         CI     10       28 s   3.025 to 4.848      pass
 firstaccess    CI     1        10 s   3.054               fail, reads with a stopped rx clock
-checksum       CI     1        12 s   3.045               pass
-delay          CI     4        18 s   3.025 to 4.863      pass
-xcheck         CI     1        23 s   not measured        pass
-lock           more   12       37 s   3.025 to 4.864      pass
+checksum       CI     1        11 s   3.045               pass
+delay          CI     4        19 s   3.025 to 4.863      pass
+xcheck         CI     1        32 s   not measured        pass
+lock           more   12       32 s   3.025 to 4.864      pass
 clockloss      more   6        23 s   3.025 to 4.839      fail, transmit pins move after return
-power          more   16       44 s   3.025 to 4.865      pass
-txfull         more   6        24 s   3.037 to 4.863      pass (TONES=128)
-skips          more   12       42 s   3.025 to 4.864      pass
+power          more   16       41 s   3.025 to 4.865      pass
+txfull         more   6        17 s   3.037 to 4.863      pass (TONES=128)
+skips          more   12       39 s   3.025 to 4.864      pass
 basisloss      more   8        32 s   3.025 to 4.862      fail, transmit pins move after return
-full           full   40       231 s  3.026 to 4.851      pass
+full           full   40       231 s  3.026 to 4.851      pass (at afe6006)
 =============  =====  =======  =====  ==================  =======================================
 
 Line coverage of rtl/ over smoke, faults, resets, firstaccess, checksum and delay is
-94.6% (4,809 of 5,081 lines).
+94.6% (4,769 of 5,041 lines).
 
 Each new case was seen to fail without its behaviour, either on the RTL before that
 behaviour was merged or with a fault planted in a copy of the tree, with the testbench of
