@@ -57,11 +57,12 @@ The vector writer spaces frame starts 30,000 link cycles apart. For the CI cases
 (TONES=64) prepare.py cuts 14,000 idle words in front of every SOF, so frames start
 16,000 cycles (133 us) apart, and the DUT is built with MIN_SPACING = 29,990 - 14,000 =
 15,990. The update takes 9,903 clk_upd cycles (110 us) and commits about 134 us after
-its symbol's SOF, just after the next SOF. With two users sounding in turn, every basis is
-therefore committed before its user's next symbol, as the model assumes, but a case with
-one user must not have more than one symbol. A cut is refused unless the words removed
-are idle on both links. An early frame of the vector writer (29,988 cycles) becomes 15,988 cycles and
-is still dropped. The full-size case keeps the 30,000-cycle spacing and MIN_SPACING.
+its symbol's SOF, just after the next SOF. With two users sounding in turn, every basis
+is therefore committed before its user's next symbol, as the model assumes, but a case
+with one user must not have more than one symbol. A cut is refused unless the words
+removed are idle on both links. An early frame of the vector writer (29,988 cycles)
+becomes 15,988 cycles and is still dropped. The full-size case keeps the 30,000-cycle
+spacing and MIN_SPACING.
 
 Cases
 -----
