@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import struct
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from wrasse import host, link                                        # noqa: E402
+from wrasse.link import crc32_bytes                                  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "top" / "cases.json"
 LINKS = ("a", "b")
@@ -21,63 +23,41 @@ RELOCK_CYCLES = 12000          # 100 us at 120 MHz
 UPDATE_BUDGET = 18000
 EARLY_DROP_WORDS = 1 + link.HEADER_WORDS + 2 * link.BLOCK_WORDS
 
+UDP_CHECKSUM = 14 + 20 + 6    # offset of the UDP checksum in a request frame
+SILENT_US = 100                # wait for the response that a dropped request must not get
+
 OP_END, OP_SEND, OP_EXPECT, OP_START, OP_WAIT_WORD, OP_WAIT_NS, OP_CLOCK, OP_WAIT_DONE, \
-    OP_WAIT_PHY, OP_CORRUPT = range(10)
+    OP_WAIT_PHY, OP_CORRUPT, OP_HOOK, OP_SILENT, OP_WAIT_BASIS, OP_LATER = range(14)
+HOOK_ACCESS = 1                # the other hooks are named by number in cases.json
 
 
 # VECTORS
 def run_vectors(case, out):
-    """Run the vector writer with the options and patches of the case."""
+    """Run the vector writer with the faults and update outcomes of the case."""
     arguments = ["--out", str(out), "--tones", str(case["tones"]), "--users", case["users"],
                  "--occasions", str(case["occasions"])] + case.get("vectors", [])
     users = [int(u) for u in case["users"].split(",")]
     for action in case.get("actions", []):
+        symbol = action["symbol"]
+        owner = f"{symbol}:{users[symbol % len(users)]}"
         if action.get("reinit_next"):
-            # A reset in the fold leaves the user invalid, so the unit
-            # reinitializes it at its next symbol without a host write.
-            symbol = action["symbol"]
-            arguments += ["--reinit", f"{symbol + len(users)}:{users[symbol % len(users)]}"]
-        if action["kind"] in ("soft_reset", "clock_stop") and action.get("drops"):
+            # A clk_dp reset in the fold loses it, and the unit restarts the
+            # user at its next symbol without a host write.
+            arguments += ["--lost", owner]
+        if action.get("skips_update"):
+            arguments += ["--skip", owner]
+        if action.get("abandons_update"):
+            arguments += ["--abandon", owner]
+        if action["kind"] in ("soft_reset", "pulse_reset", "clock_stop") and action.get("drops"):
             # A lock loss of length 0 changes no word and marks the symbol as
             # dropped from that word on, which is what the reset or the clock
             # loss does to it.
             arguments += ["--lock-loss", f"{action['symbol']}:{action['drops']}:0:"
                                          f"{action['word']}:0"]
-    # The vector writer runs with two optional patches: a power step in one
-    # user's channel, and updates abandoned by a clk_upd reset, which keep
-    # the fold but commit nothing. Chain calls are counted over the symbols
-    # that reach the chain.
     step = case.get("power_step")
-    abandoned = [a["symbol"] for a in case.get("actions", []) if a.get("abandons_update")]
-    code = ("import sys, runpy\n"
-            "sys.path.insert(0, sys.argv[1])\n"
-            "from wrasse import channel, chain\n"
-            "step = None if sys.argv[2] == '-' else [int(v) for v in sys.argv[2].split(':')]\n"
-            "abandoned = [int(v) for v in sys.argv[3].split(',') if v]\n"
-            "class Stepped(channel.UserChannel):\n"
-            "    def __init__(self, user, **options):\n"
-            "        if step and user == step[0]:\n"
-            "            options.update(step_occasion=step[1], step_db=float(step[2]))\n"
-            "        super().__init__(user, **options)\n"
-            "channel.UserChannel = Stepped\n"
-            "original = chain.Chain.symbol\n"
-            "calls = [0]\n"
-            "def symbol(self, user, *values, accepted=True):\n"
-            "    state = self.users[user]\n"
-            "    kept = (state.q_re, state.q_im, state.updates)\n"
-            "    result = original(self, user, *values, accepted=accepted)\n"
-            "    if calls[0] in abandoned and accepted:\n"
-            "        state.q_re, state.q_im, state.updates = kept\n"
-            "        result.basis = None\n"
-            "    calls[0] += 1\n"
-            "    return result\n"
-            "chain.Chain.symbol = symbol\n"
-            "sys.argv = [sys.argv[4]] + sys.argv[5:]\n"
-            "runpy.run_path(sys.argv[0], run_name='__main__')\n")
-    step_text = "-" if step is None else f"{step['user']}:{step['occasion']}:{step['db']}"
-    command = [sys.executable, "-c", code, str(ROOT / "model"), step_text,
-               ",".join(str(k) for k in abandoned),
-               str(ROOT / "model" / "vectors.py")] + arguments
+    if step:
+        arguments += ["--power-step", f"{step['user']}:{step['occasion']}:{step['db']}"]
+    command = [sys.executable, str(ROOT / "model" / "vectors.py")] + arguments
     result = subprocess.run(command, capture_output=True, text=True)
     sys.stdout.write(result.stdout)
     if result.returncode != 0:
@@ -131,7 +111,7 @@ def cut_idle(streams, scenario, period):
 
 
 # COUNTERS
-def counter_rules(case, scenario, relevant):
+def counter_rules(case, scenario, relevant, model):
     """Expected value rules of the counters, from the scenario and the case's actions."""
     records = scenario["records"]
     markers = {(a["symbol"], a["drops"]) for a in case.get("actions", []) if a.get("drops")}
@@ -161,19 +141,15 @@ def counter_rules(case, scenario, relevant):
         0x000000: ("identity", {"eq": 0x57535253}),
         0x000001: ("version", {"eq": 0x00010000}),
         0x000003: ("status", {"mask": 0x1FF, "eq": 0x00F}),
-        0x100010: ("symbols accepted", {"eq": outcome["accepted"]}),
+        0x000014: ("requests with a bad UDP checksum", None),
         0x100011: ("symbols dropped", {"eq": outcome["aborted"] + outcome["dropped"]}),
         0x100012: ("halves without partner", {"eq": unpaired}),
         0x100013: ("symbols stalled", {"eq": 0}),
-        0x100014: ("updates started", {"eq": outcome["accepted"]}),
-        0x100015: ("updates skipped", {"eq": 0}),
-        0x100016: ("bases committed", {"eq": outcome["accepted"]}),
-        0x100017: ("basis frames queued", {"eq": outcome["accepted"]}),
         0x100018: ("basis frames dropped", {"eq": 0}),
         0x100019: ("soundings under 500 us", None),
         0x10001A: ("frame-sync pulses", None),
         0x10001B: ("symbols of a disabled user", {"eq": 0}),
-        0x200010: ("updates done", {"eq": outcome["accepted"]}),
+        0x10001C: ("symbols cut at a transmit FIFO", None),
         0x200012: ("last update cycles", {"le": UPDATE_BUDGET}),
         0x200013: ("largest update cycles", {"le": UPDATE_BUDGET}),
         0x500012: ("transmit underruns", {"eq": 0}),
@@ -194,34 +170,84 @@ def counter_rules(case, scenario, relevant):
         rules[base + 0x00014] = (f"link {side} lock losses", {"eq": losses})
         rules[base + 0x00015] = (f"link {side} relock cycles",
                                  {"le": RELOCK_CYCLES} if losses else None)
+    # Whether a clk_dp reset meets a symbol frame under way depends on timing,
+    # and such a frame counts as an underrun, so the case gives the count.
+    if any(a.get("domain") == "clk_dp" and a.get("cuts_output") for a in case.get("actions", [])):
+        rules[0x500012] = ("transmit underruns", None)
+    rules.update(model)
     for address, value in case.get("counters", {}).items():
         name = rules.get(int(address, 0), (address, None))[0]
         rules[int(address, 0)] = (name, value)
     return {address: rule for address, rule in rules.items() if address in relevant}
 
 
-def user_rules(scenario, user, interrupted):
-    """Per-user block: occasions since the last init, bases committed and updates skipped."""
-    records = [r for r in scenario["records"] if r["user"] == user]
-    committed = sum(r["outcome"] == "accepted" and r["index"] not in interrupted
-                    for r in records)
-    last_init = -1
-    for record in scenario["records"]:
-        if any(f["kind"] == "reinit" and f["user"] == user for f in record["faults"]):
-            last_init = record["index"]
-    since = [r for r in records if r["index"] >= last_init]
-    accepted = sum(r["outcome"] == "accepted" for r in since)
+def user_rules(scenario, user):
+    """Per-user block. The model gives the occasions, commits, skips, valid bit,
+    exponent and largest mantissa."""
     base = host.REG_USER + 8 * user
-    return {
+    rules = {
         base + 0: (f"user {user} config", {"mask": 0xFF01, "eq": 1 | scenario["warmup"] << 8}),
-        base + 1: (f"user {user} accepted occasions", {"eq": accepted}),
         base + 2: (f"user {user} symbols dropped", None),
-        base + 3: (f"user {user} bases committed", {"eq": committed}),
-        base + 4: (f"user {user} updates skipped", {"eq": 0}),
         base + 5: (f"user {user} last symbol", None),
-        base + 6: (f"user {user} valid and exponent", {"mask": 1 << 31, "eq": 1 << 31}),
-        base + 7: (f"user {user} largest mantissa", None),
     }
+    for offset in (1, 3, 4, 6, 7):
+        name, rule = scenario["counters"][f"{base + offset:#08x}"]
+        rules[base + offset] = (name, rule)
+    return rules
+
+
+def model_counters(case, scenario, relevant):
+    """Stream and update counters from the model, where every reset of their
+    domain in the case is one the model knows of."""
+    rules = {int(a, 0): tuple(r) for a, r in scenario["counters"].items()
+             if int(a, 0) < host.REG_USER}
+    resets = {d: [a for a in case.get("actions", [])
+                  if a["kind"] in ("soft_reset", "pulse_reset") and a["domain"] == d]
+              for d in ("clk_dp", "clk_upd")}
+    if all(a.get("reinit_next") for a in resets["clk_dp"]):
+        relevant |= {0x100010, 0x100014, 0x100015, 0x100016, 0x100017}
+    else:
+        rules = {a: r for a, r in rules.items() if a >> 20 != 0x1}
+    # A skip at a held crossing resets clk_upd too, which the model cannot
+    # tell from a skip at a busy engine, so updates done count from there.
+    if resets["clk_upd"]:
+        last = max(a["symbol"] for a in resets["clk_upd"])
+        done = sum(r["counts"].get("0x200010", 0) for r in scenario["records"][last + 1:])
+        rules[0x200010] = ("updates done", {"eq": done})
+        relevant.add(0x200010)
+    return rules
+
+
+def committed_basis(vectors, scenario, symbol):
+    """Words 0 to 127 of 0x108000 + 128u after the last commit up to a symbol."""
+    halves = []
+    for side in LINKS:
+        frames = [f for f in scenario["expected"][side]["bases"] if f["index"] <= symbol
+                  and f["user"] == scenario["records"][symbol]["user"]]
+        if not frames:
+            raise SystemExit(f"no basis committed for the user of symbol {symbol}")
+        stream = read_words(vectors / f"link_{side}_bases.hex")
+        start = frames[-1]["offset"] + 1 + link.HEADER_WORDS + 4
+        halves.append(stream[start:start + 128])
+    words = []
+    for vector in range(4):
+        for antenna in range(32):
+            half = halves[antenna // 16]
+            at = 2 * (16 * vector + antenna % 16)
+            words.append(half[at] << 16 | half[at + 1])
+    return words
+
+
+# HOST FRAMES
+def with_checksum(frame, value):
+    """Request frame with its UDP checksum field replaced and the FCS redone."""
+    body = bytearray(frame[:-4])
+    body[UDP_CHECKSUM:UDP_CHECKSUM + 2] = struct.pack("!H", value)
+    return bytes(body) + struct.pack("<I", crc32_bytes(bytes(body)))
+
+
+def udp_checksum(frame):
+    return struct.unpack("!H", frame[UDP_CHECKSUM:UDP_CHECKSUM + 2])[0]
 
 
 # SCRIPT
@@ -250,6 +276,131 @@ class Script:
         self.sequence += 1
         return self.sequence
 
+    def send(self, frame, note=""):
+        offset, length = self.add_frame(frame)
+        self.op(OP_SEND, offset, length, 0, note)
+
+
+def read_rule(number, address, name, rule):
+    return {"sequence": number, "address": address, "count": 1,
+            "rules": {f"{address:#08x}": [name, rule]}}
+
+
+def prelude_step(script, step, checks):
+    """Host steps run before the setup writes, while the links still idle."""
+    kind = step["kind"]
+    if kind == "pulse_access":
+        # The access is queued right behind the pulse write, so it meets the
+        # crossing in hold and waits there for the release.
+        domain = step["domain"]
+        address = int(step["address"], 0)
+        pulse, access = script.next_sequence(), script.next_sequence()
+        script.op(OP_HOOK, HOOK_ACCESS, DOMAINS[domain], 0, f"watch the first access of {domain}")
+        script.send(host.write_request(pulse, 0x000007, [1 << DOMAINS[domain]]),
+                    f"reset pulse of {domain}")
+        if step["access"] == "write":
+            script.send(host.write_request(access, address, [step["data"]]),
+                        f"write {address:#08x} during the pulse")
+        else:
+            script.send(host.read_request(access, address, 1), f"read {address:#08x} during the pulse")
+        script.op(OP_EXPECT, pulse, 0, 200)
+        script.op(OP_EXPECT, access, 0, 200)
+        checks["accesses"].append({"sequence": access, "address": address, "domain": domain,
+                                   "kind": step["access"]})
+        if step["access"] == "read" and "expect" in step:
+            checks["reads"].append(read_rule(access, address, f"{address:#08x} first read after "
+                                             f"the {domain} pulse", {"eq": step["expect"]}))
+        if "read_back" in step:
+            number = script.next_sequence()
+            script.request(host.read_request(number, address, 1), number,
+                           note=f"read back {address:#08x}")
+            checks["reads"].append(read_rule(number, address, f"{address:#08x} after the write",
+                                             step["read_back"]))
+    elif kind == "pulse_status":
+        # 0x000007 reads the pulse bit while it runs and clears it after 8.19 us.
+        domain = step["domain"]
+        bit = 1 << DOMAINS[domain]
+        pulse, during = script.next_sequence(), script.next_sequence()
+        script.send(host.write_request(pulse, 0x000007, [bit]), f"reset pulse of {domain}")
+        script.send(host.read_request(during, 0x000007, 1), "read the pulse register")
+        script.op(OP_EXPECT, pulse, 0, 200)
+        script.op(OP_EXPECT, during, 0, 200)
+        script.op(OP_WAIT_NS, 12000)
+        after = script.next_sequence()
+        script.request(host.read_request(after, 0x000007, 1), after, note="pulse over")
+        checks["reads"].append(read_rule(during, 0x000007, "pulse register while it runs",
+                                         {"eq": bit}))
+        checks["reads"].append(read_rule(after, 0x000007, "pulse register after it ends",
+                                         {"eq": 0}))
+    elif kind == "clock_access":
+        # The clock stays away long enough for the supervision to put the
+        # domain in reset, the request waits at the crossing, and the clock
+        # returns well inside the 32.8 us time-out.
+        side = LINKS.index(step["link"])
+        domain = f"clk_rx_{step['link']}"
+        address = int(step["address"], 0)
+        script.op(OP_CLOCK, side, 0, 0, f"stop link {step['link']} clock")
+        script.op(OP_WAIT_NS, step.get("stop_ns", 3000))
+        status = script.next_sequence()
+        bit = 1 << (4 + DOMAINS[domain])
+        script.request(host.read_request(status, 0x000003, 1), status,
+                       note=f"{domain} in reset")
+        checks["reads"].append(read_rule(status, 0x000003, f"status with {domain} stopped",
+                                         {"mask": bit, "eq": bit}))
+        access = script.next_sequence()
+        script.op(OP_HOOK, HOOK_ACCESS, DOMAINS[domain], 0, f"watch the first access of {domain}")
+        if step.get("access") == "write":
+            script.send(host.write_request(access, address, [step["data"]]),
+                        f"write {address:#08x} with the clock stopped")
+        else:
+            script.send(host.read_request(access, address, 1),
+                        f"read {address:#08x} with the clock stopped")
+        script.op(OP_WAIT_NS, step.get("restart_ns", 10000))
+        script.op(OP_CLOCK, side, 1, 0, f"restart link {step['link']} clock")
+        script.op(OP_EXPECT, access, 0, 200)
+        checks["accesses"].append({"sequence": access, "address": address, "domain": domain,
+                                   "kind": step.get("access", "read")})
+        if "expect" in step:
+            checks["reads"].append(read_rule(access, address, f"{address:#08x} first read after "
+                                             f"the {domain} clock returned",
+                                             {"eq": step["expect"]}))
+        if "read_back" in step:
+            script.op(OP_WAIT_NS, 2000)
+            number = script.next_sequence()
+            script.request(host.read_request(number, address, 1), number,
+                           note=f"read back {address:#08x}")
+            checks["reads"].append(read_rule(number, address, f"{address:#08x} after the write",
+                                             step["read_back"]))
+    elif kind == "checksum":
+        # A bad checksum is dropped unanswered and unstored, so a good request
+        # with the same sequence number is served afresh. A dropped write
+        # must leave its register alone, and a zero checksum means none.
+        good, bad = script.next_sequence(), script.next_sequence()
+        frame = host.read_request(good, 0x000000, 1)
+        if udp_checksum(frame) == 0:
+            raise SystemExit("host.py sent a request without a UDP checksum")
+        script.request(frame, good, note="read with a good checksum")
+        checks["reads"].append(read_rule(good, 0x000000, "identity, good checksum",
+                                         {"eq": 0x57535253}))
+        frame = host.read_request(bad, 0x000001, 1)
+        script.send(with_checksum(frame, udp_checksum(frame) ^ 0x0101), "read, bad checksum")
+        script.op(OP_SILENT, 0, 0, SILENT_US)
+        script.request(frame, bad, note="the same read, good checksum")
+        checks["reads"].append(read_rule(bad, 0x000001, "version after a dropped request",
+                                         {"eq": 0x00010000}))
+        write = script.next_sequence()
+        frame = host.write_request(write, 0x100002, [123])
+        script.send(with_checksum(frame, udp_checksum(frame) ^ 0x8000), "write, bad checksum")
+        script.op(OP_SILENT, 0, 0, SILENT_US)
+        none = script.next_sequence()
+        script.request(with_checksum(host.read_request(none, 0x100002, 1), 0), none,
+                       note="read without a checksum")
+        checks["reads"].append(read_rule(none, 0x100002, "merge timeout after a dropped write",
+                                         {"eq": 500}))
+        checks["dropped_checksums"] += 2
+    else:
+        raise SystemExit(f"unknown prelude step {kind!r}")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -267,11 +418,6 @@ def main():
     arguments = run_vectors(case, vectors)
     scenario = json.loads((vectors / "scenario.json").read_text())
     tones = scenario["tones"]
-    for action in case.get("actions", []):
-        if action.get("abandons_update") and any(
-                r["outcome"] == "none" for r in scenario["records"][:action["symbol"]]):
-            raise SystemExit("an abandoned update must come before any symbol that "
-                             "misses the chain")
 
     # LINK STREAMS
     period = case.get("period", scenario["spacing"])
@@ -300,7 +446,14 @@ def main():
 
     # EXPECTED FRAMES
     may_cut = {a["symbol"] for a in case.get("actions", []) if a.get("cuts_output")}
+    must_abort = {a["symbol"] for a in case.get("actions", []) if a.get("tx_cut")}
+    # A transmitter that had not started a cut symbol does not send it, and a
+    # clk_tx reset stops a frame under way without a trailer.
+    unsent = {(a["symbol"], a["unsent"]) for a in case.get("actions", []) if a.get("unsent")}
+    stopped = {a["symbol"] for a in case.get("actions", []) if a.get("stops_frame")}
+    stopped_bases = {k for a in case.get("actions", []) for k in a.get("stops_basis", [])}
     lost_bases = {k for a in case.get("actions", []) for k in a.get("loses_bases", [])}
+    gone_bases = {k for a in case.get("actions", []) for k in a.get("drops_bases", [])}
     expected = {}
     for side in LINKS:
         expected[side] = {"symbols": [], "bases": []}
@@ -311,10 +464,13 @@ def main():
             early_drop = outcome != "accepted" and frame["defined"] < EARLY_DROP_WORDS
             expected[side]["symbols"].append(dict(
                 frame, outcome=outcome, optional=outcome == "dropped" or early_drop,
-                may_cut=frame["index"] in may_cut))
+                may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort,
+                absent=(frame["index"], side) in unsent, must_cut=frame["index"] in stopped))
         for frame in scenario["expected"][side]["bases"]:
-            expected[side]["bases"].append(dict(
-                frame, optional=frame["index"] in lost_bases))
+            if frame["index"] not in gone_bases:
+                expected[side]["bases"].append(dict(
+                    frame, optional=frame["index"] in lost_bases,
+                    must_cut=frame["index"] in stopped_bases))
 
     # HOST FRAMES AND SCRIPT
     script = Script()
@@ -322,12 +478,19 @@ def main():
     script.op(OP_WAIT_PHY, note="PHY out of reset")
     timed = []
     restore = []
+    checks = {"accesses": [], "reads": [], "dropped_checksums": 0}
     for entry in scenario["host"]:
-        frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
         if entry["kind"] == "arp":
+            frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
             offset, length = script.add_frame(frame)
             script.op(OP_SEND, offset, length, 0, "ARP request")
             script.op(OP_EXPECT, -1, -1, 200)
+    for step in case.get("prelude", []):
+        prelude_step(script, step, checks)
+    for entry in scenario["host"]:
+        frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
+        if entry["kind"] == "arp":
+            continue
         elif entry["kind"] == "reinit":
             timed.append(entry)
         else:
@@ -342,17 +505,10 @@ def main():
 
     # timed actions, in the order of link A words
     events = []
-    unsent = set()
-    silent = {(a["symbol"] + len(scenario["users"]),
-               scenario["users"][a["symbol"] % len(scenario["users"])])
-              for a in case.get("actions", []) if a.get("reinit_next")}
     for entry in timed:
         record = next(r for r in scenario["records"]
                       if any(f.get("host_frame") is not None and
                              scenario["host"][f["host_frame"]] is entry for f in r["faults"]))
-        if (record["index"], record["user"]) in silent:
-            unsent.add(entry["sequence"])
-            continue
         sof = symbols[record["index"]]["sof"][0] or symbols[record["index"]]["sof"][1]
         events.append((sof - case.get("reinit_lead_words", 2400), "reinit", entry))
     for action in case.get("actions", []) if "short_ns" not in case else []:
@@ -367,6 +523,8 @@ def main():
     access_reads = []
     event_reads = []
     for position, kind, item in events:
+        if kind == "mark":
+            continue
         script.op(OP_WAIT_WORD, 0, position, 0, f"{kind} at link A word {position}")
         if kind == "reinit":
             frame = host_data[item["offset"]:item["offset"] + item["length"]]
@@ -418,6 +576,46 @@ def main():
         elif kind == "corrupt":
             script.op(OP_CORRUPT, LINKS.index(item["link"]), item["pair"], item["ns"],
                       f"random bits on link {item['link']} pair {item['pair']}")
+        elif kind == "hook":
+            if item.get("next_basis"):
+                script.op(OP_WAIT_BASIS, 0, 1, 0, "the next basis frame starts on link A")
+            script.op(OP_HOOK, *item["hook"], note=item.get("note", "bench hook"))
+            if "undo" in item:
+                script.op(OP_LATER, item["ns"], note=f"{item['ns']} ns later")
+                script.op(OP_HOOK, *item["undo"], note="bench hook undone")
+        elif kind == "pulse_reset":
+            # The timed soft reset holds the domain for 1,024 clk_eth cycles.
+            number = script.next_sequence()
+            script.request(host.write_request(number, 0x000007, [1 << DOMAINS[item["domain"]]]),
+                           number, note=f"reset pulse of {item['domain']}")
+            if item["domain"] == "clk_dp":
+                script.op(OP_WAIT_NS, 10000)
+                for frame, entry in restore:
+                    script.request(frame, entry["sequence"],
+                                   note=f"restore {entry['address']:#08x}")
+        elif kind == "basis_read":
+            # The committed basis of the user, as the model left it after the
+            # symbol named, in the register format of 0x108000.
+            user = scenario["users"][item["basis_of"] % len(scenario["users"])]
+            words = committed_basis(vectors, scenario, item["basis_of"])
+            number = script.next_sequence()
+            address = host.REG_BASIS + 128 * user
+            script.request(host.read_request(number, address, 128), number,
+                           note=f"read the committed basis of user {user}")
+            event_reads.append({"sequence": number, "address": address, "count": 128, "rules": {
+                f"{address + i:#08x}": [f"user {user} basis word {i}", {"eq": w}]
+                for i, w in enumerate(words)}})
+        for address, value in item.get("write", {}).items():
+            number = script.next_sequence()
+            script.request(host.write_request(number, int(address, 0), [value]), number,
+                           note=f"write {address} at the {kind}")
+        for address, rule in item.get("read_now", {}).items():
+            number = script.next_sequence()
+            script.request(host.read_request(number, int(address, 0), 1), number,
+                           note=f"read {address} straight after the writes")
+            event_reads.append({"sequence": number, "address": int(address, 0), "count": 1,
+                                "rules": {address: [f"{address} straight after the writes",
+                                                    rule]}})
         if "read" in item:
             # registers read a while after the event, with their own rules
             script.op(OP_WAIT_NS, item.get("read_ns", 30000))
@@ -434,30 +632,39 @@ def main():
         script.op(OP_WAIT_NS, case.get("settle_ns", int(period * WORD_NS)), note="last update")
 
     # counter reads
-    reset_domains = {a["domain"] for a in case.get("actions", []) if a["kind"] == "soft_reset"}
+    reset_domains = {a["domain"] for a in case.get("actions", [])
+                     if a["kind"] in ("soft_reset", "pulse_reset")}
+    reset_domains |= {a["resets"] for a in case.get("actions", []) if "resets" in a}
     reset_domains |= {f"clk_rx_{a['link']}" for a in case.get("actions", [])
                       if a["kind"] == "clock_stop"}
     checked_domains = {0x0, 0x1, 0x2, 0x3, 0x4, 0x5} - {DOMAINS[d] + 1 for d in reset_domains}
     reads = [(0x000000, 4), (0x100010, 12), (0x200010, 4), (0x300000, 1), (0x300010, 6),
              (0x400000, 1), (0x400010, 6), (0x500010, 4)]
     reads += [(host.REG_USER + 8 * u, 8) for u in scenario["users"]]
+    if checks["dropped_checksums"]:
+        case.setdefault("counters", {})["0x000014"] = {"eq": checks["dropped_checksums"]}
     relevant = set()
     for address, count in reads:
         for n in range(count):
             if (address >> 20) in checked_domains:
                 relevant.add(address + n)
-    rules = counter_rules(case, scenario, relevant)
-    interrupted = {a["symbol"] for a in case.get("actions", [])
-                   if a.get("reinit_next") or a.get("abandons_update")}
+    # A value the case gives itself is compared whatever was reset.
+    for text in case.get("counters", {}):
+        address = int(text, 0)
+        relevant.add(address)
+        if not any(start <= address < start + count for start, count in reads):
+            reads.append((address, 1))
+    rules = counter_rules(case, scenario, relevant, model_counters(case, scenario, relevant))
     for user in scenario["users"]:
-        rules.update(user_rules(scenario, user, interrupted))
+        rules.update(user_rules(scenario, user))
     read_list = []
     for address, count in reads if "short_ns" not in case else []:
         number = script.next_sequence()
         script.request(host.read_request(number, address, count), number,
                        note=f"read {count} from {address:#08x}")
         read_list.append({"sequence": number, "address": address, "count": count})
-    read_list += event_reads
+    read_list += event_reads + checks["reads"]
+    access_reads += checks["accesses"]
     script.op(OP_END)
 
     (out / "host.hex").write_text("".join(f"{b:02x}\n" for b in script.frames))
@@ -480,11 +687,19 @@ def main():
         "plusargs": plusargs, "symbols": symbols, "expected": expected,
         "reads": read_list, "rules": {f"{a:#08x}": r for a, r in sorted(rules.items())},
         "access_reads": access_reads,
+        "first_accesses": len(checks["accesses"]),
+        "returns": case.get("returns", {}),
+        "fill_fifos": case.get("fill_fifos", {}),
+        "frame_cycles": frame_words,
+        "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
+                           for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),
-        "allow_stray": any(a.get("cuts_output") for a in case.get("actions", [])),
+        # The pairs carry zero words while clk_tx is in reset.
+        "allow_stray": any(a.get("cuts_output") or "clk_tx" in (a.get("domain"), a.get("resets"))
+                           for a in case.get("actions", []) + case.get("prelude", [])),
         "relock_limit_us": 100.0,
         "host_sequences": [e["sequence"] for e in scenario["host"]
-                           if e["kind"] != "arp" and e["sequence"] not in unsent],
+                           if e["kind"] != "arp"],
     }
     (out / "bench.json").write_text(json.dumps(bench, indent=1) + "\n")
     print(f"{args.case}: {scenario['symbols']} symbols, period {period} words, "

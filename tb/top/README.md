@@ -14,7 +14,9 @@ Bench
 | tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
 | tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
-| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer |
+| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset |
+| tb_access_probe.v | idle cycles of a register access held at a crossing, on both sides of it |
+| tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
 | prepare.py | vectors, host frames, script and expectations of one case |
 | check.py | frame, latency, response, counter and FIFO checks of one run |
@@ -27,8 +29,8 @@ host loads the unit. The word files start when the script reaches its start step
 link clock comes from a phase accumulator in units of 1e-6 ps, so the mean frequency is
 exact although every edge falls on a 1 ps step. Link A starts at +80 ppm and drifts by
 +20 ppm over the first millisecond, link B runs at -70 ppm. Data change on the clock
-edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset, 0.525 ns) moves
-the sampling point into the bit.
+edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset,
+0.525 ns) moves the sampling point into the bit.
 
 The RGMII model waits for phy_reset_n, sends each host frame with preamble and SFD on a
 125 MHz clock 31 ppm slow of the reference and 2 ns behind the data, and captures every
@@ -37,7 +39,16 @@ of each response as it arrives, and check.py parses them again with model/wrasse
 
 The outgoing monitors sample each bit 1 ns after its clock edge and find the word phase
 from two training groups in a row on all four pairs. After a transmitter reset the phase
-is searched again and a realign line is written.
+is searched again and a realign line is written. Each monitor also counts the basis
+frames that start on its link, so the script can wait for one.
+
+Bench hooks reach into wrasse_top by hierarchical name and exist only in RTL runs. The
+script can hold the read side of either transmit sample FIFO by showing its transmitter
+an empty FIFO, stretch or stop an output of PLL B (clk_upd or the transmit edge clock)
+through the bench control of tb/prims/EHXPLLL.v, and wait for the end of the next basis
+commit. The PLL control is given in thousandths of the nominal period, and 0 stops the
+output. Without a hook or a plusarg the PLL model runs as before. A hook can be undone a
+given time later while the script goes on, one at a time.
 
 Short cases and spacing
 -----------------------
@@ -45,10 +56,77 @@ Short cases and spacing
 The vector writer spaces frame starts 30,000 link cycles apart. For the CI cases
 (TONES=64) prepare.py cuts 14,000 idle words in front of every SOF, so frames start
 16,000 cycles (133 us) apart, and the DUT is built with MIN_SPACING = 29,990 - 14,000 =
-15,990. The update takes about 6,500 clk_upd cycles (72 us), so every basis is still
-committed before the next symbol. A cut is refused unless the words removed are idle on
-both links. An early frame of the vector writer (29,988 cycles) becomes 15,988 cycles and
-is still dropped. The full-size case keeps the 30,000-cycle spacing and MIN_SPACING.
+15,990. The update takes 9,903 clk_upd cycles (110 us) and commits about 134 us after
+its symbol's SOF, just after the next SOF. With two users sounding in turn, every basis
+is therefore committed before its user's next symbol, as the model assumes, but a case
+with one user must not have more than one symbol. A cut is refused unless the words
+removed are idle on both links. An early frame of the vector writer (29,988 cycles)
+becomes 15,988 cycles and is still dropped. The full-size case keeps the 30,000-cycle
+spacing and MIN_SPACING.
+
+Cases
+-----
+
+| Case | Set | What it does |
+|---|---|---|
+| smoke | CI | users 0 and 17, three occasions each |
+| faults | CI | one fault of every kind of the vector writer, three users |
+| resets | CI | each domain reset alone in mid-traffic, with an access right after each release |
+| firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
+| checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
+| delay | CI | receive taps written in idle and read back, then a clk_rx_b reset returns them to 21 |
+| xcheck | CI | four-state run in Icarus |
+| lock | more | lock losses in the header, payload, trailer and idle |
+| clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
+| power | more | a 30 dB power step in one user's channel |
+| txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, then a clk_tx reset in a symbol |
+| skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
+| basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
+| full | release | TONES=768, two users, 20 occasions each |
+
+In the firstaccess case every reset happens before the links start, so the counters of
+every domain are compared. The engine-busy skip comes from clk_upd run at a third of its
+rate for 153 us from the last word of symbol 1, so update 1 is still running when the
+fold of symbol 2 ends. The skip at a held crossing holds clk_upd in reset from 5 us before
+the last input word of symbol 5 for 20 us, which covers the end of its fold. The global
+update counters are read before the clk_dp reset that loses the fold of symbol 8, because
+that reset clears them.
+
+The txfull case runs at 128 tones, because a symbol of 64 tones (1,027 entries) only just
+overfills the 1,024-entry FIFO. Link A's read side is held from 20 us before symbol 1,
+so that FIFO fills about half way through the symbol while link A's transmitter has not
+started, and link B's frame is under way. For symbol 2 the transmit clock runs at a
+twelfth of its rate, which stays inside the clock supervision's limit, so both frames
+are under way when the FIFOs fill.
+
+In the basisloss case clk_upd runs 5% slow during update 2, so its commit ends while the
+frame of symbol 3 is under way and its basis frame waits in the queue. At the end of that
+commit the host writes the clk_dp pulse, which lands during the input of symbol 3. The
+transmit clock stops on the first word of the next basis frame that leaves after symbol
+5. The reset probes record the basis queue levels and whether a basis frame is under way
+at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
+aims at (62 or more entries queued on both links, or a basis frame under way on both).
+
+Cases are described in tests/cases/top/cases.json. Steps in a case's prelude run after
+the ARP exchange and before the setup writes, while the links idle. Actions run at a link
+A word counted from a symbol's SOF ("last" is its last sample word, after_last adds to
+it).
+
+| Key | Kind | Meaning |
+|---|---|---|
+| pulse_access, pulse_status, clock_access, checksum | prelude | first access after a 0x000007 pulse or a stopped receive clock, the pulse register while it runs, the checksum sequence |
+| soft_reset, pulse_reset, clock_stop | action | domain reset through 0x000002 (with the access after the release), through 0x000007, or by stopping a forwarded clock |
+| hook | action | bench hook [number, argument, argument], with undo after ns and next_basis to wait for a basis frame start |
+| write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
+| mark | action | carries outcome flags for a symbol and runs nothing |
+| drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped, its fold lost, its update skipped or abandoned, as given to the vector writer |
+| cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without a trailer |
+| drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
+| tx_cut, unsent | flag | the symbol is cut at a transmit FIFO, and a link whose transmitter had not started it |
+| resets, basis_at_reset | flag | the domain a hook resets, and the basis state its reset must meet |
+
+Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
+a PLL B output, 4 waits for the end of the next basis commit.
 
 Checks
 ------
@@ -62,6 +140,13 @@ Checks
 | counters | a register value other than the scenario's (see below) |
 | FIFOs | a cdc_fifo whose level reaches its depth on either side |
 | four-state | tx_*_clk, tx_*_data, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc or phy_reset_n X or Z after the power-up reset |
+| dropped requests | a response to a request that must be dropped (bad UDP checksum), within 100 us |
+| first access | an armed access that did not meet its crossing in hold, or that reached the register port later than the first cycle the crossing could present it |
+| returning clock | a FIFO write enable or RAM write of clk_rx_a or clk_rx_b, or a change of tx_*_data, from the first edge of a returned clock to its domain's reset release |
+| transmit FIFO cut | a cut symbol that does not end with ABT on both links, differs from the model before its zero pad, or is cut at different words on the two links |
+| filled FIFOs | a FIFO that the case fills on purpose and that does not reach its depth |
+| basis at a reset | a case whose clk_dp or clk_tx reset did not meet basis frames queued or under way on both links, as the case intends |
+| stopped frames | a frame under way at a clk_tx reset that ends with EOF or ABT, a queued basis frame that is sent after a reset, a basis frame within one symbol frame of a clk_tx release |
 
 What the frame check accepts:
 
@@ -74,36 +159,82 @@ What the frame check accepts:
 - Around a clk_tx reset, or a clk_dp reset after the symbol has passed the merge, the
   frame under way may be cut, with or without ABT. Its words before the cut must match.
   Words outside frames are reported and allowed in such a case.
-- Basis frames queued when clk_dp or clk_tx is reset may be lost.
-- A clk_dp reset during a fold leaves that user invalid, and the unit reinitializes it at
-  its next symbol. The vector writer models this with --reinit at that symbol, and the
-  testbench does not send the matching host write. The basis of the interrupted fold is
-  not expected.
-- A clk_upd reset with an update in flight abandons it. prepare.py runs the vector writer
-  with a patched chain that keeps the fold and the previous basis for that symbol, so no
-  basis frame is expected for it and later symbols of the user use the older basis.
+- Basis frames named optional by a case (loses_bases) may be lost.
+- A symbol cut at a full transmit FIFO must end with ABT, match the model before the zero
+  pad of its last block, and carry its last model word at the same position on both
+  links. A link whose transmitter had not started the frame must not send it.
+- A frame under way at a clk_tx reset (stops_frame, stops_basis) must end without a
+  trailer and match the model up to the stop. Basis frames queued behind the frame under
+  way at a clk_dp or clk_tx reset (drops_bases) must not be sent.
+- No basis frame may start within one symbol frame (8 + 516 x TONES/16 cycles at
+  120 MHz) of any clk_tx reset release.
+- The update outcome of a symbol (update, skip, abandon, fold lost) is given to the vector
+  writer with --skip, --abandon and --lost, and later symbols of the user project on the
+  basis that outcome left. A clk_dp reset in a fold is a lost fold, a clk_upd reset with
+  an update in flight an abandon, and a fold that ends at a busy engine or at a held
+  update crossing a skip.
 - After a clk_dp reset the host writes lambda, the user configs and the stream enable
   again, because those registers return to their reset values. The sequence table is
   memory and is not reloaded.
 
 Levels are sampled only while neither side of a FIFO is in reset or hold.
 
+First access after a reset
+--------------------------
+
+An access that finds its crossing in hold waits at the source side (reg_xing in state
+READY). The first cycle in which the crossing can present it is defined on both sides:
+
+- Source (clk_eth). The handshake must take the request (src_valid with src_ready) in
+  the first cycle in which the access waits in reg_xing and the crossing shows src_ready.
+  Every further cycle counts as source idle.
+- Destination. bus_valid must be high one cycle after the first cycle in which the
+  destination side is out of reset and hold, not serving, and sees the synchronized
+  request toggle differ from its answer toggle. Every further cycle counts as
+  destination idle.
+
+The probe fails an access with any idle cycle, or one that never met the crossing in hold,
+and check.py fails a run in which an armed probe saw no access. The cycles from the
+destination's reset release to bus_valid are reported. The unit reset of the crossing
+needs about 16 destination cycles after the release, as the resets case measured.
+
+Returning clocks
+----------------
+
+A supervised clock (clk_rx_a, clk_rx_b and the transmit edge clock from PLL B) that has no
+rising edge for 100 ns has stopped. From its first edge back until its domain's reset has
+been seen asserted and then released, the watch fails on any FIFO write enable (the wr_en
+input of the receive FIFO) or RAM write (wr_push) of clk_rx_a or clk_rx_b, and on any
+change of tx_a_data or tx_b_data. The forwarded transmit clocks are that returning clock
+and are not checked. The edge clock stop of the clock supervision during its start-up
+sequence also counts as a return, and the reset covers it.
+
 Counters are read at the end and compared with values derived from the scenario:
 symbols accepted, dropped and unpaired, updates started and skipped, bases committed,
 basis frames queued and dropped, each receiver's frames passed and aborted, CRC
 failures, early frames, lock losses and relock time (at most 12,000 cycles, 100 us),
 transmit underruns, and per user the accepted occasions since the last init, bases
-committed, updates skipped and the valid bit. Counters of a domain that was reset in the
-run are printed but not compared. In the lock case the relock time is also read after
-each event.
+committed, updates skipped, the valid bit, the exponent and the largest mantissa.
+Counters of a domain that was reset in the run are printed but not compared. In the lock
+case the relock time is also read after each event.
+
+The symbols accepted, the update counters and the per-user fields 1, 3, 4, 6 and 7 come
+from the vector writer's counter rules. The stream counters are compared after a clk_dp
+reset only when every clk_dp reset of the case is a lost fold, which the model accounts
+for. After a clk_upd reset, updates done (0x200010) counts the commits of the symbols that
+follow it. A case may give a register its own rule, which is then compared whatever was
+reset. A symbol frame closed by a clk_dp reset counts at 0x00011 and 0x00012 of the
+transmitter, and a case with such a reset gives those counts itself (skips), or they are
+not compared.
 
 Running
 -------
 
 ```
-tb/top/run.sh                      # CI set: smoke faults resets xcheck planted coverage
-tb/top/run.sh lock clockloss power # the other short cases
+tb/top/run.sh                      # CI set, two lanes after smoke, planted checks, coverage
+tb/top/run.sh more                 # the longer cases, run by make release
 tb/top/run.sh full                 # TONES=768, 2 users x 20 occasions, about 2.5 minutes
+tb/top/run.sh skips                # any case by name
 DUT=tb_standin tb/top/run.sh smoke # the bench against the stand-in
 ```
 
