@@ -68,7 +68,7 @@ sim-x:
 	BUILD=$(abspath $(BUILD)) bash tb/top/run.sh xcheck
 
 sim-more:
-	BUILD=$(abspath $(BUILD)) bash tb/top/run.sh lock clockloss power
+	BUILD=$(abspath $(BUILD)) bash tb/top/run.sh more
 
 sim-netlist:
 	BUILD=$(abspath $(BUILD)) bash tb/netlist/run.sh

@@ -26,6 +26,7 @@ module clock_reset (
     output wire       pll_a_lock,       // clk_eth
     output wire       pll_b_lock,       // clk_eth
     output wire [4:0] domain_in_reset,  // clk_eth
+    output wire [4:0] domain_request,   // clk_eth, registered
 
     output wire       rst_dp,
     output wire       rst_eth,
@@ -291,6 +292,7 @@ module clock_reset (
     cdc_sync #(.WIDTH(5)) reset_sync (
         .clk(clk_eth), .d({rst_tx, rst_rx_b, rst_rx_a, rst_upd, rst_dp}), .q(reset_at_eth));
 
+    assign domain_request  = request;
     assign domain_in_reset = request | reset_at_eth | {~pll_b_lock, 2'b00, ~pll_b_lock, 1'b0};
 
 endmodule

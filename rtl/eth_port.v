@@ -30,6 +30,7 @@ module eth_port #(
     input  wire        link_a_lock,
     input  wire        link_b_lock,
     input  wire [4:0]  domain_in_reset,   // any clock, synchronized here
+    input  wire [4:0]  domain_request,    // clk_eth register of clock_reset
 
     input  wire        clk_dp,
     input  wire        rst_dp,
@@ -230,6 +231,7 @@ module eth_port #(
     // DOMAIN CROSSINGS
     reg_xing xing_dp (
         .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
+        .dst_requested(domain_request[0]),
         .req_valid(port_valid[1]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[1]), .ans_status(port_status[3:2]),
         .ans_rdata(port_rdata[63:32]),
@@ -240,6 +242,7 @@ module eth_port #(
 
     reg_xing xing_upd (
         .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
+        .dst_requested(domain_request[1]),
         .req_valid(port_valid[2]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[2]), .ans_status(port_status[5:4]),
         .ans_rdata(port_rdata[95:64]),
@@ -250,6 +253,7 @@ module eth_port #(
 
     reg_xing xing_rx_a (
         .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
+        .dst_requested(domain_request[2]),
         .req_valid(port_valid[3]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[3]), .ans_status(port_status[7:6]),
         .ans_rdata(port_rdata[127:96]),
@@ -260,6 +264,7 @@ module eth_port #(
 
     reg_xing xing_rx_b (
         .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
+        .dst_requested(domain_request[3]),
         .req_valid(port_valid[4]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[4]), .ans_status(port_status[9:8]),
         .ans_rdata(port_rdata[159:128]),
@@ -270,6 +275,7 @@ module eth_port #(
 
     reg_xing xing_tx (
         .src_clk(clk_eth), .src_rst(rst_eth), .req_expired(port_expired),
+        .dst_requested(domain_request[4]),
         .req_valid(port_valid[5]), .req_write(port_write), .req_addr(port_addr),
         .req_wdata(port_wdata), .ans_valid(port_answer[5]), .ans_status(port_status[11:10]),
         .ans_rdata(port_rdata[191:160]),

@@ -8,6 +8,7 @@ module lvds_tx_phy (
     input  wire        div_reset,       // from clock_reset
 
     output wire        clk_tx,
+    input  wire        rst_tx,
     input  wire [15:0] tx_a_nibbles,    // clk_tx, bit 4p+3 leaves first on pair p
     input  wire [15:0] tx_b_nibbles,    // clk_tx
 
@@ -42,16 +43,19 @@ module lvds_tx_phy (
         .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(tx_b_clk));
 
     // SERIALIZERS
+    // rst_tx clears the data gearboxes as soon as it asserts, which happens
+    // without a clock when the edge clock stops. The words they held would
+    // otherwise leave the pins when the clock returns.
     genvar pair;
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : lane
             ODDRX2F serializer_a (
-                .SCLK(clk_tx), .ECLK(eclk), .RST(1'b0),
+                .SCLK(clk_tx), .ECLK(eclk), .RST(rst_tx),
                 .D0(tx_a_nibbles[4 * pair + 3]), .D1(tx_a_nibbles[4 * pair + 2]),
                 .D2(tx_a_nibbles[4 * pair + 1]), .D3(tx_a_nibbles[4 * pair]),
                 .Q(tx_a_data[pair]));
             ODDRX2F serializer_b (
-                .SCLK(clk_tx), .ECLK(eclk), .RST(1'b0),
+                .SCLK(clk_tx), .ECLK(eclk), .RST(rst_tx),
                 .D0(tx_b_nibbles[4 * pair + 3]), .D1(tx_b_nibbles[4 * pair + 2]),
                 .D2(tx_b_nibbles[4 * pair + 1]), .D3(tx_b_nibbles[4 * pair]),
                 .Q(tx_b_data[pair]));

@@ -7,6 +7,7 @@ module reg_xing (
     input  wire        src_rst,
     input  wire        req_valid,
     input  wire        req_expired,      // from the master's shared timer
+    input  wire        dst_requested,    // clk_eth, the destination's reset is requested
     input  wire        req_write,
     input  wire [19:0] req_addr,
     input  wire [31:0] req_wdata,
@@ -64,8 +65,10 @@ module reg_xing (
 
     // A waiting access is launched in the same cycle the crossing shows
     // ready, so it reaches the destination as early as the handshake allows
-    // after a reset.
-    assign src_valid = (state == S_READY) & src_ready & ~expired;
+    // after a reset. It also waits while the destination's reset is
+    // requested, because a domain without a clock cannot raise its hold and
+    // the request would be cut when the clock returns.
+    assign src_valid = (state == S_READY) & src_ready & ~dst_requested & ~expired;
 
     // Read data is left as it was on an error answer, because the engine
     // only keeps data of good words.

@@ -48,6 +48,7 @@ module wrasse_io #(
     output wire        pll_a_lock,
     output wire        pll_b_lock,
     output wire [4:0]  domain_in_reset,
+    output wire [4:0]  domain_request,
     input  wire        eth_mdc,
     input  wire        eth_mdio_o,
     input  wire        eth_mdio_oe,
@@ -97,7 +98,7 @@ module wrasse_io #(
         .rx_a_eclk_stop(rx_a_eclk_stop), .rx_a_div_reset(rx_a_div_reset),
         .rx_b_eclk_stop(rx_b_eclk_stop), .rx_b_div_reset(rx_b_div_reset),
         .soft_reset(soft_reset), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
-        .domain_in_reset(domain_in_reset),
+        .domain_in_reset(domain_in_reset), .domain_request(domain_request),
         .rst_dp(rst_dp), .rst_eth(rst_eth), .rst_upd(rst_upd), .rst_tx(rst_tx),
         .rst_rx_a(rst_rx_a), .rst_rx_b(rst_rx_b), .rst_rgmii_rx(rst_rgmii_rx));
 
@@ -118,7 +119,7 @@ module wrasse_io #(
 
     lvds_tx_phy transmit (
         .eclk_tx(eclk_tx), .eclk_stop(tx_eclk_stop), .div_reset(tx_div_reset),
-        .clk_tx(clk_tx), .tx_a_nibbles(tx_a_nibbles), .tx_b_nibbles(tx_b_nibbles),
+        .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_a_nibbles(tx_a_nibbles), .tx_b_nibbles(tx_b_nibbles),
         .tx_a_clk(tx_a_clk), .tx_a_data(tx_a_data),
         .tx_b_clk(tx_b_clk), .tx_b_data(tx_b_data));
 

@@ -36,9 +36,13 @@ module wrasse_top #(
     // CLOCKS, RESETS AND PINS
     // The clock nets keep these names because the LPF constrains them by name.
     wire clk_dp, clk_eth, clk_upd, clk_tx, clk_rx_a, clk_rx_b, clk_rgmii_rx;
+    // rst_tx also clears the serializers asynchronously (lvds_tx_phy).
+    /* verilator lint_off SYNCASYNCNET */
     wire rst_dp_root, rst_eth, rst_upd_root, rst_tx, rst_rx_a, rst_rx_b, rst_rgmii_rx;
+    /* verilator lint_on SYNCASYNCNET */
     wire [4:0] soft_reset;
     wire [4:0] domain_in_reset;
+    wire [4:0] domain_request;
     wire pll_a_lock, pll_b_lock;
     wire frame_sync_dp;
 
@@ -68,7 +72,7 @@ module wrasse_top #(
         .rst_dp(rst_dp_root), .rst_eth(rst_eth), .rst_upd(rst_upd_root), .rst_tx(rst_tx),
         .rst_rx_a(rst_rx_a), .rst_rx_b(rst_rx_b), .rst_rgmii_rx(rst_rgmii_rx),
         .soft_reset(soft_reset), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
-        .domain_in_reset(domain_in_reset),
+        .domain_in_reset(domain_in_reset), .domain_request(domain_request),
         .eth_mdc(eth_mdc), .eth_mdio_o(eth_mdio_o), .eth_mdio_oe(eth_mdio_oe),
         .eth_mdio_i(eth_mdio_i), .eth_phy_reset_n(eth_phy_reset_n),
         .eth_tx_data(eth_tx_data), .eth_tx_en(eth_tx_en), .eth_tx_er(eth_tx_er),
@@ -149,7 +153,7 @@ module wrasse_top #(
         .phy_reset_n(eth_phy_reset_n), .soft_reset(soft_reset),
         .pll_a_lock(locks_eth[0]), .pll_b_lock(locks_eth[1]),
         .link_a_lock(locks_eth[2]), .link_b_lock(locks_eth[3]),
-        .domain_in_reset(domain_in_reset),
+        .domain_in_reset(domain_in_reset), .domain_request(domain_request),
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .dp_bus_valid(dp_bus_valid), .dp_bus_write(dp_bus_write), .dp_bus_addr(dp_bus_addr),
         .dp_bus_wdata(dp_bus_wdata), .dp_bus_ready(dp_bus_ready), .dp_bus_rdata(dp_bus_rdata),

@@ -95,7 +95,7 @@ plant padding-summed eth_rx_parse.v \
 # Launch registered, one cycle after the crossing is ready
 plant late-launch reg_xing.v \
     -e "s/wire        src_ready, src_done, src_hold, src_valid;/wire        src_ready, src_done, src_hold; reg src_valid = 1${q}b0;/" \
-    -e "s/assign src_valid = (state == S_READY) \& src_ready \& ~expired;/always @(posedge src_clk) src_valid <= (state == S_READY) \& src_ready \& ~expired \& ~src_valid;/"
+    -e "s/assign src_valid = (state == S_READY) \& src_ready \& ~dst_requested \& ~expired;/always @(posedge src_clk) src_valid <= (state == S_READY) \& src_ready \& ~dst_requested \& ~expired \& ~src_valid;/"
 
 # Soft reset pulse one cycle short
 plant short-pulse eth_regs.v \

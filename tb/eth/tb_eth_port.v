@@ -105,6 +105,7 @@ module tb_eth_port;
         .phy_reset_n(phy_reset_n), .soft_reset(soft_reset),
         .pll_a_lock(1'b1), .pll_b_lock(1'b1), .link_a_lock(1'b0), .link_b_lock(1'b1),
         .domain_in_reset({rst_tx, rst_rx_b, rst_rx_a, rst_upd, rst_dp}),
+        .domain_request(domain_request),
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .dp_bus_valid(dp_valid), .dp_bus_write(dp_write), .dp_bus_addr(dp_addr),
         .dp_bus_wdata(dp_wdata), .dp_bus_ready(dp_ready), .dp_bus_rdata(dp_rdata),

@@ -174,13 +174,17 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
         cut_allowed = want.get("may_cut") or allow_cut
         if want.get("must_cut"):
             # Stopped by a clk_tx reset: no trailer, and the model's words up
-            # to the stop.
+            # to the stop. The reset clears the serializers at once, so the
+            # zero words start at the stop, anywhere in the frame, and the
+            # last word before them can be cut in the middle.
             if frame["status"] != "cut":
                 result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected a "
                             f"frame stopped without a trailer")
                 continue
-            length = pad_start(words, abort=False)
-            index = first_mismatch(words, want_words, length)
+            length = len(words)
+            while length > 0 and words[length - 1] == 0:
+                length -= 1
+            index = first_mismatch(words, want_words, max(0, length - 1))
             if index is not None:
                 result.fail(f"{label}: word {index} ({describe(index, kind)}) is "
                             f"{words[index]:#06x}, expected {want_words[index]:#06x}")

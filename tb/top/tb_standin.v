@@ -34,7 +34,7 @@ module tb_standin #(
     // CLOCKS, PINS AND HOST PORT
     wire clk_dp, clk_eth, clk_upd, clk_tx, clk_rx_a, clk_rx_b, clk_rgmii_rx;
     wire rst_dp, rst_eth, rst_upd, rst_tx, rst_rx_a, rst_rx_b, rst_rgmii_rx;
-    wire [4:0] soft_reset, domain_in_reset;
+    wire [4:0] soft_reset, domain_in_reset, domain_request;
     wire pll_a_lock, pll_b_lock;
     wire eth_mdc, eth_mdio_o, eth_mdio_oe, eth_mdio_i, eth_phy_reset_n;
     wire [7:0] eth_tx_data, eth_rx_data;
@@ -57,6 +57,7 @@ module tb_standin #(
         .rst_rx_a(rst_rx_a), .rst_rx_b(rst_rx_b), .rst_rgmii_rx(rst_rgmii_rx),
         .soft_reset(soft_reset), .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
         .domain_in_reset(domain_in_reset),
+        .domain_request(domain_request),
         .eth_mdc(eth_mdc), .eth_mdio_o(eth_mdio_o), .eth_mdio_oe(eth_mdio_oe),
         .eth_mdio_i(eth_mdio_i), .eth_phy_reset_n(eth_phy_reset_n),
         .eth_tx_data(eth_tx_data), .eth_tx_en(eth_tx_en), .eth_tx_er(eth_tx_er),
@@ -79,6 +80,7 @@ module tb_standin #(
         .phy_reset_n(eth_phy_reset_n), .soft_reset(soft_reset),
         .pll_a_lock(pll_a_lock), .pll_b_lock(pll_b_lock),
         .link_a_lock(1'b1), .link_b_lock(1'b1), .domain_in_reset(domain_in_reset),
+        .domain_request(domain_request),
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .dp_bus_valid(dp_valid), .dp_bus_write(), .dp_bus_addr(), .dp_bus_wdata(),
         .dp_bus_ready(dp_valid), .dp_bus_rdata(32'd0), .dp_bus_status(2'd0),

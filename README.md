@@ -43,7 +43,7 @@ Targets
 | make vectors | vector writer for the testbenches |
 | make unit | every unit testbench (tb/*/run.sh) |
 | make sim | short top-level cases |
-| make sim-more, sim-full | lock, clock-loss and power cases; the 768-tone run of 40 symbols |
+| make sim-more, sim-full | lock, clock-loss, power, transmit-full, skipped-update and basis-loss cases; the 768-tone run of 40 symbols |
 | make sim-netlist | smoke case on the synthesized netlist |
 | make synth, pack-check | Yosys synthesis, nextpnr packing |
 | make signoff-test | self-test of the timing, crossing and placement scripts |

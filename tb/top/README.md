@@ -157,7 +157,9 @@ What the frame check accepts:
   ending with ABT, with the same prefix rule. When the drop comes in the first two blocks
   the frame may be missing, because the transmitter may not have started it.
 - Around a clk_tx reset, or a clk_dp reset after the symbol has passed the merge, the
-  frame under way may be cut, with or without ABT. Its words before the cut must match.
+  frame under way may be cut, with or without ABT. Its words before the cut must match,
+  except the last one, because rst_tx clears the serializers in the middle of a word. A
+  frame stopped by a clk_tx reset shows zero words from the stop on.
   Words outside frames are reported and allowed in such a case.
 - Basis frames named optional by a case (loses_bases) may be lost.
 - A symbol cut at a full transmit FIFO must end with ABT, match the model before the zero
@@ -186,7 +188,9 @@ An access that finds its crossing in hold waits at the source side (reg_xing in 
 READY). The first cycle in which the crossing can present it is defined on both sides:
 
 - Source (clk_eth). The handshake must take the request (src_valid with src_ready) in
-  the first cycle in which the access waits in reg_xing and the crossing shows src_ready.
+  the first cycle in which the access waits in reg_xing, the crossing shows src_ready
+  and clock_reset no longer requests the destination's reset (dst_requested). A domain
+  whose clock has stopped cannot raise its hold, so reg_xing waits on that request too.
   Every further cycle counts as source idle.
 - Destination. bus_valid must be high one cycle after the first cycle in which the
   destination side is out of reset and hold, not serving, and sees the synchronized
