@@ -69,8 +69,11 @@ pnr)
     cp "${netlist%.json}.manifest" "$run/MANIFEST"
     start=$(date +%s)
     status=0
-    # PNR_TIMEOUT (for example 3h) stops a run whose router does not finish.
-    timeout ${PNR_TIMEOUT:-0} nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --placer "$placer" --router "$router" \
+    # syn/floorplan.py puts the transmit and Ethernet block RAMs beside their
+    # pins. PNR_TIMEOUT (for example 3h) stops a run whose router does not
+    # finish.
+    timeout ${PNR_TIMEOUT:-0} nextpnr-ecp5 $device --json "$netlist" --lpf "$lpf" --pre-place syn/floorplan.py \
+        --placer "$placer" --router "$router" \
         --seed "$seed" --report "$run/report.json" --sdf "$run/wrasse.sdf" --write "$run/routed.json" \
         --textcfg "$run/wrasse.config" --log "$run/nextpnr.log" --quiet || status=$?
     echo "seed $seed: exit $status after $(( $(date +%s) - start )) s" | tee "$run/runtime.txt"
