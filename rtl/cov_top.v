@@ -40,6 +40,16 @@ module cov_top (
     localparam LANES = 6;
     localparam DRAIN = 5'd24;              // longer than the lane pipelines
 
+    // RESET DISTRIBUTION
+    // The control and every lane take their own registered copy of rst_dp,
+    // because one reset net across the six lanes missed timing in place and
+    // route. The unit therefore leaves reset one cycle after rst_dp falls.
+    wire             rst;
+    wire [LANES-1:0] rst_lane;
+
+    reset_tree #(.COPIES(LANES + 1), .DEPTH(1)) resets (
+        .clk(clk_dp), .rst_in(rst_dp), .rst_out({rst_lane, rst}));
+
     // INPUT REGISTERS
     reg        in_valid = 1'b0;
     reg [3:0]  in_antenna = 4'd0;
@@ -47,7 +57,7 @@ module cov_top (
     reg [67:0] in_data = 68'd0;
 
     always @(posedge clk_dp) begin
-        in_valid      <= avg_valid & ~rst_dp;
+        in_valid      <= avg_valid & ~rst;
         in_antenna    <= avg_antenna;
         in_group_zero <= (avg_group == 8'd0);
         in_data       <= {avg_a_re, avg_a_im, avg_b_re, avg_b_im};
@@ -86,7 +96,7 @@ module cov_top (
     wire      next_begin = full[~read_buffer] & group_finish;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             full         <= 2'b00;
             write_buffer <= 1'b0;
             read_buffer  <= 1'b0;
@@ -200,7 +210,7 @@ module cov_top (
     always @(posedge clk_dp) begin
         fold_done    <= 1'b0;
         search_start <= 1'b0;
-        if (rst_dp) begin
+        if (rst) begin
             state        <= S_IDLE;
             sums_held    <= 1'b0;
             copy_pending <= 1'b0;
@@ -388,7 +398,7 @@ module cov_top (
 
     always @(posedge clk_dp) begin
         search_finish <= 1'b0;
-        if (rst_dp) begin
+        if (rst) begin
             search     <= E_IDLE;
             taking_max <= 1'b0;
         end else begin
@@ -530,7 +540,7 @@ module cov_top (
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             cov_lane #(.LANE(lane)) lane_unit (
                 .clk(clk_dp),
-                .rst(rst_dp),
+                .rst(rst_lane[lane]),
                 .vec_we(vec_we),
                 .vec_addr(vec_addr),
                 .vec_data(vec_data),
@@ -574,7 +584,7 @@ module cov_top (
     always @(posedge clk_dp) begin
         copy_done <= 1'b0;
         copy_data <= merged_data;
-        if (rst_dp) begin
+        if (rst) begin
             copy_valid <= 1'b0;
             copy_count <= 10'd0;
         end else begin
@@ -587,7 +597,7 @@ module cov_top (
         end
     end
 
-    assign cov_ready = ~rst_dp & ~sums_held & (state == S_IDLE) & ~copy_pending & ~fold_pending & ~fold_start;
+    assign cov_ready = ~rst & ~sums_held & (state == S_IDLE) & ~copy_pending & ~fold_pending & ~fold_start;
 
 endmodule
 

@@ -74,6 +74,19 @@ module proj_top #(
     localparam LANES      = 8;
     localparam COUNT_BITS = $clog2(TONES + 1);
 
+    // RESET DISTRIBUTION
+    // Both forks and every lane take their own registered copy of rst_dp, so
+    // no reset net spans the lanes. They leave reset a cycle after the
+    // control, which gives them no work before a symbol starts. The control
+    // keeps rst_dp, so the host read port takes a request in the first cycle
+    // after it.
+    wire             rst = rst_dp;
+    wire [1:0]       rst_fork;
+    wire [LANES-1:0] rst_lane;
+
+    reset_tree #(.COPIES(LANES + 2), .DEPTH(1)) resets (
+        .clk(clk_dp), .rst_in(rst_dp), .rst_out({rst_lane, rst_fork}));
+
     localparam [1:0] KIND_SAMPLE = 2'd0, KIND_START = 2'd1, KIND_END = 2'd2, KIND_ABORT = 2'd3;
 
     // Q1.15 word of a Q2.16 component, rounded half up and then saturated in
@@ -123,7 +136,7 @@ module proj_top #(
     reg  reorder_tag;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             input_tag      <= 1'b0;
             input_active   <= 1'b0;
             input_bypass   <= 1'b0;
@@ -177,7 +190,7 @@ module proj_top #(
     reg [31:0] in0_a, in0_b;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             in0_valid <= 1'b0;
             in0_clear <= 1'b0;
             in0_kill  <= 1'b0;
@@ -224,7 +237,7 @@ module proj_top #(
     wire seq_last    = seq_count[6:0] == 7'd127;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             bcast_pending  <= 1'b0;
             commit_pending <= 1'b0;
             copy_pending   <= 1'b0;
@@ -285,7 +298,7 @@ module proj_top #(
     end
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             seq_state <= SEQ_IDLE;
             seq_count <= 8'd0;
         end else begin
@@ -331,7 +344,7 @@ module proj_top #(
     reg [35:0] store_write_data;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             commit_read      <= 1'b0;
             word_ready       <= 1'b0;
             store_we         <= 1'b0;
@@ -360,7 +373,7 @@ module proj_top #(
     reg signed [17:0] round_re, round_im;
 
     always @(posedge clk_dp) begin
-        if (rst_dp)
+        if (rst)
             round_valid <= 1'b0;
         else
             round_valid <= store_we && commit_frame;
@@ -370,7 +383,7 @@ module proj_top #(
     end
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             bqa_we <= 1'b0;
             bqb_we <= 1'b0;
         end else begin
@@ -419,7 +432,7 @@ module proj_top #(
             reg [35:0] read_data;
 
             always @(posedge clk_dp) begin
-                if (store_we && !rst_dp && store_write_addr[12:11] == bank)
+                if (store_we && !rst && store_write_addr[12:11] == bank)
                     memory[store_write_addr[10:0]] <= store_write_data;
                 read_data <= memory[read_addr];
             end
@@ -430,7 +443,7 @@ module proj_top #(
 
     // The owner says which consumer takes the word, so only it is reset.
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             read_owner <= OWNER_NONE;
             bank_owner <= OWNER_NONE;
             hold_owner <= OWNER_NONE;
@@ -475,7 +488,7 @@ module proj_top #(
     reg [17:0] host_re, host_im;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             bc0_valid    <= 1'b0;
             bcopy_valid  <= 1'b0;
             bcopy_done   <= 1'b0;
@@ -530,7 +543,7 @@ module proj_top #(
         for (branch = 0; branch < 2; branch = branch + 1) begin : gen_fork
             proj_fork #(.CONTROL_WIDTH(CONTROL_WIDTH), .DATA_WIDTH(DATA_WIDTH)) fork_unit (
                 .clk       (clk_dp),
-                .rst       (rst_dp),
+                .rst       (rst_fork[branch]),
                 .control_d (control_in),
                 .data_d    (data_in),
                 .control_q (control_out[branch]),
@@ -547,7 +560,7 @@ module proj_top #(
 
             proj_lane lane_unit (
                 .clk            (clk_dp),
-                .rst            (rst_dp),
+                .rst            (rst_lane[lane]),
                 .sample_valid   (control[3] && tree[121:119] == lane),
                 .sample_first   (tree[118]),
                 .sample_last    (tree[117]),
@@ -597,7 +610,7 @@ module proj_top #(
     reg [35:0]           head0, head1;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             rec_valid <= 1'b0;
             rec_abort <= 1'b0;
             rec_ended <= 1'b0;
@@ -624,7 +637,7 @@ module proj_top #(
                                        out_count + 1'b1 : out_count;
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             all_sent   <= 1'b0;
             ended_seen <= 1'b0;
         end else begin
@@ -637,7 +650,7 @@ module proj_top #(
                             (out_state == OUT_IDLE && rec_valid && rec_abort);
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             out_state      <= OUT_IDLE;
             ready_seen     <= {LANES{1'b0}};
             ready_pick     <= 1'b0;
@@ -735,7 +748,7 @@ module proj_top #(
     end
 
     always @(posedge clk_dp) begin
-        if (rst_dp) begin
+        if (rst) begin
             txa_we <= 1'b0;
             txb_we <= 1'b0;
         end else begin
@@ -751,7 +764,7 @@ module proj_top #(
 
     // READY
     always @(posedge clk_dp) begin
-        if (rst_dp)
+        if (rst)
             proj_ready <= 1'b0;
         else
             proj_ready <= !sym_start && !bcast_pending && seq_state != SEQ_BCAST &&

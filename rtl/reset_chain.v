@@ -13,8 +13,15 @@ module reset_chain #(
 
     reg [DEPTH-1:0] stage = {DEPTH{1'b1}};
 
-    always @(posedge clk)
-        stage <= {stage[DEPTH-2:0], rst_in};
+    generate
+        if (DEPTH == 1) begin : single
+            always @(posedge clk)
+                stage <= rst_in;
+        end else begin : shift
+            always @(posedge clk)
+                stage <= {stage[DEPTH-2:0], rst_in};
+        end
+    endgenerate
 
     assign rst_out = stage[DEPTH-1];
 

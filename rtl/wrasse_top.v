@@ -113,17 +113,21 @@ module wrasse_top #(
     // Every clk_dp and clk_upd unit takes its own registered copy of its
     // domain reset, each two cycles behind the root, so no reset net crosses
     // the die and every unit of a domain leaves reset in the same cycle. The
-    // register bus copy keeps the plain name.
+    // covariance takes a copy one cycle behind the root and adds its own
+    // stage for its control and per lane. The register bus copy keeps the
+    // plain name.
     wire rst_dp, rst_dp_link_a, rst_dp_link_b, rst_dp_merge, rst_dp_sequence,
          rst_dp_scheduler, rst_dp_covariance, rst_dp_update, rst_dp_projection,
          rst_dp_tx_a, rst_dp_tx_b;
     wire rst_upd, rst_upd_engine;
 
-    reset_tree #(.COPIES(11)) dp_resets (
+    reset_tree #(.COPIES(10)) dp_resets (
         .clk(clk_dp), .rst_in(rst_dp_root),
-        .rst_out({rst_dp_tx_b, rst_dp_tx_a, rst_dp_projection, rst_dp_update, rst_dp_covariance,
-                  rst_dp_scheduler, rst_dp_sequence, rst_dp_merge, rst_dp_link_b, rst_dp_link_a,
-                  rst_dp}));
+        .rst_out({rst_dp_tx_b, rst_dp_tx_a, rst_dp_projection, rst_dp_update, rst_dp_scheduler,
+                  rst_dp_sequence, rst_dp_merge, rst_dp_link_b, rst_dp_link_a, rst_dp}));
+
+    reset_tree #(.COPIES(1), .DEPTH(1)) dp_covariance_reset (
+        .clk(clk_dp), .rst_in(rst_dp_root), .rst_out(rst_dp_covariance));
 
     reset_tree #(.COPIES(2)) upd_resets (
         .clk(clk_upd), .rst_in(rst_upd_root), .rst_out({rst_upd_engine, rst_upd}));

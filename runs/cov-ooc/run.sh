@@ -7,7 +7,7 @@ out=$root/build/cov/ooc/seed-$seed
 mkdir -p "$out"
 cd "$root"
 
-yosys -q -l "$out/yosys.log" -p "read_verilog rtl/cov_top.v rtl/cov_lane.v rtl/mult18_reg.v; \
+yosys -q -l "$out/yosys.log" -p "read_verilog rtl/cov_top.v rtl/cov_lane.v rtl/mult18_reg.v rtl/reset_tree.v rtl/reset_chain.v; \
     synth_ecp5 -nowidelut -top cov_top -json $out/cov_top.json; tee -q -o $out/stat.txt stat"
 
 status=0

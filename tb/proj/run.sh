@@ -10,7 +10,7 @@ python3 "$root/tb/proj/gen.py" "$out" "$@"
 iverilog -g2005 -Wall -o "$out/tb_proj.vvp" \
     "$root/tb/proj/tb_proj.v" "$root/tb/proj/proj_check.v" \
     "$root/rtl/proj_top.v" "$root/rtl/proj_lane.v" "$root/rtl/proj_fork.v" "$root/rtl/proj_mult.v" \
-    "$root/rtl/mult18_reg.v" "$root/tb/prims/MULT18X18D.v"
+    "$root/rtl/mult18_reg.v" "$root/rtl/reset_tree.v" "$root/rtl/reset_chain.v" "$root/tb/prims/MULT18X18D.v"
 
 vvp -n "$out/tb_proj.vvp" +commands="$out/commands.txt" \
     +txa="$out/txa.hex" +txb="$out/txb.hex" +bqa="$out/bqa.hex" +bqb="$out/bqb.hex" \

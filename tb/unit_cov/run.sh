@@ -12,7 +12,7 @@ for tool in verilator python3 make cmp sed; do
     fi
 done
 
-modules="cov_top cov_lane mult18_reg cdc_reset_sync"
+modules="cov_top cov_lane mult18_reg reset_tree reset_chain cdc_reset_sync"
 for module in $modules; do
     if [ ! -f "$root/rtl/$module.v" ]; then
         echo "FAIL unit_cov: rtl/$module.v missing"

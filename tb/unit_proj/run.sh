@@ -12,7 +12,7 @@ for tool in verilator python3 make cmp sed sort comm; do
     fi
 done
 
-modules="proj_top proj_lane proj_fork proj_mult mult18_reg cdc_reset_sync"
+modules="proj_top proj_lane proj_fork proj_mult mult18_reg reset_tree reset_chain cdc_reset_sync"
 for module in $modules; do
     if [ ! -f "$root/rtl/$module.v" ]; then
         echo "FAIL unit_proj: rtl/$module.v missing"
