@@ -69,10 +69,55 @@ Second review
    leaves the merge waiting with no                receive crossing in reset, aborts the       clockloss
    abort.                                          symbol on both halves, and both links are
                                                    discarded to their next start.
-5  An asynchronous reset corrupts a      medium    Every reset asserts and releases            tb/cdc (cdc_reset_sync), tb/top
-   retained memory's write address.                synchronously in its own domain, and        resets
-                                                   memory write enables are gated by it.
+5  An asynchronous reset corrupts a      medium    Every reset releases synchronously in its   tb/cdc (cdc_reset_sync), tb/top
+   retained memory's write address.                own domain and memory write enables are     resets and clockloss
+                                                   gated by it. Only the three supervised
+                                                   domains assert without a clock (third
+                                                   table, row 6), and their only memories
+                                                   are crossing FIFOs cleared as a unit.
 6  No training in idle, so lock cannot   medium    Idle is filled with training groups,        tb/link lock_idle, tb/top lock
    be regained between frames at low               relock within 12 words.
    rates.
+=  ====================================  ========  ==========================================  ==================================
+
+Later findings
+--------------
+
+A reading of the design against the requirements found the gaps below
+after the second review. Each fix was settled in the specification, and in
+the model where outputs change, before the RTL.
+
+=  ====================================  ========  ==========================================  ==================================
+#  Failing case                          Severity  Fix or reason for none                      Covered by
+=  ====================================  ========  ==========================================  ==================================
+1  The receive tap register drove        medium    A DELAYF on every pair, stepped one tap     tb/io (tb_io_delay), tb/link,
+   nothing, because DELAYG is fixed in             at a time from registers 0x00001 to         tb/top delay, runs/io-check
+   the bitstream, so the board could               0x00004, 21 taps after every clk_rx
+   not trim the sampling point.                    reset.
+2  The projection ignored a full or      medium    A refused word cuts the symbol on both      tb/txfifo, tb/top txfull and
+   held transmit sample FIFO and lost              links with an abort close, counted at       resets
+   words without a trace.                          0x10001C. The next symbol starts normally.
+3  Skipped updates were counted but not  medium    Update, skip, abandon and fold lost are     model/tests, tb/upd (sched_tb),
+   modelled, and a clk_upd reset during            specified and modelled. A hold seen during  tb/top skips
+   the copy let the engine commit a                the copy abandons the update.
+   partly written buffer.
+4  The UDP checksum of requests was not  low       A request with a nonzero wrong checksum is  tb/eth, tb/top checksum
+   checked.                                        dropped unanswered and counted at
+                                                   0x000014.
+5  No top-level access reached the       medium    Timed soft reset pulse 0x000007. reg_xing   tb/eth, tb/top firstaccess
+   first cycle after a reset, and a                also waits while clock_reset requests the
+   request sent to a receive domain                destination's reset.
+   without its clock was cut with
+   status 3 when the clock returned.
+6  A returning clock ran its domain two  medium    The supervised domains assert reset         tb/cdc, tb/top clockloss and
+   cycles before reset asserted, and               without a clock, and rst_tx clears the      basisloss (returning-clock watch)
+   the transmit serializers sent their             data serializers.
+   held bits after the clock came back.
+7  Basis frames at a clk_dp or clk_tx    medium    Behaviour stated in interface.rst. A basis  tb/txfifo, tb/top basisloss
+   reset were unspecified, and a hold              frame that loses a word or its start to a
+   between the two starts of a basis               reset is dropped whole.
+   frame let a wrong header out with a
+   good CRC.
+8  The PLL B loop filter is ecppll's     low       The settings and what is and is not known   not covered by a test; needs a
+   constant for every setting.                     about them are recorded in clocks.rst.      board measurement
 =  ====================================  ========  ==========================================  ==================================

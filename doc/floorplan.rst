@@ -8,33 +8,74 @@ in banks 0 and 1 (pins.rst). Samples therefore cross the die from right to
 left, and the covariance and projection lanes lie between the two link
 columns.
 
-We give nextpnr no region constraints. Only the two PLLs are pinned to their
-sites with BEL attributes, so that the reference clock routing cannot
-change between runs (clocks.rst). Every other cell is placed by the static
-placer. The full run recorded in runs/pnr-full (run 2, seed 2) placed the
-units as follows:
+Block RAM anchors
+-----------------
+
+The static placer decides every position except ten block RAMs and the two
+PLLs. ``syn/floorplan.py`` runs before placement (nextpnr ``--pre-place``)
+and gives each of those RAMs a fixed site beside the pins of its unit:
+
+=============================  ==============  ==============================
+RAM                            Site            Pins it serves
+=============================  ==============  ==============================
+link_a_tx samples (2), bases   X4, X6, X8 Y22  transmit link A, left, Y14-Y38
+link_b_tx samples (2), bases   X4, X6, X8 Y70  transmit link B, left, Y53-Y92
+eth rx_fifo (2)                X96, X98 Y22    RGMII, top, X71-X107
+eth request and response       X100, X102 Y22  same
+=============================  ==============  ==============================
+
+The reason is in runs/pnr-full (run 6, seed 1). Without anchors the placer
+put link A's basis queue at X69 and the Ethernet response buffer at X26, far
+from the logic that reads them. The fetch registers and the frame builder
+followed their RAMs, so link A's transmit logic spread from X5 to X102 and
+the two failing paths of that run (clk_tx 114.2 MHz, clk_eth 120.7 MHz) each
+crossed the die twice. Pipelining cannot remove such a path, because the
+distance is set by where the RAM is placed.
+
+The script fails the run when a named RAM is missing from the netlist or is
+not a DP16KD, so a renamed instance cannot silently drop its anchor.
+
+We first tried region constraints, which state the intent more directly.
+With nextpnr 0.11.1 the static placer does not honour them: a small test
+design with one region did not converge in 40 minutes, while the heap
+placer placed it at once. The heap placer routes this design poorly (run 6),
+so we keep the static placer and anchor the RAMs instead.
+
+Where the units sit
+-------------------
+
+The placer puts the other units as follows (run 7, seed 1):
 
 ==========================  ==================================================
-Unit                        Region in the full run
+Unit                        Region
 ==========================  ==================================================
 Projection lanes and store  left half, next to the transmit banks
 Covariance lanes            right half and centre
-Update engine               bottom centre
-Ethernet port               top, under its pins
-Link receive A and B        top right, towards bank 2
+Update engine               top centre
+Ethernet port               top right, under its pins
+Link receive A and B        right, towards bank 2
 Merge, sequence removal,    small regions in the centre between the
 scheduler, registers        receivers and the lanes
+Link transmit A and B       left edge, around their anchored RAMs
 ==========================  ==================================================
 
-The EBR rows show as the horizontal gaps in the placement picture. The covariance lanes use 84 of the
-208 blocks and the projection 24, so both units spread over several rows.
-Two nets cross the die by construction: the write sides of the transmit
-FIFOs, which sit with the projection in clk_dp while their read sides are in
-clk_tx at the left edge, and the register bus crossings from clk_eth at the
-top. Both are crossings through cdc_fifo or cdc_handshake, whose routed
-delays are bounded in timing.rst.
+The EBR rows (Y22, Y46, Y70, Y82) show as the horizontal gaps in the
+placement picture. The covariance lanes use 84 of the 208 blocks and the
+projection 24, so both units spread over several rows. Two kinds of net
+cross the die by construction: the write sides of the transmit FIFOs, in
+clk_dp next to the projection, and the register bus crossings from clk_eth
+at the top. Both go through cdc_fifo or cdc_handshake, whose routed delays
+are bounded in timing.rst.
 
-The full run does not close (runs/pnr-full). The failing paths are inside
-the projection unit and on the transmit FIFO read side, not between
-regions, so we expect to close without region constraints and will add them
-only if a run shows a path between units that pipelining cannot fix.
+Reset distribution
+------------------
+
+Each clk_dp and clk_upd unit takes its own registered copy of its domain
+reset (``reset_tree``), two cycles behind the root, so no reset net spans
+the die. Run 6 seed 2 still failed clk_dp on the covariance's copy, one net
+that ran from X63 to X122 across the six lanes. The covariance therefore
+takes a copy one stage behind the root and adds a stage of its own for its
+control and for each lane, so it leaves reset with the other units. Each
+projection lane and fork adds a local stage to the projection's copy, and
+leaves reset one cycle after the projection's control, which gives a lane
+no work before a symbol starts.
