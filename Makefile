@@ -114,9 +114,11 @@ signoff-test:
 
 # PLANTED FAULTS
 # Each fault of tests/planted/table.tsv goes into its own copy of the tree,
-# where planted-check must fail.
+# where planted-check must fail. BUILD is set again for the copy, because a
+# BUILD given on this command line would reach it through MAKEFLAGS and every
+# copy would write into the same folder.
 planted:
-	$(PYTHON) tools/plant.py run --jobs $(JOBS) --check "make -s -j6 planted-check"
+	$(PYTHON) tools/plant.py run --jobs $(JOBS) --check "make -s -j6 planted-check BUILD=build"
 
 planted-check: lint lpf-check unit
 	BUILD=$(abspath $(BUILD)) bash tb/top/run.sh smoke faults
