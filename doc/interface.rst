@@ -176,7 +176,7 @@ Cut symbols
 
 The projection writes every symbol frame into the sample FIFOs of both
 links in step and never waits for them. A sample FIFO refuses a word when
-1,022 or more of its 1,024 entries were in use a cycle earlier, when eight
+1,021 or more of its 1,024 entries were in use a cycle earlier, when eight
 frame closes wait to cross beside it, or while its crossing holds for a unit
 reset. When either FIFO refuses a word of a symbol, that word and every
 later word of the symbol are dropped on both links, and the symbol is

@@ -57,10 +57,11 @@ basis frames use 134.
 
 The projection never waits for the transmit FIFOs, so their write side
 decides what a refusal costs. A sample FIFO takes a word only while fewer
-than 1,022 entries were in use a cycle earlier, fewer than eight frame
+than 1,021 entries were in use a cycle earlier, fewer than eight frame
 closes wait to cross, and its crossing is not held for a unit reset. The
-level is a cycle old, so the word written in that cycle can take entry
-1,023, and the last entry stays free for an abort close. Both links take
+level is a cycle old and a word spends a cycle in the write register, so
+two words in flight can take entries 1,022 and 1,023, and the last entry
+stays free for an abort close. Both links take
 the same decision from the OR of their refusals (wrasse_top), so a symbol
 is cut on both at the same word, as the interface note describes under Cut
 symbols. A cut needs a full FIFO or a clk_tx reset. In operation the FIFO

@@ -56,9 +56,11 @@ module link_tx_fifo #(
     // on a registered level, which leaves room for the delay line.
     reg  [3:0] close_delay = 4'd0;
     reg  [3:0] close_kind = 4'd0;
-    reg        sample_crowded = 1'b0;   // 1,022 entries or eight closes waited a cycle ago
+    reg        sample_crowded = 1'b0;   // 1,021 entries or eight closes waited a cycle ago
     wire       sample_push;
     wire [35:0] sample_entry;
+    reg        push_held = 1'b0;        // sample_push a cycle later, into the FIFO
+    reg [35:0] entry_held;
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin
@@ -66,17 +68,29 @@ module link_tx_fifo #(
             close_kind     <= 4'd0;
             sample_crowded <= 1'b0;
         end else begin
-            close_delay    <= {close_delay[2:0], sample_push & sample_entry[35]};
-            close_kind     <= {close_kind[2:0], sample_entry[34]};
-            sample_crowded <= (sample_wr_level >= 11'd1022) | close_level[4] | close_level[3];
+            close_delay    <= {close_delay[2:0], push_held & entry_held[35]};
+            close_kind     <= {close_kind[2:0], entry_held[34]};
+            sample_crowded <= (sample_wr_level >= 11'd1021) | close_level[4] | close_level[3];
         end
+    end
+
+    // WRITE REGISTER
+    // The cut decision of both links ends here and not at the RAM address
+    // and enable, because the other link's hold crosses the die to reach it.
+    always @(posedge clk_dp) begin
+        if (rst_dp)
+            push_held <= 1'b0;
+        else
+            push_held <= sample_push;
+        entry_held <= sample_entry;
     end
 
     // SYMBOL CUT
     // Both links see the same drop and clear, so both discard the same words
-    // and keep the same state. The refusal level leaves two free entries, one
-    // for the word written in the cycle the level is a cycle old and one for
-    // the abort close, which takes the place of the refused word.
+    // and keep the same state. The refusal level leaves three free entries,
+    // two for the words in the write register and in the cycle the level is
+    // a cycle old, and one for the abort close, which takes the place of the
+    // refused word.
     wire hold_any = sample_fifo_hold | close_wr_hold;
     reg  symbol_open = 1'b0;            // the symbol's START is in the FIFO
     reg  cutting = 1'b0;                // discard up to the cut symbol's own close
@@ -156,7 +170,7 @@ module link_tx_fifo #(
         .rd_empty(close_empty), .rd_level(), .rd_hold(close_hold));
 
     cdc_fifo #(.WIDTH(36), .ADDR(10)) samples (
-        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(sample_push), .wr_data(sample_entry),
+        .wr_clk(clk_dp), .wr_rst(rst_dp), .wr_en(push_held), .wr_data(entry_held),
         .wr_full(), .wr_level(sample_wr_level), .wr_hold(sample_fifo_hold),
         .rd_clk(clk_tx), .rd_rst(rst_tx), .rd_en(sample_take), .rd_data(sample_head),
         .rd_empty(sample_head_empty), .rd_level(sample_head_level), .rd_hold(sample_head_hold));

@@ -4,7 +4,8 @@
 
 (* keep_hierarchy *)
 module reset_chain #(
-    parameter DEPTH = 2
+    parameter DEPTH        = 2,
+    parameter ASYNC_ASSERT = 0        // 1: rst_in sets the chain without a clock
 ) (
     input  wire clk,
     input  wire rst_in,
@@ -14,7 +15,15 @@ module reset_chain #(
     reg [DEPTH-1:0] stage = {DEPTH{1'b1}};
 
     generate
-        if (DEPTH == 1) begin : single
+        if (ASYNC_ASSERT) begin : asynchronous
+            // For a domain whose clock can stop, so its units see reset on
+            // the first edge of a returning clock, as its root does.
+            always @(posedge clk or posedge rst_in)
+                if (rst_in)
+                    stage <= {DEPTH{1'b1}};
+                else
+                    stage <= stage << 1;
+        end else if (DEPTH == 1) begin : single
             always @(posedge clk)
                 stage <= rst_in;
         end else begin : shift

@@ -3,8 +3,9 @@
 `default_nettype none
 
 module reset_tree #(
-    parameter COPIES = 1,
-    parameter DEPTH  = 2
+    parameter COPIES       = 1,
+    parameter DEPTH        = 2,
+    parameter ASYNC_ASSERT = 0
 ) (
     input  wire              clk,
     input  wire              rst_in,
@@ -17,7 +18,7 @@ module reset_tree #(
     genvar copy;
     generate
         for (copy = 0; copy < COPIES; copy = copy + 1) begin : branch
-            reset_chain #(.DEPTH(DEPTH)) chain (
+            reset_chain #(.DEPTH(DEPTH), .ASYNC_ASSERT(ASYNC_ASSERT)) chain (
                 .clk(clk), .rst_in(rst_in), .rst_out(rst_out[copy]));
         end
     endgenerate

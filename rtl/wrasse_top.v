@@ -129,6 +129,14 @@ module wrasse_top #(
     reset_tree #(.COPIES(1), .DEPTH(1)) dp_covariance_reset (
         .clk(clk_dp), .rst_in(rst_dp_root), .rst_out(rst_dp_covariance));
 
+    // The transmit units sit at the left edge, far from clock_reset and the
+    // register bus, so each takes a copy of rst_tx set without a clock like
+    // the root, a cycle behind it.
+    wire rst_tx_a, rst_tx_b, rst_tx_bus;
+
+    reset_tree #(.COPIES(3), .DEPTH(1), .ASYNC_ASSERT(1)) tx_resets (
+        .clk(clk_tx), .rst_in(rst_tx), .rst_out({rst_tx_bus, rst_tx_b, rst_tx_a}));
+
     reset_tree #(.COPIES(2)) upd_resets (
         .clk(clk_upd), .rst_in(rst_upd_root), .rst_out({rst_upd_engine, rst_upd}));
 
@@ -177,7 +185,7 @@ module wrasse_top #(
         .rx_b_bus_addr(rx_b_bus_addr), .rx_b_bus_wdata(rx_b_bus_wdata),
         .rx_b_bus_ready(rx_b_bus_ready), .rx_b_bus_rdata(rx_b_bus_rdata),
         .rx_b_bus_status(rx_b_bus_status),
-        .clk_tx(clk_tx), .rst_tx(rst_tx),
+        .clk_tx(clk_tx), .rst_tx(rst_tx_bus),
         .tx_bus_valid(tx_bus_valid), .tx_bus_write(tx_bus_write), .tx_bus_addr(tx_bus_addr),
         .tx_bus_wdata(tx_bus_wdata), .tx_bus_ready(tx_bus_ready), .tx_bus_rdata(tx_bus_rdata),
         .tx_bus_status(tx_bus_status)
@@ -461,7 +469,7 @@ module wrasse_top #(
         .sample_drop(tx_drop), .sample_clear(tx_clear), .sample_cut(count_cut),
         .basis_wr_en(bqa_we), .basis_wr_data(bqa_data), .basis_wr_full(bqa_full),
         .basis_wr_level(bqa_level), .basis_wr_hold(bqa_hold),
-        .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_nibbles(tx_a_nibbles),
+        .clk_tx(clk_tx), .rst_tx(rst_tx_a), .tx_nibbles(tx_a_nibbles),
         .bus_valid(tx_bus_valid & ~tx_bus_addr[8]), .bus_write(tx_bus_write),
         .bus_addr(tx_bus_addr), .bus_wdata(tx_bus_wdata), .bus_ready(tx_a_bus_ready),
         .bus_rdata(tx_a_bus_rdata), .bus_status(tx_a_bus_status)
@@ -474,7 +482,7 @@ module wrasse_top #(
         .sample_drop(tx_drop), .sample_clear(tx_clear), .sample_cut(txb_cut),
         .basis_wr_en(bqb_we), .basis_wr_data(bqb_data), .basis_wr_full(bqb_full),
         .basis_wr_level(bqb_level), .basis_wr_hold(bqb_hold),
-        .clk_tx(clk_tx), .rst_tx(rst_tx), .tx_nibbles(tx_b_nibbles),
+        .clk_tx(clk_tx), .rst_tx(rst_tx_b), .tx_nibbles(tx_b_nibbles),
         .bus_valid(tx_bus_valid & tx_bus_addr[8]), .bus_write(tx_bus_write),
         .bus_addr({tx_bus_addr[19:9], 1'b0, tx_bus_addr[7:0]}), .bus_wdata(tx_bus_wdata),
         .bus_ready(tx_b_bus_ready), .bus_rdata(tx_b_bus_rdata), .bus_status(tx_b_bus_status)
