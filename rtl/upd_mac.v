@@ -21,13 +21,13 @@ module upd_mac (
     // products come two cycles after the operands.
     wire signed [35:0] re_re, im_im, re_im, im_re;
 
-    mult18_reg #(.PIPELINE(0)) multiply_re_re (
+    mult18_reg #(.PIPELINE(0), .FABRIC(1)) multiply_re_re (
         .clk(clk), .ce(1'b1), .a(x_re), .b(y_re), .p(re_re));
-    mult18_reg #(.PIPELINE(0)) multiply_im_im (
+    mult18_reg #(.PIPELINE(0), .FABRIC(1)) multiply_im_im (
         .clk(clk), .ce(1'b1), .a(x_im), .b(y_im), .p(im_im));
-    mult18_reg #(.PIPELINE(0)) multiply_re_im (
+    mult18_reg #(.PIPELINE(0), .FABRIC(1)) multiply_re_im (
         .clk(clk), .ce(1'b1), .a(x_re), .b(y_im), .p(re_im));
-    mult18_reg #(.PIPELINE(0)) multiply_im_re (
+    mult18_reg #(.PIPELINE(0), .FABRIC(1)) multiply_im_re (
         .clk(clk), .ce(1'b1), .a(x_im), .b(y_re), .p(im_re));
 
     reg conj_product = 1'b0;
