@@ -31,8 +31,9 @@ Both timing scripts share the path search in ``tools/sdf_timing.py``. Its
 worst path per clock and per clock pair must equal nextpnr's figures to
 6 ps, or the scripts fail, so the SDF reading cannot drift from what nextpnr
 timed. ``tools/test_signoff.sh`` runs a two-clock design through the flow
-and feeds the scripts a good run and seven bad inputs. Every bad input must
-fail with its own message.
+and feeds the scripts a good run and eight bad inputs, and the release
+summary a good and six bad release folders. Every bad input must fail with
+its own message.
 
 Crossing rules
 ~~~~~~~~~~~~~~
@@ -46,6 +47,9 @@ level                    any register to the ``meta`` flop of a       destinatio
                          cdc_sync
 reset request            any register to the first ``stage`` flop     destination period
                          of a cdc_reset_sync
+reset assertion          a register straight to the set input of an   destination period
+                         asynchronously set flop (the reset of a
+                         supervised domain), with no logic between
 handshake data           ``request_data`` or ``answer_data`` of a     destination period
                          cdc_handshake to any register
 =======================  ===========================================  =========================
@@ -58,6 +62,13 @@ never existed. Memories written in one clock and read in another carry no
 timed path in nextpnr. The script lists them and accepts them only inside
 cdc_fifo and upd_buffer, where the pointer or the handshake orders the read
 after the write.
+
+A registered multiplier belongs to the clock on its CLK0 pin as nextpnr
+times it. nextpnr 0.11.1 moves the clock of a multiplier that shares a DSP
+slice with another clock to a spare clock line but keeps timing its
+registers on CLK0, and the crossing check then reports every path into or
+out of that multiplier as unclassified (run 7 in runs/pnr-full). Only
+clk_dp multipliers therefore use the block's own registers.
 
 Two crossings are outside the rules, as the clock plan states. The ECLKSYNCB
 STOP and CLKDIVF RST pins are driven from clk_eth, and nextpnr has no timing
@@ -75,65 +86,68 @@ smallest margins are on the register-bus request data, which passes through
 up to eight LUTs of address decode in the destination clock (0.48 ns into
 clk_tx on this seed).
 
-====================================  ============  ============  =====================  =====  ========  =========
-Module instance                       From          To            Kind                   Paths  Worst ns  Margin ns
-====================================  ============  ============  =====================  =====  ========  =========
-eth.mdio.sync_mdio                    pin or PLL    clk_eth       level from pin         1      2.163     5.837
-eth.rx_fifo                           clk_eth       clk_rgmii_rx  Gray pointer, level    13     1.164     6.836
-eth.rx_fifo                           clk_rgmii_rx  clk_eth       Gray pointer, level    13     1.124     6.876
-eth.xing_dp.handshake                 clk_dp        clk_eth       handshake data, level  36     1.829     6.171
-eth.xing_dp.handshake                 clk_eth       clk_dp        handshake data, level  1397   6.802     1.198
-eth.xing_rx_a.handshake               clk_eth       clk_rx_a      handshake data, level  280    6.475     1.858
-eth.xing_rx_a.handshake               clk_rx_a      clk_eth       handshake data, level  36     1.372     6.628
-eth.xing_rx_b.handshake               clk_eth       clk_rx_b      handshake data, level  280    7.172     1.161
-eth.xing_rx_b.handshake               clk_rx_b      clk_eth       handshake data, level  36     1.577     6.423
-eth.xing_tx.handshake                 clk_eth       clk_tx        handshake data, level  399    7.850     0.483
-eth.xing_tx.handshake                 clk_tx        clk_eth       handshake data, level  36     1.669     6.331
-eth.xing_upd.handshake                clk_eth       clk_upd       handshake data, level  164    6.036     5.075
-eth.xing_upd.handshake                clk_upd       clk_eth       handshake data, level  36     1.898     6.102
-io.clocks.dp_reset                    pin or PLL    clk_dp        reset request          1      3.307     4.693
-io.clocks.dp_reset                    clk_eth       clk_dp        reset request          1      1.429     6.571
-io.clocks.eth_reset                   pin or PLL    clk_eth       reset request          1      3.545     4.455
-io.clocks.lock_sync                   pin or PLL    clk_eth       level from pll         2      4.953     3.047
-io.clocks.reset_sync                  clk_dp        clk_eth       level                  1      2.656     5.344
-io.clocks.reset_sync                  clk_rx_a      clk_eth       level                  1      1.472     6.528
-io.clocks.reset_sync                  clk_rx_b      clk_eth       level                  1      1.359     6.641
-io.clocks.reset_sync                  clk_tx        clk_eth       level                  1      1.358     6.642
-io.clocks.reset_sync                  clk_upd       clk_eth       level                  1      1.272     6.728
-io.clocks.rgmii_rx_reset              pin or PLL    clk_rgmii_rx  reset request          1      3.162     4.838
-io.clocks.rx_a_reset                  clk_eth       clk_rx_a      reset request          1      0.922     7.411
-io.clocks.rx_b_reset                  clk_eth       clk_rx_b      reset request          1      1.105     7.228
-io.clocks.supervise[0].activity_sync  clk_rx_a      clk_eth       level                  1      0.974     7.026
-io.clocks.supervise[1].activity_sync  clk_rx_b      clk_eth       level                  1      0.943     7.057
-io.clocks.supervise[2].activity_sync  clk_tx        clk_eth       level                  1      1.169     6.831
-io.clocks.tx_reset                    pin or PLL    clk_tx        reset request          1      5.979     2.354
-io.clocks.tx_reset                    clk_eth       clk_tx        reset request          1      1.294     7.039
-io.clocks.upd_reset                   pin or PLL    clk_upd       reset request          1      6.077     5.034
-io.clocks.upd_reset                   clk_eth       clk_upd       reset request          1      1.586     9.525
-io.frame_sync_to_dp                   pin or PLL    clk_dp        level from pin         1      2.268     5.732
-link_a_rx.samples                     clk_dp        clk_rx_a      Gray pointer, level    13     1.124     6.876
-link_a_rx.samples                     clk_rx_a      clk_dp        Gray pointer, level    13     1.018     6.982
-link_a_tx.bases                       clk_dp        clk_tx        Gray pointer, level    12     1.321     6.679
-link_a_tx.bases                       clk_tx        clk_dp        Gray pointer, level    12     1.165     6.835
-link_a_tx.closes                      clk_dp        clk_tx        Gray pointer, level    7      0.974     7.026
-link_a_tx.closes                      clk_tx        clk_dp        Gray pointer, level    7      1.131     6.869
-link_a_tx.samples                     clk_dp        clk_tx        Gray pointer, level    13     1.123     6.877
-link_a_tx.samples                     clk_tx        clk_dp        Gray pointer, level    13     1.370     6.630
-link_b_rx.samples                     clk_dp        clk_rx_b      Gray pointer, level    13     1.335     6.860
-link_b_rx.samples                     clk_rx_b      clk_dp        Gray pointer, level    13     1.354     6.646
-link_b_tx.bases                       clk_dp        clk_tx        Gray pointer, level    12     1.122     6.878
-link_b_tx.bases                       clk_tx        clk_dp        Gray pointer, level    12     1.370     6.630
-link_b_tx.closes                      clk_dp        clk_tx        Gray pointer, level    7      0.974     7.082
-link_b_tx.closes                      clk_tx        clk_dp        Gray pointer, level    7      1.177     6.823
-link_b_tx.samples                     clk_dp        clk_tx        Gray pointer, level    13     1.151     6.849
-link_b_tx.samples                     clk_tx        clk_dp        Gray pointer, level    13     1.387     6.613
-sync_locks                            clk_rx_a      clk_eth       level                  1      2.071     5.929
-sync_locks                            clk_rx_b      clk_eth       level                  1      2.509     5.491
-update_engine.in_handshake            clk_dp        clk_upd       level                  3      0.943     10.168
-update_engine.in_handshake            clk_upd       clk_dp        level                  3      0.973     7.027
-update_engine.out_handshake           clk_dp        clk_upd       level                  3      0.967     10.144
-update_engine.out_handshake           clk_upd       clk_dp        level                  3      0.937     7.063
-====================================  ============  ============  =====================  =====  ========  =========
+.. crossing table start
+
+========================================  ============  ============  =====================  =====  ========  =========
+Module instance                           From          To            Kind                   Paths  Worst ns  Margin ns
+========================================  ============  ============  =====================  =====  ========  =========
+eth.mdio.sync_mdio                        pin or PLL    clk_eth       level from pin         1      1.540     6.460
+eth.rx_fifo                               clk_eth       clk_rgmii_rx  Gray pointer, level    13     1.126     6.874
+eth.rx_fifo                               clk_rgmii_rx  clk_eth       Gray pointer, level    13     0.937     7.063
+eth.xing_dp.handshake                     clk_dp        clk_eth       handshake data, level  36     1.883     6.117
+eth.xing_dp.handshake                     clk_eth       clk_dp        handshake data, level  1429   6.741     1.259
+eth.xing_rx_a.handshake                   clk_eth       clk_rx_a      handshake data, level  322    6.958     1.375
+eth.xing_rx_a.handshake                   clk_rx_a      clk_eth       handshake data, level  36     1.367     6.633
+eth.xing_rx_b.handshake                   clk_eth       clk_rx_b      handshake data, level  322    5.719     2.614
+eth.xing_rx_b.handshake                   clk_rx_b      clk_eth       handshake data, level  36     1.810     6.190
+eth.xing_tx.handshake                     clk_eth       clk_tx        handshake data, level  399    6.548     1.785
+eth.xing_tx.handshake                     clk_tx        clk_eth       handshake data, level  36     1.363     6.637
+eth.xing_upd.handshake                    clk_eth       clk_upd       handshake data, level  196    6.300     4.811
+eth.xing_upd.handshake                    clk_upd       clk_eth       handshake data, level  36     1.401     6.599
+io.clocks.dp_reset                        pin or PLL    clk_dp        reset request          1      5.043     2.957
+io.clocks.dp_reset                        clk_eth       clk_dp        reset request          1      1.487     6.513
+io.clocks.eth_reset                       pin or PLL    clk_eth       reset request          1      5.109     2.891
+io.clocks.lock_sync                       pin or PLL    clk_eth       level from pll         2      6.292     1.708
+io.clocks.reset_sync                      clk_dp        clk_eth       level                  1      1.221     6.779
+io.clocks.reset_sync                      clk_rx_a      clk_eth       level                  1      2.404     5.596
+io.clocks.reset_sync                      clk_rx_b      clk_eth       level                  1      1.843     6.157
+io.clocks.reset_sync                      clk_tx        clk_eth       level                  1      1.496     6.504
+io.clocks.reset_sync                      clk_upd       clk_eth       level                  1      1.542     6.458
+io.clocks.rgmii_rx_reset                  pin or PLL    clk_rgmii_rx  reset request          1      4.525     3.475
+io.clocks.rx_a_reset.rst_in_TRELLIS_FF_Q  clk_eth       clk_rx_a      reset assertion        3      2.064     6.269
+io.clocks.rx_b_reset.rst_in_TRELLIS_FF_Q  clk_eth       clk_rx_b      reset assertion        3      1.253     7.080
+io.clocks.supervise[0].activity_sync      clk_rx_a      clk_eth       level                  1      0.915     7.085
+io.clocks.supervise[1].activity_sync      clk_rx_b      clk_eth       level                  1      0.914     7.086
+io.clocks.supervise[2].activity_sync      clk_tx        clk_eth       level                  1      1.096     6.904
+io.clocks.tx_reset.rst_in_TRELLIS_FF_Q    clk_eth       clk_tx        reset assertion        3      1.394     6.939
+io.clocks.upd_reset                       pin or PLL    clk_upd       reset request          1      7.477     3.634
+io.clocks.upd_reset                       clk_eth       clk_upd       reset request          1      2.367     8.744
+io.frame_sync_to_dp                       pin or PLL    clk_dp        level from pin         1      2.433     5.567
+link_a_rx.samples                         clk_dp        clk_rx_a      Gray pointer, level    13     1.127     6.873
+link_a_rx.samples                         clk_rx_a      clk_dp        Gray pointer, level    13     1.127     6.873
+link_a_tx.bases                           clk_dp        clk_tx        Gray pointer, level    12     1.111     6.942
+link_a_tx.bases                           clk_tx        clk_dp        Gray pointer, level    12     1.111     6.889
+link_a_tx.closes                          clk_dp        clk_tx        Gray pointer, level    7      1.171     6.829
+link_a_tx.closes                          clk_tx        clk_dp        Gray pointer, level    7      1.323     6.677
+link_a_tx.samples                         clk_dp        clk_tx        Gray pointer, level    13     1.268     6.732
+link_a_tx.samples                         clk_tx        clk_dp        Gray pointer, level    13     1.643     6.357
+link_b_rx.samples                         clk_dp        clk_rx_b      Gray pointer, level    13     1.241     6.759
+link_b_rx.samples                         clk_rx_b      clk_dp        Gray pointer, level    13     1.199     6.801
+link_b_tx.bases                           clk_dp        clk_tx        Gray pointer, level    12     1.196     6.804
+link_b_tx.bases                           clk_tx        clk_dp        Gray pointer, level    12     1.424     6.576
+link_b_tx.closes                          clk_dp        clk_tx        Gray pointer, level    7      1.251     6.803
+link_b_tx.closes                          clk_tx        clk_dp        Gray pointer, level    7      1.408     6.592
+link_b_tx.samples                         clk_dp        clk_tx        Gray pointer, level    13     1.199     6.801
+link_b_tx.samples                         clk_tx        clk_dp        Gray pointer, level    13     1.131     6.869
+sync_locks                                clk_rx_a      clk_eth       level                  1      2.235     5.765
+sync_locks                                clk_rx_b      clk_eth       level                  1      2.493     5.507
+update_engine.in_handshake                clk_dp        clk_upd       level                  3      0.941     10.170
+update_engine.in_handshake                clk_upd       clk_dp        level                  3      0.974     7.026
+update_engine.out_handshake               clk_dp        clk_upd       level                  3      0.941     10.170
+update_engine.out_handshake               clk_upd       clk_dp        level                  3      0.975     7.025
+========================================  ============  ============  =====================  =====  ========  =========
+
+.. crossing table end
 
 Eleven memories carry data between clocks without a timed path: the receive
 sample FIFOs of both links, the sample, basis and frame-close FIFOs of both
