@@ -1,5 +1,132 @@
 # Full place and route
 
+These runs place and route the whole image, `wrasse_top` with TONES = 768,
+on the LFE5U-85F with the committed `syn/wrasse.lpf`. Every clock takes its
+frequency from the LPF or from the PLL settings, and no allow-fail or
+allow-unconstrained option is used. Runs 1 to 3 are the first attempts,
+kept further down. Runs 4 to 9 are the closure runs: each decided the fix
+that went into the next.
+
+## Closure runs
+
+Each run synthesized `rtl/` of one commit with `syn/flow.sh synth` and
+placed it with `syn/flow.sh pnr SEED` (static placer, router1), and
+`syn/flow.sh check SEED` wrote the timing, crossing and placement reports.
+Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
+
+| Run | Commit | LUT4 | CCU2C | TRELLIS_FF | Seeds routed | What it showed |
+|---|---|---|---|---|---|---|
+| 4 | d297fe1 | 27,723 | 5,490 | 43,419 | none of 1 (static), heap placer failed | congestion: router1 stalled at 209,335 of 229,822 arcs |
+| 5 | 78eb3c2 | 27,746 | 5,419 | 41,719 | 1 of 1 | flop cuts and reset copies let the router finish in 32 min; merge and transmit fetch paths fail |
+| 6 | df04ddc | 27,321 | 5,362 | 36,218 | 2 of 2, heap stopped | static placer kept; transmit and Ethernet RAMs placed across the die; one covariance reset net |
+| 7 | 95d14cc | 26,766 | 5,374 | 29,114 | 4 of 4 | seeds 2 and 4 meet every clock, but the crossing check fails on DSP clock remapping |
+| 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | see below | |
+
+Run 8 (18cd45c) was stopped during placement once run 7's crossing report
+showed the DSP problem, because its netlist still had it.
+
+### Fmax by run (MHz)
+
+| Clock | Target | 5 s1 | 6 s1 | 6 s2 | 7 s1 | 7 s2 | 7 s3 | 7 s4 |
+|---|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 83.6 | 127.4 | 117.0 | 122.6 | 131.8 | 115.4 | 133.3 |
+| clk_eth | 125.0 | 140.9 | 120.7 | 171.4 | 161.8 | 172.5 | 152.5 | 167.1 |
+| clk_rgmii_rx | 125.0 | 180.6 | 179.5 | 201.5 | 185.9 | 196.9 | 187.3 | 195.2 |
+| clk_rx_a | 120.0 | 162.8 | 163.8 | 169.1 | 181.1 | 163.5 | 181.4 | 167.3 |
+| clk_rx_b | 120.0 | 132.8 | 161.9 | 154.3 | 162.0 | 164.0 | 171.4 | 185.4 |
+| clk_tx | 120.0 | 88.1 | 114.2 | 152.5 | 118.8 | 123.0 | 119.9 | 120.5 |
+| clk_upd | 90.0 | 150.5 | 126.8 | 122.4 | 156.9 | 136.0 | 141.0 | 136.2 |
+| SLICE | 41,820 | 31,583 | 30,148 | 29,940 | 28,726 | 28,823 | 28,948 | 29,088 |
+
+Hold was met on every clock of every routed seed (worst 0.263 ns, run 7
+seed 1, from the SDF).
+
+### Run 4: congestion, and the placer comparison
+
+At d297fe1 the design had 43,419 flops against 27,723 LUT4, and most of
+the lane and engine flops carried a reset, so flops with different reset
+and enable sets paired badly. router1 stalled with 209,335 of 229,822 arcs
+left after 130,000 iterations and was stopped. The heap placer, nextpnr's
+default, failed on the same netlist before routing:
+
+```
+ERROR: Unable to find legal placement for cell 'covariance.fold_shift_s_TRELLIS_FF_Q_5'
+       of type 'TRELLIS_FF' after 10001 attempts
+```
+
+Fix: the reset came off every pure datapath register, the multipliers of
+covariance, projection and sequence removal use their own input, pipeline
+and output registers (`rtl/mult18_reg.v`), and redundant delay lines went
+(runs/cov-ooc, runs/proj-ooc, runs/upd-ooc, runs/front-ooc). Each clk_dp
+and clk_upd unit takes its own registered reset copy (`rtl/reset_tree.v`).
+
+We compared the placers once more on the netlist of run 6, seed 1:
+
+| Placer | Wire length after placement | Estimate clk_dp / clk_eth before routing | Routing |
+|---|---|---|---|
+| static | 409,702 | 105.7 / 79.0 MHz | finished, 20 min in all |
+| heap | 610,022 | 80.4 / 57.1 MHz | 155,453 arcs left after 28 min, stopped |
+
+The static placer stays, because it gives a third less wire and routes.
+
+### Run 5: the router finishes
+
+At 78eb3c2 (flop cuts in the update engine and Ethernet port, reset
+copies) seed 1 routed in 32 minutes. clk_dp failed at 83.6 MHz on the
+receive FIFO's RAM output decoded by the merge in the same cycle (4.26 ns
+clock-to-output, 7 logic levels into the RAM clock enable), and clk_tx at
+88.1 MHz on the transmit fetch pop. Both were fixed before run 6: a fabric
+queue now sits between each receive FIFO and the merge, and the transmit
+fetch and transmitter take their pops from registered flags.
+
+### Run 6: RAMs across the die, one reset net
+
+At df04ddc clk_dp passed on seed 1 (127.4 MHz) but clk_eth (120.7) and
+clk_tx (114.2) failed. Both paths ran to block RAMs that the placer had put
+far from their logic, link A's basis queue at X69 and the Ethernet response
+buffer at X26:
+
+```
+routing  2.39  2.79 Net link_a_tx.basis_data[35] (56,24) -> (10,27)
+routing  3.13  7.16 Net link_a_tx.basis_pop (10,27) -> (75,25)
+routing  3.47  3.87 Net eth.frame... (104,19) -> (22,19)
+routing  3.16  7.99 Net eth.frame... (22,19) -> (97,19)
+```
+
+Seed 2 failed clk_dp at 117.0 MHz on the covariance's reset copy, one net
+from X63 to X122 through four LUTs into clock enables. Fixes:
+`syn/floorplan.py` places the ten transmit and Ethernet RAMs beside their
+pins (doc/floorplan.rst), and the covariance control and every covariance
+and projection lane take a local reset copy.
+
+### Run 7: DSP clock remapping
+
+At 95d14cc (run 6 fixes and the projection's flop cuts, 29,114 flops)
+seeds 2 and 4 met every clock and seeds 1 and 3 missed clk_dp and clk_tx by
+up to 8%. The crossing check failed on all four seeds with 109 to 784
+unclassified paths into or out of multipliers:
+
+```
+unclassified crossing clk_upd -> clk_dp: update_engine.engine.in_word_TRELLIS_FF_Q_19 (plain)
+    to update_engine.engine.lane[2].mac.multiply_re_im.block/A1, 4.201 ns
+```
+
+The update engine's multipliers used their own registers on clk_upd.
+Where one shared a DSP slice with a clk_dp multiplier, nextpnr moved its
+clock to CLK2 (REG_INPUTA_CLK "CLK2", CLK0 on clk_dp) but timed the block's
+registers on CLK0, so those paths were timed against the wrong clock. The
+update engine keeps its multiplier registers in fabric since 0876ed1, so
+only clk_dp multipliers are registered.
+
+The failing setup paths of seeds 1 and 3 were the other link's FIFO hold
+crossing the die into the RAM address of the transmit write side
+(clk_dp, 8.15 and 8.66 ns), and rst_tx running from clock_reset through a
+LUT to the left edge (clk_tx, 5.3 ns of wire). Since 18cd45c each transmit
+FIFO write is registered after the cut decision, and the transmit units
+take their own asynchronously set copies of rst_tx.
+
+## Runs 1 to 3
+
 This is the first place and route of the whole image, `wrasse_top` with
 TONES = 768, on the LFE5U-85F with the committed `syn/wrasse.lpf`. Every
 clock takes its frequency from the LPF or from the PLL settings, and no
@@ -7,7 +134,7 @@ allow-fail or allow-unconstrained option is used. The image does not close.
 clk_dp fails on every seed that routed, clk_tx on some, and router1 did not
 finish most seeds within 25 to 70 minutes.
 
-## Runs
+### Runs
 
 RTL changed while the runs went on, so each run synthesized its own copy of
 `rtl/` and names it.
@@ -48,7 +175,7 @@ python3 tools/placement_png.py ...
 Up to four seeds ran side by side on the shared machine, whose load stayed
 between 15 and 17 on 15 cores.
 
-## Utilization
+### Utilization
 
 Run 3, seed 3. SLICE counts every slice with at least one placed cell.
 
@@ -77,7 +204,7 @@ orange, scheduler purple, link A and B receive cyan and magenta, link B and
 A transmit lime and pink, registers teal, merge lavender, I/O brown,
 nextpnr's own cells grey. The gaps across the die are the EBR rows.
 
-## Timing
+### Timing
 
 Fmax in MHz from nextpnr. A failing clock is marked.
 
@@ -99,7 +226,7 @@ times. nextpnr gives the global clock network zero delay (all 38,072
 clock-pin arcs in the SDF of run 2 are 0), so these figures contain no
 clock skew.
 
-## Worst paths
+### Worst paths
 
 Each failing clock, with its unit. The owner of the unit decides the fix;
 the notes only say where the time goes.
@@ -151,7 +278,7 @@ the middle of the die at 74% EBR use. Both 3.6 ns wires are on this path.
 At 45273e1 the same path start limits clk_tx on seed 3 too, but with the RAM
 nearby it passes at 142 MHz.
 
-## Routing
+### Routing
 
 The router, not the timing, decided how long a run took. Where router1
 finished, it took 29 to 48 minutes after 11 to 15 minutes of packing and
@@ -181,7 +308,7 @@ projection and update engine areas and in the centre, where sequence
 removal, the registers and projection meet. They are within 7% of each
 other, so no single spot stands out.
 
-## Crossings
+### Crossings
 
 `tools/cdc_check.py` found 97 crossings in every routed seed, each
 classified and within its bound. The list of run 3 seed 3 is in
@@ -208,7 +335,7 @@ configuration LUT RAM in `dp_regs.v` as read in two clocks. Its read address
 is the request data of the register bus, held by the handshake, so that
 read is now timed as handshake data.
 
-## Checks of the scripts
+### Checks of the scripts
 
 `tools/test_signoff.sh` places a two-clock design with one `cdc_fifo`
 (tests/cases/signoff/) and runs the scripts on it and on bad inputs. All
@@ -227,7 +354,7 @@ ok    missing SDF (fail)
 0 case(s) failed
 ```
 
-## Not checked
+### Not checked
 
 - The pins. nextpnr does not time I/O, and the budgets in `doc/timing.rst`
   rest on assumed figures. The RGMII receive budget depends on the clock
