@@ -44,20 +44,24 @@ so we keep the static placer and anchor the RAMs instead.
 Where the units sit
 -------------------
 
-The placer puts the other units as follows (run 7, seed 1):
+The placer puts the other units as follows in the committed seed (run 9,
+seed 3, the middle 80% of each unit's cells):
 
-==========================  ==================================================
-Unit                        Region
-==========================  ==================================================
-Projection lanes and store  left half, next to the transmit banks
-Covariance lanes            right half and centre
-Update engine               top centre
-Ethernet port               top right, under its pins
-Link receive A and B        right, towards bank 2
-Merge, sequence removal,    small regions in the centre between the
-scheduler, registers        receivers and the lanes
-Link transmit A and B       left edge, around their anchored RAMs
-==========================  ==================================================
+==========================  ===========  ========  ================================
+Unit                        Columns      Rows      Region
+==========================  ===========  ========  ================================
+Projection lanes and store  X9-X41       Y21-Y66   left, next to the transmit banks
+Covariance lanes            X75-X118     Y29-Y74   right half
+Update engine               X41-X76      Y57-Y89   bottom centre
+Ethernet port               X69-X108     Y5-Y21    top right, under its pins
+Link receive A              X76-X115     Y20-Y39   right, towards bank 2
+Link receive B              X48-X75      Y5-Y19    top centre
+Merge, sequence removal,    X42-X94      Y25-Y55   centre, between the receivers
+scheduler, registers                               and the lanes
+Link transmit A and B       X3-X57       Y13-Y79   left edge around their RAMs, with
+                                                   the clk_dp write sides towards
+                                                   the projection
+==========================  ===========  ========  ================================
 
 The EBR rows (Y22, Y46, Y70, Y82) show as the horizontal gaps in the
 placement picture. The covariance lanes use 84 of the 208 blocks and the

@@ -20,26 +20,28 @@ Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
 | 5 | 78eb3c2 | 27,746 | 5,419 | 41,719 | 1 of 1 | flop cuts and reset copies let the router finish in 32 min; merge and transmit fetch paths fail |
 | 6 | df04ddc | 27,321 | 5,362 | 36,218 | 2 of 2, heap stopped | static placer kept; transmit and Ethernet RAMs placed across the die; one covariance reset net |
 | 7 | 95d14cc | 26,766 | 5,374 | 29,114 | 4 of 4 | seeds 2 and 4 meet every clock, but the crossing check fails on DSP clock remapping |
-| 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | see below | |
+| 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | 4 of 4 | seeds 2, 3 and 4 meet every clock, hold and crossing; seed 1 misses clk_dp |
 
 Run 8 (18cd45c) was stopped during placement once run 7's crossing report
 showed the DSP problem, because its netlist still had it.
 
 ### Fmax by run (MHz)
 
-| Clock | Target | 5 s1 | 6 s1 | 6 s2 | 7 s1 | 7 s2 | 7 s3 | 7 s4 |
-|---|---|---|---|---|---|---|---|---|
-| clk_dp | 125.0 | 83.6 | 127.4 | 117.0 | 122.6 | 131.8 | 115.4 | 133.3 |
-| clk_eth | 125.0 | 140.9 | 120.7 | 171.4 | 161.8 | 172.5 | 152.5 | 167.1 |
-| clk_rgmii_rx | 125.0 | 180.6 | 179.5 | 201.5 | 185.9 | 196.9 | 187.3 | 195.2 |
-| clk_rx_a | 120.0 | 162.8 | 163.8 | 169.1 | 181.1 | 163.5 | 181.4 | 167.3 |
-| clk_rx_b | 120.0 | 132.8 | 161.9 | 154.3 | 162.0 | 164.0 | 171.4 | 185.4 |
-| clk_tx | 120.0 | 88.1 | 114.2 | 152.5 | 118.8 | 123.0 | 119.9 | 120.5 |
-| clk_upd | 90.0 | 150.5 | 126.8 | 122.4 | 156.9 | 136.0 | 141.0 | 136.2 |
-| SLICE | 41,820 | 31,583 | 30,148 | 29,940 | 28,726 | 28,823 | 28,948 | 29,088 |
+| Clock | Target | 5 s1 | 6 s1 | 6 s2 | 7 s1 | 7 s2 | 7 s3 | 7 s4 | 9 s1 | 9 s2 | 9 s3 | 9 s4 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 83.6 | 127.4 | 117.0 | 122.6 | 131.8 | 115.4 | 133.3 | 111.6 | 126.8 | 145.6 | 138.5 |
+| clk_eth | 125.0 | 140.9 | 120.7 | 171.4 | 161.8 | 172.5 | 152.5 | 167.1 | 155.0 | 150.8 | 179.0 | 172.5 |
+| clk_rgmii_rx | 125.0 | 180.6 | 179.5 | 201.5 | 185.9 | 196.9 | 187.3 | 195.2 | 170.0 | 169.2 | 198.4 | 197.9 |
+| clk_rx_a | 120.0 | 162.8 | 163.8 | 169.1 | 181.1 | 163.5 | 181.4 | 167.3 | 183.5 | 181.5 | 160.5 | 171.8 |
+| clk_rx_b | 120.0 | 132.8 | 161.9 | 154.3 | 162.0 | 164.0 | 171.4 | 185.4 | 162.3 | 180.0 | 177.9 | 179.0 |
+| clk_tx | 120.0 | 88.1 | 114.2 | 152.5 | 118.8 | 123.0 | 119.9 | 120.5 | 145.6 | 137.4 | 143.6 | 149.6 |
+| clk_upd | 90.0 | 150.5 | 126.8 | 122.4 | 156.9 | 136.0 | 141.0 | 136.2 | 92.8 | 133.9 | 117.4 | 114.2 |
+| SLICE | 41,820 | 31,583 | 30,148 | 29,940 | 28,726 | 28,823 | 28,948 | 29,088 | 28,955 | 28,816 | 28,725 | 28,722 |
+| Crossings | | 96 | 96 | 96 | fail | fail | fail | fail | 96 | 96 | 96 | 96 |
 
 Hold was met on every clock of every routed seed (worst 0.263 ns, run 7
-seed 1, from the SDF).
+seed 1 and run 9 seed 4, from the SDF). Run 9 used 153 of 208 DP16KD and
+75 of 156 MULT18X18D.
 
 ### Run 4: congestion, and the placer comparison
 
@@ -125,6 +127,35 @@ LUT to the left edge (clk_tx, 5.3 ns of wire). Since 18cd45c each transmit
 FIFO write is registered after the cut decision, and the transmit units
 take their own asynchronously set copies of rst_tx.
 
+### Run 9: closed on three seeds
+
+At 0876ed1 seeds 2, 3 and 4 meet every clock and hold, and all 96
+crossings of every seed are within their bounds. We commit seed 3, which
+has the most clk_dp margin (145.6 MHz, 1.132 ns of slack), and its
+placement is the picture below.
+
+![Placement, run 9 seed 3](placement.png)
+
+Seed 1 misses clk_dp at 111.6 MHz. Its path starts at the scheduler's
+fold_start and crosses four units in six LUTs before a flop of the merge:
+
+```
+clk-to-q  0.40  0.40 Source scheduler.fold_start_TRELLIS_FF_Q.Q
+logic     0.18  2.09 Source covariance.sums_held_LUT4_B.F
+logic     0.18  3.88 Source projection.proj_ready_LUT4_C_Z_LUT4_Z_1.F
+logic     0.18  4.52 Source merge_halves.go_LUT4_Z.F
+logic     0.18  7.49 Source merge_halves.move_a_LUT4_Z.F
+setup     0.00  8.96 Source merge_halves.a_end_TRELLIS_FF_Q.DI
+```
+
+cov_ready is formed combinationally from the scheduler's fold_start, so
+that the merge cannot start a symbol in the cycle a fold starts, and the
+merge decodes it with proj_ready and sched_ready into its queue moves. A
+registered ready that still blocks that cycle is the fix, not yet made. On
+the same seed clk_upd passes with 3% margin (92.8 MHz): yosys shares one
+operand register between two of the engine's fabric multipliers, and the
+placer put the DSP block 79 columns from it (3.6 ns each way).
+
 ## Runs 1 to 3
 
 This is the first place and route of the whole image, `wrasse_top` with
@@ -195,7 +226,8 @@ Run 3, seed 3. SLICE counts every slice with at least one placed cell.
 | DCCA | 9 | 56 | 16 |
 | EHXPLLL | 2 | 4 | 50 |
 
-![Placement, run 3 seed 3](placement.png)
+The placement picture of run 3 was replaced by that of the committed seed
+of run 9 above.
 
 The picture, drawn by `tools/placement_png.py`, has one 5-pixel square per
 tile in the colour of the unit with the most cells there: covariance red,
