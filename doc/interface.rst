@@ -269,7 +269,11 @@ domain that owns the register.
 
 An access to an address that no register decodes returns status 2. An access
 to a domain in reset waits up to 4,096 clk_eth cycles (32.8 us) for the
-crossing to leave reset and then returns status 3. While an access that
+crossing to leave reset and then returns status 3. It also waits while the
+clock supervision or a soft reset requests the domain's reset, because a
+domain whose clock has stopped cannot hold its side of the crossing. An
+access that is waiting when the reset ends reaches the domain in the first
+cycle its crossing can present it. While an access that
 timed out is still outstanding to a domain without its clock, later accesses
 to that domain return status 3 at once. Note that such a write can still
 land when the clock returns, unless the domain is reset first. Counters are
