@@ -1,5 +1,36 @@
 # CI run from a clean clone
 
+## At 18cd45c
+
+We cloned commit 18cd45c and ran `.ci/run` as CI does, with an empty home
+folder (`env -i PATH=$PATH HOME=<empty folder> bash .ci/run`). It passed
+in 18 min 43 s of wall clock. Four nextpnr runs of the full design (run 8)
+and other simulations shared the 15 cores during it, so the figure is an
+upper bound for a machine without other work. Since the earlier run the CI
+set has gained the top-level cases firstaccess, checksum and delay, the
+transmit bench (tb/txfifo), the release-summary and reset-assertion cases
+of the sign-off self-test, and the model tests of the update outcomes.
+Lines from its output:
+
+```
+49 passed in 5.72s
+PASS tb/cdc, tb/cov, tb/eth, tb/front, tb/io, tb/link, tb/proj, tb/txfifo, tb/upd,
+     tb/unit_cov, tb/unit_proj, tb/unit_upd
+ok   smoke, faults, resets, firstaccess, checksum, delay, xcheck   top: all pass
+total                      4939   4664   94.4%  (release target 90%)
+0 case(s) failed                           (sign-off script self-test)
+no fault: check clean
+4 planted, 4 caught, 0 not caught, check without a fault clean
+exit 0 after 1123 s
+```
+
+A run of `make -j8 ci BUILD=<folder>` from the working tree failed the
+planted-fault step at the same time, because BUILD on the make command
+line reached every planted copy through MAKEFLAGS and all copies wrote into
+one folder. The planted target has set BUILD for its copies since.
+
+## At d7b08ce
+
 We cloned commit d7b08ce into /tmp and ran `.ci/run` as CI does, with an
 empty HOME and CI=true (`env -i HOME= PATH=$PATH CI=true TMPDIR=/tmp bash
 .ci/run`), on this machine with no other jobs running. It passed in 7 min
