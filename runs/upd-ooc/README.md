@@ -139,6 +139,26 @@ Info:    routing  2.50  5.24 Net engine.scale_im_LUT4_Z_10_D_LUT4_Z_D[1] (85,71)
 Info: 1.29 ns logic, 5.83 ns routing
 ```
 
+## Multiplier registers back in fabric
+
+In the full device the engine's registered multipliers shared DSP slices
+with clk_dp multipliers, and nextpnr moved their clock to a spare clock
+line but timed the block registers on CLK0, which carried clk_dp
+(runs/pnr-full, run 7). Since 0876ed1 `mult18_reg` with FABRIC = 1 keeps
+the same input and product stages in fabric flops, so the products arrive
+in the same cycle and the words are unchanged (tb/upd, tb/unit_upd and the
+top-level smoke case pass). Rerun at 172ed9e with the same script:
+
+| Figure | be3dd72 | 172ed9e |
+|---|---|---|
+| clk_upd, seeds 1 / 2 / 3 / 4 (MHz) | 164.64 / 140.29 / 161.50 / 150.08 | 147.15 / 147.54 / 140.73 / 151.10 |
+| TRELLIS_FF | 4,150 | 5,014 |
+| TRELLIS_FF with LSR in use | 521 | 521 |
+| MULT18X18D | 17 | 17 |
+
+Every seed still holds 120 MHz, a third above clk_upd. The 864 flops come
+back, as the change intends.
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 0.9 to 1.2 ns between the domains, and the bound against the destination period belongs to the full-chip check.
