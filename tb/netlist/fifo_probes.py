@@ -78,7 +78,9 @@ class Netlist:
             if re.match(r"^  \) \S+\s+\($", line):
                 in_pins = True
                 continue
-            start = re.match(r"^  (\S+) (#\(|\\\S+\s+\(|[\w$]+\s+\()$", line)
+            # An escaped type name ends in a space of its own, so two spaces
+            # can separate it from the instance name.
+            start = re.match(r"^  (\S+)\s+(#\(|\\\S+\s+\(|[\w$]+\s+\()$", line)
             if start and start.group(1) not in ("module", "wire", "reg", "assign"):
                 cell = start.group(1).lstrip("\\")
                 if cell not in self.outputs:
