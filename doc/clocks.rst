@@ -245,6 +245,16 @@ the first edge, while the synchronous one shows reset only from the third.
 With the synchronous code planted in the asynchronous variant the bench
 fails.
 
+Each domain reset then reaches its units through registered copies
+(``reset_tree``), so no reset net spans the die (floorplan.rst). Every
+clk_dp and clk_upd unit takes a copy two cycles behind the root, and every
+unit of a domain leaves reset in the same cycle. The three transmit users
+of rst_tx (link A, link B, the register crossing) take a copy one cycle
+behind it that is set without a clock like the root, and rst_tx itself
+clears the data serializers. The register crossings wait while
+clock_reset requests a domain's reset (``domain_request``), so an access
+never goes to a domain that cannot hold it off.
+
 Requests are OR-ed from the sources below. The soft-reset bits come from
 register 0x000002 (bit 0 clk_dp, 1 clk_upd, 2 clk_rx_a, 3 clk_rx_b, 4
 clk_tx), and ``domain_in_reset`` feeds bits 8 to 4 of register 0x000003 in

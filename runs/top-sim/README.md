@@ -1,6 +1,44 @@
 Top-level simulation runs
 =========================
 
+Release run at 67a32a4
+----------------------
+
+``make release`` ran every top-level case from a clean clone of 67a32a4
+(runs/release). The first release attempt, at 172ed9e, gave the same
+results for every case below and failed only on the netlist probes
+(tb/netlist/fifo_probes.py), which 67a32a4 fixes. All cases pass and every
+output word matches the model. The transmit-pin and first-access failures
+of the earlier runs below are gone: reg_xing waits while a domain's reset
+is requested, and rst_tx clears the serializers.
+
+=============  =====  =======  =====  ==================
+Case           Set    Symbols  Wall   Latency (us)
+=============  =====  =======  =====  ==================
+smoke          CI     6        22 s   3.057 to 4.872
+faults         CI     12       52 s   3.043 to 4.879
+resets         CI     5        32 s   3.042 to 4.866
+firstaccess    CI     1        11 s   3.062
+checksum       CI     1        11 s   3.053
+delay          CI     4        15 s   3.057 to 4.872
+xcheck         CI     1        42 s   not measured
+lock           more   5        40 s   3.043 to 4.881
+clockloss      more   4        22 s   3.057 to 4.881
+power          more   16       53 s   3.057 to 4.873
+txfull         more   3        26 s   3.046 to 4.871
+skips          more   11       40 s   3.048 to 4.872
+basisloss      more   7        31 s   3.057 to 4.871
+full           full   40       188 s  3.034 to 4.866
+=============  =====  =======  =====  ==================
+
+Symbols counts the symbols whose latency was measured. Line coverage of
+rtl/ over the CI cases is 94.4% (4,671 of 4,946 lines). In the full case
+every update took 9,903 clk_upd cycles, and the high-water marks were 104
+of 1,024 on the link A receive FIFO, 3 on link B, 135 on both transmit
+sample FIFOs and 65 of 512 on both basis queues. The four-state run found
+no unknown control output after reset, and a planted unknown output was
+reported.
+
 Reset, transmit and host cases at main df04ddc
 ----------------------------------------------
 

@@ -1,0 +1,31 @@
+# Release runs
+
+`make release` runs `tools/release.sh` from a clean clone: synthesis of the
+clone's HEAD, seeds 1 to 4 side by side with their timing, hold, crossing
+and placement reports (`syn/flow.sh seeds`), the bitstream of the committed
+seed (SEED in the Makefile, seed 3), the CI top-level cases with the
+four-state run, the planted checker faults and line coverage
+(`tb/top/run.sh ci`), the other top-level cases (`tb/top/run.sh more`), the
+768-tone run (`tb/top/run.sh full`) and the smoke case on the synthesized
+netlist (`tb/netlist/run.sh`). `tools/release_summary.py` then writes
+`summary.md` and fails the run when any part failed, could not run or left
+a report section missing, when the committed seed or every other seed
+misses a clock, hold or crossing bound, or when a seed did not route to the
+end. The commands were
+
+```
+git clone <repository> release && cd release && make release
+```
+
+on this machine (15 cores), with yosys 0.69, nextpnr-ecp5 0.11.1,
+Verilator 5.046 and Icarus 13.0.
+
+## Attempts
+
+| Commit | Result | Cause and fix |
+|---|---|---|
+| 172ed9e | stopped after the netlist smoke case failed | `tb/netlist/fifo_probes.py` did not read instance lines of kept modules with escaped names, so the FIFO resets, now driven by `reset_chain` copies, had no driver. Fixed in 67a32a4. The simulation sets had passed, and place and route was stopped. |
+| 67a32a4 | RELEASE_RESULT | |
+
+The summary of the second attempt is `summary.md` beside this file, copied
+from the build folder unchanged.
