@@ -523,3 +523,13 @@ follows.
   increment in the same cycle.
 - The host port serves one request at a time in arrival order. A second
   request waits in the receive FIFO until the first is answered.
+- A soft reset bit of 0x000002 and a pulse of 0x000007 for the same domain
+  add up: the domain stays in reset while either holds it. A pulse written
+  again while it runs restarts its 1,024 cycles.
+- A write to a receiver delay register while its pair is still stepping
+  changes the target, and the steps continue from the tap already applied.
+  A clk_rx reset during the steps ends them and returns the pair to 21
+  taps.
+- A projected symbol refused by one transmit FIFO is cut on both links in
+  the same word, whichever link refused it (cut symbols above). A basis
+  frame is never cut by a symbol's refusal, because it has its own queue.
