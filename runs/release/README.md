@@ -25,7 +25,7 @@ Verilator 5.046 and Icarus 13.0.
 | Commit | Result | Cause and fix |
 |---|---|---|
 | 172ed9e | stopped after the netlist smoke case failed | `tb/netlist/fifo_probes.py` did not read instance lines of kept modules with escaped names, so the FIFO resets, now driven by `reset_chain` copies, had no driver. Fixed in 67a32a4. The simulation sets had passed, and place and route was stopped. |
-| 67a32a4 | RELEASE_RESULT | |
+| 67a32a4 | passed in 38 min 33 s: seeds 2, 3 and 4 meet every clock, hold and crossing, seed 1 misses clk_dp (111.6 MHz), every simulation set passes, coverage 94.4%, the bitstream of seed 3 packs | |
 
 The summary of the second attempt is `summary.md` beside this file, copied
 from the build folder unchanged.
