@@ -5,8 +5,9 @@ Release run at 67a32a4
 ----------------------
 
 ``make release`` ran every top-level case from a clean clone of 67a32a4
-(runs/release). The first release attempt, at 172ed9e, gave the same
-results for every case below and failed only on the netlist probes
+(runs/release). The wall times are from that run. The first release
+attempt, at 172ed9e, gave the same latencies, counters and FIFO marks for
+every case below and failed only on the netlist probes
 (tb/netlist/fifo_probes.py), which 67a32a4 fixes. All cases pass and every
 output word matches the model. The transmit-pin and first-access failures
 of the earlier runs below are gone: reg_xing waits while a domain's reset
@@ -15,20 +16,20 @@ is requested, and rst_tx clears the serializers.
 =============  =====  =======  =====  ==================
 Case           Set    Symbols  Wall   Latency (us)
 =============  =====  =======  =====  ==================
-smoke          CI     6        22 s   3.057 to 4.872
-faults         CI     12       52 s   3.043 to 4.879
-resets         CI     5        32 s   3.042 to 4.866
-firstaccess    CI     1        11 s   3.062
-checksum       CI     1        11 s   3.053
-delay          CI     4        15 s   3.057 to 4.872
-xcheck         CI     1        42 s   not measured
-lock           more   5        40 s   3.043 to 4.881
-clockloss      more   4        22 s   3.057 to 4.881
-power          more   16       53 s   3.057 to 4.873
-txfull         more   3        26 s   3.046 to 4.871
-skips          more   11       40 s   3.048 to 4.872
-basisloss      more   7        31 s   3.057 to 4.871
-full           full   40       188 s  3.034 to 4.866
+smoke          CI     6        18 s   3.057 to 4.872
+faults         CI     12       46 s   3.043 to 4.879
+resets         CI     5        25 s   3.042 to 4.866
+firstaccess    CI     1        8 s    3.062
+checksum       CI     1        12 s   3.053
+delay          CI     4        14 s   3.057 to 4.872
+xcheck         CI     1        26 s   not measured
+lock           more   5        31 s   3.043 to 4.881
+clockloss      more   4        19 s   3.057 to 4.881
+power          more   16       43 s   3.057 to 4.873
+txfull         more   3        19 s   3.046 to 4.871
+skips          more   11       32 s   3.048 to 4.872
+basisloss      more   7        21 s   3.057 to 4.871
+full           full   40       141 s  3.034 to 4.866
 =============  =====  =======  =====  ==================
 
 Symbols counts the symbols whose latency was measured. Line coverage of
