@@ -13,22 +13,36 @@ Test command: `make -j8 ci`
 CI installs numpy, pytest and docutils with pip and expects yosys,
 nextpnr-ecp5, ecppack, verilator and iverilog on the path. It lints the RTL,
 checks the pin plan and the documents, runs the model tests, every unit
-testbench and the short top-level cases (smoke, faults, resets, four-state
-check), synthesizes the whole design, packs it for the device, tests the
-sign-off scripts and runs the planted-fault check. A clean clone passed in 7 min 12 s on this machine at
-commit d7b08ce (runs/ci).
+testbench and the short top-level cases (smoke, faults, resets,
+firstaccess, checksum, delay and the four-state check), synthesizes the
+whole design, packs it for the device, tests the sign-off and release
+scripts and runs the planted-fault check. A clean clone passed in 13 min
+29 s on this machine with no other jobs running, at commit 98ad0ff
+(runs/ci).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 67a32a4. `make release` passed on it from a clean
+clone in 38 min 33 s (runs/release): synthesis, place and route of seeds
+1 to 4 with their timing, hold, crossing and placement reports, the
+bitstream of the committed seed 3, the CI cases and the other top-level
+cases, the 768-tone run of 2 users x 20 occasions at the minimum spacing,
+the smoke case on the synthesized netlist, the Icarus four-state run and
+line coverage. The summary it wrote is runs/release/summary.md. Later
+commits change run records and documents only.
 
 Documents
 ---------
 
 | Document | Contents |
 |---|---|
-| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, numeric formats, unit interfaces |
-| doc/interface.rst | ports, link format, registers, host protocol, concurrent access |
+| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, update outcomes, numeric formats, unit interfaces |
+| doc/interface.rst | ports, link format, registers, host protocol, cut symbols and transmit resets, concurrent access |
 | doc/pins.rst | pin and bank plan, generated from the Trellis database by syn/pinplan.py |
-| doc/clocks.rst | PLL settings, edge clocks, crossings, reset tree |
-| doc/timing.rst | interface budgets and the routed crossing list |
-| doc/floorplan.rst | where the units sit |
+| doc/clocks.rst | PLL settings and the PLL B loop filter, edge clocks, crossings, reset tree |
+| doc/timing.rst | interface budgets, crossing rules and the routed crossing list (tools/crossing_table.py) |
+| doc/floorplan.rst | block RAM anchors, where the units sit, reset distribution |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 
 Targets
@@ -37,17 +51,18 @@ Targets
 | Target | What it runs |
 |---|---|
 | make ci | everything CI runs |
+| make release | everything a release needs, outside CI, with a summary that fails on any missing or failing part |
 | make lint, lpf-check, doc-check | Verilator lint, pin plan check, document check |
 | make model-test | model unit tests (pytest) |
 | make experiment | NMSE experiment at 768 tones |
 | make vectors | vector writer for the testbenches |
 | make unit | every unit testbench (tb/*/run.sh) |
-| make sim | short top-level cases |
+| make sim | CI top-level cases |
 | make sim-more, sim-full | lock, clock-loss, power, transmit-full, skipped-update and basis-loss cases; the 768-tone run of 40 symbols |
 | make sim-netlist | smoke case on the synthesized netlist |
 | make synth, pack-check | Yosys synthesis, nextpnr packing |
-| make signoff-test | self-test of the timing, crossing and placement scripts |
-| make pnr, seeds, bit | full place and route, one seed or four, bitstream (syn/flow.sh has the recorded flow) |
+| make signoff-test | self-test of the timing, crossing, placement and release-summary scripts |
+| make pnr, seeds, bit | full place and route, one seed or four, bitstream (syn/flow.sh has the recorded flow, SEED in the Makefile names the committed seed) |
 | make planted | planted-fault check of tests/planted/table.tsv |
 
 Status
@@ -59,78 +74,83 @@ Figures name the run and the commit they come from.
 |---|---|---|
 | Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27, repeated at 21d855d |
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
-| RTL matches the bit-exact model on every output word | met in every top-level case, 768-tone run of 40 symbols included | runs/top-sim, 77ed8f8 |
-| Estimates out within 20 us | met: 3.00 to 4.85 us in every case | runs/top-sim, 77ed8f8 |
-| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) | runs/top-sim, 0813c7c |
-| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update, 13,239 worst case, budget 18,000 | runs/top-sim, runs/upd-ooc |
-| Line coverage of the testbench at least 90% | met: 94.0% | runs/top-sim, 205d2d4 |
-| Smoke test on the synthesized netlist | met | runs/netlist-sim, 4af001d |
-| No unknown control output after reset (Icarus) | met | runs/top-sim, 205d2d4 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 153 DP16KD, 75 MULT18X18D, 37,667 LUT4 equivalents (LUT4 plus two per CCU2C) | runs/pnr-full, run 2 (9fd5798) |
-| Every clock met after place and route, hold too | not met: clk_dp 89.2 MHz of 125 at best; hold met | runs/pnr-full, run 3 (45273e1) |
-| Every crossing within its routed bound | met: 97 crossings on every routed seed | runs/pnr-full, runs 2 and 3 |
-| Planted faults caught | 4 of 4, and the check passes without a fault | runs/ci, d7b08ce |
+| RTL matches the bit-exact model on every output word | met in every top-level case, the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/release, 67a32a4 |
+| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 67a32a4 |
+| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, lock and clockloss cases | runs/release, 67a32a4 |
+| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets and firstaccess cases, every domain | runs/release, 67a32a4 |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case | runs/release, 67a32a4 |
+| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 67a32a4 |
+| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 67a32a4; runs/upd-ooc |
+| Line coverage of the testbench at least 90% | met: 94.4% of lines over the CI cases | runs/release, 67a32a4 |
+| Smoke test on the synthesized netlist | met | runs/release, 67a32a4 |
+| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 67a32a4 |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 153 DP16KD, 75 MULT18X18D, 37,360 LUT4 equivalents (26,610 LUT4 plus two per CCU2C), 30,065 flip-flops, 69% of slices | runs/release, 67a32a4 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | met: seeds 2, 3 and 4 meet every clock and hold, seed 1 misses clk_dp (111.6 MHz, known issue 1). Committed seed 3: clk_dp 145.6, clk_eth 179.0, clk_rgmii_rx 198.4, clk_rx_a 160.5, clk_rx_b 177.9, clk_tx 143.6, clk_upd 117.4 MHz, worst hold slack 0.359 ns | runs/release, 67a32a4 |
+| Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 67a32a4 |
+| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 5); the links are met | doc/pins.rst, runs/io-check |
+| Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check and the io-check run | runs/io-check |
+| The bitstream packs | met: ecppack --compress of seed 3, 1,409,533 bytes (not committed) | runs/release, 67a32a4 |
+| Planted faults caught | 4 of 4, one in the LPF, and the check passes without a fault | runs/ci |
 
 Known issues
 ------------
 
 Every miss, failing check, unbuilt part and known weakness is listed here.
 
-1. Timing is not closed. clk_dp fails on every seed that finished routing:
-   82.5 MHz against 125 MHz at commit 9fd5798 (runs/pnr-full, run 2, seed 2)
-   and 87.4 and 89.2 MHz at commit 45273e1 (run 3, seeds 3 and 4). At
-   45273e1 the worst path starts at the receive FIFO's block RAM output
-   (4.26 ns clock-to-output) and runs through the merge's pairing logic in
-   the same cycle, 11.4 ns in all. A register between the FIFO head and the
-   merge is the fix, not yet made. clk_tx failed at 89.2 MHz in run 2 on
-   rst_tx crossing the die into the transmit FIFO's RAM enable; it passes in
-   run 3 (142.3 and 134.0 MHz), and the FIFO's read side has since been taken
-   off its own reset (commit 8d13498), which no full run has seen yet. Every
-   other clock passes, hold is met on every clock (0.317 to 0.361 ns, from
-   the SDF without clock skew) and all 97 crossings are within their bounds.
-2. Out of context, two units do not hold the margin of a third above
-   clk_dp (167 MHz), although both clear 125 MHz. The covariance
-   accumulator reaches 167.8, 165.7, 160.2 and 144.2 MHz on seeds 1 to 4
-   (runs/cov-ooc), limited by the multiplier with its routing in and out,
-   because yosys does not use the MULT18X18D's internal registers. The
-   projection reaches 163.2 and 161.8 MHz on seeds 1 and 2 (runs/proj-ooc),
-   limited by the rounding of the basis-queue words.
-3. Routing does not finish on most seeds. router1 finished 4 of 14 seed
-   runs. The others stalled with arcs still unrouted at 70 to 73% slice use,
-   and router2 stalled on the same placements, so the congestion comes from
-   the placement. The release rule of the committed seed and one of three
-   others is not met.
-4. Ethernet is on the top side (banks 0 and 1), not the bottom side the
+1. Seed 1 misses clk_dp at 111.6 MHz (run 9 and the release run). The path
+   runs from the scheduler's fold_start through the covariance's
+   combinational cov_ready, the projection's ready and the merge's pairing
+   decision into a merge flop, six LUTs across four units. The release rule
+   (committed seed and one of three others) is met by seeds 2, 3 and 4. A
+   registered ready that still blocks a symbol start in the cycle a fold
+   starts is the fix, not yet made. Seed 2 passes clk_dp with 0.114 ns of
+   slack.
+2. On seed 1, clk_upd passes with 3% margin (92.8 MHz). yosys shares one
+   operand register between two of the update engine's fabric multipliers,
+   and the placer put the DSP block 79 columns from it. The update engine
+   keeps its multiplier registers in fabric, because nextpnr 0.11.1 times a
+   registered multiplier of a second clock on the wrong clock when it shares
+   a DSP slice with clk_dp (runs/pnr-full, run 7). Out of context the engine holds 140.7 to 151.1 MHz on seeds 1 to 4 (runs/upd-ooc, 172ed9e).
+3. Out of context, the covariance accumulator reaches 172.4, 167.5, 178.5
+   and 178.1 MHz on seeds 1 to 4 (runs/cov-ooc, f120fd0), so seed 2 holds
+   the third-above-clock margin by 0.5 MHz. It is limited by the store RAM
+   outputs, because synthesis does not use the DP16KD output register. The
+   projection reaches 170.4 to 179.8 MHz on seeds 1 to 8 (runs/proj-ooc,
+   b6409ff).
+4. The static placer of nextpnr 0.11.1 does not honour region constraints
+   (a one-region test did not converge in 40 minutes), so the floorplan
+   anchors ten block RAMs instead (doc/floorplan.rst). The heap placer
+   honours regions but routes this design poorly (runs/pnr-full, run 6).
+5. Ethernet is on the top side (banks 0 and 1), not the bottom side the
    board asks for. Bank 8 holds only 13 configuration balls, the flash takes
    3 of them, and the remaining 10 cannot take the 15 Ethernet signals or
    RXC (doc/pins.rst). It stays listed until the board accepts it.
-5. Both receive links are in bank 2, where the plan had link B in bank 3.
+6. Both receive links are in bank 2, where the plan had link B in bank 3.
    nextpnr 0.11.1 gives each bank's first edge clock ECLK0, and the two
    right-side dividers each serve one index, so bank 3 does not route
    (runs/io-check).
-6. The loop filter settings of PLL B are ecppll's defaults for another VCO
-   and are not tuned (doc/clocks.rst).
-7. DELAYG is fixed at build time (21 taps). The receiver register 0x00001
-   holds a tap value but drives nothing.
-8. After a lost clock returns, its domain runs two cycles before its reset
-   asserts, because every reset asserts synchronously.
-9. The residual-energy output is not built.
-10. The interface timing budgets rest on assumed board figures (doc/timing.rst)
-   and nextpnr does not time the pins. The RGMII receive budget holds only
-   if the RXC insertion delay, which nextpnr does not model, is within
-   +-0.8 ns, and the receive DELAYG setting awaits a board measurement.
-11. The netlist run is zero-delay and covers the smoke case only.
-12. The projection ignores a full transmit FIFO. In operation the FIFO
-    cannot fill (135 of 1,024 at most in the full run), but no test fills it.
-13. A register request accepted in the cycle before its source resets can
-    still execute at the destination, with its answer dropped. The contract
-    allows it.
-14. Basis frames queued at a clk_dp or clk_tx reset may be lost.
-15. The UDP checksum of host requests is not checked.
-16. The model assumes every update completes before the user's next
-    symbol. Skipped updates (engine busy) are counted in the RTL but not
-    modelled, and no test fills the basis queue or skips an update.
-17. A register access in the first cycle after a soft reset is not reached
-    by the top-level bench, because the host port serves one request at a
-    time. The first access lands 117 to 163 cycles after release. The unit
-    benches (tb/eth, tb/cdc) do test the first cycle.
+7. The loop filter settings of PLL B are the constants ecppll writes for
+   every setting and are not tuned for its 5 MHz PFD. Whether they keep
+   the PLL stable, and its jitter, needs a board measurement
+   (doc/clocks.rst).
+8. The residual-energy output is not built.
+9. The interface timing budgets rest on assumed board figures
+   (doc/timing.rst) and nextpnr does not time the pins. The RGMII receive
+   budget holds only if the RXC insertion delay, which nextpnr does not
+   model, is within +-0.8 ns. The receive delay of each pair can now be
+   trimmed from the host (registers 0x00001 to 0x00004), but its centring
+   value still needs a board measurement, and the DELAYF controls are not
+   timed by nextpnr.
+10. The netlist run is zero-delay and covers the smoke case only.
+11. A register request accepted in the cycle before its source resets can
+    still execute at the destination, with its answer dropped. The
+    contract allows it.
+12. Covariance and update-engine out-of-context figures are from their
+    own runs (runs/cov-ooc, runs/upd-ooc) and the transmit wrapper's from
+    4723b16 (runs/link-ooc). Later changes to those units (local reset
+    copies, the transmit write register, fabric multiplier registers) were
+    timed in the full device only (runs/pnr-full, run 9), not again out of
+    context, except where the update engine, rerun at 172ed9e (runs/upd-ooc).
+13. The Verilator line coverage counts lines, not branches or toggles, and
+    four structural files (eth_port.v, link_rx_fifo.v, lvds_tx_phy.v,
+    reset_tree.v) have no line points.

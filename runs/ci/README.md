@@ -1,5 +1,23 @@
 # CI run from a clean clone
 
+## At 98ad0ff
+
+We cloned commit 98ad0ff, the release commit 67a32a4 with later documents and run records,
+and ran `.ci/run` with an empty home folder (`env -i PATH=$PATH
+HOME=<empty folder> bash .ci/run`) on this machine with no other jobs
+running. It passed in 13 min 29 s of wall clock. Lines from its output:
+
+```
+49 passed
+PASS tb/cdc, tb/cov, tb/eth, tb/front, tb/io, tb/link, tb/proj, tb/txfifo, tb/upd,
+     tb/unit_cov, tb/unit_proj, tb/unit_upd
+ok   smoke, faults, resets, firstaccess, checksum, delay, xcheck   top: all pass
+total                      4946   4671   94.4%  (release target 90%)
+no fault: check clean
+4 planted, 4 caught, 0 not caught, check without a fault clean
+exit 0 after 809 s
+```
+
 ## At 18cd45c
 
 We cloned commit 18cd45c and ran `.ci/run` as CI does, with an empty home
