@@ -110,7 +110,9 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
    and the placer put the DSP block 79 columns from it. The update engine
    keeps its multiplier registers in fabric, because nextpnr 0.11.1 times a
    registered multiplier of a second clock on the wrong clock when it shares
-   a DSP slice with clk_dp (runs/pnr-full, run 7). Out of context the engine holds 140.7 to 151.1 MHz on seeds 1 to 4 (runs/upd-ooc, 172ed9e).
+   a DSP slice with clk_dp (runs/pnr-full, run 7). Out of context the
+   engine holds 140.7 to 151.1 MHz on seeds 1 to 4 (runs/upd-ooc,
+   172ed9e).
 3. Out of context, the covariance accumulator reaches 172.4, 167.5, 178.5
    and 178.1 MHz on seeds 1 to 4 (runs/cov-ooc, f120fd0), so seed 2 holds
    the third-above-clock margin by 0.5 MHz. It is limited by the store RAM
@@ -145,12 +147,12 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 11. A register request accepted in the cycle before its source resets can
     still execute at the destination, with its answer dropped. The
     contract allows it.
-12. Covariance and update-engine out-of-context figures are from their
-    own runs (runs/cov-ooc, runs/upd-ooc) and the transmit wrapper's from
-    4723b16 (runs/link-ooc). Later changes to those units (local reset
-    copies, the transmit write register, fabric multiplier registers) were
-    timed in the full device only (runs/pnr-full, run 9), not again out of
-    context, except where the update engine, rerun at 172ed9e (runs/upd-ooc).
+12. The covariance and projection out-of-context figures are from f120fd0
+    and b6409ff, and the transmit wrapper's from 4723b16 (runs/link-ooc).
+    Later changes to those units (local reset copies, the registered
+    transmit write) were timed in the full device only (runs/pnr-full,
+    run 9), not again out of context. The update engine was rerun out of
+    context after its change (runs/upd-ooc, 172ed9e).
 13. The Verilator line coverage counts lines, not branches or toggles, and
     four structural files (eth_port.v, link_rx_fifo.v, lvds_tx_phy.v,
     reset_tree.v) have no line points.
