@@ -35,7 +35,7 @@
     tb_access_probe #(.NAME("clk_dp")) access_dp (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_dp.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_dp.state == 2'd1),
-        .src_ready(dut.eth.xing_dp.handshake.src_ready & ~dut.eth.xing_dp.dst_requested),
+        .src_ready(dut.eth.xing_dp.handshake.src_ready),
         .src_launch(dut.eth.xing_dp.handshake.src_ready & dut.eth.xing_dp.handshake.src_valid),
         .dst_clk(dut.clk_dp), .dst_rst(dut.rst_dp),
         .dst_hold(dut.eth.xing_dp.handshake.dst_hold_local),
@@ -46,7 +46,7 @@
     tb_access_probe #(.NAME("clk_upd")) access_upd (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_upd.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_upd.state == 2'd1),
-        .src_ready(dut.eth.xing_upd.handshake.src_ready & ~dut.eth.xing_upd.dst_requested),
+        .src_ready(dut.eth.xing_upd.handshake.src_ready),
         .src_launch(dut.eth.xing_upd.handshake.src_ready & dut.eth.xing_upd.handshake.src_valid),
         .dst_clk(dut.clk_upd), .dst_rst(dut.rst_upd),
         .dst_hold(dut.eth.xing_upd.handshake.dst_hold_local),
@@ -57,7 +57,7 @@
     tb_access_probe #(.NAME("clk_rx_a")) access_rx_a (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_a.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_rx_a.state == 2'd1),
-        .src_ready(dut.eth.xing_rx_a.handshake.src_ready & ~dut.eth.xing_rx_a.dst_requested),
+        .src_ready(dut.eth.xing_rx_a.handshake.src_ready),
         .src_launch(dut.eth.xing_rx_a.handshake.src_ready & dut.eth.xing_rx_a.handshake.src_valid),
         .dst_clk(dut.clk_rx_a), .dst_rst(dut.rst_rx_a),
         .dst_hold(dut.eth.xing_rx_a.handshake.dst_hold_local),
@@ -69,7 +69,7 @@
     tb_access_probe #(.NAME("clk_rx_b")) access_rx_b (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_rx_b.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_rx_b.state == 2'd1),
-        .src_ready(dut.eth.xing_rx_b.handshake.src_ready & ~dut.eth.xing_rx_b.dst_requested),
+        .src_ready(dut.eth.xing_rx_b.handshake.src_ready),
         .src_launch(dut.eth.xing_rx_b.handshake.src_ready & dut.eth.xing_rx_b.handshake.src_valid),
         .dst_clk(dut.clk_rx_b), .dst_rst(dut.rst_rx_b),
         .dst_hold(dut.eth.xing_rx_b.handshake.dst_hold_local),
@@ -81,7 +81,7 @@
     tb_access_probe #(.NAME("clk_tx")) access_tx (
         .src_clk(dut.clk_eth), .src_hold(dut.eth.xing_tx.handshake.src_hold_local),
         .src_waiting(dut.eth.xing_tx.state == 2'd1),
-        .src_ready(dut.eth.xing_tx.handshake.src_ready & ~dut.eth.xing_tx.dst_requested),
+        .src_ready(dut.eth.xing_tx.handshake.src_ready),
         .src_launch(dut.eth.xing_tx.handshake.src_ready & dut.eth.xing_tx.handshake.src_valid),
         .dst_clk(dut.clk_tx), .dst_rst(dut.rst_tx),
         .dst_hold(dut.eth.xing_tx.handshake.dst_hold_local),

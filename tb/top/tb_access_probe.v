@@ -22,8 +22,8 @@ module tb_access_probe #(
 );
 
     // An armed probe follows the next access. The source can launch it in
-    // the first source cycle with the access waiting and the crossing ready,
-    // and the crossing can show it on the bus one clock after the first
+    // the first source cycle with the access waiting, the crossing ready and
+    // the destination out of reset, and the crossing can show it on the bus one clock after the first
     // destination cycle with the crossing out of reset and hold and the
     // request toggle across. Any cycle beyond those is idle and fails.
     reg     armed = 1'b0;
@@ -55,7 +55,9 @@ module tb_access_probe #(
         if (armed && !launched) begin
             if (src_waiting && src_hold)
                 waited = 1'b1;
-            if (source_cycle < 0 && src_waiting && src_ready)
+            // A domain without a clock cannot hold its side of the crossing,
+            // so src_ready alone does not show that the request could go.
+            if (source_cycle < 0 && src_waiting && src_ready && !dst_rst)
                 source_cycle = 0;
             if (src_launch) begin
                 launched = 1'b1;

@@ -32,11 +32,21 @@ basisloss      more   7        21 s   3.057 to 4.871
 full           full   40       141 s  3.034 to 4.866
 =============  =====  =======  =====  ==================
 
+In the release run the first-access probe took the first possible launch
+from reg_xing's own dst_requested, so that part of its check followed the
+code under test. Since the commit after 7eaa7bf the probe takes it from the
+destination's reset instead. With that probe firstaccess passes with
+source and destination idle 0 in every domain, 13 to 17 destination cycles
+after the release, and it fails three accesses when reg_xing launches a
+cycle late (src_valid registered, planted in a copy of the tree).
+
 Symbols counts the symbols whose latency was measured. Line coverage of
 rtl/ over the CI cases is 94.4% (4,671 of 4,946 lines). In the full case
 every update took 9,903 clk_upd cycles, and the high-water marks were 104
 of 1,024 on the link A receive FIFO, 3 on link B, 135 on both transmit
-sample FIFOs and 65 of 512 on both basis queues. The four-state run found
+sample FIFOs and 65 of 512 on both basis queues. In the lock case the
+receivers relocked within 1,649 link cycles on link A and 104 on link B
+(registers 0x300015 and 0x400015, limit 12,000). The four-state run found
 no unknown control output after reset, and a planted unknown output was
 reported.
 

@@ -189,8 +189,8 @@ READY). The first cycle in which the crossing can present it is defined on both 
 
 - Source (clk_eth). The handshake must take the request (src_valid with src_ready) in
   the first cycle in which the access waits in reg_xing, the crossing shows src_ready
-  and clock_reset no longer requests the destination's reset (dst_requested). A domain
-  whose clock has stopped cannot raise its hold, so reg_xing waits on that request too.
+  and the destination's reset has ended. A domain whose clock has stopped cannot raise
+  its hold, so src_ready alone does not show that the request could go.
   Every further cycle counts as source idle.
 - Destination. bus_valid must be high one cycle after the first cycle in which the
   destination side is out of reset and hold, not serving, and sees the synchronized
