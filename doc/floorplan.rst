@@ -36,10 +36,12 @@ The script fails the run when a named RAM is missing from the netlist or is
 not a DP16KD, so a renamed instance cannot silently drop its anchor.
 
 We first tried region constraints, which state the intent more directly.
-With nextpnr 0.11.1 the static placer does not honour them: a small test
-design with one region did not converge in 40 minutes, while the heap
-placer placed it at once. The heap placer routes this design poorly (run 6),
-so we keep the static placer and anchor the RAMs instead.
+With nextpnr 0.11.1 the static placer does not honour them. On a small
+test design with every fabric cell in one region (tests/cases/region,
+runs/pnr-full) it made no progress in 300 s, with 77.8% of the flops still
+overlapping, while the heap placer put all 74 cells inside the region in
+6 s. The heap placer routes this design poorly (run 6), so we keep the
+static placer and anchor the RAMs instead.
 
 Where the units sit
 -------------------

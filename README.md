@@ -74,13 +74,13 @@ Figures name the run and the commit they come from.
 |---|---|---|
 | Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27, repeated at 21d855d |
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
-| RTL matches the bit-exact model on every output word | met in every top-level case, the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/release, 67a32a4 |
-| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 67a32a4 |
-| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, lock and clockloss cases | runs/release, 67a32a4 |
-| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets and firstaccess cases, every domain | runs/release, 67a32a4 |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case | runs/release, 67a32a4 |
-| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 67a32a4 |
-| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 67a32a4; runs/upd-ooc |
+| RTL matches the bit-exact model on every output word | met in every top-level case, the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/top-sim (release run), 67a32a4 |
+| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/top-sim (release run), 67a32a4 |
+| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, lock and clockloss cases | runs/top-sim (release run), 67a32a4 |
+| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets and firstaccess cases, every domain | runs/top-sim (release run), 67a32a4 |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case | runs/top-sim (release run), 67a32a4 |
+| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/top-sim (release run), 67a32a4 |
+| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/top-sim (release run), 67a32a4; runs/upd-ooc |
 | Line coverage of the testbench at least 90% | met: 94.4% of lines over the CI cases | runs/release, 67a32a4 |
 | Smoke test on the synthesized netlist | met | runs/release, 67a32a4 |
 | No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 67a32a4 |
@@ -120,7 +120,8 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
    projection reaches 170.4 to 179.8 MHz on seeds 1 to 8 (runs/proj-ooc,
    b6409ff).
 4. The static placer of nextpnr 0.11.1 does not honour region constraints
-   (a one-region test did not converge in 40 minutes), so the floorplan
+   (a one-region test made no progress in 300 s, runs/pnr-full), so the
+   floorplan
    anchors ten block RAMs instead (doc/floorplan.rst). The heap placer
    honours regions but routes this design poorly (runs/pnr-full, run 6).
 5. Ethernet is on the top side (banks 0 and 1), not the bottom side the

@@ -127,6 +127,31 @@ LUT to the left edge (clk_tx, 5.3 ns of wire). Since 18cd45c each transmit
 FIFO write is registered after the cut decision, and the transmit units
 take their own asynchronously set copies of rst_tx.
 
+### Region constraints
+
+Before anchoring the RAMs we checked whether the static placer honours
+region constraints, on `tests/cases/region/region_top.v` (one multiplier
+with its operand and result flops) and `tests/cases/region/region.py`,
+which puts every fabric cell into one region of X100-X110, Y60-Y70:
+
+```
+yosys -p "read_verilog tests/cases/region/region_top.v rtl/mult18_reg.v;
+          synth_ecp5 -nowidelut -top region_top -json region.json"
+timeout 300 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
+    --json region.json --freq 250 --placer static|heap --pre-place tests/cases/region/region.py
+```
+
+| Placer | Result |
+|---|---|
+| static | stopped by the 300 s timeout, `overlap: FF=77.8%`, penalty still rising |
+| heap | all 74 constrained cells inside the region after 6 s |
+
+A first attempt that also put the multiplier into the region ran for
+40 minutes without finishing, but that region holds no DSP site, so it
+proves nothing and is not counted. Pinning a block RAM to a site with a
+BEL attribute from `--pre-place` works with the static placer, which is
+what `syn/floorplan.py` does.
+
 ### Run 9: closed on three seeds
 
 At 0876ed1 seeds 2, 3 and 4 meet every clock and hold, and all 96
