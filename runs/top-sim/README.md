@@ -34,7 +34,7 @@ full           full   40       141 s  3.034 to 4.866
 
 In the release run the first-access probe took the first possible launch
 from reg_xing's own dst_requested, so that part of its check followed the
-code under test. Since the commit after 7eaa7bf the probe takes it from the
+code under test. Since 2e91e94 the probe takes it from the
 destination's reset instead. With that probe firstaccess passes with
 source and destination idle 0 in every domain, 13 to 17 destination cycles
 after the release, and it fails three accesses when reg_xing launches a
