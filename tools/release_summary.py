@@ -69,9 +69,11 @@ def seed_result(out, seed):
         raise Missing(f"seed {seed}: timing.md has no hold violation count")
     if int(match.group(1)):
         result["problems"].append(f"{match.group(1)} hold violations in the log")
+    # The table checks above already name a slow clock or a hold miss, so
+    # the report's own problem lines are taken only when they found nothing.
     if "Problems:" in timing:
-        result["problems"] += [line[2:] for line in timing.splitlines() if line.startswith("- ")
-                               and line[2:] not in " ".join(result["problems"])]
+        if not result["problems"]:
+            result["problems"] += [line[2:] for line in timing.splitlines() if line.startswith("- ")]
     elif not re.search(r"^All \d+ clocks meet setup and hold\.$", timing, re.M):
         raise Missing(f"seed {seed}: timing.md has no verdict line")
 

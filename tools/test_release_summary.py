@@ -17,7 +17,7 @@ def write(path, text):
         handle.write(text)
 
 
-def timing_md(slow=None):
+def timing_md(slow=None, problem=None):
     rows = ["| Resource | Used | Available | % |", "|---|---|---|---|",
             "| LUT4 (synthesis) | 20,000 | 83,640 | 24 |", "| CCU2C (synthesis) | 4,000 | 41,820 | 10 |",
             "| SLICE | 20,000 | 41,820 | 48 |", "| TRELLIS_COMB | 30,000 | 83,640 | 36 |",
@@ -32,12 +32,15 @@ def timing_md(slow=None):
     rows += ["", "nextpnr hold violations in the log: 0", ""]
     if slow:
         rows += ["Problems:", f"- {slow}: too slow"]
+    elif problem:
+        rows += ["Problems:", f"- {problem}"]
     else:
         rows.append(f"All {len(CLOCKS)} clocks meet setup and hold.")
     return "\n".join(rows) + "\n"
 
 
-def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netlist_ok=True):
+def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netlist_ok=True,
+         problem=None):
     shutil.rmtree(folder, ignore_errors=True)
     for name in ("synth", "sim-ci", "sim-more", "sim-full", "sim-netlist", "pack"):
         write(os.path.join(folder, f"{name}.status"), "0\n")
@@ -52,7 +55,8 @@ def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netl
         run = os.path.join(folder, "impl", f"seed-{seed}")
         write(os.path.join(run, "runtime.txt"), f"seed {seed}: exit {1 if slow and seed == slow[1] else 0} after 3000 s\n")
         write(os.path.join(run, "nextpnr.log"), "" if seed in unrouted else "Info: Routing complete.\n")
-        write(os.path.join(run, "timing.md"), timing_md(slow[0] if slow and seed == slow[1] else None))
+        write(os.path.join(run, "timing.md"), timing_md(slow[0] if slow and seed == slow[1] else None,
+                                                        problem if seed == 1 else None))
         write(os.path.join(run, "crossings.md"), "All 97 crossings are within their bounds.\n")
         write(os.path.join(run, "placement.png"), "png")
 
@@ -73,6 +77,8 @@ def main():
         ("a seed not routed", {"unrouted": (4,)}, 1, "not routed to the end"),
         ("coverage under target", {"coverage": 85.0}, 1, "coverage 85.0% under 90%"),
         ("netlist smoke missing its pass line", {"netlist_ok": False}, 1, "sim-netlist"),
+        ("report problem with every clock fast", {"problem": "LPF clock clk_extra never timed"}, 1,
+         "LPF clock clk_extra never timed"),
         ("a seed without reports", {"seeds": (1, 2, 3)}, 1, "seed-4/runtime.txt missing"),
     ]
     failures = 0
