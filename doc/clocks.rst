@@ -304,7 +304,7 @@ and must fail.
 ===============  ===============================================================================================  =================================
 Bench            Checks                                                                                           Planted fault
 ===============  ===============================================================================================  =================================
-tb_io_prims      model bit order, latency, both ALIGNWD slips, STOP, CLKDIVF RST, DELAYG step                     bit order reversed
+tb_io_prims      model bit order, latency, both ALIGNWD slips, STOP, CLKDIVF RST, DELAYF step                     bit order reversed
 tb_io_clocks     every period within 1 ps, 2.000 ns TXC phase, each soft reset alone, RGMII loopback              clk_upd expected at 96 MHz
 tb_io_loopback   both links under 0 to 3.4 bits of skew, per-pair slip, 1,000 clean words, 3 us loss of clk_rx_a  one pair corrupted for two cycles
 tb_io_pll_range  a 1,000 MHz VCO, which the PLL model must refuse (Icarus only)                                   the bench is the fault

@@ -66,7 +66,10 @@ module tb_io_prims;
     // DELAY LINE
     reg  probe = 1'b0;
     wire probe_late;
-    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) delay (.A(probe), .Z(probe_late));
+    /* verilator lint_off PINCONNECTEMPTY */
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(40)) delay (
+        .A(probe), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(probe_late), .CFLAG());
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // 2:1 REGISTERS AT 125 MHz
     // The capture clock lags the launch clock by 90 degrees, as RXC does.
@@ -193,13 +196,13 @@ module tb_io_prims;
         end
         div_reset = 1'b0;
 
-        // DELAYG: 40 taps of 25 ps
+        // DELAYF at its build-time value: 40 taps of 25 ps
         #10 probe = 1'b1;
         rise_time = $realtime;
         @(posedge probe_late);
-        $display("DELAYG 40 taps: %f ns", $realtime - rise_time);
+        $display("DELAYF 40 taps: %f ns", $realtime - rise_time);
         if ($realtime - rise_time < 0.999 || $realtime - rise_time > 1.001)
-            fail("DELAYG delay is not 40 x 25 ps");
+            fail("DELAYF delay is not 40 x 25 ps");
 
         // IDDRX1F and ODDRX1F: Q0 = D0 (rising edge), Q1 = D1
         pair_lag = -1;

@@ -14,7 +14,7 @@ module DELAYF #(
     output wire CFLAG
 );
 
-    // One tap is taken as 25 ps, as in the DELAYG model. The preset modes
+    // One tap is taken as 25 ps. The preset modes
     // depend on silicon figures that are not modelled, so only USER_DEFINED
     // is accepted.
     localparam real    TAP_NS = 0.025;
@@ -60,9 +60,10 @@ module DELAYF #(
     end
 
     // DELAY LINE
-    // Transport delay through an event queue, as in the DELAYG model. An
-    // edge that would overtake the previous one after a step down leaves
-    // together with it instead.
+    // Transport delay through an event queue, because Verilator drops events
+    // of an intra-assignment delay that overlap in flight. An edge that would
+    // overtake the previous one after a step down leaves together with it
+    // instead.
     realtime due [0:DEPTH - 1];
     reg      level [0:DEPTH - 1];
     realtime last_due = 0.0;

@@ -34,7 +34,7 @@ Cell models
 | LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4, PFUMX, L6MUX21 | yosys share folder, ecp5/common_sim.vh and ecp5/ccu2c_sim.vh |
 | $_TBUF_ (mdio) | yosys share folder, simcells.v |
 | DP16KD | DP16KD.v here |
-| MULT18X18D, EHXPLLL, DCCA, DELAYG, DELAYF, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | tb/prims, as in the RTL runs |
+| MULT18X18D, EHXPLLL, DCCA, DELAYF, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | tb/prims, as in the RTL runs |
 
 The yosys files are read at run time from `yosys-config --datdir` and are not copied into
 the repository. We read the two files that ecp5/cells_sim.v includes rather than
