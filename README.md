@@ -16,8 +16,8 @@ checks the pin plan and the documents, runs the model tests, every unit
 testbench and the short top-level cases (smoke, faults, resets,
 firstaccess, checksum, delay and the four-state check), synthesizes the
 whole design, packs it for the device, tests the sign-off and release
-scripts and runs the planted-fault check. A clean clone passed in 13 min
-29 s on this machine with no other jobs running, at commit 98ad0ff
+scripts and runs the planted-fault check. A clean clone passed in 12 min
+1 s on this machine with no other jobs running, at commit 273211e
 (runs/ci).
 
 Release 1.0

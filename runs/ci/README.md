@@ -1,5 +1,13 @@
 # CI run from a clean clone
 
+## At 273211e
+
+The same run at 273211e, after the review fixes (first-access probe,
+release-summary self-test, DELAYG model removed), passed in 12 min 1 s
+with no other jobs running: 49 model tests, every unit bench, the CI
+top-level cases, 94.4% line coverage, 4 planted faults caught and the
+check clean without a fault (`exit 0 after 721 s`).
+
 ## At 98ad0ff
 
 We cloned commit 98ad0ff, the release commit 67a32a4 with later documents and run records,
