@@ -30,9 +30,12 @@ bitstream of the committed seed 3, the CI cases and the other top-level
 cases, the 768-tone run of 2 users x 20 occasions at the minimum spacing,
 the smoke case on the synthesized netlist, the Icarus four-state run and
 line coverage. The summary it wrote is runs/release/summary.md. Later
-commits change run records and documents, and the first-access probe of
-the top-level testbench, which no longer takes its reference from the code
-under test (2e91e94, runs/top-sim).
+commits change run records and documents, and three verification parts
+but no RTL: the first-access probe of the top-level testbench, which no
+longer takes its reference from the code under test (2e91e94,
+runs/top-sim), the release summary's handling of report problem lines
+(c5d7f91), and the removal of the unused DELAYG model (273211e). CI
+passed on them (runs/ci).
 
 Documents
 ---------
