@@ -87,11 +87,13 @@ SOF                     1       0x5A0F
 Header H0 to H3         4       see below
 Block 0 to 47           48x516  T0 to T3, then 16 tones x 16 antennas x
                                 (I, Q)
+Trailer R0 to R7        8       outgoing frames only, residual energy
 CRC                     2       C0 = crc[31:16], C1 = crc[15:0]
 EOF                     1       0xA5F0
 ======================  ======  =============================================
 
-A symbol frame is 24,776 words. Link A carries antennas 0 to 15 and link B
+An incoming symbol frame is 24,776 words. An outgoing one is 24,784 words,
+because it carries the trailer after its last block. Link A carries antennas 0 to 15 and link B
 antennas 16 to 31 of the same symbol. Inside a block the samples run tone by
 tone, antennas in order, I before Q, as 16-bit two's complement.
 
@@ -111,10 +113,45 @@ H2    15:0      zero on incoming frames. Outgoing, the accepted-occasion count
 H3    15:0      zero
 ====  ========  ==============================================================
 
+Trailer words of an outgoing symbol frame:
+
+====  ==============================================================
+Word  Content
+====  ==============================================================
+R0    E_h bits 47:32 (bits 47:46 are always zero)
+R1    E_h bits 31:16
+R2    E_h bits 15:0
+R3    zero
+R4    E_res bits 47:32
+R5    E_res bits 31:16
+R6    E_res bits 15:0
+R7    zero
+====  ==============================================================
+
+E_h and E_res are unsigned integers in units of LSB^2 of the LS estimate,
+which has the scale of the input samples because the sounding sequences
+have unit modulus. E_h is the energy of the estimate that was projected,
+summed over the symbol's tones and all 32 antennas, and E_res is the part
+of it outside the user's subspace. Both links carry the same eight words,
+and both figures are exact, with no exponent, so nothing wraps or
+saturates at full scale (E_h is below 2^46). With h the LS estimate and c
+the four projection coefficients of a tone (specification, Residual
+energy)::
+
+    E_h = sum of |h|^2 over tones and antennas
+    E_res = max(0, E_h - 4 x sum of |c_k|^2 over tones and k)
+
+A frame sent in warm-up (H0 bit 8) is not projected, and its E_res equals
+its E_h. E_res is the energy of h - Q Q^H h only up to the orthonormality of
+the basis. At the specification's bound of 0.0005 the two can differ by up
+to 0.2% of E_h, so a residual below about -27 dB of E_h reads at that floor
+or as zero. A rank-4 user at 30 dB per-tone SNR has a true residual of
+about -30 dB of E_h and is therefore below the floor.
+
 The CRC is CRC-32 with polynomial 0x04C11DB7, reflected input and output,
 initial value 0xFFFFFFFF and final XOR 0xFFFFFFFF (check value 0xCBF43926
 on the ASCII string "123456789"). It covers H0 to H3 and every block word,
-training words included. Each 16-bit word enters as two bytes, bits 15:8
+training words included, and the trailer of an outgoing frame. Each 16-bit word enters as two bytes, bits 15:8
 first.
 
 Symbol frame starts on an incoming link are at least 30,000 link cycles
@@ -163,7 +200,11 @@ is dropped, the transmitter pads the block under way with zero words and
 sends ABT four times in place of the next block's training group, then idle.
 When the drop is known only after the last block, which is the usual case
 for a CRC failure, the four ABT words take the place of C0, C1, EOF and the
-following word. The receiver checks for a training group at every block
+following word. An outgoing frame then carries eight zero words in its
+trailer slot, because the trailer is written only for a symbol that ended
+with a good CRC. A frame closed inside its last block is padded to the end
+of the block and through the trailer slot, so ABT always comes at the CRC
+position. The receiver checks for a training group at every block
 position and for ABT at the CRC position, so ABT is never confused with
 samples. An underrun of the transmit FIFO in mid-frame and a clk_dp reset
 close the frame the same way, and a clk_tx reset does not (see Transmit
@@ -219,14 +260,14 @@ counters 0x100017 and 0x100018 clear with the other clk_dp counters.
 At a clk_tx reset the transmitters stop at once. While rst_tx is asserted
 the pairs carry zero words (or stand still while the clock itself is
 stopped), and after the release the link sends idle training groups from a
-new group boundary. A frame under way therefore ends without a trailer. A
+new group boundary. A frame under way therefore ends without CRC and EOF. A
 receiver still drops it, because at the next block positions it finds zero
 words or idle groups out of phase, or, when the idle groups happen to fall
 in phase with the block grid, it finds training words in place of C0, C1
-and EOF. Either way the receiver has left the cut frame 24,776 words after
+and EOF. Either way the receiver has left the cut frame 24,784 words after
 its SOF. So that no frame starts inside that tail, no basis frame starts
-until one symbol frame (8 + 516 x 48 = 24,776 cycles, 206.5 us) after the
-release. Symbol frames do not wait, because their starts are at least
+until one outgoing symbol frame (8 + 516 x 48 + 8 = 24,784 cycles, 206.5 us)
+after the release. Symbol frames do not wait, because their starts are at least
 29,700 cycles apart.
 
 The write sides keep running through a clk_tx reset and hold while the
@@ -347,6 +388,7 @@ Address              Mode  Content
 0x10001B             RO    symbols for a disabled user
 0x10001C             RO    symbols cut at a transmit FIFO
 0x101000 + 8u + k    RW    per-user block of user u, see below
+0x102000 + 4u + j    RO    last residual figures of user u, see below
 0x104000 + 1024s+t   RW    sequence table, sequence s (0 to 15), tone t
                            (0 to 767). Bits 31:16 I, 15:0 Q, Q1.15.
 0x108000 + 128u + i  RO    committed basis of user u, word i = 32k + a,
@@ -369,6 +411,23 @@ k    Mode  Content
 6    RO    bit 31 valid, bits 5:0 block exponent
 7    RO    bits 16:0 max abs R mantissa after the last fold
 ===  ====  ===================================================================
+
+Residual figures of user u, j:
+
+===  ==============================================================
+j    Content
+===  ==============================================================
+0    E_h bits 47:16 of the user's last trailer
+1    E_res bits 47:16
+2    bits 31:16 E_h bits 15:0, bits 15:0 E_res bits 15:0
+3    zero
+===  ==============================================================
+
+The three words are written at every symbol of the user whose trailer the
+projection writes, which is every symbol that ended with a good CRC, also
+when a transmit FIFO then cuts it. They read zero until the user's first
+such symbol, keep their values through every domain reset and through a
+reinitialization of the user, and change with the user's next trailer.
 
 Receiver registers (clk_rx_a at 0x3, clk_rx_b at 0x4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +489,7 @@ Link A's counters are at 0x500010 to 0x500013 and link B's at 0x500110 to
 Offset     Mode  Content
 =========  ====  ============================================================
 0x00010    RO    symbol frames sent
-0x00011    RO    frames closed with the abort trailer
+0x00011    RO    frames closed with ABT
 0x00012    RO    underruns in mid-frame
 0x00013    RO    basis frames sent
 =========  ====  ============================================================
@@ -519,7 +578,12 @@ follows.
   sees the words either before or after a commit of that user, and the
   order is free for a read that overlaps a commit word by word.
 - A statistics read and an update of the same counter in the same cycle
-  return the value before the update. A clear by a write wins over an
+  return the value before the update.
+- The three residual words of a user are written in three consecutive
+  clk_dp cycles at the end of a symbol, so a burst read of them can return
+  words of two symbols. A host that needs one symbol's figures reads
+  0x101000 + 8u + 5 (the last symbol number) before and after the burst
+  and repeats it when the two differ. A clear by a write wins over an
   increment in the same cycle.
 - The host port serves one request at a time in arrival order. A second
   request waits in the receive FIFO until the first is answered.

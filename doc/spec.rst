@@ -14,8 +14,8 @@ Rates and sizing
 
 The front end sends 32 antennas x 768 tones x 4,000 symbols a second, which
 is 98.3 M samples a second or 3.146 Gb/s of payload. The two links carry
-2 x 4 pairs x 480 Mb/s = 3.84 Gb/s. A symbol frame is 24,776 words, which is
-206.5 us at 120 MHz, and frame starts are at least 30,000 link cycles
+2 x 4 pairs x 480 Mb/s = 3.84 Gb/s. An incoming symbol frame is 24,776
+words, which is 206.5 us at 120 MHz (an outgoing one is 8 words longer), and frame starts are at least 30,000 link cycles
 (250 us) apart, so at least 5,224 words (43.5 us) of idle follow each frame.
 
 A frame arrives as one burst, so every clk_dp unit is sized for the rate
@@ -72,8 +72,8 @@ The basis queue takes words only while its crossing is not held, because
 the scheduler queues a frame only when at most one frame waits. A frame that
 loses a word to a hold, or whose start a unit reset clears, loses the rest
 of its words as well. After a clk_tx reset no basis frame starts for one
-symbol frame (8 + 516 x BLOCKS link cycles), so a receiver has left a frame
-that the reset cut without a trailer before the next one begins.
+outgoing symbol frame (8 + 516 x BLOCKS + 8 link cycles), so a receiver has
+left a frame that the reset cut without its CRC before the next one begins.
 
 Latency
 ~~~~~~~
@@ -182,7 +182,7 @@ clk_dp          The symbol in flight is dropped and the stream restarts at the
                 values (stream enable 0, lambda 0.75, merge timeout 500), so
                 the host must enable the stream again. The per-user
                 configuration sits in memory and survives. An outgoing frame
-                under way, symbol or basis, is closed with the abort trailer,
+                under way, symbol or basis, is closed with ABT,
                 because its transmit FIFO resets with the domain, and the
                 frames queued behind it are lost. A user whose fold or
                 commit was cut keeps its valid bit clear and is reinitialized
@@ -191,7 +191,7 @@ clk_dp          The symbol in flight is dropped and the stream restarts at the
 clk_upd         The update in flight is abandoned without a commit (see update
                 outcomes below). The user keeps its committed basis, and its
                 next update starts from it.
-clk_tx          Outgoing frames under way stop at once without a trailer and
+clk_tx          Outgoing frames under way stop at once without a close and
                 the link resumes with idle training groups, which a receiver
                 drops by its framing checks. The transmit FIFOs clear, the
                 symbol being written is cut at their write side and counted,
@@ -327,6 +327,11 @@ Projected estimate p        16 bit    Q c shifted right 15 with rounding,
                                       saturated to +-32,767
 Basis word on the link      16 bit    q shifted right 1 with rounding,
                                       saturated to +-32,767
+Energy E_h                  48 bit    exact sum of h_re^2 + h_im^2 over a
+                                      symbol, unsigned, below 2^46
+Coefficient energy E_c      48 bit    exact sum of c_re^2 + c_im^2 over a
+                                      symbol, unsigned, below 2^47
+Residual E_res              48 bit    E_h - 4 E_c, clamped at zero
 ==========================  ========  ======================================
 
 Covariance entries are kept as the upper triangle in row order: entry
@@ -423,6 +428,75 @@ For every tone, c_k = round(q_k^H h, 17) saturated to 18 bits, and
 p = sat(round(sum over k of q_k c_k, 15)). A user in warm-up sends h
 unchanged, flagged in H0.
 
+Residual energy
+~~~~~~~~~~~~~~~
+
+Every outgoing symbol frame carries two figures of its symbol in the
+trailer: the energy E_h of the LS estimate that was projected and the
+residual E_res outside the user's subspace. Both are whole-user figures, and
+both links carry the same words. With the sums over the symbol's tones and
+all 32 antennas, and over the four coefficients of each tone::
+
+    E_h   = sum of h_re^2 + h_im^2
+    E_c   = sum of c_re^2 + c_im^2
+    E_res = max(0, E_h - 4 E_c)
+
+The factor 4 comes from the scale of c. A basis component is q = 2^16 u,
+where u is the orthonormal vector, so q^H h = 2^16 u^H h and
+c = round(2^16 u^H h / 2^17) = u^H h / 2 to within half an LSB. c therefore
+counts units of 2 LSB of h, and the energy of h inside the subspace,
+||U^H h||^2 in LSB^2 of h, is 4 ||c||^2. A user in warm-up is not projected
+and the lanes form no c, so E_c = 0 and its E_res equals E_h.
+
+The difference method is exact only for an orthonormal basis. For a basis
+with Gram matrix G = U^H U and a = U^H h,
+||h - U U^H h||^2 = ||h||^2 - ||a||^2 - a^H (I - G) a, so the two differ by
+a^H (G - I) a. At the largest departure from orthonormality of 0.0005 per
+entry (second Gram-Schmidt pass above), ||G - I|| is at most 4 x 0.0005 over
+the four vectors and the error at most 0.2% of E_h, about -27 dB. A
+residual below that floor reads as the floor or as zero, which is why the
+difference is clamped at zero. A rank-4 user at 30 dB per-tone SNR has a
+true residual of about -30 dB of E_h and is below the floor. The model
+experiment reports the figures at 0, 10, 20 and 30 dB
+(runs/model-experiment).
+
+Range. h is saturated to +-32,767, so E_h is at most
+768 x 32 x 2 x 32,767^2 = 5.28e13, below 2^46, and a symbol at -41 dBFS
+already needs 32 bits. c is saturated to +-131,071, so E_c is below
+768 x 4 x 2 x 2^34 < 2^47. E_h - 4 E_c is formed over 50 bits with sign
+and never wraps. The trailer carries both figures as 48-bit integers.
+
+Structure. The energy of h is taken from the projection input, and two
+multipliers square one sample a cycle. Antenna a of an arriving pair goes
+straight in, and antenna b waits in a FIFO of one EBR (512 x 32) that is
+read in cycles with no arriving pair. One multiplier, shared by the eight
+lanes, squares each lane's four c values, which the lane holds from the end
+of its c pass until they are taken. The lane schedule of 258 cycles a tone
+is unchanged. The accumulators are cleared at the symbol start and
+discarded at an abort or a clk_dp reset.
+
+Rates. Inside a frame a tone of 16 pairs arrives every 33.6 cycles, so the
+b FIFO gains 16 entries and loses at least 17.6 a tone, a net drain of 1.6
+a tone. Pairs arrive faster only at a symbol start, when the merge
+releases a start that was held with both halves waiting, at one pair a
+cycle for at most 240 pairs (the receive FIFO bound above). The b FIFO then
+holds at most 240 entries and is empty again 150 tones later. Inside a
+symbol nothing holds the stream, so no later burst occurs. The lanes' c
+values need 8 lanes x 8 squares per 268.8 cycles, 24% of the shared
+multiplier.
+
+Trailer timing. The transmitter reaches the trailer slot one transmit lead
+after the last sample entry was written, and the lead at a frame start is
+the 128-entry start threshold, 2.1 us. The trailer needs the last tone's c
+squares and an empty b FIFO. With 768 tones the b FIFO is empty long before
+the last pair. The last tone's c squares wait at most 64 cycles for the
+shared multiplier and finish during the tone's p pass of 128 cycles, so
+they are done before its samples leave the lane, and the trailer follows
+the last sample entry after only the accumulator pipeline. With 64 tones
+(the CI build) a start burst can leave entries in the b FIFO at the last
+pair, at most 240 - 1.6 x 49 = 162, which drain in 162 cycles (1.3 us).
+The top-level runs report the smallest lead at the trailer slot.
+
 Unit interfaces
 ---------------
 
@@ -512,3 +586,32 @@ Address      Content
 Output buffer (512 x 36, written in clk_upd, read in clk_dp): basis words
 0 to 127 as 32k + a, and word 128 as at address 656 above, with bits 7:0
 counting the degenerate columns replaced (saturating at 255).
+
+Projection to transmit and statistics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The projection writes each outgoing symbol into both sample FIFOs with the
+entry format of the receive FIFOs: two start entries ({H0, H1} and
+{H2, H3}), the sample entries in link order, then the four trailer entries
+{R0, R1}, {R2, R3}, {R4, R5} and {R6, R7} as sample entries, then the end
+entry. Both links get the same trailer entries. The trailer is written only
+for a symbol that ended with sym_end. A symbol that ends with sym_abort gets
+no trailer entries, and the abort entry takes the place of the next sample,
+trailer or end entry. The transmitter knows the trailer by its position
+after the last block.
+
+The residual figures also go to the scheduler, which keeps each user's last
+pair in its statistics memory for the host (interface, stream registers):
+
+======================  =====  ============================================
+Signal                  Width  Meaning
+======================  =====  ============================================
+energy_valid            1      pulse, a trailer's figures are final
+energy_user             6      user port of the symbol
+energy_total            48     E_h
+energy_residual         48     E_res
+======================  =====  ============================================
+
+energy_valid comes once for every symbol that ended with sym_end, at most
+once per symbol start, and never for an aborted symbol.
+
