@@ -130,6 +130,13 @@ FAULTS = [
      "reinit_pending[entry[\"user\"]] = True", "pass"),
     ("test_vectors.py::test_power_step", "vectors.py",
      "tones=tones, **step.get(u, {}))", "tones=tones)"),
+    ("test_vectors.py::test_vector_writer", "vectors.py",
+     "frame = link.abort(frame, samples_end(tones), trailer=True)",
+     "frame = link.abort(frame, samples_end(tones))"),
+    ("test_vectors.py::test_residual_registers", "vectors.py",
+     "figures[user] = figures[user] + [list(trailer)]", "figures[user] = [list(trailer)]"),
+    ("test_vectors.py::test_levels_and_flat", "vectors.py",
+     "[\"backoff_db\"] = level", "[\"backoff_db\"] = channel.BACKOFF_DB"),
     ("test_vectors.py::test_vector_writer_rejects_bad_scenario", "vectors.py",
      "if tones % link.BLOCK_TONES or not 0 < tones", "if not 0 < tones"),
 ]

@@ -16,6 +16,7 @@ from wrasse.chain import ABANDON, LOST, SKIP, UPDATE, Chain           # noqa: E4
 LINKS = ("a", "b")
 EARLY_SPACING = link.RECEIVER_SPACING - 2      # largest grid spacing the receiver must drop
 RELOCK_IDLE_WORDS = 16
+REG_RESIDUAL = 0x102000
 
 
 def noted(entry, kind):
@@ -56,6 +57,33 @@ STANDARD_FAULTS = {
 }
 
 
+class FlatSource:
+    """Samples of one amplitude times the signs of the sounding sequence on
+    every antenna, so the LS estimate is the same real value everywhere and
+    lies along the first vector of the initial basis."""
+
+    def __init__(self, amplitude):
+        if not 0 < amplitude <= fixed.SAMPLE_MAX:
+            raise SystemExit("a flat amplitude must be 1 to 32,767")
+        self.amplitude = amplitude
+
+    def receive(self, s_re, s_im):
+        x_re = np.repeat((self.amplitude * np.sign(s_re))[:, None], channel.ANTENNAS, axis=1)
+        x_im = np.repeat((self.amplitude * np.sign(s_im))[:, None], channel.ANTENNAS, axis=1)
+        return x_re.astype(np.int64), x_im.astype(np.int64), None, 0
+
+
+def user_values(texts, name, kind):
+    values = {}
+    for text in texts:
+        try:
+            user, value = text.split(":")
+            values[int(user, 0)] = kind(value)
+        except ValueError:
+            raise SystemExit(f"--{name} needs USER:VALUE, not {text!r}")
+    return values
+
+
 class LinkStream:
     def __init__(self):
         self.words = []
@@ -92,11 +120,22 @@ def sample_position(tone, antenna):
             + 2 * (inside * link.LINK_ANTENNAS + antenna))
 
 
+def samples_end(tones):
+    """Word offset of the end of the last block from SOF."""
+    return 1 + link.HEADER_WORDS + (tones // link.BLOCK_TONES) * link.BLOCK_WORDS
+
+
 def defined_words(first_tone, tones):
     """Words of an outgoing frame that do not depend on samples from first_tone on."""
     if first_tone >= tones:
-        return link.symbol_frame_words(tones)
+        return link.symbol_frame_words(tones, trailer=True)
     return sample_position(first_tone, 0)
+
+
+def residual_words(figures):
+    """Words 0 to 3 of a user's residual registers for (E_h, E_res)."""
+    energy, residual = figures
+    return [energy >> 16, residual >> 16, (energy & 0xFFFF) << 16 | (residual & 0xFFFF), 0]
 
 
 def first_tone_at(offset, tones):
@@ -152,7 +191,19 @@ def counter_rules(records, users, chain, reinit_pending):
         else:
             rules[base + 6] = (f"user {user} valid and exponent", {"mask": 1 << 31, "eq": 0})
             rules[base + 7] = (f"user {user} largest mantissa", None)
+        rules.update(residual_rules(user, mine[-1]["figures_after"] if mine else [[0, 0]]))
     return {f"{address:#08x}": list(rule) for address, rule in sorted(rules.items())}
+
+
+def residual_rules(user, candidates):
+    """Read rules of a user's residual registers, any of the candidate figures."""
+    rules = {}
+    names = ("E_h bits 47:16", "E_res bits 47:16", "E_h and E_res bits 15:0", "zero word")
+    for j, name in enumerate(names):
+        values = sorted({residual_words(figures)[j] for figures in candidates})
+        rule = {"eq": values[0]} if len(values) == 1 else {"any": values}
+        rules[REG_RESIDUAL + 4 * user + j] = (f"user {user} residual {name}", rule)
+    return rules
 
 
 def main():
@@ -170,6 +221,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--power-step", metavar="USER:OCCASION:DB",
                         help="change one user's channel power from an occasion on")
+    parser.add_argument("--level", action="append", default=[], metavar="USER:DB",
+                        help="a user's sample RMS below full scale, per component")
+    parser.add_argument("--flat", action="append", default=[], metavar="USER:AMPLITUDE",
+                        help="a user whose LS estimate is one real value on every antenna")
     parser.add_argument("--standard-faults", action="store_true",
                         help="add one fault of every kind (needs at least 16 symbols)")
     for name, fields in FAULT_FIELDS.items():
@@ -219,7 +274,15 @@ def main():
                                         "step_db": float(step_db)}}
         except ValueError:
             raise SystemExit("--power-step needs USER:OCCASION:DB")
-    sources = {u: channel.UserChannel(u, seed=args.seed, tones=tones, **step.get(u, {}))
+    levels = user_values(args.level, "level", float)
+    flats = user_values(args.flat, "flat", lambda v: int(v, 0))
+    for user in set(levels) | set(flats):
+        if user not in users:
+            raise SystemExit(f"user {user} has a level or a flat channel but is not sounded")
+    for user, level in levels.items():
+        step.setdefault(user, {})["backoff_db"] = level
+    sources = {u: FlatSource(flats[u]) if u in flats else
+               channel.UserChannel(u, seed=args.seed, tones=tones, **step.get(u, {}))
                for u in users}
     chain = Chain(args.lam, fixed.ITERATIONS, args.warmup)
     for u in users:
@@ -230,6 +293,7 @@ def main():
     last_sof = [None, None]
     user_last = {}
     reinit_pending = {u: False for u in users}
+    figures = {u: [[0, 0]] for u in users}
     warnings = []
 
     for k in range(symbols):
@@ -257,7 +321,7 @@ def main():
         seen_re = x_re.copy()
         seen_im = x_im.copy()
         outcome = "accepted"
-        defined = link.symbol_frame_words(tones)
+        defined = link.symbol_frame_words(tones, trailer=True)
         frames = []
         for side in range(2):
             half = slice(16 * side, 16 * side + 16)
@@ -337,15 +401,25 @@ def main():
             result = chain.symbol(user, seen_re, seen_im, s_re, s_im, **options)
             reinit_pending[user] = False
             flags = link.FLAG_LS if result.is_ls else 0
-            record.update(is_ls=result.is_ls, count=result.count)
+            trailer = (int(result.energy), int(result.residual))
+            record.update(is_ls=result.is_ls, count=result.count, energy=trailer[0],
+                          residual=trailer[1], clamped=not result.is_ls and trailer[1] == 0)
+            # A drop known only after the last sample (a CRC failure) leaves
+            # the trailer slot as zeros and ABT at the CRC position.
+            late = outcome != "accepted" and defined >= samples_end(tones)
             for side, name in enumerate(LINKS):
                 half = slice(16 * side, 16 * side + 16)
                 frame = link.symbol_frame(user, number, result.out_re[:, half],
-                                          result.out_im[:, half], result.count, flags)
-                expected[name]["symbols"].append({
-                    "index": k, "user": user, "symbol": number, "offset": None,
-                    "words": frame, "aborted": outcome != "accepted",
-                    "defined": defined if outcome != "accepted" else len(frame)})
+                                          result.out_im[:, half], result.count, flags,
+                                          trailer=trailer)
+                entry = {"index": k, "user": user, "symbol": number, "offset": None,
+                         "aborted": outcome != "accepted",
+                         "defined": defined if outcome != "accepted" else len(frame)}
+                if late:
+                    frame = link.abort(frame, samples_end(tones), trailer=True)
+                    entry.update(defined=samples_end(tones), abort_at=len(frame) - 4)
+                entry["words"] = frame
+                expected[name]["symbols"].append(entry)
                 if result.basis is not None:
                     basis = link.basis_frame(user, number, result.updates,
                                              result.basis[0][half], result.basis[1][half])
@@ -356,6 +430,15 @@ def main():
                 record["updates"] = result.updates
                 record["fallbacks"] = result.fallbacks
         record["counts"] = {}
+        # The projection writes a user's residual registers at every symbol
+        # that ends with a good CRC. A clk_dp reset in the fold can come
+        # before or after that write.
+        if outcome == "accepted":
+            if update == LOST:
+                figures[user] = figures[user] + [list(trailer)]
+            else:
+                figures[user] = [list(trailer)]
+        record["figures_after"] = figures[user]
         if outcome == "accepted":
             record["update"] = update
             started = update in (UPDATE, ABANDON)
@@ -383,11 +466,24 @@ def main():
         if [f["symbol"] for f in parsed] != [r["symbol"] for r in sent]:
             raise SystemExit(f"link {LINKS[side]}: parsed frames do not match the scenario")
     for name in LINKS:
-        for kind in ("symbols", "bases"):
-            words = [w for frame in expected[name][kind] for w in frame["words"]]
-            parsed = link.parse_frames(words)
-            if len(parsed) != len(expected[name][kind]) or not all(f["crc_ok"] for f in parsed):
-                raise SystemExit(f"link {name}: expected {kind} do not parse")
+        words = [w for frame in expected[name]["bases"] for w in frame["words"]]
+        parsed = link.parse_frames(words)
+        if len(parsed) != len(expected[name]["bases"]) or not all(f["crc_ok"] for f in parsed):
+            raise SystemExit(f"link {name}: expected bases do not parse")
+        words = [w for frame in expected[name]["symbols"] for w in frame["words"]]
+        parsed = link.parse_frames(words, trailer=True)
+        if len(parsed) != len(expected[name]["symbols"]):
+            raise SystemExit(f"link {name}: expected symbols do not parse")
+        for frame, want in zip(parsed, expected[name]["symbols"]):
+            record = records[want["index"]]
+            if "abort_at" in want:
+                good = frame["aborted"] and not any(frame["trailer_words"])
+            else:
+                good = frame["crc_ok"] and frame["trailer"] == (record["energy"],
+                                                                record["residual"])
+            if not good:
+                raise SystemExit(f"link {name}: expected symbol {want['index']} does not parse "
+                                 f"with its trailer")
 
     # FILES
     out = Path(args.out)
@@ -427,6 +523,8 @@ def main():
 
     counts = {outcome: sum(r["outcome"] == outcome for r in records)
               for outcome in ("accepted", "aborted", "dropped", "none")}
+    projected = [r for r in records if r["outcome"] == "accepted" and not r["is_ls"]]
+    energies = [r["energy"] for r in records if r["outcome"] == "accepted"]
     counters = counter_rules(records, users, chain, reinit_pending)
     scenario = {
         "tones": tones, "users": users, "occasions": args.occasions, "symbols": symbols,
@@ -436,11 +534,16 @@ def main():
         "sequence_of_user": {str(u): u % channel.SEQUENCES for u in users},
         "stream_words": [len(s.words) for s in streams],
         "counts": counts, "warnings": warnings,
+        "levels": {str(u): v for u, v in levels.items()},
+        "flat": {str(u): v for u, v in flats.items()},
+        "energy_range": [min(energies), max(energies)] if energies else None,
+        "clamped": sum(r["clamped"] for r in projected),
         "files": {
             "link_a_in.hex": "incoming link A, one 16-bit word per link cycle; idle groups "
                              "may be sent for as long as needed before the first word",
             "link_b_in.hex": "incoming link B",
-            "link_a_symbols.hex": "expected outgoing symbol frames of link A, back to back",
+            "link_a_symbols.hex": "expected outgoing symbol frames of link A with their "
+                                  "trailers, back to back",
             "link_b_symbols.hex": "expected outgoing symbol frames of link B",
             "link_a_bases.hex": "expected outgoing basis frames of link A, back to back",
             "link_b_bases.hex": "expected outgoing basis frames of link B",
@@ -449,7 +552,8 @@ def main():
         "outcomes": {
             "accepted": "frames pass, covariance folded, symbol and basis frames out",
             "aborted": "both halves start, the symbol is dropped and its outgoing frames end "
-                       "with ABT; words before 'defined' must match",
+                       "with ABT; words before 'defined' must match, and a frame with "
+                       "'abort_at' is given whole, with a zero trailer slot",
             "dropped": "lock loss: either aborted as above or no outgoing frame",
             "none": "a half never reaches the merge, no outgoing frame",
         },
@@ -470,6 +574,9 @@ def main():
     print(f"{symbols} symbols, {counts}, {len(streams[0].words)} words per link, "
           f"{len(expected['a']['symbols'])} symbol and {len(expected['a']['bases'])} basis "
           f"frames per link, {len(host_frames)} host frames -> {out}")
+    if energies:
+        print(f"E_h of accepted symbols {min(energies)} to {max(energies)}, "
+              f"{scenario['clamped']} of {len(projected)} projected symbols at E_res = 0")
     for warning in warnings:
         print("warning:", warning)
     return 0

@@ -36,11 +36,26 @@ def test_vector_writer(tmp_path):
         symbols = read_words(tmp_path / f"link_{name}_symbols.hex")
         expected = scenario["expected"][name]["symbols"]
         assert [e["index"] for e in expected] == [0, 1, 2, 4, 5]
-        parsed = link.parse_frames(symbols)
+        parsed = link.parse_frames(symbols, trailer=True)
         assert [f["flags"] for f in parsed] == [1, 1, 0, 0, 0]
         assert [f["count"] for f in parsed] == [0, 0, 1, 1, 1]
         assert [e["aborted"] for e in expected] == [False, False, True, True, False]
         assert expected[3]["defined"] == 1 + 4 + link.BLOCK_WORDS + 4
+
+        # trailers of the good frames, and the CRC failure closed at the CRC
+        # position after a zero trailer slot
+        records = scenario["records"]
+        for frame, want in zip(parsed, expected):
+            if not want["aborted"]:
+                record = records[want["index"]]
+                assert frame["trailer"] == (record["energy"], record["residual"])
+        assert records[0]["energy"] == records[0]["residual"] > 0
+        assert records[5]["residual"] < records[5]["energy"]
+        blocks_end = 1 + 4 + 2 * link.BLOCK_WORDS
+        assert expected[2]["abort_at"] == blocks_end + link.TRAILER_WORDS
+        assert expected[2]["length"] == blocks_end + link.TRAILER_WORDS + 4
+        assert parsed[2]["aborted"] and not any(parsed[2]["trailer_words"])
+        assert "abort_at" not in expected[3]
 
         bases = link.parse_frames(read_words(tmp_path / f"link_{name}_bases.hex"))
         assert [(f["user"], f["count"]) for f in bases] == [(5, 1), (21, 1), (21, 2)]
@@ -50,7 +65,7 @@ def test_vector_writer(tmp_path):
     x_re, x_im = link.frame_samples(first)
     s_re, s_im = channel.sequence_table(1, 32)
     h_re, h_im = fixed.ls_estimate(x_re, x_im, s_re[5][:, None], s_im[5][:, None])
-    out = link.parse_frames(read_words(tmp_path / "link_a_symbols.hex"))[0]
+    out = link.parse_frames(read_words(tmp_path / "link_a_symbols.hex"), trailer=True)[0]
     out_re, out_im = link.frame_samples(out)
     assert np.array_equal(out_re, h_re) and np.array_equal(out_im, h_im)
 
@@ -92,7 +107,8 @@ def test_update_outcomes(tmp_path):
 
     # no basis frame for the kept updates, commit count since the restart in H2
     inputs = [link.parse_frames(read_words(tmp_path / f"link_{n}_in.hex")) for n in "ab"]
-    outputs = [link.parse_frames(read_words(tmp_path / f"link_{n}_symbols.hex")) for n in "ab"]
+    outputs = [link.parse_frames(read_words(tmp_path / f"link_{n}_symbols.hex"), trailer=True)
+               for n in "ab"]
     for name in "ab":
         bases = link.parse_frames(read_words(tmp_path / f"link_{name}_bases.hex"))
         assert [e["index"] for e in scenario["expected"][name]["bases"]] == [0, 1, 5, 6, 7]
@@ -158,3 +174,43 @@ def test_reinit_without_later_symbol(tmp_path):
     assert counters["0x101019"][1] is None and counters["0x10101b"][1] == {"eq": 1}
     assert counters["0x10101e"][1] == {"mask": 1 << 31, "eq": 0}
     assert counters["0x101021"][1] == {"eq": 1}
+
+
+def test_residual_registers(tmp_path):
+    command = [sys.executable, str(VECTORS), "--out", str(tmp_path), "--tones", "16",
+               "--users", "5,21", "--occasions", "2", "--lost", "2:5", "--crc-error", "3:a"]
+    subprocess.run(command, check=True, capture_output=True)
+    scenario = json.loads((tmp_path / "scenario.json").read_text())
+    records, counters = scenario["records"], scenario["counters"]
+
+    def words(record):
+        energy, residual = record["energy"], record["residual"]
+        return [energy >> 16, residual >> 16, (energy & 0xFFFF) << 16 | residual & 0xFFFF, 0]
+
+    # user 21 keeps symbol 1, as its symbol 3 failed its CRC, and user 5 shows
+    # symbol 0 or symbol 2, whose fold a clk_dp reset cut
+    for j in range(4):
+        assert counters[f"{0x102054 + j:#08x}"][1] == {"eq": words(records[1])[j]}
+        values = sorted({words(records[0])[j], words(records[2])[j]})
+        rule = {"eq": values[0]} if len(values) == 1 else {"any": values}
+        assert counters[f"{0x102014 + j:#08x}"][1] == rule
+    assert counters["0x102016"][1]["any"]
+    assert records[0]["figures_after"] == [[records[0]["energy"], records[0]["residual"]]]
+
+
+def test_levels_and_flat(tmp_path):
+    command = [sys.executable, str(VECTORS), "--out", str(tmp_path), "--tones", "16",
+               "--users", "5,21", "--occasions", "2", "--flat", "5:400", "--level", "21:75"]
+    subprocess.run(command, check=True, capture_output=True)
+    scenario = json.loads((tmp_path / "scenario.json").read_text())
+    records = scenario["records"]
+
+    # 400 times the sequence signs gives h = 566 on every antenna, inside the
+    # first initial basis vector, where rounding of c clamps the difference
+    assert [r["energy"] for r in records if r["user"] == 5] == [16 * 32 * 566 ** 2] * 2
+    assert records[2]["residual"] == 0 and records[2]["clamped"]
+    assert scenario["clamped"] == 1
+    assert max(r["energy"] for r in records if r["user"] == 21) < 1 << 18
+    stream = link.parse_frames(read_words(tmp_path / "link_b_in.hex"))
+    x_re, x_im = link.frame_samples(stream[0])
+    assert np.all(np.abs(x_re) == 400) and np.all(np.abs(x_im) == 400)
