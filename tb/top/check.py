@@ -15,8 +15,9 @@ LINKS = ("a", "b")
 TRAINING = list(link.TRAINING)
 ABORT_GROUP = [link.ABT] * 4
 BASIS_ENTRIES = 62             # a basis frame is 67 entries, of which the fetch may hold some
-PLANTS = ("symbol-word", "basis-word", "missing-frame", "counter", "latency", "fifo-depth",
-          "response")
+PLANTS = ("symbol-word", "trailer-word", "basis-word", "missing-frame", "counter", "latency",
+          "fifo-depth", "response")
+BODY_START = 1 + link.HEADER_WORDS
 
 
 class Result:
@@ -46,7 +47,7 @@ def read_capture(path):
     return segments
 
 
-def parse_segment(pairs, side, frames, strays):
+def parse_segment(pairs, side, frames, strays, blocks):
     words = [w for w, _ in pairs]
     count = len(words)
     position = 0
@@ -67,6 +68,7 @@ def parse_segment(pairs, side, frames, strays):
         if len(header) == 4 and header[0] >> 12 in (link.TYPE_SYMBOL, link.TYPE_BASIS):
             kind = "symbol" if header[0] >> 12 == link.TYPE_SYMBOL else "basis"
             block = link.BLOCK_WORDS if kind == "symbol" else link.BASIS_BLOCK_WORDS
+            taken = 0
             while True:
                 group = words[position:position + 4]
                 if len(group) < 4:
@@ -76,11 +78,33 @@ def parse_segment(pairs, side, frames, strays):
                     status = "aborted"
                     position += 4
                     break
+                # After its last block a symbol frame carries the trailer slot,
+                # then C0, C1 and EOF, or ABT in their place. A frame closed
+                # without a trailer is taken as complete, so that the
+                # comparison reports its length.
+                if kind == "symbol" and taken == blocks:
+                    if position + link.TRAILER_WORDS + 4 > count:
+                        position = count
+                        break
+                    close = position + link.TRAILER_WORDS
+                    if words[close:close + 4] == ABORT_GROUP:
+                        status = "aborted"
+                        position = close + 4
+                    elif words[close + 2] == link.EOF:
+                        status = "complete"
+                        position = close + 3
+                    elif words[position + 2] == link.EOF:
+                        status = "complete"
+                        position += 3
+                    else:
+                        position = close
+                    break
                 if group == TRAINING:
                     if position + block > count:
                         position = count
                         break
                     position += block
+                    taken += 1
                     continue
                 if position + 3 <= count and words[position + 2] == link.EOF:
                     status = "complete"
@@ -93,20 +117,39 @@ def parse_segment(pairs, side, frames, strays):
                        "time": pairs[start][1]})
 
 
-def parse_link(path, side):
+def parse_link(path, side, blocks):
     frames, strays = [], []
     segments = read_capture(path)
     for pairs in segments:
-        parse_segment(pairs, side, frames, strays)
+        parse_segment(pairs, side, frames, strays, blocks)
     return frames, strays, len(segments) - 1
 
 
 # COMPARISON
-def describe(index, kind):
+def trailer_start(blocks):
+    return BODY_START + blocks * link.BLOCK_WORDS
+
+
+def abort_position_ok(length, blocks):
+    """ABT in place of a block's training group, or at the CRC position
+    after the trailer slot, never in the slot itself."""
+    position = length - 4
+    if position == trailer_start(blocks) + link.TRAILER_WORDS:
+        return True
+    block, offset = divmod(position - BODY_START, link.BLOCK_WORDS)
+    return offset == 0 and 0 <= block < blocks
+
+
+def describe_word(index, kind, blocks=None):
     if index == 0:
         return "SOF"
     if index <= 4:
         return f"H{index - 1}"
+    if kind == "symbol" and blocks is not None and index >= trailer_start(blocks):
+        offset = index - trailer_start(blocks)
+        if offset < link.TRAILER_WORDS:
+            return f"trailer R{offset}"
+        return ("C0", "C1", "EOF", "word after the CRC")[min(offset - link.TRAILER_WORDS, 3)]
     block_words = link.BLOCK_WORDS if kind == "symbol" else link.BASIS_BLOCK_WORDS
     block, offset = divmod(index - 5, block_words)
     if offset < 4:
@@ -137,9 +180,24 @@ def pad_start(words, abort=True):
     return index
 
 
-def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
+def compare_frames(kind, side, captured, expected, stream, result, allow_cut, blocks):
     """Match captured frames to the expected list in order and compare every word."""
     matched = {}
+
+    def describe(index, kind):
+        return describe_word(index, kind, blocks)
+
+    def zero_slot(label, words):
+        """A frame closed at the CRC position carries zeros in its trailer slot."""
+        if len(words) - 4 != trailer_start(blocks) + link.TRAILER_WORDS:
+            return True
+        slot = words[trailer_start(blocks):trailer_start(blocks) + link.TRAILER_WORDS]
+        if any(slot):
+            result.fail(f"{label}: trailer slot of a frame closed with ABT is "
+                        f"{' '.join(f'{w:04x}' for w in slot)}, expected zeros")
+            return False
+        return True
+
     pointer = 0
     for frame in captured:
         words = frame["words"]
@@ -179,7 +237,7 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
             # last word before them can be cut in the middle.
             if frame["status"] != "cut":
                 result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected a "
-                            f"frame stopped without a trailer")
+                            f"frame stopped without its CRC and EOF")
                 continue
             length = len(words)
             while length > 0 and words[length - 1] == 0:
@@ -198,8 +256,10 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
                 result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected ABT "
                             f"after a transmit FIFO cut")
                 continue
-            if (len(words) - 9) % link.BLOCK_WORDS:
-                result.fail(f"{label}: ABT off the block grid ({len(words)} words)")
+            if not abort_position_ok(len(words), blocks):
+                result.fail(f"{label}: ABT off the block grid and the CRC position "
+                            f"({len(words)} words)")
+            zero_slot(label, words)
             length = pad_start(words)
             index = first_mismatch(words, want_words, length)
             if index is not None:
@@ -214,15 +274,32 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
                 length = pad_start(words, abort=False)
             elif frame["status"] == "aborted" and cut_allowed:
                 length = pad_start(words)
+                zero_slot(label, words)
             elif frame["status"] != "complete":
+                index = first_mismatch(words, want_words, len(want_words))
+                where = "" if index is None else (f", first differing word {index} "
+                                                  f"({describe(index, kind)})")
                 result.fail(f"{label}: {frame['status']} at {frame['time']} ps, expected "
-                            f"complete")
+                            f"complete{where}")
                 continue
             else:
                 length = len(want_words)
                 if len(words) != length:
-                    result.fail(f"{label}: {len(words)} words, expected {length}")
+                    index = first_mismatch(words, want_words, length)
+                    result.fail(f"{label}: {len(words)} words, expected {length}, first "
+                                f"differing word {index} ({describe(index, kind)})")
                     continue
+                frame["trailer_checked"] = kind == "symbol"
+        elif "abort_at" in want:
+            # Dropped after its last sample: every sample, a zero trailer slot
+            # and ABT at the CRC position, word for word.
+            if frame["status"] != "aborted" or len(words) != len(want_words):
+                result.fail(f"{label}: {frame['status']} with {len(words)} words at "
+                            f"{frame['time']} ps, expected ABT at word {want['abort_at']} "
+                            f"({describe(want['abort_at'], kind)})")
+                continue
+            length = len(want_words)
+            frame["slot_checked"] = True
         else:
             if frame["status"] == "complete":
                 result.fail(f"{label}: complete, expected ABT after word {want['defined']}")
@@ -231,8 +308,11 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut):
                 result.fail(f"{label}: cut without ABT at {frame['time']} ps")
                 continue
             if frame["status"] == "aborted":
-                if (len(words) - 9) % link.BLOCK_WORDS:
-                    result.fail(f"{label}: ABT off the block grid ({len(words)} words)")
+                if not abort_position_ok(len(words), blocks):
+                    result.fail(f"{label}: ABT off the block grid and the CRC position "
+                                f"({len(words)} words)")
+                if zero_slot(label, words) and len(words) == len(want_words) + 1:
+                    frame["slot_checked"] = True
                 length = min(want["defined"], pad_start(words))
             else:
                 length = min(want["defined"], pad_start(words, abort=False))
@@ -280,7 +360,31 @@ def check_rule(value, rule):
         value &= rule["mask"]
     if "eq" in rule:
         return value == rule["eq"]
+    if "any" in rule:
+        return value in rule["any"]
     return value <= rule["le"]
+
+
+# STREAM PROBES
+def trailer_leads(fields, result):
+    """Time from each trailer's first entry written to the transmitter's read of it."""
+    times = {}
+    for side, symbol, event, time in fields.get("trailer", []):
+        times.setdefault((side, int(symbol)), {}).setdefault(event, []).append(float(time))
+    leads = []
+    for (side, symbol), events in sorted(times.items()):
+        # A clk_dp or clk_tx reset can leave a written entry unread, so only
+        # a write followed by a read pairs up.
+        written = sorted(events.get("write", []))
+        read = sorted(events.get("read", []))
+        for time in read:
+            before = [w for w in written if w <= time]
+            if not before:
+                result.fail(f"link {side}: trailer of symbol {symbol} read at {time:.1f} ns "
+                            f"without a write before it")
+                continue
+            leads.append((time - before[-1], side, symbol))
+    return leads
 
 
 def main():
@@ -315,10 +419,11 @@ def main():
 
     # OUTGOING FRAMES
     allow_stray = bench.get("allow_stray", False)
+    blocks = bench["tones"] // link.BLOCK_TONES
     matched = {}
     basis_frames = {}
     for side in LINKS:
-        frames, strays, realigns = parse_link(run / f"out_{side}.txt", side)
+        frames, strays, realigns = parse_link(run / f"out_{side}.txt", side, blocks)
         symbols = [f for f in frames if f["kind"] == "symbol"]
         bases = [f for f in frames if f["kind"] == "basis"]
         basis_frames[side] = bases
@@ -332,7 +437,10 @@ def main():
                         (vectors / f"link_{side}_bases.hex").read_text().split()]
         if args.plant == "symbol-word" and side == "a":
             target = expected["symbols"][-1]
-            symbol_stream[target["offset"] + target["length"] - 10] ^= 0x0004
+            symbol_stream[target["offset"] + target["length"] - 20] ^= 0x0004
+        if args.plant == "trailer-word" and side == "b":
+            target = next(f for f in expected["symbols"] if f["outcome"] == "accepted")
+            symbol_stream[target["offset"] + trailer_start(blocks) + 5] ^= 0x0010
         if args.plant == "basis-word" and side == "b" and expected["bases"]:
             target = expected["bases"][0]
             basis_stream[target["offset"] + 20] ^= 0x0100
@@ -340,8 +448,9 @@ def main():
             expected["symbols"].append(dict(expected["symbols"][0], index=10**6, symbol=65535,
                                             optional=False, may_cut=False))
         matched[side] = compare_frames("symbol", side, symbols, expected["symbols"],
-                                       symbol_stream, result, False)
-        compare_frames("basis", side, bases, expected["bases"], basis_stream, result, False)
+                                       symbol_stream, result, False, blocks)
+        compare_frames("basis", side, bases, expected["bases"], basis_stream, result, False,
+                       blocks)
         aborted = sum(f["status"] == "aborted" for f in symbols)
         result.note(f"link {side}: {len(symbols)} symbol frames ({aborted} with ABT), "
                     f"{len(bases)} basis frames, {len(strays)} stray words, "
@@ -365,7 +474,7 @@ def main():
         if want.get("must_abort") and k in matched["a"] and k in matched["b"]:
             cuts = [matched[s][k].get("cut_at") for s in LINKS]
             result.note(f"symbol index {k} cut at a transmit FIFO after word {cuts[0]} on link a "
-                        f"and {cuts[1]} on link b ({describe(cuts[0], 'symbol')})")
+                        f"and {cuts[1]} on link b ({describe_word(cuts[0], 'symbol', blocks)})")
             if cuts[0] != cuts[1]:
                 result.fail(f"symbol index {k}: links cut at different words, {cuts[0]} and "
                             f"{cuts[1]}")
@@ -408,7 +517,7 @@ def main():
             frame = matched[side][k]
             if frame["status"] != "complete":
                 break
-            departure.append(frame["times"][-4])
+            departure.append(frame["times"][-4 - link.TRAILER_WORDS])
         if len(departure) < 2:
             continue
         latency = (max(departure) - arrival) / 1e6
@@ -514,6 +623,81 @@ def main():
     for path in set(fill) - {f[0] for f in fifos}:
         result.fail(f"FIFO {path} to be filled is not probed")
 
+    # TRAILERS
+    # Every complete symbol frame was compared word for word, its trailer
+    # included. Count them, and the zero trailer slots of frames closed with
+    # ABT at the CRC position.
+    trailers = {"compared": {}, "warm_up": 0, "projected": 0, "zero_slots": 0}
+    for side in LINKS:
+        frames = matched[side].values()
+        trailers["compared"][side] = sum(bool(f.get("trailer_checked")) for f in frames)
+        trailers["zero_slots"] += sum(bool(f.get("slot_checked")) for f in frames)
+        for frame in frames:
+            if frame.get("trailer_checked"):
+                warm = frame["words"][1] >> 8 & link.FLAG_LS
+                trailers["warm_up" if warm else "projected"] += 1
+    wanted = [w for w in bench["expected"]["a"]["symbols"] if w["outcome"] == "accepted"
+              and not (w.get("may_cut") or w.get("must_cut") or w.get("must_abort")
+                       or w.get("absent"))]
+    result.note(f"trailers compared: {trailers['compared']['a']} on link a, "
+                f"{trailers['compared']['b']} on link b ({trailers['warm_up']} in warm-up, "
+                f"{trailers['projected']} projected), {trailers['zero_slots']} zero slots "
+                f"before ABT")
+    if wanted and not min(trailers["compared"].values()):
+        result.fail("no trailer compared on one of the links")
+    if any(w.get("warm_up") for w in wanted) and not trailers["warm_up"]:
+        result.fail("no warm-up trailer compared")
+
+    # STREAM PROBES
+    # Lead at the trailer, sample FIFO low-water mark in symbol frames, the
+    # longest run of pairs at one a cycle and the b FIFO of the projection.
+    probes = {}
+    leads = trailer_leads(fields, result)
+    if leads:
+        lead = min(leads)
+        probes["trailer_lead_ns"] = round(lead[0], 3)
+        probes["trailer_lead_at"] = [lead[1], lead[2]]
+        probes["trailers_timed"] = len(leads)
+        result.note(f"trailer lead {lead[0]:.1f} ns at least (link {lead[1]}, symbol "
+                    f"{lead[2]}), {len(leads)} trailers timed")
+    low = {line[0]: int(line[1]) for line in fields.get("lowwater", [])}
+    if low:
+        probes["low_water"] = low
+        result.note("sample FIFO low-water mark in symbol frames: " +
+                    ", ".join(f"link {s} {v}" for s, v in sorted(low.items())))
+    if "burst" in fields:
+        probes["burst_pairs"] = int(fields["burst"][-1][0])
+        result.note(f"longest run of sample pairs at one a cycle: {probes['burst_pairs']}")
+    for pairs_a, pairs_b, time in fields.get("hold", []):
+        result.note(f"merge start released at {time} ns with {pairs_a} and {pairs_b} pairs "
+                    f"waiting")
+    if "bfifo" in fields:
+        mark, depth = (int(v) for v in fields["bfifo"][-1][:2])
+        probes["b_fifo"] = {"mark": mark, "depth": depth}
+        result.note(f"projection b FIFO high-water mark {mark} of {depth}")
+        if mark >= depth:
+            result.fail(f"projection b FIFO reached {mark} of {depth}")
+        bound = bench.get("b_fifo_bound")
+        if bound is not None and mark > bound:
+            result.fail(f"projection b FIFO reached {mark}, over the bound of {bound}")
+    if "probes" in fields:
+        result.note("stream probes not in this bench (stand-in or netlist run)")
+    else:
+        if wanted and not leads:
+            result.fail("no trailer lead measured")
+        if len(low) != 2:
+            result.fail("no sample FIFO low-water mark reported")
+        if "bfifo" not in fields:
+            result.fail("projection b FIFO high-water mark not reported")
+        if "burst" not in fields:
+            result.fail("run of sample pairs not reported")
+    window = bench.get("burst")
+    if window:
+        pairs = probes.get("burst_pairs")
+        if pairs is None or not window["least"] <= pairs <= window["most"]:
+            result.fail(f"longest run of pairs {pairs}, the case aims at {window['least']} "
+                        f"to {window['most']}")
+
     # SUMMARY
     summary = {
         "case": bench["case"], "failures": result.failures, "notes": result.notes,
@@ -523,6 +707,7 @@ def main():
         "fifos": [{"path": p, "write": int(w), "read": int(r), "depth": int(d)}
                   for p, w, r, d in fifos],
         "resets": fields.get("reset", []),
+        "trailers": trailers, "probes": probes,
     }
     name = "check.json" if not args.plant else f"check_{args.plant}.json"
     (run / name).write_text(json.dumps(summary, indent=1) + "\n")

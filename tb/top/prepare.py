@@ -11,6 +11,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+import vectors as writer                                              # noqa: E402
 from wrasse import host, link                                        # noqa: E402
 from wrasse.link import crc32_bytes                                  # noqa: E402
 
@@ -57,6 +58,10 @@ def run_vectors(case, out):
     step = case.get("power_step")
     if step:
         arguments += ["--power-step", f"{step['user']}:{step['occasion']}:{step['db']}"]
+    for user, level in case.get("levels", {}).items():
+        arguments += ["--level", f"{user}:{level}"]
+    for user, amplitude in case.get("flat", {}).items():
+        arguments += ["--flat", f"{user}:{amplitude}"]
     command = [sys.executable, str(ROOT / "model" / "vectors.py")] + arguments
     result = subprocess.run(command, capture_output=True, text=True)
     sys.stdout.write(result.stdout)
@@ -182,18 +187,27 @@ def counter_rules(case, scenario, relevant, model):
 
 
 def user_rules(scenario, user):
-    """Per-user block. The model gives the occasions, commits, skips, valid bit,
-    exponent and largest mantissa."""
+    """Per-user block and residual registers. The model gives the occasions,
+    commits, skips, valid bit, exponent, largest mantissa and the figures of
+    the last trailer, which no domain reset clears."""
     base = host.REG_USER + 8 * user
     rules = {
         base + 0: (f"user {user} config", {"mask": 0xFF01, "eq": 1 | scenario["warmup"] << 8}),
         base + 2: (f"user {user} symbols dropped", None),
         base + 5: (f"user {user} last symbol", None),
     }
-    for offset in (1, 3, 4, 6, 7):
-        name, rule = scenario["counters"][f"{base + offset:#08x}"]
-        rules[base + offset] = (name, rule)
+    addresses = [base + offset for offset in (1, 3, 4, 6, 7)]
+    addresses += [writer.REG_RESIDUAL + 4 * user + j for j in range(4)]
+    for address in addresses:
+        name, rule = scenario["counters"][f"{address:#08x}"]
+        rules[address] = (name, rule)
     return rules
+
+
+def residual_after(scenario, user, symbol):
+    """Candidate figures in a user's residual registers after a symbol index."""
+    mine = [r for r in scenario["records"] if r["user"] == user and r["index"] <= symbol]
+    return mine[-1]["figures_after"] if mine else [[0, 0]]
 
 
 def model_counters(case, scenario, relevant):
@@ -418,6 +432,17 @@ def main():
     arguments = run_vectors(case, vectors)
     scenario = json.loads((vectors / "scenario.json").read_text())
     tones = scenario["tones"]
+    aims = case.get("aims", {})
+    low, high = scenario["energy_range"] or (None, None)
+    if scenario["clamped"] < aims.get("clamped", 0):
+        raise SystemExit(f"the case aims at {aims['clamped']} projected symbols at E_res = 0, "
+                         f"the model has {scenario['clamped']}")
+    if "largest_energy" in aims and (high is None or high < aims["largest_energy"]):
+        raise SystemExit(f"the case aims at E_h of {aims['largest_energy']} or more, the "
+                         f"largest is {high}")
+    if "smallest_energy" in aims and (low is None or low > aims["smallest_energy"]):
+        raise SystemExit(f"the case aims at E_h of {aims['smallest_energy']} or less, the "
+                         f"smallest is {low}")
 
     # LINK STREAMS
     period = case.get("period", scenario["spacing"])
@@ -428,6 +453,7 @@ def main():
     min_spacing = link.RECEIVER_SPACING - cut
 
     frame_words = link.symbol_frame_words(tones)
+    outgoing_words = link.symbol_frame_words(tones, trailer=True)
     symbols = []
     marks = {s: [] for s in LINKS}
     for record in scenario["records"]:
@@ -464,6 +490,7 @@ def main():
             early_drop = outcome != "accepted" and frame["defined"] < EARLY_DROP_WORDS
             expected[side]["symbols"].append(dict(
                 frame, outcome=outcome, optional=outcome == "dropped" or early_drop,
+                warm_up=scenario["records"][frame["index"]].get("is_ls", False),
                 may_cut=frame["index"] in may_cut, must_abort=frame["index"] in must_abort,
                 absent=(frame["index"], side) in unsent, must_cut=frame["index"] in stopped))
         for frame in scenario["expected"][side]["bases"]:
@@ -593,6 +620,20 @@ def main():
                 for frame, entry in restore:
                     script.request(frame, entry["sequence"],
                                    note=f"restore {entry['address']:#08x}")
+        elif kind == "residual_read":
+            # Residual registers of every user, against the figures the model
+            # left after the symbol named.
+            script.op(OP_WAIT_NS, item.get("read_ns", 0))
+            for user in scenario["users"]:
+                number = script.next_sequence()
+                address = writer.REG_RESIDUAL + 4 * user
+                script.request(host.read_request(number, address, 4), number,
+                               note=f"read the residual registers of user {user}")
+                rules = writer.residual_rules(user, residual_after(scenario, user, item["of"]))
+                event_reads.append({"sequence": number, "address": address, "count": 4,
+                                    "rules": {f"{a:#08x}": [f"{name} after symbol {item['of']}",
+                                                            rule]
+                                              for a, (name, rule) in rules.items()}})
         elif kind == "basis_read":
             # The committed basis of the user, as the model left it after the
             # symbol named, in the register format of 0x108000.
@@ -641,6 +682,7 @@ def main():
     reads = [(0x000000, 4), (0x100010, 12), (0x200010, 4), (0x300000, 1), (0x300010, 6),
              (0x400000, 1), (0x400010, 6), (0x500010, 4)]
     reads += [(host.REG_USER + 8 * u, 8) for u in scenario["users"]]
+    reads += [(writer.REG_RESIDUAL + 4 * u, 4) for u in scenario["users"]]
     if checks["dropped_checksums"]:
         case.setdefault("counters", {})["0x000014"] = {"eq": checks["dropped_checksums"]}
     relevant = set()
@@ -668,6 +710,8 @@ def main():
     script.op(OP_END)
 
     (out / "host.hex").write_text("".join(f"{b:02x}\n" for b in script.frames))
+    (out / "standin_index.hex").write_text("".join(
+        f"{f['offset']:08x}\n{f['length']:08x}\n" for f in scenario["expected"]["a"]["symbols"]))
     (out / "script.txt").write_text("\n".join(script.lines) + "\n")
     (out / "script_notes.txt").write_text("\n".join(script.notes) + "\n")
 
@@ -690,7 +734,9 @@ def main():
         "first_accesses": len(checks["accesses"]),
         "returns": case.get("returns", {}),
         "fill_fifos": case.get("fill_fifos", {}),
-        "frame_cycles": frame_words,
+        "frame_cycles": outgoing_words,
+        "burst": case.get("burst"),
+        "b_fifo_bound": case.get("b_fifo_bound"),
         "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
                            for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),

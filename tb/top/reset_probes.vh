@@ -96,7 +96,8 @@
     // showing the transmitter an empty FIFO, 3 stretches a PLL output (arg2 0
     // for clk_upd, 1 for the transmit edge clock, arg3 the period in
     // thousandths, 0 to stop it), 4 waits for the end of the next basis
-    // commit, which has queued its basis frame on both links.
+    // commit, which has queued its basis frame on both links, 5 holds the
+    // next symbol start until arg2 sample pairs wait on both links.
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)
@@ -119,6 +120,7 @@
                    else
                        dut.io.clocks.pll_b.scale[0] = second;
                 4: @(posedge dut.commit_done);
+                5: hold_start(first);
                 default: fail("unknown bench hook");
             endcase
         end
@@ -173,3 +175,70 @@
         if (report != 0)
             $fwrite(report, "basis clk_tx %0d %0d %0d %0d %0d\n", $time, dut.bqa_level,
                     dut.bqb_level, basis_sending_a, basis_sending_b);
+
+    // TRAILER LEAD AND LOW-WATER MARK
+    tb_trailer_probe #(.NAME("a"), .TONES(TONES)) trailer_a (
+        .wr_clk(dut.clk_dp), .wr_rst(dut.link_a_tx.samples.wr_rst),
+        .wr_hold(dut.link_a_tx.samples.wr_hold), .wr_en(dut.link_a_tx.samples.wr_en),
+        .wr_data(dut.link_a_tx.samples.wr_data),
+        .rd_clk(dut.clk_tx), .rd_rst(dut.link_a_tx.samples.rd_rst),
+        .rd_hold(dut.link_a_tx.samples.rd_hold), .pop(dut.link_a_tx.sample_pop),
+        .empty(dut.link_a_tx.sample_empty), .data(dut.link_a_tx.sample_data),
+        .level(dut.link_a_tx.sample_level),
+        .in_symbol(dut.link_a_tx.transmitter.state != 3'd0 && !dut.link_a_tx.transmitter.from_basis
+                   && !dut.link_a_tx.transmitter.padding));
+    tb_trailer_probe #(.NAME("b"), .TONES(TONES)) trailer_b (
+        .wr_clk(dut.clk_dp), .wr_rst(dut.link_b_tx.samples.wr_rst),
+        .wr_hold(dut.link_b_tx.samples.wr_hold), .wr_en(dut.link_b_tx.samples.wr_en),
+        .wr_data(dut.link_b_tx.samples.wr_data),
+        .rd_clk(dut.clk_tx), .rd_rst(dut.link_b_tx.samples.rd_rst),
+        .rd_hold(dut.link_b_tx.samples.rd_hold), .pop(dut.link_b_tx.sample_pop),
+        .empty(dut.link_b_tx.sample_empty), .data(dut.link_b_tx.sample_data),
+        .level(dut.link_b_tx.sample_level),
+        .in_symbol(dut.link_b_tx.transmitter.state != 3'd0 && !dut.link_b_tx.transmitter.from_basis
+                   && !dut.link_b_tx.transmitter.padding));
+
+    // RUNS OF PAIRS
+    // Longest run of sample pairs out of the merge in consecutive cycles,
+    // which is the catch-up burst after a held symbol start.
+    integer pair_run = 0, longest_run = 0;
+    realtime longest_at = 0.0;
+
+    always @(posedge dut.clk_dp) begin
+        if (dut.merge_valid === 1'b1) begin
+            pair_run = pair_run + 1;
+            if (pair_run > longest_run) begin
+                longest_run = pair_run;
+                longest_at = $realtime;
+            end
+        end else begin
+            pair_run = 0;
+        end
+    end
+
+    // The start is held until this many sample pairs wait on both links. The
+    // merge's fetch stages hold the two START entries and one sample. Force
+    // and release move on the falling edge, because on the rising edge some
+    // flops of the merge would take the old value and some the new one.
+    task automatic hold_start(input integer pairs);
+        begin
+            @(negedge dut.clk_dp);
+            force dut.merge_halves.go = 1'b0;
+            while (dut.link_a_rx.samples.rd_level + 1 < pairs
+                   || dut.link_b_rx.samples.rd_level + 1 < pairs)
+                @(negedge dut.clk_dp);
+            release dut.merge_halves.go;
+            if (report != 0)
+                $fwrite(report, "hold %0d %0d %0.3f\n", dut.link_a_rx.samples.rd_level + 1,
+                        dut.link_b_rx.samples.rd_level + 1, $realtime);
+        end
+    endtask
+
+    task automatic report_stream;
+        begin
+            trailer_a.note;
+            trailer_b.note;
+            if (report != 0)
+                $fwrite(report, "burst %0d %0.3f\n", longest_run, longest_at);
+        end
+    endtask

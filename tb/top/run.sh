@@ -1,9 +1,10 @@
 #!/bin/sh
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
-# smoke, faults, resets, firstaccess, checksum, delay, xcheck, planted and
-# coverage) or more (lock, clockloss, power, txfull, skips and basisloss,
-# which the release runs). DUT=tb_standin runs
+# smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
+# crclast, dpreset, xcheck, planted and coverage) or more (lock, clockloss,
+# power, txfull, skips, basisloss and fullrange, which the release runs).
+# DUT=tb_standin runs
 # the cases against the replaying stand-in instead of wrasse_top, and REUSE=1
 # keeps an existing simulator build although sources have changed since.
 set -u
@@ -14,7 +15,8 @@ mkdir -p "$out"
 failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
-       $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v"
+       $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v
+       $root/tb/top/tb_trailer_probe.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
 if [ "$dut" = wrasse_top ]; then
@@ -61,6 +63,7 @@ simulate() {
     if [ "$dut" != wrasse_top ]; then
         extra="+standin_symbols_a=$run/vectors/link_a_symbols.hex
                +standin_symbols_b=$run/vectors/link_b_symbols.hex
+               +standin_symbol_index=$run/standin_index.hex
                +standin_bases_a=$run/vectors/link_a_bases.hex
                +standin_bases_b=$run/vectors/link_b_bases.hex
                +standin_symbol_frames=$(python3 -c "import json,sys; print(len(json.load(open(sys.argv[1]))['expected']['a']['symbols']))" "$run/bench.json")
@@ -145,7 +148,8 @@ planted() {
     fi
     for name in smoke faults; do
         [ -f "$out/$name/check.json" ] || { echo "BAD  planted: run $name first"; status=1; continue; }
-        for plant in symbol-word basis-word missing-frame counter latency fifo-depth response; do
+        for plant in symbol-word trailer-word basis-word missing-frame counter latency fifo-depth \
+                response; do
             if python3 "$root/tb/top/check.py" "$out/$name" --plant "$plant" \
                     > "$out/$name/plant_$plant.log" 2>&1; then
                 echo "BAD  $name: checker passed with $plant planted"; status=1
@@ -160,7 +164,7 @@ planted() {
 # coverage: line coverage of rtl/ from the CI runs
 coverage() {
     files=""
-    for name in smoke faults resets firstaccess checksum delay; do
+    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -177,16 +181,18 @@ for name in "$@"; do
             # Smoke builds the simulator, and the other cases then run in two
             # lanes side by side, one core each.
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults xcheck residual crclast > "$out/lane_1.log" 2>&1 &
             lane_1=$!
-            sh "$0" resets firstaccess checksum delay > "$out/lane_2.log" 2>&1 &
+            sh "$0" resets firstaccess checksum delay burst dpreset > "$out/lane_2.log" 2>&1 &
             lane_2=$!
             wait $lane_1 || failures=$((failures + 1))
             wait $lane_2 || failures=$((failures + 1))
             cat "$out/lane_1.log" "$out/lane_2.log"
             sh "$0" planted coverage || failures=$((failures + 1)) ;;
-        more) sh "$0" lock clockloss power txfull skips basisloss || failures=$((failures + 1)) ;;
-        smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss)
+        more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
+                  || failures=$((failures + 1)) ;;
+        smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
+        |residual|burst|crclast|dpreset|fullrange)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;

@@ -28,7 +28,6 @@ module tb_standin #(
     output wire       phy_reset_n
 );
 
-    localparam SYMBOL_WORDS = 8 + (TONES / 16) * 516;
     localparam BASIS_WORDS = 140;
 
     // CLOCKS, PINS AND HOST PORT
@@ -124,18 +123,23 @@ module tb_standin #(
     // REPLAY
     // Expected symbol frames go out in order when their symbol number has
     // started on link A, each followed by the basis frames of that symbol.
+    // Symbol frames differ in length, because an aborted one ends with ABT,
+    // so the index gives each frame's offset and length, the same on both
+    // links.
     reg  [15:0] symbols_a [0:1048575];
     reg  [15:0] symbols_b [0:1048575];
+    reg  [31:0] symbol_index [0:8191];      // offset, length of each frame
     reg  [15:0] bases_a [0:65535];
     reg  [15:0] bases_b [0:65535];
     reg  [8*256-1:0] name;
     integer symbol_frames = 0, basis_frames = 0;
     integer next_symbol = 0, next_basis = 0, served = 0;
-    integer index;
+    integer index, offset;
 
     initial begin
         if ($value$plusargs("standin_symbols_a=%s", name)) $readmemh(name, symbols_a);
         if ($value$plusargs("standin_symbols_b=%s", name)) $readmemh(name, symbols_b);
+        if ($value$plusargs("standin_symbol_index=%s", name)) $readmemh(name, symbol_index);
         if ($value$plusargs("standin_bases_a=%s", name)) $readmemh(name, bases_a);
         if ($value$plusargs("standin_bases_b=%s", name)) $readmemh(name, bases_b);
         if (!$value$plusargs("standin_symbol_frames=%d", symbol_frames)) symbol_frames = 0;
@@ -162,18 +166,18 @@ module tb_standin #(
         forever begin
             if (served < started) begin
                 while (next_symbol < symbol_frames &&
-                       symbols_a[next_symbol * SYMBOL_WORDS + 2] != started_symbol[served % 256])
+                       symbols_a[symbol_index[2 * next_symbol] + 2] != started_symbol[served % 256])
                     next_symbol = next_symbol + 1;
                 if (next_symbol < symbol_frames) begin
+                    offset = symbol_index[2 * next_symbol];
                     repeat (200) send_idle_group;
-                    for (index = 0; index < SYMBOL_WORDS; index = index + 1) begin
+                    for (index = 0; index < symbol_index[2 * next_symbol + 1]; index = index + 1) begin
                         @(posedge clk_tx);
-                        tx_word = symbols_a[next_symbol * SYMBOL_WORDS + index];
-                        tx_word_b = symbols_b[next_symbol * SYMBOL_WORDS + index];
+                        tx_word = symbols_a[offset + index];
+                        tx_word_b = symbols_b[offset + index];
                     end
                     while (next_basis < basis_frames &&
-                           bases_a[next_basis * BASIS_WORDS + 2] ==
-                           symbols_a[next_symbol * SYMBOL_WORDS + 2]) begin
+                           bases_a[next_basis * BASIS_WORDS + 2] == symbols_a[offset + 2]) begin
                         repeat (2) send_idle_group;
                         for (index = 0; index < BASIS_WORDS; index = index + 1) begin
                             @(posedge clk_tx);
@@ -192,7 +196,7 @@ module tb_standin #(
 
     // Unused stand-in inputs and clocks
     wire unused = &{1'b0, clk_dp, clk_upd, clk_rx_a, clk_rx_b, rx_b_clk, rx_b_data, rst_dp,
-                    rst_upd, rst_tx, rst_rx_a, rst_rx_b, MIN_SPACING[0]};
+                    rst_upd, rst_tx, rst_rx_a, rst_rx_b, MIN_SPACING[0], TONES[0]};
 
 endmodule
 

@@ -265,6 +265,13 @@ module tb_top #(
         end
     endtask
 
+    task automatic report_stream;
+        begin
+            if (report != 0)
+                $fwrite(report, "probes none\n");
+        end
+    endtask
+
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             fail("bench hooks need the RTL of wrasse_top");
@@ -348,6 +355,7 @@ module tb_top #(
             report_resets;
             report_accesses;
             report_returns;
+            report_stream;
             if (xcheck)
                 $display("four-state check: %0d unknown samples after reset", unknown);
             if (report != 0) begin
