@@ -291,15 +291,16 @@ def compare_frames(kind, side, captured, expected, stream, result, allow_cut, bl
                     continue
                 frame["trailer_checked"] = kind == "symbol"
         elif "abort_at" in want:
-            # Dropped after its last sample: every sample, a zero trailer slot
-            # and ABT at the CRC position, word for word.
+            # Dropped after its last sample: ABT at the CRC position after a
+            # zero trailer slot. The projection drops the tones still in its
+            # lanes at the abort, so the last block may end in zeros.
             if frame["status"] != "aborted" or len(words) != len(want_words):
                 result.fail(f"{label}: {frame['status']} with {len(words)} words at "
                             f"{frame['time']} ps, expected ABT at word {want['abort_at']} "
                             f"({describe(want['abort_at'], kind)})")
                 continue
-            length = len(want_words)
-            frame["slot_checked"] = True
+            frame["slot_checked"] = zero_slot(label, words)
+            length = pad_start(words)
         else:
             if frame["status"] == "complete":
                 result.fail(f"{label}: complete, expected ABT after word {want['defined']}")

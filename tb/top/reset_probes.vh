@@ -216,6 +216,18 @@
         end
     end
 
+    // PROJECTION B FIFO
+    // Antenna b of every pair waits here for a cycle without a pair. A clk_dp
+    // reset empties it, so its level needs no reset gate.
+    integer b_fifo_mark = 0;
+    realtime b_fifo_at = 0.0;
+
+    always @(posedge dut.clk_dp)
+        if (dut.projection.b_level > b_fifo_mark) begin
+            b_fifo_mark = dut.projection.b_level;
+            b_fifo_at = $realtime;
+        end
+
     // The start is held until this many sample pairs wait on both links. The
     // merge's fetch stages hold the two START entries and one sample. Force
     // and release move on the falling edge, because on the rising edge some
@@ -238,7 +250,9 @@
         begin
             trailer_a.note;
             trailer_b.note;
-            if (report != 0)
+            if (report != 0) begin
                 $fwrite(report, "burst %0d %0.3f\n", longest_run, longest_at);
+                $fwrite(report, "bfifo %0d 512 %0.3f\n", b_fifo_mark, b_fifo_at);
+            end
         end
     endtask

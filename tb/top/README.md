@@ -14,7 +14,8 @@ Bench
 | tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
 | tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
-| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset |
+| tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset, stream probes |
+| tb_trailer_probe.v | each trailer's time through one transmit sample FIFO and the FIFO's low-water mark |
 | tb_access_probe.v | idle cycles of a register access held at a crossing, on both sides of it |
 | tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
@@ -50,6 +51,22 @@ commit. The PLL control is given in thousandths of the nominal period, and 0 sto
 output. Without a hook or a plusarg the PLL model runs as before. A hook can be undone a
 given time later while the script goes on, one at a time.
 
+The largest catch-up burst is made by holding the merge's go low (hook 5) from before a
+SOF until a given number of sample pairs wait on both links, so that both halves wait as
+they do behind a low proj_ready. The hold is forced and released on the falling edge of
+clk_dp, because on the rising edge some merge flops take the old value and some the new
+one. Entries keep arriving while the backlog drains at one pair a cycle, so a backlog of
+126 pairs gives a run of 240 pairs, the bound of the specification.
+
+The stream probes, also RTL only, report per run:
+
+| Probe | Reported as |
+|---|---|
+| trailer lead | per link and symbol, the write of R0 and R1 into the transmit sample FIFO (the 16 x TONES + 1st sample entry after the START entries) and the transmitter's pop of it |
+| low-water mark | the smallest level of each transmit sample FIFO while its transmitter sends a symbol frame whose END has not been written |
+| pair run | the longest run of merge_valid in consecutive clk_dp cycles |
+| b FIFO | the high-water mark of b_level in proj_top (512 entries) |
+
 Short cases and spacing
 -----------------------
 
@@ -82,6 +99,11 @@ Cases
 | txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, then a clk_tx reset in a symbol |
 | skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
 | basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
+| residual | CI | a full-scale user (-10 dB back-off), a low-level user (75 dB) and a flat user inside the initial basis whose residual clamps at zero, with residual register reads before any trailer and mid-run |
+| burst | CI | the starts of symbols 2 and 5 held until 126 pairs wait on both links, a run of 240 pairs, b FIFO against 240 |
+| crclast | CI | a bit error in the last tone of link A and a CRC failure on link B, ABT at the CRC position after a zero trailer slot, transmit counters |
+| dpreset | CI | a clk_dp pulse 10 us into a held-start symbol with the b FIFO full, then the next symbols' trailers, residual registers kept through the reset |
+| fullrange | more | TONES=768, a flat user at full scale (E_h 2.64e13) and a random user at -10 dB |
 | full | release | TONES=768, two users, 20 occasions each |
 
 In the firstaccess case every reset happens before the links start, so the counters of
@@ -107,6 +129,12 @@ transmit clock stops on the first word of the next basis frame that leaves after
 at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
 aims at (62 or more entries queued on both links, or a basis frame under way on both).
 
+In the residual case the flat user's update from its rank-one covariance replaces three
+degenerate columns and takes 12,855 clk_upd cycles, longer than the 133 us period, so the
+folds of symbols 3 and 6 end at a busy engine and the case marks both updates skipped.
+The flat user sends 400 times the signs of its sequence on every antenna, so h is 566 on
+every antenna and tone, and 4 E_c exceeds E_h by the rounding of c (E_res clamps at zero).
+
 Cases are described in tests/cases/top/cases.json. Steps in a case's prelude run after
 the ARP exchange and before the setup writes, while the links idle. Actions run at a link
 A word counted from a symbol's SOF ("last" is its last sample word, after_last adds to
@@ -118,22 +146,30 @@ it).
 | soft_reset, pulse_reset, clock_stop | action | domain reset through 0x000002 (with the access after the release), through 0x000007, or by stopping a forwarded clock |
 | hook | action | bench hook [number, argument, argument], with undo after ns and next_basis to wait for a basis frame start |
 | write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
+| residual_read | action | every user's residual registers after read_ns, against the figures the model left after symbol "of" |
 | mark | action | carries outcome flags for a symbol and runs nothing |
 | drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped, its fold lost, its update skipped or abandoned, as given to the vector writer |
-| cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without a trailer |
+| cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without CRC and EOF |
 | drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
 | tx_cut, unsent | flag | the symbol is cut at a transmit FIFO, and a link whose transmitter had not started it |
 | resets, basis_at_reset | flag | the domain a hook resets, and the basis state its reset must meet |
+| levels, flat | case | a user's back-off in dB, or a flat user's amplitude, for the vector writer |
+| aims | case | clamped symbols, largest and smallest E_h that the model must show, or prepare.py fails |
+| burst, b_fifo_bound | case | the pair run the case must reach, and the bound of the b FIFO |
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
-a PLL B output, 4 waits for the end of the next basis commit.
+a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
+until a number of pairs wait.
 
 Checks
 ------
 
 | Check | Fails on |
 |---|---|
-| symbol frames | any word different from link_{a,b}_symbols.hex, a missing or extra frame, a wrong end (EOF, ABT or cut) |
+| symbol frames | any word different from link_{a,b}_symbols.hex, trailer R0 to R7 included, a missing or extra frame, a wrong end (EOF, ABT or cut) |
+| trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot |
+| residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold) |
+| stream probes | no trailer lead, low-water mark, pair run or b FIFO mark reported in an RTL run, a b FIFO mark over the case's bound, a pair run outside the case's aim |
 | basis frames | any word different from link_{a,b}_bases.hex, a missing or extra frame |
 | latency | last projected sample at the pins more than 20 us after the last input sample of either link |
 | host responses | bad FCS or checksum, wrong sequence number, status other than expected, no response within 200 us |
@@ -153,6 +189,11 @@ What the frame check accepts:
 - A dropped symbol (lock loss or a reset of clk_dp, clk_rx_a or clk_rx_b in its frame) may
   have no outgoing frame. If it has one, the frame must end with ABT and match the
   expected words before the drop point and before the zero pad of the last block.
+- ABT comes in place of a block's training group or at the CRC position, never in the
+  trailer slot, and at the CRC position the trailer slot is zeros. A symbol dropped after
+  its last sample (a CRC failure or a bit error) must end with ABT at the CRC position.
+  The projection drops the tones still in its lanes at the abort, about eight, so the
+  last block may end in zeros.
 - An aborted symbol (CRC failure, bit error, ABT from the front end) must have a frame
   ending with ABT, with the same prefix rule. When the drop comes in the first two blocks
   the frame may be missing, because the transmitter may not have started it.
@@ -165,11 +206,11 @@ What the frame check accepts:
 - A symbol cut at a full transmit FIFO must end with ABT, match the model before the zero
   pad of its last block, and carry its last model word at the same position on both
   links. A link whose transmitter had not started the frame must not send it.
-- A frame under way at a clk_tx reset (stops_frame, stops_basis) must end without a
-  trailer and match the model up to the stop. Basis frames queued behind the frame under
+- A frame under way at a clk_tx reset (stops_frame, stops_basis) must end without CRC
+  and EOF and match the model up to the stop. Basis frames queued behind the frame under
   way at a clk_dp or clk_tx reset (drops_bases) must not be sent.
-- No basis frame may start within one symbol frame (8 + 516 x TONES/16 cycles at
-  120 MHz) of any clk_tx reset release.
+- No basis frame may start within one outgoing symbol frame (8 + 516 x TONES/16 + 8
+  cycles at 120 MHz) of any clk_tx reset release.
 - The update outcome of a symbol (update, skip, abandon, fold lost) is given to the vector
   writer with --skip, --abandon and --lost, and later symbols of the user project on the
   basis that outcome left. A clk_dp reset in a fold is a lost fold, a clk_upd reset with
@@ -244,8 +285,9 @@ DUT=tb_standin tb/top/run.sh smoke # the bench against the stand-in
 
 Products go to build/tbtop/ (or $BUILD/tbtop/). Each case folder holds the vectors, the
 script with notes, the captured words, the responses, the testbench report, check.log
-and check.json. The planted step reruns check.py on the smoke and faults runs with a
-fault planted in the expected data (a symbol word, a basis word, an extra expected
-frame, a counter, the latency limit, a FIFO depth, a missing response) and fails unless
-every plant gives a new failure. The four-state step runs once with an unknown bit
-planted among the outputs and must report it.
+and check.json, whose probes entry has the smallest trailer lead, the low-water marks,
+the pair run and the b FIFO mark. The planted step reruns check.py on the smoke and
+faults runs with a fault planted in the expected data (a symbol word, trailer word R5, a
+basis word, an extra expected frame, a counter, the latency limit, a FIFO depth, a
+missing response) and fails unless every plant gives a new failure. The four-state step
+runs once with an unknown bit planted among the outputs and must report it.
