@@ -24,6 +24,8 @@ class SymbolResult:
     updates: int = 0            # bases committed for the user, basis frame H2
     fallbacks: int = 0
     outcome: str = None         # update outcome of an accepted symbol
+    energy: int = 0             # E_h, trailer R0 to R2
+    residual: int = 0           # E_res, trailer R4 to R6
 
 
 class UserState:
@@ -79,9 +81,12 @@ class Chain:
         bypass = state.accepted < self.warmup[user]
         if bypass:
             out_re, out_im = h_re, h_im
+            energy, residual = fixed.residual(h_re, h_im)
         else:
             out_re, out_im = fixed.project(h_re, h_im, state.q_re, state.q_im)
-        result = SymbolResult(out_re, out_im, bypass, count)
+            c_re, c_im = fixed.coefficients(h_re, h_im, state.q_re, state.q_im)
+            energy, residual = fixed.residual(h_re, h_im, c_re, c_im)
+        result = SymbolResult(out_re, out_im, bypass, count, energy=energy, residual=residual)
         if not accepted:
             return result
         result.outcome = outcome

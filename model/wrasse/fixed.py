@@ -236,17 +236,53 @@ def update(m_re, m_im, q_re, q_im, iterations, passes=2):
 
 
 # PROJECTION
-def project(h_re, h_im, q_re, q_im):
-    """p = Q Q^H h per tone; h is (tones, antennas), Q is (antennas, 4)."""
+def coefficients(h_re, h_im, q_re, q_im):
+    """c = Q^H h per tone in units of 2 LSB of h, (tones, 4) each."""
     h_re = np.asarray(h_re, dtype=np.int64)
     h_im = np.asarray(h_im, dtype=np.int64)
     c_re = h_re @ q_re + h_im @ q_im
     c_im = h_im @ q_re - h_re @ q_im
     c_re = saturate(round_shift(c_re, 17), MANTISSA_MAX)
     c_im = saturate(round_shift(c_im, 17), MANTISSA_MAX)
+    return c_re, c_im
+
+
+def project(h_re, h_im, q_re, q_im):
+    """p = Q Q^H h per tone; h is (tones, antennas), Q is (antennas, 4)."""
+    c_re, c_im = coefficients(h_re, h_im, q_re, q_im)
     p_re = c_re @ q_re.T - c_im @ q_im.T
     p_im = c_re @ q_im.T + c_im @ q_re.T
     return saturate(round_shift(p_re, 15), SAMPLE_MAX), saturate(round_shift(p_im, 15), SAMPLE_MAX)
+
+
+# RESIDUAL ENERGY
+ENERGY_BITS = 46
+COEFFICIENT_ENERGY_BITS = 47
+COEFFICIENT_WEIGHT = 4                  # c counts 2 LSB of h
+
+
+def energy(h_re, h_im):
+    """E_h, the exact sum of h_re^2 + h_im^2 over every tone and antenna."""
+    h_re = np.asarray(h_re, dtype=np.int64)
+    h_im = np.asarray(h_im, dtype=np.int64)
+    total = int((h_re * h_re).sum() + (h_im * h_im).sum())
+    assert total < 1 << ENERGY_BITS
+    return total
+
+
+def residual(h_re, h_im, c_re=None, c_im=None):
+    """(E_h, E_res) with E_res = max(0, E_h - 4 E_c); no c means warm-up.
+
+    The difference is negative when rounding of c or a basis longer than
+    unit length makes 4 E_c exceed E_h, so it is clamped at zero."""
+    total = energy(h_re, h_im)
+    if c_re is None:
+        return total, total
+    c_re = np.asarray(c_re, dtype=np.int64)
+    c_im = np.asarray(c_im, dtype=np.int64)
+    captured = int((c_re * c_re).sum() + (c_im * c_im).sum())
+    assert captured < 1 << COEFFICIENT_ENERGY_BITS
+    return total, max(0, total - COEFFICIENT_WEIGHT * captured)
 
 
 def basis_word(value):

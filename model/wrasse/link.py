@@ -18,12 +18,15 @@ BLOCK_TONES = 16
 BLOCK_WORDS = len(TRAINING) + BLOCK_TONES * LINK_ANTENNAS * 2
 BASIS_BLOCK_WORDS = len(TRAINING) + fixed.VECTORS * LINK_ANTENNAS * 2
 HEADER_WORDS = 4
+TRAILER_WORDS = 8
+FIGURE_BITS = 48
 FRAME_SPACING = 30000
 RECEIVER_SPACING = 29990
 
 
-def symbol_frame_words(tones):
-    return 1 + HEADER_WORDS + (tones // BLOCK_TONES) * BLOCK_WORDS + 2 + 1
+def symbol_frame_words(tones, trailer=False):
+    words = 1 + HEADER_WORDS + (tones // BLOCK_TONES) * BLOCK_WORDS + 2 + 1
+    return words + TRAILER_WORDS if trailer else words
 
 
 BASIS_FRAME_WORDS = 1 + HEADER_WORDS + BASIS_BLOCK_WORDS + 2 + 1
@@ -76,8 +79,26 @@ def close(body):
     return [SOF] + body + [crc >> 16, crc & 0xFFFF, EOF]
 
 
-def symbol_frame(user, symbol, samples_re, samples_im, count=0, flags=0):
-    """One link's half: samples are (tones, 16) integers of that link's antennas."""
+def trailer_words(energy, residual):
+    """R0 to R7: E_h and E_res as 48-bit integers, high word first."""
+    words = []
+    for value in (energy, residual):
+        value = int(value)
+        if not 0 <= value < 1 << FIGURE_BITS:
+            raise ValueError(f"energy figure {value} outside 48 bits")
+        words += [(value >> 32) & 0xFFFF, (value >> 16) & 0xFFFF, value & 0xFFFF, 0]
+    return words
+
+
+def trailer_figures(words):
+    """(E_h, E_res) from R0 to R7."""
+    return tuple((words[n] << 32) | (words[n + 1] << 16) | words[n + 2] for n in (0, 4))
+
+
+def symbol_frame(user, symbol, samples_re, samples_im, count=0, flags=0, trailer=None):
+    """One link's half: samples are (tones, 16) integers of that link's antennas.
+
+    trailer is (energy, residual) for an outgoing frame, None for an incoming one."""
     tones = samples_re.shape[0]
     body = header(TYPE_SYMBOL, user, symbol, count, flags)
     for block in range(tones // BLOCK_TONES):
@@ -85,6 +106,8 @@ def symbol_frame(user, symbol, samples_re, samples_im, count=0, flags=0):
         rows = slice(block * BLOCK_TONES, (block + 1) * BLOCK_TONES)
         pairs = np.stack([samples_re[rows], samples_im[rows]], axis=2).reshape(-1)
         body += [to_word(v) for v in pairs]
+    if trailer is not None:
+        body += trailer_words(*trailer)
     return close(body)
 
 
@@ -97,16 +120,26 @@ def basis_frame(user, symbol, updates, q_re, q_im):
     return close(body)
 
 
-def abort(frame, position):
+def abort(frame, position, trailer=False):
     """Close a frame with ABT: keep words before position, pad its block with zeros.
 
     position counts from SOF. In the header the pad runs to the first
-    block's training group, which becomes ABT."""
+    block's training group, which becomes ABT. With a trailer, a pad that
+    reaches the end of the last block runs on through the trailer slot, so
+    ABT takes the place of C0, C1, EOF and the word after."""
     block_start = 1 + HEADER_WORDS
     if position <= block_start:
         end = block_start
     else:
         end = block_start + -(-(position - block_start) // BLOCK_WORDS) * BLOCK_WORDS
+    if trailer:
+        blocks_end = len(frame) - 3 - TRAILER_WORDS
+        if (blocks_end - block_start) % BLOCK_WORDS:
+            raise ValueError(f"a frame of {len(frame)} words has no whole blocks and trailer")
+        if position > blocks_end + TRAILER_WORDS:
+            raise ValueError(f"position {position} is past the trailer slot")
+        if end >= blocks_end:
+            end = blocks_end + TRAILER_WORDS
     return list(frame[:position]) + [0] * (end - position) + [ABT] * 4
 
 
@@ -119,11 +152,12 @@ class ParseError(Exception):
     pass
 
 
-def parse_frames(words):
+def parse_frames(words, trailer=False, tones=None):
     """Frames in a word stream; idle groups between them are checked.
 
     Returns dicts with type, flags, user, symbol, count, crc_ok, aborted,
-    start and for complete frames the payload as signed words."""
+    start and for complete frames the payload as signed words. With trailer
+    set, symbol frames carry R0 to R7 before the CRC (outgoing format)."""
     frames = []
     position = 0
     total = len(words)
@@ -134,12 +168,19 @@ def parse_frames(words):
             continue
         if group[0] != SOF:
             raise ParseError(f"word {position}: neither training nor SOF ({group[0]:#06x})")
-        frame, position = parse_one(words, position)
+        frame, position = parse_one(words, position, trailer, tones)
         frames.append(frame)
     return frames
 
 
-def parse_one(words, start):
+def parse_one(words, start, trailer=False, tones=None):
+    """One frame from its SOF; returns the frame and the position after it.
+
+    A symbol frame in the outgoing format ends its blocks with the trailer
+    slot. Without tones the parser takes the first group that is neither
+    training nor ABT as the slot, so ABT straight after the last block is
+    read as an abort. With tones it is refused, as the transmitter must pad
+    the slot first."""
     h = list(words[start + 1:start + 1 + HEADER_WORDS])
     if len(h) < HEADER_WORDS:
         raise ParseError(f"word {start}: frame cut short in the header")
@@ -151,26 +192,53 @@ def parse_one(words, start):
     block_words = BLOCK_WORDS if frame_type == TYPE_SYMBOL else BASIS_BLOCK_WORDS
     if frame_type not in (TYPE_SYMBOL, TYPE_BASIS):
         raise ParseError(f"word {start}: unknown frame type {frame_type}")
+    with_trailer = trailer and frame_type == TYPE_SYMBOL
+    if with_trailer:
+        frame["trailer"] = None
+        frame["trailer_words"] = []
+    blocks = None if tones is None or not with_trailer else tones // BLOCK_TONES
     body = list(h)
 
-    # blocks until ABT, a CRC or the end of the words
+    # blocks until ABT, the trailer, a CRC or the end of the words
+    count = 0
     while True:
         group = list(words[position:position + 4])
+        last = blocks is not None and count == blocks
         if group == [ABT] * 4:
+            if last:
+                raise ParseError(f"word {position}: ABT in the trailer slot")
             frame["aborted"] = True
             return frame, position + 4
-        if group == list(TRAINING):
+        if group == list(TRAINING) and not last:
             block = list(words[position:position + block_words])
             if len(block) < block_words:
                 raise ParseError(f"word {position}: block cut short")
             body += block
             frame["payload"] += [to_signed(w) for w in block[4:]]
             position += block_words
+            count += 1
             continue
-        trailer = list(words[position:position + 3])
-        if len(trailer) < 3 or trailer[2] != EOF:
+        if with_trailer:
+            if blocks is not None and count != blocks:
+                raise ParseError(f"word {position}: trailer after {count} of {blocks} blocks")
+            slot = list(words[position:position + TRAILER_WORDS])
+            if len(slot) < TRAILER_WORDS:
+                raise ParseError(f"word {position}: trailer cut short")
+            if any(slot[n:n + 4] == [ABT] * 4 for n in range(TRAILER_WORDS - 3)):
+                raise ParseError(f"word {position}: ABT in the trailer slot")
+            if slot[3] or slot[7] or (slot[0] | slot[4]) >> 14:
+                raise ParseError(f"word {position}: trailer slot out of format")
+            body += slot
+            frame["trailer_words"] = slot
+            frame["trailer"] = trailer_figures(slot)
+            position += TRAILER_WORDS
+            if list(words[position:position + 4]) == [ABT] * 4:
+                frame["aborted"] = True
+                return frame, position + 4
+        ending = list(words[position:position + 3])
+        if len(ending) < 3 or ending[2] != EOF:
             raise ParseError(f"word {position}: expected training, ABT or CRC and EOF")
-        crc = (trailer[0] << 16) | trailer[1]
+        crc = (ending[0] << 16) | ending[1]
         frame["crc_ok"] = crc == crc32_words(body)
         return frame, position + 3
 
