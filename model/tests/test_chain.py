@@ -96,6 +96,29 @@ def test_fixed_follows_float():
     assert max(abs(e) for e in errors) < 0.05
 
 
+
+def test_energy_and_residual_every_symbol():
+    chain = Chain(warmup=1, users=2)
+    previous = fixed.INITIAL_BASIS
+    for n, (x_re, x_im, s_re, s_im, _) in enumerate(occasions(6, 4)):
+        h_re, h_im = fixed.ls_estimate(x_re, x_im, s_re[:, None], s_im[:, None])
+        total = fixed.energy(h_re, h_im)
+        accepted = n != 2
+        result = chain.symbol(1, x_re, x_im, s_re, s_im, accepted=accepted)
+        assert result.energy == total > 0
+        if n == 0:
+            # warm-up: the lanes compute no c
+            assert result.is_ls and result.residual == total
+        else:
+            c_re, c_im = fixed.coefficients(h_re, h_im, *previous)
+            assert result.residual == fixed.residual(h_re, h_im, c_re, c_im)[1]
+
+            # at 0 dB SNR about 28/32 of the noise, 44% of E_h, lies outside
+            assert 0.35 < result.residual / total < 0.55
+        if accepted:
+            previous = result.basis
+
+
 def run_with(outcomes, user=4, warmup=1):
     """Symbols of one user with the given update outcomes, results and states after each."""
     chain = Chain(warmup=warmup, users=8)

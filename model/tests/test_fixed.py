@@ -237,3 +237,177 @@ def test_rsqrt_accuracy():
         y, p = fixed.rsqrt(norm)
         assert 1 << 15 <= y <= 1 << 16
         assert abs(y / 2 ** p * np.sqrt(norm) / fixed.BASIS_ONE - 1) <= 2.0 ** -13
+
+
+# RESIDUAL ENERGY
+def random_basis(rng):
+    a = rng.standard_normal((fixed.ANTENNAS, fixed.VECTORS))
+    a = a + 1j * rng.standard_normal((fixed.ANTENNAS, fixed.VECTORS))
+    u, _ = np.linalg.qr(a)
+    return np.rint(u.real * fixed.BASIS_ONE).astype(np.int64), \
+        np.rint(u.imag * fixed.BASIS_ONE).astype(np.int64)
+
+
+def float_residual(h_re, h_im, q_re, q_im):
+    """||h - U U^H h||^2 in float64 with U = q / 2^16, and ||U^H h||^2."""
+    h = np.asarray(h_re, dtype=float) + 1j * np.asarray(h_im, dtype=float)
+    u = (np.asarray(q_re, dtype=float) + 1j * np.asarray(q_im, dtype=float)) / fixed.BASIS_ONE
+    y = h @ np.conj(u)
+    return float((np.abs(h - y @ u.T) ** 2).sum()), float((np.abs(y) ** 2).sum())
+
+
+def residual_bound(captured, tones, q_re, q_im):
+    """Largest |E_res - float residual| for c rounded but not saturated.
+
+    With y = U^H h and 2c = y + 2e, |e| <= 1/2 per real part, the float
+    residual is E_h - ||y||^2 + y^H (U^H U - I) y and the fixed one is
+    E_h - ||y||^2 - 4 Re(y^H e) - 4 ||e||^2. The clamp only moves E_res
+    towards the float residual, which is never negative."""
+    departure = orthonormality_error(q_re, q_im)
+    spread = 4 * departure * captured
+    rounding = 4 * np.sqrt(2 * tones * captured) + 8 * tones
+    return spread + rounding
+
+
+def test_residual_inside_subspace():
+    rng = np.random.default_rng(21)
+    tones = 64
+    q_re, q_im = random_basis(rng)
+    u = (q_re + 1j * q_im) / fixed.BASIS_ONE
+    a = rng.standard_normal((tones, fixed.VECTORS)) + 1j * rng.standard_normal((tones, fixed.VECTORS))
+    h = a @ u.T * 12000
+    h_re, h_im = np.rint(h.real).astype(np.int64), np.rint(h.imag).astype(np.int64)
+    assert np.abs(h_re).max() < 32767 and np.abs(h_im).max() < 32767
+
+    c_re, c_im = fixed.coefficients(h_re, h_im, q_re, q_im)
+    total, rest = fixed.residual(h_re, h_im, c_re, c_im)
+    reference, captured = float_residual(h_re, h_im, q_re, q_im)
+    bound = residual_bound(captured, tones, q_re, q_im)
+    assert total == fixed.energy(h_re, h_im)
+    assert abs(rest - reference) <= bound
+
+    # the bound comes to 2.4e-4 of E_h here, mostly the cross term of c rounding
+    assert bound < 2 ** -11 * total
+
+
+def test_residual_orthogonal_channel():
+    rng = np.random.default_rng(22)
+    tones = 64
+    q_re, q_im = random_basis(rng)
+    u = (q_re + 1j * q_im) / fixed.BASIS_ONE
+    g = rng.standard_normal((tones, fixed.ANTENNAS)) + 1j * rng.standard_normal((tones, fixed.ANTENNAS))
+    projector = np.eye(fixed.ANTENNAS) - u @ np.linalg.solve(u.conj().T @ u, u.conj().T)
+    h = g @ projector.T * 5000
+    h_re, h_im = np.rint(h.real).astype(np.int64), np.rint(h.imag).astype(np.int64)
+    assert np.abs(h_re).max() < 32767 and np.abs(h_im).max() < 32767
+
+    # U^H h is only the rounding of h, at most half an LSB a part, so every
+    # real part of c is at most round(||q_k||_1 / 2^18)
+    c_re, c_im = fixed.coefficients(h_re, h_im, q_re, q_im)
+    l1 = (np.abs(q_re) + np.abs(q_im)).sum(axis=0)
+    limit = (l1 + (1 << 17)) >> 18
+    assert np.all(np.abs(c_re) <= limit) and np.all(np.abs(c_im) <= limit)
+
+    total, rest = fixed.residual(h_re, h_im, c_re, c_im)
+    exact = sum((int(h_re[t, a]) ** 2 + int(h_im[t, a]) ** 2)
+                for t in range(tones) for a in range(fixed.ANTENNAS))
+    assert total == exact
+    assert total - 4 * tones * 2 * int((limit ** 2).sum()) <= rest <= total
+    reference, captured = float_residual(h_re, h_im, q_re, q_im)
+    assert abs(rest - reference) <= residual_bound(captured, tones, q_re, q_im)
+
+
+def test_residual_factor_four():
+    # h = 1,000 on every antenna lies on DFT column 0 of the initial basis
+    tones = 16
+    h_re = np.full((tones, fixed.ANTENNAS), 1000, dtype=np.int64)
+    h_im = np.zeros_like(h_re)
+    c_re, c_im = fixed.coefficients(h_re, h_im, *fixed.INITIAL_BASIS)
+    assert np.all(c_re[:, 0] == 2828) and np.all(c_re[:, 1:] == 0) and np.all(c_im == 0)
+
+    total, rest = fixed.residual(h_re, h_im, c_re, c_im)
+    assert total == tones * 32 * 1000 ** 2
+    assert rest == tones * (32 * 1000 ** 2 - 4 * 2828 ** 2)
+    assert rest < 0.001 * total
+
+    reference, captured = float_residual(h_re, h_im, *fixed.INITIAL_BASIS)
+    assert abs(rest - reference) <= residual_bound(captured, tones, *fixed.INITIAL_BASIS)
+
+
+def test_residual_warmup():
+    rng = np.random.default_rng(23)
+    h_re = rng.integers(-32767, 32768, size=(64, fixed.ANTENNAS))
+    h_im = rng.integers(-32767, 32768, size=(64, fixed.ANTENNAS))
+    total = fixed.energy(h_re, h_im)
+    assert fixed.residual(h_re, h_im) == (total, total)
+
+
+def test_residual_full_scale():
+    tones = 768
+    rng = np.random.default_rng(24)
+    signs = rng.integers(0, 2, size=(2, tones, fixed.ANTENNAS)) * 2 - 1
+    h_re, h_im = signs * 32767
+    largest = 768 * 32 * 2 * 32767 ** 2
+    assert largest == 52_773_336_956_928 and largest < 1 << 46
+    assert fixed.energy(h_re, h_im) == largest
+
+    # full scale on a column of the initial basis does not saturate c
+    h_re = np.full((tones, fixed.ANTENNAS), 32767, dtype=np.int64)
+    c_re, c_im = fixed.coefficients(h_re, h_re, *fixed.INITIAL_BASIS)
+    assert np.abs(c_re).max() < fixed.MANTISSA_MAX and np.abs(c_im).max() < fixed.MANTISSA_MAX
+    total, rest = fixed.residual(h_re, h_re, c_re, c_im)
+    assert total == largest and 0 <= rest < 0.001 * total
+
+
+def test_residual_saturated_coefficients():
+    # a basis far longer than unit length saturates every c
+    tones = 768
+    q_re = np.full((fixed.ANTENNAS, fixed.VECTORS), fixed.MANTISSA_MAX, dtype=np.int64)
+    q_im = np.zeros_like(q_re)
+    h_re = np.full((tones, fixed.ANTENNAS), 32767, dtype=np.int64)
+    c_re, c_im = fixed.coefficients(h_re, h_re, q_re, q_im)
+    assert np.all(c_re == fixed.MANTISSA_MAX) and np.all(c_im == fixed.MANTISSA_MAX)
+
+    captured = 768 * 4 * 2 * fixed.MANTISSA_MAX ** 2
+    total = 768 * 32 * 2 * 32767 ** 2
+    assert captured < 1 << 47
+    assert 0 < 4 * captured - total < 1 << 49
+    assert fixed.residual(h_re, h_re, c_re, c_im) == (total, 0)
+
+
+def test_residual_low_level_exact():
+    rng = np.random.default_rng(25)
+    tones = 32
+    q_re, q_im = random_basis(rng)
+    h_re = rng.integers(-3, 4, size=(tones, fixed.ANTENNAS))
+    h_im = rng.integers(-3, 4, size=(tones, fixed.ANTENNAS))
+    h_re[0] = 0
+    h_im[0] = 0
+
+    # integer reference, one tone and coefficient at a time
+    total = 0
+    captured = 0
+    for t in range(tones):
+        for a in range(fixed.ANTENNAS):
+            total += int(h_re[t, a]) ** 2 + int(h_im[t, a]) ** 2
+        for k in range(fixed.VECTORS):
+            dot_re = sum(int(q_re[a, k]) * int(h_re[t, a]) + int(q_im[a, k]) * int(h_im[t, a])
+                         for a in range(fixed.ANTENNAS))
+            dot_im = sum(int(q_re[a, k]) * int(h_im[t, a]) - int(q_im[a, k]) * int(h_re[t, a])
+                         for a in range(fixed.ANTENNAS))
+            c_re = reference_round(dot_re, 17)
+            c_im = reference_round(dot_im, 17)
+            captured += c_re * c_re + c_im * c_im
+    expect = (total, max(0, total - 4 * captured))
+
+    c_re, c_im = fixed.coefficients(h_re, h_im, q_re, q_im)
+    assert fixed.residual(h_re, h_im, c_re, c_im) == expect
+    assert total < 10 ** 4 and expect[1] > 0
+    assert fixed.residual(h_re[:1], h_im[:1], c_re[:1], c_im[:1]) == (0, 0)
+
+    # one LSB on one antenna rounds every c to zero
+    one = np.zeros((1, fixed.ANTENNAS), dtype=np.int64)
+    one[0, 5] = 1
+    c_re, c_im = fixed.coefficients(one, 0 * one, q_re, q_im)
+    assert not c_re.any() and not c_im.any()
+    assert fixed.residual(one, 0 * one, c_re, c_im) == (1, 1)

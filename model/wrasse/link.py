@@ -224,10 +224,11 @@ def parse_one(words, start, trailer=False, tones=None):
             slot = list(words[position:position + TRAILER_WORDS])
             if len(slot) < TRAILER_WORDS:
                 raise ParseError(f"word {position}: trailer cut short")
-            if any(slot[n:n + 4] == [ABT] * 4 for n in range(TRAILER_WORDS - 3)):
-                raise ParseError(f"word {position}: ABT in the trailer slot")
+
+            # R3 and R7 are zero, so a slot with ABT in it fails here too
             if slot[3] or slot[7] or (slot[0] | slot[4]) >> 14:
-                raise ParseError(f"word {position}: trailer slot out of format")
+                words_text = " ".join(f"{w:04x}" for w in slot)
+                raise ParseError(f"word {position}: trailer slot out of format ({words_text})")
             body += slot
             frame["trailer_words"] = slot
             frame["trailer"] = trailer_figures(slot)
