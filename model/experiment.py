@@ -55,6 +55,7 @@ def run_user(job):
     s = s_re + 1j * s_im
 
     rows = []
+    energies = []
     peak = 0
     clipped = 0
     for _ in range(settings["occasions"]):
@@ -67,7 +68,10 @@ def run_user(job):
         p_re, p_im = fixed.project(h_re, h_im, link.users[0].q_re, link.users[0].q_im)
         projected_float = floatref.project(floatref.ls_estimate(x_re + 1j * x_im, s), reference.q)
 
+        energies.append(residual_row(h_re, h_im, link.users[0].q_re, link.users[0].q_im,
+                                     x_re + 1j * x_im, s, reference.q))
         result = link.symbol(0, x_re, x_im, s_re, s_im)
+        energies[-1][:2] = result.energy, result.residual
         estimate, _ = reference.symbol(x_re + 1j * x_im, s)
         rows.append((nmse(h_re + 1j * h_im, truth),
                      nmse(result.out_re + 1j * result.out_im, truth),
@@ -75,7 +79,26 @@ def run_user(job):
                      nmse(p_re + 1j * p_im, truth),
                      nmse(projected_float, truth),
                      result.fallbacks))
-    return np.array(rows), peak, clipped
+    return np.array(rows), peak, clipped, np.array(energies)
+
+
+def residual_row(h_re, h_im, q_re, q_im, x, s, q_float):
+    """Residual figures of one symbol; the chain fills in its E_h and E_res.
+
+    Columns: E_h, E_res (chain), float E_h and residual on the float basis,
+    then on the fixed basis in float64 the difference E_h - ||U^H h||^2,
+    the true residual ||h - U U^H h||^2 and the largest |U^H U - I| entry."""
+    h = h_re + 1j * h_im
+    u = to_complex(q_re, q_im)
+    y = h @ np.conj(u)
+    total = float((np.abs(h) ** 2).sum())
+    difference = total - float((np.abs(y) ** 2).sum())
+    true_residual = float((np.abs(h - y @ u.T) ** 2).sum())
+    departure = float(np.abs(np.conj(u.T) @ u - np.eye(fixed.VECTORS)).max())
+    h_float = floatref.ls_estimate(x, s)
+    float_residual = float((np.abs(h_float - floatref.project(h_float, q_float)) ** 2).sum())
+    return [0, 0, float((np.abs(h_float) ** 2).sum()), float_residual, difference,
+            true_residual, departure]
 
 
 CANDIDATE_BASES = ("dft", "antenna-spread", "antenna-adjacent")
@@ -104,7 +127,8 @@ def run(settings, workers):
     with ProcessPoolExecutor(max_workers=workers) as pool:
         outcome = list(pool.map(run_user, jobs))
     rows = np.stack([o[0] for o in outcome])
-    return rows, max(o[1] for o in outcome), sum(o[2] for o in outcome)
+    energies = np.stack([o[3] for o in outcome])
+    return rows, max(o[1] for o in outcome), sum(o[2] for o in outcome), energies
 
 
 def db(value):
@@ -200,6 +224,52 @@ def report(settings, rows, peak, clipped, elapsed):
                      f"from {settled} occasions after the step on, largest gap after the step "
                      f"{after.max():.3f} dB")
     return lines, met
+
+
+RESIDUAL_SNR_DB = (0.0, 10.0, 20.0, 30.0)
+SPEC_DEPARTURE = 0.0005
+
+
+def residual_study(args):
+    """Fixed against float residual at the target occasion, per SNR.
+
+    Returns the report lines, whether the target was met and the figures."""
+    lines = [f"commit {commit_name()}  users {args.users}  tones {args.tones}  seed {args.seed}  "
+             f"occasion {TARGET_OCCASION}",
+             f"residual over E_h in dB, mean over users; floor at the specification's departure "
+             f"bound {SPEC_DEPARTURE}: {db(4 * SPEC_DEPARTURE):.1f} dB",
+             "SNR   fixed   float  fix-flt  true-fixQ  diff-fixQ  floor-mean  floor-max  "
+             "departure  clamped  clipped"]
+    met = True
+    figures = []
+    for snr in RESIDUAL_SNR_DB:
+        settings = make_settings(users=args.users, occasions=TARGET_OCCASION, tones=args.tones,
+                                 seed=args.seed, snr_db=snr)
+        _, _, clipped, energies = run(settings, args.workers)
+        last = energies[:, TARGET_OCCASION - 1, :]
+        figures.append(last)
+
+        # ratios to E_h per user, then the linear mean over users
+        fixed_db = db((last[:, 1] / last[:, 0]).mean())
+        float_db = db((last[:, 3] / last[:, 2]).mean())
+        true_db = db((last[:, 5] / last[:, 0]).mean())
+        difference_db = db((last[:, 4] / last[:, 0]).mean())
+        floor = np.abs(last[:, 4] - last[:, 5]) / last[:, 0]
+        clamped = int((last[:, 1] == 0).sum())
+        lines.append(f"{snr:3.0f} {fixed_db:7.2f} {float_db:7.2f} {fixed_db - float_db:8.3f} "
+                     f"{true_db:10.2f} {difference_db:10.2f} {db(floor.mean()):11.1f} "
+                     f"{db(floor.max()):10.1f} {last[:, 6].max():10.2e} {clamped:8d} {clipped:8d}")
+        if clipped:
+            met = False
+            lines.append(f"FAIL samples clipped at {snr:.0f} dB")
+        if snr == 0.0:
+            good = abs(fixed_db - float_db) <= TARGET_MATCH_DB
+            met = met and good
+            target = (f"{'PASS' if good else 'FAIL'} residual at 0 dB SNR: fixed {fixed_db:.2f} dB, "
+                      f"float {float_db:.2f} dB, {abs(fixed_db - float_db):.3f} dB apart "
+                      f"(target {TARGET_MATCH_DB} dB)")
+    lines.append(target)
+    return lines, met, np.stack(figures)
 
 
 LAMBDA_CANDIDATES = (65536, 98304, 114688, 122880, 126976, 129024)
@@ -301,17 +371,31 @@ def main():
     parser.add_argument("--out", default=None, help="folder for report.txt and nmse.npy")
     parser.add_argument("--sweep", action="store_true",
                         help="print the parameter tables instead of one run")
+    parser.add_argument("--residual", action="store_true",
+                        help="residual energy against float at 0, 10, 20 and 30 dB SNR")
     args = parser.parse_args()
 
     if args.sweep:
         sweep(args)
         return 0
 
+    if args.residual:
+        start = time.time()
+        lines, met, figures = residual_study(args)
+        lines.insert(1, f"time {time.time() - start:.1f} s")
+        print("\n".join(lines))
+        if args.out:
+            out = Path(args.out)
+            out.mkdir(parents=True, exist_ok=True)
+            (out / "residual.txt").write_text("\n".join(lines) + "\n")
+            np.save(out / "residual.npy", figures)
+        return 0 if met else 1
+
     settings = make_settings(args.lam, args.iterations, args.warmup, args.basis, args.users,
                              args.occasions, args.tones, args.seed, args.step_occasion,
                              args.step_users, args.step_db, args.move, args.snr_db, args.update)
     start = time.time()
-    rows, peak, clipped = run(settings, args.workers)
+    rows, peak, clipped, _ = run(settings, args.workers)
     lines, met = report(settings, rows, peak, clipped, time.time() - start)
     print("\n".join(lines))
     if args.out:
