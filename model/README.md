@@ -14,7 +14,7 @@ experiment.
 | wrasse/channel.py | rank-4 synthetic channels and 16-bit received samples |
 | wrasse/link.py | link words, symbol and basis frames, CRC-32, parser |
 | wrasse/host.py | host request frames (ARP, UDP register access) and response parser |
-| experiment.py | NMSE per occasion of LS, fixed and float projection |
+| experiment.py | NMSE per occasion of LS, fixed and float projection, residual energy against float |
 | vectors.py | stimulus and expected frames for the top-level testbench |
 | plant_tests.py | one planted fault per unit test, each must be caught |
 | orthonormality.py | orthonormality of update() by covariance rank |
@@ -26,10 +26,11 @@ Every command is run from the repository root.
 
 | Command | Time | Result |
 |---|---|---|
-| `python3 -m pytest -q model/tests` | 3 s | 49 pass |
-| `python3 model/plant_tests.py --work build/model/plant` | 40 s | 53 of 53 planted faults caught |
+| `python3 -m pytest -q model/tests` | 9 s | 63 pass |
+| `python3 model/plant_tests.py --work build/model/plant` | 70 s | 70 of 70 planted faults caught |
 | `python3 model/experiment.py --out build/model/experiment` | 11 s | 64 users, 40 occasions, exits 1 on a missed target |
 | `python3 model/experiment.py --sweep` | 1 min | parameter tables |
+| `python3 model/experiment.py --residual` | 31 s | residual energy against float at 0 to 30 dB SNR, exits 1 on a missed target |
 | `python3 model/orthonormality.py` | 10 s | departure from orthonormality by rank |
 | `python3 model/vectors.py --tones 64 --standard-faults --out build/model/vectors` | 1 s | testbench vectors |
 
@@ -62,6 +63,34 @@ takes the outcomes per symbol with `--skip K:USER`, `--abandon K:USER` and
 `--lost K:USER` (K is the symbol index) and a power step with
 `--power-step USER:OCCASION:DB`, and writes the expected global and per-user
 counters into scenario.json.
+
+Residual energy
+---------------
+
+Every symbol result carries E_h, the exact sum of h_re^2 + h_im^2 over all
+tones and antennas, and E_res = max(0, E_h - 4 E_c), where E_c is the sum of
+c_re^2 + c_im^2 over the tones and the four coefficients that project() uses
+(fixed.coefficients). The factor 4 is there because q is in Q2.16 and c is
+shifted by 17, so c counts 2 LSB of h. A symbol in warm-up has no c, so its
+E_res equals E_h. E_h stays below 2^46 at full scale and E_c below 2^47 even
+with every c saturated, and the model asserts both.
+
+Outgoing symbol frames carry the two figures in R0 to R7 between the last
+block and the CRC, which covers them:
+
+| Word | Content |
+|---|---|
+| R0, R1, R2 | E_h bits 47:32, 31:16, 15:0 |
+| R3 | zero |
+| R4, R5, R6 | E_res bits 47:32, 31:16, 15:0 |
+| R7 | zero |
+
+link.symbol_frame() writes them when it is given `trailer=(energy, residual)`,
+and parse_frames() reads them with `trailer=True`. Without these arguments
+both keep the incoming format. link.abort() with `trailer=True` pads a frame
+cut in or after its last block through the trailer slot, so ABT always takes
+the CRC position. Given `tones`, the parser also refuses ABT straight after
+the last block, because the transmitter pads the slot first.
 
 Vectors
 -------

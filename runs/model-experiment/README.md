@@ -69,6 +69,60 @@ FAIL occasion 20: LS -0.00 dB, fixed 0.31 dB, float 0.31 dB, fixed -0.31 dB belo
 rc 1
 ```
 
+## Residual energy
+
+The chain reports E_res = max(0, E_h - 4 E_c) for every symbol. We compare it
+at occasion 20 with the floating-point residual ||h - Q Q^H h||^2 on the float
+chain's basis, both as a fraction of their own E_h and averaged linearly over
+users, on the same channels at 0, 10, 20 and 30 dB per-tone SNR. On the fixed
+basis (U = q / 2^16 in float64) we also form the difference method without any
+rounding of c, E_h - ||U^H h||^2, and the true residual ||h - U U^H h||^2. Their
+gap is y^H (U^H U - I) y with y = U^H h, the floor of the method.
+
+Command, at commit 948d315 (64 users, 768 tones, seed 1, 20 occasions per SNR,
+no power step, 31 s on 4 workers):
+
+    python3 model/experiment.py --residual --out build/experiment-residual
+
+| SNR (dB) | Fixed E_res (dB) | Float (dB) | Fixed - float (dB) | True, fixed basis (dB) | Floor, mean (dB) | Floor, worst user (dB) | Largest departure |
+|---|---|---|---|---|---|---|---|
+| 0 | -3.58 | -3.58 | 0.001 | -3.58 | -42.5 | -39.9 | 2.05e-4 |
+| 10 | -10.98 | -10.98 | 0.005 | -10.98 | -40.3 | -37.6 | 2.00e-4 |
+| 20 | -20.57 | -20.61 | 0.046 | -20.61 | -40.3 | -37.3 | 1.95e-4 |
+| 30 | -30.09 | -30.57 | 0.479 | -30.57 | -39.9 | -37.6 | 1.98e-4 |
+
+```
+PASS residual at 0 dB SNR: fixed -3.58 dB, float -3.58 dB, 0.001 dB apart (target 0.3 dB)
+```
+
+The target is met at 0 dB SNR with 0.001 dB against 0.3 dB. No user's figure
+was clamped to zero and no sample clipped. What sets the accuracy:
+
+- The true residual on the fixed basis equals the float residual to 0.01 dB at
+  every SNR, so the fixed basis is as good as the float one. The difference
+  method without c rounding equals E_res to 0.01 dB, so rounding c to 2 LSB of
+  h costs nothing visible. The whole fixed-float gap is the floor.
+- At 0 dB the residual is the noise outside the subspace, 28/32 of half of
+  E_h (-3.59 dB). The floor is 39 dB below it.
+- At 10 and 20 dB the floor is 29 and 20 dB below the residual and adds 0.005
+  and 0.046 dB.
+- At 30 dB the true residual is -30.6 dB and the floor, at a departure of
+  2e-4, is 9 dB below it, so the reading is 0.48 dB high. At the
+  specification's orthonormality bound of 0.0005 the floor can reach 4 x
+  0.0005 = 0.2% of E_h (-27 dB), and such a user would read at the floor.
+
+The script exits with 1 when the 0 dB target is missed. We checked this once
+on a copy of the model with the factor 4 set to 1, at 8 users:
+
+```
+  0   -0.66   -3.58    2.922      -3.58      -3.58       -44.5      -41.5   1.81e-04        0        0
+FAIL residual at 0 dB SNR: fixed -0.66 dB, float -3.58 dB, 2.922 dB apart (target 0.3 dB)
+```
+
+The NMSE run was repeated at 948d315. Its nmse.npy is identical to the one of
+the model at ca5b541, and the report is unchanged apart from the commit and
+the time.
+
 ## Parameter choice
 
 All tables come from `python3 model/experiment.py --sweep --workers 6` at

@@ -20,6 +20,35 @@ outcome to the chain). The expected failure below was fixed by the second
 Gram-Schmidt pass and is no longer marked. The figures further down are
 from the earlier run.
 
+Rerun at commit 948d315, after the residual energy and the outgoing trailer
+went into the model: 63 tests pass in 8.5 s, and model/plant_tests.py
+catches 70 of 70 planted faults. The 17 new faults are the factor 4 set to 1,
+E_c from the real parts only, a wrong E_h, a missing clamp, a 48-bit wrap of
+the subtraction, E_res of zero in warm-up, a 45-bit range limit, c truncated
+instead of rounded, swapped trailer words, a trailer left out of the frame
+length, the CRC or the parser's CRC, no trailer pad after an abort in the
+last block, two parser checks removed, and the chain's E_res taken in warm-up
+as zero or on the initial basis. The first draw missed one: the test of ABT
+inside the trailer slot followed it with zeros, which the parser refused at
+the missing EOF even with the slot check removed. The test now follows the
+ABT with the frame's real ending.
+
+## Residual energy bounds
+
+| Test | Bound |
+|---|---|
+| test_residual_inside_subspace, _orthogonal_channel, _factor_four | abs(E_res - float residual) <= 4 d ||y||^2 + 4 sqrt(2 T ||y||^2) + 8 T, with y = U^H h in float64, U = q / 2^16, d the largest abs(U^H U - I) entry and T tones |
+| test_residual_inside_subspace | that bound below 2^-11 of E_h (it is 2.4e-4 at 64 tones of rms about 4,000 LSB) |
+| test_residual_orthogonal_channel | every real part of c at most round(||q_k||_1 / 2^18), so E_h - 8 T sum_k limit_k^2 <= E_res <= E_h |
+| test_residual_factor_four | h = 1,000 on all antennas gives c = 2,828 on DFT column 0 and E_res = T (32,000,000 - 4 x 2,828^2), 0.03% of E_h (75% with the factor 1) |
+| test_residual_full_scale | E_h = 768 x 32 x 2 x 32,767^2 = 52,773,336,956,928 < 2^46 exactly |
+| test_residual_saturated_coefficients | E_c = 768 x 4 x 2 x 131,071^2 < 2^47, 4 E_c - E_h < 2^49, E_res = 0 |
+
+The first bound follows from 2c = y + 2e with every real part of e within
+1/2. The float residual is E_h - ||y||^2 + y^H (U^H U - I) y and E_res before
+the clamp is E_h - ||y||^2 - 4 Re(y^H e) - 4 ||e||^2. The clamp only moves E_res
+towards the float residual, which is never negative.
+
 The expected failure was test_orthonormal_rank_deficient, a known fault of
 update() described in runs/model-orthonormality/README.md. It is marked
 strict, so it fails the run as soon as it starts to pass.
