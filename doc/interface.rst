@@ -46,7 +46,7 @@ pairs at 480 Mb/s and a 240 MHz forwarded clock. Pair p carries bits
 edge aligned with the data at the transmitter and the receiver centres its
 sampling point with a DELAYF on each pair, trimmed from the host. The
 incoming and outgoing links use the same
-format.
+format, except that outgoing symbol frames carry a trailer.
 
 Words
 ~~~~~

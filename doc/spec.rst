@@ -50,7 +50,7 @@ absorbed in the same way.
 
 The transmit sample FIFO holds 1,024 entries per link and starts a frame
 once 128 entries (8 tones) wait behind its start token. The outgoing frame
-has the same format as the incoming one and the same rate up to 200 ppm, so
+has the blocks of the incoming one at the same rate up to 200 ppm, so
 the 128 entries cover the jitter of the reordered projection output and the
 5 words of drift per frame. The basis queue holds 512 entries, of which two
 basis frames use 134.
@@ -95,9 +95,10 @@ The limit is 20 us from the last input sample to the last projected sample.
 The table is a budget. The top-level runs measure 3.0 to 4.85 us at the
 pins (runs/top-sim, commit 77ed8f8), because the broadcast and the transmit
 threshold overlap the projection of the first tones.
-The outgoing frame has the length of the incoming one and basis frames use
-only the idle time after a symbol frame, so the latency does not grow from
-symbol to symbol.
+The outgoing frame is only the 8 trailer words longer than the incoming one
+(24,784 against 24,776 words, well inside the 30,000-cycle spacing), and
+basis frames use only the idle time after a symbol frame, so the latency
+does not grow from symbol to symbol.
 
 Resources
 ~~~~~~~~~
