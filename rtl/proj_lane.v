@@ -34,6 +34,9 @@ module proj_lane (
     output reg  [31:0] out_a,
     output reg  [31:0] out_b,
 
+    output wire [35:0] coefficient,     // {re, im}, newest c of the c pass
+    output wire        coefficient_valid,
+
     output reg         overrun
 );
 
@@ -524,6 +527,11 @@ module proj_lane (
             c_im[c_vector_write] <= c_newest_im;
         end
     end
+
+    // The c pass writes one coefficient every 32 cycles, so the newest one
+    // stays in its register for at least 32 cycles after c_write.
+    assign coefficient       = {c_newest_re, c_newest_im};
+    assign coefficient_valid = c_write;
 
     // projected samples
     reg        s6_write, s6_end, s6_tag;

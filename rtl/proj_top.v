@@ -68,7 +68,12 @@ module proj_top #(
     input  wire        basis_rd_req,
     input  wire [12:0] basis_rd_addr,
     output reg         basis_rd_ack,
-    output reg  [31:0] basis_rd_data
+    output reg  [31:0] basis_rd_data,
+
+    output reg         energy_valid,
+    output reg  [5:0]  energy_user,
+    output reg  [47:0] energy_total,
+    output reg  [47:0] energy_residual
 );
 
     localparam LANES      = 8;
@@ -522,6 +527,8 @@ module proj_top #(
     /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0]      lane_out_a [0:LANES-1];
     wire [31:0]      lane_out_b [0:LANES-1];
+    wire [35:0]      lane_coefficient [0:LANES-1];
+    wire [LANES-1:0] lane_coefficient_valid;
     reg  [LANES-1:0] lane_pop;
     reg  [3:0]       emit_index;
     reg              emit_last;         // emit_index is 15
@@ -583,20 +590,290 @@ module proj_top #(
                 .out_index      (emit_index),
                 .out_a          (lane_out_a[lane]),
                 .out_b          (lane_out_b[lane]),
+                .coefficient       (lane_coefficient[lane]),
+                .coefficient_valid (lane_coefficient_valid[lane]),
                 .overrun        (lane_overrun[lane])
             );
         end
     endgenerate
 
+    // ENERGY CONTROL
+    // The next symbol is held off through proj_ready until the figures of this
+    // one are latched, so a single set of accumulators serves every symbol.
+    // A symbol start clears the accumulators by a token that follows the
+    // squares through their pipelines, so the squares of an aborted symbol
+    // still in flight land ahead of the clear.
+    reg        energy_running;          // from sym_start until latched or aborted
+    reg        energy_ended;
+    reg        energy_settled;          // ended, nothing in flight, result register free
+    reg        finish_high, finish_clamp;
+    reg        result_full;             // figures wait for their trailer
+    reg        b_any;                   // the b FIFO holds an entry
+    reg [6:1]  clear_flight;
+    reg [7:1]  square_flight;
+    reg [6:1]  coefficient_flight;
+    reg        coefficients_done;
+    reg [2:0]  kill_after;
+    wire       trailer_taken;
+    wire       energy_clear = clear_flight[6];
+    wire       finish_start = energy_settled && energy_running;
+    wire       discard      = in0_kill || |kill_after;
+
+    always @(posedge clk_dp) begin
+        if (rst) begin
+            energy_running <= 1'b0;
+            energy_ended   <= 1'b0;
+            energy_settled <= 1'b0;
+            finish_high    <= 1'b0;
+            finish_clamp   <= 1'b0;
+            result_full    <= 1'b0;
+            clear_flight   <= 6'd0;
+            kill_after     <= 3'd0;
+        end else begin
+            if (sym_start)
+                energy_running <= 1'b1;
+            else if (in0_kill || finish_start)
+                energy_running <= 1'b0;
+            if (sym_start)
+                energy_ended <= 1'b0;
+            else if (input_active && sym_end)
+                energy_ended <= 1'b1;
+            energy_settled <= energy_running && energy_ended && !in0_valid && !b_any &&
+                              clear_flight == 6'd0 && square_flight == 7'd0 &&
+                              coefficients_done && coefficient_flight == 6'd0 && !result_full;
+            finish_high  <= finish_start;
+            finish_clamp <= finish_high;
+            if (finish_clamp)
+                result_full <= 1'b1;
+            else if (trailer_taken)
+                result_full <= 1'b0;
+            clear_flight <= {clear_flight[5:1], in0_clear};
+            kill_after   <= {kill_after[1:0], in0_kill};
+        end
+    end
+
+    // SQUARES OF H
+    // Antenna a is squared as it arrives, antenna b waits in the FIFO for a
+    // cycle without a pair. Both take the same two cycles to the multipliers.
+    (* no_rw_check *)
+    reg [31:0] b_memory [0:511];
+    reg [8:0]  b_write_address, b_read_address;
+    reg [9:0]  b_level;
+    reg [31:0] b_read_data, b_hold;
+    reg        a_valid_1, a_valid_2, b_valid_1, b_valid_2;
+    reg [31:0] a_delay_1, a_delay_2;
+    wire       b_write = in0_valid && !in0_kill;
+    wire       b_take  = !in0_valid && b_any;
+
+    always @(posedge clk_dp) begin
+        if (rst) begin
+            b_write_address <= 9'd0;
+            b_read_address  <= 9'd0;
+            b_level         <= 10'd0;
+            b_any           <= 1'b0;
+            a_valid_1       <= 1'b0;
+            a_valid_2       <= 1'b0;
+            b_valid_1       <= 1'b0;
+            b_valid_2       <= 1'b0;
+            square_flight   <= 7'd0;
+        end else begin
+            if (b_write)
+                b_write_address <= b_write_address + 9'd1;
+            if (in0_kill) begin
+                b_read_address <= b_write_address;
+                b_level        <= 10'd0;
+                b_any          <= 1'b0;
+            end else begin
+                if (b_take)
+                    b_read_address <= b_read_address + 9'd1;
+                b_level <= b_level + {{9{b_take}}, b_write | b_take};
+                b_any   <= b_write || (b_any && !(b_take && b_level == 10'd1));
+            end
+            a_valid_1     <= b_write;
+            a_valid_2     <= a_valid_1;
+            b_valid_1     <= b_take;
+            b_valid_2     <= b_valid_1;
+            square_flight <= {square_flight[6:1], b_write | b_take};
+        end
+    end
+
+    always @(posedge clk_dp) begin
+        if (b_write)
+            b_memory[b_write_address] <= in0_b;
+        b_read_data <= b_memory[b_read_address];
+        b_hold      <= b_read_data;
+        a_delay_1   <= in0_a;
+        a_delay_2   <= a_delay_1;
+    end
+
+    // An idle cycle squares zero, so the sums need no valid.
+    wire [31:0] square_operand = a_valid_2 ? a_delay_2 : b_valid_2 ? b_hold : 32'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] square_re, square_im;   // below 2^30
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mult18_reg #(.PIPELINE(1)) square_mult_re (
+        .clk(clk_dp), .ce(1'b1),
+        .a({{2{square_operand[31]}}, square_operand[31:16]}),
+        .b({{2{square_operand[31]}}, square_operand[31:16]}),
+        .p(square_re));
+    mult18_reg #(.PIPELINE(1)) square_mult_im (
+        .clk(clk_dp), .ce(1'b1),
+        .a({{2{square_operand[15]}}, square_operand[15:0]}),
+        .b({{2{square_operand[15]}}, square_operand[15:0]}),
+        .p(square_im));
+
+    // E_h accumulator
+    // Each half takes its own cycle. The carry out of the low half and the
+    // upper bits of the addend go to the high half a cycle later.
+    reg [30:0] square_sum;              // below 2 x 32,767^2
+    reg [23:0] total_low;
+    reg        total_carry;
+    reg [6:0]  total_addend;
+    reg [21:0] total_high;
+    // The carry enters below a constant one, so one adder takes it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [22:0] total_high_sum = {total_high, 1'b1} + {15'd0, total_addend, total_carry};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk_dp) begin
+        square_sum <= square_re[30:0] + square_im[30:0];
+        if (energy_clear) begin
+            total_low    <= 24'd0;
+            total_carry  <= 1'b0;
+            total_addend <= 7'd0;
+            total_high   <= 22'd0;
+        end else begin
+            {total_carry, total_low} <= {1'b0, total_low} + {1'b0, square_sum[23:0]};
+            total_addend <= square_sum[30:24];
+            total_high   <= total_high_sum[22:1];
+        end
+    end
+
+    // SQUARES OF C
+    // One multiplier visits the lanes in turn, two cycles each, so a
+    // coefficient is taken at most 15 cycles after its lane flags it. The
+    // lane keeps it in its register for at least 32 cycles. After an abort
+    // the flags are dropped until the kill has reached the lanes.
+    reg [LANES-1:0] coefficient_pending;
+    reg [LANES-1:0] coefficient_visit;  // one-hot, the lane in turn
+    reg             coefficient_half;   // second cycle of a visit
+    reg             coefficient_take_1, coefficient_take_2;
+    reg [35:0]      coefficient_hold;
+    reg [COUNT_BITS+1:0] coefficient_count;
+    reg [35:0]      coefficient_selected;
+    wire            coefficient_take = !coefficient_half && !discard &&
+                                       |(coefficient_pending & coefficient_visit);
+
+    integer visit_index;
+    always @* begin
+        coefficient_selected = 36'd0;
+        for (visit_index = 0; visit_index < LANES; visit_index = visit_index + 1)
+            coefficient_selected = coefficient_selected |
+                                   ({36{coefficient_visit[visit_index]}} & lane_coefficient[visit_index]);
+    end
+
+    always @(posedge clk_dp) begin
+        if (rst) begin
+            coefficient_pending <= {LANES{1'b0}};
+            coefficient_visit   <= {{LANES-1{1'b0}}, 1'b1};
+            coefficient_half    <= 1'b0;
+            coefficient_take_1  <= 1'b0;
+            coefficient_take_2  <= 1'b0;
+            coefficient_flight  <= 6'd0;
+            coefficients_done   <= 1'b0;
+        end else begin
+            if (discard)
+                coefficient_pending <= {LANES{1'b0}};
+            else
+                coefficient_pending <= (coefficient_pending | lane_coefficient_valid) &
+                                       ~({LANES{coefficient_take}} & coefficient_visit);
+            coefficient_half <= ~coefficient_half;
+            if (coefficient_half)
+                coefficient_visit <= {coefficient_visit[LANES-2:0], coefficient_visit[LANES-1]};
+            coefficient_take_1 <= coefficient_take;
+            coefficient_take_2 <= coefficient_take_1;
+            coefficient_flight <= {coefficient_flight[5:1], coefficient_take_1};
+            coefficients_done  <= input_bypass || coefficient_count == {input_count, 2'b00};
+        end
+    end
+
+    always @(posedge clk_dp) begin
+        if (!coefficient_half)
+            coefficient_hold <= coefficient_selected;
+        if (sym_start)
+            coefficient_count <= {COUNT_BITS+2{1'b0}};
+        else if (coefficient_take_1)
+            coefficient_count <= coefficient_count + 1'b1;
+    end
+
+    wire [17:0] coefficient_operand = coefficient_take_1 ? coefficient_hold[35:18] :
+                                      coefficient_take_2 ? coefficient_hold[17:0] : 18'd0;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] coefficient_square;     // below 2^34
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mult18_reg #(.PIPELINE(1)) square_mult_c (
+        .clk(clk_dp), .ce(1'b1), .a(coefficient_operand), .b(coefficient_operand),
+        .p(coefficient_square));
+
+    // E_c accumulator
+    reg [23:0] coefficient_low;
+    reg        coefficient_carry;
+    reg [9:0]  coefficient_addend;
+    reg [22:0] coefficient_high;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] coefficient_high_sum = {coefficient_high, 1'b1} +
+                                       {13'd0, coefficient_addend, coefficient_carry};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk_dp) begin
+        if (energy_clear) begin
+            coefficient_low    <= 24'd0;
+            coefficient_carry  <= 1'b0;
+            coefficient_addend <= 10'd0;
+            coefficient_high   <= 23'd0;
+        end else begin
+            {coefficient_carry, coefficient_low} <= {1'b0, coefficient_low} +
+                                                    {1'b0, coefficient_square[23:0]};
+            coefficient_addend <= coefficient_square[33:24];
+            coefficient_high   <= coefficient_high_sum[23:1];
+        end
+    end
+
+    // RESIDUAL
+    // E_h - 4 E_c is formed over 50 bits in two halves and clamped at zero.
+    // A positive difference is at most E_h, so only its low 46 bits are kept.
+    reg [24:0] residual_low;            // bit 24 is the borrow
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [26:0] residual_high;           // bit 26 is the sign, bit 0 takes the borrow
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk_dp) begin
+        if (finish_start)
+            residual_low <= {1'b0, total_low} - {1'b0, coefficient_low[21:0], 2'b00};
+        if (finish_high)
+            residual_high <= {4'd0, total_high, 1'b0} -
+                             {1'b0, coefficient_high, coefficient_low[23:22], residual_low[24]};
+        if (finish_clamp) begin
+            energy_total <= {2'b00, total_high, total_low};
+            if (residual_high[26])
+                energy_residual <= 48'd0;
+            else
+                energy_residual <= {2'b00, residual_high[22:1], residual_low[23:0]};
+        end
+    end
+
     // REORDER
     // Lane data is registered inside the lane, so every write to the FIFOs goes
     // through one request stage and tokens stay in order behind the samples.
     localparam [2:0] OUT_IDLE = 3'd0, OUT_HEAD0 = 3'd1, OUT_HEAD1 = 3'd2, OUT_TONES = 3'd3,
-                     OUT_EMIT = 3'd4, OUT_CLOSE = 3'd5, OUT_SETTLE = 3'd6;
+                     OUT_EMIT = 3'd4, OUT_CLOSE = 3'd5, OUT_SETTLE = 3'd6, OUT_TRAILER = 3'd7;
 
     reg [2:0]            out_state;
     reg [COUNT_BITS-1:0] out_count;
     reg                  request, request_sample;
+    reg [2:0]            trailer_index;     // four trailer entries, then END
     reg [2:0]            request_lane;
     reg [35:0]           request_token;
 
@@ -658,6 +935,7 @@ module proj_top #(
             reorder_tag    <= 1'b1;
             emit_index     <= 4'd0;
             emit_last      <= 1'b0;
+            trailer_index  <= 3'd0;
             lane_pop       <= {LANES{1'b0}};
             request        <= 1'b0;
             request_sample <= 1'b0;
@@ -697,14 +975,15 @@ module proj_top #(
                     out_state <= OUT_TONES;
                 end
                 OUT_TONES: begin
-                    emit_index <= 4'd0;
-                    emit_last  <= 1'b0;
+                    emit_index    <= 4'd0;
+                    emit_last     <= 1'b0;
+                    trailer_index <= 3'd0;
                     if (rec_abort) begin
                         request   <= 1'b1;
                         out_state <= OUT_CLOSE;
                     end else if (ended_seen && all_sent) begin
-                        request   <= 1'b1;
-                        out_state <= OUT_CLOSE;
+                        if (result_full)
+                            out_state <= OUT_TRAILER;
                     end else if (ready_pick) begin
                         out_state <= OUT_EMIT;
                     end
@@ -724,6 +1003,12 @@ module proj_top #(
                         end
                     end
                 end
+                OUT_TRAILER: begin
+                    request       <= 1'b1;
+                    trailer_index <= trailer_index + 3'd1;
+                    if (trailer_index[2])
+                        out_state <= OUT_CLOSE;
+                end
                 OUT_CLOSE: begin
                     reorder_tag <= ~reorder_tag;
                     out_state   <= OUT_SETTLE;
@@ -734,6 +1019,22 @@ module proj_top #(
         end
     end
 
+    // TRAILER
+    // R0 to R7 as four sample entries, bits 31:16 first on the link
+    assign trailer_taken = out_state == OUT_TRAILER && trailer_index[2];
+
+    wire [47:0] trailer_figure = trailer_index[1] ? energy_residual : energy_total;
+    wire [31:0] trailer_word   = trailer_index[0] ? {trailer_figure[15:0], 16'd0} : trailer_figure[47:16];
+
+    always @(posedge clk_dp) begin
+        if (rst)
+            energy_valid <= 1'b0;
+        else
+            energy_valid <= out_state == OUT_TRAILER && trailer_index == 3'd0;
+        if (out_state == OUT_TRAILER && trailer_index == 3'd0)
+            energy_user <= head0[21:16];
+    end
+
     // The token and the lane are read only with a request.
     always @(posedge clk_dp) begin
         request_lane <= out_lane;
@@ -741,6 +1042,8 @@ module proj_top #(
             request_token <= head0;
         else if (out_state == OUT_HEAD1)
             request_token <= head1;
+        else if (out_state == OUT_TRAILER && !trailer_index[2])
+            request_token <= {KIND_SAMPLE, 2'b00, trailer_word};
         else if (rec_abort)
             request_token <= {KIND_ABORT, 34'd0};
         else
@@ -768,7 +1071,7 @@ module proj_top #(
             proj_ready <= 1'b0;
         else
             proj_ready <= !sym_start && !bcast_pending && seq_state != SEQ_BCAST &&
-                          !record_valid[~input_tag];
+                          !record_valid[~input_tag] && !energy_running && !finish_high && !finish_clamp;
     end
 
 endmodule
