@@ -12,10 +12,14 @@ ANTENNAS = fixed.ANTENNAS
 VECTORS = fixed.VECTORS
 
 KIND_SAMPLE, KIND_START, KIND_END, KIND_ABORT = 0, 1, 2, 3
-NORMAL, ABORTED, ABORT_WORD, LIST_END = 0, 1, 2, 15
+NORMAL, ABORTED, ABORT_WORD, CUT, LIST_END = 0, 1, 2, 3, 15
 
 # A burst at one pair a cycle lasts this many tones, then the in-frame rate follows.
 BURST_TONES = 12
+# The merge backlog bound, 240 pairs, at one pair a cycle
+LARGEST_BURST = 15
+# An incoming CRC failure reaches the projection about this many cycles after the last pair.
+CRC_DELAY = 10
 
 
 def entry(kind, data):
@@ -49,6 +53,45 @@ def wide_basis(rng):
             rng.integers(-limit, limit + 1, size=(ANTENNAS, VECTORS)))
 
 
+def coefficients(h_re, h_im, q_re, q_im):
+    c_re = h_re @ q_re + h_im @ q_im
+    c_im = h_im @ q_re - h_re @ q_im
+    return (fixed.saturate(fixed.round_shift(c_re, 17), fixed.MANTISSA_MAX),
+            fixed.saturate(fixed.round_shift(c_im, 17), fixed.MANTISSA_MAX))
+
+
+def energy_figures(h_re, h_im, basis):
+    """E_h and E_res = max(0, E_h - 4 E_c); no basis means warm-up, E_res = E_h."""
+    h_re = np.asarray(h_re, dtype=np.int64)
+    h_im = np.asarray(h_im, dtype=np.int64)
+    total = int((h_re * h_re + h_im * h_im).sum())
+    if basis is None:
+        return total, total
+    c_re, c_im = coefficients(h_re, h_im, *basis)
+    return total, max(0, total - 4 * int((c_re * c_re + c_im * c_im).sum()))
+
+
+def trailer_entries(total, residual):
+    return [entry(KIND_SAMPLE, (total >> 16) & 0xFFFFFFFF),
+            entry(KIND_SAMPLE, (total & 0xFFFF) << 16),
+            entry(KIND_SAMPLE, (residual >> 16) & 0xFFFFFFFF),
+            entry(KIND_SAMPLE, (residual & 0xFFFF) << 16)]
+
+
+def subspace_tones(rng, tones, basis, scale):
+    """Channels inside the span of the basis, so the residual clamps at zero or close to it."""
+    q = (basis[0] + 1j * basis[1]) / fixed.BASIS_ONE
+    x = scale * (rng.normal(size=(tones, VECTORS)) + 1j * rng.normal(size=(tones, VECTORS)))
+    h = x @ q.T
+    limit = fixed.SAMPLE_MAX
+    return (np.clip(np.rint(h.real), -limit, limit).astype(np.int64),
+            np.clip(np.rint(h.imag), -limit, limit).astype(np.int64))
+
+
+def low_tones(rng, tones):
+    return (rng.integers(-3, 4, size=(tones, ANTENNAS)), rng.integers(-3, 4, size=(tones, ANTENNAS)))
+
+
 def random_tones(rng, tones):
     limit = fixed.SAMPLE_MAX
     h_re = rng.integers(-limit, limit + 1, size=(tones, ANTENNAS))
@@ -68,6 +111,7 @@ class Case:
         self.tx = ([], [])
         self.bq = ([], [])
         self.bcopy = []
+        self.energy = []
         self.store = {}
         self.symbols = 0
 
@@ -75,9 +119,14 @@ class Case:
         self.commands.append(" ".join(f"{f:x}" if isinstance(f, (int, np.integer)) else f
                                       for f in fields))
 
-    def symbol(self, user, number, h2, h, basis=None, initial=False, bypass=False,
-               rate=0, abort_after=None, commit_at=None):
-        """Drive one symbol and append what both links must carry."""
+    def symbol(self, user, number, h2, h, initial=False, bypass=False, rate=0,
+               abort_after=None, abort_late=False, reset_after=None, commit_at=None, burst_tones=None,
+               late_burst=None):
+        """Drive one symbol and append what both links must carry.
+
+        abort_late aborts CRC_DELAY cycles after the last pair, reset_after
+        resets clk_dp after that many tones, and late_burst sends that many
+        last tones at one pair a cycle."""
         if bypass:
             used = None
         elif initial:
@@ -89,23 +138,40 @@ class Case:
         self.command("M", rate)
 
         h_re, h_im = h
-        tones = h_re.shape[0] if abort_after is None else abort_after
+        tones = h_re.shape[0]
+        if abort_after is not None:
+            tones = abort_after
+        if reset_after is not None:
+            tones = reset_after
         for tone in range(tones):
-            if rate and tone == self.burst:
+            if rate and tone == (self.burst if burst_tones is None else burst_tones):
                 self.command("M", 0)
+            if late_burst is not None and tone == tones - late_burst:
+                self.command("M", 1)
             if commit_at is not None and tone == commit_at[0]:
                 self.commit(*commit_at[1:], wait=False)
             for antenna in range(16):
                 self.command("P", tone, antenna,
                              h_re[tone, antenna] & 0xFFFF, h_im[tone, antenna] & 0xFFFF,
                              h_re[tone, 16 + antenna] & 0xFFFF, h_im[tone, 16 + antenna] & 0xFFFF)
-        self.command("A" if abort_after is not None else "E")
+        aborted = abort_after is not None or abort_late
+        if reset_after is not None:
+            self.command("X", 4)
+        elif aborted:
+            if abort_late:
+                self.command("W", CRC_DELAY)
+            self.command("A")
+        else:
+            self.command("E")
 
         if bypass:
             p_re, p_im = h_re[:tones], h_im[:tones]
         else:
             p_re, p_im = fixed.project(h_re[:tones], h_im[:tones], *used)
-        flag = NORMAL if abort_after is None else ABORTED
+        flag = CUT if reset_after is not None else ABORTED if aborted else NORMAL
+        if flag == NORMAL:
+            total, residual = energy_figures(h_re, h_im, used)
+            self.energy.append((NORMAL, (user << 96) | (total << 48) | residual))
         head0 = pack16((1 << 12) | (int(bypass) << 8) | user, number)
         head1 = pack16(h2, 0)
         for link in range(2):
@@ -115,9 +181,10 @@ class Case:
             for tone in range(tones):
                 for antenna in range(16 * link, 16 * link + 16):
                     stream.append((flag, entry(KIND_SAMPLE, pack16(p_re[tone, antenna], p_im[tone, antenna]))))
-            if abort_after is None:
+            if flag == NORMAL:
+                stream.extend((NORMAL, word) for word in trailer_entries(total, residual))
                 stream.append((NORMAL, entry(KIND_END, 0)))
-            else:
+            elif flag == ABORTED:
                 stream.append((ABORT_WORD, entry(KIND_ABORT, 0)))
         self.symbols += 1
 
@@ -201,6 +268,26 @@ def build(full, burst):
         case.symbol(5, 104, 7, random_tones(rng, 768))
         case.command("U", 0)
     case.symbol(5, 105, 8, random_tones(rng, 24), initial=True, rate=1)
+
+    # residual energy: largest burst at a start, clamp, low level, full scale
+    case.symbol(63, 11, 3, random_tones(rng, 64), rate=1, burst_tones=LARGEST_BURST)
+    case.symbol(63, 12, 4, subspace_tones(rng, 64, basis_c, 3000))
+    case.symbol(63, 13, 5, low_tones(rng, 64))
+    rails = np.where(rng.integers(0, 2, size=(2, 64, ANTENNAS)) == 1, fixed.SAMPLE_MAX, -fixed.SAMPLE_MAX)
+    case.symbol(9, 8, 0, (rails[0], rails[1]), bypass=True)
+
+    # CRC failure after the last pair, then a symbol that must show no trace of it
+    case.symbol(63, 14, 6, random_tones(rng, 64), abort_late=True)
+    case.symbol(63, 15, 7, random_tones(rng, 64))
+
+    # clk_dp reset in mid-symbol, then a correct trailer
+    case.command("W", 2000)
+    case.symbol(63, 16, 8, random_tones(rng, 64), reset_after=20)
+    case.symbol(63, 17, 9, random_tones(rng, 64))
+
+    # largest burst at the end of a symbol, the b FIFO drains after the last pair
+    case.symbol(63, 18, 10, random_tones(rng, 64), late_burst=LARGEST_BURST)
+    case.symbol(9, 19, 1, random_tones(rng, 64), bypass=True, late_burst=LARGEST_BURST)
     case.command("F")
     return case
 
@@ -224,7 +311,11 @@ def main():
     write_stream(os.path.join(args.out, "bqa.hex"), case.bq[0], 9)
     write_stream(os.path.join(args.out, "bqb.hex"), case.bq[1], 9)
     write_stream(os.path.join(args.out, "bcopy.hex"), case.bcopy, 12)
+    write_stream(os.path.join(args.out, "energy.hex"), case.energy, 26)
     print(f"{case.symbols} symbols, {len(case.tx[0])} entries per link, {len(case.commands)} commands")
+    for flag, value in case.energy:
+        total, residual = (value >> 48) & ((1 << 48) - 1), value & ((1 << 48) - 1)
+        print(f"user {value >> 96:2d}  E_h {total:15d}  E_res {residual:15d}")
 
 
 if __name__ == "__main__":

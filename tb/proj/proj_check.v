@@ -1,4 +1,4 @@
-// Compares one output stream with its expected list, allowing an aborted symbol to stop early.
+// Compares one output stream with its expected list, allowing an aborted or reset symbol to stop early.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -14,7 +14,7 @@ module proj_check #(
     output reg  [31:0]      seen
 );
 
-    localparam [3:0] NORMAL = 4'd0, ABORTED = 4'd1, ABORT_WORD = 4'd2, LIST_END = 4'd15;
+    localparam [3:0] NORMAL = 4'd0, ABORTED = 4'd1, ABORT_WORD = 4'd2, CUT = 4'd3, LIST_END = 4'd15;
 
     reg [WIDTH+3:0] expected [0:DEPTH-1];
     reg [1023:0]    file_name;
@@ -51,9 +51,20 @@ module proj_check #(
         end
     endtask
 
+    // A symbol cut by a reset stops anywhere and writes no ABORT.
+    task skip_cut;
+        begin
+            while (flag_at(pointer) == CUT)
+                pointer = pointer + 1;
+            consumed = 0;
+        end
+    endtask
+
     always @(posedge clk) begin
         if (we) begin
             seen = seen + 1;
+            if (flag_at(pointer) == CUT && data != word_at(pointer))
+                skip_cut;
             if (flag_at(pointer) == ABORTED && consumed == 0 && data != word_at(pointer))
                 skip_group;
             if (flag_at(pointer) == LIST_END || ^flag_at(pointer) === 1'bx) begin
@@ -80,8 +91,10 @@ module proj_check #(
         integer index;
         begin
             index = pointer;
+            while (flag_at(index) == CUT)
+                index = index + 1;
             if (consumed == 0)
-                while (flag_at(index) == ABORTED || flag_at(index) == ABORT_WORD)
+                while (flag_at(index) == ABORTED || flag_at(index) == ABORT_WORD || flag_at(index) == CUT)
                     index = index + 1;
             finished = flag_at(index) == LIST_END && dummy == 0;
         end

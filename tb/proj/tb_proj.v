@@ -39,6 +39,9 @@ module tb_proj;
     reg  [12:0] basis_rd_addr = 13'd0;
     wire        basis_rd_ack;
     wire [31:0] basis_rd_data;
+    wire        energy_valid;
+    wire [5:0]  energy_user;
+    wire [47:0] energy_total, energy_residual;
 
     proj_top #(.TONES(768)) dut (
         .clk_dp(clk), .rst_dp(rst),
@@ -58,7 +61,9 @@ module tb_proj;
         .bcopy_valid(bcopy_valid), .bcopy_addr(bcopy_addr), .bcopy_data(bcopy_data),
         .bcopy_done(bcopy_done),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
-        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data)
+        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data),
+        .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual)
     );
 
     // UPDATE OUTPUT BUFFER
@@ -67,8 +72,8 @@ module tb_proj;
         upd_out_data <= upd_buffer[upd_out_addr[6:0]];
 
     // OUTPUT CHECKS
-    wire [31:0] errors_txa, errors_txb, errors_bqa, errors_bqb, errors_copy;
-    wire [31:0] seen_txa, seen_txb, seen_bqa, seen_bqb, seen_copy;
+    wire [31:0] errors_txa, errors_txb, errors_bqa, errors_bqb, errors_copy, errors_energy;
+    wire [31:0] seen_txa, seen_txb, seen_bqa, seen_bqb, seen_copy, seen_energy;
 
     proj_check #(.WIDTH(36), .NAME("txa")) check_txa (
         .clk(clk), .we(txa_we), .data(txa_data), .errors(errors_txa), .seen(seen_txa));
@@ -81,6 +86,31 @@ module tb_proj;
     proj_check #(.WIDTH(48), .NAME("bcopy")) check_copy (
         .clk(clk), .we(bcopy_valid), .data({2'b00, bcopy_addr, bcopy_data}),
         .errors(errors_copy), .seen(seen_copy));
+    proj_check #(.WIDTH(104), .NAME("energy")) check_energy (
+        .clk(clk), .we(energy_valid), .data({2'b00, energy_user, energy_total, energy_residual}),
+        .errors(errors_energy), .seen(seen_energy));
+
+    // TRAILER POSITION
+    integer    symbol_tones [0:65535];
+    integer    symbol_number;
+    integer    symbol_last_pair [0:65535];
+    reg        symbol_ended [0:65535];
+    reg [31:0] trailer_word [0:3];
+    wire [31:0] errors_watch_a, errors_watch_b, frames_a, frames_b, gap_a, gap_b;
+
+    always @(posedge clk) begin
+        if (energy_valid) begin
+            trailer_word[0] <= energy_total[47:16];
+            trailer_word[1] <= {energy_total[15:0], 16'd0};
+            trailer_word[2] <= energy_residual[47:16];
+            trailer_word[3] <= {energy_residual[15:0], 16'd0};
+        end
+    end
+
+    trailer_watch #(.NAME("txa")) watch_a (
+        .clk(clk), .we(txa_we), .data(txa_data), .errors(errors_watch_a), .frames(frames_a), .gap_max(gap_a));
+    trailer_watch #(.NAME("txb")) watch_b (
+        .clk(clk), .we(txb_we), .data(txb_data), .errors(errors_watch_b), .frames(frames_b), .gap_max(gap_b));
 
     // DESIGN ERROR WATCH
     integer errors = 0;
@@ -110,6 +140,64 @@ module tb_proj;
             copies_done = copies_done + 1;
     end
 
+    // ENERGY WATCH
+    // The b FIFO level is modelled from its write, take and flush, so an
+    // overflow is seen even though the RTL level wraps.
+    integer latches = 0, ends = 0, b_level = 0, b_high = 0, b_at_end = 0, b_at_end_max = 0;
+    integer last_pair_cycle = 0, end_cycle = 0, latch_after_end = 0, latch_after_pair = 0;
+    integer lane_watch;
+    reg     overflow_seen = 1'b0, handoff_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            b_level = 0;
+            latches = ends;
+        end else begin
+            if (dut.in0_kill)
+                b_level = 0;
+            else if (dut.b_write) begin
+                if (b_level == 512 && !overflow_seen) begin
+                    overflow_seen = 1'b1;
+                    errors = errors + 1;
+                    $display("ERROR cycle %0d: b FIFO written while it holds 512 entries", cycle);
+                end
+                b_level = b_level + 1;
+            end else if (dut.b_take)
+                b_level = b_level - 1;
+            if (b_level > b_high)
+                b_high = b_level;
+            if (sym_start && latches != ends) begin
+                errors = errors + 1;
+                $display("ERROR cycle %0d: symbol start with %0d ended symbols but %0d energy figures latched",
+                         cycle, ends, latches);
+            end
+            if (sym_end && dut.input_active) begin
+                ends = ends + 1;
+                end_cycle = cycle;
+                b_at_end = b_level;
+                if (b_level > b_at_end_max)
+                    b_at_end_max = b_level;
+            end
+            if (dut.finish_clamp) begin
+                latches = latches + 1;
+                $display("symbol %0d: %0d entries in the b FIFO at sym_end, figures latched %0d cycles after the last pair and %0d after sym_end",
+                         symbol_number, b_at_end, cycle - last_pair_cycle, cycle - end_cycle);
+                if (cycle - end_cycle > latch_after_end)
+                    latch_after_end = cycle - end_cycle;
+                if (cycle - last_pair_cycle > latch_after_pair)
+                    latch_after_pair = cycle - last_pair_cycle;
+            end
+            for (lane_watch = 0; lane_watch < 8; lane_watch = lane_watch + 1)
+                if (dut.lane_coefficient_valid[lane_watch] && dut.coefficient_pending[lane_watch] &&
+                    !dut.discard && !handoff_seen) begin
+                    handoff_seen = 1'b1;
+                    errors = errors + 1;
+                    $display("ERROR cycle %0d: lane %0d gave a coefficient before its last one was taken",
+                             cycle, lane_watch);
+                end
+        end
+    end
+
     // LANE USE
     reg     window = 1'b0;
     integer window_cycles = 0;
@@ -137,7 +225,7 @@ module tb_proj;
     // COMMANDS
     integer file, status, credit, mode;
     integer field [0:5];
-    integer word_count, symbol_first, symbol_last, symbol_tones;
+    integer word_count, symbol_first, symbol_last;
     reg [8*4-1:0] command;
     reg [35:0]    basis_value;
 
@@ -180,6 +268,12 @@ module tb_proj;
             if (!check_bqa.finished(0)) begin errors = errors + 1; $display("ERROR bqa list not used up"); end
             if (!check_bqb.finished(0)) begin errors = errors + 1; $display("ERROR bqb list not used up"); end
             if (!check_copy.finished(0)) begin errors = errors + 1; $display("ERROR bcopy list not used up"); end
+            if (!check_energy.finished(0)) begin errors = errors + 1; $display("ERROR energy list not used up"); end
+            if (frames_a != frames_b || frames_a != seen_energy) begin
+                errors = errors + 1;
+                $display("ERROR %0d and %0d frames with a trailer for %0d energy figures", frames_a, frames_b,
+                         seen_energy);
+            end
             if (commits_done != commits_started) begin
                 errors = errors + 1;
                 $display("ERROR %0d commits started, %0d done", commits_started, commits_done);
@@ -188,9 +282,16 @@ module tb_proj;
                 errors = errors + 1;
                 $display("ERROR %0d basis copies started, %0d done", copies_started, copies_done);
             end
-            errors = errors + errors_txa + errors_txb + errors_bqa + errors_bqb + errors_copy;
-            $display("entries txa %0d txb %0d bqa %0d bqb %0d bcopy %0d",
-                     seen_txa, seen_txb, seen_bqa, seen_bqb, seen_copy);
+            errors = errors + errors_txa + errors_txb + errors_bqa + errors_bqb + errors_copy +
+                     errors_energy + errors_watch_a + errors_watch_b;
+            $display("entries txa %0d txb %0d bqa %0d bqb %0d bcopy %0d energy %0d",
+                     seen_txa, seen_txb, seen_bqa, seen_bqb, seen_copy, seen_energy);
+            $display("b FIFO: at most %0d entries, at most %0d at a symbol end", b_high, b_at_end_max);
+            $display("cycles after the last pair: figures latched within %0d, trailer started within %0d",
+                     latch_after_pair, watch_a.pair_gap_max);
+            $display("cycles from sym_end to the figures latched, at most %0d", latch_after_end);
+            $display("cycles from the last sample entry to the first trailer entry, at most %0d and %0d",
+                     gap_a, gap_b);
             if (errors == 0)
                 $display("PASS proj_top, %0d cycles", cycle);
             else
@@ -200,13 +301,29 @@ module tb_proj;
     endtask
 
     reg [1023:0] command_name;
+    reg [8*8-1:0] plant_name;
+
+    // PLANTED FAULTS
+    // Each one must make its own check fail.
+    initial begin
+        if ($value$plusargs("plant=%s", plant_name)) begin
+            $display("planted fault %0s", plant_name);
+            case (plant_name)
+                "fifo":    force dut.b_take = 1'b0;
+                "trailer": force dut.all_sent = 1'b1;
+                "ready":   force dut.proj_ready = 1'b1;
+                "handoff": force dut.coefficient_half = 1'b0;
+                default:   $display("ERROR unknown planted fault");
+            endcase
+        end
+    end
 
     initial begin
         credit = 0;
         mode = 0;
         symbol_first = 0;
         symbol_last = 0;
-        symbol_tones = 0;
+        symbol_number = 0;
         if (!$value$plusargs("commands=%s", command_name)) begin
             $display("FAIL proj_top: no +commands=<file>");
             $finish;
@@ -241,6 +358,9 @@ module tb_proj;
                 end
                 "S": begin
                     status = $fscanf(file, "%h %h %h %h %h", field[0], field[1], field[2], field[3], field[4]);
+                    symbol_number = field[1];
+                    symbol_tones[symbol_number] = 0;
+                    symbol_ended[symbol_number] = 1'b0;
                     sym_start    = 1'b1;
                     sym_user     = field[0];
                     proj_user    = field[0];
@@ -257,6 +377,10 @@ module tb_proj;
                     if (mode == 0)
                         while (credit < 21) step;
                     credit     = credit - 21;
+                    if (field[1] == 15)
+                        symbol_tones[symbol_number] = symbol_tones[symbol_number] + 1;
+                    last_pair_cycle = cycle + 1;
+                    symbol_last_pair[symbol_number] = cycle + 1;
                     ls_valid   = 1'b1;
                     ls_tone    = field[0];
                     ls_antenna = field[1];
@@ -267,7 +391,15 @@ module tb_proj;
                     step;
                 end
                 "E": begin
+                    symbol_ended[symbol_number] = 1'b1;
                     sym_end = 1'b1;
+                    step;
+                end
+                "X": begin
+                    status = $fscanf(file, "%h", field[0]);
+                    rst = 1'b1;
+                    wait_cycles(field[0]);
+                    rst = 1'b0;
                     step;
                 end
                 "A": begin
