@@ -267,6 +267,11 @@ def build(full, burst):
         case.command("U", 1)
         case.symbol(5, 104, 7, random_tones(rng, 768))
         case.command("U", 0)
+
+        # every sample at the rails: the largest E_h, and saturated c on the wide basis
+        rails = np.where(rng.integers(0, 2, size=(2, 768, ANTENNAS)) == 1, fixed.SAMPLE_MAX, -fixed.SAMPLE_MAX)
+        case.symbol(5, 106, 8, (rails[0], rails[1]))
+        case.symbol(9, 107, 2, (rails[0], rails[1]), bypass=True)
     case.symbol(5, 105, 8, random_tones(rng, 24), initial=True, rate=1)
 
     # residual energy: largest burst at a start, clamp, low level, full scale

@@ -309,7 +309,10 @@ module tb_proj;
         if ($value$plusargs("plant=%s", plant_name)) begin
             $display("planted fault %0s", plant_name);
             case (plant_name)
-                "fifo":    force dut.b_take = 1'b0;
+                "fifo": begin
+                    force dut.b_take = 1'b0;
+                    #12000 release dut.b_take;
+                end
                 "trailer": force dut.all_sent = 1'b1;
                 "ready":   force dut.proj_ready = 1'b1;
                 "handoff": force dut.coefficient_half = 1'b0;
@@ -350,7 +353,16 @@ module tb_proj;
                     wait_cycles(field[0]);
                 end
                 "Y": begin
-                    while (!proj_ready) step;
+                    word_count = 0;
+                    while (!proj_ready && word_count < 20000) begin
+                        step;
+                        word_count = word_count + 1;
+                    end
+                    if (!proj_ready) begin
+                        errors = errors + 1;
+                        $display("ERROR cycle %0d: proj_ready low for 20,000 cycles", cycle);
+                        finish_run;
+                    end
                 end
                 "M": begin
                     status = $fscanf(file, "%h", mode);
