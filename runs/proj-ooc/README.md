@@ -40,6 +40,46 @@ A further 39 flops a lane and 69 in proj_top use LSR for a constant load (the
 bypass weight, saturation limits and fixed token fields), which is not a
 reset.
 
+## Residual energy
+
+The residual-energy path adds the b FIFO, three squarers, the turn over the
+lanes' coefficients, two split accumulators, the clamped difference and the
+trailer entries of the reorder. We reran the release netlist (67a32a4,
+unpacked outside the repository, its own `run.sh`) and the netlist with the
+path (73a7c73) on seeds 1 to 4 with the static placer, four runs side by
+side. Every seed meets 167 MHz, so no attempt at a fix was needed.
+
+| | 67a32a4 | 73a7c73 |
+|---|---|---|
+| Fmax seed 1 (MHz) | 176.30 | 174.52 |
+| Fmax seed 2 (MHz) | 172.89 | 172.80 |
+| Fmax seed 3 (MHz) | 172.89 | 175.47 |
+| Fmax seed 4 (MHz) | 174.79 | 176.09 |
+| TRELLIS_COMB | 11,929 | 12,587 |
+| TRELLIS_FF | 6,020 | 6,538 |
+| DP16KD | 24 | 25 |
+| MULT18X18D | 32 | 35 |
+
+No worst path of the new netlist runs through the new logic. They are the
+paths the notes below already name:
+
+```
+seed 1: clk-to-q  4.26  4.26 Source gen_lane[7].lane_unit.basis.0.0.DOB9
+        setup     0.00  5.73 Source gen_lane[7].lane_unit.basis_hold_TRELLIS_FF_Q_27.M
+seed 2: clk-to-q  0.40  0.40 Source gen_lane[6].lane_unit.phase_TRELLIS_FF_Q_1.Q
+        setup     0.00  5.79 Source gen_lane[6].lane_unit.step_address_TRELLIS_FF_Q_3.DI
+        1.48 ns logic, 4.31 ns routing
+seed 3: clk-to-q  0.40  0.40 Source request_lane_TRELLIS_FF_Q_1.Q
+        setup     0.00  5.70 Source txb_data_TRELLIS_FF_Q_4.DI
+        1.29 ns logic, 4.40 ns routing
+```
+
+Seed 4 ends on the same RAM output as seed 1 (5.68 ns). The release
+netlist's seeds end on the reorder's end test (seed 1), its data select
+(seed 2) and the lane issue logic (seeds 3 and 4). Only the worst path of
+each run was read, so the slack left on the new accumulators and on the
+coefficient select is not known.
+
 ## Where the flops went
 
 | Change | Flops |
