@@ -60,7 +60,7 @@ module link_tx #(
     localparam [9:0] BASIS_LAST_WORD  = 10'd131;
     localparam [7:0] LAST_BLOCK       = BLOCKS - 1;
 
-    localparam [14:0] QUIET_WORDS = 8 + 516 * BLOCKS;   // one symbol frame
+    localparam [14:0] QUIET_WORDS = 8 + 516 * BLOCKS + 8;   // one outgoing symbol frame
 
     localparam [SAMPLE_ADDR:0] START_LEVEL  = TX_START_ENTRIES + 1;
     localparam [SAMPLE_ADDR:0] START_LEVEL1 = TX_START_ENTRIES + 2;
@@ -70,11 +70,12 @@ module link_tx #(
     localparam [BASIS_ADDR:0]  BASIS_FRAME2 = 69;
 
     // SEQUENCE
-    localparam [2:0] S_IDLE  = 3'd0;
-    localparam [2:0] S_HEAD  = 3'd1;     // SOF, H0 to H3
-    localparam [2:0] S_BLOCK = 3'd2;
-    localparam [2:0] S_TRAIL = 3'd3;     // C0, C1, EOF
-    localparam [2:0] S_ABORT = 3'd4;     // ABT x4
+    localparam [2:0] S_IDLE    = 3'd0;
+    localparam [2:0] S_HEAD    = 3'd1;   // SOF, H0 to H3
+    localparam [2:0] S_BLOCK   = 3'd2;
+    localparam [2:0] S_CRC     = 3'd3;   // C0, C1, EOF
+    localparam [2:0] S_ABORT   = 3'd4;   // ABT x4
+    localparam [2:0] S_TRAILER = 3'd5;   // R0 to R7, symbol frames only
 
     reg  [2:0]  state = S_IDLE;
     reg  [9:0]  position = 10'd0;
@@ -102,11 +103,12 @@ module link_tx #(
     wire        source_start  = ~source_empty & (source_kind == KIND_START);
     wire        source_end    = ~source_empty & (source_kind == KIND_END);
 
-    wire in_idle  = (state == S_IDLE);
-    wire in_head  = (state == S_HEAD);
-    wire in_block = (state == S_BLOCK);
-    wire in_trail = (state == S_TRAIL);
-    wire in_abort = (state == S_ABORT);
+    wire in_idle    = (state == S_IDLE);
+    wire in_head    = (state == S_HEAD);
+    wire in_block   = (state == S_BLOCK);
+    wire in_trailer = (state == S_TRAILER);
+    wire in_crc     = (state == S_CRC);
+    wire in_abort   = (state == S_ABORT);
 
     // POSITION FLAGS
     // Every strobe that takes an entry or ends a frame is decided a cycle
@@ -114,18 +116,19 @@ module link_tx #(
     reg  last_word = 1'b0;
     reg  take_second = 1'b0;             // H2 and H3 are due
     reg  take_sample = 1'b0;             // the next I and Q are due
-    reg  take_close = 1'b0;              // END is due after the last sample
+    reg  take_close = 1'b0;              // END is due after the last sample or trailer entry
     reg  frame_end = 1'b0;               // EOF or the fourth ABT goes out
     reg  symbol_next = 1'b0;             // a symbol frame starts after this T3
     reg  basis_next = 1'b0;              // a basis frame follows this frame
     reg  basis_idle_next = 1'b0;         // a basis frame starts after this T3
+    reg  trailer_next = 1'b0;            // R0 to R7 follow this block
 
     wire [9:0] before_last = from_basis ? BASIS_LAST_WORD - 10'd1 : SYMBOL_LAST_WORD - 10'd1;
-    wire       last_block  = from_basis | (block == LAST_BLOCK);
 
     // QUIET TIME AFTER RESET
-    // A frame cut by a clk_tx reset has no trailer, and a receiver can take
-    // the idle words after it as samples up to the cut frame's CRC position.
+    // A frame cut by a clk_tx reset has no CRC or EOF, and a receiver can
+    // take the idle words after it as samples up to the cut frame's CRC
+    // position.
     // Basis frames therefore wait one symbol frame after the reset. Symbol
     // frames need no wait, because their starts are farther apart than that.
     reg [14:0] quiet_count = QUIET_WORDS;
@@ -189,6 +192,7 @@ module link_tx #(
             take_sample   <= 1'b0;
             take_close    <= 1'b0;
             frame_end     <= 1'b0;
+            trailer_next  <= 1'b0;
             symbol_next   <= 1'b0;
             basis_next    <= 1'b0;
             basis_idle_next <= 1'b0;
@@ -200,14 +204,19 @@ module link_tx #(
             basis_whole_after <= {basis_level >= BASIS_FRAME2, basis_level >= BASIS_FRAME1,
                                   basis_level >= BASIS_FRAME};
 
-            last_word   <= in_block & (position == before_last);
-            take_second <= symbol_go | basis_go | basis_idle_go;
-            take_sample <= in_block & ~position[0] & (position != 10'd0) & (position != before_last) & ~padding;
-            take_close  <= in_block & (position == before_last) & last_block & ~padding;
-            frame_end   <= (in_trail & (position == 10'd1)) | (in_abort & (position == 10'd2));
-            symbol_next <= in_idle & (position[1:0] == 2'd2) & symbol_ready & ~symbol_dropped;
-            basis_next  <= ((in_trail & (position == 10'd1)) | (in_abort & (position == 10'd2)))
-                         & (budget_after != 2'd0) & basis_ready;
+            // The trailer takes its first entry in the last word of the
+            // block, where a basis frame takes its END.
+            trailer_next <= ~from_basis & (block == LAST_BLOCK);
+            last_word    <= (in_block & (position == before_last)) | (in_trailer & (position == 10'd6));
+            take_second  <= symbol_go | basis_go | basis_idle_go;
+            take_sample  <= ((in_block & (position != 10'd0) & ((position != before_last) | trailer_next))
+                           | (in_trailer & (position != 10'd6))) & ~position[0] & ~padding;
+            take_close   <= ((in_block & (position == before_last) & from_basis)
+                           | (in_trailer & (position == 10'd6))) & ~padding;
+            frame_end    <= (in_crc & (position == 10'd1)) | (in_abort & (position == 10'd2));
+            symbol_next  <= in_idle & (position[1:0] == 2'd2) & symbol_ready & ~symbol_dropped;
+            basis_next   <= ((in_crc & (position == 10'd1)) | (in_abort & (position == 10'd2)))
+                          & (budget_after != 2'd0) & basis_ready;
 
             // A basis frame also leaves from idle, one at a time, while no
             // symbol frame waits. A START that arrives behind it needs the
@@ -278,7 +287,7 @@ module link_tx #(
                     default: word_next = head_second[15:0];
                 endcase
             end
-            S_BLOCK: begin
+            S_BLOCK, S_TRAILER: begin
                 covered_next = 1'b1;
                 if (at_group)
                     case (position[1:0])
@@ -290,7 +299,7 @@ module link_tx #(
                 else
                     word_next = padding ? 16'd0 : position[0] ? sample[15:0] : sample[31:16];
             end
-            S_TRAIL:
+            S_CRC:
                 word_next = WORD_EOF;
             default:
                 word_next = WORD_ABT;
@@ -314,7 +323,7 @@ module link_tx #(
         end else begin
             covered     <= covered_next;
             crc_restart <= in_head & (position == 10'd0);
-            crc_slot    <= {in_trail & (position == 10'd0), in_trail & (position == 10'd1)};
+            crc_slot    <= {in_crc & (position == 10'd0), in_crc & (position == 10'd1)};
         end
     end
 
@@ -348,7 +357,7 @@ module link_tx #(
         else if (in_head & take_second)
             head_second <= 32'd0;
 
-        if (in_block & sample_ok)
+        if (sample_ok)
             sample <= source_word;
     end
 
@@ -369,7 +378,7 @@ module link_tx #(
             owed           <= 2'd0;
         end else begin
             position <= position + 10'd1;
-            at_group <= (position[9:2] == 8'd0) & (position[1:0] != 2'd3);
+            at_group <= in_block & (position[9:2] == 8'd0) & (position[1:0] != 2'd3);
 
             case (state)
                 S_IDLE: begin
@@ -397,13 +406,24 @@ module link_tx #(
                     end
                 end
 
+                // An abort in the last block of a symbol frame pads the
+                // trailer too, so ABT always lands at the CRC position.
                 S_BLOCK: begin
                     if (last_word) begin
                         position <= 10'd0;
-                        at_group <= 1'b1;
+                        at_group <= ~trailer_next;
                         block    <= block + 8'd1;
-                        if (padding | last_block)
-                            state <= (padding | ~close_ok) ? S_ABORT : S_TRAIL;
+                        if (trailer_next)
+                            state <= S_TRAILER;
+                        else if (padding | from_basis)
+                            state <= (padding | ~close_ok) ? S_ABORT : S_CRC;
+                    end
+                end
+
+                S_TRAILER: begin
+                    if (last_word) begin
+                        state    <= (padding | ~close_ok) ? S_ABORT : S_CRC;
+                        position <= 10'd0;
                     end
                 end
 
@@ -484,10 +504,10 @@ module link_tx #(
             bus_ready       <= 1'b0;
             bus_status      <= 2'd0;
         end else begin
-            sent_event     <= symbol_closed & in_trail;
+            sent_event     <= symbol_closed & in_crc;
             aborted_event  <= (symbol_closed & in_abort) | dropped_now;
             underrun_event <= underrun & ~from_basis;
-            basis_event    <= frame_end & from_basis & in_trail;
+            basis_event    <= frame_end & from_basis & in_crc;
 
             symbols_sent    <= bump(symbols_sent, write & (bus_addr == 20'h00010), sent_event);
             symbols_aborted <= bump(symbols_aborted, write & (bus_addr == 20'h00011), aborted_event);
