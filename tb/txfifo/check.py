@@ -5,7 +5,7 @@ import zlib
 BLOCKS = 6
 TRAINING = [0xFFFF, 0x9999, 0x4444, 0xCCCC]
 SOF, EOF, ABT = 0x5A0F, 0xA5F0, 0x3C3C
-QUIET_WORDS = 8 + 516 * BLOCKS
+QUIET_WORDS = 8 + 516 * BLOCKS + 8
 
 # Frames each link must show, in order: (type, number, outcome), with the
 # transmitter counters (sent, aborted, underruns, bases) and the count of cut
@@ -19,6 +19,8 @@ CASES = {
                       ("B", 13, "pass"), ("S", 3, "pass"), ("B", 14, "broken"), ("B", 18, "pass"),
                       ("S", 4, "pass")],
               counters=(1, 0, 0, 1), cuts=0, quiet=18),
+    "3": dict(frames=[("S", 1, "pass"), ("S", 2, "broken"), ("B", 11, "pass"), ("S", 3, "pass")],
+              counters=(1, 0, 0, 1), cuts=0, quiet=11),
 }
 
 
@@ -36,8 +38,18 @@ def expected_sample(link, number, index):
     return i, q
 
 
+def trailer_words(number):
+    """R0 to R7 as the bench writes them: E_h and E_res as 48-bit figures."""
+    energy = ((0x1000 + number) << 32) | ((0xA000 + number) << 16) | (0x5000 + number)
+    residual = ((0x0100 + number) << 32) | ((0xC000 + number) << 16) | (0x0F00 + number)
+    words = []
+    for figure in (energy, residual):
+        words += [figure >> 32, (figure >> 16) & 0xFFFF, figure & 0xFFFF, 0]
+    return words
+
+
 def parse_frame(words, at):
-    """Frame from the SOF at words[at]: type, header, samples, outcome, next index."""
+    """Frame from the SOF at words[at]: type, header, samples, trailer, outcome, next index."""
     header = words[at + 1:at + 5]
     kind = "S" if header[0] >> 12 == 1 else "B" if header[0] >> 12 == 2 else "?"
     blocks, per_block = (BLOCKS, 256) if kind == "S" else (1, 64)
@@ -47,22 +59,27 @@ def parse_frame(words, at):
     for _ in range(blocks):
         group = words[position:position + 4]
         if group == [ABT] * 4:
-            return kind, header, samples, "abort", position + 4
+            return kind, header, samples, None, "abort", position + 4
         if group != TRAINING:
-            return kind, header, samples, "broken", position
+            return kind, header, samples, None, "broken", position
         body = words[position + 4:position + 4 + 2 * per_block]
         if len(body) < 2 * per_block:
-            return kind, header, samples, "broken", len(words)
+            return kind, header, samples, None, "broken", len(words)
         samples += list(zip(body[0::2], body[1::2]))
         covered += group + body
         position += 4 + 2 * per_block
-    trailer = words[position:position + 4]
-    if trailer == [ABT] * 4:
-        return kind, header, samples, "abort", position + 4
+    trailer = None
+    if kind == "S":
+        trailer = words[position:position + 8]
+        covered += trailer
+        position += 8
+    ending = words[position:position + 4]
+    if ending == [ABT] * 4:
+        return kind, header, samples, trailer, "abort", position + 4
     crc = link_crc(covered)
-    if trailer[:3] == [crc >> 16, crc & 0xFFFF, EOF]:
-        return kind, header, samples, "pass", position + 3
-    return kind, header, samples, "broken", position
+    if ending[:3] == [crc >> 16, crc & 0xFFFF, EOF]:
+        return kind, header, samples, trailer, "pass", position + 3
+    return kind, header, samples, trailer, "broken", position
 
 
 def frames_of(words):
@@ -70,9 +87,9 @@ def frames_of(words):
     index = 0
     while index < len(words):
         if words[index] == SOF:
-            kind, header, samples, outcome, after = parse_frame(words, index)
-            frames.append(dict(kind=kind, header=header, samples=samples, outcome=outcome,
-                               start=index))
+            kind, header, samples, trailer, outcome, after = parse_frame(words, index)
+            frames.append(dict(kind=kind, header=header, samples=samples, trailer=trailer,
+                               outcome=outcome, start=index))
             index = max(after, index + 1)
         else:
             index += 1
@@ -127,11 +144,17 @@ def check(name, path):
             if outcome == "pass" and (prefix != total or len(frame["samples"]) != total):
                 raise Failure("%s: link %s frame %d has %d good samples of %d" % (
                     name, link, number, prefix, total))
+            if outcome == "pass" and kind == "S" and frame["trailer"] != trailer_words(number):
+                raise Failure("%s: link %s frame %d trailer %s" % (
+                    name, link, number, [hex(word) for word in frame["trailer"]]))
             if outcome == "abort":
                 padding = frame["samples"][prefix:]
                 if prefix == 0 or prefix >= total or any(sample != (0, 0) for sample in padding):
                     raise Failure("%s: link %s frame %d cut after %d samples with %d padding" % (
                         name, link, number, prefix, len(padding)))
+                if frame["trailer"] is not None and any(frame["trailer"]):
+                    raise Failure("%s: link %s frame %d cut in its last block has trailer %s" % (
+                        name, link, number, [hex(word) for word in frame["trailer"]]))
             if outcome == "broken" and prefix == 0:
                 raise Failure("%s: link %s frame %d broken before any sample" % (name, link, number))
             prefixes[(link, number)] = prefix

@@ -13,7 +13,8 @@ fail() {
 }
 
 # CASES
-# 0 read side stalled, 1 clk_tx resets in a symbol, 2 basis frames at resets
+# 0 read side stalled, 1 clk_tx resets in a symbol, 2 basis frames at resets,
+# 3 clk_tx reset in a trailer
 run_cases() {
     fifo=$1
     transmitter=$2
@@ -28,12 +29,13 @@ run_cases() {
     done
 }
 
-run_cases "$root/rtl/link_tx_fifo.v" "$root/rtl/link_tx.v" txfifo 0 1 2
+run_cases "$root/rtl/link_tx_fifo.v" "$root/rtl/link_tx.v" txfifo 0 1 2 3
 
 # PLANTED FAULTS
 # Each fault must fail the case named with it: no abort close on a cut, no
 # cut when a unit reset clears an open symbol, no quiet time for basis
-# frames, and no cut when a hold clears an open basis frame.
+# frames, no cut when a hold clears an open basis frame, and a quiet time
+# of a symbol frame without its trailer.
 planted="$out/planted"
 mkdir -p "$planted"
 plant() {
@@ -64,6 +66,7 @@ plant no_clear_cut link_tx_fifo.v \
     's/(sample_wr_en \& sample_drop) | (symbol_open \& sample_clear)/sample_wr_en \& sample_drop/' 1
 plant no_quiet link_tx.v 's/& basis_whole & ~quiet;/\& basis_whole;/' 2
 plant no_basis_cut link_tx_fifo.v 's/(basis_open \& basis_wr_hold)/1'"'"'b0/' 2
+plant short_quiet link_tx.v 's/QUIET_WORDS = 8 + 516 \* BLOCKS + 8;/QUIET_WORDS = 8 + 516 * BLOCKS;/' 3
 
 if [ "$failures" -ne 0 ]; then
     echo "txfifo: $failures failing checks"

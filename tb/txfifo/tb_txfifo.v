@@ -168,8 +168,18 @@ module tb_txfifo;
         end
     endtask
 
+    // Trailer figures of a symbol, E_h in R0 to R2 and E_res in R4 to R6.
+    function [47:0] energy(input [15:0] number);
+        energy = {16'h1000 + number, 16'hA000 + number, 16'h5000 + number};
+    endfunction
+
+    function [47:0] residual(input [15:0] number);
+        residual = {16'h0100 + number, 16'hC000 + number, 16'h0F00 + number};
+    endfunction
+
     task symbol_body(input [15:0] number);
         integer index;
+        reg [127:0] trailer;
         begin
             for (index = 0; index < SAMPLES; index = index + 1) begin
                 @(posedge clk_dp);
@@ -182,6 +192,16 @@ module tb_txfifo;
                     idle_dp(17);
                 end
             end
+
+            trailer = {energy(number), 16'd0, residual(number), 16'd0};
+            idle_dp(30);
+            for (index = 0; index < 4; index = index + 1) begin
+                @(posedge clk_dp);
+                sample_we <= 1'b1;
+                sample_a  <= {KIND_SAMPLE, 2'b00, trailer[127 - 32 * index -: 32]};
+                sample_b  <= {KIND_SAMPLE, 2'b00, trailer[127 - 32 * index -: 32]};
+            end
+
             @(posedge clk_dp);
             sample_we <= 1'b1;
             sample_a  <= {KIND_END, 34'd0};
@@ -375,6 +395,25 @@ module tb_txfifo;
                 basis(18);
                 idle_dp(6000);
                 symbol(4);
+            end
+
+            // clk_tx is reset while link A sends the trailer of symbol 2.
+            // Basis frame 11, queued at once, waits out the quiet time.
+            3: begin
+                symbol(1);
+                idle_dp(2000);
+                fork
+                    symbol(2);
+                    begin
+                        wait (link_a.transmitter.state == 3'd5);
+                        repeat (3) @(posedge clk_tx_a);
+                        reset_tx(20);
+                    end
+                join
+                idle_dp(100);
+                basis(11);
+                idle_dp(4000);
+                symbol(3);
             end
 
             default: $fdisplay(log_file, "X no case %0d", case_number);
