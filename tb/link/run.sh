@@ -61,17 +61,21 @@ run_loop() {
 run_loop "$root/rtl/link_tx.v" tx
 
 # PLANTED FAULTS
-# A receiver that ignores its CRC verdict must fail the error case, and a
-# transmitter that swaps I and Q must fail the loopback.
+# A receiver that ignores its CRC verdict must fail the error case, a
+# transmitter that swaps I and Q must fail the loopback, and so must one
+# that sends ABT in place of the trailer after an abort in the last block.
 planted="$out/planted"
 mkdir -p "$planted"
 sed 's/is_eof & crc_ok;/is_eof;/' "$root/rtl/link_rx.v" > "$planted/link_rx.v"
 sed 's/position\[0\] ? sample\[15:0\] : sample\[31:16\]/position[0] ? sample[31:16] : sample[15:0]/' \
     "$root/rtl/link_tx.v" > "$planted/link_tx.v"
+sed 's/if (trailer_next)$/if (trailer_next \& ~padding)/' "$root/rtl/link_tx.v" > "$planted/link_trailer.v"
 before=$failures
-for unit in rx tx; do
-    if cmp -s "$root/rtl/link_$unit.v" "$planted/link_$unit.v"; then
-        echo "FAIL planted fault in link_$unit did not apply" >> "$planted/result-$unit.txt"
+for unit in rx tx trailer; do
+    source=link_tx.v
+    [ "$unit" = rx ] && source=link_rx.v
+    if cmp -s "$root/rtl/$source" "$planted/link_$unit.v"; then
+        echo "FAIL planted fault in link_$unit did not apply" > "$planted/result-$unit.txt"
         continue
     fi
     rm -f "$planted/result-$unit.txt"
@@ -79,11 +83,11 @@ for unit in rx tx; do
         rm -f "$out"/planted-rx-*.vvp
         run_rx "$planted/link_rx.v" planted errors > "$planted/result-$unit.txt" 2>&1 || true
     else
-        run_loop "$planted/link_tx.v" planted > "$planted/result-$unit.txt" 2>&1 || true
+        run_loop "$planted/link_$unit.v" "planted-$unit" > "$planted/result-$unit.txt" 2>&1 || true
     fi
 done
 failures=$before
-for unit in rx tx; do
+for unit in rx tx trailer; do
     if grep -q "^FAIL \(errors\|loop\)" "$planted/result-$unit.txt"; then
         echo "planted fault in link_$unit caught: $(grep '^FAIL' "$planted/result-$unit.txt" | head -1)"
     else

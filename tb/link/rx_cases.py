@@ -388,6 +388,8 @@ def parse_log(path):
                 registers[fields[1]][int(fields[2], 16)] = (int(fields[3]), int(fields[4], 16))
             elif fields[0] == "X":
                 extra[fields[1]] = fields[2:]
+            elif fields[0] == "W":
+                extra.setdefault("words", []).append(int(fields[1], 16))
             elif fields[0] == "DONE":
                 done = True
             else:

@@ -161,6 +161,13 @@ module tb_link_loop;
 
     reg held = 1'b0;
 
+    // Outgoing symbol frames carry a trailer that link_rx, a receiver of the
+    // incoming format, does not parse, so every word on the wire is logged
+    // as well and the frames are checked from these words.
+    always @(posedge clk_link)
+        if (!finished)
+            $fdisplay(log_file, "W %04x", tx_nibbles);
+
     always @(posedge clk_dp) begin
         if (~empty)
             $fdisplay(log_file, "T A %0d %0d %08x", cycle, data[35:34], data[31:0]);
