@@ -129,8 +129,9 @@ module link_tx #(
     // A frame cut by a clk_tx reset has no CRC or EOF, and a receiver can
     // take the idle words after it as samples up to the cut frame's CRC
     // position.
-    // Basis frames therefore wait one symbol frame after the reset. Symbol
-    // frames need no wait, because their starts are farther apart than that.
+    // Basis frames therefore wait one outgoing symbol frame, trailer
+    // included, after the reset. Symbol frames need no wait, because their
+    // starts are farther apart than that.
     reg [14:0] quiet_count = QUIET_WORDS;
     reg        quiet = 1'b1;
 
@@ -205,7 +206,9 @@ module link_tx #(
                                   basis_level >= BASIS_FRAME};
 
             // The trailer takes its first entry in the last word of the
-            // block, where a basis frame takes its END.
+            // block, where a basis frame takes its END. trailer_next follows
+            // the block count a cycle late, and only the last two words of a
+            // block read it.
             trailer_next <= ~from_basis & (block == LAST_BLOCK);
             last_word    <= (in_block & (position == before_last)) | (in_trailer & (position == 10'd6));
             take_second  <= symbol_go | basis_go | basis_idle_go;
