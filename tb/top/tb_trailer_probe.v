@@ -22,7 +22,7 @@ module tb_trailer_probe #(
     input  wire        in_symbol      // the transmitter is in a symbol frame and not padding
 );
 
-    localparam [1:0] KIND_SAMPLE = 2'd0, KIND_START = 2'd1;
+    localparam [1:0] KIND_SAMPLE = 2'd0, KIND_START = 2'd1, KIND_END = 2'd2;
     localparam SAMPLES = TONES * 16;
 
     // The first sample entry after the last tone's is R0 and R1. Entries are
@@ -66,19 +66,24 @@ module tb_trailer_probe #(
     reg [15:0] read_symbol = 16'd0;
     integer low_water = -1;
     realtime low_at = 0.0;
+    integer frame_low = -1;
+    realtime frame_low_at = 0.0;
 
     always @(posedge rd_clk) begin
         if (rd_rst || rd_hold) begin
             read_closes = 0;
             read_count = -1;
             read_start = 1'b0;
+            frame_low = -1;
         end else begin
             // Only while the projection still owes entries of the frame
             // under way, because after its close the FIFO drains by design.
+            // A frame counts only when it ends with END, because a dropped
+            // symbol stops its entries before the ABORT arrives.
             if (in_symbol && read_count >= 0 && written_closes <= read_closes
-                    && (low_water < 0 || level < low_water)) begin
-                low_water = level;
-                low_at = $realtime;
+                    && (frame_low < 0 || level < frame_low)) begin
+                frame_low = level;
+                frame_low_at = $realtime;
             end
 
             if (pop && !empty) begin
@@ -93,6 +98,12 @@ module tb_trailer_probe #(
                     if (read_count >= 0)
                         read_count = read_count + 1;
                 end else begin
+                    if (data[35:34] == KIND_END && frame_low >= 0
+                            && (low_water < 0 || frame_low < low_water)) begin
+                        low_water = frame_low;
+                        low_at = frame_low_at;
+                    end
+                    frame_low = -1;
                     read_count = -1;
                     read_closes = read_closes + 1;
                 end

@@ -63,7 +63,7 @@ The stream probes, also RTL only, report per run:
 | Probe | Reported as |
 |---|---|
 | trailer lead | per link and symbol, the write of R0 and R1 into the transmit sample FIFO (the 16 x TONES + 1st sample entry after the START entries) and the transmitter's pop of it |
-| low-water mark | the smallest level of each transmit sample FIFO while its transmitter sends a symbol frame whose END has not been written |
+| low-water mark | the smallest level of each transmit sample FIFO while its transmitter sends a symbol frame whose END has not been written, over the frames that end with END |
 | pair run | the longest run of merge_valid in consecutive clk_dp cycles |
 | b FIFO | the high-water mark of b_level in proj_top (512 entries) |
 
