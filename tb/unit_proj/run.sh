@@ -25,7 +25,7 @@ build() {
     sources=""
     for name in $modules; do sources="$sources $1/$name.v"; done
     mkdir -p "$2"
-    verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
         -GTONES="$3" --top-module tb_unit_proj -Mdir "$2/obj" -o "$2/tb" \
         "$root/tb/unit_proj/tb_unit_proj.v" $sources "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
 }
