@@ -21,17 +21,22 @@ for module in $modules; do
 done
 
 # Builds the testbench from the RTL in $1 into $2/tb with TONES = $3.
+# A projection without the residual ports is built with them tied off, so
+# that the other cases still run and the residual check fails.
 build() {
     sources=""
     for name in $modules; do sources="$sources $1/$name.v"; done
+    ports=""
+    grep -q "energy_valid" "$1/proj_top.v" || ports="-DNO_ENERGY_PORTS"
     mkdir -p "$2"
-    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
+    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY $ports \
         -GTONES="$3" --top-module tb_unit_proj -Mdir "$2/obj" -o "$2/tb" \
         "$root/tb/unit_proj/tb_unit_proj.v" $sources "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
 }
 
 # Runs the build in $1 on the script in $2 and checks the record against the
-# model; returns 0 only if the testbench and the stream check both pass.
+# expectation; returns 0 only if the testbench, the stream check and the
+# residual check all pass.
 simulate() {
     rm -f "$1/observed.txt"
     "$1/tb" +script="$2/script.txt" +observed="$1/observed.txt" > "$1/log.txt" 2>&1
@@ -39,35 +44,52 @@ simulate() {
         > "$1/check.txt" 2>&1
     grep -E "ERROR" "$1/log.txt" "$1/check.txt" | sed 's/^[^:]*://' | sort > "$1/errors.txt"
     testbench=$(grep -E "^(PASS|FAIL)" "$1/log.txt" | tail -n 1)
-    streams=$(grep -E "^(PASS|FAIL)" "$1/check.txt" | tail -n 1)
+    streams=$(grep -E "^(PASS|FAIL) unit_proj streams" "$1/check.txt" | tail -n 1)
+    residual=$(grep -E "^(PASS|FAIL) unit_proj residual" "$1/check.txt" | tail -n 1)
     [ -n "$testbench" ] || testbench="FAIL unit_proj: no testbench verdict"
     [ -n "$streams" ] || streams="FAIL unit_proj: no stream verdict"
+    [ -n "$residual" ] || residual="FAIL unit_proj: no residual verdict"
     echo "$testbench"
     echo "$streams"
-    case "$testbench $streams" in *FAIL*) return 1 ;; *) return 0 ;; esac
+    echo "$residual"
+    case "$testbench $streams $residual" in *FAIL*) return 1 ;; *) return 0 ;; esac
 }
 
-# SCRIPTS FROM THE MODEL
-mkdir -p "$out/short" "$out/full" "$out/wrong"
+# Prints the cycle table and the errors of the run in $1.
+summary() {
+    sed -n '/^cycles from/,/^ERROR\|^PASS\|^FAIL/p' "$1/check.txt" | grep -v -E "^(ERROR|PASS|FAIL)"
+    cat "$1/errors.txt"
+}
+
+# SCRIPTS AND EXPECTATIONS
+mkdir -p "$out/short" "$out/full" "$out/wrong" "$out/factor" "$out/self-test"
 if ! python3 "$root/tb/unit_proj/proj_cases.py" gen "$out/short" --tones 64 ||
    ! python3 "$root/tb/unit_proj/proj_cases.py" gen "$out/full" --tones 768 --full ||
-   ! python3 "$root/tb/unit_proj/proj_cases.py" gen "$out/wrong" --tones 64 --wrong; then
+   ! python3 "$root/tb/unit_proj/proj_cases.py" gen "$out/wrong" --tones 64 --wrong ||
+   ! python3 "$root/tb/unit_proj/proj_cases.py" gen "$out/factor" --tones 64 --factor 1; then
     echo "FAIL unit_proj: script generation"
     exit 1
 fi
 
+# CHECKER SELF-TEST
+python3 "$root/tb/unit_proj/proj_cases.py" self-test "$out/self-test" --tones 64 > "$out/self-test/log.txt" 2>&1
+cat "$out/self-test/log.txt"
+grep -q "^PASS unit_proj checker self-test" "$out/self-test/log.txt" || failures=$((failures + 1))
+
 # DESIGN AS COMMITTED
 # TONES 64 for the short script, 768 for the symbols at the in-frame rate.
+grep -q "energy_valid" "$root/rtl/proj_top.v" ||
+    echo "FAIL unit_proj: proj_top has no energy ports, tied off for the other cases"
 if build "$root/rtl" "$out/design" 64; then
     simulate "$out/design" "$out/short" || failures=$((failures + 1))
-    cat "$out/design/errors.txt"
+    summary "$out/design"
 else
     echo "FAIL unit_proj: build (see $out/design/build.txt)"
     failures=$((failures + 1))
 fi
 if build "$root/rtl" "$out/design768" 768; then
     simulate "$out/design768" "$out/full" || failures=$((failures + 1))
-    cat "$out/design768/errors.txt"
+    summary "$out/design768"
 else
     echo "FAIL unit_proj: build with TONES 768"
     failures=$((failures + 1))
@@ -83,6 +105,18 @@ if comm -13 "$out/design/errors.txt" "$out/wrong-run/errors.txt" | grep -q "txb 
     echo "caught a wrong expected sample"
 else
     echo "FAIL unit_proj: a wrong expected sample was not caught"
+    failures=$((failures + 1))
+fi
+
+# The factor 1 in place of 4 on E_c, checked against the same record.
+mkdir -p "$out/factor-run"
+python3 "$root/tb/unit_proj/proj_cases.py" check "$out/factor" --observed "$out/design/observed.txt" \
+    > "$out/factor-run/check.txt" 2>&1
+grep -h -E "ERROR" "$out/factor-run/check.txt" | sort > "$out/factor-run/errors.txt"
+if comm -13 "$out/design/errors.txt" "$out/factor-run/errors.txt" | grep -q -E "trailer|energy"; then
+    echo "caught the factor 1 on E_c"
+else
+    echo "FAIL unit_proj: the factor 1 on E_c was not caught"
     failures=$((failures + 1))
 fi
 

@@ -63,6 +63,10 @@ module tb_unit_proj;
     reg  [12:0] basis_rd_addr = 13'd0;
     wire        basis_rd_ack;
     wire [31:0] basis_rd_data;
+    wire        energy_valid;
+    wire [5:0]  energy_user;
+    wire [47:0] energy_total;
+    wire [47:0] energy_residual;
 
     proj_top #(.TONES(TONES)) dut (
         .clk_dp(clk_dp), .rst_dp(rst_dp),
@@ -82,7 +86,21 @@ module tb_unit_proj;
         .bcopy_valid(bcopy_valid), .bcopy_addr(bcopy_addr), .bcopy_data(bcopy_data),
         .bcopy_done(bcopy_done),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
-        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data));
+        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data)
+`ifndef NO_ENERGY_PORTS
+        , .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual)
+`endif
+        );
+
+    // A projection without the residual ports still runs the other cases,
+    // and the residual check then finds no figures.
+`ifdef NO_ENERGY_PORTS
+    assign energy_valid    = 1'b0;
+    assign energy_user     = 6'd0;
+    assign energy_total    = 48'd0;
+    assign energy_residual = 48'd0;
+`endif
 
     // ERRORS
     integer errors = 0;
@@ -115,11 +133,16 @@ module tb_unit_proj;
     reg read_open = 1'b0;
     reg commit_open = 1'b0;
 
+    reg rst_dp_last = 1'b0;
+
     always @(posedge clk_dp) begin
         if (txa_we)
-            $fwrite(observed, "txa %x\n", txa_data);
+            $fwrite(observed, "txa %x %0d\n", txa_data, cycle);
         if (txb_we)
-            $fwrite(observed, "txb %x\n", txb_data);
+            $fwrite(observed, "txb %x %0d\n", txb_data, cycle);
+        if (energy_valid)
+            $fwrite(observed, "energy %0d %0d %0d %0d\n", energy_user, energy_total,
+                    energy_residual, cycle);
         if (bqa_we)
             $fwrite(observed, "bqa %x\n", bqa_data);
         if (bqb_we)
@@ -135,6 +158,19 @@ module tb_unit_proj;
             fail("basis_rd_ack without a request", basis_rd_addr, 0);
         if (commit_done && !commit_open)
             fail("commit_done without a commit", 0, 0);
+
+        // input events
+        if (sym_start)
+            $fwrite(observed, "event start %0d\n", cycle);
+        if (ls_valid && ls_tone == TONES - 1 && ls_antenna == 4'd15)
+            $fwrite(observed, "event last %0d\n", cycle);
+        if (sym_end)
+            $fwrite(observed, "event end %0d\n", cycle);
+        if (sym_abort)
+            $fwrite(observed, "event abort %0d\n", cycle);
+        if (rst_dp && !rst_dp_last)
+            $fwrite(observed, "event reset %0d\n", cycle);
+        rst_dp_last <= rst_dp;
     end
 
     // Scheduler fields are valid only with sym_start; elsewhere they carry noise.
@@ -257,6 +293,14 @@ module tb_unit_proj;
             sym_start <= 1'b0;
             repeat (gap) @(posedge clk_dp);
             first_tone_cycle = cycle;
+        end
+    endtask
+
+    // Makes tone t due now, so that the tones before it come back to back.
+    task pace;
+        input integer number;
+        begin
+            first_tone_cycle = cycle - (number * 336 + 9) / 10;
         end
     endtask
 
@@ -425,6 +469,9 @@ module tb_unit_proj;
             end else if (command == "read") begin
                 status = $fscanf(script, "%d", a0);
                 basis_read(a0);
+            end else if (command == "pace") begin
+                status = $fscanf(script, "%d", a0);
+                pace(a0);
             end else if (command == "delay") begin
                 status = $fscanf(script, "%d", a0);
                 repeat (a0) @(posedge clk_dp);
