@@ -13,7 +13,7 @@ planted faults. It exits with 1 on any failure or on a missing tool or file.
 | tb/cdc | Icarus Verilog 13.0 | contracts of the crossings | 66 s |
 | tb/unit_cov | Verilator 5.046 | fixed.partial_sums, fixed.fold | 77 s |
 | tb/unit_upd | Icarus Verilog 13.0 | fixed.update with fixed.ITERATIONS | 50 s |
-| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word | 103 s |
+| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word, residual formulas of the specification | 54 s |
 
 Each folder runs with `make unit-<folder>` or `sh tb/<folder>/run.sh`.
 
@@ -97,6 +97,38 @@ model. The short script (TONES 64) covers the following:
 - Resets of clk_dp during a broadcast and during a commit with a basis frame. Other users keep their bases, and the cut user goes on from the initial basis, as the scheduler's valid bit asks.
 - Basis copies of committed and initial bases, one of them in the middle of a symbol.
 
+The residual-energy checks take E_h, E_c and E_res from the specification's
+formulas, computed in the script itself (c = sat(round(q^H h, 17)),
+E_res = max(0, E_h - 4 E_c), E_c = 0 in warm-up), not from the model. Every
+symbol that ends with sym_end must carry the four trailer entries
+{R0, R1} to {R6, R7} between its last sample and its END on both links, and
+must give exactly one energy_valid with its user, E_h and E_res after its
+sym_end. An aborted or reset symbol must give neither. A missing or wrong
+trailer is reported per frame, and the rest of the stream is still checked.
+The residual cases are:
+
+- h = 1,000 on every antenna against DFT column 0 of the initial basis, which gives c = 2,828 and exactly 9,664 of 32,000,000 per tone outside the subspace.
+- Channels inside a committed subspace, one drawn so that E_h - 4 E_c is negative and must clamp to zero and one with a small positive residual.
+- Full-scale samples, where E_h = TONES x 32 x 2 x 32,767^2 exactly, projected, saturating c on the extreme basis, and in warm-up.
+- A low-level symbol (samples of a few LSB), projected and in warm-up.
+- An abort 11 to 13 cycles after the last pair, which must leave no trailer entry and no energy_valid.
+- Three symbols back to back, each started in the cycle after proj_ready allows.
+- Catch-up bursts, where the first 240 pairs come one a cycle and the rest at the in-frame rate. One follows back-to-back symbols, two follow 1,000 idle cycles, and one starts as soon as proj_ready allows after a catch-up symbol.
+- The first symbol after power-up and after each clk_dp reset.
+
+The 768-tone script adds full scale with saturated c (E_h - 4 E_c near
+-1.9e14, which needs the 50-bit difference), full scale in warm-up, a
+catch-up burst, an abort after the last pair and a clamped channel inside the
+subspace. For every symbol the check prints the cycles from the last input
+pair to the first trailer entry on each link and to energy_valid.
+
+The check is tested on its own before the design runs. It must pass a
+record built from the expectation, and it must fail the same record against
+an expectation with the factor 1 in place of 4, the record without its
+trailers, and the record with an energy_valid after an aborted symbol. The
+run also checks the design's record against the factor-1 expectation, which
+must add trailer or energy errors.
+
 A reset drops the whole content of the unit, including the tail of a symbol
 whose input has ended. The script therefore lets the previous symbol leave
 before these resets, and the frame that a reset cuts may stop anywhere.
@@ -114,13 +146,47 @@ sample lost.
 | tb/unit_cov, wrong word and planted faults | 1 + 3 | 4 caught |
 | tb/unit_upd | 12 cases and 3 reset cases, longest 9,838 clk_upd cycles | pass |
 | tb/unit_upd, wrong word and planted faults | 1 + 2 | 3 caught |
-| tb/unit_proj | 18,210 + 36,873 entries per link, 304 + 67 per basis queue, 896 copy words, 10 reads | pass |
+| tb/unit_proj, before the residual checks | 18,210 + 36,873 entries per link, 304 + 67 per basis queue, 896 copy words, 10 reads | pass |
 | tb/unit_proj, wrong sample and planted faults | 1 + 5 | 6 caught |
 
 The planted faults are edits of a copy of one RTL file, listed in each
 run.sh. A fault counts as caught only if it fails a check that the committed
 design passes. The wrong words are flipped expected bits, and their own error
 message must appear.
+
+## Residual-energy checks on the projection without a trailer
+
+We ran `make unit-unit_proj` with the testbench at commit ffb00ea on the RTL
+of main at 274fb50, whose projection has no trailer and no energy ports. The
+testbench ties those ports off for such a build, so that the other cases
+still run. It took 54 s.
+
+| Check | Result |
+|---|---|
+| Checker self-test | pass |
+| Samples, headers and closes, 768-tone script | pass |
+| Samples, headers and closes, short script | fail, catch-up after catch-up (below) |
+| Residual, short script | fail, 94 errors: no energy_valid for any of the 32 good symbols, no trailer on 31 of them per link (the broken one counts as a stream error) |
+| Residual, 768-tone script | fail, 21 errors: no trailer and no energy_valid on 7 good symbols |
+| Factor 1 on E_c against the design record | not caught, because the record has no trailer |
+| Wrong sample and planted faults 1 to 5 | 6 caught |
+
+The catch-up burst that starts two cycles after the sym_end of a 64-tone
+catch-up symbol breaks the projection. Tone 8 of that symbol comes out wrong
+on both links, and the next symbol, 3,000 cycles later, starts with wrong
+samples and stops after 896 of its 1,024 sample entries without an END:
+
+    ERROR txa frame 35 sample 128: 0fc6408ef, expected 001adfee4
+    ERROR txa frame 36 sample 0: 000d50b3b, expected 0f75c0664
+    ERROR txa frame 36: 896 sample entries, expected 1024 and the trailer
+
+The previous symbol's END was written 445 cycles after its last pair, so
+its last tones were still in the lanes when the burst arrived. The same pair
+of symbols passes with 200 idle cycles between them, and a burst after
+back-to-back symbols at the in-frame rate passes too. With 768 tones the lanes
+have caught up long before a symbol ends, and incoming frame starts are at
+least 250 us apart, so we have not seen the case at that size. The case
+stays in the short script.
 
 ## Fixed since the first run: negative basis words
 
