@@ -568,7 +568,8 @@ def compare_symbols(name, expected, observed, cycles):
             residual_errors.append("%s frame %d: no trailer" % (name, number))
         elif mode == "whole":
             extra = got[len(samples):]
-            trailer_cycles[number] = cycles[position + len(samples)]
+            trailer_cycles[number] = (cycles[position + len(samples)],
+                                      cycles[position + len(samples) - 1] if samples else None)
             if extra != words:
                 residual_errors.append("%s frame %d: trailer %s, expected %s" % (
                     name, number, " ".join("%08x" % (x & 0xFFFFFFFF) for x in extra),
@@ -668,19 +669,22 @@ def compare(expected, observed):
 
 def table(symbols, seen, trailer_cycles):
     """Cycles from the last input pair to the first trailer entry on each
-    link and to energy_valid, per symbol."""
+    link and to energy_valid, and from the last sample entry to the first
+    trailer entry on link A, per symbol."""
     def after(start, cycle):
         return "-" if start is None or cycle is None else "%d" % (cycle - start)
 
-    lines = ["%-3s %-26s %-6s %4s %16s %16s %16s %6s %6s %6s" % (
-        "#", "case", "close", "user", "E_h", "E_h - 4 E_c", "E_res", "txa", "txb", "energy")]
+    lines = ["%-3s %-26s %-6s %4s %16s %16s %16s %6s %6s %6s %6s" % (
+        "#", "case", "close", "user", "E_h", "E_h - 4 E_c", "E_res", "txa", "txb", "energy",
+        "gap")]
     for number, symbol in enumerate(symbols):
         record = seen[number] if number < len(seen) else {"last": None, "pulse": None}
-        lines.append("%-3d %-26s %-6s %4d %16d %16d %16d %6s %6s %6s" % (
+        trailer_a, last_sample = trailer_cycles["txa"].get(number, (None, None))
+        trailer_b = trailer_cycles["txb"].get(number, (None, None))[0]
+        lines.append("%-3d %-26s %-6s %4d %16d %16d %16d %6s %6s %6s %6s" % (
             number, symbol[6], symbol[0], symbol[1], symbol[3], symbol[5], symbol[4],
-            after(record["last"], trailer_cycles["txa"].get(number)),
-            after(record["last"], trailer_cycles["txb"].get(number)),
-            after(record["last"], record["pulse"])))
+            after(record["last"], trailer_a), after(record["last"], trailer_b),
+            after(record["last"], record["pulse"]), after(last_sample, trailer_a)))
     return lines
 
 
@@ -688,7 +692,8 @@ def check(args):
     expected = read_record(os.path.join(args.out, "expected.txt"))
     observed = read_record(args.observed or os.path.join(args.out, "observed.txt"))
     errors, residual_errors, lines = compare(expected, observed)
-    print("cycles from the last input pair to the trailer and to energy_valid")
+    print("cycles from the last input pair to the trailer and to energy_valid, "
+          "and from the last sample entry to the trailer (gap)")
     for line in lines:
         print(line)
     counts = ", ".join("%s %d" % (name, len(observed[name])) for name in STREAMS + ("energy",))
