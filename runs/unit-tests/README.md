@@ -13,7 +13,7 @@ planted faults. It exits with 1 on any failure or on a missing tool or file.
 | tb/cdc | Icarus Verilog 13.0 | contracts of the crossings | 66 s |
 | tb/unit_cov | Verilator 5.046 | fixed.partial_sums, fixed.fold | 77 s |
 | tb/unit_upd | Icarus Verilog 13.0 | fixed.update with fixed.ITERATIONS | 50 s |
-| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word, residual formulas of the specification | 54 s |
+| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word, residual formulas of the specification | 57 s |
 
 Each folder runs with `make unit-<folder>` or `sh tb/<folder>/run.sh`.
 
@@ -120,7 +120,8 @@ The 768-tone script adds full scale with saturated c (E_h - 4 E_c near
 -1.9e14, which needs the 50-bit difference), full scale in warm-up, a
 catch-up burst, an abort after the last pair and a clamped channel inside the
 subspace. For every symbol the check prints the cycles from the last input
-pair to the first trailer entry on each link and to energy_valid.
+pair to the first trailer entry on each link and to energy_valid, and from
+the last sample entry to the first trailer entry.
 
 The check is tested on its own before the design runs. It must pass a
 record built from the expectation, and it must fail the same record against
@@ -154,6 +155,47 @@ run.sh. A fault counts as caught only if it fails a check that the committed
 design passes. The wrong words are flipped expected bits, and their own error
 message must appear.
 
+## Residual-energy checks on the projection with its residual path
+
+We ran `make unit-unit_proj` with the testbench at commit c7606c9 on the RTL
+of main at 08464d6, which has the residual path in proj_top. Everything
+passes, and it took 57 s.
+
+| Check | Result |
+|---|---|
+| Checker self-test | pass |
+| Short script, 37 symbols (32 good, 3 aborted, 2 reset) | pass, 32 trailers per link and 32 energy_valid |
+| 768-tone script, 8 symbols (7 good, 1 aborted) | pass, 7 trailers per link and 7 energy_valid |
+| Factor 1 on E_c against the design record | caught |
+| Wrong sample and planted faults 1 to 5 | 6 caught |
+
+Cycles of clk_dp from the last input pair to the first trailer entry, which
+is written in the same cycle on both links, and to energy_valid, and from
+the last sample entry to the first trailer entry:
+
+| Case | Tones | Trailer | energy_valid | Gap |
+|---|---|---|---|---|
+| Projected symbols at the in-frame rate, inside the subspace, full scale, low level, back to back, after resets | 64 and 768 | 292 | 291 | 2 |
+| Same, a few symbols after an abort or with the lowest input rate | 64 | 296 | 295 | 2 |
+| Extreme basis at a low level | 64 | 319 | 318 | 2 |
+| Warm-up (bypass), also at full scale and at a low level | 64 and 768 | 66 | 65 | 2 |
+| Catch-up burst, projected | 64 | 446 | 445 | 2 |
+| Catch-up burst after a catch-up symbol | 64 | 432 | 431 | 2 |
+| Catch-up burst, projected | 768 | 292 | 291 | 2 |
+| Catch-up burst, warm-up | 64 | 162 | 161 | 98 |
+
+energy_valid comes one cycle ahead of the first trailer entry in every
+case. The trailer trails the last sample by 2 cycles except in the 64-tone
+warm-up burst, where the b FIFO still drains after the last pair. Its 98
+cycles are inside the specification's bound of 162 cycles for that case.
+The symbol aborted 11 to 13 cycles after its last pair gave no trailer entry
+and no energy_valid in both scripts.
+
+As a cross-check outside the testbench, we compared the script's own c,
+E_h and E_res with fixed.coefficients and fixed.residual of the model on
+300 random cases (scales of 2 to full scale, random and extreme bases), and
+its trailer entries with link.trailer_words on four figures. They agree.
+
 ## Residual-energy checks on the projection without a trailer
 
 We ran `make unit-unit_proj` with the testbench at commit ffb00ea on the RTL
@@ -186,7 +228,8 @@ of symbols passes with 200 idle cycles between them, and a burst after
 back-to-back symbols at the in-frame rate passes too. With 768 tones the lanes
 have caught up long before a symbol ends, and incoming frame starts are at
 least 250 us apart, so we have not seen the case at that size. The case
-stays in the short script.
+stays in the short script, and it passes on the projection with its residual
+path (above).
 
 ## Fixed since the first run: negative basis words
 
