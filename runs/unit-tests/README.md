@@ -111,7 +111,7 @@ The residual cases are:
 - Channels inside a committed subspace, one drawn so that E_h - 4 E_c is negative and must clamp to zero and one with a small positive residual.
 - Full-scale samples, where E_h = TONES x 32 x 2 x 32,767^2 exactly, projected, saturating c on the extreme basis, and in warm-up.
 - A low-level symbol (samples of a few LSB), projected and in warm-up.
-- An abort 11 to 13 cycles after the last pair, which must leave no trailer entry and no energy_valid.
+- An abort 10 cycles plus 1 to 3 after the last pair, which must leave no trailer entry and no energy_valid.
 - Three symbols back to back, each started in the cycle after proj_ready allows.
 - Catch-up bursts, where the first 240 pairs come one a cycle and the rest at the in-frame rate. One follows back-to-back symbols, two follow 1,000 idle cycles, and one starts as soon as proj_ready allows after a catch-up symbol.
 - The first symbol after power-up and after each clk_dp reset.
@@ -176,8 +176,8 @@ the last sample entry to the first trailer entry:
 | Case | Tones | Trailer | energy_valid | Gap |
 |---|---|---|---|---|
 | Projected symbols at the in-frame rate, inside the subspace, full scale, low level, back to back, after resets | 64 and 768 | 292 | 291 | 2 |
-| Same, a few symbols after an abort or with the lowest input rate | 64 | 296 | 295 | 2 |
-| Extreme basis at a low level | 64 | 319 | 318 | 2 |
+| Random channel of user 12 and the symbol after the late abort | 64 | 296 | 295 | 2 |
+| Extreme basis with a basis copy in mid-symbol | 64 | 319 | 318 | 2 |
 | Warm-up (bypass), also at full scale and at a low level | 64 and 768 | 66 | 65 | 2 |
 | Catch-up burst, projected | 64 | 446 | 445 | 2 |
 | Catch-up burst after a catch-up symbol | 64 | 432 | 431 | 2 |
@@ -188,8 +188,8 @@ energy_valid comes one cycle ahead of the first trailer entry in every
 case. The trailer trails the last sample by 2 cycles except in the 64-tone
 warm-up burst, where the b FIFO still drains after the last pair. Its 98
 cycles are inside the specification's bound of 162 cycles for that case.
-The symbol aborted 11 to 13 cycles after its last pair gave no trailer entry
-and no energy_valid in both scripts.
+The symbols aborted 13 (short script) and 12 (768 tones) cycles after their
+last pair gave no trailer entry and no energy_valid.
 
 As a cross-check outside the testbench, we compared the script's own c,
 E_h and E_res with fixed.coefficients and fixed.residual of the model on
