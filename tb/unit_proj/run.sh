@@ -21,15 +21,11 @@ for module in $modules; do
 done
 
 # Builds the testbench from the RTL in $1 into $2/tb with TONES = $3.
-# A projection without the residual ports is built with them tied off, so
-# that the other cases still run and the residual check fails.
 build() {
     sources=""
     for name in $modules; do sources="$sources $1/$name.v"; done
-    ports=""
-    grep -q "energy_valid" "$1/proj_top.v" || ports="-DNO_ENERGY_PORTS"
     mkdir -p "$2"
-    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY $ports \
+    verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY \
         -GTONES="$3" --top-module tb_unit_proj -Mdir "$2/obj" -o "$2/tb" \
         "$root/tb/unit_proj/tb_unit_proj.v" $sources "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
 }
@@ -78,8 +74,6 @@ grep -q "^PASS unit_proj checker self-test" "$out/self-test/log.txt" || failures
 
 # DESIGN AS COMMITTED
 # TONES 64 for the short script, 768 for the symbols at the in-frame rate.
-grep -q "energy_valid" "$root/rtl/proj_top.v" ||
-    echo "FAIL unit_proj: proj_top has no energy ports, tied off for the other cases"
 if build "$root/rtl" "$out/design" 64; then
     simulate "$out/design" "$out/short" || failures=$((failures + 1))
     summary "$out/design"

@@ -86,21 +86,9 @@ module tb_unit_proj;
         .bcopy_valid(bcopy_valid), .bcopy_addr(bcopy_addr), .bcopy_data(bcopy_data),
         .bcopy_done(bcopy_done),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
-        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data)
-`ifndef NO_ENERGY_PORTS
-        , .energy_valid(energy_valid), .energy_user(energy_user),
-        .energy_total(energy_total), .energy_residual(energy_residual)
-`endif
-        );
-
-    // A projection without the residual ports still runs the other cases,
-    // and the residual check then finds no figures.
-`ifdef NO_ENERGY_PORTS
-    assign energy_valid    = 1'b0;
-    assign energy_user     = 6'd0;
-    assign energy_total    = 48'd0;
-    assign energy_residual = 48'd0;
-`endif
+        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data),
+        .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual));
 
     // ERRORS
     integer errors = 0;

@@ -200,8 +200,8 @@ its trailer entries with link.trailer_words on four figures. They agree.
 
 We ran `make unit-unit_proj` with the testbench at commit ffb00ea on the RTL
 of main at 274fb50, whose projection has no trailer and no energy ports. The
-testbench ties those ports off for such a build, so that the other cases
-still run. It took 54 s.
+testbench at that commit tied those ports off for such a build, so that the
+other cases still ran. It took 54 s.
 
 | Check | Result |
 |---|---|
