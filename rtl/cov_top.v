@@ -17,9 +17,10 @@ module cov_top (
     input  wire        sym_start,
     input  wire        sym_end,
     input  wire        sym_abort,
-    output wire        cov_ready,
+    output reg         cov_ready = 1'b0,
 
     input  wire        fold_start,
+    input  wire        fold_start_next,        // fold_start in the next cycle
     input  wire [5:0]  fold_user,
     input  wire [16:0] fold_lambda,
     input  wire        fold_valid,
@@ -41,9 +42,8 @@ module cov_top (
     localparam DRAIN = 5'd24;              // longer than the lane pipelines
 
     // RESET DISTRIBUTION
-    // The control and every lane take their own registered copy of rst_dp,
-    // because one reset net across the six lanes missed timing in place and
-    // route. The unit therefore leaves reset one cycle after rst_dp falls.
+    // The control and every lane take their own registered copy of rst_dp, because one
+    // reset net across the six lanes missed timing. The unit leaves reset a cycle later.
     wire             rst;
     wire [LANES-1:0] rst_lane;
 
@@ -597,7 +597,14 @@ module cov_top (
         end
     end
 
-    assign cov_ready = ~rst & ~sums_held & (state == S_IDLE) & ~copy_pending & ~fold_pending & ~fold_start;
+    // READY
+    // cov_ready is registered from the terms that decide the control's next
+    // state, and from the scheduler's fold_start_next, so it is already low in
+    // the cycle in which fold_start arrives. It can rise a cycle later than the
+    // control becomes idle.
+    always @(posedge clk_dp)
+        cov_ready <= ~rst_dp & ~sym_end & ~sums_held & (state == S_IDLE) & ~copy_start
+                     & ~copy_pending & ~fold_start & ~fold_pending & ~fold_start_next;
 
 endmodule
 

@@ -18,6 +18,7 @@ module cov_tb;
     reg         sym_start = 1'b0, sym_end = 1'b0, sym_abort = 1'b0;
     wire        cov_ready;
     reg         fold_start = 1'b0;
+    reg         fold_start_next = 1'b0;
     reg  [5:0]  fold_user = 6'd0;
     reg  [16:0] fold_lambda = 17'd0;
     reg         fold_valid = 1'b0;
@@ -40,7 +41,8 @@ module cov_tb;
         .avg_last(avg_last),
         .sym_start(sym_start), .sym_end(sym_end), .sym_abort(sym_abort),
         .cov_ready(cov_ready),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
+        .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
@@ -61,6 +63,22 @@ module cov_tb;
             $fwrite(out, "W %03x %09x\n", copy_addr, copy_data);
         if (fold_done)
             $fwrite(out, "F %02x %05x\n", fold_new_exponent, fold_new_max_r);
+    end
+
+    // READY AGAINST ITS COMBINATIONAL FORM
+    // The combinational ready of release 1.0, kept here as the reference that
+    // the registered cov_ready must never exceed.
+    wire ready_reference = ~dut.rst & ~dut.sums_held & (dut.state == 3'd0) & ~dut.copy_pending
+                           & ~dut.fold_pending & ~fold_start;
+    integer ready_cycles = 0, reference_cycles = 0;
+
+    always @(posedge clk) begin
+        if (cov_ready && !ready_reference) begin
+            $display("ERROR: cov_ready high while its combinational form is low at %0t", $time);
+            errors = errors + 1;
+        end
+        ready_cycles     = ready_cycles + cov_ready;
+        reference_cycles = reference_cycles + ready_reference;
     end
 
     // READ-MODIFY-WRITE ORDER
@@ -185,6 +203,9 @@ module cov_tb;
                     end
                     5: begin
                         code = $fscanf(commands, "%h %h %h %h %h", f1, f2, f3, f4, f5);
+                        fold_start_next <= 1'b1;
+                        @(posedge clk);
+                        fold_start_next <= 1'b0;
                         fold_start    <= 1'b1;
                         fold_user     <= f1[5:0];
                         fold_lambda   <= f2[16:0];
@@ -218,6 +239,9 @@ module cov_tb;
                     8: ended = 1'b1;
                     9: begin
                         code = $fscanf(commands, "%h %h %h %h %h %h", f1, f2, f3, f4, f5, f6);
+                        fold_start_next <= 1'b1;
+                        @(posedge clk);
+                        fold_start_next <= 1'b0;
                         fold_start    <= 1'b1;
                         fold_user     <= f1[5:0];
                         fold_lambda   <= f2[16:0];
@@ -245,6 +269,8 @@ module cov_tb;
         end
 
         repeat (20) @(posedge clk);
+        $display("cov_ready high in %0d cycles, its combinational form in %0d", ready_cycles,
+                 reference_cycles);
         $fclose(out);
         $display("cov_tb: %0d errors", errors);
         $finish;

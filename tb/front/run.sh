@@ -63,6 +63,30 @@ planted overrun 's/take_a = ~rxa_empty & ~queue_a_count\[1\];/take_a = ~rxa_empt
     pairing mismatch
 planted hold 's/if (rst_dp | rxb_hold) begin/if (rst_dp) begin/' holdstart
 
+# COVARIANCE READY AT A FOLD START
+# The planted copy forms cov_ready without fold_start_next and must take a
+# start in the cycle in which a fold starts.
+cov_rtl="$root/rtl/cov_lane.v $root/rtl/mult18_reg.v $root/rtl/reset_tree.v \
+    $root/rtl/reset_chain.v $root/tb/prims/MULT18X18D.v"
+mkdir -p "$out/ready-planted"
+sed 's/ & ~fold_start_next;/;/' "$root/rtl/cov_top.v" > "$out/ready-planted/cov_top.v"
+for run in ready ready-planted; do
+    cov_top=$root/rtl/cov_top.v
+    [ "$run" = ready-planted ] && cov_top=$out/ready-planted/cov_top.v
+    iverilog -g2005 -o "$out/tb_$run.vvp" -s tb_ready "$root/tb/front/tb_ready.v" \
+        "$root/rtl/merge.v" "$cov_top" $cov_rtl
+    vvp -n "$out/tb_$run.vvp" > "$out/$run.txt" 2>&1 || true
+done
+grep -E "^(PASS|FAIL) ready" "$out/ready.txt" || echo "FAIL ready: no verdict"
+grep -q "^PASS ready" "$out/ready.txt" || failures=$((failures + 1))
+if cmp -s "$root/rtl/cov_top.v" "$out/ready-planted/cov_top.v" ||
+   ! grep -q "^FAIL: symbol start taken in the cycle fold_start is high" "$out/ready-planted.txt"; then
+    echo "FAIL planted fault ready not caught"
+    failures=$((failures + 1))
+else
+    echo "planted fault ready caught"
+fi
+
 # SCHEDULER AND REGISTERS
 iverilog -g2005 -Wall -o "$out/tb_sched.vvp" -s tb_sched \
     "$root/tb/front/tb_sched.v" "$root/rtl/sched.v" "$root/rtl/dp_regs.v" "$root/rtl/cdc_sync.v"

@@ -30,6 +30,7 @@ module tb_unit_cov;
     reg         sym_abort = 1'b0;
     wire        cov_ready;
     reg         fold_start = 1'b0;
+    reg         fold_start_next = 1'b0;
     reg  [5:0]  fold_user = 6'd0;
     reg  [16:0] fold_lambda = 17'd0;
     reg         fold_valid = 1'b0;
@@ -51,7 +52,8 @@ module tb_unit_cov;
         .avg_a_re(avg_a_re), .avg_a_im(avg_a_im), .avg_b_re(avg_b_re), .avg_b_im(avg_b_im),
         .avg_last(avg_last), .sym_start(sym_start), .sym_end(sym_end), .sym_abort(sym_abort),
         .cov_ready(cov_ready),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
+        .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
@@ -173,7 +175,10 @@ module tb_unit_cov;
         input integer user, lambda, valid, exponent, max_r, new_exponent, new_max_r;
         integer waited;
         begin
-            repeat (1 + {$random(seed)} % 20) @(posedge clk_dp);
+            repeat ({$random(seed)} % 20) @(posedge clk_dp);
+            fold_start_next <= 1'b1;
+            @(posedge clk_dp);
+            fold_start_next <= 1'b0;
             fold_start    <= 1'b1;
             fold_user     <= user;
             fold_lambda   <= lambda;

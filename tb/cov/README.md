@@ -9,7 +9,9 @@ This bench is our own development check of `cov_top` against `fixed.partial_sums
 3. Icarus runs `cov_tb.v`, which plays the commands into the unit and writes every fold answer and copied word to `actual.txt`.
 4. `compare.py` compares the two files line by line.
 
-The bench itself reports an error when a group arrives while both vector buffers are taken, when `cov_ready` is high between `sym_end` and `fold_done` or during a reset, when a fold or copy does not finish, and when a partial sum of lane 0 is read again before its write.
+The bench itself reports an error when a group arrives while both vector buffers are taken, when `cov_ready` is high between `sym_end` and `fold_done` or during a reset, when a fold or copy does not finish, and when a partial sum of lane 0 is read again before its write. It also keeps the combinational ready of release 1.0 (`~rst & ~sums_held & (state == S_IDLE) & ~copy_pending & ~fold_pending & ~fold_start`) as a reference and reports every cycle in which the registered `cov_ready` is high while the reference is low. The bench drives `fold_start_next` one cycle before each `fold_start`, as the scheduler does.
+
+`run.sh` then runs the first symbol against a copy of `cov_top` whose ready ignores `sym_end`, and fails unless the reference check reports it.
 
 ## Cases
 
