@@ -22,6 +22,7 @@ module sched (
     output reg  [15:0] proj_h2 = 16'd0,
 
     output reg         fold_start = 1'b0,
+    output wire        fold_start_next,        // fold_start in the next cycle
     output reg  [5:0]  fold_user = 6'd0,
     output reg  [16:0] fold_lambda = 17'd0,
     output reg         fold_valid = 1'b0,
@@ -596,8 +597,16 @@ module sched (
         end
     end
 
-    assign sched_ready = ~start_hold & ~start_request & ~op_busy & ~stat_start_pending
-                         & ~stat_drop_pending & ~rst_dp;
+    // The ready is registered from the terms that raise each of its holds in
+    // the next cycle. Only the reset is applied directly.
+    reg symbol_ready = 1'b0;
+
+    always @(posedge clk_dp)
+        symbol_ready <= ~merge_start & ~start_request & ~merge_end & ~start_hold
+                        & ~op_read & ~op_compute & (op_busy | ~(job_request | host_request))
+                        & ~merge_abort & ~stat_start_pending & ~stat_drop_pending;
+
+    assign sched_ready = symbol_ready & ~rst_dp;
 
     // JOBS
     localparam J_IDLE         = 4'd0;
@@ -622,8 +631,10 @@ module sched (
     reg [15:0] update_symbol = 16'd0;
     wire       job_answer = op_done & job_waiting & ~job_request;
 
+    assign fold_start_next = ~rst_dp & (job == J_FOLD_BEGIN) & job_answer;
+
     always @(posedge clk_dp) begin
-        fold_start         <= 1'b0;
+        fold_start         <= fold_start_next;
         copy_start         <= 1'b0;
         bcopy_start        <= 1'b0;
         commit_start       <= 1'b0;
@@ -676,7 +687,6 @@ module sched (
                 J_FOLD_BEGIN: begin
                     if (job_answer) begin
                         job_waiting   <= 1'b0;
-                        fold_start    <= 1'b1;
                         fold_user     <= job_user;
                         fold_lambda   <= lambda;
                         fold_valid    <= op_result[23];

@@ -95,6 +95,23 @@ vvp -n "$out/tb_sched.vvp" "+lambda=$lambda" > "$out/sched.txt" 2>&1 || true
 grep -E "^(PASS|FAIL)" "$out/sched.txt" || echo "FAIL sched: no verdict"
 grep -q "^PASS sched" "$out/sched.txt" || failures=$((failures + 1))
 
+# A registered ready that misses the symbol start must exceed its
+# combinational form.
+mkdir -p "$out/sched-planted"
+sed 's/symbol_ready <= ~merge_start & /symbol_ready <= /' "$root/rtl/sched.v" \
+    > "$out/sched-planted/sched.v"
+iverilog -g2005 -o "$out/sched-planted/tb_sched.vvp" -s tb_sched "$root/tb/front/tb_sched.v" \
+    "$out/sched-planted/sched.v" "$root/rtl/dp_regs.v" "$root/rtl/cdc_sync.v"
+vvp -n "$out/sched-planted/tb_sched.vvp" "+lambda=$lambda" > "$out/sched-planted/sched.txt" 2>&1 || true
+if cmp -s "$root/rtl/sched.v" "$out/sched-planted/sched.v" ||
+   ! grep -q "^FAIL: sched_ready high while its combinational form is low" \
+       "$out/sched-planted/sched.txt"; then
+    echo "FAIL planted fault sched_ready not caught"
+    failures=$((failures + 1))
+else
+    echo "planted fault sched_ready caught"
+fi
+
 if [ "$failures" -ne 0 ]; then
     echo "front: $failures failing cases"
     exit 1

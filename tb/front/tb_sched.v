@@ -36,7 +36,7 @@ module tb_sched;
     wire [5:0]  proj_user;
     wire        proj_initial, proj_bypass;
     wire [15:0] proj_h2;
-    wire        fold_start, fold_valid;
+    wire        fold_start, fold_start_next, fold_valid;
     wire [5:0]  fold_user, fold_exponent;
     wire [16:0] fold_lambda, fold_max_r;
     reg         fold_done = 1'b0;
@@ -85,7 +85,8 @@ module tb_sched;
         .sym_end(sym_end), .sched_ready(sched_ready),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
+        .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
@@ -300,6 +301,28 @@ module tb_sched;
         end
     end
 
+    // READY AND FOLD START
+    // The combinational ready of release 1.0 is kept here as the reference
+    // that the registered sched_ready must never exceed.
+    wire ready_reference = ~dut_sched.start_hold & ~dut_sched.start_request & ~dut_sched.op_busy
+                           & ~dut_sched.stat_start_pending & ~dut_sched.stat_drop_pending & ~rst_dp;
+    reg  fold_start_expected = 1'b0;
+    integer ready_cycles = 0;
+
+    always @(posedge clk_dp) begin
+        if (sched_ready && !ready_reference) begin
+            $display("FAIL: sched_ready high while its combinational form is low at %0t", $time);
+            errors = errors + 1;
+        end
+        if (fold_start !== fold_start_expected) begin
+            $display("FAIL: fold_start does not follow fold_start_next at %0t", $time);
+            errors = errors + 1;
+        end
+        fold_start_expected <= fold_start_next;
+        if (sched_ready)
+            ready_cycles = ready_cycles + 1;
+    end
+
     // CHECK HELPERS
     task expect_equal(input [8*48-1:0] name, input [31:0] value, input [31:0] wanted);
         begin
@@ -370,7 +393,7 @@ module tb_sched;
                 ready_wait = ready_wait + 1;
             end
             if (!sched_ready) begin
-                $display("FAIL: sched_ready stays low");
+                $display("FAIL: sched_ready stays low at %0t", $time);
                 errors = errors + 1;
             end
             merge_user   <= user;
@@ -641,6 +664,10 @@ module tb_sched;
         wait_cycles(5);
         read_expect(24'h100010, 32'd0);
 
+        if (ready_cycles == 0) begin
+            $display("FAIL: sched_ready never high");
+            errors = errors + 1;
+        end
         if (errors == 0)
             $display("PASS sched: all checks");
         else

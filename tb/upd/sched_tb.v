@@ -44,7 +44,7 @@ module sched_tb;
     wire [5:0]  proj_user;
     wire        proj_initial, proj_bypass;
     wire [15:0] proj_h2;
-    wire        fold_start, fold_valid;
+    wire        fold_start, fold_start_next, fold_valid;
     wire [5:0]  fold_user, fold_exponent;
     wire [16:0] fold_lambda, fold_max_r;
     reg         fold_done = 1'b0;
@@ -82,7 +82,8 @@ module sched_tb;
         .sym_end(sym_end), .sched_ready(sched_ready),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
+        .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(6'd4), .fold_new_max_r(17'd60000),
         .copy_start(copy_start), .copy_user(copy_user), .copy_valid(copy_valid),
@@ -112,6 +113,13 @@ module sched_tb;
         .clk_upd(clk_upd), .rst_upd(rst_upd),
         .bus_valid(1'b0), .bus_write(1'b0), .bus_addr(20'd0), .bus_wdata(32'd0),
         .bus_ready(bus_ready), .bus_rdata(bus_rdata), .bus_status(bus_status));
+
+    // READY AGAINST ITS COMBINATIONAL FORM
+    always @(posedge clk_dp)
+        if (sched_ready && !(~scheduler.start_hold & ~scheduler.start_request & ~scheduler.op_busy
+                             & ~scheduler.stat_start_pending & ~scheduler.stat_drop_pending
+                             & ~rst_dp))
+            fail("sched_ready high while its combinational form is low", 0, 0);
 
     // COVARIANCE MODEL
     // The copy sends a full-rank Hermitian pattern, the same for every symbol.
