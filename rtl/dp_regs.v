@@ -50,6 +50,7 @@ module dp_regs #(
     output wire [5:0]  user_id,
     output wire [2:0]  user_field,
     output wire        user_reinit,
+    output wire        user_energy,
     input  wire        user_ack,
     input  wire [31:0] user_rdata,
 
@@ -69,17 +70,20 @@ module dp_regs #(
     assign table_tone     = bus_addr[9:0];
     assign table_wdata    = bus_wdata;
     assign user_write     = bus_write;
-    assign user_id        = bus_addr[8:3];
-    assign user_field     = bus_addr[2:0];
+    assign user_id        = user_energy ? bus_addr[7:2] : bus_addr[8:3];
+    assign user_field     = user_energy ? {1'b0, bus_addr[1:0]} : bus_addr[2:0];
     assign user_reinit    = bus_wdata[31];
     assign basis_rd_addr  = bus_addr[12:0];
 
     // DECODE
     wire in_stream = (bus_addr[19:12] == 8'h00);
     wire in_user   = (bus_addr[19:9] == 11'b0000_0001_000);
+    wire in_energy = (bus_addr[19:8] == 12'h020);
     wire in_table  = (bus_addr[19:14] == 6'b0000_01) & (bus_addr[9:0] < TONE_LIMIT);
     wire in_basis  = (bus_addr[19:13] == 7'b0000_100);
     wire is_config = in_user & (bus_addr[2:0] == 3'd0);
+
+    assign user_energy = in_energy;
 
     // PER-USER CONFIG
     // Enable, sequence and warm-up in LUT RAM without reset. Every user is
@@ -174,7 +178,7 @@ module dp_regs #(
                         end else if (is_config & ~(bus_write & bus_wdata[31])) begin
                             bus_ready <= 1'b1;
                             bus_rdata <= {16'd0, host_config[12:1], 3'd0, host_config[0]};
-                        end else if (in_user) begin
+                        end else if (in_user | in_energy) begin
                             user_access <= 1'b1;
                             phase       <= WAIT_USER;
                         end else if (in_table) begin

@@ -16,6 +16,11 @@ module sched (
     input  wire        sym_end,
     output wire        sched_ready,
 
+    input  wire        energy_valid,
+    input  wire [5:0]  energy_user,
+    input  wire [47:0] energy_total,
+    input  wire [47:0] energy_residual,
+
     output reg  [5:0]  proj_user = 6'd0,
     output reg         proj_initial = 1'b1,
     output reg         proj_bypass = 1'b0,
@@ -70,6 +75,7 @@ module sched (
     input  wire [5:0]  user_id,
     input  wire [2:0]  user_field,
     input  wire        user_reinit,
+    input  wire        user_energy,            // energy block, word in user_field bits 1:0
     output reg         user_ack = 1'b0,
     output reg  [31:0] user_rdata = 32'd0,
 
@@ -301,13 +307,17 @@ module sched (
     end
 
     // STATISTICS
-    // Counters and timestamps in one block RAM, word {user, field}:
-    // 2 dropped, 3 committed, 4 skipped, 5 period and symbol, 6 seen and time.
-    localparam ST_IDLE   = 3'd0;
-    localparam ST_READ   = 3'd1;
-    localparam ST_HOLD   = 3'd2;
-    localparam ST_MODIFY = 3'd3;
-    localparam ST_SECOND = 3'd4;
+    // Counters, timestamps and energies in one block RAM, word {user, field}:
+    // 0 E_h bits 47:16, 1 E_res bits 47:16, 2 dropped, 3 committed, 4 skipped,
+    // 5 period and symbol, 6 seen and time, 7 E_h and E_res bits 15:0.
+    localparam ST_IDLE     = 3'd0;
+    localparam ST_READ     = 3'd1;
+    localparam ST_HOLD     = 3'd2;
+    localparam ST_MODIFY   = 3'd3;
+    localparam ST_SECOND   = 3'd4;
+    localparam ST_RESIDUAL = 3'd5;
+    localparam ST_LOW      = 3'd6;
+    localparam ST_WRITTEN  = 3'd7;
 
     localparam SK_START = 3'd0;
     localparam SK_COUNT = 3'd1;
@@ -345,6 +355,18 @@ module sched (
     reg  [5:0]  stat_skip_user = 6'd0;
     reg         stat_host_pending = 1'b0;
 
+    // The energy slot keeps its flag through a reset and is cleared only in
+    // the cycle its third word lands, so that a symbol whose trailer was
+    // written before a reset still reaches the statistics in full.
+    reg         energy_pending = 1'b0;
+    reg  [5:0]  energy_slot_user = 6'd0;
+    reg  [47:0] energy_slot_total = 48'd0;
+    reg  [47:0] energy_slot_residual = 48'd0;
+
+    // energy words 0, 1 and 2 sit in fields 0, 1 and 7
+    wire [2:0]  host_field = ~user_energy ? user_field
+                           : user_field[1] ? 3'd7 : {2'd0, user_field[0]};
+
     reg  [2:0]  stat_state = ST_IDLE;
     reg  [2:0]  stat_kind = SK_START;
     reg  [5:0]  stat_user = 6'd0;
@@ -374,7 +396,12 @@ module sched (
         end else begin
             case (stat_state)
                 ST_IDLE: begin
-                    if (stat_start_pending) begin
+                    if (energy_pending) begin
+                        stat_we    <= 1'b1;
+                        stat_waddr <= {energy_slot_user, 3'd0};
+                        stat_wdata <= {1'b0, energy_slot_total[47:16]};
+                        stat_state <= ST_RESIDUAL;
+                    end else if (stat_start_pending) begin
                         stat_kind  <= SK_START;
                         stat_user  <= stat_start_user;
                         stat_field <= 3'd6;
@@ -404,8 +431,8 @@ module sched (
                     end else if (stat_host_pending) begin
                         stat_kind  <= user_write ? SK_CLEAR : SK_READ;
                         stat_user  <= user_id;
-                        stat_field <= user_field;
-                        stat_raddr <= {user_id, user_field};
+                        stat_field <= host_field;
+                        stat_raddr <= {user_id, host_field};
                         stat_state <= ST_READ;
                     end
                 end
@@ -437,13 +464,31 @@ module sched (
                             stat_host_done <= 1'b1;
                     endcase
                 end
-                default: begin
+                ST_SECOND: begin
                     count_early        <= stat_seen & (stat_elapsed < EARLY_CYCLES);
                     stat_we            <= 1'b1;
                     stat_waddr         <= {stat_user, 3'd5};
                     stat_wdata         <= {1'b0, stat_start_header};
                     stat_start_pending <= 1'b0;
                     stat_state         <= ST_IDLE;
+                end
+
+                // energy words, written without a read
+                ST_RESIDUAL: begin
+                    stat_we    <= 1'b1;
+                    stat_waddr <= {energy_slot_user, 3'd1};
+                    stat_wdata <= {1'b0, energy_slot_residual[47:16]};
+                    stat_state <= ST_LOW;
+                end
+                ST_LOW: begin
+                    stat_we    <= 1'b1;
+                    stat_waddr <= {energy_slot_user, 3'd7};
+                    stat_wdata <= {1'b0, energy_slot_total[15:0], energy_slot_residual[15:0]};
+                    stat_state <= ST_WRITTEN;
+                end
+                default: begin
+                    energy_pending <= 1'b0;
+                    stat_state     <= ST_IDLE;
                 end
             endcase
 
@@ -466,11 +511,18 @@ module sched (
                 stat_commit_user    <= job_user;
             end
         end
+
+        if (energy_valid) begin
+            energy_pending       <= 1'b1;
+            energy_slot_user     <= energy_user;
+            energy_slot_total    <= energy_total;
+            energy_slot_residual <= energy_residual;
+        end
     end
 
     // HOST ACCESS
     // Field 0 reaches this unit only for a reinitialization. Writes to the
-    // read-only fields 1, 5, 6 and 7 are ignored.
+    // read-only fields 1, 5, 6 and 7 and to the energy block are ignored.
     localparam HOST_IDLE  = 2'd0;
     localparam HOST_STATE = 2'd1;
     localparam HOST_STATS = 2'd2;
@@ -486,7 +538,15 @@ module sched (
         end else begin
             case (host_phase)
                 HOST_IDLE: begin
-                    if (user_access) begin
+                    if (user_access & user_energy) begin
+                        if (user_write | (user_field[1:0] == 2'd3)) begin
+                            user_ack   <= 1'b1;
+                            user_rdata <= 32'd0;
+                        end else begin
+                            stat_host_pending <= 1'b1;
+                            host_phase        <= HOST_STATS;
+                        end
+                    end else if (user_access) begin
                         case (user_field)
                             3'd0: begin
                                 if (user_write & user_reinit) begin

@@ -95,8 +95,15 @@ vvp -n "$out/tb_sched.vvp" "+lambda=$lambda" > "$out/sched.txt" 2>&1 || true
 grep -E "^(PASS|FAIL)" "$out/sched.txt" || echo "FAIL sched: no verdict"
 grep -q "^PASS sched" "$out/sched.txt" || failures=$((failures + 1))
 
-# A registered ready that misses the symbol start must exceed its
-# combinational form.
+# Two energy pulses a cycle apart must find the slot full, and a registered
+# ready that misses the symbol start must exceed its combinational form.
+vvp -n "$out/tb_sched.vvp" "+lambda=$lambda" +energy_overlap > "$out/sched-overlap.txt" 2>&1 || true
+if grep -q "^FAIL: an energy pulse found the slot full" "$out/sched-overlap.txt"; then
+    echo "planted energy overlap caught"
+else
+    echo "FAIL planted energy overlap not caught"
+    failures=$((failures + 1))
+fi
 mkdir -p "$out/sched-planted"
 sed 's/symbol_ready <= ~merge_start & /symbol_ready <= /' "$root/rtl/sched.v" \
     > "$out/sched-planted/sched.v"

@@ -19,6 +19,9 @@ module tb_sched;
     reg  [15:0] merge_symbol = 16'd0;
     reg  [7:0]  merge_warmup = 8'd0;
     reg  [10:0] bqa_level = 11'd0, bqb_level = 11'd0;
+    reg         energy_valid = 1'b0;
+    reg  [5:0]  energy_user = 6'd0;
+    reg  [47:0] energy_total = 48'd0, energy_residual = 48'd0;
 
     reg         bus_valid = 1'b0, bus_write = 1'b0;
     reg  [19:0] bus_addr = 20'd0;
@@ -63,7 +66,7 @@ module tb_sched;
 
     wire        count_started, count_skipped, count_committed, count_queued, count_full;
     wire        count_early, count_frame_sync;
-    wire        user_access, user_write, user_reinit, user_ack;
+    wire        user_access, user_write, user_reinit, user_energy, user_ack;
     wire [5:0]  user_id;
     wire [2:0]  user_field;
     wire [31:0] user_rdata;
@@ -83,6 +86,8 @@ module tb_sched;
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
         .merge_warmup(merge_warmup), .merge_end(merge_end), .merge_abort(merge_abort),
         .sym_end(sym_end), .sched_ready(sched_ready),
+        .energy_valid(energy_valid), .energy_user(energy_user), .energy_total(energy_total),
+        .energy_residual(energy_residual),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
         .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
@@ -103,8 +108,8 @@ module tb_sched;
         .bqa_level(bqa_level), .bqb_level(bqb_level),
         .lambda(lambda),
         .user_access(user_access), .user_write(user_write), .user_id(user_id),
-        .user_field(user_field), .user_reinit(user_reinit), .user_ack(user_ack),
-        .user_rdata(user_rdata),
+        .user_field(user_field), .user_reinit(user_reinit), .user_energy(user_energy),
+        .user_ack(user_ack), .user_rdata(user_rdata),
         .count_started(count_started), .count_skipped(count_skipped),
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
@@ -126,8 +131,8 @@ module tb_sched;
         .table_sequence(table_sequence), .table_tone(table_tone), .table_wdata(table_wdata),
         .table_ack(table_ack), .table_rdata(table_rdata),
         .user_access(user_access), .user_write(user_write), .user_id(user_id),
-        .user_field(user_field), .user_reinit(user_reinit), .user_ack(user_ack),
-        .user_rdata(user_rdata),
+        .user_field(user_field), .user_reinit(user_reinit), .user_energy(user_energy),
+        .user_ack(user_ack), .user_rdata(user_rdata),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
         .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data));
 
@@ -301,13 +306,15 @@ module tb_sched;
         end
     end
 
-    // READY AND FOLD START
+    // READY, FOLD START AND ENERGY SLOT
     // The combinational ready of release 1.0 is kept here as the reference
     // that the registered sched_ready must never exceed.
     wire ready_reference = ~dut_sched.start_hold & ~dut_sched.start_request & ~dut_sched.op_busy
                            & ~dut_sched.stat_start_pending & ~dut_sched.stat_drop_pending & ~rst_dp;
     reg  fold_start_expected = 1'b0;
     integer ready_cycles = 0;
+    integer pulses_in_host_read = 0;     // the host read already taken by the engine
+    integer pulses_in_operation = 0;     // any other statistics operation under way
 
     always @(posedge clk_dp) begin
         if (sched_ready && !ready_reference) begin
@@ -319,8 +326,18 @@ module tb_sched;
             errors = errors + 1;
         end
         fold_start_expected <= fold_start_next;
+        if (energy_valid && dut_sched.energy_pending) begin
+            $display("FAIL: an energy pulse found the slot full at %0t", $time);
+            errors = errors + 1;
+        end
         if (sched_ready)
             ready_cycles = ready_cycles + 1;
+        if (energy_valid && dut_sched.stat_state != 3'd0) begin
+            if (dut_sched.stat_kind == 3'd2)
+                pulses_in_host_read = pulses_in_host_read + 1;
+            else
+                pulses_in_operation = pulses_in_operation + 1;
+        end
     end
 
     // CHECK HELPERS
@@ -454,8 +471,38 @@ module tb_sched;
         end
     endtask
 
+    // ENERGY HELPERS
+    localparam [23:0] ENERGY_BASE = 24'h102000;
+
+    task energy_pulse(input [5:0] user, input [47:0] total, input [47:0] residual);
+        begin
+            energy_valid    <= 1'b1;
+            energy_user     <= user;
+            energy_total    <= total;
+            energy_residual <= residual;
+            @(posedge clk_dp);
+            energy_valid <= 1'b0;
+        end
+    endtask
+
+    task energy_expect(input [5:0] user, input [47:0] total, input [47:0] residual);
+        begin
+            read_expect(ENERGY_BASE + 4 * user, total[47:16]);
+            read_expect(ENERGY_BASE + 4 * user + 1, residual[47:16]);
+            read_expect(ENERGY_BASE + 4 * user + 2, {total[15:0], residual[15:0]});
+            read_expect(ENERGY_BASE + 4 * user + 3, 32'd0);
+        end
+    endtask
+
+    // distinct figures for each step of a sweep, bits 47:46 zero as from the projection
+    function [47:0] energy_figure(input integer seed);
+        energy_figure = {2'b00, seed[13:0], 16'hC0DE ^ seed[15:0], 16'h1234 + seed[15:0]};
+    endfunction
+
     // SEQUENCE
     integer model_lambda;
+    integer offset, old_value;
+    reg [31:0] count_before;
     initial begin
         if (!$value$plusargs("lambda=%d", model_lambda)) begin
             $display("FAIL sched: no +lambda from the model");
@@ -476,6 +523,10 @@ module tb_sched;
         status_expect(1'b0, 24'h104000 + TONES, 2'd2);
         status_expect(1'b0, 24'h10A000, 2'd2);
         status_expect(1'b1, 24'h10F000, 2'd2);
+        energy_expect(6'd5, 48'd0, 48'd0);
+        read_expect(ENERGY_BASE + 8'hFF, 32'd0);
+        status_expect(1'b0, 24'h102100, 2'd2);
+        status_expect(1'b0, 24'h101FFF, 2'd2);
 
         // stream registers
         bus_access(1'b1, 24'h100000, 32'hFFFFFFFF);
@@ -652,6 +703,94 @@ module tb_sched;
         expect_equal("user 5 fold_valid after a reset", last_fold_valid, 0);
         wait_cycles(2500);
 
+        // ENERGY STATISTICS
+        // write and readback, neighbours untouched
+        energy_pulse(6'd5, 48'h2ABC_DEF0_1234, 48'h0123_4567_89AB);
+        wait_cycles(10);
+        energy_expect(6'd5, 48'h2ABC_DEF0_1234, 48'h0123_4567_89AB);
+        energy_expect(6'd4, 48'd0, 48'd0);
+        energy_expect(6'd6, 48'd0, 48'd0);
+
+        // writes are ignored with status 0 and reach neither the per-user block nor a counter
+        count_before = 0;
+        bus_access(1'b0, 24'h101000 + 8 * 5 + 3, 32'd0);
+        count_before = read_value;
+        for (offset = 0; offset < 4; offset = offset + 1)
+            status_expect(1'b1, ENERGY_BASE + 4 * 5 + offset, 2'd0);
+        bus_access(1'b1, ENERGY_BASE + 4 * 5, 32'hFFFF_FFFF);
+        bus_access(1'b1, ENERGY_BASE + 4 * 5 + 2, 32'hFFFF_FFFF);
+        energy_expect(6'd5, 48'h2ABC_DEF0_1234, 48'h0123_4567_89AB);
+        read_expect(24'h101000 + 8 * 5, 32'h0000_0231);
+        read_expect(24'h101000 + 8 * 5 + 3, count_before);
+
+        // a user reinitialization keeps the figures
+        bus_access(1'b1, 24'h101000 + 8 * 5, 32'h8000_0231);
+        energy_expect(6'd5, 48'h2ABC_DEF0_1234, 48'h0123_4567_89AB);
+
+        // a pulse while a host read of a counter is under way
+        bus_access(1'b0, 24'h101000 + 8 * 9 + 3, 32'd0);
+        count_before = read_value;
+        for (offset = 0; offset < 12; offset = offset + 1) begin
+            fork
+                read_expect(24'h101000 + 8 * 9 + 3, count_before);
+                begin
+                    repeat (offset) @(posedge clk_dp);
+                    energy_pulse(6'd9, energy_figure(offset), energy_figure(offset + 100));
+                end
+            join
+            wait_cycles(6);
+            energy_expect(6'd9, energy_figure(offset), energy_figure(offset + 100));
+        end
+
+        // a pulse while the same energy word is read: the old or the new figure
+        for (offset = 0; offset < 12; offset = offset + 1) begin
+            old_value = energy_figure(offset + 20) >> 16;
+            energy_pulse(6'd9, energy_figure(offset + 20), energy_figure(offset + 120));
+            wait_cycles(6);
+            fork
+                bus_access(1'b0, ENERGY_BASE + 4 * 9, 32'd0);
+                begin
+                    repeat (offset) @(posedge clk_dp);
+                    energy_pulse(6'd9, energy_figure(offset + 40), energy_figure(offset + 140));
+                end
+            join
+            if (read_status != 2'd0 || (read_value !== old_value
+                                        && read_value !== energy_figure(offset + 40) >> 16)) begin
+                $display("FAIL: energy read under an update gives 0x%h", read_value);
+                errors = errors + 1;
+            end
+            wait_cycles(6);
+            energy_expect(6'd9, energy_figure(offset + 40), energy_figure(offset + 140));
+        end
+
+        // a pulse while the statistics of a symbol start are written
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            fork
+                symbol(6'd9, 16'd60 + offset, 1'b0);
+                begin
+                    @(posedge merge_start);
+                    repeat (offset) @(posedge clk_dp);
+                    energy_pulse(6'd9, energy_figure(offset + 60), energy_figure(offset + 160));
+                end
+            join
+            wait_cycles(2500);
+            energy_expect(6'd9, energy_figure(offset + 60), energy_figure(offset + 160));
+            bus_access(1'b0, 24'h101000 + 8 * 9 + 5, 32'd0);
+            expect_equal("last symbol with an energy pulse", read_value[15:0], 60 + offset);
+        end
+
+        // a clk_dp reset just after a pulse: the three words still land
+        for (offset = 0; offset < 5; offset = offset + 1) begin
+            energy_pulse(6'd12, energy_figure(offset + 80), energy_figure(offset + 180));
+            repeat (offset) @(posedge clk_dp);
+            rst_dp <= 1'b1;
+            wait_cycles(5);
+            rst_dp <= 1'b0;
+            wait_cycles(10);
+            energy_expect(6'd12, energy_figure(offset + 80), energy_figure(offset + 180));
+        end
+        energy_expect(6'd5, 48'h2ABC_DEF0_1234, 48'h0123_4567_89AB);
+
         // a clear wins over an increment in the same cycle
         @(posedge clk_dp);
         bus_valid <= 1'b1;
@@ -664,8 +803,21 @@ module tb_sched;
         wait_cycles(5);
         read_expect(24'h100010, 32'd0);
 
+        // two pulses a cycle apart, only on request: the slot check must fail
+        if ($test$plusargs("energy_overlap")) begin
+            energy_pulse(6'd13, energy_figure(1), energy_figure(2));
+            energy_pulse(6'd13, energy_figure(3), energy_figure(4));
+            wait_cycles(10);
+        end
+
         if (ready_cycles == 0) begin
             $display("FAIL: sched_ready never high");
+            errors = errors + 1;
+        end
+        $display("energy pulses during a host read %0d, during another operation %0d",
+                 pulses_in_host_read, pulses_in_operation);
+        if (pulses_in_host_read == 0 || pulses_in_operation == 0) begin
+            $display("FAIL: no energy pulse met a statistics operation under way");
             errors = errors + 1;
         end
         if (errors == 0)
