@@ -44,7 +44,7 @@ module sched_tb;
     wire [5:0]  proj_user;
     wire        proj_initial, proj_bypass;
     wire [15:0] proj_h2;
-    wire        fold_start, fold_valid;
+    wire        fold_start, fold_start_next, fold_valid;
     wire [5:0]  fold_user, fold_exponent;
     wire [16:0] fold_lambda, fold_max_r;
     reg         fold_done = 1'b0;
@@ -80,9 +80,11 @@ module sched_tb;
         .merge_start(merge_start), .merge_user(USER), .merge_symbol(16'd77),
         .merge_warmup(8'd0), .merge_end(merge_end), .merge_abort(1'b0),
         .sym_end(sym_end), .sched_ready(sched_ready),
+        .energy_valid(1'b0), .energy_user(6'd0), .energy_total(48'd0), .energy_residual(48'd0),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next), .fold_user(fold_user),
+        .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(6'd4), .fold_new_max_r(17'd60000),
         .copy_start(copy_start), .copy_user(copy_user), .copy_valid(copy_valid),
@@ -97,7 +99,8 @@ module sched_tb;
         .commit_h1(commit_h1), .commit_h2(commit_h2), .commit_done(commit_done),
         .bqa_level(11'd0), .bqb_level(11'd0),
         .lambda(17'd98304), .user_access(1'b0), .user_write(1'b0), .user_id(6'd0),
-        .user_field(3'd0), .user_reinit(1'b0), .user_ack(user_ack), .user_rdata(user_rdata),
+        .user_field(3'd0), .user_reinit(1'b0), .user_energy(1'b0), .user_ack(user_ack),
+        .user_rdata(user_rdata),
         .count_started(count_started), .count_skipped(count_skipped),
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
@@ -112,6 +115,13 @@ module sched_tb;
         .clk_upd(clk_upd), .rst_upd(rst_upd),
         .bus_valid(1'b0), .bus_write(1'b0), .bus_addr(20'd0), .bus_wdata(32'd0),
         .bus_ready(bus_ready), .bus_rdata(bus_rdata), .bus_status(bus_status));
+
+    // READY AGAINST ITS COMBINATIONAL FORM
+    always @(posedge clk_dp)
+        if (sched_ready && !(~scheduler.start_hold & ~scheduler.start_request & ~scheduler.op_busy
+                             & ~scheduler.stat_start_pending & ~scheduler.stat_drop_pending
+                             & ~rst_dp))
+            fail("sched_ready high while its combinational form is low", 0, 0);
 
     // COVARIANCE MODEL
     // The copy sends a full-rank Hermitian pattern, the same for every symbol.
