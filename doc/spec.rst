@@ -478,25 +478,46 @@ discarded at an abort or a clk_dp reset.
 
 Rates. Inside a frame a tone of 16 pairs arrives every 33.6 cycles, so the
 b FIFO gains 16 entries and loses at least 17.6 a tone, a net drain of 1.6
-a tone. Pairs arrive faster only at a symbol start, when the merge
-releases a start that was held with both halves waiting, at one pair a
-cycle for at most 240 pairs (the receive FIFO bound above). The b FIFO then
-holds at most 240 entries and is empty again 150 tones later. Inside a
-symbol nothing holds the stream, so no later burst occurs. The lanes' c
-values need 8 lanes x 8 squares per 268.8 cycles, 24% of the shared
-multiplier.
+a tone (0.048 a cycle). Pairs arrive faster only at a symbol start, when the
+merge releases a start that was held with both halves waiting, at one pair
+a cycle for at most 240 pairs (the receive FIFO bound above). The b FIFO
+then holds at most 241 entries (the burst and one entry written before it)
+and is empty again 5,000 cycles (150 tones) later. Inside a symbol nothing
+holds the stream, so no later burst occurs. The lanes' c values need
+8 lanes x 8 squares per 268.8 cycles, 24% of the shared multiplier. A lane
+writes one coefficient every 32 cycles into its newest-coefficient
+register, and the shared multiplier visits the lanes in turn, two cycles
+each, so every coefficient is taken within 16 cycles, before the next one
+replaces it.
 
-Trailer timing. The transmitter reaches the trailer slot one transmit lead
-after the last sample entry was written, and the lead at a frame start is
-the 128-entry start threshold, 2.1 us. The trailer needs the last tone's c
-squares and an empty b FIFO. With 768 tones the b FIFO is empty long before
-the last pair. The last tone's c squares wait at most 64 cycles for the
-shared multiplier and finish during the tone's p pass of 128 cycles, so
-they are done before its samples leave the lane, and the trailer follows
-the last sample entry after only the accumulator pipeline. With 64 tones
-(the CI build) a start burst can leave entries in the b FIFO at the last
-pair, at most 240 - 1.6 x 49 = 162, which drain in 162 cycles (1.3 us).
-The top-level runs report the smallest lead at the trailer slot.
+One set of accumulators serves every symbol. proj_ready stays low from a
+symbol start until that symbol's figures are latched or it is aborted,
+which is at most about 425 cycles after sym_end (400 measured in tb/proj).
+The fold keeps cov_ready low for at least 503 cycles after sym_end, so this
+hold does not delay a start in the full design.
+
+Trailer timing. Counting clk_dp cycles from the cycle T at which the last
+pair reaches the projection, and with F the b FIFO level then:
+
+- The figures are latched at T + F + 11 (drain, 7 pipeline stages, settle)
+  and the first trailer entry is written at T + F + 16.
+- The last coefficient of the last tone is taken within 16 cycles of its
+  write and latched 27 cycles later. The tone's p pass takes 130 more
+  cycles before its first output, so the c side never delays the trailer.
+- The last sample entry is written at about T + 290 for a projected symbol
+  and T + 64 in warm-up.
+
+A projected symbol therefore writes its trailer 2 cycles after its last
+sample whenever F is below 274, which always holds. In warm-up the gap is
+F - 48 cycles, at most 193 cycles (1.54 us). One transmit entry takes
+2.083 clk_dp cycles on the link, so the 128-entry lead is 266.7 cycles
+(2.13 us), and the trailer is in the FIFO at least 73 cycles before the
+transmitter reaches it even in that bound. With 768 tones F is zero at the
+end of every symbol, because a start burst has drained 150 tones in, and the
+margin is about 264 cycles. With 64 tones (the CI build) F can still be 162
+at the last pair. The figures above are from tb/proj at commit c357ae2, and
+the top-level runs report the smallest lead at the trailer slot
+(runs/top-sim).
 
 Unit interfaces
 ---------------

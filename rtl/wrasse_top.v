@@ -239,6 +239,7 @@ module wrasse_top #(
     wire [9:0]  table_tone;
     wire [31:0] table_wdata, table_rdata;
     wire        user_access, user_write, user_reinit, user_ack;
+    wire        user_energy;                // residual words, 0x102000
     wire [5:0]  user_id;
     wire [2:0]  user_field;
     wire [31:0] user_rdata;
@@ -311,7 +312,10 @@ module wrasse_top #(
     wire [5:0]  proj_user;
     wire        proj_initial, proj_bypass;
     wire [15:0] proj_h2;
-    wire        fold_start, fold_valid, fold_done;
+    wire        fold_start, fold_start_next, fold_valid, fold_done;
+    wire        energy_valid;
+    wire [5:0]  energy_user;
+    wire [47:0] energy_total, energy_residual;
     wire [5:0]  fold_user, fold_exponent, fold_new_exponent;
     wire [16:0] fold_lambda, fold_max_r, fold_new_max_r;
     wire        copy_start, copy_valid, copy_done;
@@ -339,10 +343,13 @@ module wrasse_top #(
         .sym_end(sym_end), .sched_ready(sched_ready),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next),
+        .fold_user(fold_user), .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
+        .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual),
         .copy_start(copy_start), .copy_user(copy_user), .copy_valid(copy_valid),
         .copy_addr(copy_addr), .copy_data(copy_data), .copy_done(copy_done),
         .bcopy_start(bcopy_start), .bcopy_user(bcopy_user), .bcopy_initial(bcopy_initial),
@@ -356,7 +363,7 @@ module wrasse_top #(
         .bqa_level({1'b0, bqa_level}), .bqb_level({1'b0, bqb_level}),
         .lambda(lambda), .user_access(user_access), .user_write(user_write),
         .user_id(user_id), .user_field(user_field), .user_reinit(user_reinit),
-        .user_ack(user_ack), .user_rdata(user_rdata),
+        .user_energy(user_energy), .user_ack(user_ack), .user_rdata(user_rdata),
         .count_started(count_started), .count_skipped(count_skipped),
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
@@ -381,7 +388,8 @@ module wrasse_top #(
         .table_sequence(table_sequence), .table_tone(table_tone), .table_wdata(table_wdata),
         .table_ack(table_ack), .table_rdata(table_rdata),
         .user_access(user_access), .user_write(user_write), .user_id(user_id),
-        .user_field(user_field), .user_reinit(user_reinit), .user_ack(user_ack),
+        .user_field(user_field), .user_reinit(user_reinit), .user_energy(user_energy),
+        .user_ack(user_ack),
         .user_rdata(user_rdata),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
         .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data)
@@ -395,7 +403,8 @@ module wrasse_top #(
         .avg_last(avg_last),
         .sym_start(sym_start), .sym_end(sym_end), .sym_abort(sym_abort),
         .cov_ready(cov_ready),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next),
+        .fold_user(fold_user), .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
@@ -449,7 +458,9 @@ module wrasse_top #(
         .bcopy_valid(bcopy_valid), .bcopy_addr(bcopy_addr), .bcopy_data(bcopy_data),
         .bcopy_done(bcopy_done),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
-        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data)
+        .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data),
+        .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual)
     );
 
     // LINK TRANSMIT
