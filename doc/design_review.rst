@@ -121,3 +121,45 @@ the model where outputs change, before the RTL.
 8  The PLL B loop filter is ecppll's     low       The settings and what is and is not known   not covered by a test; needs a
    constant for every setting.                     about them are recorded in clocks.rst.      board measurement
 =  ====================================  ========  ==========================================  ==================================
+
+Residual-energy change
+----------------------
+
+The residual-energy output was reviewed against the requirements and the
+specification before its RTL, for ordinary operation, limits and budgets
+together. The rates, the b FIFO bound and drain, the transmit lead, the
+46-bit range and the growth of the projection were recomputed and held.
+The four faults below were shown and fixed in the plan. Two more came up
+while the change was built and tested.
+
+=  ====================================  ========  ==========================================  ==================================
+#  Failing case                          Severity  Fix or reason for none                      Covered by
+=  ====================================  ========  ==========================================  ==================================
+1  Four trailer words cannot carry E_h   high      Eight words with exact 48-bit figures       model/tests (full scale, low
+   and E_res as integers. Each needs 46            (R0 to R7), nothing wraps or saturates.     level, trailer layout),
+   bits at full scale, and E_h passes              The outgoing frame is 24,784 words.         tb/unit_proj, tb/top residual
+   32 bits at -41 dBFS.                                                                        and fullrange
+2  c counts 2 LSB of h, so               medium    E_res = max(0, E_h - 4 E_c), derived in     model/tests (inside, orthogonal,
+   E_h - sum of abs(c)^2 gives 75% of              the specification. Model and testbenches    factor four), tb/unit_proj
+   E_h for h = 1,000 on DFT column 0,              compute it from the formula, not from       (DFT column 0 case and a
+   against 0.03% with the factor 4.                the RTL.                                    factor-1 check)
+3  A CRC failure reaches the projection  low       The trailer is written only after a good    model/tests (abort positions),
+   about 10 cycles after the last pair,            end. An abort in or after the last block    tb/link trailer, tb/top crclast
+   and ABT would have taken the trailer            pads the trailer slot with zeros, so ABT
+   slot, where the receiver does not               keeps the CRC position.
+   look for it.
+4  At the orthonormality bound of        low       No hardware change. The floor is stated     model experiment --residual
+   0.0005, E_h - 4 E_c departs from the            in the specification and the interface,     (runs/model-experiment)
+   true residual by up to 0.2% of E_h,             and the difference is clamped at zero.
+   above the residual of a rank-4 user
+   at 30 dB SNR.
+5  A catch-up burst starting two         medium    proj_ready now stays low until the          tb/unit_proj (catch-up after a
+   cycles after the end of a short                 figures of a symbol are latched, so a       catch-up symbol), tb/proj
+   symbol, with its last tones still               start never meets tones still in the        (start-hold assertion)
+   in the lanes, corrupted a tone and              lanes. In the full design the fold
+   the next symbol (release 1.0).                  holds starts for longer.
+6  The merge's start decision took       medium    cov_ready and sched_ready are registers     tb/cov (against the release
+   cov_ready combinationally from the              formed from next-state terms and an early   form every cycle), tb/front
+   scheduler's fold_start, which missed            fold start, low in every cycle in which     (start offered in the fold-start
+   clk_dp on one seed of release 1.0.              the old forms were low.                     cycle), runs/pnr-full
+=  ====================================  ========  ==========================================  ==================================
