@@ -13,7 +13,7 @@ planted faults. It exits with 1 on any failure or on a missing tool or file.
 | tb/cdc | Icarus Verilog 13.0 | contracts of the crossings | 66 s |
 | tb/unit_cov | Verilator 5.046 | fixed.partial_sums, fixed.fold | 77 s |
 | tb/unit_upd | Icarus Verilog 13.0 | fixed.update with fixed.ITERATIONS | 50 s |
-| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word | 103 s |
+| tb/unit_proj | Verilator 5.046 | fixed.project, fixed.basis_word, residual formulas of the specification | 57 s |
 
 Each folder runs with `make unit-<folder>` or `sh tb/<folder>/run.sh`.
 
@@ -97,6 +97,39 @@ model. The short script (TONES 64) covers the following:
 - Resets of clk_dp during a broadcast and during a commit with a basis frame. Other users keep their bases, and the cut user goes on from the initial basis, as the scheduler's valid bit asks.
 - Basis copies of committed and initial bases, one of them in the middle of a symbol.
 
+The residual-energy checks take E_h, E_c and E_res from the specification's
+formulas, computed in the script itself (c = sat(round(q^H h, 17)),
+E_res = max(0, E_h - 4 E_c), E_c = 0 in warm-up), not from the model. Every
+symbol that ends with sym_end must carry the four trailer entries
+{R0, R1} to {R6, R7} between its last sample and its END on both links, and
+must give exactly one energy_valid with its user, E_h and E_res after its
+sym_end. An aborted or reset symbol must give neither. A missing or wrong
+trailer is reported per frame, and the rest of the stream is still checked.
+The residual cases are:
+
+- h = 1,000 on every antenna against DFT column 0 of the initial basis, which gives c = 2,828 and exactly 9,664 of 32,000,000 per tone outside the subspace.
+- Channels inside a committed subspace, one drawn so that E_h - 4 E_c is negative and must clamp to zero and one with a small positive residual.
+- Full-scale samples, where E_h = TONES x 32 x 2 x 32,767^2 exactly, projected, saturating c on the extreme basis, and in warm-up.
+- A low-level symbol (samples of a few LSB), projected and in warm-up.
+- An abort 10 cycles plus 1 to 3 after the last pair, which must leave no trailer entry and no energy_valid.
+- Three symbols back to back, each started in the cycle after proj_ready allows.
+- Catch-up bursts, where the first 240 pairs come one a cycle and the rest at the in-frame rate. One follows back-to-back symbols, two follow 1,000 idle cycles, and one starts as soon as proj_ready allows after a catch-up symbol.
+- The first symbol after power-up and after each clk_dp reset.
+
+The 768-tone script adds full scale with saturated c (E_h - 4 E_c near
+-1.9e14, which needs the 50-bit difference), full scale in warm-up, a
+catch-up burst, an abort after the last pair and a clamped channel inside the
+subspace. For every symbol the check prints the cycles from the last input
+pair to the first trailer entry on each link and to energy_valid, and from
+the last sample entry to the first trailer entry.
+
+The check is tested on its own before the design runs. It must pass a
+record built from the expectation, and it must fail the same record against
+an expectation with the factor 1 in place of 4, the record without its
+trailers, and the record with an energy_valid after an aborted symbol. The
+run also checks the design's record against the factor-1 expectation, which
+must add trailer or energy errors.
+
 A reset drops the whole content of the unit, including the tail of a symbol
 whose input has ended. The script therefore lets the previous symbol leave
 before these resets, and the frame that a reset cuts may stop anywhere.
@@ -114,13 +147,89 @@ sample lost.
 | tb/unit_cov, wrong word and planted faults | 1 + 3 | 4 caught |
 | tb/unit_upd | 12 cases and 3 reset cases, longest 9,838 clk_upd cycles | pass |
 | tb/unit_upd, wrong word and planted faults | 1 + 2 | 3 caught |
-| tb/unit_proj | 18,210 + 36,873 entries per link, 304 + 67 per basis queue, 896 copy words, 10 reads | pass |
+| tb/unit_proj, before the residual checks | 18,210 + 36,873 entries per link, 304 + 67 per basis queue, 896 copy words, 10 reads | pass |
 | tb/unit_proj, wrong sample and planted faults | 1 + 5 | 6 caught |
 
 The planted faults are edits of a copy of one RTL file, listed in each
 run.sh. A fault counts as caught only if it fails a check that the committed
 design passes. The wrong words are flipped expected bits, and their own error
 message must appear.
+
+## Residual-energy checks on the projection with its residual path
+
+We ran `make unit-unit_proj` with the testbench at commit c7606c9 on the RTL
+of main at 08464d6, which has the residual path in proj_top. Everything
+passes, and it took 57 s.
+
+| Check | Result |
+|---|---|
+| Checker self-test | pass |
+| Short script, 37 symbols (32 good, 3 aborted, 2 reset) | pass, 32 trailers per link and 32 energy_valid |
+| 768-tone script, 8 symbols (7 good, 1 aborted) | pass, 7 trailers per link and 7 energy_valid |
+| Factor 1 on E_c against the design record | caught |
+| Wrong sample and planted faults 1 to 5 | 6 caught |
+
+Cycles of clk_dp from the last input pair to the first trailer entry, which
+is written in the same cycle on both links, and to energy_valid, and from
+the last sample entry to the first trailer entry:
+
+| Case | Tones | Trailer | energy_valid | Gap |
+|---|---|---|---|---|
+| Projected symbols at the in-frame rate, inside the subspace, full scale, low level, back to back, after resets | 64 and 768 | 292 | 291 | 2 |
+| Random channel of user 12 and the symbol after the late abort | 64 | 296 | 295 | 2 |
+| Extreme basis with a basis copy in mid-symbol | 64 | 319 | 318 | 2 |
+| Warm-up (bypass), also at full scale and at a low level | 64 and 768 | 66 | 65 | 2 |
+| Catch-up burst, projected | 64 | 446 | 445 | 2 |
+| Catch-up burst after a catch-up symbol | 64 | 432 | 431 | 2 |
+| Catch-up burst, projected | 768 | 292 | 291 | 2 |
+| Catch-up burst, warm-up | 64 | 162 | 161 | 98 |
+
+energy_valid comes one cycle ahead of the first trailer entry in every
+case. The trailer trails the last sample by 2 cycles except in the 64-tone
+warm-up burst, where the b FIFO still drains after the last pair. Its 98
+cycles are inside the specification's bound of 162 cycles for that case.
+The symbols aborted 13 (short script) and 12 (768 tones) cycles after their
+last pair gave no trailer entry and no energy_valid.
+
+As a cross-check outside the testbench, we compared the script's own c,
+E_h and E_res with fixed.coefficients and fixed.residual of the model on
+300 random cases (scales of 2 to full scale, random and extreme bases), and
+its trailer entries with link.trailer_words on four figures. They agree.
+
+## Residual-energy checks on the projection without a trailer
+
+We ran `make unit-unit_proj` with the testbench at commit ffb00ea on the RTL
+of main at 274fb50, whose projection has no trailer and no energy ports. The
+testbench at that commit tied those ports off for such a build, so that the
+other cases still ran. It took 54 s.
+
+| Check | Result |
+|---|---|
+| Checker self-test | pass |
+| Samples, headers and closes, 768-tone script | pass |
+| Samples, headers and closes, short script | fail, catch-up after catch-up (below) |
+| Residual, short script | fail, 94 errors: no energy_valid for any of the 32 good symbols, no trailer on 31 of them per link (the broken one counts as a stream error) |
+| Residual, 768-tone script | fail, 21 errors: no trailer and no energy_valid on 7 good symbols |
+| Factor 1 on E_c against the design record | not caught, because the record has no trailer |
+| Wrong sample and planted faults 1 to 5 | 6 caught |
+
+The catch-up burst that starts two cycles after the sym_end of a 64-tone
+catch-up symbol breaks the projection. Tone 8 of that symbol comes out wrong
+on both links, and the next symbol, 3,000 cycles later, starts with wrong
+samples and stops after 896 of its 1,024 sample entries without an END:
+
+    ERROR txa frame 35 sample 128: 0fc6408ef, expected 001adfee4
+    ERROR txa frame 36 sample 0: 000d50b3b, expected 0f75c0664
+    ERROR txa frame 36: 896 sample entries, expected 1024 and the trailer
+
+The previous symbol's END was written 445 cycles after its last pair, so
+its last tones were still in the lanes when the burst arrived. The same pair
+of symbols passes with 200 idle cycles between them, and a burst after
+back-to-back symbols at the in-frame rate passes too. With 768 tones the lanes
+have caught up long before a symbol ends, and incoming frame starts are at
+least 250 us apart, so we have not seen the case at that size. The case
+stays in the short script, and it passes on the projection with its residual
+path (above).
 
 ## Fixed since the first run: negative basis words
 
