@@ -1,6 +1,102 @@
 Top-level simulation runs
 =========================
 
+Residual-energy trailer at eb9407c
+----------------------------------
+
+We ran `make sim`, `make sim-more` and `make sim-full` at eb9407c, which has the trailer
+in proj_top and link_tx, the residual registers in sched.v and the bench that compares
+every trailer word. Every case passes. Every symbol frame matches the model word for
+word, R0 to R7 included, and every read of 0x102000 + 4u + j holds the model's figures.
+The wall times were taken at a load of 6 to 7 from other jobs. `make sim` took 283 s with
+a Verilator build, `make sim-more` 302 s and `make sim-full` 229 s.
+
+=========  =====  ========  =====  ==============  ========  =========  ======  ======
+Case       Set    Trailers  Wall   Latency (us)    Lead      Low-water  Pair    b FIFO
+                                                   (ns)      a / b      run
+=========  =====  ========  =====  ==============  ========  =========  ======  ======
+smoke      CI     6 + 6     26 s   3.057 to 4.872  2237.3    83 / 83    1       1
+faults     CI     12 + 12   61 s   3.043 to 4.879  2232.7    83 / 83    1       1
+resets     CI     5 + 5     32 s   3.042 to 4.866  2234.0    83 / 83    1       1
+firstaccess CI    1 + 1     13 s   3.062           2257.7    124 / 124  1       1
+checksum   CI     1 + 1     13 s   3.053           2245.3    123 / 123  1       1
+delay      CI     4 + 4     16 s   3.057 to 4.872  2237.3    83 / 83    1       1
+residual   CI     9 + 9     37 s   3.043 to 4.876  2237.3    83 / 83    1       1
+burst      CI     6 + 6     23 s   3.057 to 6.820  2248.0    75 / 75    240     240
+crclast    CI     2 + 2     18 s   3.055 to 3.066  2251.3    123 / 123  1       1
+dpreset    CI     5 + 5     26 s   3.057 to 4.880  2247.0    83 / 83    240     240
+lock       more   5 + 5     42 s   3.043 to 4.881  2233.7    84 / 84    1       1
+clockloss  more   4 + 4     24 s   3.057 to 4.881  2248.0    84 / 84    1       1
+power      more   16 + 16   51 s   3.057 to 4.873  2228.0    82 / 82    1       1
+txfull     more   3 + 3     18 s   3.046 to 4.871  2241.3    83 / 84    1       1
+skips      more   11 + 11   33 s   3.048 to 4.872  2228.0    82 / 82    1       1
+basisloss  more   7 + 7     29 s   3.057 to 4.871  2237.3    83 / 83    1       1
+fullrange  more   4 + 4     30 s   3.034 to 4.866  2225.3    84 / 84    1       1
+full       full   40 + 40   211 s  3.034 to 4.866  2220.0    82 / 82    1       1
+=========  =====  ========  =====  ==============  ========  =========  ======  ======
+
+Trailers counts the complete symbol frames compared on links A and B. Lead is the
+smallest time from the write of a symbol's R0 and R1 entry into a transmit sample FIFO to
+the transmitter's pop of it. Low-water is the smallest level of that FIFO while a frame
+that ends with END is sent and its END is not yet written. Pair run is the longest run of
+merge_valid in consecutive cycles, and b FIFO the high-water mark of b_level in proj_top
+(512 entries).
+
+In the full case (TONES=768, 40 symbols) the smallest lead was 2,220.0 ns (link A,
+symbol 4), against the 2.1 us that the specification derives from the 128-entry start
+threshold. The low-water mark was 82 entries on both links, the b FIFO never held more
+than one entry, every update took 9,903 clk_upd cycles, and the FIFO marks were as
+before the change (104 on link A's receive FIFO, 136 on both transmit sample FIFOs, 65
+on both basis queues). Line coverage of rtl/ over the CI cases is 95.6% (4,924 of 5,151
+lines).
+
+In burst and dpreset the merge start was held until 126 sample pairs waited on link B
+(129 on link A), and the run at one pair a cycle was 240 pairs. The b FIFO reached 240,
+the bound of the specification, and the trailers of the held symbols still had 2,828 and
+2,837 ns of lead, because the catch-up also fills the transmit FIFO above its threshold.
+In crclast and faults the frames dropped after their last sample carry ABT at the CRC
+position after eight zero words. The projection drops the tones still in its lanes at the
+abort, so these frames end in zeros from tone 55 (CRC failure) or tone 62 (bit error in
+tone 63). In the residual case the flat user's E_res reads zero on both projected symbols
+(the clamp), the full-scale user reaches E_h = 2.12e12 and the low-level user 133,242. In
+fullrange the flat user at full scale gives E_h = 2.64e13 in R0 to R2.
+
+Failures seen on the way
+------------------------
+
+- The bench of 900cf77 against the release RTL (before the trailer) failed every symbol
+  frame at 2,072 words, first differing word 2,069 (trailer R0), and crclast failed on ABT
+  straight after the last block (2,073 words). With the projection and transmitter of
+  73a7c73 and 4d9878c every trailer matched, and only the residual register reads failed
+  (status 2) until the scheduler change was merged at aa451c0.
+- A trailer word planted in the expected data (R5 of symbol 0 on link B, bit 4) fails on
+  the smoke and faults runs, in every CI run, and on the stand-in.
+- The first hold of the merge start forced and released go on the rising clock edge.
+  Some merge flops then took the released value and some did not, the START of symbol 2
+  was popped without opening the symbol, and a second start went out with H2 and H3 as
+  its header (symbol 0). The hold now moves on the falling edge.
+- With the merge start held until 240 pairs waited on both links, the run was 456 pairs
+  and the b FIFO reached 456. Symbol 2 came out with ABT from tone 16, the transmitter
+  counted an underrun, and the stream did not recover. This was one run of the burst case
+  with the hold changed and is not committed. The specification takes the 240 pairs from
+  the receive FIFO bound of one half waiting for the other, but when both halves wait the
+  run at one pair a cycle is about 1.9 times the backlog, because entries keep arriving.
+  A backlog of 126 pairs (about 2.1 us of hold) already gives the 240-pair run. Nothing in
+  normal operation was seen to hold both halves that long.
+- The flat user's update from a rank-one covariance takes 12,855 clk_upd cycles, longer
+  than the 133 us between symbols of the short cases, so the next fold found the engine
+  busy. The residual case marks those two updates as skipped.
+
+Not checked
+-----------
+
+- The "any" rule of the residual registers, for a user whose last symbol lost its fold,
+  is not reached in a run, because the users of resets and skips sound again after the
+  lost fold. model/tests/test_vectors.py covers the rule.
+- The smoke case was not run on the synthesized netlist with the trailer.
+- The stream probes exist only in RTL runs, so the stand-in and netlist runs report no
+  lead.
+
 Release run at 67a32a4
 ----------------------
 
