@@ -56,8 +56,8 @@ the bound of the specification, and the trailers of the held symbols still had 2
 2,837 ns of lead, because the catch-up also fills the transmit FIFO above its threshold.
 In crclast and faults the frames dropped after their last sample carry ABT at the CRC
 position after eight zero words. The projection drops the tones still in its lanes at the
-abort, so these frames end in zeros from tone 55 (CRC failure) or tone 62 (bit error in
-tone 63). In the residual case the flat user's E_res reads zero on both projected symbols
+abort, so these frames end in zeros from tone 55 in a projected symbol and from tone 62
+in a symbol sent in warm-up, which bypasses the lanes. In the residual case the flat user's E_res reads zero on both projected symbols
 (the clamp), the full-scale user reaches E_h = 2.12e12 and the low-level user 133,242. In
 fullrange the flat user at full scale gives E_h = 2.64e13 in R0 to R2.
 
@@ -67,8 +67,8 @@ Failures seen on the way
 - The bench of 900cf77 against the release RTL (before the trailer) failed every symbol
   frame at 2,072 words, first differing word 2,069 (trailer R0), and crclast failed on ABT
   straight after the last block (2,073 words). With the projection and transmitter of
-  73a7c73 and 4d9878c every trailer matched, and only the residual register reads failed
-  (status 2) until the scheduler change was merged at aa451c0.
+  73a7c73 and 4d9878c every trailer matched, and only the residual register reads failed,
+  with a nonzero status, until the scheduler change was merged at aa451c0.
 - A trailer word planted in the expected data (R5 of symbol 0 on link B, bit 4) fails on
   the smoke and faults runs, in every CI run, and on the stand-in.
 - The first hold of the merge start forced and released go on the rising clock edge.

@@ -192,8 +192,8 @@ What the frame check accepts:
 - ABT comes in place of a block's training group or at the CRC position, never in the
   trailer slot, and at the CRC position the trailer slot is zeros. A symbol dropped after
   its last sample (a CRC failure or a bit error) must end with ABT at the CRC position.
-  The projection drops the tones still in its lanes at the abort, about eight, so the
-  last block may end in zeros.
+  The projection drops the tones still in its lanes at the abort (nine of a projected
+  symbol, two in warm-up), so the last block may end in zeros.
 - An aborted symbol (CRC failure, bit error, ABT from the front end) must have a frame
   ending with ABT, with the same prefix rule. When the drop comes in the first two blocks
   the frame may be missing, because the transmitter may not have started it.
