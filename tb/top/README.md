@@ -20,7 +20,7 @@ Bench
 | tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
 | prepare.py | vectors, host frames, script and expectations of one case |
-| check.py | frame, latency, response, counter and FIFO checks of one run |
+| check.py | frame, trailer, latency, response, counter, FIFO and stream probe checks of one run |
 | coverage.py | line coverage of rtl/ per file from Verilator's coverage.dat |
 | tb_standin.v | stand-in DUT that replays the expected frames, for checking the bench alone |
 | run.sh | builds, runs and checks the cases |
@@ -130,7 +130,7 @@ at each clk_dp and clk_tx reset, and the check fails unless the case met the sta
 aims at (62 or more entries queued on both links, or a basis frame under way on both).
 
 In the residual case the flat user's update from its rank-one covariance replaces three
-degenerate columns and takes 12,855 clk_upd cycles, longer than the 133 us period, so the
+degenerate columns in each of its three iterations and takes 12,855 clk_upd cycles, longer than the 133 us period, so the
 folds of symbols 3 and 6 end at a busy engine and the case marks both updates skipped.
 The flat user sends 400 times the signs of its sequence on every antenna, so h is 566 on
 every antenna and tone, and 4 E_c exceeds E_h by the rounding of c (E_res clamps at zero).
