@@ -61,6 +61,12 @@ in a symbol sent in warm-up, which bypasses the lanes. In the residual case the 
 (the clamp), the full-scale user reaches E_h = 2.12e12 and the low-level user 133,242. In
 fullrange the flat user at full scale gives E_h = 2.64e13 in R0 to R2.
 
+`make sim-netlist` at e806c52 ran the smoke case on the synthesized netlist in 9 min
+40 s. It passes, with the 12 trailers and the residual registers as in the RTL run. The
+residual case was run again at the commit after e806c52, with writes to 0x102000 and
+0x1020A9 before its mid-run read. Both writes were answered with status 0 and changed
+nothing.
+
 Failures seen on the way
 ------------------------
 
@@ -93,7 +99,6 @@ Not checked
 - The "any" rule of the residual registers, for a user whose last symbol lost its fold,
   is not reached in a run, because the users of resets and skips sound again after the
   lost fold. model/tests/test_vectors.py covers the rule.
-- The smoke case was not run on the synthesized netlist with the trailer.
 - The stream probes exist only in RTL runs, so the stand-in and netlist runs report no
   lead.
 

@@ -99,7 +99,7 @@ Cases
 | txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, then a clk_tx reset in a symbol |
 | skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
 | basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
-| residual | CI | a full-scale user (-10 dB back-off), a low-level user (75 dB) and a flat user inside the initial basis whose residual clamps at zero, with residual register reads before any trailer and mid-run |
+| residual | CI | a full-scale user (-10 dB back-off), a low-level user (75 dB) and a flat user inside the initial basis whose residual clamps at zero, with residual register reads before any trailer and mid-run, after writes to them that must be ignored |
 | burst | CI | the starts of symbols 2 and 5 held until 126 pairs wait on both links, a run of 240 pairs, b FIFO against 240 |
 | crclast | CI | a bit error in the last tone of link A and a CRC failure on link B, ABT at the CRC position after a zero trailer slot, transmit counters |
 | dpreset | CI | a clk_dp pulse 10 us into a held-start symbol with the b FIFO full, then the next symbols' trailers, residual registers kept through the reset |
