@@ -178,35 +178,74 @@ module cov_lane #(
     reg [10:0] store_bank_we = 11'd0;
     reg [8:0]  store_waddr = 9'd0;
     reg [35:0] store_wdata = 36'd0;
+    wire [10:0] store_write = store_bank_we & {11{~rst}};
 
     wire [36*11-1:0] store_selected;
 
     genvar bank;
     generate
         for (bank = 0; bank < 11; bank = bank + 1) begin : g_store
-            (* no_rw_check *)
-            reg [35:0] words [0:511];
-            reg [35:0] read_data;
-            reg [35:0] selected = 36'd0;
+            wire [35:0] read_data;
+            reg         selected1 = 1'b0, selected2 = 1'b0;
 
-            // Unselected banks read zero through the block's output reset,
-            // and so does a fold with lambda zero, so that an invalid user's
-            // uninitialized words never reach the multipliers.
+            // The block is instantiated for its output register (OUTREG),
+            // which yosys does not use: the word leaves the block two cycles
+            // after its address with 0.7 ns clock-to-output instead of 4.3 ns.
+            // Port A writes 36 bits with four byte enables, port B reads them.
+            DP16KD #(
+                .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+                .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+                .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+                .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+                .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+                .GSR("DISABLED")
+            ) words (
+                .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(1'b1), .RSTA(1'b0),
+                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                .ADA13(store_waddr[8]), .ADA12(store_waddr[7]), .ADA11(store_waddr[6]),
+                .ADA10(store_waddr[5]), .ADA9(store_waddr[4]), .ADA8(store_waddr[3]),
+                .ADA7(store_waddr[2]), .ADA6(store_waddr[1]), .ADA5(store_waddr[0]),
+                .ADA4(1'b0), .ADA3(store_write[bank]), .ADA2(store_write[bank]),
+                .ADA1(store_write[bank]), .ADA0(store_write[bank]),
+                .DIA17(store_wdata[17]), .DIA16(store_wdata[16]), .DIA15(store_wdata[15]),
+                .DIA14(store_wdata[14]), .DIA13(store_wdata[13]), .DIA12(store_wdata[12]),
+                .DIA11(store_wdata[11]), .DIA10(store_wdata[10]), .DIA9(store_wdata[9]),
+                .DIA8(store_wdata[8]), .DIA7(store_wdata[7]), .DIA6(store_wdata[6]),
+                .DIA5(store_wdata[5]), .DIA4(store_wdata[4]), .DIA3(store_wdata[3]),
+                .DIA2(store_wdata[2]), .DIA1(store_wdata[1]), .DIA0(store_wdata[0]),
+                .DIB17(store_wdata[35]), .DIB16(store_wdata[34]), .DIB15(store_wdata[33]),
+                .DIB14(store_wdata[32]), .DIB13(store_wdata[31]), .DIB12(store_wdata[30]),
+                .DIB11(store_wdata[29]), .DIB10(store_wdata[28]), .DIB9(store_wdata[27]),
+                .DIB8(store_wdata[26]), .DIB7(store_wdata[25]), .DIB6(store_wdata[24]),
+                .DIB5(store_wdata[23]), .DIB4(store_wdata[22]), .DIB3(store_wdata[21]),
+                .DIB2(store_wdata[20]), .DIB1(store_wdata[19]), .DIB0(store_wdata[18]),
+                .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                .ADB13(rd_user0[5]), .ADB12(rd_user0[4]), .ADB11(rd_user0[3]),
+                .ADB10(rd_user0[2]), .ADB9(rd_user0[1]), .ADB8(rd_user0[0]),
+                .ADB7(rd_k0[2]), .ADB6(rd_k0[1]), .ADB5(rd_k0[0]),
+                .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                .DOA17(read_data[17]), .DOA16(read_data[16]), .DOA15(read_data[15]),
+                .DOA14(read_data[14]), .DOA13(read_data[13]), .DOA12(read_data[12]),
+                .DOA11(read_data[11]), .DOA10(read_data[10]), .DOA9(read_data[9]),
+                .DOA8(read_data[8]), .DOA7(read_data[7]), .DOA6(read_data[6]),
+                .DOA5(read_data[5]), .DOA4(read_data[4]), .DOA3(read_data[3]),
+                .DOA2(read_data[2]), .DOA1(read_data[1]), .DOA0(read_data[0]),
+                .DOB17(read_data[35]), .DOB16(read_data[34]), .DOB15(read_data[33]),
+                .DOB14(read_data[32]), .DOB13(read_data[31]), .DOB12(read_data[30]),
+                .DOB11(read_data[29]), .DOB10(read_data[28]), .DOB9(read_data[27]),
+                .DOB8(read_data[26]), .DOB7(read_data[25]), .DOB6(read_data[24]),
+                .DOB5(read_data[23]), .DOB4(read_data[22]), .DOB3(read_data[21]),
+                .DOB2(read_data[20]), .DOB1(read_data[19]), .DOB0(read_data[18]));
+
+            // Unselected banks and a fold with lambda zero give zero, so that
+            // an invalid user's old words never reach the multipliers.
             always @(posedge clk) begin
-                if (store_bank_we[bank] & ~rst)
-                    words[store_waddr] <= store_wdata;
-                if (rd_k0[6:3] != bank || (clear0 & fold0))
-                    read_data <= 36'd0;
-                else
-                    read_data <= words[{rd_user0, rd_k0[2:0]}];
+                selected1 <= (rd_k0[6:3] == bank) & ~(clear0 & fold0);
+                selected2 <= selected1;
             end
 
-            // The block's own output register is not used by synthesis, and
-            // its 4.1 ns clock-to-output leaves no room for the merge.
-            always @(posedge clk)
-                selected <= read_data;
-
-            assign store_selected[36*bank +: 36] = selected;
+            assign store_selected[36*bank +: 36] = read_data & {36{selected2}};
         end
     endgenerate
 

@@ -67,7 +67,7 @@ planted hold 's/if (rst_dp | rxb_hold) begin/if (rst_dp) begin/' holdstart
 # The planted copy forms cov_ready without fold_start_next and must take a
 # start in the cycle in which a fold starts.
 cov_rtl="$root/rtl/cov_lane.v $root/rtl/mult18_reg.v $root/rtl/reset_tree.v \
-    $root/rtl/reset_chain.v $root/tb/prims/MULT18X18D.v"
+    $root/rtl/reset_chain.v $root/tb/prims/MULT18X18D.v $root/tb/prims/DP16KD.v"
 mkdir -p "$out/ready-planted"
 sed 's/ & ~fold_start_next;/;/' "$root/rtl/cov_top.v" > "$out/ready-planted/cov_top.v"
 for run in ready ready-planted; do

@@ -39,7 +39,7 @@ grep -q '^`include "common_sim.vh"' "$share/ecp5/cells_sim.v" \
     && grep -q '^`include "ccu2c_sim.vh"' "$share/ecp5/cells_sim.v" \
     || fail "$share/ecp5/cells_sim.v no longer includes common_sim.vh and ccu2c_sim.vh"
 library="$share/ecp5/common_sim.vh $share/ecp5/ccu2c_sim.vh $share/simcells.v"
-models="tb/netlist/DP16KD.v $(ls tb/prims/*.v)"
+models="$(ls tb/prims/*.v)"
 bench="tb/top/tb_top.v tb/top/tb_link_driver.v tb/top/tb_link_monitor.v"
 for file in $models $bench tb/netlist/wrasse_netlist.v tb/netlist/fifo_probes.py \
         tb/top/prepare.py tb/top/check.py tb/top/fifo_probes.py; do

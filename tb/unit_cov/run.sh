@@ -26,7 +26,7 @@ build() {
     for name in $modules; do sources="$sources $1/$name.v"; done
     verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_unit_cov \
         -Mdir "$2/obj" -o "$2/tb" "$root/tb/unit_cov/tb_unit_cov.v" $sources \
-        "$root/tb/prims/MULT18X18D.v" > "$2/build.txt" 2>&1
+        "$root/tb/prims/MULT18X18D.v" "$root/tb/prims/DP16KD.v" > "$2/build.txt" 2>&1
 }
 
 # Runs the build in $1 on the script in $2; returns 0 only on PASS.

@@ -1,17 +1,18 @@
-// Behavioural model of the ECP5 block RAM in the modes that yosys maps to, for netlist simulation only.
+// Behavioural model of the ECP5 block RAM in the modes that the RTL and yosys use.
 `timescale 1ns / 1ps
 `default_nettype none
 
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
     parameter DATA_WIDTH_B        = 18,
-    parameter REGMODE_A           = "NOREG",
-    parameter REGMODE_B           = "NOREG",
-    parameter RESETMODE           = "SYNC",
+    // widths of the longest values, so that every compare is exact
+    parameter [8*6-1:0]  REGMODE_A   = "NOREG",
+    parameter [8*6-1:0]  REGMODE_B   = "NOREG",
+    parameter [8*5-1:0]  RESETMODE   = "SYNC",
     parameter CSDECODE_A          = "0b000",
     parameter CSDECODE_B          = "0b000",
-    parameter WRITEMODE_A         = "NORMAL",
-    parameter WRITEMODE_B         = "NORMAL",
+    parameter [8*15-1:0] WRITEMODE_A = "NORMAL",
+    parameter [8*15-1:0] WRITEMODE_B = "NORMAL",
     parameter CLKAMUX             = "CLKA",
     parameter CLKBMUX             = "CLKB",
     // verilator lint_off UNUSEDPARAM
@@ -103,23 +104,24 @@ module DP16KD #(
     output wire DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
     output wire DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0,
 
-    // The output registers are not modelled (REGMODE NOREG only).
-    // verilator lint_off UNUSEDSIGNAL
     input  wire OCEA, OCEB
-    // verilator lint_on UNUSEDSIGNAL
 );
 
     // SUPPORTED MODES
     // True dual port at 9 or 18 bits on both sides, or the 36-bit pseudo
     // dual port (write on A, read on B). Anything else stops the run.
     localparam WIDE = DATA_WIDTH_A == 36;
+    localparam OUTREG_A = REGMODE_A == "OUTREG";
+    localparam OUTREG_B = REGMODE_B == "OUTREG";
 
     initial begin
         if (!((DATA_WIDTH_A == DATA_WIDTH_B) &&
               (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)))
             $fatal(1, "DP16KD %m: widths %0d and %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "DP16KD %m: output registers not modelled");
+        if ((REGMODE_A != "NOREG" && !OUTREG_A) || (REGMODE_B != "NOREG" && !OUTREG_B))
+            $fatal(1, "DP16KD %m: unknown REGMODE");
+        if (WIDE && (OUTREG_A != OUTREG_B))
+            $fatal(1, "DP16KD %m: the 36-bit read needs the same REGMODE on both sides");
         if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
             $fatal(1, "DP16KD %m: chip-select decode not modelled");
         if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
@@ -146,21 +148,51 @@ module DP16KD #(
                        DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
     wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7,
                        ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+    // port B has no use for bit 2, since it never writes 36 bits
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7,
                        ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+    /* verilator lint_on UNUSEDSIGNAL */
     wire clock_a = (CLKAMUX == "INV") ? ~CLKA : CLKA;
     wire clock_b = (CLKBMUX == "INV") ? ~CLKB : CLKB;
 
     reg [17:0] read_a = 18'd0;
     reg [35:0] read_b = 36'd0;
-    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_b[17:0] : read_a;
-    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? read_b[35:18] : read_b[17:0];
 
-    // The asynchronous read reset is not modelled. The netlist ties it low,
-    // and a run that raises it stops.
+    // OUTPUT REGISTERS
+    // With REGMODE OUTREG the word is registered once more on the port's own
+    // clock, enabled by OCE. In the 36-bit mode both halves come from port B.
+    reg [17:0] held_a = 18'd0;
+    reg [35:0] held_b = 36'd0;
+
+    always @(posedge clock_a)
+        if (OCEA)
+            held_a <= read_a;
+
+    always @(posedge clock_b)
+        if (OCEB)
+            held_b <= read_b;
+
+    wire [17:0] out_a = OUTREG_A ? held_a : read_a;
+    wire [35:0] out_b = OUTREG_B ? held_b : read_b;
+
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? out_b[17:0] : out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? out_b[35:18] : out_b[17:0];
+
+    // The asynchronous read reset is not modelled, and neither is a read
+    // reset in front of an output register. The design ties them low, and a
+    // run that raises one stops.
     always @(posedge RSTA or posedge RSTB)
         if (RESETMODE == "ASYNC")
             $fatal(1, "DP16KD %m: asynchronous read reset not modelled");
+
+    always @(posedge clock_a)
+        if (RSTA && (OUTREG_A || (WIDE && OUTREG_B)))
+            $fatal(1, "DP16KD %m: read reset with an output register not modelled");
+
+    always @(posedge clock_b)
+        if (RSTB && OUTREG_B)
+            $fatal(1, "DP16KD %m: read reset with an output register not modelled");
 
     // STORAGE
     // Two 9-bit halves of 1,024 words, so byte enables are plain writes.

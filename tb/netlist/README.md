@@ -33,25 +33,25 @@ Cell models
 |---|---|
 | LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4, PFUMX, L6MUX21 | yosys share folder, ecp5/common_sim.vh and ecp5/ccu2c_sim.vh |
 | $_TBUF_ (mdio) | yosys share folder, simcells.v |
-| DP16KD | DP16KD.v here |
-| MULT18X18D, EHXPLLL, DCCA, DELAYF, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | tb/prims, as in the RTL runs |
+| DP16KD, MULT18X18D, EHXPLLL, DCCA, DELAYF, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | tb/prims, as in the RTL runs |
 
 The yosys files are read at run time from `yosys-config --datdir` and are not copied into
 the repository. We read the two files that ecp5/cells_sim.v includes rather than
 cells_sim.v itself, because it declares DP16KD as an empty black box, which would clash
-with the model here. Yosys has no behavioural DP16KD or MULT18X18D at all.
+with the model in tb/prims. Yosys has no behavioural DP16KD or MULT18X18D at all.
 
 The two block models cover only what the design uses:
 
 - DP16KD as a true dual port of 9 or 18 bits with byte enables, or the 36-bit pseudo dual
   port (write on A, read on B). NORMAL, WRITETHROUGH and READBEFOREWRITE, synchronous
-  read reset, REGMODE NOREG.
+  read reset, REGMODE NOREG, and REGMODE OUTREG with its read reset tied low, as
+  rtl/cov_lane.v instantiates the covariance store.
 - MULT18X18D (tb/prims) without registers, as yosys maps a product, or with input,
   pipeline and output registers on CLK0, as rtl/mult18_reg.v instantiates it. Signed or
   unsigned per operand, synchronous reset.
 
-Initial RAM contents, output registers, chip-select decode, an asserted asynchronous read
-reset, the multiplier's other clocks, asynchronous reset and cascade modes stop the run with $fatal instead of
+Initial RAM contents, a read reset in front of an output register, chip-select decode, an
+asserted asynchronous read reset, the multiplier's other clocks, asynchronous reset and cascade modes stop the run with $fatal instead of
 simulating wrong.
 
 FIFO probes
