@@ -132,6 +132,49 @@ That is seed 2, the closest. The block's output takes 4.1 to 4.3 ns without its 
 
 Three steps were needed after the multipliers moved into the blocks. The first partial-sum register also fed the accumulate adders and the fold, and on seed 1 it was placed 28 columns from its block, so it got a register of its own beside the block. The fold parameter step formed E' - E + 17 as three carry chains in series, so E - 17 is now formed in the product step and the parameter step subtracts once. The lane's signed 42-bit scan compare followed a 2.2 ns route, so it is now split into two halves registered in the first cycle of an entry, while the entry and max_s both stand.
 
+## Registered ready and the store output register
+
+We ran the four seeds again at 92e1513, where `cov_ready` is a register fed by the scheduler's `fold_start_next`, and the control and each lane take their own registered reset copy (b9b7569). These were the first runs since f120fd0. Seeds 1 to 3 met 167 MHz with more margin than before, but seed 4 missed it on a store bank output whose first register was placed 32 columns from the block:
+
+```
+clk-to-q  4.26  4.26 Source g_lane[3].lane_unit.g_store[0].words.0.0.DOB11
+routing   1.89  6.15 Net g_lane[3].lane_unit.g_store[0].read_data[29] (10,46) -> (42,45)
+                     Sink g_lane[3].lane_unit.g_store[0].selected_TRELLIS_FF_Q_29.M
+ERROR: Max frequency for clock 'clk_dp': 162.52 MHz (FAIL at 167.00 MHz)
+```
+
+It is the path that limited seeds 1 to 5 at f120fd0. The block's output takes 4.26 ns, and the register behind it also feeds the 11-way merge, so the placer does not keep it beside the block.
+
+At 2861f26 each store bank is a DP16KD instance in the 36-bit pseudo dual-port mode that yosys uses, with REGMODE OUTREG on both halves. The word still leaves the block two cycles after its address, so no other lane timing changes, and the 396 fabric registers of a lane go. The read reset is tied low, because our block model does not cover a read reset in front of the output register. Bank select and the lambda-zero clear are instead two flip-flops per bank, and the merge ANDs each bank's word with its flag. The DP16KD model moved from tb/netlist to tb/prims and gained the output register, so that the RTL and netlist runs use the same model.
+
+| Seed | f120fd0 (MHz) | 92e1513 (MHz) | 2861f26 (MHz) | Worst path at 2861f26 |
+|---|---|---|---|---|
+| 1 | 172.4 | 176.5 | 179.9 | lane 2 partial-sum block output, 4.26 + 1.30 ns |
+| 2 | 167.5 | 176.7 | 186.7 | lane 3 store merge, 0.74 ns from the block and four LUTs |
+| 3 | 178.5 | 179.0 | 178.0 | control state decode into the enable of the fold user, 2.63 + 1.72 ns of routing |
+| 4 | 178.1 | 162.5 | 179.7 | lane 3 partial-sum block output, 4.26 + 1.30 ns |
+
+| Resource (yosys and nextpnr, `cov_top` alone) | 92e1513 | 2861f26 |
+|---|---|---|
+| DP16KD | 84 | 84 |
+| MULT18X18D | 18 | 18 |
+| TRELLIS_FF | 9,615 | 7,371 |
+| LUT4 | 7,019 | 7,712 |
+| CCU2C | 1,388 | 1,388 |
+| TRELLIS_COMB | 11,627 | 12,320 |
+
+The four seeds of each commit ran side by side, one core each. The new merge costs 693 LUT4, because each bank's word passes an AND before the OR. The store output at seed 2 now reads:
+
+```
+clk-to-q  0.74  0.74 Source g_lane[3].lane_unit.g_store[10].words.DOA14
+routing   1.02  1.76 Net g_lane[3].lane_unit.g_store[10].read_data[14] (58,46) -> (56,47)
+...
+setup     0.00  5.36 Source g_lane[3].lane_unit.mantissa3_TRELLIS_FF_Q_25.DI
+Max frequency for clock 'clk_dp': 186.71 MHz (PASS at 167.00 MHz)
+```
+
+The partial-sum blocks still have no output register, and their first register, which feeds only the accumulate and the fold, limits seeds 1 and 4 at 1.30 ns of routing. At 2861f26 the covariance development bench matched the model on all 12,693 lines, and the unit bench passed. A copy of the block model whose output register was bypassed gave 12,144 mismatched lines, so the bench sees the extra cycle. No full place and route has been run at 2861f26.
+
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.
