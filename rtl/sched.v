@@ -639,8 +639,8 @@ module sched (
                 fold_pending <= 1'b0;
             end
 
-            // Hold a few cycles past fold_start, because cov_ready falls
-            // only after the covariance unit has registered it.
+            // Hold until eight cycles past fold_start, a margin over the
+            // covariance taking the fold request.
             if (merge_end) begin
                 start_hold       <= 1'b1;
                 start_hold_armed <= 1'b0;
