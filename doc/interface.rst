@@ -579,11 +579,16 @@ follows.
   order is free for a read that overlaps a commit word by word.
 - A statistics read and an update of the same counter in the same cycle
   return the value before the update.
-- The three residual words of a user are written in three consecutive
-  clk_dp cycles at the end of a symbol, so a burst read of them can return
-  words of two symbols. A host that needs one symbol's figures reads
-  0x101000 + 8u + 5 (the last symbol number) before and after the burst
-  and repeats it when the two differ. A clear by a write wins over an
+- The three residual words of a user are written in consecutive clk_dp
+  cycles, in the order 0, 1, 2, a few cycles after the projection's
+  figures are final. A single read returns the old or the new word. A read
+  of words 0 to 2 can straddle an update and mix two symbols, and per-user
+  word 5 does not show it, because it changes at the symbol's start. A host
+  that needs one symbol's figures reads the three words twice and takes
+  them when both readings agree.
+- An update of the residual words, the statistics of a symbol start, a
+  counter update and a host read of the statistics are served one at a
+  time, and none is lost. A clear by a write wins over an
   increment in the same cycle.
 - The host port serves one request at a time in arrival order. A second
   request waits in the receive FIFO until the first is answered.

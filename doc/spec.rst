@@ -165,8 +165,8 @@ a clock, so a returning clock meets reset on its first edge, and every
 other domain asserts it synchronously (clocks.rst). No port accepts a transfer while the logic behind
 it is in reset, and every crossing resets as a unit, so the domain on the
 other side holds until both have cleared their pointers or toggles.
-Covariances, bases, exponents, per-user state and the sequence table sit in
-memories without reset and survive every domain reset.
+Covariances, bases, exponents, per-user state and statistics and the
+sequence table sit in memories without reset and survive every domain reset.
 
 ==============  ==============================================================
 Domain reset    Effect
@@ -352,9 +352,36 @@ Fold
 
 The fold handles one component a cycle, so a lane takes two cycles per
 entry and a fold 503 to 551 cycles including a 176-cycle scan of the partial
-sums for max_s. cov_ready stays low from sym_end until the fold is done, so
-the merge holds the next symbol's start. The gap after a frame is 5,224
-link cycles, ten times longer.
+sums for max_s. cov_ready stays low from the cycle after sym_end until the
+cycle after the fold is done, so the merge holds the next symbol's start.
+The gap after a frame is 5,224 link cycles, ten times longer.
+
+cov_ready is a register. The scheduler gives the covariance fold_start_next
+one cycle before fold_start, and cov_ready is formed from it and from the
+terms that set the control's state in the next cycle. It is therefore low
+in every cycle in which the combinational form of release 1.0 is low, the
+cycle of fold_start included, and can rise one cycle later than that form.
+sched_ready is registered the same way from the terms that raise its holds,
+and only the scheduler's reset is applied to it directly, so the merge
+decides a start on flip-flops alone. The covariance and scheduler
+testbenches compare each ready with its combinational form in every cycle.
+
+Statistics
+~~~~~~~~~~
+
+The scheduler keeps each user's counters, the period and number of its last
+symbol and its last E_h and E_res in one 512 x 33 block RAM, eight words per
+user. Counters are read, changed and written back one operation at a time,
+four cycles each, or five for a symbol start. The projection's energy_valid
+pulse puts the user and both figures in a one-entry slot, and the engine
+writes E_h bits 47:16 to field 0, E_res bits 47:16 to field 1 and both low
+halves to field 7 in three consecutive cycles, ahead of any other waiting
+operation. The slot is free again at most 9 cycles after the pulse. Pulses
+come at most one per symbol and at least 15,990 clk_dp cycles apart, so a
+pulse never finds the slot full, which the scheduler testbench checks on
+every pulse. The slot keeps its flag through a clk_dp reset and clears only
+when the third word is written, so a symbol whose trailer was written before
+a reset reaches the statistics in full after it.
 
 After a symbol passes its CRC, every entry is folded as R = lambda R + S.
 Per user the store keeps the mantissas m, the exponent E, the largest
