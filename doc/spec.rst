@@ -104,8 +104,9 @@ Resources
 ~~~~~~~~~
 
 The unit figures below are from yosys synth_ecp5 of each unit alone at
-commit db21ab7 (runs/unit-synth). The whole design gives the same totals
-(runs/pnr-full, run 3).
+commit db21ab7, and for the projection with its residual path at 73a7c73
+(runs/unit-synth). The whole design gives the same totals (runs/pnr-full,
+runs 3 and 10).
 
 ================================  ====  =====  ==============================
 Unit                              EBR   Mults  Note
@@ -114,15 +115,18 @@ Link receive (2)                  4     0      receive FIFOs
 Sequence table, averaging         24    8      16 x 768 x 32 bits
 Covariance (6 lanes)              84    18     11 store + 3 partial sums each
 Update engine                     6     17     buffers, V and Q memories
-Projection (8 lanes)              24    32     16 central + 1 per lane
+Projection (8 lanes)              25    35     16 central + 1 per lane
+                                                 + b FIFO
 Link transmit (2)                 6     0      sample FIFOs, basis queues
 Ethernet port                     4     0      receive FIFO, request, response
 Scheduler                         1     0      statistics
-Total                             153   75     of 208 EBR and 156 mults
+Total                             154   78     of 208 EBR and 156 mults
 ================================  ====  =====  ==============================
 
 The requirements give 154 block RAMs and 80 multipliers, and the design
-stays within both. The partial sums take a third EBR per lane because 42-bit
+stays within both. The residual path grows the projection by one EBR
+(4.2%), three multipliers (9.4%) and 621 LUT4 equivalents (7.7%), each
+under the requirements' tenth (runs/unit-synth). The partial sums take a third EBR per lane because 42-bit
 sums are needed (second review, case 1). That is paid for by the projection,
 where one EBR per lane holds both basis halves and the input ping-pong sits
 in LUT RAM, and by the update engine, which reads the covariance straight
