@@ -57,6 +57,11 @@ module merge (
     localparam KIND_END    = 2'd2;
     localparam KIND_ABORT  = 2'd3;
 
+    // A start held this long is dropped. The receive FIFOs fill at 0.476
+    // entries a cycle meanwhile, and the catch-up run after the release
+    // must stay inside the 240 pairs the projection lanes absorb.
+    localparam HOLD_LIMIT  = 256;
+
     // FETCH STAGES
     // Each link's FIFO head goes through a two-entry queue in fabric into a
     // front register, which carries the entry kind decoded as one flag each.
@@ -182,6 +187,9 @@ module merge (
     reg         timer_a_over = 1'b0;    // timer_a >= merge_timeout
     reg         timer_b_over = 1'b0;
     reg         stall_over = 1'b0;
+    reg  [8:0]  held_cycles = 9'd0;     // cycles both halves waited with go low
+    reg         held_last = 1'b0;       // held_cycles = HOLD_LIMIT - 1
+    reg         expired = 1'b0;         // held start dropped in this cycle
     reg  [12:0] config_held = 13'd0;     // warm-up, sequence, enable
     reg  [9:0]  tone = 10'd0;
     reg  [3:0]  antenna = 4'd0;
@@ -218,8 +226,10 @@ module merge (
     wire        older_b = both_ready & ~same_symbol & ~a_is_older;
     wire        lonely_a = ready_a & ~b_start & timer_a_over;
     wire        lonely_b = ready_b & ~a_start & timer_b_over;
-    wire        drop_a = refuse | older_a | lonely_a;
-    wire        drop_b = refuse | older_b | lonely_b;
+    wire        held = both_ready & same_symbol & enabled & ~go;
+    wire        expiring = held & held_last;
+    wire        drop_a = refuse | older_a | lonely_a | expired;
+    wire        drop_b = refuse | older_b | lonely_b | expired;
 
     // OPEN SYMBOL
     wire open         = (mode_a == OPEN);
@@ -276,7 +286,7 @@ module merge (
             timer_a   <= 16'd0;
             timer_a_over <= timeout_zero;
         end else begin
-            waiting_a <= hunt_a & a_start & ~go & ~drop_a & ~rxa_hold;
+            waiting_a <= hunt_a & a_start & ~go & ~drop_a & ~rxa_hold & ~expiring;
 
             if (hunt_a & a_start & ~b_start) begin
                 timer_a      <= timer_a_step;
@@ -341,7 +351,7 @@ module merge (
             timer_b   <= 16'd0;
             timer_b_over <= timeout_zero;
         end else begin
-            waiting_b <= hunt_b & b_start & ~go & ~drop_b & ~rxb_hold;
+            waiting_b <= hunt_b & b_start & ~go & ~drop_b & ~rxb_hold & ~expiring;
 
             if (hunt_b & b_start & ~a_start) begin
                 timer_b      <= timer_b_step;
@@ -396,6 +406,21 @@ module merge (
         end
     end
 
+    // HELD START TIMER
+    // The last held cycle clears both waiting flags, so go cannot rise in
+    // the cycle in which the drop is made. The compare is registered one
+    // cycle ahead and go gains no term.
+    always @(posedge clk_dp) begin
+        if (rst_dp || !held) begin
+            held_cycles <= 9'd0;
+            held_last   <= 1'b0;
+        end else begin
+            held_cycles <= held_cycles + 9'd1;
+            held_last   <= (held_cycles == HOLD_LIMIT - 2);
+        end
+        expired <= ~rst_dp & expiring;
+    end
+
     // STALL TIMER
     always @(posedge clk_dp) begin
         if (rst_dp || !open || progress) begin
@@ -427,7 +452,7 @@ module merge (
             merge_valid    <= pair;
             merge_end      <= both_end;
             merge_abort    <= lost | broken | stalled;
-            count_failed   <= lost | broken;
+            count_failed   <= lost | broken | expired;
             count_unpaired <= older_a | older_b | lonely_a | lonely_b;
             count_stalled  <= stalled;
             count_disabled <= refuse;

@@ -16,6 +16,7 @@ from wrasse import fixed  # noqa: E402
 TONES = int(os.environ.get("TONES", "64"))
 ANTENNAS_PER_LINK = 16
 TIMEOUT = 500
+HOLD_LIMIT = 256
 
 OP_WRITE, OP_IDLE, OP_RESET, OP_STOP = 0, 1, 2, 3
 KIND_SAMPLE, KIND_START, KIND_END, KIND_ABORT = 0, 1, 2, 3
@@ -97,8 +98,8 @@ def build(case, rng):
     """Returns links, config, control settings and the expected outcome."""
     a, b = Link(), Link()
     config = [0] * 64
-    control = {"stream_enable": 1, "ready_toggle": 0, "reset_cycle": 0}
-    expect = {"symbols": [], "counts": {}}
+    control = {"stream_enable": 1, "ready_toggle": 0, "reset_cycle": 0, "holds": []}
+    expect = {"symbols": [], "counts": {}, "holds": []}
     frames = {}
 
     def user_config(user, sequence, enable=1):
@@ -217,6 +218,18 @@ def build(case, rng):
         align(); gap(300)
         symbol(7, 1101, "end", skew=5)
         counts.update(accepted=1)
+    elif case == "heldstart":
+        # starts held one cycle short of the limit, at it and past it
+        for user, number, hold, outcome in ((3, 1200, 255, "end"), (7, 1201, 256, None),
+                                            (12, 1202, 0, "end"), (63, 1203, 400, None),
+                                            (0, 1204, 0, "end")):
+            if hold:
+                expect["holds"].append([len(control["holds"]), min(hold, HOLD_LIMIT),
+                                        int(hold >= HOLD_LIMIT)])
+            control["holds"].append(hold)
+            symbol(user, number, outcome, skew=40)
+            align(); gap(600)
+        counts.update(accepted=3, failed=2)
     elif case == "cutshort":
         # END on A while B still has samples
         symbol(3, 900, "abort", a_kw={"tones": 30}, skew=0)
@@ -246,6 +259,9 @@ def gen(case, folder):
         for sequence in range(16):
             for tone in range(TONES):
                 out.write("%08x\n" % pack(s_re[sequence, tone], s_im[sequence, tone]))
+    with open(os.path.join(folder, "holds.hex"), "w") as out:
+        holds = control["holds"] + [0] * (16 - len(control["holds"]))
+        out.write("\n".join("%04x" % value for value in holds) + "\n")
     with open(os.path.join(folder, "control.txt"), "w") as out:
         out.write("%d %d %d\n" % (control["stream_enable"], control["ready_toggle"],
                                    control["reset_cycle"]))
@@ -264,19 +280,21 @@ def parse_log(path):
     symbols = []
     counts = {}
     readback = []
+    holds = []
     errors = []
     current = None
     for number, line in enumerate(open(path), 1):
         try:
-            current = parse_line(line, current, symbols, counts, readback, errors, number)
+            current = parse_line(line, current, symbols, counts, readback, holds, errors,
+                                 number)
         except (ValueError, IndexError):
             errors.append("line %d: unparsed %r" % (number, line.strip()))
     if current is not None:
         errors.append("symbol %d left open" % current["symbol"])
-    return symbols, counts, readback, errors
+    return symbols, counts, readback, holds, errors
 
 
-def parse_line(line, current, symbols, counts, readback, errors, number):
+def parse_line(line, current, symbols, counts, readback, holds, errors, number):
     """Adds one log line to the lists and returns the symbol still open."""
     field = line.split()
     if field:
@@ -313,6 +331,8 @@ def parse_line(line, current, symbols, counts, readback, errors, number):
             counts[field[1]] = int(field[2])
         elif tag == "R":
             readback.append((int(field[1]), int(field[2], 16)))
+        elif tag == "H":
+            holds.append([int(v) for v in field[1:4]])
         elif tag == "X":
             errors.append("testbench: " + " ".join(field[1:]))
         else:
@@ -336,7 +356,7 @@ def check(case, folder):
     if not os.path.exists(log):
         print("FAIL %s: no log" % case)
         return 1
-    symbols, counts, readback, errors = parse_log(log)
+    symbols, counts, readback, holds, errors = parse_log(log)
 
     if len(symbols) != len(expect["symbols"]):
         errors.append("%d symbols seen, %d expected" % (len(symbols), len(expect["symbols"])))
@@ -372,6 +392,10 @@ def check(case, folder):
     for name, value in expect["counts"].items():
         if counts.get(name) != value:
             errors.append("count %s is %s, expected %d" % (name, counts.get(name), value))
+
+    # index, cycles held and dropped, per held start
+    if holds != expect["holds"]:
+        errors.append("held starts %s, expected %s" % (holds, expect["holds"]))
 
     flat = [pack(table[0][s][t], table[1][s][t]) for s in range(16) for t in range(TONES)]
     if not readback:

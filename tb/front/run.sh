@@ -11,7 +11,7 @@ stream_rtl="$root/rtl/seq_remove.v $root/rtl/mult18_reg.v $root/tb/prims/MULT18X
 iverilog -g2005 -Wall -o "$out/tb_merge.vvp" -s tb_merge \
     "$root/tb/front/tb_merge.v" "$root/rtl/merge.v" $stream_rtl
 for case in pairing missing mismatch stall disabled enable abort relock clockloss holdstart \
-        cutshort dpreset; do
+        heldstart cutshort dpreset; do
     python3 "$root/tb/front/merge_cases.py" gen "$case" "$out/$case"
     rm -f "$out/$case/log.txt"
     (cd "$out/$case" && vvp -n "$out/tb_merge.vvp" > sim.txt 2>&1) || true
@@ -62,6 +62,10 @@ planted() {
 planted overrun 's/take_a = ~rxa_empty & ~queue_a_count\[1\];/take_a = ~rxa_empty;/' \
     pairing mismatch
 planted hold 's/if (rst_dp | rxb_hold) begin/if (rst_dp) begin/' holdstart
+
+# A held start must be taken one cycle short of the limit and dropped at it.
+planted limit-early 's/HOLD_LIMIT  = 256;/HOLD_LIMIT  = 255;/' heldstart
+planted limit-late 's/HOLD_LIMIT  = 256;/HOLD_LIMIT  = 257;/' heldstart
 
 # COVARIANCE READY AT A FOLD START
 # The planted copy forms cov_ready without fold_start_next and must take a

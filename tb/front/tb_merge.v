@@ -24,6 +24,7 @@ module tb_merge #(
     reg [63:0] ops_b [0:STREAM_WORDS-1];
     reg [15:0] config_mem [0:63];
     reg [31:0] table_mem [0:TABLE_WORDS-1];
+    reg [15:0] hold_mem [0:15];
     integer    control_file, log_file, scanned;
     integer    stream_enable_setting, ready_toggle, reset_cycle;
 
@@ -51,6 +52,7 @@ module tb_merge #(
     // UNITS UNDER TEST
     reg         cov_ready = 1'b1;
     reg         proj_ready = 1'b1;
+    reg         sched_ready = 1'b1;
     reg         stream_enable = 1'b0;
     wire [5:0]  config_user;
     wire [15:0] config_data = config_mem[config_user];
@@ -68,7 +70,7 @@ module tb_merge #(
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .rxa_data(rxa_data), .rxa_empty(rxa_empty), .rxa_hold(rxa_hold), .rxa_rd(rxa_rd),
         .rxb_data(rxb_data), .rxb_empty(rxb_empty), .rxb_hold(rxb_hold), .rxb_rd(rxb_rd),
-        .cov_ready(cov_ready), .proj_ready(proj_ready), .sched_ready(1'b1),
+        .cov_ready(cov_ready), .proj_ready(proj_ready), .sched_ready(sched_ready),
         .stream_enable(stream_enable), .merge_timeout(16'd500),
         .config_user(config_user), .config_data(config_data),
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
@@ -185,6 +187,27 @@ module tb_merge #(
         end
     end
 
+    // HELD STARTS
+    // sched_ready is low until both halves of the n-th symbol have waited
+    // hold_mem[n] cycles, counted from the merge's own terms.
+    wire    both_waiting = dut_merge.both_ready & dut_merge.same_symbol & dut_merge.enabled;
+    reg     waiting_seen = 1'b0;
+    integer hold_index = 0, hold_cycles = 0;
+
+    always @(posedge clk_dp) begin
+        waiting_seen <= both_waiting;
+        if (both_waiting && !sched_ready)
+            hold_cycles = hold_cycles + 1;
+        if (waiting_seen && !both_waiting) begin
+            if (hold_cycles > 0)
+                $fdisplay(log_file, "H %0d %0d %0d", hold_index, hold_cycles,
+                          dut_merge.expired);
+            hold_index = hold_index + 1;
+            hold_cycles = 0;
+        end
+        sched_ready <= (hold_index > 15) || (hold_cycles >= hold_mem[hold_index]);
+    end
+
     // LOG
     // Outputs are ignored while clk_dp is in reset, as every unit behind
     // them is in reset too.
@@ -258,6 +281,7 @@ module tb_merge #(
         $readmemh("link_b.hex", ops_b);
         $readmemh("config.hex", config_mem);
         $readmemh("table.hex", table_mem);
+        $readmemh("holds.hex", hold_mem);
         control_file = $fopen("control.txt", "r");
         scanned = $fscanf(control_file, "%d %d %d", stream_enable_setting, ready_toggle,
                           reset_cycle);

@@ -119,6 +119,24 @@ module tb_ready;
         end
     end
 
+    // HELD STARTS
+    // Every fold and copy here outlasts the merge's hold limit, so each start
+    // held behind one must be dropped after exactly 256 held cycles and
+    // counted as failed.
+    localparam HOLD_LIMIT = 256;
+    integer held_run = 0, drops = 0, dropped_after = 0;
+
+    always @(posedge clk_dp) begin
+        if (count_failed) begin
+            drops = drops + 1;
+            dropped_after = held_run;
+        end
+        if (dut_merge.both_ready & dut_merge.same_symbol & dut_merge.enabled & ~dut_merge.go)
+            held_run = held_run + 1;
+        else if (!dut_merge.expired)
+            held_run = 0;
+    end
+
     // STIMULUS HELPERS
     task header(input [5:0] user, input [15:0] number);
         begin
@@ -191,8 +209,41 @@ module tb_ready;
         end
     endtask
 
-    task expect_start(input [5:0] user, input [15:0] number);
+    task expect_start(input [5:0] user, input [15:0] number, input dropped);
         begin
+            if (dropped)
+                expect_drop(user, number);
+            else
+                expect_taken(user, number);
+            repeat (5) @(posedge clk_dp);
+        end
+    endtask
+
+    integer drops_before = 0;
+
+    task expect_drop(input [5:0] user, input [15:0] number);
+        begin
+            if (drops != drops_before + 1 || dropped_after != HOLD_LIMIT) begin
+                $display("FAIL: user %0d symbol %0d: %0d drops, the last after %0d held cycles",
+                         user, number, drops - drops_before, dropped_after);
+                errors = errors + 1;
+            end else begin
+                $display("start of user %0d symbol %0d dropped after %0d held cycles", user,
+                         number, dropped_after);
+            end
+            trailer;
+            repeat (20) @(posedge clk_dp);
+            drops_before = drops;
+        end
+    endtask
+
+    task expect_taken(input [5:0] user, input [15:0] number);
+        begin
+            if (drops != drops_before) begin
+                $display("FAIL: the held start of user %0d symbol %0d was dropped", user, number);
+                errors = errors + 1;
+                drops_before = drops;
+            end
             waited = 0;
             while (!merge_start && waited < 50) begin
                 @(posedge clk_dp);
@@ -219,7 +270,6 @@ module tb_ready;
                 $display("FAIL: the symbol of user %0d did not end", user);
                 errors = errors + 1;
             end
-            repeat (5) @(posedge clk_dp);
         end
     endtask
 
@@ -242,7 +292,7 @@ module tb_ready;
             errors = errors + 1;
         end
         wait_done(1'b0);
-        expect_start(6'd3, 16'd100);
+        expect_start(6'd3, 16'd100, 1'b1);
 
         // the same one cycle later, with the fold already pending
         proj_ready <= 1'b0;
@@ -251,7 +301,7 @@ module tb_ready;
         pulse_fold(6'd4, 1'b0);
         proj_ready <= 1'b1;
         wait_done(1'b0);
-        expect_start(6'd4, 16'd101);
+        expect_start(6'd4, 16'd101, 1'b1);
 
         // an ordinary fold: the start waits from sym_end through the fold
         sym_end <= 1'b1;
@@ -268,7 +318,7 @@ module tb_ready;
             errors = errors + 1;
         end
         wait_done(1'b0);
-        expect_start(6'd5, 16'd102);
+        expect_start(6'd5, 16'd102, 1'b1);
 
         // a copy: the start offered from the next cycle waits for its end
         proj_ready <= 1'b0;
@@ -280,7 +330,7 @@ module tb_ready;
         proj_ready <= 1'b1;
         busy       <= 1'b1;
         wait_done(1'b1);
-        expect_start(6'd6, 16'd103);
+        expect_start(6'd6, 16'd103, 1'b1);
 
         if (ready_cycles == 0) begin
             $display("FAIL: cov_ready never rose");
