@@ -55,6 +55,10 @@ def run_vectors(case, out):
             # loss does to it.
             arguments += ["--lock-loss", f"{action['symbol']}:{action['drops']}:0:"
                                          f"{action['word']}:0"]
+        if action["kind"] == "hook" and action.get("drops"):
+            # A start held past the merge's limit drops the symbol before its
+            # first sample.
+            arguments += ["--lock-loss", f"{action['symbol']}:{action['drops']}:0:0:0"]
     step = case.get("power_step")
     if step:
         arguments += ["--power-step", f"{step['user']}:{step['occasion']}:{step['db']}"]
@@ -475,7 +479,8 @@ def main():
     must_abort = {a["symbol"] for a in case.get("actions", []) if a.get("tx_cut")}
     # A transmitter that had not started a cut symbol does not send it, and a
     # clk_tx reset stops a frame under way without a trailer.
-    unsent = {(a["symbol"], a["unsent"]) for a in case.get("actions", []) if a.get("unsent")}
+    unsent = {(a["symbol"], side) for a in case.get("actions", [])
+              for side in a.get("unsent", "")}
     stopped = {a["symbol"] for a in case.get("actions", []) if a.get("stops_frame")}
     stopped_bases = {k for a in case.get("actions", []) for k in a.get("stops_basis", [])}
     lost_bases = {k for a in case.get("actions", []) for k in a.get("loses_bases", [])}

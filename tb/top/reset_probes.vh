@@ -97,7 +97,8 @@
     // for clk_upd, 1 for the transmit edge clock, arg3 the period in
     // thousandths, 0 to stop it), 4 waits for the end of the next basis
     // commit, which has queued its basis frame on both links, 5 holds the
-    // next symbol start until arg2 sample pairs wait on both links.
+    // next symbol start until arg2 sample pairs wait on both links, 6 holds
+    // it for arg2 cycles from the first in which both halves wait.
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)
@@ -121,6 +122,7 @@
                        dut.io.clocks.pll_b.scale[0] = second;
                 4: @(posedge dut.commit_done);
                 5: hold_start(first);
+                6: hold_start_cycles(first);
                 default: fail("unknown bench hook");
             endcase
         end
@@ -243,6 +245,24 @@
             if (report != 0)
                 $fwrite(report, "hold %0d %0d %0.3f\n", dut.link_a_rx.samples.rd_level + 1,
                         dut.link_b_rx.samples.rd_level + 1, $realtime);
+        end
+    endtask
+
+    // A hold past the merge's limit drops the symbol, so this hold counts
+    // cycles and does not wait for pairs that the drop takes away.
+    task automatic hold_start_cycles(input integer cycles);
+        integer held;
+        begin
+            @(negedge dut.clk_dp);
+            force dut.merge_halves.go = 1'b0;
+            while (!(dut.merge_halves.both_ready & dut.merge_halves.same_symbol
+                     & dut.merge_halves.enabled))
+                @(negedge dut.clk_dp);
+            for (held = 0; held < cycles; held = held + 1)
+                @(negedge dut.clk_dp);
+            release dut.merge_halves.go;
+            if (report != 0)
+                $fwrite(report, "held %0d %0.3f\n", cycles, $realtime);
         end
     endtask
 

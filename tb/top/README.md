@@ -55,8 +55,12 @@ The largest catch-up burst is made by holding the merge's go low (hook 5) from b
 SOF until a given number of sample pairs wait on both links, so that both halves wait as
 they do behind a low proj_ready. The hold is forced and released on the falling edge of
 clk_dp, because on the rising edge some merge flops take the old value and some the new
-one. Entries keep arriving while the backlog drains at one pair a cycle, so a backlog of
-126 pairs gives a run of 240 pairs, the bound of the specification.
+one. Entries keep arriving while the backlog drains at one pair a cycle, so the run is
+about 1.9 times the backlog. The merge drops a start held for 256 cycles, so the burst
+and dpreset cases release at 118 pairs on the later link (about 248 cycles), which gives
+a run of 225 pairs. Hook 6 holds go low for a given number of cycles from the first in
+which both halves wait, and the burst case uses it to hold symbol 3 for 300 cycles. That
+symbol is dropped at the limit, neither link sends its frame, and 0x100011 counts it.
 
 The stream probes, also RTL only, report per run:
 
@@ -100,7 +104,7 @@ Cases
 | skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
 | basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
 | residual | CI | a full-scale user (-10 dB back-off), a low-level user (75 dB) and a flat user inside the initial basis whose residual clamps at zero, with residual register reads before any trailer and mid-run, after writes to them that must be ignored |
-| burst | CI | the starts of symbols 2 and 5 held until 126 pairs wait on both links, a run of 240 pairs, b FIFO against 240 |
+| burst | CI | the starts of symbols 2 and 5 held until 118 pairs wait on both links, a run of 225 pairs, b FIFO against 240, and the start of symbol 3 held 300 cycles and dropped |
 | crclast | CI | a bit error in the last tone of link A and a CRC failure on link B, ABT at the CRC position after a zero trailer slot, transmit counters |
 | dpreset | CI | a clk_dp pulse 10 us into a held-start symbol with the b FIFO full, then the next symbols' trailers, residual registers kept through the reset |
 | fullrange | more | TONES=768, a flat user at full scale (E_h 2.64e13) and a random user at -10 dB |
@@ -148,10 +152,10 @@ it).
 | write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
 | residual_read | action | every user's residual registers after read_ns, against the figures the model left after symbol "of" |
 | mark | action | carries outcome flags for a symbol and runs nothing |
-| drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped, its fold lost, its update skipped or abandoned, as given to the vector writer |
+| drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped (from its first sample for a hook), its fold lost, its update skipped or abandoned, as given to the vector writer |
 | cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without CRC and EOF |
 | drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
-| tx_cut, unsent | flag | the symbol is cut at a transmit FIFO, and a link whose transmitter had not started it |
+| tx_cut, unsent | flag | the symbol is cut at a transmit FIFO, and the links ("a", "b" or "ab") that must not send it |
 | resets, basis_at_reset | flag | the domain a hook resets, and the basis state its reset must meet |
 | levels, flat | case | a user's back-off in dB, or a flat user's amplitude, for the vector writer |
 | aims | case | clamped symbols, largest and smallest E_h that the model must show, or prepare.py fails |
@@ -159,7 +163,7 @@ it).
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
 a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
-until a number of pairs wait.
+until a number of pairs wait, 6 holds it for a number of cycles.
 
 Checks
 ------
