@@ -1,6 +1,45 @@
 Top-level simulation runs
 =========================
 
+Held-start limit at b39606c
+---------------------------
+
+The merge now drops a symbol whose start is held for 256 clk_dp cycles while both halves
+wait, and counts it at 0x100011. A hold until 126 pairs waited (about 265 cycles) would
+now drop the held symbols of burst and dpreset, so both cases release at 118 pairs on the
+later link. The burst case also holds the start of symbol 3 for 300 cycles (hook 6),
+and that symbol must be dropped, sent on neither link and counted once.
+
+We ran `make sim` (6 min 28 s, with `make unit-front` beside it for the first 3 min), and
+`tb/top/run.sh burst` and `tb/top/run.sh dpreset` on their own, on the tree that became
+b39606c before one line of prepare.py was rewrapped. Every case passes.
+
+=========  ===============  ==============  ========  ======
+Case       Hold             Latency (us)    Pair run  b FIFO
+=========  ===============  ==============  ========  ======
+burst      126 pairs        3.057 to 6.820  240       240
+burst      118 pairs        3.057 to 6.686  225       225
+dpreset    126 pairs        3.057 to 4.880  240       240
+dpreset    118 pairs        3.057 to 4.880  225       225
+=========  ===============  ==============  ========  ======
+
+The 126-pair rows are the runs at eb9407c above. The release lines of the new burst run
+read::
+
+    merge start released at 313608.000 ns with 121 and 118 pairs waiting
+    merge start released at 713640.000 ns with 125 and 118 pairs waiting
+    longest run of sample pairs at one a cycle: 225
+    projection b FIFO high-water mark 225 of 512
+
+In burst 0x100010 reads 5 and 0x100011 reads 1. With the hold of symbol 3 cut to 250
+cycles (a run not committed), the start was taken and the check failed on both links
+(symbol 3 sent although it must not be, user 17's later frames one count ahead in H2),
+on 0x100010 (6 for 5) and on 0x100011 (0 for 1). Line coverage of rtl/ over the CI cases
+is 95.6% (4,929 of 5,157 lines), merge.v 96.9%.
+
+`make sim-more` passed as well (9 min 33 s), so no case of that set meets the limit, as
+an unexpected drop would fail its 0x100011 rule and its frames.
+
 Residual-energy trailer at eb9407c
 ----------------------------------
 
