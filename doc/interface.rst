@@ -161,6 +161,14 @@ previous accepted symbol SOF, and counts it. The margin covers the 200 ppm
 between the two clocks. Basis frames are neither checked nor counted as a
 previous SOF.
 
+A symbol whose halves both wait at their starts while the unit cannot take
+it (covariance, projection or scheduler not ready) is held. After 256 clk_dp
+cycles of hold it is dropped like a refused symbol: both halves are
+discarded up to their next start, 0x100011 counts it once, and no outgoing
+frame is sent for it. The next symbol starts normally. In normal operation
+the fold, copy and commit of a symbol end long before the next symbol
+arrives, so no start is held that long.
+
 Outgoing symbol frames keep the spacing of the incoming ones up to the
 change of latency between two symbols. That change is set mainly by the
 skew between the two incoming links, which the merge absorbs, so outgoing
@@ -374,7 +382,8 @@ Address              Mode  Content
 0x100001             RW    forgetting factor lambda, Q0.17 in bits 16:0
 0x100002             RW    merge timeout in clk_dp cycles (reset 500, 4 us)
 0x100010             RO    symbols accepted
-0x100011             RO    symbols dropped, either half failed
+0x100011             RO    symbols dropped, either half failed or the start
+                           was held for 256 cycles
 0x100012             RO    halves dropped without a partner
 0x100013             RO    symbols aborted by a stall in mid-symbol
 0x100014             RO    updates started

@@ -43,6 +43,9 @@ The receive FIFO holds 1,024 entries per link. A link writes one sample
 entry every 2.02 link cycles inside a frame. The merge waits for the later
 half of a symbol for at most the merge timeout (4 us, 480 link cycles), so
 the earlier half fills at most 240 entries before it is paired or dropped.
+When both halves wait at their starts behind a low ready, both FIFOs fill
+at 0.476 entries a cycle, and the merge drops the symbol after 256 such
+cycles, so each FIFO holds at most 122 samples of it at the release.
 The merge reads one entry a cycle per link at 125 MHz, which is more than
 twice the write rate, so the FIFO drains after pairing. The 200 ppm
 between the link clock and ours changes a frame's length by 5 words and is
@@ -510,10 +513,14 @@ discarded at an abort or a clk_dp reset.
 Rates. Inside a frame a tone of 16 pairs arrives every 33.6 cycles, so the
 b FIFO gains 16 entries and loses at least 17.6 a tone, a net drain of 1.6
 a tone (0.048 a cycle). Pairs arrive faster only at a symbol start, when the
-merge releases a start that was held with both halves waiting, at one pair
-a cycle for at most 240 pairs (the receive FIFO bound above). The b FIFO
-then holds at most 241 entries (the burst and one entry written before it)
-and is empty again 5,000 cycles (150 tones) later. Inside a symbol nothing
+merge releases a start that was held with both halves waiting. Both receive
+FIFOs gain 0.476 entries a cycle during the hold, and entries keep arriving
+while the backlog drains at one pair a cycle, so the run is about 1.9 times
+the backlog. The merge drops a start held for 256 cycles, which limits the
+backlog to 122 pairs a link and the run to 233 pairs, inside the 240 pairs
+the lanes absorb. The b FIFO then holds at most 234 entries (the burst and
+one entry written before it) and is empty again about 4,900 cycles
+(146 tones) later. Inside a symbol nothing
 holds the stream, so no later burst occurs. The lanes' c values need
 8 lanes x 8 squares per 268.8 cycles, 24% of the shared multiplier. A lane
 writes one coefficient every 32 cycles into its newest-coefficient
@@ -540,15 +547,15 @@ pair reaches the projection, and with F the b FIFO level then:
 
 A projected symbol therefore writes its trailer 2 cycles after its last
 sample whenever F is below 274, which always holds. In warm-up the gap is
-F - 48 cycles, at most 193 cycles (1.54 us). One transmit entry takes
-2.083 clk_dp cycles on the link, so the 128-entry lead is 266.7 cycles
-(2.13 us), and the trailer is in the FIFO at least 73 cycles before the
-transmitter reaches it even in that bound. With 768 tones F is zero at the
-end of every symbol, because a start burst has drained 150 tones in, and the
-margin is about 264 cycles. With 64 tones (the CI build) F can still be 162
-at the last pair. The figures above are from tb/proj at commit c357ae2, and
-the top-level runs report the smallest lead at the trailer slot
-(runs/top-sim).
+F - 48 cycles, at most 186 cycles (1.49 us) with F at its bound of 234. One
+transmit entry takes 2.083 clk_dp cycles on the link, so the 128-entry lead
+is 266.7 cycles (2.13 us), and the trailer is in the FIFO at least 80
+cycles before the transmitter reaches it even in that bound. With 768 tones
+F is zero at the end of every symbol, because a start burst has drained
+146 tones in, and the margin is about 264 cycles. With 64 tones (the CI
+build) F can still be about 155 at the last pair. The cycle figures above
+are from tb/proj at commit c357ae2. The top-level runs report the smallest
+lead at the trailer slot, 2,220 ns in the 768-tone run (runs/top-sim).
 
 Unit interfaces
 ---------------
