@@ -21,6 +21,7 @@ Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
 | 6 | df04ddc | 27,321 | 5,362 | 36,218 | 2 of 2, heap stopped | static placer kept; transmit and Ethernet RAMs placed across the die; one covariance reset net |
 | 7 | 95d14cc | 26,766 | 5,374 | 29,114 | 4 of 4 | seeds 2 and 4 meet every clock, but the crossing check fails on DSP clock remapping |
 | 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | 4 of 4 | seeds 2, 3 and 4 meet every clock, hold and crossing; seed 1 misses clk_dp |
+| 10 | aa451c0 | 27,281 | 5,478 | 30,686 | 3 of 4, seed 2 stopped | residual path in: seeds 1, 3 and 4 meet every clock, hold and crossing, seed 1's clk_dp path is gone; seed 2 still had 45,900 arcs to route after 79 min |
 
 Run 8 (18cd45c) was stopped during placement once run 7's crossing report
 showed the DSP problem, because its netlist still had it.
@@ -180,6 +181,40 @@ registered ready that still blocks that cycle is the fix, not yet made. On
 the same seed clk_upd passes with 3% margin (92.8 MHz): yosys shares one
 operand register between two of the engine's fabric multipliers, and the
 placer put the DSP block 79 columns from it (3.6 ns each way).
+
+### Run 10: the residual path, registered readies
+
+At aa451c0 the projection carries the residual path (one more EBR, three
+more multipliers) and cov_ready and sched_ready are registers. The image
+uses 154 of 208 DP16KD and 78 of 156 MULT18X18D. Seeds 1, 3 and 4 meet
+every clock and hold, and all 96 crossings are within their bounds:
+
+| Clock | Target | 10 s1 | 10 s3 | 10 s4 |
+|---|---|---|---|---|
+| clk_dp | 125.0 | 137.7 | 132.7 | 127.1 |
+| clk_eth | 125.0 | 158.2 | 158.1 | 163.6 |
+| clk_rgmii_rx | 125.0 | 180.5 | 183.6 | 173.3 |
+| clk_rx_a | 120.0 | 174.5 | 145.4 | 166.7 |
+| clk_rx_b | 120.0 | 177.3 | 172.1 | 161.8 |
+| clk_tx | 120.0 | 130.6 | 136.0 | 133.3 |
+| clk_upd | 90.0 | 143.6 | 109.2 | 106.2 |
+| SLICE | 41,820 | 29,417 | | |
+
+Seed 1, which missed clk_dp at 111.6 MHz in run 9 on the fold_start path,
+now passes at 137.7 MHz. Its worst clk_dp path and seed 3's run from the
+basis queue's write pointer to the scheduler's queue-room compare (12 and
+14 levels). Seed 4 passes by 0.130 ns on a projection lane whose
+multiplier the placer put 37 columns from its adder (5.1 ns of routing):
+
+```
+clk-to-q  0.58  0.58 Source projection.gen_lane[3].lane_unit.complex_product.mult_3.block_registers.block.P28
+routing   5.11  5.69 Net projection.gen_lane[3].lane_unit.complex_product.product_3[28] (79,58) -> (42,59)
+```
+
+The router on seed 2 moved slowly from the start (106,885 arcs left after
+39 min, 45,900 after 79 min) and was stopped, because run 11 had the next
+netlist. Seeds 1, 3 and 4 took 28, 27 and 40 min from placement to the end
+of routing.
 
 ## Runs 1 to 3
 
