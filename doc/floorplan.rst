@@ -46,28 +46,29 @@ static placer and anchor the RAMs instead.
 Where the units sit
 -------------------
 
-The placer puts the other units as follows in the committed seed (run 9,
-seed 3, the middle 80% of each unit's cells):
+The placer puts the other units as follows in the committed seed (run 11,
+seed 3, the 10th to 90th percentile of the BEL coordinates of each unit's
+cells in routed.json):
 
 ==========================  ===========  ========  ================================
 Unit                        Columns      Rows      Region
 ==========================  ===========  ========  ================================
-Projection lanes and store  X9-X41       Y21-Y66   left, next to the transmit banks
-Covariance lanes            X75-X118     Y29-Y74   right half
-Update engine               X41-X76      Y57-Y89   bottom centre
-Ethernet port               X69-X108     Y5-Y21    top right, under its pins
-Link receive A              X76-X115     Y20-Y39   right, towards bank 2
-Link receive B              X48-X75      Y5-Y19    top centre
-Merge, sequence removal,    X42-X94      Y25-Y55   centre, between the receivers
+Projection lanes and store  X8-X46       Y13-Y56   left, next to the transmit banks
+Covariance lanes            X68-X117     Y48-Y81   right half, lower
+Update engine               X30-X67      Y56-Y89   bottom centre
+Ethernet port               X81-X111     Y5-Y25    top right, under its pins
+Link receive A              X92-X117     Y30-Y42   right, towards bank 2
+Link receive B              X59-X117     Y14-Y21   top right
+Merge, sequence removal,    X49-X93      Y23-Y48   centre, between the receivers
 scheduler, registers                               and the lanes
-Link transmit A and B       X3-X57       Y13-Y79   left edge around their RAMs, with
+Link transmit A and B       X3-X71       Y6-Y79    left edge around their RAMs, with
                                                    the clk_dp write sides towards
                                                    the projection
 ==========================  ===========  ========  ================================
 
 The EBR rows (Y22, Y46, Y70, Y82) show as the horizontal gaps in the
 placement picture. The covariance lanes use 84 of the 208 blocks and the
-projection 24, so both units spread over several rows. Two kinds of net
+projection 25, so both units spread over several rows. Two kinds of net
 cross the die by construction: the write sides of the transmit FIFOs, in
 clk_dp next to the projection, and the register bus crossings from clk_eth
 at the top. Both go through cdc_fifo or cdc_handshake, whose routed delays

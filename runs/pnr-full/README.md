@@ -4,8 +4,9 @@ These runs place and route the whole image, `wrasse_top` with TONES = 768,
 on the LFE5U-85F with the committed `syn/wrasse.lpf`. Every clock takes its
 frequency from the LPF or from the PLL settings, and no allow-fail or
 allow-unconstrained option is used. Runs 1 to 3 are the first attempts,
-kept further down. Runs 4 to 9 are the closure runs: each decided the fix
-that went into the next.
+kept further down. Runs 4 to 9 are the closure runs of release 1.0, each of
+which decided the fix that went into the next, and runs 10 and 11 those of
+release 1.1.
 
 ## Closure runs
 
@@ -22,6 +23,7 @@ Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
 | 7 | 95d14cc | 26,766 | 5,374 | 29,114 | 4 of 4 | seeds 2 and 4 meet every clock, but the crossing check fails on DSP clock remapping |
 | 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | 4 of 4 | seeds 2, 3 and 4 meet every clock, hold and crossing; seed 1 misses clk_dp |
 | 10 | aa451c0 | 27,281 | 5,478 | 30,686 | 3 of 4, seed 2 stopped | residual path in: seeds 1, 3 and 4 meet every clock, hold and crossing, seed 1's clk_dp path is gone; seed 2 still had 45,900 arcs to route after 79 min |
+| 11 | 51848f9 | 27,862 | 5,482 | 28,453 | 4 of 4 | held-start limit and covariance store output registers in: seeds 1 and 3 meet every clock, hold and crossing; seeds 2 and 4 miss clk_dp by 0.17 ns |
 
 Run 8 (18cd45c) was stopped during placement once run 7's crossing report
 showed the DSP problem, because its netlist still had it.
@@ -215,6 +217,55 @@ The router on seed 2 moved slowly from the start (106,885 arcs left after
 39 min, 45,900 after 79 min) and was stopped, because run 11 had the next
 netlist. Seeds 1, 3 and 4 took 28, 27 and 40 min from placement to the end
 of routing.
+
+### Run 11: closed on two seeds, release 1.1
+
+At 51848f9 the merge drops a start held 256 cycles and the covariance store
+banks use the DP16KD output register (runs/cov-ooc), which takes 2,233
+flops out. The release run repeats this run exactly (runs/release). The
+image uses 154 of 208 DP16KD and 78 of 156 MULT18X18D, 38,826 LUT4
+equivalents (27,862 LUT4 plus two per CCU2C) and 70% of the slices.
+
+| Clock | Target | 11 s1 | 11 s2 | 11 s3 | 11 s4 |
+|---|---|---|---|---|---|
+| clk_dp | 125.0 | 147.6 | 122.4 | 140.3 | 122.3 |
+| clk_eth | 125.0 | 170.1 | 167.5 | 168.0 | 172.5 |
+| clk_rgmii_rx | 125.0 | 185.5 | 187.6 | 186.6 | 179.8 |
+| clk_rx_a | 120.0 | 154.4 | 161.9 | 173.9 | 177.9 |
+| clk_rx_b | 120.0 | 162.7 | 163.1 | 174.0 | 171.0 |
+| clk_tx | 120.0 | 133.7 | 135.2 | 137.5 | 138.9 |
+| clk_upd | 90.0 | 140.4 | 135.9 | 139.9 | 99.1 |
+| SLICE | 41,820 | 29,471 | 29,364 | 29,339 | 29,460 |
+| Minutes | | 38 | 24 | 34 | 49 |
+
+Hold is met on every seed (worst 0.263 ns) and all 96 crossings of every
+seed are within their bounds. We keep seed 3 as the committed seed. Its
+placement is the picture below.
+
+![Placement, run 11 seed 3](placement.png)
+
+Seeds 2 and 4 miss clk_dp by 0.170 and 0.175 ns, each on a path that
+crosses the die:
+
+- Seed 2: a registered reset copy of the covariance control drives the
+  clock enable of the control's multiplier register through three LUTs,
+  with 2.5, 1.5 and 2.9 ns of routing between columns 60, 119, 104 and 57.
+- Seed 4: a projection lane's MULT18X18D output goes 70 columns to its
+  adder (5.3 ns of routing), as on run 10 seed 4 (37 columns, 5.1 ns).
+
+```
+seed 2  routing  2.54  2.94 Net covariance.accumulating_LUT4_C_Z[0] (60,64) -> (119,64)
+seed 2  routing  2.86  8.17 Net covariance.multiplier_LUT4_B_D[2] (104,48) -> (57,37)
+seed 4  routing  5.30  5.88 Net projection.gen_lane[6].lane_unit.complex_product.product_0[8] (106,58) -> (36,60)
+```
+
+Both are placements of the static placer rather than logic depth. Fixes
+that follow from the reports, not yet made: anchor the projection lanes'
+multipliers beside their lanes with the same pre-placement as the RAM
+anchors (doc/floorplan.rst), and give each covariance lane its own copy of
+the control's enable. The worst clk_dp path of seeds 1 and 3 runs from the
+basis queue's read pointer to the scheduler's queue-room compare (14
+levels, 1.22 and 0.87 ns of slack).
 
 ## Runs 1 to 3
 
