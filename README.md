@@ -14,36 +14,62 @@ CI installs numpy, pytest and docutils with pip and expects yosys,
 nextpnr-ecp5, ecppack, verilator and iverilog on the path. It lints the RTL,
 checks the pin plan and the documents, runs the model tests, every unit
 testbench and the short top-level cases (smoke, faults, resets,
-firstaccess, checksum, delay and the four-state check), synthesizes the
+firstaccess, checksum, delay, residual, burst, crclast, dpreset and the
+four-state check), synthesizes the
 whole design, packs it for the device, tests the sign-off and release
 scripts and runs the planted-fault check. A clean clone passed in 12 min
 1 s on this machine with no other jobs running, at commit 273211e
 (runs/ci).
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit 67a32a4. `make release` passed on it from a clean
-clone in 38 min 33 s (runs/release): synthesis, place and route of seeds
-1 to 4 with their timing, hold, crossing and placement reports, the
+Release 1.1 is commit 51848f9. It adds the residual energy of every symbol
+to the outgoing frames and the host registers, registers the merge's ready
+inputs, limits a held symbol start and moves the covariance store outputs
+into the block RAM output registers. `make release` passed on it from a
+clean clone in 48 min 2 s (runs/release): synthesis, place and route of
+seeds 1 to 4 with their timing, hold, crossing and placement reports, the
 bitstream of the committed seed 3, the CI cases and the other top-level
 cases, the 768-tone run of 2 users x 20 occasions at the minimum spacing,
 the smoke case on the synthesized netlist, the Icarus four-state run and
 line coverage. The summary it wrote is runs/release/summary.md. Later
-commits change run records and documents, and three verification parts
-but no RTL: the first-access probe of the top-level testbench, which no
-longer takes its reference from the code under test (2e91e94,
-runs/top-sim), the release summary's handling of report problem lines
-(c5d7f91), and the removal of the unused DELAYG model (273211e). CI
-passed on them (runs/ci).
+commits change run records and documents only.
+
+Release 1.0 is commit 67a32a4 (runs/release).
+
+Residual energy
+~~~~~~~~~~~~~~~
+
+Every outgoing symbol frame carries an 8-word trailer R0 to R7 before its
+CRC with E_h, the energy of the LS estimate that was projected, and E_res,
+the part of it outside the user's subspace, as exact 48-bit integers in
+LSB^2 of the input samples (doc/interface.rst, Symbol frame). E_res is
+E_h - 4 E_c clamped at zero, where E_c is the energy of the projection
+coefficients, and the factor 4 is derived in doc/spec.rst (Residual
+energy). A warm-up frame gives E_res = E_h. The host reads each user's
+last pair at 0x102000 + 4u. The outgoing symbol frame is 24,784 words.
+
+| Target | Result | Run |
+|---|---|---|
+| Projection grows by under a tenth | met: +7.7% LUT4 equivalents (8,018 to 8,639), +1 EBR (4.2%, 24 to 25), +3 multipliers (9.4%, 32 to 35), proj_top alone | runs/unit-synth, 67a32a4 against 73a7c73 |
+| Accuracy at 0 dB per-tone SNR, occasion 20: fixed within 0.3 dB of float | met: 0.001 dB (fixed -3.58 dB, float -3.58 dB of E_h) | runs/model-experiment, 948d315 |
+| Accuracy at 10, 20 and 30 dB (reported, no target) | 0.005, 0.046 and 0.479 dB. At 30 dB the difference method's floor (-39.9 dB of E_h on the model's bases) is 9 dB below the true residual, so E_res reads high | runs/model-experiment, 948d315 |
+| Accuracy floor | stated: up to 0.2% of E_h (-27 dB) at the specification's orthonormality bound of 0.0005; the model's bases depart by at most 2.05e-4 | doc/spec.rst, runs/model-experiment |
+| Every trailer word matches the model | met in every top-level case: full scale, low level, inside the subspace (clamp), warm-up, held-start burst, CRC failure on the last block, clk_dp reset in mid-symbol, and the 768-tone run (80 trailers) | runs/release, 51848f9; runs/top-sim |
+| ABT at the CRC position after a drop in or after the last block | met: trailer slot zero, ABT in place of C0, C1, EOF (crclast, faults, tb/link trailer) | runs/release, 51848f9 |
+| Trailer in the transmit FIFO before the transmitter reaches it | met: smallest lead 2,220 ns in the 768-tone run, low-water mark 82 entries, against a derived bound of 80 cycles of margin in the worst case | runs/release, 51848f9 |
+| Largest catch-up burst | 225 pairs at one a cycle after a start held 248 cycles, b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 |
+| Projection out of context at 167 MHz | met: 174.5, 172.8, 175.5 and 176.1 MHz on seeds 1 to 4 | runs/proj-ooc, 73a7c73 (projection RTL unchanged to 51848f9) |
+| Covariance out of context at 167 MHz | met: 179.9, 186.7, 178.0 and 179.7 MHz on seeds 1 to 4 | runs/cov-ooc, 2861f26 (covariance RTL unchanged to 51848f9) |
 
 Documents
 ---------
 
 | Document | Contents |
 |---|---|
-| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, update outcomes, numeric formats, unit interfaces |
-| doc/interface.rst | ports, link format, registers, host protocol, cut symbols and transmit resets, concurrent access |
+| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, update outcomes, numeric formats, residual energy, statistics, unit interfaces |
+| doc/interface.rst | ports, link format with the residual trailer, registers, host protocol, cut symbols and transmit resets, concurrent access |
 | doc/pins.rst | pin and bank plan, generated from the Trellis database by syn/pinplan.py |
 | doc/clocks.rst | PLL settings and the PLL B loop filter, edge clocks, crossings, reset tree |
 | doc/timing.rst | interface budgets, crossing rules and the routed crossing list (tools/crossing_table.py) |
@@ -59,11 +85,11 @@ Targets
 | make release | everything a release needs, outside CI, with a summary that fails on any missing or failing part |
 | make lint, lpf-check, doc-check | Verilator lint, pin plan check, document check |
 | make model-test | model unit tests (pytest) |
-| make experiment | NMSE experiment at 768 tones |
+| make experiment | NMSE experiment at 768 tones (model/experiment.py --residual gives the residual accuracy) |
 | make vectors | vector writer for the testbenches |
 | make unit | every unit testbench (tb/*/run.sh) |
 | make sim | CI top-level cases |
-| make sim-more, sim-full | lock, clock-loss, power, transmit-full, skipped-update and basis-loss cases; the 768-tone run of 40 symbols |
+| make sim-more, sim-full | lock, clock-loss, power, transmit-full, skipped-update, basis-loss and full-range cases; the 768-tone run of 40 symbols |
 | make sim-netlist | smoke case on the synthesized netlist |
 | make synth, pack-check | Yosys synthesis, nextpnr packing |
 | make signoff-test | self-test of the timing, crossing, placement and release-summary scripts |
@@ -77,24 +103,26 @@ Figures name the run and the commit they come from.
 
 | Requirement | Result | Run |
 |---|---|---|
-| Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27, repeated at 21d855d |
+| Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27, repeated unchanged at 948d315 |
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
-| RTL matches the bit-exact model on every output word | met in every top-level case, the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/top-sim (release run), 67a32a4 |
-| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/top-sim (release run), 67a32a4 |
-| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, lock and clockloss cases | runs/top-sim (release run), 67a32a4 |
-| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets and firstaccess cases, every domain | runs/top-sim (release run), 67a32a4 |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case | runs/top-sim (release run), 67a32a4 |
-| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/top-sim (release run), 67a32a4 |
-| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/top-sim (release run), 67a32a4; runs/upd-ooc |
-| Line coverage of the testbench at least 90% | met: 94.4% of lines over the CI cases | runs/release, 67a32a4 |
-| Smoke test on the synthesized netlist | met | runs/release, 67a32a4 |
-| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 67a32a4 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 153 DP16KD, 75 MULT18X18D, 37,360 LUT4 equivalents (26,610 LUT4 plus two per CCU2C), 30,065 flip-flops, 69% of slices | runs/release, 67a32a4 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | met: seeds 2, 3 and 4 meet every clock and hold, seed 1 misses clk_dp (111.6 MHz, known issue 1). Committed seed 3: clk_dp 145.6, clk_eth 179.0, clk_rgmii_rx 198.4, clk_rx_a 160.5, clk_rx_b 177.9, clk_tx 143.6, clk_upd 117.4 MHz, worst hold slack 0.359 ns | runs/release, 67a32a4 |
-| Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 67a32a4 |
-| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 5); the links are met | doc/pins.rst, runs/io-check |
+| Residual energy outside the subspace in the output frame | met: 8-word trailer, E_h and E_res exact, fixed within 0.001 dB of float at 0 dB SNR (see Residual energy above) | runs/release, 51848f9; runs/model-experiment, 948d315 |
+| The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 73a7c73 |
+| RTL matches the bit-exact model on every output word | met in every top-level case, every trailer word and the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/release, 51848f9 |
+| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 51848f9 |
+| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 51848f9 |
+| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset and firstaccess cases, every domain | runs/release, 51848f9 |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds 248 cycles | runs/release, 51848f9 |
+| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 51848f9 |
+| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 51848f9; runs/upd-ooc |
+| Line coverage of the testbench at least 90% | met: 95.6% of lines over the CI cases | runs/release, 51848f9 |
+| Smoke test on the synthesized netlist | met | runs/release, 51848f9 |
+| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 51848f9 |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 154 DP16KD, 78 MULT18X18D, 38,826 LUT4 equivalents (27,862 LUT4 plus two per CCU2C), 28,453 flip-flops, 70% of slices | runs/release, 51848f9 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | met: seeds 1 and 3 meet every clock and hold, seeds 2 and 4 miss clk_dp at 122.4 and 122.3 MHz (known issue 1). Committed seed 3: clk_dp 140.3, clk_eth 168.0, clk_rgmii_rx 186.6, clk_rx_a 173.9, clk_rx_b 174.0, clk_tx 137.5, clk_upd 139.9 MHz, worst hold slack 0.263 ns | runs/release, 51848f9; runs/pnr-full, run 11 |
+| Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 51848f9 |
+| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 4); the links are met | doc/pins.rst, runs/io-check |
 | Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check and the io-check run | runs/io-check |
-| The bitstream packs | met: ecppack --compress of seed 3, 1,409,533 bytes (not committed) | runs/release, 67a32a4 |
+| The bitstream packs | met: ecppack --compress of seed 3, 1,422,895 bytes (not committed) | runs/release, 51848f9 |
 | Planted faults caught | 4 of 4, one in the LPF, and the check passes without a fault | runs/ci |
 
 Known issues
@@ -102,63 +130,72 @@ Known issues
 
 Every miss, failing check, unbuilt part and known weakness is listed here.
 
-1. Seed 1 misses clk_dp at 111.6 MHz (run 9 and the release run). The path
-   runs from the scheduler's fold_start through the covariance's
-   combinational cov_ready, the projection's ready and the merge's pairing
-   decision into a merge flop, six LUTs across four units. The release rule
-   (committed seed and one of three others) is met by seeds 2, 3 and 4. A
-   registered ready that still blocks a symbol start in the cycle a fold
-   starts is the fix, not yet made. Seed 2 passes clk_dp with 0.114 ns of
-   slack.
-2. On seed 1, clk_upd passes with 3% margin (92.8 MHz). yosys shares one
-   operand register between two of the update engine's fabric multipliers,
-   and the placer put the DSP block 79 columns from it. The update engine
-   keeps its multiplier registers in fabric, because nextpnr 0.11.1 times a
-   registered multiplier of a second clock on the wrong clock when it shares
-   a DSP slice with clk_dp (runs/pnr-full, run 7). Out of context the
-   engine holds 140.7 to 151.1 MHz on seeds 1 to 4 (runs/upd-ooc,
-   172ed9e).
-3. Out of context, the covariance accumulator reaches 172.4, 167.5, 178.5
-   and 178.1 MHz on seeds 1 to 4 (runs/cov-ooc, f120fd0), so seed 2 holds
-   the third-above-clock margin by 0.5 MHz. It is limited by the store RAM
-   outputs, because synthesis does not use the DP16KD output register. The
-   projection reaches 170.4 to 179.8 MHz on seeds 1 to 8 (runs/proj-ooc,
-   b6409ff).
-4. The static placer of nextpnr 0.11.1 does not honour region constraints
+1. Seeds 2 and 4 miss clk_dp at 122.4 and 122.3 MHz (run 11 and the release
+   run). The release rule (committed seed and one of three others) is met
+   by seeds 1 and 3. On seed 2 a reset copy of the covariance control
+   drives a multiplier register's clock enable across the die, and on seed
+   4 a projection lane's multiplier sits 70 columns from its adder. Both are
+   placements of the static placer (runs/pnr-full, run 11). Anchoring the
+   projection multipliers beside their lanes and a per-lane enable copy in
+   the covariance are the fixes that follow from the reports, not yet made.
+   Seed 4 passed clk_dp by 0.130 ns on run 10 with the same multiplier
+   problem.
+2. The router was slow on some seeds. Seed 2 of run 10 still had 45,900
+   arcs to route after 79 minutes and was stopped; seed 4 of run 11 took
+   49 minutes with other jobs running, 42 in the release run, which took
+   48 minutes in all.
+3. The static placer of nextpnr 0.11.1 does not honour region constraints
    (a one-region test made no progress in 300 s, runs/pnr-full), so the
-   floorplan
-   anchors ten block RAMs instead (doc/floorplan.rst). The heap placer
-   honours regions but routes this design poorly (runs/pnr-full, run 6).
-5. Ethernet is on the top side (banks 0 and 1), not the bottom side the
+   floorplan anchors ten block RAMs instead (doc/floorplan.rst). The heap
+   placer honours regions but routes this design poorly (runs/pnr-full,
+   run 6).
+4. Ethernet is on the top side (banks 0 and 1), not the bottom side the
    board asks for. Bank 8 holds only 13 configuration balls, the flash takes
    3 of them, and the remaining 10 cannot take the 15 Ethernet signals or
    RXC (doc/pins.rst). It stays listed until the board accepts it.
-6. Both receive links are in bank 2, where the plan had link B in bank 3.
+5. Both receive links are in bank 2, where the plan had link B in bank 3.
    nextpnr 0.11.1 gives each bank's first edge clock ECLK0, and the two
    right-side dividers each serve one index, so bank 3 does not route
    (runs/io-check).
-7. The loop filter settings of PLL B are the constants ecppll writes for
+6. The loop filter settings of PLL B are the constants ecppll writes for
    every setting and are not tuned for its 5 MHz PFD. Whether they keep
    the PLL stable, and its jitter, needs a board measurement
    (doc/clocks.rst).
-8. The residual-energy output is not built.
-9. The interface timing budgets rest on assumed board figures
+7. The interface timing budgets rest on assumed board figures
    (doc/timing.rst) and nextpnr does not time the pins. The RGMII receive
    budget holds only if the RXC insertion delay, which nextpnr does not
-   model, is within +-0.8 ns. The receive delay of each pair can now be
+   model, is within +-0.8 ns. The receive delay of each pair can be
    trimmed from the host (registers 0x00001 to 0x00004), but its centring
    value still needs a board measurement, and the DELAYF controls are not
    timed by nextpnr.
-10. The netlist run is zero-delay and covers the smoke case only.
-11. A register request accepted in the cycle before its source resets can
-    still execute at the destination, with its answer dropped. The
-    contract allows it.
-12. The covariance and projection out-of-context figures are from f120fd0
-    and b6409ff, and the transmit wrapper's from 4723b16 (runs/link-ooc).
-    Later changes to those units (local reset copies, the registered
-    transmit write) were timed in the full device only (runs/pnr-full,
-    run 9), not again out of context. The update engine was rerun out of
-    context after its change (runs/upd-ooc, 172ed9e).
-13. The Verilator line coverage counts lines, not branches or toggles, and
+8. The netlist run is zero-delay and covers the smoke case only.
+9. A register request accepted in the cycle before its source resets can
+   still execute at the destination, with its answer dropped. The
+   contract allows it.
+10. Out-of-context figures come from the commit of each unit's last RTL
+    change: projection 73a7c73, covariance 2861f26, transmitter 4d9878c
+    (runs/proj-ooc, runs/cov-ooc, runs/link-ooc), whose unit files are
+    unchanged in logic up to 51848f9. The merge and scheduler changes (the
+    registered readies and the held-start limit) were timed in the full
+    device only. The covariance is now limited out of context by its
+    partial-sum block outputs, which have no output register (179.7 MHz,
+    seed 4).
+11. The Verilator line coverage counts lines, not branches or toggles, and
     four structural files (eth_port.v, link_rx_fifo.v, lvds_tx_phy.v,
     reset_tree.v) have no line points.
+12. A start held with both halves waiting is dropped after 256 cycles
+    (0x100011), because a longer hold would release a catch-up run that
+    the projection lanes cannot absorb. In operation no start is held that
+    long, but a run beyond 240 pairs was seen to break the stream until
+    the limit was added (runs/top-sim). The covariance-and-merge bench
+    (tb/front, tb_ready) holds its starts through a whole fold or copy, so
+    it now checks that they are dropped at 256 cycles and no longer shows a
+    start being taken when cov_ready rises. The top-level burst and dpreset
+    cases take held starts through a forced merge decision instead.
+13. The worst-case trailer margin (a warm-up symbol whose last 240 pairs
+    arrive as a burst, 80 cycles) is derived, not simulated, because no
+    such late burst occurs in the design. The top-level runs measure a lead
+    of 2,220 ns or more.
+14. The residual registers' rule for a user whose last symbol lost its
+    fold is covered by a model test only, because no top-level case leaves
+    a user in that state at its end.

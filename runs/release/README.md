@@ -25,7 +25,11 @@ Verilator 5.046 and Icarus 13.0.
 | Commit | Result | Cause and fix |
 |---|---|---|
 | 172ed9e | stopped after the netlist smoke case failed | `tb/netlist/fifo_probes.py` did not read instance lines of kept modules with escaped names, so the FIFO resets, now driven by `reset_chain` copies, had no driver. Fixed in 67a32a4. The simulation sets had passed, and place and route was stopped. |
-| 67a32a4 | passed in 38 min 33 s: seeds 2, 3 and 4 meet every clock, hold and crossing, seed 1 misses clk_dp (111.6 MHz), every simulation set passes, coverage 94.4%, the bitstream of seed 3 packs | |
+| 67a32a4 | release 1.0, passed in 38 min 33 s: seeds 2, 3 and 4 meet every clock, hold and crossing, seed 1 misses clk_dp (111.6 MHz), every simulation set passes, coverage 94.4%, the bitstream of seed 3 packs | |
+| 51848f9 | release 1.1, passed in 48 min 2 s: seeds 1 and 3 meet every clock, hold and crossing, seeds 2 and 4 miss clk_dp (122.4 and 122.3 MHz), every simulation set passes with every trailer word, coverage 95.6%, the bitstream of seed 3 packs (1,422,895 bytes) | |
 
-The summary of the second attempt is `summary.md` beside this file, copied
-from the build folder unchanged.
+The summaries are beside this file, copied from the build folder
+unchanged: `summary.md` for release 1.1 and `summary-1.0.md` for release
+1.0. The release 1.1 run started while run 11 (runs/pnr-full) was still
+routing on the same machine, and its place and route figures repeat run
+11's exactly.

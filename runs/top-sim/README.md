@@ -1,6 +1,45 @@
 Top-level simulation runs
 =========================
 
+Release run at 51848f9
+----------------------
+
+The release run of release 1.1 (runs/release) ran every case from a clean
+clone of 51848f9, and every case passed with every trailer word and every
+residual register read matching the model:
+
+===========  =====  ===============  ========  =========  ======
+Case         Set    Latency (us)     Lead ns   Low-water  b FIFO
+===========  =====  ===============  ========  =========  ======
+smoke        CI     3.057 to 4.872   2237.3    83 / 83    1
+faults       CI     3.043 to 4.879   2232.7    83 / 83    1
+resets       CI     3.042 to 4.866   2234.0    83 / 83    1
+firstaccess  CI     3.062            2257.7    124 / 124  1
+checksum     CI     3.053            2245.3    123 / 123  1
+delay        CI     3.057 to 4.872   2237.3    83 / 83    1
+residual     CI     3.043 to 4.876   2237.3    83 / 83    1
+burst        CI     3.057 to 6.686   2248.0    75 / 75    225
+crclast      CI     3.055 to 3.066   2251.3    123 / 123  1
+dpreset      CI     3.057 to 4.880   2247.0    83 / 83    225
+lock         more   3.043 to 4.881   2233.7    84 / 84    1
+clockloss    more   3.057 to 4.881   2248.0    84 / 84    1
+power        more   3.057 to 4.873   2228.0    82 / 82    1
+txfull       more   3.046 to 4.871   2241.3    83 / 84    1
+skips        more   3.048 to 4.872   2228.0    82 / 82    1
+basisloss    more   3.057 to 4.871   2237.3    83 / 83    1
+fullrange    more   3.034 to 4.866   2225.3    84 / 84    1
+full         full   3.034 to 4.866   2220.0    82 / 82    1
+===========  =====  ===============  ========  =========  ======
+
+Lead is the smallest time from the write of a trailer's first entry into a
+transmit sample FIFO to the transmitter's pop of it, low-water the smallest
+sample FIFO level while a frame that ends with END is sent, and b FIFO the
+projection's b FIFO high-water mark (of 512). The full case compared 40
+symbol frames on each link (4 in warm-up, 76 projected trailers), every
+update took 9,903 clk_upd cycles, and the transmit sample FIFOs reached 136
+of 1,024 entries. Line coverage over the CI cases was 95.6% (4,929 of 5,157
+lines). The smoke case passed on the synthesized netlist.
+
 Held-start limit at b39606c
 ---------------------------
 
