@@ -109,7 +109,7 @@ Resources
 The unit figures below are from yosys synth_ecp5 of each unit alone at
 commit db21ab7, and for the projection with its residual path at 73a7c73
 (runs/unit-synth). The whole design gives the same totals (runs/pnr-full,
-runs 3 and 10).
+runs 3, 10 and 11).
 
 ================================  ====  =====  ==============================
 Unit                              EBR   Mults  Note
@@ -133,9 +133,10 @@ under the requirements' tenth (runs/unit-synth). The partial sums take a third E
 sums are needed (second review, case 1). That is paid for by the projection,
 where one EBR per lane holds both basis halves and the input ping-pong sits
 in LUT RAM, and by the update engine, which reads the covariance straight
-from its input buffer. At commit 45273e1 synthesis maps the whole design to
-27,147 LUT4 and 5,343 CCU2C cells, which is 37,833 LUT4 equivalents (two per
-CCU2C) against the requirements' 47,000 (runs/pnr-full, run 3).
+from its input buffer. At commit 51848f9 (release 1.1) synthesis maps the
+whole design to 27,862 LUT4 and 5,482 CCU2C cells, which is 38,826 LUT4
+equivalents (two per CCU2C) against the requirements' 47,000 (runs/pnr-full,
+run 11).
 
 Chain parameters
 ----------------
