@@ -68,8 +68,8 @@ stays free for an abort close. Both links take
 the same decision from the OR of their refusals (wrasse_top), so a symbol
 is cut on both at the same word, as the interface note describes under Cut
 symbols. A cut needs a full FIFO or a clk_tx reset. In operation the FIFO
-does not fill (135 entries at most in the 768-tone run, runs/top-sim at
-commit 77ed8f8).
+does not fill (136 entries at most in the 768-tone run, runs/top-sim at
+commit 51848f9).
 
 The basis queue takes words only while its crossing is not held, because
 the scheduler queues a frame only when at most one frame waits. A frame that
@@ -95,9 +95,10 @@ Total                                               8.4
 ==================================================  =========
 
 The limit is 20 us from the last input sample to the last projected sample.
-The table is a budget. The top-level runs measure 3.0 to 4.85 us at the
-pins (runs/top-sim, commit 77ed8f8), because the broadcast and the transmit
-threshold overlap the projection of the first tones.
+The table is a budget. The top-level runs measure 3.03 to 4.88 us at the
+pins (runs/top-sim, commit 51848f9), because the broadcast and the transmit
+threshold overlap the projection of the first tones. A start held 248
+cycles (the burst case) gives 6.69 us.
 The outgoing frame is only the 8 trailer words longer than the incoming one
 (24,784 against 24,776 words, well inside the 30,000-cycle spacing), and
 basis frames use only the idle time after a symbol frame, so the latency
