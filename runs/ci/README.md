@@ -1,5 +1,28 @@
 # CI run from a clean clone
 
+## At 88dcf8f
+
+We cloned commit 88dcf8f (release 1.1 at 51848f9 with its run records and
+README) and ran `.ci/run` with an empty home folder (`env -i PATH=$PATH
+HOME=<empty folder> bash .ci/run`) on this machine with no other jobs
+running. It passed in 16 min 36 s of wall clock. Since 273211e the CI set
+has gained the top-level cases residual, burst, crclast and dpreset, the
+residual checks of tb/unit_proj and tb/proj, the trailer cases of tb/link
+and tb/txfifo, the scheduler statistics and held-start cases of tb/front,
+and 16 model tests. Lines from its output:
+
+```
+65 passed
+PASS tb/cdc, tb/cov, tb/eth, tb/front, tb/io, tb/link, tb/proj, tb/txfifo, tb/upd,
+     tb/unit_cov, tb/unit_proj, tb/unit_upd
+ok   smoke, faults, resets, firstaccess, checksum, delay, residual, burst, crclast,
+     dpreset, xcheck   top: all pass
+total                      5157   4929   95.6%  (release target 90%)
+no fault: check clean
+4 planted, 4 caught, 0 not caught, check without a fault clean
+exit 0 after 996 s
+```
+
 ## At 273211e
 
 The same run at 273211e, after the review fixes (first-access probe,
