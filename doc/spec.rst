@@ -97,7 +97,7 @@ Total                                               8.4
 The limit is 20 us from the last input sample to the last projected sample.
 The table is a budget. The top-level runs measure 3.03 to 4.88 us at the
 pins (runs/top-sim, commit 51848f9), because the broadcast and the transmit
-threshold overlap the projection of the first tones. A start held 248
+threshold overlap the projection of the first tones. A start held about 248
 cycles (the burst case) gives 6.69 us.
 The outgoing frame is only the 8 trailer words longer than the incoming one
 (24,784 against 24,776 words, well inside the 30,000-cycle spacing), and

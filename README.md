@@ -59,7 +59,7 @@ last pair at 0x102000 + 4u. The outgoing symbol frame is 24,784 words.
 | Every trailer word matches the model | met in every top-level case: full scale, low level, inside the subspace (clamp), warm-up, held-start burst, CRC failure on the last block, clk_dp reset in mid-symbol, and the 768-tone run (80 trailers) | runs/release, 51848f9; runs/top-sim |
 | ABT at the CRC position after a drop in or after the last block | met: trailer slot zero, ABT in place of C0, C1, EOF (crclast, faults, tb/link trailer) | runs/release, 51848f9 |
 | Trailer in the transmit FIFO before the transmitter reaches it | met: smallest lead 2,220 ns in the 768-tone run, low-water mark 82 entries, against a derived bound of 80 cycles of margin in the worst case | runs/release, 51848f9 |
-| Largest catch-up burst | 225 pairs at one a cycle after a start held 248 cycles, b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 |
+| Largest catch-up burst | 225 pairs at one a cycle after a start held about 248 cycles (118 pairs waiting on the later link), b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 |
 | Projection out of context at 167 MHz | met: 174.5, 172.8, 175.5 and 176.1 MHz on seeds 1 to 4 | runs/proj-ooc, 73a7c73 (projection RTL unchanged to 51848f9) |
 | Covariance out of context at 167 MHz | met: 179.9, 186.7, 178.0 and 179.7 MHz on seeds 1 to 4 | runs/cov-ooc, 2861f26 (covariance RTL unchanged to 51848f9) |
 
@@ -111,7 +111,7 @@ Figures name the run and the commit they come from.
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 51848f9 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 51848f9 |
 | Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset and firstaccess cases, every domain | runs/release, 51848f9 |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds 248 cycles | runs/release, 51848f9 |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, 51848f9 |
 | Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 51848f9 |
 | Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 51848f9; runs/upd-ooc |
 | Line coverage of the testbench at least 90% | met: 95.6% of lines over the CI cases | runs/release, 51848f9 |
