@@ -464,21 +464,30 @@ def frames(items):
     return result
 
 
+def skip_cut(name, number, frame, observed, position):
+    """A frame cut by a reset: any matching prefix, an optional ABORT, then
+    the next START. Returns the position after it and an error or None."""
+    count = 0
+    while (position < len(observed) and count < len(frame)
+           and observed[position] == frame[count]):
+        position += 1
+        count += 1
+    if position < len(observed) and observed[position] >> 34 == ABORT:
+        position += 1
+    if position < len(observed) and observed[position] >> 34 != START:
+        return position, "%s frame %d: entry %d after the reset is %09x" % (
+            name, number, count, observed[position])
+    return position, None
+
+
 def compare_frames(name, expected, observed):
     errors = []
     position = 0
     for number, (mode, frame) in enumerate(frames(expected)):
         if mode == "cut":
-            count = 0
-            while (position < len(observed) and count < len(frame)
-                   and observed[position] == frame[count]):
-                position += 1
-                count += 1
-            if position < len(observed) and observed[position] >> 34 == ABORT:
-                position += 1
-            if position < len(observed) and observed[position] >> 34 != START:
-                errors.append("%s frame %d: entry %d after the reset is %09x" % (
-                    name, number, count, observed[position]))
+            position, error = skip_cut(name, number, frame, observed, position)
+            if error:
+                errors.append(error)
                 return errors
             continue
         if mode == "whole":
@@ -527,16 +536,9 @@ def compare_symbols(name, expected, observed, cycles):
     position = 0
     for number, (mode, frame) in enumerate(frames(expected)):
         if mode == "cut":
-            count = 0
-            while (position < len(observed) and count < len(frame)
-                   and observed[position] == frame[count]):
-                position += 1
-                count += 1
-            if position < len(observed) and observed[position] >> 34 == ABORT:
-                position += 1
-            if position < len(observed) and observed[position] >> 34 != START:
-                errors.append("%s frame %d: entry %d after the reset is %09x" % (
-                    name, number, count, observed[position]))
+            position, error = skip_cut(name, number, frame, observed, position)
+            if error:
+                errors.append(error)
                 return errors, residual_errors, trailer_cycles
             continue
 
