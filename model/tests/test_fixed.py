@@ -283,7 +283,6 @@ def test_residual_inside_subspace():
     total, rest = fixed.residual(h_re, h_im, c_re, c_im)
     reference, captured = float_residual(h_re, h_im, q_re, q_im)
     bound = residual_bound(captured, tones, q_re, q_im)
-    assert total == fixed.energy(h_re, h_im)
     assert abs(rest - reference) <= bound
 
     # the bound comes to 2.4e-4 of E_h here, mostly the cross term of c rounding

@@ -6,7 +6,7 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
-from wrasse import fixed  # noqa: E402
+from wrasse import fixed, link  # noqa: E402
 
 ANTENNAS = fixed.ANTENNAS
 VECTORS = fixed.VECTORS
@@ -53,29 +53,20 @@ def wide_basis(rng):
             rng.integers(-limit, limit + 1, size=(ANTENNAS, VECTORS)))
 
 
-def coefficients(h_re, h_im, q_re, q_im):
-    c_re = h_re @ q_re + h_im @ q_im
-    c_im = h_im @ q_re - h_re @ q_im
-    return (fixed.saturate(fixed.round_shift(c_re, 17), fixed.MANTISSA_MAX),
-            fixed.saturate(fixed.round_shift(c_im, 17), fixed.MANTISSA_MAX))
-
-
 def energy_figures(h_re, h_im, basis):
-    """E_h and E_res = max(0, E_h - 4 E_c); no basis means warm-up, E_res = E_h."""
-    h_re = np.asarray(h_re, dtype=np.int64)
-    h_im = np.asarray(h_im, dtype=np.int64)
-    total = int((h_re * h_re + h_im * h_im).sum())
+    """E_h, E_res and whether E_h - 4 E_c was negative; no basis means warm-up."""
     if basis is None:
-        return total, total
-    c_re, c_im = coefficients(h_re, h_im, *basis)
-    return total, max(0, total - 4 * int((c_re * c_re + c_im * c_im).sum()))
+        total, residual = fixed.residual(h_re, h_im)
+        return total, residual, False
+    c_re, c_im = fixed.coefficients(h_re, h_im, *basis)
+    total, residual = fixed.residual(h_re, h_im, c_re, c_im)
+    captured = int((c_re * c_re).sum() + (c_im * c_im).sum())
+    return total, residual, total < 4 * captured
 
 
 def trailer_entries(total, residual):
-    return [entry(KIND_SAMPLE, (total >> 16) & 0xFFFFFFFF),
-            entry(KIND_SAMPLE, (total & 0xFFFF) << 16),
-            entry(KIND_SAMPLE, (residual >> 16) & 0xFFFFFFFF),
-            entry(KIND_SAMPLE, (residual & 0xFFFF) << 16)]
+    words = link.trailer_words(total, residual)
+    return [entry(KIND_SAMPLE, pack16(words[n], words[n + 1])) for n in range(0, 8, 2)]
 
 
 def subspace_tones(rng, tones, basis, scale):
@@ -114,6 +105,7 @@ class Case:
         self.energy = []
         self.store = {}
         self.symbols = 0
+        self.clamps = 0                 # symbols whose E_h - 4 E_c is negative
 
     def command(self, *fields):
         self.commands.append(" ".join(f"{f:x}" if isinstance(f, (int, np.integer)) else f
@@ -170,7 +162,8 @@ class Case:
             p_re, p_im = fixed.project(h_re[:tones], h_im[:tones], *used)
         flag = CUT if reset_after is not None else ABORTED if aborted else NORMAL
         if flag == NORMAL:
-            total, residual = energy_figures(h_re, h_im, used)
+            total, residual, clamped = energy_figures(h_re, h_im, used)
+            self.clamps += int(clamped)
             self.energy.append((NORMAL, (user << 96) | (total << 48) | residual))
         head0 = pack16((1 << 12) | (int(bypass) << 8) | user, number)
         head1 = pack16(h2, 0)
@@ -317,7 +310,11 @@ def main():
     write_stream(os.path.join(args.out, "bqb.hex"), case.bq[1], 9)
     write_stream(os.path.join(args.out, "bcopy.hex"), case.bcopy, 12)
     write_stream(os.path.join(args.out, "energy.hex"), case.energy, 26)
-    print(f"{case.symbols} symbols, {len(case.tx[0])} entries per link, {len(case.commands)} commands")
+    print(f"{case.symbols} symbols, {len(case.tx[0])} entries per link, {len(case.commands)} commands, "
+          f"{case.clamps} clamped")
+    # The clamp is part of what the bench covers, so a case list without one is refused.
+    if case.clamps == 0:
+        sys.exit("gen.py: no symbol reaches the clamp of E_res")
     for flag, value in case.energy:
         total, residual = (value >> 48) & ((1 << 48) - 1), value & ((1 << 48) - 1)
         print(f"user {value >> 96:2d}  E_h {total:15d}  E_res {residual:15d}")

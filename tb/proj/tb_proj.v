@@ -95,6 +95,9 @@ module tb_proj;
     integer    symbol_number;
     integer    symbol_last_pair [0:65535];
     reg        symbol_ended [0:65535];
+    // Latched from the energy ports, so the trailer watch checks that the
+    // trailer agrees with the ports. The values are checked against gen.py
+    // by proj_check on both FIFO streams and on the ports.
     reg [31:0] trailer_word [0:3];
     wire [31:0] errors_watch_a, errors_watch_b, frames_a, frames_b, gap_a, gap_b;
 

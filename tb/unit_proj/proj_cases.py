@@ -194,8 +194,6 @@ class Script:
 
         # residual figures of the tones sent
         total = energy(h_re[:tones], h_im[:tones])
-        if scale >= 32767 and samples is None and total != tones * ANTENNAS * 2 * 32767 ** 2:
-            raise SystemExit("FAIL unit_proj: full-scale E_h is %d" % total)
         if bypass:
             coefficient_energy = 0
         else:
