@@ -367,6 +367,11 @@ def check_rule(value, rule):
 
 
 # STREAM PROBES
+# The specification's smallest margin between a trailer's write and the
+# transmitter reaching it, 80 clk_dp cycles.
+TRAILER_LEAD_NS = 640.0
+
+
 def trailer_leads(fields, result):
     """Time from each trailer's first entry written to the transmitter's read of it."""
     times = {}
@@ -661,6 +666,9 @@ def main():
         probes["trailers_timed"] = len(leads)
         result.note(f"trailer lead {lead[0]:.1f} ns at least (link {lead[1]}, symbol "
                     f"{lead[2]}), {len(leads)} trailers timed")
+        if lead[0] < TRAILER_LEAD_NS:
+            result.fail(f"trailer lead {lead[0]:.1f} ns under the specification's "
+                        f"{TRAILER_LEAD_NS:.0f} ns (link {lead[1]}, symbol {lead[2]})")
     low = {line[0]: int(line[1]) for line in fields.get("lowwater", [])}
     if low:
         probes["low_water"] = low

@@ -173,7 +173,7 @@ Checks
 | symbol frames | any word different from link_{a,b}_symbols.hex, trailer R0 to R7 included, a missing or extra frame, a wrong end (EOF, ABT or cut) |
 | trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot |
 | residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold) |
-| stream probes | no trailer lead, low-water mark, pair run or b FIFO mark reported in an RTL run, a b FIFO mark over the case's bound, a pair run outside the case's aim |
+| stream probes | no trailer lead, low-water mark, pair run or b FIFO mark reported in an RTL run, a trailer lead under 640 ns (the specification's 80-cycle margin), a b FIFO mark over the case's bound, a pair run outside the case's aim |
 | basis frames | any word different from link_{a,b}_bases.hex, a missing or extra frame |
 | latency | last projected sample at the pins more than 20 us after the last input sample of either link |
 | host responses | bad FCS or checksum, wrong sequence number, status other than expected, no response within 200 us |
