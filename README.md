@@ -34,7 +34,10 @@ bitstream of the committed seed 3, the CI cases and the other top-level
 cases, the 768-tone run of 2 users x 20 occasions at the minimum spacing,
 the smoke case on the synthesized netlist, the Icarus four-state run and
 line coverage. The summary it wrote is runs/release/summary.md. Later
-commits change run records and documents only.
+commits change run records, documents and testbenches only: the projection
+development bench takes its expectations from the model (0213ece), the
+top-level check fails a trailer lead under 640 ns (f859731), and two
+checks that could not fail were removed.
 
 Release 1.0 is commit 67a32a4 (runs/release).
 
@@ -53,13 +56,13 @@ last pair at 0x102000 + 4u. The outgoing symbol frame is 24,784 words.
 | Target | Result | Run |
 |---|---|---|
 | Projection grows by under a tenth | met: +7.7% LUT4 equivalents (8,018 to 8,639), +1 EBR (4.2%, 24 to 25), +3 multipliers (9.4%, 32 to 35), proj_top alone | runs/unit-synth, 67a32a4 against 73a7c73 |
-| Accuracy at 0 dB per-tone SNR, occasion 20: fixed within 0.3 dB of float | met: 0.001 dB (fixed -3.58 dB, float -3.58 dB of E_h) | runs/model-experiment, 948d315 |
+| Accuracy at 0 dB per-tone SNR, occasion 20: fixed within 0.3 dB of float | met: under 0.001 dB (fixed -3.58 dB, float -3.58 dB of E_h) | runs/model-experiment, 948d315 |
 | Accuracy at 10, 20 and 30 dB (reported, no target) | 0.005, 0.046 and 0.479 dB. At 30 dB the difference method's floor (-39.9 dB of E_h on the model's bases) is 9 dB below the true residual, so E_res reads high | runs/model-experiment, 948d315 |
-| Accuracy floor | stated: up to 0.2% of E_h (-27 dB) at the specification's orthonormality bound of 0.0005; the model's bases depart by at most 2.05e-4 | doc/spec.rst, runs/model-experiment |
+| Accuracy floor | stated: up to 0.2% of E_h (-27 dB) at the specification's orthonormality bound of 0.0005; the model's bases depart by at most 2.05e-4 | doc/spec.rst; runs/model-experiment, 948d315 |
 | Every trailer word matches the model | met in every top-level case: full scale, low level, inside the subspace (clamp), warm-up, held-start burst, CRC failure on the last block, clk_dp reset in mid-symbol, and the 768-tone run (80 trailers) | runs/release, 51848f9; runs/top-sim |
-| ABT at the CRC position after a drop in or after the last block | met: trailer slot zero, ABT in place of C0, C1, EOF (crclast, faults, tb/link trailer) | runs/release, 51848f9 |
-| Trailer in the transmit FIFO before the transmitter reaches it | met: smallest lead 2,220 ns in the 768-tone run, low-water mark 82 entries, against a derived bound of 80 cycles of margin in the worst case | runs/release, 51848f9 |
-| Largest catch-up burst | 225 pairs at one a cycle after a start held about 248 cycles (118 pairs waiting on the later link), b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 |
+| ABT at the CRC position after a drop in or after the last block | met: trailer slot zero, ABT in place of C0, C1, EOF (crclast, faults and lock, 4 frames each; tb/link trailer case) | runs/release, 51848f9 (runs/top-sim); runs/link-ooc, tb/link at 4d9878c |
+| Trailer in the transmit FIFO before the transmitter reaches it | met: smallest lead 2,220 ns in the 768-tone run, low-water mark 82 entries. The specification derives at least 80 cycles (640 ns) of margin in the worst case, and the top-level check now fails a run under it | runs/release, 51848f9 (runs/top-sim); doc/spec.rst, Trailer timing |
+| Largest catch-up burst | 225 pairs at one a cycle after a start released with 118 pairs waiting on the later link (about 248 cycles of hold at 0.476 pairs a cycle, worked out, not measured), b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 (runs/top-sim); runs/top-sim, b39606c |
 | Projection out of context at 167 MHz | met: 174.5, 172.8, 175.5 and 176.1 MHz on seeds 1 to 4 | runs/proj-ooc, 73a7c73 (projection RTL unchanged to 51848f9) |
 | Covariance out of context at 167 MHz | met: 179.9, 186.7, 178.0 and 179.7 MHz on seeds 1 to 4 | runs/cov-ooc, 2861f26 (covariance RTL unchanged to 51848f9) |
 
@@ -103,27 +106,27 @@ Figures name the run and the commit they come from.
 
 | Requirement | Result | Run |
 |---|---|---|
-| Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27, repeated unchanged at 948d315 |
+| Projected NMSE at least 6 dB below LS at occasion 20, 0 dB SNR | met: 9.00 dB below (fixed -8.99 dB, LS 0.01 dB) | runs/model-experiment, a686e27; its nmse.npy repeated bit for bit at 948d315 against ca5b541 |
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
 | Residual energy outside the subspace in the output frame | met: 8-word trailer, E_h and E_res exact, fixed within 0.001 dB of float at 0 dB SNR (see Residual energy above) | runs/release, 51848f9; runs/model-experiment, 948d315 |
-| The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 73a7c73 |
+| The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 67a32a4 against 73a7c73 (projection RTL unchanged to 51848f9) |
 | RTL matches the bit-exact model on every output word | met in every top-level case, every trailer word and the 768-tone run of 2 users x 20 occasions at the minimum spacing included | runs/release, 51848f9 |
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 51848f9 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 51848f9 |
 | Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset and firstaccess cases, every domain | runs/release, 51848f9 |
 | Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, 51848f9 |
-| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 51848f9 |
-| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 51848f9; runs/upd-ooc |
+| Relock within 100 us without the host | met: at most 1,649 link cycles (13.7 us) in the lock case | runs/release, 51848f9 (runs/top-sim) |
+| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 51848f9 (runs/top-sim); runs/upd-ooc, 172ed9e |
 | Line coverage of the testbench at least 90% | met: 95.6% of lines over the CI cases | runs/release, 51848f9 |
 | Smoke test on the synthesized netlist | met | runs/release, 51848f9 |
-| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 51848f9 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 154 DP16KD, 78 MULT18X18D, 38,826 LUT4 equivalents (27,862 LUT4 plus two per CCU2C), 28,453 flip-flops, 70% of slices | runs/release, 51848f9 |
+| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 51848f9 (runs/top-sim) |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 154 DP16KD, 78 MULT18X18D, 45,252 LUT4 by nextpnr's count (27,862 logic, 10,964 carry, 4,284 LUT RAM and 2,142 for the LUT RAM write ports), 38,826 LUT4 equivalents by the specification's rule (LUT4 plus two per CCU2C, LUT RAM not counted), 28,453 flip-flops, 70% of slices. nextpnr's TRELLIS_COMB count of 47,477 in the summary also counts the 2,222 carry cells nextpnr adds to start and end carry chains (known issue 15) | runs/release, 51848f9; runs/pnr-full, run 11 |
 | Every clock met after place and route, hold too, on the committed seed and one of three others | met: seeds 1 and 3 meet every clock and hold, seeds 2 and 4 miss clk_dp at 122.4 and 122.3 MHz (known issue 1). Committed seed 3: clk_dp 140.3, clk_eth 168.0, clk_rgmii_rx 186.6, clk_rx_a 173.9, clk_rx_b 174.0, clk_tx 137.5, clk_upd 139.9 MHz, worst hold slack 0.263 ns | runs/release, 51848f9; runs/pnr-full, run 11 |
 | Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 51848f9 |
-| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 4); the links are met | doc/pins.rst, runs/io-check |
-| Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check and the io-check run | runs/io-check |
+| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 4); the links are met | doc/pins.rst; runs/io-check, 385deda |
+| Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check in CI and placed with the committed LPF, unchanged since 679a7ab, in the io-check run and in every seed of the release run | runs/ci, 88dcf8f; runs/io-check, 385deda; runs/release, 51848f9 |
 | The bitstream packs | met: ecppack --compress of seed 3, 1,422,895 bytes (not committed) | runs/release, 51848f9 |
-| Planted faults caught | 4 of 4, one in the LPF, and the check passes without a fault | runs/ci |
+| Planted faults caught | 4 of 4, one in the LPF, and the check passes without a fault | runs/ci, 88dcf8f |
 
 Known issues
 ------------
@@ -195,7 +198,24 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 13. The worst-case trailer margin (a warm-up symbol whose last 240 pairs
     arrive as a burst, 80 cycles) is derived, not simulated, because no
     such late burst occurs in the design. The top-level runs measure a lead
-    of 2,220 ns or more.
+    of 2,220 ns or more, and since f859731 a run fails under 640 ns.
 14. The residual registers' rule for a user whose last symbol lost its
     fold is covered by a model test only, because no top-level case leaves
     a user in that state at its end.
+15. The requirements' 47,000 LUTs is met by nextpnr's LUT4 total (45,252,
+    LUT RAM and its write ports included) and by the specification's
+    LUT4-equivalent rule (38,826, LUT RAM left out), but not by nextpnr's
+    TRELLIS_COMB count of 47,477, which also counts the 2,222 carry cells
+    that nextpnr adds at the ends of carry chains (runs/pnr-full, run 11).
+    The margin by the LUT4 total is 1,748 LUTs.
+16. The covariance store banks instantiate DP16KD with its output register,
+    so their RTL simulation rests on the project's own block RAM model
+    (tb/prims/DP16KD.v). That model is checked against yosys's mapping of
+    the other memories by the netlist smoke run and against the RTL by
+    tb/cov, not against a vendor model or silicon.
+17. No planted RTL fault exercises the residual arithmetic in CI. The
+    tb/unit_proj planted faults touch other parts of proj_top, the tb/proj
+    faults (--fault=fifo, trailer, ready, handoff) are run by hand only
+    (tb/proj/README.md), and the top-level trailer-word plant corrupts the
+    expected data rather than the design. The residual figures are compared
+    with the model or the specification's formula in every bench.

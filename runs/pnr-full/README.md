@@ -203,9 +203,9 @@ every clock and hold, and all 96 crossings are within their bounds:
 | SLICE | 41,820 | 29,417 | | |
 
 Seed 1, which missed clk_dp at 111.6 MHz in run 9 on the fold_start path,
-now passes at 137.7 MHz. Its worst clk_dp path and seed 3's run from the
-basis queue's write pointer to the scheduler's queue-room compare (12 and
-14 levels). Seed 4 passes by 0.130 ns on a projection lane whose
+now passes at 137.7 MHz. Seed 1's worst clk_dp path runs from the basis
+queue's read pointer as seen on the write side, and seed 3's from its write
+pointer, to the scheduler's queue-room compare (12 and 14 levels). Seed 4 passes by 0.130 ns on a projection lane whose
 multiplier the placer put 37 columns from its adder (5.1 ns of routing):
 
 ```
@@ -221,10 +221,31 @@ of routing.
 ### Run 11: closed on two seeds, release 1.1
 
 At 51848f9 the merge drops a start held 256 cycles and the covariance store
-banks use the DP16KD output register (runs/cov-ooc), which takes 2,233
-flops out. The release run repeats this run exactly (runs/release). The
-image uses 154 of 208 DP16KD and 78 of 156 MULT18X18D, 38,826 LUT4
-equivalents (27,862 LUT4 plus two per CCU2C) and 70% of the slices.
+banks use the DP16KD output register. The flop count falls by 2,233 from
+run 10, mostly the covariance store registers (2,244 in cov_top alone,
+runs/cov-ooc). The release run repeats this run's placement, routing and
+timing exactly (identical configurations on all four seeds), in 31, 19, 28
+and 42 minutes (runs/release). The image uses 154 of 208 DP16KD and 78 of
+156 MULT18X18D and 70% of the slices. Its LUT counts from the nextpnr log
+of seed 3:
+
+```
+Info:     Total LUT4s:     45252/83640    54%
+Info:         logic LUTs:  27862/83640    33%
+Info:         carry LUTs:  10964/83640    13%
+Info:           RAM LUTs:   4284/10455    40%
+Info: 	        TRELLIS_COMB:   47477/  83640    56%
+Info: 	        TRELLIS_RAMW:    1071/  10455    10%
+```
+
+The total of 45,252 adds the 2,142 cells of the LUT RAM write ports to
+logic, carry and RAM LUTs. TRELLIS_COMB (47,477) counts every LUT site
+used, and also the 2,222 carry cells (named $nextpnr_CCU2C in routed.json)
+that nextpnr adds to start and end carry chains, 13,186 CCU2 halves
+against the 10,964 of synthesis. The routed netlist of seed 3 has 27,865
+logic, 13,186 CCU2, 4,284 DPRAM and 2,142 RAMW_BLOCK cells. The
+specification's rule, LUT4 plus two per CCU2C, gives 38,826 and leaves LUT
+RAM out.
 
 | Clock | Target | 11 s1 | 11 s2 | 11 s3 | 11 s4 |
 |---|---|---|---|---|---|

@@ -37,8 +37,23 @@ sample FIFO level while a frame that ends with END is sent, and b FIFO the
 projection's b FIFO high-water mark (of 512). The full case compared 40
 symbol frames on each link (4 in warm-up, 76 projected trailers), every
 update took 9,903 clk_upd cycles, and the transmit sample FIFOs reached 136
-of 1,024 entries. Line coverage over the CI cases was 95.6% (4,929 of 5,157
-lines). The smoke case passed on the synthesized netlist.
+of 1,024 entries. The other FIFO high-water marks of the full case were 104
+of 1,024 on link A's receive FIFO, 3 on link B's, 65 of 512 on both basis
+queues and 3 of 1,024 on the Ethernet receive FIFO. Line coverage over the
+CI cases was 95.6% (4,929 of 5,157 lines). The smoke case passed on the
+synthesized netlist.
+
+- The longest run of sample pairs at one a cycle was 225 in burst and
+  dpreset (their starts released with 118 pairs waiting on the later link)
+  and 1 in every other case.
+- In faults, crclast and lock the frames dropped after their last sample
+  carried eight zero words in the trailer slot and ABT at the CRC position
+  (4 such frames in each case, counted by check.py as zero slots before
+  ABT).
+- In the lock case the receivers relocked within 1,649 link cycles on link A
+  and 104 on link B (registers 0x300015 and 0x400015).
+- The four-state run (xcheck) found 0 unknown samples of the control outputs
+  after reset, and it failed as it must on a planted unknown output.
 
 Held-start limit at b39606c
 ---------------------------

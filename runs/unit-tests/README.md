@@ -187,7 +187,9 @@ the last sample entry to the first trailer entry:
 energy_valid comes one cycle ahead of the first trailer entry in every
 case. The trailer trails the last sample by 2 cycles except in the 64-tone
 warm-up burst, where the b FIFO still drains after the last pair. Its 98
-cycles are inside the specification's bound of 162 cycles for that case.
+cycles are inside the specification's bound for that case (F - 48 cycles,
+at most 186 since the held-start limit; the bound read 162 cycles when
+this was run).
 The symbols aborted 13 (short script) and 12 (768 tones) cycles after their
 last pair gave no trailer entry and no energy_valid.
 
