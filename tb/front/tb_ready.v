@@ -332,6 +332,20 @@ module tb_ready;
         wait_done(1'b1);
         expect_start(6'd6, 16'd103, 1'b1);
 
+        // a start offered late in a fold waits less than the limit and is
+        // taken once cov_ready rises
+        proj_ready <= 1'b1;
+        pulse_fold(6'd7, 1'b1);
+        repeat (400) @(posedge clk_dp);
+        header(6'd7, 16'd104);
+        wait_offer;
+        if (cov_ready) begin
+            $display("FAIL: the fold was over before the late start was offered");
+            errors = errors + 1;
+        end
+        wait_done(1'b0);
+        expect_start(6'd7, 16'd104, 1'b0);
+
         if (ready_cycles == 0) begin
             $display("FAIL: cov_ready never rose");
             errors = errors + 1;

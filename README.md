@@ -191,10 +191,9 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     the projection lanes cannot absorb. In operation no start is held that
     long, but a run beyond 240 pairs was seen to break the stream until
     the limit was added (runs/top-sim). The covariance-and-merge bench
-    (tb/front, tb_ready) holds its starts through a whole fold or copy, so
-    it now checks that they are dropped at 256 cycles and no longer shows a
-    start being taken when cov_ready rises. The top-level burst and dpreset
-    cases take held starts through a forced merge decision instead.
+    (tb/front, tb_ready) holds four starts through a whole fold or copy and
+    checks that they are dropped at 256 cycles, and one start offered late
+    in a fold, which it checks is taken when cov_ready rises.
 13. The worst-case trailer margin (a warm-up symbol whose last 240 pairs
     arrive as a burst, 80 cycles) is derived, not simulated, because no
     such late burst occurs in the design. The top-level runs measure a lead
