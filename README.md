@@ -36,8 +36,9 @@ the smoke case on the synthesized netlist, the Icarus four-state run and
 line coverage. The summary it wrote is runs/release/summary.md. Later
 commits change run records, documents and testbenches only: the projection
 development bench takes its expectations from the model (0213ece), the
-top-level check fails a trailer lead under 640 ns (f859731), and two
-checks that could not fail were removed.
+top-level check fails a trailer lead under 640 ns (f859731), the ready
+bench takes a start offered late in a fold (de76a70), and two checks that
+could not fail were removed.
 
 Release 1.0 is commit 67a32a4 (runs/release).
 
