@@ -17,9 +17,9 @@ testbench and the short top-level cases (smoke, faults, resets,
 firstaccess, checksum, delay, residual, burst, crclast, dpreset and the
 four-state check), synthesizes the
 whole design, packs it for the device, tests the sign-off and release
-scripts and runs the planted-fault check. A clean clone passed in 16 min
-36 s with an empty home folder on this machine with no other jobs running,
-at commit 88dcf8f (runs/ci).
+scripts and runs the planted-fault check. A clean clone passed in 15 min
+14 s with an empty home folder on this machine at commit 3770dcf, and in
+16 min 36 s with no other jobs running at 88dcf8f (runs/ci).
 
 Release 1.1
 -----------

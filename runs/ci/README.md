@@ -1,5 +1,18 @@
 # CI run from a clean clone
 
+## At 3770dcf
+
+After the review changes to the testbenches (trailer lead bound, late start
+in the ready bench, model-based expectations in tb/proj), we cloned 3770dcf
+and ran `.ci/run` with an empty home folder as below. It passed in 15 min
+14 s (`exit 0 after 914 s`). A stopped earlier CI run left its
+planted-fault copies running for about the first minute, so the figure is
+an upper bound. The same lines as at 88dcf8f were printed: 65 model tests,
+every unit bench, smoke, faults, resets, firstaccess, checksum, delay,
+residual, burst, crclast, dpreset and xcheck with `top: all pass`, 95.6%
+line coverage (4,929 of 5,157), 4 planted faults caught and the check clean
+without a fault.
+
 ## At 88dcf8f
 
 We cloned commit 88dcf8f (release 1.1 at 51848f9 with its run records and
