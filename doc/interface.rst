@@ -44,7 +44,8 @@ Each link carries 16-bit words at one word per 120 MHz cycle, on four data
 pairs at 480 Mb/s and a 240 MHz forwarded clock. Pair p carries bits
 4p+3 to 4p of every word, most significant bit first in time. The clock is
 edge aligned with the data at the transmitter and the receiver centres its
-sampling point with a DELAYF on each pair, trimmed from the host. The
+sampling point with a DELAYF on each pair, set by the host or by the
+receiver's eye scan. The
 incoming and outgoing links use the same
 format, except that outgoing symbol frames carry a trailer.
 
@@ -69,7 +70,10 @@ least 8 of 16 bits, so each pair finds its own bit offset from the training
 group alone. In idle the sequence repeats every 16 bits, which leaves the
 offset of each pair ambiguous by a whole group. The receiver therefore takes
 pair 0 at an offset of 6 to 9 bits and every other pair within 6 bits of
-pair 0, so the pairs may be skewed by up to 6 bit times either way.
+pair 0, so the pairs may be skewed by up to 6 bit times either way. A
+link that is centred by the eye scan must keep its pairs within 5 bit times
+either way, because the scan can place two pairs of almost the same phase a
+whole bit apart (spec.rst, Receive eye scan).
 
 Between frames the link sends training groups back to back. A frame starts
 in place of a T0, so frames and idle both stay on the 4-word grid. Sample
@@ -295,7 +299,9 @@ expected spacing on every pair with one bit slip and word phase per pair. In
 idle that spacing is 4 words, inside a frame 516 words. It leaves lock after
 two consecutive training groups that fail on any pair. A frame in progress
 when lock is lost is aborted. Relock needs no host action and takes at most
-three blocks inside a frame (13 us) or 12 words in idle.
+three blocks inside a frame (13 us) or 12 words in idle. After a clk_rx
+reset and after an eye scan the hunt starts only when every pair has
+reached its target tap, which adds up to 7.1 us.
 
 Register bus
 ------------
@@ -448,19 +454,41 @@ Offset     Mode  Content
                  bits 15:8 word phase of pairs 0 to 3 (2 bits each)
 0x00001    RW    input delay of pair 0. Write: bits 6:0 target tap (0 to 127).
                  Read: bits 6:0 tap now applied, bit 8 set while it differs
-                 from the target. 21 after reset
+                 from the target, bits 22:16 target. 21 at configuration
 0x00002    RW    input delay of pair 1, as 0x00001
 0x00003    RW    input delay of pair 2, as 0x00001
 0x00004    RW    input delay of pair 3, as 0x00001
+0x00005    RW    eye scan control. Write: bits 12:8 G, the training groups
+                 judged at each tap, bit 0 starts a scan. Read: bits 12:8 G,
+                 bit 0 scan running. G is 16 at configuration
+0x00006    RO    eye scan status: bit 0 running, bit 1 done, bit 2
+                 disturbed, bit 3 abandoned, bits 7:4 failed pairs 0 to 3,
+                 bits 31:16 scans done
 0x00010    RO    frames passed to the merge with END
-0x00011    RO    frames aborted (CRC, framing, lock, FIFO full, ABT)
+0x00011    RO    frames aborted (CRC, framing, lock, FIFO full, ABT, scan)
 0x00012    RO    CRC failures
 0x00013    RO    frames dropped for spacing under 30,000 cycles
 0x00014    RO    lock losses
 0x00015    RO    cycles from the last lock loss to relock
+0x00020    RO    eye scan result of pair p at 0x00020 + 8p + w, w below
 =========  ====  ============================================================
 
-Each data pair has its own DELAYF of 25 ps per tap. After a write the
+===  ===============================================================
+w    Content
+===  ===============================================================
+0    pass map, bit i for tap i, taps 31 to 0
+1    pass map, taps 63 to 32
+2    pass map, taps 95 to 64
+3    pass map, taps 127 to 96
+4    bits 6:0 first tap of the chosen run, bits 14:8 its last tap,
+     bits 22:16 centre, bits 25:24 outcome (0 accepted, 1 no passing
+     tap, 2 no transition, 3 margin under 7 taps), bit 28 set when the
+     one-transition rule chose the centre
+===  ===============================================================
+
+Offsets 0x00020 + 8p + 5 to 7 are not decoded.
+
+Each data pair has its own DELAYF of about 25 ps per tap. After a write the
 receiver steps that pair's delay one tap at a time towards the target: one
 clk_rx cycle of MOVE, then at least seven cycles before the next, so a pair
 moves about one tap every 67 ns. A new write during the steps changes the
@@ -471,9 +499,28 @@ The link may lose lock while the sampling point moves. It then relocks on
 the training words without the host, as after any lock loss, and the
 counters 0x00014 and 0x00015 record it.
 
-A clk_rx reset (clock loss or soft reset) asserts LOADN on every pair, so
-the delays return to 21 taps, the build-time value, and the registers read
-21 again.
+The target survives a clk_rx reset. A clk_rx reset (clock loss or soft
+reset) asserts LOADN on every pair, so the DELAYF returns to 21 taps, the
+build-time value, and the applied tap reads 21. When the reset ends the
+receiver steps each pair to its target and then hunts for lock.
+
+Eye scan. A write to 0x00005 with bit 0 set starts a scan of the link,
+which must carry idle training groups while it runs (spec.rst, Receive eye
+scan). A G below 2 is taken as 2 and one above 18 as 18. A write with bit 0
+clear sets G only. The receiver leaves lock for the scan and delivers no
+frame until it relocks after it. The scan runs for at most 200.5 us at
+G = 16 and 217.5 us at G = 18. At its end the status shows done. If it
+was not disturbed, every accepted pair has stepped to its centre, which is
+now its target, and every failed pair, named in bits 7:4, has returned to
+its target from before the scan. A disturbed scan moves no pair to a
+centre. A scan counts in bits 31:16 when it reaches its end, disturbed or
+not.
+
+Status bits 7:1 are cleared when a scan starts. The results change while
+it runs, so they are meant to be read once bit 0 is clear, and they stay
+readable until the next scan starts. A clk_rx reset keeps the status, the
+results and G, clears bit 0, and sets bit 3 if a scan was running. The
+results of an abandoned scan are not defined.
 
 Update engine registers (clk_upd)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,8 +653,15 @@ follows.
   again while it runs restarts its 1,024 cycles.
 - A write to a receiver delay register while its pair is still stepping
   changes the target, and the steps continue from the tap already applied.
-  A clk_rx reset during the steps ends them and returns the pair to 21
-  taps.
+  A clk_rx reset during the steps returns the DELAYF to 21 taps, and the
+  steps restart from there towards the same target when the reset ends.
+- A write to a receiver delay register or to 0x00005 while a scan runs is
+  ignored and returns status 0, so neither a second scan nor a new target
+  can start before the scan ends. The target after the scan is its centre
+  for an accepted pair and the target from before the scan otherwise.
+- A clk_rx reset or a clock loss during a scan abandons it, and the pairs
+  step to their targets from before the scan after the reset. An access in
+  the first cycle after that reset is served as at any other time.
 - A projected symbol refused by one transmit FIFO is cut on both links in
   the same word, whichever link refused it (cut symbols above). A basis
   frame is never cut by a symbol's refusal, because it has its own queue.

@@ -183,10 +183,11 @@ Domain reset    Effect
 clk_rx_a,       The receiver loses lock and its counters clear. The receive
 clk_rx_b        FIFO goes into hold, so the merge aborts a symbol in progress
                 on both halves and discards the other link up to its next
-                start token. The receiver relocks on three idle training
-                groups and then accepts the next SOF. LOADN returns every
-                pair's delay to 21 taps, and registers 0x00001 to 0x00004
-                read 21.
+                start token. LOADN returns every pair's DELAYF to 21
+                taps. After the reset each pair steps to its target tap,
+                which the reset keeps, and the receiver then relocks on
+                three idle training groups and accepts the next SOF. An
+                eye scan in progress is abandoned.
 clk_dp          The symbol in flight is dropped and the stream restarts at the
                 next start tokens. Stream registers return to their reset
                 values (stream enable 0, lambda 0.75, merge timeout 500), so
@@ -308,6 +309,189 @@ the crossing holds, so an update whose copy meets a hold is abandoned at the
 handoff and never started in clk_upd. Once the commit has begun, the result
 is read from the output buffer, which clk_upd does not write again before the
 next update, so a later clk_upd reset leaves the outcome an update.
+
+Receive eye scan
+----------------
+
+Each data pair samples 480 Mb/s data, a unit interval (UI) of 2,083 ps, at
+the point its DELAYF sets. The DELAYF has 128 taps of about 25 ps, so the
+range is 3.2 ns or 1.54 UI and always holds at least one bit transition.
+The eye scan finds, on each pair of one link, the tap that centres the
+sampling point, and it needs nothing from the host but the request. The
+host starts it with a write to the receiver's scan register while the link
+carries idle training groups (interface.rst, Receiver registers).
+
+Sequence
+~~~~~~~~
+
+A scan runs four steps on the four pairs of the link together:
+
+1. Descent. The receiver leaves lock, and each pair steps from its present
+   tap down to tap 0.
+2. Up sweep. Every pair judges tap 0, steps up one tap, judges it, and so
+   on to tap 127.
+3. Down sweep. Every pair judges tap 127 again and then each tap on the way
+   down to tap 0.
+4. Result. The two sweeps are compared, a centre is chosen for each pair,
+   every accepted pair steps to its centre and the receiver hunts for lock.
+
+A step is one clk_rx cycle of MOVE and seven cycles without, as for a delay
+write. A judged tap takes one step slot of 8 cycles (the first tap of each
+sweep has no step in it), 12 cycles for the deserializer and the 19-bit
+history to fill with bits taken at the new tap, and G training groups of 4
+cycles. The host sets G from 2 to 18, and 16 is the value at
+configuration. A tap passes on a sweep if all G groups match the training
+sequence at one and the same offset of the pair's pattern match, which is
+the match the hunt uses (16 offsets over the 19-bit history). With d the
+descent in taps:
+
+==========================  ====================================  ==========  ==========
+Part                        Cycles                                G = 16      G = 18
+==========================  ====================================  ==========  ==========
+Descent                     8 d, d at most 127                    1,016       1,016
+One judged tap              20 + 4 G                              84          92
+Both sweeps                 2 x 128 x (20 + 4 G)                  21,504      23,552
+Scan to the end of sweeps   at most                               22,520      24,568
+Result and steps to centre  520 + 8 x 127 at most                 1,536       1,536
+Whole scan, 120 MHz         at most                               200.5 us    217.5 us
+==========================  ====================================  ==========  ==========
+
+The descent and both sweeps take at most 24,568 cycles at G = 18, fewer
+than the 24,776 words of an incoming symbol frame. A frame that starts
+during a sweep therefore runs at least to the end of the sweeps, and every
+tap judged after its start fails.
+
+While a scan runs the receiver writes nothing into its FIFO, so the merge
+drops the other link's halves as unpartnered, as for a link out of lock.
+Both links can be scanned at once, each by its own receiver. The other
+link's receive FIFO fills with at most 240 entries of a half before the
+merge timeout drops it (Buffers above).
+
+Disturbance
+~~~~~~~~~~~
+
+A tap passes for the pair only if it passes on both sweeps, and the pass
+map is that combined result. The two sweeps must also agree. An edge lies
+between taps t - 1 and t (t from 1 to 127) where the pass result changes,
+and it is rising if tap t passes and falling if tap t - 1 passes, counted in
+the direction of rising taps on both sweeps. Every edge of either sweep must
+have an edge of the same kind on the other sweep no more than 2 taps away.
+An edge without such a counterpart, including an edge of one sweep where
+the other has no edge at all, marks the scan disturbed. A disturbed scan
+moves no pair to a centre, and every pair returns to its delay before the
+scan.
+
+A frame that starts during the up sweep makes every later tap of that sweep
+and every tap of the down sweep fail, so the pair's edges before the frame
+have no counterpart. A frame that starts during the down sweep leaves the
+up sweep's edges below the start without a counterpart in the same way.
+Random bits near a transition move an edge by a tap or two between sweeps,
+which the 2-tap window accepts, and a G of 2 or more makes a passing island
+inside a transition unlikely on both sweeps at once. A frame that starts
+during the descent makes every tap fail on both sweeps, so the scan is not
+disturbed but every pair fails for lack of a passing tap.
+
+Centre
+~~~~~~
+
+A run is a set of consecutive taps with the same combined result. A
+passing run is bounded when the taps on both sides of it fail and lie
+inside the range. The centre is chosen per pair as follows:
+
+- Bounded rule. If the pair has a bounded passing run, it takes the widest
+  one, and the lowest of equal width. Its first tap s and last tap e are
+  reported, and the centre is floor((s + e) / 2). This rule needs no tap
+  size.
+- One-transition rule. If every passing run touches tap 0 or tap 127, and a
+  failing run [f0, f1] lies inside the range with passing taps on both
+  sides, that run is the transition. There is at most one such run,
+  because two would bound a passing run between them. Its middle is
+  m = floor((f0 + f1) / 2), and the centre is placed half a UI from it,
+  42 taps at the nominal 25 ps, on the side of the longer passing run:
+  m - 42 if the run below (f0 taps) is longer than the run above (127 - f1
+  taps), and m + 42 otherwise. f0 and f1 are reported as the chosen run.
+- No transition. A pair whose taps all fail, or that has no bounded
+  passing run and no failing run inside the range (all taps pass, or one
+  passing run touches one end and one failing run the other), has no
+  centre.
+
+The longer passing run always keeps the point inside the range. If the
+run below is longer then f0 + f1 > 127, so m >= 63 and m - 42 >= 21, and
+otherwise m + 42 <= 105.
+
+Acceptance. A pair is accepted if it has a centre c and every tap from
+c - 7 to c + 7 that lies inside the range passes. That is 7 passing taps
+(175 ps) between the point and a failing tap found on either side, which
+covers the budget's drift over PVT (+-150 ps) and one tap. A bounded run
+therefore needs at least 15 taps, and a run of 14 fails. An accepted pair
+steps to its centre, which becomes its target. A pair without a centre or
+with a failing tap inside the 7-tap margin fails, returns to its delay
+before the scan, and the status names it.
+
+Error of the one-transition rule. Half a UI is 1,041.7 ps. The 42-tap step
+is 840 ps at 20 ps a tap and 1,260 ps at 30 ps, so the point is off the
+eye centre by 201.7 ps (10.1 taps) or 218.3 ps (7.3 taps). Taking m at a
+whole tap adds at most half a tap, so the error is at most 211.7 ps at
+20 ps and 233.3 ps at 30 ps, under 0.24 ns. At the nominal 25 ps it is
+8.3 ps plus half a tap. The receive budget carries +-233 ps for the DELAYF
+setting (timing.rst, LVDS receive). The bounded rule is off by at most half
+a tap plus any difference between the two edge regions of the run, and the
+unit bench holds it within 3 taps of the eye centre.
+
+Pair skew after a scan. The hunt takes pair 0 at offsets 6 to 9 and the
+other pairs within 6 bit times of it. Two pairs of almost the same phase
+can take opposite sides of one transition under the one-transition rule,
+for example taps 22 and 104, and then sample a whole bit apart. The pairs'
+skew at the pins must therefore stay within 5 bit times either way for the
+hunt to lock after a scan, one bit less than the 6 the hunt accepts.
+
+Held delays
+~~~~~~~~~~~
+
+Each pair has a target tap, written by the host or set by a scan, in a
+register that a clk_rx reset does not clear. It is 21 at configuration. A
+clk_rx reset (clock loss or soft reset) pulses LOADN on every pair, which
+returns the DELAYF to its build-time 21 taps. When the reset ends the
+receiver steps each pair from 21 to its target, and the hunt for lock
+waits until every pair has reached its target. The same wait follows a
+scan. Delay writes at other times move a pair while the hunt runs, as
+before.
+
+Relock after a clock loss. With every target at the far end of the range
+(127), the steps from 21 take 106 x 8 = 848 clk_rx cycles, 7.1 us at
+120 MHz. The hunt then needs three idle groups after the stepping, and at
+most three blocks (13 us) to find them inside a frame (interface.rst,
+Lock), so the relock stays well inside the 100 us of the requirements.
+
+Modes
+~~~~~
+
+====================================  ===========================================================
+Event                                 Outcome
+====================================  ===========================================================
+Scan request during a scan            Ignored, and G is not changed. The running scan goes on.
+Host delay write during a scan        Ignored. The target keeps its value from before the scan.
+clk_rx reset or clock loss            The scan is abandoned. LOADN returns the DELAYF to 21, and
+during a scan                         after the reset every pair steps to its target, which is
+                                      its delay before the scan. The status shows the scan
+                                      abandoned.
+Register access in the first cycle    Served as at any other time. A scan request there starts a
+after that reset                      scan that descends from the tap applied at that moment, and
+                                      a delay write sets the target the pair then steps to.
+Frame starts during a sweep           The scan is disturbed (Disturbance above) and the frame is
+                                      not accepted.
+Frame in progress at the request      Closed with an ABORT entry as at a lock loss, and counted
+                                      as an aborted frame but not as a lock loss.
+Both links scanned at once            Each receiver scans its own link. Neither link delivers
+                                      frames until its scan ends and it relocks.
+One link scanned, the other in use    The other link's halves find no partner and are dropped
+                                      after the merge timeout, and its FIFO stays below 240
+                                      entries of a half.
+====================================  ===========================================================
+
+Budget. The scan adds logic on clk_rx only: under 800 LUT4 equivalents and
+1,200 flip-flops per receiver, with no EBR and no multiplier. The receiver
+keeps a third of margin out of context (160 MHz).
 
 Numeric formats
 ---------------
