@@ -374,6 +374,26 @@ class Case:
         self.items.append(item)
         return item
 
+    def lock_map(self):
+        """Every pair set to each tap in turn by delay writes, with lock
+        expected exactly where the bench's model passes every pair."""
+        for tap in range(TAPS):
+            label = self.mark("tap")
+            for pair in range(4):
+                self.emit("write %x %x" % (delay_register(pair), tap))
+            self.emit("wait 40")
+            self.emit("probe 120")
+            classes = [self.classes(pair)[tap] for pair in range(4)]
+            if FAIL in classes:
+                expect = 0
+            elif EITHER in classes:
+                expect = None
+            else:
+                expect = 1
+            self.items.append(dict(kind="probe", label=label, tap=tap, expect=expect))
+        self.targets = [TAPS - 1] * 4
+        self.applied = [TAPS - 1] * 4
+
     def reset_line(self, how, access, value=0):
         if access == "read_status":
             flags = "1 0 %x 0" % SCAN_STATUS
@@ -723,6 +743,16 @@ def case_worst_phase():
     return case
 
 
+def case_lock_map(tap_ps, window, skew):
+    """The bench's eye model against the DELAYF and IDDRX2F models, seen
+    through the receiver's lock at every tap, without a scan."""
+    case = Case("lockmap%d" % tap_ps, tap_ps=tap_ps, window=window, note="eye model, lock at every tap")
+    case.set_skews([skew, skew + UI, skew, skew + 2 * UI])
+    case.start()
+    case.lock_map()
+    return case
+
+
 def case_monitors():
     """Bad inputs for the testbench's own monitors, each of which must fire."""
     case = Case("monitors", note="testbench monitors on bad inputs")
@@ -743,8 +773,9 @@ def case_sets():
           case_random_data(), case_wider_than_ui(), case_near_phase(0), case_near_phase(1),
           case_g_limits(), case_repeat(25, 1), case_frame("up"), case_frame("down"),
           case_frame_descent(), case_frame_request(), case_ignored(), case_rules(),
-          case_abandon(), case_held(), case_worst_phase(), case_monitors()]
-    more = [case_margin(20), case_margin(30), case_repeat(20, 2), case_repeat(30, 3),
+          case_abandon(), case_held(), case_worst_phase(), case_monitors(),
+          case_lock_map(25, 300, 700)]
+    more = [case_lock_map(20, 300, 1500), case_lock_map(30, 300, 300), case_lock_map(25, 1720, 112),case_margin(20), case_margin(30), case_repeat(20, 2), case_repeat(30, 3),
             case_repeat(25, 4)] + [case_phases(tap, seed) for tap in (20, 25, 30)
                                    for seed in (11, 12, 13)]
     return {"ci": ci, "all": ci + more}
@@ -855,6 +886,14 @@ class Checker:
     def check_no_moves(self, item):
         if any(entry[0] == "M" for entry in self.segment(item["label"])):
             self.fail("%s: a G write with bit 0 clear moved a pair" % item["label"])
+
+    def check_probe(self, item):
+        probes = [e for e in self.segment(item["label"]) if e[0] == "X" and e[2][0] == "probe"]
+        if not probes:
+            raise Failure("no lock probe")
+        if item["expect"] is not None and int(probes[0][2][1]) != item["expect"]:
+            self.fail("%s: lock %s at tap %d, the bench's eye model expects %s" % (
+                item["label"], probes[0][2][1], item["tap"], item["expect"]))
 
     def check_remember(self, item):
         for address in item["addresses"]:
@@ -1384,6 +1423,10 @@ MUTATIONS = [
     ("G of 15 at configuration", "eyes25", constants(G_CONFIG=15), "register 00005 reads"),
     ("delay writes answer 1", "eyes25", write_status, "answered"),
     ("G write without a scan over the target steps", "randompair", no_moves_on_targets, "moved a pair"),
+    ("bench's eye 2 taps off in the lock map", "lockmap25",
+     lambda case, module: [item.update(expect=case.items[index + 2]["expect"])
+                           for index, item in enumerate(case.items[:-2]) if item["kind"] == "probe"
+                           and case.items[index + 2]["kind"] == "probe"], "the bench's eye model expects"),
 ]
 
 
@@ -1502,7 +1545,7 @@ def main():
             out.write("\n".join(lines) + "\n")
         if not lines[-1].startswith("PASS"):
             failed += 1
-            print("\n".join(lines[:8] + lines[-1:]))
+            print("\n".join(lines[:8] + (lines[-1:] if len(lines) > 8 else [])))
         else:
             print(lines[-1])
     return 1 if failed else 0

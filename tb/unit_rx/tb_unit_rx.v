@@ -418,6 +418,13 @@ module tb_unit_rx;
                     @(posedge clk_rx);
                 if (!lock)
                     $fdisplay(log_file, "E %0d lock_timeout", cycle);
+            end else if (command == "probe") begin
+                // logs whether lock is up within a0 cycles
+                status = $fscanf(script, "%d", a0);
+                start = cycle;
+                while (!lock && cycle - start < a0)
+                    @(posedge clk_rx);
+                $fdisplay(log_file, "X %0d probe %0d", cycle, lock);
             end else if (command == "waittap") begin
                 // pair, tap, limit: waits until the pair is at the tap
                 status = $fscanf(script, "%d %d %d", a0, a1, a2);
