@@ -47,7 +47,7 @@ IGNORED_STATUS = 0
 FRAME_MARK = "frame"
 
 # Offsets the checker self-test plants in the log's cycles.
-PLANT = {"done_shift": 0, "lock_shift": 0, "sweep_offset": 0}
+PLANT = {"done_shift": 0, "lock_shift": 0, "sweep_offset": 0, "request_shift": 0}
 
 TRAINING = [0xFFFF, 0x9999, 0x4444, 0xCCCC]
 SOF, EOF = 0x5A0F, 0xA5F0
@@ -1018,6 +1018,10 @@ class Checker:
 
         # lock and FIFO
         locks = [(e[1] - PLANT["lock_shift"], int(e[2][0])) for e in self.after(label) if e[0] == "L"]
+        levels = [(e[1] - PLANT["lock_shift"], int(e[2][0])) for e in self.entries if e[0] == "L"]
+        before = [level for cycle, level in levels if cycle <= request + PLANT["request_shift"] + 8]
+        if before and before[-1] == 1:
+            self.fail("%s: the receiver was still in lock 8 cycles after the request" % label)
         held = [cycle for cycle, level in locks if level == 1 and request + 4 < cycle <= done]
         if held:
             self.fail("%s: lock rose at cycle %d during the scan" % (label, held[0]))
@@ -1385,6 +1389,7 @@ MUTATIONS = [
     ("done 200 cycles earlier", "eyes25", plant(done_shift=-200), "after done"),
     ("done 3000 cycles later", "eyes25", plant(done_shift=3000), "during the scan"),
     ("pair 1 swept a cycle late", "eyes25", plant(sweep_offset=1), "swept in other cycles"),
+    ("request 1000 cycles earlier", "framerequest", plant(request_shift=-1000), "still in lock"),
     ("lock after the steps within 0 cycles", "eyes25", constants(RELOCK_AFTER_STEPS=0),
      "cycles after the last step"),
     ("lock 2000 cycles earlier", "eyes25", plant(lock_shift=2000), "before the last step"),
