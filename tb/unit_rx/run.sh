@@ -4,8 +4,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tb/unit_rx
 set_name=${1:-ci}
 out=${BUILD:-$root/build}/verif/unit_rx
-cases=$out/cases-$set_name
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+cases=$out/cases-$set_name
 failures=0
 
 for tool in verilator python3 xargs; do

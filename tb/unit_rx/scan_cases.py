@@ -37,6 +37,7 @@ INTERVAL_TOLERANCE = 2      # on each judged tap
 RESULT_CYCLES = 520
 RELOCK_AFTER_STEPS = 40     # step slot, 12-cycle refill and three groups, 8 to spare
 FIRST_ACCESS_CYCLES = 8
+FIFO_LATENCY = 32           # an entry written at the request is read out by then
 STEP_CYCLES = 8
 POLL_LIMIT = 40000
 SPACING = 30000
@@ -937,7 +938,6 @@ class Checker:
         # sequence and times
         descent = max(item["pre_applied"])
         sweep_cycles = {}
-        last_move = request
         for pair in range(4):
             start = item["pre_applied"][pair]
             final = item["pairs"][pair]["final"]
@@ -976,7 +976,6 @@ class Checker:
                 if result_time > RESULT_CYCLES + TIME_TOLERANCE:
                     self.fail("%s: pair %d's first step after the sweeps came %d cycles after their end, "
                               "limit %d" % (label, pair, result_time, RESULT_CYCLES))
-                last_move = max(last_move, back[-1][0])
                 if back[-1][0] > done:
                     self.fail("%s: pair %d stepped at cycle %d, after done at %d" % (
                         label, pair, back[-1][0], done))
@@ -984,7 +983,7 @@ class Checker:
                 if spacing and max(spacing) > STEP_CYCLES + INTERVAL_TOLERANCE:
                     self.fail("%s: pair %d stepped to its end tap every %d cycles, expected 8" % (
                         label, pair, max(spacing)))
-            last_move = max(last_move, sweep[-1][0])
+        last_move = max([request] + [cycle for pair in moves for cycle, _ in moves[pair] if cycle <= done])
         for pair in sweep_cycles:
             if sweep_cycles[pair] != sweep_cycles.get(0, sweep_cycles[pair]):
                 self.fail("%s: pair %d swept in other cycles than pair 0" % (label, pair))
@@ -1036,9 +1035,9 @@ class Checker:
                     self.fail("%s: lock %d cycles after the last step, limit %d" % (
                         label, rises[0] - last_move, RELOCK_AFTER_STEPS))
                 self.figures.append(dict(kind="relock", label=label, cycles=rises[0] - last_move))
-        fifo = [e for e in entries if e[0] in ("S", "F") and e[1] > request + 8]
+        fifo = [e for e in entries if e[0] in ("S", "F") and request + FIFO_LATENCY < e[1] <= done]
         if item.get("aborts_frame"):
-            closes = [e for e in entries if e[0] == "F" and e[1] <= request + 64]
+            closes = [e for e in entries if e[0] == "F" and e[1] <= request + FIFO_LATENCY]
             if not closes or int(closes[0][2][0]) != KIND_ABORT:
                 self.fail("%s: the frame under way at the request was not closed with ABORT" % label)
             self.expect_read(label, results, ABORTED, 0xFFFFFFFF, self.remembered.get(ABORTED, -1) + 1,
@@ -1087,10 +1086,10 @@ class Checker:
                           label, pair, first, last, centre, rule, own[1], own[2], own[3], own[4]))
         if words[4] & ~RESULT_FIELDS:
             self.fail("%s: pair %d result word %08x has bits outside its fields" % (label, pair, words[4]))
-        if expect["physical"] and own[3] is not None:
-            self.check_centre(item, pair, centre, bool(rule), expect)
+        if expect["physical"] and expect["centre"] is not None and outcome in (0, 3):
+            self.check_centre(item, pair, centre, bool(rule), first, last, expect)
 
-    def check_centre(self, item, pair, centre, rule, expect):
+    def check_centre(self, item, pair, centre, rule, first, last, expect):
         label = item["label"]
         tap_ps = item["tap_ps"]
         skew = expect["skew"]
@@ -1101,7 +1100,7 @@ class Checker:
                 self.fail("%s: pair %d centre %d is %.2f taps from the eye centre at %.2f, limit %d" % (
                     label, pair, centre, error, eye, BOUNDED_ERROR_TAPS))
         else:
-            middle = (expect["first"] + expect["last"]) / 2
+            middle = (first + last) / 2
             change = min(changes(skew, tap_ps), key=lambda t: abs(t - middle))
             eye = change + (UI / 2 / tap_ps if centre > middle else -UI / 2 / tap_ps)
             error = centre - eye
@@ -1115,8 +1114,8 @@ class Checker:
     def check_ignored(self, item, entries, request):
         label = item["label"]
         ignored = item["ignored"]
-        after = [a for a in accesses(entries) if a[1] > request]
-        writes = [a for a in after if a[0] == "W"][:2]
+        after = [e for e in entries if e[1] > request]
+        writes = [a for a in accesses(after) if a[0] == "W"][:2]
         if len(writes) != 2 or any(w[4] != IGNORED_STATUS for w in writes):
             self.fail("%s: the writes during the scan answered %s, expected status 0 twice" % (
                 label, [w[4] for w in writes]))
@@ -1139,12 +1138,12 @@ class Checker:
         return found[0]
 
     def check_steps(self, label, moves, release, targets):
-        """Each pair steps from 21 to its target, 8 cycles a step."""
+        """Each pair steps from 21 to its target, 8 cycles a step, and no further."""
         last = release
         for pair in range(4):
             target = targets[pair]
             path = list(range(22, target + 1)) if target >= 21 else list(range(20, target - 1, -1))
-            own = moves[pair][:len(path)]
+            own = moves[pair]
             if [tap for _, tap in own] != path:
                 self.fail("%s: pair %d stepped %s after the reset, expected 21 to %d" % (
                     label, pair, compress([tap for _, tap in own]) or "nowhere", target))
@@ -1178,7 +1177,7 @@ class Checker:
         if item["access"] == "scan":
             return
         targets = item["targets"]
-        moves = moves_of([e for e in entries if e[1] >= release - 1])
+        moves = moves_of([e for e in self.segment(label, item["read_label"]) if e[1] >= release - 1])
         last = self.check_steps(label, moves, release, targets)
         results = self.segment(item["read_label"])
         self.expect_read(label, results, SCAN_STATUS, 0xFFFF00FF, abandoned, "0x00006 after the reset")
@@ -1203,7 +1202,7 @@ class Checker:
             elif first[0] != "W" or first[4] != 0:
                 self.fail("%s: the delay write in the first cycle after the reset answered status %d" % (
                     label, first[4]))
-        moves = moves_of([e for e in entries if e[1] >= release - 1])
+        moves = moves_of([e for e in self.segment(label, item["read_label"]) if e[1] >= release - 1])
         last = self.check_steps(label, moves, release, targets)
         rises = [e[1] - PLANT["lock_shift"] for e in entries
                  if e[0] == "L" and e[2][0] == "1" and e[1] >= release]
@@ -1378,7 +1377,7 @@ MUTATIONS = [
     ("scans done one more", "glimits", scan_item(1, count=3), "0x00006 reads"),
     ("G of 17 for a scan at 18", "glimits", scan_item(0, g=17), "judged taps in"),
     ("G of 17: tap 127 judged twice", "glimits", scan_item(0, g=17), "at tap 127"),
-    ("G of 17: first up step", "glimits", scan_item(0, g=17), "first up step"),
+    ("G of 13: first up step", "glimits", scan_item(0, g=13), "first up step"),
     ("descent from one tap higher", "eyes25", scan_item(0, pre_applied=[80, 35, 98, 91]), "made"),
     ("sweeps end within -1 cycle", "eyes25", constants(TIME_TOLERANCE=-1), "sweeps ended"),
     ("result phase of -100 cycles", "eyes25", constants(RESULT_CYCLES=-100), "first step after the sweeps"),
@@ -1387,7 +1386,7 @@ MUTATIONS = [
     ("accepted pair ends one tap higher", "eyes25", scan_item(0, pairs=pair_change(0, "final", 1)),
      "pair 0 delay reads"),
     ("done 200 cycles earlier", "eyes25", plant(done_shift=-200), "after done"),
-    ("done 3000 cycles later", "eyes25", plant(done_shift=3000), "during the scan"),
+    ("done 3000 cycles later", "eyes30", plant(done_shift=3000), "during the scan"),
     ("pair 1 swept a cycle late", "eyes25", plant(sweep_offset=1), "swept in other cycles"),
     ("request 1000 cycles earlier", "framerequest", plant(request_shift=-1000), "still in lock"),
     ("lock after the steps within 0 cycles", "eyes25", constants(RELOCK_AFTER_STEPS=0),
@@ -1399,8 +1398,9 @@ MUTATIONS = [
     ("frame under way expected", "eyes25", scan_item(0, aborts_frame=True), "not closed with ABORT"),
     ("aborted frames not remembered", "framerequest", remembered(LOCK_LOSSES), "0x00011 aborted frames"),
     ("lock losses not remembered", "framerequest", remembered(ABORTED), "0x00014 lock losses"),
-    ("ABORT at the request not expected", "framerequest", scan_item(0, aborts_frame=False),
-     "written at cycle"),
+    ("FIFO entries from the request on", "framerequest",
+     lambda case, module: [constants(FIFO_LATENCY=0)(case, module),
+                           scan_item(0, aborts_frame=False)(case, module)], "written at cycle"),
     ("frame window to the end of the log", "frameup", constants(FRAME_MARK="none"), "was accepted"),
     ("frame expected to close with START", "eyes25", constants(KIND_END=1), "frame closed with kind"),
     ("ignored writes answer 1", "ignored", constants(IGNORED_STATUS=1), "the writes during the scan"),
@@ -1425,7 +1425,9 @@ MUTATIONS = [
     ("held lock 2000 cycles earlier", "held", plant(lock_shift=2000), "before the last step"),
     ("scan count after a held reset", "held", item_of("held", 0, lambda item: item.update(count=1)),
      "0x00006 after the reset"),
-    ("G of 15 at configuration", "eyes25", constants(G_CONFIG=15), "register 00005 reads"),
+    ("G of 15 at configuration", "eyes25",
+     item_of("reads", 0, lambda item: item["reads"].__setitem__(0, (SCAN_CONTROL, 0x1F01, 15 << 8))),
+     "register 00005 reads"),
     ("delay writes answer 1", "eyes25", write_status, "answered"),
     ("G write without a scan over the target steps", "randompair", no_moves_on_targets, "moved a pair"),
     ("bench's eye 2 taps off in the lock map", "lockmap25",

@@ -237,15 +237,19 @@ module tb_unit_rx;
     reg  [1:0]  answer_status;
     reg  [31:0] answer_data;
     reg         quiet = 1'b0;               // polls log only their last read
+    integer     address_setup = 2;
     integer     answer_cycle;
     integer     waited;
 
+    // The register crossing holds the address and data stable for at least
+    // two cycles before its valid pulse, and the bench does the same.
     task access(input write, input [19:0] address, input [31:0] data);
         begin
             @(posedge clk_rx);
             bus_write <= write;
             bus_addr  <= address;
             bus_wdata <= data;
+            repeat (address_setup) @(posedge clk_rx);
             bus_valid <= 1'b1;
             @(posedge clk_rx);
             bus_valid <= 1'b0;
@@ -286,6 +290,9 @@ module tb_unit_rx;
         begin
             @(posedge clk_rx);
             rst_rx <= 1'b1;
+            bus_write <= write;
+            bus_addr  <= address;
+            bus_wdata <= data;
             $fdisplay(log_file, "X %0d reset %0d", cycle, cycles);
             repeat (cycles) @(posedge clk_rx);
             release_reset(with_access, write, address, data);
@@ -296,12 +303,8 @@ module tb_unit_rx;
                        input [31:0] data);
         begin
             rst_rx <= 1'b0;
-            if (with_access != 0) begin
-                bus_write <= write;
-                bus_addr  <= address;
-                bus_wdata <= data;
+            if (with_access != 0)
                 bus_valid <= 1'b1;
-            end
             @(posedge clk_rx);
             $fdisplay(log_file, "X %0d released", cycle);
             if (with_access != 0) begin
@@ -319,6 +322,9 @@ module tb_unit_rx;
         begin
             @(posedge clk_rx);
             $fdisplay(log_file, "X %0d loss %0d", cycle, nanoseconds);
+            bus_write <= write;
+            bus_addr  <= address;
+            bus_wdata <= data;
             clock_on = 1'b0;
             #(20.0);
             rst_rx = 1'b1;
@@ -355,6 +361,8 @@ module tb_unit_rx;
         end
         if (!$value$plusargs("bit_seed=%d", bit_seed))
             bit_seed = 7;
+        if (!$value$plusargs("address_setup=%d", address_setup))
+            address_setup = 2;
         $readmemh(frame_path, frame_words);
         script = $fopen(script_path, "r");
         log_file = $fopen(log_path, "w");
