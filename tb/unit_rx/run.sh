@@ -2,11 +2,10 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tb/unit_rx
-set_name=${1:-ci}
 out=${BUILD:-$root/build}/verif/unit_rx
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
-cases=$out/cases-$set_name
+cases=$out/cases
 failures=0
 
 for tool in verilator python3 xargs; do
@@ -40,18 +39,18 @@ fi
 
 # CASES
 rm -rf "$cases"
-if ! python3 "$here/scan_cases.py" --set "$set_name" gen "$cases"; then
+if ! python3 "$here/scan_cases.py" gen "$cases"; then
     echo "FAIL unit_rx: case generation"
     exit 1
 fi
-names=$(python3 "$here/scan_cases.py" --set "$set_name" list)
+names=$(python3 "$here/scan_cases.py" list)
 
 # Each case runs in its own folder, four at a time.
 export tb="$out/obj/tb" cases
 echo $names | tr ' ' '\n' | xargs -P 4 -I NAME sh -c \
     'cd "$cases/NAME" && "$tb" +script=script.txt +frame=../frame.hex +log=log.txt $(cat plusargs) > sim.txt 2>&1'
 
-python3 "$here/scan_cases.py" --set "$set_name" check "$cases" || failures=$((failures + 1))
+python3 "$here/scan_cases.py" check "$cases" || failures=$((failures + 1))
 
 # FIGURES
 python3 "$here/scan_cases.py" figures "$cases" $names || failures=$((failures + 1))
@@ -59,7 +58,7 @@ python3 "$here/scan_cases.py" figures "$cases" $names || failures=$((failures + 
 # CHECKER SELF-TEST
 # Every check is run once more with a planted wrong expectation on the logs
 # above and must report it.
-python3 "$here/scan_cases.py" --set "$set_name" self-test "$cases" > "$out/self-test.txt" 2>&1
+python3 "$here/scan_cases.py" self-test "$cases" > "$out/self-test.txt" 2>&1
 cat "$out/self-test.txt"
 grep -q "^PASS unit_rx self-test" "$out/self-test.txt" || failures=$((failures + 1))
 

@@ -13,6 +13,7 @@ cases of a set.
 """
 
 import argparse
+import copy
 import json
 import math
 import os
@@ -769,17 +770,17 @@ def case_monitors():
     return case
 
 
-def case_sets():
-    ci = [case_eyes(25), case_eyes(20), case_eyes(30), case_margin(25), case_wide_window(),
-          case_random_data(), case_wider_than_ui(), case_near_phase(0), case_near_phase(1),
-          case_g_limits(), case_repeat(25, 1), case_frame("up"), case_frame("down"),
-          case_frame_descent(), case_frame_request(), case_ignored(), case_rules(),
-          case_abandon(), case_held(), case_worst_phase(), case_monitors(),
-          case_lock_map(25, 300, 700)]
-    more = [case_lock_map(20, 300, 1500), case_lock_map(30, 300, 300), case_lock_map(25, 1720, 112),case_margin(20), case_margin(30), case_repeat(20, 2), case_repeat(30, 3),
-            case_repeat(25, 4)] + [case_phases(tap, seed) for tap in (20, 25, 30)
-                                   for seed in (11, 12, 13)]
-    return {"ci": ci, "all": ci + more}
+def all_cases():
+    return ([case_eyes(tap_ps) for tap_ps in (25, 20, 30)]
+            + [case_margin(tap_ps) for tap_ps in (25, 20, 30)]
+            + [case_wide_window(), case_worst_phase(), case_random_data(), case_wider_than_ui(),
+               case_near_phase(0), case_near_phase(1), case_g_limits()]
+            + [case_repeat(tap_ps, seed) for tap_ps, seed in ((25, 1), (20, 2), (30, 3), (25, 4))]
+            + [case_frame("up"), case_frame("down"), case_frame_descent(), case_frame_request(),
+               case_ignored(), case_rules(), case_abandon(), case_held()]
+            + [case_phases(tap_ps, seed) for tap_ps in (20, 25, 30) for seed in (11, 12, 13)]
+            + [case_lock_map(25, 300, 700), case_lock_map(20, 300, 1500), case_lock_map(30, 300, 300),
+               case_lock_map(25, 1720, 112), case_monitors()])
 
 
 # LOG
@@ -938,6 +939,7 @@ class Checker:
         # sequence and times
         descent = max(item["pre_applied"])
         sweep_cycles = {}
+        measured_sweeps = None
         for pair in range(4):
             start = item["pre_applied"][pair]
             final = item["pairs"][pair]["final"]
@@ -968,6 +970,7 @@ class Checker:
                 self.fail("%s: pair %d spent %d cycles at tap 127, expected %d for its two judgements" % (
                     label, pair, turn, 2 * judged))
             sweeps_end = sweep[-1][0] + judged - request
+            measured_sweeps = sweeps_end if measured_sweeps is None else measured_sweeps
             if abs(sweeps_end - (8 * descent + 256 * judged)) > TIME_TOLERANCE:
                 self.fail("%s: pair %d's sweeps ended %d cycles after the request, expected %d" % (
                     label, pair, sweeps_end, 8 * descent + 256 * judged))
@@ -993,7 +996,7 @@ class Checker:
             self.fail("%s: the scan took %d cycles, expected %d to %d from the cycle table" % (
                 label, whole, 8 * descent + 256 * judged, limit))
         self.figures.append(dict(kind="time", label=label, g=item["g"], descent=descent, whole=whole,
-                                 sweeps=8 * descent + 256 * judged,
+                                 sweeps=measured_sweeps or 0, expected_sweeps=8 * descent + 256 * judged,
                                  table=8 * 127 + 256 * judged + RESULT_CYCLES + 8 * 127))
 
         # registers
@@ -1278,13 +1281,14 @@ def figures(folder, names):
         print("largest error at %d ps, %s rule: %d ps" % (tap_ps, "one-transition" if rule else "bounded", value))
 
     print("scan times in clk_rx cycles (table: whole scan at most, descent of 127)")
-    print("%-14s %-8s %3s %7s %8s %8s %8s %9s" % ("case", "scan", "G", "descent", "sweeps", "whole", "table", "whole us"))
+    print("%-14s %-8s %3s %7s %8s %8s %8s %8s %9s" % (
+        "case", "scan", "G", "descent", "sweeps", "8d+256J", "whole", "table", "whole us"))
     for name, items in found.items():
         for item in items:
             if item["kind"] == "time":
-                print("%-14s %-8s %3d %7d %8d %8d %8d %9.1f" % (
-                    name, item["label"], item["g"], item["descent"], item["sweeps"], item["whole"],
-                    item["table"], item["whole"] * CLK_RX_NS / 1000))
+                print("%-14s %-8s %3d %7d %8d %8d %8d %8d %9.1f" % (
+                    name, item["label"], item["g"], item["descent"], item["sweeps"], item["expected_sweeps"],
+                    item["whole"], item["table"], item["whole"] * CLK_RX_NS / 1000))
     relocks = [item["cycles"] for items in found.values() for item in items if item["kind"] == "relock"]
     if relocks:
         print("lock after the last step of a scan: %d to %d cycles over %d scans" % (
@@ -1437,10 +1441,9 @@ MUTATIONS = [
 ]
 
 
-def self_test(set_name, folder):
-    import copy
+def self_test(folder):
     module = sys.modules[__name__]
-    cases = {case.name: case for case in case_sets()[set_name]}
+    cases = {case.name: case for case in all_cases()}
     missed = 0
 
     # log reading
@@ -1499,7 +1502,6 @@ def self_test(set_name, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--set", default="ci", choices=("ci", "all"))
     sub = parser.add_subparsers(dest="command", required=True)
     gen = sub.add_parser("gen")
     gen.add_argument("out")
@@ -1516,8 +1518,8 @@ def main():
     if args.command == "figures":
         return figures(args.folder, args.names)
     if args.command == "self-test":
-        return self_test(args.set, args.folder)
-    cases = {case.name: case for case in case_sets()[args.set]}
+        return self_test(args.folder)
+    cases = {case.name: case for case in all_cases()}
     if args.command == "list":
         print(" ".join(cases))
         return 0
