@@ -748,7 +748,8 @@ def case_worst_phase():
 def case_lock_map(tap_ps, window, skew):
     """The bench's eye model against the DELAYF and IDDRX2F models, seen
     through the receiver's lock at every tap, without a scan."""
-    case = Case("lockmap%d" % tap_ps, tap_ps=tap_ps, window=window, note="eye model, lock at every tap")
+    name = "lockmap%d" % tap_ps + ("" if window == 300 else "_%d" % window)
+    case = Case(name, tap_ps=tap_ps, window=window, note="eye model, lock at every tap")
     case.set_skews([skew, skew + UI, skew, skew + 2 * UI])
     case.start()
     case.lock_map()
@@ -1538,6 +1539,7 @@ def main():
     failed = 0
     for name, case in cases.items():
         folder = os.path.join(args.folder, name)
+        os.makedirs(folder, exist_ok=True)
         lines = []
         try:
             failures, found = check_log(case, os.path.join(folder, "log.txt"))
