@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Scripts and checks of the receive eye scan unit testbench.
-
-The expectations come from the receiver registers and the receive eye scan
-of the specification and from the bench's own link model. A pair's data
-leaves its skew after the clock edge, the DELAYF adds the tap times the tap
-size, and a sample taken less than half the edge window from a change of
-the data reads a random bit.
-
-gen DIR writes DIR/frame.hex and DIR/CASE/script.txt and plusargs for every
-case of a set, check CASE LOG checks the log of one case, list names the
-cases of a set.
-"""
-
 import argparse
 import copy
 import json
