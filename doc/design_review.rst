@@ -163,3 +163,43 @@ while the change was built and tested.
    scheduler's fold_start, which missed            fold start, low in every cycle in which     (start offered in the fold-start
    clk_dp on one seed of release 1.0.              the old forms were low.                     cycle), runs/pnr-full
 =  ====================================  ========  ==========================================  ==================================
+
+Receive eye scan
+----------------
+
+The eye scan and the held delays were reviewed against the requirements,
+the plan and the as-built link format, lock rules and receive budget
+before their RTL. The tap range, the sweep and scan times, the relock after
+a clock loss with held targets, the range limits of the centring rules and
+the other link's FIFO use during a scan were recomputed and held. The four
+faults below were shown and fixed in the plan.
+
+=  ====================================  ========  ==========================================  ==================================
+#  Failing case                          Severity  Fix or reason for none                      Covered by
+=  ====================================  ========  ==========================================  ==================================
+1  The one-transition rule steps 42      medium    The error is stated as at most 0.24 ns      tb/unit_rx (one-transition cases
+   taps, which is 202 ps short of                  (233 ps at 30 ps taps), and the receive     at 20, 25 and 30 ps taps, centre
+   half a bit at 20 ps taps and 218 ps             budget carries +-233 ps for the DELAYF      within 0.24 ns of the bench's eye
+   too far at 30 ps, so an 8-tap                   setting (timing.rst).                       centre); timing.rst
+   (0.2 ns) bound fails a correct
+   design.
+2  G had no range. At G = 1 random bits  medium    G from 2 to 18, clamped at the register,    tb/unit_rx (frame in the up and
+   inside a transition gave passing                so a scan is shorter than a frame. Every    in the down sweep, G at 2 and 18,
+   islands and clean scans read as                 edge of both kinds needs an edge of the     repeated clean scans never
+   disturbed, at G = 120 a frame                   same kind within 2 taps on the other        disturbed)
+   starting in a sweep left edges                  sweep, and an edge without one marks the
+   never compared, and a frame in the              scan disturbed.
+   up sweep left the down sweep
+   without edges.
+3  An 8-tap minimum run accepted a       medium    A pair is accepted only if every tap        tb/unit_rx (eyes of 14 and 15
+   250 ps eye that the budget's                    within 7 of its point passes, so a          taps, one-transition case with a
+   +-150 ps drift closes, and a wide               bounded run needs 15 taps.                  wide edge window)
+   edge window put a one-transition
+   point 3 taps from failing taps.
+4  Two pairs 50 ps apart can take        low       The pair-skew window after a scan is 5 bit  tb/unit_rx (pairs of nearly equal
+   opposite sides of one transition                times either way, stated in the             phase at a transition, a pair at
+   and end a bit apart, so a pair                  interface.                                  5 bit times of skew after a scan)
+   already 6 bits off pair 0 needed
+   offset 16 and every frame was
+   aborted.
+=  ====================================  ========  ==========================================  ==================================
