@@ -16,7 +16,7 @@ LPF      := syn/wrasse.lpf
 DEVICE   := --85k --package CABGA381 --speed 8
 
 .PHONY: all ci lint model-test experiment vectors unit sim sim-full sim-x sim-more sim-netlist synth \
-        pack-check pnr seeds bit release signoff-test planted planted-check lpf-check doc-check clean
+        pack-check pnr seeds bit ooc release signoff-test planted planted-check lpf-check doc-check clean
 
 all: ci
 
@@ -100,6 +100,14 @@ seeds:
 
 bit: pnr
 	ecppack --compress $(BUILD)/impl/seed-$(SEED)/wrasse.config $(BUILD)/impl/seed-$(SEED)/wrasse.bit
+
+# OUT-OF-CONTEXT RUNS
+# Every runs/*-ooc script on SEEDS at the checked-out commit, with at most
+# JOBS nextpnr runs at once, and one table of Fmax against target. Two unit
+# scripts write under build/ whatever BUILD says, so all of them do here and
+# the table goes to build/ooc/summary.md.
+ooc:
+	$(PYTHON) tools/ooc.py run --jobs $(JOBS) --seeds $(SEEDS)
 
 # RELEASE
 # Everything a release needs, outside CI: synthesis, four seeds with their

@@ -15,6 +15,11 @@ module control_ooc (
     input  wire [3:0]  merge_events,
     input  wire        sym_end,
     output wire        sched_ready,
+    input  wire        energy_valid,
+    input  wire [5:0]  energy_user,
+    input  wire [47:0] energy_total,
+    input  wire [47:0] energy_residual,
+    input  wire        sample_cut,
     output wire [15:0] config_data,
     output wire        stream_enable,
     output wire [15:0] merge_timeout,
@@ -23,6 +28,7 @@ module control_ooc (
     output wire        proj_bypass,
     output wire [15:0] proj_h2,
     output wire        fold_start,
+    output wire        fold_start_next,
     output wire [5:0]  fold_user,
     output wire [16:0] fold_lambda,
     output wire        fold_valid,
@@ -80,7 +86,7 @@ module control_ooc (
 );
 
     wire [16:0] lambda;
-    wire        user_access, user_write, user_reinit, user_ack;
+    wire        user_access, user_write, user_reinit, user_energy, user_ack;
     wire [5:0]  user_id;
     wire [2:0]  user_field;
     wire [31:0] user_rdata;
@@ -92,9 +98,12 @@ module control_ooc (
         .merge_start(merge_start), .merge_user(merge_user), .merge_symbol(merge_symbol),
         .merge_warmup(merge_warmup), .merge_end(merge_end), .merge_abort(merge_abort),
         .sym_end(sym_end), .sched_ready(sched_ready),
+        .energy_valid(energy_valid), .energy_user(energy_user),
+        .energy_total(energy_total), .energy_residual(energy_residual),
         .proj_user(proj_user), .proj_initial(proj_initial), .proj_bypass(proj_bypass),
         .proj_h2(proj_h2),
-        .fold_start(fold_start), .fold_user(fold_user), .fold_lambda(fold_lambda),
+        .fold_start(fold_start), .fold_start_next(fold_start_next),
+        .fold_user(fold_user), .fold_lambda(fold_lambda),
         .fold_valid(fold_valid), .fold_exponent(fold_exponent), .fold_max_r(fold_max_r),
         .fold_done(fold_done), .fold_new_exponent(fold_new_exponent),
         .fold_new_max_r(fold_new_max_r),
@@ -111,8 +120,8 @@ module control_ooc (
         .bqa_level(bqa_level), .bqb_level(bqb_level),
         .lambda(lambda),
         .user_access(user_access), .user_write(user_write), .user_id(user_id),
-        .user_field(user_field), .user_reinit(user_reinit), .user_ack(user_ack),
-        .user_rdata(user_rdata),
+        .user_field(user_field), .user_reinit(user_reinit), .user_energy(user_energy),
+        .user_ack(user_ack), .user_rdata(user_rdata),
         .count_started(count_started), .count_skipped(count_skipped),
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
@@ -131,12 +140,13 @@ module control_ooc (
         .count_committed(count_committed), .count_queued(count_queued),
         .count_full(count_full), .count_early(count_early),
         .count_frame_sync(count_frame_sync), .count_disabled(merge_events[3]),
+        .count_cut(sample_cut),
         .table_access(table_access), .table_write(table_write),
         .table_sequence(table_sequence), .table_tone(table_tone), .table_wdata(table_wdata),
         .table_ack(table_ack), .table_rdata(table_rdata),
         .user_access(user_access), .user_write(user_write), .user_id(user_id),
-        .user_field(user_field), .user_reinit(user_reinit), .user_ack(user_ack),
-        .user_rdata(user_rdata),
+        .user_field(user_field), .user_reinit(user_reinit), .user_energy(user_energy),
+        .user_ack(user_ack), .user_rdata(user_rdata),
         .basis_rd_req(basis_rd_req), .basis_rd_addr(basis_rd_addr),
         .basis_rd_ack(basis_rd_ack), .basis_rd_data(basis_rd_data));
 
