@@ -54,17 +54,17 @@ def judge(report, targets):
             continue
         achieved = fmax[clock]["achieved"]
         constraint = fmax[clock]["constraint"]
-        if constraint < target:
-            result = f"FAIL (placed at {constraint:g} MHz)"
-        elif achieved < target:
-            result = "FAIL"
-        else:
-            result = "PASS"
-        rows.append((clock, achieved, target, result))
+        reasons = []
+        if achieved < target:
+            reasons.append("below target")
+        # nextpnr gives the constraint back through the period, so 167 reads 167.001
+        if constraint < target - 0.01:
+            reasons.append(f"placed at {constraint:.2f} MHz")
+        rows.append((clock, achieved, target, f"FAIL ({', '.join(reasons)})" if reasons else "PASS"))
     for clock in sorted(set(fmax) - set(targets)):
         achieved = fmax[clock]["achieved"]
         constraint = fmax[clock]["constraint"]
-        rows.append((clock, achieved, constraint, "PASS" if achieved >= constraint else "FAIL"))
+        rows.append((clock, achieved, constraint, "PASS" if achieved >= constraint else "FAIL (below target)"))
     return rows
 
 
@@ -139,8 +139,8 @@ class Task:
     def __init__(self, script, seed):
         self.script, self.seed = script, seed
         self.command = [word.replace("{seed}", str(seed)) for word in script.command]
-        label = script.name.replace(" ", "-") + (f"-{seed}" if seed is not None else "")
-        self.log = os.path.join(BUILD, "ooc", f"{label}.log")
+        self.label = script.name.replace(" ", "-") + (f"-{seed}" if seed is not None else "")
+        self.log = os.path.join(BUILD, "ooc", f"{self.label}.log")
         self.process = None
         self.started = None
         self.status = None
@@ -156,8 +156,8 @@ class Task:
         self.process = subprocess.Popen(self.command, cwd=ROOT, env=env, stdout=self.handle,
                                         stderr=subprocess.STDOUT, start_new_session=True)
         self.started = time.time()
-        print(f"start {' '.join(self.command)}" + "".join(f" {k}={v}" for k, v in self.script.env.items()),
-              flush=True)
+        print(f"start {self.label}: {' '.join(self.command)}"
+              + "".join(f" {name}={value}" for name, value in self.script.env.items()), flush=True)
 
     def stop(self):
         try:
@@ -195,7 +195,7 @@ def call(pending, running, free, args):
             task.handle.close()
             running.remove(task)
             free += min(task.script.slots, args.jobs)
-            print(f"done  {' '.join(task.command)}: {task.status}", flush=True)
+            print(f"done  {task.label}: {task.status}", flush=True)
 
 
 def run(args):
@@ -259,7 +259,7 @@ def run(args):
                 rows += [(unit, seed, clock, achieved, target, result) for clock, achieved, target, result in judged]
     for task in tasks:
         if task.status != 0:
-            failures.append(f"{' '.join(task.command)}: exit {task.status}, log {os.path.relpath(task.log, ROOT)}")
+            failures.append(f"{task.label}: exit {task.status}, log {os.path.relpath(task.log, ROOT)}")
     end_commit = commit()
     if end_commit != start_commit:
         failures.append(f"the tree changed from {start_commit} to {end_commit} during the run")
@@ -268,7 +268,7 @@ def run(args):
              "|---|---|---|---|---|---|---|"]
     for unit, seed, clock, achieved, target, result in rows:
         figure = "missing" if achieved is None else f"{achieved:.2f}"
-        lines.append(f"| {unit} | {seed} | {clock} | {figure} | {target:g} | {result} | {start_commit} |")
+        lines.append(f"| {unit} | {seed} | {clock} | {figure} | {round(target, 2):g} | {result} | {start_commit} |")
     failed = [row for row in rows if row[5] != "PASS"]
     lines.append("")
     lines += [f"- {failure}" for failure in failures]
