@@ -36,11 +36,12 @@ def worst_path(report, clock):
                 return None
             total = sum(step["delay"] for step in steps)
             routing = sum(step["delay"] for step in steps if step["type"] == "routing")
-            levels = sum(step["type"] == "logic" for step in steps)
+            # a carry chain counts once
+            levels = sum(step["type"] == "logic" and step["from"]["port"] != "FCI" for step in steps)
             source = f"{steps[0]['from']['cell']}.{steps[0]['from']['port']}"
             sink = f"{steps[-1]['to']['cell']}.{steps[-1]['to']['port']}"
             return (f"{total:.2f} ns ({total - routing:.2f} logic, {routing:.2f} routing, "
-                    f"{levels} logic steps) {source} -> {sink}")
+                    f"{levels} levels) {source} -> {sink}")
     return None
 
 
