@@ -386,8 +386,17 @@ and every tap of the down sweep fail, so the pair's edges before the frame
 have no counterpart. A frame that starts during the down sweep leaves the
 up sweep's edges below the start without a counterpart in the same way.
 Random bits near a transition move an edge by a tap or two between sweeps,
-which the 2-tap window accepts, and a G of 2 or more makes a passing island
-inside a transition unlikely on both sweeps at once. A frame that starts
+which the 2-tap window accepts. A tap inside a transition can still pass on
+one sweep by chance, and such an island has two edges without a
+counterpart, so a clean scan then reads disturbed. Inside the transition 8
+of the 16 bits of a group are random, at the places where a shift by one
+bit differs, so a group matches at one of the two neighbouring offsets with
+a probability of 2 x 2^-8, and G groups at the same offset with
+2 x 2^-8G. A scan judges about 150 taps inside transitions on the four pairs
+over both sweeps, so about 1 clean scan in 200 reads disturbed at G = 2,
+1 in 50,000 at G = 3, and fewer than 1 in 10^7 from G = 4. A disturbed
+scan changes no delay and can simply be repeated, and a host that wants a
+result at the first request uses a G of 4 or more. A frame that starts
 during the descent makes every tap fail on both sweeps, so the scan is not
 disturbed but every pair fails for lack of a passing tap.
 
@@ -405,19 +414,21 @@ inside the range. The centre is chosen per pair as follows:
 - One-transition rule. If every passing run touches tap 0 or tap 127, and a
   failing run [f0, f1] lies inside the range with passing taps on both
   sides, that run is the transition. There is at most one such run,
-  because two would bound a passing run between them. Its middle is
-  m = floor((f0 + f1) / 2), and the centre is placed half a UI from it,
-  42 taps at the nominal 25 ps, on the side of the longer passing run:
-  m - 42 if the run below (f0 taps) is longer than the run above (127 - f1
-  taps), and m + 42 otherwise. f0 and f1 are reported as the chosen run.
+  because two would bound a passing run between them. The centre is
+  placed half a UI from its middle, 42 taps at the nominal 25 ps, on the
+  side of the longer passing run: ceil((f0 + f1) / 2) - 42 if the run
+  below (f0 taps) is longer than the run above (127 - f1 taps), and
+  floor((f0 + f1) / 2) + 42 otherwise. A middle between two taps is
+  rounded away from the centre, which shortens the step by half a tap.
+  f0 and f1 are reported as the chosen run.
 - No transition. A pair whose taps all fail, or that has no bounded
   passing run and no failing run inside the range (all taps pass, or one
   passing run touches one end and one failing run the other), has no
   centre.
 
 The longer passing run always keeps the point inside the range. If the
-run below is longer then f0 + f1 > 127, so m >= 63 and m - 42 >= 21, and
-otherwise m + 42 <= 105.
+run below is longer then f0 + f1 > 127 and the centre is at least
+64 - 42 = 22, and otherwise at most 63 + 42 = 105.
 
 Acceptance. A pair is accepted if it has a centre c and every tap from
 c - 7 to c + 7 that lies inside the range passes. That is 7 passing taps
@@ -428,12 +439,15 @@ steps to its centre, which becomes its target. A pair without a centre or
 with a failing tap inside the 7-tap margin fails, returns to its delay
 before the scan, and the status names it.
 
-Error of the one-transition rule. Half a UI is 1,041.7 ps. The 42-tap step
-is 840 ps at 20 ps a tap and 1,260 ps at 30 ps, so the point is off the
-eye centre by 201.7 ps (10.1 taps) or 218.3 ps (7.3 taps). Taking m at a
-whole tap adds at most half a tap, so the error is at most 211.7 ps at
-20 ps and 233.3 ps at 30 ps, under 0.24 ns. At the nominal 25 ps it is
-8.3 ps plus half a tap. The receive budget carries +-233 ps for the DELAYF
+Error of the one-transition rule. Half a UI is 1,041.7 ps. The ends of the
+failing run are whole taps, so its exact middle lies within half a tap of
+the data change, and with the rounding above the centre lies between 41
+and 42.5 taps from the change. That is 820 to 850 ps at 20 ps a tap and
+1,230 to 1,275 ps at 30 ps, so the point is off the eye centre by at most
+221.7 ps at 20 ps and 233.3 ps at 30 ps, under 0.24 ns, and by at most
+20.8 ps at the nominal 25 ps. Without the rounding away from the centre
+the step could reach 43 taps and the error 248.3 ps at 30 ps. The receive
+budget carries +-233 ps for the DELAYF
 setting (timing.rst, LVDS receive). The bounded rule is off by at most half
 a tap plus any difference between the two edge regions of the run, and the
 unit bench holds it within 3 taps of the eye centre.
