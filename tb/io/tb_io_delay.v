@@ -5,9 +5,12 @@
 module tb_io_delay;
 
     localparam real HALF_NS = 2.0833;     // 240 MHz forwarded clock, one bit per half
-    localparam real SKEW_NS = 1.65;       // extra trace delay on pair 1
+    // Pair 1 is 1.8 ns late, so its 21 taps sample 242 ps after a data
+    // transition and 2 taps sample 233 ps before it. Both lie outside the
+    // default edge window of 300 ps at 25 ps taps.
+    localparam real SKEW_NS = 1.8;        // extra trace delay on pair 1
     localparam integer TARGET_UP = 25;    // pair 0
-    localparam integer TARGET_DOWN = 12;  // pair 1
+    localparam integer TARGET_DOWN = 2;   // pair 1
 
     integer errors = 0;
 
@@ -100,7 +103,7 @@ module tb_io_delay;
     task automatic check_delay(input integer pair, input integer taps);
         real want, got;
         begin
-            want = 0.025 * taps;
+            want = (pair == 0 ? phy.lane[0].delay.tap_ps : phy.lane[1].delay.tap_ps) * taps / 1000.0;
             got = measured[pair];
             if (got < want - 0.002 || got > want + 0.002) begin
                 $display("  pair %0d: %0.3f ns at the gearbox, %0.3f expected", pair, got, want);
@@ -208,7 +211,7 @@ module tb_io_delay;
         before = offset_of(read_value, 1) - offset_of(read_value, 0);
         $display("  pair 1 is %0d bits from pair 0 at 21 taps", before);
 
-        // pair 1 down to 12 taps, which moves its sampling point across a bit
+        // pair 1 down to 2 taps, which moves its sampling point across a bit
         access(1'b1, 20'h00002, TARGET_DOWN);
         expect_tap(1, 21, 1'b1);
         count = 0;

@@ -4,7 +4,8 @@
 
 module DELAYF #(
     parameter DEL_MODE  = "USER_DEFINED",
-    parameter DEL_VALUE = 0
+    parameter DEL_VALUE = 0,
+    parameter real TAP_PS = 0.0         // tap size, 0 takes +delayf_tap_ps or 25 ps
 ) (
     input  wire A,
     input  wire LOADN,
@@ -14,15 +15,25 @@ module DELAYF #(
     output wire CFLAG
 );
 
-    // One tap is taken as 25 ps. The preset modes
-    // depend on silicon figures that are not modelled, so only USER_DEFINED
-    // is accepted.
-    localparam real    TAP_NS = 0.025;
+    // The tap size of the silicon is not known here, so it is a setting. An
+    // instance takes TAP_PS if it is set, then +delayf_tap_ps, then 25 ps,
+    // and a testbench can change tap_ps of one instance while it runs.
+    // The preset modes depend on silicon figures that are not modelled, so
+    // only USER_DEFINED is accepted.
     localparam integer DEPTH = 64;
+    real tap_ps = 25.0;
 
     initial begin
         if (DEL_MODE != "USER_DEFINED" || DEL_VALUE < 0 || DEL_VALUE > 127) begin
             $display("ERROR: DELAYF model %m needs DEL_MODE \"USER_DEFINED\" and DEL_VALUE 0 to 127");
+            $finish;
+        end
+        if (TAP_PS > 0.0)
+            tap_ps = TAP_PS;
+        else if (!$value$plusargs("delayf_tap_ps=%f", tap_ps))
+            tap_ps = 25.0;
+        if (tap_ps <= 0.0) begin
+            $display("ERROR: DELAYF model %m needs a tap size above 0 ps");
             $finish;
         end
     end
@@ -76,7 +87,7 @@ module DELAYF #(
             $display("ERROR: DELAYF model %m queue overflow");
             $finish;
         end
-        due[tail] = $realtime + tap * TAP_NS;
+        due[tail] = $realtime + tap * tap_ps / 1000.0;
         if (due[tail] < last_due)
             due[tail] = last_due;
         last_due = due[tail];
