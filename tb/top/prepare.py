@@ -730,6 +730,18 @@ def main():
                 f"+link_b_drift_us={links.get('b_drift_us', 1000)}",
                 f"+frame_sync_ns={case.get('frame_sync_ns', 250000)}",
                 f"+timeout_us={case.get('timeout_us', 20000)}"]
+    for side in "ab":
+        skews = links.get(f"{side}_skew_ps")
+        if skews is not None:
+            if len(skews) != 4 or any(not isinstance(v, int) or v < 0 for v in skews):
+                sys.exit(f"{side}_skew_ps must list four skews of 0 ps or more")
+            plusargs.append(f"+link_{side}_skew_ps=" + ",".join(str(v) for v in skews))
+        if f"{side}_window_ps" in links:
+            plusargs.append(f"+link_{side}_window_ps={links[f'{side}_window_ps']}")
+    for key, plusarg in (("window_ps", "edge_window_ps"), ("seed", "edge_seed"),
+                         ("tap_ps", "delayf_tap_ps")):
+        if key in links:
+            plusargs.append(f"+{plusarg}={links[key]}")
     bench = {
         "case": args.case, "tones": tones, "period": period, "cut": cut,
         "min_spacing": min_spacing, "vector_arguments": arguments,

@@ -10,7 +10,7 @@ module tb_link_driver #(
     input  wire        corrupt,         // random bits on one pair
     input  wire [1:0]  corrupt_pair,
     output reg         link_clk = 1'b0,
-    output reg  [3:0]  link_data = 4'd0,
+    output wire [3:0]  link_data,
     output reg  [31:0] sent = 32'd0,    // words of the file sent
     output reg         done = 1'b0
 );
@@ -54,6 +54,107 @@ module tb_link_driver #(
         if (marks != 0 && $fscanf(marks, "%d\n", next_mark) != 1)
             next_mark = -1;
     end
+
+    // PAIR SKEW
+    // Each pair reaches its pin skew_ps after the clock edge that launches
+    // it, through its own transport delay. The defaults stay inside the
+    // +-250 ps of a real board and keep the build-time 21 taps at least
+    // 375 ps inside every eye at a 300 ps edge window (tb/top/README.md).
+    // +link_a_skew_ps=0,500,0,0 sets all four pairs of link A.
+    integer         skew_ps [0:3];
+    reg [8*64-1:0]  skew_text;
+
+    // $sscanf in Verilator does not skip the leading zero bytes of a plusarg
+    // string, so the list is parsed here.
+    task automatic read_skews;
+        integer position, count, value;
+        reg [7:0] character;
+        reg       digits, bad;
+        begin
+            count = 0;
+            value = 0;
+            digits = 1'b0;
+            bad = 1'b0;
+            for (position = 63; position >= 0; position = position - 1) begin
+                character = skew_text[8 * position +: 8];
+                if (character >= "0" && character <= "9") begin
+                    value = value * 10 + (character - "0");
+                    digits = 1'b1;
+                end else if (character == "," && digits) begin
+                    if (count < 4)
+                        skew_ps[count] = value;
+                    count = count + 1;
+                    value = 0;
+                    digits = 1'b0;
+                end else if (character != 8'd0) begin
+                    bad = 1'b1;
+                end
+            end
+            if (digits && count < 4)
+                skew_ps[count] = value;
+            if (bad || !digits || count != 3) begin
+                $display("ERROR: link %0s needs four skews in ps, as 0,110,220,60", NAME);
+                $finish;
+            end
+            $display("link %0s pair skews %0d %0d %0d %0d ps", NAME,
+                     skew_ps[0], skew_ps[1], skew_ps[2], skew_ps[3]);
+        end
+    endtask
+
+    initial begin
+        if (NAME == "a") begin
+            skew_ps[0] = 0;   skew_ps[1] = 110; skew_ps[2] = 220; skew_ps[3] = 60;
+            if ($value$plusargs("link_a_skew_ps=%s", skew_text))
+                read_skews;
+        end else begin
+            skew_ps[0] = 170; skew_ps[1] = 120; skew_ps[2] = 250; skew_ps[3] = 30;
+            if ($value$plusargs("link_b_skew_ps=%s", skew_text))
+                read_skews;
+        end
+    end
+
+    reg [3:0] launched = 4'd0;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : pair_delay
+            localparam integer DEPTH = 16;
+            reg [63:0] due [0:DEPTH - 1];
+            reg        level [0:DEPTH - 1];
+            reg        pin = 1'b0;
+            integer    head = 0;
+            integer    tail = 0;
+            event      pushed;
+
+            assign link_data[lane] = pin;
+
+            // An event queue, because Verilator drops overlapping
+            // intra-assignment delays.
+            always @(launched[lane]) begin
+                if ((tail + 1) % DEPTH == head) begin
+                    $display("ERROR: link %0s pair %0d skew queue overflow", NAME, lane);
+                    $finish;
+                end
+                due[tail] = $time + skew_ps[lane];
+                level[tail] = launched[lane];
+                tail = (tail + 1) % DEPTH;
+                -> pushed;
+            end
+
+            always begin
+                if (head == tail) begin
+                    @(pushed);
+                end else begin
+                    // A zero wait is skipped, because Verilator then loses
+                    // the pin change on link_data.
+                    if (due[head] > $time)
+                        #(due[head] - $time);
+                    pin = level[head];
+                    head = (head + 1) % DEPTH;
+                end
+            end
+        end
+    endgenerate
 
     // EDGE TIMING
     localparam real NOMINAL_UNITS = 2083333333.333333;     // 1e-6 ps per bit at 480 Mb/s
@@ -130,9 +231,9 @@ module tb_link_driver #(
                     link_clk = 1'b0;
                 end
                 for (pair = 0; pair < 4; pair = pair + 1)
-                    link_data[pair] = word[4 * pair + bit_index];
+                    launched[pair] = word[4 * pair + bit_index];
                 if (corrupt)
-                    link_data[corrupt_pair] = $random;
+                    launched[corrupt_pair] = $random;
             end
 
             if (streaming) begin

@@ -279,6 +279,38 @@ module tb_top #(
     endtask
 `endif
 
+    // EDGE WINDOWS
+    // +link_a_window_ps and +link_b_window_ps give the four gearboxes of one
+    // receiver their own edge window in place of +edge_window_ps. They are
+    // set by hierarchical name, so only runs of the RTL take them.
+    integer window_a = -1, window_b = -1;
+
+    initial begin
+        if (!$value$plusargs("link_a_window_ps=%d", window_a))
+            window_a = -1;
+        if (!$value$plusargs("link_b_window_ps=%d", window_b))
+            window_b = -1;
+`ifdef RESET_PROBES
+        if (window_a >= 0) begin
+            dut.io.receive_a.lane[0].gearbox.window_ps = window_a;
+            dut.io.receive_a.lane[1].gearbox.window_ps = window_a;
+            dut.io.receive_a.lane[2].gearbox.window_ps = window_a;
+            dut.io.receive_a.lane[3].gearbox.window_ps = window_a;
+            $display("link a edge window %0d ps", window_a);
+        end
+        if (window_b >= 0) begin
+            dut.io.receive_b.lane[0].gearbox.window_ps = window_b;
+            dut.io.receive_b.lane[1].gearbox.window_ps = window_b;
+            dut.io.receive_b.lane[2].gearbox.window_ps = window_b;
+            dut.io.receive_b.lane[3].gearbox.window_ps = window_b;
+            $display("link b edge window %0d ps", window_b);
+        end
+`else
+        if (window_a >= 0 || window_b >= 0)
+            fail("a link's own edge window needs the RTL of wrasse_top");
+`endif
+    end
+
     // FOUR-STATE CHECK
     // From the end of the power-up reset every control output must be 0 or 1.
     // A planted run adds an unknown bit, which the check must report.

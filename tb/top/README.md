@@ -12,7 +12,7 @@ Bench
 | File | Contents |
 |---|---|
 | tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
-| tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock |
+| tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock, with a skew per pair |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
 | tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset, stream probes |
 | tb_trailer_probe.v | each trailer's time through one transmit sample FIFO and the FIFO's low-water mark |
@@ -29,9 +29,9 @@ The incoming links send training groups from time zero, so the receivers lock wh
 host loads the unit. The word files start when the script reaches its start step. Each
 link clock comes from a phase accumulator in units of 1e-6 ps, so the mean frequency is
 exact although every edge falls on a 1 ps step. Link A starts at +80 ppm and drifts by
-+20 ppm over the first millisecond, link B runs at -70 ppm. Data change on the clock
-edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset,
-0.525 ns) moves the sampling point into the bit.
++20 ppm over the first millisecond, link B runs at -70 ppm. Data leave on the clock
+edges, as the front end sends them, and reach the pins after a skew of their own pair
+(see the link model below).
 
 The RGMII model waits for phy_reset_n, sends each host frame with preamble and SFD on a
 125 MHz clock 31 ppm slow of the reference and 2 ns behind the data, and captures every
@@ -70,6 +70,57 @@ The stream probes, also RTL only, report per run:
 | low-water mark | the smallest level of each transmit sample FIFO while its transmitter sends a symbol frame whose END has not been written, over the frames that end with END |
 | pair run | the longest run of merge_valid in consecutive clk_dp cycles |
 | b FIFO | the high-water mark of b_level in proj_top (512 entries) |
+
+Link model
+----------
+
+Each data pair of an incoming link leaves tb_link_driver.v on an edge of the forwarded
+clock and reaches its pin a fixed skew later. In the receiver the DELAYF model adds taps
+times the tap size, and the IDDRX2F model samples on both ECLK edges, which are the clock
+pin's edges because the clock models add no insertion delay. A sample taken less than
+half the edge window before or after a data change at the gearbox input reads a random
+bit. The bits come from $random with a seed made of +edge_seed and the instance name, so
+a run repeats exactly and another seed changes only the bits inside the windows.
+
+With a bit of UI = 2,083 ps, a pair with skew s sampled at tap n of size T sees its next
+data change x = (nT + s) mod UI after the sample. The sample is clean when
+
+    W/2 <= x <= UI - W/2
+
+for an edge window W. The defaults are W = 300 ps, T = 25 ps and these skews:
+
+| Link | Pair 0 | Pair 1 | Pair 2 | Pair 3 |
+|---|---|---|---|---|
+| A | 0 ps | 110 ps | 220 ps | 60 ps |
+| B | 170 ps | 120 ps | 250 ps | 30 ps |
+
+They stay inside the +-250 ps of a real board. At the build-time 21 taps x runs from
+525 ps (pair A0) to 775 ps (pair B2), against a clean range of 150 to 1,933 ps, so the
+smallest margin is 375 ps (15 taps) on pair A0. At 20 ps taps it is 270 ps and at 30 ps
+taps 480 ps. The delay case moves four pairs, and its tightest point is pair B1 at 5 taps
+(x = 245 ps, 95 ps inside the window). A pair with no skew would sample that tap inside
+the window, which is why pair B1 carries 120 ps.
+
+The model settles each sample at the next ECLK edge, once the change after it is known,
+and keeps the word timing of the plain gearbox. A change later than that next edge is not
+seen, which matters only for windows wider than two bits, where no eye is left anyway. A
+sample that a runt ECLK pulse settles too early reads a random bit.
+
+A case sets the model through its links entry, which prepare.py turns into plusargs:
+
+| Key of links | Plusarg | Default | Sets |
+|---|---|---|---|
+| a_skew_ps, b_skew_ps | +link_a_skew_ps=0,110,220,60 | table above | the four pair skews of one link, 0 ps or more |
+| window_ps | +edge_window_ps=300 | 300 | the edge window of every IDDRX2F |
+| a_window_ps, b_window_ps | +link_a_window_ps=N | window_ps | the window of one receiver's four gearboxes, RTL runs only |
+| seed | +edge_seed=N | 1 | the seed of the random bits |
+| tap_ps | +delayf_tap_ps=T | 25 | the tap size of every DELAYF without a TAP_PS parameter |
+
+The per-link windows are set through hierarchical names in tb_top.v, so a run of the
+stand-in or the netlist fails when it is given one. A unit bench can give a DELAYF its
+own tap size through the TAP_PS parameter or by writing its tap_ps, and an IDDRX2F its own
+window by writing its window_ps. tb/io/tb_io_edge.v checks the window, the tap sizes and
+the driver skews.
 
 Short cases and spacing
 -----------------------
