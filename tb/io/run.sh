@@ -100,6 +100,57 @@ else
     expect tb_io_delay fail "$out/icarus_tb_io_delay_fail.log"
 fi
 
+# LINK MODEL
+# Samples inside the edge window must read random bits and those outside
+# it clean ones, at taps of 20, 25 and 30 ps. A run repeats with its seed
+# and changes with another. The bench expects a 310 ps window, so a run
+# with the window off must fail.
+edge="$root/tb/io/tb_io_edge.v $root/tb/top/tb_link_driver.v"
+signature() {
+    sed -n 's/^signature //p' "$1"
+}
+
+# edge_runs SIM COMMAND: the four runs of the link model bench
+edge_runs() {
+    sim=$1
+    shift
+    "$@" +edge_window_ps=310 +edge_seed=1 +delayf_tap_ps=20 +link_a_skew_ps=35,700,1500,5 \
+        > "$out/${sim}_tb_io_edge_seed1.log" 2>&1
+    expect tb_io_edge pass "$out/${sim}_tb_io_edge_seed1.log"
+    grep -q "^DELAYF 127 taps at the plusarg: 2.540 ns" "$out/${sim}_tb_io_edge_seed1.log" \
+        && echo "ok   $sim tb_io_edge takes +delayf_tap_ps" || {
+        echo "BAD  $sim tb_io_edge did not take +delayf_tap_ps=20"; failures=$((failures + 1)); }
+    "$@" +edge_window_ps=310 +edge_seed=1 > "$out/${sim}_tb_io_edge_again.log" 2>&1
+    expect tb_io_edge pass "$out/${sim}_tb_io_edge_again.log"
+    "$@" +edge_window_ps=310 +edge_seed=2 > "$out/${sim}_tb_io_edge_seed2.log" 2>&1
+    expect tb_io_edge pass "$out/${sim}_tb_io_edge_seed2.log"
+    first=$(signature "$out/${sim}_tb_io_edge_seed1.log")
+    again=$(signature "$out/${sim}_tb_io_edge_again.log")
+    other=$(signature "$out/${sim}_tb_io_edge_seed2.log")
+    if [ -n "$first" ] && [ "$first" = "$again" ] && [ "$first" != "$other" ]; then
+        echo "ok   $sim tb_io_edge repeats with seed 1 ($first) and differs with seed 2 ($other)"
+    else
+        echo "BAD  $sim tb_io_edge signatures: seed 1 '$first' and '$again', seed 2 '$other'"
+        failures=$((failures + 1))
+    fi
+    "$@" +edge_window_ps=0 > "$out/${sim}_tb_io_edge_fail.log" 2>&1
+    expect tb_io_edge fail "$out/${sim}_tb_io_edge_fail.log"
+}
+
+iverilog -g2005 -Wall -o "$out/tb_io_edge.vvp" -s tb_io_edge $edge $prims \
+    > "$out/tb_io_edge.build.log" 2>&1 || {
+    echo "BAD  tb_io_edge does not build with Icarus"; failures=$((failures + 1)); }
+edge_runs icarus vvp -n "$out/tb_io_edge.vvp"
+
+rm -rf "$out/vl_tb_io_edge"
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --top-module tb_io_edge \
+        -Mdir "$out/vl_tb_io_edge" -o sim -j 2 $edge $prims > "$out/tb_io_edge.verilator.log" 2>&1; then
+    edge_runs verilator "$out/vl_tb_io_edge/sim"
+else
+    echo "BAD  tb_io_edge does not build with Verilator"
+    failures=$((failures + 1))
+fi
+
 # VERILATOR
 sim=verilator
 for bench in tb_io_prims tb_io_clocks tb_io_loopback; do
