@@ -4,10 +4,10 @@
 
 module tb_io_edge;
 
-    // The expected window must match +edge_window_ps of the run. It is kept
-    // off whole multiples of the tap sizes, so no tap lies on its edge.
+    // The expected window must match +edge_window_ps of the run. At 310 ps
+    // no tap of 20, 25 or 30 ps lies within 2 ps of the window's edge.
     localparam integer WINDOW_PS = 310;
-    localparam integer HALF_PS = 2083;      // one bit, the ECLK half period below
+    localparam integer BIT_PS = 2083;      // one bit, the ECLK half period below
     localparam integer WORDS = 32;
 
     integer errors = 0;
@@ -88,8 +88,11 @@ module tb_io_edge;
 
     // DRIVER PAIR SKEW
     // The link driver of the top-level bench, with its skews from
-    // +link_a_skew_ps. Every data change must come its pair's skew after a
-    // clock edge, counted modulo one bit.
+    // +link_a_skew_ps, which must stay under one bit here. Every change at
+    // a pin must come its pair's skew after the driver launched it on a
+    // clock edge. The launch is timed rather than the clock pin, because
+    // with no skew the clock pin and the data pin change in one time step
+    // in either order.
     wire       link_clk;
     wire [3:0] link_data;
 
@@ -99,26 +102,30 @@ module tb_io_edge;
         .link_clk(link_clk), .link_data(link_data), .sent(), .done());
     /* verilator lint_on PINCONNECTEMPTY */
 
-    realtime clock_edge = 0.0;
+    realtime launch [0:3];
     integer  skew_seen [0:3];
     integer  skew_wrong [0:3];
     integer  pair;
 
     initial
         for (pair = 0; pair < 4; pair = pair + 1) begin
+            launch[pair] = 0.0;
             skew_seen[pair] = 0;
             skew_wrong[pair] = 0;
         end
 
-    always @(posedge link_clk or negedge link_clk) clock_edge = $realtime;
+    always @(posedge driver.launched[0] or negedge driver.launched[0]) launch[0] = $realtime;
+    always @(posedge driver.launched[1] or negedge driver.launched[1]) launch[1] = $realtime;
+    always @(posedge driver.launched[2] or negedge driver.launched[2]) launch[2] = $realtime;
+    always @(posedge driver.launched[3] or negedge driver.launched[3]) launch[3] = $realtime;
 
     task automatic note_change(input integer lane);
         integer after;
         begin
-            after = $rtoi(($realtime - clock_edge) * 1000.0 + 0.5);
+            after = $rtoi(($realtime - launch[lane]) * 1000.0 + 0.5);
             if (after != driver.skew_ps[lane] && $realtime > 10.0) begin
                 if (skew_wrong[lane] == 0)
-                    $display("  pair %0d changes %0d ps after a clock edge, skew %0d ps",
+                    $display("  pair %0d changes %0d ps after its launch, skew %0d ps",
                              lane, after, driver.skew_ps[lane]);
                 skew_wrong[lane] = skew_wrong[lane] + 1;
             end
@@ -138,9 +145,9 @@ module tb_io_edge;
     function automatic near_edge(input integer taps, input integer tap_ps);
         integer distance;
         begin
-            distance = (taps * tap_ps) % HALF_PS;
-            if (HALF_PS - distance < distance)
-                distance = HALF_PS - distance;
+            distance = (taps * tap_ps) % BIT_PS;
+            if (BIT_PS - distance < distance)
+                distance = BIT_PS - distance;
             near_edge = 2 * distance < WINDOW_PS;
         end
     endfunction
