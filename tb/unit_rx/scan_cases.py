@@ -144,8 +144,11 @@ def centre_rule(passes):
         if not inner:
             return 2, None, None, None, False
         first, last = inner[0]
-        middle = (first + last) // 2
-        centre = middle - STEP_TAPS if first > TAPS - 1 - last else middle + STEP_TAPS
+        # the middle rounds away from the centre
+        if first > TAPS - 1 - last:
+            centre = (first + last + 1) // 2 - STEP_TAPS
+        else:
+            centre = (first + last) // 2 + STEP_TAPS
         rule = True
     margin = [passes[tap] for tap in range(centre - MARGIN_TAPS, centre + MARGIN_TAPS + 1)
               if 0 <= tap < TAPS]
@@ -579,16 +582,18 @@ def case_g_limits():
     return case
 
 
-def case_repeat(tap_ps, seed, scans=12):
-    """Repeated scans of a clean idle link at G = 2, none disturbed."""
+def case_repeat(tap_ps, seed, g, scans=12):
+    """Repeated scans of a clean idle link. From G = 4 none may read
+    disturbed; at G = 2 one can, and it must then move no delay."""
     rng = random.Random(100 + seed)
-    case = Case("repeat%d_%d" % (tap_ps, seed), tap_ps=tap_ps, seed=seed,
-                note="%d scans at G = 2" % scans)
+    case = Case("repeat%d_g%d_%d" % (tap_ps, g, seed), tap_ps=tap_ps, seed=seed,
+                note="%d scans at G = %d" % (scans, g))
     case.set_skews([rng.randrange(UI) for _ in range(4)])
     case.start()
-    case.write_g(2, 2)
+    case.write_g(g, g)
     for _ in range(scans):
-        case.scan()
+        case.write_targets([case.best_tap(pair) for pair in range(4)])
+        case.scan(kind="clean" if g >= 4 else "either")
     return case
 
 
@@ -720,11 +725,28 @@ def case_held():
     return case
 
 
-def case_worst_phase():
-    """One transition at 30 ps taps with a 120 ps window, at the phases where
-    the rule's whole-tap middle adds most to the error of the 42-tap step."""
-    case = Case("worstphase30", tap_ps=30, window=120, note="one transition, largest error at 30 ps")
-    case.set_skews([76, 106 + UI, 136, 77])
+def one_transition_error(skew, tap_ps, window):
+    """Error (ps) of the one-transition rule on the bench's map, or None."""
+    classes = [tap_class(skew, tap_ps, window, tap) for tap in range(TAPS)]
+    if EITHER in classes:
+        return None
+    outcome, first, last, centre, rule = centre_rule([value == PASS for value in classes])
+    if not rule:
+        return None
+    middle = (first + last) / 2
+    change = min(changes(skew, tap_ps), key=lambda t: abs(t - middle))
+    eye = change + (UI / 2 / tap_ps if centre > middle else -UI / 2 / tap_ps)
+    return (centre - eye) * tap_ps
+
+
+def case_worst_phase(tap_ps, window):
+    """One transition at the four phases with the largest error of the
+    42-tap step, found on the bench's model."""
+    case = Case("worstphase%d" % tap_ps, tap_ps=tap_ps, window=window,
+                note="one transition, largest error of the step")
+    errors = [(abs(one_transition_error(skew, tap_ps, window) or 0), skew) for skew in range(UI)]
+    worst = [skew for _, skew in sorted(errors, reverse=True)[:4]]
+    case.set_skews([worst[0], worst[1] + UI, worst[2], worst[3]])
     case.start()
     case.write_targets([case.best_tap(pair) for pair in range(4)])
     case.lock()
@@ -761,9 +783,11 @@ def case_monitors():
 def all_cases():
     return ([case_eyes(tap_ps) for tap_ps in (25, 20, 30)]
             + [case_margin(tap_ps) for tap_ps in (25, 20, 30)]
-            + [case_wide_window(), case_worst_phase(), case_random_data(), case_wider_than_ui(),
+            + [case_wide_window(), case_worst_phase(30, 32), case_worst_phase(20, 680),
+               case_random_data(), case_wider_than_ui(),
                case_near_phase(0), case_near_phase(1), case_g_limits()]
-            + [case_repeat(tap_ps, seed) for tap_ps, seed in ((25, 1), (20, 2), (30, 3), (25, 4))]
+            + [case_repeat(tap_ps, seed, 4) for tap_ps, seed in ((25, 1), (20, 2), (30, 3))]
+            + [case_repeat(25, 4, 2)]
             + [case_frame("up"), case_frame("down"), case_frame_descent(), case_frame_request(),
                case_ignored(), case_rules(), case_abandon(), case_held()]
             + [case_phases(tap_ps, seed) for tap_ps in (20, 25, 30) for seed in (11, 12, 13)]
@@ -922,6 +946,16 @@ class Checker:
             raise Failure("the scan never showed bit 0 clear")
         done = polls[0][1] + PLANT["done_shift"]
         end_cycle = entries[-1][1] if entries else done
+
+        # A scan at G = 2 may read disturbed, and then no pair may move.
+        kind = item["scan_kind"]
+        finals = [p["final"] for p in item["pairs"]]
+        if kind == "either":
+            kind = "clean"
+            if first_read(self.segment(item["read_label"]), SCAN_STATUS)[0] & 0x4:
+                kind = "disturbed"
+                finals = list(item["pre_targets"])
+            self.figures.append(dict(kind="either", label=label, disturbed=kind == "disturbed"))
         moves = moves_of([e for e in self.entries if request - 1 <= e[1] <= end_cycle])
 
         # sequence and times
@@ -930,7 +964,7 @@ class Checker:
         measured_sweeps = None
         for pair in range(4):
             start = item["pre_applied"][pair]
-            final = item["pairs"][pair]["final"]
+            final = finals[pair]
             path = list(range(start - 1, -1, -1)) + list(range(1, 128)) + list(range(126, -1, -1)) \
                 + list(range(1, final + 1))
             taps = [tap for _, tap in moves[pair]]
@@ -979,7 +1013,7 @@ class Checker:
             if sweep_cycles[pair] != sweep_cycles.get(0, sweep_cycles[pair]):
                 self.fail("%s: pair %d swept in other cycles than pair 0" % (label, pair))
         whole = done - request
-        limit = 8 * descent + 256 * judged + RESULT_CYCLES + 8 * max(p["final"] for p in item["pairs"])
+        limit = 8 * descent + 256 * judged + RESULT_CYCLES + 8 * max(finals)
         if whole > limit + TIME_TOLERANCE or whole < 8 * descent + 256 * judged:
             self.fail("%s: the scan took %d cycles, expected %d to %d from the cycle table" % (
                 label, whole, 8 * descent + 256 * judged, limit))
@@ -989,13 +1023,12 @@ class Checker:
 
         # registers
         results = self.segment(item["read_label"])
-        kind = item["scan_kind"]
         self.expect_read(label, results, SCAN_CONTROL, 0x1F01, item["g"] << 8, "0x00005")
         status = 0x2 | (0x4 if kind == "disturbed" else 0) | item["failed"] << 4 | item["count"] << 16
         self.expect_read(label, results, SCAN_STATUS, 0xFFFF000F if kind == "disturbed" else 0xFFFF00FF,
                          status, "0x00006")
         for pair in range(4):
-            final = item["pairs"][pair]["final"]
+            final = finals[pair]
             self.expect_read(label, results, delay_register(pair), DELAY_MASK, delay_value(final, final),
                              "pair %d delay" % pair)
         _, status = first_read(results, result_register(0, UNDECODED_WORD))
