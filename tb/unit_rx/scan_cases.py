@@ -977,7 +977,7 @@ class Checker:
                 continue
             own = moves[pair]
             sweep = own[start:start + 254]
-            sweep_cycles[pair] = [cycle + (PLANT["sweep_offset"] if pair == 1 else 0) for cycle, _ in sweep]
+            sweep_cycles[pair] = [cycle + (PLANT["sweep_offset"] if pair == 3 else 0) for cycle, _ in sweep]
             back = own[start + 254:]
             first_up = sweep[0][0] - request
             if abs(first_up - (8 * descent + judged)) > TIME_TOLERANCE:
@@ -1412,7 +1412,7 @@ MUTATIONS = [
      "pair 0 delay reads"),
     ("done 200 cycles earlier", "eyes25", plant(done_shift=-200), "after done"),
     ("done 3000 cycles later", "eyes30", plant(done_shift=3000), "during the scan"),
-    ("pair 1 swept a cycle late", "eyes25", plant(sweep_offset=1), "swept in other cycles"),
+    ("pair 3 swept a cycle late", "eyes25", plant(sweep_offset=1), "swept in other cycles"),
     ("request 1000 cycles earlier", "framerequest", plant(request_shift=-1000), "still in lock"),
     ("lock after the steps within 0 cycles", "eyes25", constants(RELOCK_AFTER_STEPS=0),
      "cycles after the last step"),

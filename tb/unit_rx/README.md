@@ -110,7 +110,7 @@ one cut short.
 | steps to the end tap every 8 cycles | 4 cycles expected |
 | delay registers after a scan | accepted pair one tap higher |
 | steps before done, out of lock during the scan | done moved 200 cycles earlier, 3,000 later |
-| pairs swept together | pair 1 a cycle late |
+| pairs swept together | pair 3 a cycle late |
 | out of lock after the request | request 1,000 cycles earlier |
 | lock after the last step | bound of 0 cycles; lock moved 2,000 cycles earlier; relock expected without eyes |
 | 0x00025 not decoded, result word fields | 0x00024 taken as undecoded; one field only |
