@@ -46,12 +46,13 @@ tap.
 | eyes25, eyes20, eyes30 | 25, 20, 30 | 300 | 16 | bounded eye between runs cut at tap 0 and tap 127, one transition with the centre below and above it, a failing run touching tap 127, a frame after the scan |
 | margin25, margin20, margin30 | 25, 20, 30 | 1,720, 1,793, 1,648 | 16 | bounded eyes of 15 taps (accepted) and 14 taps (margin under 7), failed pairs back at their targets |
 | widewindow | 20 | 1,560 | 16 | one transition with a wide window, point within 7 taps of the failing run (outcome 3, rule bit set) |
-| worstphase30 | 30 | 120 | 16 | one transition at the phases with the largest error of the 42-tap step |
+| worstphase30, worstphase20 | 30, 20 | 32, 680 | 16 | one transition at the four phases with the largest error of the 42-tap step on the bench's model (230.5 and 218.5 ps) |
 | randompair | 25 | 300 | 2 | a pair carrying random data, no passing tap |
 | widerthanui | 25 | 2,300 | 2 | window wider than the UI, no passing tap on any pair |
 | nearphase0, nearphase1 | 25 | 300 | 16 | pairs 50 ps apart at one transition ending on opposite sides, with 5 bits of pin skew, so the hunt sees 6 bits; a frame after the scan |
 | glimits | 25 | 300 | 18, 2 | G written as 0, 1, 19 and 31 (read back 2, 2, 18, 18), no steps on a G write, scans at 18 and 2 |
-| repeat25_1, repeat20_2, repeat30_3, repeat25_4 | 25, 20, 30, 25 | 300 | 2 | 12 scans each of a clean idle link, none disturbed |
+| repeat25_g4_1, repeat20_g4_2, repeat30_g4_3 | 25, 20, 30 | 300 | 4 | 12 scans each of a clean idle link with different seeds, none disturbed |
+| repeat25_g2_4 | 25 | 300 | 2 | 12 scans of a clean idle link; a scan that reads disturbed must move no pair |
 | frameup, framedown | 25 | 300 | 16 | a frame starting at tap 50 of the up sweep and tap 70 of the down sweep: disturbed, every pair back, the frame not accepted, the next frame passed |
 | framedescent | 25 | 300 | 18 | a frame starting in a descent of 127 taps covers both sweeps (every pair outcome 1, not disturbed) |
 | framerequest | 25 | 300 | 2 | a scan requested inside a frame: ABORT entry, 0x00011 up by one, 0x00014 unchanged |
@@ -128,12 +129,32 @@ one cut short.
 
 ## Results
 
-Run against the scan RTL at 92d80c9 (receiver only, before it reached main)
-with the link models of the link model branch before their commit, on 39
-cases. The figures below are from that run. They must be taken again once
-both are on main.
+The scan RTL has not reached main yet. We ran the bench against the
+receiver of the scan branch at two commits, with everything else from this
+branch: at 92d80c9 with the link models before their commit, and at 95c09c6
+with the link models as merged here (e7d3125). Both use the floor middle of
+the specification before its correction, so their one-transition centres
+below a transition can lie a tap under the corrected rule's. The figures
+must be taken again on main.
 
-Centring error, chosen centre minus the bench's eye centre:
+Scan times in clk_rx cycles, run at 95c09c6. The sweeps end within one cycle
+of 8d + 256(20 + 4G) in every scan of every case.
+
+| Case | G | Descent | Sweeps | Whole scan | Table, at most |
+|---|---|---|---|---|---|
+| eyes25 | 16 | 98 | 22,287 | 23,640 (197.0 us) | 24,056 (200.5 us) |
+| glimits | 18 | 21 | 23,719 | 25,008 (208.4 us) | 26,104 (217.5 us) |
+| glimits | 2 | 97 | 7,943 | 9,232 (76.9 us) | 9,720 (81.0 us) |
+| framedescent | 18 | 127 | 24,567 | 26,096 (217.4 us) | 26,104 (217.5 us) |
+
+Lock came 14 to 16 cycles after the last step in all 82 scans that ended in
+eyes (run at 95c09c6). After a soft reset or a clock loss with every target
+at 127, the 106 steps took 841 cycles and lock came 852 to 854 cycles (7.10
+to 7.12 us) after the release, against the specification's 848 cycles
+(7.1 us) of steps.
+
+Centring error, chosen centre minus the bench's eye centre, run at 92d80c9,
+whose result words read back:
 
 | Tap | Rule | Pairs | Largest error |
 |---|---|---|---|
@@ -142,59 +163,35 @@ Centring error, chosen centre minus the bench's eye centre:
 | 25 ps | bounded | 94 | 15 ps (0.62 taps) |
 | 25 ps | one transition | 62 | 30 ps (1.2 taps) |
 | 30 ps | bounded | 78 | 19 ps (0.65 taps) |
-| 30 ps | one transition | 6 | 246 ps (8.2 taps), worstphase30 |
+| 30 ps | one transition | 6 | 246 ps (8.2 taps), floor middle |
 
-Scan times in clk_rx cycles. The sweeps end within one cycle of
-8d + 256(20 + 4G) in every scan.
+With the corrected rounding the bench's model gives at most 232.5 ps at
+30 ps, 220.5 ps at 20 ps and 20.5 ps at 25 ps over every phase and every
+window from 20 to 700 ps in 4 ps steps, inside the specification's 233.3,
+221.7 and 20.8 ps.
 
-| Case | G | Descent | Sweeps | Whole scan | Table, at most |
-|---|---|---|---|---|---|
-| eyes25 | 16 | 98 | 22,287 | 23,640 (197.0 us) | 24,056 (200.5 us) |
-| glimits | 18 | 21 | 23,719 | 25,008 (208.4 us) | 26,104 (217.5 us) |
-| glimits | 2 | 97 | 7,943 | 9,232 (76.9 us) | 9,720 |
-| framedescent | 18 | 127 | 24,567 | 26,096 (217.4 us) | 26,104 (217.5 us) |
-
-Lock came 14 to 16 cycles after the last step in 80 of the 81 scans that
-ended in eyes. The other is the scan after the disturbed one in repeat25_1,
-which the bench expected to start from the centres. After a reset or a clock loss with every target at 127, the 106 steps
-took 841 cycles and lock came 852 to 854 cycles (7.10 to 7.12 us) after the
-release, against the specification's 848 cycles (7.1 us) of steps.
+The scan at G = 2 read disturbed in 3 of 300 clean scans with a 300 ps
+window (92d80c9, the repeat script under 25 seeds), against the
+specification's 1 in 200. From G = 4 none of 36 did (95c09c6).
 
 Mismatches between the RTL and the specification:
 
-- The pass map words (0x00020 + 8p + w, w = 0 to 3) do not read back.
-  With the crossing's two cycles of address setup a read is answered in 4
-  cycles with a partly filled word (eyes25 pair 0: 00000000, 80000000,
-  60000000, 98000000 for an expected ffffffff, fffff000, ffffffff,
-  8007ffff). With 64 cycles of setup every map read returns the word of the
-  map read before it (pair 1 word 0 reads 8007ffff, pair 0's word 3), and
-  the first reads 0. The result words (w = 4) read correctly. With each map
-  word read twice and the second answer taken, every map, run, centre,
-  outcome and rule bit of every case matches the bench.
-- A scan requested in the first cycle after a clk_rx reset makes one step up
-  (21 to 22) before it descends. The specification has it descend from the
-  tap applied at that moment, 21.
-
-Findings against the specification itself:
-
-- The one-transition error can exceed 0.24 ns at 30 ps taps. The rule takes
-  m = floor((f0 + f1) / 2) on a failing run whose ends are whole taps, so m
-  can lie up to a whole tap below the change, not half a tap. With a 120 ps
-  window the error reaches 246 ps (worstphase30, pairs at 244 and 246 ps).
-  The bench's model reaches 247.5 ps on a 6 ps grid of windows, against a
-  bound of 218.3 + 30 = 248.3 ps. At 20 ps the bound is 201.7 + 20 =
-  221.7 ps (220.5 ps seen in the model), under 0.24 ns. The case fails until
-  the bound or the rule changes.
-- A clean scan at G = 2 can read disturbed. A single passing island on one
-  sweep leaves two edges without a counterpart, which the disturbance rule
-  flags; the specification only argues that an island on both sweeps at
-  once is unlikely. Inside the window 8 of the 16 bits of a group are
-  random, at exactly the places where a shift by one bit differs, so a
-  judged tap passes on one sweep with about 2^-15. With about 150 judged
-  window taps a scan over both sweeps, that is about 0.45% of clean scans at
-  G = 2, and about 0.002% at G = 3. We saw 3 disturbed scans in 300 at a
-  300 ps window: the first scan of repeat25_1 (seed 1) and 2 in 288 scans of
-  the same script with other seeds. repeat25_1 fails for that reason.
+- The result words (0x00020 + 8p + w) do not read back at the register
+  crossing's timing. At 92d80c9 the pass map words (w = 0 to 3) are
+  answered in 4 cycles with a partly filled word (eyes25 pair 0 reads
+  00000000, 80000000, 60000000, 98000000 for ffffffff, fffff000, ffffffff,
+  8007ffff). With 64 cycles of address setup each map read returns the word
+  of the map read before it (pair 1 word 0 reads 8007ffff, pair 0's word
+  3), and the first returns 0. At 95c09c6 the word w = 4 behaves the same.
+  With each word read twice at 64 cycles of setup and the second answer
+  taken, every pass map, run, outcome and rule bit of every case matches
+  the bench, and every centre but the floor-rounded ones.
+- The one-transition centre below a transition uses floor((f0 + f1) / 2)
+  at both commits, one tap under the corrected rule's ceil where f0 + f1 is
+  odd (eyes25 pair 1: run 72 to 83, centre 35 against 36).
+- A scan requested in the first cycle after a clk_rx reset steps each pair
+  up one tap (21 to 22) before it descends (abandon, both commits). The
+  specification has it descend from the tap applied at that moment, 21.
 
 ## Not checked
 
