@@ -689,7 +689,15 @@ module sched (
     reg        copy_held = 1'b0;          // the update crossing held since the copy began
     reg [5:0]  update_user = 6'd0;
     reg [15:0] update_symbol = 16'd0;
+    reg        queue_room = 1'b0;         // both basis queues at or below the limit a cycle ago
     wire       job_answer = op_done & job_waiting & ~job_request;
+
+    // The room compare is registered because the level is a subtraction of
+    // the crossed read pointer. The figure is a cycle old, and only this
+    // job writes the queues, which are idle from the end of one commit to
+    // the next (tb/queue_room).
+    always @(posedge clk_dp)
+        queue_room <= (bqa_level <= QUEUE_LIMIT) & (bqb_level <= QUEUE_LIMIT);
 
     assign fold_start_next = ~rst_dp & (job == J_FOLD_BEGIN) & job_answer;
 
@@ -827,9 +835,9 @@ module sched (
                         job_waiting  <= 1'b0;
                         commit_start <= 1'b1;
                         commit_user  <= job_user;
-                        commit_queue <= (bqa_level <= QUEUE_LIMIT) & (bqb_level <= QUEUE_LIMIT);
-                        count_queued <= (bqa_level <= QUEUE_LIMIT) & (bqb_level <= QUEUE_LIMIT);
-                        count_full   <= ~((bqa_level <= QUEUE_LIMIT) & (bqb_level <= QUEUE_LIMIT));
+                        commit_queue <= queue_room;
+                        count_queued <= queue_room;
+                        count_full   <= ~queue_room;
                         commit_h1    <= update_symbol;
                         commit_h2    <= op_result[56:41] + 16'd1;
                         job          <= J_COMMIT_WAIT;
