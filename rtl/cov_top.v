@@ -396,6 +396,9 @@ module cov_top (
 
     wire [6:0] length_over = length - 7'd17;
 
+    // The state and the finish strobe take the reset. The datapath
+    // registers below do not, so that their enables decode the state alone
+    // and the control's reset copy stays off them.
     always @(posedge clk_dp) begin
         search_finish <= 1'b0;
         if (rst) begin
@@ -403,119 +406,136 @@ module cov_top (
             taking_max <= 1'b0;
         end else begin
             case (search)
-                E_IDLE: begin
-                    search_token <= 6'd1;
-                    compare_s    <= 1'b0;
+                E_IDLE:
                     if (search_start) begin
                         taking_max <= 1'b1;
                         search     <= E_MAX_S;
                     end
-                end
-
-                // The lane maxima are loaded side by side and shifted out,
-                // two cycles each so that the compare has its own cycle.
-                E_MAX_S: begin
-                    compare_s     <= ~compare_s;
-                    multiplicand  <= {17'd0, lambda};
-                    multiplier    <= stored_max_r;
-                    product       <= 34'd0;
-                    product_token <= 18'd1;
-                    if (compare_s) begin
-                        search_token <= search_token << 1;
-                        if (search_token[LANES-1]) begin
-                            taking_max <= 1'b0;
-                            search     <= E_PRODUCT;
-                        end
+                E_MAX_S:
+                    if (compare_s & search_token[LANES-1]) begin
+                        taking_max <= 1'b0;
+                        search     <= E_PRODUCT;
                     end
-                end
-
-                // lambda max_r by shift and add
-                E_PRODUCT: begin
-                    if (multiplier[0])
-                        product <= product + multiplicand;
-                    multiplicand  <= multiplicand << 1;
-                    multiplier    <= multiplier >> 1;
-                    product_token <= product_token << 1;
-                    scale_up      <= (exponent >= 6'd17);
-                    shift_count   <= (exponent >= 6'd17) ? exponent - 6'd17 : 6'd17 - exponent;
-                    scale_done    <= (exponent == 6'd17);
-                    exponent_base <= {2'b00, exponent} - 8'd17;
-                    scaled        <= {47'd0, product};
+                E_PRODUCT:
                     if (product_token[17])
                         search <= E_SCALE;
-                end
-
-                // floor(lambda max_r 2^E / 2^17)
-                E_SCALE: begin
-                    if (scale_done) begin
+                E_SCALE:
+                    if (scale_done)
                         search <= E_ADD;
-                    end else begin
-                        scaled      <= scale_up ? scaled << 1 : scaled >> 1;
-                        shift_count <= shift_count - 6'd1;
-                        scale_done  <= (shift_count == 6'd1);
-                    end
-                end
-
-                // A one below the bound stops the length count at zero.
-                E_ADD: begin
-                    {carry, bound[41:1]} <= {1'b0, scaled[40:0]} + {1'b0, largest_s};
-                    bound[81:42]         <= scaled[80:41];
-                    bound[0]             <= 1'b1;
-                    search               <= E_CARRY;
-                end
-
-                E_CARRY: begin
-                    bound[81:42] <= bound[81:42] + {39'd0, carry};
-                    length       <= 7'd81;
-                    search       <= E_LENGTH;
-                end
-
-                E_LENGTH: begin
-                    if (bound[81]) begin
-                        if (length <= 7'd17)
-                            new_exponent <= 6'd0;
-                        else if (length_over > 7'd63)
-                            new_exponent <= 6'd63;
-                        else
-                            new_exponent <= length_over[5:0];
-                        param_step <= 2'd0;
-                        search     <= E_PARAMS;
-                    end else begin
-                        bound  <= bound << 1;
-                        length <= length - 7'd1;
-                    end
-                end
-
-                // A left shift of lambda m is folded into lambda, because
-                // lambda max_r 2^shift stays below 2^17 in that case.
-                E_PARAMS: begin
-                    param_step     <= param_step + 2'd1;
-                    shift_signed   <= $signed({2'b00, new_exponent} - exponent_base);
-                    shift_left     <= exponent_base - {2'b00, new_exponent};
-                    lambda_shifted <= lambda << shift_left[4:0];
-                    left_negative  <= shift_signed < 0;
-                    left_too_far   <= shift_left > 8'd17;
-                    right_too_far  <= shift_signed > 8'sd36;
+                E_ADD:
+                    search <= E_CARRY;
+                E_CARRY:
+                    search <= E_LENGTH;
+                E_LENGTH:
+                    if (bound[81])
+                        search <= E_PARAMS;
+                E_PARAMS:
                     if (param_step == 2'd2) begin
-                        if (left_negative) begin
-                            fold_lambda_eff <= left_too_far ? 17'd0 : lambda_shifted;
-                            fold_clear      <= left_too_far | (lambda == 17'd0);
-                            fold_shift_r    <= 6'd0;
-                        end else begin
-                            fold_lambda_eff <= lambda;
-                            fold_clear      <= (lambda == 17'd0);
-                            fold_shift_r    <= right_too_far ? 6'd36 : shift_signed[5:0];
-                        end
-                        fold_shift_s      <= (new_exponent > 6'd42) ? 6'd42 : new_exponent;
-                        fold_new_exponent <= new_exponent;
-                        search_finish     <= 1'b1;
-                        search            <= E_IDLE;
+                        search_finish <= 1'b1;
+                        search        <= E_IDLE;
                     end
-                end
-
-                default: search <= E_IDLE;
+                default:
+                    search <= E_IDLE;
             endcase
         end
+    end
+
+    always @(posedge clk_dp) begin
+        case (search)
+            E_IDLE: begin
+                search_token <= 6'd1;
+                compare_s    <= 1'b0;
+            end
+
+            // The lane maxima are loaded side by side and shifted out,
+            // two cycles each so that the compare has its own cycle.
+            E_MAX_S: begin
+                compare_s     <= ~compare_s;
+                multiplicand  <= {17'd0, lambda};
+                multiplier    <= stored_max_r;
+                product       <= 34'd0;
+                product_token <= 18'd1;
+                if (compare_s)
+                    search_token <= search_token << 1;
+            end
+
+            // lambda max_r by shift and add
+            E_PRODUCT: begin
+                if (multiplier[0])
+                    product <= product + multiplicand;
+                multiplicand  <= multiplicand << 1;
+                multiplier    <= multiplier >> 1;
+                product_token <= product_token << 1;
+                scale_up      <= (exponent >= 6'd17);
+                shift_count   <= (exponent >= 6'd17) ? exponent - 6'd17 : 6'd17 - exponent;
+                scale_done    <= (exponent == 6'd17);
+                exponent_base <= {2'b00, exponent} - 8'd17;
+                scaled        <= {47'd0, product};
+            end
+
+            // floor(lambda max_r 2^E / 2^17)
+            E_SCALE: begin
+                if (~scale_done) begin
+                    scaled      <= scale_up ? scaled << 1 : scaled >> 1;
+                    shift_count <= shift_count - 6'd1;
+                    scale_done  <= (shift_count == 6'd1);
+                end
+            end
+
+            // A one below the bound stops the length count at zero.
+            E_ADD: begin
+                {carry, bound[41:1]} <= {1'b0, scaled[40:0]} + {1'b0, largest_s};
+                bound[81:42]         <= scaled[80:41];
+                bound[0]             <= 1'b1;
+            end
+
+            E_CARRY: begin
+                bound[81:42] <= bound[81:42] + {39'd0, carry};
+                length       <= 7'd81;
+            end
+
+            E_LENGTH: begin
+                if (bound[81]) begin
+                    if (length <= 7'd17)
+                        new_exponent <= 6'd0;
+                    else if (length_over > 7'd63)
+                        new_exponent <= 6'd63;
+                    else
+                        new_exponent <= length_over[5:0];
+                    param_step <= 2'd0;
+                end else begin
+                    bound  <= bound << 1;
+                    length <= length - 7'd1;
+                end
+            end
+
+            // A left shift of lambda m is folded into lambda, because
+            // lambda max_r 2^shift stays below 2^17 in that case.
+            E_PARAMS: begin
+                param_step     <= param_step + 2'd1;
+                shift_signed   <= $signed({2'b00, new_exponent} - exponent_base);
+                shift_left     <= exponent_base - {2'b00, new_exponent};
+                lambda_shifted <= lambda << shift_left[4:0];
+                left_negative  <= shift_signed < 0;
+                left_too_far   <= shift_left > 8'd17;
+                right_too_far  <= shift_signed > 8'sd36;
+                if (param_step == 2'd2) begin
+                    if (left_negative) begin
+                        fold_lambda_eff <= left_too_far ? 17'd0 : lambda_shifted;
+                        fold_clear      <= left_too_far | (lambda == 17'd0);
+                        fold_shift_r    <= 6'd0;
+                    end else begin
+                        fold_lambda_eff <= lambda;
+                        fold_clear      <= (lambda == 17'd0);
+                        fold_shift_r    <= right_too_far ? 6'd36 : shift_signed[5:0];
+                    end
+                    fold_shift_s      <= (new_exponent > 6'd42) ? 6'd42 : new_exponent;
+                    fold_new_exponent <= new_exponent;
+                end
+            end
+
+            default: ;
+        endcase
     end
 
     // The largest lane maximum is kept apart from the search decode, so its
