@@ -24,10 +24,19 @@ module mult18_reg #(
             reg signed [35:0] product_held;
             reg signed [35:0] p_held;
 
+            // Keep each multiplier's operand registers its own. Merged with
+            // those of a multiplier on the same operand, one register fed two
+            // DSP blocks that the placer put up to 53 columns apart.
+            (* keep *)
             always @(posedge clk) begin
                 if (ce) begin
-                    a_held       <= a;
-                    b_held       <= b;
+                    a_held <= a;
+                    b_held <= b;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (ce) begin
                     product_held <= a_held * b_held;
                     p_held       <= product_held;
                 end
