@@ -532,6 +532,8 @@ module proj_top #(
     reg  [LANES-1:0] lane_pop;
     reg  [3:0]       emit_index;
     reg              emit_last;         // emit_index is 15
+    wire             emit_clear;
+    wire             emit_step;
 
     // FORKS
     // Each fork register feeds four lanes, and each lane registers its own copy.
@@ -565,6 +567,19 @@ module proj_top #(
             wire [CONTROL_WIDTH-1:0] control = control_out[lane / 4];
             wire [DATA_WIDTH-1:0]    tree    = data_out[lane / 4];
 
+            // Each lane reads its output buffer with its own copy of
+            // emit_index. The shared register addressed the LUT RAM of all
+            // eight lanes and was the longest routed net of the design.
+            reg [3:0] index_copy = 4'd0;
+
+            (* keep *)
+            always @(posedge clk_dp) begin
+                if (rst || emit_clear)
+                    index_copy <= 4'd0;
+                else if (emit_step)
+                    index_copy <= index_copy + 4'd1;
+            end
+
             proj_lane lane_unit (
                 .clk            (clk_dp),
                 .rst            (rst_lane[lane]),
@@ -587,7 +602,7 @@ module proj_top #(
                 .load_data      (tree[35:0]),
                 .out_ready      (lane_ready[lane]),
                 .out_pop        (lane_pop[lane]),
-                .out_index      (emit_index),
+                .out_index      (index_copy),
                 .out_a          (lane_out_a[lane]),
                 .out_b          (lane_out_b[lane]),
                 .coefficient       (lane_coefficient[lane]),
@@ -922,6 +937,9 @@ module proj_top #(
             ended_seen <= rec_ended;
         end
     end
+
+    assign emit_clear = out_state == OUT_IDLE || out_state == OUT_TONES;
+    assign emit_step  = out_state == OUT_EMIT && !rec_abort;
 
     assign reorder_finish = out_state == OUT_CLOSE ||
                             (out_state == OUT_IDLE && rec_valid && rec_abort);
