@@ -22,16 +22,22 @@ module cdc_reset_sync #(
                     stage <= 3'b111;
                 else
                     stage <= {stage[1:0], 1'b0};
+
+            // All three stages set together and clear from the first, so the
+            // last stage alone is the reset. It leaves a flop and not a LUT,
+            // because rst_tx runs from here to the serializers at the far
+            // corner of the die.
+            assign rst_out = stage[2];
         end else begin : synchronous
             // Assertion is synchronous too, so that no reset edge reaches a
             // retained memory's enable or address untimed. A domain without a
             // clock therefore enters reset only when its clock returns.
             always @(posedge clk)
                 stage <= {stage[1:0], rst_in};
+
+            assign rst_out = stage[2] | stage[1];
         end
     endgenerate
-
-    assign rst_out = stage[2] | stage[1];
 
 endmodule
 
