@@ -8,12 +8,13 @@ in banks 0 and 1 (pins.rst). Samples therefore cross the die from right to
 left, and the covariance and projection lanes lie between the two link
 columns.
 
-Block RAM anchors
------------------
+Anchors
+-------
 
-The static placer decides every position except ten block RAMs and the two
+The static placer decides every position except the cells below and the two
 PLLs. ``syn/floorplan.py`` runs before placement (nextpnr ``--pre-place``)
-and gives each of those RAMs a fixed site beside the pins of its unit:
+and gives each of them a fixed site. The transmit and Ethernet block RAMs
+sit beside the pins of their unit:
 
 =============================  ==============  ==============================
 RAM                            Site            Pins it serves
@@ -24,6 +25,27 @@ eth rx_fifo (2)                X96, X98 Y22    RGMII, top, X71-X107
 eth request and response       X100, X102 Y22  same
 =============================  ==============  ==============================
 
+Each projection lane keeps its four MULT18X18D in one group of two
+neighbouring DSP slices (columns X, X+1, X+4 and X+5 of a DSP row) with its
+basis RAM on the next EBR row. The update engine's lanes keep their four
+multipliers in one group each as well:
+
+===========================  ==================  ===============
+Unit                         Multiplier groups   Basis RAMs
+===========================  ==================  ===============
+Projection lanes 0 to 3      X4, X13, X22, X31   X6, X15, X24,
+                             on Y34              X33 on Y46
+Projection lanes 4 to 7      X4, X13, X22, X31   X10, X15, X24,
+                             on Y10              X33 on Y22
+Projection energy squares    X40 on Y34          none
+Update engine lanes 0 to 3   X31, X40, X49, X58  none
+                             on Y58
+===========================  ==================  ===============
+
+The update engine's multipliers keep their registers in fabric, so their
+blocks are named by synthesis. The script takes the four MULT18X18D under
+each lane's ``mac`` and fails the run if a lane has another number.
+
 The reason is in runs/pnr-full (run 6, seed 1). Without anchors the placer
 put link A's basis queue at X69 and the Ethernet response buffer at X26, far
 from the logic that reads them. The fetch registers and the frame builder
@@ -32,8 +54,15 @@ the two failing paths of that run (clk_tx 114.2 MHz, clk_eth 120.7 MHz) each
 crossed the die twice. Pipelining cannot remove such a path, because the
 distance is set by where the RAM is placed.
 
-The script fails the run when a named RAM is missing from the netlist or is
-not a DP16KD, so a renamed instance cannot silently drop its anchor.
+The multipliers and lane RAMs had the same problem. In run 11 seed 4 the
+placer spread the four multipliers of projection lane 6 from X9 to X106,
+so one product crossed 70 columns to its adder (5.3 ns of routing, the
+failing clk_dp path), and that lane's basis RAM sat at X24 Y70. The four
+multipliers of update lane 0 lay between X9 and X115.
+
+The script fails the run when a named cell is missing from the netlist or is
+not of the expected type, so a renamed instance cannot silently drop its
+anchor.
 
 We first tried region constraints, which state the intent more directly.
 With nextpnr 0.11.1 the static placer does not honour them. On a small
