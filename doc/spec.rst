@@ -72,7 +72,11 @@ does not fill (136 entries at most in the 768-tone run, runs/top-sim at
 commit 51848f9).
 
 The basis queue takes words only while its crossing is not held, because
-the scheduler queues a frame only when at most one frame waits. A frame that
+the scheduler queues a frame only when at most one frame waits. It judges
+that on both queue levels as they stood a cycle before its decision. No
+basis word is written between the end of one commit and the decision on
+the next, so the older level can only be higher, and tb/queue_room proves
+that neither queue ever holds more than two frames. A frame that
 loses a word to a hold, or whose start a unit reset clears, loses the rest
 of its words as well. After a clk_tx reset no basis frame starts for one
 outgoing symbol frame (8 + 516 x BLOCKS + 8 link cycles), so a receiver has
