@@ -175,6 +175,28 @@ Max frequency for clock 'clk_dp': 186.71 MHz (PASS at 167.00 MHz)
 
 The partial-sum blocks still have no output register, and their first register, which feeds only the accumulate and the fold, limits seeds 1 and 4 at 1.30 ns of routing. At 2861f26 the covariance development bench matched the model on all 12,693 lines, and the unit bench passed. A copy of the block model whose output register was bypassed gave 12,144 mismatched lines, so the bench sees the extra cycle. No full place and route has been run at 2861f26.
 
+## Exponent search without the control reset
+
+Run 11 seed 2 of the whole image failed clk_dp on the control's reset copy,
+which reached the clock enable of the search's `multiplier` register
+through three LUTs across the die (runs/pnr-full). Since d3f9937 only the
+search state and its finish strobe take the reset, and the datapath
+registers load by the state alone. Rerun at d3f9937 with the same script,
+four seeds side by side:
+
+| Seed | 2861f26 (MHz) | d3f9937 (MHz) | Worst path at d3f9937 |
+|---|---|---|---|
+| 1 | 179.9 | 182.2 | lane 4 store select flop into the store merge, 3.12 ns of routing |
+| 2 | 186.7 | 156.2 | lane 2 store merge, 0.72 ns from the block, four LUTs and 4.97 ns of routing |
+| 3 | 178.0 | 189.4 | lane 0 partial-sum block output, 4.26 + 1.02 ns |
+| 4 | 179.7 | 187.3 | lane 1 partial-sum block output, 4.26 + 1.08 ns |
+
+Seed 2 misses 167 MHz on the lane's store merge, which this change did not
+touch. At 2861f26 the same merge limited seed 2 at 186.7 MHz with short
+wires, so the loss is the placement of that seed and not the logic. The
+flop count is unchanged (7,371 TRELLIS_FF). The development and unit benches
+pass at d3f9937 (tb/cov, tb/unit_cov).
+
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.

@@ -95,6 +95,14 @@ Two findings are worth keeping:
 - As a true dual-port memory (stream read, host read and write) the sequence table mapped to 48 blocks and a multiplier for the sequence offset. Host reads now share the stream's read port in cycles without a tone start, so the table is simple dual-port and fits 24 blocks in 4096x4 mode.
 - Yosys built collision logic behind every table bank, one LUT per bit after the 4.26 ns block RAM output. Neither memory ever uses a word read in the cycle it is written, so both carry `no_rw_check`, which removed 108 LUTs.
 
+## Registered queue room
+
+Since d3f9937 the scheduler decides on a registered queue-room flag, because
+the compare of the crossed queue levels was the worst clk_dp path of run 11
+on seeds 1 and 3 (runs/pnr-full). tb/queue_room holds the proof. The control
+half at d3f9937, four seeds side by side, gives 177.59, 172.09, 185.46 and
+187.51 MHz.
+
 ## Notes
 
 - Yosys does not pack registers into MULT18X18D, so sequence removal instantiates `mult18_reg`, which sets the block's own registers. Before that, plain operand copies without a clock enable, one set per multiplier, were what let the placer put them beside their blocks.

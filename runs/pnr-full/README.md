@@ -6,7 +6,7 @@ frequency from the LPF or from the PLL settings, and no allow-fail or
 allow-unconstrained option is used. Runs 1 to 3 are the first attempts,
 kept further down. Runs 4 to 9 are the closure runs of release 1.0, each of
 which decided the fix that went into the next, and runs 10 and 11 those of
-release 1.1.
+release 1.1. Run 12 closes all four seeds.
 
 ## Closure runs
 
@@ -24,6 +24,7 @@ Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
 | 9 | 0876ed1 | 26,610 | 5,375 | 30,065 | 4 of 4 | seeds 2, 3 and 4 meet every clock, hold and crossing; seed 1 misses clk_dp |
 | 10 | aa451c0 | 27,281 | 5,478 | 30,686 | 3 of 4, seed 2 stopped | residual path in: seeds 1, 3 and 4 meet every clock, hold and crossing, seed 1's clk_dp path is gone; seed 2 still had 45,900 arcs to route after 79 min |
 | 11 | 51848f9 | 27,862 | 5,482 | 28,453 | 4 of 4 | held-start limit and covariance store output registers in: seeds 1 and 3 meet every clock, hold and crossing; seeds 2 and 4 miss clk_dp by 0.17 ns |
+| 12 | d3f9937 | 27,883 | 5,482 | 28,774 | 4 of 4 | multiplier and lane RAM anchors, queue room registered: all four seeds meet every clock, hold and crossing, in 26 to 29 min |
 
 Run 8 (18cd45c) was stopped during placement once run 7's crossing report
 showed the DSP problem, because its netlist still had it.
@@ -287,6 +288,106 @@ anchors (doc/floorplan.rst), and give each covariance lane its own copy of
 the control's enable. The worst clk_dp path of seeds 1 and 3 runs from the
 basis queue's read pointer to the scheduler's queue-room compare (14
 levels, 1.22 and 0.87 ns of slack).
+
+### Run 12: closed on four seeds
+
+Run 11 left four causes, each read from its reports, and a router that took
+up to 49 minutes. At d3f9937 every one is fixed at its cause:
+
+| Run 11 report | Fix |
+|---|---|
+| seeds 1 and 3, clk_dp: `link_b_tx.bases.rd_binary_at_wr -> scheduler.count_full`, 14 levels | the scheduler registers the queue-room compare and decides on that flag (`rtl/sched.v`), proved safe in tb/queue_room |
+| seed 2, clk_dp: `covariance.resets.branch[0]` through three LUTs to the CE of `covariance.multiplier`, 7.24 ns of routing | the exponent search's datapath registers take no reset, so their enables decode the search state alone (`rtl/cov_top.v`) |
+| seed 4, clk_dp: lane 6 `product_0[8]` (106,58) -> (36,60), 5.30 ns | each projection lane's four multipliers and its basis RAM, and each update lane's four multipliers, have fixed sites (`syn/floorplan.py`, doc/floorplan.rst) |
+| seed 4, clk_upd 99.1 MHz: `multiply_im_re.fabric.b_held[13]` (43,59) -> DSP (96,58) -> (60,59) | every fabric multiplier keeps its own operand registers (`rtl/mult18_reg.v`), and the anchors hold an update lane's blocks together |
+| every seed, clk_tx: `io.transmit.rst_tx_LUT4_Z` -> `tx_b_data[3]$tr_io$IOL.LSR`, 5.7 to 6.1 ns of routing | rst_tx is the last synchronizer stage, not an OR of two equal stages (`rtl/cdc_reset_sync.v`) |
+
+The router's log gives only arcs left and time, so we measured the
+placements instead. The router time follows the wire length the placer
+leaves, and it rises steeply above about 440,000:
+
+| Run, seed | Wire length after placement | Router1 time |
+|---|---|---|
+| 10, 1 | 399,651 | 1,045 s |
+| 10, 3 | 435,667 | 1,019 s |
+| 10, 4 | 452,076 | 1,783 s |
+| 10, 2 | 466,886 | stopped after 79 min |
+| 11, 2 | 403,958 | 500 s |
+| 11, 1 | 417,565 | 1,227 s |
+| 11, 3 | 422,948 | 1,056 s |
+| 11, 4 | 457,360 | 1,928 s |
+
+In the routed netlists of run 11 the longest nets were the four bits of
+`projection.emit_index`, about 2,600 wires each on seed 4, and the lane
+nets that the placer stretched across the die: lane 6 of seed 4 had its
+multipliers from X9 to X106 and its basis RAM at X24 Y70, and its
+`basis_hold` bits each spanned about 130 tiles. Seed 4 had ten 8 x 8 tile
+blocks above 7,500 used wires, seed 2 three. Besides the anchors, each lane
+now reads its output buffer with its own copy of the index (`rtl/proj_top.v`).
+
+| Clock | Target | 11 s1 | 11 s2 | 11 s3 | 11 s4 | 12 s1 | 12 s2 | 12 s3 | 12 s4 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 147.6 | 122.4 | 140.3 | 122.3 | 137.7 | 138.3 | 136.0 | 141.7 |
+| clk_eth | 125.0 | 170.1 | 167.5 | 168.0 | 172.5 | 162.8 | 169.7 | 163.6 | 166.0 |
+| clk_rgmii_rx | 125.0 | 185.5 | 187.6 | 186.6 | 179.8 | 184.6 | 171.2 | 189.2 | 196.8 |
+| clk_rx_a | 120.0 | 154.4 | 161.9 | 173.9 | 177.9 | 164.4 | 174.3 | 192.8 | 163.7 |
+| clk_rx_b | 120.0 | 162.7 | 163.1 | 174.0 | 171.0 | 163.2 | 173.7 | 172.7 | 157.6 |
+| clk_tx | 120.0 | 133.7 | 135.2 | 137.5 | 138.9 | 148.4 | 139.8 | 147.2 | 143.0 |
+| clk_upd | 90.0 | 140.4 | 135.9 | 139.9 | 99.1 | 130.8 | 152.6 | 138.6 | 151.1 |
+| SLICE | 41,820 | 29,471 | 29,364 | 29,339 | 29,460 | 29,270 | 29,379 | 29,343 | 29,455 |
+| Wire length | | 417,565 | 403,958 | 422,948 | 457,360 | 358,504 | 352,186 | 363,259 | 371,448 |
+| Router1 s | | 1,227 | 500 | 1,056 | 1,928 | 605 | 884 | 720 | 955 |
+| Minutes | | 38 | 24 | 34 | 49 | 26 | 27 | 26 | 29 |
+
+Hold is met on every seed (worst 0.263 ns, clk_dp of seed 4) and all 96
+crossings of every seed are within their bounds. The least margin is the
+PLL lock level into clk_eth on seed 4, 7.091 ns against 8.000 ns (0.930 ns
+in run 11). The placed wire length fell by 13 to 19%, and the router time by
+half on seeds 1 and 4. Seed 2 routed slower than in run 11 (884 against
+500 s) but is still the second shortest run. The four seeds ran side by side
+on a machine that other work kept at a load of 16 to 32 on 15 cores, so the
+minutes include that sharing.
+
+The worst paths now lie elsewhere, and none of them crosses a lane:
+
+```
+seed 2  clk_dp   routing  1.78  5.33 Net tx_drop (22,42) -> (7,27)
+seed 1  clk_dp   routing  1.82  4.77 Net merge_halves.b_abort_LUT4_C_1_Z[3] (93,36) -> (73,28)
+seed 2  clk_tx   routing  5.33  5.73 Net eth.tx_bus_write_LUT4_C_Z_LUT4_Z_D[0] (4,77) -> (62,19)
+seed 4  clk_tx   routing  6.50  6.89 Net rst_tx (80,17) -> (0,92)
+seed 1  clk_upd  routing  2.95  5.16 Net update_engine.request_pending_LUT4_A_Z[0] (87,41) -> (46,62)
+```
+
+On seeds 2 to 4 clk_dp is limited by the transmit cut decision, where either
+link's FIFO hold reaches the other link's push through `tx_drop` (six LUTs,
+7.06 to 7.35 ns), and on seed 1 by the merge's b-half abort. On seeds 1 and
+2 clk_tx is limited by link B's event strobes into its frame counters,
+which the placer put by the register bus at the top (X62 to X64 Y13 to
+Y19), and on seeds 3 and 4 by rst_tx to link B's last data pin, now one flop
+and 6.3 to 6.5 ns of wire.
+
+The update engine's multipliers now have separate operand registers, which
+adds 288 flops, and the lane index copies 32. The image uses 154 of 208
+DP16KD and 78 of 156 MULT18X18D, as before.
+
+Each changed unit was placed alone again at d3f9937, four seeds side by side
+(runs/cov-ooc, runs/proj-ooc, runs/upd-ooc, runs/front-ooc). Two seeds fall
+below the third-faster rule on paths inside the lanes that this change did
+not touch: the covariance's lane store merge (seed 2, 156.2 MHz) and the
+projection's lane issue logic (seed 1, 156.5 MHz).
+
+Not checked or not done:
+
+- A room figure two cycles old also passes the queue-room proof, because the
+  queues take no word from the end of one commit to the next decision. The
+  proof fails with the limit one word higher (68), which is the bad input
+  tb/queue_room runs. Resets inside a commit are outside the proof.
+- The unit table of doc/floorplan.rst and the placement picture are still
+  those of run 11 seed 3.
+- The planted-fault run (`make planted`) was not repeated. The four planted
+  lines are unchanged.
+- The router's own congestion report was not used. router1 prints none, and
+  router2 was not run on these netlists.
 
 ## Runs 1 to 3
 

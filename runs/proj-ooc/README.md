@@ -210,6 +210,26 @@ next state. The coefficient saturation and the multiplier pipeline each cost
 an idle cycle between the c and p passes, so a tone takes 258 cycles
 against 268.8.
 
+## Lane index copies
+
+Each lane now reads its output buffer with its own copy of `emit_index`,
+because the shared register was the longest routed net of the whole image
+in run 11 (runs/pnr-full). Static placer, four seeds side by side, at
+d3f9937:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 156.47 | lane 1 issue logic, six LUTs and 4.92 ns of routing |
+| 2 | 172.44 | lane 1 coefficient LUT RAM read address |
+| 3 | 178.35 | lane 2 basis RAM output |
+| 4 | 175.59 | lane 5 issue logic |
+
+Seed 1 misses 167 MHz on the lane issue logic, which limited earlier
+netlists at 168 to 180 MHz and did not change here. The unit uses 6,570
+TRELLIS_FF and 12,613 TRELLIS_COMB. tb/proj and tb/unit_proj pass at
+d3f9937. The whole image places each lane's multipliers and basis RAM on
+fixed sites (doc/floorplan.rst), which this out-of-context run does not.
+
 ## Notes
 
 - Only the worst path of each run was read. The slack histograms were not

@@ -159,6 +159,23 @@ top-level smoke case pass). Rerun at 172ed9e with the same script:
 Every seed still holds 120 MHz, a third above clk_upd. The 864 flops come
 back, as the change intends.
 
+## Operand registers of their own
+
+Yosys merged the operand registers of two multipliers that share an
+operand, so in the whole image one register fed two DSP blocks up to 53
+columns apart and limited clk_upd at 99.1 MHz (run 11 seed 4,
+runs/pnr-full). Since d3f9937 `mult18_reg` keeps each fabric multiplier's
+operand registers its own, which adds 288 flops (5,302 TRELLIS_FF). Rerun
+with the same script, four seeds side by side:
+
+| Figure | 172ed9e | d3f9937 |
+|---|---|---|
+| clk_upd, seeds 1 / 2 / 3 / 4 (MHz) | 147.15 / 147.54 / 140.73 / 151.10 | 144.57 / 146.52 / 148.43 / 151.47 |
+| TRELLIS_FF | 5,014 | 5,302 |
+| TRELLIS_FF with LSR in use | 521 | 521 |
+
+Every seed holds 120 MHz. tb/upd and tb/unit_upd pass at d3f9937.
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 0.9 to 1.2 ns between the domains, and the bound against the destination period belongs to the full-chip check.
