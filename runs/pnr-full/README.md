@@ -376,6 +376,12 @@ below the third-faster rule on paths inside the lanes that this change did
 not touch: the covariance's lane store merge (seed 2, 156.2 MHz) and the
 projection's lane issue logic (seed 1, 156.5 MHz).
 
+`syn/floorplan.py` was seen to fail on bad input. On the projection's
+out-of-context netlist it stops with `floorplan: no cell
+eth.host.request_words.0.0, ...`, and a copy without the name check stops
+on the update engine's netlist with `floorplan: update lane 0 has 0
+multipliers, not 4`.
+
 Not checked or not done:
 
 - A room figure two cycles old also passes the queue-room proof, because the
