@@ -692,10 +692,10 @@ module sched (
     reg        queue_room = 1'b0;         // both basis queues at or below the limit a cycle ago
     wire       job_answer = op_done & job_waiting & ~job_request;
 
-    // The room compare is registered because the level is a subtraction of
-    // the crossed read pointer. The figure is a cycle old, and only this
-    // job writes the queues, which are idle from the end of one commit to
-    // the next (tb/queue_room).
+    // The room compare is registered, because each level is a subtraction
+    // of a crossed read pointer. The queues take words only during a commit,
+    // so the level a cycle before the decision is never below the level at
+    // it (tb/queue_room).
     always @(posedge clk_dp)
         queue_room <= (bqa_level <= QUEUE_LIMIT) & (bqb_level <= QUEUE_LIMIT);
 
