@@ -191,9 +191,11 @@ four seeds side by side:
 | 3 | 178.0 | 189.4 | lane 0 partial-sum block output, 4.26 + 1.02 ns |
 | 4 | 179.7 | 187.3 | lane 1 partial-sum block output, 4.26 + 1.08 ns |
 
-Seed 2 misses 167 MHz on the lane's store merge, which this change did not
-touch. At 2861f26 the same merge limited seed 2 at 186.7 MHz with short
-wires, so the loss is the placement of that seed and not the logic. The
+Seeds 5 to 8, run the same way afterwards, give 188.6, 179.2, 186.4 and
+179.6 MHz. Seed 2 misses 167 MHz on the lane's store merge, which this
+change did not touch. At 2861f26 the same merge limited seed 2 at 186.7 MHz
+with short wires, so the loss is the placement of that seed and not the
+logic. The
 flop count is unchanged (7,371 TRELLIS_FF). The development and unit benches
 pass at d3f9937 (tb/cov, tb/unit_cov).
 

@@ -371,10 +371,12 @@ adds 288 flops, and the lane index copies 32. The image uses 154 of 208
 DP16KD and 78 of 156 MULT18X18D, as before.
 
 Each changed unit was placed alone again at d3f9937, four seeds side by side
-(runs/cov-ooc, runs/proj-ooc, runs/upd-ooc, runs/front-ooc). Two seeds fall
-below the third-faster rule on paths inside the lanes that this change did
-not touch: the covariance's lane store merge (seed 2, 156.2 MHz) and the
-projection's lane issue logic (seed 1, 156.5 MHz).
+(runs/cov-ooc, runs/proj-ooc, runs/upd-ooc, runs/front-ooc), and the
+covariance and projection also on seeds 5 to 8. Three seeds fall below the
+third-faster rule on paths inside the lanes that this change did not touch:
+the covariance's lane store merge (seed 2, 156.2 MHz) and the projection's
+lane issue logic (seed 1, 156.5 MHz) and a lane's kill flag (seed 6,
+166.3 MHz).
 
 `syn/floorplan.py` was seen to fail on bad input. On the projection's
 out-of-context netlist it stops with `floorplan: no cell

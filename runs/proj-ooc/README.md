@@ -214,8 +214,8 @@ against 268.8.
 
 Each lane now reads its output buffer with its own copy of `emit_index`,
 because the shared register was the longest routed net of the whole image
-in run 11 (runs/pnr-full). Static placer, four seeds side by side, at
-d3f9937:
+in run 11 (runs/pnr-full). Static placer at d3f9937, seeds 1 to 4 side by
+side and then 5 to 8:
 
 | Seed | Fmax (MHz) | Worst path |
 |---|---|---|
@@ -223,9 +223,14 @@ d3f9937:
 | 2 | 172.44 | lane 1 coefficient LUT RAM read address |
 | 3 | 178.35 | lane 2 basis RAM output |
 | 4 | 175.59 | lane 5 issue logic |
+| 5 | 170.62 | lane 1 multiplier output |
+| 6 | 166.33 | lane 5 kill flag |
+| 7 | 176.09 | lane 5 basis RAM output |
+| 8 | 177.43 | lane 6 issue logic |
 
-Seed 1 misses 167 MHz on the lane issue logic, which limited earlier
-netlists at 168 to 180 MHz and did not change here. The unit uses 6,570
+Seeds 1 and 6 miss 167 MHz, seed 1 on the lane issue logic, which limited
+earlier netlists at 168 to 180 MHz and did not change here, and seed 6 by
+0.03 ns on a lane's kill flag. The unit uses 6,570
 TRELLIS_FF and 12,613 TRELLIS_COMB. tb/proj and tb/unit_proj pass at
 d3f9937. The whole image places each lane's multipliers and basis RAM on
 fixed sites (doc/floorplan.rst), which this out-of-context run does not.
