@@ -130,7 +130,7 @@ module tb_link_driver #(
 
             // An event queue, because Verilator drops overlapping
             // intra-assignment delays.
-            always @(launched[lane]) begin
+            always @(posedge launched[lane] or negedge launched[lane]) begin
                 if ((tail + 1) % DEPTH == head) begin
                     $display("ERROR: link %0s pair %0d skew queue overflow", NAME, lane);
                     $finish;

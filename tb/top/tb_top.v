@@ -282,14 +282,17 @@ module tb_top #(
     // EDGE WINDOWS
     // +link_a_window_ps and +link_b_window_ps give the four gearboxes of one
     // receiver their own edge window in place of +edge_window_ps. They are
-    // set by hierarchical name, so only runs of the RTL take them.
-    integer window_a = -1, window_b = -1;
+    // set by hierarchical name, so only runs of the RTL take them. They are
+    // written 1 ns after time zero, so that the models' own start values
+    // cannot overwrite them, and long before the receivers leave reset.
+    integer window_a, window_b;
 
     initial begin
         if (!$value$plusargs("link_a_window_ps=%d", window_a))
             window_a = -1;
         if (!$value$plusargs("link_b_window_ps=%d", window_b))
             window_b = -1;
+        #1;
 `ifdef RESET_PROBES
         if (window_a >= 0) begin
             dut.io.receive_a.lane[0].gearbox.window_ps = window_a;
