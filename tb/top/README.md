@@ -116,6 +116,11 @@ A case sets the model through its links entry, which prepare.py turns into plusa
 | seed | +edge_seed=N | 1 | the seed of the random bits |
 | tap_ps | +delayf_tap_ps=T | 25 | the tap size of every DELAYF without a TAP_PS parameter |
 
+The smoke case at commit 4cab051 shows both settings at work. With
++link_a_skew_ps=0,0,0,1500, pair A3 samples at x = 2,025 ps, 58 ps before a change, link A
+never locks, no symbol or basis frame leaves either link and check.py reports 51
+failures. With +link_a_window_ps=100 added, the same run passes.
+
 The per-link windows are set through hierarchical names in tb_top.v, so a run of the
 stand-in or the netlist fails when it is given one. A unit bench can give a DELAYF its
 own tap size through the TAP_PS parameter or by writing its tap_ps, and an IDDRX2F its own
