@@ -24,6 +24,12 @@ SAMPLE, START, END, ABORT = 0, 1, 2, 3
 STREAMS = ("txa", "txb", "bqa", "bqb", "bcopy", "read")
 COEFFICIENT_MAX = (1 << 17) - 1
 
+# A transmit entry takes two link words at 120 MHz, so the 128 entries that
+# start a frame take 266.7 clk_dp cycles to send.
+LEAD_CYCLES = 128 * 2 * 125 / 120
+MARGIN_CYCLES = 80
+B_FIFO_BOUND = 234
+
 
 def entry(kind, data):
     return (kind << 34) | (int(data) & 0xFFFFFFFF)
@@ -75,6 +81,7 @@ class Script:
         self.lines = []
         self.expected = {name: [] for name in STREAMS}
         self.symbols = []
+        self.bound = []
         self.committed = {}
         self.initial = tuple(np.asarray(x, dtype=np.int64) for x in fixed.INITIAL_BASIS)
 
@@ -135,12 +142,15 @@ class Script:
 
     # SYMBOL
     def symbol(self, user, initial=False, bypass=False, scale=8000, cut=None, middle=None,
-               burst=None, reset=None, name="", samples=None, late=False, catchup=False):
+               burst=None, reset=None, name="", samples=None, late=False, catchup=False,
+               tail=None):
         """One symbol; cut aborts before that tone, late aborts about 10 cycles
         after the last pair, reset = (tone, user, index) resets clk_dp before
         that tone and reads that basis word in the first cycle after, middle
         is a callable run after tone 5, samples = (h_re, h_im) replaces the
-        random estimate and catchup sends the first 15 tones back to back."""
+        random estimate, catchup sends the first 15 tones back to back and
+        tail sends that many last pairs one a cycle after the others at one
+        every two cycles."""
         symbol = int(self.rng.integers(0, 1 << 16))
         h2 = int(self.rng.integers(0, 1 << 16))
         basis = self.initial if initial else self.committed[user]
@@ -166,11 +176,17 @@ class Script:
             tones = reset[0]
         if catchup:
             self.lines.append("pace 15")
+        split = None if tail is None else tones - 1 - (tail - 1) // HALF
         for t in range(tones):
             mode = int(self.rng.integers(0, 2)) if burst is None else burst
             if catchup and t < 15:
                 mode = 1
-            self.lines.append("tone %d %d" % (t, mode))
+            if split is not None and t == split:
+                self.lines.append("split %d %d" % (t, tail - HALF * (tones - 1 - t)))
+            else:
+                if split is not None:
+                    mode = int(t > split)
+                self.lines.append("tone %d %d" % (t, mode))
             for a in range(HALF):
                 self.lines.append("%04x %04x %04x %04x" % (
                     h_re[t, a] & 0xFFFF, h_im[t, a] & 0xFFFF,
@@ -179,6 +195,8 @@ class Script:
                 middle()
             if catchup and t == 14:
                 self.lines.append("pace 14")
+            if split is not None and t == split:
+                self.lines.append("pace %d" % (tones - 1))
         if reset is not None:
             self.lines.append("reset %d" % (128 * reset[1] + reset[2]))
             self.expect_read(reset[1], reset[2])
@@ -352,7 +370,18 @@ def build_short(seed, tones, factor=4):
     s.symbol(5, catchup=True, name="catch-up after catch-up")
     s.lines.append("delay 3000")
     s.symbol(40, name="after catch-ups")
+
+    # the trailer's worst case: a warm-up symbol ending in a run that fills
+    # the b FIFO to its bound
+    late_burst(s)
     return s
+
+
+def late_burst(s):
+    s.lines.append("delay 1000")
+    s.bound.append(len(s.symbols))
+    s.symbol(33, initial=True, bypass=True, tail=B_FIFO_BOUND, name="late burst, warm-up")
+    s.symbol(40, name="after late burst")
 
 
 def build_full(seed, tones, factor=4):
@@ -371,6 +400,8 @@ def build_full(seed, tones, factor=4):
     s.symbol(7, catchup=True, name="catch-up burst")
     s.symbol(7, late=True, burst=1, name="abort after last")
     s.symbol(7, samples=inside(s, 7, 2500, negative=True), burst=1, name="inside, clamped")
+    s.applied(40, s.commit(40, s.orthonormal(), queue=False))
+    late_burst(s)
     return s
 
 
@@ -393,6 +424,8 @@ def generate(args):
         for close, user, tones, total, rest, difference, name in script.symbols:
             handle.write("symbol %s %d %d %d %d %d %s\n" % (close, user, tones, total, rest,
                                                            difference, name))
+        for number in script.bound:
+            handle.write("bound %d\n" % number)
     if args.wrong:
         path = os.path.join(args.out, "expected.txt")
         lines = open(path).read().splitlines()
@@ -409,7 +442,7 @@ def read_record(path):
     expected file, the symbols with their figures."""
     record = {name: [] for name in STREAMS}
     record.update({"cycles": {"txa": [], "txb": []}, "events": [], "energy": [], "symbols": [],
-                   "tones": None})
+                   "tones": None, "levels": [], "bound": []})
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -423,6 +456,10 @@ def read_record(path):
                     record["energy"].append(tuple(int(x) for x in fields[1:5]))
                 elif kind == "tones":
                     record["tones"] = int(fields[1])
+                elif kind == "level":
+                    record["levels"].append(tuple(int(x) for x in fields[1:4]))
+                elif kind == "bound":
+                    record["bound"].append(int(fields[1]))
                 elif kind == "symbol":
                     record["symbols"].append((fields[1],) + tuple(int(x) for x in fields[2:7])
                                              + (" ".join(fields[7:]),))
@@ -642,7 +679,46 @@ def compare_energy(expected, observed):
     return errors, residual_errors, seen
 
 
-def compare(expected, observed):
+def compare_margin(expected, observed, trailer_cycles, bound, margin):
+    """The b FIFO high-water mark of proj_top against the specified level,
+    the bound case against the bound, and the lead of every trailer over the
+    transmitter against the margin. Returns the errors, the marks and, per
+    symbol, the smallest margin over both links."""
+    errors, margins = [], {}
+    symbols, levels = expected["symbols"], observed["levels"]
+    if len(levels) != len(symbols):
+        errors.append("b FIFO: %d high-water marks for %d symbols" % (len(levels), len(symbols)))
+    for number, (model, rtl, _) in enumerate(levels[:len(symbols)]):
+        name = symbols[number][6]
+        if rtl != model:
+            errors.append("symbol %d (%s): b FIFO mark %d, the specified level reaches %d" % (
+                number, name, rtl, model))
+    for number in expected["bound"]:
+        if number >= len(levels):
+            errors.append("symbol %d: no b FIFO mark for the bound case" % number)
+            continue
+        model, rtl, _ = levels[number]
+        if model != bound or rtl > bound:
+            errors.append("symbol %d (%s): b FIFO mark %d and specified level %d, the case "
+                          "must reach the bound of %d and not pass it" % (
+                              number, symbols[number][6], rtl, model, bound))
+        if not all(number in trailer_cycles[name] for name in ("txa", "txb")):
+            errors.append("symbol %d (%s): no trailer to measure" % (number, symbols[number][6]))
+    for number, symbol in enumerate(symbols):
+        gaps = [trailer_cycles[name][number][0] - trailer_cycles[name][number][1]
+                for name in ("txa", "txb")
+                if number in trailer_cycles[name] and trailer_cycles[name][number][1] is not None]
+        if not gaps:
+            continue
+        margins[number] = LEAD_CYCLES - max(gaps)
+        if margins[number] < margin:
+            errors.append("symbol %d (%s): trailer %d cycles after the last sample, a margin "
+                          "of %.1f cycles against %d" % (number, symbol[6], max(gaps),
+                                                         margins[number], margin))
+    return errors, levels, margins
+
+
+def compare(expected, observed, bound=B_FIFO_BOUND, margin=MARGIN_CYCLES):
     errors, residual_errors, trailer_cycles = [], [], {}
     for name in ("txa", "txb"):
         found = compare_symbols(name, expected[name], observed[name], observed["cycles"][name])
@@ -664,45 +740,54 @@ def compare(expected, observed):
     found = compare_energy(expected, observed)
     errors += found[0]
     residual_errors += found[1]
-    return errors, residual_errors, table(expected["symbols"], found[2], trailer_cycles)
+    margin_errors, levels, margins = compare_margin(expected, observed, trailer_cycles, bound,
+                                                    margin)
+    return errors, residual_errors, margin_errors, table(expected["symbols"], found[2],
+                                                         trailer_cycles, levels, margins)
 
 
-def table(symbols, seen, trailer_cycles):
+def table(symbols, seen, trailer_cycles, levels, margins):
     """Cycles from the last input pair to the first trailer entry on each
-    link and to energy_valid, and from the last sample entry to the first
-    trailer entry on link A, per symbol."""
+    link and to energy_valid, from the last sample entry to the first
+    trailer entry on link A, the b FIFO mark and the trailer margin, per
+    symbol."""
     def after(start, cycle):
         return "-" if start is None or cycle is None else "%d" % (cycle - start)
 
-    lines = ["%-3s %-26s %-6s %4s %16s %16s %16s %6s %6s %6s %6s" % (
+    lines = ["%-3s %-26s %-6s %4s %16s %16s %16s %6s %6s %6s %6s %6s %6s" % (
         "#", "case", "close", "user", "E_h", "E_h - 4 E_c", "E_res", "txa", "txb", "energy",
-        "gap")]
+        "gap", "b fifo", "margin")]
     for number, symbol in enumerate(symbols):
         record = seen[number] if number < len(seen) else {"last": None, "pulse": None}
         trailer_a, last_sample = trailer_cycles["txa"].get(number, (None, None))
         trailer_b = trailer_cycles["txb"].get(number, (None, None))[0]
-        lines.append("%-3d %-26s %-6s %4d %16d %16d %16d %6s %6s %6s %6s" % (
+        mark = "%d" % levels[number][1] if number < len(levels) else "-"
+        lines.append("%-3d %-26s %-6s %4d %16d %16d %16d %6s %6s %6s %6s %6s %6s" % (
             number, symbol[6], symbol[0], symbol[1], symbol[3], symbol[5], symbol[4],
             after(record["last"], trailer_a), after(record["last"], trailer_b),
-            after(record["last"], record["pulse"]), after(last_sample, trailer_a)))
+            after(record["last"], record["pulse"]), after(last_sample, trailer_a), mark,
+            "%.1f" % margins[number] if number in margins else "-"))
     return lines
 
 
 def check(args):
     expected = read_record(os.path.join(args.out, "expected.txt"))
     observed = read_record(args.observed or os.path.join(args.out, "observed.txt"))
-    errors, residual_errors, lines = compare(expected, observed)
+    errors, residual_errors, margin_errors, lines = compare(expected, observed, args.bound,
+                                                            args.margin)
     print("cycles from the last input pair to the trailer and to energy_valid, "
           "and from the last sample entry to the trailer (gap)")
     for line in lines:
         print(line)
     counts = ", ".join("%s %d" % (name, len(observed[name])) for name in STREAMS + ("energy",))
-    for line in errors + residual_errors:
+    for line in errors + residual_errors + margin_errors:
         print("ERROR " + line)
     print("%s unit_proj streams (%s)" % ("FAIL" if errors else "PASS", counts))
     print("%s unit_proj residual (%d errors)" % ("FAIL" if residual_errors else "PASS",
                                                 len(residual_errors)))
-    return 1 if errors or residual_errors else 0
+    print("%s unit_proj margin (%d errors, b FIFO bound %d, trailer margin %d cycles)" % (
+        "FAIL" if margin_errors else "PASS", len(margin_errors), args.bound, args.margin))
+    return 1 if errors or residual_errors or margin_errors else 0
 
 
 # CHECKER SELF-TEST
@@ -717,6 +802,8 @@ def perfect(expected):
             record[name].extend(frame[:2] if mode == "cut" else frame)
         record["cycles"][name] = list(range(len(record[name])))
     record["events"], record["energy"] = [], []
+    record["levels"] = [(B_FIFO_BOUND if number in expected["bound"] else 0,) * 2 + (0,)
+                        for number in range(len(expected["symbols"]))]
     cycle = 0
     for close, user, tones, total, rest, _, _ in expected["symbols"]:
         record["events"].append(("start", cycle))
@@ -731,8 +818,9 @@ def perfect(expected):
 
 def self_test(args):
     """The check passes a perfect record and fails one without trailers,
-    one with an energy pulse for an aborted symbol and an expectation with
-    the factor 1 on E_c. The DFT case checks the formulas by hand figures."""
+    one with an energy pulse for an aborted symbol, an expectation with the
+    factor 1 on E_c and b FIFO marks off the bound case. The DFT case checks
+    the formulas by hand figures."""
     failures = 0
 
     # hand figures: h = 1,000 on all antennas against DFT column 0 of the
@@ -778,13 +866,27 @@ def self_test(args):
               ("a record without trailers", expected, bare, True),
               ("an energy pulse after an abort", expected, extra, True))
     for text, want, got, wrong in trials:
-        errors, residual_errors, _ = compare(want, got)
-        if errors or bool(residual_errors) != wrong:
+        errors, residual_errors, margin_errors, _ = compare(want, got)
+        if errors or margin_errors and not wrong or bool(residual_errors) != wrong:
             print("FAIL unit_proj self-test: %s gives %d stream and %d residual errors" % (
                 text, len(errors), len(residual_errors)))
             failures += 1
         else:
             print("self-test: %s gives %d residual errors" % (text, len(residual_errors)))
+
+    # b FIFO marks one over the bound and apart from the specified level
+    for text, change in (("a b FIFO mark over the bound", (1, 1)),
+                         ("a b FIFO mark apart from the specified level", (0, -1))):
+        over = perfect(expected)
+        for number in expected["bound"]:
+            model, rtl, cycle = over["levels"][number]
+            over["levels"][number] = (model + change[0], rtl + change[1], cycle)
+        errors, residual_errors, margin_errors, _ = compare(expected, over)
+        if errors or residual_errors or not margin_errors:
+            print("FAIL unit_proj self-test: %s gives %d margin errors" % (text, len(margin_errors)))
+            failures += 1
+        else:
+            print("self-test: %s gives %d margin errors" % (text, len(margin_errors)))
     print("%s unit_proj checker self-test" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
@@ -799,6 +901,9 @@ def main():
     parser.add_argument("--wrong", action="store_true", help="flip one expected bit")
     parser.add_argument("--factor", type=int, default=4, help="factor on E_c in E_res")
     parser.add_argument("--observed", help="record to check, OUT/observed.txt by default")
+    parser.add_argument("--bound", type=int, default=B_FIFO_BOUND, help="b FIFO entries")
+    parser.add_argument("--margin", type=int, default=MARGIN_CYCLES,
+                        help="least trailer margin in clk_dp cycles")
     args = parser.parse_args()
     if args.mode == "gen":
         generate(args)

@@ -31,8 +31,8 @@ build() {
 }
 
 # Runs the build in $1 on the script in $2 and checks the record against the
-# expectation; returns 0 only if the testbench, the stream check and the
-# residual check all pass.
+# expectation; returns 0 only if the testbench, the stream, residual and
+# margin checks all pass.
 simulate() {
     rm -f "$1/observed.txt"
     "$1/tb" +script="$2/script.txt" +observed="$1/observed.txt" > "$1/log.txt" 2>&1
@@ -42,13 +42,16 @@ simulate() {
     testbench=$(grep -E "^(PASS|FAIL)" "$1/log.txt" | tail -n 1)
     streams=$(grep -E "^(PASS|FAIL) unit_proj streams" "$1/check.txt" | tail -n 1)
     residual=$(grep -E "^(PASS|FAIL) unit_proj residual" "$1/check.txt" | tail -n 1)
+    margin=$(grep -E "^(PASS|FAIL) unit_proj margin" "$1/check.txt" | tail -n 1)
     [ -n "$testbench" ] || testbench="FAIL unit_proj: no testbench verdict"
     [ -n "$streams" ] || streams="FAIL unit_proj: no stream verdict"
     [ -n "$residual" ] || residual="FAIL unit_proj: no residual verdict"
+    [ -n "$margin" ] || margin="FAIL unit_proj: no margin verdict"
     echo "$testbench"
     echo "$streams"
     echo "$residual"
-    case "$testbench $streams $residual" in *FAIL*) return 1 ;; *) return 0 ;; esac
+    echo "$margin"
+    case "$testbench $streams $residual $margin" in *FAIL*) return 1 ;; *) return 0 ;; esac
 }
 
 # Prints the cycle table and the errors of the run in $1.
@@ -113,6 +116,22 @@ else
     echo "FAIL unit_proj: the factor 1 on E_c was not caught"
     failures=$((failures + 1))
 fi
+
+# A b FIFO bound one lower than the specified one, and a margin above the
+# 94.7 cycles that the late burst leaves, checked against the same record.
+for limit in "--bound 233" "--margin 95"; do
+    name=$(echo "$limit" | tr -d ' -')
+    mkdir -p "$out/$name-run"
+    python3 "$root/tb/unit_proj/proj_cases.py" check "$out/short" --observed "$out/design/observed.txt" \
+        $limit > "$out/$name-run/check.txt" 2>&1
+    grep -h -E "ERROR" "$out/$name-run/check.txt" | sort > "$out/$name-run/errors.txt"
+    if comm -13 "$out/design/errors.txt" "$out/$name-run/errors.txt" | grep -q -E "b FIFO|margin"; then
+        echo "caught the record against $limit"
+    else
+        echo "FAIL unit_proj: the record passed against $limit"
+        failures=$((failures + 1))
+    fi
+done
 
 number=0
 while IFS='|' read -r module expression; do

@@ -161,6 +161,35 @@ module tb_unit_proj;
         rst_dp_last <= rst_dp;
     end
 
+    // B FIFO LEVEL
+    // The specified level gains an entry with every pair and loses one in
+    // every cycle without a pair. It is kept beside the level of proj_top,
+    // and the high-water marks of both are written at the next symbol start.
+    integer level = 0;
+    integer level_high = 0;
+    integer rtl_high = 0;
+    reg     level_open = 1'b0;
+
+    always @(posedge clk_dp) begin
+        if (sym_start && level_open)
+            $fwrite(observed, "level %0d %0d %0d\n", level_high, rtl_high, cycle);
+        if (sym_start) begin
+            level_open = 1'b1;
+            level_high = 0;
+            rtl_high   = 0;
+        end
+        if (rst_dp || sym_abort)
+            level = 0;
+        else if (ls_valid)
+            level = level + 1;
+        else if (level > 0)
+            level = level - 1;
+        if (level > level_high)
+            level_high = level;
+        if (dut.b_level > rtl_high)
+            rtl_high = dut.b_level;
+    end
+
     // Scheduler fields are valid only with sym_start; elsewhere they carry noise.
     reg sym_start_next = 1'b0;
 
@@ -292,11 +321,12 @@ module tb_unit_proj;
         end
     endtask
 
-    // Tone t starts no earlier than 33.6 t cycles after the first; its pairs
-    // come one a cycle, or one every two cycles.
+    // Tone t starts no earlier than 33.6 t cycles after the first. Its pairs
+    // from antenna burst_from on come one a cycle, the earlier ones one every
+    // two cycles.
     task tone;
         input integer number;
-        input integer burst;
+        input integer burst_from;
         integer antenna;
         reg [15:0] a_re, a_im, b_re, b_im;
         begin
@@ -317,7 +347,7 @@ module tb_unit_proj;
                 ls_b_im    <= b_im;
                 @(posedge clk_dp);
                 ls_valid <= 1'b0;
-                if (!burst)
+                if (antenna < burst_from)
                     @(posedge clk_dp);
             end
         end
@@ -441,7 +471,10 @@ module tb_unit_proj;
                 symbols = symbols + 1;
             end else if (command == "tone") begin
                 status = $fscanf(script, "%d %d", a0, a1);
-                tone(a0, a1);
+                tone(a0, a1 ? 0 : 16);
+            end else if (command == "split") begin
+                status = $fscanf(script, "%d %d", a0, a1);
+                tone(a0, 16 - a1);
             end else if (command == "end") begin
                 finish_symbol(1'b0);
             end else if (command == "abort") begin
@@ -475,6 +508,8 @@ module tb_unit_proj;
         wait_commit;
         wait_ready;
         repeat (3000) @(posedge clk_dp);
+        if (level_open)
+            $fwrite(observed, "level %0d %0d %0d\n", level_high, rtl_high, cycle);
         $fclose(observed);
         $display("symbols %0d", symbols);
         if (errors == 0)

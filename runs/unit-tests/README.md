@@ -115,6 +115,7 @@ The residual cases are:
 - Three symbols back to back, each started in the cycle after proj_ready allows.
 - Catch-up bursts, where the first 240 pairs come one a cycle and the rest at the in-frame rate. One follows back-to-back symbols, two follow 1,000 idle cycles, and one starts as soon as proj_ready allows after a catch-up symbol.
 - The first symbol after power-up and after each clk_dp reset.
+- A warm-up symbol whose last 234 pairs come one a cycle, which fills the b FIFO to its bound just as the last pair arrives (see Trailer margin below).
 
 The 768-tone script adds full scale with saturated c (E_h - 4 E_c near
 -1.9e14, which needs the 50-bit difference), full scale in warm-up, a
@@ -149,6 +150,7 @@ sample lost.
 | tb/unit_upd, wrong word and planted faults | 1 + 2 | 3 caught |
 | tb/unit_proj, before the residual checks | 18,210 + 36,873 entries per link, 304 + 67 per basis queue, 896 copy words, 10 reads | pass |
 | tb/unit_proj, wrong sample and planted faults | 1 + 5 | 6 caught |
+| tb/unit_proj, b FIFO bound 233 and margin 95 against the design record | 2 | 2 caught |
 
 The planted faults are edits of a copy of one RTL file, listed in each
 run.sh. A fault counts as caught only if it fails a check that the committed
@@ -197,6 +199,60 @@ As a cross-check outside the testbench, we compared the script's own c,
 E_h and E_res with fixed.coefficients and fixed.residual of the model on
 300 random cases (scales of 2 to full scale, random and extreme bases), and
 its trailer entries with link.trailer_words on four figures. They agree.
+
+## Trailer margin at the b FIFO bound
+
+The specification derives the trailer's worst case for a warm-up symbol
+whose b FIFO holds F = 234 entries, its bound, when the last pair arrives.
+The trailer is then written F - 48 = 186 cycles after the last sample
+entry, and the 128-entry start threshold of the transmit FIFO (266.7 clk_dp
+cycles of link time) leaves a margin of 80.7 cycles over the 80 that the
+specification asks for. No symbol in the design ends in such a run, so the
+case was only derived. We now drive it at the projection input.
+
+The script sends a warm-up symbol whose tones come at the in-frame rate with
+one pair every two cycles, so the b FIFO empties in every idle cycle, and
+whose last 234 pairs come one a cycle (the last 10 pairs of tone 49 and
+tones 50 to 63, or 758 to 767 at 768 tones). The testbench keeps the
+specified b FIFO level beside the RTL's (one entry more for every pair, one
+less in every cycle without a pair) and records both high-water marks per
+symbol. The check now fails a run in which:
+
+- the RTL's mark differs from the specified level for any symbol,
+- the late-burst symbol's level does not reach 234 or the RTL's mark passes it,
+- a trailer follows its last sample entry by more than 186.7 cycles (266.7 - 80) on either link.
+
+We ran `make unit-unit_proj` with this testbench on the projection RTL of
+73a7c73, unchanged on main at 22e2648. Everything passed, in 109 s.
+
+| Case | Tones | b FIFO mark | Last pair to trailer | Gap | Margin (cycles) |
+|---|---|---|---|---|---|
+| Late burst, warm-up | 64 and 768 | 234 of 234 | 250 | 172 | 94.7 |
+| Catch-up burst, warm-up | 64 | 240 | 162 | 98 | 168.7 |
+| Every projected symbol | 64 and 768 | 1 to 240 | 292 to 446 | 2 | 264.7 |
+| Every other warm-up symbol | 64 and 768 | 16 | 66 | 2 | 264.7 |
+
+The trailer comes at T + F + 16 = T + 250, as the specification states,
+and nothing is lost: every sample, trailer word and energy_valid of the
+symbol matches. The last sample entry comes at T + 78 rather than the
+T + 64 of the in-frame rate, because the reorder still writes the burst's
+tones after the last pair, so the measured margin is 14 cycles larger than
+the derived one. The RTL's b FIFO mark equals the specified level on all
+49 symbols of both scripts. The catch-up bursts of 240 pairs at a symbol
+start predate the held-start limit and pass the 234-entry bound, which is
+why only the late-burst case is held to it.
+
+Both checks were seen to fail on the same record. With the bound given as
+233 the late burst is refused ("b FIFO mark 234 and specified level 234,
+the case must reach the bound of 233 and not pass it"), and with the margin
+raised to 95 cycles, above the 94.7 measured, it is refused as well. run.sh
+repeats both in every run, and the checker self-test fails a record whose
+mark is one over the bound or one below the specified level.
+
+By hand, outside the scripts, we also ran a late burst of 240 pairs, the
+lanes' limit. Its b FIFO reached 240, the trailer came 178 cycles after the
+last sample entry and the margin was 88.7 cycles. That input is beyond the
+specification's bound, which the held-start limit enforces.
 
 ## Residual-energy checks on the projection without a trailer
 
