@@ -16,7 +16,7 @@ TRAINING = list(link.TRAINING)
 ABORT_GROUP = [link.ABT] * 4
 BASIS_ENTRIES = 62             # a basis frame is 67 entries, of which the fetch may hold some
 PLANTS = ("symbol-word", "trailer-word", "basis-word", "missing-frame", "counter", "latency",
-          "fifo-depth", "response")
+          "fifo-depth", "response", "residual-figures", "lost-trailer")
 BODY_START = 1 + link.HEADER_WORDS
 
 
@@ -423,6 +423,15 @@ def main():
     if "end" not in fields:
         result.fail("the testbench did not finish its report")
 
+    # The first symbol of a user after its lost fold, whose trailer must be
+    # compared on both links.
+    after_lost = {}
+    for lost in bench.get("lost_folds", []):
+        user = bench["symbols"][lost]["user"]
+        later = [s["index"] for s in bench["symbols"] if s["user"] == user and s["index"] > lost]
+        if later:
+            after_lost[later[0]] = lost
+
     # OUTGOING FRAMES
     allow_stray = bench.get("allow_stray", False)
     blocks = bench["tones"] // link.BLOCK_TONES
@@ -447,6 +456,9 @@ def main():
         if args.plant == "trailer-word" and side == "b":
             target = next(f for f in expected["symbols"] if f["outcome"] == "accepted")
             symbol_stream[target["offset"] + trailer_start(blocks) + 5] ^= 0x0010
+        if args.plant == "lost-trailer" and side == "a" and after_lost:
+            target = next(f for f in expected["symbols"] if f["index"] == min(after_lost))
+            symbol_stream[target["offset"] + trailer_start(blocks) + 1] ^= 0x0001
         if args.plant == "basis-word" and side == "b" and expected["bases"]:
             target = expected["bases"][0]
             basis_stream[target["offset"] + 20] ^= 0x0100
@@ -570,6 +582,27 @@ def main():
             counters.append((address, name, value, rule, good))
             if not good:
                 result.fail(f"register {address:#08x} ({name}) is {value}, expected {rule}")
+    # RESIDUAL REGISTERS
+    # The three words hold the figures of one trailer, so E_h and E_res read
+    # together must be one of the model's candidates, not a mix of two.
+    for read in bench["reads"]:
+        figures = read.get("figures")
+        response = responses.get(read["sequence"])
+        if not figures or args.no_registers or response is None or response["count"] != 4:
+            continue
+        candidates = [tuple(c) for c in figures["candidates"]]
+        if args.plant == "residual-figures":
+            candidates = [(total, rest + 1) for total, rest in candidates]
+        high_total, high_rest, low = response["words"][:3]
+        seen = (high_total << 16 | low >> 16, high_rest << 16 | (low & 0xFFFF))
+        if seen in candidates:
+            result.note(f"user {figures['user']} residual registers after symbol "
+                        f"{figures['of']}: candidate {candidates.index(seen) + 1} of "
+                        f"{len(candidates)}, E_h {seen[0]} E_res {seen[1]}")
+        else:
+            result.fail(f"user {figures['user']} residual registers after symbol "
+                        f"{figures['of']} hold E_h {seen[0]} E_res {seen[1]}, which is no "
+                        f"trailer the model allows ({candidates})")
     if args.plant == "response" and bench["reads"]:
         if bench["reads"][0]["sequence"] in responses:
             del responses[bench["reads"][0]["sequence"]]
@@ -653,6 +686,13 @@ def main():
         result.fail("no trailer compared on one of the links")
     if any(w.get("warm_up") for w in wanted) and not trailers["warm_up"]:
         result.fail("no warm-up trailer compared")
+    for index, lost in sorted(after_lost.items()):
+        checked = [side for side in LINKS if matched[side].get(index, {}).get("trailer_checked")]
+        result.note(f"symbol index {index}, the first after the lost fold of {lost}: trailer "
+                    f"compared on {len(checked)} links")
+        if len(checked) != len(LINKS):
+            result.fail(f"symbol index {index}: trailer after the lost fold of {lost} not "
+                        f"compared on both links")
 
     # STREAM PROBES
     # Lead at the trailer, sample FIFO low-water mark in symbol frames, the

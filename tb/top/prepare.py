@@ -634,11 +634,14 @@ def main():
                 address = writer.REG_RESIDUAL + 4 * user
                 script.request(host.read_request(number, address, 4), number,
                                note=f"read the residual registers of user {user}")
-                rules = writer.residual_rules(user, residual_after(scenario, user, item["of"]))
+                figures = residual_after(scenario, user, item["of"])
+                rules = writer.residual_rules(user, figures)
                 event_reads.append({"sequence": number, "address": address, "count": 4,
                                     "rules": {f"{a:#08x}": [f"{name} after symbol {item['of']}",
                                                             rule]
-                                              for a, (name, rule) in rules.items()}})
+                                              for a, (name, rule) in rules.items()},
+                                    "figures": {"user": user, "of": item["of"],
+                                                "candidates": figures}})
         elif kind == "basis_read":
             # The committed basis of the user, as the model left it after the
             # symbol named, in the register format of 0x108000.
@@ -705,11 +708,16 @@ def main():
     for user in scenario["users"]:
         rules.update(user_rules(scenario, user))
     read_list = []
+    last = len(scenario["records"]) - 1
     for address, count in reads if "short_ns" not in case else []:
         number = script.next_sequence()
         script.request(host.read_request(number, address, count), number,
                        note=f"read {count} from {address:#08x}")
         read_list.append({"sequence": number, "address": address, "count": count})
+        user = (address - writer.REG_RESIDUAL) // 4
+        if address == writer.REG_RESIDUAL + 4 * user and user in scenario["users"]:
+            read_list[-1]["figures"] = {"user": user, "of": last,
+                                        "candidates": residual_after(scenario, user, last)}
     read_list += event_reads + checks["reads"]
     access_reads += checks["accesses"]
     script.op(OP_END)
@@ -745,6 +753,9 @@ def main():
         "basis_at_reset": {a.get("domain", a.get("resets")): a["basis_at_reset"]
                            for a in case.get("actions", []) if "basis_at_reset" in a},
         "latency_limit_us": case.get("latency_limit_us", 20.0),
+        # symbol indices whose fold a clk_dp reset loses
+        "lost_folds": sorted(a["symbol"] for a in case.get("actions", [])
+                             if a.get("reinit_next")),
         # The pairs carry zero words while clk_tx is in reset.
         "allow_stray": any(a.get("cuts_output") or "clk_tx" in (a.get("domain"), a.get("resets"))
                            for a in case.get("actions", []) + case.get("prelude", [])),

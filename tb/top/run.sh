@@ -2,7 +2,7 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, xcheck, planted and coverage) or more (lock, clockloss,
+# crclast, dpreset, lostfold, xcheck, planted and coverage) or more (lock, clockloss,
 # power, txfull, skips, basisloss and fullrange, which the release runs).
 # DUT=tb_standin runs
 # the cases against the replaying stand-in instead of wrasse_top, and REUSE=1
@@ -146,6 +146,19 @@ planted() {
             status=1
         fi
     fi
+    # The residual registers and the trailer after a lost fold
+    if [ -f "$out/lostfold/check.json" ]; then
+        for plant in residual-figures lost-trailer; do
+            if python3 "$root/tb/top/check.py" "$out/lostfold" --plant "$plant" \
+                    > "$out/lostfold/plant_$plant.log" 2>&1; then
+                echo "BAD  lostfold: checker passed with $plant planted"; status=1
+            else
+                echo "ok   lostfold: checker fails with $plant planted"
+            fi
+        done
+    else
+        echo "BAD  planted: run lostfold first"; status=1
+    fi
     for name in smoke faults; do
         [ -f "$out/$name/check.json" ] || { echo "BAD  planted: run $name first"; status=1; continue; }
         for plant in symbol-word trailer-word basis-word missing-frame counter latency fifo-depth \
@@ -164,7 +177,7 @@ planted() {
 # coverage: line coverage of rtl/ from the CI runs
 coverage() {
     files=""
-    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset; do
+    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset lostfold; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -183,7 +196,7 @@ for name in "$@"; do
             sh "$0" smoke || failures=$((failures + 1))
             sh "$0" faults xcheck residual crclast > "$out/lane_1.log" 2>&1 &
             lane_1=$!
-            sh "$0" resets firstaccess checksum delay burst dpreset > "$out/lane_2.log" 2>&1 &
+            sh "$0" resets firstaccess checksum delay burst dpreset lostfold > "$out/lane_2.log" 2>&1 &
             lane_2=$!
             wait $lane_1 || failures=$((failures + 1))
             wait $lane_2 || failures=$((failures + 1))
@@ -192,7 +205,7 @@ for name in "$@"; do
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
-        |residual|burst|crclast|dpreset|fullrange)
+        |residual|burst|crclast|dpreset|lostfold|fullrange)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;

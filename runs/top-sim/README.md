@@ -55,6 +55,53 @@ synthesized netlist.
 - The four-state run (xcheck) found 0 unknown samples of the control outputs
   after reset, and it failed as it must on a planted unknown output.
 
+Lost fold at the end of a run
+-----------------------------
+
+No case left a user whose last symbol lost its fold, so the residual
+registers' rule for that state was covered by a model test only. The new
+CI case lostfold loses two folds to clk_dp resets, one in user 0's second
+symbol (index 2) and one in user 17's last (index 5), and reads every
+user's residual registers after symbols 2 and 4 and at the end. The check
+now also requires E_h and E_res read together to be the figures of one
+trailer that the model allows, and the trailer of the first symbol after a
+lost fold to be compared on both links.
+
+We ran `tb/top/run.sh lostfold` and then `make sim` with the case added, on
+the RTL of main at 22e2648. Every CI case passed, and line coverage over
+the CI cases stayed at 95.6% (4,929 of 5,157 lines).
+
+==========================  ==========  =====================  ==========================
+Read                        User        Candidates (model)     Registers held
+==========================  ==========  =====================  ==========================
+after symbol 2, lost fold   0           symbols 0 and 2        symbol 0 (reset before the trailer)
+after symbol 4              0           symbol 4               symbol 4 (warm-up, E_res = E_h)
+end of run, lost fold       17          symbols 3 and 5        symbol 5 (reset after the trailer)
+==========================  ==========  =====================  ==========================
+
+The resets asserted 0.42 us and 3.70 us after their folds started
+(report lines ``fold start 0 329028``, ``basis clk_dp 329452`` and ``fold
+start 17 729052``, ``basis clk_dp 732748``), against trailer writes 2.26 us
+after the fold start and fold ends 5.0 us after it. Both frames ended with
+ABT, user 0's next symbol carried a warm-up trailer that matched the model
+on both links, and at the end user 17 read valid 0 with 3 accepted
+occasions. Lines from check.log::
+
+    user 0 residual registers after symbol 2: candidate 1 of 2, E_h 13835809093 E_res 13835809093
+    user 17 residual registers after symbol 5: candidate 2 of 2, E_h 53499619372 E_res 24009620204
+    symbol index 4, the first after the lost fold of 2: trailer compared on 2 links
+    check lostfold: pass
+
+The planted step reruns the check on this run twice and each must fail.
+With E_res one higher in every candidate it failed all six residual reads
+("user 17 residual registers after symbol 5 hold E_h 53499619372 E_res
+24009620204, which is no trailer the model allows"), and with bit 0 of
+trailer word R1 flipped in symbol 4's expected frame it failed that frame
+on link A ("word 2070 (trailer R1) is 0xc582, expected 0xc583") and the
+rule that the trailer after a lost fold is compared on both links. The case
+took 44 to 52 s, and the CI lanes of `make sim` took 318 s and 269 s
+with it in the first lane, so it now runs in the second.
+
 Held-start limit at b39606c
 ---------------------------
 

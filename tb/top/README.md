@@ -107,6 +107,7 @@ Cases
 | burst | CI | the starts of symbols 2 and 5 held until 118 pairs wait on both links, a run of 225 pairs, b FIFO against 240, and the start of symbol 3 held 300 cycles and dropped |
 | crclast | CI | a bit error in the last tone of link A and a CRC failure on link B, ABT at the CRC position after a zero trailer slot, transmit counters |
 | dpreset | CI | a clk_dp pulse 10 us into a held-start symbol with the b FIFO full, then the next symbols' trailers, residual registers kept through the reset |
+| lostfold | CI | the folds of user 0's second symbol and user 17's last symbol lost to clk_dp resets, one before and one after the symbol's trailer is written, residual registers read in the lost state, after the next symbol and at the end with user 17 still invalid |
 | fullrange | more | TONES=768, a flat user at full scale (E_h 2.64e13) and a random user at -10 dB |
 | full | release | TONES=768, two users, 20 occasions each |
 
@@ -132,6 +133,16 @@ transmit clock stops on the first word of the next basis frame that leaves after
 5. The reset probes record the basis queue levels and whether a basis frame is under way
 at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
 aims at (62 or more entries queued on both links, or a basis frame under way on both).
+
+In the lostfold case each clk_dp reset is a register write sent at the last sample word
+of the symbol. The one in symbol 2 asserts about 0.4 us after its fold starts, before the
+trailer is written 2.26 us after the fold start, and the one in symbol 5 is sent 400 words
+later and asserts about 3.7 us after the fold start, after the trailer and before the fold
+ends at 5.0 us. Both outgoing frames are cut with ABT, and each reset drops the basis
+frame queued behind the cut frame. A lost fold allows two figures in the user's residual
+registers, those of the lost symbol and those before it, so the case sees each once. User
+0's next symbol is reinitialized into warm-up, and its trailer must be compared on both
+links.
 
 In the residual case the flat user's update from its rank-one covariance replaces three
 degenerate columns in each of its three iterations and takes 12,855 clk_upd cycles, longer than the 133 us period, so the
@@ -171,8 +182,8 @@ Checks
 | Check | Fails on |
 |---|---|
 | symbol frames | any word different from link_{a,b}_symbols.hex, trailer R0 to R7 included, a missing or extra frame, a wrong end (EOF, ABT or cut) |
-| trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot |
-| residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold) |
+| trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot, the first symbol of a user after its lost fold without its trailer compared on both links |
+| residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold), or E_h and E_res that are not the figures of one such symbol |
 | stream probes | no trailer lead, low-water mark, pair run or b FIFO mark reported in an RTL run, a trailer lead under 640 ns (the specification's 80-cycle margin), a b FIFO mark over the case's bound, a pair run outside the case's aim |
 | basis frames | any word different from link_{a,b}_bases.hex, a missing or extra frame |
 | latency | last projected sample at the pins more than 20 us after the last input sample of either link |
@@ -293,5 +304,7 @@ and check.json, whose probes entry has the smallest trailer lead, the low-water 
 the pair run and the b FIFO mark. The planted step reruns check.py on the smoke and
 faults runs with a fault planted in the expected data (a symbol word, trailer word R5, a
 basis word, an extra expected frame, a counter, the latency limit, a FIFO depth, a
-missing response) and fails unless every plant gives a new failure. The four-state step
+missing response) and fails unless every plant gives a new failure. On the lostfold run
+it plants E_res one higher in every residual register candidate and a flipped bit in
+trailer word R1 of the first symbol after the lost fold. The four-state step
 runs once with an unknown bit planted among the outputs and must report it.
