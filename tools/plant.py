@@ -14,7 +14,7 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted", "table.tsv")
-FIELDS = ["id", "file", "line", "operator", "original", "planted", "state"]
+FIELDS = ["id", "file", "line", "operator", "original", "planted", "state", "note"]
 
 # OPERATORS
 # Each takes a source line and returns the faulty line, or None where it
@@ -97,11 +97,34 @@ CONSTRAINT_OPERATORS = [halve_frequency, change_io_type]
 OPERATORS = {op.__name__: op for op in RTL_OPERATORS + CONSTRAINT_OPERATORS}
 
 
-def code_lines(path):
+def in_regions(lines, regions):
+    """Line numbers inside the named sections, each from its capitals comment
+    (// NAME) to the next one."""
+    inside, current = set(), None
+    for number, text in enumerate(lines, 1):
+        label = re.match(r"\s*// ([A-Z][A-Z0-9 _]*)$", text)
+        if label:
+            current = label.group(1)
+            if current in regions:
+                regions[current] += 1
+        elif current in regions:
+            inside.add(number)
+    return inside
+
+
+def code_lines(path, regions=None):
     with open(os.path.join(ROOT, path)) as handle:
         lines = handle.read().split("\n")
+    if regions is not None:
+        found = {name: 0 for name in regions}
+        allowed = in_regions(lines, found)
+        missing = [name for name, count in found.items() if count != 1]
+        if missing:
+            sys.exit("%s: no single section %s" % (path, ", ".join(missing)))
     result = []
     for number, text in enumerate(lines, 1):
+        if regions is not None and number not in allowed:
+            continue
         stripped = text.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
             continue
@@ -118,7 +141,10 @@ def read_table():
     if not os.path.exists(TABLE):
         return []
     with open(TABLE) as handle:
-        return list(csv.DictReader(handle, delimiter="\t"))
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    for row in rows:
+        row["note"] = row.get("note") or ""
+    return rows
 
 
 def write_table(rows):
@@ -128,13 +154,13 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def draw(count, seed, files, operators):
+def draw(count, seed, files, operators, regions=None):
     rng = random.Random(seed)
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
     candidates = []
     for path in files:
-        for number, text in code_lines(path):
+        for number, text in code_lines(path, regions):
             for op in operators:
                 planted = op(text)
                 if planted is not None and planted != text and (path, str(number)) not in taken:
@@ -150,7 +176,8 @@ def draw(count, seed, files, operators):
     next_id = 1 + max([int(row["id"]) for row in rows] or [0])
     for path, number, op, text, planted in drawn:
         rows.append({"id": str(next_id), "file": path, "line": str(number), "operator": op,
-                     "original": text.strip(), "planted": planted.strip(), "state": "active"})
+                     "original": text.strip(), "planted": planted.strip(), "state": "active",
+                     "note": ""})
         next_id += 1
     write_table(rows)
     return drawn
@@ -202,6 +229,8 @@ def main():
     p_draw.add_argument("--count", type=int, default=1)
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--kind", choices=["rtl", "constraint"], default="rtl")
+    p_draw.add_argument("--region", action="append",
+                        help="draw only inside this capitals section comment (repeatable)")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
     p_run.add_argument("--check", required=True, help="command that must fail on each fault")
@@ -211,7 +240,9 @@ def main():
 
     if args.command == "draw":
         operators = RTL_OPERATORS if args.kind == "rtl" else CONSTRAINT_OPERATORS
-        for path, number, op, text, planted in draw(args.count, args.seed, args.files, operators):
+        regions = None if not args.region else args.region
+        for path, number, op, text, planted in draw(args.count, args.seed, args.files, operators,
+                                                    regions):
             print("%s:%d %s\n  - %s\n  + %s" % (path, number, op, text.strip(), planted.strip()))
         return 0
 
