@@ -192,6 +192,12 @@ Mismatches between the RTL and the specification:
 - A scan requested in the first cycle after a clk_rx reset steps each pair
   up one tap (21 to 22) before it descends (abandon, both commits). The
   specification has it descend from the tap applied at that moment, 21.
+- At d0cfda1, a later commit of the scan branch, a scan that follows a host
+  read of the result words descends only to tap 32 and starts its up sweep
+  at 33, so taps 0 to 32 are never judged on the up sweep (phases25_11 scan
+  4, every pair; abandon, pair 0 after the scan asked for at a reset). The
+  read-back at the crossing's timing and the floor middle are as at
+  95c09c6.
 
 ## Not checked
 
