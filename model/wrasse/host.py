@@ -1,6 +1,7 @@
 """Host protocol datagrams as Ethernet frames, and a parser of the responses."""
 
 import struct
+from typing import NamedTuple
 
 from .link import crc32_bytes
 
@@ -184,3 +185,233 @@ def setup_requests(lam, sequences, users, first_sequence=1):
         add(REG_USER + 8 * user, [user_config(True, sequence, warmup)])
     add(REG_CONTROL, [1])
     return frames
+
+
+# RECEIVER REGISTERS AND EYE SCAN
+RECEIVERS = {"a": 0x300000, "b": 0x400000}
+RX_STATUS = 0x00000
+RX_DELAY = 0x00001             # pairs 0 to 3 at 0x00001 to 0x00004
+RX_SCAN_CONTROL = 0x00005
+RX_SCAN_STATUS = 0x00006
+RX_SCAN_RESULT = 0x00020       # pair p at 0x00020 + 8p + w
+RX_RELOCK_CYCLES = 0x00015
+
+PAIRS = 4
+TAPS = 128
+TAPS_AFTER_RESET = 21
+RESULT_WORDS = 5
+RESULT_STRIDE = 8
+GROUPS_DEFAULT = 16
+GROUPS_LEAST = 2
+GROUPS_MOST = 18
+HALF_UI_TAPS = 42
+MARGIN_TAPS = 7
+RX_CLOCK_MHZ = 120.0
+
+ACCEPTED, NO_PASSING_TAP, NO_TRANSITION, NARROW_MARGIN = range(4)
+OUTCOMES = ("accepted", "no passing tap", "no transition", "margin under 7 taps")
+
+# Bits that the interface defines in each word. Every other bit must read
+# zero, so a word with one of them set shows a layout the decoder does not know.
+CONTROL_BITS = 0x00001F01
+STATUS_BITS = 0xFFFF00FF
+DELAY_BITS = 0x007F017F
+PLACEMENT_BITS = 0x137F7F7F
+
+
+class ScanStatus(NamedTuple):
+    running: bool
+    done: bool
+    disturbed: bool
+    abandoned: bool
+    failed_pairs: tuple        # pair numbers
+    scans_done: int
+
+
+class Delay(NamedTuple):
+    applied: int
+    stepping: bool
+    target: int
+
+
+class PairScan(NamedTuple):
+    pass_map: int              # bit i for tap i
+    first: int
+    last: int
+    centre: int
+    outcome: int
+    one_transition: bool
+
+    def passes(self, tap):
+        return bool(self.pass_map >> tap & 1)
+
+
+class Scan(NamedTuple):
+    status: ScanStatus
+    pairs: tuple               # PairScan of pairs 0 to 3
+
+
+def receiver_address(link, offset):
+    if link not in RECEIVERS:
+        raise ValueError(f"link must be one of {tuple(RECEIVERS)}, not {link!r}")
+    return RECEIVERS[link] + offset
+
+
+def result_address(link, pair, word=0):
+    if not 0 <= pair < PAIRS or not 0 <= word < RESULT_WORDS:
+        raise ValueError(f"no scan result word {word} of pair {pair}")
+    return receiver_address(link, RX_SCAN_RESULT + RESULT_STRIDE * pair + word)
+
+
+def effective_groups(groups):
+    """G as the receiver takes it from the 5-bit field."""
+    return min(max(groups, GROUPS_LEAST), GROUPS_MOST)
+
+
+def scan_cycles(groups=GROUPS_DEFAULT, descent=TAPS - 1, steps_to_centre=TAPS - 1):
+    """clk_rx cycles of a whole scan, descent, both sweeps, result and the
+    steps to the centre."""
+    judged = 20 + 4 * effective_groups(groups)
+    return 8 * descent + 2 * TAPS * judged + 520 + 8 * steps_to_centre
+
+
+def scan_control(groups=GROUPS_DEFAULT, start=True):
+    if not 0 <= groups < 32:
+        raise ValueError(f"G of {groups} does not fit bits 12:8")
+    return groups << 8 | int(start)
+
+
+def scan_request(sequence, link, groups=GROUPS_DEFAULT, start=True, **options):
+    """Write of 0x00005 that starts a scan of the link, or only sets G."""
+    return write_request(sequence, receiver_address(link, RX_SCAN_CONTROL),
+                         [scan_control(groups, start)], **options)
+
+
+def scan_status_read(sequence, link, **options):
+    """Read of the scan control and status, 0x00005 and 0x00006."""
+    return read_request(sequence, receiver_address(link, RX_SCAN_CONTROL), 2, **options)
+
+
+def delay_read(sequence, link, **options):
+    """Read of the four delay registers."""
+    return read_request(sequence, receiver_address(link, RX_DELAY), PAIRS, **options)
+
+
+def delay_write(sequence, link, pair, target, **options):
+    if not 0 <= target < TAPS:
+        raise ValueError(f"tap {target} outside 0 to {TAPS - 1}")
+    return write_request(sequence, receiver_address(link, RX_DELAY + pair), [target], **options)
+
+
+def result_read(sequence, link, pair, **options):
+    """Read of the five result words of one pair. Offsets 5 to 7 are not
+    decoded, so one burst cannot cover two pairs."""
+    return read_request(sequence, result_address(link, pair), RESULT_WORDS, **options)
+
+
+def _layout(word, defined, name):
+    if word & ~defined & 0xFFFFFFFF:
+        raise ResponseError(f"{name} {word:#010x} sets bits {word & ~defined:#010x} "
+                            "that the interface does not define")
+
+
+def decode_scan_control(word):
+    """Returns G and whether a scan runs."""
+    _layout(word, CONTROL_BITS, "scan control")
+    return word >> 8 & 0x1F, bool(word & 1)
+
+
+def decode_scan_status(word):
+    _layout(word, STATUS_BITS, "scan status")
+    return ScanStatus(running=bool(word & 1), done=bool(word & 2), disturbed=bool(word & 4),
+                      abandoned=bool(word & 8),
+                      failed_pairs=tuple(p for p in range(PAIRS) if word >> (4 + p) & 1),
+                      scans_done=word >> 16)
+
+
+def decode_delay(word):
+    _layout(word, DELAY_BITS, "delay")
+    delay = Delay(applied=word & 0x7F, stepping=bool(word & 0x100), target=word >> 16 & 0x7F)
+    if delay.stepping != (delay.applied != delay.target):
+        raise ResponseError(f"delay {word:#010x}: bit 8 disagrees with the applied and target taps")
+    return delay
+
+
+def decode_pair(words):
+    """Result words 0 to 4 of one pair."""
+    if len(words) != RESULT_WORDS:
+        raise ResponseError(f"{len(words)} scan result words, not {RESULT_WORDS}")
+    for word in words:
+        if not 0 <= word <= 0xFFFFFFFF:
+            raise ResponseError(f"scan result word {word:#x} wider than 32 bits")
+    placement = words[4]
+    _layout(placement, PLACEMENT_BITS, "scan placement")
+    return PairScan(pass_map=sum(w << (32 * i) for i, w in enumerate(words[:4])),
+                    first=placement & 0x7F, last=placement >> 8 & 0x7F,
+                    centre=placement >> 16 & 0x7F, outcome=placement >> 24 & 0x3,
+                    one_transition=bool(placement >> 28 & 1))
+
+
+def decode_scan(status_word, pair_words):
+    """Status word 0x00006 and the five result words of each pair."""
+    if len(pair_words) != PAIRS:
+        raise ResponseError(f"results of {len(pair_words)} pairs, not {PAIRS}")
+    return Scan(decode_scan_status(status_word), tuple(decode_pair(w) for w in pair_words))
+
+
+# CENTRE RULE
+def runs(pass_map):
+    """Runs of equal result as (first, last, passing), in tap order."""
+    found = []
+    first = 0
+    for tap in range(1, TAPS + 1):
+        if tap == TAPS or (pass_map >> tap & 1) != (pass_map >> first & 1):
+            found.append((first, tap - 1, bool(pass_map >> first & 1)))
+            first = tap
+    return found
+
+
+def choose_centre(pass_map):
+    """Outcome, first and last tap, centre and rule of one pair's combined
+    pass map, as the scan chooses them. The taps and the centre are None
+    where the outcome leaves them undefined."""
+    inside = [(s, e, p) for s, e, p in runs(pass_map) if s > 0 and e < TAPS - 1]
+    bounded = [(s, e) for s, e, p in inside if p]
+    transitions = [(s, e) for s, e, p in inside if not p]
+    if bounded:
+        first, last = max(bounded, key=lambda run: (run[1] - run[0], -run[0]))
+        centre, one_transition = (first + last) // 2, False
+    elif transitions:
+        first, last = transitions[0]
+        middle = (first + last) // 2
+        below, above = first, TAPS - 1 - last
+        centre = middle - HALF_UI_TAPS if below > above else middle + HALF_UI_TAPS
+        one_transition = True
+    else:
+        outcome = NO_TRANSITION if pass_map else NO_PASSING_TAP
+        return PairScan(pass_map, None, None, None, outcome, False)
+    margin = range(max(0, centre - MARGIN_TAPS), min(TAPS - 1, centre + MARGIN_TAPS) + 1)
+    outcome = ACCEPTED if all(pass_map >> tap & 1 for tap in margin) else NARROW_MARGIN
+    return PairScan(pass_map, first, last, centre, outcome, one_transition)
+
+
+def scan_problems(scan):
+    """Differences between a decoded scan and the centre rule applied to its
+    own pass maps, and between the outcomes and the failed pairs of the
+    status. The fields that an outcome leaves undefined are not compared."""
+    problems = []
+    for pair, result in enumerate(scan.pairs):
+        expected = choose_centre(result.pass_map)
+        if result.outcome != expected.outcome:
+            problems.append(f"pair {pair}: outcome {OUTCOMES[result.outcome]}, the rule gives "
+                            f"{OUTCOMES[expected.outcome]}")
+        elif expected.centre is not None:
+            for field in ("first", "last", "centre", "one_transition"):
+                if getattr(result, field) != getattr(expected, field):
+                    problems.append(f"pair {pair}: {field} {getattr(result, field)}, the rule "
+                                    f"gives {getattr(expected, field)}")
+        failed = pair in scan.status.failed_pairs
+        if failed != (result.outcome != ACCEPTED):
+            problems.append(f"pair {pair}: status bit {4 + pair} is {int(failed)} with outcome "
+                            f"{OUTCOMES[result.outcome]}")
+    return problems

@@ -13,7 +13,7 @@ experiment.
 | wrasse/floatref.py | floating-point reference of the same chain |
 | wrasse/channel.py | rank-4 synthetic channels and 16-bit received samples |
 | wrasse/link.py | link words, symbol and basis frames, CRC-32, parser |
-| wrasse/host.py | host request frames (ARP, UDP register access) and response parser |
+| wrasse/host.py | host request frames (ARP, UDP register access), response parser, eye-scan requests, result decoding and centre rule |
 | experiment.py | NMSE per occasion of LS, fixed and float projection, residual energy against float |
 | vectors.py | stimulus and expected frames for the top-level testbench |
 | plant_tests.py | one planted fault per unit test, each must be caught |
@@ -26,8 +26,8 @@ Every command is run from the repository root.
 
 | Command | Time | Result |
 |---|---|---|
-| `python3 -m pytest -q model/tests` | 9 s | 63 pass |
-| `python3 model/plant_tests.py --work build/model/plant` | 70 s | 70 of 70 planted faults caught |
+| `python3 -m pytest -q model/tests` | 10 s | 81 pass |
+| `python3 model/plant_tests.py --work build/model/plant` | 110 s | 87 of 87 planted faults caught |
 | `python3 model/experiment.py --out build/model/experiment` | 11 s | 64 users, 40 occasions, exits 1 on a missed target |
 | `python3 model/experiment.py --sweep` | 1 min | parameter tables |
 | `python3 model/experiment.py --residual` | 31 s | residual energy against float at 0 to 30 dB SNR, exits 1 on a missed target |
