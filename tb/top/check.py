@@ -16,7 +16,7 @@ TRAINING = list(link.TRAINING)
 ABORT_GROUP = [link.ABT] * 4
 BASIS_ENTRIES = 62             # a basis frame is 67 entries, of which the fetch may hold some
 PLANTS = ("symbol-word", "trailer-word", "basis-word", "missing-frame", "counter", "latency",
-          "fifo-depth", "response")
+          "fifo-depth", "response", "scan-centre", "scan-delay", "relock")
 BODY_START = 1 + link.HEADER_WORDS
 
 
@@ -393,6 +393,173 @@ def trailer_leads(fields, result):
     return leads
 
 
+# EYE SCAN
+RELOCK_LIMIT_US = 100.0
+
+
+def response_times(path):
+    times = {}
+    for line in path.read_text().splitlines():
+        time, text = line.split()
+        frame = bytes.fromhex(text)
+        if frame[12:14] == b"\x08\x00":
+            try:
+                times[host.parse_response(frame)["sequence"]] = float(time)
+            except host.ResponseError:
+                pass
+    return times
+
+
+def check_scans(bench, responses, result, plant):
+    """Scan results and taps of every scanned link, against the eyes
+    that prepare.py computed from the case's skews and against the centre
+    rule on the pass maps read back."""
+    summary = []
+
+    def words(sequence, count):
+        response = responses.get(sequence)
+        if response is None or response["status"] != 0 or len(response["words"]) != count:
+            result.fail(f"scan read {sequence}: no good response of {count} words")
+            return None
+        return response["words"]
+
+    scanned = {}
+    for entry in bench.get("scans", []):
+        side = entry["link"]
+        control = words(entry["control"], 2)
+        delays = words(entry["delays"], host.PAIRS)
+        results = [words(n, host.RESULT_WORDS) for n in entry["results"]]
+        if control is None or delays is None or None in results:
+            continue
+        try:
+            groups, running = host.decode_scan_control(control[0])
+            scan = host.decode_scan(control[1], results)
+            taps = [host.decode_delay(w) for w in delays]
+        except host.ResponseError as error:
+            result.fail(f"link {side} scan: {error}")
+            continue
+        status = scan.status
+        scanned[side] = (scan, taps, control[1])
+        result.note(f"link {side} scan: G {groups}, status {control[1]:#010x}, centres "
+                    + ", ".join(f"{p.centre} ({'one transition' if p.one_transition else 'bounded'}"
+                                f" {p.first} to {p.last})" for p in scan.pairs))
+        if groups != entry["groups"] or running or status.running:
+            result.fail(f"link {side} scan: G {groups} and running {int(running)}, "
+                        f"{int(status.running)} after the longest scan time, expected G "
+                        f"{entry['groups']} and stopped")
+        if not status.done or status.disturbed or status.abandoned or status.failed_pairs:
+            result.fail(f"link {side} scan: done {int(status.done)}, disturbed "
+                        f"{int(status.disturbed)}, abandoned {int(status.abandoned)}, failed "
+                        f"pairs {list(status.failed_pairs)}")
+        if status.scans_done != 1:
+            result.fail(f"link {side} scan: {status.scans_done} scans done, expected 1")
+        for problem in host.scan_problems(scan):
+            result.fail(f"link {side} scan: {problem}")
+        for pair, (got, eye, tap) in enumerate(zip(scan.pairs, entry["eyes"], taps)):
+            centre = eye["centre"] + (5 if plant == "scan-centre" else 0)
+            error = got.centre - centre
+            summary.append({"link": side, "pair": pair, "centre": got.centre,
+                                     "eye": centre, "error_taps": round(error, 3),
+                                     "first": got.first, "last": got.last,
+                                     "one_transition": got.one_transition,
+                                     "applied": tap.applied, "target": tap.target})
+            if abs(error) > eye["tolerance"]:
+                result.fail(f"link {side} pair {pair}: centre {got.centre}, eye centre "
+                            f"{centre:.2f} at {eye['skew_ps']} ps skew, {error:+.2f} taps "
+                            f"against the {eye['tolerance']} allowed")
+            if got.one_transition != eye["one_transition"]:
+                result.fail(f"link {side} pair {pair}: one-transition rule "
+                            f"{int(got.one_transition)}, the eyes of the case give "
+                            f"{int(eye['one_transition'])}")
+            if (tap.target, tap.applied, tap.stepping) != (got.centre, got.centre, False):
+                result.fail(f"link {side} pair {pair}: delay target {tap.target} applied "
+                            f"{tap.applied} after the scan, expected both at the centre "
+                            f"{got.centre}")
+
+    for entry in bench.get("rereads", []):
+        side = entry["link"]
+        control = words(entry["control"], 2)
+        delays = words(entry["delays"], host.PAIRS)
+        if control is None or delays is None or side not in scanned:
+            result.fail(f"link {side}: no scan to compare after the {entry['after']}")
+            continue
+        scan, _, status = scanned[side]
+        try:
+            taps = [host.decode_delay(w) for w in delays]
+        except host.ResponseError as error:
+            result.fail(f"link {side} after the {entry['after']}: {error}")
+            continue
+        result.note(f"link {side} after the {entry['after']}: status {control[1]:#010x}, taps "
+                    + ", ".join(f"{t.applied}/{t.target}" for t in taps))
+        if control[1] != status:
+            result.fail(f"link {side}: scan status {control[1]:#010x} after the "
+                        f"{entry['after']}, {status:#010x} after the scan")
+        for pair, (tap, got) in enumerate(zip(taps, scan.pairs)):
+            wanted = got.centre + (1 if plant == "scan-delay" else 0)
+            if (tap.target, tap.applied, tap.stepping) != (wanted, wanted, False):
+                result.fail(f"link {side} pair {pair}: delay target {tap.target} applied "
+                            f"{tap.applied} after the {entry['after']}, expected the scanned "
+                            f"{wanted}")
+
+    return summary
+
+
+def check_lock(bench, run, fields, result, plant):
+    """No scanned link may lock before its scan starts, and a link named by
+    the case must lock again within the limit of its forwarded clock's return."""
+    summary = []
+    if not bench.get("scans") and not bench.get("relock"):
+        return summary
+    events = {}
+    for name, kind, *times in fields.get("lockprobe", []):
+        events.setdefault(name, []).append((kind, [float(t) for t in times]))
+    if not events:
+        result.fail("no lock probe events in the report")
+    answered = response_times(run / "responses.txt")
+    for entry in bench.get("scans", []):
+        side = entry["link"]
+        start = answered.get(entry["start"])
+        locks = [t[0] for kind, t in events.get(side, []) if kind == "lock"]
+        if start is None:
+            result.fail(f"link {side}: no response to the scan start")
+            continue
+        early = [t for t in locks if t < start]
+        if early:
+            result.fail(f"link {side} locked at {early[0] / 1000:.1f} us, before its scan "
+                        f"started at {start / 1000:.1f} us")
+        later = [t for t in locks if t >= start]
+        if not later:
+            result.fail(f"link {side}: no lock after the scan")
+        else:
+            result.note(f"link {side} locked {(later[0] - start) / 1000:.1f} us after the scan "
+                        f"start was answered")
+    limit = RELOCK_LIMIT_US * (0.01 if plant == "relock" else 1.0)
+    for side in bench.get("relock", []):
+        stops = [t for kind, t in events.get(side, []) if kind == "stop"]
+        if not stops:
+            result.fail(f"link {side}: no clock stop seen for the relock")
+        for stopped, returned in stops:
+            later = [(kind, t[0]) for kind, t in events[side] if t[0] > returned]
+            releases = [t for kind, t in later if kind == "release"]
+            locks = [t for kind, t in later if kind == "lock"]
+            if not locks:
+                result.fail(f"link {side}: no lock after the clock returned at "
+                            f"{returned / 1000:.1f} us")
+                continue
+            relock = (locks[0] - returned) / 1000
+            release = (releases[0] - returned) / 1000 if releases else None
+            summary.append({"link": side, "stopped_ns": stopped, "returned_ns": returned,
+                            "release_us": release, "relock_us": round(relock, 3)})
+            released = "no reset release" if release is None else \
+                f"reset released {release:.2f} us"
+            result.note(f"link {side}: clock stopped {(returned - stopped) / 1000:.1f} us, "
+                        f"{released} and lock {relock:.2f} us after its return")
+            if relock > limit:
+                result.fail(f"link {side}: relock {relock:.2f} us after the clock returned, "
+                            f"over {limit:.0f} us")
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="folder of the prepared case and its run")
@@ -575,6 +742,9 @@ def main():
             del responses[bench["reads"][0]["sequence"]]
             result.fail("planted: a read response taken away")
 
+    scans = check_scans(bench, responses, result, args.plant)
+    relocks = check_lock(bench, run, fields, result, args.plant)
+
     # FIRST ACCESSES AND RETURNING CLOCKS
     accesses = fields.get("access", [])
     if len(accesses) != bench.get("first_accesses", 0):
@@ -716,7 +886,8 @@ def main():
         "fifos": [{"path": p, "write": int(w), "read": int(r), "depth": int(d)}
                   for p, w, r, d in fifos],
         "resets": fields.get("reset", []),
-        "trailers": trailers, "probes": probes,
+        "trailers": trailers, "probes": probes, "scans": scans,
+        "relock": relocks,
     }
     name = "check.json" if not args.plant else f"check_{args.plant}.json"
     (run / name).write_text(json.dumps(summary, indent=1) + "\n")

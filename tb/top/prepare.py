@@ -256,6 +256,128 @@ def committed_basis(vectors, scenario, symbol):
     return words
 
 
+# EYE SCAN
+UI_PS = 1e6 / 480.0
+TAP_PS = 25.0                  # DELAYF model in tb/prims
+BOUNDED_TOLERANCE_TAPS = 3
+TRANSITION_TOLERANCE_PS = 240.0
+SCAN_SLACK_NS = 3000           # register crossing and the link clock's ppm
+
+
+def pass_map(skew_ps, window_ps):
+    """Taps whose sampling point lies outside the edge window of every data
+    transition. Data reach the pin skew_ps after the clock edge, and the
+    DELAYF moves them later still, so the edge sits at phase 0 of
+    (UI - tap delay - skew) modulo UI."""
+    taps = 0
+    for tap in range(host.TAPS):
+        phase = (UI_PS - tap * TAP_PS - skew_ps) % UI_PS
+        if min(phase, UI_PS - phase) > window_ps / 2:
+            taps |= 1 << tap
+    return taps
+
+
+def predicted_eyes(skews, window_ps):
+    """Rule, centre and tolerance of each pair, from the skews of the case.
+    A skew that puts an eye edge so close to the range ends or to the window
+    that a tap or two would change the rule is refused."""
+    eyes = []
+    for pair, skew in enumerate(skews):
+        chosen = host.choose_centre(pass_map(skew, window_ps))
+        for window in (window_ps - 2 * TAP_PS, window_ps + 2 * TAP_PS):
+            other = host.choose_centre(pass_map(skew, window))
+            if (other.outcome, other.one_transition) != (chosen.outcome, chosen.one_transition):
+                raise SystemExit(f"pair {pair} at {skew} ps: the rule changes within two taps "
+                                 f"of the {window_ps} ps window")
+        if chosen.outcome != host.ACCEPTED:
+            raise SystemExit(f"pair {pair} at {skew} ps would fail the scan "
+                             f"({host.OUTCOMES[chosen.outcome]})")
+        first = (UI_PS / 2 - skew) % UI_PS
+        centres = [(first + k * UI_PS) / TAP_PS for k in range(2)
+                   if first + k * UI_PS <= (host.TAPS - 1) * TAP_PS]
+        centre = min(centres, key=lambda c: abs(c - chosen.centre))
+        tolerance = (TRANSITION_TOLERANCE_PS / TAP_PS if chosen.one_transition
+                     else BOUNDED_TOLERANCE_TAPS)
+        eyes.append({"skew_ps": skew, "centre": round(centre, 3), "tolerance": tolerance,
+                     "one_transition": chosen.one_transition,
+                     "at_reset": bool(chosen.pass_map >> host.TAPS_AFTER_RESET & 1)})
+    return eyes
+
+
+def scan_prelude(script, step, checks, links):
+    """Start a scan of each link named, read its results after the longest
+    scan time, and check that the link locks only after it."""
+    groups = step.get("groups", host.GROUPS_DEFAULT)
+    script.op(OP_WAIT_NS, step.get("settle_ns", 20000), note="links train at the reset taps")
+    for side in step["links"]:
+        eyes = predicted_eyes(links[f"{side}_skew_ps"], links["window_ps"])
+        if all(eye["at_reset"] for eye in eyes):
+            raise SystemExit(f"link {side}: {host.TAPS_AFTER_RESET} taps lie inside every eye, "
+                             "so the link would lock without the scan")
+        base = host.RECEIVERS[side]
+        number = script.next_sequence()
+        script.request(host.read_request(number, base, 1), number,
+                       note=f"link {side} out of lock")
+        checks["reads"].append(read_rule(number, base, f"link {side} lock before the scan",
+                                         {"mask": 1, "eq": 0}))
+        number = script.next_sequence()
+        script.request(host.delay_read(number, side), number, note=f"link {side} taps")
+        checks["reads"].append({"sequence": number, "address": base + host.RX_DELAY,
+                                "count": host.PAIRS, "rules": {
+            f"{base + host.RX_DELAY + p:#08x}": [f"link {side} pair {p} delay before the scan",
+                                                 {"eq": host.TAPS_AFTER_RESET * 0x10001}]
+            for p in range(host.PAIRS)}})
+        checks["scans"].append({"link": side, "groups": groups, "eyes": eyes})
+
+    # Both scans start back to back, so they run at once.
+    started = checks["scans"][-len(step["links"]):]
+    for scan in started:
+        scan["start"] = script.next_sequence()
+        script.send(host.scan_request(scan["start"], scan["link"], groups),
+                    f"start the scan of link {scan['link']}")
+    for scan in started:
+        script.op(OP_EXPECT, scan["start"], 0, 200)
+    wait = host.scan_cycles(groups) * 1000.0 / 120.0 + SCAN_SLACK_NS
+    script.op(OP_WAIT_NS, int(wait), note="longest scan")
+
+    for scan in started:
+        side = scan["link"]
+        scan["control"] = script.next_sequence()
+        script.request(host.scan_status_read(scan["control"], side), scan["control"],
+                       note=f"link {side} scan status")
+        scan["delays"] = script.next_sequence()
+        script.request(host.delay_read(scan["delays"], side), scan["delays"],
+                       note=f"link {side} taps after the scan")
+        scan["results"] = []
+        for pair in range(host.PAIRS):
+            number = script.next_sequence()
+            script.request(host.result_read(number, side, pair), number,
+                           note=f"link {side} pair {pair} scan result")
+            scan["results"].append(number)
+    script.op(OP_WAIT_NS, 5000, note="hunt")
+    for scan in started:
+        base = host.RECEIVERS[scan["link"]]
+        number = script.next_sequence()
+        script.request(host.read_request(number, base, 1), number,
+                       note=f"link {scan['link']} in lock")
+        checks["reads"].append(read_rule(number, base, f"link {scan['link']} lock after the scan",
+                                         {"mask": 1, "eq": 1}))
+
+
+def scan_reread(script, item, checks):
+    """Scan status and taps of a link read again after an event."""
+    side = item["link"]
+    script.op(OP_WAIT_NS, item["scan_reread_ns"], note="relock")
+    entry = {"link": side, "after": f"{item['kind']} at symbol {item['symbol']}"}
+    entry["control"] = script.next_sequence()
+    script.request(host.scan_status_read(entry["control"], side), entry["control"],
+                   note=f"link {side} scan status again")
+    entry["delays"] = script.next_sequence()
+    script.request(host.delay_read(entry["delays"], side), entry["delays"],
+                   note=f"link {side} taps again")
+    checks["rereads"].append(entry)
+
+
 # HOST FRAMES
 def with_checksum(frame, value):
     """Request frame with its UDP checksum field replaced and the FCS redone."""
@@ -304,7 +426,7 @@ def read_rule(number, address, name, rule):
             "rules": {f"{address:#08x}": [name, rule]}}
 
 
-def prelude_step(script, step, checks):
+def prelude_step(script, step, checks, case):
     """Host steps run before the setup writes, while the links still idle."""
     kind = step["kind"]
     if kind == "pulse_access":
@@ -416,6 +538,8 @@ def prelude_step(script, step, checks):
         checks["reads"].append(read_rule(none, 0x100002, "merge timeout after a dropped write",
                                          {"eq": 500}))
         checks["dropped_checksums"] += 2
+    elif kind == "scan":
+        scan_prelude(script, step, checks, case["links"])
     else:
         raise SystemExit(f"unknown prelude step {kind!r}")
 
@@ -510,7 +634,7 @@ def main():
     script.op(OP_WAIT_PHY, note="PHY out of reset")
     timed = []
     restore = []
-    checks = {"accesses": [], "reads": [], "dropped_checksums": 0}
+    checks = {"accesses": [], "reads": [], "dropped_checksums": 0, "scans": [], "rereads": []}
     for entry in scenario["host"]:
         if entry["kind"] == "arp":
             frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
@@ -518,7 +642,7 @@ def main():
             script.op(OP_SEND, offset, length, 0, "ARP request")
             script.op(OP_EXPECT, -1, -1, 200)
     for step in case.get("prelude", []):
-        prelude_step(script, step, checks)
+        prelude_step(script, step, checks, case)
     for entry in scenario["host"]:
         frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
         if entry["kind"] == "arp":
@@ -662,6 +786,8 @@ def main():
             event_reads.append({"sequence": number, "address": int(address, 0), "count": 1,
                                 "rules": {address: [f"{address} straight after the writes",
                                                     rule]}})
+        if "scan_reread_ns" in item:
+            scan_reread(script, item, checks)
         if "read" in item:
             # registers read a while after the event, with their own rules
             script.op(OP_WAIT_NS, item.get("read_ns", 30000))
@@ -711,6 +837,15 @@ def main():
                        note=f"read {count} from {address:#08x}")
         read_list.append({"sequence": number, "address": address, "count": count})
     read_list += event_reads + checks["reads"]
+    for entry in checks["scans"] + checks["rereads"]:
+        base = host.RECEIVERS[entry["link"]]
+        read_list.append({"sequence": entry["control"], "address": base + host.RX_SCAN_CONTROL,
+                          "count": 2})
+        read_list.append({"sequence": entry["delays"], "address": base + host.RX_DELAY,
+                          "count": host.PAIRS})
+        for pair, number in enumerate(entry.get("results", [])):
+            read_list.append({"sequence": number, "address": host.result_address(entry["link"], pair),
+                              "count": host.RESULT_WORDS})
     access_reads += checks["accesses"]
     script.op(OP_END)
 
@@ -730,6 +865,11 @@ def main():
                 f"+link_b_drift_us={links.get('b_drift_us', 1000)}",
                 f"+frame_sync_ns={case.get('frame_sync_ns', 250000)}",
                 f"+timeout_us={case.get('timeout_us', 20000)}"]
+    for side in LINKS:
+        if f"{side}_skew_ps" in links:
+            plusargs.append(f"+link_{side}_skew_ps=" + ",".join(str(v) for v in links[f"{side}_skew_ps"]))
+    if "window_ps" in links:
+        plusargs.append(f"+edge_window_ps={links['window_ps']}")
     bench = {
         "case": args.case, "tones": tones, "period": period, "cut": cut,
         "min_spacing": min_spacing, "vector_arguments": arguments,
@@ -749,6 +889,9 @@ def main():
         "allow_stray": any(a.get("cuts_output") or "clk_tx" in (a.get("domain"), a.get("resets"))
                            for a in case.get("actions", []) + case.get("prelude", [])),
         "relock_limit_us": 100.0,
+        "scans": checks["scans"],
+        "rereads": checks["rereads"],
+        "relock": case.get("relock", []),
         "host_sequences": [e["sequence"] for e in scenario["host"]
                            if e["kind"] != "arp"],
     }

@@ -276,3 +276,9 @@
             end
         end
     endtask
+
+    // LOCK AND CLOCK EVENTS
+    tb_lock_probe #(.NAME("a")) lock_a (
+        .link_clk(rx_a_clk), .clk_rx(dut.clk_rx_a), .rst_rx(dut.rst_rx_a), .lock(dut.rx_a_lock));
+    tb_lock_probe #(.NAME("b")) lock_b (
+        .link_clk(rx_b_clk), .clk_rx(dut.clk_rx_b), .rst_rx(dut.rst_rx_b), .lock(dut.rx_b_lock));

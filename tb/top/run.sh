@@ -16,7 +16,7 @@ failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
        $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v
-       $root/tb/top/tb_trailer_probe.v"
+       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
 if [ "$dut" = wrasse_top ]; then
@@ -192,7 +192,7 @@ for name in "$@"; do
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
-        |residual|burst|crclast|dpreset|fullrange)
+        |residual|burst|crclast|dpreset|fullrange|scan)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
