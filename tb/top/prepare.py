@@ -865,11 +865,6 @@ def main():
                 f"+link_b_drift_us={links.get('b_drift_us', 1000)}",
                 f"+frame_sync_ns={case.get('frame_sync_ns', 250000)}",
                 f"+timeout_us={case.get('timeout_us', 20000)}"]
-    for side in LINKS:
-        if f"{side}_skew_ps" in links:
-            plusargs.append(f"+link_{side}_skew_ps=" + ",".join(str(v) for v in links[f"{side}_skew_ps"]))
-    if "window_ps" in links:
-        plusargs.append(f"+edge_window_ps={links['window_ps']}")
     bench = {
         "case": args.case, "tones": tones, "period": period, "cut": cut,
         "min_spacing": min_spacing, "vector_arguments": arguments,
