@@ -172,6 +172,8 @@ FAULTS = [
      "MARGIN_TAPS = 7", "MARGIN_TAPS = 6"),
     ("test_host_scan.py::test_centre_one_transition", "wrasse/host.py",
      "if below > above", "if below < above"),
+    ("test_host_scan.py::test_centre_one_transition_rounds_away", "wrasse/host.py",
+     "(first + last + 1) // 2 - HALF_UI_TAPS", "(first + last) // 2 - HALF_UI_TAPS"),
     ("test_host_scan.py::test_centre_without_transition", "wrasse/host.py",
      "outcome = NO_TRANSITION if pass_map else NO_PASSING_TAP", "outcome = NO_TRANSITION"),
     ("test_host_scan.py::test_scan_problems", "wrasse/host.py",

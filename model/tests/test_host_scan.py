@@ -126,6 +126,11 @@ def test_centre_one_transition():
     assert pair.centre == 80 - 42
 
 
+def test_centre_one_transition_rounds_away():
+    assert host.choose_centre(taps((0, 74), (85, 127))).centre == 80 - 42
+    assert host.choose_centre(taps((0, 40), (51, 127))).centre == 45 + 42
+
+
 def test_centre_without_transition():
     assert host.choose_centre(0).outcome == host.NO_PASSING_TAP
     assert host.choose_centre(taps((0, 127))).outcome == host.NO_TRANSITION

@@ -383,9 +383,12 @@ def choose_centre(pass_map):
         centre, one_transition = (first + last) // 2, False
     elif transitions:
         first, last = transitions[0]
-        middle = (first + last) // 2
         below, above = first, TAPS - 1 - last
-        centre = middle - HALF_UI_TAPS if below > above else middle + HALF_UI_TAPS
+        # A middle between two taps is rounded away from the centre.
+        if below > above:
+            centre = (first + last + 1) // 2 - HALF_UI_TAPS
+        else:
+            centre = (first + last) // 2 + HALF_UI_TAPS
         one_transition = True
     else:
         outcome = NO_TRANSITION if pass_map else NO_PASSING_TAP

@@ -26,8 +26,8 @@ Every command is run from the repository root.
 
 | Command | Time | Result |
 |---|---|---|
-| `python3 -m pytest -q model/tests` | 10 s | 81 pass |
-| `python3 model/plant_tests.py --work build/model/plant` | 110 s | 87 of 87 planted faults caught |
+| `python3 -m pytest -q model/tests` | 10 s | 82 pass |
+| `python3 model/plant_tests.py --work build/model/plant` | 110 s | 88 of 88 planted faults caught |
 | `python3 model/experiment.py --out build/model/experiment` | 11 s | 64 users, 40 occasions, exits 1 on a missed target |
 | `python3 model/experiment.py --sweep` | 1 min | parameter tables |
 | `python3 model/experiment.py --residual` | 31 s | residual energy against float at 0 to 30 dB SNR, exits 1 on a missed target |
