@@ -26,7 +26,7 @@ module link_rx #(
     input  wire               bus_valid,
     input  wire               bus_write,
     input  wire [19:0]        bus_addr,
-    /* verilator lint_off UNUSEDSIGNAL */ // only the tap registers take data
+    /* verilator lint_off UNUSEDSIGNAL */ // only the tap and scan registers take data
     input  wire [31:0]        bus_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg                bus_ready = 1'b0,
@@ -97,6 +97,14 @@ module link_rx #(
     always @(posedge clk_rx)
         word_early <= deskewed;
 
+    // EYE SCAN CONTROLS
+    wire        scan_running;              // from the request to the last step back
+    wire [27:0] scan_goal;                 // taps the scan steers the pairs to
+    wire        scan_finish;
+    wire [3:0]  scan_accepted;
+    wire [27:0] scan_centre;
+    wire        delay_reached;             // every pair at its goal, no MOVE out
+
     // HUNT
     // Pair 0 is taken at offset 6 to 9 and every pair anywhere in 0 to 15,
     // which covers a skew of six bit times either way from pair 0. Idle
@@ -147,8 +155,12 @@ module link_rx #(
     always @(posedge clk_rx)
         candidate_align <= {first3[3:0], first2[3:0], first1[3:0], first0[3:0]};
 
+    // The hunt is held in reset while a scan runs and, after a clk_rx reset
+    // or a scan, until every pair has reached its target.
+    reg hunt_wait = 1'b0;
+
     always @(posedge clk_rx) begin
-        if (rst_rx) begin
+        if (rst_rx | hunt_wait) begin
             candidate_seen   <= 1'b0;
             track_seen       <= 1'b0;
             hunt_align       <= 16'd0;
@@ -405,6 +417,9 @@ module link_rx #(
 
             if (lose_lock)
                 accepted <= 1'b0;
+
+            if (scan_running)
+                state <= S_HUNT;
         end
     end
 
@@ -455,7 +470,7 @@ module link_rx #(
     wire start2_due = in_block & (block == 8'd0) & at0;
     wire sample_due = in_block & at_sample;
     wire data_due   = live & (start1_due | start2_due | sample_due);
-    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits;
+    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits & ~scan_running;
     wire token_room = ~fifo_wr_hold & token_fits;
     wire token_push = token_pending & token_room;
 
@@ -463,7 +478,10 @@ module link_rx #(
                            : start2_due ? {KIND_START, 2'b00, head2, head3}
                            : {KIND_SAMPLE, 2'b00, first_half, word};
 
-    wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad);
+    // A scan start closes a live frame as a lock loss would. The data entry
+    // due in its first cycle is refused, and from the next cycle the frame
+    // state is in hunt, so hunt_wait closes a frame that had nothing due.
+    wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad | hunt_wait);
     wire count_passed  = token_push & ~token_abort;
 
     always @(posedge clk_rx) begin
@@ -512,7 +530,7 @@ module link_rx #(
                         token_abort   <= 1'b1;
                     end
                 end
-            end else if (live & (frame_bad | trail_good)) begin
+            end else if (live & (frame_bad | trail_good | hunt_wait)) begin
                 live          <= 1'b0;
                 token_pending <= 1'b1;
                 token_abort   <= ~trail_good;
@@ -550,58 +568,73 @@ module link_rx #(
     endfunction
 
     wire write = bus_valid & bus_write;
-    wire known_addr = (bus_addr[19:5] == 15'd0)
-                      & ((bus_addr[4:3] == 2'b00 & bus_addr[2:0] <= 3'd4)
-                         | (bus_addr[4:3] == 2'b10 & bus_addr[2:0] <= 3'd5));
+    wire known_addr = (bus_addr[19:6] == 14'd0)
+                      & ((bus_addr[5:3] == 3'b000 & bus_addr[2:0] <= 3'd6)
+                         | (bus_addr[5:3] == 3'b010 & bus_addr[2:0] <= 3'd5)
+                         | (bus_addr[5] & bus_addr[2:0] <= 3'd4));
 
     // INPUT DELAY
-    // Each pair's DELAYF is stepped one tap at a time towards the tap the
-    // host wrote: DIRECTION is set first, then MOVE is pulsed for one cycle
-    // and held low for at least seven more. The step takes effect on the
-    // falling edge of MOVE, which is when the applied value follows. LOADN
-    // comes straight from the reset, so the line returns to DELAY_TAPS even
-    // while the forwarded clock is stopped.
+    // Each pair's DELAYF is stepped one tap at a time towards its goal, the
+    // target or, while a scan runs, the tap the scan asks for. DIRECTION is
+    // set first, then MOVE is pulsed for one cycle and held low for at least
+    // seven more. The step takes effect on the falling edge of MOVE, which is
+    // when the applied value follows. LOADN comes straight from the reset, so
+    // the line returns to DELAY_TAPS even while the forwarded clock is stopped.
     localparam [6:0] TAPS_AFTER_RESET = DELAY_TAPS;
 
+    // The targets have no reset: they hold through a clk_rx reset and the
+    // pairs step back to them afterwards.
     reg  [27:0] tap_target = {4{TAPS_AFTER_RESET}};    // 7 bits per pair
     reg  [27:0] tap_applied = {4{TAPS_AFTER_RESET}};
     reg  [11:0] tap_wait = 12'd0;          // cycles still to hold MOVE low, 3 bits per pair
+    wire [3:0]  at_goal;
+    reg         settling = 1'b0;           // after a reset, until every pair is at its target
+
+    wire delay_write = write & ~scan_running;
 
     assign phy_delay_loadn = {4{~rst_rx}};
+    assign delay_reached   = &at_goal & ~|phy_delay_move;
 
     function [31:0] tap_status(input integer index);
-        tap_status = {23'd0, tap_target[7 * index +: 7] != tap_applied[7 * index +: 7], 1'b0,
+        tap_status = {9'd0, tap_target[7 * index +: 7], 7'd0,
+                      tap_target[7 * index +: 7] != tap_applied[7 * index +: 7], 1'b0,
                       tap_applied[7 * index +: 7]};
     endfunction
 
     genvar tap_pair;
     generate
         for (tap_pair = 0; tap_pair < 4; tap_pair = tap_pair + 1) begin : taps
-            wire [6:0] target  = tap_target[7 * tap_pair +: 7];
+            wire [6:0] goal    = scan_running ? scan_goal[7 * tap_pair +: 7]
+                                              : tap_target[7 * tap_pair +: 7];
             wire [6:0] applied = tap_applied[7 * tap_pair +: 7];
             wire [2:0] holding = tap_wait[3 * tap_pair +: 3];
-            wire       lower   = (target < applied);
+            wire       lower   = (goal < applied);
             wire       moving  = phy_delay_move[tap_pair];
             wire       down    = phy_delay_direction[tap_pair];
 
+            assign at_goal[tap_pair] = (goal == applied);
+
+            always @(posedge clk_rx) begin
+                if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
+                    tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
+                else if (~rst_rx & scan_finish & scan_accepted[tap_pair])
+                    tap_target[7 * tap_pair +: 7] <= scan_centre[7 * tap_pair +: 7];
+            end
+
             always @(posedge clk_rx) begin
                 if (rst_rx) begin
-                    tap_target[7 * tap_pair +: 7]  <= TAPS_AFTER_RESET;
                     tap_applied[7 * tap_pair +: 7] <= TAPS_AFTER_RESET;
                     tap_wait[3 * tap_pair +: 3]    <= 3'd0;
                     phy_delay_move[tap_pair]       <= 1'b0;
                     phy_delay_direction[tap_pair]  <= 1'b0;
                 end else begin
-                    if (write & (bus_addr == 20'h00001 + tap_pair))
-                        tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
-
                     phy_delay_move[tap_pair] <= 1'b0;
                     if (moving)
                         tap_applied[7 * tap_pair +: 7] <= down ? applied - 7'd1 : applied + 7'd1;
 
                     if (holding != 3'd0) begin
                         tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
-                    end else if (target != applied) begin
+                    end else if (goal != applied) begin
                         if (down == lower) begin
                             phy_delay_move[tap_pair]    <= 1'b1;
                             tap_wait[3 * tap_pair +: 3] <= 3'd7;
@@ -613,6 +646,30 @@ module link_rx #(
             end
         end
     endgenerate
+
+    // HUNT HOLD
+    always @(posedge clk_rx) begin
+        if (rst_rx)
+            settling <= 1'b1;
+        else if (delay_reached)
+            settling <= 1'b0;
+
+        hunt_wait <= scan_running | (settling & ~delay_reached);
+    end
+
+    // EYE SCAN
+    wire        scan_walk;                 // a pass map read waits for its walk
+    wire        scan_read_done;
+    wire [31:0] scan_read_data;
+
+    link_rx_scan scan (
+        .clk_rx(clk_rx), .rst_rx(rst_rx), .match(match),
+        .tap_target(tap_target), .delay_reached(delay_reached),
+        .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
+        .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
+        .read_data(scan_read_data),
+        .running(scan_running), .goal(scan_goal), .finish(scan_finish),
+        .accepted(scan_accepted), .centre(scan_centre));
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -661,7 +718,7 @@ module link_rx #(
                 relock_cycles <= bump(relock_cycles, write & (bus_addr == 20'h00015),
                                       relocking & ~relock_event);
 
-            bus_ready  <= bus_valid;
+            bus_ready  <= (bus_valid & ~scan_walk) | scan_read_done;
             bus_status <= known_addr ? 2'd0 : 2'd2;
         end
     end
@@ -675,15 +732,483 @@ module link_rx #(
             20'h00002: bus_rdata <= tap_status(1);
             20'h00003: bus_rdata <= tap_status(2);
             20'h00004: bus_rdata <= tap_status(3);
+            20'h00005: bus_rdata <= scan_read_data;
+            20'h00006: bus_rdata <= scan_read_data;
             20'h00010: bus_rdata <= frames_passed;
             20'h00011: bus_rdata <= frames_aborted;
             20'h00012: bus_rdata <= crc_failures;
             20'h00013: bus_rdata <= spacing_drops;
             20'h00014: bus_rdata <= lock_losses;
             20'h00015: bus_rdata <= relock_cycles;
-            default:   bus_rdata <= 32'd0;
+            default:   bus_rdata <= (bus_addr[19:5] == 15'd1) ? scan_read_data : 32'd0;
         endcase
     end
+
+endmodule
+
+// The scan sits in this file so that every file list that names the receiver
+// also builds it.
+/* verilator lint_off DECLFILENAME */
+module link_rx_scan (
+/* verilator lint_on DECLFILENAME */
+    input  wire        clk_rx,
+    input  wire        rst_rx,
+    input  wire [63:0] match,              // pattern flags, bit 16p + k
+    input  wire [27:0] tap_target,
+    input  wire        delay_reached,
+
+    input  wire        bus_valid,
+    input  wire        bus_write,
+    input  wire [19:0] bus_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] bus_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        read_walk,
+    output reg         read_done = 1'b0,
+    output wire [31:0] read_data,
+
+    output reg         running = 1'b0,
+    output reg  [27:0] goal = 28'd0,
+    output wire        finish,
+    output wire [3:0]  accepted,
+    output wire [27:0] centre
+);
+
+    localparam [2:0] PHASE_IDLE    = 3'd0;
+    localparam [2:0] PHASE_DESCENT = 3'd1;
+    localparam [2:0] PHASE_UP      = 3'd2;
+    localparam [2:0] PHASE_DOWN    = 3'd3;
+    localparam [2:0] PHASE_RESULT  = 3'd4;
+    localparam [2:0] PHASE_RETURN  = 3'd5;
+    localparam [2:0] PHASE_FINISH  = 3'd6;
+
+    localparam [1:0] OUTCOME_ACCEPTED = 2'd0;
+    localparam [1:0] OUTCOME_NO_PASS  = 2'd1;
+    localparam [1:0] OUTCOME_NO_EDGE  = 2'd2;
+    localparam [1:0] OUTCOME_MARGIN   = 2'd3;
+
+    localparam [6:0] HALF_UNIT = 7'd42;    // half a bit time in nominal taps
+
+    reg  [2:0]  phase = PHASE_IDLE;
+    wire        sweeping = (phase == PHASE_UP) | (phase == PHASE_DOWN);
+
+    assign finish = (phase == PHASE_FINISH);
+
+    // CONTROL AND STATUS
+    // G, the status and the results have no reset, because a clk_rx reset
+    // must leave them readable.
+    reg  [4:0]  groups = 5'd16;
+    reg         done = 1'b0;
+    reg         disturbed = 1'b0;
+    reg         abandoned = 1'b0;
+    reg  [3:0]  failed = 4'd0;
+    reg  [15:0] scans = 16'd0;
+
+    wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
+    wire [4:0]  groups_asked = bus_wdata[12:8];
+    wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
+                             : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
+    wire        start = control_write & bus_wdata[0];
+
+    always @(posedge clk_rx) begin
+        if (control_write & ~rst_rx)
+            groups <= groups_taken;
+
+        if (rst_rx) begin
+            if (running)
+                abandoned <= 1'b1;
+        end else if (start) begin
+            done      <= 1'b0;
+            abandoned <= 1'b0;
+        end else if (finish) begin
+            done <= 1'b1;
+            if (scans != 16'hFFFF)
+                scans <= scans + 16'd1;
+        end
+    end
+
+    // TAP TIMING
+    // A judged tap is a step slot of 8 cycles, 12 cycles for the history to
+    // refill at the new tap and G groups of 4 cycles. The flags are set a
+    // cycle ahead from the count.
+    reg  [6:0]  tap_cycle = 7'd0;
+    reg  [6:0]  tap_before_end = 7'd82;   // 18 + 4 G
+    reg  [6:0]  sweep_tap = 7'd0;
+    reg         tap_end = 1'b0;
+    reg         group_end = 1'b0;
+    reg         group_first = 1'b0;
+
+    always @(posedge clk_rx) begin
+        tap_end     <= (tap_cycle == tap_before_end);
+        group_end   <= (tap_cycle[1:0] == 2'd2) & (tap_cycle[6:2] >= 5'd5);
+        group_first <= (tap_cycle == 7'd22);
+    end
+
+    // JUDGE
+    // A pair keeps the offsets that matched in every group so far. The found
+    // flags cover 16 bit positions, one group, so a flag sampled every fourth
+    // cycle stays at the same offset.
+    reg  [63:0] agree = 64'd0;
+    wire [3:0]  pass;
+
+    always @(posedge clk_rx)
+        if (group_end)
+            agree <= group_first ? match : agree & match;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : judge
+            assign pass[pair] = |(agree[16 * pair +: 16] & match[16 * pair +: 16]);
+        end
+    endgenerate
+
+    // PASS MAPS
+    // Word t holds tap t of the four pairs. The up sweep writes its result
+    // and the down sweep the result of both.
+    reg  [3:0]  map [0:127];
+    reg  [6:0]  read_address = 7'd0;
+    reg  [3:0]  map_read = 4'd0;
+    wire        map_write = sweeping & tap_end;
+    wire [3:0]  map_write_data = (phase == PHASE_DOWN) ? pass & map_read : pass;
+
+    always @(posedge clk_rx) begin
+        if (map_write)
+            map[sweep_tap] <= map_write_data;
+        map_read <= map[read_address];
+    end
+
+    // EDGE AGREEMENT
+    // The down sweep brings tap t of both sweeps, and the edges at t + 3 are
+    // checked against those within 2 taps. Bit i of a history is tap t + i.
+    // An edge at position p lies between taps p - 1 and p, and positions
+    // outside 1 to 127 hold none.
+    reg  [23:0] up_history = 24'd0;       // 6 taps per pair
+    reg  [23:0] down_history = 24'd0;
+    reg  [4:0]  edge_valid = 5'd0;        // positions t + 1 to t + 5
+    reg  [1:0]  flush = 2'd0;
+    wire [3:0]  mismatch;
+
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : edges
+            wire [5:0] up   = up_history[6 * pair +: 6];
+            wire [5:0] down = down_history[6 * pair +: 6];
+            wire [4:0] up_rise   = up[5:1] & ~up[4:0] & edge_valid;
+            wire [4:0] up_fall   = ~up[5:1] & up[4:0] & edge_valid;
+            wire [4:0] down_rise = down[5:1] & ~down[4:0] & edge_valid;
+            wire [4:0] down_fall = ~down[5:1] & down[4:0] & edge_valid;
+
+            assign mismatch[pair] = (up_rise[2] & ~|down_rise) | (up_fall[2] & ~|down_fall)
+                                  | (down_rise[2] & ~|up_rise) | (down_fall[2] & ~|up_fall);
+        end
+    endgenerate
+
+    // CENTRE
+    // One pass per pair over the 128 words of the combined map. The tracker
+    // closes a run when the result changes and keeps the widest bounded
+    // passing run and the failing run inside the range.
+    reg  [9:0]  result_step = 10'd0;      // word read, pair in bits 8:7
+    reg         track_on = 1'b0;
+    reg  [1:0]  track_pair = 2'd0;
+    reg  [6:0]  track_tap = 7'd0;
+    reg  [6:0]  last_tap = 7'd0;
+    reg         previous_pass = 1'b0;
+    reg  [6:0]  run_start = 7'd0;
+    reg  [6:0]  run_length = 7'd0;
+    reg         any_pass = 1'b0;
+    reg         bounded_found = 1'b0;
+    reg  [6:0]  bounded_start = 7'd0;
+    reg  [6:0]  bounded_end = 7'd0;
+    reg  [6:0]  bounded_length = 7'd0;
+    reg         bounded_wide = 1'b0;      // 15 taps or more
+    reg         gap_found = 1'b0;         // failing run with passing taps on both sides
+    reg  [6:0]  gap_start = 7'd0;
+    reg  [6:0]  gap_end = 7'd0;
+    reg         gap_fits_below = 1'b0;    // centre below keeps 7 taps, 70 taps or fewer
+    reg         gap_fits_above = 1'b0;    // centre above keeps 7 taps, 69 taps or fewer
+
+    wire        track_bit = map_read[track_pair];
+    wire        track_close = track_on & (track_tap != 7'd0) & (track_bit != previous_pass);
+
+    always @(posedge clk_rx) begin
+        if (track_on) begin
+            previous_pass <= track_bit;
+            last_tap      <= track_tap;
+            if (track_tap == 7'd0) begin
+                run_start     <= 7'd0;
+                run_length    <= 7'd1;
+                any_pass      <= track_bit;
+                bounded_found <= 1'b0;
+                bounded_length <= 7'd0;
+                gap_found     <= 1'b0;
+            end else if (track_close) begin
+                run_start  <= track_tap;
+                run_length <= 7'd1;
+                any_pass   <= any_pass | track_bit;
+                if (previous_pass & (run_start != 7'd0) & (run_length > bounded_length)) begin
+                    bounded_found  <= 1'b1;
+                    bounded_start  <= run_start;
+                    bounded_end    <= last_tap;
+                    bounded_length <= run_length;
+                    bounded_wide   <= (run_length >= 7'd15);
+                end
+                if (~previous_pass & (run_start != 7'd0)) begin
+                    gap_found      <= 1'b1;
+                    gap_start      <= run_start;
+                    gap_end        <= last_tap;
+                    gap_fits_below <= (run_length <= 7'd70);
+                    gap_fits_above <= (run_length <= 7'd69);
+                end
+            end else begin
+                run_length <= run_length + 7'd1;
+            end
+        end
+    end
+
+    // The choice is made in the cycle after tap 127, while the tracker
+    // already takes tap 0 of the next pair, and the centre one cycle later.
+    reg         decide = 1'b0;
+    reg  [1:0]  decide_pair = 2'd0;
+    reg         conclude = 1'b0;
+    reg  [1:0]  choice_pair = 2'd0;
+    reg  [6:0]  choice_start = 7'd0;
+    reg  [6:0]  choice_end = 7'd0;
+    reg         choice_centred = 1'b0;
+    reg         choice_transition = 1'b0;  // one-transition rule
+    reg  [1:0]  choice_outcome = 2'd0;
+    reg         choice_fits_below = 1'b0;
+    reg         choice_fits_above = 1'b0;
+    reg         results_ready = 1'b0;
+
+    always @(posedge clk_rx) begin
+        decide      <= track_on & (track_tap == 7'd127);
+        decide_pair <= track_pair;
+        conclude    <= decide;
+        choice_pair <= decide_pair;
+
+        choice_fits_below <= gap_fits_below;
+        choice_fits_above <= gap_fits_above;
+        if (~any_pass) begin
+            choice_centred    <= 1'b0;
+            choice_transition <= 1'b0;
+            choice_outcome    <= OUTCOME_NO_PASS;
+            choice_start      <= 7'd0;
+            choice_end        <= 7'd0;
+        end else if (bounded_found) begin
+            choice_centred    <= 1'b1;
+            choice_transition <= 1'b0;
+            choice_outcome    <= bounded_wide ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+            choice_start      <= bounded_start;
+            choice_end        <= bounded_end;
+        end else if (gap_found) begin
+            choice_centred    <= 1'b1;
+            choice_transition <= 1'b1;
+            choice_outcome    <= OUTCOME_ACCEPTED;
+            choice_start      <= gap_start;
+            choice_end        <= gap_end;
+        end else begin
+            choice_centred    <= 1'b0;
+            choice_transition <= 1'b0;
+            choice_outcome    <= OUTCOME_NO_EDGE;
+            choice_start      <= 7'd0;
+            choice_end        <= 7'd0;
+        end
+    end
+
+    // Below is taken when the passing run under the transition is the longer,
+    // which is when its two ends add up to 128 or more.
+    /* verilator lint_off UNUSEDSIGNAL */ // bit 0 falls to the floor
+    wire [7:0]  choice_sum = {1'b0, choice_start} + {1'b0, choice_end};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [6:0]  middle = choice_sum[7:1];
+    wire        below = choice_sum[7];
+    wire [6:0]  point = ~choice_transition ? middle
+                      : below ? middle - HALF_UNIT : middle + HALF_UNIT;
+    wire        fits = below ? choice_fits_below : choice_fits_above;
+    wire [1:0]  outcome_now = (choice_transition & ~fits) ? OUTCOME_MARGIN : choice_outcome;
+
+    // RESULTS
+    reg  [27:0] result_start = 28'd0;
+    reg  [27:0] result_end = 28'd0;
+    reg  [27:0] result_centre = 28'd0;
+    reg  [7:0]  result_outcome = 8'd0;
+    reg  [3:0]  result_transition = 4'd0;
+
+    always @(posedge clk_rx) begin
+        if (conclude & ~rst_rx) begin
+            result_start[7 * choice_pair +: 7]  <= choice_start;
+            result_end[7 * choice_pair +: 7]    <= choice_end;
+            result_centre[7 * choice_pair +: 7] <= choice_centred ? point : 7'd0;
+            result_outcome[2 * choice_pair +: 2] <= outcome_now;
+            result_transition[choice_pair]      <= choice_transition;
+        end
+    end
+
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : verdict
+            assign accepted[pair] = (result_outcome[2 * pair +: 2] == OUTCOME_ACCEPTED) & ~disturbed;
+        end
+    endgenerate
+
+    assign centre = result_centre;
+
+    // SEQUENCE
+    // Descent, up sweep, down sweep, centres, then the steps back. The pairs
+    // follow goal through the receiver's own stepping, so a pair still
+    // holding MOVE low from a host step keeps its seven cycles.
+    reg         walking = 1'b0;
+    reg  [5:0]  walk_count = 6'd0;
+    reg  [1:0]  walk_pair = 2'd0;
+    reg  [31:0] map_word = 32'd0;
+    integer     index;
+
+    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1) & ~bus_addr[2]
+                     & ~running;
+
+    always @(posedge clk_rx) begin
+        read_done <= 1'b0;
+        track_on  <= 1'b0;
+
+        if (rst_rx) begin
+            phase         <= PHASE_IDLE;
+            running       <= 1'b0;
+            tap_cycle     <= 7'd0;
+            walking       <= 1'b0;
+            results_ready <= 1'b0;
+        end else begin
+            case (phase)
+                PHASE_IDLE: begin
+                    if (start) begin
+                        phase          <= PHASE_DESCENT;
+                        running        <= 1'b1;
+                        goal           <= 28'd0;
+                        sweep_tap      <= 7'd0;
+                        tap_cycle      <= 7'd0;
+                        tap_before_end <= 7'd18 + {groups_taken, 2'b00};
+                        disturbed      <= 1'b0;
+                        failed         <= 4'd0;
+                        up_history     <= 24'd0;
+                        down_history   <= 24'd0;
+                        edge_valid     <= 5'd0;
+                    end
+
+                    // Pass map reads walk the 32 words of their taps.
+                    if (read_walk) begin
+                        walking      <= 1'b1;
+                        walk_count   <= 6'd0;
+                        walk_pair    <= bus_addr[4:3];
+                        read_address <= {bus_addr[1:0], 5'd0};
+                    end else if (walking) begin
+                        read_address <= read_address + 7'd1;
+                        walk_count   <= walk_count + 6'd1;
+                        if (walk_count != 6'd0)
+                            map_word <= {map_read[walk_pair], map_word[31:1]};
+                        if (walk_count == 6'd32) begin
+                            walking   <= 1'b0;
+                            read_done <= 1'b1;
+                        end
+                    end
+                end
+
+                PHASE_DESCENT:
+                    if (delay_reached)
+                        phase <= PHASE_UP;
+
+                PHASE_UP, PHASE_DOWN: begin
+                    tap_cycle    <= tap_end ? 7'd0 : tap_cycle + 7'd1;
+                    read_address <= sweep_tap;
+
+                    if (tap_end & (phase == PHASE_DOWN)) begin
+                        for (index = 0; index < 4; index = index + 1) begin
+                            up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], map_read[index]};
+                            down_history[6 * index +: 6] <= {down_history[6 * index +: 5], pass[index]};
+                        end
+                        edge_valid <= {edge_valid[3:0], sweep_tap != 7'd127};
+                    end
+
+                    if (tap_end) begin
+                        if (phase == PHASE_UP) begin
+                            if (sweep_tap == 7'd127)
+                                phase <= PHASE_DOWN;
+                            else
+                                sweep_tap <= sweep_tap + 7'd1;
+                        end else begin
+                            if (sweep_tap == 7'd0) begin
+                                phase        <= PHASE_RESULT;
+                                flush        <= 2'd2;
+                                result_step  <= 10'd0;
+                                read_address <= 7'd0;
+                            end else begin
+                                sweep_tap <= sweep_tap - 7'd1;
+                            end
+                        end
+                    end
+                end
+
+                PHASE_RESULT: begin
+                    // Positions 2 and 1 are still to be checked after tap 0.
+                    if (flush != 2'd0) begin
+                        flush <= flush - 2'd1;
+                        for (index = 0; index < 4; index = index + 1) begin
+                            up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], 1'b0};
+                            down_history[6 * index +: 6] <= {down_history[6 * index +: 5], 1'b0};
+                        end
+                        edge_valid <= {edge_valid[3:0], 1'b0};
+                    end
+
+                    if (~result_step[9]) begin
+                        result_step  <= result_step + 10'd1;
+                        read_address <= result_step[6:0] + 7'd1;
+                        track_on     <= 1'b1;
+                        track_pair   <= result_step[8:7];
+                        track_tap    <= result_step[6:0];
+                    end
+
+                    if (conclude & (choice_pair == 2'd3))
+                        results_ready <= 1'b1;
+
+                    if (results_ready) begin
+                        results_ready <= 1'b0;
+                        phase         <= PHASE_RETURN;
+                        for (index = 0; index < 4; index = index + 1) begin
+                            goal[7 * index +: 7] <= accepted[index] ? result_centre[7 * index +: 7]
+                                                                    : tap_target[7 * index +: 7];
+                            failed[index] <= (result_outcome[2 * index +: 2] != OUTCOME_ACCEPTED);
+                        end
+                    end
+                end
+
+                PHASE_RETURN:
+                    if (delay_reached)
+                        phase <= PHASE_FINISH;
+
+                default: begin
+                    phase   <= PHASE_IDLE;
+                    running <= 1'b0;
+                end
+            endcase
+
+            if (sweeping & tap_end & (phase == PHASE_UP) & (sweep_tap != 7'd127))
+                goal <= {4{sweep_tap + 7'd1}};
+            if (sweeping & tap_end & (phase == PHASE_DOWN) & (sweep_tap != 7'd0))
+                goal <= {4{sweep_tap - 7'd1}};
+        end
+
+        if (((phase == PHASE_DOWN) | (phase == PHASE_RESULT)) & ~rst_rx)
+            disturbed <= disturbed | |mismatch;
+    end
+
+    // READ DATA
+    wire [1:0]  read_pair = bus_addr[4:3];
+    wire [31:0] result_word = {3'd0, result_transition[read_pair],
+                               2'd0, result_outcome[2 * read_pair +: 2],
+                               1'b0, result_centre[7 * read_pair +: 7],
+                               1'b0, result_end[7 * read_pair +: 7],
+                               1'b0, result_start[7 * read_pair +: 7]};
+
+    assign read_data = bus_addr[5] ? (~bus_addr[2] ? map_word
+                                      : (bus_addr[1:0] == 2'd0) ? result_word : 32'd0)
+                     : bus_addr[0] ? {19'd0, groups, 7'd0, running}
+                     : {scans, 8'd0, failed, abandoned, disturbed, done, running};
 
 endmodule
 
