@@ -99,10 +99,11 @@ module link_rx #(
 
     // EYE SCAN CONTROLS
     wire        scan_running;              // from the request to the last step back
-    wire [27:0] scan_goal;                 // taps the scan steers the pairs to
-    wire        scan_finish;
-    wire [3:0]  scan_accepted;
+    wire        scan_steer;                // every pair follows scan_tap
+    wire [6:0]  scan_tap;
+    wire [3:0]  scan_to_centre;            // these pairs step to their centres
     wire [27:0] scan_centre;
+    wire        scan_finish;
     wire        delay_reached;             // every pair at its goal, no MOVE out
 
     // HUNT
@@ -604,8 +605,9 @@ module link_rx #(
     genvar tap_pair;
     generate
         for (tap_pair = 0; tap_pair < 4; tap_pair = tap_pair + 1) begin : taps
-            wire [6:0] goal    = scan_running ? scan_goal[7 * tap_pair +: 7]
-                                              : tap_target[7 * tap_pair +: 7];
+            wire [6:0] goal    = scan_steer ? scan_tap
+                               : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
+                               : tap_target[7 * tap_pair +: 7];
             wire [6:0] applied = tap_applied[7 * tap_pair +: 7];
             wire [2:0] holding = tap_wait[3 * tap_pair +: 3];
             wire       lower   = (goal < applied);
@@ -617,7 +619,7 @@ module link_rx #(
             always @(posedge clk_rx) begin
                 if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
                     tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
-                else if (~rst_rx & scan_finish & scan_accepted[tap_pair])
+                else if (~rst_rx & scan_finish & scan_to_centre[tap_pair])
                     tap_target[7 * tap_pair +: 7] <= scan_centre[7 * tap_pair +: 7];
             end
 
@@ -663,13 +665,14 @@ module link_rx #(
     wire [31:0] scan_read_data;
 
     link_rx_scan scan (
-        .clk_rx(clk_rx), .rst_rx(rst_rx), .match(match),
-        .tap_target(tap_target), .delay_reached(delay_reached),
+        .clk_rx(clk_rx), .rst_rx(rst_rx),
+        .match({match[51:48], match[35:32], match[19:16], match[3:0]}),
+        .delay_reached(delay_reached),
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
         .read_data(scan_read_data),
-        .running(scan_running), .goal(scan_goal), .finish(scan_finish),
-        .accepted(scan_accepted), .centre(scan_centre));
+        .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
+        .steer_centre(scan_to_centre), .centre(scan_centre), .finish(scan_finish));
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -753,8 +756,7 @@ module link_rx_scan (
 /* verilator lint_on DECLFILENAME */
     input  wire        clk_rx,
     input  wire        rst_rx,
-    input  wire [63:0] match,              // pattern flags, bit 16p + k
-    input  wire [27:0] tap_target,
+    input  wire [15:0] match,              // newest four pattern flags, bits 4p + 3 to 4p
     input  wire        delay_reached,
 
     input  wire        bus_valid,
@@ -768,10 +770,11 @@ module link_rx_scan (
     output wire [31:0] read_data,
 
     output reg         running = 1'b0,
-    output reg  [27:0] goal = 28'd0,
-    output wire        finish,
-    output wire [3:0]  accepted,
-    output wire [27:0] centre
+    output wire        steer_sweep,        // every pair follows sweep_tap
+    output reg  [6:0]  sweep_tap = 7'd0,
+    output wire [3:0]  steer_centre,       // these pairs step to their centres
+    output reg  [27:0] centre = 28'd0,
+    output wire        finish
 );
 
     localparam [2:0] PHASE_IDLE    = 3'd0;
@@ -787,12 +790,18 @@ module link_rx_scan (
     localparam [1:0] OUTCOME_NO_EDGE  = 2'd2;
     localparam [1:0] OUTCOME_MARGIN   = 2'd3;
 
+    localparam [1:0] RUN_NONE       = 2'd0;
+    localparam [1:0] RUN_BOUNDED    = 2'd1;
+    localparam [1:0] RUN_TRANSITION = 2'd2;
+
     localparam [6:0] HALF_UNIT = 7'd42;    // half a bit time in nominal taps
 
     reg  [2:0]  phase = PHASE_IDLE;
-    wire        sweeping = (phase == PHASE_UP) | (phase == PHASE_DOWN);
+    wire        sweeping  = (phase == PHASE_UP) | (phase == PHASE_DOWN);
+    wire        returning = (phase == PHASE_RETURN) | (phase == PHASE_FINISH);
 
-    assign finish = (phase == PHASE_FINISH);
+    assign finish      = (phase == PHASE_FINISH);
+    assign steer_sweep = running & ~returning;
 
     // CONTROL AND STATUS
     // G, the status and the results have no reset, because a clk_rx reset
@@ -803,12 +812,15 @@ module link_rx_scan (
     reg         abandoned = 1'b0;
     reg  [3:0]  failed = 4'd0;
     reg  [15:0] scans = 16'd0;
+    reg  [3:0]  pair_accepted = 4'd0;
 
     wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
     wire [4:0]  groups_asked = bus_wdata[12:8];
     wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
                              : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
     wire        start = control_write & bus_wdata[0];
+
+    assign steer_centre = {4{returning & ~disturbed}} & pair_accepted;
 
     always @(posedge clk_rx) begin
         if (control_write & ~rst_rx)
@@ -833,47 +845,59 @@ module link_rx_scan (
     // cycle ahead from the count.
     reg  [6:0]  tap_cycle = 7'd0;
     reg  [6:0]  tap_before_end = 7'd82;   // 18 + 4 G
-    reg  [6:0]  sweep_tap = 7'd0;
     reg         tap_end = 1'b0;
-    reg         group_end = 1'b0;
+    reg         judging = 1'b0;
     reg         group_first = 1'b0;
 
     always @(posedge clk_rx) begin
         tap_end     <= (tap_cycle == tap_before_end);
-        group_end   <= (tap_cycle[1:0] == 2'd2) & (tap_cycle[6:2] >= 5'd5);
-        group_first <= (tap_cycle == 7'd22);
+        judging     <= (tap_cycle >= 7'd18) & (tap_cycle != tap_before_end) & ~tap_end;
+        group_first <= (tap_cycle >= 7'd18) & (tap_cycle <= 7'd21);
     end
 
     // JUDGE
-    // A pair keeps the offsets that matched in every group so far. The found
-    // flags cover 16 bit positions, one group, so a flag sampled every fourth
-    // cycle stays at the same offset.
+    // Each cycle brings the pattern flags of four new bit offsets, and the
+    // same offsets come back four cycles later, one group on. A pair's 16
+    // flags rotate by four, and the newest four are the AND over the groups
+    // so far of those offsets. The last group ends a cycle before the tap.
     reg  [63:0] agree = 64'd0;
     wire [3:0]  pass;
-
-    always @(posedge clk_rx)
-        if (group_end)
-            agree <= group_first ? match : agree & match;
 
     genvar pair;
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : judge
-            assign pass[pair] = |(agree[16 * pair +: 16] & match[16 * pair +: 16]);
+            wire [15:0] offsets = agree[16 * pair +: 16];
+
+            always @(posedge clk_rx)
+                if (judging)
+                    agree[16 * pair +: 16] <= {offsets[11:0], group_first ? match[4 * pair +: 4]
+                                                              : offsets[15:12] & match[4 * pair +: 4]};
+
+            assign pass[pair] = |offsets;
         end
     endgenerate
 
-    // PASS MAPS
-    // Word t holds tap t of the four pairs. The up sweep writes its result
-    // and the down sweep the result of both.
-    reg  [3:0]  map [0:127];
-    reg  [6:0]  read_address = 7'd0;
+    // MEMORY
+    // Words 0 to 127 hold tap t of the four pairs, the up sweep's result and
+    // then that of both sweeps. Words 128 + 8p + j hold bits 4j + 3 to 4j of
+    // the result word of pair p.
+    reg  [3:0]  map [0:159];
+    reg  [7:0]  read_address = 8'd0;
     reg  [3:0]  map_read = 4'd0;
-    wire        map_write = sweeping & tap_end;
-    wire [3:0]  map_write_data = (phase == PHASE_DOWN) ? pass & map_read : pass;
+    reg         result_writing = 1'b0;
+    reg  [1:0]  result_pair = 2'd0;
+    reg  [2:0]  result_nibble = 3'd0;
+    reg  [31:0] result_word = 32'd0;
+
+    wire        map_write = (sweeping & tap_end) | result_writing;
+    wire [7:0]  write_address = result_writing ? {3'b100, result_pair, result_nibble}
+                                               : {1'b0, sweep_tap};
+    wire [3:0]  write_data = result_writing ? result_word[4 * result_nibble +: 4]
+                           : (phase == PHASE_DOWN) ? pass & map_read : pass;
 
     always @(posedge clk_rx) begin
         if (map_write)
-            map[sweep_tap] <= map_write_data;
+            map[write_address] <= write_data;
         map_read <= map[read_address];
     end
 
@@ -904,9 +928,10 @@ module link_rx_scan (
 
     // CENTRE
     // One pass per pair over the 128 words of the combined map. The tracker
-    // closes a run when the result changes and keeps the widest bounded
-    // passing run and the failing run inside the range.
-    reg  [9:0]  result_step = 10'd0;      // word read, pair in bits 8:7
+    // closes a run when the result changes. It keeps the widest bounded
+    // passing run, or while there is none the failing run inside the range.
+    reg  [1:0]  read_pair = 2'd0;         // pair of the word read
+    reg         reading = 1'b0;
     reg         track_on = 1'b0;
     reg  [1:0]  track_pair = 2'd0;
     reg  [6:0]  track_tap = 7'd0;
@@ -915,19 +940,16 @@ module link_rx_scan (
     reg  [6:0]  run_start = 7'd0;
     reg  [6:0]  run_length = 7'd0;
     reg         any_pass = 1'b0;
-    reg         bounded_found = 1'b0;
-    reg  [6:0]  bounded_start = 7'd0;
-    reg  [6:0]  bounded_end = 7'd0;
-    reg  [6:0]  bounded_length = 7'd0;
-    reg         bounded_wide = 1'b0;      // 15 taps or more
-    reg         gap_found = 1'b0;         // failing run with passing taps on both sides
-    reg  [6:0]  gap_start = 7'd0;
-    reg  [6:0]  gap_end = 7'd0;
-    reg         gap_fits_below = 1'b0;    // centre below keeps 7 taps, 70 taps or fewer
-    reg         gap_fits_above = 1'b0;    // centre above keeps 7 taps, 69 taps or fewer
+    reg  [1:0]  chosen = RUN_NONE;
+    reg  [6:0]  chosen_start = 7'd0;
+    reg  [6:0]  chosen_end = 7'd0;
+    reg  [6:0]  chosen_length = 7'd0;
+    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 70 or fewer
+    reg         chosen_fits_above = 1'b0; // transition: 69 taps or fewer
 
     wire        track_bit = map_read[track_pair];
-    wire        track_close = track_on & (track_tap != 7'd0) & (track_bit != previous_pass);
+    wire        track_close = (track_tap != 7'd0) & (track_bit != previous_pass);
+    wire        run_inside = (run_start != 7'd0);
 
     always @(posedge clk_rx) begin
         if (track_on) begin
@@ -937,26 +959,27 @@ module link_rx_scan (
                 run_start     <= 7'd0;
                 run_length    <= 7'd1;
                 any_pass      <= track_bit;
-                bounded_found <= 1'b0;
-                bounded_length <= 7'd0;
-                gap_found     <= 1'b0;
+                chosen        <= RUN_NONE;
+                chosen_start  <= 7'd0;
+                chosen_end    <= 7'd0;
+                chosen_length <= 7'd0;
             end else if (track_close) begin
                 run_start  <= track_tap;
                 run_length <= 7'd1;
                 any_pass   <= any_pass | track_bit;
-                if (previous_pass & (run_start != 7'd0) & (run_length > bounded_length)) begin
-                    bounded_found  <= 1'b1;
-                    bounded_start  <= run_start;
-                    bounded_end    <= last_tap;
-                    bounded_length <= run_length;
-                    bounded_wide   <= (run_length >= 7'd15);
+                if (previous_pass & run_inside & (run_length > chosen_length)) begin
+                    chosen        <= RUN_BOUNDED;
+                    chosen_start  <= run_start;
+                    chosen_end    <= last_tap;
+                    chosen_length <= run_length;
+                    chosen_fits   <= (run_length >= 7'd15);
                 end
-                if (~previous_pass & (run_start != 7'd0)) begin
-                    gap_found      <= 1'b1;
-                    gap_start      <= run_start;
-                    gap_end        <= last_tap;
-                    gap_fits_below <= (run_length <= 7'd70);
-                    gap_fits_above <= (run_length <= 7'd69);
+                if (~previous_pass & run_inside & (chosen != RUN_BOUNDED)) begin
+                    chosen            <= RUN_TRANSITION;
+                    chosen_start      <= run_start;
+                    chosen_end        <= last_tap;
+                    chosen_fits       <= (run_length <= 7'd70);
+                    chosen_fits_above <= (run_length <= 7'd69);
                 end
             end else begin
                 run_length <= run_length + 7'd1;
@@ -964,18 +987,18 @@ module link_rx_scan (
         end
     end
 
-    // The choice is made in the cycle after tap 127, while the tracker
-    // already takes tap 0 of the next pair, and the centre one cycle later.
+    // The choice is taken in the cycle after tap 127, while the tracker
+    // already reads tap 0 of the next pair, and its word is written in the
+    // eight cycles after that.
     reg         decide = 1'b0;
     reg  [1:0]  decide_pair = 2'd0;
     reg         conclude = 1'b0;
     reg  [1:0]  choice_pair = 2'd0;
+    reg         choice_any = 1'b0;
+    reg  [1:0]  choice_run = RUN_NONE;
     reg  [6:0]  choice_start = 7'd0;
     reg  [6:0]  choice_end = 7'd0;
-    reg         choice_centred = 1'b0;
-    reg         choice_transition = 1'b0;  // one-transition rule
-    reg  [1:0]  choice_outcome = 2'd0;
-    reg         choice_fits_below = 1'b0;
+    reg         choice_fits = 1'b0;
     reg         choice_fits_above = 1'b0;
     reg         results_ready = 1'b0;
 
@@ -983,86 +1006,63 @@ module link_rx_scan (
         decide      <= track_on & (track_tap == 7'd127);
         decide_pair <= track_pair;
         conclude    <= decide;
-        choice_pair <= decide_pair;
-
-        choice_fits_below <= gap_fits_below;
-        choice_fits_above <= gap_fits_above;
-        if (~any_pass) begin
-            choice_centred    <= 1'b0;
-            choice_transition <= 1'b0;
-            choice_outcome    <= OUTCOME_NO_PASS;
-            choice_start      <= 7'd0;
-            choice_end        <= 7'd0;
-        end else if (bounded_found) begin
-            choice_centred    <= 1'b1;
-            choice_transition <= 1'b0;
-            choice_outcome    <= bounded_wide ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
-            choice_start      <= bounded_start;
-            choice_end        <= bounded_end;
-        end else if (gap_found) begin
-            choice_centred    <= 1'b1;
-            choice_transition <= 1'b1;
-            choice_outcome    <= OUTCOME_ACCEPTED;
-            choice_start      <= gap_start;
-            choice_end        <= gap_end;
-        end else begin
-            choice_centred    <= 1'b0;
-            choice_transition <= 1'b0;
-            choice_outcome    <= OUTCOME_NO_EDGE;
-            choice_start      <= 7'd0;
-            choice_end        <= 7'd0;
+        if (decide) begin
+            choice_pair       <= decide_pair;
+            choice_any        <= any_pass;
+            choice_run        <= chosen;
+            choice_start      <= chosen_start;
+            choice_end        <= chosen_end;
+            choice_fits       <= chosen_fits;
+            choice_fits_above <= chosen_fits_above;
         end
     end
 
-    // Below is taken when the passing run under the transition is the longer,
-    // which is when its two ends add up to 128 or more.
+    // The transition's point goes below it when the passing run there is the
+    // longer, which is when the run's two ends add up to 128 or more.
     /* verilator lint_off UNUSEDSIGNAL */ // bit 0 falls to the floor
     wire [7:0]  choice_sum = {1'b0, choice_start} + {1'b0, choice_end};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire [6:0]  middle = choice_sum[7:1];
+    wire        transition = (choice_run == RUN_TRANSITION);
     wire        below = choice_sum[7];
-    wire [6:0]  point = ~choice_transition ? middle
-                      : below ? middle - HALF_UNIT : middle + HALF_UNIT;
-    wire        fits = below ? choice_fits_below : choice_fits_above;
-    wire [1:0]  outcome_now = (choice_transition & ~fits) ? OUTCOME_MARGIN : choice_outcome;
-
-    // RESULTS
-    reg  [27:0] result_start = 28'd0;
-    reg  [27:0] result_end = 28'd0;
-    reg  [27:0] result_centre = 28'd0;
-    reg  [7:0]  result_outcome = 8'd0;
-    reg  [3:0]  result_transition = 4'd0;
+    wire [6:0]  shift = ~transition ? 7'd0 : below ? -HALF_UNIT : HALF_UNIT;
+    wire [6:0]  point = choice_sum[7:1] + shift;
+    wire        fits = (transition & ~below) ? choice_fits_above : choice_fits;
+    wire [1:0]  outcome = ~choice_any                ? OUTCOME_NO_PASS
+                        : (choice_run == RUN_NONE)   ? OUTCOME_NO_EDGE
+                        : fits                       ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
 
     always @(posedge clk_rx) begin
-        if (conclude & ~rst_rx) begin
-            result_start[7 * choice_pair +: 7]  <= choice_start;
-            result_end[7 * choice_pair +: 7]    <= choice_end;
-            result_centre[7 * choice_pair +: 7] <= choice_centred ? point : 7'd0;
-            result_outcome[2 * choice_pair +: 2] <= outcome_now;
-            result_transition[choice_pair]      <= choice_transition;
+        if (conclude) begin
+            result_word <= {3'd0, transition, 2'd0, outcome, 1'b0, point, 1'b0, choice_end,
+                            1'b0, choice_start};
+            centre[7 * choice_pair +: 7]   <= point;
+            pair_accepted[choice_pair]     <= (outcome == OUTCOME_ACCEPTED);
+            result_pair    <= choice_pair;
+            result_nibble  <= 3'd0;
+            result_writing <= ~rst_rx;
+        end else if (result_writing) begin
+            result_nibble  <= result_nibble + 3'd1;
+            result_writing <= (result_nibble != 3'd7);
         end
     end
 
-    generate
-        for (pair = 0; pair < 4; pair = pair + 1) begin : verdict
-            assign accepted[pair] = (result_outcome[2 * pair +: 2] == OUTCOME_ACCEPTED) & ~disturbed;
-        end
-    endgenerate
-
-    assign centre = result_centre;
-
     // SEQUENCE
     // Descent, up sweep, down sweep, centres, then the steps back. The pairs
-    // follow goal through the receiver's own stepping, so a pair still
+    // follow the scan through the receiver's own stepping, so a pair still
     // holding MOVE low from a host step keeps its seven cycles.
     reg         walking = 1'b0;
     reg  [5:0]  walk_count = 6'd0;
-    reg  [1:0]  walk_pair = 2'd0;
+    reg         walk_result = 1'b0;       // a result word, four bits a word
+    reg  [1:0]  walk_bit = 2'd0;
+    reg  [1:0]  bit_taken = 2'd0;
     reg  [31:0] map_word = 32'd0;
     integer     index;
 
-    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1) & ~bus_addr[2]
-                     & ~running;
+    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
+                     & (bus_addr[2:0] <= 3'd4) & ~running;
+
+    always @(posedge clk_rx)
+        bit_taken <= walk_bit;
 
     always @(posedge clk_rx) begin
         read_done <= 1'b0;
@@ -1080,7 +1080,6 @@ module link_rx_scan (
                     if (start) begin
                         phase          <= PHASE_DESCENT;
                         running        <= 1'b1;
-                        goal           <= 28'd0;
                         sweep_tap      <= 7'd0;
                         tap_cycle      <= 7'd0;
                         tap_before_end <= 7'd18 + {groups_taken, 2'b00};
@@ -1091,17 +1090,22 @@ module link_rx_scan (
                         edge_valid     <= 5'd0;
                     end
 
-                    // Pass map reads walk the 32 words of their taps.
+                    // Reads of the memory walk the 32 bits of their word.
                     if (read_walk) begin
                         walking      <= 1'b1;
                         walk_count   <= 6'd0;
-                        walk_pair    <= bus_addr[4:3];
-                        read_address <= {bus_addr[1:0], 5'd0};
+                        walk_result  <= bus_addr[2];
+                        walk_bit     <= bus_addr[2] ? 2'd0 : bus_addr[4:3];
+                        read_address <= bus_addr[2] ? {3'b100, bus_addr[4:3], 3'd0}
+                                                    : {1'b0, bus_addr[1:0], 5'd0};
                     end else if (walking) begin
-                        read_address <= read_address + 7'd1;
-                        walk_count   <= walk_count + 6'd1;
+                        walk_count <= walk_count + 6'd1;
+                        if (walk_result)
+                            walk_bit <= walk_bit + 2'd1;
+                        if (~walk_result | (walk_bit == 2'd3))
+                            read_address <= read_address + 8'd1;
                         if (walk_count != 6'd0)
-                            map_word <= {map_read[walk_pair], map_word[31:1]};
+                            map_word <= {map_read[bit_taken], map_word[31:1]};
                         if (walk_count == 6'd32) begin
                             walking   <= 1'b0;
                             read_done <= 1'b1;
@@ -1115,7 +1119,7 @@ module link_rx_scan (
 
                 PHASE_UP, PHASE_DOWN: begin
                     tap_cycle    <= tap_end ? 7'd0 : tap_cycle + 7'd1;
-                    read_address <= sweep_tap;
+                    read_address <= {1'b0, sweep_tap};
 
                     if (tap_end & (phase == PHASE_DOWN)) begin
                         for (index = 0; index < 4; index = index + 1) begin
@@ -1126,20 +1130,16 @@ module link_rx_scan (
                     end
 
                     if (tap_end) begin
-                        if (phase == PHASE_UP) begin
-                            if (sweep_tap == 7'd127)
-                                phase <= PHASE_DOWN;
-                            else
-                                sweep_tap <= sweep_tap + 7'd1;
-                        end else begin
-                            if (sweep_tap == 7'd0) begin
-                                phase        <= PHASE_RESULT;
+                        if (sweep_tap == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
+                            phase <= (phase == PHASE_UP) ? PHASE_DOWN : PHASE_RESULT;
+                            if (phase == PHASE_DOWN) begin
                                 flush        <= 2'd2;
-                                result_step  <= 10'd0;
-                                read_address <= 7'd0;
-                            end else begin
-                                sweep_tap <= sweep_tap - 7'd1;
+                                reading      <= 1'b1;
+                                read_pair    <= 2'd0;
+                                read_address <= 8'd0;
                             end
+                        end else begin
+                            sweep_tap <= sweep_tap + ((phase == PHASE_UP) ? 7'd1 : 7'd127);
                         end
                     end
                 end
@@ -1155,12 +1155,15 @@ module link_rx_scan (
                         edge_valid <= {edge_valid[3:0], 1'b0};
                     end
 
-                    if (~result_step[9]) begin
-                        result_step  <= result_step + 10'd1;
-                        read_address <= result_step[6:0] + 7'd1;
+                    if (reading) begin
+                        read_address <= {1'b0, read_address[6:0] + 7'd1};
                         track_on     <= 1'b1;
-                        track_pair   <= result_step[8:7];
-                        track_tap    <= result_step[6:0];
+                        track_pair   <= read_pair;
+                        track_tap    <= read_address[6:0];
+                        if (read_address[6:0] == 7'd127) begin
+                            read_pair <= read_pair + 2'd1;
+                            reading   <= (read_pair != 2'd3);
+                        end
                     end
 
                     if (conclude & (choice_pair == 2'd3))
@@ -1169,16 +1172,14 @@ module link_rx_scan (
                     if (results_ready) begin
                         results_ready <= 1'b0;
                         phase         <= PHASE_RETURN;
-                        for (index = 0; index < 4; index = index + 1) begin
-                            goal[7 * index +: 7] <= accepted[index] ? result_centre[7 * index +: 7]
-                                                                    : tap_target[7 * index +: 7];
-                            failed[index] <= (result_outcome[2 * index +: 2] != OUTCOME_ACCEPTED);
-                        end
+                        failed        <= ~pair_accepted;
                     end
                 end
 
+                // The last result word is still being written for a few
+                // cycles, and bit 0 of the status stays set until it is in.
                 PHASE_RETURN:
-                    if (delay_reached)
+                    if (delay_reached & ~result_writing)
                         phase <= PHASE_FINISH;
 
                 default: begin
@@ -1186,11 +1187,6 @@ module link_rx_scan (
                     running <= 1'b0;
                 end
             endcase
-
-            if (sweeping & tap_end & (phase == PHASE_UP) & (sweep_tap != 7'd127))
-                goal <= {4{sweep_tap + 7'd1}};
-            if (sweeping & tap_end & (phase == PHASE_DOWN) & (sweep_tap != 7'd0))
-                goal <= {4{sweep_tap - 7'd1}};
         end
 
         if (((phase == PHASE_DOWN) | (phase == PHASE_RESULT)) & ~rst_rx)
@@ -1198,15 +1194,7 @@ module link_rx_scan (
     end
 
     // READ DATA
-    wire [1:0]  read_pair = bus_addr[4:3];
-    wire [31:0] result_word = {3'd0, result_transition[read_pair],
-                               2'd0, result_outcome[2 * read_pair +: 2],
-                               1'b0, result_centre[7 * read_pair +: 7],
-                               1'b0, result_end[7 * read_pair +: 7],
-                               1'b0, result_start[7 * read_pair +: 7]};
-
-    assign read_data = bus_addr[5] ? (~bus_addr[2] ? map_word
-                                      : (bus_addr[1:0] == 2'd0) ? result_word : 32'd0)
+    assign read_data = bus_addr[5] ? map_word
                      : bus_addr[0] ? {19'd0, groups, 7'd0, running}
                      : {scans, 8'd0, failed, abandoned, disturbed, done, running};
 
