@@ -258,34 +258,34 @@ def committed_basis(vectors, scenario, symbol):
 
 # EYE SCAN
 UI_PS = 1e6 / 480.0
-TAP_PS = 25.0                  # DELAYF model in tb/prims
+TAP_PS = 25.0                  # DELAYF model without +delayf_tap_ps
 BOUNDED_TOLERANCE_TAPS = 3
 TRANSITION_TOLERANCE_PS = 240.0
 SCAN_SLACK_NS = 3000           # register crossing and the link clock's ppm
 
 
-def pass_map(skew_ps, window_ps):
+def pass_map(skew_ps, window_ps, tap_ps):
     """Taps whose sampling point lies outside the edge window of every data
     transition. Data reach the pin skew_ps after the clock edge, and the
     DELAYF moves them later still, so the edge sits at phase 0 of
     (UI - tap delay - skew) modulo UI."""
     taps = 0
     for tap in range(host.TAPS):
-        phase = (UI_PS - tap * TAP_PS - skew_ps) % UI_PS
+        phase = (UI_PS - tap * tap_ps - skew_ps) % UI_PS
         if min(phase, UI_PS - phase) > window_ps / 2:
             taps |= 1 << tap
     return taps
 
 
-def predicted_eyes(skews, window_ps):
+def predicted_eyes(skews, window_ps, tap_ps):
     """Rule, centre and tolerance of each pair, from the skews of the case.
     A skew that puts an eye edge so close to the range ends or to the window
     that a tap or two would change the rule is refused."""
     eyes = []
     for pair, skew in enumerate(skews):
-        chosen = host.choose_centre(pass_map(skew, window_ps))
-        for window in (window_ps - 2 * TAP_PS, window_ps + 2 * TAP_PS):
-            other = host.choose_centre(pass_map(skew, window))
+        chosen = host.choose_centre(pass_map(skew, window_ps, tap_ps))
+        for window in (window_ps - 2 * tap_ps, window_ps + 2 * tap_ps):
+            other = host.choose_centre(pass_map(skew, window, tap_ps))
             if (other.outcome, other.one_transition) != (chosen.outcome, chosen.one_transition):
                 raise SystemExit(f"pair {pair} at {skew} ps: the rule changes within two taps "
                                  f"of the {window_ps} ps window")
@@ -293,10 +293,10 @@ def predicted_eyes(skews, window_ps):
             raise SystemExit(f"pair {pair} at {skew} ps would fail the scan "
                              f"({host.OUTCOMES[chosen.outcome]})")
         first = (UI_PS / 2 - skew) % UI_PS
-        centres = [(first + k * UI_PS) / TAP_PS for k in range(2)
-                   if first + k * UI_PS <= (host.TAPS - 1) * TAP_PS]
+        centres = [(first + k * UI_PS) / tap_ps for k in range(2)
+                   if first + k * UI_PS <= (host.TAPS - 1) * tap_ps]
         centre = min(centres, key=lambda c: abs(c - chosen.centre))
-        tolerance = (TRANSITION_TOLERANCE_PS / TAP_PS if chosen.one_transition
+        tolerance = (TRANSITION_TOLERANCE_PS / tap_ps if chosen.one_transition
                      else BOUNDED_TOLERANCE_TAPS)
         eyes.append({"skew_ps": skew, "centre": round(centre, 3), "tolerance": tolerance,
                      "one_transition": chosen.one_transition,
@@ -310,7 +310,10 @@ def scan_prelude(script, step, checks, links):
     groups = step.get("groups", host.GROUPS_DEFAULT)
     script.op(OP_WAIT_NS, step.get("settle_ns", 20000), note="links train at the reset taps")
     for side in step["links"]:
-        eyes = predicted_eyes(links[f"{side}_skew_ps"], links["window_ps"])
+        window = links.get(f"{side}_window_ps", links.get("window_ps"))
+        if window is None or f"{side}_skew_ps" not in links:
+            raise SystemExit(f"a scan case gives the skews and the edge window of link {side}")
+        eyes = predicted_eyes(links[f"{side}_skew_ps"], window, links.get("tap_ps", TAP_PS))
         if all(eye["at_reset"] for eye in eyes):
             raise SystemExit(f"link {side}: {host.TAPS_AFTER_RESET} taps lie inside every eye, "
                              "so the link would lock without the scan")

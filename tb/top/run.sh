@@ -2,7 +2,7 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, xcheck, planted and coverage) or more (lock, clockloss,
+# crclast, dpreset, scan, xcheck, planted and coverage) or more (lock, clockloss,
 # power, txfull, skips, basisloss and fullrange, which the release runs).
 # DUT=tb_standin runs
 # the cases against the replaying stand-in instead of wrasse_top, and REUSE=1
@@ -146,6 +146,19 @@ planted() {
             status=1
         fi
     fi
+    # The scan results, the taps after the clock loss and the relock limit
+    if [ -f "$out/scan/check.json" ]; then
+        for plant in scan-centre scan-delay relock; do
+            if python3 "$root/tb/top/check.py" "$out/scan" --plant "$plant" \
+                    > "$out/scan/plant_$plant.log" 2>&1; then
+                echo "BAD  scan: checker passed with $plant planted"; status=1
+            else
+                echo "ok   scan: checker fails with $plant planted"
+            fi
+        done
+    else
+        echo "BAD  planted: run scan first"; status=1
+    fi
     for name in smoke faults; do
         [ -f "$out/$name/check.json" ] || { echo "BAD  planted: run $name first"; status=1; continue; }
         for plant in symbol-word trailer-word basis-word missing-frame counter latency fifo-depth \
@@ -164,7 +177,7 @@ planted() {
 # coverage: line coverage of rtl/ from the CI runs
 coverage() {
     files=""
-    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset; do
+    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset scan; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -181,7 +194,7 @@ for name in "$@"; do
             # Smoke builds the simulator, and the other cases then run in two
             # lanes side by side, one core each.
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck residual crclast > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults xcheck residual crclast scan > "$out/lane_1.log" 2>&1 &
             lane_1=$!
             sh "$0" resets firstaccess checksum delay burst dpreset > "$out/lane_2.log" 2>&1 &
             lane_2=$!
