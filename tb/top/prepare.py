@@ -277,7 +277,7 @@ def pass_map(skew_ps, window_ps, tap_ps):
     return taps
 
 
-def predicted_eyes(skews, window_ps, tap_ps):
+def predicted_eyes(side, skews, window_ps, tap_ps):
     """Rule, centre and tolerance of each pair, from the skews of the case.
     A skew that puts an eye edge so close to the range ends or to the window
     that a tap or two would change the rule is refused."""
@@ -287,10 +287,10 @@ def predicted_eyes(skews, window_ps, tap_ps):
         for window in (window_ps - 2 * tap_ps, window_ps + 2 * tap_ps):
             other = host.choose_centre(pass_map(skew, window, tap_ps))
             if (other.outcome, other.one_transition) != (chosen.outcome, chosen.one_transition):
-                raise SystemExit(f"pair {pair} at {skew} ps: the rule changes within two taps "
-                                 f"of the {window_ps} ps window")
+                raise SystemExit(f"link {side} pair {pair} at {skew} ps: the rule changes within "
+                                 f"two taps of the {window_ps} ps window")
         if chosen.outcome != host.ACCEPTED:
-            raise SystemExit(f"pair {pair} at {skew} ps would fail the scan "
+            raise SystemExit(f"link {side} pair {pair} at {skew} ps would fail the scan "
                              f"({host.OUTCOMES[chosen.outcome]})")
         first = (UI_PS / 2 - skew) % UI_PS
         centres = [(first + k * UI_PS) / tap_ps for k in range(2)
@@ -313,7 +313,7 @@ def scan_prelude(script, step, checks, links):
         window = links.get(f"{side}_window_ps", links.get("window_ps"))
         if window is None or f"{side}_skew_ps" not in links:
             raise SystemExit(f"a scan case gives the skews and the edge window of link {side}")
-        eyes = predicted_eyes(links[f"{side}_skew_ps"], window, links.get("tap_ps", TAP_PS))
+        eyes = predicted_eyes(side, links[f"{side}_skew_ps"], window, links.get("tap_ps", TAP_PS))
         if all(eye["at_reset"] for eye in eyes):
             raise SystemExit(f"link {side}: {host.TAPS_AFTER_RESET} taps lie inside every eye, "
                              "so the link would lock without the scan")

@@ -16,6 +16,7 @@ Bench
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
 | tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset, stream probes |
 | tb_trailer_probe.v | each trailer's time through one transmit sample FIFO and the FIFO's low-water mark |
+| tb_lock_probe.v | times of a receiver's forwarded-clock stops and returns, clk_rx reset releases and lock changes |
 | tb_access_probe.v | idle cycles of a register access held at a crossing, on both sides of it |
 | tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
@@ -147,6 +148,7 @@ Cases
 | firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
 | checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
 | delay | CI | receive taps written in idle and read back, then a clk_rx_b reset returns them to 21 |
+| scan | CI | both links skewed so that 21 taps lie outside an eye, scanned at once over UDP, traffic, then a stop of link A's clock and its relock at the scanned taps |
 | xcheck | CI | four-state run in Icarus |
 | lock | more | lock losses in the header, payload, trailer and idle |
 | clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
@@ -198,11 +200,13 @@ it).
 | Key | Kind | Meaning |
 |---|---|---|
 | pulse_access, pulse_status, clock_access, checksum | prelude | first access after a 0x000007 pulse or a stopped receive clock, the pulse register while it runs, the checksum sequence |
+| scan | prelude | eye scans of the links named ("a", "b" or "ab") at G = groups, started back to back, with the reads before and after them |
 | soft_reset, pulse_reset, clock_stop | action | domain reset through 0x000002 (with the access after the release), through 0x000007, or by stopping a forwarded clock |
 | hook | action | bench hook [number, argument, argument], with undo after ns and next_basis to wait for a basis frame start |
 | write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
 | residual_read | action | every user's residual registers after read_ns, against the figures the model left after symbol "of" |
 | mark | action | carries outcome flags for a symbol and runs nothing |
+| scan_reread_ns | action | the scan status and taps of the action's link read that long after it, against the scan |
 | drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped (from its first sample for a hook), its fold lost, its update skipped or abandoned, as given to the vector writer |
 | cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without CRC and EOF |
 | drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
@@ -211,6 +215,7 @@ it).
 | levels, flat | case | a user's back-off in dB, or a flat user's amplitude, for the vector writer |
 | aims | case | clamped symbols, largest and smallest E_h that the model must show, or prepare.py fails |
 | burst, b_fifo_bound | case | the pair run the case must reach, and the bound of the b FIFO |
+| relock | case | links whose forwarded clock stops and that must lock again within 100 us of its return |
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
 a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
@@ -238,6 +243,8 @@ Checks
 | filled FIFOs | a FIFO that the case fills on purpose and that does not reach its depth |
 | basis at a reset | a case whose clk_dp or clk_tx reset did not meet basis frames queued or under way on both links, as the case intends |
 | stopped frames | a frame under way at a clk_tx reset that ends with EOF or ABT, a queued basis frame that is sent after a reset, a basis frame within one symbol frame of a clk_tx release |
+| eye scan | see the eye scan case below |
+| relock | no lock within 100 us of a forwarded clock's return on a link the case names, or no lock probe events |
 
 What the frame check accepts:
 
@@ -326,6 +333,103 @@ follow it. A case may give a register its own rule, which is then compared whate
 reset. A symbol frame closed by a clk_dp reset counts at 0x00011 and 0x00012 of the
 transmitter, and a case with such a reset gives those counts itself (skips), or they are
 not compared.
+
+Eye scan case
+-------------
+
+The scan case gives every pair of both links a skew from the link model, at the default
+300 ps edge window and 25 ps taps, so that 21 taps lie inside an edge window on pair 1 of
+each link and neither link locks after reset. In its prelude the host reads each
+receiver's status and taps, starts a scan of link A and one of link B back to back at
+G = 16 (writes of 0x300005 and 0x400005 through model/wrasse/host.py), waits the longest
+scan time of the specification (24,056 cycles, 200.5 us) and 3 us more, and reads the
+scan control and status, the taps and the five result words of each pair. The setup
+writes and the traffic follow. Link A's forwarded clock stops for 20 us in symbol 2,
+which drops that symbol on both halves as a stall, and 30 us after the clock returns the
+host reads link A's scan status and taps again.
+
+prepare.py computes each pair's pass map from its skew, window and tap size, applies the
+centre rule of host.py to it and takes the eye centre nearest that point, half a UI from
+the data changes. It refuses skews whose rule would change with the window two taps wider
+or narrower, a pair that would fail, and a link on which 21 taps lie inside every eye.
+
+| Link | Pair | Skew | Eye centre (taps) | Rule | Passing run or transition |
+|---|---|---|---|---|---|
+| A | 0 | 0 ps | 41.67 | bounded | 7 to 77 |
+| A | 1 | 1,558 ps | 62.68 | bounded | 28 to 98 |
+| A | 2 | 583 ps | 101.68 | one transition, run above | 55 to 66 |
+| A | 3 | 1,000 ps | 85.00 | bounded | 50 to 120 |
+| B | 0 | 250 ps | 31.67 | one transition, run below | 68 to 79 |
+| B | 1 | 1,600 ps | 61.00 | bounded | 26 to 96 |
+| B | 2 | 900 ps | 89.00 | bounded | 54 to 124 |
+| B | 3 | 400 ps | 25.67 | one transition, run below | 62 to 73 |
+
+check.py decodes the reads with host.py, which refuses a word that sets a bit the
+interface does not define, and fails the run on any of these:
+
+- status not done, or running, disturbed, abandoned, a failed pair, scans done other
+  than 1, or G other than the case's, when read after the longest scan time
+- an outcome, run, centre or rule flag other than the centre rule gives on the pass map
+  read back, or a failed-pair bit that disagrees with the outcome
+- a centre more than 3 taps from the eye centre under the bounded rule or more than
+  0.24 ns under the one-transition rule, or a rule other than the eyes predict
+- a tap applied or a target other than the centre after the scan, or after the clock
+  loss, or a scan status after the clock loss other than after the scan
+- a lock of a scanned link before its scan start was answered, no lock after it, and no
+  lock within 100 us of the return of link A's clock (lock probe)
+
+The traffic is compared with the model on every word, trailers included, as in every
+other case. The lock bit of each link is read at 0x300000 and 0x400000 before and after
+the scans.
+
+We ran `tb/top/run.sh scan` at f6a0f33, on the receiver of the scan RTL at 95c09c6 with
+the link model merged. The run took 115 s of wall clock at a load of about 31 (1.40 ms
+simulated, against 1.12 ms for smoke). Every frame, trailer, latency and counter check
+passed. Both scans read 0x00010002 (done, one scan), every pair was accepted, and the
+links locked 191.1 and 190.2 us after the scan writes were answered.
+
+| Link | Pair | Centre | Error (taps) | Rule | Run reported | Taps after scan | After clock loss |
+|---|---|---|---|---|---|---|---|
+| A | 0 | 42 | +0.33 | bounded | 7 to 77 | 42 | 42 |
+| A | 1 | 63 | +0.32 | bounded | 28 to 98 | 63 | 63 |
+| A | 2 | 102 | +0.32 | one transition | 54 to 66 | 102 | 102 |
+| A | 3 | 85 | 0.00 | bounded | 50 to 120 | 85 | 85 |
+| B | 0 | 31 | -0.67 | one transition | 68 to 79 | 31 | |
+| B | 1 | 61 | 0.00 | bounded | 26 to 96 | 61 | |
+| B | 2 | 89 | 0.00 | bounded | 54 to 124 | 89 | |
+| B | 3 | 25 | -0.67 | one transition | 62 to 73 | 25 | |
+
+Pair A2's failing run reads 54 to 66 where the model of the case has 55 to 66, one tap of
+random bits at the window's edge. After the 20 us clock stop, link A's clk_rx reset was
+released 2.65 us after the clock returned and the link locked 8.12 us after it, against
+100 us, with the taps already at the scanned centres when read 30 us later.
+
+The run fails on two checks. On pairs B0 and B3, which take the one-transition rule on
+the run below, the receiver placed the centre at floor((f0 + f1) / 2) - 42 (31 and 25),
+where the specification now rounds the middle away from the centre,
+ceil((f0 + f1) / 2) - 42 (32 and 26). Both centres are within 0.24 ns of their eyes. The
+case stays in the CI set and fails until the receiver follows the specification.
+
+Each check was seen to fail on a bad input:
+
+| Bad input | Failures |
+|---|---|
+| the case without the scan prelude (a copy of the case in another cases file) | no lock on either link, every symbol and basis frame missing, counters, no relock after the clock loss (49 in all) |
+| no pair skew (the scan RTL before the link model) | both links locked 5.4 us into the run, before their scans, and every pair failed for lack of a transition |
+| check.py --plant scan-centre (eye centres 5 taps higher) | the five bounded pairs off their eyes |
+| check.py --plant scan-delay (taps after the clock loss 1 higher) | every pair of link A |
+| check.py --plant relock (limit 1 us) | the relock of 8.12 us |
+| receiver centres of B0 and B3 against the corrected rounding | the centre-rule check (above) |
+| the link model's default skews of link B given to prepare.py | refused, because pair B0 at 170 ps changes its rule within two taps of the window |
+| the link model's default skews of link A given to prepare.py | refused, because 21 taps lie inside every eye of link A |
+
+The planted step of run.sh reruns the three check.py plants on every CI run. The
+host.py decoders are tested in model/tests/test_host_scan.py, with a planted fault for
+each test in model/plant_tests.py.
+
+Not checked here: a disturbed or abandoned scan, G other than 16, a frame during a scan,
+one link scanned while the other carries traffic, and tap sizes other than 25 ps. The unit
+bench of the scan covers those.
 
 Running
 -------
