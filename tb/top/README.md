@@ -147,7 +147,7 @@ Cases
 | resets | CI | each domain reset alone in mid-traffic, with an access right after each release |
 | firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
 | checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
-| delay | CI | receive taps written in idle and read back, then a clk_rx_b reset returns them to 21 |
+| delay | CI | receive taps written in idle and read back with their targets, then a clk_rx_b reset, after which the pairs step back to their held targets |
 | scan | CI | both links skewed so that 21 taps lie outside an eye, scanned at once over UDP, traffic, then a stop of link A's clock and its relock at the scanned taps |
 | xcheck | CI | four-state run in Icarus |
 | lock | more | lock losses in the header, payload, trailer and idle |
