@@ -194,7 +194,6 @@ RX_DELAY = 0x00001             # pairs 0 to 3 at 0x00001 to 0x00004
 RX_SCAN_CONTROL = 0x00005
 RX_SCAN_STATUS = 0x00006
 RX_SCAN_RESULT = 0x00020       # pair p at 0x00020 + 8p + w
-RX_RELOCK_CYCLES = 0x00015
 
 PAIRS = 4
 TAPS = 128
@@ -206,7 +205,6 @@ GROUPS_LEAST = 2
 GROUPS_MOST = 18
 HALF_UI_TAPS = 42
 MARGIN_TAPS = 7
-RX_CLOCK_MHZ = 120.0
 
 ACCEPTED, NO_PASSING_TAP, NO_TRANSITION, NARROW_MARGIN = range(4)
 OUTCOMES = ("accepted", "no passing tap", "no transition", "margin under 7 taps")

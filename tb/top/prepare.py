@@ -317,7 +317,7 @@ def scan_prelude(script, step, checks, links):
         if all(eye["at_reset"] for eye in eyes):
             raise SystemExit(f"link {side}: {host.TAPS_AFTER_RESET} taps lie inside every eye, "
                              "so the link would lock without the scan")
-        base = host.RECEIVERS[side]
+        base = host.RECEIVERS[side] + host.RX_STATUS
         number = script.next_sequence()
         script.request(host.read_request(number, base, 1), number,
                        note=f"link {side} out of lock")
@@ -325,10 +325,11 @@ def scan_prelude(script, step, checks, links):
                                          {"mask": 1, "eq": 0}))
         number = script.next_sequence()
         script.request(host.delay_read(number, side), number, note=f"link {side} taps")
-        checks["reads"].append({"sequence": number, "address": base + host.RX_DELAY,
-                                "count": host.PAIRS, "rules": {
-            f"{base + host.RX_DELAY + p:#08x}": [f"link {side} pair {p} delay before the scan",
-                                                 {"eq": host.TAPS_AFTER_RESET * 0x10001}]
+        delays = host.RECEIVERS[side] + host.RX_DELAY
+        checks["reads"].append({"sequence": number, "address": delays, "count": host.PAIRS,
+                                "rules": {
+            f"{delays + p:#08x}": [f"link {side} pair {p} delay before the scan",
+                                   {"eq": host.TAPS_AFTER_RESET * 0x10001}]
             for p in range(host.PAIRS)}})
         checks["scans"].append({"link": side, "groups": groups, "eyes": eyes})
 
@@ -359,7 +360,7 @@ def scan_prelude(script, step, checks, links):
             scan["results"].append(number)
     script.op(OP_WAIT_NS, 5000, note="hunt")
     for scan in started:
-        base = host.RECEIVERS[scan["link"]]
+        base = host.RECEIVERS[scan["link"]] + host.RX_STATUS
         number = script.next_sequence()
         script.request(host.read_request(number, base, 1), number,
                        note=f"link {scan['link']} in lock")
