@@ -104,7 +104,7 @@ module link_rx #(
     wire [3:0]  scan_to_centre;            // these pairs step to their centres
     wire [27:0] scan_centre;
     wire        scan_finish;
-    wire        delay_reached;             // every pair at its goal, no MOVE out
+    reg         delay_reached = 1'b0;      // every pair at its goal a cycle ago, no MOVE out
 
     // HUNT
     // Pair 0 is taken at offset 6 to 9 and every pair anywhere in 0 to 15,
@@ -576,7 +576,8 @@ module link_rx #(
 
     // INPUT DELAY
     // Each pair's DELAYF is stepped one tap at a time towards its goal, the
-    // target or, while a scan runs, the tap the scan asks for. DIRECTION is
+    // target or, while a scan runs, the tap the scan asks for. The goal is
+    // registered, so it follows a write or the scan a cycle later. DIRECTION is
     // set first, then MOVE is pulsed for one cycle and held low for at least
     // seven more. The step takes effect on the falling edge of MOVE, which is
     // when the applied value follows. LOADN comes straight from the reset, so
@@ -587,6 +588,7 @@ module link_rx #(
     // pairs step back to them afterwards.
     reg  [27:0] tap_target = {4{TAPS_AFTER_RESET}};    // 7 bits per pair
     reg  [27:0] tap_applied = {4{TAPS_AFTER_RESET}};
+    reg  [27:0] tap_goal = {4{TAPS_AFTER_RESET}};
     reg  [11:0] tap_wait = 12'd0;          // cycles still to hold MOVE low, 3 bits per pair
     wire [3:0]  at_goal;
     reg         settling = 1'b0;           // after a reset, until every pair is at its target
@@ -594,7 +596,6 @@ module link_rx #(
     wire delay_write = write & ~scan_running;
 
     assign phy_delay_loadn = {4{~rst_rx}};
-    assign delay_reached   = &at_goal & ~|phy_delay_move;
 
     function [31:0] tap_status(input integer index);
         tap_status = {9'd0, tap_target[7 * index +: 7], 7'd0,
@@ -605,9 +606,7 @@ module link_rx #(
     genvar tap_pair;
     generate
         for (tap_pair = 0; tap_pair < 4; tap_pair = tap_pair + 1) begin : taps
-            wire [6:0] goal    = scan_steer ? scan_tap
-                               : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
-                               : tap_target[7 * tap_pair +: 7];
+            wire [6:0] goal    = tap_goal[7 * tap_pair +: 7];
             wire [6:0] applied = tap_applied[7 * tap_pair +: 7];
             wire [2:0] holding = tap_wait[3 * tap_pair +: 3];
             wire       lower   = (goal < applied);
@@ -617,6 +616,10 @@ module link_rx #(
             assign at_goal[tap_pair] = (goal == applied);
 
             always @(posedge clk_rx) begin
+                tap_goal[7 * tap_pair +: 7] <= scan_steer ? scan_tap
+                    : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
+                    : tap_target[7 * tap_pair +: 7];
+
                 if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
                     tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
                 else if (~rst_rx & scan_finish & scan_to_centre[tap_pair])
@@ -651,6 +654,8 @@ module link_rx #(
 
     // HUNT HOLD
     always @(posedge clk_rx) begin
+        delay_reached <= &at_goal & ~|phy_delay_move;
+
         if (rst_rx)
             settling <= 1'b1;
         else if (delay_reached)
@@ -735,15 +740,13 @@ module link_rx #(
             20'h00002: bus_rdata <= tap_status(1);
             20'h00003: bus_rdata <= tap_status(2);
             20'h00004: bus_rdata <= tap_status(3);
-            20'h00005: bus_rdata <= scan_read_data;
-            20'h00006: bus_rdata <= scan_read_data;
             20'h00010: bus_rdata <= frames_passed;
             20'h00011: bus_rdata <= frames_aborted;
             20'h00012: bus_rdata <= crc_failures;
             20'h00013: bus_rdata <= spacing_drops;
             20'h00014: bus_rdata <= lock_losses;
             20'h00015: bus_rdata <= relock_cycles;
-            default:   bus_rdata <= (bus_addr[19:5] == 15'd1) ? scan_read_data : 32'd0;
+            default:   bus_rdata <= scan_read_data;
         endcase
     end
 
@@ -771,7 +774,7 @@ module link_rx_scan (
 
     output reg         running = 1'b0,
     output wire        steer_sweep,        // every pair follows sweep_tap
-    output reg  [6:0]  sweep_tap = 7'd0,
+    output wire [6:0]  sweep_tap,
     output wire [3:0]  steer_centre,       // these pairs step to their centres
     output reg  [27:0] centre = 28'd0,
     output wire        finish
@@ -797,6 +800,7 @@ module link_rx_scan (
     localparam [6:0] HALF_UNIT = 7'd42;    // half a bit time in nominal taps
 
     reg  [2:0]  phase = PHASE_IDLE;
+    reg  [1:0]  goal_moved = 2'd0;        // first cycles of descent or return
     wire        sweeping  = (phase == PHASE_UP) | (phase == PHASE_DOWN);
     wire        returning = (phase == PHASE_RETURN) | (phase == PHASE_FINISH);
 
@@ -810,9 +814,8 @@ module link_rx_scan (
     reg         done = 1'b0;
     reg         disturbed = 1'b0;
     reg         abandoned = 1'b0;
-    reg  [3:0]  failed = 4'd0;
     reg  [15:0] scans = 16'd0;
-    reg  [3:0]  pair_accepted = 4'd0;
+    reg  [3:0]  pair_accepted = 4'hF;
 
     wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
     wire [4:0]  groups_asked = bus_wdata[12:8];
@@ -889,13 +892,18 @@ module link_rx_scan (
     reg  [2:0]  result_nibble = 3'd0;
     reg  [31:0] result_word = 32'd0;
 
-    wire        map_write = (sweeping & tap_end) | result_writing;
-    wire [7:0]  write_address = result_writing ? {3'b100, result_pair, result_nibble}
-                                               : {1'b0, sweep_tap};
-    wire [3:0]  write_data = result_writing ? result_word[4 * result_nibble +: 4]
-                           : (phase == PHASE_DOWN) ? pass & map_read : pass;
+    // Writes are registered and land a cycle after the tap ends.
+    reg         map_write = 1'b0;
+    reg  [7:0]  write_address = 8'd0;
+    reg  [3:0]  write_data = 4'd0;
 
     always @(posedge clk_rx) begin
+        map_write     <= (sweeping & tap_end) | result_writing;
+        write_address <= result_writing ? {3'b100, result_pair, result_nibble}
+                                        : {1'b0, read_address[6:0]};
+        write_data    <= result_writing ? result_word[4 * result_nibble +: 4]
+                       : (phase == PHASE_DOWN) ? pass & map_read : pass;
+
         if (map_write)
             map[write_address] <= write_data;
         map_read <= map[read_address];
@@ -930,6 +938,9 @@ module link_rx_scan (
     // One pass per pair over the 128 words of the combined map. The tracker
     // closes a run when the result changes. It keeps the widest bounded
     // passing run, or while there is none the failing run inside the range.
+    // The width compare is made a cycle ahead: a run that goes on is wider
+    // next cycle if it is at least as long now, and a new run of one tap is
+    // wider only while no bounded run has been chosen.
     reg  [1:0]  read_pair = 2'd0;         // pair of the word read
     reg         reading = 1'b0;
     reg         track_on = 1'b0;
@@ -947,9 +958,11 @@ module link_rx_scan (
     reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 70 or fewer
     reg         chosen_fits_above = 1'b0; // transition: 69 taps or fewer
 
+    reg         run_inside = 1'b0;        // the run does not start at tap 0
+    reg         run_wider = 1'b0;         // the run is longer than the chosen one
     wire        track_bit = map_read[track_pair];
     wire        track_close = (track_tap != 7'd0) & (track_bit != previous_pass);
-    wire        run_inside = (run_start != 7'd0);
+    wire        bounded_now = track_close & previous_pass & run_inside & run_wider;
 
     always @(posedge clk_rx) begin
         if (track_on) begin
@@ -957,6 +970,7 @@ module link_rx_scan (
             last_tap      <= track_tap;
             if (track_tap == 7'd0) begin
                 run_start     <= 7'd0;
+                run_inside    <= 1'b0;
                 run_length    <= 7'd1;
                 any_pass      <= track_bit;
                 chosen        <= RUN_NONE;
@@ -965,9 +979,10 @@ module link_rx_scan (
                 chosen_length <= 7'd0;
             end else if (track_close) begin
                 run_start  <= track_tap;
+                run_inside <= 1'b1;
                 run_length <= 7'd1;
                 any_pass   <= any_pass | track_bit;
-                if (previous_pass & run_inside & (run_length > chosen_length)) begin
+                if (bounded_now) begin
                     chosen        <= RUN_BOUNDED;
                     chosen_start  <= run_start;
                     chosen_end    <= last_tap;
@@ -984,6 +999,11 @@ module link_rx_scan (
             end else begin
                 run_length <= run_length + 7'd1;
             end
+
+            if ((track_tap == 7'd0) | track_close)
+                run_wider <= ~bounded_now & (chosen_length == 7'd0);
+            else
+                run_wider <= (run_length >= chosen_length);
         end
     end
 
@@ -1032,6 +1052,9 @@ module link_rx_scan (
                         : fits                       ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
 
     always @(posedge clk_rx) begin
+        if (start & ~rst_rx)
+            pair_accepted <= 4'hF;
+
         if (conclude) begin
             result_word <= {3'd0, transition, 2'd0, outcome, 1'b0, point, 1'b0, choice_end,
                             1'b0, choice_start};
@@ -1049,24 +1072,38 @@ module link_rx_scan (
     // SEQUENCE
     // Descent, up sweep, down sweep, centres, then the steps back. The pairs
     // follow the scan through the receiver's own stepping, so a pair still
-    // holding MOVE low from a host step keeps its seven cycles.
+    // holding MOVE low from a host step keeps its seven cycles. The read
+    // address is also the tap of the sweeps, so the down sweep reads the up
+    // sweep's result of its own tap.
     reg         walking = 1'b0;
-    reg  [5:0]  walk_count = 6'd0;
+    reg         walk_shift = 1'b0;        // map_read holds a bit of the word
     reg         walk_result = 1'b0;       // a result word, four bits a word
     reg  [1:0]  walk_bit = 2'd0;
     reg  [1:0]  bit_taken = 2'd0;
     reg  [31:0] map_word = 32'd0;
     integer     index;
 
+    wire [7:0]  address_next = read_address + ((phase == PHASE_DOWN) ? 8'hFF : 8'h01);
+    wire        walk_last = walk_result ? (read_address[2:0] == 3'd7) & (walk_bit == 2'd3)
+                                        : (read_address[4:0] == 5'd31);
+
     assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
                      & (bus_addr[2:0] <= 3'd4) & ~running;
-
-    always @(posedge clk_rx)
-        bit_taken <= walk_bit;
+    assign sweep_tap = (phase == PHASE_RESULT) ? 7'd0 : read_address[6:0];
 
     always @(posedge clk_rx) begin
-        read_done <= 1'b0;
-        track_on  <= 1'b0;
+        bit_taken  <= walk_bit;
+        walk_shift <= walking;
+        if (walk_shift)
+            map_word <= {map_read[bit_taken], map_word[31:1]};
+    end
+
+    // The receiver registers the goals and delay_reached, so in the first
+    // two cycles of the descent and of the return it still shows the old goals.
+    always @(posedge clk_rx) begin
+        track_on   <= 1'b0;
+        goal_moved <= {goal_moved[0], 1'b0};
+        read_done  <= walk_shift & ~walking & ~rst_rx;
 
         if (rst_rx) begin
             phase         <= PHASE_IDLE;
@@ -1074,17 +1111,18 @@ module link_rx_scan (
             tap_cycle     <= 7'd0;
             walking       <= 1'b0;
             results_ready <= 1'b0;
+            reading       <= 1'b0;
         end else begin
             case (phase)
                 PHASE_IDLE: begin
                     if (start) begin
                         phase          <= PHASE_DESCENT;
+                        goal_moved     <= 2'b11;
                         running        <= 1'b1;
-                        sweep_tap      <= 7'd0;
+                        read_address   <= 8'd0;
                         tap_cycle      <= 7'd0;
-                        tap_before_end <= 7'd18 + {groups_taken, 2'b00};
+                        tap_before_end <= {groups_taken + 5'd4, 2'b10};
                         disturbed      <= 1'b0;
-                        failed         <= 4'd0;
                         up_history     <= 24'd0;
                         down_history   <= 24'd0;
                         edge_valid     <= 5'd0;
@@ -1093,61 +1131,54 @@ module link_rx_scan (
                     // Reads of the memory walk the 32 bits of their word.
                     if (read_walk) begin
                         walking      <= 1'b1;
-                        walk_count   <= 6'd0;
                         walk_result  <= bus_addr[2];
                         walk_bit     <= bus_addr[2] ? 2'd0 : bus_addr[4:3];
                         read_address <= bus_addr[2] ? {3'b100, bus_addr[4:3], 3'd0}
                                                     : {1'b0, bus_addr[1:0], 5'd0};
                     end else if (walking) begin
-                        walk_count <= walk_count + 6'd1;
+                        walking <= ~walk_last;
                         if (walk_result)
                             walk_bit <= walk_bit + 2'd1;
                         if (~walk_result | (walk_bit == 2'd3))
-                            read_address <= read_address + 8'd1;
-                        if (walk_count != 6'd0)
-                            map_word <= {map_read[bit_taken], map_word[31:1]};
-                        if (walk_count == 6'd32) begin
-                            walking   <= 1'b0;
-                            read_done <= 1'b1;
-                        end
+                            read_address <= address_next;
                     end
                 end
 
                 PHASE_DESCENT:
-                    if (delay_reached)
+                    if (delay_reached & ~goal_moved[1])
                         phase <= PHASE_UP;
 
                 PHASE_UP, PHASE_DOWN: begin
-                    tap_cycle    <= tap_end ? 7'd0 : tap_cycle + 7'd1;
-                    read_address <= {1'b0, sweep_tap};
+                    tap_cycle <= tap_end ? 7'd0 : tap_cycle + 7'd1;
 
                     if (tap_end & (phase == PHASE_DOWN)) begin
                         for (index = 0; index < 4; index = index + 1) begin
                             up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], map_read[index]};
                             down_history[6 * index +: 6] <= {down_history[6 * index +: 5], pass[index]};
                         end
-                        edge_valid <= {edge_valid[3:0], sweep_tap != 7'd127};
+                        edge_valid <= {edge_valid[3:0], read_address[6:0] != 7'd127};
                     end
 
                     if (tap_end) begin
-                        if (sweep_tap == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
+                        if (read_address[6:0] == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
                             phase <= (phase == PHASE_UP) ? PHASE_DOWN : PHASE_RESULT;
                             if (phase == PHASE_DOWN) begin
-                                flush        <= 2'd2;
-                                reading      <= 1'b1;
-                                read_pair    <= 2'd0;
-                                read_address <= 8'd0;
+                                flush     <= 2'd2;
+                                read_pair <= 2'd0;
                             end
                         end else begin
-                            sweep_tap <= sweep_tap + ((phase == PHASE_UP) ? 7'd1 : 7'd127);
+                            read_address <= {1'b0, address_next[6:0]};
                         end
                     end
                 end
 
                 PHASE_RESULT: begin
                     // Positions 2 and 1 are still to be checked after tap 0.
+                    // The map's word 0 lands in the first cycle, so the
+                    // reading starts in the second.
                     if (flush != 2'd0) begin
-                        flush <= flush - 2'd1;
+                        flush   <= flush - 2'd1;
+                        reading <= (flush == 2'd1);
                         for (index = 0; index < 4; index = index + 1) begin
                             up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], 1'b0};
                             down_history[6 * index +: 6] <= {down_history[6 * index +: 5], 1'b0};
@@ -1156,7 +1187,7 @@ module link_rx_scan (
                     end
 
                     if (reading) begin
-                        read_address <= {1'b0, read_address[6:0] + 7'd1};
+                        read_address <= {1'b0, address_next[6:0]};
                         track_on     <= 1'b1;
                         track_pair   <= read_pair;
                         track_tap    <= read_address[6:0];
@@ -1172,14 +1203,14 @@ module link_rx_scan (
                     if (results_ready) begin
                         results_ready <= 1'b0;
                         phase         <= PHASE_RETURN;
-                        failed        <= ~pair_accepted;
+                        goal_moved    <= 2'b11;
                     end
                 end
 
                 // The last result word is still being written for a few
                 // cycles, and bit 0 of the status stays set until it is in.
                 PHASE_RETURN:
-                    if (delay_reached & ~result_writing)
+                    if (delay_reached & ~goal_moved[1] & ~result_writing)
                         phase <= PHASE_FINISH;
 
                 default: begin
@@ -1194,9 +1225,15 @@ module link_rx_scan (
     end
 
     // READ DATA
-    assign read_data = bus_addr[5] ? map_word
+    // Zero outside the scan's own offsets, so that the receiver can take it
+    // as the default of its read mux.
+    wire        read_low = (bus_addr[19:3] == 17'd0) & (bus_addr[2:0] == 3'd5 | bus_addr[2:0] == 3'd6);
+    wire        read_high = (bus_addr[19:5] == 15'd1);
+
+    assign read_data = read_high ? map_word
+                     : ~read_low ? 32'd0
                      : bus_addr[0] ? {19'd0, groups, 7'd0, running}
-                     : {scans, 8'd0, failed, abandoned, disturbed, done, running};
+                     : {scans, 8'd0, ~pair_accepted, abandoned, disturbed, done, running};
 
 endmodule
 
