@@ -402,7 +402,11 @@ We ran `tb/top/run.sh scan` at f6a0f33, on the receiver of the scan RTL at 95c09
 the link model merged. The run took 115 s of wall clock at a load of about 31 (1.40 ms
 simulated, against 1.12 ms for smoke). Every frame, trailer, latency and counter check
 passed. Both scans read 0x00010002 (done, one scan), every pair was accepted, and the
-links locked 191.1 and 190.2 us after the scan writes were answered.
+links locked 191.1 and 190.2 us after the scan writes were answered. The CI set
+(`tb/top/run.sh`) at 1855f16, with the receiver at d0cfda1, gave the same results with
+link B locked after 190.3 us. There the scan case took 99 s and smoke 98 s at a load of
+30 to 56, the whole set 14 min 17 s, and every other case and planted check passed.
+`tb/top/run.sh lock` and `tb/top/run.sh clockloss` passed at 1855f16 as well.
 
 | Link | Pair | Centre | Error (taps) | Rule | Run reported | Taps after scan | After clock loss |
 |---|---|---|---|---|---|---|---|
