@@ -435,7 +435,7 @@ Each check was seen to fail on a bad input:
 | Bad input | Failures |
 |---|---|
 | the case without the scan prelude (a copy of the case in another cases file) | no lock on either link, every symbol and basis frame missing, counters, no relock after the clock loss (49 in all) |
-| no pair skew (the scan RTL before the link model) | both links locked 5.4 us into the run, before their scans, and every pair failed for lack of a transition |
+| no pair skew and no edge window (receiver at 92d80c9, bench before the link model) | both links locked 5.4 us into the run, before their scans, and every pair failed for lack of a transition |
 | check.py --plant scan-centre (eye centres 5 taps higher) | the five bounded pairs off their eyes |
 | check.py --plant scan-delay (taps after the clock loss 1 higher) | every pair of link A |
 | check.py --plant relock (limit 1 us) | the relock of 8.12 us |
