@@ -26,7 +26,7 @@ module link_rx #(
     input  wire               bus_valid,
     input  wire               bus_write,
     input  wire [19:0]        bus_addr,
-    /* verilator lint_off UNUSEDSIGNAL */ // only the tap registers take data
+    /* verilator lint_off UNUSEDSIGNAL */ // only the tap and scan registers take data
     input  wire [31:0]        bus_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
     output reg                bus_ready = 1'b0,
@@ -97,6 +97,15 @@ module link_rx #(
     always @(posedge clk_rx)
         word_early <= deskewed;
 
+    // EYE SCAN CONTROLS
+    wire        scan_running;              // from the request to the last step back
+    wire        scan_steer;                // every pair follows scan_tap
+    wire [6:0]  scan_tap;
+    wire [3:0]  scan_to_centre;            // these pairs step to their centres
+    wire [27:0] scan_centre;
+    wire        scan_finish;
+    reg         delay_reached = 1'b0;      // every pair at its goal a cycle ago, no MOVE out
+
     // HUNT
     // Pair 0 is taken at offset 6 to 9 and every pair anywhere in 0 to 15,
     // which covers a skew of six bit times either way from pair 0. Idle
@@ -147,8 +156,12 @@ module link_rx #(
     always @(posedge clk_rx)
         candidate_align <= {first3[3:0], first2[3:0], first1[3:0], first0[3:0]};
 
+    // The hunt is held in reset while a scan runs and, after a clk_rx reset
+    // or a scan, until every pair has reached its target.
+    reg hunt_wait = 1'b0;
+
     always @(posedge clk_rx) begin
-        if (rst_rx) begin
+        if (rst_rx | hunt_wait) begin
             candidate_seen   <= 1'b0;
             track_seen       <= 1'b0;
             hunt_align       <= 16'd0;
@@ -405,6 +418,9 @@ module link_rx #(
 
             if (lose_lock)
                 accepted <= 1'b0;
+
+            if (scan_running)
+                state <= S_HUNT;
         end
     end
 
@@ -455,7 +471,7 @@ module link_rx #(
     wire start2_due = in_block & (block == 8'd0) & at0;
     wire sample_due = in_block & at_sample;
     wire data_due   = live & (start1_due | start2_due | sample_due);
-    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits;
+    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits & ~scan_running;
     wire token_room = ~fifo_wr_hold & token_fits;
     wire token_push = token_pending & token_room;
 
@@ -463,7 +479,10 @@ module link_rx #(
                            : start2_due ? {KIND_START, 2'b00, head2, head3}
                            : {KIND_SAMPLE, 2'b00, first_half, word};
 
-    wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad);
+    // A scan start closes a live frame as a lock loss would. The data entry
+    // due in its first cycle is refused, and from the next cycle the frame
+    // state is in hunt, so hunt_wait closes a frame that had nothing due.
+    wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad | hunt_wait);
     wire count_passed  = token_push & ~token_abort;
 
     always @(posedge clk_rx) begin
@@ -512,7 +531,7 @@ module link_rx #(
                         token_abort   <= 1'b1;
                     end
                 end
-            end else if (live & (frame_bad | trail_good)) begin
+            end else if (live & (frame_bad | trail_good | hunt_wait)) begin
                 live          <= 1'b0;
                 token_pending <= 1'b1;
                 token_abort   <= ~trail_good;
@@ -550,58 +569,77 @@ module link_rx #(
     endfunction
 
     wire write = bus_valid & bus_write;
-    wire known_addr = (bus_addr[19:5] == 15'd0)
-                      & ((bus_addr[4:3] == 2'b00 & bus_addr[2:0] <= 3'd4)
-                         | (bus_addr[4:3] == 2'b10 & bus_addr[2:0] <= 3'd5));
+    wire known_addr = (bus_addr[19:6] == 14'd0)
+                      & ((bus_addr[5:3] == 3'b000 & bus_addr[2:0] <= 3'd6)
+                         | (bus_addr[5:3] == 3'b010 & bus_addr[2:0] <= 3'd5)
+                         | (bus_addr[5] & bus_addr[2:0] <= 3'd4));
 
     // INPUT DELAY
-    // Each pair's DELAYF is stepped one tap at a time towards the tap the
-    // host wrote: DIRECTION is set first, then MOVE is pulsed for one cycle
-    // and held low for at least seven more. The step takes effect on the
-    // falling edge of MOVE, which is when the applied value follows. LOADN
-    // comes straight from the reset, so the line returns to DELAY_TAPS even
-    // while the forwarded clock is stopped.
+    // Each pair's DELAYF is stepped one tap at a time towards its goal, the
+    // target or, while a scan runs, the tap the scan asks for. The goal is
+    // registered, so it follows a write or the scan a cycle later. DIRECTION is
+    // set first, then MOVE is pulsed for one cycle and held low for at least
+    // seven more. The step takes effect on the falling edge of MOVE, which is
+    // when the applied value follows. LOADN comes straight from the reset, so
+    // the line returns to DELAY_TAPS even while the forwarded clock is stopped.
     localparam [6:0] TAPS_AFTER_RESET = DELAY_TAPS;
 
+    // The targets have no reset: they hold through a clk_rx reset and the
+    // pairs step back to them afterwards.
     reg  [27:0] tap_target = {4{TAPS_AFTER_RESET}};    // 7 bits per pair
     reg  [27:0] tap_applied = {4{TAPS_AFTER_RESET}};
+    reg  [27:0] tap_goal = {4{TAPS_AFTER_RESET}};
     reg  [11:0] tap_wait = 12'd0;          // cycles still to hold MOVE low, 3 bits per pair
+    wire [3:0]  at_goal;
+    reg         settling = 1'b0;           // after a reset, until every pair is at its target
+
+    wire delay_write = write & ~scan_running;
 
     assign phy_delay_loadn = {4{~rst_rx}};
 
     function [31:0] tap_status(input integer index);
-        tap_status = {23'd0, tap_target[7 * index +: 7] != tap_applied[7 * index +: 7], 1'b0,
+        tap_status = {9'd0, tap_target[7 * index +: 7], 7'd0,
+                      tap_target[7 * index +: 7] != tap_applied[7 * index +: 7], 1'b0,
                       tap_applied[7 * index +: 7]};
     endfunction
 
     genvar tap_pair;
     generate
         for (tap_pair = 0; tap_pair < 4; tap_pair = tap_pair + 1) begin : taps
-            wire [6:0] target  = tap_target[7 * tap_pair +: 7];
+            wire [6:0] goal    = tap_goal[7 * tap_pair +: 7];
             wire [6:0] applied = tap_applied[7 * tap_pair +: 7];
             wire [2:0] holding = tap_wait[3 * tap_pair +: 3];
-            wire       lower   = (target < applied);
+            wire       lower   = (goal < applied);
             wire       moving  = phy_delay_move[tap_pair];
             wire       down    = phy_delay_direction[tap_pair];
 
+            assign at_goal[tap_pair] = (goal == applied);
+
+            always @(posedge clk_rx) begin
+                tap_goal[7 * tap_pair +: 7] <= scan_steer ? scan_tap
+                    : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
+                    : tap_target[7 * tap_pair +: 7];
+
+                if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
+                    tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
+                else if (~rst_rx & scan_finish & scan_to_centre[tap_pair])
+                    tap_target[7 * tap_pair +: 7] <= scan_centre[7 * tap_pair +: 7];
+            end
+
             always @(posedge clk_rx) begin
                 if (rst_rx) begin
-                    tap_target[7 * tap_pair +: 7]  <= TAPS_AFTER_RESET;
                     tap_applied[7 * tap_pair +: 7] <= TAPS_AFTER_RESET;
                     tap_wait[3 * tap_pair +: 3]    <= 3'd0;
                     phy_delay_move[tap_pair]       <= 1'b0;
                     phy_delay_direction[tap_pair]  <= 1'b0;
                 end else begin
-                    if (write & (bus_addr == 20'h00001 + tap_pair))
-                        tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
-
                     phy_delay_move[tap_pair] <= 1'b0;
                     if (moving)
                         tap_applied[7 * tap_pair +: 7] <= down ? applied - 7'd1 : applied + 7'd1;
 
                     if (holding != 3'd0) begin
                         tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
-                    end else if (target != applied) begin
+                    end else if (goal != applied) begin
                         if (down == lower) begin
                             phy_delay_move[tap_pair]    <= 1'b1;
                             tap_wait[3 * tap_pair +: 3] <= 3'd7;
@@ -613,6 +651,33 @@ module link_rx #(
             end
         end
     endgenerate
+
+    // HUNT HOLD
+    always @(posedge clk_rx) begin
+        delay_reached <= &at_goal & ~|phy_delay_move;
+
+        if (rst_rx)
+            settling <= 1'b1;
+        else if (delay_reached)
+            settling <= 1'b0;
+
+        hunt_wait <= scan_running | (settling & ~delay_reached);
+    end
+
+    // EYE SCAN
+    wire        scan_walk;                 // a pass map read waits for its walk
+    wire        scan_read_done;
+    wire [31:0] scan_read_data;
+
+    link_rx_scan scan (
+        .clk_rx(clk_rx), .rst_rx(rst_rx),
+        .match({match[51:48], match[35:32], match[19:16], match[3:0]}),
+        .delay_reached(delay_reached),
+        .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
+        .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
+        .read_data(scan_read_data),
+        .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
+        .steer_centre(scan_to_centre), .centre(scan_centre), .finish(scan_finish));
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -661,7 +726,7 @@ module link_rx #(
                 relock_cycles <= bump(relock_cycles, write & (bus_addr == 20'h00015),
                                       relocking & ~relock_event);
 
-            bus_ready  <= bus_valid;
+            bus_ready  <= (bus_valid & ~scan_walk) | scan_read_done;
             bus_status <= known_addr ? 2'd0 : 2'd2;
         end
     end
@@ -681,9 +746,494 @@ module link_rx #(
             20'h00013: bus_rdata <= spacing_drops;
             20'h00014: bus_rdata <= lock_losses;
             20'h00015: bus_rdata <= relock_cycles;
-            default:   bus_rdata <= 32'd0;
+            default:   bus_rdata <= scan_read_data;
         endcase
     end
+
+endmodule
+
+// The scan sits in this file so that every file list that names the receiver
+// also builds it.
+/* verilator lint_off DECLFILENAME */
+module link_rx_scan (
+/* verilator lint_on DECLFILENAME */
+    input  wire        clk_rx,
+    input  wire        rst_rx,
+    input  wire [15:0] match,              // newest four pattern flags, bits 4p + 3 to 4p
+    input  wire        delay_reached,
+
+    input  wire        bus_valid,
+    input  wire        bus_write,
+    input  wire [19:0] bus_addr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [31:0] bus_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        read_walk,
+    output reg         read_done = 1'b0,
+    output wire [31:0] read_data,
+
+    output reg         running = 1'b0,
+    output wire        steer_sweep,        // every pair follows sweep_tap
+    output wire [6:0]  sweep_tap,
+    output wire [3:0]  steer_centre,       // these pairs step to their centres
+    output reg  [27:0] centre = 28'd0,
+    output wire        finish
+);
+
+    localparam [2:0] PHASE_IDLE    = 3'd0;
+    localparam [2:0] PHASE_DESCENT = 3'd1;
+    localparam [2:0] PHASE_UP      = 3'd2;
+    localparam [2:0] PHASE_DOWN    = 3'd3;
+    localparam [2:0] PHASE_RESULT  = 3'd4;
+    localparam [2:0] PHASE_RETURN  = 3'd5;
+    localparam [2:0] PHASE_FINISH  = 3'd6;
+
+    localparam [1:0] OUTCOME_ACCEPTED = 2'd0;
+    localparam [1:0] OUTCOME_NO_PASS  = 2'd1;
+    localparam [1:0] OUTCOME_NO_EDGE  = 2'd2;
+    localparam [1:0] OUTCOME_MARGIN   = 2'd3;
+
+    localparam [1:0] RUN_NONE       = 2'd0;
+    localparam [1:0] RUN_BOUNDED    = 2'd1;
+    localparam [1:0] RUN_TRANSITION = 2'd2;
+
+    localparam [6:0] HALF_UNIT = 7'd42;    // half a bit time in nominal taps
+
+    reg  [2:0]  phase = PHASE_IDLE;
+    reg  [1:0]  goal_moved = 2'd0;        // first cycles of descent or return
+    wire        sweeping  = (phase == PHASE_UP) | (phase == PHASE_DOWN);
+    wire        returning = (phase == PHASE_RETURN) | (phase == PHASE_FINISH);
+
+    assign finish      = (phase == PHASE_FINISH);
+    assign steer_sweep = running & ~returning;
+
+    // CONTROL AND STATUS
+    // G, the status and the results have no reset, because a clk_rx reset
+    // must leave them readable.
+    reg  [4:0]  groups = 5'd16;
+    reg         done = 1'b0;
+    reg         disturbed = 1'b0;
+    reg         abandoned = 1'b0;
+    reg  [15:0] scans = 16'd0;
+    reg  [3:0]  pair_accepted = 4'hF;
+
+    wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
+    wire [4:0]  groups_asked = bus_wdata[12:8];
+    wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
+                             : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
+    wire        start = control_write & bus_wdata[0];
+
+    assign steer_centre = {4{returning & ~disturbed}} & pair_accepted;
+
+    always @(posedge clk_rx) begin
+        if (control_write & ~rst_rx)
+            groups <= groups_taken;
+
+        if (rst_rx) begin
+            if (running)
+                abandoned <= 1'b1;
+        end else if (start) begin
+            done      <= 1'b0;
+            abandoned <= 1'b0;
+        end else if (finish) begin
+            done <= 1'b1;
+            if (scans != 16'hFFFF)
+                scans <= scans + 16'd1;
+        end
+    end
+
+    // TAP TIMING
+    // A judged tap is a step slot of 8 cycles, 12 cycles for the history to
+    // refill at the new tap and G groups of 4 cycles. The flags are set a
+    // cycle ahead from the count.
+    reg  [6:0]  tap_cycle = 7'd0;
+    reg  [6:0]  tap_before_end = 7'd82;   // 18 + 4 G
+    reg         tap_end = 1'b0;
+    reg         judging = 1'b0;
+    reg         group_first = 1'b0;
+
+    always @(posedge clk_rx) begin
+        tap_end     <= (tap_cycle == tap_before_end);
+        judging     <= (tap_cycle >= 7'd18) & (tap_cycle != tap_before_end) & ~tap_end;
+        group_first <= (tap_cycle >= 7'd18) & (tap_cycle <= 7'd21);
+    end
+
+    // JUDGE
+    // Each cycle brings the pattern flags of four new bit offsets, and the
+    // same offsets come back four cycles later, one group on. A pair's 16
+    // flags rotate by four, and the newest four are the AND over the groups
+    // so far of those offsets. The last group ends a cycle before the tap.
+    reg  [63:0] agree = 64'd0;
+    wire [3:0]  pass;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : judge
+            wire [15:0] offsets = agree[16 * pair +: 16];
+
+            always @(posedge clk_rx)
+                if (judging)
+                    agree[16 * pair +: 16] <= {offsets[11:0], group_first ? match[4 * pair +: 4]
+                                                              : offsets[15:12] & match[4 * pair +: 4]};
+
+            assign pass[pair] = |offsets;
+        end
+    endgenerate
+
+    // MEMORY
+    // Words 0 to 127 hold tap t of the four pairs, the up sweep's result and
+    // then that of both sweeps. Words 128 + 8p + j hold bits 4j + 3 to 4j of
+    // the result word of pair p.
+    reg  [3:0]  map [0:159];
+    reg  [7:0]  read_address = 8'd0;
+    reg  [3:0]  map_read = 4'd0;
+    reg         result_writing = 1'b0;
+    reg  [1:0]  result_pair = 2'd0;
+    reg  [2:0]  result_nibble = 3'd0;
+    reg  [31:0] result_word = 32'd0;
+
+    // Writes are registered and land a cycle after the tap ends.
+    reg         map_write = 1'b0;
+    reg  [7:0]  write_address = 8'd0;
+    reg  [3:0]  write_data = 4'd0;
+
+    always @(posedge clk_rx) begin
+        map_write     <= (sweeping & tap_end) | result_writing;
+        write_address <= result_writing ? {3'b100, result_pair, result_nibble}
+                                        : {1'b0, read_address[6:0]};
+        write_data    <= result_writing ? result_word[4 * result_nibble +: 4]
+                       : (phase == PHASE_DOWN) ? pass & map_read : pass;
+
+        if (map_write)
+            map[write_address] <= write_data;
+        map_read <= map[read_address];
+    end
+
+    // EDGE AGREEMENT
+    // The down sweep brings tap t of both sweeps, and the edges at t + 3 are
+    // checked against those within 2 taps. Bit i of a history is tap t + i.
+    // An edge at position p lies between taps p - 1 and p, and positions
+    // outside 1 to 127 hold none.
+    reg  [23:0] up_history = 24'd0;       // 6 taps per pair
+    reg  [23:0] down_history = 24'd0;
+    reg  [4:0]  edge_valid = 5'd0;        // positions t + 1 to t + 5
+    reg  [1:0]  flush = 2'd0;
+    wire [3:0]  mismatch;
+
+    generate
+        for (pair = 0; pair < 4; pair = pair + 1) begin : edges
+            wire [5:0] up   = up_history[6 * pair +: 6];
+            wire [5:0] down = down_history[6 * pair +: 6];
+            wire [4:0] up_rise   = up[5:1] & ~up[4:0] & edge_valid;
+            wire [4:0] up_fall   = ~up[5:1] & up[4:0] & edge_valid;
+            wire [4:0] down_rise = down[5:1] & ~down[4:0] & edge_valid;
+            wire [4:0] down_fall = ~down[5:1] & down[4:0] & edge_valid;
+
+            assign mismatch[pair] = (up_rise[2] & ~|down_rise) | (up_fall[2] & ~|down_fall)
+                                  | (down_rise[2] & ~|up_rise) | (down_fall[2] & ~|up_fall);
+        end
+    endgenerate
+
+    // CENTRE
+    // One pass per pair over the 128 words of the combined map. The tracker
+    // closes a run when the result changes. It keeps the widest bounded
+    // passing run, or while there is none the failing run inside the range.
+    // The width compare is made a cycle ahead: a run that goes on is wider
+    // next cycle if it is at least as long now, and a new run of one tap is
+    // wider only while no bounded run has been chosen.
+    reg  [1:0]  read_pair = 2'd0;         // pair of the word read
+    reg         reading = 1'b0;
+    reg         track_on = 1'b0;
+    reg  [1:0]  track_pair = 2'd0;
+    reg  [6:0]  track_tap = 7'd0;
+    reg  [6:0]  last_tap = 7'd0;
+    reg         previous_pass = 1'b0;
+    reg  [6:0]  run_start = 7'd0;
+    reg  [6:0]  run_length = 7'd0;
+    reg         any_pass = 1'b0;
+    reg  [1:0]  chosen = RUN_NONE;
+    reg  [6:0]  chosen_start = 7'd0;
+    reg  [6:0]  chosen_end = 7'd0;
+    reg  [6:0]  chosen_length = 7'd0;
+    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 70 or fewer
+    reg         chosen_fits_above = 1'b0; // transition: 69 taps or fewer
+
+    reg         run_inside = 1'b0;        // the run does not start at tap 0
+    reg         run_wider = 1'b0;         // the run is longer than the chosen one
+    wire        track_bit = map_read[track_pair];
+    wire        track_close = (track_tap != 7'd0) & (track_bit != previous_pass);
+    wire        bounded_now = track_close & previous_pass & run_inside & run_wider;
+
+    always @(posedge clk_rx) begin
+        if (track_on) begin
+            previous_pass <= track_bit;
+            last_tap      <= track_tap;
+            if (track_tap == 7'd0) begin
+                run_start     <= 7'd0;
+                run_inside    <= 1'b0;
+                run_length    <= 7'd1;
+                any_pass      <= track_bit;
+                chosen        <= RUN_NONE;
+                chosen_start  <= 7'd0;
+                chosen_end    <= 7'd0;
+                chosen_length <= 7'd0;
+            end else if (track_close) begin
+                run_start  <= track_tap;
+                run_inside <= 1'b1;
+                run_length <= 7'd1;
+                any_pass   <= any_pass | track_bit;
+                if (bounded_now) begin
+                    chosen        <= RUN_BOUNDED;
+                    chosen_start  <= run_start;
+                    chosen_end    <= last_tap;
+                    chosen_length <= run_length;
+                    chosen_fits   <= (run_length >= 7'd15);
+                end
+                if (~previous_pass & run_inside & (chosen != RUN_BOUNDED)) begin
+                    chosen            <= RUN_TRANSITION;
+                    chosen_start      <= run_start;
+                    chosen_end        <= last_tap;
+                    chosen_fits       <= (run_length <= 7'd70);
+                    chosen_fits_above <= (run_length <= 7'd69);
+                end
+            end else begin
+                run_length <= run_length + 7'd1;
+            end
+
+            if ((track_tap == 7'd0) | track_close)
+                run_wider <= ~bounded_now & (chosen_length == 7'd0);
+            else
+                run_wider <= (run_length >= chosen_length);
+        end
+    end
+
+    // The choice is taken in the cycle after tap 127, while the tracker
+    // already reads tap 0 of the next pair, and its word is written in the
+    // eight cycles after that.
+    reg         decide = 1'b0;
+    reg  [1:0]  decide_pair = 2'd0;
+    reg         conclude = 1'b0;
+    reg  [1:0]  choice_pair = 2'd0;
+    reg         choice_any = 1'b0;
+    reg  [1:0]  choice_run = RUN_NONE;
+    reg  [6:0]  choice_start = 7'd0;
+    reg  [6:0]  choice_end = 7'd0;
+    reg         choice_fits = 1'b0;
+    reg         choice_fits_above = 1'b0;
+    reg         results_ready = 1'b0;
+
+    always @(posedge clk_rx) begin
+        decide      <= track_on & (track_tap == 7'd127);
+        decide_pair <= track_pair;
+        conclude    <= decide;
+        if (decide) begin
+            choice_pair       <= decide_pair;
+            choice_any        <= any_pass;
+            choice_run        <= chosen;
+            choice_start      <= chosen_start;
+            choice_end        <= chosen_end;
+            choice_fits       <= chosen_fits;
+            choice_fits_above <= chosen_fits_above;
+        end
+    end
+
+    // The transition's point goes below it when the passing run there is the
+    // longer, which is when the run's two ends add up to 128 or more.
+    /* verilator lint_off UNUSEDSIGNAL */ // bit 0 falls to the floor
+    wire [7:0]  choice_sum = {1'b0, choice_start} + {1'b0, choice_end};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        transition = (choice_run == RUN_TRANSITION);
+    wire        below = choice_sum[7];
+    wire [6:0]  shift = ~transition ? 7'd0 : below ? -HALF_UNIT : HALF_UNIT;
+    wire [6:0]  point = choice_sum[7:1] + shift;
+    wire        fits = (transition & ~below) ? choice_fits_above : choice_fits;
+    wire [1:0]  outcome = ~choice_any                ? OUTCOME_NO_PASS
+                        : (choice_run == RUN_NONE)   ? OUTCOME_NO_EDGE
+                        : fits                       ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+
+    always @(posedge clk_rx) begin
+        if (start & ~rst_rx)
+            pair_accepted <= 4'hF;
+
+        if (conclude) begin
+            result_word <= {3'd0, transition, 2'd0, outcome, 1'b0, point, 1'b0, choice_end,
+                            1'b0, choice_start};
+            centre[7 * choice_pair +: 7]   <= point;
+            pair_accepted[choice_pair]     <= (outcome == OUTCOME_ACCEPTED);
+            result_pair    <= choice_pair;
+            result_nibble  <= 3'd0;
+            result_writing <= ~rst_rx;
+        end else if (result_writing) begin
+            result_nibble  <= result_nibble + 3'd1;
+            result_writing <= (result_nibble != 3'd7);
+        end
+    end
+
+    // SEQUENCE
+    // Descent, up sweep, down sweep, centres, then the steps back. The pairs
+    // follow the scan through the receiver's own stepping, so a pair still
+    // holding MOVE low from a host step keeps its seven cycles. The read
+    // address is also the tap of the sweeps, so the down sweep reads the up
+    // sweep's result of its own tap.
+    reg         walking = 1'b0;
+    reg         walk_shift = 1'b0;        // map_read holds a bit of the word
+    reg         walk_result = 1'b0;       // a result word, four bits a word
+    reg  [1:0]  walk_bit = 2'd0;
+    reg  [1:0]  bit_taken = 2'd0;
+    reg  [31:0] map_word = 32'd0;
+    integer     index;
+
+    wire [7:0]  address_next = read_address + ((phase == PHASE_DOWN) ? 8'hFF : 8'h01);
+    wire        walk_last = walk_result ? (read_address[2:0] == 3'd7) & (walk_bit == 2'd3)
+                                        : (read_address[4:0] == 5'd31);
+
+    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
+                     & (bus_addr[2:0] <= 3'd4) & ~running;
+    assign sweep_tap = (phase == PHASE_RESULT) ? 7'd0 : read_address[6:0];
+
+    always @(posedge clk_rx) begin
+        bit_taken  <= walk_bit;
+        walk_shift <= walking;
+        if (walk_shift)
+            map_word <= {map_read[bit_taken], map_word[31:1]};
+    end
+
+    // The receiver registers the goals and delay_reached, so in the first
+    // two cycles of the descent and of the return it still shows the old goals.
+    always @(posedge clk_rx) begin
+        track_on   <= 1'b0;
+        goal_moved <= {goal_moved[0], 1'b0};
+        read_done  <= walk_shift & ~walking & ~rst_rx;
+
+        if (rst_rx) begin
+            phase         <= PHASE_IDLE;
+            running       <= 1'b0;
+            tap_cycle     <= 7'd0;
+            walking       <= 1'b0;
+            results_ready <= 1'b0;
+            reading       <= 1'b0;
+        end else begin
+            case (phase)
+                PHASE_IDLE: begin
+                    if (start) begin
+                        phase          <= PHASE_DESCENT;
+                        goal_moved     <= 2'b11;
+                        running        <= 1'b1;
+                        read_address   <= 8'd0;
+                        tap_cycle      <= 7'd0;
+                        tap_before_end <= {groups_taken + 5'd4, 2'b10};
+                        disturbed      <= 1'b0;
+                        up_history     <= 24'd0;
+                        down_history   <= 24'd0;
+                        edge_valid     <= 5'd0;
+                    end
+
+                    // Reads of the memory walk the 32 bits of their word.
+                    if (read_walk) begin
+                        walking      <= 1'b1;
+                        walk_result  <= bus_addr[2];
+                        walk_bit     <= bus_addr[2] ? 2'd0 : bus_addr[4:3];
+                        read_address <= bus_addr[2] ? {3'b100, bus_addr[4:3], 3'd0}
+                                                    : {1'b0, bus_addr[1:0], 5'd0};
+                    end else if (walking) begin
+                        walking <= ~walk_last;
+                        if (walk_result)
+                            walk_bit <= walk_bit + 2'd1;
+                        if (~walk_result | (walk_bit == 2'd3))
+                            read_address <= address_next;
+                    end
+                end
+
+                PHASE_DESCENT:
+                    if (delay_reached & ~goal_moved[1])
+                        phase <= PHASE_UP;
+
+                PHASE_UP, PHASE_DOWN: begin
+                    tap_cycle <= tap_end ? 7'd0 : tap_cycle + 7'd1;
+
+                    if (tap_end & (phase == PHASE_DOWN)) begin
+                        for (index = 0; index < 4; index = index + 1) begin
+                            up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], map_read[index]};
+                            down_history[6 * index +: 6] <= {down_history[6 * index +: 5], pass[index]};
+                        end
+                        edge_valid <= {edge_valid[3:0], read_address[6:0] != 7'd127};
+                    end
+
+                    if (tap_end) begin
+                        if (read_address[6:0] == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
+                            phase <= (phase == PHASE_UP) ? PHASE_DOWN : PHASE_RESULT;
+                            if (phase == PHASE_DOWN) begin
+                                flush     <= 2'd2;
+                                read_pair <= 2'd0;
+                            end
+                        end else begin
+                            read_address <= {1'b0, address_next[6:0]};
+                        end
+                    end
+                end
+
+                PHASE_RESULT: begin
+                    // Positions 2 and 1 are still to be checked after tap 0.
+                    // The map's word 0 lands in the first cycle, so the
+                    // reading starts in the second.
+                    if (flush != 2'd0) begin
+                        flush   <= flush - 2'd1;
+                        reading <= (flush == 2'd1);
+                        for (index = 0; index < 4; index = index + 1) begin
+                            up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], 1'b0};
+                            down_history[6 * index +: 6] <= {down_history[6 * index +: 5], 1'b0};
+                        end
+                        edge_valid <= {edge_valid[3:0], 1'b0};
+                    end
+
+                    if (reading) begin
+                        read_address <= {1'b0, address_next[6:0]};
+                        track_on     <= 1'b1;
+                        track_pair   <= read_pair;
+                        track_tap    <= read_address[6:0];
+                        if (read_address[6:0] == 7'd127) begin
+                            read_pair <= read_pair + 2'd1;
+                            reading   <= (read_pair != 2'd3);
+                        end
+                    end
+
+                    if (conclude & (choice_pair == 2'd3))
+                        results_ready <= 1'b1;
+
+                    if (results_ready) begin
+                        results_ready <= 1'b0;
+                        phase         <= PHASE_RETURN;
+                        goal_moved    <= 2'b11;
+                    end
+                end
+
+                // The last result word is still being written for a few
+                // cycles, and bit 0 of the status stays set until it is in.
+                PHASE_RETURN:
+                    if (delay_reached & ~goal_moved[1] & ~result_writing)
+                        phase <= PHASE_FINISH;
+
+                default: begin
+                    phase   <= PHASE_IDLE;
+                    running <= 1'b0;
+                end
+            endcase
+        end
+
+        if (((phase == PHASE_DOWN) | (phase == PHASE_RESULT)) & ~rst_rx)
+            disturbed <= disturbed | |mismatch;
+    end
+
+    // READ DATA
+    // Zero outside the scan's own offsets, so that the receiver can take it
+    // as the default of its read mux.
+    wire        read_low = (bus_addr[19:3] == 17'd0) & (bus_addr[2:0] == 3'd5 | bus_addr[2:0] == 3'd6);
+    wire        read_high = (bus_addr[19:5] == 15'd1);
+
+    assign read_data = read_high ? map_word
+                     : ~read_low ? 32'd0
+                     : bus_addr[0] ? {19'd0, groups, 7'd0, running}
+                     : {scans, 8'd0, ~pair_accepted, abandoned, disturbed, done, running};
 
 endmodule
 

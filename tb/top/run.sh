@@ -2,8 +2,9 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, lostfold, xcheck, planted and coverage) or more (lock, clockloss,
-# power, txfull, skips, basisloss and fullrange, which the release runs).
+# crclast, dpreset, lostfold, scan, xcheck, planted and coverage) or more
+# (lock, clockloss, power, txfull, skips, basisloss and fullrange, which the
+# release runs).
 # DUT=tb_standin runs
 # the cases against the replaying stand-in instead of wrasse_top, and REUSE=1
 # keeps an existing simulator build although sources have changed since.
@@ -16,7 +17,7 @@ failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
        $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v
-       $root/tb/top/tb_trailer_probe.v"
+       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
 if [ "$dut" = wrasse_top ]; then
@@ -146,6 +147,19 @@ planted() {
             status=1
         fi
     fi
+    # The scan results, the taps after the clock loss and the relock limit
+    if [ -f "$out/scan/check.json" ]; then
+        for plant in scan-centre scan-delay relock; do
+            if python3 "$root/tb/top/check.py" "$out/scan" --plant "$plant" \
+                    > "$out/scan/plant_$plant.log" 2>&1; then
+                echo "BAD  scan: checker passed with $plant planted"; status=1
+            else
+                echo "ok   scan: checker fails with $plant planted"
+            fi
+        done
+    else
+        echo "BAD  planted: run scan first"; status=1
+    fi
     # The residual registers and the trailer after a lost fold
     if [ -f "$out/lostfold/check.json" ]; then
         for plant in residual-figures lost-trailer; do
@@ -177,7 +191,8 @@ planted() {
 # coverage: line coverage of rtl/ from the CI runs
 coverage() {
     files=""
-    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset lostfold; do
+    for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset lostfold \
+            scan; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -194,7 +209,7 @@ for name in "$@"; do
             # Smoke builds the simulator, and the other cases then run in two
             # lanes side by side, one core each.
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck residual crclast > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults xcheck residual crclast scan > "$out/lane_1.log" 2>&1 &
             lane_1=$!
             sh "$0" resets firstaccess checksum delay burst dpreset lostfold > "$out/lane_2.log" 2>&1 &
             lane_2=$!
@@ -205,7 +220,7 @@ for name in "$@"; do
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
-        |residual|burst|crclast|dpreset|lostfold|fullrange)
+        |residual|burst|crclast|dpreset|lostfold|fullrange|scan)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
