@@ -129,75 +129,80 @@ one cut short.
 
 ## Results
 
-The scan RTL has not reached main yet. We ran the bench against the
-receiver of the scan branch at two commits, with everything else from this
-branch: at 92d80c9 with the link models before their commit, and at 95c09c6
-with the link models as merged here (e7d3125). Both use the floor middle of
-the specification before its correction, so their one-transition centres
-below a transition can lie a tap under the corrected rule's. The figures
-must be taken again on main.
+`make unit-unit_rx` at 5df2dc1 (main at a90011c, receiver at d0cfda1) took
+50 s on 4 cores and fails. Eight cases pass: frameup, framedown, held,
+monitors and the four lock maps. Every other case fails on the RTL
+mismatches below, and the
+self-test misses 4 of its planted inputs (the 41-tap step, the 6-tap margin,
+the rule bit, the result word fields) because the checks they aim at
+already fail on these logs. On the logs of the diagnosis run below it
+catches those 4 and misses only the late done, which the bench's own logs
+catch, so every planted input was caught on one of the two. We also ran the bench against the receiver at
+92d80c9, 95c09c6 and eff9f5b of the scan branch, with the same mismatches
+except where noted.
 
-Scan times in clk_rx cycles, run at 95c09c6. The sweeps end within one cycle
+Scan times in clk_rx cycles, run at 5df2dc1. The sweeps end within 2 cycles
 of 8d + 256(20 + 4G) in every scan of every case.
 
 | Case | G | Descent | Sweeps | Whole scan | Table, at most |
 |---|---|---|---|---|---|
-| eyes25 | 16 | 98 | 22,287 | 23,640 (197.0 us) | 24,056 (200.5 us) |
-| glimits | 18 | 21 | 23,719 | 25,008 (208.4 us) | 26,104 (217.5 us) |
-| glimits | 2 | 97 | 7,943 | 9,232 (76.9 us) | 9,720 (81.0 us) |
-| framedescent | 18 | 127 | 24,567 | 26,096 (217.4 us) | 26,104 (217.5 us) |
+| eyes25 | 16 | 98 | 22,290 | 23,648 (197.0 us) | 24,056 (200.5 us) |
+| glimits | 18 | 21 | 23,722 | 25,016 (208.4 us) | 26,104 (217.5 us) |
+| glimits | 2 | 97 | 7,946 | 9,240 (77.0 us) | 9,720 (81.0 us) |
+| framedescent | 18 | 127 | 24,570 | 26,104 (217.5 us) | 26,104 (217.5 us) |
 
-Lock came 14 to 16 cycles after the last step in all 82 scans that ended in
-eyes (run at 95c09c6). After a soft reset or a clock loss with every target
-at 127, the 106 steps took 841 cycles and lock came 852 to 854 cycles (7.10
-to 7.12 us) after the release, against the specification's 848 cycles
-(7.1 us) of steps.
+Lock came 14 to 17 cycles after the last step in all 82 scans that ended in
+eyes. After a soft reset or a clock loss with every target at 127, the 106
+steps took 841 cycles and lock came 853 to 856 cycles (7.11 to 7.13 us)
+after the release, against the specification's 848 cycles (7.1 us) of
+steps.
 
-Centring error, chosen centre minus the bench's eye centre, run at 92d80c9,
-whose result words read back:
+Centring error, chosen centre minus the bench's eye centre, from a
+diagnosis run at 5df2dc1 that reads each result word twice with 64 cycles
+of address setup and keeps the second answer (not part of the bench, see
+the first mismatch):
 
 | Tap | Rule | Pairs | Largest error |
 |---|---|---|---|
-| 20 ps | bounded | 18 | 15 ps (0.77 taps) |
-| 20 ps | one transition | 66 | 219 ps (10.9 taps) |
-| 25 ps | bounded | 94 | 15 ps (0.62 taps) |
-| 25 ps | one transition | 62 | 30 ps (1.2 taps) |
-| 30 ps | bounded | 78 | 19 ps (0.65 taps) |
-| 30 ps | one transition | 6 | 246 ps (8.2 taps), floor middle |
+| 20 ps | bounded | 18 | 15 ps (0.8 taps) |
+| 20 ps | one transition | 70 | 219 ps (10.9 taps) |
+| 25 ps | bounded | 58 | 15 ps (0.6 taps) |
+| 25 ps | one transition | 50 | 30 ps (1.2 taps) |
+| 30 ps | bounded | 78 | 19 ps (0.6 taps) |
+| 30 ps | one transition | 6 | 231 ps (7.7 taps) |
 
-With the corrected rounding the bench's model gives at most 232.5 ps at
-30 ps, 220.5 ps at 20 ps and 20.5 ps at 25 ps over every phase and every
-window from 20 to 700 ps in 4 ps steps, inside the specification's 233.3,
-221.7 and 20.8 ps.
+These centres still use the floor middle (second mismatch). With the
+specification's rounding the bench's model gives at most 232.5 ps at 30 ps,
+220.5 ps at 20 ps and 20.5 ps at 25 ps over every phase and every window
+from 20 to 700 ps in 4 ps steps, inside the specification's 233.3, 221.7 and
+20.8 ps.
 
 The scan at G = 2 read disturbed in 3 of 300 clean scans with a 300 ps
-window (92d80c9, the repeat script under 25 seeds), against the
+window (receiver at 92d80c9, the repeat script under 25 seeds), against the
 specification's 1 in 200. From G = 4 none of 36 did (95c09c6).
 
 Mismatches between the RTL and the specification:
 
 - The result words (0x00020 + 8p + w) do not read back at the register
-  crossing's timing. At 92d80c9 the pass map words (w = 0 to 3) are
-  answered in 4 cycles with a partly filled word (eyes25 pair 0 reads
-  00000000, 80000000, 60000000, 98000000 for ffffffff, fffff000, ffffffff,
-  8007ffff). With 64 cycles of address setup each map read returns the word
-  of the map read before it (pair 1 word 0 reads 8007ffff, pair 0's word
-  3), and the first returns 0. At 95c09c6 the word w = 4 behaves the same.
-  With each word read twice at 64 cycles of setup and the second answer
-  taken, every pass map, run, outcome and rule bit of every case matches
-  the bench, and every centre but the floor-rounded ones.
-- The one-transition centre below a transition uses floor((f0 + f1) / 2)
-  at both commits, one tap under the corrected rule's ceil where f0 + f1 is
-  odd (eyes25 pair 1: run 72 to 83, centre 35 against 36).
+  crossing's timing, where the address is stable two cycles before valid.
+  They are answered in 4 cycles with a partly filled word (eyes25 pair 0,
+  w = 0 to 3: 00000000, 80000000, 60000000, 98000000 for ffffffff,
+  fffff000, ffffffff, 8007ffff). With 64 cycles of address setup each read
+  returns the word of the map read before it (pair 1 word 0 reads 8007ffff,
+  pair 0's word 3), and the first returns 0. At 92d80c9 only the pass map
+  words did this; from 95c09c6 on the word w = 4 does too. Read twice with
+  64 cycles of setup, every pass map, run, outcome and rule bit matches the
+  bench.
+- The one-transition centre below a transition uses floor((f0 + f1) / 2),
+  one tap under the specification's ceil where f0 + f1 is odd (eyes25 pair
+  1: run 72 to 83, centre 35 against 36).
 - A scan requested in the first cycle after a clk_rx reset steps each pair
-  up one tap (21 to 22) before it descends (abandon, both commits). The
-  specification has it descend from the tap applied at that moment, 21.
-- At d0cfda1, a later commit of the scan branch, a scan that follows a host
-  read of the result words descends only to tap 32 and starts its up sweep
-  at 33, so taps 0 to 32 are never judged on the up sweep (phases25_11 scan
-  4, every pair; abandon, pair 0 after the scan asked for at a reset). The
-  read-back at the crossing's timing and the floor middle are as at
-  95c09c6.
+  up one tap (21 to 22) before it descends (abandon). The specification has
+  it descend from the tap applied at that moment, 21.
+- From d0cfda1 on, a scan that follows a host read of the result words
+  descends only to tap 32 and starts its up sweep at 33, so taps 0 to 32 are
+  never judged on the up sweep (phases25_11 scan 4, every pair; abandon,
+  pair 0 after the scan asked for at a reset). 95c09c6 did not do this.
 
 ## Not checked
 
