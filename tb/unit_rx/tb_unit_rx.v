@@ -237,12 +237,14 @@ module tb_unit_rx;
     reg  [1:0]  answer_status;
     reg  [31:0] answer_data;
     reg         quiet = 1'b0;               // polls log only their last read
-    integer     address_setup = 2;
+    integer     address_setup = 3;
     integer     answer_cycle;
     integer     waited;
 
-    // The register crossing holds the address and data stable for at least
-    // two cycles before its valid pulse, and the bench does the same.
+    // The register crossing changes the address when it launches a request
+    // and raises valid after its two synchronizer stages and its valid
+    // register, so the port sees the new address three cycles early at the
+    // least. The bench does the same.
     task access(input write, input [19:0] address, input [31:0] data);
         begin
             @(posedge clk_rx);
@@ -362,7 +364,7 @@ module tb_unit_rx;
         if (!$value$plusargs("bit_seed=%d", bit_seed))
             bit_seed = 7;
         if (!$value$plusargs("address_setup=%d", address_setup))
-            address_setup = 2;
+            address_setup = 3;
         $readmemh(frame_path, frame_words);
         script = $fopen(script_path, "r");
         log_file = $fopen(log_path, "w");

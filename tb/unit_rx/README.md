@@ -16,8 +16,8 @@ chosen set, which gives a bench-made eye. The DELAYF tap size and the edge
 window come from the link models (`+delayf_tap_ps`, `+edge_window_ps`,
 `+edge_seed`). The bench follows every pair's tap from the LOADN, MOVE and
 DIRECTION pins and logs each step, each register access, lock changes and the
-FIFO entries. Register accesses hold the address two cycles before valid, as
-the register crossing does.
+FIFO entries. Register accesses change the address three cycles before they
+raise valid, as early as the register crossing can.
 
 `scan_cases.py` writes the scripts and checks the logs. Its eye model puts a
 data change at every tap t where skew + t x tap size is a whole number of
@@ -129,36 +129,37 @@ one cut short.
 
 ## Results
 
-`make unit-unit_rx` at 5df2dc1 (main at a90011c, receiver at d0cfda1) took
-50 s on 4 cores and fails. Eight cases pass: frameup, framedown, held,
+`make unit-unit_rx` on main at a90011c (receiver at d0cfda1) with this bench
+took 52 s on 4 cores and fails. Eight cases pass: frameup, framedown, held,
 monitors and the four lock maps. Every other case fails on the RTL
 mismatches below, and the
-self-test misses 4 of its planted inputs (the 41-tap step, the 6-tap margin,
-the rule bit, the result word fields) because the checks they aim at
-already fail on these logs. On the logs of the diagnosis run below it
-catches those 4 and misses only the late done, which the bench's own logs
-catch, so every planted input was caught on one of the two. We also ran the bench against the receiver at
+self-test misses 6 of its planted inputs (the 0-tap bound, the outcome of
+the 14-tap eye, the 41-tap step, the 6-tap margin, the rule bit, the result
+word fields) because the checks they aim at already fail on these logs. On
+the logs of the diagnosis run below it catches those 6 and misses only the
+late done, which the bench's own logs catch, so every planted input was
+caught on one of the two. We also ran the bench against the receiver at
 92d80c9, 95c09c6 and eff9f5b of the scan branch, with the same mismatches
 except where noted.
 
-Scan times in clk_rx cycles, run at 5df2dc1. The sweeps end within 2 cycles
-of 8d + 256(20 + 4G) in every scan of every case.
+Scan times in clk_rx cycles from that run. The sweeps end within 2 cycles
+of 8d + 256(20 + 4G) in every scan whose steps follow the sequence.
 
 | Case | G | Descent | Sweeps | Whole scan | Table, at most |
 |---|---|---|---|---|---|
-| eyes25 | 16 | 98 | 22,290 | 23,648 (197.0 us) | 24,056 (200.5 us) |
-| glimits | 18 | 21 | 23,722 | 25,016 (208.4 us) | 26,104 (217.5 us) |
+| eyes25 | 16 | 98 | 22,290 | 23,645 (197.0 us) | 24,056 (200.5 us) |
+| glimits | 18 | 21 | 23,722 | 25,015 (208.4 us) | 26,104 (217.5 us) |
 | glimits | 2 | 97 | 7,946 | 9,240 (77.0 us) | 9,720 (81.0 us) |
-| framedescent | 18 | 127 | 24,570 | 26,104 (217.5 us) | 26,104 (217.5 us) |
+| framedescent | 18 | 127 | 24,570 | 26,102 (217.5 us) | 26,104 (217.5 us) |
 
 Lock came 14 to 17 cycles after the last step in all 82 scans that ended in
 eyes. After a soft reset or a clock loss with every target at 127, the 106
-steps took 841 cycles and lock came 853 to 856 cycles (7.11 to 7.13 us)
+steps took 841 cycles and lock came 853 to 855 cycles (7.11 to 7.12 us)
 after the release, against the specification's 848 cycles (7.1 us) of
 steps.
 
 Centring error, chosen centre minus the bench's eye centre, from a
-diagnosis run at 5df2dc1 that reads each result word twice with 64 cycles
+diagnosis run of the same build that reads each result word twice with 64 cycles
 of address setup and keeps the second answer (not part of the bench, see
 the first mismatch):
 
@@ -183,11 +184,11 @@ specification's 1 in 200. From G = 4 none of 36 did (95c09c6).
 
 Mismatches between the RTL and the specification:
 
-- The result words (0x00020 + 8p + w) do not read back at the register
-  crossing's timing, where the address is stable two cycles before valid.
-  They are answered in 4 cycles with a partly filled word (eyes25 pair 0,
-  w = 0 to 3: 00000000, 80000000, 60000000, 98000000 for ffffffff,
-  fffff000, ffffffff, 8007ffff). With 64 cycles of address setup each read
+- The result words (0x00020 + 8p + w) do not read back. At the register
+  crossing's timing, with the address three cycles ahead of valid, they
+  are answered in 4 cycles with a partly filled word (eyes25 pair 0, w = 0
+  to 3: 00000000, c0000000, 3e000000, c1f00000 for ffffffff, fffff000,
+  ffffffff, 8007ffff). With 40 or 64 cycles of address setup each read
   returns the word of the map read before it (pair 1 word 0 reads 8007ffff,
   pair 0's word 3), and the first returns 0. At 92d80c9 only the pass map
   words did this; from 95c09c6 on the word w = 4 does too. Read twice with
