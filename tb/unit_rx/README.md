@@ -185,8 +185,9 @@ specification's 1 in 200. From G = 4 none of 36 did (95c09c6).
 Mismatches between the RTL and the specification:
 
 - The result words (0x00020 + 8p + w) do not read back. At the register
-  crossing's timing, with the address three cycles ahead of valid, they
-  are answered in 4 cycles with a partly filled word (eyes25 pair 0, w = 0
+  crossing's timing, with the address three cycles ahead of valid, each is
+  answered one cycle after valid, with one ready per access, and carries a
+  partly filled word (eyes25 pair 0, w = 0
   to 3: 00000000, c0000000, 3e000000, c1f00000 for ffffffff, fffff000,
   ffffffff, 8007ffff). With 40 or 64 cycles of address setup each read
   returns the word of the map read before it (pair 1 word 0 reads 8007ffff,
