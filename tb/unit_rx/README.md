@@ -30,7 +30,7 @@ one-transition rule it lies half a UI from the change, on the side the
 receiver chose.
 
 ```
-make unit-unit_rx           # every case, about 35 s with the build on 4 cores
+make unit-unit_rx           # every case, about 50 s with the build on 4 cores
 ```
 
 Outputs go to `build/verif/unit_rx/cases/CASE/` (script, log, check,
@@ -38,8 +38,7 @@ figures).
 
 ## Cases
 
-Tap sizes are in ps and windows in ps. G is the number of groups judged per
-tap.
+Tap sizes and windows are in ps. G is the number of groups judged per tap.
 
 | Case | Tap | Window | G | What it covers |
 |---|---|---|---|---|
@@ -57,7 +56,7 @@ tap.
 | framedescent | 25 | 300 | 18 | a frame starting in a descent of 127 taps covers both sweeps (every pair outcome 1, not disturbed) |
 | framerequest | 25 | 300 | 2 | a scan requested inside a frame: ABORT entry, 0x00011 up by one, 0x00014 unchanged |
 | ignored | 25 | 1,720 | 16 | a scan request with G = 5 and a delay write during a scan: status 0, G and target kept, scan not restarted |
-| rules | 25 | 300 | 16 | two equal bounded runs (lower taken), a wider upper run, outcome 2, a one-transition tie (f0 = 127 - f1, centre m + 42) |
+| rules | 25 | 300 | 16 | two equal bounded runs (lower taken), a wider upper run, outcome 2, a one-transition tie (f0 = 127 - f1, centre floor((f0 + f1) / 2) + 42) |
 | abandon | 25 | 300 | 4 | soft reset in the up sweep, clock loss in the down sweep, each with a status read in the first cycle after; a reset with a scan request in the first cycle after; a clock loss with a delay write in the first cycle after |
 | held | 25 | 300 | | targets at 127 through two soft resets and two clock losses, tap 21 outside some eyes, relock time; a read and a write in the first cycle after |
 | phases20_*, phases25_*, phases30_* | 20, 25, 30 | 300 | 16 | random phases and whole-bit skews, two scans each, a frame after |
@@ -132,13 +131,12 @@ one cut short.
 `make unit-unit_rx` on main at a90011c (receiver at d0cfda1) with this bench
 took 52 s on 4 cores and fails. Eight cases pass: frameup, framedown, held,
 monitors and the four lock maps. Every other case fails on the RTL
-mismatches below, and the
-self-test misses 6 of its planted inputs (the 0-tap bound, the outcome of
-the 14-tap eye, the 41-tap step, the 6-tap margin, the rule bit, the result
-word fields) because the checks they aim at already fail on these logs. On
-the logs of the diagnosis run below it catches those 6 and misses only the
-late done, which the bench's own logs catch, so every planted input was
-caught on one of the two. We also ran the bench against the receiver at
+mismatches below. The self-test misses 6 of its planted inputs (the 0-tap
+bound, the outcome of the 14-tap eye, the 41-tap step, the 6-tap margin,
+the rule bit, the result word fields), because the checks they aim at
+already fail on these logs. On the logs of the diagnosis run below it
+catches those 6 and misses only the late done, which the bench's own logs
+catch, so every planted input was caught on one of the two. We also ran the bench against the receiver at
 92d80c9, 95c09c6 and eff9f5b of the scan branch, with the same mismatches
 except where noted.
 
@@ -159,9 +157,9 @@ after the release, against the specification's 848 cycles (7.1 us) of
 steps.
 
 Centring error, chosen centre minus the bench's eye centre, from a
-diagnosis run of the same build that reads each result word twice with 64 cycles
-of address setup and keeps the second answer (not part of the bench, see
-the first mismatch):
+diagnosis run of the same build. It reads each result word twice with 64
+cycles of address setup and keeps the second answer (see the first
+mismatch), and is not part of the bench.
 
 | Tap | Rule | Pairs | Largest error |
 |---|---|---|---|
@@ -187,9 +185,8 @@ Mismatches between the RTL and the specification:
 - The result words (0x00020 + 8p + w) do not read back. At the register
   crossing's timing, with the address three cycles ahead of valid, each is
   answered one cycle after valid, with one ready per access, and carries a
-  partly filled word (eyes25 pair 0, w = 0
-  to 3: 00000000, c0000000, 3e000000, c1f00000 for ffffffff, fffff000,
-  ffffffff, 8007ffff). With 40 or 64 cycles of address setup each read
+  partly filled word (eyes25 pair 0, w = 0 to 3: 00000000, c0000000,
+  3e000000, c1f00000 for ffffffff, fffff000, ffffffff, 8007ffff). With 40 or 64 cycles of address setup each read
   returns the word of the map read before it (pair 1 word 0 reads 8007ffff,
   pair 0's word 3), and the first returns 0. At 92d80c9 only the pass map
   words did this; from 95c09c6 on the word w = 4 does too. Read twice with
