@@ -199,10 +199,77 @@ logic. The
 flop count is unchanged (7,371 TRELLIS_FF). The development and unit benches
 pass at d3f9937 (tb/cov, tb/unit_cov).
 
+## Store merge in two halves
+
+Seed 2 at d3f9937 failed on the store merge of lane 2. The 11 banks were ORed
+into `mantissa3` through four LUTs, and the first three sat beside the blocks
+while the register sat near the operand logic, 20 columns away:
+
+```
+clk-to-q  0.72  0.72 Source g_lane[2].lane_unit.g_store[3].words.DOB7
+routing   1.67  2.39 Net g_lane[2].lane_unit.g_store[3].read_data[25] (13,46) -> (22,45)
+routing   2.12  6.11 Net g_lane[2].lane_unit.store_merged_LUT4_Z_8_D[3] (22,45) -> (42,45)
+setup     0.00  6.40 Source g_lane[2].lane_unit.mantissa3_TRELLIS_FF_Q_9.DI
+1.44 ns logic, 4.97 ns routing
+ERROR: Max frequency for clock 'clk_dp': 156.18 MHz (FAIL at 167.00 MHz)
+```
+
+The lane now merges banks 0 to 5 and banks 6 to 10 into two registers, and
+`mantissa3` is their OR, taken in front of the fold operand and the copy
+output. The latency from the address to the operand register is unchanged.
+A first run with this change alone (not committed) met 167 MHz on seeds 1 to
+7 and failed seed 8 at 144.51 MHz on the enable of the control's `user`
+register, which decoded the state, the pending flag and the reset through
+three LUTs and two long routes (2.78 and 1.97 ns). The fold request copies
+(`user`, `lambda`, `exponent`, `stored_max_r`) are now loaded in every idle
+cycle, so their enable is the state decode alone. They are read only after a
+take, and the request registers change only with a new request, so the extra
+loads are not seen at the ports.
+
+| Seed | d3f9937 (MHz) | Halves only, not committed (MHz) | Halves and request copy, e9b1614 (MHz) |
+|---|---|---|---|
+| 1 | 182.2 | 182.65 | 182.22 |
+| 2 | 156.2 | 182.18 | 187.27 |
+| 3 | 189.4 | 186.53 | 161.26 |
+| 4 | 187.3 | 190.66 | 183.62 |
+| 5 | 188.6 | 189.79 | 182.08 |
+| 6 | 179.2 | 190.77 | 181.59 |
+| 7 | 186.4 | 186.53 | 173.07 |
+| 8 | 179.6 | 144.51 | 189.93 |
+
+The eight seeds of each column ran side by side, one core each. With both
+changes the unit has 7,587 TRELLIS_FF and 12,475 TRELLIS_COMB (7,371 and
+12,320 at 2861f26), and lane 0 has 1,068 TRELLIS_FF and 1,133 LUT4. The store
+merge is no longer the worst path on any seed. Seeds 2, 4, 5 and 8 end on a
+partial-sum block output (4.26 ns plus 1.00 to 1.23 ns of routing), and seeds
+1, 3, 6 and 7 on the sequencer's state decode into the reset input of
+`copy_lane`. Seed 3 misses 167 MHz on that path:
+
+```
+clk-to-q  0.40  0.40 Source state_TRELLIS_FF_Q.Q
+routing   1.15  2.22 Net rd_last_LUT4_B_C[1] (60,60) -> (60,76)
+routing   1.48  3.89 Net rd_last_LUT4_B_C_LUT4_D_1_Z[2] (60,76) -> (58,59)
+setup     0.29  6.20 Source copy_lane_TRELLIS_FF_Q_2.LSR
+1.58 ns logic, 4.62 ns routing
+ERROR: Max frequency for clock 'clk_dp': 161.26 MHz (FAIL at 167.00 MHz)
+```
+
+`copy_lane` is cleared when a copy is taken, so its synchronous reset decodes
+the state, both pending flags and the reset, and shares that decode with the
+step registers. Clearing it in every idle cycle, as the request copies, would
+leave the state decode alone. `copy_step` is low whenever the state is idle,
+so the lanes would not see it. That change has not been made or run.
+
+The development and unit benches (tb/cov, tb/unit_cov), tb/proj,
+tb/unit_proj, tb/front, `make lint` and the top-level CI cases (`make sim`)
+pass with both changes. The runs and benches used the tree of e9b1614 before
+its last edit, which changed one comment and the alignment of five lines,
+and `make lint` was run again after it.
+
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.
 - After flattening, yosys merged the lane-local copies of the control registers, because they have identical inputs. The path from lane 5's column walk into lane 1 showed it. `cov_lane` keeps its hierarchy for that reason.
 - Before the multipliers moved into `mult18_reg`, each had fabric registers on both sides. The block then takes 3.07 ns, so the routing in and out had to stay below about 2.5 ns together. With its own registers the block is 0.53 ns from clock to product.
 - The static placer did not finish two small test designs (a store bank, and one multiplier between registers) in 34 and 10 minutes, so those checks used the default placer. Every run of `cov_top` and of the lane alone used the static placer.
-- Seeds beyond 6 were not run. The whole-device margin on the store bank outputs is not known.
+- The whole-device margin on the store bank outputs is not known.

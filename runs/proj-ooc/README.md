@@ -235,6 +235,51 @@ TRELLIS_FF and 12,613 TRELLIS_COMB. tb/proj and tb/unit_proj pass at
 d3f9937. The whole image places each lane's multipliers and basis RAM on
 fixed sites (doc/floorplan.rst), which this out-of-context run does not.
 
+## Issue logic and reorder pick (not kept)
+
+Seed 1 at d3f9937 failed on lane 1's issue logic, from `phase` through the
+kill and start decisions and the next step into `step_address`, six LUTs
+with 4.92 ns of routing (156.47 MHz). Seed 6 failed by 0.03 ns on lane 5's
+`kill` flag through the same decisions into `h_address`, with a 1.68 ns
+route from the next step to the address register beside the input LUT RAM.
+We tried two changes on the RTL of 190cbd0 and kept neither. Both ran on
+seeds 1 to 8 side by side with this script, one core each.
+
+The first formed both address registers from the running issue state and
+put the kill and start decisions in front of them as the last mux. Yosys
+equivalence (equiv_simple and equiv_induct against the lane of d3f9937)
+proved all 1,327 compared cells, and a copy with the start word of
+`step_address` changed from 1 to 2 left two of them unproven. Synthesis did
+not keep the short path, and seed 1 still ended on six LUTs into
+`step_address`.
+
+The second dropped the kill and end-of-pass terms from the addresses, whose
+value is not read after them, and took the reorder's `ready_pick` from the
+low count bits without the count adder. The projection development and unit
+benches and tb/front passed with it. The top-level cases were not run on it.
+Seed 1 then failed on the same decisions into the synchronous reset of
+`step`, and seed 8 on `proj_ready` in the energy control, with a 3.38 ns
+route.
+
+| Seed | d3f9937 (MHz) | Addresses from the running state (MHz) | Addresses without kill, pick without adder (MHz) |
+|---|---|---|---|
+| 1 | 156.47 | 156.23 | 150.65 |
+| 2 | 172.44 | 175.81 | 177.30 |
+| 3 | 178.35 | 173.22 | 168.89 |
+| 4 | 175.59 | 166.09 | 174.31 |
+| 5 | 170.62 | 171.47 | 178.22 |
+| 6 | 166.33 | 169.06 | 179.15 |
+| 7 | 176.09 | 174.76 | 167.11 |
+| 8 | 177.43 | 173.76 | 160.51 |
+
+The first change's seed 4 failed on the reorder pick, from `out_count`
+through the count adder and the eight-way select of `ready_seen` into
+`ready_pick` (166.09 MHz). The unit still misses 167 MHz on seeds 1 and 6 at
+d3f9937. Every change moved the worst path to another decision of the issue
+sequence or of the control, so the next step is to take the start and kill
+decisions a cycle ahead into registers of their own, rather than to reshape
+the logic behind them.
+
 ## Notes
 
 - Only the worst path of each run was read. The slack histograms were not
