@@ -1,5 +1,44 @@
 # CI run from a clean clone
 
+## Residual faults and the lostfold case, f8d3d14 against 22e2648
+
+f8d3d14 adds four planted faults in the residual arithmetic of proj_top
+(tests/planted/README.md), the CI case lostfold and the late-burst case of
+tb/unit_proj. We cloned both commits into empty folders and ran
+`make -j8 ci` in each, one after the other. Other jobs kept the machine's
+15 cores busy through both runs (load average 25 to 55), so the figures
+are upper bounds and only their difference says something.
+
+| Commit | Planted copies | Wall clock | Load average at the end |
+|---|---|---|---|
+| 22e2648 | 4 faults and the clean copy | 42 min 6 s (2,526 s) | 38.9, 36.8, 40.3 |
+| f8d3d14 | 8 faults and the clean copy | 47 min 15 s (2,835 s) | 6.4, 18.7, 26.1 |
+
+Both passed. Lines from the f8d3d14 run:
+
+```
+65 passed in 18.04s
+ok   lostfold (86 s wall clock)
+ok   lostfold: checker fails with residual-figures planted
+ok   lostfold: checker fails with lost-trailer planted
+total                      5157   4929   95.6%  (release target 90%)
+fault 5 rtl/proj_top.v:744 shift_constant: caught (... [Makefile:55: unit-proj] Error 1 ... [Makefile:55: unit-unit_proj] Error 1)
+fault 6 rtl/proj_top.v:834 shift_constant: caught (... unit-proj ... unit-unit_proj ...)
+fault 7 rtl/proj_top.v:860 negate_condition: caught (... unit-proj ... unit-unit_proj ...)
+fault 8 rtl/proj_top.v:1045 negate_condition: caught (... unit-proj ... unit-unit_proj ...)
+8 planted, 8 caught, 0 not caught, check without a fault clean
+exit 0 after 2835 s
+```
+
+The planted step sets the length of both runs. With --jobs 4 the four new
+copies wait for the clean copy and the first faults to free their slots,
+and each then fails in tb/proj and tb/unit_proj. Faults 7 and 8 were the
+last to end. The lostfold case adds 44 to 86 s to the second simulation
+lane. By the ratio of these two runs (1.12) the quiet-machine figures of
+15 to 17 minutes below would grow to about 17 to 19 minutes, but the two
+runs met different loads, so the ratio is only a guide. Neither commit was
+timed on a quiet machine.
+
 ## At 3770dcf
 
 After the review changes to the testbenches (trailer lead bound, late start

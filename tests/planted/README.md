@@ -1,0 +1,47 @@
+Planted faults
+==============
+
+table.tsv lists the faults that `make planted` puts into copies of the
+committed tree, one fault per copy. In each copy `make planted-check` (lint,
+the pin plan check, every unit testbench and the smoke and faults cases of
+tb/top) must fail, and it must pass in a copy without a fault.
+tools/plant.py draws the lines at random and picks the fault of each line
+from its fixed list of operators: six for RTL (swap + and -, swap & and |,
+negate an if condition, add one to a sized constant, flip a one-bit literal,
+swap < and <=) and two for constraints (halve a frequency, change an
+IO_TYPE).
+
+Rows are never removed, except one whose line is gone or that no longer
+builds. A fault that is not caught because it cannot change the behaviour
+keeps its row with the state `equivalent` and the reasoning in the note
+column, and a new row is drawn in its place. Rows are committed before they
+are run.
+
+Draws
+-----
+
+`draw --region NAME` limits the candidate lines to one section of a file,
+from its capitals comment (`// NAME`) to the next one.
+
+| Rows | Drawn with | Lines |
+|---|---|---|
+| 1 to 4 | earlier draws of the whole design and the LPF | eth_mac_rx.v, upd_engine.v, cov_top.v, wrasse.lpf |
+| 5 | `draw --count 1 --seed 2024 --region "SQUARES OF H" rtl/proj_top.v` | E_h accumulator, high half at the clear |
+| 6 | `draw --count 1 --seed 2024 --region "SQUARES OF C" rtl/proj_top.v` | E_c accumulator, high half at the clear |
+| 7 | `draw --count 1 --seed 2024 --region RESIDUAL rtl/proj_top.v` | clamp of E_h - 4 E_c |
+| 8 | `draw --count 1 --seed 2024 --region TRAILER rtl/proj_top.v` | trailer entries into the transmit FIFOs |
+
+Rows 5 to 8 cover the residual arithmetic of the projection, which no
+earlier row reached.
+
+| Row | Fault | Effect |
+|---|---|---|
+| 5 | `total_addend <= 7'd1` at the clear | E_h reads 2^24 high in every trailer and energy_valid |
+| 6 | `coefficient_addend <= 10'd1` at the clear | E_c reads 2^24 high, so E_res is 2^26 low or clamped, in warm-up too |
+| 7 | `if (!(residual_high[26]))` | every positive residual reads zero and every negative one passes its low bits |
+| 8 | `else if (!(out_state == OUT_TRAILER && !trailer_index[2]))` | the four trailer entries become END entries, and the END or ABORT that closes a frame becomes a sample entry |
+
+All four were caught in the CI run recorded in runs/ci (8 planted, 8
+caught, the check clean without a fault). In each copy tb/proj and
+tb/unit_proj failed. None of them is equivalent, so the note column is
+still empty.
