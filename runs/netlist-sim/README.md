@@ -92,11 +92,69 @@ Problems on the way
   instance of proj_lane. It now traces nets in the top module alone and takes the output
   ports of the kept modules from their declarations.
 
+Routed netlist
+--------------
+
+We looked at whether the smoke case could also run on the netlist after place and route,
+and it cannot yet. Nothing was added to the flow. We used the routed JSON that
+syn/flow.sh writes with nextpnr's --write, from seed 3 of run 11 (commit 51848f9, TONES
+768), with Yosys 0.69+post, nextpnr 0.11.1 and Verilator 5.046.
+
+Yosys reads it. `read_json` of the 172 MB file took 24 s and 1.5 GB, and
+`write_verilog -noattr` gave a 43 MB flat netlist (one module, top) of 77,321 cells in
+nextpnr's packed cell types:
+
+| Cell | Count | Simulation model |
+|---|---|---|
+| TRELLIS_COMB | 47,477 | yosys ecp5/common_sim.vh, except MODE RAMW_BLOCK (2,142 cells), which its model rejects with `$error("unsupported COMB mode")` |
+| TRELLIS_FF | 28,453 | yosys, without the SD parameter that every one of them carries |
+| TRELLIS_RAMW | 1,071 | none |
+| DP16KD, MULT18X18D | 154, 78 | tb/prims, without the pin mux parameters |
+| TRELLIS_IO | 37 | yosys, without the IOLDO pin and the DATAMUX_ODDR and DATAMUX_MDDR parameters |
+| IOLOGIC | 18 | none (8 IDDRXN with the delay, 10 ODDRXN) |
+| SIOLOGIC | 11 | none (IDDRX1_ODDRX1 of the RGMII pins) |
+| TRELLIS_ECLKBUF | 4 | none |
+| DCCA, EHXPLLL, ECLKSYNCB, CLKDIVF, ECLKBRIDGECS | 9, 2, 3, 3, 1 | tb/prims |
+
+SD, WCKMUX (on the 4,284 DPRAM cells) and the DATAMUX parameters are unknown to the yosys
+models, so we removed them with `setparam -unset` before writing the netlist. Verilator
+(`--lint-only` with the yosys cell files and tb/prims) then stops with 5,485 errors
+(15 min 41 s, 2.5 GB):
+
+    %Error-PINNOTFOUND: full_net.v:134624:6: Parameter not found: 'ADA4MUX'
+    %Error-PINNOTFOUND: ...: Pin not found: 'IOLDO'
+    %Error: Exiting due to 5485 error(s)
+
+Of these, 4,065 are the block RAM's pin muxes (ADA*MUX, ADB*MUX, CEAMUX, CS*MUX, OCE*MUX,
+RST*MUX, WE*MUX), 1,404 the multiplier's C*MUX and 16 the IOLDO pin. The muxes cannot
+simply be dropped, because nextpnr folds constant and inverted control pins into them.
+Every chip-select and reset mux of both ports reads "INV" (462 and 154 per port), and
+290 address muxes of port A and 709 of port B read "0". Missing modules are reported only
+after these errors, so the list below comes from the cell types and the model files.
+
+A routed netlist run would therefore need, before it could start:
+
+- models of TRELLIS_RAMW, TRELLIS_COMB in RAMW_BLOCK mode, IOLOGIC in IDDRXN and ODDRXN
+  with the merged delay (DEL_VALUE 21, LOADN, MOVE, DIRECTION), SIOLOGIC in IDDRX1_ODDRX1
+  and TRELLIS_ECLKBUF, with the port meanings of nextpnr's packer,
+- the pin mux parameters (constant, signal or INV) in the DP16KD and MULT18X18D models,
+  the SD select in TRELLIS_FF and the IOLDO path in TRELLIS_IO, whose inout pad also meets
+  the netlist's input ports,
+- a routed design with TONES 64 and MIN_SPACING 15,990 for the smoke case, because the
+  routed release design is built with TONES 768 and the netlist has no parameters left, or
+  a 768-tone case short enough for a netlist run,
+- FIFO probes and the two nets that tb_top reads (domain_in_reset and rst_eth) on the flat
+  netlist. Both nets keep their names, but the FIFO hierarchy is gone.
+
+The run would still be zero-delay. nextpnr routed with LUT input permutation on
+(`arch.disable_router_lutperm` 0 in the JSON settings), and whether the LUT masks in the
+JSON match the permuted pins would have to be shown first.
+
 Not checked
 -----------
 
 - This is a zero-delay functional run of the post-synthesis netlist. No timing, no SDF and
-  no placed or routed netlist were simulated.
+  no placed or routed netlist were simulated (see Routed netlist above).
 - Verilator is two-state, so unknown values are not propagated, and the four-state check
   was not run on the netlist. Flops start at their REGSET value.
 - Only the smoke case was run. The faults, resets, lock, clock-loss, power and full-size
