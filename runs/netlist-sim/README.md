@@ -119,7 +119,18 @@ nextpnr's packed cell types:
 SD, WCKMUX (on the 4,284 DPRAM cells) and the DATAMUX parameters are unknown to the yosys
 models, so we removed them with `setparam -unset` before writing the netlist. Verilator
 (`--lint-only` with the yosys cell files and tb/prims) then stops with 5,485 errors
-(15 min 41 s, 2.5 GB):
+(15 min 41 s, 2.5 GB). The commands were:
+
+    yosys -p "read_json routed.json; setparam -unset SD t:TRELLIS_FF;
+              setparam -unset WCKMUX t:TRELLIS_COMB;
+              setparam -unset DATAMUX_ODDR -unset DATAMUX_MDDR t:TRELLIS_IO;
+              write_verilog -noattr full_net.v"
+    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+        --timing -I$(yosys-config --datdir)/ecp5 --top-module top full_net.v \
+        $(yosys-config --datdir)/ecp5/common_sim.vh $(yosys-config --datdir)/ecp5/ccu2c_sim.vh \
+        tb/prims/*.v
+
+and the errors end with:
 
     %Error-PINNOTFOUND: full_net.v:134624:6: Parameter not found: 'ADA4MUX'
     %Error-PINNOTFOUND: ...: Pin not found: 'IOLDO'
@@ -129,8 +140,9 @@ Of these, 4,065 are the block RAM's pin muxes (ADA*MUX, ADB*MUX, CEAMUX, CS*MUX,
 RST*MUX, WE*MUX), 1,404 the multiplier's C*MUX and 16 the IOLDO pin. The muxes cannot
 simply be dropped, because nextpnr folds constant and inverted control pins into them.
 Every chip-select and reset mux of both ports reads "INV" (462 and 154 per port), and
-290 address muxes of port A and 709 of port B read "0". Missing modules are reported only
-after these errors, so the list below comes from the cell types and the model files.
+290 address muxes of port A and 709 of port B read "0". Verilator reports missing modules
+only after these errors, so the cells without a model in the table above come from the
+cell types and the model files.
 
 A routed netlist run would therefore need, before it could start:
 
@@ -138,8 +150,8 @@ A routed netlist run would therefore need, before it could start:
   with the merged delay (DEL_VALUE 21, LOADN, MOVE, DIRECTION), SIOLOGIC in IDDRX1_ODDRX1
   and TRELLIS_ECLKBUF, with the port meanings of nextpnr's packer,
 - the pin mux parameters (constant, signal or INV) in the DP16KD and MULT18X18D models,
-  the SD select in TRELLIS_FF and the IOLDO path in TRELLIS_IO, whose inout pad also meets
-  the netlist's input ports,
+  the SD select in TRELLIS_FF and the IOLDO path in TRELLIS_IO, whose model also drives its
+  pad, which is an input port of the netlist on the input pins,
 - a routed design with TONES 64 and MIN_SPACING 15,990 for the smoke case, because the
   routed release design is built with TONES 768 and the netlist has no parameters left, or
   a 768-tone case short enough for a netlist run,
