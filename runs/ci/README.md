@@ -5,14 +5,16 @@
 f8d3d14 adds four planted faults in the residual arithmetic of proj_top
 (tests/planted/README.md), the CI case lostfold and the late-burst case of
 tb/unit_proj. We cloned both commits into empty folders and ran
-`make -j8 ci` in each, one after the other. Other jobs kept the machine's
-15 cores busy through both runs (load average 25 to 55), so the figures
-are upper bounds and only their difference says something.
+`make -j8 ci` in each, one after the other, and f8d3d14 once more from a
+third clone when the load had fallen. Other jobs kept the machine's 15
+cores busy through every run (load average 20 to 55), so the figures are
+upper bounds that mostly show the load.
 
 | Commit | Planted copies | Wall clock | Load average at the end |
 |---|---|---|---|
 | 22e2648 | 4 faults and the clean copy | 42 min 6 s (2,526 s) | 38.9, 36.8, 40.3 |
 | f8d3d14 | 8 faults and the clean copy | 47 min 15 s (2,835 s) | 6.4, 18.7, 26.1 |
+| f8d3d14, again | 8 faults and the clean copy | 28 min 59 s (1,739 s) | 5.4, 14.1, 22.2 |
 
 Both passed. Lines from the f8d3d14 run:
 
