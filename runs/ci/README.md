@@ -16,7 +16,7 @@ upper bounds that mostly show the load.
 | f8d3d14 | 8 faults and the clean copy | 47 min 15 s (2,835 s) | 6.4, 18.7, 26.1 |
 | f8d3d14, again | 8 faults and the clean copy | 28 min 59 s (1,739 s) | 5.4, 14.1, 22.2 |
 
-Both passed. Lines from the f8d3d14 run:
+All three passed. Lines from the first f8d3d14 run:
 
 ```
 65 passed in 18.04s
