@@ -397,6 +397,41 @@ Not checked or not done:
 - The router's own congestion report was not used. router1 prints none, and
   router2 was not run on these netlists.
 
+### Run 13: the eye scan in the full device
+
+Run 13 placed main at a5083b7 (the run 12 fixes, the link models and the
+test-gap benches) merged with the receiver's first closed eye scan, d0cfda1,
+before the scan's read-back and rounding fixes. It shows whether the scan
+logic on both clk_rx domains disturbs the closure of run 12.
+
+| Clock | Target | 13 s1 | 13 s2 | 13 s3 | 13 s4 |
+|---|---|---|---|---|---|
+| clk_dp | 125.0 | 153.9 | 154.8 | 155.4 | 144.3 |
+| clk_eth | 125.0 | 160.6 | 152.4 | 168.6 | 162.7 |
+| clk_rgmii_rx | 125.0 | 188.9 | 196.2 | 207.7 | 192.6 |
+| clk_rx_a | 120.0 | 165.7 | 155.4 | 179.3 | 176.9 |
+| clk_rx_b | 120.0 | 156.1 | 167.6 | 159.6 | 160.1 |
+| clk_tx | 120.0 | 153.1 | 138.7 | 141.5 | 145.5 |
+| clk_upd | 90.0 | 125.0 | 134.5 | 125.3 | 131.7 |
+| SLICE | 41,820 | 30,245 | 30,244 | 30,146 | 30,233 |
+| Wire length | | 383,183 | 377,502 | 369,271 | 392,160 |
+| Router1 s | | 571 | 674 | 625 | 719 |
+| Minutes | | 32 | 31 | 31 | 32 |
+
+Every clock meets setup and hold on all four seeds, hold slack is 0.263 ns
+or more, and all 96 crossings are within their bounds (least margin
+0.738 ns, a handshake's request data into clk_eth on seed 2). The seeds ran
+at a machine load of 20 to 50. On clk_rx the scan's worst paths are its
+history and run trackers (6 to 7 levels, 155.4 to 179.3 MHz), inside the
+receiver, and clk_dp is now limited by the merge's b-half start and end
+flags from the projection's ready.
+
+The scan costs LUTs. nextpnr counts 46,941 LUT4s in all (29,243 logic,
+11,152 carry, 4,364 LUT RAM, 2,182 LUT RAM write ports), 1,668 more than
+run 12, which leaves 59 of the requirements' 47,000. TRELLIS_COMB is 49,262.
+By the specification's rule (LUT4 plus two per CCU2C) the design is 40,395
+LUT4 equivalents.
+
 ## Runs 1 to 3
 
 This is the first place and route of the whole image, `wrasse_top` with
