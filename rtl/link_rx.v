@@ -1,4 +1,4 @@
-// Receive side of one link: bit alignment, lock, deframing and CRC into the receive FIFO.
+// Receive side of one link: bit alignment, lock, deframing, CRC and the eye scan of its pairs.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -98,6 +98,7 @@ module link_rx #(
         word_early <= deskewed;
 
     // EYE SCAN CONTROLS
+    wire        scan_start;                // the request, in its bus cycle
     wire        scan_running;              // from the request to the last step back
     wire        scan_steer;                // every pair follows scan_tap
     wire [6:0]  scan_tap;
@@ -261,7 +262,7 @@ module link_rx #(
 
     wire basis_type = (word[15:12] == 4'd2);
     wire spaced     = (since == SINCE_FULL);
-    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced);
+    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced) & ~scan_running & ~scan_start;
 
     wire check_slot = (in_idle | in_block) & at3;
     wire abt_abort  = in_block & at3 & abort_ok;
@@ -461,17 +462,23 @@ module link_rx #(
     // the level, so room is never overstated.
     reg  [FIFO_ADDR:0] level_late = {(FIFO_ADDR + 1){1'b0}};
     reg  [4:0] below = 5'd0;               // bit n: level < 2^FIFO_ADDR - n
+    reg  [4:0] below_data = 5'd0;          // below, cleared while a scan runs
     reg  [1:0] written = 2'd0;             // fifo_wr_en one and two cycles ago
 
     wire [2:0] in_flight  = {2'd0, written[1]} + {2'd0, written[0]} + {2'd0, fifo_wr_en};
-    wire       data_fits  = below[in_flight + 3'd1];
+    wire       data_fits  = below_data[in_flight + 3'd1];
     wire       token_fits = below[in_flight];
+    wire [4:0] room_now   = {~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:2],
+                             ~level_late[FIFO_ADDR] & ~(&level_late[FIFO_ADDR-1:2] & |level_late[1:0]),
+                             ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:1],
+                             ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:0],
+                             ~level_late[FIFO_ADDR]};
 
     wire start1_due = in_head & at3;
     wire start2_due = in_block & (block == 8'd0) & at0;
     wire sample_due = in_block & at_sample;
     wire data_due   = live & (start1_due | start2_due | sample_due);
-    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits & ~scan_running;
+    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits;
     wire token_room = ~fifo_wr_hold & token_fits;
     wire token_push = token_pending & token_room;
 
@@ -479,15 +486,17 @@ module link_rx #(
                            : start2_due ? {KIND_START, 2'b00, head2, head3}
                            : {KIND_SAMPLE, 2'b00, first_half, word};
 
-    // A scan start closes a live frame as a lock loss would. The data entry
-    // due in its first cycle is refused, and from the next cycle the frame
-    // state is in hunt, so hunt_wait closes a frame that had nothing due.
+    // A scan closes a live frame as a lock loss would. From the cycle after
+    // the request data entries find no room, and from the one after that
+    // the frame state is in hunt, so hunt_wait closes a frame that had
+    // nothing due. No frame opens while the scan runs.
     wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad | hunt_wait);
     wire count_passed  = token_push & ~token_abort;
 
     always @(posedge clk_rx) begin
         if (rst_rx) begin
             below         <= 5'd0;
+            below_data    <= 5'd0;
             written       <= 2'd0;
             level_late    <= {(FIFO_ADDR + 1){1'b0}};
             fifo_wr_en    <= 1'b0;
@@ -500,6 +509,7 @@ module link_rx #(
             // The crossing clears both pointers in hold, so the frame's
             // earlier entries are gone and no closing token is owed.
             below         <= 5'd0;
+            below_data    <= 5'd0;
             written       <= 2'd0;
             level_late    <= {(FIFO_ADDR + 1){1'b0}};
             fifo_wr_en    <= 1'b0;
@@ -510,11 +520,14 @@ module link_rx #(
             fifo_wr_en <= 1'b0;
             written    <= {written[0], fifo_wr_en};
             level_late <= fifo_wr_level;
-            below      <= {~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:2],
-                           ~level_late[FIFO_ADDR] & ~(&level_late[FIFO_ADDR-1:2] & |level_late[1:0]),
-                           ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:1],
-                           ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:0],
-                           ~level_late[FIFO_ADDR]};
+            below      <= room_now;
+            below_data <= room_now & {5{~scan_running & ~scan_start}};
+
+            // The data register loads every cycle and only fifo_wr_en writes
+            // it, which keeps the frame decisions off its 36 enables. No data
+            // entry is due while a token waits.
+            fifo_wr_data <= token_pending ? {(token_abort ? KIND_ABORT : KIND_END), 34'd0}
+                                          : data_entry;
 
             if (frame_open) begin
                 live    <= accept_now;
@@ -522,7 +535,6 @@ module link_rx #(
             end else if (data_due) begin
                 if (data_room) begin
                     fifo_wr_en   <= 1'b1;
-                    fifo_wr_data <= data_entry;
                     started      <= 1'b1;
                 end else begin
                     live <= 1'b0;
@@ -533,13 +545,12 @@ module link_rx #(
                 end
             end else if (live & (frame_bad | trail_good | hunt_wait)) begin
                 live          <= 1'b0;
-                token_pending <= 1'b1;
+                token_pending <= started | ~hunt_wait;
                 token_abort   <= ~trail_good;
             end
 
             if (token_push) begin
                 fifo_wr_en    <= 1'b1;
-                fifo_wr_data  <= {(token_abort ? KIND_ABORT : KIND_END), 34'd0};
                 token_pending <= 1'b0;
             end
         end
@@ -676,7 +687,7 @@ module link_rx #(
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
         .read_data(scan_read_data),
-        .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
+        .start(scan_start), .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
         .steer_centre(scan_to_centre), .centre(scan_centre), .finish(scan_finish));
 
     // Events are registered once before they count, which keeps the
@@ -772,6 +783,7 @@ module link_rx_scan (
     output reg         read_done = 1'b0,
     output wire [31:0] read_data,
 
+    output wire        start,
     output reg         running = 1'b0,
     output wire        steer_sweep,        // every pair follows sweep_tap
     output wire [6:0]  sweep_tap,
@@ -821,7 +833,7 @@ module link_rx_scan (
     wire [4:0]  groups_asked = bus_wdata[12:8];
     wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
                              : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
-    wire        start = control_write & bus_wdata[0];
+    assign      start = control_write & bus_wdata[0];
 
     assign steer_centre = {4{returning & ~disturbed}} & pair_accepted;
 
@@ -946,6 +958,8 @@ module link_rx_scan (
     reg         track_on = 1'b0;
     reg  [1:0]  track_pair = 2'd0;
     reg  [6:0]  track_tap = 7'd0;
+    reg         track_first = 1'b0;       // track_tap is 0
+    reg         track_last = 1'b0;        // track_tap is 127
     reg  [6:0]  last_tap = 7'd0;
     reg         previous_pass = 1'b0;
     reg  [6:0]  run_start = 7'd0;
@@ -961,14 +975,14 @@ module link_rx_scan (
     reg         run_inside = 1'b0;        // the run does not start at tap 0
     reg         run_wider = 1'b0;         // the run is longer than the chosen one
     wire        track_bit = map_read[track_pair];
-    wire        track_close = (track_tap != 7'd0) & (track_bit != previous_pass);
+    wire        track_close = ~track_first & (track_bit != previous_pass);
     wire        bounded_now = track_close & previous_pass & run_inside & run_wider;
 
     always @(posedge clk_rx) begin
         if (track_on) begin
             previous_pass <= track_bit;
             last_tap      <= track_tap;
-            if (track_tap == 7'd0) begin
+            if (track_first) begin
                 run_start     <= 7'd0;
                 run_inside    <= 1'b0;
                 run_length    <= 7'd1;
@@ -1000,7 +1014,7 @@ module link_rx_scan (
                 run_length <= run_length + 7'd1;
             end
 
-            if ((track_tap == 7'd0) | track_close)
+            if (track_first | track_close)
                 run_wider <= ~bounded_now & (chosen_length == 7'd0);
             else
                 run_wider <= (run_length >= chosen_length);
@@ -1023,7 +1037,7 @@ module link_rx_scan (
     reg         results_ready = 1'b0;
 
     always @(posedge clk_rx) begin
-        decide      <= track_on & (track_tap == 7'd127);
+        decide      <= track_on & track_last;
         decide_pair <= track_pair;
         conclude    <= decide;
         if (decide) begin
@@ -1191,6 +1205,8 @@ module link_rx_scan (
                         track_on     <= 1'b1;
                         track_pair   <= read_pair;
                         track_tap    <= read_address[6:0];
+                        track_first  <= (read_address[6:0] == 7'd0);
+                        track_last   <= (read_address[6:0] == 7'd127);
                         if (read_address[6:0] == 7'd127) begin
                             read_pair <= read_pair + 2'd1;
                             reading   <= (read_pair != 2'd3);
