@@ -1,6 +1,6 @@
 # Link receive and transmit out of context
 
-We time link_rx and link_tx alone at 160 MHz, a third above the 120 MHz of clk_rx and clk_tx, with `bash runs/link-ooc/run.sh SEED`. The same script also places the two wrappers that own the FIFOs, link_rx_fifo and link_tx_fifo, with the link clock at 160 MHz and clk_dp at 167 MHz. Products go to build/link/ooc/seed-SEED/. For each unit it runs:
+We time link_rx and link_tx alone at 160 MHz, a third above the 120 MHz of clk_rx and clk_tx, with `bash runs/link-ooc/run.sh [SEED...]`. The same script also places the two wrappers that own the FIFOs, link_rx_fifo and link_tx_fifo, with the link clock at 160 MHz and clk_dp at 167 MHz. It synthesizes once, places the given seeds side by side (1 to 4 by default, one nextpnr a seed) and writes to build/link/ooc/, with yosys's cell counts in UNIT-stat.txt and the place and route of each seed in seed-SEED/. rtl/link_rx.v holds the receiver and its eye scan. For each unit it runs:
 
 ```
 yosys -p "read_verilog rtl/link_rx.v rtl/crc32_d16.v; synth_ecp5 -nowidelut -top link_rx -json link_rx.json"
@@ -158,9 +158,61 @@ setup     0.00  5.08 Source word_TRELLIS_FF_Q_5.DI
 
 The clk_dp figures of the wrapper move with the seed although the change touches no clk_dp logic.
 
+## Receiver with the eye scan
+
+The eye scan and the held delays of the specification (Receive eye scan) sit in link_rx.v as a second module, link_rx_scan, so every file list that names the receiver builds them. Its budget is under 800 LUT4 equivalents (LUT4 plus two per CCU2C) and 1,200 flip-flops per receiver, with no block RAM and no multiplier. The pass maps and result words take 160 words of 4 bits in LUT RAM (10 TRELLIS_DPR16X4).
+
+Growth by synthesis (yosys synth_ecp5 -nowidelut, as run.sh) against 51848f9, the scan at eff9f5b:
+
+| Unit | Figure | 51848f9 | eff9f5b | Growth |
+|---|---|---|---|---|
+| link_rx | LUT4 | 1,121 | 1,834 | 713 |
+| link_rx | CCU2C | 162 | 204 | 42 |
+| link_rx | LUT4 equivalents | 1,445 | 2,242 | 797 |
+| link_rx | TRELLIS_FF | 772 | 1,188 | 416 |
+| link_rx | TRELLIS_DPR16X4 | 0 | 10 | 10 |
+| link_rx_fifo | LUT4 | 1,269 | 1,961 | 692 |
+| link_rx_fifo | CCU2C | 186 | 228 | 42 |
+| link_rx_fifo | LUT4 equivalents | 1,641 | 2,417 | 776 |
+| link_rx_fifo | TRELLIS_FF | 901 | 1,317 | 416 |
+
+Both growths are inside the budget, the LUT figure by 3 on link_rx. ABC maps forms of this RTL that differ only in wording to 1,784 to 1,905 LUT4 for link_rx, so that figure moves by about 60 with no change of logic, and we kept the form that maps smallest among those that meet timing. The split by module (synth_ecp5 -noflatten) is steadier: link_rx_scan alone is 555 to 564 LUT4 and 42 CCU2C. No DP16KD or MULT18X18D is added.
+
+Place and route at eff9f5b, seeds 1 to 4 side by side (routed figures, MHz):
+
+| Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_rx | clk_rx | 173.31 | 182.68 | 178.32 | 184.40 |
+| link_rx_fifo | clk_rx | 164.69 | 188.22 | 186.60 | 165.13 |
+| link_rx_fifo | clk_dp | 241.43 | 230.31 | 225.63 | 233.48 |
+| link_tx | clk_tx | 218.77 | 196.81 | 199.56 | 207.60 |
+| link_tx_fifo | clk_tx | 180.18 | 175.96 | 179.34 | 180.77 |
+| link_tx_fifo | clk_dp | 187.20 | 226.71 | 196.43 | 205.25 |
+
+nextpnr counts 2,436 TRELLIS_COMB, 1,188 TRELLIS_FF and 10 TRELLIS_RAMW for link_rx. Every unit meets its clock on every seed, and the run took 3 min 1 s. The lowest receive figure keeps 2.9% above 160 MHz (link_rx_fifo seed 1, frame state into token_pending, 6.07 ns, 4.60 ns of it routing). On seed 4 the wrapper's worst path is the scan's own, from the read address into the centre pass's pair count (6.06 ns).
+
+### Closure of the scan
+
+The first complete scan (92d80c9) added 1,113 LUT4 equivalents. Keeping the result words in the pass-map RAM and reading them with the same walk, one chosen run in the centre tracker, a judge that ANDs only the four offsets that each cycle brings, and one goal mux in link_rx took it to 757 (95c09c6). That version missed 160 MHz on all four seeds (127.9, 132.8, 142.8 and 138.5 MHz for link_rx alone) on one path: the scan phase through the goal mux and the goal compare into delay_reached, and back into the phase enable and the step counters.
+
+```
+clk-to-q  0.40  0.40 scan.phase_TRELLIS_FF_Q_2.Q
+setup     0.00  7.82 scan.phase_TRELLIS_FF_Q_2.CE
+```
+
+The goals and delay_reached are now registered, and the descent and the return ignore delay_reached for their first two cycles, which still show the old goals. The run width is compared a cycle ahead of the run's end, and the map write port is registered, which starts the centre pass a cycle later (518 of the 520 cycles the specification allows). The scan's gate then sat on the receiver's FIFO data enable (frame state through data_room into 36 enables, six LUT levels), which placement put at 155 to 160 MHz on some seeds. The data register now loads every cycle and only fifo_wr_en writes the FIFO, and the scan reaches data_room only through a registered copy of the room flags.
+
+| Figure | 95c09c6 | eff9f5b |
+|---|---|---|
+| link_rx LUT4 equivalents added | 757 | 797 |
+| link_rx flip-flops added | 381 | 416 |
+| link_rx clk_rx, seeds 1 / 2 / 3 / 4 (MHz) | 127.9 / 132.8 / 142.8 / 138.5 | 173.3 / 182.7 / 178.3 / 184.4 |
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 1.1 to 1.8 ns between the domains, and the bound against the destination period belongs to the full-chip check.
-- Receive seeds 3 and 4 were not run, before or after the receive change.
-  Transmit ran on seeds 1 to 4.
+- Receive seeds 3 and 4 were not run before the eye scan. With it, every
+  unit ran on seeds 1 to 4.
+- The receive figures of the older sections were not rerun on the scan's
+  commit, and no seed beyond 4 was run.
 - These are out-of-context figures. Placement beside the rest of the design will lengthen routes, so the 14 to 26% margin of the two units alone is the figure to watch in the full build.
