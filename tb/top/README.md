@@ -12,10 +12,11 @@ Bench
 | File | Contents |
 |---|---|
 | tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
-| tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock |
+| tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock, with a skew per pair |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
 | tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset, stream probes |
 | tb_trailer_probe.v | each trailer's time through one transmit sample FIFO and the FIFO's low-water mark |
+| tb_lock_probe.v | times of a receiver's forwarded-clock stops and returns, clk_rx reset releases and lock changes |
 | tb_access_probe.v | idle cycles of a register access held at a crossing, on both sides of it |
 | tb_return_watch.v | FIFO writes and pin changes of a supervised domain between the return of its clock and its reset release |
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
@@ -29,9 +30,9 @@ The incoming links send training groups from time zero, so the receivers lock wh
 host loads the unit. The word files start when the script reaches its start step. Each
 link clock comes from a phase accumulator in units of 1e-6 ps, so the mean frequency is
 exact although every edge falls on a 1 ps step. Link A starts at +80 ppm and drifts by
-+20 ppm over the first millisecond, link B runs at -70 ppm. Data change on the clock
-edges, as the front end sends them, and the receiver's DELAYF (21 taps after reset,
-0.525 ns) moves the sampling point into the bit.
++20 ppm over the first millisecond, link B runs at -70 ppm. Data leave on the clock
+edges, as the front end sends them, and reach the pins after a skew of their own pair
+(see the link model below).
 
 The RGMII model waits for phy_reset_n, sends each host frame with preamble and SFD on a
 125 MHz clock 31 ppm slow of the reference and 2 ns behind the data, and captures every
@@ -71,6 +72,62 @@ The stream probes, also RTL only, report per run:
 | pair run | the longest run of merge_valid in consecutive clk_dp cycles |
 | b FIFO | the high-water mark of b_level in proj_top (512 entries) |
 
+Link model
+----------
+
+Each data pair of an incoming link leaves tb_link_driver.v on an edge of the forwarded
+clock and reaches its pin a fixed skew later. In the receiver the DELAYF model adds taps
+times the tap size, and the IDDRX2F model samples on both ECLK edges, which are the clock
+pin's edges because the clock models add no insertion delay. A sample taken less than
+half the edge window before or after a data change at the gearbox input reads a random
+bit. The bits come from $random with a seed made of +edge_seed and the instance name, so
+a run repeats exactly and another seed changes only the bits inside the windows.
+
+With a bit of UI = 2,083 ps, a pair with skew s sampled at tap n of size T sees its next
+data change x = (nT + s) mod UI after the sample. The sample is clean when
+
+    W/2 <= x <= UI - W/2
+
+for an edge window W. The defaults are W = 300 ps, T = 25 ps and these skews:
+
+| Link | Pair 0 | Pair 1 | Pair 2 | Pair 3 |
+|---|---|---|---|---|
+| A | 0 ps | 110 ps | 220 ps | 60 ps |
+| B | 170 ps | 120 ps | 250 ps | 30 ps |
+
+They stay inside the +-250 ps of a real board. At the build-time 21 taps x runs from
+525 ps (pair A0) to 775 ps (pair B2), against a clean range of 150 to 1,933 ps, so the
+smallest margin is 375 ps (15 taps) on pair A0. At 20 ps taps it is 270 ps and at 30 ps
+taps 480 ps. The delay case moves four pairs, and its tightest point is pair B1 at 5 taps
+(x = 245 ps, 95 ps inside the window). A pair with no skew would sample that tap inside
+the window, which is why pair B1 carries 120 ps.
+
+The model settles each sample at the next ECLK edge, once the change after it is known,
+and keeps the word timing of the plain gearbox. A change later than that next edge is not
+seen, which matters only for windows wider than two bits, where no eye is left anyway. A
+sample that a runt ECLK pulse settles too early reads a random bit.
+
+A case sets the model through its links entry, which prepare.py turns into plusargs:
+
+| Key of links | Plusarg | Default | Sets |
+|---|---|---|---|
+| a_skew_ps, b_skew_ps | +link_a_skew_ps=0,110,220,60 | table above | the four pair skews of one link, 0 ps or more |
+| window_ps | +edge_window_ps=300 | 300 | the edge window of every IDDRX2F |
+| a_window_ps, b_window_ps | +link_a_window_ps=N | window_ps | the window of one receiver's four gearboxes, RTL runs only |
+| seed | +edge_seed=N | 1 | the seed of the random bits |
+| tap_ps | +delayf_tap_ps=T | 25 | the tap size of every DELAYF without a TAP_PS parameter |
+
+The smoke case at commit 4cab051 shows both settings at work. With
++link_a_skew_ps=0,0,0,1500, pair A3 samples at x = 2,025 ps, 58 ps before a change, link A
+never locks, no symbol or basis frame leaves either link and check.py reports 51
+failures. With +link_a_window_ps=100 added, the same run passes.
+
+The per-link windows are set through hierarchical names in tb_top.v, so a run of the
+stand-in or the netlist fails when it is given one. A unit bench can give a DELAYF its
+own tap size through the TAP_PS parameter or by writing its tap_ps, and an IDDRX2F its own
+window by writing its window_ps. tb/io/tb_io_edge.v checks the window, the tap sizes and
+the driver skews.
+
 Short cases and spacing
 -----------------------
 
@@ -95,7 +152,8 @@ Cases
 | resets | CI | each domain reset alone in mid-traffic, with an access right after each release |
 | firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
 | checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
-| delay | CI | receive taps written in idle and read back, then a clk_rx_b reset returns them to 21 |
+| delay | CI | receive taps written in idle and read back with their targets, then a clk_rx_b reset, after which the pairs step back to their held targets |
+| scan | CI | both links skewed so that 21 taps lie outside an eye, scanned at once over UDP, traffic, then a stop of link A's clock and its relock at the scanned taps |
 | xcheck | CI | four-state run in Icarus |
 | lock | more | lock losses in the header, payload, trailer and idle |
 | clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
@@ -107,6 +165,7 @@ Cases
 | burst | CI | the starts of symbols 2 and 5 held until 118 pairs wait on both links, a run of 225 pairs, b FIFO against 240, and the start of symbol 3 held 300 cycles and dropped |
 | crclast | CI | a bit error in the last tone of link A and a CRC failure on link B, ABT at the CRC position after a zero trailer slot, transmit counters |
 | dpreset | CI | a clk_dp pulse 10 us into a held-start symbol with the b FIFO full, then the next symbols' trailers, residual registers kept through the reset |
+| lostfold | CI | the folds of user 0's second symbol and user 17's last symbol lost to clk_dp resets, one before and one after the symbol's trailer is written, residual registers read in the lost state, after the next symbol and at the end with user 17 still invalid |
 | fullrange | more | TONES=768, a flat user at full scale (E_h 2.64e13) and a random user at -10 dB |
 | full | release | TONES=768, two users, 20 occasions each |
 
@@ -133,6 +192,16 @@ transmit clock stops on the first word of the next basis frame that leaves after
 at each clk_dp and clk_tx reset, and the check fails unless the case met the state it
 aims at (62 or more entries queued on both links, or a basis frame under way on both).
 
+In the lostfold case each clk_dp reset is a register write sent at the last sample word
+of the symbol. The one in symbol 2 asserts about 0.4 us after its fold starts, before the
+trailer is written 2.26 us after the fold start, and the one in symbol 5 is sent 400 words
+later and asserts about 3.7 us after the fold start, after the trailer and before the fold
+ends at 5.0 us. Both outgoing frames are cut with ABT, and each reset drops the basis
+frame queued behind the cut frame. A lost fold allows two figures in the user's residual
+registers, those of the lost symbol and those before it, so the case sees each once. User
+0's next symbol is reinitialized into warm-up, and its trailer must be compared on both
+links.
+
 In the residual case the flat user's update from its rank-one covariance replaces three
 degenerate columns in each of its three iterations and takes 12,855 clk_upd cycles, longer than the 133 us period, so the
 folds of symbols 3 and 6 end at a busy engine and the case marks both updates skipped.
@@ -147,11 +216,13 @@ it).
 | Key | Kind | Meaning |
 |---|---|---|
 | pulse_access, pulse_status, clock_access, checksum | prelude | first access after a 0x000007 pulse or a stopped receive clock, the pulse register while it runs, the checksum sequence |
+| scan | prelude | eye scans of the links named ("a", "b" or "ab") at G = groups, started back to back, with the reads before and after them |
 | soft_reset, pulse_reset, clock_stop | action | domain reset through 0x000002 (with the access after the release), through 0x000007, or by stopping a forwarded clock |
 | hook | action | bench hook [number, argument, argument], with undo after ns and next_basis to wait for a basis frame start |
 | write, read, read_now, basis_read | action | register writes, reads with rules after read_ns or at once, the committed basis against the model |
 | residual_read | action | every user's residual registers after read_ns, against the figures the model left after symbol "of" |
 | mark | action | carries outcome flags for a symbol and runs nothing |
+| scan_reread_ns | action | the scan status and taps of the action's link read that long after it, against the scan |
 | drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped (from its first sample for a hook), its fold lost, its update skipped or abandoned, as given to the vector writer |
 | cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without CRC and EOF |
 | drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
@@ -160,6 +231,7 @@ it).
 | levels, flat | case | a user's back-off in dB, or a flat user's amplitude, for the vector writer |
 | aims | case | clamped symbols, largest and smallest E_h that the model must show, or prepare.py fails |
 | burst, b_fifo_bound | case | the pair run the case must reach, and the bound of the b FIFO |
+| relock | case | links whose forwarded clock stops and that must lock again within 100 us of its return |
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
 a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
@@ -171,8 +243,8 @@ Checks
 | Check | Fails on |
 |---|---|
 | symbol frames | any word different from link_{a,b}_symbols.hex, trailer R0 to R7 included, a missing or extra frame, a wrong end (EOF, ABT or cut) |
-| trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot |
-| residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold) |
+| trailers | no trailer compared on a link, no warm-up trailer compared where one is expected, a nonzero trailer slot before ABT at the CRC position, ABT inside the trailer slot, the first symbol of a user after its lost fold without its trailer compared on both links |
+| residual registers | a word of 0x102000 + 4u + j other than the model's figures of the user's last symbol with a good CRC (either of two after a lost fold), or E_h and E_res that are not the figures of one such symbol |
 | stream probes | no trailer lead, low-water mark, pair run or b FIFO mark reported in an RTL run, a trailer lead under 640 ns (the specification's 80-cycle margin), a b FIFO mark over the case's bound, a pair run outside the case's aim |
 | basis frames | any word different from link_{a,b}_bases.hex, a missing or extra frame |
 | latency | last projected sample at the pins more than 20 us after the last input sample of either link |
@@ -187,6 +259,8 @@ Checks
 | filled FIFOs | a FIFO that the case fills on purpose and that does not reach its depth |
 | basis at a reset | a case whose clk_dp or clk_tx reset did not meet basis frames queued or under way on both links, as the case intends |
 | stopped frames | a frame under way at a clk_tx reset that ends with EOF or ABT, a queued basis frame that is sent after a reset, a basis frame within one symbol frame of a clk_tx release |
+| eye scan | see the eye scan case below |
+| relock | no lock within 100 us of a forwarded clock's return on a link the case names, or no lock probe events |
 
 What the frame check accepts:
 
@@ -276,6 +350,107 @@ reset. A symbol frame closed by a clk_dp reset counts at 0x00011 and 0x00012 of 
 transmitter, and a case with such a reset gives those counts itself (skips), or they are
 not compared.
 
+Eye scan case
+-------------
+
+The scan case gives every pair of both links a skew from the link model, at the default
+300 ps edge window and 25 ps taps, so that 21 taps lie inside an edge window on pair 1 of
+each link and neither link locks after reset. In its prelude the host reads each
+receiver's status and taps, starts a scan of link A and one of link B back to back at
+G = 16 (writes of 0x300005 and 0x400005 through model/wrasse/host.py), waits the longest
+scan time of the specification (24,056 cycles, 200.5 us) and 3 us more, and reads the
+scan control and status, the taps and the five result words of each pair. The setup
+writes and the traffic follow. Link A's forwarded clock stops for 20 us in symbol 2,
+which drops that symbol on both halves as a stall, and 30 us after the clock returns the
+host reads link A's scan status and taps again.
+
+prepare.py computes each pair's pass map from its skew, window and tap size, applies the
+centre rule of host.py to it and takes the eye centre nearest that point, half a UI from
+the data changes. It refuses skews whose rule would change with the window two taps wider
+or narrower, a pair that would fail, and a link on which 21 taps lie inside every eye.
+
+| Link | Pair | Skew | Eye centre (taps) | Rule | Passing run or transition |
+|---|---|---|---|---|---|
+| A | 0 | 0 ps | 41.67 | bounded | 7 to 77 |
+| A | 1 | 1,558 ps | 62.68 | bounded | 28 to 98 |
+| A | 2 | 583 ps | 101.68 | one transition, run above | 55 to 66 |
+| A | 3 | 1,000 ps | 85.00 | bounded | 50 to 120 |
+| B | 0 | 250 ps | 31.67 | one transition, run below | 68 to 79 |
+| B | 1 | 1,600 ps | 61.00 | bounded | 26 to 96 |
+| B | 2 | 900 ps | 89.00 | bounded | 54 to 124 |
+| B | 3 | 400 ps | 25.67 | one transition, run below | 62 to 73 |
+
+check.py decodes the reads with host.py, which refuses a word that sets a bit the
+interface does not define, and fails the run on any of these:
+
+- status not done, or running, disturbed, abandoned, a failed pair, scans done other
+  than 1, or G other than the case's, when read after the longest scan time
+- an outcome, run, centre or rule flag other than the centre rule gives on the pass map
+  read back, or a failed-pair bit that disagrees with the outcome
+- a centre more than 3 taps from the eye centre under the bounded rule or more than
+  0.24 ns under the one-transition rule, or a rule other than the eyes predict
+- a tap applied or a target other than the centre after the scan, or after the clock
+  loss, or a scan status after the clock loss other than after the scan
+- a lock of a scanned link before its scan start was answered, no lock after it, and no
+  lock within 100 us of the return of link A's clock (lock probe)
+
+The traffic is compared with the model on every word, trailers included, as in every
+other case. The lock bit of each link is read at 0x300000 and 0x400000 before and after
+the scans.
+
+We ran `tb/top/run.sh scan` at f6a0f33, on the receiver of the scan RTL at 95c09c6 with
+the link model merged. The run took 115 s of wall clock at a load of about 31 (1.40 ms
+simulated, against 1.12 ms for smoke). Every frame, trailer, latency and counter check
+passed. Both scans read 0x00010002 (done, one scan), every pair was accepted, and the
+links locked 191.1 and 190.2 us after the scan writes were answered. The CI set
+(`tb/top/run.sh`) at 1855f16, with the receiver at d0cfda1, gave the same results with
+link B locked after 190.3 us. There the scan case took 99 s and smoke 98 s at a load of
+30 to 56, the whole set 14 min 17 s, and every other case and planted check passed.
+`tb/top/run.sh lock` and `tb/top/run.sh clockloss` passed at 1855f16 as well.
+
+| Link | Pair | Centre | Error (taps) | Rule | Run reported | Taps after scan | After clock loss |
+|---|---|---|---|---|---|---|---|
+| A | 0 | 42 | +0.33 | bounded | 7 to 77 | 42 | 42 |
+| A | 1 | 63 | +0.32 | bounded | 28 to 98 | 63 | 63 |
+| A | 2 | 102 | +0.32 | one transition | 54 to 66 | 102 | 102 |
+| A | 3 | 85 | 0.00 | bounded | 50 to 120 | 85 | 85 |
+| B | 0 | 31 | -0.67 | one transition | 68 to 79 | 31 | |
+| B | 1 | 61 | 0.00 | bounded | 26 to 96 | 61 | |
+| B | 2 | 89 | 0.00 | bounded | 54 to 124 | 89 | |
+| B | 3 | 25 | -0.67 | one transition | 62 to 73 | 25 | |
+
+Pair A2's failing run reads 54 to 66 where the model of the case has 55 to 66, one tap of
+random bits at the window's edge. After the 20 us clock stop, link A's clk_rx reset was
+released 2.65 us after the clock returned and the link locked 8.12 us after it, against
+100 us, with the taps already at the scanned centres when read 30 us later.
+
+The run fails on two checks. On pairs B0 and B3, which take the one-transition rule on
+the run below, the receiver placed the centre at floor((f0 + f1) / 2) - 42 (31 and 25),
+where the specification now rounds the middle away from the centre,
+ceil((f0 + f1) / 2) - 42 (32 and 26). Both centres are within 0.24 ns of their eyes. The
+case stays in the CI set and fails until the receiver follows the specification.
+
+Each check was seen to fail on a bad input:
+
+| Bad input | Failures |
+|---|---|
+| the case without the scan prelude (a copy of the case in another cases file) | no lock on either link, every symbol and basis frame missing, counters, no relock after the clock loss (49 in all) |
+| no pair skew and no edge window (receiver at 92d80c9, bench before the link model) | both links locked 5.4 us into the run, before their scans, and every pair failed for lack of a transition |
+| check.py --plant scan-centre (eye centres 5 taps higher) | the five bounded pairs off their eyes |
+| check.py --plant scan-delay (taps after the clock loss 1 higher) | every pair of link A |
+| check.py --plant relock (limit 1 us) | the relock of 8.12 us |
+| receiver centres of B0 and B3 against the corrected rounding | the centre-rule check (above) |
+| the link model's default skews of link B given to prepare.py | refused, because pair B0 at 170 ps changes its rule within two taps of the window |
+| the link model's default skews of link A given to prepare.py | refused, because 21 taps lie inside every eye of link A |
+
+The planted step of run.sh reruns the three check.py plants on every CI run. The
+host.py decoders are tested in model/tests/test_host_scan.py, with a planted fault for
+each test in model/plant_tests.py.
+
+Not checked here: a disturbed or abandoned scan, G other than 16, a frame during a scan,
+one link scanned while the other carries traffic, and tap sizes other than 25 ps. The unit
+bench of the scan covers those.
+
 Running
 -------
 
@@ -293,5 +468,7 @@ and check.json, whose probes entry has the smallest trailer lead, the low-water 
 the pair run and the b FIFO mark. The planted step reruns check.py on the smoke and
 faults runs with a fault planted in the expected data (a symbol word, trailer word R5, a
 basis word, an extra expected frame, a counter, the latency limit, a FIFO depth, a
-missing response) and fails unless every plant gives a new failure. The four-state step
+missing response) and fails unless every plant gives a new failure. On the lostfold run
+it plants E_res one higher in every residual register candidate and a flipped bit in
+trailer word R1 of the first symbol after the lost fold. The four-state step
 runs once with an unknown bit planted among the outputs and must report it.
