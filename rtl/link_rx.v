@@ -100,10 +100,12 @@ module link_rx #(
     // EYE SCAN CONTROLS
     wire        scan_start;                // the request, in its bus cycle
     wire        scan_running;              // from the request to the last step back
-    wire        scan_steer;                // every pair follows scan_tap
-    wire [6:0]  scan_tap;
-    wire [3:0]  scan_to_centre;            // these pairs step to their centres
-    wire [27:0] scan_centre;
+    wire        scan_steer;                // every goal follows scan_value
+    wire        scan_hold;                 // goals change only when loaded
+    wire        scan_pause;                // no steps while the centres are chosen
+    wire [6:0]  scan_value;                // the sweep tap, or the centre being loaded
+    wire [3:0]  scan_load;                 // goal loads of the pairs
+    wire        scan_load_centre;          // the loaded pair takes its centre, else its target
     wire        scan_finish;
     reg         delay_reached = 1'b0;      // every pair at its goal a cycle ago, no MOVE out
 
@@ -626,15 +628,18 @@ module link_rx #(
 
             assign at_goal[tap_pair] = (goal == applied);
 
+            // At the end of a scan the goal holds the centre of an accepted
+            // pair and the target of any other, and becomes the target.
             always @(posedge clk_rx) begin
-                tap_goal[7 * tap_pair +: 7] <= scan_steer ? scan_tap
-                    : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
-                    : tap_target[7 * tap_pair +: 7];
+                if (~scan_hold | scan_load[tap_pair])
+                    tap_goal[7 * tap_pair +: 7] <=
+                        (scan_steer | (scan_load[tap_pair] & scan_load_centre)) ? scan_value
+                                                                               : tap_target[7 * tap_pair +: 7];
 
                 if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
                     tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
-                else if (~rst_rx & scan_finish & scan_to_centre[tap_pair])
-                    tap_target[7 * tap_pair +: 7] <= scan_centre[7 * tap_pair +: 7];
+                else if (~rst_rx & scan_finish)
+                    tap_target[7 * tap_pair +: 7] <= goal;
             end
 
             always @(posedge clk_rx) begin
@@ -650,7 +655,7 @@ module link_rx #(
 
                     if (holding != 3'd0) begin
                         tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
-                    end else if (goal != applied) begin
+                    end else if ((goal != applied) & ~scan_pause) begin
                         if (down == lower) begin
                             phy_delay_move[tap_pair]    <= 1'b1;
                             tap_wait[3 * tap_pair +: 3] <= 3'd7;
@@ -687,8 +692,9 @@ module link_rx #(
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
         .read_data(scan_read_data),
-        .start(scan_start), .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
-        .steer_centre(scan_to_centre), .centre(scan_centre), .finish(scan_finish));
+        .start(scan_start), .running(scan_running), .steer(scan_steer), .hold(scan_hold),
+        .pause(scan_pause), .value(scan_value), .load(scan_load), .load_centre(scan_load_centre),
+        .finish(scan_finish));
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -785,10 +791,12 @@ module link_rx_scan (
 
     output wire        start,
     output reg         running = 1'b0,
-    output wire        steer_sweep,        // every pair follows sweep_tap
-    output wire [6:0]  sweep_tap,
-    output wire [3:0]  steer_centre,       // these pairs step to their centres
-    output reg  [27:0] centre = 28'd0,
+    output wire        steer,
+    output wire        hold,
+    output wire        pause,
+    output wire [6:0]  value,
+    output wire [3:0]  load,
+    output wire        load_centre,
     output wire        finish
 );
 
@@ -814,10 +822,13 @@ module link_rx_scan (
     reg  [2:0]  phase = PHASE_IDLE;
     reg  [1:0]  goal_moved = 2'd0;        // first cycles of descent or return
     wire        sweeping  = (phase == PHASE_UP) | (phase == PHASE_DOWN);
-    wire        returning = (phase == PHASE_RETURN) | (phase == PHASE_FINISH);
 
-    assign finish      = (phase == PHASE_FINISH);
-    assign steer_sweep = running & ~returning;
+    // The descent and the sweeps take phases 1 to 3, the centres and the
+    // steps back phases 4 to 6.
+    assign finish = (phase == PHASE_FINISH);
+    assign steer  = running & ~phase[2];
+    assign hold   = running & phase[2];
+    assign pause  = (phase == PHASE_RESULT);
 
     // CONTROL AND STATUS
     // G, the status and the results have no reset, because a clk_rx reset
@@ -834,8 +845,6 @@ module link_rx_scan (
     wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
                              : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
     assign      start = control_write & bus_wdata[0];
-
-    assign steer_centre = {4{returning & ~disturbed}} & pair_accepted;
 
     always @(posedge clk_rx) begin
         if (control_write & ~rst_rx)
@@ -969,8 +978,7 @@ module link_rx_scan (
     reg  [6:0]  chosen_start = 7'd0;
     reg  [6:0]  chosen_end = 7'd0;
     reg  [6:0]  chosen_length = 7'd0;
-    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 70 or fewer
-    reg         chosen_fits_above = 1'b0; // transition: 69 taps or fewer
+    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 69 or fewer
 
     reg         run_inside = 1'b0;        // the run does not start at tap 0
     reg         run_wider = 1'b0;         // the run is longer than the chosen one
@@ -1007,8 +1015,7 @@ module link_rx_scan (
                     chosen            <= RUN_TRANSITION;
                     chosen_start      <= run_start;
                     chosen_end        <= last_tap;
-                    chosen_fits       <= (run_length <= 7'd70);
-                    chosen_fits_above <= (run_length <= 7'd69);
+                    chosen_fits       <= (run_length <= 7'd69);
                 end
             end else begin
                 run_length <= run_length + 7'd1;
@@ -1022,10 +1029,12 @@ module link_rx_scan (
     end
 
     // The choice is taken in the cycle after tap 127, while the tracker
-    // already reads tap 0 of the next pair, and its word is written in the
-    // eight cycles after that.
+    // already reads tap 0 of the next pair. The sum of the run's ends is
+    // registered, the point formed a cycle later, and the word written in
+    // the eight cycles after that.
     reg         decide = 1'b0;
     reg  [1:0]  decide_pair = 2'd0;
+    reg         settle = 1'b0;
     reg         conclude = 1'b0;
     reg  [1:0]  choice_pair = 2'd0;
     reg         choice_any = 1'b0;
@@ -1033,13 +1042,13 @@ module link_rx_scan (
     reg  [6:0]  choice_start = 7'd0;
     reg  [6:0]  choice_end = 7'd0;
     reg         choice_fits = 1'b0;
-    reg         choice_fits_above = 1'b0;
     reg         results_ready = 1'b0;
 
     always @(posedge clk_rx) begin
         decide      <= track_on & track_last;
         decide_pair <= track_pair;
-        conclude    <= decide;
+        settle      <= decide;
+        conclude    <= settle;
         if (decide) begin
             choice_pair       <= decide_pair;
             choice_any        <= any_pass;
@@ -1047,23 +1056,41 @@ module link_rx_scan (
             choice_start      <= chosen_start;
             choice_end        <= chosen_end;
             choice_fits       <= chosen_fits;
-            choice_fits_above <= chosen_fits_above;
         end
     end
 
     // The transition's point goes below it when the passing run there is the
-    // longer, which is when the run's two ends add up to 128 or more.
-    /* verilator lint_off UNUSEDSIGNAL */ // bit 0 falls to the floor
+    // longer, which is when the run's two ends add up to 128 or more. A
+    // middle between two taps is taken on the far side from the point, so
+    // below it is the ceiling. Either way a run of 69 taps or fewer keeps 7
+    // passing taps around the point.
     wire [7:0]  choice_sum = {1'b0, choice_start} + {1'b0, choice_end};
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        transition = (choice_run == RUN_TRANSITION);
     wire        below = choice_sum[7];
-    wire [6:0]  shift = ~transition ? 7'd0 : below ? -HALF_UNIT : HALF_UNIT;
-    wire [6:0]  point = choice_sum[7:1] + shift;
-    wire        fits = (transition & ~below) ? choice_fits_above : choice_fits;
+    reg  [6:0]  middle = 7'd0;
+    reg         middle_below = 1'b0;
+
+    always @(posedge clk_rx)
+        if (settle) begin
+            middle       <= choice_sum[7:1] + {6'd0, transition & below & choice_sum[0]};
+            middle_below <= below;
+        end
+
+    wire [6:0]  shift = transition ? (middle_below ? 7'd0 - HALF_UNIT : HALF_UNIT) : 7'd0;
+    wire [6:0]  point = middle + shift;
     wire [1:0]  outcome = ~choice_any                ? OUTCOME_NO_PASS
                         : (choice_run == RUN_NONE)   ? OUTCOME_NO_EDGE
-                        : fits                       ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+                        : choice_fits                ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+
+    // Each pair's goal is loaded from the result word in the cycle after
+    // its choice, and the pause keeps it at tap 0 until the steps back.
+    reg         result_first = 1'b0;
+
+    always @(posedge clk_rx)
+        result_first <= conclude;
+
+    assign load        = {4{result_first}} & (4'd1 << result_pair);
+    assign load_centre = pair_accepted[result_pair] & ~disturbed;
 
     always @(posedge clk_rx) begin
         if (start & ~rst_rx)
@@ -1072,7 +1099,6 @@ module link_rx_scan (
         if (conclude) begin
             result_word <= {3'd0, transition, 2'd0, outcome, 1'b0, point, 1'b0, choice_end,
                             1'b0, choice_start};
-            centre[7 * choice_pair +: 7]   <= point;
             pair_accepted[choice_pair]     <= (outcome == OUTCOME_ACCEPTED);
             result_pair    <= choice_pair;
             result_nibble  <= 3'd0;
@@ -1103,7 +1129,17 @@ module link_rx_scan (
 
     assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
                      & (bus_addr[2:0] <= 3'd4) & ~running;
-    assign sweep_tap = (phase == PHASE_RESULT) ? 7'd0 : read_address[6:0];
+    assign value = steer ? read_address[6:0] : result_word[22:16];
+
+    // The read address holds still through a tap, so its ends are flagged
+    // from the cycle after it moves.
+    reg         at_top = 1'b0;
+    reg         at_bottom = 1'b0;
+
+    always @(posedge clk_rx) begin
+        at_top    <= (read_address[6:0] == 7'd127);
+        at_bottom <= (read_address[6:0] == 7'd0);
+    end
 
     always @(posedge clk_rx) begin
         bit_taken  <= walk_bit;
@@ -1170,11 +1206,11 @@ module link_rx_scan (
                             up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], map_read[index]};
                             down_history[6 * index +: 6] <= {down_history[6 * index +: 5], pass[index]};
                         end
-                        edge_valid <= {edge_valid[3:0], read_address[6:0] != 7'd127};
+                        edge_valid <= {edge_valid[3:0], ~at_top};
                     end
 
                     if (tap_end) begin
-                        if (read_address[6:0] == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
+                        if ((phase == PHASE_UP) ? at_top : at_bottom) begin
                             phase <= (phase == PHASE_UP) ? PHASE_DOWN : PHASE_RESULT;
                             if (phase == PHASE_DOWN) begin
                                 flush     <= 2'd2;

@@ -14,9 +14,10 @@ done
 
 prims="$root/tb/prims/DELAYF.v $root/tb/prims/IDDRX2F.v $root/tb/prims/ECLKSYNCB.v \
        $root/tb/prims/CLKDIVF.v"
-bench="$root/tb/scan/tb_scan.v $root/tb/scan/tb_scan_lane.v"
+bench="$root/tb/scan/tb_scan.v $root/tb/io/tb_wire_delay.v"
 
-# Builds the bench on the receiver in $1 into $2; returns 0 only on PASS.
+# Builds the bench on the receiver in $1 into $2; returns 0 on PASS, 1 on
+# FAIL, 2 when it does not build and 3 when the run gives no verdict.
 run() {
     rm -rf "$2"
     mkdir -p "$2"
@@ -24,11 +25,14 @@ run() {
             -Mdir "$2/obj" -o "$2/sim" -j 2 $bench "$1" "$root/rtl/lvds_rx_phy.v" \
             "$root/rtl/crc32_d16.v" $prims > "$2/build.txt" 2>&1; then
         echo "FAIL scan: build (see $2/build.txt)"
-        return 1
+        return 2
     fi
     "$2/sim" > "$2/log.txt" 2>&1
     verdict=$(grep -E "^(PASS|FAIL) tb_scan" "$2/log.txt" | tail -n 1)
-    [ -n "$verdict" ] || verdict="FAIL scan: no verdict"
+    if [ -z "$verdict" ]; then
+        echo "FAIL scan: no verdict (see $2/log.txt)"
+        return 3
+    fi
     case $verdict in PASS*) return 0 ;; *) return 1 ;; esac
 }
 
@@ -42,8 +46,9 @@ fi
 grep -E "^(  |FAIL|PASS|[a-z])" "$out/design/log.txt" | head -n 80
 
 # PLANTED FAULTS
-# An edge check that never flags, a centre without the 42-tap step and a
-# target that follows LOADN must each fail the bench.
+# An edge check that never flags, a centre without the 42-tap step, a
+# transition middle always rounded down and a target that follows LOADN
+# must each fail the bench.
 plant() {
     name=$1
     shift
@@ -51,16 +56,21 @@ plant() {
     if cmp -s "$root/rtl/link_rx.v" "$out/$name.v"; then
         echo "FAIL planted $name did not apply"
         failures=$((failures + 1))
-    elif run "$out/$name.v" "$out/$name"; then
-        echo "FAIL planted $name was not caught"
-        failures=$((failures + 1))
     else
-        echo "planted $name caught: $(grep -m 1 '^FAIL' "$out/$name/log.txt")"
+        run "$out/$name.v" "$out/$name"
+        case $? in
+            0) echo "FAIL planted $name was not caught"
+               failures=$((failures + 1)) ;;
+            1) echo "planted $name caught: $(grep -m 1 '^FAIL' "$out/$name/log.txt")" ;;
+            *) echo "FAIL planted $name did not run to a verdict"
+               failures=$((failures + 1)) ;;
+        esac
     fi
 }
 
 plant no_disturb 's/disturbed <= disturbed | |mismatch;/disturbed <= disturbed;/'
 plant no_half_unit 's/localparam \[6:0\] HALF_UNIT = 7.d42;/localparam [6:0] HALF_UNIT = 7'"'"'d0;/'
+plant floor_middle 's/choice_sum\[7:1\] + {6.d0, transition \& below \& choice_sum\[0\]}/choice_sum[7:1]/'
 plant target_reset 's/if (~rst_rx \& delay_write \& (bus_addr == 20.h00001 + tap_pair))/if (rst_rx) tap_target[7 * tap_pair +: 7] <= TAPS_AFTER_RESET; else if (delay_write \& (bus_addr == 20'"'"'h00001 + tap_pair))/'
 
 if [ "$failures" -ne 0 ]; then

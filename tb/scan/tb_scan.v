@@ -6,7 +6,6 @@ module tb_scan;
 
     localparam real HALF_NS   = 2.0833;   // 240 MHz forwarded clock, one bit per half
     localparam real TAP_NS    = 0.025;
-    localparam real WINDOW_NS = 0.3;
 
     // Pairs 0 and 2 see two transitions inside the range, 1 and 3 one,
     // pair 1 taking the point above it and pair 3 below.
@@ -105,10 +104,12 @@ module tb_scan;
         end
     endtask
 
-    tb_scan_lane #(.SKEW_NS(SKEW0), .WINDOW_NS(WINDOW_NS), .SEED(11)) trace0 (.A(sent[0]), .Z(rx_data[0]));
-    tb_scan_lane #(.SKEW_NS(SKEW1), .WINDOW_NS(WINDOW_NS), .SEED(12)) trace1 (.A(sent[1]), .Z(rx_data[1]));
-    tb_scan_lane #(.SKEW_NS(SKEW2), .WINDOW_NS(WINDOW_NS), .SEED(13)) trace2 (.A(sent[2]), .Z(rx_data[2]));
-    tb_scan_lane #(.SKEW_NS(SKEW3), .WINDOW_NS(WINDOW_NS), .SEED(14)) trace3 (.A(sent[3]), .Z(rx_data[3]));
+    // The gearbox model reads a random bit within its edge window (300 ps by
+    // default) of a data change.
+    tb_wire_delay #(.DELAY_NS(SKEW0)) trace0 (.A(sent[0]), .Z(rx_data[0]));
+    tb_wire_delay #(.DELAY_NS(SKEW1)) trace1 (.A(sent[1]), .Z(rx_data[1]));
+    tb_wire_delay #(.DELAY_NS(SKEW2)) trace2 (.A(sent[2]), .Z(rx_data[2]));
+    tb_wire_delay #(.DELAY_NS(SKEW3)) trace3 (.A(sent[3]), .Z(rx_data[3]));
 
     // UNITS
     reg         rst_rx = 1'b1;
@@ -311,6 +312,12 @@ module tb_scan;
                     fail("pair not accepted");
                 if (read_value[28] != one_transition[pair])
                     fail("wrong centring rule");
+                // the centre rule from the reported run, with a middle between
+                // two taps taken on the far side from a one-transition point
+                if (read_value[28] ? (centre != ((first + last >= 128) ? (first + last + 1) / 2 - 42
+                                                                       : (first + last) / 2 + 42))
+                                   : (centre != (first + last) / 2))
+                    fail("centre differs from the rule for the reported run");
                 if (!read_value[28] && eye_error(pair, centre) > 3 * TAP_NS)
                     fail("bounded centre more than 3 taps from the eye centre");
                 if (read_value[28] && eye_error(pair, centre) > 0.24)
@@ -395,9 +402,9 @@ module tb_scan;
             wait_lock(3000);
         end
 
-        // At G = 2 a tap at the rim of an edge window passes two groups by
-        // chance often enough to leave a one-sweep island, which the edge
-        // rule reads as a disturbance. The count is reported, not judged.
+        // At G = 2 a tap inside a transition now and then passes two groups
+        // on one sweep, and the island marks a clean scan disturbed. The
+        // count is reported, not judged.
         $display("clean scans, G = 2");
         scans_disturbed = 0;
         for (count = 0; count < 8; count = count + 1) begin
@@ -453,7 +460,7 @@ module tb_scan;
         $display("scan disturbed by random words in the up sweep");
         access(1'b1, 20'h00005, (16 << 8) | 1);
         scan_began = cycle - 1;
-        while (receiver.scan.phase != 3'd2 || receiver.scan.sweep_tap != 7'd70)
+        while (receiver.scan.phase != 3'd2 || receiver.scan.read_address != 8'd70)
             @(posedge clk_rx);
         mode = MODE_RANDOM;
         access(1'b1, 20'h00001, 32'd5);
