@@ -98,7 +98,7 @@ module link_rx #(
         word_early <= deskewed;
 
     // EYE SCAN CONTROLS
-    wire        scan_start;                // the request, in its bus cycle
+    wire        scan_request_word;         // 0x00005 with bit 0 set, to be taken with bus_valid
     wire        scan_running;              // from the request to the last step back
     wire        scan_steer;                // every goal follows scan_value
     wire        scan_hold;                 // goals change only when loaded
@@ -264,7 +264,7 @@ module link_rx #(
 
     wire basis_type = (word[15:12] == 4'd2);
     wire spaced     = (since == SINCE_FULL);
-    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced) & ~scan_running & ~scan_start;
+    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced) & ~scan_running;
 
     wire check_slot = (in_idle | in_block) & at3;
     wire abt_abort  = in_block & at3 & abort_ok;
@@ -523,7 +523,7 @@ module link_rx #(
             written    <= {written[0], fifo_wr_en};
             level_late <= fifo_wr_level;
             below      <= room_now;
-            below_data <= room_now & {5{~scan_running & ~scan_start}};
+            below_data <= room_now & {5{~scan_running & ~(bus_valid & bus_write & scan_request_word)}};
 
             // The data register loads every cycle and only fifo_wr_en writes
             // it, which keeps the frame decisions off its 36 enables. No data
@@ -532,7 +532,7 @@ module link_rx #(
                                           : data_entry;
 
             if (frame_open) begin
-                live    <= accept_now;
+                live    <= accept_now & ~(bus_valid & bus_write & scan_request_word);
                 started <= 1'b0;
             end else if (data_due) begin
                 if (data_room) begin
@@ -606,8 +606,6 @@ module link_rx #(
     wire [3:0]  at_goal;
     reg         settling = 1'b0;           // after a reset, until every pair is at its target
 
-    wire delay_write = write & ~scan_running;
-
     assign phy_delay_loadn = {4{~rst_rx}};
 
     function [31:0] tap_status(input integer index);
@@ -636,7 +634,7 @@ module link_rx #(
                         (scan_steer | (scan_load[tap_pair] & scan_load_centre)) ? scan_value
                                                                                : tap_target[7 * tap_pair +: 7];
 
-                if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
+                if (~rst_rx & bus_valid & bus_write & ~scan_running & (bus_addr == 20'h00001 + tap_pair))
                     tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
                 else if (~rst_rx & scan_finish)
                     tap_target[7 * tap_pair +: 7] <= goal;
@@ -655,7 +653,8 @@ module link_rx #(
 
                     if (holding != 3'd0) begin
                         tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
-                    end else if ((goal != applied) & ~scan_pause) begin
+                    end else if ((goal != applied) & ~scan_pause
+                                 & ~(bus_valid & bus_write & scan_request_word)) begin
                         if (down == lower) begin
                             phy_delay_move[tap_pair]    <= 1'b1;
                             tap_wait[3 * tap_pair +: 3] <= 3'd7;
@@ -681,7 +680,7 @@ module link_rx #(
     end
 
     // EYE SCAN
-    wire        scan_walk;                 // a pass map read waits for its walk
+    wire        scan_map_address;          // a read there waits for its walk
     wire        scan_read_done;
     wire [31:0] scan_read_data;
 
@@ -690,9 +689,9 @@ module link_rx #(
         .match({match[51:48], match[35:32], match[19:16], match[3:0]}),
         .delay_reached(delay_reached),
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
-        .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
+        .bus_wdata(bus_wdata), .map_address(scan_map_address), .read_done(scan_read_done),
         .read_data(scan_read_data),
-        .start(scan_start), .running(scan_running), .steer(scan_steer), .hold(scan_hold),
+        .request_word(scan_request_word), .running(scan_running), .steer(scan_steer), .hold(scan_hold),
         .pause(scan_pause), .value(scan_value), .load(scan_load), .load_centre(scan_load_centre),
         .finish(scan_finish));
 
@@ -743,7 +742,8 @@ module link_rx #(
                 relock_cycles <= bump(relock_cycles, write & (bus_addr == 20'h00015),
                                       relocking & ~relock_event);
 
-            bus_ready  <= (bus_valid & ~scan_walk) | scan_read_done;
+            bus_ready  <= (bus_valid & ~(~bus_write & scan_map_address & ~scan_running))
+                          | scan_read_done;
             bus_status <= known_addr ? 2'd0 : 2'd2;
         end
     end
@@ -785,11 +785,11 @@ module link_rx_scan (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] bus_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire        read_walk,
+    output wire        map_address,
     output reg         read_done = 1'b0,
     output wire [31:0] read_data,
 
-    output wire        start,
+    output wire        request_word,
     output reg         running = 1'b0,
     output wire        steer,
     output wire        hold,
@@ -828,7 +828,7 @@ module link_rx_scan (
     assign finish = (phase == PHASE_FINISH);
     assign steer  = running & ~phase[2];
     assign hold   = running & phase[2];
-    assign pause  = (phase == PHASE_RESULT);
+    assign pause  = (phase == PHASE_RESULT) | (goal_moved[0] & ~phase[2]);
 
     // CONTROL AND STATUS
     // G, the status and the results have no reset, because a clk_rx reset
@@ -840,20 +840,20 @@ module link_rx_scan (
     reg  [15:0] scans = 16'd0;
     reg  [3:0]  pair_accepted = 4'hF;
 
-    wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
+    wire        control_address = (bus_addr == 20'h00005);
     wire [4:0]  groups_asked = bus_wdata[12:8];
     wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
                              : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
-    assign      start = control_write & bus_wdata[0];
+    assign      request_word = control_address & bus_wdata[0];
 
     always @(posedge clk_rx) begin
-        if (control_write & ~rst_rx)
+        if (bus_valid & bus_write & control_address & ~running & ~rst_rx)
             groups <= groups_taken;
 
         if (rst_rx) begin
             if (running)
                 abandoned <= 1'b1;
-        end else if (start) begin
+        end else if (bus_valid & bus_write & request_word & ~running) begin
             done      <= 1'b0;
             abandoned <= 1'b0;
         end else if (finish) begin
@@ -1093,7 +1093,7 @@ module link_rx_scan (
     assign load_centre = pair_accepted[result_pair] & ~disturbed;
 
     always @(posedge clk_rx) begin
-        if (start & ~rst_rx)
+        if (bus_valid & bus_write & request_word & ~running & ~rst_rx)
             pair_accepted <= 4'hF;
 
         if (conclude) begin
@@ -1127,8 +1127,7 @@ module link_rx_scan (
     wire        walk_last = walk_result ? (read_address[2:0] == 3'd7) & (walk_bit == 2'd3)
                                         : (read_address[4:0] == 5'd31);
 
-    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
-                     & (bus_addr[2:0] <= 3'd4) & ~running;
+    assign map_address = (bus_addr[19:5] == 15'd1) & (bus_addr[2:0] <= 3'd4);
     assign value = steer ? read_address[6:0] : result_word[22:16];
 
     // The read address holds still through a tap, so its ends are flagged
@@ -1165,8 +1164,9 @@ module link_rx_scan (
         end else begin
             case (phase)
                 PHASE_IDLE: begin
-                    if (start) begin
+                    if (bus_valid & bus_write & request_word) begin
                         phase          <= PHASE_DESCENT;
+                        walking        <= 1'b0;
                         goal_moved     <= 2'b11;
                         running        <= 1'b1;
                         read_address   <= 8'd0;
@@ -1176,10 +1176,9 @@ module link_rx_scan (
                         up_history     <= 24'd0;
                         down_history   <= 24'd0;
                         edge_valid     <= 5'd0;
-                    end
 
                     // Reads of the memory walk the 32 bits of their word.
-                    if (read_walk) begin
+                    end else if (bus_valid & ~bus_write & map_address) begin
                         walking      <= 1'b1;
                         walk_result  <= bus_addr[2];
                         walk_bit     <= bus_addr[2] ? 2'd0 : bus_addr[4:3];

@@ -71,7 +71,7 @@ plant() {
 plant no_disturb 's/disturbed <= disturbed | |mismatch;/disturbed <= disturbed;/'
 plant no_half_unit 's/localparam \[6:0\] HALF_UNIT = 7.d42;/localparam [6:0] HALF_UNIT = 7'"'"'d0;/'
 plant floor_middle 's/choice_sum\[7:1\] + {6.d0, transition \& below \& choice_sum\[0\]}/choice_sum[7:1]/'
-plant target_reset 's/if (~rst_rx \& delay_write \& (bus_addr == 20.h00001 + tap_pair))/if (rst_rx) tap_target[7 * tap_pair +: 7] <= TAPS_AFTER_RESET; else if (delay_write \& (bus_addr == 20'"'"'h00001 + tap_pair))/'
+plant target_reset 's/if (~rst_rx \& bus_valid \& bus_write \& ~scan_running \& (bus_addr == 20.h00001 + tap_pair))/if (rst_rx) tap_target[7 * tap_pair +: 7] <= TAPS_AFTER_RESET; else if (bus_valid \& bus_write \& ~scan_running \& (bus_addr == 20'"'"'h00001 + tap_pair))/'
 
 if [ "$failures" -ne 0 ]; then
     echo "scan: $failures failing checks"
