@@ -162,34 +162,34 @@ The clk_dp figures of the wrapper move with the seed although the change touches
 
 The eye scan and the held delays of the specification (Receive eye scan) sit in link_rx.v as a second module, link_rx_scan, so every file list that names the receiver builds them. Its budget is under 800 LUT4 equivalents (LUT4 plus two per CCU2C) and 1,200 flip-flops per receiver, with no block RAM and no multiplier. The pass maps and result words take 160 words of 4 bits in LUT RAM (10 TRELLIS_DPR16X4).
 
-Growth by synthesis (yosys synth_ecp5 -nowidelut, as run.sh) against 51848f9, the scan at 77a7522:
+Growth by synthesis (yosys synth_ecp5 -nowidelut, as run.sh) against 51848f9, the scan at 56484c4:
 
-| Unit | Figure | 51848f9 | 77a7522 | Growth |
+| Unit | Figure | 51848f9 | 56484c4 | Growth |
 |---|---|---|---|---|
-| link_rx | LUT4 | 1,121 | 1,799 | 678 |
+| link_rx | LUT4 | 1,121 | 1,779 | 658 |
 | link_rx | CCU2C | 162 | 201 | 39 |
-| link_rx | LUT4 equivalents | 1,445 | 2,201 | 756 |
+| link_rx | LUT4 equivalents | 1,445 | 2,181 | 736 |
 | link_rx | TRELLIS_FF | 772 | 1,170 | 398 |
 | link_rx | TRELLIS_DPR16X4 | 0 | 10 | 10 |
-| link_rx_fifo | LUT4 | 1,269 | 1,860 | 591 |
+| link_rx_fifo | LUT4 | 1,269 | 1,887 | 618 |
 | link_rx_fifo | CCU2C | 186 | 228 | 42 |
-| link_rx_fifo | LUT4 equivalents | 1,641 | 2,316 | 675 |
+| link_rx_fifo | LUT4 equivalents | 1,641 | 2,343 | 702 |
 | link_rx_fifo | TRELLIS_FF | 901 | 1,299 | 398 |
 
-Both growths are inside the budget, link_rx by 44 LUT4 equivalents. ABC maps forms of this receiver that differ only in wording to 1,726 to 1,943 LUT4 for link_rx (the forms we tried while closing it), and the same scan adds 678 LUT4 to link_rx but 591 to link_rx_fifo, which holds link_rx. We kept the form that maps smallest among those that meet timing, and a change to link_rx.v should be followed by this synthesis, because the margin can go with wording alone. The split by module (synth_ecp5 -noflatten) is steadier: link_rx_scan alone stayed between 555 and 564 LUT4 over the same forms. No DP16KD or MULT18X18D is added.
+Both growths are inside the budget, link_rx by 64 LUT4 equivalents. ABC maps forms of this receiver that differ only in wording to 1,726 to 1,943 LUT4 for link_rx (the forms we tried while closing it), and the same scan adds 658 LUT4 to link_rx but 618 to link_rx_fifo, which holds link_rx. We kept the form that maps smallest among those that meet timing, and a change to link_rx.v should be followed by this synthesis, because the margin can go with wording alone. The split by module (synth_ecp5 -noflatten) is steadier: link_rx_scan alone stayed between 555 and 564 LUT4 over the same forms. No DP16KD or MULT18X18D is added.
 
-Place and route at 77a7522, seeds 1 to 4 side by side (routed figures, MHz):
+Place and route at 56484c4, seeds 1 to 4 side by side (routed figures, MHz):
 
 | Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| link_rx | clk_rx | 182.65 | 177.24 | 185.56 | 180.44 |
-| link_rx_fifo | clk_rx | 194.25 | 189.47 | 184.64 | 178.83 |
-| link_rx_fifo | clk_dp | 219.88 | 220.17 | 239.01 | 258.13 |
+| link_rx | clk_rx | 185.56 | 186.43 | 175.44 | 192.79 |
+| link_rx_fifo | clk_rx | 180.60 | 189.54 | 171.17 | 176.37 |
+| link_rx_fifo | clk_dp | 197.55 | 223.31 | 205.63 | 209.42 |
 | link_tx | clk_tx | 218.77 | 196.81 | 199.56 | 207.60 |
 | link_tx_fifo | clk_tx | 180.18 | 181.16 | 179.34 | 180.77 |
 | link_tx_fifo | clk_dp | 187.20 | 208.86 | 196.43 | 205.25 |
 
-nextpnr counts 2,391 TRELLIS_COMB, 1,170 TRELLIS_FF and 10 TRELLIS_RAMW for link_rx. Every unit meets its clock on every seed, and the run took 2 min 3 s. The lowest receive figure keeps 10.8% above 160 MHz (link_rx seed 2, the centre pass's map word into the tap-0 clear of the chosen run, 5.64 ns). The wrapper's worst, seed 4, runs from the scan's running flag into the receiver's live flag (5.59 ns, 4.12 ns of it routing).
+nextpnr counts 2,371 TRELLIS_COMB, 1,170 TRELLIS_FF and 10 TRELLIS_RAMW for link_rx. Every unit meets its clock on every seed, and the run took 1 min 57 s. The lowest receive figure keeps 7.0% above 160 MHz (link_rx_fifo seed 3, the receiver's spacing counter into itself, 5.84 ns, 4.37 ns of it routing). The worst link_rx path on the same seed is the receiver's own hunt spacing flag into the frame position (5.70 ns), and no scan path is worst on any seed.
 
 ### Closure of the scan
 
@@ -200,13 +200,13 @@ clk-to-q  0.40  0.40 scan.phase_TRELLIS_FF_Q_2.Q
 setup     0.00  7.82 scan.phase_TRELLIS_FF_Q_2.CE
 ```
 
-The goals and delay_reached are now registered, and the descent and the return ignore delay_reached for their first two cycles, which still show the old goals. The run width is compared a cycle ahead of the run's end, the map write port is registered, and the sum of the chosen run's ends is registered before the point is formed, so the centre pass ends 519 cycles after the down sweep (the specification allows 520). The receiver's own FIFO data enable (frame state through data_room into 36 enables, six LUT levels) then fell to 155 to 160 MHz on some seeds once placement changed. The FIFO data register now loads every cycle and only fifo_wr_en writes the FIFO, and the scan reaches data_room only through a registered copy of the room flags. The corrected one-transition rounding put the two point adders in front of the goal registers (130 to 142 MHz), so each goal is now loaded from the registered result word and all four share one 7-bit value from the scan.
+The goals and delay_reached are now registered, and the descent and the return ignore delay_reached for their first two cycles, which still show the old goals. The run width is compared a cycle ahead of the run's end, the map write port is registered, and the sum of the chosen run's ends is registered before the point is formed, so the centre pass ends 519 cycles after the down sweep (the specification allows 520). The receiver's own FIFO data enable (frame state through data_room into 36 enables, six LUT levels) then fell to 155 to 160 MHz on some seeds once placement changed. The FIFO data register now loads every cycle and only fifo_wr_en writes the FIFO, and the scan reaches data_room only through a registered copy of the room flags. The corrected one-transition rounding put the two point adders in front of the goal registers (130 to 142 MHz), so each goal is now loaded from the registered result word and all four share one 7-bit value from the scan. The last change (56484c4) takes bus_valid and bus_write inside the clocked processes and holds the stepping in the cycle of a scan request, for the receiver unit bench, and it moved no path.
 
-| Figure | 95c09c6 | 77a7522 |
+| Figure | 95c09c6 | 56484c4 |
 |---|---|---|
-| link_rx LUT4 equivalents added | 757 | 756 |
+| link_rx LUT4 equivalents added | 757 | 736 |
 | link_rx flip-flops added | 381 | 398 |
-| link_rx clk_rx, seeds 1 / 2 / 3 / 4 (MHz) | 127.9 / 132.8 / 142.8 / 138.5 | 182.7 / 177.2 / 185.6 / 180.4 |
+| link_rx clk_rx, seeds 1 / 2 / 3 / 4 (MHz) | 127.9 / 132.8 / 142.8 / 138.5 | 185.6 / 186.4 / 175.4 / 192.8 |
 
 ## Not checked
 
