@@ -189,7 +189,7 @@ Place and route at 56484c4, seeds 1 to 4 side by side (routed figures, MHz):
 | link_tx_fifo | clk_tx | 180.18 | 181.16 | 179.34 | 180.77 |
 | link_tx_fifo | clk_dp | 187.20 | 208.86 | 196.43 | 205.25 |
 
-nextpnr counts 2,371 TRELLIS_COMB, 1,170 TRELLIS_FF and 10 TRELLIS_RAMW for link_rx. Every unit meets its clock on every seed, and the run took 1 min 57 s. The lowest receive figure keeps 7.0% above 160 MHz (link_rx_fifo seed 3, the receiver's spacing counter into itself, 5.84 ns, 4.37 ns of it routing). The worst link_rx path on the same seed is the receiver's own hunt spacing flag into the frame position (5.70 ns), and no scan path is worst on any seed.
+nextpnr counts 2,371 TRELLIS_COMB, 1,170 TRELLIS_FF and 10 TRELLIS_RAMW for link_rx. Every unit meets its clock on every seed, and the run took 1 min 57 s. The lowest receive figure keeps 7.0% above 160 MHz (link_rx_fifo seed 3, the receiver's spacing counter into itself, 5.84 ns, 4.37 ns of it routing). The scan's own paths are worst on link_rx seeds 1 and 2 (the centre pass's map word into the tap-0 clear of the chosen run) and on the wrapper's seed 4 (the edge check into disturbed). On the other seeds the receiver's frame position, CRC, spacing counter and read data are.
 
 ### Closure of the scan
 
