@@ -1,4 +1,4 @@
-// Receive side of one link: bit alignment, lock, deframing and CRC into the receive FIFO.
+// Receive side of one link: bit alignment, lock, deframing, CRC and the eye scan of its pairs.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -98,11 +98,14 @@ module link_rx #(
         word_early <= deskewed;
 
     // EYE SCAN CONTROLS
+    wire        scan_request_word;         // 0x00005 with bit 0 set, to be taken with bus_valid
     wire        scan_running;              // from the request to the last step back
-    wire        scan_steer;                // every pair follows scan_tap
-    wire [6:0]  scan_tap;
-    wire [3:0]  scan_to_centre;            // these pairs step to their centres
-    wire [27:0] scan_centre;
+    wire        scan_steer;                // every goal follows scan_value
+    wire        scan_hold;                 // goals change only when loaded
+    wire        scan_pause;                // no steps while the centres are chosen
+    wire [6:0]  scan_value;                // the sweep tap, or the centre being loaded
+    wire [3:0]  scan_load;                 // goal loads of the pairs
+    wire        scan_load_centre;          // the loaded pair takes its centre, else its target
     wire        scan_finish;
     reg         delay_reached = 1'b0;      // every pair at its goal a cycle ago, no MOVE out
 
@@ -261,7 +264,7 @@ module link_rx #(
 
     wire basis_type = (word[15:12] == 4'd2);
     wire spaced     = (since == SINCE_FULL);
-    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced);
+    wire accept_now = (await_idle == 2'd0) & (basis_type | spaced) & ~scan_running;
 
     wire check_slot = (in_idle | in_block) & at3;
     wire abt_abort  = in_block & at3 & abort_ok;
@@ -461,17 +464,23 @@ module link_rx #(
     // the level, so room is never overstated.
     reg  [FIFO_ADDR:0] level_late = {(FIFO_ADDR + 1){1'b0}};
     reg  [4:0] below = 5'd0;               // bit n: level < 2^FIFO_ADDR - n
+    reg  [4:0] below_data = 5'd0;          // below, cleared while a scan runs
     reg  [1:0] written = 2'd0;             // fifo_wr_en one and two cycles ago
 
     wire [2:0] in_flight  = {2'd0, written[1]} + {2'd0, written[0]} + {2'd0, fifo_wr_en};
-    wire       data_fits  = below[in_flight + 3'd1];
+    wire       data_fits  = below_data[in_flight + 3'd1];
     wire       token_fits = below[in_flight];
+    wire [4:0] room_now   = {~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:2],
+                             ~level_late[FIFO_ADDR] & ~(&level_late[FIFO_ADDR-1:2] & |level_late[1:0]),
+                             ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:1],
+                             ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:0],
+                             ~level_late[FIFO_ADDR]};
 
     wire start1_due = in_head & at3;
     wire start2_due = in_block & (block == 8'd0) & at0;
     wire sample_due = in_block & at_sample;
     wire data_due   = live & (start1_due | start2_due | sample_due);
-    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits & ~scan_running;
+    wire data_room  = ~fifo_wr_hold & ~token_pending & data_fits;
     wire token_room = ~fifo_wr_hold & token_fits;
     wire token_push = token_pending & token_room;
 
@@ -479,15 +488,17 @@ module link_rx #(
                            : start2_due ? {KIND_START, 2'b00, head2, head3}
                            : {KIND_SAMPLE, 2'b00, first_half, word};
 
-    // A scan start closes a live frame as a lock loss would. The data entry
-    // due in its first cycle is refused, and from the next cycle the frame
-    // state is in hunt, so hunt_wait closes a frame that had nothing due.
+    // A scan closes a live frame as a lock loss would. From the cycle after
+    // the request data entries find no room, and from the one after that
+    // the frame state is in hunt, so hunt_wait closes a frame that had
+    // nothing due. No frame opens while the scan runs.
     wire count_aborted = live & (fifo_wr_hold | (data_due & ~data_room) | frame_bad | hunt_wait);
     wire count_passed  = token_push & ~token_abort;
 
     always @(posedge clk_rx) begin
         if (rst_rx) begin
             below         <= 5'd0;
+            below_data    <= 5'd0;
             written       <= 2'd0;
             level_late    <= {(FIFO_ADDR + 1){1'b0}};
             fifo_wr_en    <= 1'b0;
@@ -500,6 +511,7 @@ module link_rx #(
             // The crossing clears both pointers in hold, so the frame's
             // earlier entries are gone and no closing token is owed.
             below         <= 5'd0;
+            below_data    <= 5'd0;
             written       <= 2'd0;
             level_late    <= {(FIFO_ADDR + 1){1'b0}};
             fifo_wr_en    <= 1'b0;
@@ -510,19 +522,21 @@ module link_rx #(
             fifo_wr_en <= 1'b0;
             written    <= {written[0], fifo_wr_en};
             level_late <= fifo_wr_level;
-            below      <= {~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:2],
-                           ~level_late[FIFO_ADDR] & ~(&level_late[FIFO_ADDR-1:2] & |level_late[1:0]),
-                           ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:1],
-                           ~level_late[FIFO_ADDR] & ~&level_late[FIFO_ADDR-1:0],
-                           ~level_late[FIFO_ADDR]};
+            below      <= room_now;
+            below_data <= room_now & {5{~scan_running & ~(bus_valid & bus_write & scan_request_word)}};
+
+            // The data register loads every cycle and only fifo_wr_en writes
+            // it, which keeps the frame decisions off its 36 enables. No data
+            // entry is due while a token waits.
+            fifo_wr_data <= token_pending ? {(token_abort ? KIND_ABORT : KIND_END), 34'd0}
+                                          : data_entry;
 
             if (frame_open) begin
-                live    <= accept_now;
+                live    <= accept_now & ~(bus_valid & bus_write & scan_request_word);
                 started <= 1'b0;
             end else if (data_due) begin
                 if (data_room) begin
                     fifo_wr_en   <= 1'b1;
-                    fifo_wr_data <= data_entry;
                     started      <= 1'b1;
                 end else begin
                     live <= 1'b0;
@@ -533,13 +547,12 @@ module link_rx #(
                 end
             end else if (live & (frame_bad | trail_good | hunt_wait)) begin
                 live          <= 1'b0;
-                token_pending <= 1'b1;
+                token_pending <= started | ~hunt_wait;
                 token_abort   <= ~trail_good;
             end
 
             if (token_push) begin
                 fifo_wr_en    <= 1'b1;
-                fifo_wr_data  <= {(token_abort ? KIND_ABORT : KIND_END), 34'd0};
                 token_pending <= 1'b0;
             end
         end
@@ -593,8 +606,6 @@ module link_rx #(
     wire [3:0]  at_goal;
     reg         settling = 1'b0;           // after a reset, until every pair is at its target
 
-    wire delay_write = write & ~scan_running;
-
     assign phy_delay_loadn = {4{~rst_rx}};
 
     function [31:0] tap_status(input integer index);
@@ -615,15 +626,18 @@ module link_rx #(
 
             assign at_goal[tap_pair] = (goal == applied);
 
+            // At the end of a scan the goal holds the centre of an accepted
+            // pair and the target of any other, and becomes the target.
             always @(posedge clk_rx) begin
-                tap_goal[7 * tap_pair +: 7] <= scan_steer ? scan_tap
-                    : scan_to_centre[tap_pair] ? scan_centre[7 * tap_pair +: 7]
-                    : tap_target[7 * tap_pair +: 7];
+                if (~scan_hold | scan_load[tap_pair])
+                    tap_goal[7 * tap_pair +: 7] <=
+                        (scan_steer | (scan_load[tap_pair] & scan_load_centre)) ? scan_value
+                                                                               : tap_target[7 * tap_pair +: 7];
 
-                if (~rst_rx & delay_write & (bus_addr == 20'h00001 + tap_pair))
+                if (~rst_rx & bus_valid & bus_write & ~scan_running & (bus_addr == 20'h00001 + tap_pair))
                     tap_target[7 * tap_pair +: 7] <= bus_wdata[6:0];
-                else if (~rst_rx & scan_finish & scan_to_centre[tap_pair])
-                    tap_target[7 * tap_pair +: 7] <= scan_centre[7 * tap_pair +: 7];
+                else if (~rst_rx & scan_finish)
+                    tap_target[7 * tap_pair +: 7] <= goal;
             end
 
             always @(posedge clk_rx) begin
@@ -639,7 +653,8 @@ module link_rx #(
 
                     if (holding != 3'd0) begin
                         tap_wait[3 * tap_pair +: 3] <= holding - 3'd1;
-                    end else if (goal != applied) begin
+                    end else if ((goal != applied) & ~scan_pause
+                                 & ~(bus_valid & bus_write & scan_request_word)) begin
                         if (down == lower) begin
                             phy_delay_move[tap_pair]    <= 1'b1;
                             tap_wait[3 * tap_pair +: 3] <= 3'd7;
@@ -665,7 +680,7 @@ module link_rx #(
     end
 
     // EYE SCAN
-    wire        scan_walk;                 // a pass map read waits for its walk
+    wire        scan_map_address;          // a read there waits for its walk
     wire        scan_read_done;
     wire [31:0] scan_read_data;
 
@@ -674,10 +689,11 @@ module link_rx #(
         .match({match[51:48], match[35:32], match[19:16], match[3:0]}),
         .delay_reached(delay_reached),
         .bus_valid(bus_valid), .bus_write(bus_write), .bus_addr(bus_addr),
-        .bus_wdata(bus_wdata), .read_walk(scan_walk), .read_done(scan_read_done),
+        .bus_wdata(bus_wdata), .map_address(scan_map_address), .read_done(scan_read_done),
         .read_data(scan_read_data),
-        .running(scan_running), .steer_sweep(scan_steer), .sweep_tap(scan_tap),
-        .steer_centre(scan_to_centre), .centre(scan_centre), .finish(scan_finish));
+        .request_word(scan_request_word), .running(scan_running), .steer(scan_steer), .hold(scan_hold),
+        .pause(scan_pause), .value(scan_value), .load(scan_load), .load_centre(scan_load_centre),
+        .finish(scan_finish));
 
     // Events are registered once before they count, which keeps the
     // counter enables off the lock and frame decisions.
@@ -726,7 +742,8 @@ module link_rx #(
                 relock_cycles <= bump(relock_cycles, write & (bus_addr == 20'h00015),
                                       relocking & ~relock_event);
 
-            bus_ready  <= (bus_valid & ~scan_walk) | scan_read_done;
+            bus_ready  <= (bus_valid & ~(~bus_write & scan_map_address & ~scan_running))
+                          | scan_read_done;
             bus_status <= known_addr ? 2'd0 : 2'd2;
         end
     end
@@ -768,15 +785,18 @@ module link_rx_scan (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] bus_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire        read_walk,
+    output wire        map_address,
     output reg         read_done = 1'b0,
     output wire [31:0] read_data,
 
+    output wire        request_word,
     output reg         running = 1'b0,
-    output wire        steer_sweep,        // every pair follows sweep_tap
-    output wire [6:0]  sweep_tap,
-    output wire [3:0]  steer_centre,       // these pairs step to their centres
-    output reg  [27:0] centre = 28'd0,
+    output wire        steer,
+    output wire        hold,
+    output wire        pause,
+    output wire [6:0]  value,
+    output wire [3:0]  load,
+    output wire        load_centre,
     output wire        finish
 );
 
@@ -802,10 +822,13 @@ module link_rx_scan (
     reg  [2:0]  phase = PHASE_IDLE;
     reg  [1:0]  goal_moved = 2'd0;        // first cycles of descent or return
     wire        sweeping  = (phase == PHASE_UP) | (phase == PHASE_DOWN);
-    wire        returning = (phase == PHASE_RETURN) | (phase == PHASE_FINISH);
 
-    assign finish      = (phase == PHASE_FINISH);
-    assign steer_sweep = running & ~returning;
+    // The descent and the sweeps take phases 1 to 3, the centres and the
+    // steps back phases 4 to 6.
+    assign finish = (phase == PHASE_FINISH);
+    assign steer  = running & ~phase[2];
+    assign hold   = running & phase[2];
+    assign pause  = (phase == PHASE_RESULT) | (goal_moved[0] & ~phase[2]);
 
     // CONTROL AND STATUS
     // G, the status and the results have no reset, because a clk_rx reset
@@ -817,22 +840,20 @@ module link_rx_scan (
     reg  [15:0] scans = 16'd0;
     reg  [3:0]  pair_accepted = 4'hF;
 
-    wire        control_write = bus_valid & bus_write & (bus_addr == 20'h00005) & ~running;
+    wire        control_address = (bus_addr == 20'h00005);
     wire [4:0]  groups_asked = bus_wdata[12:8];
     wire [4:0]  groups_taken = (groups_asked < 5'd2) ? 5'd2
                              : (groups_asked > 5'd18) ? 5'd18 : groups_asked;
-    wire        start = control_write & bus_wdata[0];
-
-    assign steer_centre = {4{returning & ~disturbed}} & pair_accepted;
+    assign      request_word = control_address & bus_wdata[0];
 
     always @(posedge clk_rx) begin
-        if (control_write & ~rst_rx)
+        if (bus_valid & bus_write & control_address & ~running & ~rst_rx)
             groups <= groups_taken;
 
         if (rst_rx) begin
             if (running)
                 abandoned <= 1'b1;
-        end else if (start) begin
+        end else if (bus_valid & bus_write & request_word & ~running) begin
             done      <= 1'b0;
             abandoned <= 1'b0;
         end else if (finish) begin
@@ -946,6 +967,8 @@ module link_rx_scan (
     reg         track_on = 1'b0;
     reg  [1:0]  track_pair = 2'd0;
     reg  [6:0]  track_tap = 7'd0;
+    reg         track_first = 1'b0;       // track_tap is 0
+    reg         track_last = 1'b0;        // track_tap is 127
     reg  [6:0]  last_tap = 7'd0;
     reg         previous_pass = 1'b0;
     reg  [6:0]  run_start = 7'd0;
@@ -955,20 +978,19 @@ module link_rx_scan (
     reg  [6:0]  chosen_start = 7'd0;
     reg  [6:0]  chosen_end = 7'd0;
     reg  [6:0]  chosen_length = 7'd0;
-    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 70 or fewer
-    reg         chosen_fits_above = 1'b0; // transition: 69 taps or fewer
+    reg         chosen_fits = 1'b0;       // bounded: 15 taps or more. Transition: 69 or fewer
 
     reg         run_inside = 1'b0;        // the run does not start at tap 0
     reg         run_wider = 1'b0;         // the run is longer than the chosen one
     wire        track_bit = map_read[track_pair];
-    wire        track_close = (track_tap != 7'd0) & (track_bit != previous_pass);
+    wire        track_close = ~track_first & (track_bit != previous_pass);
     wire        bounded_now = track_close & previous_pass & run_inside & run_wider;
 
     always @(posedge clk_rx) begin
         if (track_on) begin
             previous_pass <= track_bit;
             last_tap      <= track_tap;
-            if (track_tap == 7'd0) begin
+            if (track_first) begin
                 run_start     <= 7'd0;
                 run_inside    <= 1'b0;
                 run_length    <= 7'd1;
@@ -993,14 +1015,13 @@ module link_rx_scan (
                     chosen            <= RUN_TRANSITION;
                     chosen_start      <= run_start;
                     chosen_end        <= last_tap;
-                    chosen_fits       <= (run_length <= 7'd70);
-                    chosen_fits_above <= (run_length <= 7'd69);
+                    chosen_fits       <= (run_length <= 7'd69);
                 end
             end else begin
                 run_length <= run_length + 7'd1;
             end
 
-            if ((track_tap == 7'd0) | track_close)
+            if (track_first | track_close)
                 run_wider <= ~bounded_now & (chosen_length == 7'd0);
             else
                 run_wider <= (run_length >= chosen_length);
@@ -1008,10 +1029,12 @@ module link_rx_scan (
     end
 
     // The choice is taken in the cycle after tap 127, while the tracker
-    // already reads tap 0 of the next pair, and its word is written in the
-    // eight cycles after that.
+    // already reads tap 0 of the next pair. The sum of the run's ends is
+    // registered, the point formed a cycle later, and the word written in
+    // the eight cycles after that.
     reg         decide = 1'b0;
     reg  [1:0]  decide_pair = 2'd0;
+    reg         settle = 1'b0;
     reg         conclude = 1'b0;
     reg  [1:0]  choice_pair = 2'd0;
     reg         choice_any = 1'b0;
@@ -1019,13 +1042,13 @@ module link_rx_scan (
     reg  [6:0]  choice_start = 7'd0;
     reg  [6:0]  choice_end = 7'd0;
     reg         choice_fits = 1'b0;
-    reg         choice_fits_above = 1'b0;
     reg         results_ready = 1'b0;
 
     always @(posedge clk_rx) begin
-        decide      <= track_on & (track_tap == 7'd127);
+        decide      <= track_on & track_last;
         decide_pair <= track_pair;
-        conclude    <= decide;
+        settle      <= decide;
+        conclude    <= settle;
         if (decide) begin
             choice_pair       <= decide_pair;
             choice_any        <= any_pass;
@@ -1033,32 +1056,49 @@ module link_rx_scan (
             choice_start      <= chosen_start;
             choice_end        <= chosen_end;
             choice_fits       <= chosen_fits;
-            choice_fits_above <= chosen_fits_above;
         end
     end
 
     // The transition's point goes below it when the passing run there is the
-    // longer, which is when the run's two ends add up to 128 or more.
-    /* verilator lint_off UNUSEDSIGNAL */ // bit 0 falls to the floor
+    // longer, which is when the run's two ends add up to 128 or more. A
+    // middle between two taps is taken on the far side from the point, so
+    // below it is the ceiling. Either way a run of 69 taps or fewer keeps 7
+    // passing taps around the point.
     wire [7:0]  choice_sum = {1'b0, choice_start} + {1'b0, choice_end};
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        transition = (choice_run == RUN_TRANSITION);
     wire        below = choice_sum[7];
-    wire [6:0]  shift = ~transition ? 7'd0 : below ? -HALF_UNIT : HALF_UNIT;
-    wire [6:0]  point = choice_sum[7:1] + shift;
-    wire        fits = (transition & ~below) ? choice_fits_above : choice_fits;
+    reg  [6:0]  middle = 7'd0;
+    reg         middle_below = 1'b0;
+
+    always @(posedge clk_rx)
+        if (settle) begin
+            middle       <= choice_sum[7:1] + {6'd0, transition & below & choice_sum[0]};
+            middle_below <= below;
+        end
+
+    wire [6:0]  shift = transition ? (middle_below ? 7'd0 - HALF_UNIT : HALF_UNIT) : 7'd0;
+    wire [6:0]  point = middle + shift;
     wire [1:0]  outcome = ~choice_any                ? OUTCOME_NO_PASS
                         : (choice_run == RUN_NONE)   ? OUTCOME_NO_EDGE
-                        : fits                       ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+                        : choice_fits                ? OUTCOME_ACCEPTED : OUTCOME_MARGIN;
+
+    // Each pair's goal is loaded from the result word in the cycle after
+    // its choice, and the pause keeps it at tap 0 until the steps back.
+    reg         result_first = 1'b0;
+
+    always @(posedge clk_rx)
+        result_first <= conclude;
+
+    assign load        = {4{result_first}} & (4'd1 << result_pair);
+    assign load_centre = pair_accepted[result_pair] & ~disturbed;
 
     always @(posedge clk_rx) begin
-        if (start & ~rst_rx)
+        if (bus_valid & bus_write & request_word & ~running & ~rst_rx)
             pair_accepted <= 4'hF;
 
         if (conclude) begin
             result_word <= {3'd0, transition, 2'd0, outcome, 1'b0, point, 1'b0, choice_end,
                             1'b0, choice_start};
-            centre[7 * choice_pair +: 7]   <= point;
             pair_accepted[choice_pair]     <= (outcome == OUTCOME_ACCEPTED);
             result_pair    <= choice_pair;
             result_nibble  <= 3'd0;
@@ -1087,9 +1127,18 @@ module link_rx_scan (
     wire        walk_last = walk_result ? (read_address[2:0] == 3'd7) & (walk_bit == 2'd3)
                                         : (read_address[4:0] == 5'd31);
 
-    assign read_walk = bus_valid & ~bus_write & (bus_addr[19:5] == 15'd1)
-                     & (bus_addr[2:0] <= 3'd4) & ~running;
-    assign sweep_tap = (phase == PHASE_RESULT) ? 7'd0 : read_address[6:0];
+    assign map_address = (bus_addr[19:5] == 15'd1) & (bus_addr[2:0] <= 3'd4);
+    assign value = steer ? read_address[6:0] : result_word[22:16];
+
+    // The read address holds still through a tap, so its ends are flagged
+    // from the cycle after it moves.
+    reg         at_top = 1'b0;
+    reg         at_bottom = 1'b0;
+
+    always @(posedge clk_rx) begin
+        at_top    <= (read_address[6:0] == 7'd127);
+        at_bottom <= (read_address[6:0] == 7'd0);
+    end
 
     always @(posedge clk_rx) begin
         bit_taken  <= walk_bit;
@@ -1115,8 +1164,9 @@ module link_rx_scan (
         end else begin
             case (phase)
                 PHASE_IDLE: begin
-                    if (start) begin
+                    if (bus_valid & bus_write & request_word) begin
                         phase          <= PHASE_DESCENT;
+                        walking        <= 1'b0;
                         goal_moved     <= 2'b11;
                         running        <= 1'b1;
                         read_address   <= 8'd0;
@@ -1126,10 +1176,9 @@ module link_rx_scan (
                         up_history     <= 24'd0;
                         down_history   <= 24'd0;
                         edge_valid     <= 5'd0;
-                    end
 
                     // Reads of the memory walk the 32 bits of their word.
-                    if (read_walk) begin
+                    end else if (bus_valid & ~bus_write & map_address) begin
                         walking      <= 1'b1;
                         walk_result  <= bus_addr[2];
                         walk_bit     <= bus_addr[2] ? 2'd0 : bus_addr[4:3];
@@ -1156,11 +1205,11 @@ module link_rx_scan (
                             up_history[6 * index +: 6]   <= {up_history[6 * index +: 5], map_read[index]};
                             down_history[6 * index +: 6] <= {down_history[6 * index +: 5], pass[index]};
                         end
-                        edge_valid <= {edge_valid[3:0], read_address[6:0] != 7'd127};
+                        edge_valid <= {edge_valid[3:0], ~at_top};
                     end
 
                     if (tap_end) begin
-                        if (read_address[6:0] == ((phase == PHASE_UP) ? 7'd127 : 7'd0)) begin
+                        if ((phase == PHASE_UP) ? at_top : at_bottom) begin
                             phase <= (phase == PHASE_UP) ? PHASE_DOWN : PHASE_RESULT;
                             if (phase == PHASE_DOWN) begin
                                 flush     <= 2'd2;
@@ -1191,6 +1240,8 @@ module link_rx_scan (
                         track_on     <= 1'b1;
                         track_pair   <= read_pair;
                         track_tap    <= read_address[6:0];
+                        track_first  <= (read_address[6:0] == 7'd0);
+                        track_last   <= (read_address[6:0] == 7'd127);
                         if (read_address[6:0] == 7'd127) begin
                             read_pair <= read_pair + 2'd1;
                             reading   <= (read_pair != 2'd3);
