@@ -168,7 +168,8 @@ module tb_io_delay;
         begin
             access(1'b0, 20'h00001 + pair, 32'd0);
             if (read_value[6:0] != taps || read_value[8] != busy || read_value[7] != 1'b0
-                    || read_value[31:9] != 23'd0) begin
+                    || read_value[15:9] != 7'd0 || read_value[31:23] != 9'd0
+                    || (!busy && read_value[22:16] != taps)) begin
                 $display("  register of pair %0d reads %h", pair, read_value);
                 fail("tap register");
             end
@@ -245,7 +246,8 @@ module tb_io_delay;
         if (pulses[0] != TARGET_UP - 21)
             fail("pair 0 did not take one pulse per tap");
 
-        // A reset returns every pair to the build-time value.
+        // A reset returns every pair to the build-time value, and the pairs
+        // then step back to the targets they hold.
         @(posedge clk_rx);
         rst_rx <= 1'b1;
         repeat (10) @(posedge clk_rx);
@@ -253,11 +255,13 @@ module tb_io_delay;
                 || phy.lane[2].delay.tap != 7'd21 || phy.lane[3].delay.tap != 7'd21)
             fail("LOADN did not restore the build-time value");
         rst_rx <= 1'b0;
-        repeat (20) @(posedge clk_rx);
-        for (pair = 0; pair < 4; pair = pair + 1)
-            expect_tap(pair, 21, 1'b0);
-        check_delay(0, 21);
-        check_delay(1, 21);
+        repeat (8 * (21 - TARGET_DOWN) + 40) @(posedge clk_rx);
+        expect_tap(0, TARGET_UP, 1'b0);
+        expect_tap(1, TARGET_DOWN, 1'b0);
+        expect_tap(2, 21, 1'b0);
+        expect_tap(3, 21, 1'b0);
+        check_delay(0, TARGET_UP);
+        check_delay(1, TARGET_DOWN);
 
         if (errors == 0)
             $display("PASS tb_io_delay");

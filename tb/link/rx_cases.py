@@ -505,17 +505,17 @@ def check(name, log_path):
         if status != 0 or value != status_word(expected_align(after)):
             raise Failure("%s %s: status %s, expected %x" % (
                 name, receiver, None if value is None else hex(value), status_word(expected_align(after))))
-        if regs.get(0x5, (None, 0))[0] != 2:
-            raise Failure("%s %s: unmapped address 0x00005 did not answer status 2" % (name, receiver))
+        if regs.get(0x7, (None, 0))[0] != 2:
+            raise Failure("%s %s: unmapped address 0x00007 did not answer status 2" % (name, receiver))
         if regs.get(0x101, (None, 1)) != (0, 0):
             raise Failure("%s %s: counter did not clear on write" % (name, receiver))
         # pair 0 steps from 21 to 0x55 taps, one MOVE pulse a tap, none down
         early = regs.get(0x100, (None, 0))
-        if (early[0] != 0 or early[1] & ~0x17F or not early[1] & 0x100
+        if (early[0] != 0 or early[1] & ~0x7F017F or early[1] >> 16 != 0x55 or not early[1] & 0x100
                 or not 21 <= early[1] & 0x7F < 0x55):
             raise Failure("%s %s: tap register right after the write reads %s" % (
                 name, receiver, regs.get(0x100)))
-        if regs.get(0x102, (None, 0)) != (0, 0x55):
+        if regs.get(0x102, (None, 0)) != (0, 0x55 << 16 | 0x55):
             raise Failure("%s %s: tap register after the steps reads %s" % (name, receiver, regs.get(0x102)))
         if extra.get("tap" + receiver) != [str(0x55 - 21), "0", "f"]:
             raise Failure("%s %s: MOVE pulses, downward pulses and LOADN are %s" % (

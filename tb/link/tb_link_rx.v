@@ -160,7 +160,7 @@ module tb_link_rx;
         reg [19:0] address;
         begin
             for (index = 0; index < 9; index = index + 1) begin
-                address = (index == 0) ? 20'h00000 : (index == 1) ? 20'h00005 : 20'h0000E + index;
+                address = (index == 0) ? 20'h00000 : (index == 1) ? 20'h00007 : 20'h0000E + index;
                 access(second, 1'b0, address, 32'd0);
                 $fdisplay(log_file, "R %s %x %0d %08x", second ? "B" : "A", address, answer_status, answer_data);
             end
