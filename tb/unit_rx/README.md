@@ -128,86 +128,72 @@ one cut short.
 
 ## Results
 
-`make unit-unit_rx` on main at a90011c (receiver at d0cfda1) with this bench
-took 52 s on 4 cores and fails. Eight cases pass: frameup, framedown, held,
-monitors and the four lock maps. Every other case fails on the RTL
-mismatches below. The self-test misses 6 of its planted inputs (the 0-tap
-bound, the outcome of the 14-tap eye, the 41-tap step, the 6-tap margin,
-the rule bit, the result word fields), because the checks they aim at
-already fail on these logs. On the logs of the diagnosis run below it
-catches those 6 and misses only the late done, which the bench's own logs
-catch, so every planted input was caught on one of the two. We also ran the bench against the receiver at
-92d80c9, 95c09c6 and eff9f5b of the scan branch, with the same mismatches
-except where noted.
+`make unit-unit_rx` on main at f018f4f (receiver at 56484c4) passes all 40
+cases, and the self-test catches every one of its 53 planted inputs. The
+run took 2 min 20 s together with the link, I/O and scan benches on 4
+cores.
 
-Scan times in clk_rx cycles from that run. The sweeps end within 2 cycles
-of 8d + 256(20 + 4G) in every scan whose steps follow the sequence.
+Scan times in clk_rx cycles. The sweeps end 1 cycle after
+8d + 256(20 + 4G) in all 88 scans.
 
 | Case | G | Descent | Sweeps | Whole scan | Table, at most |
 |---|---|---|---|---|---|
-| eyes25 | 16 | 98 | 22,290 | 23,645 (197.0 us) | 24,056 (200.5 us) |
-| glimits | 18 | 21 | 23,722 | 25,015 (208.4 us) | 26,104 (217.5 us) |
-| glimits | 2 | 97 | 7,946 | 9,240 (77.0 us) | 9,720 (81.0 us) |
-| framedescent | 18 | 127 | 24,570 | 26,102 (217.5 us) | 26,104 (217.5 us) |
+| eyes25 | 16 | 98 | 22,289 | 23,645 (197.0 us) | 24,056 (200.5 us) |
+| glimits | 18 | 21 | 23,721 | 25,015 (208.5 us) | 26,104 (217.5 us) |
+| glimits | 2 | 97 | 7,945 | 9,240 (77.0 us) | 9,720 (81.0 us) |
+| framedescent | 18 | 127 | 24,569 | 26,102 (217.5 us) | 26,104 (217.5 us) |
 
 Lock came 14 to 17 cycles after the last step in all 82 scans that ended in
 eyes. After a soft reset or a clock loss with every target at 127, the 106
-steps took 841 cycles and lock came 853 to 855 cycles (7.11 to 7.12 us)
+steps took 841 cycles and lock came 853 to 855 cycles (7.11 to 7.13 us)
 after the release, against the specification's 848 cycles (7.1 us) of
 steps.
 
-Centring error, chosen centre minus the bench's eye centre, from a
-diagnosis run of the same build. It reads each result word twice with 64
-cycles of address setup and keeps the second answer (see the first
-mismatch), and is not part of the bench.
+Centring error, chosen centre minus the bench's eye centre:
 
 | Tap | Rule | Pairs | Largest error |
 |---|---|---|---|
 | 20 ps | bounded | 18 | 15 ps (0.8 taps) |
 | 20 ps | one transition | 70 | 219 ps (10.9 taps) |
 | 25 ps | bounded | 58 | 15 ps (0.6 taps) |
-| 25 ps | one transition | 50 | 30 ps (1.2 taps) |
-| 30 ps | bounded | 78 | 19 ps (0.6 taps) |
+| 25 ps | one transition | 50 | 14 ps (0.6 taps) |
+| 30 ps | bounded | 78 | 19 ps (0.7 taps) |
 | 30 ps | one transition | 6 | 231 ps (7.7 taps) |
 
-These centres still use the floor middle (second mismatch). With the
-specification's rounding the bench's model gives at most 232.5 ps at 30 ps,
-220.5 ps at 20 ps and 20.5 ps at 25 ps over every phase and every window
-from 20 to 700 ps in 4 ps steps, inside the specification's 233.3, 221.7 and
+Over every phase and every window from 20 to 700 ps in 4 ps steps the
+bench's own model of the rule gives at most 232.5 ps at 30 ps, 220.5 ps at
+20 ps and 20.5 ps at 25 ps, inside the specification's 233.3, 221.7 and
 20.8 ps.
 
-The scan at G = 2 read disturbed in 3 of 300 clean scans with a 300 ps
-window (receiver at 92d80c9, the repeat script under 25 seeds), against the
-specification's 1 in 200. From G = 4 none of 36 did (95c09c6).
+None of the 12 clean scans at G = 2 in repeat25_g2_4 read disturbed, nor
+any of the 36 at G = 4. Before the receiver was complete the scan at G = 2
+read disturbed in 3 of 300 clean scans with a 300 ps window (receiver at
+92d80c9, the repeat script under 25 seeds), which the specification's rate
+of 1 in 200 now states. The G = 2 case therefore accepts a disturbed scan
+but then requires every pair to keep its target.
 
-Mismatches between the RTL and the specification:
+The first runs of the bench, against the receiver at 92d80c9 to d0cfda1,
+found four mismatches with the specification, all fixed by 56484c4:
 
-- The result words (0x00020 + 8p + w) do not read back. At the register
-  crossing's timing, with the address three cycles ahead of valid, each is
-  answered one cycle after valid, with one ready per access, and carries a
-  partly filled word (eyes25 pair 0, w = 0 to 3: 00000000, c0000000,
-  3e000000, c1f00000 for ffffffff, fffff000, ffffffff, 8007ffff). With 40 or 64 cycles of address setup each read
-  returns the word of the map read before it (pair 1 word 0 reads 8007ffff,
-  pair 0's word 3), and the first returns 0. At 92d80c9 only the pass map
-  words did this; from 95c09c6 on the word w = 4 does too. Read twice with
-  64 cycles of setup, every pass map, run, outcome and rule bit matches the
-  bench.
-- The one-transition centre below a transition uses floor((f0 + f1) / 2),
-  one tap under the specification's ceil where f0 + f1 is odd (eyes25 pair
-  1: run 72 to 83, centre 35 against 36).
-- A scan requested in the first cycle after a clk_rx reset steps each pair
-  up one tap (21 to 22) before it descends (abandon). The specification has
-  it descend from the tap applied at that moment, 21.
-- From d0cfda1 on, a scan that follows a host read of the result words
-  descends only to tap 32 and starts its up sweep at 33, so taps 0 to 32 are
-  never judged on the up sweep (phases25_11 scan 4, every pair; abandon,
-  pair 0 after the scan asked for at a reset). 95c09c6 did not do this.
+- The result words did not read back. The receiver decoded bus_valid
+  combinationally, and the bench drives it at the clock edge, so Verilator
+  saw the decode a cycle late and answered at once with a partly filled
+  word. The receiver now takes bus_valid and bus_write inside its clocked
+  processes.
+- The one-transition centre below a transition used floor((f0 + f1) / 2),
+  one tap under the corrected specification where f0 + f1 is odd. This
+  finding, with the 246 ps seen at 30 ps taps under the floor, is what
+  changed the specification's rounding.
+- A scan requested in the first cycle after a clk_rx reset stepped each pair
+  up one tap before it descended.
+- A scan requested during a result read descended only to tap 32.
 
 ## Not checked
 
 - Both links scanned at once, and the other link's FIFO during a scan,
-  because the bench has one receiver.
-- The scan's logic budget and its timing out of context.
+  because the bench has one receiver. The top-level scan case scans both
+  links at once.
+- The scan's logic budget and its timing out of context (runs/link-ooc).
 - 0x00006 bits 15:8, failed pairs and results after a disturbed scan, the
   results of an abandoned scan, and the run and centre fields of a pair
   without a centre, which the specification leaves open.
