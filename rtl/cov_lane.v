@@ -258,32 +258,23 @@ module cov_lane #(
         copy2  <= copy1 & ~rst;
     end
 
-    // STORE MERGE
-    // The banks are merged in two registered halves, which are ORed in front
-    // of the fold operand and the copy output. One register behind all 11
-    // banks took four LUTs and a route across the lane's blocks.
-    reg [35:0] merged_low, merged_high;
+    reg [35:0] store_merged;
     integer    slice;
 
     always @* begin
-        merged_low  = 36'd0;
-        merged_high = 36'd0;
-        for (slice = 0; slice < 6; slice = slice + 1)
-            merged_low = merged_low | store_selected[36*slice +: 36];
-        for (slice = 6; slice < 11; slice = slice + 1)
-            merged_high = merged_high | store_selected[36*slice +: 36];
+        store_merged = 36'd0;
+        for (slice = 0; slice < 11; slice = slice + 1)
+            store_merged = store_merged | store_selected[36*slice +: 36];
     end
 
-    reg [35:0]  mantissa_low = 36'd0, mantissa_high = 36'd0;
-    reg         fold3 = 1'b0, phase3 = 1'b0;
-    wire [35:0] mantissa3 = mantissa_low | mantissa_high;
+    reg [35:0] mantissa3 = 36'd0;
+    reg        fold3 = 1'b0, phase3 = 1'b0;
 
     always @(posedge clk) begin
-        mantissa_low  <= merged_low;
-        mantissa_high <= merged_high;
-        fold3         <= fold2 & ~rst;
-        phase3        <= phase2;
-        copy_valid    <= copy2 & ~rst;
+        mantissa3  <= store_merged;
+        fold3      <= fold2 & ~rst;
+        phase3     <= phase2;
+        copy_valid <= copy2 & ~rst;
     end
 
     assign copy_data = mantissa3;

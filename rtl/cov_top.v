@@ -239,6 +239,10 @@ module cov_top (
                     rd_last <= 1'b0;
                     if (fold_pending) begin
                         fold_pending <= fold_start;
+                        user         <= request_user;
+                        lambda       <= request_lambda;
+                        exponent     <= request_exponent;
+                        stored_max_r <= request_max_r;
                         state        <= S_WAIT;
                     end else if (copy_pending) begin
                         copy_pending <= copy_start;
@@ -549,19 +553,6 @@ module cov_top (
     end
 
     assign search_done = search_finish;
-
-    // FOLD REQUEST COPY
-    // The request is copied in every idle cycle, not only when it is taken,
-    // so the enable is one state decode without the pending flag or reset.
-    // The copies are read only after a take, and the request registers change
-    // only with a new request, so the extra loads are never seen.
-    always @(posedge clk_dp)
-        if (state == S_IDLE) begin
-            user         <= request_user;
-            lambda       <= request_lambda;
-            exponent     <= request_exponent;
-            stored_max_r <= request_max_r;
-        end
 
     // LANES
     genvar lane;
