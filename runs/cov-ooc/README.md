@@ -266,6 +266,14 @@ pass with both changes. The runs and benches used the tree of e9b1614 before
 its last edit, which changed one comment and the alignment of five lines,
 and `make lint` was run again after it.
 
+Both changes were taken back at 027a936, before the release. Synthesized
+alone (synth_ecp5), cov_top has 7,876 LUT4 with them and 7,674 without, and
+the 202 LUT4 put the whole image at 47,052 LUT4s by nextpnr's count
+(synthesis of e9b1614's tree in the release attempt at f018f4f), over the
+requirements' 47,000. The miss only moved from seed 2 to seed 3, so the
+release keeps the covariance of d3f9937 and its seed 2 miss at 156.2 MHz,
+which stays listed.
+
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.
