@@ -30,6 +30,7 @@ from its capitals comment (`// NAME`) to the next one.
 | 6 | `draw --count 1 --seed 2024 --region "SQUARES OF C" rtl/proj_top.v` | E_c accumulator, high half at the clear |
 | 7 | `draw --count 1 --seed 2024 --region RESIDUAL rtl/proj_top.v` | clamp of E_h - 4 E_c |
 | 8 | `draw --count 1 --seed 2024 --region TRAILER rtl/proj_top.v` | trailer entries into the transmit FIFOs |
+| 9 to 12 | the commands of rows 5 to 8, in the same order, at 027a936 | the same four lines |
 
 Rows 5 to 8 cover the residual arithmetic of the projection, which no
 earlier row reached.
@@ -45,3 +46,9 @@ All four were caught in the CI run recorded in runs/ci (8 planted, 8
 caught, the check clean without a fault). In each copy tb/proj and
 tb/unit_proj failed. None of them is equivalent, so the note column is
 still empty.
+
+Rows 5 to 8 are gone. The lane index copies of 099690a, merged after the
+rows were drawn, moved their lines 15 to 18 lines down, and the CI run of
+027a936 stopped on them (line 744 of rtl/proj_top.v is gone, and so on).
+The same four commands drew the same four lines again as rows 9 to 12, and
+their faults are those of rows 5 to 8.
