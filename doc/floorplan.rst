@@ -75,22 +75,22 @@ static placer and anchor the RAMs instead.
 Where the units sit
 -------------------
 
-The placer puts the other units as follows in the committed seed (run 11,
-seed 3, the 10th to 90th percentile of the BEL coordinates of each unit's
-cells in routed.json):
+The placer puts the other units as follows in the committed seed (the
+release run at 027a936, seed 3, the 10th to 90th percentile of the BEL
+coordinates of each unit's cells in routed.json):
 
 ==========================  ===========  ========  ================================
 Unit                        Columns      Rows      Region
 ==========================  ===========  ========  ================================
-Projection lanes and store  X8-X46       Y13-Y56   left, next to the transmit banks
-Covariance lanes            X68-X117     Y48-Y81   right half, lower
-Update engine               X30-X67      Y56-Y89   bottom centre
-Ethernet port               X81-X111     Y5-Y25    top right, under its pins
-Link receive A              X92-X117     Y30-Y42   right, towards bank 2
-Link receive B              X59-X117     Y14-Y21   top right
-Merge, sequence removal,    X49-X93      Y23-Y48   centre, between the receivers
+Projection lanes and store  X9-X50       Y8-Y48    left, next to the transmit banks
+Covariance lanes            X62-X110     Y49-Y85   right half, lower
+Update engine               X14-X56      Y52-Y80   bottom left and centre
+Ethernet port               X73-X102     Y4-Y23    top right, under its pins
+Link receive A              X94-X119     Y30-Y43   right, towards bank 2
+Link receive B              X82-X121     Y15-Y28   top right
+Merge, sequence removal,    X53-X95      Y25-Y59   centre, between the receivers
 scheduler, registers                               and the lanes
-Link transmit A and B       X3-X71       Y6-Y79    left edge around their RAMs, with
+Link transmit A and B       X2-X63       Y7-Y84    left edge around their RAMs, with
                                                    the clk_dp write sides towards
                                                    the projection
 ==========================  ===========  ========  ================================
