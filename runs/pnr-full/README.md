@@ -25,6 +25,8 @@ Up to four seeds ran side by side. Tools: yosys 0.69, nextpnr-ecp5 0.11.1.
 | 10 | aa451c0 | 27,281 | 5,478 | 30,686 | 3 of 4, seed 2 stopped | residual path in: seeds 1, 3 and 4 meet every clock, hold and crossing, seed 1's clk_dp path is gone; seed 2 still had 45,900 arcs to route after 79 min |
 | 11 | 51848f9 | 27,862 | 5,482 | 28,453 | 4 of 4 | held-start limit and covariance store output registers in: seeds 1 and 3 meet every clock, hold and crossing; seeds 2 and 4 miss clk_dp by 0.17 ns |
 | 12 | d3f9937 | 27,883 | 5,482 | 28,774 | 4 of 4 | multiplier and lane RAM anchors, queue room registered: all four seeds meet every clock, hold and crossing, in 26 to 29 min |
+| 13 | a5083b7 with d0cfda1 | 29,243 | 5,576 | 29,606 | 4 of 4 | first eye scan in: all four seeds meet every clock, hold and crossing; 46,941 LUT4s by nextpnr's count |
+| 14 | 027a936 | 29,160 | 5,571 | 29,580 | 4 of 4 | release 1.2: all four seeds meet every clock, hold and crossing; seed 3's router spent 775 s on its last arcs |
 
 Run 8 (18cd45c) was stopped during placement once run 7's crossing report
 showed the DSP problem, because its netlist still had it.
@@ -160,10 +162,8 @@ what `syn/floorplan.py` does.
 
 At 0876ed1 seeds 2, 3 and 4 meet every clock and hold, and all 96
 crossings of every seed are within their bounds. We commit seed 3, which
-has the most clk_dp margin (145.6 MHz, 1.132 ns of slack), and its
-placement is the picture below.
-
-![Placement, run 9 seed 3](placement.png)
+has the most clk_dp margin (145.6 MHz, 1.132 ns of slack). Its placement
+picture has since been replaced by that of the release run (run 14).
 
 Seed 1 misses clk_dp at 111.6 MHz. Its path starts at the scheduler's
 fold_start and crosses four units in six LUTs before a flop of the merge:
@@ -261,10 +261,7 @@ RAM out.
 | Minutes | | 38 | 24 | 34 | 49 |
 
 Hold is met on every seed (worst 0.263 ns) and all 96 crossings of every
-seed are within their bounds. We keep seed 3 as the committed seed. Its
-placement is the picture below.
-
-![Placement, run 11 seed 3](placement.png)
+seed are within their bounds. We keep seed 3 as the committed seed.
 
 Seeds 2 and 4 miss clk_dp by 0.170 and 0.175 ns, each on a path that
 crosses the die:
@@ -390,8 +387,8 @@ Not checked or not done:
   queues take no word from the end of one commit to the next decision. The
   proof fails with the limit one word higher (68), which is the bad input
   tb/queue_room runs. Resets inside a commit are outside the proof.
-- The unit table of doc/floorplan.rst and the placement picture are still
-  those of run 11 seed 3.
+- The unit table of doc/floorplan.rst and the placement picture were then
+  still those of run 11 seed 3. Both now come from run 14.
 - The planted-fault run (`make planted`) was not repeated. The four planted
   lines are unchanged.
 - The router's own congestion report was not used. router1 prints none, and
@@ -431,6 +428,55 @@ The scan costs LUTs. nextpnr counts 46,941 LUT4s in all (29,243 logic,
 run 12, which leaves 59 of the requirements' 47,000. TRELLIS_COMB is 49,262.
 By the specification's rule (LUT4 plus two per CCU2C) the design is 40,395
 LUT4 equivalents.
+
+### Run 14: release 1.2
+
+The release run of 027a936 (runs/release) placed and routed the image with
+the finished eye scan (56484c4), the covariance of d3f9937 and the run 12
+fixes, on four seeds side by side while the simulations ran beside them.
+
+| Clock | Target | 14 s1 | 14 s2 | 14 s3 | 14 s4 | Least margin |
+|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 140.1 | 133.5 | 149.4 | 141.3 | 6.8% (s2) |
+| clk_eth | 125.0 | 165.1 | 168.1 | 155.5 | 167.5 | 24.4% (s3) |
+| clk_rgmii_rx | 125.0 | 185.1 | 184.5 | 204.2 | 207.9 | 47.6% (s2) |
+| clk_rx_a | 120.0 | 165.2 | 170.0 | 168.2 | 166.9 | 37.7% (s1) |
+| clk_rx_b | 120.0 | 183.7 | 178.0 | 172.3 | 180.8 | 43.6% (s3) |
+| clk_tx | 120.0 | 153.0 | 151.9 | 142.3 | 155.4 | 18.6% (s3) |
+| clk_upd | 90.0 | 131.2 | 126.7 | 115.2 | 128.1 | 28.0% (s3) |
+| SLICE | 41,820 | 30,187 | 29,999 | 30,242 | 30,196 | |
+| Wire length | | 363,753 | 379,618 | 391,039 | 381,022 | |
+| Router1 s | | 480 | 478 | 1,342 | 517 | |
+| Minutes | | 28 | 28 | 43 | 29 | |
+
+Every clock meets setup and hold on all four seeds, the worst hold slack is
+0.263 ns, and all 96 crossings of every seed are within their bounds (least
+margin 1.466 ns, a register request into clk_rx_a on seed 2). The image uses
+154 of 208 DP16KD and 78 of 156 MULT18X18D, and nextpnr counts 46,848
+LUT4s (29,160 logic, 11,142 carry, 4,364 LUT RAM, 2,182 LUT RAM write
+ports) and 49,161 TRELLIS_COMB. The committed seed 3 is the picture below.
+
+![Placement, run 14 seed 3](placement.png)
+
+Seed 3 routed to the end, but its router spent 775 s on the last 1,971
+arcs (iterations 302,000 to 305,639), against about 500 s for the whole of
+the other seeds. Its placed wire length is the longest of the four, and we
+did not find the congested region in the log, which gives only arcs and
+time. The four seeds ran at a machine load of 4 to 40.
+
+clk_dp is now limited on every seed by the transmit cut decision, where a
+transmit FIFO's hold flag reaches the other link's push or symbol flags
+through `tx_drop` (five or six LUTs):
+
+```
+seed 2  clk_dp  routing  1.87  2.27 Net link_a_tx.close_wr_hold (3,12) -> (3,45)
+seed 2  clk_dp  routing  1.76  5.42 Net tx_drop (17,47) -> (6,31)
+seed 2  clk_dp  setup    0.29  7.49 Source link_a_tx.symbol_open_TRELLIS_FF_Q.LSR
+```
+
+Registering the cut decision a cycle ahead is the fix that follows, not
+made. The scan's own paths are the worst clk_rx paths on some seeds (the
+down-sweep history, the centre pass), at 165 MHz or more.
 
 ## Runs 1 to 3
 
