@@ -1,6 +1,64 @@
 Top-level simulation runs
 =========================
 
+Release run at 027a936
+----------------------
+
+The release run of release 1.2 (runs/release) ran every case from a clean
+clone of 027a936, with the link models' per-pair skews and a 300 ps edge
+window on every receive pair, and every case passed with every output word,
+trailer and residual register read matching the model:
+
+===========  =====  ===============  ========  =========  ======
+Case         Set    Latency (us)     Lead ns   Low-water  b FIFO
+===========  =====  ===============  ========  =========  ======
+smoke        CI     3.057 to 4.872   2237.3    83 / 83    1
+faults       CI     3.043 to 4.879   2232.7    83 / 83    1
+resets       CI     3.042 to 4.866   2234.0    83 / 83    1
+firstaccess  CI     3.062            2257.7    124 / 124  1
+checksum     CI     3.053            2245.3    123 / 123  1
+delay        CI     3.057 to 4.872   2237.3    83 / 83    1
+residual     CI     3.043 to 4.876   2237.3    83 / 83    1
+burst        CI     3.057 to 6.686   2248.0    75 / 75    225
+crclast      CI     3.055 to 3.066   2251.3    123 / 123  1
+dpreset      CI     3.057 to 4.880   2247.0    83 / 83    225
+lostfold     CI     3.057 to 4.880   2248.0    85 / 85    1
+scan         CI     3.038 to 4.875   2229.3    83 / 83    1
+lock         more   3.043 to 4.881   2233.7    84 / 84    1
+clockloss    more   3.057 to 4.881   2248.0    84 / 84    1
+power        more   3.057 to 4.873   2228.0    82 / 82    1
+txfull       more   3.046 to 4.871   2241.3    83 / 84    1
+skips        more   3.048 to 4.872   2228.0    82 / 82    1
+basisloss    more   3.057 to 4.871   2237.3    83 / 83    1
+fullrange    more   3.034 to 4.866   2225.3    84 / 84    1
+full         full   3.034 to 4.866   2220.0    82 / 82    1
+===========  =====  ===============  ========  =========  ======
+
+The columns are those of the release 1.1 table below. The full case
+compared 40 symbol frames and 40 basis frames on each link (4 trailers in
+warm-up, 76 projected), and every update took 9,903 clk_upd cycles. The
+lock case relocked link A in 1,649 link cycles (13.7 us). Line coverage
+over the CI cases was 95.9% (5,253 of 5,478 lines).
+
+- scan: both links skewed so that 21 taps lie inside an edge window on at
+  least one pair (link A 0, 1,558, 583 and 1,000 ps, link B 250, 1,600,
+  900 and 400 ps) and scanned at once over UDP at G = 16. Neither locked
+  before its scan, and both read status 0x00010002 (done, one scan) with
+  every pair accepted. Link A took taps 42, 63, 102 and 85, link B 32, 61,
+  89 and 26, each within 0.33 taps of the eye centre the case predicts
+  from its skews. The links locked 191.1 and 190.3 us after the scan
+  request was answered. Link A's clock then stopped for 20 us in symbol 2,
+  its clk_rx reset was released 2.65 us after the clock returned, and the
+  link locked 8.12 us after the return at taps 42, 63, 102 and 85, without
+  the host.
+- lostfold: clk_dp resets lost the fold of user 0's symbol 2 before its
+  trailer and of user 17's last symbol after its trailer. The residual
+  registers read as one of the trailers the model allows in each lost state,
+  and the first trailer after a lost fold was compared on both links.
+- The planted checker faults of the scan case (centres moved 5 taps, taps
+  one higher after the clock loss, a 1 us relock limit) and of lostfold
+  (wrong residual figures, a lost-trailer word) each failed the check.
+
 Release run at 51848f9
 ----------------------
 
