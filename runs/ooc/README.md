@@ -1,0 +1,52 @@
+# Every unit out of context
+
+`make ooc` (tools/ooc.py) runs every runs/*-ooc script on seeds 1 to 4, at
+most JOBS nextpnr runs at once, and prints one table of Fmax against each
+unit's target, a third above its clock. We ran `make ooc JOBS=8` on a clean
+clone of 6011135, whose rtl/ and syn/ are those of the release commit
+027a936, beside the end of the release run. It
+failed, as it must, on two figures. The table below is condensed from the
+summary it wrote (build/ooc/summary.md), with the failing figures in bold.
+
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| proj_top | clk_dp | 167 | **156.47** | 172.44 | 178.35 | 175.59 |
+| cov_top | clk_dp | 167 | 182.22 | **156.18** | 189.36 | 187.30 |
+| link_rx | clk_rx | 160 | 185.56 | 186.43 | 175.44 | 192.79 |
+| link_rx_fifo | clk_rx | 160 | 180.60 | 189.54 | 171.17 | 176.37 |
+| link_rx_fifo | clk_dp | 167 | 197.55 | 223.31 | 205.63 | 209.42 |
+| link_tx | clk_tx | 160 | 218.77 | 196.81 | 199.56 | 207.60 |
+| link_tx_fifo | clk_tx | 160 | 180.18 | 181.16 | 179.34 | 180.77 |
+| link_tx_fifo | clk_dp | 167 | 187.20 | 208.86 | 196.43 | 205.25 |
+| upd_top | clk_upd | 120 | 144.57 | 146.52 | 148.43 | 151.47 |
+| upd_top | clk_dp | 120 | 162.55 | 229.73 | 227.12 | 217.82 |
+| eth_port | clk_eth | 167 | 177.94 | 179.92 | 173.67 | 181.36 |
+| eth_port | clk_rgmii_rx | 167 | 222.37 | 199.24 | 210.84 | 203.00 |
+| eth_port | clk_dp | 167 | 286.12 | 296.91 | 377.64 | 325.41 |
+| eth_port | clk_rx_a | 167 | 308.74 | 380.08 | 345.42 | 326.37 |
+| eth_port | clk_rx_b | 167 | 336.47 | 320.00 | 350.51 | 308.93 |
+| eth_port | clk_tx | 167 | 357.65 | 375.09 | 345.78 | 315.26 |
+| eth_port | clk_upd | 167 | 328.62 | 309.98 | 333.44 | 318.47 |
+| stream | clk_dp | 167 | 175.50 | 187.37 | 184.30 | 187.16 |
+| stream | clk_rx_a | 160 | 234.41 | 252.91 | 248.51 | 242.01 |
+| stream | clk_rx_b | 160 | 243.72 | 250.75 | 258.46 | 244.38 |
+| control | clk_dp | 167 | 193.95 | 179.34 | 192.01 | 197.08 |
+| merge | clk_dp | 167 | 214.96 | 206.19 | 197.01 | 219.20 |
+| sched | clk_dp | 167 | 188.82 | 194.14 | 188.39 | 187.20 |
+
+90 of 92 figures meet their targets. The two that miss meet 125 MHz, and
+the full device closes on all four seeds (runs/pnr-full, run 14):
+
+- proj_top seed 1, 156.5 MHz: the lane issue logic, from `phase` through
+  the kill and start decisions into `step_address` (six LUTs). Two
+  reshapings of that logic moved the miss to other seeds (runs/proj-ooc).
+- cov_top seed 2, 156.2 MHz: the eleven store banks merged into one
+  register through four LUTs, 20 columns from the blocks. Splitting the
+  merge fixed this seed but cost 202 LUT4 and moved the miss to seed 3
+  (runs/cov-ooc), so it was taken back.
+
+Registering the projection's start and kill decisions a cycle ahead, and
+clearing the covariance's copy lane in idle cycles after the merge split,
+are the fixes that follow. Neither was made. The eth_port clocks other than
+clk_eth and clk_rgmii_rx, and upd_top's clk_dp, are judged at the frequency
+their scripts place them at.
