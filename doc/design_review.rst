@@ -172,7 +172,8 @@ the plan and the as-built link format, lock rules and receive budget
 before their RTL. The tap range, the sweep and scan times, the relock after
 a clock loss with held targets, the range limits of the centring rules and
 the other link's FIFO use during a scan were recomputed and held. The four
-faults below were shown and fixed in the plan.
+faults below were shown and fixed in the plan. Two more came up when the
+unit bench first ran against the specification.
 
 =  ====================================  ========  ==========================================  ==================================
 #  Failing case                          Severity  Fix or reason for none                      Covered by
@@ -202,4 +203,14 @@ faults below were shown and fixed in the plan.
    already 6 bits off pair 0 needed
    offset 16 and every frame was
    aborted.
+5  With the middle of the failing run    medium    The middle is rounded away from the         tb/unit_rx (worstphase20 and
+   taken by floor, the point could lie             centre, so the point lies 41 to 42.5 taps   worstphase30, bench model over
+   43 taps from the change, 246 ps off             from the change, at most 233.3 ps off at    every phase and window)
+   the eye centre at 30 ps taps, above             30 ps taps.
+   0.24 ns.
+6  A tap inside a transition passing     low       No hardware change. The rate is derived in  tb/unit_rx (repeat cases at G = 2
+   on one sweep by chance makes a                  the specification (about 1 in 200 scans at  and 4, a disturbed G = 2 scan must
+   clean scan read disturbed, 3 in 300             G = 2, under 1 in 10^7 from G = 4), and a   keep every target)
+   at G = 2, which the plan called                 disturbed scan changes no delay.
+   unlikely.
 =  ====================================  ========  ==========================================  ==================================

@@ -268,9 +268,9 @@ and `make lint` was run again after it.
 
 Both changes were taken back at 027a936, before the release. Synthesized
 alone (synth_ecp5), cov_top has 7,876 LUT4 with them and 7,674 without, and
-the 202 LUT4 put the whole image at 47,052 LUT4s by nextpnr's count
-(synthesis of e9b1614's tree in the release attempt at f018f4f), over the
-requirements' 47,000. The miss only moved from seed 2 to seed 3, so the
+the 202 LUT4 put the whole image at 47,052 LUT4s by nextpnr's rule,
+over the requirements' 47,000 (synthesis of the first release attempt at
+f018f4f, with the LUT RAM counts of run 13 added by hand). The miss only moved from seed 2 to seed 3, so the
 release keeps the covariance of d3f9937 and its seed 2 miss at 156.2 MHz,
 which stays listed.
 

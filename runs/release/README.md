@@ -27,9 +27,14 @@ Verilator 5.046 and Icarus 13.0.
 | 172ed9e | stopped after the netlist smoke case failed | `tb/netlist/fifo_probes.py` did not read instance lines of kept modules with escaped names, so the FIFO resets, now driven by `reset_chain` copies, had no driver. Fixed in 67a32a4. The simulation sets had passed, and place and route was stopped. |
 | 67a32a4 | release 1.0, passed in 38 min 33 s: seeds 2, 3 and 4 meet every clock, hold and crossing, seed 1 misses clk_dp (111.6 MHz), every simulation set passes, coverage 94.4%, the bitstream of seed 3 packs | |
 | 51848f9 | release 1.1, passed in 48 min 2 s: seeds 1 and 3 meet every clock, hold and crossing, seeds 2 and 4 miss clk_dp (122.4 and 122.3 MHz), every simulation set passes with every trailer word, coverage 95.6%, the bitstream of seed 3 packs (1,422,895 bytes) | |
+| f018f4f | stopped after about 10 minutes, during place and route | Synthesis gave 29,352 LUT4 and 5,577 CCU2C. With the LUT RAM and write-port counts of run 13 that is 47,052 LUT4s by nextpnr's rule, over the requirements' 47,000 (worked out, as nextpnr had not reported yet). The covariance store-merge split of e9b1614 cost 202 of them and only moved an out-of-context miss, so 027a936 takes it back. |
+| 027a936 | release 1.2, passed in 1 h 11 min 39 s: all four seeds meet every clock, hold and crossing, every simulation set passes with the skewed link model and the eye-scan case, coverage 95.9%, the netlist smoke case passes, the bitstream of seed 3 packs (1,438,613 bytes) | |
 
 The summaries are beside this file, copied from the build folder
-unchanged: `summary.md` for release 1.1 and `summary-1.0.md` for release
-1.0. The release 1.1 run started while run 11 (runs/pnr-full) was still
+unchanged: `summary.md` for release 1.2, `summary-1.1.md` for release 1.1
+and `summary-1.0.md` for release 1.0. The release 1.2 run shared the
+machine with a CI run of the same commit, the planted-fault run and
+`make ooc` (runs/ooc), so its wall time is longer than the parts need
+alone, and seed 3 took 43 minutes (runs/pnr-full, run 14). The release 1.1 run started while run 11 (runs/pnr-full) was still
 routing on the same machine, and its place and route figures repeat run
 11's exactly.
