@@ -1,5 +1,37 @@
 # CI run from a clean clone
 
+## At 3c1f7fb, release 1.2
+
+We cloned 3c1f7fb (the release commit 027a936 with records, documents and
+the redrawn planted rows 9 to 12) into an empty folder and ran `.ci/run`
+with an empty HOME (`env -i PATH=$PATH HOME=<empty folder> bash .ci/run`).
+It passed in 26 min 29 s (1,589 s). The release run's netlist case shared
+the machine for the first 3 minutes, and nothing else ran after that.
+Lines from its output:
+
+```
+82 passed in 7.78s
+PASS tb/queue_room, tb/unit_rx, tb/scan and the other unit benches
+ok   faults (355 s wall clock)
+ok   scan (141 s wall clock)
+ok   lostfold (145 s wall clock)
+total                      5478   5253   95.9%  (release target 90%)
+no fault: check clean (ok   faults (288 s wall clock) | top: all pass ...)
+8 planted, 8 caught, 0 not caught, check without a fault clean
+```
+
+The run is 6 to 9 minutes longer than the 15 to 17 minutes of release 1.1
+below, against the twenty minutes CI aims at. The planted step runs nine
+copies, four at a time, and each runs every unit bench (now with the
+receiver bench, the scan bench and the queue-room proof) and the smoke and
+faults cases, beside the two CI simulation lanes, which gained the scan and
+lostfold cases. We did not shorten it for this release.
+
+An earlier clean-clone run of the release commit 027a936 itself stopped in
+the planted step, because rows 5 to 8 named lines of rtl/proj_top.v that
+the lane index copies had moved (tests/planted/README.md). Its other steps
+had passed.
+
 ## Residual faults and the lostfold case, f8d3d14 against 22e2648
 
 f8d3d14 adds four planted faults in the residual arithmetic of proj_top
