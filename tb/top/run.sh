@@ -129,6 +129,21 @@ xcheck() {
     return $status
 }
 
+# Each planted expectation must make the checker fail on a finished case.
+plant_checks() {
+    name=$1
+    shift
+    [ -f "$out/$name/check.json" ] || { echo "BAD  planted: run $name first"; status=1; return; }
+    for plant in "$@"; do
+        if python3 "$root/tb/top/check.py" "$out/$name" --plant "$plant" \
+                > "$out/$name/plant_$plant.log" 2>&1; then
+            echo "BAD  $name: checker passed with $plant planted"; status=1
+        else
+            echo "ok   $name: checker fails with $plant planted"
+        fi
+    done
+}
+
 # planted: every checker must fail on a planted fault in its expected data
 planted() {
     status=0
@@ -148,42 +163,12 @@ planted() {
         fi
     fi
     # The scan results, the taps after the clock loss and the relock limit
-    if [ -f "$out/scan/check.json" ]; then
-        for plant in scan-centre scan-delay relock; do
-            if python3 "$root/tb/top/check.py" "$out/scan" --plant "$plant" \
-                    > "$out/scan/plant_$plant.log" 2>&1; then
-                echo "BAD  scan: checker passed with $plant planted"; status=1
-            else
-                echo "ok   scan: checker fails with $plant planted"
-            fi
-        done
-    else
-        echo "BAD  planted: run scan first"; status=1
-    fi
+    plant_checks scan scan-centre scan-delay relock
     # The residual registers and the trailer after a lost fold
-    if [ -f "$out/lostfold/check.json" ]; then
-        for plant in residual-figures lost-trailer; do
-            if python3 "$root/tb/top/check.py" "$out/lostfold" --plant "$plant" \
-                    > "$out/lostfold/plant_$plant.log" 2>&1; then
-                echo "BAD  lostfold: checker passed with $plant planted"; status=1
-            else
-                echo "ok   lostfold: checker fails with $plant planted"
-            fi
-        done
-    else
-        echo "BAD  planted: run lostfold first"; status=1
-    fi
+    plant_checks lostfold residual-figures lost-trailer
     for name in smoke faults; do
-        [ -f "$out/$name/check.json" ] || { echo "BAD  planted: run $name first"; status=1; continue; }
-        for plant in symbol-word trailer-word basis-word missing-frame counter latency fifo-depth \
-                response; do
-            if python3 "$root/tb/top/check.py" "$out/$name" --plant "$plant" \
-                    > "$out/$name/plant_$plant.log" 2>&1; then
-                echo "BAD  $name: checker passed with $plant planted"; status=1
-            else
-                echo "ok   $name: checker fails with $plant planted"
-            fi
-        done
+        plant_checks "$name" symbol-word trailer-word basis-word missing-frame counter latency \
+            fifo-depth response
     done
     return $status
 }
