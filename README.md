@@ -18,9 +18,9 @@ among them) and the short top-level cases (smoke, faults, resets,
 firstaccess, checksum, delay, residual, burst, crclast, dpreset, lostfold,
 scan and the four-state check), synthesizes the whole design, packs it for
 the device, tests the sign-off and release scripts and runs the
-planted-fault check. A clean clone of 3c1f7fb passed with an empty home
-folder on this machine in 26 min 29 s (runs/ci), above the twenty minutes
-CI aims at (known issue 18).
+planted-fault check. A clean clone of 85167ae passed with an empty home
+folder on this machine in 24 min 18 s, and one of 3c1f7fb in 26 min 29 s
+(runs/ci), above the twenty minutes CI aims at (known issue 18).
 
 Release 1.2
 -----------
@@ -215,7 +215,7 @@ Figures name the run and the commit they come from.
 | Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met | doc/pins.rst; runs/io-check, 385deda |
 | Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check in CI and placed with the committed LPF, unchanged since 679a7ab, in the io-check run and in every seed of the release run | runs/ci; runs/io-check, 385deda; runs/release, 027a936 |
 | The bitstream packs | met: ecppack --compress of seed 3, 1,438,613 bytes (not committed) | runs/release, 027a936 |
-| Planted faults caught | 8 of 8 active rows, one in the LPF and four in the residual arithmetic, and the check passes without a fault | runs/ci, 3c1f7fb |
+| Planted faults caught | 8 of 8 active rows, one in the LPF and four in the residual arithmetic, and the check passes without a fault | runs/ci, 3c1f7fb and 85167ae |
 
 Known issues
 ------------
@@ -318,8 +318,9 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     follows, not made. Seed 3's router routed to the end but spent 775 s
     on its last 1,971 arcs, and the log does not show where (runs/pnr-full,
     run 14).
-18. CI took 26 min 29 s from a clean clone of 3c1f7fb on a quiet machine,
-    against the twenty minutes it aims at. The planted step runs nine
+18. CI took 24 min 18 s from a clean clone of 85167ae and 26 min 29 s from
+    one of 3c1f7fb on a quiet machine, against the twenty minutes it aims
+    at. The planted step runs nine
     copies, four at a time, each with every unit bench (the receiver bench,
     the scan bench and the queue-room proof among them) and the smoke and
     faults cases, beside the two CI simulation lanes, which gained the scan

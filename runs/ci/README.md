@@ -1,5 +1,13 @@
 # CI run from a clean clone
 
+## At 85167ae
+
+85167ae folds the planted-expectation loops of tb/top/run.sh into one
+helper. A clean clone run the same way, on a quiet machine, passed in
+24 min 18 s (1,458 s): every unit bench, every CI case, all 21 planted
+checker expectations failing the checker, and 8 of 8 planted faults caught
+with the check clean without a fault.
+
 ## At 3c1f7fb, release 1.2
 
 We cloned 3c1f7fb (the release commit 027a936 with records, documents and
