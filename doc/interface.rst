@@ -11,7 +11,8 @@ Top-level ports
 
 Differential ports are declared single-ended in the RTL (the true side). The
 complement ball is implied by the I/O standard in the LPF. Balls and banks are
-in pins.rst.
+in pins.rst. The flash clock has no port, because it leaves on the dedicated
+MCLK ball through USRMCLK.
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Function
@@ -35,6 +36,9 @@ rgmii_txd          out  4      RGMII transmit data
 mdc                out  1      MDIO clock, 2.5 MHz
 mdio               io   1      MDIO data
 phy_reset_n        out  1      PHY reset, asserted low
+flash_cs_n         out  1      configuration flash chip select, on CSSPIN
+flash_mosi         out  1      configuration flash data in, on MOSI
+flash_miso         in   1      configuration flash data out, on MISO
 =================  ===  =====  =============================================
 
 Link format
@@ -378,6 +382,51 @@ Address    Mode  Content
 0x000022   RW    local IPv4 address (reset 192.168.1.50)
 =========  ====  =============================================================
 
+Flash port registers (clk_eth)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash port (spec.rst, Configuration flash update) answers at 0x000100
+to 0x000103 and its page buffer at 0x000180 to 0x0001BF. Other addresses
+from 0x000100 to 0x0001FF are not decoded.
+
+=====================  ====  ==========================================================
+Address                Mode  Content
+=====================  ====  ==========================================================
+0x000100               RW    address, bits 23:0 a byte address. Reset value 0
+0x000101               RW    command. Write: bits 2:0 operation (1 identification,
+                             2 status, 3 read, 4 program, 5 sector erase, 6 block
+                             erase), bits 15:8 byte count N - 1 for a read or program.
+                             Writing starts the command. Read: the last command taken
+0x000102               RO    status, below
+0x000103               RO    bits 23:0 the last identification (23:16 manufacturer,
+                             15:8 memory type, 7:0 capacity), bits 31:24 the last
+                             flash status byte read by a command or poll
+0x000180 + w           RW    page buffer word w, 0 to 63, bytes 4w to 4w + 3 with
+                             byte 4w in bits 31:24
+=====================  ====  ==========================================================
+
+Status word:
+
+======  =================================================================
+Bits    Content
+======  =================================================================
+0       busy, a command or the recovery after a reset is under way
+1       done, a command has ended since the last one was taken
+2       stuck, the flash kept write-in-progress set past a timeout
+3       identified, programs and erases are allowed
+7:4     cause of the last command: 0 good, 1 bad operation, 2 stuck,
+        3 not identified, 4 outside the primary region, 5 crosses a page,
+        6 beyond the flash, 7 timeout, 8 identification refused
+8       a command or address write was ignored while busy
+9       a buffer write was ignored while busy
+10      recovering after a clk_eth reset
+31:16   commands ended since the last clk_eth reset, modulo 65,536
+======  =================================================================
+
+Bits 1 and 4 to 9 clear when a command is taken. A clk_eth reset clears
+the address, the status and the identification word, sets bits 0 and 10 at
+once and leaves the buffer undefined.
+
 Stream registers (clk_dp)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -662,6 +711,10 @@ follows.
 - A clk_rx reset or a clock loss during a scan abandons it, and the pairs
   step to their targets from before the scan after the reset. An access in
   the first cycle after that reset is served as at any other time.
+- A host write to the flash port's command, address or page buffer while
+  a command or the recovery runs is ignored and returns status 0, and the
+  status shows it. A read of the buffer while a read command fills it can
+  return old and new bytes in one word.
 - A projected symbol refused by one transmit FIFO is cut on both links in
   the same word, whichever link refused it (cut symbols above). A basis
   frame is never cut by a symbol's refusal, because it has its own queue.

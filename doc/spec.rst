@@ -511,6 +511,213 @@ Budget. The scan adds logic on clk_rx only: under 800 LUT4 equivalents and
 1,200 flip-flops per receiver, with no EBR and no multiplier. The receiver
 keeps a third of margin out of context (160 MHz).
 
+Configuration flash update
+--------------------------
+
+The configuration flash is a JEDEC serial NOR part on bank 8, and the host
+can replace the primary image in it over the register bus without a JTAG
+cable. The flash port sits in the clk_eth domain behind the global
+registers (interface.rst, Flash port registers), so it needs no crossing.
+It drives chip select and MOSI on CSSPIN and MOSI and reads MISO, and it
+drives the dedicated MCLK ball through the USRMCLK primitive, which user
+logic owns once configuration is done. The port never reconfigures the
+device. A new image is loaded by PROGRAMN or a power cycle from the board.
+
+Flash layout
+~~~~~~~~~~~~
+
+The layout's capacity C is a build parameter, 2^24 bytes (128 Mbit) by
+default and at least 2^23 bytes (64 Mbit). Addresses are 3 bytes, which
+covers every part up to 128 Mbit.
+
+=====================  =======================  ============================================
+Region                 Addresses                Content
+=====================  =======================  ============================================
+Primary                0x000000 to 0x3FFFFF     image loaded at power-up and on PROGRAMN
+Golden                 0x400000 to C - 257      fallback image
+Jump page              C - 256 to C - 1         jump command to the golden image
+=====================  =======================  ============================================
+
+The primary region takes an uncompressed image of the LFE5U-85F, at most
+2.29 MB (13,294 frames and 154 block RAMs), and the release image, which
+ecppack compresses, is about 1.44 MB. Both images are packed by ecppack
+without multi-boot, so their multi-boot bit is clear and their next boot
+address is 0, and PROGRAMN and power-up load address 0. The device reads the
+jump page only when the primary fails to configure (ECP5 dual boot). The
+golden image and the jump page are written through JTAG when the board is
+built, and the port refuses every program or erase that touches them.
+tools/flash_image.py assembles the whole flash image from ecppack's files
+and checks it (Flash image below).
+
+Commands
+~~~~~~~~
+
+SCK runs at clk_eth / 4 (31.25 MHz) in SPI mode 0, so one bit takes four
+clk_eth cycles and a byte 32 cycles (256 ns). The port uses only the
+following commands, with 3-byte addresses and no dummy cycles:
+
+======  ======================  ==============================================
+Code    Command                 Use
+======  ======================  ==============================================
+0x9F    read identification     identification, three bytes in
+0x05    read status             status command and every poll, one byte in
+0x06    write enable            before every program and erase
+0x03    read                    read
+0x02    page program            program
+0x20    4 KB sector erase       sector erase
+0xD8    64 KB block erase       block erase
+======  ======================  ==============================================
+
+A host command is one write of the command register, with the address
+register written before it. The port takes the command, returns status 0 at
+once and works on its own, and the host polls the port status until busy
+clears.
+
+=====  =================  ====================================================================
+Op     Command            Flash transfers and outcome
+=====  =================  ====================================================================
+1      identification     0x9F. The three bytes read are kept, and the port is identified
+                          when the manufacturer byte is neither 0x00 nor 0xFF and the
+                          capacity byte equals log2 C. Otherwise the cause reads 8 and the
+                          port is not identified.
+2      status             0x05. The status byte read is kept. A clear write-in-progress
+                          bit (bit 0) clears the stuck flag.
+3      read               0x03 and the address, then N bytes into buffer bytes 0 to N - 1.
+                          The rest of the buffer is unchanged.
+4      program            0x06, then 0x02, the address and buffer bytes 0 to N - 1, then
+                          polls until write-in-progress clears.
+5      sector erase       0x06, then 0x20 and the first address of the 4 KB sector that
+                          holds the address, then polls.
+6      block erase        0x06, then 0xD8 and the first address of the 64 KB block that
+                          holds the address, then polls.
+=====  =================  ====================================================================
+
+N is the command's byte count, 1 to 256, and the address is the address
+register. Every command that is taken ends exactly once, good or with a
+cause, and is counted in the status. A command is refused when it ends
+before any transfer, with the first cause that applies in this order: a bad
+operation (0 or 7), then, for a program or erase, a stuck flash, a port not
+identified, an address outside the primary region, and a program that
+crosses a page (address bits 7:0 plus N above 256), and, for a read, a range
+beyond C. A refused program or erase sends nothing to the flash, so no write
+enable reaches it. A program or erase whose write-in-progress bit does not
+clear within its timeout ends with the timeout cause and sets the stuck
+flag.
+
+Between two transfers chip select stays high for at least 8 cycles (64 ns).
+A poll is a read status transfer of 2 bytes, so polls follow each other
+every 72 cycles (576 ns) at most.
+
+Timeouts
+~~~~~~~~
+
+The timeouts are derived from an assumed part whose maximum times are 3 ms
+for a page program, 400 ms for a 4 KB sector erase and 2 s for a 64 KB block
+erase, with typical times of 0.7 ms, 45 ms and 150 ms. The port counts in
+ticks of 2^T clk_eth cycles, T = 16 in the image (524.3 us), and the
+benches set a smaller T to scale time. Each timeout is about twice the
+maximum time:
+
+=============  =====  ==============  ==================
+Operation      Ticks  Time at T = 16  Assumed maximum
+=============  =====  ==============  ==================
+Program        12     6.29 ms         3 ms
+Sector erase   1,526  800.1 ms        400 ms
+Block erase    7,630  4.000 s         2 s
+=============  =====  ==============  ==================
+
+The timer starts when chip select rises after the program or erase, and the
+port ends the command with the timeout cause at the first poll that ends
+after the last tick with write-in-progress still set. A timeout therefore
+ends within one tick and two polls after its nominal time.
+
+Time per page. A program of 256 bytes sends 260 bytes, 8,320 cycles or
+66.6 us, after a write enable of 32 cycles and two chip-select gaps. After
+write-in-progress clears the port sees it within two polls (144 cycles), so
+its own share of a page is at most 8,520 cycles, 68.2 us, under the 0.1 ms
+that the plan allows. The flash's page program, 0.7 ms typical, sets the
+rest. An uncompressed image of 8,926 pages and 35 blocks then takes about
+6.9 s of programming (0.77 ms a page), 5.3 s of erasing and 0.6 s of SPI
+reads to verify, and a compressed one of 5,630 pages and 22 blocks about
+8.5 s, plus the host's own time per page.
+
+Identification and reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Programs and erases are refused until an identification since the last
+clk_eth reset has found a manufacturer byte other than 0x00 and 0xFF and a
+capacity byte equal to log2 C. An identification that fails the test clears
+the identified flag again. An absent flash (MISO stuck at 0 or at 1) or a
+part of another capacity, whose last page is not the jump page, is
+therefore never written.
+
+A clk_eth reset raises chip select at its first clk_eth edge, inside a byte
+or not, and holds SCK low. When the reset ends the port is busy and
+recovering: it polls the flash status until write-in-progress clears, for
+at most the block erase timeout, because the flash finishes an accepted
+program or erase by itself. If the bit clears the port goes idle. If not,
+the stuck flag is set and the port goes idle, and it serves identification
+and status commands while programs and erases are refused, so a stuck or
+absent flash never shows only as busy. A status command that finds
+write-in-progress clear clears the stuck flag. The recovery itself is not
+counted as a command.
+
+Modes
+~~~~~
+
+======================================  ==============================================================
+Event                                   Outcome
+======================================  ==============================================================
+Command register write while busy,      Ignored and returns status 0. The command under way goes on,
+recovery included                       and the status sets the ignored-command bit until the next
+                                        command is taken. An address register write while busy is
+                                        ignored in the same way.
+Buffer write while busy                 Ignored and returns status 0, and the status sets the
+                                        ignored-buffer bit until the next command is taken. A
+                                        program therefore always sends the buffer as it was when the
+                                        command was taken.
+Buffer read while busy                  Served. During a read command a word can hold old and new
+                                        bytes, so the buffer is meant to be read once busy is clear.
+clk_eth reset during a read             Chip select rises and the read is lost. The buffer's contents
+                                        are not defined after the reset.
+clk_eth reset during a program          The flash programs the bytes it has taken if chip select rose on
+                                        a byte boundary after the first data byte, and nothing if it rose
+                                        inside a byte or before the data. Either way the port recovers by
+                                        polling as above and takes no command until write-in-progress
+                                        is clear. The page must be read back before it counts as
+                                        written.
+clk_eth reset during an erase           The flash erases if chip select rose after the last address byte,
+                                        and does nothing if it rose inside the command. The port
+                                        recovers as above.
+Register access in the first cycle      Served. The status reads busy and recovering, and a command or
+after that reset                        buffer write there is ignored as while busy.
+Program crossing a page                 Refused with the page cause, no write enable sent.
+Program or erase of the golden image    Refused with the region cause, no write enable sent.
+or the jump page
+Status that never clears                The program or erase ends with the timeout cause and the stuck
+                                        flag is set. After a reset the recovery ends with the stuck flag.
+MISO stuck at 0                         The identification reads 0x000000 and is refused with cause 8.
+MISO stuck at 1                         The recovery after a reset ends stuck after the block erase
+                                        timeout, and the identification reads 0xFFFFFF and is refused.
+Part of another capacity                The identification is refused with cause 8.
+Traffic on both links                   Unaffected. The port shares only the register bus with them.
+======================================  ==============================================================
+
+Flash image
+~~~~~~~~~~~
+
+tools/flash_image.py builds the whole flash image from two bitstreams that
+ecppack wrote without multi-boot, the primary and the golden. It places the
+primary at 0, the golden at 0x400000 and the jump page at C - 256, fills the
+rest with 0xFF, and fails unless both images have the multi-boot bit clear
+and next boot address 0, each fits its region, and the jump page equals the
+one that ecpmulti writes for the same golden address. It also writes the
+primary's bytes as a file of their own, which the host update script takes,
+so the host writes exactly the bytes that the flash image holds at 0.
+
+Budget. Under 600 LUT4 equivalents and no multiplier. The page buffer sits
+in LUT RAM. The port meets 167 MHz out of context.
+
 Numeric formats
 ---------------
 
