@@ -214,3 +214,50 @@ unit bench first ran against the specification.
    at G = 2, which the plan called                 disturbed scan changes no delay.
    unlikely.
 =  ====================================  ========  ==========================================  ==================================
+
+Configuration flash update
+--------------------------
+
+The flash update was reviewed before its RTL against the requirements, the
+plan, the register bus, the host protocol and the pin plan and check, and
+ecppack and ecpmulti were run on an empty LFE5U-85F configuration. A page
+fits one host burst, a retried command is applied once, a page needs 66.6 us
+of SPI time, 31.25 MHz is within a plain read's limit, 3-byte addresses
+reach 128 Mbit, the flash balls are in the pin database, and clk_eth needs
+no crossing. Four faults were shown and fixed in the plan.
+
+==  ====================================  ========  ==========================================  ==================================
+#   Failing case                          Severity  Fix or reason for none                      Covered by
+==  ====================================  ========  ==========================================  ==================================
+F1  ecpmulti repacks its inputs           high      The primary region is 4 MB, sized for an    make release (flash image built,
+    uncompressed, so the 1.44 MB                    uncompressed image, the golden sits at      each image within its region),
+    release image grows to about                    0x400000, and a project script builds the   tools/flash_image.py tests, host
+    2.29 MB, a golden at 0x200000                   flash image from ecppack's own files, so    script writes the same bytes
+    stops ecpmulti, and a host that                 the host writes exactly the primary the
+    writes the compressed file writes               release built.
+    another image than the release
+    checked.
+F2  ecpmulti sets the multi-boot bit      high      Both images are packed by ecppack without   make release and tools/flash_image.py
+    and points the primary's next boot              multi-boot, so PROGRAMN and power-up load   tests (multi-boot clear, next boot
+    address at the golden, so PROGRAMN              address 0. ecpmulti serves only as the      address 0, jump page equal to
+    after a verified update loads the               reference for the jump page.                ecpmulti's, an image packed with
+    golden. Given a primary and                                                                 --bootaddr refused)
+    --golden alone it aborts.
+F3  The pin check refuses every port in   medium    The check admits exactly the three flash    CI pin check, the bank 8 fault
+    bank 8, and a planted pin fault                 ports on R2, W2 and V2 at LVCMOS33 and      kept and one added with a flash
+    relies on it, so the flash ports                refuses anything else in bank 8.            port on another bank 8 ball
+    fail CI on every run.                                                                       (tests/cases/pinplan_faults.txt)
+F4  A gate of "capacity at least the      medium    The identification is accepted only with a  tb/unit_flash (MISO stuck at 0 and
+    layout's" passes an absent flash                manufacturer byte other than 0x00 and 0xFF  at 1, a part of another capacity,
+    (MISO stuck at 1 reads FF FF FF)                and a capacity byte equal to the layout's.  status never clearing, a reset in
+    and a 128 Mbit part under a 64 Mbit             The wait after a reset is bounded by the    mid-program and mid-erase)
+    layout. With MISO stuck at 1 the                erase timeout, after which the flash reads
+    status read after a reset never                 stuck and identification and status reads
+    clears write-in-progress, so the                are still served.
+    port stays busy and never serves
+    0x9F.
+==  ====================================  ========  ==========================================  ==================================
+
+Whether the device follows the jump page after a failed primary and loads
+address 0 on PROGRAMN is derived from the tools and the device's documented
+dual boot, not seen on a device.
