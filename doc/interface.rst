@@ -229,13 +229,14 @@ Cut symbols
 
 The projection writes every symbol frame into the sample FIFOs of both
 links in step and never waits for them. A sample FIFO refuses a word when
-1,021 or more of its 1,024 entries were in use a cycle earlier, when eight
-frame closes wait to cross beside it, or while its crossing holds for a unit
-reset. When either FIFO refuses a word of a symbol, that word and every
-later word of the symbol are dropped on both links, and the symbol is
-counted once at 0x10001C. A unit reset that clears a FIFO while it holds the
-start of the symbol being written cuts the symbol in the same way, even if
-no word arrives during the hold.
+1,020 or more of its 1,024 entries were in use two cycles earlier, when
+eight frame closes waited to cross beside it two cycles earlier, or when its
+crossing held for a unit reset in the cycle before. When either FIFO refuses
+a word of a symbol, that word and every later word of the symbol are dropped
+on both links, and the symbol is counted once at 0x10001C. A unit reset that
+clears a FIFO while it holds the start of the symbol being written cuts the
+symbol in the same way, in the cycle after the hold begins, even if no word
+arrives during the hold.
 
 Each link whose FIFO took the symbol's start and has not been cleared since
 gets an abort close in place of the refused word. The refusal level keeps an

@@ -59,15 +59,35 @@ the 128 entries cover the jitter of the reordered projection output and the
 basis frames use 134.
 
 The projection never waits for the transmit FIFOs, so their write side
-decides what a refusal costs. A sample FIFO takes a word only while fewer
-than 1,021 entries were in use a cycle earlier, fewer than eight frame
-closes wait to cross, and its crossing is not held for a unit reset. The
-level is a cycle old and a word spends a cycle in the write register, so
-two words in flight can take entries 1,022 and 1,023, and the last entry
-stays free for an abort close. Both links take
-the same decision from the OR of their refusals (wrasse_top), so a symbol
-is cut on both at the same word, as the interface note describes under Cut
-symbols. A cut needs a full FIFO or a clk_tx reset. In operation the FIFO
+decides what a refusal costs. Each link raises a refusal flag from flops
+only: its sample FIFO level and close queue level as they stood a cycle
+earlier, and its crossing's hold. Both links register the OR of the two
+links' flags and decide on that register (link_tx_fifo, wrasse_top), so a
+symbol is cut on both at the same word, as the interface note describes
+under Cut symbols. The two transmit units sit far apart on the left edge,
+and this way the far link's flags pass through at most two LUTs into one
+register and never reach the cut logic itself. The price is a cycle of age.
+A sample FIFO takes a word only while fewer than 1,020 entries were in use
+two cycles earlier, fewer than eight frame closes waited to cross two cycles
+earlier, and its crossing did not hold in the cycle before.
+
+We size the limits as follows:
+
+- A word taken in cycle t sits in the write register in t + 1 and is counted
+  in the level from t + 2. The level of t - 2 therefore misses the words
+  taken in t - 3 to t. With at most 1,019 entries shown, those four words
+  bring the FIFO to 1,023, and the abort close that replaces the next,
+  refused word takes the last of the 1,024 entries.
+- A close reaches the close queue through a four-cycle delay line and is
+  counted in its level six cycles after it is taken. The level of t - 2
+  misses the closes taken in t - 7 to t, so seven waiting closes, those
+  eight and one abort close fill the 16 entries exactly.
+- A hold lasts eight cycles or more. A word taken in its first cycle, before
+  the refusal rises, leaves the write register while the crossing still
+  holds, so the held FIFO refuses it and it is lost with the cleared
+  entries.
+
+A cut needs a full FIFO or a clk_tx reset. In operation the FIFO
 does not fill (136 entries at most in the 768-tone run, runs/top-sim at
 commit 51848f9).
 

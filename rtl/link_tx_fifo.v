@@ -10,10 +10,10 @@ module link_tx_fifo #(
     input  wire        rst_dp,
     input  wire        sample_wr_en,
     input  wire [35:0] sample_wr_data,
-    output wire        sample_wr_full,      // this link refuses a word now
+    output wire        sample_wr_full,      // this link refuses the word of the next cycle
     output wire [10:0] sample_wr_level,
     output wire        sample_wr_hold,
-    input  wire        sample_drop,         // either link refuses a word now
+    input  wire        sample_drop,         // either link refuses the word of the next cycle
     input  wire        sample_clear,        // either link's crossing holds for a unit reset
     output reg         sample_cut = 1'b0,   // a symbol was cut, one pulse per symbol
     input  wire        basis_wr_en,
@@ -53,10 +53,10 @@ module link_tx_fifo #(
     // Every END or ABORT written to the sample FIFO is copied here four
     // clk_dp cycles later, so that by the time the transmitter sees the copy
     // the entry itself has crossed. Words stop once eight copies wait, judged
-    // on a registered level, which leaves room for the delay line.
+    // on a level two cycles old, which leaves room for the delay line.
     reg  [3:0] close_delay = 4'd0;
     reg  [3:0] close_kind = 4'd0;
-    reg        sample_crowded = 1'b0;   // 1,021 entries or eight closes waited a cycle ago
+    reg        sample_crowded = 1'b0;   // 1,020 entries or eight closes waited a cycle ago
     wire       sample_push;
     wire [35:0] sample_entry;
     reg        push_held = 1'b0;        // sample_push a cycle later, into the FIFO
@@ -70,13 +70,27 @@ module link_tx_fifo #(
         end else begin
             close_delay    <= {close_delay[2:0], push_held & entry_held[35]};
             close_kind     <= {close_kind[2:0], entry_held[34]};
-            sample_crowded <= (sample_wr_level >= 11'd1021) | close_level[4] | close_level[3];
+            sample_crowded <= (sample_wr_level >= 11'd1020) | close_level[4] | close_level[3];
         end
     end
 
+    // SHARED REFUSAL
+    // Each link registers the OR of both links' flags, so the other link's
+    // flags cross the die into these two flops and no further. The cut
+    // therefore reads the crowded flag and the holds a cycle after they rose.
+    // Synthesis must keep the copy of each link, because the two links'
+    // flops have the same inputs and one merged pair would feed both links.
+    reg refused = 1'b0;                 // either link refuses this cycle's word
+    reg cleared = 1'b0;                 // either crossing held a cycle ago
+
+    (* keep *)
+    always @(posedge clk_dp) begin
+        refused <= sample_drop;
+        cleared <= sample_clear;
+    end
+
     // WRITE REGISTER
-    // The cut decision of both links ends here and not at the RAM address
-    // and enable, because the other link's hold crosses the die to reach it.
+    // The cut logic ends here rather than at the RAM address and enable.
     always @(posedge clk_dp) begin
         if (rst_dp)
             push_held <= 1'b0;
@@ -86,11 +100,12 @@ module link_tx_fifo #(
     end
 
     // SYMBOL CUT
-    // Both links see the same drop and clear, so both discard the same words
-    // and keep the same state. The refusal level leaves three free entries,
-    // two for the words in the write register and in the cycle the level is
-    // a cycle old, and one for the abort close, which takes the place of the
-    // refused word.
+    // Both links see the same refusal and clear, so both discard the same
+    // words and keep the same state. The level behind a refusal is two cycles
+    // old, and a word shows in the level two cycles after it is taken, so a
+    // word taken below 1,020 entries leaves 1,023 at most. The last entry
+    // stays free for the abort close, which takes the place of the refused
+    // word.
     wire hold_any = sample_fifo_hold | close_wr_hold;
     reg  symbol_open = 1'b0;            // the symbol's START is in the FIFO
     reg  cutting = 1'b0;                // discard up to the cut symbol's own close
@@ -98,13 +113,13 @@ module link_tx_fifo #(
     wire offered     = sample_wr_en & ~cutting;
     wire word_close  = sample_wr_data[35];
     wire word_start  = sample_wr_data[35:34] == KIND_START;
-    wire cut         = ~cutting & ((sample_wr_en & sample_drop) | (symbol_open & sample_clear));
-    wire accepted    = offered & ~sample_drop;
+    wire cut         = ~cutting & ((sample_wr_en & refused) | (symbol_open & cleared));
+    wire accepted    = offered & ~refused;
 
     assign sample_wr_full = sample_crowded | hold_any;
     assign sample_wr_hold = hold_any;
     assign sample_push    = accepted | (cut & symbol_open & ~hold_any);
-    assign sample_entry   = sample_drop ? ABORT_ENTRY : sample_wr_data;
+    assign sample_entry   = refused ? ABORT_ENTRY : sample_wr_data;
 
     always @(posedge clk_dp) begin
         if (rst_dp) begin

@@ -465,6 +465,8 @@ module wrasse_top #(
 
     // LINK TRANSMIT
     // A symbol word refused by either sample FIFO is dropped on both links.
+    // Both ORs take flops only, and each link registers them before its cut
+    // logic, because the two transmit units sit far apart on the left edge.
     wire tx_drop  = txa_full | txb_full;
     wire tx_clear = txa_hold | txb_hold;
 

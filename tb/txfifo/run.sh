@@ -63,7 +63,7 @@ plant() {
 plant no_close link_tx_fifo.v \
     's/assign sample_push    = accepted | (cut \& symbol_open \& ~hold_any);/assign sample_push    = accepted;/' 0
 plant no_clear_cut link_tx_fifo.v \
-    's/(sample_wr_en \& sample_drop) | (symbol_open \& sample_clear)/sample_wr_en \& sample_drop/' 1
+    's/(sample_wr_en \& refused) | (symbol_open \& cleared)/sample_wr_en \& refused/' 1
 plant no_quiet link_tx.v 's/& basis_whole & ~quiet;/\& basis_whole;/' 2
 plant no_basis_cut link_tx_fifo.v 's/(basis_open \& basis_wr_hold)/1'"'"'b0/' 2
 plant short_quiet link_tx.v 's/QUIET_WORDS = 8 + 516 \* BLOCKS + 8;/QUIET_WORDS = 8 + 516 * BLOCKS;/' 3
