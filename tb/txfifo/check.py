@@ -21,6 +21,8 @@ CASES = {
               counters=(1, 0, 0, 1), cuts=0, quiet=18),
     "3": dict(frames=[("S", 1, "pass"), ("S", 2, "broken"), ("B", 11, "pass"), ("S", 3, "pass")],
               counters=(1, 0, 0, 1), cuts=0, quiet=11),
+    "4": dict(frames=[("S", 1, "pass"), ("S", 2, "abort"), ("S", 3, "abort"), ("S", 4, "pass")],
+              counters=(2, 2, 0, 0), cuts=2, sparse_mark=1021),
 }
 
 
@@ -108,7 +110,7 @@ def good_prefix(link, number, samples):
 def check(name, path):
     case = CASES[name]
     words = {"A": [], "B": []}
-    releases, registers, cuts, done = [], {}, None, False
+    releases, registers, cuts, rule, mark, done = [], {}, None, None, None, False
     for line in open(path):
         fields = line.split()
         if not fields:
@@ -121,6 +123,10 @@ def check(name, path):
             registers[int(fields[1], 16)] = [int(value) for value in fields[2:]]
         elif fields[0] == "C":
             cuts = (int(fields[1]), int(fields[2]))
+        elif fields[0] == "N":
+            rule = (int(fields[1]), int(fields[2]))
+        elif fields[0] == "M":
+            mark = int(fields[1])
         elif fields[0] == "X":
             raise Failure("%s: %s" % (name, line.strip()))
         elif fields[0] == "DONE":
@@ -177,9 +183,17 @@ def check(name, path):
                 name, 0x10 + offset, value_a, value_b, expected))
     if cuts != (case["cuts"], case["cuts"]):
         raise Failure("%s: %s symbols cut, expected %d on each link" % (name, cuts, case["cuts"]))
+    if rule is None or rule[1] != case["cuts"]:
+        raise Failure("%s: the refusal rule cut %s symbols, expected %d" % (
+            name, None if rule is None else rule[1], case["cuts"]))
+
+    if "sparse_mark" in case and mark != case["sparse_mark"]:
+        raise Failure("%s: link A's sample FIFO peaked at %s entries with sparse words, "
+                      "expected %d" % (name, mark, case["sparse_mark"]))
 
     summary = ", ".join("%s%d %s" % frame for frame in case["frames"])
-    print("case %s: %s; cut %d" % (name, summary, case["cuts"]))
+    print("case %s: %s; cut %d; %d words offered at a refusal" % (name, summary, case["cuts"], rule[0])
+          + ("; peak %d with sparse words" % mark if "sparse_mark" in case else ""))
 
 
 def main():

@@ -14,7 +14,7 @@ fail() {
 
 # CASES
 # 0 read side stalled, 1 clk_tx resets in a symbol, 2 basis frames at resets,
-# 3 clk_tx reset in a trailer
+# 3 clk_tx reset in a trailer, 4 read side slowed, then stalled with sparse words
 run_cases() {
     fifo=$1
     transmitter=$2
@@ -29,13 +29,13 @@ run_cases() {
     done
 }
 
-run_cases "$root/rtl/link_tx_fifo.v" "$root/rtl/link_tx.v" txfifo 0 1 2 3
+run_cases "$root/rtl/link_tx_fifo.v" "$root/rtl/link_tx.v" txfifo 0 1 2 3 4
 
 # PLANTED FAULTS
 # Each fault must fail the case named with it: no abort close on a cut, no
 # cut when a unit reset clears an open symbol, no quiet time for basis
-# frames, no cut when a hold clears an open basis frame, and a quiet time
-# of a symbol frame without its trailer.
+# frames, no cut when a hold clears an open basis frame, a quiet time of a
+# symbol frame without its trailer, and a refusal limit one entry too high.
 planted="$out/planted"
 mkdir -p "$planted"
 plant() {
@@ -67,6 +67,7 @@ plant no_clear_cut link_tx_fifo.v \
 plant no_quiet link_tx.v 's/& basis_whole & ~quiet;/\& basis_whole;/' 2
 plant no_basis_cut link_tx_fifo.v 's/(basis_open \& basis_wr_hold)/1'"'"'b0/' 2
 plant short_quiet link_tx.v 's/QUIET_WORDS = 8 + 516 \* BLOCKS + 8;/QUIET_WORDS = 8 + 516 * BLOCKS;/' 3
+plant high_limit link_tx_fifo.v "s/sample_wr_level >= 11'd1020/sample_wr_level >= 11'd1021/" 4
 
 if [ "$failures" -ne 0 ]; then
     echo "txfifo: $failures failing checks"

@@ -17,10 +17,14 @@ module tb_txfifo;
     always #4.1667 clk_link = ~clk_link;
     always #4.000  clk_dp = ~clk_dp;
 
+    // A slowed link keeps one clock edge in four.
     reg run_a = 1'b1, run_b = 1'b1;
     reg run_a_next = 1'b1, run_b_next = 1'b1;
+    reg slow_a = 1'b0;
+    reg [1:0] slow_phase = 2'd0;
     always @(negedge clk_link) begin
-        run_a <= run_a_next;
+        slow_phase <= slow_phase + 2'd1;
+        run_a <= run_a_next & (~slow_a | slow_phase == 2'd0);
         run_b <= run_b_next;
     end
     wire clk_tx_a = clk_link & run_a;
@@ -124,9 +128,95 @@ module tb_txfifo;
             $fdisplay(log_file, "X links cut apart");
     end
 
+    // REFUSAL RULE
+    // Every offered word is judged by the rule of the interface: it is
+    // refused when, two cycles earlier, either FIFO held 1,020 entries or
+    // more or eight closes, or when either crossing held in the cycle before.
+    // A refused word cuts its symbol on both links, an open symbol is also
+    // cut when a crossing held, and a link gets an abort close for an open
+    // symbol unless its own crossing holds. The write into each FIFO a cycle
+    // later must be exactly what the rule gives.
+    localparam [35:0] ABORT_ENTRY = {2'd3, 34'd0};
+    reg  [10:0] level_a_1 = 11'd0, level_a_2 = 11'd0, level_b_1 = 11'd0, level_b_2 = 11'd0;
+    reg  [4:0]  closes_a_1 = 5'd0, closes_a_2 = 5'd0, closes_b_1 = 5'd0, closes_b_2 = 5'd0;
+    reg         hold_a_1 = 1'b1, hold_b_1 = 1'b1;
+    reg         rule_open = 1'b0, rule_cutting = 1'b0;
+    reg         want_a = 1'b0, want_b = 1'b0;
+    reg  [35:0] want_entry_a = 36'd0, want_entry_b = 36'd0;
+    integer     rule_refusals = 0, rule_cuts = 0;
+    wire        rule_refuse = level_a_2 >= 11'd1020 || closes_a_2 >= 5'd8 || hold_a_1
+                            || level_b_2 >= 11'd1020 || closes_b_2 >= 5'd8 || hold_b_1;
+    wire        rule_clear  = hold_a_1 | hold_b_1;
+    wire        word_close  = sample_a[35];
+    wire        word_start  = sample_a[35:34] == KIND_START;
+    wire        rule_cut    = ~rule_cutting & ((sample_we & rule_refuse) | (rule_open & rule_clear));
+
+    always @(posedge clk_dp) begin
+        if (link_a.samples.wr_en !== want_a || (want_a && link_a.samples.wr_data !== want_entry_a))
+            $fdisplay(log_file, "X link A wrote %0d %09x, the rule gives %0d %09x", link_a.samples.wr_en,
+                      link_a.samples.wr_data, want_a, want_entry_a);
+        if (link_b.samples.wr_en !== want_b || (want_b && link_b.samples.wr_data !== want_entry_b))
+            $fdisplay(log_file, "X link B wrote %0d %09x, the rule gives %0d %09x", link_b.samples.wr_en,
+                      link_b.samples.wr_data, want_b, want_entry_b);
+        if ((link_a.samples.wr_en & ~link_a.samples.wr_hold & link_a.samples.wr_level[10])
+                | (link_a.closes.wr_en & ~link_a.closes.wr_hold & link_a.closes.wr_level[4])
+                | (link_b.samples.wr_en & ~link_b.samples.wr_hold & link_b.samples.wr_level[10])
+                | (link_b.closes.wr_en & ~link_b.closes.wr_hold & link_b.closes.wr_level[4]))
+            $fdisplay(log_file, "X write into a full FIFO");
+
+        want_a <= 1'b0;
+        want_b <= 1'b0;
+        want_entry_a <= ABORT_ENTRY;
+        want_entry_b <= ABORT_ENTRY;
+        if (rst_dp) begin
+            rule_open    <= 1'b0;
+            rule_cutting <= 1'b0;
+        end else if (rule_cutting) begin
+            rule_cutting <= ~(sample_we & word_close);
+        end else if (rule_cut) begin
+            rule_cuts    <= rule_cuts + 1;
+            rule_open    <= 1'b0;
+            rule_cutting <= ~(sample_we & word_close);
+            want_a       <= rule_open & ~hold_a;
+            want_b       <= rule_open & ~hold_b;
+        end else if (sample_we) begin
+            want_a       <= 1'b1;
+            want_b       <= 1'b1;
+            want_entry_a <= sample_a;
+            want_entry_b <= sample_b;
+            if (word_start)
+                rule_open <= 1'b1;
+            else if (word_close)
+                rule_open <= 1'b0;
+        end
+        if (sample_we & rule_refuse)
+            rule_refusals <= rule_refusals + 1;
+
+        level_a_1  <= level_a;
+        level_a_2  <= level_a_1;
+        level_b_1  <= level_b;
+        level_b_2  <= level_b_1;
+        closes_a_1 <= link_a.closes.wr_level;
+        closes_a_2 <= closes_a_1;
+        closes_b_1 <= link_b.closes.wr_level;
+        closes_b_2 <= closes_b_1;
+        hold_a_1   <= hold_a;
+        hold_b_1   <= hold_b;
+    end
+
     // WRITER
     // Like the projection, the writer never waits for the FIFOs. A tone is 16
     // entries in a row and then 18 idle cycles, a little under the link rate.
+    // With sparse set, the words come one every fourth cycle once link A's
+    // FIFO holds 1,000 entries.
+    reg        sparse = 1'b0;
+    reg [10:0] sparse_mark = 11'd0;     // link A's highest level meanwhile
+
+    always @(posedge clk_dp) begin
+        if (sparse && !hold_a && level_a > sparse_mark)
+            sparse_mark <= level_a;
+    end
+
     function [15:0] sample_i(input link, input [15:0] number, input integer index);
         sample_i = {1'b0, link, number[2:0], index[10:0]};
     endfunction
@@ -186,7 +276,11 @@ module tb_txfifo;
                 sample_we <= 1'b1;
                 sample_a  <= {KIND_SAMPLE, 2'b00, sample_i(1'b0, number, index), sample_q(number, index)};
                 sample_b  <= {KIND_SAMPLE, 2'b00, sample_i(1'b1, number, index), sample_q(number, index)};
-                if (index % 16 == 15) begin
+                if (sparse && level_a >= 11'd1000) begin
+                    @(posedge clk_dp);
+                    sample_we <= 1'b0;
+                    idle_dp(2);
+                end else if (index % 16 == 15) begin
                     @(posedge clk_dp);
                     sample_we <= 1'b0;
                     idle_dp(17);
@@ -416,11 +510,47 @@ module tb_txfifo;
                 symbol(3);
             end
 
+            // Link A reads at a quarter of the link rate from before symbol 2,
+            // so its FIFO fills while its transmitter still takes entries, and
+            // symbol 2 is cut on both links. In symbol 3 link A stops reading
+            // as in case 0 and the words come sparse near the limit, so each
+            // word meets a settled level. The word that would be entry 1,021
+            // is refused and its abort close takes that entry, so link A's
+            // FIFO peaks at 1,021. Symbol 4 is clean.
+            4: begin
+                symbol(1);
+                idle_dp(2000);
+                slow_a = 1'b1;
+                fork
+                    symbol(2);
+                    begin
+                        wait (cut_a);
+                        slow_a = 1'b0;
+                    end
+                join
+                idle_dp(4000);
+                sparse = 1'b1;
+                fork
+                    symbol(3);
+                    begin
+                        wait_on_wire(600);
+                        run_a_next = 1'b0;
+                    end
+                join
+                sparse = 1'b0;
+                idle_dp(500);
+                run_a_next = 1'b1;
+                idle_dp(8000);
+                symbol(4);
+            end
+
             default: $fdisplay(log_file, "X no case %0d", case_number);
         endcase
         idle_dp(12000);
         read_counters;
         $fdisplay(log_file, "C %0d %0d", cuts_a, cuts_b);
+        $fdisplay(log_file, "N %0d %0d", rule_refusals, rule_cuts);
+        $fdisplay(log_file, "M %0d", sparse_mark);
         $fdisplay(log_file, "DONE");
         $fclose(log_file);
         $finish;
