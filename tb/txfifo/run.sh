@@ -31,6 +31,20 @@ run_cases() {
 
 run_cases "$root/rtl/link_tx_fifo.v" "$root/rtl/link_tx.v" txfifo 0 1 2 3 4
 
+# CROSSING DEPTH
+# Both units joined as wrasse_top joins them, synthesized as for the device.
+# No register of one link may be more than two LUTs from the other link's
+# flags.
+depth() {
+    tag=$1
+    fifo=$2
+    yosys -q -l "$out/$tag-yosys.log" -p "read_verilog $fifo $root/rtl/link_tx.v $common \
+        $root/tb/txfifo/txfifo_pair.v; synth_ecp5 -nowidelut -top txfifo_pair -json $out/$tag.json" \
+        > /dev/null 2>&1 || { echo "yosys failed, see $out/$tag-yosys.log"; return 1; }
+    python3 "$root/tb/txfifo/cross_depth.py" "$out/$tag.json"
+}
+depth pair "$root/rtl/link_tx_fifo.v" || fail "crossing depth"
+
 # PLANTED FAULTS
 # Each fault must fail the case named with it: no abort close on a cut, no
 # cut when a unit reset clears an open symbol, no quiet time for basis
@@ -68,6 +82,17 @@ plant no_quiet link_tx.v 's/& basis_whole & ~quiet;/\& basis_whole;/' 2
 plant no_basis_cut link_tx_fifo.v 's/(basis_open \& basis_wr_hold)/1'"'"'b0/' 2
 plant short_quiet link_tx.v 's/QUIET_WORDS = 8 + 516 \* BLOCKS + 8;/QUIET_WORDS = 8 + 516 * BLOCKS;/' 3
 plant high_limit link_tx_fifo.v "s/sample_wr_level >= 11'd1020/sample_wr_level >= 11'd1021/" 4
+
+# Without the keep attribute synthesis merges the refusal registers of the
+# two links into one pair, which feeds the other link through four LUTs.
+sed 's/(\* keep \*)//' "$root/rtl/link_tx_fifo.v" > "$planted/link_tx_fifo.v"
+if cmp -s "$root/rtl/link_tx_fifo.v" "$planted/link_tx_fifo.v"; then
+    fail "planted fault merged did not apply"
+elif depth planted-merged "$planted/link_tx_fifo.v" > "$planted/merged.txt" 2>&1; then
+    fail "planted fault merged was not caught"
+else
+    echo "planted fault merged caught: $(grep -m 1 '^FAIL' "$planted/merged.txt")"
+fi
 
 if [ "$failures" -ne 0 ]; then
     echo "txfifo: $failures failing checks"
