@@ -208,6 +208,75 @@ The goals and delay_reached are now registered, and the descent and the return i
 | link_rx flip-flops added | 381 | 398 |
 | link_rx clk_rx, seeds 1 / 2 / 3 / 4 (MHz) | 127.9 / 132.8 / 142.8 / 138.5 | 185.6 / 186.4 / 175.4 / 192.8 |
 
+## Transmit cut decision
+
+At release 1.2 (027a936) clk_dp was limited on every seed of the full
+device by the transmit cut decision (runs/pnr-full, run 14). A transmit
+FIFO's hold flag went through `tx_drop` in wrasse_top and five or six LUTs of
+the other link's cut logic into its push and symbol flags, across the left
+edge of the die:
+
+```
+seed 2  clk_dp  routing  1.87  2.27 Net link_a_tx.close_wr_hold (3,12) -> (3,45)
+seed 2  clk_dp  routing  1.76  5.42 Net tx_drop (17,47) -> (6,31)
+seed 2  clk_dp  setup    0.29  7.49 Source link_a_tx.symbol_open_TRELLIS_FF_Q.LSR
+```
+
+link_tx_fifo alone does not show this path, because its drop and clear
+inputs are ports out of context. We therefore also place the pair of
+tb/txfifo/txfifo_pair.v, two link_tx_fifo joined by the ORs of wrasse_top,
+with the same nextpnr command as the wrappers above. On 5e71da8 the pair's
+worst clk_dp path on seeds 1 and 2 ran from a hold flag into `symbol_open`
+(seed 1, 5.45 ns, 5 LUT levels):
+
+```
+link_a_tx.samples.wr_unit.hold_TRELLIS_FF_Q.Q -> link_a_tx.symbol_open_TRELLIS_FF_Q.LSR
+```
+
+Since 8ba5b72 each link registers the OR of both links' flags (`refused`
+and `cleared`, one pair per link, kept apart with a keep attribute because
+synthesis merged the two pairs into one) and cuts on those registers. The
+far link's flags now reach those two registers through at most two LUTs and
+nothing else. The crowded flag and the holds act a cycle later, so the
+refusal limit is 1,020 entries two cycles old instead of 1,021 one cycle old
+(doc/spec.rst and doc/interface.rst, Cut symbols). tb/txfifo checks the new
+rule on every offered word and the depth of the crossing paths on the
+synthesized pair. The same depth check on the whole design synthesized by
+`make synth` (TONES = 768) also gives 2 LUT levels each way:
+
+```
+python3 tb/txfifo/cross_depth.py build/syn/wrasse.json --top wrasse_top
+PASS link_a_tx -> link_b_tx: 2 LUT levels at most (limit 2), link_a_tx.samples.wr_unit.hold_TRELLIS_FF_Q -> link_b_tx.refused_TRELLIS_FF_Q.DI
+```
+
+Both runs place seeds 1 to 4 side by side, on an archive of 5e71da8 and on
+the RTL of 8ba5b72 (routed figures, MHz, and the worst clk_dp path's LUT
+levels as tools/ooc.py counts them):
+
+| Figure | 5e71da8 | 8ba5b72 |
+|---|---|---|
+| link_tx_fifo clk_dp, seeds 1 / 2 / 3 / 4 | 187.2 / 208.9 / 196.4 / 205.3 | 211.3 / 211.4 / 210.1 / 209.3 |
+| link_tx_fifo worst clk_dp path, levels | 4 / 4 / 3 / 3 | 4 / 4 / 3 / 3 |
+| link_tx_fifo clk_tx, seeds 1 / 2 / 3 / 4 | 180.2 / 181.2 / 179.3 / 180.8 | 180.8 / 179.4 / 181.3 / 176.1 |
+| pair clk_dp, seeds 1 / 2 / 3 / 4 | 183.5 / 199.3 / 193.8 / 188.0 | 183.5 / 222.0 / 197.6 / 202.7 |
+| pair worst clk_dp path, levels | 5 / 5 / 6 / 6 | 4 / 3 / 4 / 4 |
+| LUT levels from one link's registers to the other's, at most | 5 | 2 |
+| link_tx_fifo LUT4 / CCU2C / TRELLIS_FF (yosys) | 1,003 / 163 / 925 | 999 / 162 / 927 |
+
+On 5e71da8 the pair's worst path on seeds 3 and 4 was the Gray decode of
+the sample FIFO's read pointer. On 8ba5b72 no path from a hold or crowded
+flag is the worst on any seed. The worst are the basis queue's level into
+its own cut (`bases.rd_binary_at_wr` to `basis_open` CE, 4 levels, seeds 1,
+3 and 4) and the sample level into `sample_crowded` (seed 2), both inside
+one link. The identical 183.5 MHz of the pair's seed 1 is two different
+paths.
+
+The top-level txfull case cuts its symbol index 2 after word 2,223 on both
+links at 5e71da8 and at 8ba5b72, with both sample FIFOs at a high-water mark
+of 1,024, because the projection writes in bursts and both rules then
+refuse the same word. Only a word that meets a settled level tells the two
+rules apart (tb/txfifo case 4).
+
 ## Not checked
 
 - The crossings are not constrained here. nextpnr reports 1.1 to 1.8 ns between the domains, and the bound against the destination period belongs to the full-chip check.
@@ -216,3 +285,8 @@ The goals and delay_reached are now registered, and the descent and the return i
 - The receive figures of the older sections were not rerun on the scan's
   commit, and no seed beyond 4 was run.
 - These are out-of-context figures. Placement beside the rest of the design will lengthen routes, so the 14 to 26% margin of the two units alone is the figure to watch in the full build.
+- The registered cut decision was not placed in the full device. The pair
+  places both units close together, so it shows the LUT levels of the cut
+  path but not the routing across the left edge. run.sh itself does not
+  place the pair, and the pair and link_tx_fifo were placed with its
+  commands run by hand.
