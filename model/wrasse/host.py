@@ -416,3 +416,151 @@ def scan_problems(scan):
             problems.append(f"pair {pair}: status bit {4 + pair} is {int(failed)} with outcome "
                             f"{OUTCOMES[result.outcome]}")
     return problems
+
+
+# FLASH PORT
+FLASH_ADDRESS = 0x000100
+FLASH_COMMAND = 0x000101
+FLASH_STATUS = 0x000102
+FLASH_IDENTIFICATION = 0x000103
+FLASH_BUFFER = 0x000180        # word w at 0x000180 + w
+
+PAGE_BYTES = 256
+PAGE_WORDS = 64
+
+OP_IDENTIFY, OP_STATUS, OP_FLASH_READ, OP_PROGRAM, OP_SECTOR_ERASE, OP_BLOCK_ERASE = range(1, 7)
+FLASH_OPERATIONS = {0: "bad operation 0", 1: "identification", 2: "status", 3: "read",
+                    4: "program", 5: "sector erase", 6: "block erase", 7: "bad operation 7"}
+
+(CAUSE_GOOD, CAUSE_BAD_OPERATION, CAUSE_STUCK, CAUSE_NOT_IDENTIFIED, CAUSE_OUTSIDE_PRIMARY,
+ CAUSE_CROSSES_PAGE, CAUSE_BEYOND_FLASH, CAUSE_TIMEOUT, CAUSE_IDENTIFICATION_REFUSED) = range(9)
+CAUSES = ("good", "bad operation", "stuck", "not identified", "outside the primary region",
+          "crosses a page", "beyond the flash", "timeout", "identification refused")
+
+FLASH_STATUS_BITS = 0xFFFF07FF
+FLASH_COMMAND_BITS = 0x0000FF07
+
+
+class Access(NamedTuple):
+    """One register request, in the argument order of request() and request_data()."""
+    opcode: int
+    address: int
+    count: int
+    words: tuple = ()
+
+
+class FlashStatus(NamedTuple):
+    busy: bool
+    done: bool
+    stuck: bool
+    identified: bool
+    cause: int
+    ignored_command: bool
+    ignored_buffer: bool
+    recovering: bool
+    commands: int              # ended since the last clk_eth reset, modulo 65,536
+
+    @property
+    def cause_name(self):
+        return CAUSES[self.cause] if self.cause < len(CAUSES) else f"cause {self.cause}"
+
+
+class Identification(NamedTuple):
+    manufacturer: int
+    memory_type: int
+    capacity: int              # log2 of the size in bytes on the common parts
+    flash_status: int          # last status byte read by a command or poll
+
+    def accepted(self, capacity_log2):
+        """The port's identification test for a layout of 2^capacity_log2 bytes."""
+        return self.manufacturer not in (0x00, 0xFF) and self.capacity == capacity_log2
+
+
+def flash_command_word(operation, count=1):
+    if not 0 <= operation <= 7:
+        raise ValueError(f"operation {operation} does not fit bits 2:0")
+    if not 1 <= count <= PAGE_BYTES:
+        raise ValueError(f"byte count {count} outside 1 to {PAGE_BYTES}")
+    return operation | (count - 1) << 8
+
+
+def flash_address_write(address):
+    if not 0 <= address < 1 << 24:
+        raise ValueError(f"flash address {address:#x} wider than 24 bits")
+    return Access(OP_WRITE, FLASH_ADDRESS, 1, (address,))
+
+
+def flash_command_write(operation, count=1):
+    """Write of the command register alone, which starts the command at the
+    address already in 0x000100."""
+    return Access(OP_WRITE, FLASH_COMMAND, 1, (flash_command_word(operation, count),))
+
+
+def flash_command(operation, address=0, count=1):
+    """Address and command in one burst of two words, so the address is
+    written before the command that uses it."""
+    address_word = flash_address_write(address).words[0]
+    return Access(OP_WRITE, FLASH_ADDRESS, 2, (address_word, flash_command_word(operation, count)))
+
+
+def flash_status_read():
+    """Read of the status and the identification word, 0x000102 and 0x000103."""
+    return Access(OP_READ, FLASH_STATUS, 2)
+
+
+def page_words(data):
+    """Buffer words of up to 256 bytes, byte 4w in bits 31:24 of word w. A
+    short page is filled with 0xFF, which a program leaves unchanged."""
+    data = bytes(data)
+    if len(data) > PAGE_BYTES:
+        raise ValueError(f"{len(data)} bytes do not fit the {PAGE_BYTES}-byte buffer")
+    data += b"\xff" * (PAGE_BYTES - len(data))
+    return tuple(struct.unpack(f"!{PAGE_WORDS}I", data))
+
+
+def words_page(words):
+    if len(words) != PAGE_WORDS:
+        raise ResponseError(f"{len(words)} buffer words, not {PAGE_WORDS}")
+    return struct.pack(f"!{PAGE_WORDS}I", *words)
+
+
+def flash_buffer_write(data):
+    """The whole page buffer in one burst of 64 words."""
+    return Access(OP_WRITE, FLASH_BUFFER, PAGE_WORDS, page_words(data))
+
+
+def flash_buffer_read():
+    return Access(OP_READ, FLASH_BUFFER, PAGE_WORDS)
+
+
+def decode_flash_status(word):
+    _layout(word, FLASH_STATUS_BITS, "flash status")
+    return FlashStatus(busy=bool(word & 1), done=bool(word & 2), stuck=bool(word & 4),
+                       identified=bool(word & 8), cause=word >> 4 & 0xF,
+                       ignored_command=bool(word & 0x100), ignored_buffer=bool(word & 0x200),
+                       recovering=bool(word & 0x400), commands=word >> 16)
+
+
+def decode_identification(word):
+    return Identification(manufacturer=word >> 16 & 0xFF, memory_type=word >> 8 & 0xFF,
+                          capacity=word & 0xFF, flash_status=word >> 24)
+
+
+def decode_flash_command(word):
+    """Operation and byte count of the command register."""
+    _layout(word, FLASH_COMMAND_BITS, "flash command")
+    return word & 7, (word >> 8 & 0xFF) + 1
+
+
+def parse_response_data(data):
+    """Response datagram as a UDP socket receives it, without the frame."""
+    if len(data) < 12:
+        raise ResponseError(f"response of {len(data)} bytes")
+    magic, sequence, opcode, count, status, _, address = struct.unpack("!HHBBBBI", data[:12])
+    if magic != MAGIC or not opcode & 0x80:
+        raise ResponseError("not a response")
+    if (len(data) - 12) % 4:
+        raise ResponseError(f"response of {len(data)} bytes is not whole words")
+    words = list(struct.unpack(f"!{(len(data) - 12) // 4}I", data[12:]))
+    return {"sequence": sequence, "opcode": opcode & 0x7F, "count": count, "status": status,
+            "address": address & 0xFFFFFF, "words": words}
