@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "tools"))
 
 import flash_image                                             # noqa: E402
+import flash_update                                            # noqa: E402
 
 DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
 
@@ -136,7 +137,7 @@ def test_repacked_size_matches_ecpmulti(bits, tmp_path):
 
 
 # FLASH IMAGE
-def test_good_image(bits, tmp_path):
+def test_good_image_and_the_host_writes_its_primary(bits, tmp_path):
     primary, golden = bits["counter_compress"], bits["table_plain"]
     out = tmp_path / "image"
     code, text = make_image(out, primary, golden)
@@ -152,6 +153,10 @@ def test_good_image(bits, tmp_path):
     assert set(image[0x400000 + len(golden_bytes):capacity - 256]) == {0xFF}
     assert image[capacity - 256:] == flash_image.jump_page(0x400000)
     assert (out / "primary.bin").read_bytes() == primary_bytes
+
+    dump = tmp_path / "model.bin"
+    assert flash_update.main([str(out / "primary.bin"), "--model", "--dump", str(dump)]) == 0
+    assert dump.read_bytes()[:0x400000] == image[:0x400000]
 
 
 def test_image_of_64_mbit(bits, tmp_path):
