@@ -20,7 +20,7 @@ if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
     echo "FAIL release: tracked files differ from $commit (see $out/dirty.txt)"
     exit 1
 fi
-for tool in yosys nextpnr-ecp5 ecppack verilator iverilog python3; do
+for tool in yosys nextpnr-ecp5 ecppack ecpmulti verilator iverilog python3; do
     command -v "$tool" > /dev/null || { echo "FAIL release: $tool not on PATH"; exit 1; }
 done
 
@@ -63,6 +63,24 @@ if [ -f "$config" ]; then
 else
     echo "no routed configuration of seed $seed" > "$out/pack.log"
     echo 1 > "$out/pack.status"
+fi
+
+# FLASH IMAGE
+# The release bitstream serves as the golden image too. The host script then
+# writes the primary into the flash port model, whose primary region must
+# equal the image's.
+flash=$out/flash
+if [ "$(cat "$out/pack.status")" = 0 ]; then
+    { python3 tools/flash_image.py --primary "$out/wrasse.bit" --golden "$out/wrasse.bit" \
+          --out "$flash" &&
+      python3 tools/flash_update.py "$flash/primary.bin" --model --dump "$flash/model.bin" &&
+      cmp -n 4194304 "$flash/model.bin" "$flash/flash.bin" &&
+      echo "primary region of the model equals the flash image"; } > "$out/flash.log" 2>&1
+    echo "$?" > "$out/flash.status"
+    rm -f "$flash/model.bin"
+else
+    echo "no bitstream, no flash image" > "$out/flash.log"
+    echo 1 > "$out/flash.status"
 fi
 
 # SUMMARY

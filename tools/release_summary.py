@@ -124,6 +124,31 @@ def simulation_results(out):
     return rows, coverage
 
 
+# FLASH IMAGE
+FLASH_LINES = [
+    ("image", r"^flash image check passes$"),
+    ("jump page", r"^jump page at 0x[0-9a-f]+ equals ecpmulti's for golden address 0x400000$"),
+    ("host update", r"^verified [\d,]+ pages, every byte equal"),
+    ("host bytes", r"^primary region of the model equals the flash image$"),
+]
+
+
+def flash_result(out):
+    """Report lines and problems of the flash image step."""
+    status = status_of(out, "flash")
+    log = text_of(os.path.join(out, "flash.log"))
+    problems = [line[5:] for line in log.splitlines() if line.startswith("FAIL ")]
+    missing = [name for name, pattern in FLASH_LINES if not re.search(pattern, log, re.M)]
+    if status and not problems:
+        problems.append(f"exit {status}")
+    if missing:
+        problems.append("no line for " + ", ".join(missing))
+    keep = ("primary ", "golden ", "jump page", "flash image ", "erased ", "programmed ",
+            "verified ", "update done", "primary region")
+    lines = [line for line in log.splitlines() if line.startswith(keep)]
+    return lines, problems
+
+
 def tool_versions():
     versions = []
     for command in (["yosys", "-V"], ["nextpnr-ecp5", "--version"], ["verilator", "--version"],
@@ -231,6 +256,18 @@ def main():
         else:
             size = os.path.getsize(os.path.join(args.out, "wrasse.bit"))
             lines.append(f"ecppack --compress of seed {args.seed}: {size:,} bytes.")
+    except Missing as error:
+        failures.append(str(error))
+    lines.append("")
+
+    lines += ["## Flash image", "",
+              "The release bitstream is both the primary and the golden image. The host update "
+              "script wrote the primary into the flash port model.", ""]
+    try:
+        flash_lines, flash_problems = flash_result(args.out)
+        lines += [f"- {line}" for line in flash_lines]
+        lines += [f"- FAIL {problem}" for problem in flash_problems]
+        failures += [f"flash image: {problem}" for problem in flash_problems]
     except Missing as error:
         failures.append(str(error))
     lines.append("")

@@ -39,8 +39,34 @@ def timing_md(slow=None, problem=None):
     return "\n".join(rows) + "\n"
 
 
+FLASH_LOG = """primary wrasse.bit: 1,440,000 bytes at 0x000000, 5,625 pages, 22 blocks, compressed
+golden wrasse.bit: 1,440,000 bytes at 0x400000, 5,625 pages, 22 blocks, compressed
+ecpmulti reference: ecpmulti --flashsize 128 --input wrasse.bit --input wrasse.bit
+jump page at 0xffff00 equals ecpmulti's for golden address 0x400000
+flash image flash/flash.bin: 16,777,216 bytes for a 128 Mbit layout
+flash image check passes
+image flash/primary.bin: 1,440,000 bytes at 0x000000, 5,625 pages, 22 blocks, compressed
+erased 22 blocks and 0 sectors in 0.1 s
+programmed 5,625 pages in 4.0 s
+verified 5,625 pages, every byte equal, in 2.0 s
+update done in 6.2 s: 50,000 requests, 0 retries
+primary region of the model equals the flash image
+"""
+
+
+def flash_log(flash):
+    if flash == "check fails":
+        return FLASH_LOG.split("jump page")[0] + (
+            "FAIL primary: multi-boot bit set (control register 0 0x40100000)\n"
+            "flash image check fails\n"), 1
+    if flash == "host bytes differ":
+        return FLASH_LOG.replace("primary region of the model equals the flash image\n",
+                                 "flash/model.bin flash/flash.bin differ: byte 1025\n"), 1
+    return FLASH_LOG, 0
+
+
 def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netlist_ok=True,
-         problem=None):
+         problem=None, flash="good"):
     shutil.rmtree(folder, ignore_errors=True)
     for name in ("synth", "sim-ci", "sim-more", "sim-full", "sim-netlist", "pack"):
         write(os.path.join(folder, f"{name}.status"), "0\n")
@@ -51,6 +77,10 @@ def make(folder, seeds=(1, 2, 3, 4), slow=None, unrouted=(), coverage=93.0, netl
     write(os.path.join(folder, "sim-full.log"), "ok   full (150 s wall clock)\ntop: all pass\n")
     write(os.path.join(folder, "sim-netlist.log"), "ok   smoke on the netlist\n" if netlist_ok else "FAIL netlist\n")
     write(os.path.join(folder, "wrasse.bit"), "bits")
+    if flash != "missing":
+        text, status = flash_log(flash)
+        write(os.path.join(folder, "flash.log"), text)
+        write(os.path.join(folder, "flash.status"), f"{status}\n")
     for seed in seeds:
         run = os.path.join(folder, "impl", f"seed-{seed}")
         write(os.path.join(run, "runtime.txt"), f"seed {seed}: exit {1 if slow and seed == slow[1] else 0} after 3000 s\n")
@@ -80,6 +110,11 @@ def main():
         ("report problem with every clock fast", {"problem": "LPF clock clk_extra never timed"}, 1,
          "LPF clock clk_extra never timed"),
         ("a seed without reports", {"seeds": (1, 2, 3)}, 1, "seed-4/runtime.txt missing"),
+        ("flash image check fails", {"flash": "check fails"}, 1,
+         "flash image: primary: multi-boot bit set"),
+        ("host wrote other bytes than the image", {"flash": "host bytes differ"}, 1,
+         "flash image: exit 1"),
+        ("no flash image step", {"flash": "missing"}, 1, "flash.status missing"),
     ]
     failures = 0
     for label, options, want, phrase in cases:
