@@ -396,7 +396,8 @@ Address                Mode  Content
 0x000101               RW    command. Write: bits 2:0 operation (1 identification,
                              2 status, 3 read, 4 program, 5 sector erase, 6 block
                              erase), bits 15:8 byte count N - 1 for a read or program.
-                             Writing starts the command. Read: the last command taken
+                             Writing starts the command. Read: bits 15:8 and 2:0 of
+                             the last command taken, the other bits 0
 0x000102               RO    status, below
 0x000103               RO    bits 23:0 the last identification (23:16 manufacturer,
                              15:8 memory type, 7:0 capacity), bits 31:24 the last
@@ -424,8 +425,8 @@ Bits    Content
 ======  =================================================================
 
 Bits 1 and 4 to 9 clear when a command is taken. A clk_eth reset clears
-the address, the status and the identification word, sets bits 0 and 10 at
-once and leaves the buffer undefined.
+the address, the command, the status and the identification word, sets bits
+0 and 10 at once and leaves the buffer undefined.
 
 Stream registers (clk_dp)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

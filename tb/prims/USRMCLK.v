@@ -13,7 +13,14 @@ module USRMCLK (
     // timed by nextpnr, so it is a setting: +usrmclk_delay_ps, 5 ns unless
     // given, within the 2 to 8 ns that the flash budget assumes.
     real delay_ps = 5000.0;
-    reg  mclk = 1'b0;
+    reg  clock_late = 1'b0;
+    reg  off_late = 1'b0;
+
+    // A procedural variable cannot take high impedance in Verilator, so
+    // mclk is a net behind the two delayed registers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire mclk = off_late ? 1'bz : clock_late;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     initial
         if ($value$plusargs("usrmclk_delay_ps=%f", delay_ps) && (delay_ps < 0.0)) begin
@@ -21,8 +28,11 @@ module USRMCLK (
             $finish;
         end
 
-    always @(USRMCLKI or USRMCLKTS)
-        mclk <= #(delay_ps / 1000.0) (USRMCLKTS ? 1'bz : USRMCLKI);
+    always @(USRMCLKI)
+        clock_late <= #(delay_ps / 1000.0) USRMCLKI;
+
+    always @(USRMCLKTS)
+        off_late <= #(delay_ps / 1000.0) USRMCLKTS;
 
 endmodule
 
