@@ -21,7 +21,10 @@ module io_check_top (
     output wire [3:0] rgmii_txd,
     output wire       mdc,
     inout  wire       mdio,
-    output wire       phy_reset_n
+    output wire       phy_reset_n,
+    output wire       flash_cs_n,
+    output wire       flash_mosi,
+    input  wire       flash_miso
 );
 
     // Every input of the shell is driven from logic that reaches a pin, so
@@ -160,6 +163,22 @@ module io_check_top (
             soft_reset <= {soft_reset[3:0], mdio_at_eth & ~far_bits[1]};
         end
     end
+
+    // FLASH
+    // Chip select and MOSI leave registers and MISO lands in one, as in the
+    // flash port, and SCK reaches the MCLK ball through USRMCLK.
+    reg flash_select = 1'b1, flash_data = 1'b0, flash_sample = 1'b0;
+
+    always @(posedge clk_eth) begin
+        flash_select <= mdc_count[5];
+        flash_sample <= flash_miso;
+        flash_data   <= flash_sample ^ mdc_count[3];
+    end
+
+    assign flash_cs_n = flash_select;
+    assign flash_mosi = flash_data;
+
+    USRMCLK flash_clock (.USRMCLKI(mdc_count[1]), .USRMCLKTS(1'b0));
 
 endmodule
 

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 # synchronizers, one bridge, 8 IDDRX2F and 10 ODDRX2F in IOLOGIC, and 5
 # IDDRX1F and 6 ODDRX1F in the top-side SIOLOGIC.
 CELLS = {"EHXPLLL": 2, "CLKDIVF": 3, "ECLKSYNCB": 3, "ECLKBRIDGECS": 1,
-         "IOLOGIC": 18, "SIOLOGIC": 11, "TRELLIS_IO": 37}
+         "IOLOGIC": 18, "SIOLOGIC": 11, "TRELLIS_IO": 40}
 EDGE_CLOCKS = [("shell.transmit.eclk", 7, 1), ("shell.transmit.eclk", 6, 1),
                ("shell.receive_a.eclk", 2, 0), ("shell.receive_b.eclk", 2, 1)]
 DERIVED = [("shell.clk_eth90", 125.0), ("shell.eclk_tx", 240.0)]
