@@ -32,6 +32,14 @@ module eth_port #(
     input  wire [4:0]  domain_in_reset,   // any clock, synchronized here
     input  wire [4:0]  domain_request,    // clk_eth register of clock_reset
 
+    output wire        flash_bus_valid,   // 0x000100 to 0x0001FF, clk_eth
+    output wire        flash_bus_write,
+    output wire [19:0] flash_bus_addr,
+    output wire [31:0] flash_bus_wdata,
+    input  wire        flash_bus_ready,
+    input  wire [31:0] flash_bus_rdata,
+    input  wire [1:0]  flash_bus_status,
+
     input  wire        clk_dp,
     input  wire        rst_dp,
     output wire        dp_bus_valid,
@@ -200,18 +208,33 @@ module eth_port #(
         .port_rdata(port_rdata));
 
     // GLOBAL REGISTERS AND MDIO
+    // Domain 0 from 0x000100 to 0x0001FF goes to the flash port. The answer
+    // is picked by the held address rather than ORed, so that an open flash
+    // bus in a unit testbench cannot reach the global registers' answers.
     wire [4:0]  reset_levels;
     wire        mdio_start, mdio_read, mdio_busy;
     wire [4:0]  mdio_phy, mdio_register;
     wire [15:0] mdio_wdata, mdio_rdata;
+    wire        flash_range = port_addr[19:8] == 12'h001;
+    wire        regs_ready;
+    wire [31:0] regs_rdata;
+    wire [1:0]  regs_status;
+
+    assign flash_bus_valid  = port_valid[0] & flash_range;
+    assign flash_bus_write  = port_write;
+    assign flash_bus_addr   = port_addr;
+    assign flash_bus_wdata  = port_wdata;
+    assign port_answer[0]   = flash_range ? flash_bus_ready : regs_ready;
+    assign port_rdata[31:0] = flash_range ? flash_bus_rdata : regs_rdata;
+    assign port_status[1:0] = flash_range ? flash_bus_status : regs_status;
 
     cdc_sync #(.WIDTH(5)) sync_resets (.clk(clk_eth), .d(domain_in_reset), .q(reset_levels));
 
     eth_regs #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) regs (
         .clk(clk_eth), .rst(rst_eth),
-        .bus_valid(port_valid[0]), .bus_write(port_write), .bus_addr(port_addr),
-        .bus_wdata(port_wdata), .bus_ready(port_answer[0]), .bus_rdata(port_rdata[31:0]),
-        .bus_status(port_status[1:0]),
+        .bus_valid(port_valid[0] & ~flash_range), .bus_write(port_write), .bus_addr(port_addr),
+        .bus_wdata(port_wdata), .bus_ready(regs_ready), .bus_rdata(regs_rdata),
+        .bus_status(regs_status),
         .lock({link_b_lock, link_a_lock, pll_b_lock, pll_a_lock}),
         .domain_in_reset(reset_levels), .soft_reset(soft_reset), .phy_reset_n(phy_reset_n),
         .local_mac(local_mac), .local_ip(local_ip),

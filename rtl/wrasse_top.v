@@ -8,7 +8,9 @@ module wrasse_top #(
     parameter TX_START_ENTRIES = 128,
     parameter PHY_RESET_CYCLES = 2097152,
     parameter RX_A_DELAY_TAPS  = 21,
-    parameter RX_B_DELAY_TAPS  = 21
+    parameter RX_B_DELAY_TAPS  = 21,
+    parameter FLASH_CAPACITY_LOG2 = 24,
+    parameter FLASH_TICK_LOG2     = 16
 ) (
     input  wire       ref_clk,
     input  wire       frame_sync,
@@ -28,7 +30,10 @@ module wrasse_top #(
     output wire [3:0] rgmii_txd,
     output wire       mdc,
     inout  wire       mdio,
-    output wire       phy_reset_n
+    output wire       phy_reset_n,
+    output wire       flash_cs_n,
+    output wire       flash_mosi,
+    input  wire       flash_miso
 );
 
     localparam BLOCKS = TONES / 16;
@@ -140,6 +145,24 @@ module wrasse_top #(
     reset_tree #(.COPIES(2)) upd_resets (
         .clk(clk_upd), .rst_in(rst_upd_root), .rst_out({rst_upd_engine, rst_upd}));
 
+    // FLASH
+    // The flash clock has no port, because the flash port drives the MCLK
+    // ball through USRMCLK.
+    wire        flash_bus_valid, flash_bus_write, flash_bus_ready;
+    wire [19:0] flash_bus_addr;
+    wire [31:0] flash_bus_wdata, flash_bus_rdata;
+    wire [1:0]  flash_bus_status;
+
+    flash_port #(
+        .CAPACITY_LOG2(FLASH_CAPACITY_LOG2), .TICK_LOG2(FLASH_TICK_LOG2)
+    ) flash (
+        .clk(clk_eth), .rst(rst_eth),
+        .bus_valid(flash_bus_valid), .bus_write(flash_bus_write), .bus_addr(flash_bus_addr),
+        .bus_wdata(flash_bus_wdata), .bus_ready(flash_bus_ready), .bus_rdata(flash_bus_rdata),
+        .bus_status(flash_bus_status),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso)
+    );
+
     // ETHERNET PORT
     wire       rx_a_lock, rx_b_lock;
     wire [3:0] locks_raw;
@@ -166,6 +189,10 @@ module wrasse_top #(
         .pll_a_lock(locks_eth[0]), .pll_b_lock(locks_eth[1]),
         .link_a_lock(locks_eth[2]), .link_b_lock(locks_eth[3]),
         .domain_in_reset(domain_in_reset), .domain_request(domain_request),
+        .flash_bus_valid(flash_bus_valid), .flash_bus_write(flash_bus_write),
+        .flash_bus_addr(flash_bus_addr), .flash_bus_wdata(flash_bus_wdata),
+        .flash_bus_ready(flash_bus_ready), .flash_bus_rdata(flash_bus_rdata),
+        .flash_bus_status(flash_bus_status),
         .clk_dp(clk_dp), .rst_dp(rst_dp),
         .dp_bus_valid(dp_bus_valid), .dp_bus_write(dp_bus_write), .dp_bus_addr(dp_bus_addr),
         .dp_bus_wdata(dp_bus_wdata), .dp_bus_ready(dp_bus_ready), .dp_bus_rdata(dp_bus_rdata),

@@ -58,6 +58,7 @@ module tb_top #(
     wire       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
     wire [3:0] rgmii_txd;
     wire       mdio;
+    wire       flash_cs_n, flash_mosi;
 
     pullup (mdio);
 
@@ -71,7 +72,8 @@ module tb_top #(
         .tx_b_clk(tx_b_clk), .tx_b_data(tx_b_data),
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
-        .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n));
+        .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1));
 
     // FAILURES
     reg     finished = 1'b0;
