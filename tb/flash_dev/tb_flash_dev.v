@@ -33,6 +33,11 @@ module tb_flash_dev;
     reg [31:0] value;
     reg [1:0]  answer;
     integer    word, timer_start, waited;
+    integer    held = 0;
+
+    always @(posedge clk)
+        if (dut.waiting)
+            held = held + 1;
 
     task fail(input [8*72-1:0] text);
         begin
@@ -206,6 +211,20 @@ module tb_flash_dev;
         expect_read(20'h00102, 32'h00000301, 32'h00000301);
         expect_read(20'h00100, 32'hFFFFFFFF, 32'h00002000);
         expect_read(20'h00101, 32'hFFFFFFFF, {16'd0, 8'd255, 5'd0, 3'd4});
+
+        // buffer reads while the program reads the buffer
+        held = 0;
+        for (timer_start = 0; timer_start < 8; timer_start = timer_start + 1)
+            for (word = 0; word < 64; word = word + 1) begin
+                expect_read(20'h00180 + word, 32'hFFFFFFFF, word < 4 ? 32'hFFFFFFFF :
+                            {word[7:0] * 8'd4, word[7:0] * 8'd4 + 8'd1,
+                             word[7:0] * 8'd4 + 8'd2, word[7:0] * 8'd4 + 8'd3} ^ 32'h5A5A5A5A);
+                repeat (timer_start)
+                    @(posedge clk);
+            end
+        $display("%0d of 512 buffer reads during a program waited a cycle", held);
+        if (held == 0)
+            fail("no buffer read met the bit engine's cycle");
         value = 32'd1;
         while (value[0])
             access(1'b0, 20'h00102, 32'd0);
