@@ -123,6 +123,8 @@ SCRIPTS = [
         "link_tx_fifo": ("link/ooc/seed-{seed}/link_tx_fifo-report.json", {"clk_tx": 160, "clk_dp": 167})}),
     Script("upd-ooc", ["bash", "runs/upd-ooc/run.sh", "{seed}"], 1, {
         "upd_top": ("upd/ooc/seed-{seed}/report.json", {"clk_upd": 120})}),
+    Script("flash-ooc", ["bash", "runs/flash-ooc/run.sh", "{seed}"], 1, {
+        "flash_port": ("flash/ooc/seed-{seed}/report.json", {"clk": 167})}),
     # eth-ooc places seeds 1 to 4, two at a time, on every call
     Script("eth-ooc", ["bash", "runs/eth-ooc/run.sh"], 2, {
         "eth_port": ("eth/ooc/report{seed}.json", {"clk_eth": 167, "clk_rgmii_rx": 167})}),
