@@ -339,7 +339,9 @@
         begin
             start(1'b1);
 
-            // Buffer writes while a program reads the buffer
+            // Buffer writes while a program reads the buffer. The refusal
+            // before it leaves a cause that taking the program must clear.
+            run(3'd0, 1, 24'd0, 4'd1);
             fill_buffer(31);
             for (step = 0; step < 256; step = step + 1)
                 saved[step] = host_buffer[step];
@@ -349,7 +351,7 @@
                 @(negedge clk);
             for (step = 0; step < 64; step = step + 1)
                 write_register(BUFFER + step, 32'h0F0F0F0F ^ step);
-            expect_status(BUSY | IGNORED_COMMAND | IGNORED_BUFFER | DONE,
+            expect_status(BUSY | IGNORED_COMMAND | IGNORED_BUFFER | DONE | CAUSE,
                           BUSY | IGNORED_BUFFER, "after buffer writes while busy");
             read_register(BUFFER + 5, value);
             `CHECK(value == {saved[20], saved[21], saved[22], saved[23]},
