@@ -218,6 +218,18 @@ module spi_nor #(
     reg cs_previous = 1'bx;
     reg sck_previous = 1'bx;
 
+    // A level set by a declaration gives no event under SystemVerilog rules,
+    // so the pins are read once just after time 0 as well.
+    initial begin
+        #0.001;
+        if (cs_previous === 1'bx)
+            cs_previous = cs_n;
+        if (sck_previous === 1'bx)
+            sck_previous = sck;
+        if (cs_n === 1'b1)
+            armed = 1'b1;
+    end
+
     always @(cs_n) begin
         if (!armed) begin
             armed = (cs_n === 1'b1);

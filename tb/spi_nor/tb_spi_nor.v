@@ -27,7 +27,7 @@ module tb_spi_nor;
     real      gap_ns = 64.0;
     integer   failures = 0;
     integer   flagged = 0;
-    integer   before;
+    integer   errors_before;
     integer   count;
     integer   index;
     reg [7:0] value;
@@ -116,7 +116,7 @@ module tb_spi_nor;
         end
     endtask
 
-    task program;
+    task page_program;
         input [23:0]  location;
         input integer size;
         begin
@@ -170,17 +170,17 @@ module tb_spi_nor;
         input [8 * 60 - 1:0] name;
         input integer        expected;
         begin
-            if (flash.errors - before == expected && expected > 0) begin
+            if (flash.errors - errors_before == expected && expected > 0) begin
                 flagged = flagged + 1;
                 $display("flagged: %0s", name);
             end
-            else if (flash.errors - before != expected)
+            else if (flash.errors - errors_before != expected)
                 fail({"wrong number of errors: ", name});
-            before = flash.errors;
+            errors_before = flash.errors;
         end
     endtask
 
-    // One byte whose bit at skewed is sampled with MOSI set lead_ns before
+    // One byte whose bit at skewed is sampled with MOSI set lead_ns errors_before
     // SCK rises and changed again hold_ns after it.
     task skewed_byte;
         input [7:0]   transmit;
@@ -232,7 +232,7 @@ module tb_spi_nor;
 
         for (index = 0; index < 4; index = index + 1)
             data[index] = 8'hF0 | index;
-        program(24'h000010, 4);
+        page_program(24'h000010, 4);
         read_status(value);
         if (value !== 8'h03)
             fail("write in progress not set by a program");
@@ -250,7 +250,7 @@ module tb_spi_nor;
         // A second program only clears bits.
         command(8'h06);
         data[0] = 8'h3C;
-        program(24'h000011, 1);
+        page_program(24'h000011, 1);
         wait_ready;
         expect_byte(24'h000011, 8'h30);
 
@@ -258,7 +258,7 @@ module tb_spi_nor;
         command(8'h06);
         for (index = 0; index < 4; index = index + 1)
             data[index] = 8'h10 + index;
-        program(24'h0001FE, 4);
+        page_program(24'h0001FE, 4);
         wait_ready;
         expect_byte(24'h0001FE, 8'h10);
         expect_byte(24'h0001FF, 8'h11);
@@ -337,11 +337,11 @@ module tb_spi_nor;
             fail("correct traffic flagged");
         $display("correct traffic: %0d transfers, %0d errors, %0d notes", flash.transfers,
                  flash.errors, flash.notes);
-        before = flash.errors;
+        errors_before = flash.errors;
 
         // PROTOCOL FAULTS
         data[0] = 8'h00;
-        program(24'h000020, 1);
+        page_program(24'h000020, 1);
         expect_errors("program without write enable", 1);
         expect_byte(24'h000020, 8'hFF);
         erase(8'h20, 24'h000000);

@@ -41,12 +41,17 @@ build() {
         echo "FAIL unit_flash: no single named USRMCLK instance in $1" > "$2/build.txt"
         return 1
     fi
+    # Verilog 2005 first, and SystemVerilog if the port needs it.
     for capacity in 24 23; do
-        iverilog -g2005 -Wall -Wno-timescale -I "$here" -DMCLK_PATH="dut.$instance" \
-            -P tb_unit_flash.CAPACITY_LOG2=$capacity -P tb_unit_flash.TICK_LOG2=$tick \
-            -s tb_unit_flash -o "$2/c$capacity.vvp" -y "$root/rtl" -y "$root/tb/prims" \
-            "$here/tb_unit_flash.v" "$root/tb/spi_nor/spi_nor.v" "$1" \
-            >> "$2/build.txt" 2>&1 || return 1
+        for generation in 2005 2012 none; do
+            [ "$generation" != none ] || return 1
+            echo "iverilog -g$generation, C = 2^$capacity" >> "$2/build.txt"
+            iverilog -g$generation -Wall -Wno-timescale -I "$here" -DMCLK_PATH="dut.$instance" \
+                -P tb_unit_flash.CAPACITY_LOG2=$capacity -P tb_unit_flash.TICK_LOG2=$tick \
+                -s tb_unit_flash -o "$2/c$capacity.vvp" -y "$root/rtl" -y "$root/tb/prims" \
+                "$here/tb_unit_flash.v" "$root/tb/spi_nor/spi_nor.v" "$1" \
+                >> "$2/build.txt" 2>&1 && break
+        done
     done
 }
 

@@ -124,6 +124,15 @@ module tb_unit_flash;
     always @(pin_miso)
         flash_miso <= #(board_ns + miso_setup_ns) pin_miso;
 
+    // Levels set by declarations give no event under SystemVerilog rules.
+    initial begin
+        #0.001;
+        pin_cs_n <= #(output_ns + board_ns) flash_cs_n;
+        pin_mosi <= #(output_ns + board_ns) flash_mosi;
+        pin_sck <= #(board_ns) mclk;
+        flash_miso <= #(board_ns + miso_setup_ns) pin_miso;
+    end
+
     spi_nor #(
         .CAPACITY_LOG2(CAPACITY_LOG2),
         .PROGRAM_NS(PROGRAM_TYPICAL_NS),
