@@ -112,8 +112,8 @@ one fault, and fails unless a case that passes on the stand-in fails.
 | stuck not cleared by a clear status | refusals, timeouts, miso1, refusals23 |
 | sector erase address not aligned | program, program23 |
 
-The stand-in passes all 19 cases (run.sh standin on the bench as committed,
-52 s on 4 cores), and every fault above was caught (794 s).
+The stand-in passes all 19 cases (run.sh standin at 88773ec, 57 s on 4
+cores), and every fault above was caught (run.sh planted at 88773ec, 837 s).
 
 ## Not checked
 
