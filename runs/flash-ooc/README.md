@@ -1,0 +1,110 @@
+# Flash port out of context
+
+We time `flash_port` alone at 167 MHz, a third above clk_eth, with
+`runs/flash-ooc/run.sh SEED`, which `make ooc` calls for seeds 1 to 4. It
+synthesizes the unit with `synth_ecp5 -nowidelut` and places and routes it
+with
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --freq 167 --seed <1..4> --json flash_port.json --report report.json
+```
+
+The unit's clock is its `clk` port, which is clk_eth in the design. The
+figures below are from `python3 tools/ooc.py run --units flash_port --jobs 2`
+at 6a44de9 (yosys 0.69, nextpnr-ecp5 0.11.1).
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 186.08 | 5.37 ns, `ram_address` through the buffer read into `shift` |
+| 2 | 181.85 | 5.50 ns, the same |
+| 3 | 198.29 | 5.04 ns, the same |
+| 4 | 189.65 | 5.27 ns, the same |
+
+Every seed meets 167 MHz. The worst path is the program's word load, from
+the registered buffer address through the LUT RAM, its two levels of bank
+multiplexer and the shift register's load select:
+
+```
+Info:   clk-to-q  0.40  0.40 Source ram_address_TRELLIS_FF_Q_4.Q
+Info:      logic  0.18  1.88 Source lanes[1].bytes.0.5$DPRAM_COMB2.F
+Info:      logic  0.18  2.99 Source lanes[1].bytes.0.5_DO_1_LUT4_B.F
+Info:      logic  0.18  5.38 Source flash_miso_LUT4_A_Z_LUT4_D_Z_LUT4_Z_5.F
+Info:      setup  0.00  5.50 Source shift_TRELLIS_FF_Q_30.DI
+```
+
+## Resources
+
+| Cell | Count |
+|---|---|
+| LUT4 | 493 |
+| CCU2C | 35 |
+| LUT4 equivalents (LUT4 + 2 x CCU2C) | 563 |
+| TRELLIS_FF | 230 |
+| TRELLIS_DPR16X4 (LUT RAM, counted apart) | 32 |
+| DP16KD, MULT18X18D | 0, 0 |
+
+The budget is under 600 LUT4 equivalents, so 37 remain. nextpnr packs the
+unit into 777 TRELLIS_COMB and 32 TRELLIS_RAMW. The page buffer is four byte
+lanes of 64 entries, 32 TRELLIS_DPR16X4 of 16 x 4 bits, and its 64-entry
+depth costs a 4:1 bank multiplexer on each of the 32 read bits, about 96
+LUT4 of the 493.
+
+## LUT RAM against one block RAM
+
+We also synthesized, without simulating it, a variant that holds the buffer
+in one 64 x 32 memory with byte enables and a registered read. It maps to
+one DP16KD, 412 LUT4 and 308 TRELLIS_FF, 81 LUT4 fewer than the LUT RAM
+port, and it frees the 32 TRELLIS_DPR16X4, which nextpnr counts as 192 of
+its LUT4s (128 of LUT RAM and 64 of RAM write ports). In LUTs the block RAM
+is therefore the smaller buffer. The LUT RAM is kept because the design
+already uses 154 of the 208 DP16KD, exactly the requirements' 154 block
+RAMs, and one more would exceed that figure, while the LUT RAM takes about
+0.3% of the device's LUTs against 0.5% of its block RAMs for one DP16KD.
+
+## Whole design
+
+`make synth` at 06aa60e against the same command on the RTL of 027a936
+(release 1.2), both at TONES = 768. The packed counts are from
+`nextpnr-ecp5 --pack-only` on each netlist.
+
+| Cell | 027a936 | 06aa60e | Growth |
+|---|---|---|---|
+| LUT4 | 29,160 | 29,672 | 512 |
+| CCU2C | 5,571 | 5,600 | 29 |
+| LUT4 equivalents | 40,302 | 40,872 | 570 |
+| TRELLIS_FF | 29,580 | 29,810 | 230 |
+| TRELLIS_DPR16X4 | 1,091 | 1,123 | 32 |
+| DP16KD | 154 | 154 | 0 |
+| MULT18X18D | 78 | 78 | 0 |
+| nextpnr total LUT4s | 46,848 | 47,610 | 762 |
+
+The growth is close to the unit's own 563 LUT4 equivalents. The rest is
+the answer selection in `eth_port`, which adds about 15 LUT4 to that unit
+alone, and synthesis noise in units that did not change: the CCU2C counts
+of cov_top, link_tx and eth_rx_parse moved by -4, -10 and +8 between the
+two netlists. By nextpnr's count
+the image is 47,610 LUT4s with the flash port and 46,848 without it,
+against the requirements' estimate of 47,000 for the units they list.
+
+## Failed first placement
+
+The first version, not committed, failed seed 1 at 149.81 MHz:
+
+```
+Info:   clk-to-q  0.40  0.40 Source byte_last_TRELLIS_FF_Q_1.Q
+Info:      logic  0.33  2.56 Source $nextpnr_CCU2C_3$CCU2_COMB0.F
+ERROR: Max frequency for clock 'clk': 149.81 MHz (FAIL at 167.00 MHz)
+```
+
+The path ran from the byte count through the page compare (a carry chain)
+and the refusal selection into the clock enables of the outcome registers
+and the command counter, 6.68 ns in seven levels. The refusal is now
+registered in a check step and acted on in the next cycle, which adds one
+cycle to every command and takes the compare off those paths.
+
+## Not checked here
+
+The unit was not placed with the rest of the design, and nextpnr does not
+time SCK through USRMCLK to the MCLK ball, whose budget is derived in the
+timing note. The variant with a block RAM was neither simulated nor placed.
