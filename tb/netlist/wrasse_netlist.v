@@ -25,7 +25,10 @@ module wrasse_netlist #(
     output wire [3:0] rgmii_txd,
     output wire       mdc,
     inout  wire       mdio,
-    output wire       phy_reset_n
+    output wire       phy_reset_n,
+    output wire       flash_cs_n,
+    output wire       flash_mosi,
+    input  wire       flash_miso
 );
 
     // PARAMETER CHECK
@@ -48,7 +51,8 @@ module wrasse_netlist #(
         .tx_b_clk(tx_b_clk), .tx_b_data(tx_b_data),
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
-        .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n));
+        .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
 
     // NETS THE TESTBENCH READS
     wire [4:0] domain_in_reset = netlist.domain_in_reset;
