@@ -65,7 +65,7 @@ module cov_lane #(
 
     reg        pre0 = 1'b0, step0 = 1'b0, buffer0 = 1'b0, first0 = 1'b0;
 
-    reg [6:0]  rd_k0 = 7'd0;
+    reg [3:0]  rd_bank0 = 4'd0;
     reg [5:0]  rd_user0 = 6'd0;
     reg        scan0 = 1'b0, fold0 = 1'b0, phase0 = 1'b0, copy0 = 1'b0, clear0 = 1'b0;
     reg [16:0] lambda = 17'd0;
@@ -76,7 +76,7 @@ module cov_lane #(
             vec_we_q <= 1'b0;
             pre0     <= 1'b0;
             step0    <= 1'b0;
-            rd_k0    <= 7'd0;
+            rd_bank0 <= 4'd0;
             rd_user0 <= 6'd0;
             scan0    <= 1'b0;
             fold0    <= 1'b0;
@@ -87,7 +87,7 @@ module cov_lane #(
             vec_we_q <= vec_we;
             pre0     <= acc_pre;
             step0    <= acc_step;
-            rd_k0    <= rd_k;
+            rd_bank0 <= rd_k[6:3];
             rd_user0 <= rd_user;
             scan0    <= scan_step;
             fold0    <= fold_step;
@@ -167,7 +167,11 @@ module cov_lane #(
     wire signed [17:0] c_minus_d = c - d;
 
     // STORE READ
-    // Entry k of a user sits in bank k/8 at word {user, k%8}.
+    // Entry k of a user sits in bank k/8 at word {user, k%8}. The banks take
+    // their read address from the control's registers, a cycle ahead of the
+    // lane's own copy, so that the output register leaves a whole cycle for
+    // the route to a fabric register whose clear is the bank select. The
+    // merge behind it is then an OR of registers.
     reg        scan1 = 1'b0, scan2 = 1'b0, scan3 = 1'b0, scan4 = 1'b0, scan5 = 1'b0;
     reg        scan6 = 1'b0, scan7 = 1'b0;
     reg        fold1 = 1'b0, phase1 = 1'b0, copy1 = 1'b0;
@@ -180,13 +184,14 @@ module cov_lane #(
     reg [35:0] store_wdata = 36'd0;
     wire [10:0] store_write = store_bank_we & {11{~rst}};
 
-    wire [36*11-1:0] store_selected;
+    wire [36*11-1:0] store_words;
 
     genvar bank;
     generate
         for (bank = 0; bank < 11; bank = bank + 1) begin : g_store
             wire [35:0] read_data;
-            reg         selected1 = 1'b0, selected2 = 1'b0;
+            reg         cleared1 = 1'b1;
+            reg  [35:0] word2 = 36'd0;
 
             // The block is instantiated for its output register (OUTREG),
             // which yosys does not use: the word leaves the block two cycles
@@ -221,9 +226,9 @@ module cov_lane #(
                 .DIB2(store_wdata[20]), .DIB1(store_wdata[19]), .DIB0(store_wdata[18]),
                 .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
                 .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
-                .ADB13(rd_user0[5]), .ADB12(rd_user0[4]), .ADB11(rd_user0[3]),
-                .ADB10(rd_user0[2]), .ADB9(rd_user0[1]), .ADB8(rd_user0[0]),
-                .ADB7(rd_k0[2]), .ADB6(rd_k0[1]), .ADB5(rd_k0[0]),
+                .ADB13(rd_user[5]), .ADB12(rd_user[4]), .ADB11(rd_user[3]),
+                .ADB10(rd_user[2]), .ADB9(rd_user[1]), .ADB8(rd_user[0]),
+                .ADB7(rd_k[2]), .ADB6(rd_k[1]), .ADB5(rd_k[0]),
                 .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
                 .DOA17(read_data[17]), .DOA16(read_data[16]), .DOA15(read_data[15]),
                 .DOA14(read_data[14]), .DOA13(read_data[13]), .DOA12(read_data[12]),
@@ -241,11 +246,14 @@ module cov_lane #(
             // Unselected banks and a fold with lambda zero give zero, so that
             // an invalid user's old words never reach the multipliers.
             always @(posedge clk) begin
-                selected1 <= (rd_k0[6:3] == bank) & ~(clear0 & fold0);
-                selected2 <= selected1;
+                cleared1 <= (rd_bank0 != bank) | (clear0 & fold0);
+                if (cleared1)
+                    word2 <= 36'd0;
+                else
+                    word2 <= read_data;
             end
 
-            assign store_selected[36*bank +: 36] = read_data & {36{selected2}};
+            assign store_words[36*bank +: 36] = word2;
         end
     endgenerate
 
@@ -264,7 +272,7 @@ module cov_lane #(
     always @* begin
         store_merged = 36'd0;
         for (slice = 0; slice < 11; slice = slice + 1)
-            store_merged = store_merged | store_selected[36*slice +: 36];
+            store_merged = store_merged | store_words[36*slice +: 36];
     end
 
     reg [35:0] mantissa3 = 36'd0;
