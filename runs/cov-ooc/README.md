@@ -274,6 +274,91 @@ f018f4f, with the LUT RAM counts of run 13 added by hand). The miss only moved f
 release keeps the covariance of d3f9937 and its seed 2 miss at 156.2 MHz,
 which stays listed.
 
+## Bank words cleared in fabric registers
+
+We ran the release RTL again at 5e71da8 with `run.sh`, four seeds side by
+side, one core each. It gave the figures of d3f9937 to the last digit
+(182.22, 156.18, 189.36 and 187.30 MHz), and seed 2 ended on the same store
+merge of lane 2:
+
+```
+clk-to-q  0.72  0.72 Source g_lane[2].lane_unit.g_store[3].words.DOB7
+routing   1.67  2.39 Net g_lane[2].lane_unit.g_store[3].read_data[25] (13,46) -> (22,45)
+routing   0.45  3.02 Net g_lane[2].lane_unit.store_merged_LUT4_Z_8_D_LUT4_Z_D_LUT4_Z_D[3] (22,45) -> (22,45)
+routing   0.60  3.80 Net g_lane[2].lane_unit.store_merged_LUT4_Z_8_D_LUT4_Z_D[3] (22,45) -> (22,45)
+routing   2.12  6.11 Net g_lane[2].lane_unit.store_merged_LUT4_Z_8_D[3] (22,45) -> (42,45)
+setup     0.00  6.40 Source g_lane[2].lane_unit.mantissa3_TRELLIS_FF_Q_9.DI
+ERROR: Max frequency for clock 'clk_dp': 156.18 MHz (FAIL at 167.00 MHz)
+```
+
+The cause is the AND in front of the OR. Each bit of `mantissa3` depends on
+11 bank words and 11 select flags, 22 inputs, which ABC maps into 7 or 8
+LUTs, three or four deep (258 LUT4 in lane 2). The cone starts at the blocks
+and ends at the operand register, so one route across the lane always falls
+inside it. Splitting the cone with a register (e9b1614) needs an extra OR
+level, which cost 202 LUT4.
+
+Since 8fa5079 the banks take their read address from the control's `rd_k`
+and `rd_user` instead of the lane's copies, a cycle earlier. The word then
+leaves the output register a cycle earlier too, and a fabric register
+(`word2`) takes it at the edge at which the output register was loaded
+before, so `mantissa3` is loaded in the same cycle as before. The bank select
+and the lambda-zero clear drive the synchronous reset of `word2`, which the
+flip-flop has at no LUT cost, and the merge is a plain OR of 11 registers,
+four LUTs a bit and three deep (144 LUT4 in lane 2). The lane still
+registers the bank number (`rd_bank0`) and the user for its select and its
+store write.
+
+Reads now happen a cycle earlier against the writes. That is harmless,
+because a fold writes entry k about 13 cycles after its read, and the next
+fold or copy starts after the 24-cycle drain.
+
+| Seed | 2861f26 (MHz) | Release RTL, 5e71da8 (MHz) | 8fa5079 (MHz) | Worst path at 8fa5079 |
+|---|---|---|---|---|
+| 1 | 179.9 | 182.22 | 179.53 | lane 4 partial-sum block output, 4.10 + 1.47 ns |
+| 2 | 186.7 | **156.18** | 185.70 | lane 2 partial-sum block output, 4.26 + 1.12 ns |
+| 3 | 178.0 | 189.36 | 177.34 | state decode into the reset of `search_start`, three LUTs and 4.24 ns of routing |
+| 4 | 179.7 | 187.30 | 186.81 | state decode into the enable of `user`, two LUTs and 4.42 ns of routing |
+| 5 | | 188.6 (d3f9937) | 186.46 | lane 2 partial-sum block output, 4.26 + 1.10 ns |
+| 6 | | 179.2 (d3f9937) | 189.79 | lane 1 partial-sum block output, 4.26 + 1.01 ns |
+| 7 | | 186.4 (d3f9937) | 176.87 | lane 2 partial-sum block output, 4.10 + 1.55 ns |
+| 8 | | 179.6 (d3f9937) | 189.79 | lane 1 partial-sum block output, 4.26 + 1.01 ns |
+
+Seeds 1 to 4 of each commit ran side by side, and seeds 5 to 8 of 8fa5079
+ran side by side after them. Seeds 5 to 8 were not run again at 5e71da8,
+so that column gives the d3f9937 figures from the section above. Every seed
+meets 167 MHz at 8fa5079, and the store path is not the worst on any of them.
+A run of seed 2 with `--detailed-timing-report` gives the latest arrivals on
+the new paths: 3.87 ns at a bank's address pin, 3.16 ns at `word2` and
+4.57 ns at `mantissa3`, against 6.40 ns at `mantissa3` before.
+
+| Resource (`run.sh`, `cov_top` alone) | 5e71da8 | 8fa5079 | Change |
+|---|---|---|---|
+| LUT4 | 7,666 | 6,995 | -671 |
+| CCU2C | 1,388 | 1,388 | 0 |
+| LUT4 equivalents (LUT4 + 2 x CCU2C) | 10,442 | 9,771 | -671 |
+| TRELLIS_FF | 7,371 | 9,663 | +2,292 |
+| DP16KD | 84 | 84 | 0 |
+| MULT18X18D | 18 | 18 | 0 |
+| TRELLIS_COMB (nextpnr) | 12,274 | 11,603 | -671 |
+
+A lane has 987 to 992 LUT4 and 1,414 TRELLIS_FF, against 1,099 to 1,106
+and 1,032. The flip-flops are the 396 bank registers that 2861f26 removed,
+less one of the two select flags of each bank and three bits of the lane's
+address copy. In the whole-design synthesis (`make synth`, TONES 768) LUT4
+goes from 29,160 to 28,466, CCU2C from 5,571 to 5,564 and TRELLIS_FF from
+29,580 to 31,872. That is 39,594 LUT4 equivalents against 40,302, and 46,140
+LUT4s by nextpnr's count against 46,848 if the LUT RAM counts of run 14
+still hold (worked out, not placed).
+
+The development bench (tb/cov, 12,693 lines, no mismatch, the planted ready
+fault caught), the unit bench (tb/unit_cov, every case and every planted
+fault), tb/front, `make lint` and the top-level cases smoke, faults, resets,
+lostfold and dpreset pass at 8fa5079. No place and route of the whole
+device has been run with this change, so the slice use of the extra
+flip-flops and the address route from the control to the 66 banks are not
+known there.
+
 ## Notes
 
 - The first version merged the store banks in the fabric. Yosys also added collision logic around each block because a read and a write share a clock. The `no_rw_check` attribute and the blocks' own output reset removed both, and a lane fell from 1,654 to 1,143 LUT4.
