@@ -354,10 +354,14 @@ still hold (worked out, not placed).
 The development bench (tb/cov, 12,693 lines, no mismatch, the planted ready
 fault caught), the unit bench (tb/unit_cov, every case and every planted
 fault), tb/front, `make lint` and the top-level cases smoke, faults, resets,
-lostfold and dpreset pass at 8fa5079. No place and route of the whole
-device has been run with this change, so the slice use of the extra
-flip-flops and the address route from the control to the 66 banks are not
-known there.
+lostfold and dpreset pass at 8fa5079. Two faults in copies of the new lane,
+run through tb/cov with its lint step removed, each mismatched all 12,693
+lines: a clear without the lambda-zero term (the first fold of an invalid
+user then reads unwritten words) and a `word2` that is never cleared.
+
+No place and route of the whole device has been run with this change, so
+the slice use of the extra flip-flops and the address route from the
+control to the 66 banks are not known there.
 
 ## Notes
 
