@@ -94,7 +94,7 @@ module flash_port #(
     reg [4:0]  cycle = 5'd0;
     reg [8:0]  byte_index = 9'h1FC;       // 0x1FC to 0x1FF for the header, then the data byte
     reg [31:0] shift = 32'd0;
-    wire [31:0] ram_data;
+    reg [31:0] ram_data;
 
     wire transfer_step = step == STEP_ENABLE || step == STEP_COMMAND || step == STEP_POLL;
     wire start = transfer_step && !active && cycle[3];
@@ -105,11 +105,12 @@ module flash_port #(
 
     // A program loads the next buffer word at the first edge of every
     // fourth data byte. Its byte index steps at the third edge of the last
-    // bit, so that the word address is registered in time, while a read
-    // steps at the first edge of the next byte, after that byte is written.
+    // bit, ahead of the load, while a read steps at the first edge of the
+    // next byte, after that byte is written.
     wire load_word = kind_program && !byte_index[8] && byte_index[1:0] == 2'd0 &&
                      cycle[4:2] == 3'd0;
     wire step_index = kind_read ? cycle == 5'd0 : cycle == 5'd30;
+    wire [8:0] next_index = byte_index + 9'd1;
 
     always @(posedge clk) begin
         transfer_end <= 1'b0;
@@ -149,7 +150,7 @@ module flash_port #(
             if (cycle == 5'd30)
                 ending <= last_byte;
             if (step_index)
-                byte_index <= byte_index + 9'd1;
+                byte_index <= next_index;
         end else if (!cycle[3]) begin
             cycle <= cycle + 5'd1;
         end
@@ -179,36 +180,41 @@ module flash_port #(
     wire take = host_write & select_command & ~busy;
 
     // PAGE BUFFER
-    // Four byte lanes of 64 entries in LUT RAM share one registered address.
-    // The bit engine takes it in the cycle before the first edge of a byte,
-    // and a host buffer read that meets that cycle is answered one later.
-    reg [5:0] ram_address = 6'd0;
-    reg       ram_taken = 1'b0;
+    // One 64 x 32 block RAM with a write enable per byte lane. Its read data
+    // is registered again in the fabric, because the block's clock to output
+    // leaves too little of the cycle for the shift register's load, so a word
+    // arrives two cycles after its address. The bit engine takes the read
+    // address two cycles before the first edge of a byte, and a host buffer
+    // read is answered once its own word has arrived.
+    // A read and a write of one word in the same cycle happen only for a host
+    // read during a read command, whose result is left open, so the buffer is
+    // marked to return either word there and needs no bypass.
+    (* no_rw_check *)
+    reg [31:0] buffer [0:63];
+    reg [31:0] ram_word;                  // block output
+    reg [1:0]  ram_taken = 2'd0;          // bit engine's read address 1 and 2 cycles ago
 
-    always @(posedge clk) begin
-        ram_taken   <= active && cycle == 5'd31;
-        ram_address <= (active && cycle == 5'd31) ? byte_index[7:2] : bus_addr[5:0];
-    end
+    wire       engine_read = active && cycle == 5'd30;
+    wire [5:0] read_address = engine_read ? next_index[7:2] : bus_addr[5:0];
+    wire [5:0] write_address = active ? byte_index[7:2] : bus_addr[5:0];
 
     wire buffer_write = host_write & select_buffer & ~busy;
     wire byte_write = kind_read && active && cycle == 5'd0 && !byte_index[8];
+    wire [31:0] write_data = active ? {4{shift[7:0]}} : bus_wdata;
 
-    genvar lane;
-    generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
-            localparam [1:0] INDEX = lane;
+    integer lane;
 
-            reg  [7:0] bytes [0:63];
-            wire       enable = buffer_write | (byte_write && byte_index[1:0] == INDEX);
-            wire [7:0] data = active ? shift[7:0] : bus_wdata[31 - 8 * lane -: 8];
+    always @(posedge clk) begin
+        for (lane = 0; lane < 4; lane = lane + 1)
+            if (buffer_write || (byte_write && byte_index[1:0] == lane[1:0]))
+                buffer[write_address][31 - 8 * lane -: 8] <= write_data[31 - 8 * lane -: 8];
+        ram_word <= buffer[read_address];
+    end
 
-            always @(posedge clk)
-                if (enable)
-                    bytes[ram_address] <= data;
-
-            assign ram_data[31 - 8 * lane -: 8] = bytes[ram_address];
-        end
-    endgenerate
+    always @(posedge clk) begin
+        ram_data  <= ram_word;
+        ram_taken <= {ram_taken[0], engine_read};
+    end
 
     // REFUSALS
     // The refusal is registered in the check step and acted on in the next,
@@ -355,7 +361,7 @@ module flash_port #(
     wire [31:0] status_word = {ended, 5'd0, recovering, ignored_buffer, ignored_command,
                                cause, identified, stuck, done, busy};
     wire serve = access | waiting;
-    wire hold = select_buffer & ~bus_write & ram_taken;
+    wire hold = select_buffer & ~bus_write & (access | ram_taken[1]);
     wire decoded = select_address | select_command | select_status | select_identification |
                    select_buffer;
 

@@ -33,11 +33,7 @@ module tb_flash_dev;
     reg [31:0] value;
     reg [1:0]  answer;
     integer    word, timer_start, waited;
-    integer    held = 0;
-
-    always @(posedge clk)
-        if (dut.waiting)
-            held = held + 1;
+    integer    latency, quiet, held;
 
     task fail(input [8*72-1:0] text);
         begin
@@ -65,6 +61,7 @@ module tb_flash_dev;
                     disable access;
                 end
             end
+            latency = cycles;
             value = bus_rdata;
             answer = bus_status;
         end
@@ -167,6 +164,7 @@ module tb_flash_dev;
         access(1'b1, 20'h00100, 32'h00001004);
         command(3'd3, 5);
         expect_read(20'h00180, 32'hFFFFFFFF, 32'h5E5F5C5D);
+        quiet = latency;
         expect_read(20'h00181, 32'hFFFFFFFF, 32'h52222222);
 
         // SECTOR AND BLOCK ERASE
@@ -219,6 +217,8 @@ module tb_flash_dev;
                 expect_read(20'h00180 + word, 32'hFFFFFFFF, word < 4 ? 32'hFFFFFFFF :
                             {word[7:0] * 8'd4, word[7:0] * 8'd4 + 8'd1,
                              word[7:0] * 8'd4 + 8'd2, word[7:0] * 8'd4 + 8'd3} ^ 32'h5A5A5A5A);
+                if (latency > quiet)
+                    held = held + 1;
                 repeat (timer_start)
                     @(posedge clk);
             end
