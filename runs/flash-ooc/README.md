@@ -61,6 +61,89 @@ is therefore the smaller buffer. The LUT RAM is kept because the design
 already uses 154 of the 208 DP16KD, exactly the requirements' 154 block
 RAMs, and one more would exceed that figure, while the LUT RAM takes about
 0.3% of the device's LUTs against 0.5% of its block RAMs for one DP16KD.
+The buffer has since moved into one DP16KD (below).
+
+## Page buffer in one block RAM
+
+At ba0a95f the buffer is one 64 x 32 memory with a write enable per byte
+lane, which yosys maps to one DP16KD. The memory carries `no_rw_check`.
+Without it yosys emulates read-first behaviour with a delayed write and a
+bypass, which is where the 78 extra flip-flops of the variant above came
+from. The only read and write of one word in the same cycle is a host read
+during a read command, whose result the specification leaves open.
+
+The first version used the block's read data directly and failed every
+seed (`runs/flash-ooc/run.sh 1` to `4`, not committed):
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 164.39 | 6.08 ns, block output into `bus_rdata` |
+| 2 | 161.71 | 6.18 ns, block output through the load select into `shift` |
+| 3 | 159.13 | 6.28 ns, the same |
+| 4 | 156.37 | 6.40 ns, the same |
+
+```
+Info:   clk-to-q  4.26  4.26 Source buffer.0.0.DOB10
+Info:      setup  0.00  6.39 Source shift_TRELLIS_FF_Q_19.DI
+ERROR: Max frequency for clock 'clk': 156.37 MHz (FAIL at 167.00 MHz)
+```
+
+Without its output register the block takes 4.26 ns of the 5.99 ns period
+from clock to data, which leaves no room for three levels of load select.
+The read data is now registered again in the fabric, so a word arrives two
+cycles after its address. The bit engine takes the read address at cycle 30
+of a byte with the next byte's index, so a program still loads its word at
+the first edge of the byte. A host buffer read is answered one cycle later
+than before, two when it meets the bit engine's address cycle. The write
+address needs no register, because it is the byte index during a transfer
+and the bus address otherwise.
+
+The four seeds at ba0a95f, run four at a time:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 194.40 | 5.14 ns, `step` through the program decode into the clock enable of `shift` |
+| 2 | 189.57 | 5.27 ns, the same |
+| 3 | 186.50 | 5.36 ns, the same |
+| 4 | 197.01 | 5.08 ns, block output into `ram_data` |
+
+The unit alone, LUT RAM at 6e8adf9 (the RTL of 6a44de9) against the block
+RAM at ba0a95f:
+
+| Cell | LUT RAM | Block RAM |
+|---|---|---|
+| LUT4 | 493 | 381 |
+| CCU2C | 35 | 35 |
+| LUT4 equivalents | 563 | 451 |
+| TRELLIS_FF | 230 | 257 |
+| TRELLIS_DPR16X4 | 32 | 0 |
+| DP16KD, MULT18X18D | 0, 0 | 1, 0 |
+| TRELLIS_COMB after packing | 777 | 473 |
+
+`make synth` at ba0a95f against the same yosys command with the flash port
+of 6e8adf9, and `nextpnr-ecp5 --pack-only` on each netlist:
+
+| Cell | 6e8adf9 | ba0a95f | Change |
+|---|---|---|---|
+| LUT4 | 29,648 | 29,587 | -61 |
+| CCU2C | 5,592 | 5,603 | +11 |
+| LUT4 equivalents | 40,832 | 40,793 | -39 |
+| TRELLIS_FF | 29,816 | 29,843 | +27 |
+| TRELLIS_DPR16X4 | 1,123 | 1,091 | -32 |
+| DP16KD | 154 | 155 | +1 |
+| MULT18X18D | 78 | 78 | 0 |
+| nextpnr total LUT4s | 47,570 | 47,339 | -231 |
+
+The port keeps its 35 CCU2C alone, so the 11 more in the whole design come
+from units that did not change, and the saving in LUT4 is about half of the
+unit's own 112. We did not trace either difference. The design now takes
+155 of the 208 DP16KD, one above the requirements' 154.
+
+The development bench (tb/flash_dev) used to count the port's internal
+wait flag, which every buffer read now raises. It counts the reads that
+take longer than an idle buffer read instead: 17 of 512 during a program.
+With the hold on the bit engine's address cycle removed from the port, the
+bench failed with 16 wrong words and no held read.
 
 ## Whole design
 
@@ -107,4 +190,5 @@ cycle to every command and takes the compare off those paths.
 
 The unit was not placed with the rest of the design, and nextpnr does not
 time SCK through USRMCLK to the MCLK ball, whose budget is derived in the
-timing note. The variant with a block RAM was neither simulated nor placed.
+timing note. The block's result for a read and a write of one word in the
+same cycle was not simulated on the netlist.
