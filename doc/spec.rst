@@ -148,11 +148,13 @@ Projection (8 lanes)              25    35     16 central + 1 per lane
 Link transmit (2)                 6     0      sample FIFOs, basis queues
 Ethernet port                     4     0      receive FIFO, request, response
 Scheduler                         1     0      statistics
-Total                             154   78     of 208 EBR and 156 mults
+Flash port                        1     0      page buffer
+Total                             155   78     of 208 EBR and 156 mults
 ================================  ====  =====  ==============================
 
-The requirements give 154 block RAMs and 80 multipliers, and the design
-stays within both. The residual path grows the projection by one EBR
+The requirements give 154 block RAMs and 80 multipliers for the units they
+list, and those units stay within both. The flash port, which they do not
+list, adds one EBR (Configuration flash update below). The residual path grows the projection by one EBR
 (4.2%), three multipliers (9.4%) and 621 LUT4 equivalents (7.7%), each
 under the requirements' tenth (runs/unit-synth). The partial sums take a third EBR per lane because 42-bit
 sums are needed (second review, case 1). That is paid for by the projection,
@@ -559,7 +561,7 @@ Jump page              C - 256 to C - 1         jump command to the golden image
 =====================  =======================  ============================================
 
 The primary region takes an uncompressed image of the LFE5U-85F, at most
-2.29 MB (13,294 frames and 154 block RAMs), and the release image, which
+2.29 MB (13,294 frames and 155 block RAMs), and the release image, which
 ecppack compresses, is about 1.44 MB. Both images are packed by ecppack
 without multi-boot, so their multi-boot bit is clear and their next boot
 address is 0, and PROGRAMN and power-up load address 0. The device reads the
