@@ -105,9 +105,8 @@ module proj_lane (
     reg       slot_free;                // the write slot is neither valid nor filling
     reg [1:0] loaded;
 
-    reg [1:0] slot_ready;               // valid, with its basis half loaded or bypassed
+    reg [1:0] start_if_head;            // a tone starts from slot i if it is the head
     wire      head;
-    wire      head_ready = slot_ready[head];
 
     // OUTPUT SLOTS
     reg [1:0] out_valid, out_tag;
@@ -135,12 +134,15 @@ module proj_lane (
     wire [4:0] b_antenna   = {step[0], step[4:1]};
     wire [1:0] c_vector    = step[6:5];
 
-    reg        may_start;               // idle, or in the last step of a p or bypass pass
+    wire       may_start_next;          // idle, or in the last step of a p or bypass pass
     reg        head_flip;               // in the last step of a bypass pass
     reg  [6:0] step_address;            // RAM word of the step after this one
 
-    wire       start_next  = may_start && head_ready && !kill;
-    wire       kill_tone   = kill && phase != IDLE && tone_tag == kill_tag;
+    // The start and kill decisions are registered a cycle ahead, so the issue
+    // logic behind them starts from flops and only the head select is left.
+    // Both take cancel straight from the fork register, a cycle before kill.
+    reg        kill_tone;               // the tone in issue is cancelled
+    wire       start_next  = start_if_head[head];
 
     // A bypass tone frees its slot in its last cycle, so the next tone is in the other one.
     assign head = slot_read ^ head_flip;
@@ -277,7 +279,7 @@ module proj_lane (
             slot_bypass  <= 2'b00;
             slot_write   <= 1'b0;
             slot_read    <= 1'b0;
-            slot_ready   <= 2'b00;
+            start_if_head <= 2'b00;
             accepting    <= 1'b0;
             slot_free    <= 1'b1;
             loaded       <= 2'b00;
@@ -292,7 +294,8 @@ module proj_lane (
             slot_free    <= !slot_valid_next[slot_write_next] && !slot_filling_next[slot_write_next];
             // A slot is claimed many cycles before it turns valid, so its tag and
             // bypass flag are already registered here.
-            slot_ready   <= slot_valid_next & (slot_bypass | {loaded_next[slot_tag[1]], loaded_next[slot_tag[0]]});
+            start_if_head <= {2{may_start_next && !cancel}} & slot_valid_next &
+                             (slot_bypass | {loaded_next[slot_tag[1]], loaded_next[slot_tag[0]]});
             if (kill || tone_done)
                 accepting <= 1'b0;
             else if (in_valid && in_first)
@@ -305,43 +308,43 @@ module proj_lane (
     // cycle ahead of the issue, giving its output a register of its own.
     always @* begin
         phase_next  = phase;
-        step_next   = step;
         at_end_next = at_end;
         tag_next    = tone_tag;
         slot_next   = tone_slot;
         gap_next    = (gap == 2'd0) ? 2'd0 : gap - 2'd1;
-        step_cleared  = 1'b0;
-        step_counting = 1'b0;
         if (kill_tone) begin
             phase_next  = IDLE;
-            step_next   = 7'd0;
-            step_cleared = 1'b1;
             at_end_next = 1'b0;
             tag_next    = 1'b0;
             slot_next   = 1'b0;
         end else if (start_next) begin
             phase_next  = slot_bypass[head] ? PHASE_B : PHASE_C;
-            step_next   = 7'd0;
-            step_cleared = 1'b1;
             at_end_next = 1'b0;
             tag_next    = slot_tag[head];
             slot_next   = head;
         end else if (phase == PHASE_C && phase_end) begin
             phase_next  = PHASE_P;
-            step_next   = 7'd0;
-            step_cleared = 1'b1;
             at_end_next = 1'b0;
             gap_next    = 2'd2;
         end else if (phase != IDLE && phase_end) begin
             phase_next  = IDLE;
-            step_next   = 7'd0;
-            step_cleared = 1'b1;
             at_end_next = 1'b0;
         end else if (phase != IDLE && gap == 2'd0) begin
-            step_counting = 1'b1;
-            step_next   = step_plus_one;
             at_end_next = (phase == PHASE_B) ? step == 7'd30 : step == 7'd126;
         end
+    end
+
+    // The step and address decisions are written out flat instead of being
+    // read from the sequence above, so that synthesis keeps each of them two
+    // LUTs from the flops. A start and a kill are never taken together,
+    // because one needs cancel low and the other high.
+    wire busy          = phase != IDLE;
+    wire next_is_c     = start_next ? !slot_bypass[head] : !kill_tone && phase == PHASE_C && !phase_end;
+
+    always @* begin
+        step_cleared  = start_next || kill_tone || (busy && phase_end);
+        step_counting = !start_next && !kill_tone && busy && !phase_end && gap == 2'd0;
+        step_next     = step_cleared ? 7'd0 : step_counting ? step_plus_one : step;
     end
 
     // Decisions that only depend on the issue state are taken a cycle early
@@ -355,6 +358,12 @@ module proj_lane (
     wire start_base     = phase == IDLE || (phase != PHASE_C && (at_end || last_step_next));
     wire flip_base      = phase == PHASE_B && gap == 2'd0 && !at_end && step == 7'd30;
 
+    assign may_start_next = kill_tone || (!start_next && start_base);
+
+    // tag of the tone in issue next cycle, one-hot, for the kill register
+    wire       tone_stays = !kill_tone && busy && !(phase != PHASE_C && phase_end);
+    wire [1:0] tag_ahead  = start_next ? {slot_tag[head], !slot_tag[head]} : {2{tone_stays}} & {tone_tag, !tone_tag};
+
     always @(posedge clk) begin
         if (rst) begin
             phase     <= IDLE;
@@ -362,7 +371,7 @@ module proj_lane (
             at_end    <= 1'b0;
             tone_tag  <= 1'b0;
             tone_slot <= 1'b0;
-            may_start <= 1'b0;
+            kill_tone <= 1'b0;
             head_flip <= 1'b0;
             gap       <= 2'd0;
         end else begin
@@ -372,15 +381,15 @@ module proj_lane (
             at_end    <= at_end_next;
             tone_tag  <= tag_next;
             tone_slot <= slot_next;
-            may_start <= kill_tone || (!start_next && start_base);
+            kill_tone <= cancel && tag_ahead[cancel_tag];
             head_flip <= !kill_tone && !start_next && flip_base;
         end
     end
 
     // RAM addresses
     always @(posedge clk) begin
-        h_address    <= {slot_next, (phase_next == PHASE_C) ? step_next[4:0] : {step_next[0], step_next[4:1]}};
-        step_address <= (phase_next == PHASE_C) ? step_after : {step_after[1:0], step_after[2], step_after[6:3]};
+        h_address    <= {slot_next, next_is_c ? step_next[4:0] : {step_next[0], step_next[4:1]}};
+        step_address <= next_is_c ? step_after : {step_after[1:0], step_after[2], step_after[6:3]};
     end
 
     // STAGE 1 FLAGS
