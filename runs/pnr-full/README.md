@@ -478,6 +478,42 @@ Registering the cut decision a cycle ahead is the fix that follows, not
 made. The scan's own paths are the worst clk_rx paths on some seeds (the
 down-sweep history, the centre pass), at 165 MHz or more.
 
+### Run 15: the flash port and the registered cut decision
+
+Run 15 placed and routed 34f30df, which adds the flash port (page buffer in
+LUT RAM at that commit) and the registered transmit cut decision (8ba5b72),
+on four seeds side by side at a machine load of 11 to 19.
+
+| Clock | Target | 15 s1 | 15 s2 | 15 s3 | 15 s4 | Least margin | Run 14 least |
+|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 154.9 | 139.9 | 142.7 | 146.3 | 11.9% (s2) | 6.8% |
+| clk_eth | 125.0 | 160.4 | 152.1 | 156.7 | 159.3 | 21.7% (s2) | 24.4% |
+| clk_rgmii_rx | 125.0 | 197.5 | 194.2 | 189.6 | 215.6 | 51.7% (s3) | 47.6% |
+| clk_rx_a | 120.0 | 172.4 | 156.6 | 174.1 | 168.6 | 30.5% (s2) | 37.7% |
+| clk_rx_b | 120.0 | 160.8 | 150.1 | 154.6 | 152.8 | 25.1% (s2) | 43.6% |
+| clk_tx | 120.0 | 155.6 | 147.8 | 147.1 | 147.6 | 22.6% (s3) | 18.6% |
+| clk_upd | 90.0 | 110.8 | 130.8 | 127.0 | 131.5 | 23.1% (s1) | 28.0% |
+| Router1 s | | 1,113 | 1,460 | 1,162 | 1,109 | | |
+| Minutes | | 39 | 43 | 39 | 38 | | |
+
+Every clock met setup and hold on all four seeds, and the transmit cut
+decision is the worst clk_dp path of none of them. clk_dp now ends on the
+queue-room compare (seeds 1 and 4), the merge's sample select (seed 2) and
+proj_ready into the merge (seed 3). nextpnr counted 47,493 LUT4s and
+154 DP16KD.
+
+The crossing check failed on every seed with one problem:
+
+```
+- unclassified crossing <async> -> clk_eth: flash_miso$tr_io (pin) to flash.in_progress_TRELLIS_FF_Q/DI, 8.260 ns
+```
+
+The flash port sampled MISO in a fabric flip-flop, which the placer put 8.0
+to 8.3 ns of routing from the V2 ball, against the 3.5 ns that the flash
+budget assumed (doc/timing.rst). That would leave no setup margin on a read.
+The fix samples MISO in the I/O cell and launches chip select and MOSI from
+I/O registers, so the pin paths no longer depend on the placement.
+
 ## Runs 1 to 3
 
 This is the first place and route of the whole image, `wrasse_top` with
