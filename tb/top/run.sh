@@ -17,12 +17,15 @@ failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
        $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v
-       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v"
+       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v $root/tb/spi_nor/spi_nor.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
+mclk=""
 if [ "$dut" = wrasse_top ]; then
     rtl=$(ls "$root"/rtl/*.v)
     probes="-DRESET_PROBES -I$root/tb/top"
+    # the MCLK ball of the flash port's USRMCLK model
+    mclk="-DFLASH_MCLK=dut.flash.clock_out.mclk"
 else
     rtl="$root/tb/top/$dut.v $(ls "$root"/rtl/*.v | grep -v '/wrasse_top\.v$')"
 fi
@@ -45,7 +48,7 @@ build() {
     python3 "$root/tb/top/fifo_probes.py" "$dir/tree.json" --out "$dir/fifo_probes.vh" \
         > "$dir/probes.log" 2>&1 || { echo "BAD  FIFO probes, see $dir/probes.log"; return 1; }
     verilator --binary $flags --coverage-line --top-module tb_top -GTONES="$1" -GMIN_SPACING="$2" \
-        -DDUT="$dut" -DFIFO_PROBES $probes -I"$root/rtl" -I"$dir" --Mdir "$dir/obj" -o ../sim -j 4 \
+        -DDUT="$dut" -DFIFO_PROBES $probes $mclk -I"$root/rtl" -I"$dir" --Mdir "$dir/obj" -o ../sim -j 4 \
         $bench $rtl $prims > "$dir/build.log" 2>&1 || { echo "BAD  Verilator build, see $dir/build.log"; return 1; }
 }
 
@@ -102,7 +105,7 @@ xcheck() {
     python3 "$root/tb/top/prepare.py" xcheck --out "$run" > "$out/xcheck.prepare.log" 2>&1 || {
         echo "BAD  xcheck: vectors, see $out/xcheck.prepare.log"; return 1; }
     spacing=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['min_spacing'])" "$run/bench.json")
-    iverilog -g2005 -o "$run/sim.vvp" -s tb_top -DDUT="$dut" -Ptb_top.MIN_SPACING="$spacing" \
+    iverilog -g2005 -o "$run/sim.vvp" -s tb_top -DDUT="$dut" $mclk -Ptb_top.MIN_SPACING="$spacing" \
         -I"$root/rtl" $bench $rtl $prims > "$run/build.log" 2>&1 || {
         echo "BAD  xcheck: Icarus build, see $run/build.log"; return 1; }
     status=0

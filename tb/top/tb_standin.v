@@ -5,7 +5,8 @@
 module tb_standin #(
     parameter TONES            = 64,
     parameter MIN_SPACING      = 29990,
-    parameter PHY_RESET_CYCLES = 1000
+    parameter PHY_RESET_CYCLES = 1000,
+    parameter FLASH_TICK_LOG2  = 6           // taken for the port list of wrasse_top
 ) (
     input  wire       ref_clk,
     input  wire       frame_sync,
@@ -25,8 +26,14 @@ module tb_standin #(
     output wire [3:0] rgmii_txd,
     output wire       mdc,
     inout  wire       mdio,
-    output wire       phy_reset_n
+    output wire       phy_reset_n,
+    output wire       flash_cs_n,
+    output wire       flash_mosi,
+    input  wire       flash_miso
 );
+
+    assign flash_cs_n = 1'b1;
+    assign flash_mosi = 1'b0;
 
     localparam BASIS_WORDS = 140;
 
@@ -68,7 +75,7 @@ module tb_standin #(
         .tx_a_nibbles(tx_word), .tx_b_nibbles(tx_word_b));
 
     // Every register access is answered at once with status 0 and zero data.
-    wire dp_valid, upd_valid, rx_a_valid, rx_b_valid, tx_valid;
+    wire dp_valid, upd_valid, rx_a_valid, rx_b_valid, tx_valid, flash_valid;
 
     eth_port #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) eth (
         .clk_rgmii_rx(clk_rgmii_rx), .rst_rgmii_rx(rst_rgmii_rx),
@@ -94,7 +101,9 @@ module tb_standin #(
         .rx_b_bus_ready(rx_b_valid), .rx_b_bus_rdata(32'd0), .rx_b_bus_status(2'd0),
         .clk_tx(clk_tx), .rst_tx(rst_tx),
         .tx_bus_valid(tx_valid), .tx_bus_write(), .tx_bus_addr(), .tx_bus_wdata(),
-        .tx_bus_ready(tx_valid), .tx_bus_rdata(32'd0), .tx_bus_status(2'd0));
+        .tx_bus_ready(tx_valid), .tx_bus_rdata(32'd0), .tx_bus_status(2'd0),
+        .flash_bus_valid(flash_valid), .flash_bus_write(), .flash_bus_addr(), .flash_bus_wdata(),
+        .flash_bus_ready(flash_valid), .flash_bus_rdata(32'd0), .flash_bus_status(2'd0));
 
     // INCOMING FRAMES
     // A behavioural deserializer on the link A pins finds each SOF and its
@@ -196,7 +205,8 @@ module tb_standin #(
 
     // Unused stand-in inputs and clocks
     wire unused = &{1'b0, clk_dp, clk_upd, clk_rx_a, clk_rx_b, rx_b_clk, rx_b_data, rst_dp,
-                    rst_upd, rst_tx, rst_rx_a, rst_rx_b, MIN_SPACING[0], TONES[0]};
+                    rst_upd, rst_tx, rst_rx_a, rst_rx_b, MIN_SPACING[0], TONES[0],
+                    flash_miso, FLASH_TICK_LOG2[0]};
 
 endmodule
 

@@ -9,7 +9,8 @@
 module tb_top #(
     parameter TONES            = 64,
     parameter MIN_SPACING      = 29990,
-    parameter PHY_RESET_CYCLES = 1000
+    parameter PHY_RESET_CYCLES = 1000,
+    parameter FLASH_TICK_LOG2  = 6
 );
 
     // BOARD CLOCK AND FRAME SYNC
@@ -58,12 +59,14 @@ module tb_top #(
     wire       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n;
     wire [3:0] rgmii_txd;
     wire       mdio;
-    wire       flash_cs_n, flash_mosi;
+    wire       flash_cs_n, flash_mosi, flash_miso;
 
     pullup (mdio);
+    pullup (flash_miso);
 
     `DUT #(
-        .TONES(TONES), .MIN_SPACING(MIN_SPACING), .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
+        .TONES(TONES), .MIN_SPACING(MIN_SPACING), .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
+        .FLASH_TICK_LOG2(FLASH_TICK_LOG2)
     ) dut (
         .ref_clk(ref_clk), .frame_sync(frame_sync),
         .rx_a_clk(rx_a_clk), .rx_a_data(rx_a_data),
@@ -73,7 +76,26 @@ module tb_top #(
         .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
         .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
         .mdc(mdc), .mdio(mdio), .phy_reset_n(phy_reset_n),
-        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1));
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso));
+
+    // CONFIGURATION FLASH
+    // SCK has no port, so the bench reads the MCLK ball inside the USRMCLK
+    // model (FLASH_MCLK, given by run.sh for the RTL). The part's typical
+    // times are scaled by the same 2^(T - 16) as the port's timeouts.
+    localparam real FLASH_SCALE = 1.0 / (1 << (16 - FLASH_TICK_LOG2));
+`ifdef FLASH_MCLK
+    wire flash_sck = `FLASH_MCLK;
+`else
+    wire flash_sck = 1'b0;
+`endif
+
+    spi_nor #(
+        .CAPACITY_LOG2(24),
+        .PROGRAM_NS(700000.0 * FLASH_SCALE),
+        .SECTOR_NS(45000000.0 * FLASH_SCALE),
+        .BLOCK_NS(150000000.0 * FLASH_SCALE)
+    ) flash_model (
+        .cs_n(flash_cs_n), .sck(flash_sck), .mosi(flash_mosi), .miso(flash_miso));
 
     // FAILURES
     reg     finished = 1'b0;
@@ -84,6 +106,30 @@ module tb_top #(
     initial begin
         if ($value$plusargs("report=%s", report_name))
             report = $fopen(report_name, "w");
+    end
+
+    // +flash_load names a file of "address byte" lines in hex. The model
+    // clears its memory at time 0, so the bytes go in 1 ns later.
+    reg [8*256-1:0] flash_load_name;
+    integer flash_load = 0, flash_location, flash_byte;
+
+    initial begin
+        if ($value$plusargs("flash_load=%s", flash_load_name)) begin
+            #1;
+            flash_load = $fopen(flash_load_name, "r");
+            if (flash_load == 0)
+                fail("cannot open the flash preload");
+            while (flash_load != 0 && $fscanf(flash_load, "%h %h\n", flash_location,
+                                              flash_byte) == 2)
+                flash_model.poke(flash_location, flash_byte[7:0]);
+            if (flash_load != 0)
+                $fclose(flash_load);
+        end
+        #1;
+        if (report != 0)
+            $fwrite(report, "flash times %0d %0d %0d %0d\n", FLASH_TICK_LOG2,
+                    $rtoi(flash_model.program_ns), $rtoi(flash_model.sector_ns),
+                    $rtoi(flash_model.block_ns));
     end
 
     task automatic fail(input [8*96-1:0] text);
@@ -323,8 +369,8 @@ module tb_top #(
     reg     settled = 1'b0;
     reg     planted_unknown = 1'b0;
     integer unknown = 0;
-    wire [13:0] control = {tx_a_clk, tx_a_data, tx_b_clk, tx_b_data, rgmii_tx_ctl, mdc,
-                           phy_reset_n, planted_unknown};
+    wire [16:0] control = {tx_a_clk, tx_a_data, tx_b_clk, tx_b_data, rgmii_tx_ctl, mdc,
+                           phy_reset_n, flash_cs_n, flash_mosi, flash_sck, planted_unknown};
     wire [3:0]  rgmii_data = rgmii_txd;
 
     initial begin
@@ -388,6 +434,12 @@ module tb_top #(
     task automatic finish_run;
         begin
             finished = 1'b1;
+            if (flash_model.errors != 0)
+                fail("protocol errors at the flash model");
+            if (report != 0)
+                $fwrite(report, "flash end %0d %0d %0d %0d %0d %0d %0d\n", flash_model.errors,
+                        flash_model.notes, flash_model.cuts, flash_model.transfers,
+                        flash_model.write_enables, flash_model.programs, flash_model.erases);
             report_fifos;
             report_resets;
             report_accesses;
