@@ -9,6 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
+import flash_case                                                    # noqa: E402
 from wrasse import host, link                                        # noqa: E402
 
 LINKS = ("a", "b")
@@ -17,7 +18,7 @@ ABORT_GROUP = [link.ABT] * 4
 BASIS_ENTRIES = 62             # a basis frame is 67 entries, of which the fetch may hold some
 PLANTS = ("symbol-word", "trailer-word", "basis-word", "missing-frame", "counter", "latency",
           "fifo-depth", "response", "residual-figures", "lost-trailer", "scan-centre",
-          "scan-delay", "relock")
+          "scan-delay", "relock", "flash-verify", "flash-golden")
 BODY_START = 1 + link.HEADER_WORDS
 
 
@@ -601,7 +602,9 @@ def main():
             after_lost[later[0]] = lost
 
     # OUTGOING FRAMES
+    # A clk_eth reset also resets clk_tx, whose pins then carry zero words.
     allow_stray = bench.get("allow_stray", False)
+    stray_from = flash_case.stray_start(fields)
     blocks = bench["tones"] // link.BLOCK_TONES
     matched = {}
     basis_frames = {}
@@ -641,6 +644,8 @@ def main():
         result.note(f"link {side}: {len(symbols)} symbol frames ({aborted} with ABT), "
                     f"{len(bases)} basis frames, {len(strays)} stray words, "
                     f"{realigns} realignments")
+        if stray_from is not None:
+            strays = [s for s in strays if s[1] < stray_from]
         if strays and not allow_stray:
             side_, time, word = strays[0]
             result.fail(f"link {side}: {len(strays)} words outside frames and idle, the "
@@ -778,6 +783,7 @@ def main():
 
     scans = check_scans(bench, responses, result, args.plant)
     relocks = check_lock(bench, run, fields, result, args.plant)
+    flash = flash_case.check(bench, responses, fields, result, args.plant)
 
     # FIRST ACCESSES AND RETURNING CLOCKS
     accesses = fields.get("access", [])
@@ -928,7 +934,7 @@ def main():
                   for p, w, r, d in fifos],
         "resets": fields.get("reset", []),
         "trailers": trailers, "probes": probes, "scans": scans,
-        "relock": relocks,
+        "relock": relocks, "flash": flash,
     }
     name = "check.json" if not args.plant else f"check_{args.plant}.json"
     (run / name).write_text(json.dumps(summary, indent=1) + "\n")

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import vectors as writer                                              # noqa: E402
+from flash_case import FlashSteps                                    # noqa: E402
 from wrasse import host, link                                        # noqa: E402
 from wrasse.link import crc32_bytes                                  # noqa: E402
 
@@ -639,6 +640,7 @@ def main():
     timed = []
     restore = []
     checks = {"accesses": [], "reads": [], "dropped_checksums": 0, "scans": [], "rereads": []}
+    flash = FlashSteps(script, case["flash"]) if "flash" in case else None
     for entry in scenario["host"]:
         if entry["kind"] == "arp":
             frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
@@ -733,6 +735,8 @@ def main():
                 script.op(OP_EXPECT, access, 0, 200)
                 access_reads.append({"sequence": access, "address": address,
                                      "domain": f"clk_rx_{item['link']} clock"})
+        elif kind == "flash_update":
+            flash.update()
         elif kind == "corrupt":
             script.op(OP_CORRUPT, LINKS.index(item["link"]), item["pair"], item["ns"],
                       f"random bits on link {item['link']} pair {item['pair']}")
@@ -859,6 +863,9 @@ def main():
             read_list.append({"sequence": number, "address": host.result_address(entry["link"], pair),
                               "count": host.RESULT_WORDS})
     access_reads += checks["accesses"]
+    # A clk_eth reset resets every domain, so it comes after the counter reads.
+    if flash and "reset" in case["flash"]:
+        flash.reset_in_program()
     script.op(OP_END)
 
     (out / "host.hex").write_text("".join(f"{b:02x}\n" for b in script.frames))
@@ -889,6 +896,9 @@ def main():
                          ("tap_ps", "delayf_tap_ps")):
         if key in links:
             plusargs.append(f"+{plusarg}={links[key]}")
+    if flash:
+        (out / "flash_load.txt").write_text(flash.preload_lines())
+        plusargs.append(f"+flash_load={(out / 'flash_load.txt').resolve()}")
     bench = {
         "case": args.case, "tones": tones, "period": period, "cut": cut,
         "min_spacing": min_spacing, "vector_arguments": arguments,
@@ -916,6 +926,7 @@ def main():
         "relock": case.get("relock", []),
         "host_sequences": [e["sequence"] for e in scenario["host"]
                            if e["kind"] != "arp"],
+        "flash": flash.bench() if flash else None,
     }
     (out / "bench.json").write_text(json.dumps(bench, indent=1) + "\n")
     print(f"{args.case}: {scenario['symbols']} symbols, period {period} words, "

@@ -98,7 +98,10 @@
     // thousandths, 0 to stop it), 4 waits for the end of the next basis
     // commit, which has queued its basis frame on both links, 5 holds the
     // next symbol start until arg2 sample pairs wait on both links, 6 holds
-    // it for arg2 cycles from the first in which both halves wait.
+    // it for arg2 cycles from the first in which both halves wait, 7 writes
+    // the flash model's counters under the label arg2, 8 resets clk_eth
+    // once the flash has taken arg2 data bytes of a page program and holds
+    // PLL A's lock low for arg3 ns (see below).
     task automatic hook(input integer kind, input integer first, input integer second);
         begin
             case (kind)
@@ -123,6 +126,8 @@
                 4: @(posedge dut.commit_done);
                 5: hold_start(first);
                 6: hold_start_cycles(first);
+                7: flash_mark(first);
+                8: flash_reset(first, second);
                 default: fail("unknown bench hook");
             endcase
         end
@@ -282,3 +287,110 @@
         .link_clk(rx_a_clk), .clk_rx(dut.clk_rx_a), .rst_rx(dut.rst_rx_a), .lock(dut.rx_a_lock));
     tb_lock_probe #(.NAME("b")) lock_b (
         .link_clk(rx_b_clk), .clk_rx(dut.clk_rx_b), .rst_rx(dut.rst_rx_b), .lock(dut.rx_b_lock));
+
+    // FLASH
+    task automatic flash_mark(input integer label);
+        begin
+            if (report != 0)
+                $fwrite(report, "flash mark %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n", label,
+                        flash_model.transfers, flash_model.write_enables, flash_model.programs,
+                        flash_model.erases, flash_model.erase_first, flash_model.erase_size,
+                        flash_model.program_first, flash_model.program_bytes, $time);
+        end
+    endtask
+
+    // Edges of clk_eth since its reset released, counted with the reset as
+    // it stood before each edge, so the first edge that sees it low is 1.
+    integer eth_edges = 0;
+    integer flash_access_edge = -1;
+    reg     flash_watch = 1'b0;
+
+    always @(posedge dut.clk_eth) begin
+        eth_edges = dut.rst_eth ? 0 : eth_edges + 1;
+        if (flash_watch && dut.flash_bus_valid === 1'b1 && flash_access_edge < 0)
+            flash_access_edge = eth_edges;
+    end
+
+    // The only source of the clk_eth reset is PLL A's lock. The PLL model
+    // stops its outputs while unlocked, and a synchronous reset needs a
+    // clock, so the bench writes the model's LOCK output low and high again
+    // with the clocks running. Verilator does not restore a forced output
+    // variable at its release, which is why LOCK is written. The hold
+    // starts just after the SCK rise that completes the byte, so that chip
+    // select rises in the next byte's first bit, before its first SCK rise.
+    // No host request can reach the port in the first cycle after the
+    // reset, because the Ethernet path resets with it, so the access is
+    // presented on the port's bus: a program command write, then a status
+    // read as soon as the write is answered.
+    task automatic flash_reset(input integer data_bytes, input integer hold_ns);
+        integer waited;
+        reg [1:0]  answer;
+        reg [31:0] status_word;
+        reg        kept_write;
+        reg [19:0] kept_addr;
+        reg [31:0] kept_wdata;
+        begin
+            wait (flash_model.opcode == 8'h02 && flash_model.bits == 32 + 8 * data_bytes);
+            flash_model.cut_allowed = 1'b1;
+            dut.io.clocks.pll_a.LOCK = 1'b0;
+            if (report != 0)
+                $fwrite(report, "flash reset %0d\n", $time * 1000);
+            @(posedge flash_cs_n);
+            #1;
+            if (report != 0)
+                $fwrite(report, "flash cut %0d %0d %0d %0d %0d %0d\n", flash_model.bits,
+                        flash_model.programs, flash_model.program_first,
+                        flash_model.program_bytes, flash_model.cuts, $time);
+            #(hold_ns * 1.0);
+            dut.io.clocks.pll_a.LOCK = 1'b1;
+            wait (dut.rst_eth === 1'b1);
+            @(negedge dut.rst_eth);
+
+            flash_watch = 1'b1;
+            flash_access_edge = -1;
+            @(negedge dut.clk_eth);
+            kept_write = dut.flash_bus_write;
+            kept_addr = dut.flash_bus_addr;
+            kept_wdata = dut.flash_bus_wdata;
+            force dut.flash_bus_valid = 1'b1;
+            force dut.flash_bus_write = 1'b1;
+            force dut.flash_bus_addr = 20'h00101;
+            force dut.flash_bus_wdata = 32'h0000FF04;
+            @(negedge dut.clk_eth);
+            force dut.flash_bus_valid = 1'b0;
+            waited = 0;
+            while (dut.flash_bus_ready !== 1'b1 && waited < 64) begin
+                @(negedge dut.clk_eth);
+                waited = waited + 1;
+            end
+            answer = dut.flash_bus_status;
+            @(negedge dut.clk_eth);
+            force dut.flash_bus_valid = 1'b1;
+            force dut.flash_bus_write = 1'b0;
+            force dut.flash_bus_addr = 20'h00102;
+            @(negedge dut.clk_eth);
+            force dut.flash_bus_valid = 1'b0;
+            while (dut.flash_bus_ready !== 1'b1 && waited < 128) begin
+                @(negedge dut.clk_eth);
+                waited = waited + 1;
+            end
+            status_word = dut.flash_bus_rdata;
+
+            // The bus nets can share their variables with the Ethernet
+            // port's registers, so they get their old values before release.
+            force dut.flash_bus_write = kept_write;
+            force dut.flash_bus_addr = kept_addr;
+            force dut.flash_bus_wdata = kept_wdata;
+            release dut.flash_bus_valid;
+            release dut.flash_bus_write;
+            release dut.flash_bus_addr;
+            release dut.flash_bus_wdata;
+            flash_watch = 1'b0;
+            flash_model.cut_allowed = 1'b0;
+            if (report != 0)
+                $fwrite(report, "flash first %0d %0d %0d %0d %0d\n", flash_access_edge, answer,
+                        status_word, waited, $time);
+            $display("flash first access at edge %0d after the clk_eth release, answer %0d, status 0x%08x",
+                     flash_access_edge, answer, status_word);
+        end
+    endtask

@@ -208,7 +208,7 @@ for name in "$@"; do
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
-        |residual|burst|crclast|dpreset|lostfold|fullrange|scan)
+        |residual|burst|crclast|dpreset|lostfold|fullrange|scan|flash)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
