@@ -2,7 +2,7 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, lostfold, scan, xcheck, planted and coverage) or more
+# crclast, dpreset, lostfold, scan, flash, xcheck, planted and coverage) or more
 # (lock, clockloss, power, txfull, skips, basisloss and fullrange, which the
 # release runs).
 # DUT=tb_standin runs
@@ -169,6 +169,8 @@ planted() {
     plant_checks scan scan-centre scan-delay relock
     # The residual registers and the trailer after a lost fold
     plant_checks lostfold residual-figures lost-trailer
+    # A verified flash byte and the refused golden erase
+    plant_checks flash flash-verify flash-golden
     for name in smoke faults; do
         plant_checks "$name" symbol-word trailer-word basis-word missing-frame counter latency \
             fifo-depth response
@@ -180,7 +182,7 @@ planted() {
 coverage() {
     files=""
     for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset lostfold \
-            scan; do
+            scan flash; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -197,7 +199,7 @@ for name in "$@"; do
             # Smoke builds the simulator, and the other cases then run in two
             # lanes side by side, one core each.
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck residual crclast scan > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults xcheck residual crclast scan flash > "$out/lane_1.log" 2>&1 &
             lane_1=$!
             sh "$0" resets firstaccess checksum delay burst dpreset lostfold > "$out/lane_2.log" 2>&1 &
             lane_2=$!

@@ -11,7 +11,7 @@ Bench
 
 | File | Contents |
 |---|---|
-| tb_top.v | clocks, DUT, RGMII PHY model, script interpreter, four-state check |
+| tb_top.v | clocks, DUT, RGMII PHY model, serial NOR flash model on the flash pins, script interpreter, four-state check |
 | tb_link_driver.v | one incoming link at 480 Mb/s on its own drifting forwarded clock, with a skew per pair |
 | tb_link_monitor.v | one outgoing link deserialized at the pins, every word written with its time |
 | tb_reset_probe.v, reset_probes.vh | cycles from each domain's reset release to its first register access and stream transfer, bench hooks, basis state at a reset, stream probes |
@@ -22,6 +22,7 @@ Bench
 | fifo_probes.py | writes the include that tracks the high-water mark of every cdc_fifo below the DUT |
 | prepare.py | vectors, host frames, script and expectations of one case |
 | check.py | frame, trailer, latency, response, counter, FIFO and stream probe checks of one run |
+| flash_case.py | host steps of the flash case with the flash port model's answers, and their checks |
 | coverage.py | line coverage of rtl/ per file from Verilator's coverage.dat |
 | tb_standin.v | stand-in DUT that replays the expected frames, for checking the bench alone |
 | run.sh | builds, runs and checks the cases |
@@ -154,6 +155,7 @@ Cases
 | checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
 | delay | CI | receive taps written in idle and read back with their targets, then a clk_rx_b reset, after which the pairs step back to their held targets |
 | scan | CI | both links skewed so that 21 taps lie outside an eye, scanned at once over UDP, traffic, then a stop of link A's clock and its relock at the scanned taps |
+| flash | CI | a flash update over UDP during traffic on both links (three pages across a sector boundary programmed and verified, golden image and jump page writes refused), then a clk_eth reset in a page program, a command write in the first cycle after it and the recovery |
 | xcheck | CI | four-state run in Icarus |
 | lock | more | lock losses in the header, payload, trailer and idle |
 | clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
@@ -232,10 +234,13 @@ it).
 | aims | case | clamped symbols, largest and smallest E_h that the model must show, or prepare.py fails |
 | burst, b_fifo_bound | case | the pair run the case must reach, and the bound of the b FIFO |
 | relock | case | links whose forwarded clock stops and that must lock again within 100 us of its return |
+| flash_update | action | the flash steps during traffic (Flash case below) |
+| flash | case | preloaded pages, erases, programmed pages, refused commands, pages read back unchanged and the reset in a program, for the flash steps |
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
 a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
-until a number of pairs wait, 6 holds it for a number of cycles.
+until a number of pairs wait, 6 holds it for a number of cycles, 7 writes the flash model's
+counters to the report, 8 resets clk_eth in a page program (Flash case below).
 
 Checks
 ------
@@ -251,7 +256,9 @@ Checks
 | host responses | bad FCS or checksum, wrong sequence number, status other than expected, no response within 200 us |
 | counters | a register value other than the scenario's (see below) |
 | FIFOs | a cdc_fifo whose level reaches its depth on either side |
-| four-state | tx_*_clk, tx_*_data, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc or phy_reset_n X or Z after the power-up reset |
+| four-state | tx_*_clk, tx_*_data, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, flash_cs_n, flash_mosi or the MCLK ball X or Z after the power-up reset |
+| flash model | a protocol error counted by the serial NOR model, in any case |
+| flash | see the flash case below |
 | dropped requests | a response to a request that must be dropped (bad UDP checksum), within 100 us |
 | first access | an armed access that did not meet its crossing in hold, or that reached the register port later than the first cycle the crossing could present it |
 | returning clock | a FIFO write enable or RAM write of clk_rx_a or clk_rx_b, or a change of tx_*_data, from the first edge of a returned clock to its domain's reset release |
@@ -451,6 +458,105 @@ Not checked here: a disturbed or abandoned scan, G other than 16, a frame during
 one link scanned while the other carries traffic, and tap sizes other than 25 ps. The unit
 bench of the scan covers those.
 
+Flash case
+----------
+
+The flash pins carry the serial NOR model of tb/spi_nor in every case. Its SCK is the MCLK
+ball of the USRMCLK model inside the flash port, whose path run.sh gives as FLASH_MCLK to
+RTL runs in Verilator and Icarus. The stand-in and the netlist have no such path, so their
+flash model sees no clock. The bench builds wrasse_top with FLASH_TICK_LOG2 = 6, a tick of
+64 clk_eth cycles, and scales the part's typical times by the same 2^-10 as the port's
+timeouts:
+
+| Operation | Flash model | Port timeout |
+|---|---|---|
+| page program | 0.68 us | 6.1 us |
+| sector erase | 43.9 us | 781 us |
+| block erase | 146 us | 3.9 ms |
+
+A protocol error that the model counts fails every case, in the testbench at the end of
+the run and again in check.py. The model holds the pages that a case preloads from 1 ns
+on (+flash_load).
+
+In the flash case the host drives the port with host.py requests over UDP from the first
+symbol on, while both links carry the six symbols of the smoke case:
+
+- the status, then the identification
+- sector erases at 0x000F00 (the port erases from 0x000000) and at 0x001000
+- pages of random bytes programmed at 0x000F00, 0x001000 and 0x001100, each buffer written
+  in one burst of 64 words
+- a sector erase and a block erase at 0x400000, a program of the jump page at 0xFFFF00
+  and a program at 0x001180 that crosses a page, all refused
+- the three pages read back, and 64 bytes each of 0x002000, 0x400000 and 0xFFFF00, which
+  the model held from the start
+
+Every page that the case writes or reads was preloaded with random bytes, so a missing
+erase shows in the read-back. A command is one burst that writes the address and the command.
+The script waits for the command's longest time and then reads the status and the
+identification word. For a program that is the port's own share of 8,520 cycles plus the
+flash's time. The status of a program or erase that must be taken is also read right
+after the command and must show busy. The words of every read come from the flash port model (model/wrasse/flash.py)
+driven by the same requests in prepare.py, and the buffer reads are compared byte for
+byte with what was written or preloaded. Hook 7 writes the flash model's counters before
+and after every command. check.py requires one write enable and one program or erase at
+the right address and size for each command taken, and no transfer at all for each one
+refused.
+
+A clk_eth reset resets every other domain too, so the reset comes after the counter
+reads, with the links idle. The host writes the buffer for a page at 0x001200 and its program command.
+Hook 8 waits until the flash model has taken 100 data bytes and then writes PLL A's LOCK
+output low for 200 ns. The PLL model stops its outputs when it loses lock by itself, and
+the synchronous reset of clk_eth would then never assert, so the bench drops LOCK with the
+clocks running. Chip select rises at the port's third clk_eth edge after the drop, in the
+first bit of the next byte and before its SCK rise. In the first clk_eth cycle after the
+release (the first edge that sees rst_eth low) the bench presents a program command
+write on the port's bus by force, and a status read as soon as the write is answered. No
+host request can meet that cycle, because the Ethernet path resets with the port. The
+host then waits for the PHY reset to end, reads the status, sees a program refused as not
+identified, reads the cut page, identifies the part, programs the page again and
+verifies it.
+
+check.py takes the bits that the flash had at the chip-select rise and applies the rule of
+the specification's Modes table to the page (the bytes taken are programmed if chip select
+rose on a byte boundary after the first data byte, and nothing otherwise). It compares the
+read-back with that, and fails when the cut missed the boundary that the case aims at.
+The first access must come at edge 1 with bus status 0, and the status after it must be
+the model's (busy, recovering, ignored command). No write enable may reach the flash from
+the reset to the identified program. Outgoing words outside frames are allowed only from
+the reset on, when clk_tx resets with clk_eth.
+
+We ran `tb/top/run.sh flash` on the tree of commit a314943. The run took 135 s of wall
+clock at a load of about 35 (1.41 ms simulated, against 1.12 ms for smoke), plus 65 s to
+build the simulator. Every frame, trailer, latency and counter check passed, and so did
+every flash check:
+
+| Item | Result |
+|---|---|
+| flash reads compared with the model | 37, with 1,472 buffer bytes compared byte for byte |
+| commands followed at the flash model | 22, of which 5 refused with no transfer |
+| flash model at the end | 0 errors, 0 notes, 188 transfers, 7 write enables, 5 programs, 2 erases |
+| flash steps during traffic | 54.6 us to 736.0 us, with the six symbols leaving link A from 47.8 us to 733.7 us and the last basis frame at 850.7 us |
+| words outside frames | 325 per link, all from 1,156.6 us on, the clk_eth reset |
+| program cut | chip select rose after 832 bits, so 100 bytes were programmed, as read back |
+| first access | command write at edge 1 after the release, answered with status 0 |
+| status after it | 0x00000501 (busy, ignored command, recovering) |
+| status read by the host after the PHY reset | 0x00000100, identification word 0 |
+
+Each check was seen to fail on a bad input:
+
+| Bad input | Failures |
+|---|---|
+| check.py --plant flash-verify (byte 100 of the second verified page one bit off) | that page's byte compare |
+| check.py --plant flash-golden (the golden sector erase expected good) | its status word and its write enable count |
+| a copy of tb_top whose flash model wants 100 ns of chip select high, against the port's 64 ns | 169 errors at the model (chip select high too short), FAIL tb_top and the flash model check of check.py |
+
+The planted step of run.sh reruns the two check.py plants on every CI run.
+
+Not checked here: a reset in a read or an erase, a cut inside a byte, MISO stuck, a part
+of another capacity and a status that never clears, which the unit bench covers, and a
+clk_eth reset while the links carry symbols. A clk_eth reset comes from PLL A's lock alone,
+so its first-cycle access goes in on the port's bus and not over UDP.
+
 Running
 -------
 
@@ -470,5 +576,6 @@ faults runs with a fault planted in the expected data (a symbol word, trailer wo
 basis word, an extra expected frame, a counter, the latency limit, a FIFO depth, a
 missing response) and fails unless every plant gives a new failure. On the lostfold run
 it plants E_res one higher in every residual register candidate and a flipped bit in
-trailer word R1 of the first symbol after the lost fold. The four-state step
+trailer word R1 of the first symbol after the lost fold, and on the flash run a verified
+byte and the golden erase expected good. The four-state step
 runs once with an unknown bit planted among the outputs and must report it.
