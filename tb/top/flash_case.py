@@ -117,16 +117,14 @@ class FlashSteps:
             # only the status word, as the identification word carries the
             # status byte of whichever poll came last
             self.access(host.Access(host.OP_READ, host.FLASH_STATUS, 1), f"status during {name}")
-        refused = self.port.busy is False
-        if not refused:
+        if self.port.busy:
             self.script.op(OP_WAIT_NS, int(busy_ns(operation, count)), note=f"{name} ends")
             self.port.run()
         self.access(host.flash_status_read(), f"status after {name}")
-        return refused
 
-    def program(self, address, data, name=None, expect_refused=None):
+    def program(self, address, data, name=None, taken=True):
         self.access(host.flash_buffer_write(data), f"buffer for {address:#08x}")
-        self.command("program", address, len(data), name, at_once=expect_refused is None)
+        self.command("program", address, len(data), name, at_once=taken)
 
     def read_back(self, address, count, expect, name):
         self.command("read", address, count, name)
@@ -162,7 +160,7 @@ class FlashSteps:
             name = f"{step['op']} at {address:#08x}, refused"
             if step["op"] == "program":
                 self.program(address, bytes(step.get("count", host.PAGE_BYTES)), name=name,
-                             expect_refused=True)
+                             taken=False)
             else:
                 self.command(step["op"], address, name=name)
             if self.port.cause != step["cause"]:
@@ -294,7 +292,7 @@ def check(bench, responses, fields, result, plant):
         target["words"] = [target["words"][0] & ~0xF0] + target["words"][1:]
     cut = None
     if "cut" in flash:
-        bits, programs, first, size, cuts, time = (int(v) for v in flash["cut"][-1])
+        bits, programs, first, size, cuts, _ = (int(v) for v in flash["cut"][-1])
         cut = {"bits": bits, "programs": programs, "first": first, "bytes": size, "cuts": cuts}
     compared = 0
     for entry in reads:
@@ -353,9 +351,10 @@ def check(bench, responses, fields, result, plant):
             result.fail(f"flash {mark['name']}: model counters not reported")
             continue
         for key in deltas:
-            if mark.get(key) is not None and after[key] - before[key] != mark[key]:
-                result.fail(f"flash {mark['name']}: {after[key] - before[key]} {key.replace('_', ' ')} "
-                            f"at the model, expected {mark[key]}")
+            change = after[key] - before[key]
+            if mark.get(key) is not None and change != mark[key]:
+                result.fail(f"flash {mark['name']}: {change} {key.replace('_', ' ')} at the "
+                            f"model, expected {mark[key]}")
         for key in ("erase_first", "erase_size", "program_first", "program_bytes"):
             if key in mark and after[key] != mark[key]:
                 result.fail(f"flash {mark['name']}: model {key.replace('_', ' ')} {after[key]:#x}, "

@@ -390,7 +390,7 @@
             if (report != 0)
                 $fwrite(report, "flash first %0d %0d %0d %0d %0d\n", flash_access_edge, answer,
                         status_word, waited, $time);
-            $display("flash first access at edge %0d after the clk_eth release, answer %0d, status 0x%08x",
+            $display("flash first access at edge %0d after the release, answer %0d, status %08x",
                      flash_access_edge, answer, status_word);
         end
     endtask
