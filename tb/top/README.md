@@ -525,10 +525,11 @@ the model's (busy, recovering, ignored command). No write enable may reach the f
 the reset to the identified program. Outgoing words outside frames are allowed only from
 the reset on, when clk_tx resets with clk_eth.
 
-We ran `tb/top/run.sh flash` on the tree of commit a314943. The run took 135 s of wall
-clock at a load of about 35 (1.41 ms simulated, against 1.12 ms for smoke), plus 65 s to
-build the simulator. Every frame, trailer, latency and counter check passed, and so did
-every flash check:
+We ran `tb/top/run.sh flash` on the tree of commit a314943 and again at 7a767da, which
+changed no step or expectation. The runs took 135 s and 155 s of wall clock at a load of
+35 to 37 (1.41 ms simulated, against 1.12 ms for smoke), plus about a minute to build the
+simulator. Both gave the same figures. Every frame, trailer, latency and counter check
+passed, and so did every flash check:
 
 | Item | Result |
 |---|---|
