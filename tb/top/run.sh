@@ -2,7 +2,7 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, lostfold, scan, xcheck, planted and coverage) or more
+# crclast, dpreset, lostfold, scan, flash, xcheck, planted and coverage) or more
 # (lock, clockloss, power, txfull, skips, basisloss and fullrange, which the
 # release runs).
 # DUT=tb_standin runs
@@ -17,12 +17,15 @@ failures=0
 
 bench="$root/tb/top/tb_top.v $root/tb/top/tb_link_driver.v $root/tb/top/tb_link_monitor.v
        $root/tb/top/tb_reset_probe.v $root/tb/top/tb_access_probe.v $root/tb/top/tb_return_watch.v
-       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v"
+       $root/tb/top/tb_trailer_probe.v $root/tb/top/tb_lock_probe.v $root/tb/spi_nor/spi_nor.v"
 prims=$(ls "$root"/tb/prims/*.v)
 probes=""
+mclk=""
 if [ "$dut" = wrasse_top ]; then
     rtl=$(ls "$root"/rtl/*.v)
     probes="-DRESET_PROBES -I$root/tb/top"
+    # the MCLK ball of the flash port's USRMCLK model
+    mclk="-DFLASH_MCLK=dut.flash.clock_out.mclk"
 else
     rtl="$root/tb/top/$dut.v $(ls "$root"/rtl/*.v | grep -v '/wrasse_top\.v$')"
 fi
@@ -45,7 +48,7 @@ build() {
     python3 "$root/tb/top/fifo_probes.py" "$dir/tree.json" --out "$dir/fifo_probes.vh" \
         > "$dir/probes.log" 2>&1 || { echo "BAD  FIFO probes, see $dir/probes.log"; return 1; }
     verilator --binary $flags --coverage-line --top-module tb_top -GTONES="$1" -GMIN_SPACING="$2" \
-        -DDUT="$dut" -DFIFO_PROBES $probes -I"$root/rtl" -I"$dir" --Mdir "$dir/obj" -o ../sim -j 4 \
+        -DDUT="$dut" -DFIFO_PROBES $probes $mclk -I"$root/rtl" -I"$dir" --Mdir "$dir/obj" -o ../sim -j 4 \
         $bench $rtl $prims > "$dir/build.log" 2>&1 || { echo "BAD  Verilator build, see $dir/build.log"; return 1; }
 }
 
@@ -102,7 +105,7 @@ xcheck() {
     python3 "$root/tb/top/prepare.py" xcheck --out "$run" > "$out/xcheck.prepare.log" 2>&1 || {
         echo "BAD  xcheck: vectors, see $out/xcheck.prepare.log"; return 1; }
     spacing=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['min_spacing'])" "$run/bench.json")
-    iverilog -g2005 -o "$run/sim.vvp" -s tb_top -DDUT="$dut" -Ptb_top.MIN_SPACING="$spacing" \
+    iverilog -g2005 -o "$run/sim.vvp" -s tb_top -DDUT="$dut" $mclk -Ptb_top.MIN_SPACING="$spacing" \
         -I"$root/rtl" $bench $rtl $prims > "$run/build.log" 2>&1 || {
         echo "BAD  xcheck: Icarus build, see $run/build.log"; return 1; }
     status=0
@@ -166,6 +169,8 @@ planted() {
     plant_checks scan scan-centre scan-delay relock
     # The residual registers and the trailer after a lost fold
     plant_checks lostfold residual-figures lost-trailer
+    # A verified flash byte and the refused golden erase
+    plant_checks flash flash-verify flash-golden
     for name in smoke faults; do
         plant_checks "$name" symbol-word trailer-word basis-word missing-frame counter latency \
             fifo-depth response
@@ -177,7 +182,7 @@ planted() {
 coverage() {
     files=""
     for name in smoke faults resets firstaccess checksum delay residual burst crclast dpreset lostfold \
-            scan; do
+            scan flash; do
         [ -f "$out/$name/coverage.dat" ] && files="$files $out/$name/coverage.dat"
     done
     [ -n "$files" ] || { echo "BAD  coverage: no coverage data, run the CI cases first"; return 1; }
@@ -194,7 +199,7 @@ for name in "$@"; do
             # Smoke builds the simulator, and the other cases then run in two
             # lanes side by side, one core each.
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck residual crclast scan > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults xcheck residual crclast scan flash > "$out/lane_1.log" 2>&1 &
             lane_1=$!
             sh "$0" resets firstaccess checksum delay burst dpreset lostfold > "$out/lane_2.log" 2>&1 &
             lane_2=$!
@@ -205,7 +210,7 @@ for name in "$@"; do
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
         smoke|faults|resets|lock|clockloss|power|full|firstaccess|checksum|delay|txfull|skips|basisloss\
-        |residual|burst|crclast|dpreset|lostfold|fullrange|scan)
+        |residual|burst|crclast|dpreset|lostfold|fullrange|scan|flash)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
