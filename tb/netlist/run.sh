@@ -40,7 +40,7 @@ grep -q '^`include "common_sim.vh"' "$share/ecp5/cells_sim.v" \
     || fail "$share/ecp5/cells_sim.v no longer includes common_sim.vh and ccu2c_sim.vh"
 library="$share/ecp5/common_sim.vh $share/ecp5/ccu2c_sim.vh $share/simcells.v"
 models="$(ls tb/prims/*.v)"
-bench="tb/top/tb_top.v tb/top/tb_link_driver.v tb/top/tb_link_monitor.v"
+bench="tb/top/tb_top.v tb/top/tb_link_driver.v tb/top/tb_link_monitor.v tb/spi_nor/spi_nor.v"
 for file in $models $bench tb/netlist/wrasse_netlist.v tb/netlist/fifo_probes.py \
         tb/top/prepare.py tb/top/check.py tb/top/fifo_probes.py; do
     [ -f "$file" ] || fail "$file missing"
@@ -56,9 +56,10 @@ read -r tones spacing plusargs < <(python3 -c "import json,sys; b=json.load(open
     print(b['tones'], b['min_spacing'], ' '.join(b['plusargs']))" "$case_dir/bench.json") \
     || fail "bench.json of the smoke case unreadable"
 phy_reset=$(sed -n 's/^ *parameter PHY_RESET_CYCLES *= *\([0-9][0-9]*\).*/\1/p' tb/top/tb_top.v)
-[ -n "$tones" ] && [ -n "$spacing" ] && [ -n "$phy_reset" ] \
-    || fail "TONES, MIN_SPACING or PHY_RESET_CYCLES not found"
-echo "smoke case: TONES=$tones MIN_SPACING=$spacing PHY_RESET_CYCLES=$phy_reset"
+flash_tick=$(sed -n 's/^ *parameter FLASH_TICK_LOG2 *= *\([0-9][0-9]*\).*/\1/p' tb/top/tb_top.v)
+[ -n "$tones" ] && [ -n "$spacing" ] && [ -n "$phy_reset" ] && [ -n "$flash_tick" ] \
+    || fail "TONES, MIN_SPACING, PHY_RESET_CYCLES or FLASH_TICK_LOG2 not found"
+echo "smoke case: TONES=$tones MIN_SPACING=$spacing PHY_RESET_CYCLES=$phy_reset FLASH_TICK_LOG2=$flash_tick"
 
 # SOURCES
 # Synthesis reads rtl/ of one commit (REV, HEAD if unset). REV=worktree
@@ -90,14 +91,15 @@ grep -v " clean " "$src/MANIFEST"
 # SYNTHESIS
 # The netlist is kept while the sources and parameters are the same.
 netlist=$out/wrasse_top_netlist.v
-key=$( (cat "$src"/*.v tb/netlist/run.sh; echo "$tones $spacing $phy_reset"; yosys -V) | sha1sum | cut -c1-16)
+key=$( (cat "$src"/*.v tb/netlist/run.sh; echo "$tones $spacing $phy_reset $flash_tick"; yosys -V) | sha1sum | cut -c1-16)
 if [ -f "$netlist" ] && [ "$(cat "$out/netlist.key" 2>/dev/null)" = "$key" ]; then
     echo "netlist up to date"
 else
     rm -f "$netlist" "$out/netlist.key"
     start=$(date +%s)
     log synth yosys -q -l "$out/yosys.log" -p "read_verilog -I$src $src/*.v; \
-        chparam -set TONES $tones -set MIN_SPACING $spacing -set PHY_RESET_CYCLES $phy_reset wrasse_top; \
+        chparam -set TONES $tones -set MIN_SPACING $spacing -set PHY_RESET_CYCLES $phy_reset \
+            -set FLASH_TICK_LOG2 $flash_tick wrasse_top; \
         synth_ecp5 -nowidelut -top wrasse_top; \
         tee -q -o $out/stat.txt stat; \
         write_verilog -noattr $netlist"
@@ -162,7 +164,7 @@ else
         -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-SPECIFYIGN --top-module tb_top \
         -GTONES="$tones" -GMIN_SPACING="$spacing" -DDUT=wrasse_netlist -DFIFO_PROBES \
         -DNETLIST_TONES="$tones" -DNETLIST_MIN_SPACING="$spacing" \
-        -DNETLIST_PHY_RESET_CYCLES="$phy_reset" -I"$out" -I"$share/ecp5" \
+        -DNETLIST_PHY_RESET_CYCLES="$phy_reset" -DNETLIST_FLASH_TICK_LOG2="$flash_tick" -I"$out" -I"$share/ecp5" \
         --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 \
         --Mdir "$out/obj${plant:+_planted}" -o "$sim" -j 4 \
         $bench tb/netlist/wrasse_netlist.v "$netlist" $models $library

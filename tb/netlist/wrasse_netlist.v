@@ -5,7 +5,8 @@
 module wrasse_netlist #(
     parameter TONES            = 64,
     parameter MIN_SPACING      = 29990,
-    parameter PHY_RESET_CYCLES = 1000
+    parameter PHY_RESET_CYCLES = 1000,
+    parameter FLASH_TICK_LOG2  = 16
 ) (
     input  wire       ref_clk,
     input  wire       frame_sync,
@@ -36,10 +37,11 @@ module wrasse_netlist #(
     // the ones it was synthesized with.
     initial begin
         if (TONES != `NETLIST_TONES || MIN_SPACING != `NETLIST_MIN_SPACING ||
-                PHY_RESET_CYCLES != `NETLIST_PHY_RESET_CYCLES)
-            $fatal(1, "testbench wants TONES %0d MIN_SPACING %0d PHY_RESET_CYCLES %0d, netlist has %0d %0d %0d",
-                   TONES, MIN_SPACING, PHY_RESET_CYCLES, `NETLIST_TONES, `NETLIST_MIN_SPACING,
-                   `NETLIST_PHY_RESET_CYCLES);
+                PHY_RESET_CYCLES != `NETLIST_PHY_RESET_CYCLES ||
+                FLASH_TICK_LOG2 != `NETLIST_FLASH_TICK_LOG2)
+            $fatal(1, "testbench wants TONES %0d MIN_SPACING %0d PHY_RESET_CYCLES %0d FLASH_TICK_LOG2 %0d, netlist has %0d %0d %0d %0d",
+                   TONES, MIN_SPACING, PHY_RESET_CYCLES, FLASH_TICK_LOG2, `NETLIST_TONES,
+                   `NETLIST_MIN_SPACING, `NETLIST_PHY_RESET_CYCLES, `NETLIST_FLASH_TICK_LOG2);
     end
 
     // NETLIST
