@@ -18,7 +18,8 @@ OUTPUTS = {
     "EHXPLLL": {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "LOCK", "INTLOCK", "REFCLK", "CLKINTFB"},
     "DCCA": {"CLKO"}, "CLKDIVF": {"CDIVX"}, "ECLKSYNCB": {"ECLKO"}, "ECLKBRIDGECS": {"ECSOUT"},
     "DELAYF": {"Z", "CFLAG"}, "IDDRX1F": {"Q0", "Q1"}, "IDDRX2F": {"Q0", "Q1", "Q2", "Q3"},
-    "ODDRX1F": {"Q"}, "ODDRX2F": {"Q"}, "$_TBUF_": {"Y"}, "USRMCLK": set(),
+    "ODDRX1F": {"Q"}, "ODDRX2F": {"Q"}, "IFS1P3DX": {"Q"}, "OFS1P3DX": {"Q"}, "OFS1P3BX": {"Q"},
+    "$_TBUF_": {"Y"}, "USRMCLK": set(),
 }
 PATTERN_OUTPUTS = {"DP16KD": re.compile(r"DO[AB]\d+$"), "MULT18X18D": re.compile(r"(P\d+|SIGNEDP)$")}
 
