@@ -17,8 +17,8 @@ module flash_port #(
     output reg  [31:0] bus_rdata = 32'd0,
     output reg  [1:0]  bus_status = 2'd0,
 
-    output reg         flash_cs_n = 1'b1,
-    output reg         flash_mosi = 1'b0,
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
     input  wire        flash_miso
 );
 
@@ -87,14 +87,17 @@ module flash_port #(
     // One bit takes four cycles: SCK falls and MOSI changes at the first,
     // SCK rises at the third and MISO is sampled at the fourth. Between
     // transfers the cycle count runs on to 8 and holds chip select high.
+    // MISO enters shift a cycle after its sample, at the next first edge.
     reg        sck = 1'b0;
     reg        active = 1'b0;
     reg        ending = 1'b0;
     reg        transfer_end = 1'b0;
+    reg        byte_taken = 1'b0;         // a byte's last bit entered shift
     reg [4:0]  cycle = 5'd0;
     reg [8:0]  byte_index = 9'h1FC;       // 0x1FC to 0x1FF for the header, then the data byte
-    reg [31:0] shift = 32'd0;
+    reg [30:0] shift = 31'd0;             // MOSI takes bit 31 straight from its source
     reg [31:0] ram_data;
+    wire       miso_sample;
 
     wire transfer_step = step == STEP_ENABLE || step == STEP_COMMAND || step == STEP_POLL;
     wire start = transfer_step && !active && cycle[3];
@@ -105,48 +108,41 @@ module flash_port #(
 
     // A program loads the next buffer word at the first edge of every
     // fourth data byte. Its byte index steps at the third edge of the last
-    // bit, ahead of the load, while a read steps at the first edge of the
-    // next byte, after that byte is written.
+    // bit, ahead of the load, while a read steps after the byte is written.
     wire load_word = kind_program && !byte_index[8] && byte_index[1:0] == 2'd0 &&
                      cycle[4:2] == 3'd0;
-    wire step_index = kind_read ? cycle == 5'd0 : cycle == 5'd30;
+    wire step_index = kind_read ? byte_taken : cycle == 5'd30;
     wire [8:0] next_index = byte_index + 9'd1;
 
     always @(posedge clk) begin
         transfer_end <= 1'b0;
+        byte_taken   <= active && cycle == 5'd0;
         if (rst) begin
-            flash_cs_n <= 1'b1;
             sck        <= 1'b0;
             active     <= 1'b0;
             ending     <= 1'b0;
             cycle      <= 5'd0;
         end else if (start) begin
-            flash_cs_n <= 1'b0;
             active     <= 1'b1;
             ending     <= 1'b0;
             cycle      <= 5'd1;
             byte_index <= 9'h1FC;
-            shift      <= header;
-            flash_mosi <= header[31];
+            shift      <= header[30:0];
         end else if (active) begin
             cycle <= cycle + 5'd1;
             if (cycle[1:0] == 2'd0) begin
                 sck <= 1'b0;
                 if (ending) begin
-                    flash_cs_n   <= 1'b1;
                     active       <= 1'b0;
                     transfer_end <= 1'b1;
-                end else if (load_word) begin
-                    shift      <= ram_data;
-                    flash_mosi <= ram_data[31];
-                end else begin
-                    flash_mosi <= shift[31];
                 end
+                if (load_word)
+                    shift <= ram_data[30:0];
+                else
+                    shift <= {shift[29:0], miso_sample};
             end
             if (cycle[1:0] == 2'd2)
                 sck <= 1'b1;
-            if (cycle[1:0] == 2'd3)
-                shift <= {shift[30:0], flash_miso};
             if (cycle == 5'd30)
                 ending <= last_byte;
             if (step_index)
@@ -196,11 +192,15 @@ module flash_port #(
 
     wire       engine_read = active && cycle == 5'd30;
     wire [5:0] read_address = engine_read ? next_index[7:2] : bus_addr[5:0];
-    wire [5:0] write_address = active ? byte_index[7:2] : bus_addr[5:0];
+    wire [5:0] write_address = busy ? byte_index[7:2] : bus_addr[5:0];
 
+    // A read writes each byte in the cycle after its last bit enters the
+    // shift register, which for the last byte is the cycle after chip select
+    // rises, so the engine keeps the write port for as long as the command
+    // is busy.
     wire buffer_write = host_write & select_buffer & ~busy;
-    wire byte_write = kind_read && active && cycle == 5'd0 && !byte_index[8];
-    wire [31:0] write_data = active ? {4{shift[7:0]}} : bus_wdata;
+    wire byte_write = kind_read && byte_taken && !byte_index[8];
+    wire [31:0] write_data = busy ? {4{shift[7:0]}} : bus_wdata;
 
     integer lane;
 
@@ -375,6 +375,20 @@ module flash_port #(
                       ({32{select_identification}} & {flash_status, identification}) |
                       ({32{select_buffer}}         & ram_data);
     end
+
+    // I/O REGISTERS
+    // Chip select and MOSI are registered in their I/O cells, which take the
+    // value the pin must show after the edge and hold it otherwise. MISO is
+    // sampled at every edge and used at the edge after the fourth of a bit.
+    // Chip select resets high through its D input, with the preset unused.
+    wire bit_edge    = active && cycle[1:0] == 2'd0;
+    wire cs_update   = rst || start || (bit_edge && ending);
+    wire mosi_update = !rst && (start || (bit_edge && !ending));
+    wire mosi_next   = start ? header[31] : load_word ? ram_data[31] : shift[30];
+
+    OFS1P3BX cs_register (.D(rst || !start), .SP(cs_update), .SCLK(clk), .PD(1'b0), .Q(flash_cs_n));
+    OFS1P3DX mosi_register (.D(mosi_next), .SP(mosi_update), .SCLK(clk), .CD(1'b0), .Q(flash_mosi));
+    IFS1P3DX miso_register (.D(flash_miso), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(miso_sample));
 
 endmodule
 

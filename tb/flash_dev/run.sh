@@ -4,7 +4,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD:-$root/build}/flash_dev
 mkdir -p "$out"
 failures=0
-sources="$root/tb/flash_dev/tb_flash_dev.v $root/tb/flash_dev/flash_standin.v $root/tb/prims/USRMCLK.v"
+sources="$root/tb/flash_dev/tb_flash_dev.v $root/tb/flash_dev/flash_standin.v $root/tb/prims/USRMCLK.v
+    $root/tb/prims/IFS1P3DX.v $root/tb/prims/OFS1P3DX.v $root/tb/prims/OFS1P3BX.v"
 
 # run NAME RTL WANT [PLUSARG]: build and run the bench on RTL, WANT pass or fail
 run() {
