@@ -186,9 +186,66 @@ and the command counter, 6.68 ns in seven levels. The refusal is now
 registered in a check step and acted on in the next cycle, which adds one
 cycle to every command and takes the compare off those paths.
 
+## I/O registers
+
+In the full-device placement the fabric flop that sampled MISO sat far from
+its ball (V2), and the routed pad-to-register delay was about 8 ns on every
+seed, against the 3.5 ns the flash budget assumed:
+
+```
+unclassified crossing <async> -> clk_eth: flash_miso$tr_io (pin) to flash.in_progress_TRELLIS_FF_Q/DI, 8.260 ns
+```
+
+At 0752517 MISO is sampled in an IFS1P3DX and chip select and MOSI leave an
+OFS1P3BX and an OFS1P3DX, all three in the balls' I/O cells. The shift
+register takes the sample one edge later, at the first edge of the next
+bit and as chip select rises after the last one, and a read writes its
+byte and steps its index one cycle later. The pins and the bus answer
+cycle for cycle as before: the development bench printed the same 23,556
+changes of chip select, MOSI, SCK, MISO and the bus outputs on the RTL of
+496f937 and of 0752517.
+
+Out of context the I/O registers have no ball, and nextpnr stops with
+`Failed to pack flipflop 'mosi_register' with 'syn_useioff' set into
+IOLOGIC`, so `run.sh` fails at packing. We timed the unit with the same
+commands plus `setattr -unset syn_useioff t:TRELLIS_FF` after `synth_ecp5`,
+which leaves the three registers in the fabric:
+
+| Seed | Fmax (MHz) | Worst path |
+|---|---|---|
+| 1 | 197.01 | 5.08 ns, block output into `ram_data` |
+| 2 | 196.23 | 5.10 ns, the same |
+| 3 | 194.51 | 5.14 ns, `step` through the program decode into `shift` |
+| 4 | 195.47 | 5.12 ns, the same |
+
+The packing was checked on a wrapper, not committed, that places
+`flash_port` with its three balls constrained as in syn/wrasse.lpf and the
+bus driven from one input ball. nextpnr places and routes it at 197.24 MHz
+against 125 MHz (seed 1) and reports:
+
+```
+Info: IOLOGIC component flash.mosi_register connected to PIO Bel X11/Y95/PIOB
+Info: IOLOGIC component flash.miso_register connected to PIO Bel X11/Y95/PIOA
+Info: IOLOGIC component flash.cs_register connected to PIO Bel X15/Y95/PIOA
+```
+
+The unit alone (`synth_ecp5 -nowidelut`), 496f937 against 0752517:
+
+| Cell | 496f937 | 0752517 |
+|---|---|---|
+| LUT4 | 381 | 371 |
+| CCU2C | 35 | 35 |
+| TRELLIS_FF (with the I/O registers) | 257 | 258 |
+| DP16KD | 1 | 1 |
+
+The fabric keeps 255 flip-flops. It loses the two pin flops and bit 31 of
+the shift register, whose value MOSI takes straight from its source, and
+gains the flag that marks a byte's last bit in the shift register.
+
 ## Not checked here
 
 The unit was not placed with the rest of the design, and nextpnr does not
-time SCK through USRMCLK to the MCLK ball, whose budget is derived in the
-timing note. The block's result for a read and a write of one word in the
+time SCK from its flop through USRMCLK to the MCLK ball, whose budget is
+derived in the timing note. The whole design was not placed with the I/O
+registers either. The block's result for a read and a write of one word in the
 same cycle was not simulated on the netlist.
