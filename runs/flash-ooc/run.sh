@@ -7,8 +7,11 @@ out=${BUILD:-$root/build}/flash/ooc/seed-$seed
 mkdir -p "$out"
 cd "$root"
 
+# Out of context the pin registers have no ball to pack into, so they are
+# timed as fabric flops.
 yosys -q -l "$out/yosys.log" -p "read_verilog rtl/flash_port.v; \
-    synth_ecp5 -nowidelut -top flash_port -json $out/flash_port.json; tee -q -o $out/stat.txt stat"
+    synth_ecp5 -nowidelut -top flash_port; setattr -unset syn_useioff t:TRELLIS_FF; \
+    write_json $out/flash_port.json; tee -q -o $out/stat.txt stat"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \

@@ -207,9 +207,9 @@ changes of chip select, MOSI, SCK, MISO and the bus outputs on the RTL of
 
 Out of context the I/O registers have no ball, and nextpnr stops with
 `Failed to pack flipflop 'mosi_register' with 'syn_useioff' set into
-IOLOGIC`, so `run.sh` fails at packing. We timed the unit with the same
-commands plus `setattr -unset syn_useioff t:TRELLIS_FF` after `synth_ecp5`,
-which leaves the three registers in the fabric:
+IOLOGIC`. `run.sh` therefore adds `setattr -unset syn_useioff t:TRELLIS_FF`
+after `synth_ecp5`, which leaves the three registers in the fabric, and gave
+the same figures again when run by the committed script:
 
 | Seed | Fmax (MHz) | Worst path |
 |---|---|---|
