@@ -191,16 +191,22 @@ coverage() {
 for name in "$@"; do
     case "$name" in
         ci)
-            # Smoke builds the simulator, and the other cases then run in two
-            # lanes side by side, one core each.
+            # Smoke builds the simulator beside the Icarus run, and the other
+            # cases then run in three lanes of about 400 s each (runs/ci), one
+            # core each.
+            sh "$0" xcheck > "$out/lane_0.log" 2>&1 &
+            lane_0=$!
             sh "$0" smoke || failures=$((failures + 1))
-            sh "$0" faults xcheck residual crclast scan > "$out/lane_1.log" 2>&1 &
+            sh "$0" faults burst delay > "$out/lane_1.log" 2>&1 &
             lane_1=$!
-            sh "$0" resets firstaccess checksum delay burst dpreset lostfold > "$out/lane_2.log" 2>&1 &
+            sh "$0" resets residual crclast firstaccess > "$out/lane_2.log" 2>&1 &
             lane_2=$!
-            wait $lane_1 || failures=$((failures + 1))
-            wait $lane_2 || failures=$((failures + 1))
-            cat "$out/lane_1.log" "$out/lane_2.log"
+            sh "$0" scan dpreset lostfold checksum > "$out/lane_3.log" 2>&1 &
+            lane_3=$!
+            for lane in $lane_0 $lane_1 $lane_2 $lane_3; do
+                wait $lane || failures=$((failures + 1))
+            done
+            cat "$out/lane_0.log" "$out/lane_1.log" "$out/lane_2.log" "$out/lane_3.log"
             sh "$0" planted coverage || failures=$((failures + 1)) ;;
         more) sh "$0" lock clockloss power txfull skips basisloss fullrange \
                   || failures=$((failures + 1)) ;;
