@@ -8,6 +8,7 @@ CI_TONES ?= 64
 SEED     ?= 3
 SEEDS    ?= 1 2 3 4
 JOBS     ?= 4
+PLANTED_JOBS ?= 5
 PNR_TIMEOUT ?= 4h
 
 RTL      := $(sort $(wildcard rtl/*.v))
@@ -16,7 +17,8 @@ LPF      := syn/wrasse.lpf
 DEVICE   := --85k --package CABGA381 --speed 8
 
 .PHONY: all ci lint model-test experiment vectors unit sim sim-full sim-x sim-more sim-netlist synth \
-        pack-check pnr seeds bit ooc release signoff-test planted planted-check lpf-check doc-check clean
+        pack-check pnr seeds bit ooc release signoff-test planted planted-list planted-check planted-top \
+        lpf-check doc-check clean
 
 all: ci
 
@@ -121,14 +123,27 @@ signoff-test:
 	BUILD=$(abspath $(BUILD)) bash tools/test_signoff.sh
 
 # PLANTED FAULTS
-# Each fault of tests/planted/table.tsv goes into its own copy of the tree,
-# where planted-check must fail. BUILD is set again for the copy, because a
-# BUILD given on this command line would reach it through MAKEFLAGS and every
-# copy would write into the same folder.
-planted:
-	$(PYTHON) tools/plant.py run --jobs $(JOBS) --check "make -s -j6 planted-check BUILD=build"
+# Each fault of tests/planted/table.tsv goes into its own copy of the tree.
+# There tools/plant.py runs the planted-check targets that read the faulty
+# file, the top-level cases only after the others have passed, and one of
+# them must fail. The copy without a fault runs planted-check whole and must
+# pass. BUILD is set again for the copies, because a BUILD given on this
+# command line would reach them through MAKEFLAGS and every copy would write
+# into the same folder.
+PLANTED_CHECKS = lint lpf-check $(addprefix unit-,$(UNITS))
 
-planted-check: lint lpf-check unit
+PLANTED_ARGS = --make "make -s -j6 BUILD=build" --stage "$(PLANTED_CHECKS)" \
+    --stage planted-top --full planted-check
+
+planted:
+	$(PYTHON) tools/plant.py run --jobs $(PLANTED_JOBS) $(PLANTED_ARGS)
+
+planted-list:
+	$(PYTHON) tools/plant.py run --list $(PLANTED_ARGS)
+
+planted-check: planted-top $(PLANTED_CHECKS)
+
+planted-top:
 	BUILD=$(abspath $(BUILD)) bash tb/top/run.sh smoke faults
 
 clean:

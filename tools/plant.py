@@ -4,13 +4,16 @@
 import argparse
 import concurrent.futures
 import csv
+import fnmatch
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted", "table.tsv")
@@ -202,24 +205,152 @@ def plant(row, folder):
         handle.write("\n".join(lines))
 
 
-def run_one(row, check, keep):
-    # row None runs the check on the tree without a fault, which must pass, so
-    # that a check failing for another reason is never counted as a catch.
+# CHECK SELECTION
+# A check reads a file when its recipe, a file the recipe names, or the folder
+# of a testbench the recipe names, gives the file's path or name, a wildcard
+# that matches it, or for Verilog its module name (benches that list modules
+# and add the .v themselves). Reading too much only costs time, and a fault
+# that the selected checks miss fails the run.
+
+TEXT_SKIP = (".md", ".rst", ".hex", ".json", ".vvp")
+
+
+def recipe(folder, make, target):
+    # A dry run prints the commands with every variable and wildcard expanded.
+    result = subprocess.run(make + ["-n", target], cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError("make -n %s failed: %s" % (target, result.stderr.strip()))
+    return result.stdout
+
+
+def check_text(folder, text):
+    paths = []
+    for token in re.findall(r"[\w./-]+", text):
+        path = os.path.normpath(os.path.join(folder, token))
+        if not path.startswith(folder + os.sep) or not os.path.isfile(path):
+            continue
+        relative = os.path.relpath(path, folder)
+        paths.append(relative)
+        if relative.startswith("tb" + os.sep):
+            bench = os.path.dirname(relative)
+            paths += [os.path.join(bench, name) for name in sorted(os.listdir(os.path.join(folder, bench)))]
+    texts = [text]
+    for relative in sorted(set(paths)):
+        full = os.path.join(folder, relative)
+        if relative.endswith(TEXT_SKIP) or not os.path.isfile(full):
+            continue
+        try:
+            with open(full) as handle:
+                texts.append(handle.read())
+        except UnicodeDecodeError:
+            continue
+    # A bench that copies the whole of rtl/ into a planted folder names the
+    # files it compiles from there again, so copy lines are left out.
+    lines = "\n".join(texts).split("\n")
+    return "\n".join(line for line in lines if not re.match(r"\s*cp\s", line))
+
+
+def names(text, path):
+    name = os.path.basename(path)
+    stem, extension = os.path.splitext(name)
+    words = [re.escape(name)]
+    if extension in (".v", ".sv"):
+        words.append(re.escape(stem))
+    if re.search(r"(?<![\w.-])(%s)(?![\w-])" % "|".join(words), text):
+        return True
+    for token in re.findall(r"[\w./$\"'{}-]*\*[\w.*-]*", text):
+        pattern = re.sub(r"^.*\$\{?\w+\}?/", "", token.replace('"', "").replace("'", ""))
+        if not re.search(r"\.\w+$", pattern):
+            continue
+        if fnmatch.fnmatchcase(path if "/" in pattern else name, pattern):
+            return True
+    return False
+
+
+def check_texts(folder, make, stages):
+    return {target: check_text(folder, recipe(folder, make, target))
+            for targets in stages for target in targets}
+
+
+def select(texts, stages, path):
+    """The targets of each stage that read path."""
+    return [[target for target in targets if names(texts[target], path)] for targets in stages]
+
+
+def run_one(row, make, stages, full, keep):
+    # row None runs the full check on the tree without a fault, which must
+    # pass, so that a check failing for another reason is never counted as a
+    # catch. A faulty copy runs the stages one after the other and stops at
+    # the first that fails.
     folder = tempfile.mkdtemp(prefix="planted-%s-" % (row["id"] if row else "none"))
     try:
+        verdict, detail, ran = run_stages(row, folder, make, stages, full)
+    finally:
+        if not keep:
+            shutil.rmtree(folder, ignore_errors=True)
+    return row, verdict, detail, ran
+
+
+def run_stages(row, folder, make, stages, full):
+    try:
         plant(row, folder)
+        chosen = [[full]] if row is None else select(check_texts(folder, make, stages), stages,
+                                                     row["file"])
     except RuntimeError as error:
-        return row, "error", str(error)
-    build = os.path.join(folder, "build")
-    os.makedirs(build, exist_ok=True)
-    result = subprocess.run(check, shell=True, cwd=folder, capture_output=True, text=True,
-                            timeout=3600)
-    tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
-    if not keep:
-        shutil.rmtree(folder, ignore_errors=True)
+        return "error", str(error), []
+    if not any(chosen):
+        return "error", "no check reads %s" % row["file"], []
+    os.makedirs(os.path.join(folder, "build"), exist_ok=True)
+    ran, failed, tail = [], [], ""
+    for targets in chosen:
+        if not targets:
+            continue
+        ran += targets
+        failed, tail = run_targets(folder, make, targets)
+        if failed:
+            break
     if row is None:
-        return row, "clean" if result.returncode == 0 else "failing", " | ".join(tail)
-    return row, "caught" if result.returncode != 0 else "missed", " | ".join(tail)
+        return "failing" if failed else "clean", tail, ran
+    if failed == ["time-out"]:
+        return "error", "time-out in %s" % " ".join(targets), ran
+    if failed:
+        return "caught", "by %s (%s)" % (" ".join(failed), tail), ran
+    return "missed", tail, ran
+
+
+def run_targets(folder, make, targets, timeout=3600):
+    """Run each target in its own make, side by side. The first to fail stops
+    the others, because the fault is caught by then."""
+    logs, processes = {}, {}
+    for target in targets:
+        logs[target] = tempfile.TemporaryFile(mode="w+")
+        processes[target] = subprocess.Popen(make + [target], cwd=folder, stdout=logs[target],
+                                             stderr=subprocess.STDOUT, start_new_session=True)
+    failed, deadline = [], time.monotonic() + timeout
+    while processes and not failed:
+        time.sleep(1)
+        for target, process in list(processes.items()):
+            if process.poll() is not None:
+                del processes[target]
+                if process.returncode != 0:
+                    failed.append(target)
+        if time.monotonic() > deadline:
+            failed = ["time-out"]
+    for process in processes.values():
+        os.killpg(process.pid, signal.SIGTERM)
+        try:
+            process.wait(timeout=30)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+    tail = ""
+    for target in failed or targets[-1:]:
+        if target in logs:
+            logs[target].seek(0)
+            tail = " | ".join(logs[target].read().strip().split("\n")[-3:])
+    for log in logs.values():
+        log.close()
+    return failed, tail
 
 
 def main():
@@ -233,9 +364,14 @@ def main():
                         help="draw only inside this capitals section comment (repeatable)")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
-    p_run.add_argument("--check", required=True, help="command that must fail on each fault")
+    p_run.add_argument("--make", required=True, help="make command for a copy, without targets")
+    p_run.add_argument("--stage", action="append", required=True,
+                       help="targets of one stage, the cheaper stages first (repeatable)")
+    p_run.add_argument("--full", required=True, help="target that runs every stage")
     p_run.add_argument("--jobs", type=int, default=4)
     p_run.add_argument("--keep", action="store_true")
+    p_run.add_argument("--list", action="store_true",
+                       help="print the checks of each fault and run nothing")
     args = parser.parse_args()
 
     if args.command == "draw":
@@ -250,23 +386,48 @@ def main():
     if len(rows) < 3 or not any(not row["file"].startswith("rtl/") for row in rows):
         print("table needs at least three faults, one outside rtl/")
         return 1
+    make = args.make.split()
+    stages = [stage.split() for stage in args.stage]
+    if args.list:
+        return list_checks(rows, check_texts(ROOT, make, stages), stages)
+
+    # The copy without a fault runs everything and takes longest, so it goes
+    # first, then the faults with the most checks.
+    texts = check_texts(ROOT, make, stages)
+    weights = {}
+    for row in rows:
+        weights[row["id"]] = sum(len(targets) for targets in select(texts, stages, row["file"]))
+    order = [None] + sorted(rows, key=lambda row: -weights[row["id"]])
     failures = 0
     baseline = "not run"
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_one, row, args.check, args.keep) for row in [None] + rows]
+        futures = [pool.submit(run_one, row, make, stages, args.full, args.keep) for row in order]
         for future in concurrent.futures.as_completed(futures):
-            row, verdict, tail = future.result()
+            row, verdict, detail, ran = future.result()
             if row is None:
-                print("no fault: check %s (%s)" % (verdict, tail))
+                print("no fault: check %s (%s)" % (verdict, detail), flush=True)
                 baseline = verdict
                 continue
-            print("fault %s %s:%s %s: %s (%s)" % (row["id"], row["file"], row["line"],
-                                                 row["operator"], verdict, tail))
+            print("fault %s %s:%s %s: %s %s, started %s" % (row["id"], row["file"], row["line"],
+                                                           row["operator"], verdict, detail,
+                                                           " ".join(ran) or "nothing"), flush=True)
             if verdict != "caught":
                 failures += 1
     print("%d planted, %d caught, %d not caught, check without a fault %s"
           % (len(rows), len(rows) - failures, failures, baseline))
     return 1 if failures or baseline != "clean" else 0
+
+
+def list_checks(rows, texts, stages):
+    status = 0
+    for row in rows:
+        chosen = select(texts, stages, row["file"])
+        text = " then ".join(" ".join(targets) for targets in chosen if targets)
+        if not text:
+            text = "no check reads the file"
+            status = 1
+        print("fault %s %s:%s: %s" % (row["id"], row["file"], row["line"], text))
+    return status
 
 
 if __name__ == "__main__":

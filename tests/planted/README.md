@@ -2,9 +2,12 @@ Planted faults
 ==============
 
 table.tsv lists the faults that `make planted` puts into copies of the
-committed tree, one fault per copy. In each copy `make planted-check` (lint,
-the pin plan check, every unit testbench and the smoke and faults cases of
-tb/top) must fail, and it must pass in a copy without a fault.
+committed tree, one fault per copy. Each copy runs the checks of
+`make planted-check` that read the faulty file, and one of them must fail.
+A copy without a fault runs the whole of planted-check (lint, the pin plan
+check, every unit testbench and the smoke and faults cases of tb/top), and it
+must pass, so that a check failing for another reason is never counted as a
+catch.
 tools/plant.py draws the lines at random and picks the fault of each line
 from its fixed list of operators: six for RTL (swap + and -, swap & and |,
 negate an if condition, add one to a sized constant, flip a one-bit literal,
@@ -16,6 +19,41 @@ builds. A fault that is not caught because it cannot change the behaviour
 keeps its row with the state `equivalent` and the reasoning in the note
 column, and a new row is drawn in its place. Rows are committed before they
 are run.
+
+Checks of a fault
+-----------------
+
+tools/plant.py picks the checks of each copy from the planted tree itself,
+so a new row, a new file or a new testbench needs no edit here. A check
+reads a file when its recipe (`make -n`), a file that the recipe names, or
+any file in the folder of a testbench that it runs gives one of:
+
+- the file's name (syn/wrasse.lpf in syn/pinplan.py and tb/io/run.sh),
+- a wildcard that matches it (`rtl/eth_*.v`, `"$root"/rtl/*.v`),
+- for Verilog, the module name, because several benches list modules and
+  add the `.v` themselves (tb/cdc, tb/unit_cov, tb/unit_proj, tb/unit_upd).
+
+Documents are not searched, and neither are lines that only copy files,
+because tb/eth copies all of rtl/ into its planted folder and names the
+files it compiles from there again. Lint and tb/top read every file of
+rtl/, so an RTL fault runs lint, the benches that compile its file and the
+smoke and faults cases. The unit checks run side by side, the first of them
+to fail stops the others, and the top-level cases run only when all of them
+pass. A row that no check reads is an error, and a row that the chosen
+checks miss fails the run as before, so reading too much costs only time.
+`make planted-list` prints the choice without running it:
+
+| Row | File | Checks |
+|---|---|---|
+| 1 | rtl/eth_mac_rx.v | lint, tb/eth, then smoke and faults |
+| 2 | rtl/upd_engine.v | lint, tb/unit_upd, tb/upd, then smoke and faults |
+| 3 | rtl/cov_top.v | lint, tb/cov, tb/front, tb/unit_cov, then smoke and faults |
+| 4 | syn/wrasse.lpf | lpf-check, tb/io |
+| 9 to 12 | rtl/proj_top.v | lint, tb/proj, tb/unit_proj, then smoke and faults |
+
+A fault in rtl/link_rx.v is given lint, tb/io, tb/link, tb/scan and
+tb/unit_rx, and one in a new rtl/flash_*.v file the benches that name it or
+a wildcard over it.
 
 Draws
 -----
