@@ -23,7 +23,10 @@ DEVICE   := --85k --package CABGA381 --speed 8
 all: ci
 
 # CI
-ci: lint lpf-check doc-check model-test unit sim synth pack-check signoff-test planted
+# make -j starts prerequisites in this order, so the planted faults, the
+# top-level cases and synthesis, the longest steps (runs/ci), go ahead of the
+# unit benches.
+ci: lint lpf-check doc-check model-test planted sim synth signoff-test pack-check unit
 
 # LINT
 lint:
