@@ -57,7 +57,7 @@ build() {
 
 # Case table: build, case, name, expected verdict, plusargs. The delay
 # corners are from the flash budget: the latest MISO at 8 ns of USRMCLK
-# delay, the earliest at 2 ns, 10 ns still inside the 24 ns sample and 11 ns
+# delay, the earliest at 2 ns, 12 ns still inside the 24 ns sample and 14 ns
 # past it, which must fail.
 cases='c24 registers registers PASS
 c24 count count PASS
@@ -76,8 +76,8 @@ c23 refusals refusals23 PASS
 c23 capacity capacity23 PASS
 c24 transfers corner_late PASS +usrmclk_delay_ps=8000 +output_ps=1000 +board_ps=1000
 c24 transfers corner_early PASS +usrmclk_delay_ps=2000 +output_ps=4000 +board_ps=0
-c24 transfers clock_10ns PASS +usrmclk_delay_ps=10000 +output_ps=1000 +board_ps=1000
-c24 transfers clock_11ns FAIL +usrmclk_delay_ps=11000 +output_ps=1000 +board_ps=1000'
+c24 transfers clock_12ns PASS +usrmclk_delay_ps=12000 +output_ps=1000 +board_ps=1000
+c24 transfers clock_14ns FAIL +usrmclk_delay_ps=14000 +output_ps=1000 +board_ps=1000'
 
 # Runs every case on the build in $1, four at a time, and writes one
 # verdict line per case to $1/verdicts.txt.

@@ -100,11 +100,12 @@ module tb_unit_flash;
 
     // BOARD
     // Transport delays from the port's registers to the flash pins and back.
-    // The MISO path also carries the 3.5 ns setup of the port's sampling
-    // register, so a zero-setup simulator flop sees the same margin.
+    // The MISO path also carries the 1.0 ns from the ball to the port's
+    // input register and its setup, so a zero-setup simulator flop sees the
+    // same margin.
     real output_ns = 2.0;                       // register to CSSPIN or MOSI ball
     real board_ns = 0.5;
-    real miso_setup_ns = 3.5;
+    real miso_setup_ns = 1.0;
     real tco_ns = 8.0;
     reg  pin_cs_n;
     reg  pin_mosi;

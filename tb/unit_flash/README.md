@@ -12,7 +12,8 @@ Board delays sit between the port and the model as transport delays:
 register to ball for chip select and MOSI (`+output_ps`, 2 ns unless given),
 the board each way (`+board_ps`, 0.5 ns), the model's clock-to-output time
 (`+tco_ps`, 8 ns) and the USRMCLK delay (`+usrmclk_delay_ps`, 5 ns). The
-MISO path also carries the 3.5 ns setup of the port's sampling register, so
+MISO path also carries the 1.0 ns from the ball to the port's input register
+in its I/O cell, with its setup, so
 that a simulator flop without setup sees the budget's margin. The model
 reads MISO as X from SCK falling until its output is valid.
 
@@ -68,8 +69,8 @@ has another verdict than expected.
 | reset_erase | 2^24 | reset after the last address byte (erased), inside the command (not erased), during the polls of a block erase at the assumed maximum time |
 | miso0, miso1 | 2^24 | MISO stuck at 0 (identification 0x000000, cause 8, programs refused) and at 1 (recovery stuck after the block erase timeout, identification 0xFFFFFF, a program timing out) |
 | capacity, capacity23 | 2^24, 2^23 | parts one size smaller and larger, manufacturer 0x00 and 0xFF, a failed identification clearing the flag |
-| corner_late, corner_early, clock_10ns | 2^24 | a page written and read back with USRMCLK delays of 8, 2 and 10 ns at the budget's extremes of the other delays |
-| clock_11ns | 2^24 | the same with 11 ns, past the 24 ns sample point, which must fail |
+| corner_late, corner_early, clock_12ns | 2^24 | a page written and read back with USRMCLK delays of 8, 2 and 12 ns at the budget's extremes of the other delays |
+| clock_14ns | 2^24 | the same with 14 ns, past the 24 ns sample point, which must fail |
 
 Timeouts are measured from chip select rising after the program or erase
 (or from the first edge after a reset) to the end of the poll that ended the
