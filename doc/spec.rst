@@ -673,7 +673,7 @@ the identified flag again. An absent flash (MISO stuck at 0 or at 1) or a
 part of another capacity, whose last page is not the jump page, is
 therefore never written.
 
-A clk_eth reset raises chip select at its first clk_eth edge, inside a byte
+A clk_eth reset raises chip select by its second clk_eth edge, inside a byte
 or not, and holds SCK low. When the reset ends the port is busy and
 recovering: it polls the flash status until write-in-progress clears, for
 at most the block erase timeout, because the flash finishes an accepted

@@ -85,13 +85,13 @@ module flash_port #(
 
     // BIT ENGINE
     // One bit takes four cycles: SCK falls and MOSI changes at the first,
-    // SCK rises at the third and MISO is sampled at the fourth. Between
-    // transfers the cycle count runs on to 8 and holds chip select high.
-    // MISO enters shift a cycle after its sample, at the next first edge.
-    reg        sck = 1'b0;
+    // SCK rises at the third and MISO is sampled at the fourth, all at the
+    // pins, which follow the engine by a cycle. The transfer count runs on
+    // to 8 after a transfer and holds chip select high.
+    reg        sck = 1'b0, sck_pin = 1'b0;
     reg        active = 1'b0;
     reg        ending = 1'b0;
-    reg        transfer_end = 1'b0;
+    reg        transfer_end = 1'b0, fill = 1'b0, closing = 1'b0;
     reg        byte_taken = 1'b0;         // a byte's last bit entered shift
     reg [4:0]  cycle = 5'd0;
     reg [8:0]  byte_index = 9'h1FC;       // 0x1FC to 0x1FF for the header, then the data byte
@@ -115,8 +115,8 @@ module flash_port #(
     wire [8:0] next_index = byte_index + 9'd1;
 
     always @(posedge clk) begin
-        transfer_end <= 1'b0;
-        byte_taken   <= active && cycle == 5'd0;
+        transfer_end <= closing;
+        byte_taken   <= fill && cycle == 5'd1;
         if (rst) begin
             sck        <= 1'b0;
             active     <= 1'b0;
@@ -132,14 +132,12 @@ module flash_port #(
             cycle <= cycle + 5'd1;
             if (cycle[1:0] == 2'd0) begin
                 sck <= 1'b0;
-                if (ending) begin
-                    active       <= 1'b0;
-                    transfer_end <= 1'b1;
-                end
+                if (ending)
+                    active <= 1'b0;
                 if (load_word)
                     shift <= ram_data[30:0];
                 else
-                    shift <= {shift[29:0], miso_sample};
+                    shift <= {shift[29:0], 1'b0};
             end
             if (cycle[1:0] == 2'd2)
                 sck <= 1'b1;
@@ -150,11 +148,13 @@ module flash_port #(
         end else if (!cycle[3]) begin
             cycle <= cycle + 5'd1;
         end
+        if (fill)
+            shift[0] <= miso_sample;
     end
 
     // The flash clock leaves on the dedicated MCLK ball, which user logic
     // reaches only through this primitive.
-    USRMCLK clock_out (.USRMCLKI(sck), .USRMCLKTS(1'b0));
+    USRMCLK clock_out (.USRMCLKI(sck_pin), .USRMCLKTS(1'b0));
 
     // HOST BUS
     // The decode is registered a cycle ahead, as in the global registers.
@@ -377,17 +377,31 @@ module flash_port #(
     end
 
     // I/O REGISTERS
-    // Chip select and MOSI are registered in their I/O cells, which take the
-    // value the pin must show after the edge and hold it otherwise. MISO is
-    // sampled at every edge and used at the edge after the fourth of a bit.
-    // Chip select resets high through its D input, with the preset unused.
+    // The engine is far from the bank 8 balls, so chip select, MOSI and SCK
+    // pass a fabric flop before their I/O cells and USRMCLK, and every pin
+    // follows the engine by one cycle. MISO is sampled in its I/O cell at
+    // every edge, and a shift leaves bit 0 free for the sample of the bit
+    // before it, which fills it an edge later.
     wire bit_edge    = active && cycle[1:0] == 2'd0;
     wire cs_update   = rst || start || (bit_edge && ending);
     wire mosi_update = !rst && (start || (bit_edge && !ending));
     wire mosi_next   = start ? header[31] : load_word ? ram_data[31] : shift[30];
 
-    OFS1P3BX cs_register (.D(rst || !start), .SP(cs_update), .SCLK(clk), .PD(1'b0), .Q(flash_cs_n));
-    OFS1P3DX mosi_register (.D(mosi_next), .SP(mosi_update), .SCLK(clk), .CD(1'b0), .Q(flash_mosi));
+    reg cs_hold = 1'b1;
+    reg mosi_hold = 1'b0;
+
+    always @(posedge clk) begin
+        if (cs_update)
+            cs_hold <= rst || !start;
+        if (mosi_update)
+            mosi_hold <= mosi_next;
+        sck_pin <= sck;
+        fill    <= active && !rst && cycle[1:0] == 2'd0 && !load_word;
+        closing <= active && !rst && cycle[1:0] == 2'd0 && ending;
+    end
+
+    OFS1P3BX cs_register (.D(cs_hold), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(flash_cs_n));
+    OFS1P3DX mosi_register (.D(mosi_hold), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(flash_mosi));
     IFS1P3DX miso_register (.D(flash_miso), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(miso_sample));
 
 endmodule

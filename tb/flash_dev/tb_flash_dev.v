@@ -269,9 +269,10 @@ module tb_flash_dev;
         @(posedge clk);
         rst <= 1'b1;
         @(posedge clk);
+        @(posedge clk);
         #1;
-        if (flash_cs_n !== 1'b1 || dut.sck !== 1'b0)
-            fail("chip select not high or SCK not low at the first reset edge");
+        if (flash_cs_n !== 1'b1 || dut.sck_pin !== 1'b0)
+            fail("chip select not high or SCK not low at the second reset edge");
         repeat (20) @(posedge clk);
         rst <= 1'b0;
         access(1'b1, 20'h00101, {16'd0, 8'd0, 5'd0, 3'd1});

@@ -54,12 +54,12 @@
         end
     endtask
 
-    // The reset raised chip select at its first edge, inside a byte or not.
+    // The reset raised chip select by its second edge, inside a byte or not.
     task check_cut;
         begin
             `CHECK(record_cut[(transfer_count - 1) % RING] &&
-                   (record_end[(transfer_count - 1) % RING] == reset_edge ||
-                    record_end[(transfer_count - 1) % RING] == reset_edge - 1),
+                   record_end[(transfer_count - 1) % RING] >= reset_edge - 1 &&
+                   record_end[(transfer_count - 1) % RING] <= reset_edge + 1,
                    ("chip select rose at %0d, reset at %0d", record_end[(transfer_count - 1) % RING],
                     reset_edge))
         end

@@ -151,14 +151,16 @@ module tb_unit_flash;
     reg [8 * 32 - 1:0] case_name;
 
     // RESET WATCH
-    // While the port has seen reset at the last edge, chip select must be
-    // high and SCK low.
+    // While the port has seen reset at the last two edges, chip select must
+    // be high and SCK low.
+    reg     reset_before = 1'b1;                // reset at the edge before the last
     reg     reset_sampled = 1'b1;
     reg     reset_seen = 1'b1;                  // reset since the last transfer began
     reg     released = 1'b0;                    // a reset has ended once
     integer release_cycle = 0;
 
     always @(posedge clk) begin
+        reset_before = reset_sampled;
         reset_sampled = rst;
         if (rst)
             reset_seen = 1'b1;
@@ -220,7 +222,7 @@ module tb_unit_flash;
             if (`MCLK_PATH.USRMCLKTS !== 1'b0)
                 monitor_error("USRMCLK output not enabled");
         end
-        if (reset_sampled && released && (cs_sample !== 1'b1 || sck_sample !== 1'b0))
+        if (reset_sampled && reset_before && released && (cs_sample !== 1'b1 || sck_sample !== 1'b0))
             monitor_error("chip select low or SCK high in reset");
 
         // Start of a transfer
@@ -260,7 +262,7 @@ module tb_unit_flash;
         if (monitor_cs === 1'b0 && cs_sample === 1'b1) begin
             position = now(0) - transfer_start;
             last_rise = now(0);
-            transfer_cut = reset_sampled | rst;
+            transfer_cut = reset_sampled | reset_before | rst;
             if (!transfer_cut && (position != 4 * transfer_bits || transfer_bits % 8 != 0))
                 monitor_error("chip select rose away from a byte boundary");
             record_start[transfer_count % RING] = transfer_start;

@@ -40,7 +40,7 @@ has another verdict than expected.
   bit after it fell and on a byte boundary, chip select high for at least 8
   cycles, polls of one command at most 72 cycles apart, no X on the pins and
   USRMCLK enabled.
-- In reset, chip select high and SCK low from the first edge that sees it.
+- In reset, chip select high and SCK low from the second edge that sees it.
 - The model's protocol checks at its own pins (tb/spi_nor/README.md). Any
   error it counts fails the case, and a cut inside a byte is allowed only
   from a reset to the end of the recovery that follows.
