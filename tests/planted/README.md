@@ -50,6 +50,8 @@ checks miss fails the run as before, so reading too much costs only time.
 | 3 | rtl/cov_top.v | lint, tb/cov, tb/front, tb/unit_cov, then smoke and faults |
 | 4 | syn/wrasse.lpf | lpf-check, tb/io |
 | 9 to 12 | rtl/proj_top.v | lint, tb/proj, tb/unit_proj, then smoke and faults |
+| 13, 14 | rtl/link_rx.v | lint, tb/io, tb/link, tb/scan, tb/unit_rx, then smoke and faults |
+| 15, 16 | rtl/flash_port.v | lint, tb/flash_dev, tb/unit_flash, then smoke and faults |
 
 A fault in rtl/link_rx.v is given lint, tb/io, tb/link, tb/scan and
 tb/unit_rx, and one in a new rtl/flash_*.v file the benches that name it or
@@ -69,6 +71,8 @@ from its capitals comment (`// NAME`) to the next one.
 | 7 | `draw --count 1 --seed 2024 --region RESIDUAL rtl/proj_top.v` | clamp of E_h - 4 E_c |
 | 8 | `draw --count 1 --seed 2024 --region TRAILER rtl/proj_top.v` | trailer entries into the transmit FIFOs |
 | 9 to 12 | the commands of rows 5 to 8, in the same order, at 027a936 | the same four lines |
+| 13, 14 | `draw --count 2 --seed 2026 --kind rtl --region JUDGE --region "EDGE AGREEMENT" --region CENTRE --region SEQUENCE rtl/link_rx.v` | eye scan: the centre pass's decision strobe, the read address of the result word |
+| 15, 16 | `draw --count 2 --seed 2026 --kind rtl --region "BIT ENGINE" --region REFUSALS --region TIMEOUT --region SEQUENCE rtl/flash_port.v` | flash port: the bit engine's cycle count, the timeout timer |
 
 Rows 5 to 8 cover the residual arithmetic of the projection, which no
 earlier row reached.
