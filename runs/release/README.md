@@ -29,6 +29,7 @@ Verilator 5.046 and Icarus 13.0.
 | 51848f9 | release 1.1, passed in 48 min 2 s: seeds 1 and 3 meet every clock, hold and crossing, seeds 2 and 4 miss clk_dp (122.4 and 122.3 MHz), every simulation set passes with every trailer word, coverage 95.6%, the bitstream of seed 3 packs (1,422,895 bytes) | |
 | f018f4f | stopped after about 10 minutes, during place and route | Synthesis gave 29,352 LUT4 and 5,577 CCU2C. With the LUT RAM and write-port counts of run 13 that is 47,052 LUT4s by nextpnr's rule, over the requirements' 47,000 (worked out, as nextpnr had not reported yet). The covariance store-merge split of e9b1614 cost 202 of them and only moved an out-of-context miss, so 027a936 takes it back. |
 | 027a936 | release 1.2, passed in 1 h 11 min 39 s: all four seeds meet every clock, hold and crossing, every simulation set passes with the skewed link model and the eye-scan case, coverage 95.9%, the netlist smoke case passes, the bitstream of seed 3 packs (1,438,613 bytes) | |
+| 35841b8 | stopped after place and route, in the 768-tone run | Every seed missed clk_eth (102.6, 99.1, 97.0 and 99.7 MHz), on the enables of the flash port's I/O registers: six LUTs in the engine, then 5.6 ns of routing to the bank 8 balls (`flash.mosi_update (67,24) -> (11,95)` on seed 2). Every other clock met, with clk_dp at 145.8 MHz or more, and the CI top-level cases, the other cases and coverage (95.9%) had passed. 15a279d launches the pins from fabric flops, so the long route starts at a register. |
 
 The summaries are beside this file, copied from the build folder
 unchanged: `summary.md` for release 1.2, `summary-1.1.md` for release 1.1
