@@ -514,6 +514,41 @@ budget assumed (doc/timing.rst). That would leave no setup margin on a read.
 The fix samples MISO in the I/O cell and launches chip select and MOSI from
 I/O registers, so the pin paths no longer depend on the placement.
 
+### Run 16: the first release 1.3 attempt
+
+The release attempt at 35841b8 (runs/release) placed and routed the image
+with the flash port's pins in I/O registers, the page buffer in one DP16KD,
+the covariance store read a cycle ahead (8fa5079) and the projection lane's
+registered start and kill decisions (3f13659).
+
+| Clock | Target | 16 s1 | 16 s2 | 16 s3 | 16 s4 | Least margin |
+|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 150.2 | 146.9 | 145.8 | 145.8 | 16.6% (s3, s4) |
+| clk_eth | 125.0 | 102.6 | 99.1 | 97.0 | 99.7 | fails on every seed |
+| clk_rgmii_rx | 125.0 | 185.7 | 182.6 | 189.7 | 184.2 | 46.1% (s2) |
+| clk_rx_a | 120.0 | 180.4 | 179.0 | 162.2 | 174.8 | 35.2% (s3) |
+| clk_rx_b | 120.0 | 159.6 | 169.1 | 162.9 | 152.5 | 27.1% (s4) |
+| clk_tx | 120.0 | 146.4 | 141.5 | 142.6 | 153.4 | 17.9% (s2) |
+| clk_upd | 90.0 | 131.7 | 110.9 | 124.0 | 106.7 | 18.6% (s4) |
+| Router1 s | | 1,559 | 738 | 1,042 | 830 | |
+
+nextpnr counted 46,802 LUT4s, 49,135 TRELLIS_COMB, 32,133 flip-flops and
+155 DP16KD. clk_eth failed on every seed on the flash port's I/O register
+enables. The engine sat near the register bus, and the enable took six LUTs
+there before 5.56 ns of routing to the ball:
+
+```
+seed 2  clk_eth  logic    0.18  4.43 Source flash.mosi_update_LUT4_Z.F
+seed 2  clk_eth  routing  5.56  9.99 Net flash.mosi_update (67,24) -> (11,95)
+seed 2  clk_eth  setup    0.10 10.09 Source flash_mosi$tr_io$IOL.CE
+```
+
+15a279d feeds every output register from a fabric flop and SCK from a
+second one, so the route to bank 8 starts at a register, and samples MISO
+an edge later. The pins follow the engine by one cycle. The run was stopped
+before its reports were written, so the crossing and placement reports of
+these seeds do not exist.
+
 ## Runs 1 to 3
 
 This is the first place and route of the whole image, `wrasse_top` with
