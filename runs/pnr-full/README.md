@@ -534,7 +534,7 @@ registered start and kill decisions (3f13659).
 
 nextpnr counted 46,802 LUT4s, 49,135 TRELLIS_COMB, 32,133 flip-flops and
 155 DP16KD. clk_eth failed on every seed on the flash port's I/O register
-enables. The engine sat near the register bus, and the enable took six LUTs
+enables. The engine was placed about (67,24), and the enable took six LUTs
 there before 5.56 ns of routing to the ball:
 
 ```
