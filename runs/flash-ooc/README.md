@@ -242,6 +242,15 @@ The fabric keeps 255 flip-flops. It loses the two pin flops and bit 31 of
 the shift register, whose value MOSI takes straight from its source, and
 gains the flag that marks a byte's last bit in the shift register.
 
+## Pins launched from fabric flops
+
+The first release attempt failed clk_eth on every seed on the I/O register
+enables (runs/pnr-full, run 16), so at 15a279d each output register takes
+its value from a fabric flop, SCK passes a second flop, and the pins follow
+the engine by a cycle. The unit alone gives 373 LUT4, 35 CCU2C, 263
+flip-flops and one DP16KD, and `run.sh` on seeds 1 to 4 gives 188.47,
+195.69, 197.01 and 197.16 MHz against 167.
+
 ## Not checked here
 
 The unit was not placed with the rest of the design, and nextpnr does not
