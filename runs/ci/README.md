@@ -1,5 +1,28 @@
 # CI run from a clean clone
 
+## At fcc78c2, the release 1.3 commit, on a loaded machine
+
+We cloned fcc78c2 into an empty folder and ran `.ci/run` with an empty HOME
+(`env -i PATH=$PATH HOME=<empty folder> bash .ci/run`). It passed in
+1 h 11 min 50 s (4,310 s), but the release run of the same commit and a
+second CI run of another clone shared the machine from start to end, at a
+load average of 27 to 45 on 15 cores, so each step took three to six times
+its time on a quiet machine (smoke 862 s, faults 1,103 s, the model tests
+589 s). The figure shows the load, not the CI's length. Lines from its
+output:
+
+```
+175 passed in 588.99s (0:09:48)
+ok   flash (289 s wall clock)
+fault 15 rtl/flash_port.v:132 shift_constant: caught by unit-flash_dev (flash_dev: 2 failing checks | ...)
+fault 16 rtl/flash_port.v:261 swap_plus_minus: caught by unit-unit_flash (12 passed, 7 failed | ...)
+fault 13 rtl/link_rx.v:1048 swap_and_or: caught by unit-unit_rx (unit_rx: 2 failing groups | ...)
+fault 14 rtl/link_rx.v:1185 shift_constant: caught by unit-unit_rx (unit_rx: 1 failing groups | ...)
+no fault: check clean (PASS tb/unit_proj | PASS tb/unit_upd | PASS tb/upd)
+12 planted, 12 caught, 0 not caught, check without a fault clean
+total                      5680   5449   95.9%  (release target 90%)
+```
+
 ## At 85167ae
 
 85167ae folds the planted-expectation loops of tb/top/run.sh into one
