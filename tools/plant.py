@@ -301,18 +301,18 @@ def run_stages(row, folder, make, stages, full):
     if not any(chosen):
         return "error", "no check reads %s" % row["file"], []
     os.makedirs(os.path.join(folder, "build"), exist_ok=True)
-    ran, failed, tail = [], [], ""
+    ran, failed, stopped, tail = [], [], None, ""
     for targets in chosen:
         if not targets:
             continue
         ran += targets
-        failed, tail = run_targets(folder, make, targets)
-        if failed:
+        failed, stopped, tail = run_targets(folder, make, targets)
+        if failed or stopped:
             break
+    if stopped:
+        return "error", "%s (%s)" % (stopped, tail), ran
     if row is None:
         return "failing" if failed else "clean", tail, ran
-    if failed == ["time-out"]:
-        return "error", "time-out in %s" % " ".join(targets), ran
     if failed:
         return "caught", "by %s (%s)" % (" ".join(failed), tail), ran
     return "missed", tail, ran
@@ -326,16 +326,23 @@ def run_targets(folder, make, targets, timeout=3600):
         logs[target] = tempfile.TemporaryFile(mode="w+")
         processes[target] = subprocess.Popen(make + [target], cwd=folder, stdout=logs[target],
                                              stderr=subprocess.STDOUT, start_new_session=True)
-    failed, deadline = [], time.monotonic() + timeout
-    while processes and not failed:
+    failed, stopped, deadline = [], None, time.monotonic() + timeout
+    while processes and not failed and not stopped:
         time.sleep(1)
         for target, process in list(processes.items()):
-            if process.poll() is not None:
-                del processes[target]
-                if process.returncode != 0:
-                    failed.append(target)
+            if process.poll() is None:
+                continue
+            del processes[target]
+            logs[target].seek(0)
+            # A check stopped by a signal from outside has shown nothing
+            # about the fault, so it is not counted as failing.
+            if process.returncode < 0 or re.search(r"\] (Terminated|Killed|Interrupt|Hangup)$",
+                                                   logs[target].read(), re.M):
+                stopped = "%s killed" % target
+            elif process.returncode != 0:
+                failed.append(target)
         if time.monotonic() > deadline:
-            failed = ["time-out"]
+            stopped = "time-out"
     for process in processes.values():
         os.killpg(process.pid, signal.SIGTERM)
         try:
@@ -343,14 +350,11 @@ def run_targets(folder, make, targets, timeout=3600):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-    tail = ""
-    for target in failed or targets[-1:]:
-        if target in logs:
-            logs[target].seek(0)
-            tail = " | ".join(logs[target].read().strip().split("\n")[-3:])
+    logs[(failed or targets)[-1]].seek(0)
+    tail = " | ".join(logs[(failed or targets)[-1]].read().strip().split("\n")[-3:])
     for log in logs.values():
         log.close()
-    return failed, tail
+    return failed, stopped, tail
 
 
 def main():
