@@ -456,7 +456,7 @@ margin 1.466 ns, a register request into clk_rx_a on seed 2). The image uses
 LUT4s (29,160 logic, 11,142 carry, 4,364 LUT RAM, 2,182 LUT RAM write
 ports) and 49,161 TRELLIS_COMB. The committed seed 3 is the picture below.
 
-![Placement, run 14 seed 3](placement.png)
+Run 14's seed 3 placement was the picture here until run 17 replaced it.
 
 Seed 3 routed to the end, but its router spent 775 s on the last 1,971
 arcs (iterations 302,000 to 305,639), against about 500 s for the whole of
@@ -548,6 +548,54 @@ second one, so the route to bank 8 starts at a register, and samples MISO
 an edge later. The pins follow the engine by one cycle. The run was stopped
 before its reports were written, so the crossing and placement reports of
 these seeds do not exist.
+
+### Run 17: release 1.3
+
+The release run of fcc78c2 (runs/release) placed and routed the image with
+the flash pins launched from fabric flops (15a279d) and every other change
+of run 16, on four seeds side by side beside the simulation sets and, for
+most of the run, two CI runs (load average 25 to 45).
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Least margin | Release 1.2 |
+|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 148.9 | 138.9 | 144.1 | 135.5 | 8.4% (s4) | 6.8% |
+| clk_eth | 125.0 | 148.3 | 141.4 | 142.4 | 142.1 | 13.1% (s2) | 24.4% |
+| clk_rgmii_rx | 125.0 | 206.8 | 196.1 | 200.2 | 195.1 | 56.1% (s4) | 47.6% |
+| clk_rx_a | 120.0 | 174.6 | 162.2 | 176.8 | 172.9 | 35.2% (s2) | 37.7% |
+| clk_rx_b | 120.0 | 158.5 | 158.7 | 151.0 | 162.8 | 25.8% (s3) | 43.6% |
+| clk_tx | 120.0 | 143.5 | 147.8 | 151.2 | 153.2 | 19.6% (s1) | 18.6% |
+| clk_upd | 90.0 | 126.0 | 140.5 | 124.3 | 116.4 | 29.3% (s4) | 28.0% |
+| Worst hold slack, ns | | 0.358 | 0.263 | 0.263 | 0.359 | | |
+| Minutes | | 65 | 80 | 68 | 69 | | |
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Router1 s | 911 | 1,731 | 1,167 | 1,042 |
+
+Every clock meets setup and hold on all four seeds, no hold violation is in
+any log, and all 96 crossings of every seed are within their bounds. The
+image uses 155 of 208 DP16KD and 78 of 156 MULT18X18D, nextpnr counts 46,618
+LUT4s (28,856 logic, 11,216 carry, 4,364 LUT RAM, 2,182 LUT RAM write
+ports), 48,955 TRELLIS_COMB and 32,138 flip-flops, and seed 3 fills 30,573
+of 41,820 slices (73%). The committed seed 3 is the picture below.
+
+![Placement, run 17 seed 3](placement.png)
+
+The worst paths:
+
+```
+seed 4  clk_dp   covariance.cov_ready_TRELLIS_FF_Q -> merge_halves.a_sample_TRELLIS_FF_Q           6 levels, 135.5 MHz
+seed 2  clk_dp   projection.proj_ready_TRELLIS_FF_Q -> merge_halves.queue_a_read_TRELLIS_FF_Q      6 levels, 138.9 MHz
+seed 2  clk_eth  flash_miso$tr_io$IOL -> flash.in_progress_TRELLIS_FF_Q                           1 level,  141.4 MHz
+seed 3  clk_eth  eth.host.reg_addr_TRELLIS_FF_Q_16 -> eth.master.ans_rdata_TRELLIS_FF_Q_6          6 levels, 142.4 MHz
+```
+
+The transmit cut decision is the worst clk_dp path of no seed, and clk_dp's
+least margin rose from 6.8% (run 14) to 8.4%. clk_eth lost margin to the
+flash port, whose MISO sample leaves the I/O cell on V2 for the engine. The
+MISO crossing that the check reported in run 15 is gone, because the pin now
+ends in an I/O register. Seed 2 routed to the end but spent its last 520 s
+on 263 overused wires.
 
 ## Runs 1 to 3
 
