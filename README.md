@@ -6,42 +6,176 @@ an LFE5U-85F, speed grade 8, CABGA381. It takes 32 antennas x 768 tones over
 two LVDS links, keeps a forgetting-factor covariance per user for 64 users,
 tracks four eigenvectors per user, projects every LS estimate on the
 previous basis and sends the result over two LVDS links. The host reaches
-registers, tables and statistics over RGMII Ethernet with a UDP protocol.
+registers, tables and statistics over RGMII Ethernet with a UDP protocol,
+and can replace the image in the configuration flash over the same port.
 
 Test command: `make -j8 ci`
 
 CI installs numpy, pytest and docutils with pip and expects yosys,
-nextpnr-ecp5, ecppack, verilator, iverilog and sby with yices on the path. It
-lints the RTL, checks the pin plan and the documents, runs the model tests,
-every unit testbench (the receive eye-scan bench and the queue-room proof
-among them) and the short top-level cases (smoke, faults, resets,
-firstaccess, checksum, delay, residual, burst, crclast, dpreset, lostfold,
-scan and the four-state check), synthesizes the whole design, packs it for
-the device, tests the sign-off and release scripts and runs the
-planted-fault check. A clean clone of 85167ae passed with an empty home
-folder on this machine in 24 min 18 s, and one of 3c1f7fb in 26 min 29 s
-(runs/ci), above the twenty minutes CI aims at (known issue 18).
+nextpnr-ecp5, ecppack, ecpmulti, verilator, iverilog and sby with yices on
+the path. It lints the RTL, checks the pin plan and the documents, runs the
+model and host-script tests (the flash image check builds two small
+bitstreams), every unit testbench (the eye-scan, flash port and serial NOR
+model benches and the queue-room proof among them) and the short top-level
+cases (smoke, faults, resets, firstaccess, checksum, delay, residual,
+burst, crclast, dpreset, lostfold, scan, flash and the four-state check),
+synthesizes the whole design, packs it for the device, tests the sign-off
+and release scripts and runs the planted-fault check, in which each planted
+copy runs only the checks that read its file. A clean clone of fcc78c2
+passed with an empty home folder in 71 min 50 s, on a machine that the
+release run and another CI run loaded throughout (runs/ci), so the CI time
+on a quiet machine was not measured for this release (known issue 18).
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is commit 027a936. It adds the receive eye scan and held delay
-targets, closes every clock on all four seeds, and closes four test gaps of
-release 1.1: the trailer's worst-case margin, a user left with a lost fold,
-planted faults in the residual arithmetic and the merge and scheduler out of
-context. `make release` passed on it from a clean clone in 1 h 11 min 39 s
-(runs/release, on a machine shared with a CI run and the out-of-context
-runs): synthesis, place and route of seeds 1 to 4 with their timing, hold,
-crossing and placement reports, the bitstream of the committed seed 3, the
-CI cases and the other top-level cases, the 768-tone run of 2 users x 20
-occasions at the minimum spacing, the smoke case on the synthesized netlist,
-the Icarus four-state run and line coverage. The summary it wrote is
-runs/release/summary.md. Later commits change run records, documents and
-the planted-fault table only (rows 5 to 8 redrawn as 9 to 12, because
-their lines had moved, tests/planted/README.md).
+Release 1.3 is commit fcc78c2. It adds the configuration flash update over
+the host port, registers the transmit cut decision a cycle ahead, takes a
+third attempt at each out-of-context miss of release 1.2, runs each
+planted copy with only the checks that read its file, and adds planted
+faults in the eye scan and the flash port. `make release` from a clean
+clone of it met every clock and hold on all four seeds with all 96
+crossings within their bounds, and passed the CI
+top-level cases with the four-state run and line coverage (95.9%) and the
+other top-level cases (runs/release, runs/pnr-full run 17). The 768-tone
+run, the netlist smoke case, the bitstream and the flash image were still
+running when this was written. Later commits change run records, documents
+and the README only.
 
-Release 1.1 is commit 51848f9 and release 1.0 is commit 67a32a4
-(runs/release, summary-1.1.md and summary-1.0.md).
+Release 1.2 is commit 027a936, release 1.1 is commit 51848f9 and release
+1.0 is commit 67a32a4 (runs/release, summary-1.2.md, summary-1.1.md and
+summary-1.0.md).
+
+Configuration flash update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host can replace the primary image in the configuration flash over the
+UDP port, without a JTAG cable. The flash port sits in the clk_eth domain
+behind the global registers: address at 0x000100, command at 0x000101,
+status at 0x000102, identification and flash status at 0x000103 and a
+256-byte page buffer at 0x000180 to 0x0001BF (doc/interface.rst, Flash port
+registers). It drives SCK at 31.25 MHz through USRMCLK and uses only the
+JEDEC serial NOR commands 0x9F, 0x05, 0x06, 0x03, 0x02, 0x20 and 0xD8. The
+primary image sits at 0 in a 4 MB region, the golden image at 0x400000 and
+the jump command to it in the part's last 256 bytes. Programs and erases
+are refused until the identification has been read with a good
+manufacturer byte and the layout's capacity (128 Mbit, or 64 Mbit as a
+build parameter), and every program or erase that touches the golden image
+or the jump page is refused with no write enable sent (doc/spec.rst,
+Configuration flash update). The port never reconfigures the device.
+
+`make release` builds the flash image from the release bitstream, which also
+stands in for the golden image, with tools/flash_image.py, checks that both
+images have the multi-boot bit clear and next boot address 0 and that the
+jump page equals the one ecpmulti writes, and writes the primary bytes to
+build/release/flash/primary.bin. A field engineer then runs, from the
+repository root with Python 3 and numpy:
+
+```
+python3 tools/flash_update.py build/release/flash/primary.bin --dry-run --unit 192.168.1.50
+python3 tools/flash_update.py build/release/flash/primary.bin --unit 192.168.1.50
+```
+
+The first command checks the image and reads the identification, and the
+second erases, programs every page, reads every page back and reports the
+time. A 64 Mbit part needs `--capacity-mbit 64`. The new image loads only
+after PROGRAMN or a power cycle from the board, and only once the script
+has reported every byte equal. The golden image and the jump page
+(build/release/flash/flash.bin) are written through JTAG when the board is
+built. How the device behaves on PROGRAMN and after a primary that fails to
+configure is derived from the tools and the device's documented dual boot,
+and was not seen on a board.
+
+| Target | Result | Run |
+|---|---|---|
+| Under 600 LUT4 equivalents, no multiplier | met: 443 (373 LUT4, 35 CCU2C), 263 flip-flops with the three pin registers, no multiplier | synth_ecp5 of flash_port alone at 15a279d (runs/flash-ooc) |
+| Page buffer in LUT RAM, or in one EBR if that is smaller overall | one DP16KD, 155 EBR in all: the port needs 112 LUT4 fewer and none of the 32 LUT RAMs the buffer took in LUT RAM | runs/flash-ooc, ba0a95f |
+| 167 MHz out of context on four seeds | met: 188.47, 195.69, 197.01 and 197.16 MHz, with the pin registers in the fabric because out of context there is no ball | runs/flash-ooc, 15a279d |
+| The port's share of a page under 0.1 ms | met: 8,439 cycles (67.5 us) at most against the specification's 8,520 (68.2 us), 8,320 of them SPI transfer for 260 bytes | tb/unit_flash at 0752517 |
+| Every mode change of the specification | met in tb/unit_flash, written from the specification: a command while one runs, buffer writes while busy, a clk_eth reset during a read, a program and an erase on and inside a byte, an access in the first cycle after it, page crossing, golden and jump-page commands with no write enable at the flash, a status that never clears, MISO stuck at 0 and 1, another capacity, 64 and 128 Mbit layouts, timeouts within their bounds | tb/unit_flash at 15a279d, 19 of 19 |
+| The serial NOR model checks the protocol | met: write enable, busy, unknown commands, chip select and SCK timing, MOSI setup and hold, cuts inside a byte; its self-test flags 14 planted protocol faults and fails on each of 14 checks removed from it | tb/spi_nor |
+| Top level: identification, sector erase, three pages across a sector boundary, read back and verified, golden erase and jump-page program refused, both links matching the model, a clk_eth reset in mid-program with an access in the first cycle after it and the recovery | met in the CI case flash (1,472 bytes compared, the cut program left exactly the 100 bytes taken before the reset) | tb/top flash, CI run of fcc78c2 and runs/release, fcc78c2 |
+| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | not yet reported: the release run's flash image step had not run when this was written | runs/release, fcc78c2 |
+| Pins on R2, W2 and V2 at LVCMOS33, 40 ports, no pin moved, anything else in bank 8 refused | met: the check admits the three flash ports and refuses the kept bank 8 fault and a flash port on another bank 8 ball among 20 planted pin faults | CI pin check; tb/io |
+| Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936, from the whole-design syntheses at 6a44de9 and ba0a95f; the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
+
+The SPI budget through USRMCLK (doc/timing.rst, Configuration flash) rests
+on assumed figures for the part, the board and the USRMCLK delay, which
+nextpnr does not time. The first full placement put the MISO sample flop
+8 ns of routing from its ball, so the pins now pass I/O registers fed from
+fabric flops and follow the engine by a cycle (runs/pnr-full, runs 15 and
+16).
+
+Closure on four seeds
+~~~~~~~~~~~~~~~~~~~~~
+
+The transmit cut decision, which limited clk_dp to 6.8% of margin in
+release 1.2, is now registered a cycle ahead: each transmit FIFO registers
+the OR of both links' refusal flags into flops of its own, so the other
+link's flags cross the die into two flops and no further, and a word is
+refused at 1,020 entries two cycles earlier instead of 1,021 one cycle
+earlier. A refused symbol is still cut on both links at the same word, and
+the transmit-full case and every cut case match the model word for word
+(doc/interface.rst, Cut symbols; runs/link-ooc). The release run
+(runs/release, runs/pnr-full run 17, fcc78c2) gives:
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Least margin | Release 1.2 |
+|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 148.9 | 138.9 | 144.1 | 135.5 | 8.4% (s4) | 6.8% |
+| clk_eth | 125.0 | 148.3 | 141.4 | 142.4 | 142.1 | 13.1% (s2) | 24.4% |
+| clk_rgmii_rx | 125.0 | 206.8 | 196.1 | 200.2 | 195.1 | 56.1% (s4) | 47.6% |
+| clk_rx_a | 120.0 | 174.6 | 162.2 | 176.8 | 172.9 | 35.2% (s2) | 37.7% |
+| clk_rx_b | 120.0 | 158.5 | 158.7 | 151.0 | 162.8 | 25.8% (s3) | 43.6% |
+| clk_tx | 120.0 | 143.5 | 147.8 | 151.2 | 153.2 | 19.6% (s1) | 18.6% |
+| clk_upd | 90.0 | 126.0 | 140.5 | 124.3 | 116.4 | 29.3% (s4) | 28.0% |
+| Worst hold slack, ns | | 0.358 | 0.263 | 0.263 | 0.359 | | |
+| Minutes | | 65 | 80 | 68 | 69 | | |
+
+Every clock meets setup and hold on all four seeds, each routed to the end
+and reported, and all 96 crossings of every seed are within their routed
+bounds. clk_dp's least margin rose from 6.8% to 8.4%, and the cut decision
+is the worst clk_dp path of no seed: seed 4 ends on cov_ready into the
+merge's sample select, seeds 1 and 2 on proj_ready into the merge's queue
+reads and seed 3 on a transmit FIFO's read pointer crossing (six or seven
+LUTs each). clk_eth fell from 24.4% to 13.1%: seed 2 ends on the flash
+port's MISO register in the I/O cell into the write-in-progress flop, and
+the other seeds on the register answer of the host port. The seeds ran
+beside the simulation sets and, for most of their time, beside two CI runs
+at a load average of 25 to 45, so their 65 to 80 minutes show the load.
+The release 1.2 column is run 14 (runs/pnr-full). The placement of the
+committed seed 3 is runs/pnr-full/placement.png.
+
+Resources
+~~~~~~~~~
+
+The requirements' 47,000 LUTs, 154 block RAMs and 80 multipliers estimate
+the units they list. The eye scan (two receivers) and the flash port are
+additions, so the totals are given with and without them. The additions'
+figures are the units' own synthesis (runs/link-ooc at 56484c4, 736 LUT4
+equivalents, 398 flip-flops and 10 LUT RAMs per receiver; runs/flash-ooc at
+15a279d, 443 LUT4 equivalents, 263 flip-flops and one DP16KD), subtracted
+from the whole design, not a separate synthesis without them.
+
+| Figure | Whole design | Without the eye scan and the flash port | Requirements' estimate |
+|---|---|---|---|
+| LUT4 by nextpnr's count | 46,618 (28,856 logic, 11,216 carry, 4,364 LUT RAM, 2,182 LUT RAM write ports) | 44,583 | 47,000 |
+| LUT4 equivalents, LUT4 + 2 x CCU2C (28,856 and 5,608) | 40,072 | 38,157 | 47,000 |
+| TRELLIS_COMB | 48,955 | 46,920 | 47,000 |
+| DP16KD | 155 | 154 | 154 |
+| MULT18X18D | 78 | 78 | 80 |
+| Flip-flops | 32,141 | 31,082 | |
+| Slices | 30,573 of 41,820 (73%), seed 3 | | |
+
+nextpnr's LUT4 total and the LUT4 equivalents are within 47,000 with both
+additions, and TRELLIS_COMB, which also counts the carry cells nextpnr
+adds, is 1,955 over it with them and 80 under it without them. The units
+the requirements list use 154 block RAMs and 78 multipliers, and the flash
+port's page buffer is the 155th block RAM (known issue 20). Against release
+1.2 (46,848 LUT4 by nextpnr's count, 29,580 flip-flops) the covariance's
+store read gave back 671 LUT4 and added 2,292 flip-flops, the flash port
+added 443 LUT4 equivalents, and the projection's registered decisions 48
+LUT4 (runs/pnr-full, run 17; runs/cov-ooc; runs/flash-ooc; runs/proj-ooc).
+
 
 Receive eye scan
 ~~~~~~~~~~~~~~~~
@@ -84,42 +218,8 @@ specification (tb/unit_rx/README.md), all corrected before the release. The
 review findings E1 to E4 are in doc/design_review.rst with the cases that
 cover them.
 
-Closure on four seeds
-~~~~~~~~~~~~~~~~~~~~~
-
-The two clk_dp misses and the slow router of release 1.1 were placements
-(runs/pnr-full, runs 11 and 12). Each projection lane's multipliers and
-basis RAM and each update lane's multipliers now have fixed sites beside
-their lanes, each projection lane reads its output buffer with its own copy
-of the index, the covariance exponent search's datapath registers take no
-reset, the scheduler decides on a registered queue-room flag (proved safe by
-k-induction in tb/queue_room), every fabric multiplier keeps its own operand
-registers, and rst_tx leaves a flop without a LUT. The placed wire length
-fell by 13 to 19% and the router time by half (run 12).
-
-The release run (runs/release, runs/pnr-full run 14, 027a936) meets every
-clock and hold on all four seeds, each routed to the end and reported, with
-all 96 crossings of every seed within their routed bounds:
-
-| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Least margin |
-|---|---|---|---|---|---|---|
-| clk_dp | 125.0 | 140.1 | 133.5 | 149.4 | 141.3 | 6.8% |
-| clk_eth | 125.0 | 165.1 | 168.1 | 155.5 | 167.5 | 24.4% |
-| clk_rgmii_rx | 125.0 | 185.1 | 184.5 | 204.2 | 207.9 | 47.6% |
-| clk_rx_a | 120.0 | 165.2 | 170.0 | 168.2 | 166.9 | 37.7% |
-| clk_rx_b | 120.0 | 183.7 | 178.0 | 172.3 | 180.8 | 43.6% |
-| clk_tx | 120.0 | 153.0 | 151.9 | 142.3 | 155.4 | 18.6% |
-| clk_upd | 90.0 | 131.2 | 126.7 | 115.2 | 128.1 | 28.0% |
-| Worst hold slack, ns | | 0.263 | 0.263 | 0.263 | 0.358 | |
-| Minutes | | 28 | 28 | 43 | 29 | |
-
-clk_tx has 18.6% margin or more where release 1.1 had 11 to 16%, and
-clk_upd 28% where seed 4 had 10%. clk_dp is now limited on every seed by the
-transmit cut decision (known issue 17). The worst path of each clock and
-seed is in runs/release/summary.md.
-
-Test gaps
-~~~~~~~~~
+Test gaps of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 | Gap of release 1.1 | Now | Run |
 |---|---|---|
@@ -159,11 +259,11 @@ Documents
 
 | Document | Contents |
 |---|---|
-| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, update outcomes, receive eye scan and held delays, numeric formats, residual energy, statistics, unit interfaces |
-| doc/interface.rst | ports, link format with the residual trailer, registers with the eye scan's, host protocol, cut symbols and transmit resets, concurrent access |
+| doc/spec.rst | rates and sizing, resources, chain parameters, resets and mode changes, update outcomes, receive eye scan and held delays, configuration flash update, numeric formats, residual energy, statistics, unit interfaces |
+| doc/interface.rst | ports, link format with the residual trailer, registers with the eye scan's and the flash port's, host protocol, cut symbols and transmit resets, concurrent access |
 | doc/pins.rst | pin and bank plan, generated from the Trellis database by syn/pinplan.py |
 | doc/clocks.rst | PLL settings and the PLL B loop filter, edge clocks, crossings, reset tree |
-| doc/timing.rst | interface budgets, crossing rules and the routed crossing list (tools/crossing_table.py) |
+| doc/timing.rst | interface budgets with the flash SPI budget, crossing rules and the routed crossing list (tools/crossing_table.py) |
 | doc/floorplan.rst | block RAM anchors, where the units sit, reset distribution |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 
@@ -199,23 +299,24 @@ Figures name the run and the commit they come from.
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
 | Residual energy outside the subspace in the output frame | met: 8-word trailer, E_h and E_res exact, fixed within 0.001 dB of float at 0 dB SNR (see Residual energy above) | runs/release, 027a936; runs/model-experiment, 948d315 |
 | The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 67a32a4 against 73a7c73 |
-| RTL matches the bit-exact model on every output word | met in every top-level case, every trailer word and the 768-tone run of 2 users x 20 occasions at the minimum spacing included, with per-pair skews and a 300 ps edge window on every receive pair | runs/release, 027a936 (runs/top-sim) |
+| RTL matches the bit-exact model on every output word | met in every top-level case of release 1.3, the flash case with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing at 027a936 | runs/release, fcc78c2; runs/release, 027a936 (runs/top-sim) |
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 027a936 |
-| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 027a936 |
-| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, and for the eye scan in tb/unit_rx | runs/release, 027a936; tb/unit_rx at f018f4f |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, 027a936 (runs/top-sim) |
-| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case | runs/release, 027a936 (runs/top-sim) |
+| A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, fcc78c2 |
+| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 21) | runs/release, fcc78c2; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, fcc78c2 |
+| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case | runs/release, fcc78c2 |
 | Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 027a936 (runs/top-sim); runs/upd-ooc, 172ed9e |
-| Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, 027a936 |
+| Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, fcc78c2 |
 | Smoke test on the synthesized netlist | met | runs/release, 027a936 |
-| No unknown control output after reset (Icarus) | met, and a planted unknown output is reported | runs/release, 027a936 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met: 154 DP16KD, 78 MULT18X18D, 46,848 LUT4 by nextpnr's count (29,160 logic, 11,142 carry, 4,364 LUT RAM and 2,182 for the LUT RAM write ports), 40,302 LUT4 equivalents by the specification's rule, 29,580 flip-flops, 72% of slices. nextpnr's TRELLIS_COMB count of 49,161 also counts the carry cells nextpnr adds (known issue 11) | runs/release, 027a936; runs/pnr-full, run 14 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 6.8%, clk_eth 24.4%, clk_rgmii_rx 47.6%, clk_rx_a 37.7%, clk_rx_b 43.6%, clk_tx 18.6%, clk_upd 28.0%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, 027a936; runs/pnr-full, run 14 |
-| Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 027a936 |
-| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met | doc/pins.rst; runs/io-check, 385deda |
-| Every port on its pin with its I/O standard | met: 37 ports, checked by syn/pinplan.py --check in CI and placed with the committed LPF, unchanged since 679a7ab, in the io-check run and in every seed of the release run | runs/ci; runs/io-check, 385deda; runs/release, 027a936 |
+| No unknown control output after reset (Icarus) | met, the flash pins included, and a planted unknown output is reported | runs/release, fcc78c2 |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list (154 DP16KD, 78 MULT18X18D); with the eye scan and the flash port 155 DP16KD (known issue 20), 46,618 LUT4 by nextpnr's count and 40,072 LUT4 equivalents by the specification's rule, both within 47,000, and 48,955 TRELLIS_COMB, over it (known issue 11; see Resources) | runs/release, fcc78c2; runs/pnr-full, run 17 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 8.4%, clk_eth 13.1%, clk_rgmii_rx 56.1%, clk_rx_a 35.2%, clk_rx_b 25.8%, clk_tx 19.6%, clk_upd 29.3%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, fcc78c2; runs/pnr-full, run 17 |
+| Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, fcc78c2 |
+| Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met, and the flash is on bank 8 at the bottom at LVCMOS33 | doc/pins.rst; runs/io-check, 385deda; tb/io |
+| Every port on its pin with its I/O standard | met: 40 ports, the three flash ports on R2, W2 and V2 added with no other pin moved, checked by syn/pinplan.py --check in CI and placed with the committed LPF in every seed of the release run | runs/ci; runs/release, fcc78c2 |
 | The bitstream packs | met: ecppack --compress of seed 3, 1,438,613 bytes (not committed) | runs/release, 027a936 |
-| Planted faults caught | 8 of 8 active rows, one in the LPF and four in the residual arithmetic, and the check passes without a fault | runs/ci, 3c1f7fb and 85167ae |
+| The image can be replaced over the host port without a JTAG cable | met in simulation: the flash port, the host update script and the flash image check (see Configuration flash update); not run on a board (known issue 19) | tb/unit_flash and tb/top flash at fcc78c2; runs/release, fcc78c2 |
+| Planted faults caught | 12 of 12 active rows, one in the LPF, four in the residual arithmetic, two in the eye scan and two in the flash port, and the check passes without a fault | runs/ci, fcc78c2 |
 
 Known issues
 ------------
@@ -227,6 +328,8 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
    floorplan fixes the sites of block RAMs and multipliers instead
    (doc/floorplan.rst, 18 block RAMs and 51 multipliers). The heap placer
    honours regions but routes this design poorly (runs/pnr-full, run 6).
+   The flash port's logic cannot be anchored near bank 8 either, so its
+   pins are launched from fabric flops and follow the engine by a cycle.
 2. Ethernet is on the top side (banks 0 and 1), not the bottom side the
    board asks for. Bank 8 holds only 13 configuration balls, the flash takes
    3 of them, and the remaining 10 cannot take the 15 Ethernet signals or
@@ -242,11 +345,12 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 5. The interface timing budgets rest on assumed board figures
    (doc/timing.rst) and nextpnr does not time the pins. The RGMII receive
    budget holds only if the RXC insertion delay, which nextpnr does not
-   model, is within +-0.8 ns. The LVDS receive budget now carries +-233 ps
-   for the eye scan's one-transition rule at 20 or 30 ps taps, which leaves
-   +-183 ps of margin about the eye centre. The tap size itself, the eye
-   the scan sees on a board and the DELAYF controls, which nextpnr does not
-   time, are not measured.
+   model, is within +-0.8 ns. The LVDS receive budget carries +-233 ps for
+   the eye scan's one-transition rule at 20 or 30 ps taps, which leaves
+   +-183 ps of margin about the eye centre. The flash budget assumes 2 to 8
+   ns from the SCK flop through USRMCLK to the MCLK ball, which nextpnr
+   does not time, and its MISO setup holds up to 13 ns. None of these
+   delays, the tap size or the eye the scan sees has been measured.
 6. The netlist run is zero-delay and covers the smoke case on the
    synthesized netlist only. Yosys reads nextpnr's routed JSON, but the
    routed cells TRELLIS_RAMW, IOLOGIC, SIOLOGIC and TRELLIS_ECLKBUF have no
@@ -256,19 +360,21 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 7. A register request accepted in the cycle before its source resets can
    still execute at the destination, with its answer dropped. The
    contract allows it.
-8. Out of context at the release RTL, 90 of 92 figures meet a third above
-   their clock (make ooc, runs/ooc). The projection misses 167 MHz on
-   seed 1 (156.5 MHz, its lane issue logic, six LUTs into `step_address`)
-   and the covariance on seed 2 (156.2 MHz, the store banks merged through
-   four LUTs). Both meet 125 MHz and the full device closes on all four
-   seeds. Reshaping the issue logic moved the miss to other seeds, and
-   splitting the covariance merge cost 202 LUT4 that the LUT budget could
-   not spare (runs/proj-ooc, runs/cov-ooc). Registering the projection's
-   start and kill decisions a cycle ahead is the fix that follows, not
-   made.
+8. Out of context the projection misses 167 MHz on seeds 2 (162.05 MHz)
+   and 6 (165.81 MHz) after its third attempt (3f13659), which registers
+   the lane's start and kill decisions a cycle ahead and fixed seed 1
+   (156.47 to 172.38 MHz, 48 LUT4 more). Seed 2 now ends on a lane
+   multiplier that the placer put 19 columns from its sum and seed 6 on the
+   reorder pick, both placements that the full design's multiplier anchors
+   and floorplan settle (runs/proj-ooc). The covariance's third attempt
+   (8fa5079) meets 167 MHz on all eight seeds it ran (176.9 MHz or more),
+   with 671 LUT4 fewer but 2,292 flip-flops more (runs/cov-ooc). Each
+   changed unit was timed by its own script at its release RTL (projection,
+   covariance, flash port, Ethernet port, transmit FIFO), but `make ooc` was
+   not rerun as a whole at the release commit.
 9. The Verilator line coverage counts lines, not branches or toggles, and
-   four structural files (eth_port.v, link_rx_fifo.v, lvds_tx_phy.v,
-   reset_tree.v) have no line points.
+   three structural files (link_rx_fifo.v, lvds_tx_phy.v, reset_tree.v)
+   have no line points.
 10. A start held with both halves waiting is dropped after 256 cycles
     (0x100011), because a longer hold would release a catch-up run that
     the projection lanes cannot absorb. In operation no start is held that
@@ -277,20 +383,21 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     (tb/front, tb_ready) holds four starts through a whole fold or copy and
     checks that they are dropped at 256 cycles, and one start offered late
     in a fold, which it checks is taken when cov_ready rises.
-11. The requirements' 47,000 LUTs is met by nextpnr's LUT4 total (46,848:
-    29,160 logic, 11,142 carry, 4,364 LUT RAM and 2,182 LUT RAM write
-    ports) with 152 to spare, and by the specification's rule (40,302 LUT4
-    equivalents, LUT4 plus two per CCU2C, LUT RAM left out), but not by
-    nextpnr's TRELLIS_COMB count of 49,161, which also counts the carry
-    cells that nextpnr adds at the ends of carry chains (runs/pnr-full, run
-    14). The eye scan added about 1,600 to the LUT4 total, and a covariance
-    change that cost 202 LUT4 was taken back before the release for this
-    reason (runs/cov-ooc).
+11. The requirements' 47,000 LUTs is met by nextpnr's LUT4 total (46,618)
+    and by the specification's rule (40,072 LUT4 equivalents, LUT4 plus two
+    per CCU2C, LUT RAM left out), both with the eye scan and the flash port,
+    but not by nextpnr's TRELLIS_COMB count of 48,955, which also counts the
+    carry cells that nextpnr adds at the ends of carry chains. Without the
+    two additions TRELLIS_COMB would be 46,920, worked out from the units'
+    own synthesis rather than placed (Resources above; runs/pnr-full, run
+    17).
 12. The covariance store banks instantiate DP16KD with its output register,
     so their RTL simulation rests on the project's own block RAM model
     (tb/prims/DP16KD.v). That model is checked against yosys's mapping of
     the other memories by the netlist smoke run and against the RTL by
-    tb/cov, not against a vendor model or silicon.
+    tb/cov, not against a vendor model or silicon. The I/O register models
+    of the flash pins (tb/prims/IFS1P3DX.v, OFS1P3DX.v, OFS1P3BX.v) and the
+    USRMCLK model are the project's own in the same way.
 13. A clean eye scan at G = 2 reads disturbed about once in 200 scans, by
     the specification's arithmetic (a tap inside a transition that passes on
     one sweep by chance). A disturbed scan changes no delay and can be
@@ -311,19 +418,41 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     figure two cycles old also passes, because no basis word is written
     between one commit and the next decision, so the proof shows the margin
     rather than the exact age.
-17. clk_dp keeps 6.8% margin at worst (seed 2, 133.5 MHz), on the transmit
-    cut decision, where a transmit FIFO's hold flag reaches the other link's
-    push and symbol flags through five or six LUTs across the left edge of
-    the die. Registering the cut decision a cycle ahead is the fix that
-    follows, not made. Seed 3's router routed to the end but spent 775 s
-    on its last 1,971 arcs, and the log does not show where (runs/pnr-full,
-    run 14).
-18. CI took 24 min 18 s from a clean clone of 85167ae and 26 min 29 s from
-    one of 3c1f7fb on a quiet machine, against the twenty minutes it aims
-    at. The planted step runs nine
-    copies, four at a time, each with every unit bench (the receiver bench,
-    the scan bench and the queue-room proof among them) and the smoke and
-    faults cases, beside the two CI simulation lanes, which gained the scan
-    and lostfold cases (runs/ci). Limiting each planted copy to the checks
-    that can see its file, or a third simulation lane, are the changes
-    that follow, not made.
+17. clk_dp keeps 8.4% margin at worst (seed 4, 135.5 MHz), on cov_ready
+    into the merge's sample select, and clk_eth 13.1% (seed 2), on the
+    flash MISO register into the write-in-progress flop. The seeds took 65
+    to 80 minutes, with 911 to 1,731 s of router time, on a machine that two
+    CI runs loaded to 25 to 45, and seed 2 spent its last 520 s of routing
+    on 263 overused wires, which the log does not place (runs/pnr-full,
+    run 17).
+18. CI was not timed on a quiet machine for this release. Its only clean-clone
+    run (fcc78c2) passed in 71 min 50 s at a load average of 27 to 45, and
+    the steps took three to six times their quiet-machine time (runs/ci).
+    Each planted copy now runs only the checks that read its file, the
+    top-level cases run in three lanes beside smoke and the four-state run,
+    and the long steps start first under make -j8. The step times of 5e71da8
+    behind these changes are quoted in their commit messages (abd8bfd: two
+    lanes of 713 s and 620 s), and a full table of every step's time is not
+    in runs/ci, so whether the changes bring CI to twenty minutes is not
+    shown. The flash image test adds two small place-and-route runs to the
+    model tests, and no check was moved out of CI into make release.
+19. The flash update has not run against a flash part or a board. How the
+    device behaves on PROGRAMN and after a primary that fails to configure,
+    that it loads address 0 and follows the jump page to the golden image,
+    is derived from the tools and the device's documented dual boot. The
+    release's golden image is the release bitstream itself.
+20. The flash port's page buffer takes one DP16KD, so the design uses 155
+    block RAMs, one above the requirements' 154, which estimate the units
+    they list. The buffer in LUT RAM cost 112 LUT4 and 32 LUT RAMs more
+    (runs/flash-ooc).
+21. In the top-level flash case the clk_eth reset comes from dropping the
+    PLL model's lock with its clocks running, because the model stops its
+    clocks on a real lock loss, and the access in the first cycle after it
+    is forced onto the port's bus, because the Ethernet path resets too and
+    no host request can reach the port then. The reset during a read or an
+    erase is covered by the unit bench only.
+22. The Python flash model behind the host script's tests completes each
+    transfer within one poll, so it does not model a reset inside a byte.
+    On a 64 Mbit layout the ecpmulti reference jump page cannot be built
+    when both images hold many block RAMs, so tools/flash_image.py fails for
+    that layout.

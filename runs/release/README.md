@@ -32,7 +32,7 @@ Verilator 5.046 and Icarus 13.0.
 | 35841b8 | stopped after place and route, in the 768-tone run | Every seed missed clk_eth (102.6, 99.1, 97.0 and 99.7 MHz), on the enables of the flash port's I/O registers: six LUTs in the engine, then 5.6 ns of routing to the bank 8 balls (`flash.mosi_update (67,24) -> (11,95)` on seed 2). Every other clock met, with clk_dp at 145.8 MHz or more, and the CI top-level cases, the other cases and coverage (95.9%) had passed. 15a279d launches the pins from fabric flops, so the long route starts at a register. |
 
 The summaries are beside this file, copied from the build folder
-unchanged: `summary.md` for release 1.2, `summary-1.1.md` for release 1.1
+unchanged: `summary-1.2.md` for release 1.2, `summary-1.1.md` for release 1.1
 and `summary-1.0.md` for release 1.0. The release 1.2 run shared the
 machine with a CI run of the same commit, the planted-fault run and
 `make ooc` (runs/ooc), so its wall time is longer than the parts need
