@@ -200,6 +200,7 @@ the count adder into `all_sent` (5.77 ns). The margin to the 5.99 ns period is 0
 | 36e2ea3 | static 1 to 4 | 175.96, 165.59, 179.69, 174.92 | lane issue logic; reorder ready select |
 | 5530f7f | static 1 to 8 | 177.71, 174.79, 179.92, 176.77, 174.00, 167.98, 176.68, 174.52 | c saturation; lane issue logic |
 | b6409ff | static 1 to 8 | 179.82, 171.73, 173.37, 178.89, 170.36, 177.27, 171.73, 174.06 | RAM output; lane issue logic; reorder end test |
+| 3f13659 | static 1 to 8 | 172.38, 162.05, 178.48, 172.83, 172.41, 165.81, 174.13, 170.50 | multiplier product to sum; RAM output; reorder pick |
 
 Earlier steps, in short: every RAM output goes straight into a register
 because the 4.26 ns clock-to-output leaves about 1.7 ns for routing, the RAMs
@@ -279,6 +280,105 @@ d3f9937. Every change moved the worst path to another decision of the issue
 sequence or of the control, so the next step is to take the start and kill
 decisions a cycle ahead into registers of their own, rather than to reshape
 the logic behind them.
+
+## Start and kill registered a cycle ahead
+
+At 5e71da8, whose projection RTL is that of the release, seed 1 still failed
+on lane 1's issue logic. This script reproduced it at 156.47 MHz:
+
+```
+clk-to-q  0.40  0.40 Source gen_lane[1].lane_unit.phase_TRELLIS_FF_Q_1.Q
+setup     0.00  6.39 Source gen_lane[1].lane_unit.step_address_TRELLIS_FF_Q_4.DI
+1.48 ns logic, 4.92 ns routing
+```
+
+The kill test (`kill`, `phase`, `tone_tag`, `kill_tag`) and the start test
+(`may_start`, the head's `slot_ready`, `kill`) were formed in the cycle that
+used them, and the priority chain of the issue sequence put `phase_next` and
+the step select behind them. Every address bit therefore waited on six LUTs.
+
+The lane now takes both decisions a cycle ahead into flops (3f13659).
+`kill_tone` is loaded from the fork's `cancel` and a one-hot of the tag that
+will be in issue in the next cycle. The start decision is held as
+`start_if_head`, one flop per slot, which folds in `may_start`, the slot's
+readiness and `!cancel`, so only the select by the head (two flops) is left
+in front of the issue logic. `may_start` and `slot_ready` are gone. The step
+clear, the step count and the c-pass test of the next state are written as
+flat terms of these flops, because behind the priority chain they stayed four
+LUTs deep even with registered decisions. In a yosys map of the lane alone,
+`step_address` and `h_address` went from six LUT levels to four, and the
+deepest endpoint of the lane is now `slot_free` at five.
+
+The lane is cycle-equivalent to that of 5e71da8. `lane-equiv.sh 5e71da8`
+(equiv_simple and equiv_induct, with the multipliers in fabric and the
+memories as flops) proves all 15,358 compared cells in 43 minutes. The same
+yosys script on a copy whose next-tone tag ignored the end of a p or bypass
+pass left `kill_tone` unproven after about two and a half hours, and failed.
+tb/proj, tb/unit_proj, `make lint` and the top-level cases smoke, faults,
+residual, burst, crclast, dpreset and lostfold pass at 3f13659.
+
+Seeds 1 to 4 ran side by side, one core each:
+
+| Seed | 5e71da8 (MHz) | 3f13659 (MHz) | Worst path at 3f13659 |
+|---|---|---|---|
+| 1 | 156.47 | 172.38 | lane 0 multiplier product into `sum_re`, 2.53 ns route from the block |
+| 2 | 172.44 | **162.05** | the same path, 3.01 ns route from the block |
+| 3 | 178.35 | 178.48 | lane 6 basis RAM output into its hold register |
+| 4 | 175.59 | 172.83 | energy control into `proj_ready`, 4.67 ns of routing |
+| 5 | 170.62 | 172.41 | `in0_valid` through the b FIFO write into `b_level`, 2.46 ns route |
+| 6 | 166.33 | **165.81** | reorder pick, `out_count` through the count adder into `ready_pick` |
+| 7 | 176.09 | 174.13 | lane 6 basis RAM output into its hold register |
+| 8 | 177.43 | 170.50 | lane 2 basis RAM output into its hold register |
+
+Seeds 5 to 8 ran afterwards, two at a time. Their 5e71da8 column is the
+d3f9937 run above, whose projection RTL is the same.
+
+For the release record, the residual-energy netlist (73a7c73) gave 174.52,
+172.80, 175.47 and 176.09 MHz, and the release RTL (027a936, the same
+projection RTL as 5e71da8) 156.47 MHz on seed 1.
+
+| Cells of proj_top | 5e71da8 | 3f13659 |
+|---|---|---|
+| LUT4 | 6,359 | 6,407 |
+| CCU2C | 1,147 | 1,147 |
+| LUT4 equivalents (LUT4 + 2 CCU2C) | 8,653 | 8,701 |
+| TRELLIS_DPR16X4 (LUT RAM) | 605 | 605 |
+| TRELLIS_FF | 6,570 | 6,570 |
+| DP16KD | 25 | 25 |
+| MULT18X18D | 35 | 35 |
+
+The issue logic is the worst path of none of the eight seeds. Seed 6 missed
+before on a lane's kill flag and still misses, by 0.04 ns, now on the reorder
+pick that the first change of the previous section also ran into. Seed 2 now
+misses 167 MHz, by 0.18 ns:
+
+```
+clk-to-q  0.58  0.58 Source gen_lane[0].lane_unit.complex_product.mult_0.block_registers.block.P5
+routing   3.01  3.59 Net gen_lane[0].lane_unit.complex_product.product_0[5] (83,58) -> (102,55)
+setup     0.00  6.17 Source gen_lane[0].lane_unit.complex_product.sum_re_TRELLIS_FF_Q_34.DI
+2.19 ns logic, 3.98 ns routing
+```
+
+The placer put lane 0's first multiplier 19 columns from its sum. Each sum is
+an add chain and a subtract chain with a select LUT behind them, reached over
+a further 0.85 ns route. In the full design the floorplan fixes each lane's
+multiplier sites (doc/floorplan.rst), which this run does not.
+
+We also tried one chain per sum in proj_mult, a subtraction adding the
+inverted product and a carry in, on top of the lane change. It proved
+equivalent to the two chains and saved 304 CCU2C, but yosys puts the
+inversion in a LUT in front of the chain, not into it. Seeds 1 to 4 (three
+side by side, then the fourth) gave 174.55, 159.44, 160.62 and 167.62 MHz.
+Seed 2 failed on the reorder's end test into
+`all_sent` (4.98 ns of routing), seeds 3 and 4 on a coefficient LUT RAM read
+into a multiplier input (a 2.65 ns route to the block on seed 3), so it was
+not kept.
+
+Not run on 3f13659: the heap placer, the full device (place and route, make
+ooc, the release flow), tb/front and the top-level cases other than the seven
+named above. The two remaining misses are placement routes between a lane's
+multipliers and its logic and in the reorder of proj_top, and no fix for them
+was tried beyond the single sum chain.
 
 ## Notes
 
