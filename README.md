@@ -35,12 +35,14 @@ third attempt at each out-of-context miss of release 1.2, runs each
 planted copy with only the checks that read its file, and adds planted
 faults in the eye scan and the flash port. `make release` from a clean
 clone of it met every clock and hold on all four seeds with all 96
-crossings within their bounds, and passed the CI
-top-level cases with the four-state run and line coverage (95.9%) and the
-other top-level cases (runs/release, runs/pnr-full run 17). The 768-tone
-run, the netlist smoke case, the bitstream and the flash image were still
-running when this was written. Later commits change run records, documents
-and the README only.
+crossings within their bounds, and passed in 2 h 16 min 10 s
+(runs/release, on a machine shared with two CI runs): the CI top-level
+cases with the four-state run and line coverage (95.9%), the other
+top-level cases, the 768-tone run, the smoke case on the synthesized
+netlist, the bitstream of seed 3 (1,454,984 bytes) and the flash image with
+its check. The summary it wrote is runs/release/summary.md. Later commits
+change run records, documents, the README and the planted-fault script's
+handling of a check stopped from outside (7933e98), and no RTL.
 
 Release 1.2 is commit 027a936, release 1.1 is commit 51848f9 and release
 1.0 is commit 67a32a4 (runs/release, summary-1.2.md, summary-1.1.md and
@@ -95,7 +97,7 @@ and was not seen on a board.
 | Every mode change of the specification | met in tb/unit_flash, written from the specification: a command while one runs, buffer writes while busy, a clk_eth reset during a read, a program and an erase on and inside a byte, an access in the first cycle after it, page crossing, golden and jump-page commands with no write enable at the flash, a status that never clears, MISO stuck at 0 and 1, another capacity, 64 and 128 Mbit layouts, timeouts within their bounds | tb/unit_flash at 15a279d, 19 of 19 |
 | The serial NOR model checks the protocol | met: write enable, busy, unknown commands, chip select and SCK timing, MOSI setup and hold, cuts inside a byte; its self-test flags 14 planted protocol faults and fails on each of 14 checks removed from it | tb/spi_nor |
 | Top level: identification, sector erase, three pages across a sector boundary, read back and verified, golden erase and jump-page program refused, both links matching the model, a clk_eth reset in mid-program with an access in the first cycle after it and the recovery | met in the CI case flash (1,472 bytes compared, the cut program left exactly the 100 bytes taken before the reset) | tb/top flash, CI run of fcc78c2 and runs/release, fcc78c2 |
-| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | not yet reported: the release run's flash image step had not run when this was written | runs/release, fcc78c2 |
+| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 1,454,984 bytes, 5,684 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, fcc78c2 |
 | Pins on R2, W2 and V2 at LVCMOS33, 40 ports, no pin moved, anything else in bank 8 refused | met: the check admits the three flash ports and refuses the kept bank 8 fault and a flash port on another bank 8 ball among 20 planted pin faults | CI pin check; tb/io |
 | Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936, from the whole-design syntheses at 6a44de9 and ba0a95f; the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
 
@@ -299,22 +301,22 @@ Figures name the run and the commit they come from.
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
 | Residual energy outside the subspace in the output frame | met: 8-word trailer, E_h and E_res exact, fixed within 0.001 dB of float at 0 dB SNR (see Residual energy above) | runs/release, 027a936; runs/model-experiment, 948d315 |
 | The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 67a32a4 against 73a7c73 |
-| RTL matches the bit-exact model on every output word | met in every top-level case of release 1.3, the flash case with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing at 027a936 | runs/release, fcc78c2; runs/release, 027a936 (runs/top-sim) |
-| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 027a936 |
+| RTL matches the bit-exact model on every output word | met in every top-level case of release 1.3, the flash case with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing | runs/release, fcc78c2 |
+| 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, fcc78c2 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, fcc78c2 |
 | Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 21) | runs/release, fcc78c2; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
 | Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, fcc78c2 |
 | Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case | runs/release, fcc78c2 |
 | Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 027a936 (runs/top-sim); runs/upd-ooc, 172ed9e |
 | Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, fcc78c2 |
-| Smoke test on the synthesized netlist | met | runs/release, 027a936 |
+| Smoke test on the synthesized netlist | met | runs/release, fcc78c2 |
 | No unknown control output after reset (Icarus) | met, the flash pins included, and a planted unknown output is reported | runs/release, fcc78c2 |
 | 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list (154 DP16KD, 78 MULT18X18D); with the eye scan and the flash port 155 DP16KD (known issue 20), 46,618 LUT4 by nextpnr's count and 40,072 LUT4 equivalents by the specification's rule, both within 47,000, and 48,955 TRELLIS_COMB, over it (known issue 11; see Resources) | runs/release, fcc78c2; runs/pnr-full, run 17 |
 | Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 8.4%, clk_eth 13.1%, clk_rgmii_rx 56.1%, clk_rx_a 35.2%, clk_rx_b 25.8%, clk_tx 19.6%, clk_upd 29.3%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, fcc78c2; runs/pnr-full, run 17 |
 | Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, fcc78c2 |
 | Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met, and the flash is on bank 8 at the bottom at LVCMOS33 | doc/pins.rst; runs/io-check, 385deda; tb/io |
 | Every port on its pin with its I/O standard | met: 40 ports, the three flash ports on R2, W2 and V2 added with no other pin moved, checked by syn/pinplan.py --check in CI and placed with the committed LPF in every seed of the release run | runs/ci; runs/release, fcc78c2 |
-| The bitstream packs | met: ecppack --compress of seed 3, 1,438,613 bytes (not committed) | runs/release, 027a936 |
+| The bitstream packs | met: ecppack --compress of seed 3, 1,454,984 bytes (not committed) | runs/release, fcc78c2 |
 | The image can be replaced over the host port without a JTAG cable | met in simulation: the flash port, the host update script and the flash image check (see Configuration flash update); not run on a board (known issue 19) | tb/unit_flash and tb/top flash at fcc78c2; runs/release, fcc78c2 |
 | Planted faults caught | 12 of 12 active rows, one in the LPF, four in the residual arithmetic, two in the eye scan and two in the flash port, and the check passes without a fault | runs/ci, fcc78c2 |
 
