@@ -1,5 +1,30 @@
 # CI run from a clean clone
 
+## At 8be959f, after release 1.3
+
+8be959f is the release commit fcc78c2 with run records, the README and the
+planted-fault script's handling of a check stopped from outside. We cloned
+it into an empty folder and ran `.ci/run` with an empty HOME. It passed in
+27 min 8 s (1,628 s). Nothing else ran on the machine after its first
+minute, and its own planted copies, five at a time with six jobs each,
+kept the load average at 20 to 33 until the planted step ended. Lines
+from its output:
+
+```
+175 passed in 334.05s (0:05:34)
+ok   smoke (192 s wall clock)
+ok   xcheck (four-state check: 0 unknown samples after reset, 458 s wall clock)
+ok   faults (402 s wall clock)
+ok   flash (139 s wall clock)
+ok   scan (215 s wall clock)
+12 planted, 12 caught, 0 not caught, check without a fault clean
+total                      5680   5449   95.9%  (release target 90%)
+```
+
+That is seven minutes above the twenty that CI aims at. The model tests took
+5 min 34 s, most of it the flash image test, which places and routes two
+small designs while the unit benches and planted copies load the machine.
+
 ## At fcc78c2, the release 1.3 commit, on a loaded machine
 
 We cloned fcc78c2 into an empty folder and ran `.ci/run` with an empty HOME
