@@ -326,6 +326,7 @@ def run_targets(folder, make, targets, timeout=3600):
         logs[target] = tempfile.TemporaryFile(mode="w+")
         processes[target] = subprocess.Popen(make + [target], cwd=folder, stdout=logs[target],
                                              stderr=subprocess.STDOUT, start_new_session=True)
+    groups = [process.pid for process in processes.values()]
     failed, stopped, deadline = [], None, time.monotonic() + timeout
     while processes and not failed and not stopped:
         time.sleep(1)
@@ -350,6 +351,13 @@ def run_targets(folder, make, targets, timeout=3600):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
+
+    # A recipe shell killed from outside can leave its simulator running.
+    for group in groups:
+        try:
+            os.killpg(group, signal.SIGKILL)
+        except ProcessLookupError:
+            pass
     logs[(failed or targets)[-1]].seek(0)
     tail = " | ".join(logs[(failed or targets)[-1]].read().strip().split("\n")[-3:])
     for log in logs.values():
