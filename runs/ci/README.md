@@ -1,5 +1,206 @@
 # CI run from a clean clone
 
+## Step times at 5e71da8 and the shorter planted step
+
+CI at 85167ae and 3c1f7fb took 24 to 27 minutes. To see where the time went,
+we cloned 5e71da8 into an empty folder and ran every CI step there on its
+own, one after the other: the Makefile targets, every unit bench, every
+top-level case of `tb/top/run.sh ci`, then the planted step as CI runs it.
+Other runs shared the machine throughout, so the load average (1, 5 and 15
+minutes) at the end of each step stands beside its figure. The same bench
+rerun at a similar load came out up to a third longer or shorter, so the
+figures rank the steps and are no more exact than that.
+
+| Step | Wall clock (s) | Load at the end |
+|---|---|---|
+| lint | 5 | 0.9, 0.4, 0.2 |
+| lpf-check | 0.2 | 0.9, 0.4, 0.2 |
+| doc-check | 0.8 | 0.9, 0.4, 0.2 |
+| model-test | 19 | 6.9, 8.7, 13.3 |
+| tb/cdc | 126 | 2.1, 1.0, 0.5 |
+| tb/cov | 238 | 11.0, 6.9, 3.0 |
+| tb/eth | 243 | 6.5, 8.0, 4.4 |
+| tb/front | 253 (301) | 8.8, 7.7, 5.1 |
+| tb/io | 196 (154) | 13.5, 10.4, 6.7 |
+| tb/link | 311 (280) | 13.0, 11.8, 8.3 |
+| tb/proj | 249 (332) | 10.3, 11.8, 9.2 |
+| tb/queue_room | 152 (198) | 10.6, 11.3, 9.4 |
+| tb/scan | 158 (202) | 10.9, 11.2, 9.7 |
+| tb/txfifo | 139 | 7.4, 9.7, 9.3 |
+| tb/unit_cov | 113 | 10.9, 10.2, 9.6 |
+| tb/unit_proj | 100 | 11.8, 10.7, 9.8 |
+| tb/unit_rx | 45 | 10.1, 10.4, 9.8 |
+| tb/unit_upd | 150 | 13.6, 11.8, 10.4 |
+| tb/upd | 232 | 11.0, 12.2, 10.8 |
+| the 15 unit benches, summed | 2,705 | |
+| smoke, with the Verilator build (about 37 s) | 124 | 10.9, 11.4, 10.7 |
+| faults | 232 | 17.4, 14.1, 11.9 |
+| xcheck (Icarus) | 136 | 20.1, 16.0, 12.9 |
+| residual | 128 | 16.3, 16.7, 13.7 |
+| crclast | 88 | 13.4, 15.6, 13.5 |
+| scan | 130 | 12.7, 14.8, 13.5 |
+| resets | 142 | 8.5, 12.4, 12.8 |
+| firstaccess | 45 | 9.6, 12.2, 12.7 |
+| checksum | 41 | 8.3, 11.6, 12.5 |
+| delay | 59 | 5.7, 10.2, 12.0 |
+| burst | 111 | 5.1, 8.5, 11.2 |
+| dpreset | 115 | 7.8, 8.4, 10.8 |
+| lostfold | 107 | 6.6, 7.7, 10.3 |
+| planted checker faults of tb/top | 33 | 9.5, 8.4, 10.4 |
+| coverage | 2 | 9.5, 8.4, 10.4 |
+| synth | 228 | 5.2, 6.3, 9.1 |
+| pack-check | 21 | 7.2, 6.7, 9.2 |
+| signoff-test | 79 | 8.9, 7.4, 9.2 |
+| planted, 9 copies, 4 at a time | 5,414, failed | 21.4, 23.5, 29.5 |
+
+Figures in parentheses are reruns. A `make planted` started by mistake in
+another tree ran beside the first runs of those six benches, and the
+reruns, alone at a load of 7 to 13, came out both shorter and longer.
+model-test first failed because pytest was missing from the shell, and its
+figure is from a rerun after installing it as `.ci/run` does.
+
+Each planted copy ran the whole of planted-check: every unit bench at -j6
+and, after them, smoke and faults. The copies of rows 1 and 3 took 2,022 s
+and 2,104 s. Row 4 took 955 s although lpf-check fails in a fraction of a
+second, because make waits for the benches it has already started. The
+copy without a fault spent 39 minutes on the benches, and the one-hour
+time-out of tools/plant.py stopped it in the faults case, so the step
+failed. The time-out did not stop the copy's processes, which ran on for
+another half hour. The load stayed between 20 and 44, most of it from the
+four copies with six jobs each.
+
+Under `make -j8 ci` make starts the prerequisites in their order: lint,
+lpf-check, doc-check, model-test and the first unit benches, then the
+other benches as slots free, and only when the last bench has started the
+simulation, synthesis, the sign-off test and the planted step (about 5
+minutes in, by the figures above), with pack-check after synthesis. The
+simulation ran smoke and then two lanes of 713 s and 620 s. The planted
+step was the critical path: three rounds of copies, each of which ran the
+2,705 s of unit benches again, so by these figures about four fifths of
+the processor time of CI went into it.
+
+### Changes
+
+| Commit | Change |
+|---|---|
+| abd8bfd | The CI cases run in three lanes after smoke (402, 403 and 393 s by the case times above, against 713 and 620 s), and the Icarus four-state run starts beside smoke. |
+| 3c9dcc1 | A fault copy runs only the planted-check targets that read its file (tests/planted/README.md), its unit benches side by side, stopped at the first failure, and smoke and faults only when they all pass. The copy without a fault still runs planted-check whole, with smoke and faults beside the benches. A row that no check reads is an error. Five copies run at a time. |
+| 9fc8fe1 | `ci` lists the planted step, the simulation, synthesis and the sign-off test ahead of the unit benches, so make -j8 starts them first. |
+| 3abd21c | A check stopped by an outside signal or the time-out is an error, never a catch. |
+| 7705c1c | Every process group of a planted check is killed when its copy is done. |
+
+The choice of checks reads the planted tree, so a row in rtl/link_rx.v gets
+lint, tb/io, tb/link, tb/scan, tb/unit_rx and the top-level cases, and a
+row in a new rtl/flash_*.v file gets the bench that names it. We checked
+this in a scratch clone with a stand-in rtl/flash_port.v and a
+tb/unit_flash/run.sh that compiles `"$root"/rtl/flash_*.v`
+(`make planted-list`):
+
+```
+fault 30 rtl/link_rx.v:122: lint unit-io unit-link unit-scan unit-unit_rx then planted-top
+fault 31 rtl/flash_port.v:4: lint unit-unit_flash then planted-top
+```
+
+No check is moved out of CI. Every active row must still be caught, and the
+copy without a fault still runs every unit bench, smoke and faults.
+
+### Bad inputs
+
+In a scratch clone of 7705c1c, a table with row 4, a row in
+doc/interface.rst (which only lpf-check reads, as a file it opens) and a row
+in tools/ooc.py (which no check reads) failed as it must. `make
+planted-list` stopped with an error, and tools/plant.py ran with the copy
+without a fault limited to lint to keep the run short:
+
+```
+fault 21 tools/ooc.py:22: no check reads the file
+make: *** [Makefile:145: planted-list] Error 1
+
+fault 21 tools/ooc.py:22 swap_plus_minus: error no check reads tools/ooc.py, started nothing
+fault 20 doc/interface.rst:2 swap_plus_minus: missed pin plan: 37 port bits on 57 balls, all rules hold, started lpf-check
+fault 4 syn/wrasse.lpf:33 change_io_type: caught by lpf-check (ERROR: rx_b_data[0] uses LVCMOS25, the plan has only LVDS and LVCMOS33 | ...), started lpf-check unit-io
+3 planted, 1 caught, 2 not caught, check without a fault clean
+exit 1
+```
+
+The second clean-clone run of 9fc8fe1 was stopped after 4 minutes by a
+SIGTERM from outside, and tools/plant.py then counted rows 1 and 12 as
+caught by `[Makefile:62: unit-eth] Terminated`. Since 3abd21c the same kill,
+sent by hand to tb/eth in a scratch run, gives an error:
+
+```
+fault 1 rtl/eth_mac_rx.v:117 negate_condition: error unit-eth killed (== tb/eth | make: *** [Makefile:62: unit-eth] Terminated), started lint unit-eth
+4 planted, 1 caught, 3 not caught, check without a fault clean
+exit 1
+```
+
+### Results
+
+| Run | 5e71da8 | This branch |
+|---|---|---|
+| `make sim` alone | 1,480 s at a load of 25 to 30 | 786 s at 9fc8fe1, load 7 to 11 |
+| `make planted` alone | 5,414 s, failed by the time-out, load 20 to 44 | 1,974 s at 9fc8fe1, 8 of 8 caught, load 22 to 34 |
+| a fault copy | 955 to 2,104 s, every bench | 2 s (row 4) to 6 min in the CI run of 3abd21c, one to three benches |
+| `.ci/run`, clean clone, empty home | not run | 1,257 s at 7705c1c, load 3 to 32 |
+
+The loads differ between the columns, because other runs came and went,
+so only the fault copies compare well.
+
+We cloned the branch into an empty folder for each run and ran
+`env -i PATH=$PATH HOME=$(mktemp -d) bash .ci/run`, with a time stamp put
+on every output line by a pipe and the load read every 30 s.
+
+| Commit | Result | Wall clock | Load (1 min) |
+|---|---|---|---|
+| 9fc8fe1 | passed, 8 of 8 caught, check without a fault clean | 1,765 s (29 min 25 s) | 21 at the start, up to 44, with a release run on the machine |
+| 9fc8fe1 | stopped from outside by SIGTERM after 4 min | | |
+| 3abd21c | passed, 8 of 8 caught, check without a fault clean | 1,247 s (20 min 47 s) | 4 at the start, up to 36 |
+| 7705c1c | stopped from outside by SIGKILL after 15 min | | |
+| 7705c1c | passed, 8 of 8 caught, check without a fault clean | 1,257 s (20 min 57 s) | 3 at the start, up to 32, 5 at the end |
+
+Both stopped runs ended within seconds of another CI run starting on the
+machine, and every process of ours died at once, the run script too.
+
+The last run used 14,315 s of processor time, 11.4 cores on average. Its
+three long chains ended within 22 s of each other: the simulation at 20:41:08
+(20 min 32 s in), the planted step at 20:41:14 and the last unit bench of
+the main tree at 20:41:30. The eight fault copies took 3 s (row 4) to 5 min
+42 s (row 3), and all of them had ended 7 min 34 s in. The top-level
+simulator build took 456 s against about 37 s alone, because it competed
+with the planted copies and the unit benches for the processors, so smoke
+ended only 10 min 27 s in. The run is now limited by processor time rather
+than by one long step. Lines from its output:
+
+```
+20:20:36 running: make -j8 ci
+20:24:01 fault 2 rtl/upd_engine.v:332 swap_and_or: caught by unit-unit_upd (unit_upd: 2 failing groups | FAIL tb/unit_upd | ...), started lint unit-unit_upd unit-upd
+20:24:40 fault 9 rtl/proj_top.v:759 shift_constant: caught by unit-unit_proj (unit_proj: 2 failing groups | ...), started lint unit-proj unit-unit_proj
+20:26:18 fault 3 rtl/cov_top.v:110 swap_and_or: caught by unit-cov (... FAIL tb/cov ...), started lint unit-cov unit-front unit-unit_cov
+20:26:21 fault 4 syn/wrasse.lpf:33 change_io_type: caught by lpf-check (ERROR: rx_b_data[0] uses LVCMOS25, the plan has only LVDS and LVCMOS33 | ...)
+20:28:10 fault 1 rtl/eth_mac_rx.v:117 negate_condition: caught by unit-eth (planted fault (short-pulse): caught, eth_port: 3 passed, 2 failed | ...)
+20:31:03 ok   smoke (139 s wall clock)
+20:40:37 ok   faults (348 s wall clock)
+20:41:08 total                      5478   5253   95.9%  (release target 90%)
+20:41:14 no fault: check clean (PASS tb/unit_proj | PASS tb/unit_upd | PASS tb/upd)
+20:41:14 8 planted, 8 caught, 0 not caught, check without a fault clean
+exit 0 after 1257 s, load 5.33 12.58 17.16
+```
+
+Rows 10 to 12 were caught by tb/unit_proj like row 9.
+
+### Not done
+
+- We had no quiet machine. Other runs shared every figure here, and no
+  run of 5e71da8 or of this branch was made without them.
+- The choice of checks was not compared with a trace of the files each
+  bench opens. A bench that compiled a file without naming it would not be
+  chosen for its rows, and such a row would show as missed and fail CI.
+- The main tree's `make unit` and the copy without a fault run the same
+  unit benches on the same commit, about a fifth of the processor time of
+  a run. Dropping `unit` from `ci` would remove the repeat, but `make ci`
+  in a working tree would then run the benches only on the committed tree,
+  so it was left as it is.
+
 ## At 85167ae
 
 85167ae folds the planted-expectation loops of tb/top/run.sh into one

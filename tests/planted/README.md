@@ -39,8 +39,10 @@ files it compiles from there again. Lint and tb/top read every file of
 rtl/, so an RTL fault runs lint, the benches that compile its file and the
 smoke and faults cases. The unit checks run side by side, the first of them
 to fail stops the others, and the top-level cases run only when all of them
-pass. A row that no check reads is an error, and a row that the chosen
-checks miss fails the run as before, so reading too much costs only time.
+pass. A row that no check reads is an error, and so is a check stopped by
+a signal from outside or by the one-hour time-out, which shows nothing about
+the fault. Choosing too many checks costs only time, and choosing too few
+shows as a missed row, which fails the run.
 `make planted-list` prints the choice without running it:
 
 | Row | File | Checks |
