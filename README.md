@@ -21,9 +21,10 @@ cases (smoke, faults, resets, firstaccess, checksum, delay, residual,
 burst, crclast, dpreset, lostfold, scan, flash and the four-state check),
 synthesizes the whole design, packs it for the device, tests the sign-off
 and release scripts and runs the planted-fault check, in which each planted
-copy runs only the checks that read its file. A clean clone of 8be959f
-passed with an empty home folder on this machine in 27 min 8 s, above the
-twenty minutes CI aims at (runs/ci, known issue 18).
+copy runs only the checks that read its file. A clean clone of 6915922
+passed with an empty home folder on this machine in 27 min 41 s, and one
+of 8be959f in 27 min 8 s, above the twenty minutes CI aims at (runs/ci,
+known issue 18).
 
 Release 1.3
 -----------
@@ -426,15 +427,16 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     CI runs loaded to 25 to 45, and seed 2 spent its last 520 s of routing
     on 263 overused wires, which the log does not place (runs/pnr-full,
     run 17).
-18. CI took 27 min 8 s from a clean clone of 8be959f with an empty home
-    (runs/ci), against the twenty minutes it aims at, and 71 min 50 s for
+18. CI took 27 min 41 s from a clean clone of 6915922 and 27 min 8 s from
+    one of 8be959f, each with an empty home (runs/ci), against the twenty minutes it aims at, and 71 min 50 s for
     the release commit fcc78c2 on a machine that the release run loaded.
     Each planted copy now runs only the checks that read its file, the
     top-level cases run in three lanes beside smoke and the four-state run,
-    and the long steps start first under make -j8. The step times of
-    5e71da8 behind these changes are quoted in their commit messages
-    (abd8bfd: two lanes of 713 s and 620 s), and a full table of every
-    step's time is not in runs/ci. The model tests now take 5 min 34 s in
+    and the long steps start first under make -j8, changes that the step
+    times of 5e71da8 in runs/ci justify (a planted step of 5,414 s that
+    ran every unit bench in every copy). Without the flash port's benches
+    and case and rows 13 to 16, the same changes gave 20 min 57 s at
+    7705c1c. The model tests now take 5 min 34 s in
     CI, most of it the flash image test's two small place-and-route runs,
     and the four-state run 458 s. No check was moved out of CI into make
     release.

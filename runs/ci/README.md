@@ -1,5 +1,12 @@
 # CI run from a clean clone
 
+## At 6915922, with the planted process-group kill
+
+6915922 adds 7705c1c, which kills every planted check's process group when
+its copy is done, and the step-time record below. A clean clone with an
+empty HOME passed in 27 min 41 s (1,661 s), alone on the machine: 12
+planted, 12 caught, the check without a fault clean, coverage 95.9%.
+
 ## At 8be959f, after release 1.3
 
 8be959f is the release commit fcc78c2 with run records, the README and the
