@@ -314,6 +314,9 @@ The lane is cycle-equivalent to that of 5e71da8. `lane-equiv.sh 5e71da8`
 memories as flops) proves all 15,358 compared cells in 43 minutes. The same
 yosys script on a copy whose next-tone tag ignored the end of a p or bypass
 pass left `kill_tone` unproven after about two and a half hours, and failed.
+The script itself, on a copy with the start word of `step_address` changed
+from 1 to 2, left two bits of `step_after` unproven after three and a half
+hours and exited with 1.
 tb/proj, tb/unit_proj, `make lint` and the top-level cases smoke, faults,
 residual, burst, crclast, dpreset and lostfold pass at 3f13659.
 
