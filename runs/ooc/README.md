@@ -1,15 +1,3 @@
-## After release 1.2: the third attempts
-
-This record is of the release 1.2 RTL. The third attempt at each miss was
-timed by its unit's own script, not by `make ooc` as a whole. The
-covariance, reading its store a cycle ahead (8fa5079), meets 167 MHz on
-seeds 1 to 8, 176.9 MHz or more (runs/cov-ooc). The projection, with the
-lane's start and kill decisions registered a cycle ahead (3f13659), fixes
-seed 1 (172.38 MHz) but misses on seed 2 (162.05 MHz, a lane multiplier 19
-columns from its sum) and seed 6 (165.81 MHz, the reorder pick), both
-placement routes (runs/proj-ooc). The flash port, new in release 1.3, meets
-167 MHz on four seeds (runs/flash-ooc).
-
 # Every unit out of context
 
 `make ooc` (tools/ooc.py) runs every runs/*-ooc script on seeds 1 to 4, at
@@ -62,3 +50,15 @@ clearing the covariance's copy lane in idle cycles after the merge split,
 are the fixes that follow. Neither was made. The eth_port clocks other than
 clk_eth and clk_rgmii_rx, and upd_top's clk_dp, are judged at the frequency
 their scripts place them at.
+
+## After release 1.2: the third attempts
+
+This record is of the release 1.2 RTL. The third attempt at each miss was
+timed by its unit's own script, not by `make ooc` as a whole. The
+covariance, reading its store a cycle ahead (8fa5079), meets 167 MHz on
+seeds 1 to 8, 176.9 MHz or more (runs/cov-ooc). The projection, with the
+lane's start and kill decisions registered a cycle ahead (3f13659), fixes
+seed 1 (172.38 MHz) but misses on seed 2 (162.05 MHz, a lane multiplier 19
+columns from its sum) and seed 6 (165.81 MHz, the reorder pick), both
+placement routes (runs/proj-ooc). The flash port, new in release 1.3, meets
+167 MHz on four seeds (runs/flash-ooc).
