@@ -99,7 +99,7 @@ and was not seen on a board.
 | Top level: identification, sector erase, three pages across a sector boundary, read back and verified, golden erase and jump-page program refused, both links matching the model, a clk_eth reset in mid-program with an access in the first cycle after it and the recovery | met in the CI case flash (1,472 bytes compared, the cut program left exactly the 100 bytes taken before the reset) | tb/top flash, CI run of fcc78c2 and runs/release, fcc78c2 |
 | Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 1,454,984 bytes, 5,684 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, fcc78c2 |
 | Pins on R2, W2 and V2 at LVCMOS33, 40 ports, no pin moved, anything else in bank 8 refused | met: the check admits the three flash ports and refuses the kept bank 8 fault and a flash port on another bank 8 ball among 20 planted pin faults | CI pin check; tb/io |
-| Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936, from the whole-design syntheses at 6a44de9 and ba0a95f; the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
+| Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936: the whole-design growth at 06aa60e (+512 LUT4, +29 CCU2C, +230 flip-flops, +32 LUT RAMs) plus the move of the buffer into a DP16KD at ba0a95f (-61 LUT4, +11 CCU2C, +27 flip-flops, -32 LUT RAMs); the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
 
 The SPI budget through USRMCLK (doc/timing.rst, Configuration flash) rests
 on assumed figures for the part, the board and the USRMCLK delay, which
