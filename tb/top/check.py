@@ -608,11 +608,13 @@ def main():
     blocks = bench["tones"] // link.BLOCK_TONES
     matched = {}
     basis_frames = {}
+    abt_ends = {}
     for side in LINKS:
         frames, strays, realigns = parse_link(run / f"out_{side}.txt", side, blocks)
         symbols = [f for f in frames if f["kind"] == "symbol"]
         bases = [f for f in frames if f["kind"] == "basis"]
         basis_frames[side] = bases
+        abt_ends[side] = [f["times"][-1] for f in symbols if f["status"] == "aborted"]
         for frame in frames:
             if frame["kind"] == "unknown":
                 result.fail(f"link {side}: frame of unknown type at {frame['time']} ps")
@@ -719,7 +721,7 @@ def main():
         worst = max(latencies, key=lambda entry: entry[2])
         result.note(f"latency of {len(latencies)} symbols: {min(l for _, _, l in latencies):.3f} "
                     f"to {worst[2]:.3f} us (symbol index {worst[0]}), limit {limit:.1f} us")
-    else:
+    elif any(s["outcome"] == "accepted" for s in bench["symbols"]):
         result.fail("no symbol latency measured")
 
     # HOST RESPONSES AND COUNTERS
@@ -739,6 +741,16 @@ def main():
     rules = {int(a, 0): r for a, r in bench["rules"].items()}
     if args.plant == "counter":
         rules[0x100010] = ["symbols accepted", {"eq": 12345}]
+    answered = response_times(run / "responses.txt")
+
+    def closed_with_abt(side, sequence):
+        """Symbol frames that left a link's pins closed with ABT after the
+        last clk_tx release, which clears the count, and before the read was
+        answered."""
+        until = answered.get(sequence, 0.0) * 1000
+        since = max([r for r in releases if r <= until], default=0.0)
+        return sum(since <= end <= until for end in abt_ends[side])
+
     counters = []
     for read in bench["reads"]:
         response = responses.get(read["sequence"])
@@ -751,6 +763,8 @@ def main():
             if address not in (own or rules):
                 continue
             name, rule = (own or rules)[address]
+            if rule is not None and "abt_frames" in rule:
+                rule = {"eq": closed_with_abt(rule["abt_frames"], read["sequence"])}
             good = args.no_registers or check_rule(value, rule)
             counters.append((address, name, value, rule, good))
             if not good:
@@ -911,7 +925,7 @@ def main():
     else:
         if wanted and not leads:
             result.fail("no trailer lead measured")
-        if len(low) != 2:
+        if wanted and len(low) != 2:
             result.fail("no sample FIFO low-water mark reported")
         if "bfifo" not in fields:
             result.fail("projection b FIFO high-water mark not reported")

@@ -50,6 +50,14 @@ def run_vectors(case, out):
             arguments += ["--skip", owner]
         if action.get("abandons_update"):
             arguments += ["--abandon", owner]
+        if action["kind"] == "reinit":
+            # Written during the user's symbol, the reinitialization takes
+            # effect at the user's next symbol, where the vector writer puts it.
+            following = symbol + len(users)
+            if following >= len(users) * case["occasions"]:
+                raise SystemExit(f"a reinitialization in symbol {symbol} needs a later symbol "
+                                 f"of user {users[symbol % len(users)]}")
+            arguments += ["--reinit", f"{following}:{users[symbol % len(users)]}"]
         if action["kind"] in ("soft_reset", "pulse_reset", "clock_stop") and action.get("drops"):
             # A lock loss of length 0 changes no word and marks the symbol as
             # dropped from that word on, which is what the reset or the clock
@@ -162,7 +170,10 @@ def counter_rules(case, scenario, relevant, model):
         0x10001C: ("symbols cut at a transmit FIFO", None),
         0x200012: ("last update cycles", {"le": UPDATE_BUDGET}),
         0x200013: ("largest update cycles", {"le": UPDATE_BUDGET}),
+        0x500011: ("link a frames closed with ABT", {"abt_frames": "a"}),
         0x500012: ("transmit underruns", {"eq": 0}),
+        0x500111: ("link b frames closed with ABT", {"abt_frames": "b"}),
+        0x500112: ("link b transmit underruns", {"eq": 0}),
     }
     for side, base in (("a", 0x300000), ("b", 0x400000)):
         errors = len(faults("crc_error", side)) + len(faults("bit_error", side))
@@ -184,6 +195,7 @@ def counter_rules(case, scenario, relevant, model):
     # and such a frame counts as an underrun, so the case gives the count.
     if any(a.get("domain") == "clk_dp" and a.get("cuts_output") for a in case.get("actions", [])):
         rules[0x500012] = ("transmit underruns", None)
+        rules[0x500112] = ("link b transmit underruns", None)
     rules.update(model)
     for address, value in case.get("counters", {}).items():
         name = rules.get(int(address, 0), (address, None))[0]
@@ -255,6 +267,96 @@ def committed_basis(vectors, scenario, symbol):
             at = 2 * (16 * vector + antenna % 16)
             words.append(half[at] << 16 | half[at + 1])
     return words
+
+
+# POWER-UP VALUES
+# Registers after power-up with the links idle and no host write. A value
+# that the interface leaves open, or that the case's own requests move, has
+# no rule.
+POWER_UP_GLOBAL = {
+    0x000000: ("identity", {"eq": 0x57535253}),
+    0x000001: ("version", {"eq": 0x00010000}),
+    0x000002: ("soft resets", {"eq": 0}),
+    0x000003: ("status", {"mask": 0x1FF, "eq": 0x00F}),
+    0x000004: ("MDIO command", None),
+    0x000005: ("MDIO result", None),
+    0x000006: ("PHY reset", {"mask": 1, "eq": 0}),
+    0x000007: ("soft reset pulses", {"eq": 0}),
+    0x000010: ("host frames with good FCS", None),
+    0x000011: ("host frames dropped", {"eq": 0}),
+    0x000012: ("responses sent", None),
+    0x000013: ("responses with a nonzero status", {"eq": 0}),
+    0x000014: ("requests with a bad UDP checksum", {"eq": 0}),
+    0x000020: ("MAC address bits 47:32", {"eq": 0x0200}),
+    0x000021: ("MAC address bits 31:0", {"eq": 0x57525353}),
+    0x000022: ("IPv4 address", {"eq": 0xC0A80132}),
+    0x000100: ("flash address", {"eq": 0}),
+    0x000101: ("flash command", {"eq": 0}),
+    # busy and recovering may still be set after the power-up reset
+    0x000102: ("flash status", {"mask": 0xFFFFFBFE, "eq": 0}),
+    0x000103: ("flash identification", {"eq": 0}),
+    0x100000: ("stream control", {"eq": 0}),
+    0x100001: ("lambda", {"eq": 98304}),
+    0x100002: ("merge timeout", {"eq": 500}),
+    0x200000: ("update engine status", {"eq": 0}),
+    0x200010: ("updates done", {"eq": 0}),
+    0x200011: ("degenerate columns replaced", {"eq": 0}),
+    0x200012: ("last update cycles", None),
+    0x200013: ("largest update cycles", {"eq": 0}),
+}
+POWER_UP_BURSTS = [(0x000000, 8), (0x000010, 5), (0x000020, 3), (0x000100, 4), (0x100000, 3),
+                   (0x100010, 13), (0x200000, 1), (0x200010, 4), (0x300000, 7), (0x300010, 6),
+                   (0x400000, 7), (0x400010, 6), (0x500010, 4), (0x500110, 4)]
+POWER_UP_BURSTS += [(host.REG_USER + 128 * n, 128) for n in range(4)]
+POWER_UP_BURSTS += [(writer.REG_RESIDUAL + 128 * n, 128) for n in range(2)]
+
+
+def power_up_rules():
+    rules = dict(POWER_UP_GLOBAL)
+    for offset in range(13):
+        rules[0x100010 + offset] = (f"stream counter {0x100010 + offset:#08x}", {"eq": 0})
+    for side, base in host.RECEIVERS.items():
+        rules[base] = (f"link {side} status", {"mask": 1, "eq": 1})
+        for pair in range(host.PAIRS):
+            rules[base + host.RX_DELAY + pair] = (f"link {side} pair {pair} delay",
+                                                  {"eq": host.TAPS_AFTER_RESET * 0x10001})
+        rules[base + host.RX_SCAN_CONTROL] = (f"link {side} scan control",
+                                              {"eq": host.GROUPS_DEFAULT << 8})
+        rules[base + host.RX_SCAN_STATUS] = (f"link {side} scan status", {"eq": 0})
+        for offset in range(5):
+            rules[base + 0x10 + offset] = (f"link {side} counter {base + 0x10 + offset:#08x}",
+                                           {"eq": 0})
+        rules[base + 0x15] = (f"link {side} relock cycles", None)
+    for base in (0x500010, 0x500110):
+        for offset in range(4):
+            rules[base + offset] = (f"transmit counter {base + offset:#08x}", {"eq": 0})
+    for user in range(64):
+        base = host.REG_USER + 8 * user
+        rules[base] = (f"user {user} config", {"mask": 0x8000FF00, "eq": 1 << 8})
+        for field, name in ((1, "accepted occasions"), (2, "symbols dropped"),
+                            (3, "bases committed"), (4, "updates skipped")):
+            rules[base + field] = (f"user {user} {name}", {"eq": 0})
+        rules[base + 5] = (f"user {user} last symbol", None)
+        rules[base + 6] = (f"user {user} valid", {"mask": 1 << 31, "eq": 0})
+        rules[base + 7] = (f"user {user} largest mantissa", None)
+        for j in range(4):
+            rules[writer.REG_RESIDUAL + 4 * user + j] = (f"user {user} residual word {j}",
+                                                         {"eq": 0})
+    return rules
+
+
+def power_up_reads(script):
+    """Every register block read once after power-up, with its own rules."""
+    rules = power_up_rules()
+    reads = []
+    for address, count in POWER_UP_BURSTS:
+        number = script.next_sequence()
+        script.request(host.read_request(number, address, count), number,
+                       note=f"read {count} from {address:#08x} after power-up")
+        reads.append({"sequence": number, "address": address, "count": count, "rules": {
+            f"{a:#08x}": [f"{rules[a][0]} after power-up", rules[a][1]]
+            for a in range(address, address + count) if rules[a][1] is not None}})
+    return reads
 
 
 # EYE SCAN
@@ -554,12 +656,18 @@ def main():
     parser.add_argument("case")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cases", default=str(CASES))
+    parser.add_argument("--start", type=int, help="run of the case's list of starts")
     args = parser.parse_args()
 
     cases = json.loads(Path(args.cases).read_text())
     if args.case not in cases:
         raise SystemExit(f"no case {args.case!r} in {args.cases}")
     case = cases[args.case]
+    power_up = case.get("power_up")
+    starts = case.get("starts", [])
+    start = args.start or 0
+    if (args.start is not None or starts) and not 0 <= start < len(starts):
+        raise SystemExit(f"case {args.case} has {len(starts)} starts, not start {start}")
     out = Path(args.out)
     vectors = out / "vectors"
     arguments = run_vectors(case, vectors)
@@ -633,6 +741,11 @@ def main():
                     frame, optional=frame["index"] in lost_bases,
                     must_cut=frame["index"] in stopped_bases))
 
+    # The links stay idle after power-up.
+    if power_up:
+        symbols = []
+        expected = {side: {"symbols": [], "bases": []} for side in LINKS}
+
     # HOST FRAMES AND SCRIPT
     script = Script()
     host_data = bytes(int(v, 16) for v in (vectors / "host_frames.hex").read_text().split())
@@ -649,7 +762,7 @@ def main():
             script.op(OP_EXPECT, -1, -1, 200)
     for step in case.get("prelude", []):
         prelude_step(script, step, checks, case)
-    for entry in scenario["host"]:
+    for entry in scenario["host"] if not power_up else []:
         frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
         if entry["kind"] == "arp":
             continue
@@ -660,26 +773,33 @@ def main():
                            note=f"write {entry['address']:#08x}")
             if entry["address"] < host.REG_SEQUENCE:
                 restore.append((frame, entry))
-    script.op(OP_START, note="links leave idle")
+    if not power_up:
+        script.op(OP_START, note="links leave idle")
     if "short_ns" in case:
         script.op(OP_WAIT_NS, case["short_ns"], note="short run")
         timed = []
 
     # timed actions, in the order of link A words
-    events = []
+    reinits = {}
     for entry in timed:
         record = next(r for r in scenario["records"]
                       if any(f.get("host_frame") is not None and
                              scenario["host"][f["host_frame"]] is entry for f in r["faults"]))
-        sof = symbols[record["index"]]["sof"][0] or symbols[record["index"]]["sof"][1]
-        events.append((sof - case.get("reinit_lead_words", 2400), "reinit", entry))
-    for action in case.get("actions", []) if "short_ns" not in case else []:
+        reinits[record["index"]] = entry
+    actions = case.get("actions", []) if "short_ns" not in case else []
+    events = []
+    for action in actions:
         sof = symbols[action["symbol"]]["sof"][0]
         if sof is None:
             sof = symbols[action["symbol"]]["sof"][1]
         word = frame_words - 4 if action["word"] == "last" else action["word"]
         word += action.get("after_last", 0)
+        if action["kind"] == "reinit":
+            action = dict(action, host=reinits.pop(action["symbol"] + len(scenario["users"])))
         events.append((sof + word, action["kind"], action))
+    for index, entry in reinits.items():
+        sof = symbols[index]["sof"][0] or symbols[index]["sof"][1]
+        events.append((sof - case.get("reinit_lead_words", 2400), "reinit", {"host": entry}))
     events.sort(key=lambda e: e[0])
 
     access_reads = []
@@ -689,8 +809,9 @@ def main():
             continue
         script.op(OP_WAIT_WORD, 0, position, 0, f"{kind} at link A word {position}")
         if kind == "reinit":
-            frame = host_data[item["offset"]:item["offset"] + item["length"]]
-            script.request(frame, item["sequence"], note="reinitialize a user")
+            entry = item["host"]
+            frame = host_data[entry["offset"]:entry["offset"] + entry["length"]]
+            script.request(frame, entry["sequence"], note="reinitialize a user")
         elif kind == "soft_reset":
             bit = 1 << DOMAINS[item["domain"]]
             number = script.next_sequence()
@@ -810,7 +931,7 @@ def main():
                                     "rules": {address: [f"{address} after the {kind} at "
                                                         f"symbol {item.get('symbol')}", rule]}})
 
-    if "short_ns" not in case:
+    if "short_ns" not in case and not power_up:
         script.op(OP_WAIT_DONE, note="both link streams sent")
         script.op(OP_WAIT_NS, case.get("settle_ns", int(period * WORD_NS)), note="last update")
 
@@ -822,7 +943,7 @@ def main():
                       if a["kind"] == "clock_stop"}
     checked_domains = {0x0, 0x1, 0x2, 0x3, 0x4, 0x5} - {DOMAINS[d] + 1 for d in reset_domains}
     reads = [(0x000000, 4), (0x100010, 12), (0x200010, 4), (0x300000, 1), (0x300010, 6),
-             (0x400000, 1), (0x400010, 6), (0x500010, 4)]
+             (0x400000, 1), (0x400010, 6), (0x500010, 4), (0x500110, 4)]
     reads += [(host.REG_USER + 8 * u, 8) for u in scenario["users"]]
     reads += [(writer.REG_RESIDUAL + 4 * u, 4) for u in scenario["users"]]
     if checks["dropped_checksums"]:
@@ -832,6 +953,9 @@ def main():
         for n in range(count):
             if (address >> 20) in checked_domains:
                 relevant.add(address + n)
+    # The frames closed with ABT are counted from the pins after the last
+    # clk_tx release, so they are compared whatever was reset.
+    relevant |= {0x500011, 0x500111}
     # A value the case gives itself is compared whatever was reset.
     for text in case.get("counters", {}):
         address = int(text, 0)
@@ -841,8 +965,13 @@ def main():
     rules = counter_rules(case, scenario, relevant, model_counters(case, scenario, relevant))
     for user in scenario["users"]:
         rules.update(user_rules(scenario, user))
+    if power_up:
+        rules = {}
     read_list = []
     last = len(scenario["records"]) - 1
+    if power_up:
+        reads = []
+        read_list += power_up_reads(script)
     for address, count in reads if "short_ns" not in case else []:
         number = script.next_sequence()
         script.request(host.read_request(number, address, count), number,
@@ -896,6 +1025,9 @@ def main():
                          ("tap_ps", "delayf_tap_ps")):
         if key in links:
             plusargs.append(f"+{plusarg}={links[key]}")
+    # Verilator's start values of registers without an initializer
+    if starts:
+        plusargs += starts[start]
     if flash:
         (out / "flash_load.txt").write_text(flash.preload_lines())
         plusargs.append(f"+flash_load={(out / 'flash_load.txt').resolve()}")
@@ -925,7 +1057,7 @@ def main():
         "rereads": checks["rereads"],
         "relock": case.get("relock", []),
         "host_sequences": [e["sequence"] for e in scenario["host"]
-                           if e["kind"] != "arp"],
+                           if e["kind"] != "arp" and not power_up],
         "flash": flash.bench() if flash else None,
     }
     (out / "bench.json").write_text(json.dumps(bench, indent=1) + "\n")

@@ -225,12 +225,14 @@
 
     // PROJECTION B FIFO
     // Antenna b of every pair waits here for a cycle without a pair. A clk_dp
-    // reset empties it, so its level needs no reset gate.
+    // reset empties it. The level is taken from the first release on, because
+    // a run started from random register values leaves it undefined until the
+    // power-up reset.
     integer b_fifo_mark = 0;
     realtime b_fifo_at = 0.0;
 
     always @(posedge dut.clk_dp)
-        if (dut.projection.b_level > b_fifo_mark) begin
+        if (reset_dp.releases > 0 && dut.projection.b_level > b_fifo_mark) begin
             b_fifo_mark = dut.projection.b_level;
             b_fifo_at = $realtime;
         end

@@ -2,7 +2,7 @@
 # Usage: tb/top/run.sh [CASE ...], where CASE is one of the cases of
 # tests/cases/top/cases.json, xcheck, planted, coverage, ci (the default:
 # smoke, faults, resets, firstaccess, checksum, delay, residual, burst,
-# crclast, dpreset, lostfold, scan, flash, xcheck, planted and coverage) or more
+# crclast, dpreset, lostfold, scan, flash, powerup, xcheck, planted and coverage) or more
 # (lock, clockloss, power, txfull, skips, basisloss and fullrange, which the
 # release runs).
 # DUT=tb_standin runs
@@ -52,12 +52,15 @@ build() {
         $bench $rtl $prims > "$dir/build.log" 2>&1 || { echo "BAD  Verilator build, see $dir/build.log"; return 1; }
 }
 
-# simulate CASE: prepare, build, run and check one case
+# simulate CASE [START]: prepare, build, run and check one case, or one run
+# of its list of starts
 simulate() {
-    name=$1
+    case_name=$1
+    name=$1${2:+_$2}
     run="$out/$name"
     rm -rf "$run"
-    python3 "$root/tb/top/prepare.py" "$name" --out "$run" > "$out/$name.prepare.log" 2>&1 || {
+    python3 "$root/tb/top/prepare.py" "$case_name" --out "$run" ${2:+--start $2} \
+        > "$out/$name.prepare.log" 2>&1 || {
         echo "BAD  $name: vectors, see $out/$name.prepare.log"; return 1; }
     set -- $(python3 -c "import json,sys; b=json.load(open(sys.argv[1])); \
         print(b['tones'], b['min_spacing'], ' '.join(b['plusargs']))" "$run/bench.json")
@@ -96,6 +99,20 @@ simulate() {
         status=1; }
     [ $status -eq 0 ] && echo "ok   $name ($(tail -1 "$run/sim.log"))"
     return $status
+}
+
+# powerup: the power-up case once for each of its register start values.
+# simulate sets start and status, so the loop has names of its own.
+powerup() {
+    power_status=0
+    power_starts=$(python3 -c "import json,sys; print(len(json.load(open(sys.argv[1]))['powerup']['starts']))" \
+        "$root/tests/cases/top/cases.json") || return 1
+    power_start=0
+    while [ "$power_start" -lt "$power_starts" ]; do
+        simulate powerup "$power_start" || power_status=1
+        power_start=$((power_start + 1))
+    done
+    return $power_status
 }
 
 # xcheck: short four-state run in Icarus
@@ -206,7 +223,7 @@ for name in "$@"; do
             lane_1=$!
             sh "$0" resets residual crclast firstaccess > "$out/lane_2.log" 2>&1 &
             lane_2=$!
-            sh "$0" scan dpreset lostfold checksum > "$out/lane_3.log" 2>&1 &
+            sh "$0" scan dpreset lostfold checksum powerup > "$out/lane_3.log" 2>&1 &
             lane_3=$!
             for lane in $lane_0 $lane_1 $lane_2 $lane_3; do
                 wait $lane || failures=$((failures + 1))
@@ -219,6 +236,7 @@ for name in "$@"; do
         |residual|burst|crclast|dpreset|lostfold|fullrange|scan|flash)
             simulate "$name" || failures=$((failures + 1)) ;;
         xcheck) xcheck || failures=$((failures + 1)) ;;
+        powerup) powerup || failures=$((failures + 1)) ;;
         planted) planted || failures=$((failures + 1)) ;;
         coverage) coverage || failures=$((failures + 1)) ;;
         *) echo "unknown case $name"; failures=$((failures + 1)) ;;

@@ -149,7 +149,7 @@ Cases
 | Case | Set | What it does |
 |---|---|---|
 | smoke | CI | users 0 and 17, three occasions each |
-| faults | CI | one fault of every kind of the vector writer, three users |
+| faults | CI | one fault of every kind of the vector writer, three users, with an ABT in place of block 0 on link B and a reinitialization written in a symbol of the same user |
 | resets | CI | each domain reset alone in mid-traffic, with an access right after each release |
 | firstaccess | CI | a register read and a write held by the 0x000007 pulse of clk_dp, clk_upd and clk_tx, and by a stopped forwarded clock of clk_rx_a and clk_rx_b, before the links start |
 | checksum | CI | requests with a good, a corrupted and a zero UDP checksum, and a dropped write |
@@ -157,10 +157,11 @@ Cases
 | scan | CI | both links skewed so that 21 taps lie outside an eye, scanned at once over UDP, traffic, then a stop of link A's clock and its relock at the scanned taps |
 | flash | CI | a flash update over UDP during traffic on both links (three pages across a sector boundary programmed and verified, golden image and jump page writes refused), then a clk_eth reset in a page program, a command write in the first cycle after it and the recovery |
 | xcheck | CI | four-state run in Icarus |
+| powerup | CI | every register block read after power-up with idle links, once from all-ones and twice from random register values |
 | lock | more | lock losses in the header, payload, trailer and idle |
 | clockloss | more | link A's forwarded clock and the transmit PLL output stopped in mid-frame |
 | power | more | a 30 dB power step in one user's channel |
-| txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, then a clk_tx reset in a symbol |
+| txfull | more | TONES=128: a transmit sample FIFO filled by a held read side, both filled by a slowed transmit clock, the transmitters' ABT counts, then a clk_tx reset in a symbol |
 | skips | more | an update skipped at a busy engine, one skipped at a held crossing, one abandoned, and a fold lost |
 | basisloss | more | a clk_dp pulse with basis frames queued and a transmit clock stop inside a basis frame |
 | residual | CI | a full-scale user (-10 dB back-off), a low-level user (75 dB) and a flat user inside the initial basis whose residual clamps at zero, with residual register reads before any trailer and mid-run, after writes to them that must be ignored |
@@ -170,6 +171,18 @@ Cases
 | lostfold | CI | the folds of user 0's second symbol and user 17's last symbol lost to clk_dp resets, one before and one after the symbol's trailer is written, residual registers read in the lost state, after the next symbol and at the end with user 17 still invalid |
 | fullrange | more | TONES=768, a flat user at full scale (E_h 2.64e13) and a random user at -10 dB |
 | full | release | TONES=768, two users, 20 occasions each |
+
+In the faults case the host reinitializes user 17 at word 720 of its symbol 13 (6 us
+after the SOF), while the blocks still arrive. That symbol must fold onto its stored
+covariance and commit the model's usual update, and the user restarts at symbol 16 in
+warm-up (H0 bit 8 set, H2 = 0) on the initial basis, whose basis frame carries H2 = 1. Its
+per-user word 6 is read right after the write and again 2,400 words after the last sample
+of symbol 14, when the commit of symbol 13 has ended, and the valid bit must read 0 both
+times. Word 1 must read 1 at the end. With three users in turn every commit ends before
+the user's next symbol. The standard reinitialization of user 0 is written 2,400 words
+before the SOF of its symbol 15. Link B's half of symbol 11 carries ABT in place of the
+training group of block 0, so its frame may be missing on both links, and a missing frame
+must not count at 0x00011.
 
 In the firstaccess case every reset happens before the links start, so the counters of
 every domain are compared. The engine-busy skip comes from clk_upd run at a third of its
@@ -225,6 +238,7 @@ it).
 | residual_read | action | every user's residual registers after read_ns, against the figures the model left after symbol "of" |
 | mark | action | carries outcome flags for a symbol and runs nothing |
 | scan_reread_ns | action | the scan status and taps of the action's link read that long after it, against the scan |
+| reinit | action | the user's reinitialization written at that word of its symbol, which the vector writer applies at the user's next symbol |
 | drops, reinit_next, skips_update, abandons_update | flag | the symbol's input dropped (from its first sample for a hook), its fold lost, its update skipped or abandoned, as given to the vector writer |
 | cuts_output, stops_frame, stops_basis | flag | the outgoing frame may be cut, or must stop without CRC and EOF |
 | drops_bases, loses_bases | flag | basis frames that must not be sent, or may be missing |
@@ -236,6 +250,7 @@ it).
 | relock | case | links whose forwarded clock stops and that must lock again within 100 us of its return |
 | flash_update | action | the flash steps during traffic (Flash case below) |
 | flash | case | preloaded pages, erases, programmed pages, refused commands, pages read back unchanged and the reset in a program, for the flash steps |
+| power_up, starts | case | no setup writes and no traffic, only the power-up reads, and the plusargs of each run of the case (Power-up case below) |
 
 Bench hook numbers: 1 arms a first-access probe, 2 holds a transmit read side, 3 stretches
 a PLL B output, 4 waits for the end of the next basis commit, 5 holds the next symbol start
@@ -353,9 +368,17 @@ from the vector writer's counter rules. The stream counters are compared after a
 reset only when every clk_dp reset of the case is a lost fold, which the model accounts
 for. After a clk_upd reset, updates done (0x200010) counts the commits of the symbols that
 follow it. A case may give a register its own rule, which is then compared whatever was
-reset. A symbol frame closed by a clk_dp reset counts at 0x00011 and 0x00012 of the
-transmitter, and a case with such a reset gives those counts itself (skips), or they are
-not compared.
+reset. A symbol frame closed by a clk_dp reset counts at 0x00012 of the transmitter, and a
+case with such a reset gives that count itself (skips, dpreset), or it is not compared.
+
+The frames closed with ABT (0x00011 of each transmitter) are compared in every case and
+at every read of them. The expected count is the number of symbol frames that the
+monitor saw end with ABT on that link, after the last clk_tx release and before the read
+was answered. A frame whose drop or cut came before it started is not on the pins and does
+not count, whether the case requires it to be absent or only allows it. Basis frames
+closed with ABT are not counted. The txfull case reads both counts before its clk_tx
+reset, after link A left out the frame of symbol 1 and both links closed symbol 2 with
+ABT.
 
 Eye scan case
 -------------
@@ -557,6 +580,53 @@ Not checked here: a reset in a read or an erase, a cut inside a byte, MISO stuck
 of another capacity and a status that never clears, which the unit bench covers, and a
 clk_eth reset while the links carry symbols. A clk_eth reset comes from PLL A's lock alone,
 so its first-cycle access goes in on the port's bus and not over UDP.
+
+Power-up case
+-------------
+
+Verilator builds the bench with its default --x-initial unique, so every variable without
+an initializer takes its start value when the run begins. +verilator+rand+reset+1 sets
+them all to ones and +verilator+rand+reset+2 with +verilator+seed+N to random values, and
+without either plusarg they start at zero, as in every other case. The powerup case runs
+once for each entry of its starts list: all ones, seed 4 and seed 10. The links send idle
+training groups only, the frame-sync input stays low and the host writes nothing. After
+the ARP exchange the host reads every register block in bursts and compares each word with
+its value after power-up:
+
+| Registers | After power-up |
+|---|---|
+| 0x000000 to 0x000007 | identity, version, soft resets 0, status 0x00F (PLLs and links locked, no domain in reset), PHY reset bit 0, pulses 0 |
+| 0x000011, 0x000013, 0x000014 | 0 |
+| 0x000020 to 0x000022 | MAC address 0x0200 and 0x57525353, IPv4 address 192.168.1.50 |
+| 0x000100 to 0x000103 | address, command and identification 0, status 0 apart from busy and recovering |
+| 0x100000 to 0x100002 | stream disabled, lambda 98,304, merge timeout 500 |
+| 0x100010 to 0x10001C | 0 |
+| 0x200000, 0x200010, 0x200011, 0x200013 | 0 |
+| receivers 0x00000 to 0x00006 | lock, taps 21 applied and targeted, G 16, scan status 0 |
+| receivers 0x00010 to 0x00014, transmitters 0x00010 to 0x00013 | 0 |
+| per-user word 0 of every user | warm-up 1, bit 31 clear |
+| per-user words 1 to 4 | 0 |
+| per-user word 6 | valid bit clear |
+| 0x102000 + 4u + j, every user and j | 0 |
+
+The host frame and response counters (0x000010, 0x000012), the MDIO words, 0x200012,
+the relock cycles and per-user words 5 and 7 carry no rule. The start values reach the
+bench's own variables too. Those without an initializer are written before they are read,
+and the b FIFO probe, which read the projection's b_level from time 0 and reported 1,023
+after an all-ones start, now takes it only from the first clk_dp release on.
+
+At 1f1f8b3 the check fails on all three runs, because the energy slot of the scheduler
+loads the undefined energy_valid of the projection on the first clk_dp edge and writes one
+user's residual words 0 to 2:
+
+| Start | Failures |
+|---|---|
+| all ones | user 63 reads 0xFFFFFFFF in words 0 to 2 |
+| seed 4 | user 16 reads 0xD3197FC1 0x4210695B 0x7D8A91F3 |
+| seed 10 | user 12 reads 0xA953D41B 0x3541A920 0x3D41BED6 |
+
+Of 20 random seeds 12 gave such a user, and no run gave any other failure. Each run takes
+about 11 s of wall clock for 209 us simulated.
 
 Running
 -------
