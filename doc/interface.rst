@@ -302,11 +302,12 @@ Lock
 A receiver is in lock after it has seen three training groups at the
 expected spacing on every pair with one bit slip and word phase per pair. In
 idle that spacing is 4 words, inside a frame 516 words. It leaves lock after
-two consecutive training groups that fail on any pair. A frame in progress
-when lock is lost is aborted. Relock needs no host action and takes at most
-three blocks inside a frame (13 us) or 12 words in idle. After a clk_rx
-reset and after an eye scan the hunt starts only when every pair has
-reached its target tap, which adds up to 7.1 us.
+two consecutive training groups that fail on any pair, and a frame in
+progress is then aborted. A single failed group inside a frame does not drop
+the frame, because its CRC covers every word. Relock needs no host action
+and takes at most three blocks inside a frame (13 us) or 12 words in idle.
+After a clk_rx reset and after an eye scan the hunt starts only when every
+pair has reached its target tap, which adds up to 7.1 us.
 
 Register bus
 ------------
@@ -336,10 +337,15 @@ access that is waiting when the reset ends reaches the domain in the first
 cycle its crossing can present it. While an access that
 timed out is still outstanding to a domain without its clock, later accesses
 to that domain return status 3 at once. Note that such a write can still
-land when the clock returns, unless the domain is reset first. Counters are
-32 bits, saturate, and clear on a write of any value. A clear wins over an
-increment in the same cycle. Writes to read-only registers are ignored and
-return status 0.
+land when the clock returns, unless the domain is reset first.
+
+Counters are 32 bits and saturate. Although the tables mark them RO, a write
+of any value clears every counter, including the per-user words 2 to 4 and
+the cycle figures 0x00015, 0x200012 and 0x200013. A clear wins over an
+increment in the same cycle. Writes to the other read-only registers are
+ignored and return status 0. The counts in bits 31:16 of the status words
+0x000102 and receiver 0x00006 are not counters in this sense, and a write
+does not clear them.
 
 Global registers (clk_eth)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,7 +374,8 @@ Address    Mode  Content
                  and a read wins when both bits are set.
 0x000005   RO    MDIO result: bit 31 busy, 15:0 read data
 0x000006   RW    bit 0 PHY reset, reads 1 while phy_reset_n is low. Set at
-                 reset and by writing 1, cleared 16.8 ms later.
+                 reset and by writing 1, cleared 16.8 ms later. Writing 0
+                 releases phy_reset_n at once.
 0x000007   RW    soft reset pulse, bit order as 0x000002. Writing 1 to a bit
                  holds that domain in reset for 1,024 clk_eth cycles
                  (8.19 us), writing 0 has no effect. A bit reads 1 while its
@@ -440,7 +447,9 @@ Address              Mode  Content
 0x100002             RW    merge timeout in clk_dp cycles (reset 500, 4 us)
 0x100010             RO    symbols accepted
 0x100011             RO    symbols dropped, either half failed or the start
-                           was held for 256 cycles
+                           was held for 256 cycles. A symbol cut by a clk_rx
+                           reset or a clock loss counts once, here or at
+                           0x100013.
 0x100012             RO    halves dropped without a partner
 0x100013             RO    symbols aborted by a stall in mid-symbol
 0x100014             RO    updates started
@@ -449,14 +458,20 @@ Address              Mode  Content
 0x100017             RO    basis frames queued
 0x100018             RO    basis frames dropped, queue full
 0x100019             RO    soundings of a user less than 500 us after its
-                           previous one
+                           previous one. The time base of this test restarts
+                           at a clk_dp reset while each user's last sounding
+                           time is kept, so whether a user's first sounding
+                           after the reset counts here is not specified.
 0x10001A             RO    frame-sync pulses
-0x10001B             RO    symbols for a disabled user
+0x10001B             RO    symbols whose start found the stream or their user
+                           disabled (spec.rst, Resets and mode changes)
 0x10001C             RO    symbols cut at a transmit FIFO
 0x101000 + 8u + k    RW    per-user block of user u, see below
 0x102000 + 4u + j    RO    last residual figures of user u, see below
 0x104000 + 1024s+t   RW    sequence table, sequence s (0 to 15), tone t
-                           (0 to 767). Bits 31:16 I, 15:0 Q, Q1.15.
+                           (0 to 767). Bits 31:16 I, 15:0 Q, Q1.15. Tones at
+                           and above the build's tone count (64 in the
+                           64-tone CI build) are not decoded.
 0x108000 + 128u + i  RO    committed basis of user u, word i = 32k + a,
                            bits 31:16 I and 15:0 Q rounded to Q1.15
 ===================  ====  ===================================================
@@ -469,14 +484,19 @@ k    Mode  Content
 0    RW    config: bit 0 enable, bits 7:4 sequence, bits 15:8 warm-up count.
            Writing bit 31 as 1 reinitializes the user (bit 31 reads 0).
 1    RO    accepted occasions since the user was initialized
-2    RO    symbols dropped
+2    RO    symbols of the user aborted after their start, other than by a
+           clk_dp reset
 3    RO    bases committed
 4    RO    updates skipped
-5    RO    bits 15:0 last symbol number, bits 31:16 period counter at its
-           header in units of 1.024 us
+5    RO    bits 15:0 last symbol number, bits 31:16 the time from the last
+           frame-sync pulse or clk_dp reset to its header, in units of
+           1.024 us (128 clk_dp cycles), modulo 65,536
 6    RO    bit 31 valid, bits 5:0 block exponent
 7    RO    bits 16:0 max abs R mantissa after the last fold
 ===  ====  ===================================================================
+
+After power-up every user reads config 0x00000100 (disabled, sequence 0,
+warm-up 1) and zero in words 1 to 7, and it starts as a reinitialized user.
 
 Residual figures of user u, j:
 
@@ -516,7 +536,10 @@ Offset     Mode  Content
                  disturbed, bit 3 abandoned, bits 7:4 failed pairs 0 to 3,
                  bits 31:16 scans done
 0x00010    RO    frames passed to the merge with END
-0x00011    RO    frames aborted (CRC, framing, lock, FIFO full, ABT, scan)
+0x00011    RO    frames aborted: CRC failure, no EOF after the CRC, lock
+                 loss, FIFO full, ABT, scan, or the receive crossing held
+                 for a clk_dp reset while the frame was under way. A frame
+                 that starts during that hold is lost without a count.
 0x00012    RO    CRC failures
 0x00013    RO    frames dropped for spacing under 30,000 cycles
 0x00014    RO    lock losses
@@ -596,7 +619,8 @@ Link A's counters are at 0x500010 to 0x500013 and link B's at 0x500110 to
 Offset     Mode  Content
 =========  ====  ============================================================
 0x00010    RO    symbol frames sent
-0x00011    RO    frames closed with ABT
+0x00011    RO    symbol frames closed with ABT on the pins, not a frame
+                 dropped or cut before it started
 0x00012    RO    underruns in mid-frame
 0x00013    RO    basis frames sent
 =========  ====  ============================================================
@@ -605,7 +629,8 @@ Host protocol
 -------------
 
 The host sends UDP datagrams to port 0x5753 of the unit's IPv4 address. The
-port answers ARP requests for its address and ICMP is not served. Every
+port answers ARP requests for its address and ICMP is not served. A packet
+whose IPv4 header carries options is dropped without a response. Every
 request gets exactly one response datagram, sent to the source address and
 port of the request. All fields are big-endian.
 

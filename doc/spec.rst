@@ -189,7 +189,8 @@ Initial basis       DFT columns 0,   Within 0.3 dB of unit-vector starts at 3
                     8, 16 and 24     iterations at every occasion.
 ==================  ===============  =========================================
 
-The warm-up count is a per-user register, 1 after power-up.
+The warm-up count is a per-user register. Its value after power-up is
+given with the per-user block (interface.rst, Stream registers).
 
 Resets and mode changes
 -----------------------
@@ -256,8 +257,10 @@ Mode changes:
 - A user that sounds less than 500 us after its previous symbol is
   processed and counted. Its projection uses the basis committed before its
   header, which can still be the one before the previous symbol's update.
-- A symbol of a disabled user, or any symbol while the stream is disabled,
-  is drained and counted without output.
+- The stream enable, like the per-user configuration, is read once at the
+  symbol's start. A symbol whose start finds the stream or its user
+  disabled is drained and counted at 0x10001B only. It is not a sounding, so
+  it changes neither 0x100019 nor any per-user word.
 
 Update outcomes
 ~~~~~~~~~~~~~~~
@@ -519,7 +522,7 @@ Register access in the first cycle    Served as at any other time. A scan reques
 after that reset                      scan that descends from the tap applied at that moment, and
                                       a delay write sets the target the pair then steps to.
 Frame starts during a sweep           The scan is disturbed (Disturbance above) and the frame is
-                                      not accepted.
+                                      neither accepted nor counted.
 Frame in progress at the request      Closed with an ABORT entry as at a lock loss, and counted
                                       as an aborted frame but not as a lock loss.
 Both links scanned at once            Each receiver scans its own link. Neither link delivers
