@@ -246,8 +246,10 @@ Mode changes:
   is cleared, and at its next symbol the accepted-occasion count restarts at
   0, the fold treats the stored covariance as zero with exponent 0, and the
   initial basis is used for projection and as the start of the update. A
-  reinitialization that meets a fold or commit of the same user leaves the
-  valid bit clear when they end, so it still takes effect at the next symbol.
+  reinitialization that meets a symbol, fold or commit of the same user
+  leaves them as they are. That symbol folds onto its stored covariance and
+  commits as usual, the valid bit still reads clear when they end, and the
+  reinitialization takes effect at the next symbol.
 - While the accepted-occasion count is below the user's warm-up count, the
   output carries the LS estimate and H0 bit 8 is set. The covariance is
   folded and the basis updated as usual.

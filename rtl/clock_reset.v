@@ -287,10 +287,20 @@ module clock_reset (
     // STATUS
     // A domain counts as in reset from its request until its own reset has
     // been seen to end, so a domain without a clock stays in reset.
+    // rst_dp and rst_upd leave a LUT, so the synchronizer takes a flop copy
+    // of each. The copy releases a cycle later, which the status can afford.
     wire [4:0] reset_at_eth;
+    reg        dp_in_reset = 1'b1;
+    reg        upd_in_reset = 1'b1;
+
+    always @(posedge clk_dp)
+        dp_in_reset <= rst_dp;
+
+    always @(posedge clk_upd)
+        upd_in_reset <= rst_upd;
 
     cdc_sync #(.WIDTH(5)) reset_sync (
-        .clk(clk_eth), .d({rst_tx, rst_rx_b, rst_rx_a, rst_upd, rst_dp}), .q(reset_at_eth));
+        .clk(clk_eth), .d({rst_tx, rst_rx_b, rst_rx_a, upd_in_reset, dp_in_reset}), .q(reset_at_eth));
 
     assign domain_request  = request;
     assign domain_in_reset = request | reset_at_eth | {~pll_b_lock, 2'b00, ~pll_b_lock, 1'b0};

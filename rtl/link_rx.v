@@ -16,7 +16,7 @@ module link_rx #(
     output wire [3:0]         phy_delay_loadn,
     output reg  [3:0]         phy_delay_move = 4'd0,
     output reg  [3:0]         phy_delay_direction = 4'd0,
-    output wire               rx_lock,
+    output reg                rx_lock = 1'b0,
 
     output reg                fifo_wr_en = 1'b0,
     output reg  [35:0]        fifo_wr_data = 36'd0,
@@ -427,7 +427,7 @@ module link_rx #(
         end
     end
 
-    assign rx_lock = (state != S_HUNT);
+    always @(posedge clk_rx) rx_lock <= ~rst_rx & (state != S_HUNT);
 
     // FRAME DATA
     always @(posedge clk_rx) begin

@@ -508,7 +508,7 @@ module link_tx #(
             bus_status      <= 2'd0;
         end else begin
             sent_event     <= symbol_closed & in_crc;
-            aborted_event  <= (symbol_closed & in_abort) | dropped_now;
+            aborted_event  <= symbol_closed & in_abort;
             underrun_event <= underrun & ~from_basis;
             basis_event    <= frame_end & from_basis & in_crc;
 

@@ -70,7 +70,7 @@ module proj_top #(
     output reg         basis_rd_ack,
     output reg  [31:0] basis_rd_data,
 
-    output reg         energy_valid,
+    output reg         energy_valid = 1'b0,
     output reg  [5:0]  energy_user,
     output reg  [47:0] energy_total,
     output reg  [47:0] energy_residual

@@ -160,26 +160,26 @@ module sched (
     localparam OP_READ         = 3'd6;
 
     (* ram_style = "distributed" *)
-    reg  [56:0] user_state [0:63];   // updates, max_r, valid, initial, exponent, accepted
+    reg  [57:0] user_state [0:63];   // reinit pending, updates, max_r, valid, initial, exponent, accepted
     integer     user_index;
     initial
         for (user_index = 0; user_index < 64; user_index = user_index + 1)
-            user_state[user_index] = 57'd0;
+            user_state[user_index] = 58'd0;
 
     reg         op_read = 1'b0;
     reg         op_compute = 1'b0;
     reg         op_write = 1'b0;
-    reg  [56:0] op_new_held = 57'd0;
+    reg  [57:0] op_new_held = 58'd0;
     reg  [2:0]  op_code = 3'd0;
     reg  [5:0]  op_user = 6'd0;
-    reg  [56:0] op_old = 57'd0;
+    reg  [57:0] op_old = 58'd0;
     reg  [7:0]  op_warmup = 8'd0;
     reg         op_done = 1'b0;
     reg         held = 1'b0;                 // a fold or commit has cleared the valid bit
     reg  [5:0]  held_user = 6'd0;
-    reg         reinit_hit = 1'b0;           // the host reinitialized the held user
+    reg         reinit_hit = 1'b0;           // the held user restarted, its fold or commit ends invalid
     reg         commit_prior_valid = 1'b0;
-    reg  [56:0] op_result = 57'd0;
+    reg  [57:0] op_result = 58'd0;
     reg         start_answer = 1'b0;
     reg  [5:0]  start_user_q = 6'd0;
     reg         start_initial_q = 1'b0;
@@ -196,22 +196,30 @@ module sched (
     wire        old_initial = op_old[22];
     wire        old_valid = op_old[23];
     wire [15:0] old_updates = op_old[56:41];
-    wire        reinit = ~old_valid & ~(held & (held_user == op_user));
+    wire        old_pending = op_old[57];
+    wire        held_here = held & (held_user == op_user);
+    wire        reinit = old_pending | (~old_valid & ~held_here);
     wire [15:0] start_accepted = reinit ? 16'd0 : old_accepted;
     wire        start_initial = reinit | old_initial;
     wire [15:0] next_accepted = old_accepted + {15'd0, old_accepted != 16'hFFFF};
     wire [15:0] next_updates = old_updates + 16'd1;
     wire        commit_valid = commit_prior_valid & ~reinit_hit;
 
-    reg  [56:0] op_new;
+    // A host reinitialization only marks the user. The next start clears the
+    // mark and the valid bit together, so a symbol already under way folds
+    // and commits on the state it started with.
+    reg  [57:0] op_new;
     always @(*) begin
         op_new = op_old;
         case (op_code)
             OP_START: begin
                 op_new[15:0] = start_accepted;
                 op_new[22]   = start_initial;
-                if (reinit)
+                op_new[57]   = 1'b0;
+                if (reinit) begin
+                    op_new[23]    = 1'b0;
                     op_new[56:41] = 16'd0;
+                end
             end
             OP_FOLD_BEGIN: begin
                 op_new[15:0] = next_accepted;
@@ -230,7 +238,7 @@ module sched (
                 op_new[56:41] = next_updates;
             end
             OP_REINIT:
-                op_new[23] = 1'b0;
+                op_new[57] = 1'b1;
             default:
                 op_new = op_old;
         endcase
@@ -278,6 +286,8 @@ module sched (
             if (op_compute) begin
                 case (op_code)
                     OP_START: begin
+                        if (reinit & held_here)
+                            reinit_hit <= 1'b1;
                         start_answer    <= 1'b1;
                         start_user_q    <= op_user;
                         start_initial_q <= start_initial;
@@ -297,9 +307,6 @@ module sched (
                     end
                     OP_FOLD_END, OP_COMMIT_END:
                         held <= 1'b0;
-                    OP_REINIT:
-                        if (held & (held_user == op_user))
-                            reinit_hit <= 1'b1;
                     default: ;
                 endcase
             end
@@ -590,7 +597,7 @@ module sched (
                         host_phase <= HOST_IDLE;
                         case (user_field)
                             3'd1:    user_rdata <= {16'd0, op_result[15:0]};
-                            3'd6:    user_rdata <= {op_result[23], 25'd0, op_result[21:16]};
+                            3'd6:    user_rdata <= {op_result[23] & ~op_result[57], 25'd0, op_result[21:16]};
                             3'd7:    user_rdata <= {15'd0, op_result[40:24]};
                             default: user_rdata <= 32'd0;
                         endcase

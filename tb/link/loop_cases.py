@@ -170,7 +170,8 @@ def case_traffic():
     writer.wait(3000)
     # The receiver passes only the two basis frames that do not follow a
     # trailer, and loses lock after the three symbol frames that reach one.
-    counters = dict(tx=dict(sent=2, aborted=4, underruns=1, bases=4),
+    # The symbol dropped before its frame started is not counted as aborted.
+    counters = dict(tx=dict(sent=2, aborted=3, underruns=1, bases=4),
                     rx=dict(passed=2, aborted=5, crc=0, spacing=0, losses=3))
     return writer, counters
 
