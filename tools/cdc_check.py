@@ -195,6 +195,12 @@ def check(sdf_path, netlist_path, report_path, log_path):
                 continue
             bound = min(source_period, destination_period)
         elif sink_role == "sync":
+            # A synchronizer samples at any time, so a decode glitch ahead of
+            # it would be taken as a level. Its input must be a flop, a pin or
+            # the PLL's lock output, with no logic between.
+            if levels:
+                problems.append(f"{sink_instance}: logic between the source and its level synchronizer "
+                                f"({source_cell}, {levels} LUT levels)")
             label, instance, bound = ("level" if kind not in ("pin", "pll") else f"level from {kind}",
                                       sink_instance, destination_period)
         elif data == "LSR" and cell in names.async_set:

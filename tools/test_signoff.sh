@@ -49,6 +49,7 @@ expect() {
 place good
 place unsynchronized -DUNSYNCHRONIZED
 place glitchy -DGLITCHY_RESET
+place decoded -DDECODED_LEVEL
 
 # GOOD DESIGN
 expect "timing of the good design" pass "All 2 clocks meet" timing
@@ -62,6 +63,10 @@ netlist=$out/unsynchronized.json sdf=$out/unsynchronized.sdf report=$out/unsynch
 netlist=$out/glitchy.json sdf=$out/glitchy.sdf report=$out/glitchy-report.json \
     log=$out/glitchy-pnr.log expect "logic before an asynchronous reset assertion" fail \
     "logic or a pin before an asynchronous reset assertion" crossings
+
+netlist=$out/decoded.json sdf=$out/decoded.sdf report=$out/decoded-report.json \
+    log=$out/decoded-pnr.log expect "logic before a level synchronizer" fail \
+    "logic between the source and its level synchronizer" crossings
 
 awk '/INTERCONNECT/ && /sync_wr_gray\.meta[^ ]*\/(M|DI) / && !done { sub(/\([0-9.:]+\) \([0-9.:]+\)\)$/, "(20000:20000:20000) (20000:20000:20000))"); done = 1 } { print }' \
     "$out/good.sdf" > "$out/slow_gray.sdf"

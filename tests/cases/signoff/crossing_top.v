@@ -53,11 +53,20 @@ module crossing_top (
 
     reg [7:0] seen = 8'd0;
 
+`ifdef DECODED_LEVEL
+    wire level_upd;
+
+    cdc_sync sync_level (.clk(clk_upd), .d(count[7:6] == 2'd2), .q(level_upd));
+`endif
+
     always @(posedge clk_upd) begin
         if (!empty)
             seen <= seen ^ data;
 `ifdef UNSYNCHRONIZED
         seen[0] <= count[7];
+`endif
+`ifdef DECODED_LEVEL
+        seen[1] <= level_upd;
 `endif
     end
 
