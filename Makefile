@@ -18,7 +18,7 @@ DEVICE   := --85k --package CABGA381 --speed 8
 
 .PHONY: all ci lint model-test experiment vectors unit sim sim-full sim-x sim-more sim-netlist synth \
         pack-check pnr seeds bit ooc release signoff-test planted planted-list planted-check planted-top \
-        lpf-check doc-check clean
+        lpf-check doc-check powerup-check clean
 
 all: ci
 
@@ -35,6 +35,16 @@ lint:
 
 lpf-check:
 	$(PYTHON) syn/pinplan.py --check
+
+# Registers that no reset clears must not load from a register without a
+# power-up value (runs/powerup). The small case after the design must fail
+# with exactly its listed findings, so a check that finds nothing is caught.
+powerup-check:
+	$(PYTHON) tools/powerup_check.py --top wrasse_top -Irtl --out $(BUILD)/powerup/design \
+	    --allow tests/cases/powerup/allowed.txt $(RTL)
+	$(PYTHON) tools/powerup_check.py --top powerup_bad --out $(BUILD)/powerup/bad \
+	    --report $(BUILD)/powerup/bad/open.txt tests/cases/powerup/bad.v; test $$? -eq 1
+	diff tests/cases/powerup/bad_expected.txt $(BUILD)/powerup/bad/open.txt
 
 doc-check:
 	$(PYTHON) tools/doc_check.py doc/*.rst
