@@ -26,7 +26,7 @@ all: ci
 # make -j starts prerequisites in this order, so the planted faults, the
 # top-level cases and synthesis, the longest steps (runs/ci), go ahead of the
 # unit benches.
-ci: lint lpf-check doc-check model-test planted sim synth signoff-test pack-check unit
+ci: lint lpf-check doc-check powerup-check model-test planted sim synth signoff-test pack-check unit
 
 # LINT
 lint:
