@@ -70,14 +70,15 @@ power-up value on the port declaration:
     output reg         energy_valid = 1'b0,
 ```
 
-With that line changed in a copy of the RTL, the `first edge` findings are
+With that line changed (186e66e, which also adds the registers of the other
+mends), the `first edge` findings are
 gone and the slot words are left as gated data behind `energy_valid`, which
 the three scheduler entries of the allow-list cover.
 
-| RTL | Findings | Allowed | Open | Stale entries | Result |
+| Commit | Findings | Allowed | Open | Stale entries | Result |
 |---|---|---|---|---|---|
-| as committed | 273 | 266 | 7 | 3 | fail |
-| `energy_valid = 1'b0` | 269 | 269 | 0 | 0 | pass |
+| 1f1f8b3 | 273 | 266 | 7 | 3 | fail |
+| 186e66e, `energy_valid = 1'b0` | 269 | 269 | 0 | 0 | pass |
 
 The other findings were read and are allowed. They fall into these groups:
 
