@@ -71,9 +71,9 @@ power-up value on the port declaration:
 ```
 
 With that line changed (186e66e, which also adds the registers of the other
-mends), the `first edge` findings are
-gone and the slot words are left as gated data behind `energy_valid`, which
-the three scheduler entries of the allow-list cover.
+mends), the `first edge` findings are gone and the slot words are left as
+gated data behind `energy_valid`, which the three scheduler entries of the
+allow-list cover.
 
 | Commit | Findings | Allowed | Open | Stale entries | Result |
 |---|---|---|---|---|---|
