@@ -5,7 +5,7 @@ PYTHON   ?= python3
 TONES    ?= 768
 CI_TONES ?= 64
 # The committed seed, whose bitstream is the release image.
-SEED     ?= 3
+SEED     ?= 2
 SEEDS    ?= 1 2 3 4
 JOBS     ?= 4
 PLANTED_JOBS ?= 5

@@ -577,9 +577,8 @@ any log, and all 96 crossings of every seed are within their bounds. The
 image uses 155 of 208 DP16KD and 78 of 156 MULT18X18D, nextpnr counts 46,618
 LUT4s (28,856 logic, 11,216 carry, 4,364 LUT RAM, 2,182 LUT RAM write
 ports), 48,955 TRELLIS_COMB and 32,138 flip-flops, and seed 3 fills 30,573
-of 41,820 slices (73%). The committed seed 3 is the picture below.
-
-![Placement, run 17 seed 3](placement.png)
+of 41,820 slices (73%). Seed 3 was the committed seed, and its placement
+was the picture here until run 19 replaced it.
 
 The worst paths:
 
@@ -596,6 +595,60 @@ flash port, whose MISO sample leaves the I/O cell on V2 for the engine. The
 MISO crossing that the check reported in run 15 is gone, because the pin now
 ends in an I/O register. Seed 2 routed to the end but spent its last 520 s
 on 263 overused wires.
+
+### Run 18: the crossing rule on the release 1.3 image
+
+Run 18 placed and routed 1f1f8b3, whose RTL is that of release 1.3, on seed
+3 alone (11 min on an idle machine). Its figures equal run 17 seed 3 to the
+last digit. It ran the crossing check with the new rule that a level
+synchronizer takes its input from a flop, a pin or a PLL lock with no logic
+between, and the check failed:
+
+```
+- sync_locks: logic between the source and its level synchronizer (link_b_rx.receiver.state_TRELLIS_FF_Q, 2 LUT levels)
+- sync_locks: logic between the source and its level synchronizer (link_a_rx.receiver.state_TRELLIS_FF_Q_2, 2 LUT levels)
+- io.clocks.reset_sync: logic between the source and its level synchronizer (io.clocks.upd_reset.stage_TRELLIS_FF_Q, 1 LUT levels)
+- io.clocks.reset_sync: logic between the source and its level synchronizer (io.clocks.dp_reset.stage_TRELLIS_FF_Q_1, 1 LUT levels)
+```
+
+The receivers' lock was decoded from the 3-bit state, and rst_dp and rst_upd
+are the OR of two stage flops. 186e66e registers the lock in clk_rx and gives
+the status synchronizer flop copies of rst_dp and rst_upd. Every other level
+synchronizer of the design already had a flop, a pin or a PLL lock in front.
+
+### Run 19: the mended image
+
+Run 19 placed and routed 777f3af (RTL of 186e66e: the reinitialization mark,
+energy_valid's power-up value, the ABT count, the registered lock and the
+reset copies) on four seeds side by side at a load of 8 to 12.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Least margin | Run 17 least |
+|---|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 133.1 | 137.9 | 127.2 | 134.8 | 1.7% (s3) | 8.4% |
+| clk_eth | 125.0 | 143.5 | 143.7 | 153.9 | 147.8 | 14.8% (s1) | 13.1% |
+| clk_rgmii_rx | 125.0 | 198.8 | 175.5 | 198.3 | 201.2 | 40.4% (s2) | 56.1% |
+| clk_rx_a | 120.0 | 170.5 | 174.6 | 175.7 | 156.0 | 30.0% (s4) | 35.2% |
+| clk_rx_b | 120.0 | 162.6 | 166.7 | 150.9 | 163.5 | 25.8% (s3) | 25.8% |
+| clk_tx | 120.0 | 139.5 | 144.9 | 146.3 | 138.6 | 15.5% (s4) | 19.6% |
+| clk_upd | 90.0 | 133.3 | 128.4 | 123.5 | 126.1 | 37.2% (s3) | 29.3% |
+| Worst hold slack, ns | | 0.359 | 0.263 | 0.263 | 0.263 | | |
+| Router1 s | | 486 | 265 | 331 | 325 | | |
+| Minutes | | 14 | 10 | 12 | 12 | | |
+
+Every clock meets setup and hold on all four seeds, and all 96 crossings of
+every seed are within their bounds under the new rule. nextpnr counts 46,704
+LUT4s (86 more than run 17), 49,041 TRELLIS_COMB, 32,145 flip-flops and 155
+DP16KD.
+
+Seed 3 keeps 1.7% on clk_dp, on a reset branch into the merge's start
+(`dp_resets.branch[5].chain.rst_out -> merge_halves.a_start`, 6 levels),
+where run 17 had 15.3%. Nothing in the change touches that path, so the
+placement moved it. Seed 2 has the largest least margin of the four (clk_dp
+10.3%, clk_eth 15.0%, clk_tx 20.8%), and the committed seed (SEED in the
+Makefile) is now 2, whose image the release packs. The picture below is
+seed 2.
+
+![Placement, run 19 seed 2](placement.png)
 
 ## Runs 1 to 3
 
