@@ -332,13 +332,12 @@ def power_up_rules():
             rules[base + offset] = (f"transmit counter {base + offset:#08x}", {"eq": 0})
     for user in range(64):
         base = host.REG_USER + 8 * user
-        rules[base] = (f"user {user} config", {"mask": 0x8000FF00, "eq": 1 << 8})
+        rules[base] = (f"user {user} config", {"eq": 0x00000100})
         for field, name in ((1, "accepted occasions"), (2, "symbols dropped"),
-                            (3, "bases committed"), (4, "updates skipped")):
+                            (3, "bases committed"), (4, "updates skipped"),
+                            (5, "last symbol"), (6, "valid and exponent"),
+                            (7, "largest mantissa")):
             rules[base + field] = (f"user {user} {name}", {"eq": 0})
-        rules[base + 5] = (f"user {user} last symbol", None)
-        rules[base + 6] = (f"user {user} valid", {"mask": 1 << 31, "eq": 0})
-        rules[base + 7] = (f"user {user} largest mantissa", None)
         for j in range(4):
             rules[writer.REG_RESIDUAL + 4 * user + j] = (f"user {user} residual word {j}",
                                                          {"eq": 0})

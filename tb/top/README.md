@@ -184,6 +184,14 @@ before the SOF of its symbol 15. Link B's half of symbol 11 carries ABT in place
 training group of block 0, so its frame may be missing on both links, and a missing frame
 must not count at 0x00011.
 
+At 1f1f8b3 the faults case fails 15 checks. The basis frame of symbol 13 is the update
+from a zero covariance, symbol 16 goes out projected with H2 = 2 instead of in warm-up,
+its basis frame carries H2 = 4, word 6 reads valid after the commit of symbol 13, word 1
+reads 4 at the end, and both transmitters count 5 frames closed with ABT where 3 left the
+pins (symbols 8 and 11 were dropped before their frames started). The txfull case reads
+2 at 0x500011 before its clk_tx reset, where link A sent 1. Both cases pass on the RTL
+that mends the three faults.
+
 In the firstaccess case every reset happens before the links start, so the counters of
 every domain are compared. The engine-busy skip comes from clk_upd run at a third of its
 rate for 153 us from the last word of symbol 1, so update 1 is still running when the
@@ -604,13 +612,12 @@ its value after power-up:
 | 0x200000, 0x200010, 0x200011, 0x200013 | 0 |
 | receivers 0x00000 to 0x00006 | lock, taps 21 applied and targeted, G 16, scan status 0 |
 | receivers 0x00010 to 0x00014, transmitters 0x00010 to 0x00013 | 0 |
-| per-user word 0 of every user | warm-up 1, bit 31 clear |
-| per-user words 1 to 4 | 0 |
-| per-user word 6 | valid bit clear |
+| per-user word 0 of every user | 0x00000100 (disabled, sequence 0, warm-up 1) |
+| per-user words 1 to 7 | 0 |
 | 0x102000 + 4u + j, every user and j | 0 |
 
-The host frame and response counters (0x000010, 0x000012), the MDIO words, 0x200012,
-the relock cycles and per-user words 5 and 7 carry no rule. The start values reach the
+The host frame and response counters (0x000010, 0x000012), the MDIO words, 0x200012 and
+the relock cycles carry no rule. The start values reach the
 bench's own variables too. Those without an initializer are written before they are read,
 and the b FIFO probe, which read the projection's b_level from time 0 and reported 1,023
 after an all-ones start, now takes it only from the first clk_dp release on.
@@ -626,7 +633,9 @@ user's residual words 0 to 2:
 | seed 10 | user 12 reads 0xA953D41B 0x3541A920 0x3D41BED6 |
 
 Of 20 random seeds 12 gave such a user, and no run gave any other failure. Each run takes
-about 11 s of wall clock for 209 us simulated.
+about 11 s of wall clock for 209 us simulated. On the mended RTL the three runs pass, and
+so do seeds 1 to 20 and the smoke and faults cases started from all ones and from seeds 4,
+7 and 10 (a copy of the cases with a starts list).
 
 Running
 -------
