@@ -452,3 +452,11 @@ no fault: check clean
 
 An earlier run at e979e44, before the planted-fault check ran its
 fault-free baseline, took 5 min 30 s.
+
+## 49ce957
+
+A clean clone of 49ce957 passed `.ci/run` with an empty home in 1,019 s
+(16 min 59 s), beside the release run of the same commit (load up to 28):
+every top-level case with the new powerup case, the power-up check, the
+sign-off self-test with the decoded-level case, and 12 of 12 planted faults
+caught with the clean copy clean.

@@ -650,6 +650,14 @@ seed 2.
 
 ![Placement, run 19 seed 2](placement.png)
 
+### Run 20: release 1.4
+
+The release run of 49ce957 (runs/release) synthesized the same RTL as run 19
+and gave the same figures on every seed, to the last digit, in 17 to 21
+minutes a seed beside a CI run. Every clock and hold is met on all four
+seeds and all 96 crossings are within their bounds. The committed seed 2
+packs to 1,450,320 bytes.
+
 ## Runs 1 to 3
 
 This is the first place and route of the whole image, `wrasse_top` with
