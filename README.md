@@ -100,7 +100,7 @@ and was not seen on a board.
 | Every mode change of the specification | met in tb/unit_flash, written from the specification: a command while one runs, buffer writes while busy, a clk_eth reset during a read, a program and an erase on and inside a byte, an access in the first cycle after it, page crossing, golden and jump-page commands with no write enable at the flash, a status that never clears, MISO stuck at 0 and 1, another capacity, 64 and 128 Mbit layouts, timeouts within their bounds | tb/unit_flash at 15a279d, 19 of 19 |
 | The serial NOR model checks the protocol | met: write enable, busy, unknown commands, chip select and SCK timing, MOSI setup and hold, cuts inside a byte; its self-test flags 14 planted protocol faults and fails on each of 14 checks removed from it | tb/spi_nor |
 | Top level: identification, sector erase, three pages across a sector boundary, read back and verified, golden erase and jump-page program refused, both links matching the model, a clk_eth reset in mid-program with an access in the first cycle after it and the recovery | met in the CI case flash (1,472 bytes compared, the cut program left exactly the 100 bytes taken before the reset) | tb/top flash, CI run of fcc78c2 and runs/release, 49ce957 |
-| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 1,454,984 bytes, 5,684 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, 49ce957 |
+| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 1,450,320 bytes, 5,666 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, 49ce957 |
 | Pins on R2, W2 and V2 at LVCMOS33, 40 ports, no pin moved, anything else in bank 8 refused | met: the check admits the three flash ports and refuses the kept bank 8 fault and a flash port on another bank 8 ball among 20 planted pin faults | CI pin check; tb/io |
 | Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936: the whole-design growth at 06aa60e (+512 LUT4, +29 CCU2C, +230 flip-flops, +32 LUT RAMs) plus the move of the buffer into a DP16KD at ba0a95f (-61 LUT4, +11 CCU2C, +27 flip-flops, -32 LUT RAMs); the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
 
@@ -294,24 +294,24 @@ Figures name the run and the commit they come from.
 | Fixed point within 0.3 dB of floating point | met: 0.001 dB at occasion 20, 0.002 dB at most after a 30 dB drop | same |
 | Residual energy outside the subspace in the output frame | met: 8-word trailer, E_h and E_res exact, fixed within 0.001 dB of float at 0 dB SNR (see Residual energy above) | runs/release, 027a936; runs/model-experiment, 948d315 |
 | The residual output grows the projection by under a tenth | met: 7.7% LUT4 equivalents, 4.2% EBR, 9.4% multipliers | runs/unit-synth, 67a32a4 against 73a7c73 |
-| RTL matches the bit-exact model on every output word | met in every top-level case of release 1.3, the flash case with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing | runs/release, 49ce957 |
+| RTL matches the bit-exact model on every output word | met in every top-level case of release 1.4, the flash and powerup cases with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing | runs/release, 49ce957 |
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 49ce957 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 49ce957 |
 | Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 21) | runs/release, 49ce957; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/release, 49ce957 |
-| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case | runs/release, 49ce957 |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles (figures of fcc78c2); the release run of 49ce957 passed the same 20 us check in every case, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
+| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case (figures of fcc78c2); the release run of 49ce957 passed the same 100 us checks, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
 | Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 027a936 (runs/top-sim); runs/upd-ooc, 172ed9e |
 | Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, 49ce957 |
 | Smoke test on the synthesized netlist | met | runs/release, 49ce957 |
 | No unknown control output after reset (Icarus) | met, the flash pins included, and a planted unknown output is reported | runs/release, 49ce957 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list (154 DP16KD, 78 MULT18X18D); with the eye scan and the flash port 155 DP16KD (known issue 20), 46,704 LUT4 by nextpnr's count and 40,158 LUT4 equivalents by the specification's rule, both within 47,000, and 49,041 TRELLIS_COMB, over it (known issue 11; see Resources) | runs/release, 49ce957; runs/pnr-full, run 17 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 1.7% (seed 3; 10.3% on the committed seed 2), clk_eth 14.8%, clk_rgmii_rx 40.4%, clk_rx_a 30.0%, clk_rx_b 25.8%, clk_tx 15.5%, clk_upd 37.2%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, 49ce957; runs/pnr-full, run 17 |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list (154 DP16KD, 78 MULT18X18D); with the eye scan and the flash port 155 DP16KD (known issue 20), 46,704 LUT4 by nextpnr's count and 40,158 LUT4 equivalents by the specification's rule, both within 47,000, and 49,041 TRELLIS_COMB, over it (known issue 11; see Resources) | runs/release, 49ce957; runs/pnr-full, runs 19 and 20 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 1.7% (seed 3; 10.3% on the committed seed 2), clk_eth 14.8%, clk_rgmii_rx 40.4%, clk_rx_a 30.0%, clk_rx_b 25.8%, clk_tx 15.5%, clk_upd 37.2%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, 49ce957; runs/pnr-full, runs 19 and 20 |
 | Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 49ce957 |
 | Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met, and the flash is on bank 8 at the bottom at LVCMOS33 | doc/pins.rst; runs/io-check, 385deda; tb/io |
 | Every port on its pin with its I/O standard | met: 40 ports, the three flash ports on R2, W2 and V2 added with no other pin moved, checked by syn/pinplan.py --check in CI and placed with the committed LPF in every seed of the release run | runs/ci; runs/release, 49ce957 |
 | The bitstream packs | met: ecppack --compress of seed 2, 1,450,320 bytes (not committed) | runs/release, 49ce957 |
 | The image can be replaced over the host port without a JTAG cable | met in simulation: the flash port, the host update script and the flash image check (see Configuration flash update); not run on a board (known issue 19) | tb/unit_flash and tb/top flash at fcc78c2; runs/release, 49ce957 |
-| Planted faults caught | 12 of 12 active rows, one in the LPF, four in the residual arithmetic, two in the eye scan and two in the flash port, and the check passes without a fault | CI of 49ce957 |
+| Planted faults caught | 12 of 12 active rows, one in the LPF, four in the residual arithmetic, two in the eye scan and two in the flash port, and the check passes without a fault | runs/ci, 49ce957 |
 
 Known issues
 ------------
@@ -366,7 +366,9 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
    with 671 LUT4 fewer but 2,292 flip-flops more (runs/cov-ooc). Each
    changed unit was timed by its own script at its release RTL (projection,
    covariance, flash port, Ethernet port, transmit FIFO), but `make ooc` was
-   not rerun as a whole at the release commit.
+   not rerun as a whole at the release commit. The units the release 1.4 mends
+   change (scheduler, link receiver and transmitter, projection, clock and
+   reset block) were timed only in the full device (runs/pnr-full, run 20).
 9. The Verilator line coverage counts lines, not branches or toggles, and
    three structural files (link_rx_fifo.v, lvds_tx_phy.v, reset_tree.v)
    have no line points.
