@@ -342,10 +342,13 @@ land when the clock returns, unless the domain is reset first.
 Counters are 32 bits and saturate. Although the tables mark them RO, a write
 of any value clears every counter, including the per-user words 2 to 4 and
 the cycle figures 0x00015, 0x200012 and 0x200013. A clear wins over an
-increment in the same cycle. Writes to the other read-only registers are
-ignored and return status 0. The counts in bits 31:16 of the status words
-0x000102 and receiver 0x00006 are not counters in this sense, and a write
-does not clear them.
+increment in the same cycle, except in the receiver and transmitter
+counters, which then read 1 because the event counts after the clear. A
+lock loss restarts receiver 0x00015 at 1 even when a clear comes in the same
+cycle. Writes to the other read-only registers are ignored and return
+status 0. The counts in bits 31:16 of the status words 0x000102 and
+receiver 0x00006 are not counters in this sense, and a write does not clear
+them.
 
 Global registers (clk_eth)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
