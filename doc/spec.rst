@@ -160,10 +160,10 @@ under the requirements' tenth (runs/unit-synth). The partial sums take a third E
 sums are needed (second review, case 1). That is paid for by the projection,
 where one EBR per lane holds both basis halves and the input ping-pong sits
 in LUT RAM, and by the update engine, which reads the covariance straight
-from its input buffer. At commit 51848f9 (release 1.1) synthesis maps the
-whole design to 27,862 LUT4 and 5,482 CCU2C cells, which is 38,826 LUT4
-equivalents (two per CCU2C) against the requirements' 47,000 (runs/pnr-full,
-run 11).
+from its input buffer. At commit 49ce957 (release 1.4) synthesis maps the
+whole design to 28,938 LUT4 and 5,610 CCU2C cells, which is 40,158 LUT4
+equivalents (two per CCU2C) against the requirements' 47,000
+(runs/release).
 
 Chain parameters
 ----------------

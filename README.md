@@ -20,36 +20,22 @@ model benches and the queue-room proof among them) and the short top-level
 cases (smoke, faults, resets, firstaccess, checksum, delay, residual,
 burst, crclast, dpreset, lostfold, scan, flash, powerup and the four-state
 check), checks that no register cleared by no reset loads from one without
-a power-up value (make powerup-check),
-synthesizes the whole design, packs it for the device, tests the sign-off
-and release scripts and runs the planted-fault check, in which each planted
-copy runs only the checks that read its file. A clean clone of 49ce957
+a power-up value (make powerup-check), synthesizes the whole design, packs
+it for the device, tests the sign-off and release scripts and runs the
+planted-fault check, in which each planted copy runs only the checks that
+read its file. A clean clone of 49ce957
 passed with an empty home folder on this machine in 16 min 59 s, beside
 the release run.
 
 Release 1.4
 -----------
 
-Release 1.4 is commit 49ce957. It mends four faults of release 1.3 and
-places and routes the image again from the mended RTL. No ECO or netlist
-patch was used. `make release` from a clean clone of it passed in 50 min
-(runs/release/summary.md): every clock and hold on all four seeds, all 96
-crossings within their bounds under the stricter level rule, every
-simulation set with the powerup case, coverage 95.9%, the netlist smoke
-case, the bitstream of the committed seed 2 (1,450,320 bytes) and the flash
-image with its check. A clean clone of 49ce957 passed CI with an empty home
-in 16 min 59 s, 12 of 12 planted faults caught, beside the release run.
-
-| Fault of release 1.3 | Mend | Test |
-|---|---|---|
-| A reinitialization written while the user's symbol arrived was used up by that symbol's fold, which took the stored covariance as zero, and the next symbol did not restart | the write only marks the user and the next symbol start applies it, so the symbol under way folds and commits as usual; word 6 reads valid clear from the write until the restarted symbol's fold (rtl/sched.v) | faults case: user 17 reinitialized 720 words into its symbol 13, word 6 read after the write and after the commit, symbol 16 in warm-up with H2 = 0 |
-| energy_valid had no power-up value, so the energy slot, which no reset clears, could write undefined figures into one user's residual words | a power-up value (rtl/proj_top.v); make powerup-check finds any register that no reset clears and that loads from one without a power-up value (runs/powerup) | powerup case: every register block read after starts from all ones and from random values (seeds 4 and 10) |
-| 0x00011 of the transmitter counted a symbol dropped or cut before its frame started | only symbol frames closed with ABT on the pins count (rtl/link_tx.v) | faults case with ABT at block 0 of link B; every case compares the count with the frames the monitors saw end with ABT; tb/link |
-| The receivers' lock was decoded from the state ahead of its synchronizer, and rst_dp and rst_upd left an OR ahead of the status synchronizer | the lock is a clk_rx register, and the synchronizer takes flop copies of the resets; the crossing rule and tools/cdc_check.py require a flop, a pin or a PLL lock straight ahead of every level synchronizer (doc/timing.rst) | the check fails on the release 1.3 image (runs/pnr-full, run 18) and on a decoded level in the sign-off self-test |
-
-Release 1.3 is commit fcc78c2, release 1.2 is commit 027a936, release 1.1
-is commit 51848f9 and release 1.0 is commit 67a32a4 (runs/release,
-summary-1.3.md, summary-1.2.md, summary-1.1.md and summary-1.0.md).
+Release 1.4 is commit 49ce957. `make release` from a clean clone of it
+passed in 50 min and wrote runs/release/summary.md, with no ECO or netlist
+patch. Status below gives what it meets, each figure with the run that made
+it, and Known issues gives what it does not meet. Earlier releases are
+1.3 (fcc78c2), 1.2 (027a936), 1.1 (51848f9) and 1.0 (67a32a4), and
+runs/release keeps the summary of each.
 
 Configuration flash update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,56 +73,44 @@ time. A 64 Mbit part needs `--capacity-mbit 64`. The new image loads only
 after PROGRAMN or a power cycle from the board, and only once the script
 has reported every byte equal. The golden image and the jump page
 (build/release/flash/flash.bin) are written through JTAG when the board is
-built. How the device behaves on PROGRAMN and after a primary that fails to
-configure is derived from the tools and the device's documented dual boot,
-and was not seen on a board.
+built.
 
 | Target | Result | Run |
 |---|---|---|
 | Under 600 LUT4 equivalents, no multiplier | met: 443 (373 LUT4, 35 CCU2C), 263 flip-flops with the three pin registers, no multiplier | synth_ecp5 of flash_port alone at 15a279d (runs/flash-ooc) |
-| Page buffer in LUT RAM, or in one EBR if that is smaller overall | one DP16KD, 155 EBR in all: the port needs 112 LUT4 fewer and none of the 32 LUT RAMs the buffer took in LUT RAM | runs/flash-ooc, ba0a95f |
+| Page buffer in LUT RAM, or in one EBR if that is smaller overall | one DP16KD: the port needs 112 LUT4 fewer and none of the 32 LUT RAMs the buffer takes in LUT RAM | runs/flash-ooc, ba0a95f |
 | 167 MHz out of context on four seeds | met: 188.47, 195.69, 197.01 and 197.16 MHz, with the pin registers in the fabric because out of context there is no ball | runs/flash-ooc, 15a279d |
 | The port's share of a page under 0.1 ms | met: 8,439 cycles (67.5 us) at most against the specification's 8,520 (68.2 us), 8,320 of them SPI transfer for 260 bytes | tb/unit_flash at 0752517 |
 | Every mode change of the specification | met in tb/unit_flash, written from the specification: a command while one runs, buffer writes while busy, a clk_eth reset during a read, a program and an erase on and inside a byte, an access in the first cycle after it, page crossing, golden and jump-page commands with no write enable at the flash, a status that never clears, MISO stuck at 0 and 1, another capacity, 64 and 128 Mbit layouts, timeouts within their bounds | tb/unit_flash at 15a279d, 19 of 19 |
 | The serial NOR model checks the protocol | met: write enable, busy, unknown commands, chip select and SCK timing, MOSI setup and hold, cuts inside a byte; its self-test flags 14 planted protocol faults and fails on each of 14 checks removed from it | tb/spi_nor |
 | Top level: identification, sector erase, three pages across a sector boundary, read back and verified, golden erase and jump-page program refused, both links matching the model, a clk_eth reset in mid-program with an access in the first cycle after it and the recovery | met in the CI case flash (1,472 bytes compared, the cut program left exactly the 100 bytes taken before the reset) | tb/top flash, CI run of fcc78c2 and runs/release, 49ce957 |
-| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 1,450,320 bytes, 5,666 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, 49ce957 |
+| Flash image with multi-boot clear, next boot address 0, each image in its region, jump page equal to ecpmulti's, the host writing the same primary bytes | met: 5,666 pages and 23 blocks at 0 and at 0x400000, control register 0 0x40000000 in both, jump page at 0xFFFF00 equal to ecpmulti's, and the host script's update of the flash port model (every page read back equal) leaves its primary region equal to the image; the check fails on an image packed with --bootaddr (tools/flash_image.py tests) | runs/release, 49ce957 |
 | Pins on R2, W2 and V2 at LVCMOS33, 40 ports, no pin moved, anything else in bank 8 refused | met: the check admits the three flash ports and refuses the kept bank 8 fault and a flash port on another bank 8 ball among 20 planted pin faults | CI pin check; tb/io |
-| Growth by synthesis against 027a936 | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936: the whole-design growth at 06aa60e (+512 LUT4, +29 CCU2C, +230 flip-flops, +32 LUT RAMs) plus the move of the buffer into a DP16KD at ba0a95f (-61 LUT4, +11 CCU2C, +27 flip-flops, -32 LUT RAMs); the port alone is 443 LUT4 equivalents and 263 flip-flops at 15a279d | runs/flash-ooc |
+| Growth of the whole design by synthesis | +451 LUT4, +40 CCU2C, +257 flip-flops and one DP16KD against 027a936, which has no flash port | runs/flash-ooc, 06aa60e and ba0a95f |
 
-The SPI budget through USRMCLK (doc/timing.rst, Configuration flash) rests
-on assumed figures for the part, the board and the USRMCLK delay, which
-nextpnr does not time. The first full placement put the MISO sample flop
-8 ns of routing from its ball, so the pins now pass I/O registers fed from
-fabric flops and follow the engine by a cycle (runs/pnr-full, runs 15 and
-16).
+Known issues 1, 5 and 18 to 21 concern the flash port.
 
 Closure on four seeds
 ~~~~~~~~~~~~~~~~~~~~~
 
 The release run (runs/release, runs/pnr-full run 20, 49ce957) gives:
 
-| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Least margin | Release 1.3 |
-|---|---|---|---|---|---|---|---|
-| clk_dp | 125.0 | 133.1 | 137.9 | 127.2 | 134.8 | 1.7% (s3) | 8.4% |
-| clk_eth | 125.0 | 143.5 | 143.7 | 153.9 | 147.8 | 14.8% (s1) | 13.1% |
-| clk_rgmii_rx | 125.0 | 198.8 | 175.5 | 198.3 | 201.2 | 40.4% (s2) | 56.1% |
-| clk_rx_a | 120.0 | 170.5 | 174.6 | 175.7 | 156.0 | 30.0% (s4) | 35.2% |
-| clk_rx_b | 120.0 | 162.6 | 166.7 | 150.9 | 163.5 | 25.8% (s3) | 25.8% |
-| clk_tx | 120.0 | 139.5 | 144.9 | 146.3 | 138.6 | 15.5% (s4) | 19.6% |
-| clk_upd | 90.0 | 133.3 | 128.4 | 123.5 | 126.1 | 37.2% (s3) | 29.3% |
-| Worst hold slack, ns | | 0.359 | 0.263 | 0.263 | 0.263 | | |
+| Clock | Target MHz | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Least margin |
+|---|---|---|---|---|---|---|
+| clk_dp | 125.0 | 133.1 | 137.9 | 127.2 | 134.8 | 1.7% (s3) |
+| clk_eth | 125.0 | 143.5 | 143.7 | 153.9 | 147.8 | 14.8% (s1) |
+| clk_rgmii_rx | 125.0 | 198.8 | 175.5 | 198.3 | 201.2 | 40.4% (s2) |
+| clk_rx_a | 120.0 | 170.5 | 174.6 | 175.7 | 156.0 | 30.0% (s4) |
+| clk_rx_b | 120.0 | 162.6 | 166.7 | 150.9 | 163.5 | 25.8% (s3) |
+| clk_tx | 120.0 | 139.5 | 144.9 | 146.3 | 138.6 | 15.5% (s4) |
+| clk_upd | 90.0 | 133.3 | 128.4 | 123.5 | 126.1 | 37.2% (s3) |
+| Worst hold slack, ns | | 0.359 | 0.263 | 0.263 | 0.263 | |
 
-Every clock meets setup and hold on all four seeds, each routed to the end
-and reported, and all 96 crossings of every seed are within their routed
-bounds under the stricter level rule. The figures equal those of run 19,
-which placed the same RTL before the tests were added. Seed 3 keeps only
-1.7% on clk_dp, on a reset branch into the merge's start
-(`dp_resets.branch[5].chain.rst_out -> merge_halves.a_start`, six LUTs),
-a path the mends do not touch and that had 15.3% on seed 3 of release 1.3.
-Seed 2 has the largest least margin of the four (clk_dp 10.3%, clk_eth
-15.0%, clk_tx 20.8%), so it is now the committed seed, whose image the
-release packs. Its placement is runs/pnr-full/placement.png.
+Each seed was routed to the end and reported. Seed 2 has the largest least
+margin of the four (clk_dp 10.3%, clk_eth 15.0%, clk_tx 20.8%), so it is
+the committed seed, whose image the release packs. Its placement is
+runs/pnr-full/placement.png. Seed 3 keeps only 1.7% on clk_dp (known issue
+17).
 
 Resources
 ~~~~~~~~~
@@ -147,7 +121,9 @@ additions, so the totals are given with and without them. The additions'
 figures are the units' own synthesis (runs/link-ooc at 56484c4, 736 LUT4
 equivalents, 398 flip-flops and 10 LUT RAMs per receiver; runs/flash-ooc at
 15a279d, 443 LUT4 equivalents, 263 flip-flops and one DP16KD), subtracted
-from the whole design, not a separate synthesis without them.
+from the whole design, not a separate synthesis without them. The
+whole-design figures are those of the release run of 49ce957 (runs/release;
+runs/pnr-full, run 20).
 
 | Figure | Whole design | Without the eye scan and the flash port | Requirements' estimate |
 |---|---|---|---|
@@ -159,18 +135,8 @@ from the whole design, not a separate synthesis without them.
 | Flip-flops | 32,145 | 31,086 | |
 | Slices | 30,706 of 41,820 (73%), seed 2 | | |
 
-nextpnr's LUT4 total and the LUT4 equivalents are within 47,000 with both
-additions. TRELLIS_COMB, which also counts the carry cells nextpnr adds, is
-2,041 over it with them and 6 over it without them, since the mends of
-release 1.4 added 86 LUT4 and 7 flip-flops (runs/pnr-full, runs 17 and 19). The
-units the requirements list use 154 block RAMs and 78 multipliers, and the
-flash port's page buffer is the 155th block RAM (known issue 20). Against
-release 1.2 (46,848 LUT4 by nextpnr's count, 29,580 flip-flops) the
-covariance's store read gave back 671 LUT4 and added 2,292 flip-flops, the
-flash port added 443 LUT4 equivalents, and the projection's registered
-decisions 48 LUT4 (runs/pnr-full, run 17; runs/cov-ooc; runs/flash-ooc;
-runs/proj-ooc).
-
+TRELLIS_COMB also counts the carry cells nextpnr adds (known issue 11). The
+flash port's page buffer is the 155th block RAM (known issue 19).
 
 Receive eye scan
 ~~~~~~~~~~~~~~~~
@@ -183,7 +149,7 @@ matches on both sweeps, and the sweeps must agree on every edge within 2
 taps, or the scan reads disturbed and no delay changes. Each pair takes the
 middle of its widest bounded passing run, or a point half a UI from its only
 transition, and is accepted only with 7 passing taps on both sides of that
-point (doc/spec.rst, Receive eye scan). Each pair's target tap now survives
+point (doc/spec.rst, Receive eye scan). Each pair's target tap survives
 a clk_rx reset, so after a clock loss the receiver steps back to the scanned
 taps before it hunts for lock. The registers sit in the receiver blocks
 (0x3 and 0x4) of doc/interface.rst: control at 0x00005, status at 0x00006,
@@ -199,7 +165,7 @@ requests and decodes the results.
 | Link skewed so that 21 taps lie outside an eye locks only after a scan over UDP, then matches the model | met: both links scanned at once, every pair accepted within 0.33 taps of the eye centre the case predicts from its skews, every output word and trailer matches the model | tb/top scan, runs/release, 027a936 |
 | Relock after a clock loss at the scanned delays within 100 us without the host | met: lock 8.12 us after link A's clock returned from a 20 us stop (its reset released 2.65 us after the return), taps read back as scanned; in the unit bench 7.11 to 7.13 us after a reset or clock loss with every target at 127 (106 steps, 7.1 us by the specification) | tb/top scan, runs/release, 027a936; tb/unit_rx at f018f4f |
 | Under 800 LUT4 equivalents and 1,200 flip-flops per receiver, no block RAM or multiplier | met: +736 LUT4 equivalents (658 LUT4, 39 CCU2C), +398 flip-flops and 10 TRELLIS_DPR16X4 on link_rx against 51848f9 | runs/link-ooc, 56484c4 |
-| Receiver out of context at 160 MHz on four seeds | met: link_rx 185.6, 186.4, 175.4 and 192.8 MHz, link_rx_fifo 180.6, 189.5, 171.2 and 176.4 MHz on clk_rx | runs/link-ooc, 56484c4 (receiver RTL unchanged to 027a936) |
+| Receiver out of context at 160 MHz on four seeds | met: link_rx 185.6, 186.4, 175.4 and 192.8 MHz, link_rx_fifo 180.6, 189.5, 171.2 and 176.4 MHz on clk_rx | runs/link-ooc, 56484c4 (the receiver of release 1.4 is timed in the full device only, known issue 8) |
 
 The unit bench (tb/unit_rx) was written from the specification alone and
 covers eyes cut at either end of the range, one transition, a pair with no
@@ -207,22 +173,9 @@ eye, eyes of 14 and 15 taps, a wide edge window, pairs of nearly equal phase
 at a transition and a pair at 5 bit times of skew, G at 2 and 18, repeated
 clean scans, frames starting in either sweep and in the descent, requests
 and delay writes during a scan, a reset and a clock loss during a scan with
-an access in the first cycle after, and held targets through resets. Its
-first runs found four mismatches in the receiver and two faults in the
-specification (tb/unit_rx/README.md), all corrected before the release. The
-review findings E1 to E4 are in doc/design_review.rst with the cases that
-cover them.
-
-Test gaps of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-| Gap of release 1.1 | Now | Run |
-|---|---|---|
-| Worst-case trailer margin derived only | simulated in tb/unit_proj: a warm-up symbol whose last 234 pairs come one a cycle fills the b FIFO to its bound of 234, and the trailer keeps 94.7 cycles against the derived 80; the bench fails a mark off the specified level or past the bound and a margin under 80 | runs/unit-tests, 19c0a3b |
-| Residual registers after a lost fold covered by a model test only | top-level case lostfold: clk_dp resets lose the folds of two users before and after their trailers, and the residual registers and the next trailer are checked against the model | runs/release, 027a936 (runs/top-sim) |
-| No planted fault in the residual arithmetic | four rows drawn from the E_h and E_c accumulators, the clamp and the trailer entries of proj_top, each caught by tb/proj and tb/unit_proj | tests/planted/README.md; runs/ci, 3c1f7fb |
-| Merge and scheduler timed in the full device only | out of context at 167 MHz on four seeds: merge 197.0 to 219.2 MHz, scheduler 187.2 to 194.1 MHz | runs/ooc, 6011135 (RTL of 027a936) |
-| Netlist smoke on the synthesized netlist only | not closed: the routed netlist cannot yet be simulated (known issue 6) | runs/netlist-sim |
+an access in the first cycle after, and held targets through resets
+(tb/unit_rx/README.md). The review findings E1 to E4 are in
+doc/design_review.rst with the cases that cover them.
 
 Residual energy
 ~~~~~~~~~~~~~~~
@@ -242,12 +195,10 @@ last pair at 0x102000 + 4u. The outgoing symbol frame is 24,784 words.
 | Accuracy at 0 dB per-tone SNR, occasion 20: fixed within 0.3 dB of float | met: under 0.001 dB (fixed -3.58 dB, float -3.58 dB of E_h) | runs/model-experiment, 948d315 |
 | Accuracy at 10, 20 and 30 dB (reported, no target) | 0.005, 0.046 and 0.479 dB. At 30 dB the difference method's floor (-39.9 dB of E_h on the model's bases) is 9 dB below the true residual, so E_res reads high | runs/model-experiment, 948d315 |
 | Accuracy floor | stated: up to 0.2% of E_h (-27 dB) at the specification's orthonormality bound of 0.0005; the model's bases depart by at most 2.05e-4 | doc/spec.rst; runs/model-experiment, 948d315 |
-| Every trailer word matches the model | met in every top-level case: full scale, low level, inside the subspace (clamp), warm-up, held-start burst, CRC failure on the last block, clk_dp reset in mid-symbol, and the 768-tone run (80 trailers) | runs/release, 51848f9 and 027a936; runs/top-sim |
+| Every trailer word matches the model | met in every top-level case: full scale, low level, inside the subspace (clamp), warm-up, held-start burst, CRC failure on the last block, clk_dp reset in mid-symbol, folds lost to clk_dp resets before and after a trailer (lostfold), and the 768-tone run (80 trailers) | runs/release, 51848f9 and 027a936; runs/top-sim |
 | ABT at the CRC position after a drop in or after the last block | met: trailer slot zero, ABT in place of C0, C1, EOF (crclast, faults and lock, 4 frames each; tb/link trailer case) | runs/release, 51848f9 and 027a936 (runs/top-sim); runs/link-ooc, tb/link at 4d9878c |
 | Trailer in the transmit FIFO before the transmitter reaches it | met: smallest lead 2,220 ns in the 768-tone run, low-water mark 82 entries, and the top-level check fails a run under the specification's 80 cycles (640 ns). The worst case the specification derives, a warm-up symbol whose last 234 pairs come one a cycle with the b FIFO at its bound of 234, is driven in tb/unit_proj and leaves 94.7 cycles | runs/release, 027a936 (runs/top-sim); runs/unit-tests, 19c0a3b; doc/spec.rst, Trailer timing |
 | Largest catch-up burst | 225 pairs at one a cycle after a start released with 118 pairs waiting on the later link (about 248 cycles of hold at 0.476 pairs a cycle, worked out, not measured), b FIFO high-water mark 225 of 512 (bound 234); a start held 256 cycles is dropped and counted | runs/release, 51848f9 and 027a936 (runs/top-sim); runs/top-sim, b39606c |
-| Projection out of context at 167 MHz | met: 174.5, 172.8, 175.5 and 176.1 MHz on seeds 1 to 4 | runs/proj-ooc, 73a7c73 (projection RTL unchanged to 51848f9) |
-| Covariance out of context at 167 MHz | met: 179.9, 186.7, 178.0 and 179.7 MHz on seeds 1 to 4 | runs/cov-ooc, 2861f26 (covariance RTL unchanged to 51848f9) |
 
 Documents
 ---------
@@ -297,20 +248,20 @@ Figures name the run and the commit they come from.
 | RTL matches the bit-exact model on every output word | met in every top-level case of release 1.4, the flash and powerup cases with both links carrying traffic among them, every trailer word included, with per-pair skews and a 300 ps edge window on every receive pair; the 768-tone run of 2 users x 20 occasions at the minimum spacing | runs/release, 49ce957 |
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 49ce957 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 49ce957 |
-| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 21) | runs/release, 49ce957; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
+| Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 20) | runs/release, 49ce957; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
 | Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles (figures of fcc78c2); the release run of 49ce957 passed the same 20 us check in every case, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
 | Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case (figures of fcc78c2); the release run of 49ce957 passed the same 100 us checks, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
 | Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 027a936 (runs/top-sim); runs/upd-ooc, 172ed9e |
 | Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, 49ce957 |
 | Smoke test on the synthesized netlist | met | runs/release, 49ce957 |
 | No unknown control output after reset (Icarus) | met, the flash pins included, and a planted unknown output is reported | runs/release, 49ce957 |
-| 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list (154 DP16KD, 78 MULT18X18D); with the eye scan and the flash port 155 DP16KD (known issue 20), 46,704 LUT4 by nextpnr's count and 40,158 LUT4 equivalents by the specification's rule, both within 47,000, and 49,041 TRELLIS_COMB, over it (known issue 11; see Resources) | runs/release, 49ce957; runs/pnr-full, runs 19 and 20 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | met on all four seeds: every clock and hold, least margins clk_dp 1.7% (seed 3; 10.3% on the committed seed 2), clk_eth 14.8%, clk_rgmii_rx 40.4%, clk_rx_a 30.0%, clk_rx_b 25.8%, clk_tx 15.5%, clk_upd 37.2%, worst hold slack 0.263 ns (see Closure on four seeds) | runs/release, 49ce957; runs/pnr-full, runs 19 and 20 |
+| 154 block RAMs, 80 multipliers, 47,000 LUTs | met by the units the requirements list. With the eye scan and the flash port the LUT4 counts stay within 47,000, and the block RAMs (known issue 19) and TRELLIS_COMB (known issue 11) go over (see Resources) | runs/release, 49ce957; runs/pnr-full, run 20 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | met: every clock and hold on all four seeds (see Closure on four seeds) | runs/release, 49ce957; runs/pnr-full, run 20 |
 | Every crossing within its routed bound | met: all 96 crossings within their bounds on every seed | runs/release, 49ce957 |
 | Links on the left and right sides at 2.5 V, Ethernet and flash on the bottom side at 3.3 V | not met for Ethernet, which is on the top side at 3.3 V (known issue 2); the links are met, and the flash is on bank 8 at the bottom at LVCMOS33 | doc/pins.rst; runs/io-check, 385deda; tb/io |
 | Every port on its pin with its I/O standard | met: 40 ports, the three flash ports on R2, W2 and V2 added with no other pin moved, checked by syn/pinplan.py --check in CI and placed with the committed LPF in every seed of the release run | runs/ci; runs/release, 49ce957 |
 | The bitstream packs | met: ecppack --compress of seed 2, 1,450,320 bytes (not committed) | runs/release, 49ce957 |
-| The image can be replaced over the host port without a JTAG cable | met in simulation: the flash port, the host update script and the flash image check (see Configuration flash update); not run on a board (known issue 19) | tb/unit_flash and tb/top flash at fcc78c2; runs/release, 49ce957 |
+| The image can be replaced over the host port without a JTAG cable | met in simulation: the flash port, the host update script and the flash image check (see Configuration flash update); not run on a board (known issue 18) | tb/unit_flash and tb/top flash at fcc78c2; runs/release, 49ce957 |
 | Planted faults caught | 12 of 12 active rows, one in the LPF, four in the residual arithmetic, two in the eye scan and two in the flash port, and the check passes without a fault | runs/ci, 49ce957 |
 
 Known issues
@@ -358,7 +309,7 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 8. Out of context the projection misses 167 MHz on seeds 2 (162.05 MHz)
    and 6 (165.81 MHz) after its third attempt (3f13659), which registers
    the lane's start and kill decisions a cycle ahead and fixed seed 1
-   (156.47 to 172.38 MHz, 48 LUT4 more). Seed 2 now ends on a lane
+   (156.47 to 172.38 MHz, 48 LUT4 more). Seed 2 ends on a lane
    multiplier that the placer put 19 columns from its sum and seed 6 on the
    reorder pick, both placements that the full design's multiplier anchors
    and floorplan settle (runs/proj-ooc). The covariance's third attempt
@@ -366,26 +317,26 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
    with 671 LUT4 fewer but 2,292 flip-flops more (runs/cov-ooc). Each
    changed unit was timed by its own script at its release RTL (projection,
    covariance, flash port, Ethernet port, transmit FIFO), but `make ooc` was
-   not rerun as a whole at the release commit. The units the release 1.4 mends
-   change (scheduler, link receiver and transmitter, projection, clock and
-   reset block) were timed only in the full device (runs/pnr-full, run 20).
+   not rerun as a whole at the release commit. The scheduler, link receiver
+   and transmitter, projection and clock and reset block of release 1.4 are
+   timed only in the full device (runs/pnr-full, run 20).
 9. The Verilator line coverage counts lines, not branches or toggles, and
    three structural files (link_rx_fifo.v, lvds_tx_phy.v, reset_tree.v)
    have no line points.
 10. A start held with both halves waiting is dropped after 256 cycles
     (0x100011), because a longer hold would release a catch-up run that
     the projection lanes cannot absorb. In operation no start is held that
-    long, but a run beyond 240 pairs was seen to break the stream until
-    the limit was added (runs/top-sim). The covariance-and-merge bench
-    (tb/front, tb_ready) holds four starts through a whole fold or copy and
-    checks that they are dropped at 256 cycles, and one start offered late
-    in a fold, which it checks is taken when cov_ready rises.
-11. The requirements' 47,000 LUTs is met by nextpnr's LUT4 total (46,704)
-    and by the specification's rule (40,158 LUT4 equivalents), both with the
-    eye scan and the flash port, but not by nextpnr's TRELLIS_COMB count of
-    49,041, which also counts the carry cells nextpnr adds. Without the two
-    additions TRELLIS_COMB would be 47,006, worked out from the units' own
-    synthesis (Resources above; runs/pnr-full, run 19).
+    long, and without the limit a run beyond 240 pairs breaks the stream
+    (runs/top-sim). The covariance-and-merge bench (tb/front, tb_ready)
+    holds four starts through a whole fold or copy and checks that they are
+    dropped at 256 cycles, and one start offered late in a fold, which it
+    checks is taken when cov_ready rises.
+11. nextpnr's TRELLIS_COMB count, which also counts the carry cells nextpnr
+    adds, is 2,041 over the requirements' 47,000 LUTs with the eye scan and
+    the flash port, and 6 over without them, worked out from the units' own
+    synthesis. nextpnr's LUT4 total and the LUT4 equivalents of the
+    specification's rule are within 47,000 (Resources; runs/pnr-full, run
+    20).
 12. The covariance store banks instantiate DP16KD with its output register,
     so their RTL simulation rests on the project's own block RAM model
     (tb/prims/DP16KD.v). That model is checked against yosys's mapping of
@@ -396,9 +347,7 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 13. A clean eye scan at G = 2 reads disturbed about once in 200 scans, by
     the specification's arithmetic (a tap inside a transition that passes on
     one sweep by chance). A disturbed scan changes no delay and can be
-    repeated, and from G = 4 the rate is under 1 in 10^7. The unit bench
-    saw 3 disturbed scans in 300 at G = 2 on an early receiver and none in
-    its final 12 (tb/unit_rx).
+    repeated, and from G = 4 the rate is under 1 in 10^7 (tb/unit_rx).
 14. The top-level scan case runs at G = 16 and 25 ps taps on a clean idle
     link. Disturbed and abandoned scans, other G, other tap sizes and frames
     during a scan are covered by the unit bench only, and the unit bench has
@@ -413,39 +362,32 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
     figure two cycles old also passes, because no basis word is written
     between one commit and the next decision, so the proof shows the margin
     rather than the exact age.
-17. clk_dp keeps only 1.7% margin on seed 3 (127.2 MHz), on a reset branch
-    into the merge's start, and 10.3% on the committed seed 2. The mends
-    do not touch that path, which had 15.3% on seed 3 of release 1.3, so
-    the placement moved it (runs/pnr-full, runs 19 and 20).
-18. CI passed in 16 min 59 s from a clean clone of 49ce957 with an empty
-    home, beside the release run, within the twenty minutes it aims at on
-    this machine. Earlier machines took 27 min (runs/ci), so the figure
-    depends on the machine.
-19. The flash update has not run against a flash part or a board. How the
+17. clk_dp keeps only 1.7% margin on seed 3 (127.2 MHz) and 10.3% on the
+    committed seed 2. Seed 3 ends on a reset branch into the merge's start
+    (`dp_resets.branch[5].chain.rst_out -> merge_halves.a_start`, six LUT
+    levels), whose delay is set by placement. The same path had 15.3% in
+    the placement of release 1.3 (runs/pnr-full, runs 17 and 20).
+18. The flash update has not run against a flash part or a board. How the
     device behaves on PROGRAMN and after a primary that fails to configure,
     that it loads address 0 and follows the jump page to the golden image,
     is derived from the tools and the device's documented dual boot. The
     release's golden image is the release bitstream itself.
-20. The flash port's page buffer takes one DP16KD, so the design uses 155
+19. The flash port's page buffer takes one DP16KD, so the design uses 155
     block RAMs, one above the requirements' 154, which estimate the units
     they list. The buffer in LUT RAM cost 112 LUT4 and 32 LUT RAMs more
     (runs/flash-ooc).
-21. In the top-level flash case the clk_eth reset comes from dropping the
+20. In the top-level flash case the clk_eth reset comes from dropping the
     PLL model's lock with its clocks running, because the model stops its
     clocks on a real lock loss, and the access in the first cycle after it
     is forced onto the port's bus, because the Ethernet path resets too and
     no host request can reach the port then. The reset during a read or an
     erase is covered by the unit bench only.
-22. The Python flash model behind the host script's tests completes each
+21. The Python flash model behind the host script's tests completes each
     transfer within one poll, so it does not model a reset inside a byte.
     On a 64 Mbit layout the ecpmulti reference jump page cannot be built
     when both images hold many block RAMs, so tools/flash_image.py fails for
     that layout.
-23. The Register bus section of doc/interface.rst says a clear wins over an
-    increment in the same cycle. The receiver and transmitter counters
-    load 1 when a clear meets an event, and a lock loss sets 0x00015 to 1
-    even when a clear comes in the same cycle. The RTL was not changed.
-24. The power-up check (make powerup-check) rests on an allow-list of
+22. The power-up check (make powerup-check) rests on an allow-list of
     findings judged harmless by reading the RTL, several with wildcards
     (runs/powerup). The powerup case does not compare the host frame and
     response counters, the MDIO words, 0x200012 or the relock cycles after

@@ -1,6 +1,112 @@
 Top-level simulation runs
 =========================
 
+Faults, txfull and powerup cases at 1f1f8b3
+-------------------------------------------
+
+The faults case, with user 17 reinitialized at word 720 of its symbol 13
+and ABT at block 0 of link B's symbol 11, fails 15 checks on the RTL of
+release 1.3 (1f1f8b3). The basis frame of symbol 13 is the update from a
+zero covariance, symbol 16 goes out projected with H2 = 2 instead of in
+warm-up, its basis frame carries H2 = 4, word 6 reads valid after the
+commit of symbol 13, word 1 reads 4 at the end, and both transmitters count
+5 frames closed with ABT where 3 left the pins (symbols 8 and 11 were
+dropped before their frames started). The txfull case reads 2 at 0x500011
+before its clk_tx reset, where link A sent 1. Both cases pass on the RTL
+of 186e66e, which mends the three faults.
+
+The powerup case fails all three runs at 1f1f8b3, because the energy slot
+of the scheduler loads the undefined energy_valid of the projection on the
+first clk_dp edge and writes one user's residual words 0 to 2:
+
+==========  ================================================
+Start       Failures
+==========  ================================================
+all ones    user 63 reads 0xFFFFFFFF in words 0 to 2
+seed 4      user 16 reads 0xD3197FC1 0x4210695B 0x7D8A91F3
+seed 10     user 12 reads 0xA953D41B 0x3541A920 0x3D41BED6
+==========  ================================================
+
+Of 20 random seeds 12 gave such a user, and no run gave any other failure.
+Each run takes about 11 s of wall clock for 209 us simulated. On 186e66e
+the three runs pass, and so do seeds 1 to 20 and the smoke and faults cases
+started from all ones and from seeds 4, 7 and 10 (a copy of the cases with
+a starts list). Before the b FIFO probe waited for the first clk_dp release
+it read b_level from time 0 and reported 1,023 after an all-ones start.
+
+Flash case at a314943
+---------------------
+
+We ran `tb/top/run.sh flash` on the tree of commit a314943 and again at
+7a767da, which changed no step or expectation. The runs took 135 s and
+155 s of wall clock at a load of 35 to 37 (1.41 ms simulated, against
+1.12 ms for smoke), plus about a minute to build the simulator. Both gave
+the same figures. Every frame, trailer, latency and counter check passed,
+and so did every flash check:
+
+=============================================  =====================================================
+Item                                           Result
+=============================================  =====================================================
+flash reads compared with the model            37, with 1,472 buffer bytes compared byte for byte
+commands followed at the flash model           22, of which 5 refused with no transfer
+flash model at the end                         0 errors, 0 notes, 188 transfers, 7 write enables,
+                                               5 programs, 2 erases
+flash steps during traffic                     54.6 us to 736.0 us, with the six symbols leaving
+                                               link A from 47.8 us to 733.7 us and the last basis
+                                               frame at 850.7 us
+words outside frames                           325 per link, all from 1,156.6 us on, the clk_eth
+                                               reset
+program cut                                    chip select rose after 832 bits, so 100 bytes were
+                                               programmed, as read back
+first access                                   command write at edge 1 after the release, answered
+                                               with status 0
+status after it                                0x00000501 (busy, ignored command, recovering)
+status read by the host after the PHY reset    0x00000100, identification word 0
+=============================================  =====================================================
+
+Eye-scan case at f6a0f33
+------------------------
+
+We ran `tb/top/run.sh scan` at f6a0f33, on the receiver of the scan RTL at
+95c09c6 with the link model merged. The run took 115 s of wall clock at a
+load of about 31 (1.40 ms simulated, against 1.12 ms for smoke). Every
+frame, trailer, latency and counter check passed. Both scans read
+0x00010002 (done, one scan), every pair was accepted, and the links locked
+191.1 and 190.2 us after the scan writes were answered. The CI set
+(`tb/top/run.sh`) at 1855f16, with the receiver at d0cfda1, gave the same
+results with link B locked after 190.3 us. There the scan case took 99 s
+and smoke 98 s at a load of 30 to 56, the whole set 14 min 17 s, and every
+other case and planted check passed. `tb/top/run.sh lock` and
+`tb/top/run.sh clockloss` passed at 1855f16 as well.
+
+====  ====  ======  ============  ==============  ============  ===============  ================
+Link  Pair  Centre  Error (taps)  Rule            Run reported  Taps after scan  After clock loss
+====  ====  ======  ============  ==============  ============  ===============  ================
+A     0     42      +0.33         bounded         7 to 77       42               42
+A     1     63      +0.32         bounded         28 to 98      63               63
+A     2     102     +0.32         one transition  54 to 66      102              102
+A     3     85      0.00          bounded         50 to 120     85               85
+B     0     31      -0.67         one transition  68 to 79      31
+B     1     61      0.00          bounded         26 to 96      61
+B     2     89      0.00          bounded         54 to 124     89
+B     3     25      -0.67         one transition  62 to 73      25
+====  ====  ======  ============  ==============  ============  ===============  ================
+
+Pair A2's failing run reads 54 to 66 where the model of the case has 55 to
+66, one tap of random bits at the window's edge. After the 20 us clock
+stop, link A's clk_rx reset was released 2.65 us after the clock returned
+and the link locked 8.12 us after it, against 100 us, with the taps already
+at the scanned centres when read 30 us later.
+
+The run failed on two checks. On pairs B0 and B3, which take the
+one-transition rule on the run below, the receiver placed the centre at
+floor((f0 + f1) / 2) - 42 (31 and 25), where the corrected specification
+rounds the middle away from the centre, ceil((f0 + f1) / 2) - 42 (32 and
+26). Both centres were within 0.24 ns of their eyes. The receiver follows
+the corrected rounding from 56484c4 on (tb/unit_rx), and the case passed
+in the release run of 027a936 with every pair within 0.33 taps of its eye
+centre.
+
 Release run at 027a936
 ----------------------
 

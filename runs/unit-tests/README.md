@@ -289,6 +289,24 @@ least 250 us apart, so we have not seen the case at that size. The case
 stays in the short script, and it passes on the projection with its residual
 path (above).
 
+## Fixed since the first run: the eye-scan receiver
+
+The first runs of tb/unit_rx, against the receiver at 92d80c9 to d0cfda1,
+found four mismatches with the specification, all fixed by 56484c4:
+
+- The result words did not read back. The receiver decoded bus_valid
+  combinationally, and the bench drives it at the clock edge, so Verilator
+  saw the decode a cycle late and answered at once with a partly filled
+  word. The receiver now takes bus_valid and bus_write inside its clocked
+  processes.
+- The one-transition centre below a transition used floor((f0 + f1) / 2),
+  one tap under the corrected specification where f0 + f1 is odd. This
+  finding, with the 246 ps seen at 30 ps taps under the floor, is what
+  changed the specification's rounding.
+- A scan requested in the first cycle after a clk_rx reset stepped each pair
+  up one tap before it descended.
+- A scan requested during a result read descended only to tap 32.
+
 ## Fixed since the first run: negative basis words
 
 The first projection runs failed on every basis frame and on the host read of

@@ -168,25 +168,9 @@ bench's own model of the rule gives at most 232.5 ps at 30 ps, 220.5 ps at
 None of the 12 clean scans at G = 2 in repeat25_g2_4 read disturbed, nor
 any of the 36 at G = 4. Before the receiver was complete the scan at G = 2
 read disturbed in 3 of 300 clean scans with a 300 ps window (receiver at
-92d80c9, the repeat script under 25 seeds), which the specification's rate
-of 1 in 200 now states. The G = 2 case therefore accepts a disturbed scan
+92d80c9, the repeat script under 25 seeds), in line with the specification's
+rate of 1 in 200. The G = 2 case therefore accepts a disturbed scan
 but then requires every pair to keep its target.
-
-The first runs of the bench, against the receiver at 92d80c9 to d0cfda1,
-found four mismatches with the specification, all fixed by 56484c4:
-
-- The result words did not read back. The receiver decoded bus_valid
-  combinationally, and the bench drives it at the clock edge, so Verilator
-  saw the decode a cycle late and answered at once with a partly filled
-  word. The receiver now takes bus_valid and bus_write inside its clocked
-  processes.
-- The one-transition centre below a transition used floor((f0 + f1) / 2),
-  one tap under the corrected specification where f0 + f1 is odd. This
-  finding, with the 246 ps seen at 30 ps taps under the floor, is what
-  changed the specification's rounding.
-- A scan requested in the first cycle after a clk_rx reset stepped each pair
-  up one tap before it descended.
-- A scan requested during a result read descended only to tap 32.
 
 ## Not checked
 
