@@ -23,9 +23,8 @@ check), checks that no register cleared by no reset loads from one without
 a power-up value (make powerup-check), synthesizes the whole design, packs
 it for the device, tests the sign-off and release scripts and runs the
 planted-fault check, in which each planted copy runs only the checks that
-read its file. A clean clone of 49ce957
-passed with an empty home folder on this machine in 16 min 59 s, beside
-the release run.
+read its file. A clean clone of 0701503 passed with an empty home folder
+on this machine in 14 min 51 s (runs/ci).
 
 Release 1.4
 -----------

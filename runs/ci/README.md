@@ -460,3 +460,21 @@ A clean clone of 49ce957 passed `.ci/run` with an empty home in 1,019 s
 every top-level case with the new powerup case, the power-up check, the
 sign-off self-test with the decoded-level case, and 12 of 12 planted faults
 caught with the clean copy clean.
+
+## a53b85c and 0701503, alone on the machine
+
+A clean clone of a53b85c (the release 1.4 RTL with its records) passed
+`.ci/run` with an empty home in 905 s (15 min 5 s), and a clean clone of
+0701503, which changes documents only, in 891 s (14 min 51 s). Each ran
+alone on the machine, one after the other. Lines from the 0701503 run:
+
+```
+175 passed in 133.54s (0:02:13)
+ok   smoke (133 s wall clock)
+ok   xcheck (four-state check: 0 unknown samples after reset, 184 s wall clock)
+ok   faults (244 s wall clock)
+ok   powerup_0 (15 s wall clock)
+12 planted, 12 caught, 0 not caught, check without a fault clean
+total                      5690   5459   95.9%  (release target 90%)
+rc=0 secs=891
+```

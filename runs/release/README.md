@@ -31,7 +31,7 @@ Verilator 5.046 and Icarus 13.0.
 | 027a936 | release 1.2, passed in 1 h 11 min 39 s: all four seeds meet every clock, hold and crossing, every simulation set passes with the skewed link model and the eye-scan case, coverage 95.9%, the netlist smoke case passes, the bitstream of seed 3 packs (1,438,613 bytes) | |
 | 35841b8 | stopped after place and route, in the 768-tone run | Every seed missed clk_eth (102.6, 99.1, 97.0 and 99.7 MHz), on the enables of the flash port's I/O registers: six LUTs in the engine, then 5.6 ns of routing to the bank 8 balls (`flash.mosi_update (67,24) -> (11,95)` on seed 2). Every other clock met, with clk_dp at 145.8 MHz or more, and the CI top-level cases, the other cases and coverage (95.9%) had passed. 15a279d launches the pins from fabric flops, so the long route starts at a register. |
 | fcc78c2 | release 1.3, passed in 2 h 16 min 10 s: all four seeds meet every clock, hold and crossing, every simulation set passes with the flash case, coverage 95.9%, the netlist smoke case passes, the bitstream of seed 3 packs (1,454,984 bytes), and the flash image and its check pass, with the host script writing the same primary bytes into the flash port model | The run shared the machine with two CI runs for most of its place and route (load average 25 to 45), so its time shows the load. |
-| 49ce957 | release 1.4, passed in 50 min: all four seeds meet every clock, hold and crossing under the stricter level rule, every simulation set passes with the powerup case (three starts) and the reinitialization and ABT checks of the faults case, coverage 95.9%, the netlist smoke case passes, the bitstream of the committed seed 2 packs (1,450,320 bytes), and the flash image and its check pass | The run shared the machine with a CI run of the same commit for its first 17 minutes (load average up to 28). The summary's list of CI cases ends at firstaccess. sim-ci.log of the run shows scan, dpreset, lostfold, checksum and the three powerup starts passing too. Why tools/release_summary.py stops there was not looked into. |
+| 49ce957 | release 1.4, passed in 50 min: all four seeds meet every clock, hold and crossing under the stricter level rule, every simulation set passes with the powerup case (three starts) and the reinitialization and ABT checks of the faults case, coverage 95.9%, the netlist smoke case passes, the bitstream of the committed seed 2 packs (1,450,320 bytes), and the flash image and its check pass | The run shared the machine with a CI run of the same commit for its first 17 minutes (load average up to 28). The summary lists all 17 CI case runs, the three powerup starts included. |
 
 The summaries are beside this file, copied from the build folder
 unchanged except for the clone's path: `summary.md` for release 1.4, `summary-1.3.md` for release 1.3, `summary-1.2.md` for release 1.2, `summary-1.1.md` for release 1.1
