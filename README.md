@@ -30,8 +30,8 @@ Release 1.4
 -----------
 
 Release 1.4 is commit 49ce957. `make release` from a clean clone of it
-passed in 50 min and wrote runs/release/summary.md, with no ECO or netlist
-patch. Status below gives what it meets, each figure with the run that made
+passed in 50 min (runs/release/summary.md), with no ECO or netlist patch.
+Status below gives what it meets, each figure with the run that made
 it, and Known issues gives what it does not meet. Earlier releases are
 1.3 (fcc78c2), 1.2 (027a936), 1.1 (51848f9) and 1.0 (67a32a4), and
 runs/release keeps the summary of each.
@@ -78,7 +78,7 @@ built.
 |---|---|---|
 | Under 600 LUT4 equivalents, no multiplier | met: 443 (373 LUT4, 35 CCU2C), 263 flip-flops with the three pin registers, no multiplier | synth_ecp5 of flash_port alone at 15a279d (runs/flash-ooc) |
 | Page buffer in LUT RAM, or in one EBR if that is smaller overall | one DP16KD: the port needs 112 LUT4 fewer and none of the 32 LUT RAMs the buffer takes in LUT RAM | runs/flash-ooc, ba0a95f |
-| 167 MHz out of context on four seeds | met: 188.47, 195.69, 197.01 and 197.16 MHz, with the pin registers in the fabric because out of context there is no ball | runs/flash-ooc, 15a279d |
+| 167 MHz out of context on four seeds | met: 188.47, 195.69, 197.01 and 197.16 MHz, with the pin registers in the fabric because out of context there is no ball | runs/flash-ooc, 15a279d; runs/ooc, 0701503 (same figures) |
 | The port's share of a page under 0.1 ms | met: 8,439 cycles (67.5 us) at most against the specification's 8,520 (68.2 us), 8,320 of them SPI transfer for 260 bytes | tb/unit_flash at 0752517 |
 | Every mode change of the specification | met in tb/unit_flash, written from the specification: a command while one runs, buffer writes while busy, a clk_eth reset during a read, a program and an erase on and inside a byte, an access in the first cycle after it, page crossing, golden and jump-page commands with no write enable at the flash, a status that never clears, MISO stuck at 0 and 1, another capacity, 64 and 128 Mbit layouts, timeouts within their bounds | tb/unit_flash at 15a279d, 19 of 19 |
 | The serial NOR model checks the protocol | met: write enable, busy, unknown commands, chip select and SCK timing, MOSI setup and hold, cuts inside a byte; its self-test flags 14 planted protocol faults and fails on each of 14 checks removed from it | tb/spi_nor |
@@ -164,7 +164,7 @@ requests and decodes the results.
 | Link skewed so that 21 taps lie outside an eye locks only after a scan over UDP, then matches the model | met: both links scanned at once, every pair accepted within 0.33 taps of the eye centre the case predicts from its skews, every output word and trailer matches the model | tb/top scan, runs/release, 027a936 |
 | Relock after a clock loss at the scanned delays within 100 us without the host | met: lock 8.12 us after link A's clock returned from a 20 us stop (its reset released 2.65 us after the return), taps read back as scanned; in the unit bench 7.11 to 7.13 us after a reset or clock loss with every target at 127 (106 steps, 7.1 us by the specification) | tb/top scan, runs/release, 027a936; tb/unit_rx at f018f4f |
 | Under 800 LUT4 equivalents and 1,200 flip-flops per receiver, no block RAM or multiplier | met: +736 LUT4 equivalents (658 LUT4, 39 CCU2C), +398 flip-flops and 10 TRELLIS_DPR16X4 on link_rx against 51848f9 | runs/link-ooc, 56484c4 |
-| Receiver out of context at 160 MHz on four seeds | met: link_rx 185.6, 186.4, 175.4 and 192.8 MHz, link_rx_fifo 180.6, 189.5, 171.2 and 176.4 MHz on clk_rx | runs/link-ooc, 56484c4 (the receiver of release 1.4 is timed in the full device only, known issue 8) |
+| Receiver out of context at 160 MHz on four seeds | met: link_rx 188.54, 179.53, 195.43 and 184.26 MHz, link_rx_fifo 173.91, 172.35, 173.28 and 174.61 MHz on clk_rx | runs/ooc, 0701503 (release 1.4 RTL) |
 
 The unit bench (tb/unit_rx) was written from the specification alone and
 covers eyes cut at either end of the range, one transition, a pair with no
@@ -305,20 +305,17 @@ Every miss, failing check, unbuilt part and known weakness is listed here.
 7. A register request accepted in the cycle before its source resets can
    still execute at the destination, with its answer dropped. The
    contract allows it.
-8. Out of context the projection misses 167 MHz on seeds 2 (162.05 MHz)
-   and 6 (165.81 MHz) after its third attempt (3f13659), which registers
-   the lane's start and kill decisions a cycle ahead and fixed seed 1
-   (156.47 to 172.38 MHz, 48 LUT4 more). Seed 2 ends on a lane
-   multiplier that the placer put 19 columns from its sum and seed 6 on the
-   reorder pick, both placements that the full design's multiplier anchors
-   and floorplan settle (runs/proj-ooc). The covariance's third attempt
-   (8fa5079) meets 167 MHz on all eight seeds it ran (176.9 MHz or more),
-   with 671 LUT4 fewer but 2,292 flip-flops more (runs/cov-ooc). Each
-   changed unit was timed by its own script at its release RTL (projection,
-   covariance, flash port, Ethernet port, transmit FIFO), but `make ooc` was
-   not rerun as a whole at the release commit. The scheduler, link receiver
-   and transmitter, projection and clock and reset block of release 1.4 are
-   timed only in the full device (runs/pnr-full, run 20).
+8. Out of context the projection misses 167 MHz on seeds 1, 3 and 4 of the
+   release 1.4 RTL (159.16, 163.64 and 164.83 MHz, and 169.23 MHz on seed
+   2) after three attempts. The third (3f13659) registers the lane's start
+   and kill decisions a cycle ahead. The only later change, the power-up
+   value of one flop, moved the misses from seed 2 to seeds 1, 3 and 4,
+   each on a different path of 4.07 to 4.88 ns of routing, so the figure
+   follows where the static placer drops the multipliers and block RAMs
+   without the full device's anchors (runs/ooc; runs/proj-ooc). The same
+   `make ooc` run meets every other unit's target on four seeds, 93 of 96
+   figures. The clock and reset block is timed in the full device only
+   (runs/pnr-full, run 20).
 9. The Verilator line coverage counts lines, not branches or toggles, and
    three structural files (link_rx_fifo.v, lvds_tx_phy.v, reset_tree.v)
    have no line points.

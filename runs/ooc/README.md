@@ -62,3 +62,58 @@ seed 1 (172.38 MHz) but misses on seed 2 (162.05 MHz, a lane multiplier 19
 columns from its sum) and seed 6 (165.81 MHz, the reorder pick), both
 placement routes (runs/proj-ooc). The flash port, new in release 1.3, meets
 167 MHz on four seeds (runs/flash-ooc).
+
+## At 0701503, the release 1.4 RTL
+
+We ran `make ooc JOBS=12` on a clean clone of 0701503, whose rtl/ and syn/
+are those of release 1.4 (49ce957), alone on the machine. It took 242 s and
+failed, as it must, on three figures, all of the projection. 93 of 96
+figures meet their targets. Every unit that the release 1.4 mends change
+(scheduler, link receiver and transmitter, projection) is in the table.
+
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| proj_top | clk_dp | 167 | **159.16** | 169.23 | **163.64** | **164.83** |
+| cov_top | clk_dp | 167 | 179.53 | 185.70 | 177.34 | 186.81 |
+| link_rx | clk_rx | 160 | 188.54 | 179.53 | 195.43 | 184.26 |
+| link_rx_fifo | clk_rx | 160 | 173.91 | 172.35 | 173.28 | 174.61 |
+| link_rx_fifo | clk_dp | 167 | 194.86 | 194.51 | 216.40 | 228.15 |
+| link_tx | clk_tx | 160 | 212.59 | 199.96 | 218.20 | 207.86 |
+| link_tx_fifo | clk_tx | 160 | 178.83 | 180.80 | 180.73 | 177.65 |
+| link_tx_fifo | clk_dp | 167 | 218.67 | 202.68 | 205.51 | 200.44 |
+| upd_top | clk_upd | 120 | 144.57 | 146.52 | 148.43 | 151.47 |
+| upd_top | clk_dp | 120 | 162.55 | 229.73 | 227.12 | 217.82 |
+| flash_port | clk | 167 | 188.47 | 195.69 | 197.01 | 197.16 |
+| eth_port | clk_eth | 167 | 174.92 | 175.22 | 171.26 | 176.40 |
+| eth_port | clk_rgmii_rx | 167 | 205.38 | 202.47 | 198.85 | 205.38 |
+| eth_port | clk_dp | 167 | 323.73 | 351.99 | 396.35 | 366.57 |
+| eth_port | clk_rx_a | 167 | 305.72 | 338.07 | 347.71 | 386.40 |
+| eth_port | clk_rx_b | 167 | 304.69 | 295.33 | 326.37 | 324.36 |
+| eth_port | clk_tx | 167 | 380.81 | 324.04 | 314.37 | 290.61 |
+| eth_port | clk_upd | 167 | 349.53 | 300.84 | 348.43 | 296.38 |
+| stream | clk_dp | 167 | 175.50 | 187.37 | 184.30 | 187.16 |
+| stream | clk_rx_a | 160 | 234.41 | 252.91 | 248.51 | 242.01 |
+| stream | clk_rx_b | 160 | 243.72 | 250.75 | 258.46 | 244.38 |
+| control | clk_dp | 167 | 193.65 | 183.89 | 174.00 | 173.79 |
+| merge | clk_dp | 167 | 214.96 | 206.19 | 197.01 | 219.20 |
+| sched | clk_dp | 167 | 180.31 | 179.50 | 183.52 | 189.57 |
+
+The only projection change since its third attempt (3f13659, 172.38,
+162.05, 178.48 and 172.83 MHz on seeds 1 to 4) is the power-up value of
+`energy_valid`, one flop's initial state. It moved the misses from seed 2
+to seeds 1, 3 and 4, each on a different path and each mostly routing:
+
+| Seed | Path | Logic / routing |
+|---|---|---|
+| 1 | `rec_abort` through the emit decision into the reset of `lane_pop`, a 2.27 ns hop across 46 columns | 1.40 / 4.88 ns |
+| 3 | `in0_kill` through the b FIFO write into `b_level`, 1.87 ns from column 82 to 111 | 1.63 / 4.48 ns |
+| 4 | lane 3 multiplier output into its `sum_im` adder, 3.21 ns from column 114 to 65 | 2.00 / 4.07 ns |
+
+Out of context the static placer has none of the full device's multiplier
+and block RAM anchors, so the projection's figure follows where it drops the
+blocks. In the full device, with the anchors, clk_dp meets 125 MHz on all
+four seeds of the release run (runs/pnr-full, run 20). Its per-seed worst
+paths other than seed 3's were not kept, so whether any of them runs
+through the projection was not checked. The projection's out-of-context miss stays listed with these
+figures (README, known issue 8). The other 93 figures, the mended scheduler
+(179.50 MHz or more) and link units among them, meet their targets.

@@ -383,6 +383,14 @@ named above. The two remaining misses are placement routes between a lane's
 multipliers and its logic and in the reorder of proj_top, and no fix for them
 was tried beyond the single sum chain.
 
+## At the release 1.4 RTL
+
+`make ooc` at 0701503 (runs/ooc), whose projection differs from 3f13659
+only in the power-up value of `energy_valid`, gives 159.16, 169.23, 163.64
+and 164.83 MHz on seeds 1 to 4. The misses moved to seeds 1, 3 and 4, on
+the emit decision into `lane_pop`, the b FIFO write into `b_level` and a
+lane 3 multiplier into its sum, each mostly routing.
+
 ## Notes
 
 - Only the worst path of each run was read. The slack histograms were not
