@@ -4,7 +4,8 @@ Top-level testbench
 The testbench drives wrasse_top only at its pins and checks only what leaves them, plus
 the FIFO fill levels and reset-release timing that it reads through hierarchical
 references. The ECP5 primitives come from tb/prims, and the expected data come from the
-bit-exact model through model/vectors.py.
+bit-exact model through model/vectors.py. The results of each run are
+recorded in runs/top-sim.
 
 Bench
 -----

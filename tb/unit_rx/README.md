@@ -5,7 +5,8 @@ and the DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF models of tb/prims) from a
 forwarded 240 MHz clock and four data pairs, bit by bit. Its checks come from
 the specification's receive eye scan and from the interface's receiver
 registers, lock and concurrent access. They were written without reading the
-scan RTL.
+scan RTL. The mismatches its first runs found are recorded in
+runs/unit-tests.
 
 `tb_unit_rx.v` plays a command script. The word source sends training groups
 back to back, and a full incoming symbol frame (24,776 words, 48 blocks, good
