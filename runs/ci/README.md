@@ -465,8 +465,9 @@ caught with the clean copy clean.
 
 A clean clone of a53b85c (the release 1.4 RTL with its records) passed
 `.ci/run` with an empty home in 905 s (15 min 5 s), and a clean clone of
-0701503, which changes documents only, in 891 s (14 min 51 s). Each ran
-alone on the machine, one after the other. Lines from the 0701503 run:
+0701503, which changes documents only, in 891 s (14 min 51 s). A clean
+clone of bd79953, with the records and notes that follow, passed in 893 s.
+Each ran alone on the machine, one after the other. Lines from the 0701503 run:
 
 ```
 175 passed in 133.54s (0:02:13)
