@@ -112,8 +112,9 @@ to seeds 1, 3 and 4, each on a different path and each mostly routing:
 Out of context the static placer has none of the full device's multiplier
 and block RAM anchors, so the projection's figure follows where it drops the
 blocks. In the full device, with the anchors, clk_dp meets 125 MHz on all
-four seeds of the release run (runs/pnr-full, run 20). Its per-seed worst
-paths other than seed 3's were not kept, so whether any of them runs
-through the projection was not checked. The projection's out-of-context miss stays listed with these
+four seeds of the release run (runs/pnr-full, run 20). None of its four
+worst clk_dp paths (runs/release/summary.md) is one of these: they end in
+the merge (`a_start` on seeds 1, 3 and 4, `queue_a_read` on seed 2), from
+`cov_ready`, a reset branch and `proj_ready`. The projection's out-of-context miss stays listed with these
 figures (README, known issue 8). The other 93 figures, the mended scheduler
 (179.50 MHz or more) and link units among them, meet their targets.
