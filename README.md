@@ -120,7 +120,9 @@ additions, so the totals are given with and without them. The additions'
 figures are the units' own synthesis (runs/link-ooc at 56484c4, 736 LUT4
 equivalents, 398 flip-flops and 10 LUT RAMs per receiver; runs/flash-ooc at
 15a279d, 443 LUT4 equivalents, 263 flip-flops and one DP16KD), subtracted
-from the whole design, not a separate synthesis without them. The
+from the whole design, not a separate synthesis without them. By nextpnr's
+count, which takes six LUT4 for each LUT RAM, a receiver is 796 LUT4 and the
+two additions 2,035. The
 whole-design figures are those of the release run of 49ce957 (runs/release;
 runs/pnr-full, run 20).
 

@@ -385,11 +385,9 @@ was tried beyond the single sum chain.
 
 ## At the release 1.4 RTL
 
-`make ooc` at 0701503 (runs/ooc), whose projection differs from 3f13659
-only in the power-up value of `energy_valid`, gives 159.16, 169.23, 163.64
-and 164.83 MHz on seeds 1 to 4. The misses moved to seeds 1, 3 and 4, on
-the emit decision into `lane_pop`, the b FIFO write into `b_level` and a
-lane 3 multiplier into its sum, each mostly routing.
+`make ooc` at 0701503 timed the projection of release 1.4, which differs
+from 3f13659 only in the power-up value of `energy_valid`. Its four figures
+and worst paths are in runs/ooc.
 
 ## Notes
 
