@@ -250,9 +250,9 @@ Figures name the run and the commit they come from.
 | 98 M antenna samples a second (32 antennas x 768 tones x 4,000 symbols a second) | met: the full case runs 768 tones with frame starts 30,000 link cycles (250 us) apart, every FIFO below its depth | runs/release, 49ce957 |
 | A link that loses lock or fails CRC drops the symbol on both halves and leaves the covariance untouched | met in the faults, crclast, lock and clockloss cases | runs/release, 49ce957 |
 | Each domain reset alone in mid-traffic, and an access in the first cycle after each reset ends | met in the resets, dpreset, lostfold and firstaccess cases, every domain, for the eye scan in tb/unit_rx, and for the flash port in tb/unit_flash and the top-level flash case (known issue 20) | runs/release, 49ce957; tb/unit_rx at f018f4f; tb/unit_flash at 15a279d |
-| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles (figures of fcc78c2); the release run of 49ce957 passed the same 20 us check in every case, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
-| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.12 us after a 20 us clock stop at the scanned taps in the scan case (figures of fcc78c2); the release run of 49ce957 passed the same 100 us checks, and its figures were not copied out | runs/release, fcc78c2 and 49ce957 |
-| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/release, 027a936 (runs/top-sim); runs/upd-ooc, 172ed9e |
+| Estimates out within 20 us | met: 3.034 to 4.881 us in every case, 6.686 us at most for a symbol whose start the burst case holds about 248 cycles | runs/top-sim, bd79953 (release 1.4 RTL); runs/release, 49ce957 |
+| Relock within 100 us without the host | met: 1,649 link cycles (13.7 us) at most in the lock case, 8.13 us after a 20 us clock stop at the scanned taps in the scan case | runs/top-sim, bd79953 (release 1.4 RTL); runs/release, 49ce957 |
+| Basis committed before the user's next sounding | met: 9,903 clk_upd cycles per update in the full case, 13,239 at worst by the cycle count, budget 18,000 | runs/top-sim, bd79953 (release 1.4 RTL); runs/upd-ooc, 172ed9e |
 | Line coverage of the testbench at least 90% | met: 95.9% of lines over the CI cases | runs/release, 49ce957 |
 | Smoke test on the synthesized netlist | met | runs/release, 49ce957 |
 | No unknown control output after reset (Icarus) | met, the flash pins included, and a planted unknown output is reported | runs/release, 49ce957 |

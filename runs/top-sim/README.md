@@ -1,6 +1,59 @@
 Top-level simulation runs
 =========================
 
+Cases at bd79953, the release 1.4 RTL
+-------------------------------------
+
+The release run of 49ce957 passed every case but its figures were not
+copied out, so the sets were run again in a clean clone of bd79953, whose
+rtl/ is that of 49ce957: the CI set inside `.ci/run` (893 s, runs/ci), then
+`tb/top/run.sh more` and `tb/top/run.sh full` (727 s for the full case),
+alone on the machine. Every case passed with every output word, trailer and
+residual register read matching the model. The powerup starts carry no
+traffic and have no latency.
+
+===========  =====  ===============  ========  =========  ======
+Case         Set    Latency (us)     Lead ns   Low-water  b FIFO
+===========  =====  ===============  ========  =========  ======
+smoke        CI     3.057 to 4.872   2237.3    83 / 83    1
+faults       CI     3.042 to 4.871   2232.7    83 / 83    1
+resets       CI     3.042 to 4.866   2234.0    83 / 83    1
+firstaccess  CI     3.062            2257.7    124 / 124  1
+checksum     CI     3.053            2245.3    123 / 123  1
+delay        CI     3.057 to 4.872   2237.3    83 / 83    1
+residual     CI     3.043 to 4.876   2237.3    83 / 83    1
+burst        CI     3.057 to 6.686   2248.0    75 / 75    225
+crclast      CI     3.055 to 3.066   2251.3    123 / 123  1
+dpreset      CI     3.057 to 4.880   2247.0    83 / 83    225
+lostfold     CI     3.057 to 4.880   2248.0    85 / 85    1
+scan         CI     3.038 to 4.875   2229.3    83 / 83    1
+flash        CI     3.057 to 4.872   2237.3    83 / 83    1
+lock         more   3.043 to 4.881   2233.7    84 / 84    1
+clockloss    more   3.057 to 4.881   2248.0    84 / 84    1
+power        more   3.057 to 4.873   2228.0    82 / 82    1
+txfull       more   3.046 to 4.871   2241.3    83 / 84    1
+skips        more   3.048 to 4.872   2228.0    82 / 82    1
+basisloss    more   3.057 to 4.871   2237.3    83 / 83    1
+fullrange    more   3.034 to 4.866   2225.3    84 / 84    1
+full         full   3.034 to 4.866   2220.0    82 / 82    1
+===========  =====  ===============  ========  =========  ======
+
+Every figure equals the release 1.2 table below, and the flash case, new
+since, gives the smoke case's. The full case compared 40 symbol frames on
+each link (4 trailers in warm-up, 76 projected), and 0x200012 and 0x200013
+read 9,903 clk_upd cycles. The lock case relocked link A in 1,649 link
+cycles and link B in 104 (0x300015, 0x400015). In the scan case link A
+locked 8.13 us after its clock returned from a 20 us stop, its reset
+released 2.65 us after the return, and the links locked 191.1 and 190.3 us
+after the scan starts were answered. Lines from check.log::
+
+    latency of 5 symbols: 3.057 to 6.686 us (symbol index 5), limit 20.0 us
+    projection b FIFO high-water mark 225 of 512
+      0x300015 link a relock cycles                   1649  ok
+    link a: clock stopped 20.0 us, reset released 2.65 us and lock 8.13 us after its return
+    latency of 40 symbols: 3.034 to 4.866 us (symbol index 21), limit 20.0 us
+      0x200013 largest update cycles                  9903  ok
+
 Faults, txfull and powerup cases at 1f1f8b3
 -------------------------------------------
 
