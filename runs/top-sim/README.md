@@ -38,14 +38,17 @@ fullrange    more   3.034 to 4.866   2225.3    84 / 84    1
 full         full   3.034 to 4.866   2220.0    82 / 82    1
 ===========  =====  ===============  ========  =========  ======
 
-Every figure equals the release 1.2 table below, and the flash case, new
-since, gives the smoke case's. The full case compared 40 symbol frames on
-each link (4 trailers in warm-up, 76 projected), and 0x200012 and 0x200013
-read 9,903 clk_upd cycles. The lock case relocked link A in 1,649 link
-cycles and link B in 104 (0x300015, 0x400015). In the scan case link A
-locked 8.13 us after its clock returned from a 20 us stop, its reset
-released 2.65 us after the return, and the links locked 191.1 and 190.3 us
-after the scan starts were answered. Lines from check.log::
+The figures equal those of the release 1.2 table below except in the faults
+case, whose script release 1.4 changed (a reinitialization during a symbol
+and ABT at block 0 of link B), at 3.042 to 4.871 us against 3.043 to 4.879
+us. The flash case, new since, gives the smoke case's figures. The full
+case compared 40 symbol frames on each link (4 trailers in warm-up, 76
+projected), and 0x200012 and 0x200013 read 9,903 clk_upd cycles. The lock
+case relocked link A in 1,649 link cycles and link B in 104 (0x300015,
+0x400015). In the scan case link A locked 8.13 us after its clock returned
+from a 20 us stop (8.12 us at 027a936), its reset released 2.65 us after
+the return, and the links locked 191.1 and 190.3 us after the scan starts
+were answered. Lines from check.log::
 
     latency of 5 symbols: 3.057 to 6.686 us (symbol index 5), limit 20.0 us
     projection b FIFO high-water mark 225 of 512
