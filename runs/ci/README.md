@@ -466,7 +466,8 @@ caught with the clean copy clean.
 A clean clone of a53b85c (the release 1.4 RTL with its records) passed
 `.ci/run` with an empty home in 905 s (15 min 5 s), and a clean clone of
 0701503, which changes documents only, in 891 s (14 min 51 s). A clean
-clone of bd79953, with the records and notes that follow, passed in 893 s.
+clone of bd79953, with the records and notes that follow, passed in 893 s,
+and one of 3d79717, after the release 1.4 top-level record, in 864 s.
 Each ran alone on the machine, one after the other. Lines from the 0701503 run:
 
 ```
